@@ -122,6 +122,28 @@ module protocol_engine
     logic [31:0]     frame_end;        // offset plus the fragment's bytes
   } decoded_t;
 
+  typedef struct packed {
+    land_op_t    op;
+    logic [3:0]  endpoint;
+    logic        from_get;
+    logic [8:0]  block;
+    logic [8:0]  bytes;
+    logic [9:0]  receive_index;
+    logic [8:0]  land_bytes;
+    logic        complete;
+    logic        unexpected;
+    logic        truncated;
+    logic        has_tag;
+  } land_control_t;              // landing command fields read as it is taken
+
+  typedef struct packed {
+    logic [47:0] host_address;
+    logic [14:0] handle;
+    logic [15:0] source;
+    logic [31:0] length;
+    logic [31:0] tag;
+  } land_header_t;               // fields the landing unit only registers
+
   localparam int OP_QUEUE_BITS = $clog2(OP_QUEUE_DEPTH);
 
   // in-flight entry states
@@ -175,6 +197,7 @@ module protocol_engine
   // ===========================================================================
 
   // OPERATION STORE
+  logic [15:0]     f0_select, f1_select;   // endpoint one-hot, zero for a get response
   logic [15:0]     store_read_select;
   logic [3:0]      store_read_endpoint;
   op_store_entry_t store_entry;
@@ -187,6 +210,7 @@ module protocol_engine
     .write_endpoint (op_write_endpoint),
     .write_entry    (op_write_entry),
     .space          (op_space),
+    .lookup_select  (f0_select),
     .read_select    (store_read_select),
     .read_endpoint  (store_read_endpoint),
     .read_entry     (store_entry),
@@ -331,7 +355,6 @@ module protocol_engine
   // The result is selected in two steps, an AND-OR over each half of the endpoints in the
   // cycle it is taken and the OR of the two halves a cycle later, to keep the wide select short.
   logic        f0_valid, f1_valid, f2_valid, f3_valid, f4_valid, f5_valid;
-  logic [15:0] f0_select, f1_select;   // endpoint one-hot, zero for a get response
   stage_t      f1, f2, f3, f4, f5;
   match_result_t [1:0] f0_half;        // granted result of endpoints 0 to 7 and 8 to 15
   stage_t      f0_get;
@@ -588,19 +611,18 @@ module protocol_engine
   // Reads go out in operation order, and only while no write is waiting or staged, so every
   // later write reaches the SRAM after the read and is caught by the read holders. Only the
   // three oldest queued operations may read.
-  localparam int READ_SLOTS = 8;
-
   logic [OP_QUEUE_BITS-1:0] issue_pointer;
   logic [1:0]            issue_word;
   logic [2:0]            issue_position;
   logic                  issue_has_op, issue_done, issue_candidate, issue_read;
   logic [1:0]            issue_reads;
   logic [18:0]           issue_address;
-  logic [3:0]            read_used;
 
-  // The read count of the operation at the issue pointer is registered, looking at the
-  // pointer's next value and at a queue write to that entry in the same cycle.
-  logic [OP_QUEUE_BITS-1:0] issue_pointer_next;
+  // The read count of the operation at the issue pointer is registered. The counts at the
+  // pointer and at the entry after it are both looked up, each also from a queue write to
+  // that entry in the same cycle, and issue_done only picks one of them.
+  logic [OP_QUEUE_BITS-1:0] issue_pointer_after;
+  logic [1:0]               reads_here, reads_after;
 
   read_plan_t issue_plan;
 
@@ -608,15 +630,19 @@ module protocol_engine
   assign issue_plan         = op_read_plan[issue_pointer];
   assign issue_address      = issue_plan.record ? record_word(issue_plan.pointer[12:0], issue_plan.word[issue_word])
                                                 : handle_word(issue_plan.pointer, {2'b00, issue_plan.word[issue_word]});
-  assign issue_pointer_next = issue_pointer + OP_QUEUE_BITS'(issue_done);
+  assign issue_pointer_after = issue_pointer + 1'b1;
 
-  always_ff @(posedge clk) begin
-    if (f6_valid && queue_tail == issue_pointer_next) issue_reads <= read_count_of(f6_decoded.action);
-    else                                                issue_reads <= op_reads[issue_pointer_next];
+  always_comb begin
+    reads_here  = op_reads[issue_pointer];
+    reads_after = op_reads[issue_pointer_after];
+    if (f6_valid && queue_tail == issue_pointer)       reads_here  = read_count_of(f6_decoded.action);
+    if (f6_valid && queue_tail == issue_pointer_after) reads_after = read_count_of(f6_decoded.action);
   end
+
+  always_ff @(posedge clk) issue_reads <= issue_done ? reads_after : reads_here;
   assign issue_done      = issue_has_op && issue_word >= issue_reads;
   assign issue_candidate = issue_has_op && issue_position < 3'd3 && issue_word < issue_reads &&
-                           !write_pending && !write_valid && read_used != 4'(READ_SLOTS);
+                           !write_pending && !write_valid;
   assign issue_read      = issue_candidate && sram_request_ready;
 
   always_comb begin
@@ -628,18 +654,24 @@ module protocol_engine
   end
 
   // READ HOLDERS
-  // Each read owns a slot from issue until its operation leaves the queue. A staged write to
-  // the slot's address replaces the word, before or after the SRAM data has come back, so the
-  // slot always holds the newest value of its word. The compare is registered and the word is
-  // replaced one cycle later (the patch), which keeps the compare out of the update path.
-  logic [READ_SLOTS-1:0][18:0] read_address_held;
-  logic [READ_SLOTS-1:0][35:0] read_word;
-  logic [READ_SLOTS-1:0]       read_returned, read_replaced, patch_match;
+  // The operations in the queue take banks of three holders in turn, one holder for each of
+  // their words, so the three operations that may read never share a bank and LOAD selects
+  // among three. Operation n of the queue uses bank n mod 3 (head_bank and issue_bank,
+  // one-hot). A staged write to a holder's address replaces its word, before or after the
+  // SRAM data has come back, so the holder always keeps the newest value. The compare is
+  // registered and the word is replaced one cycle later (the patch), which keeps the
+  // compare out of the update path. Returning data finds its holder through a queue of
+  // bank and word numbers, kept in issue order.
+  logic [2:0]                  head_bank, issue_bank;
+  logic [2:0][16:0]            bank_upper;             // address bits 18:2 of the bank's reads
+  logic [2:0][2:0][1:0]        read_word_number;       // address bits 1:0 of each holder
+  logic [2:0][2:0][35:0]       read_word;
+  logic [2:0][2:0]             read_returned, read_replaced, patch_match;
   logic [35:0]                 patch_data;
   logic                        patch_valid;
-  logic [2:0]                  read_tail, read_return, read_head, read_head_1, read_head_2;
-  logic [READ_SLOTS-1:0]       read_tail_select;       // read_tail, one-hot
-  logic [READ_SLOTS-1:0]       read_head_select;       // read_head, one-hot
+  logic [3:0]                  return_tags [16];       // {bank, word} of each read in flight
+  logic [3:0]                  return_tag;
+  logic [3:0]                  return_head, return_tail;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -647,92 +679,84 @@ module protocol_engine
       patch_match <= '0;
     end else begin
       patch_valid <= write_valid;
-      for (int i = 0; i < READ_SLOTS; i++)
-        patch_match[i] <= write_valid && read_address_held[i] == write_address;
+      for (int b = 0; b < 3; b++)
+        for (int k = 0; k < 3; k++)
+          patch_match[b][k] <= write_valid && write_address[18:2] == bank_upper[b] &&
+                               write_address[1:0] == read_word_number[b][k];
     end
     patch_data <= write_data;
   end
 
+  always_ff @(posedge clk) begin
+    if (issue_read) return_tags[return_tail] <= {issue_bank[2] ? 2'd2 : {1'b0, issue_bank[1]}, issue_word};
+  end
+
+  assign return_tag = return_tags[return_head];
+
   // GATHER
   decoded_t   head_op;
   logic [1:0] head_reads;
+  logic [2:0] head_returned;           // the head's holders that have their word
   logic       head_valid, gather_complete, e2_free;
 
   assign head_op    = op_queue[queue_head];
   assign head_reads = op_reads[queue_head];
   assign head_valid = queue_count != '0;
 
-  // The gather check is registered, and the holders of a popped operation are released one
-  // cycle after the pop. Both are harmless because the execute stage is busy for at least
-  // three cycles after a pop. An operation with reads also waits until the last staged
-  // write has been patched into the holders.
-  logic       popped;
-  logic [1:0] popped_reads;
+  always_comb begin
+    head_returned = '0;
+    for (int b = 0; b < 3; b++) if (head_bank[b]) head_returned = head_returned | read_returned[b];
+  end
+
+  // The gather check is registered. This is harmless because the execute stage is busy for
+  // at least three cycles after a pop. An operation with reads also waits until the last
+  // staged write has been patched into the holders.
   logic       head_ready, head_has_reads;
-  logic [1:0] head_reads_q;            // head fields as they were when head_ready was set
   logic [3:0] head_endpoint_q;
 
-  assign gather_complete = head_valid && (head_reads < 2'd1 || read_returned[read_head])
-                                      && (head_reads < 2'd2 || read_returned[read_head_1])
-                                      && (head_reads < 2'd3 || read_returned[read_head_2]);
+  assign gather_complete = head_valid && (head_reads < 2'd1 || head_returned[0])
+                                      && (head_reads < 2'd2 || head_returned[1])
+                                      && (head_reads < 2'd3 || head_returned[2]);
   assign queue_pop = head_ready && e2_free && !(head_has_reads && (write_valid || patch_valid));
 
   always_ff @(posedge clk) begin
     if (rst) head_ready <= 1'b0;
     else     head_ready <= gather_complete && !queue_pop;
-    head_has_reads <= head_reads != 2'd0;
-    head_reads_q   <= head_reads;
+    head_has_reads  <= head_reads != 2'd0;
     head_endpoint_q <= head_op.endpoint;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      read_tail     <= '0;
-      read_tail_select <= READ_SLOTS'(1);
-      read_return   <= '0;
-      read_head     <= '0;
-      read_head_1   <= 3'd1;
-      read_head_2   <= 3'd2;
-      read_head_select <= READ_SLOTS'(1);
-      read_used     <= '0;
+      head_bank     <= 3'b001;
+      issue_bank    <= 3'b001;
+      return_head   <= '0;
+      return_tail   <= '0;
       read_returned <= '0;
       read_replaced <= '0;
-      popped        <= 1'b0;
     end else begin
-      for (int i = 0; i < READ_SLOTS; i++) begin
-        if (patch_match[i]) read_replaced[i] <= 1'b1;
-      end
-      if (issue_read) begin
-        for (int i = 0; i < READ_SLOTS; i++) begin
-          if (read_tail_select[i]) begin
-            read_address_held[i] <= issue_address;
-            read_replaced[i]     <= 1'b0;
-          end
-        end
-        read_tail        <= read_tail + 3'd1;
-        read_tail_select <= {read_tail_select[READ_SLOTS-2:0], read_tail_select[READ_SLOTS-1]};
-      end
-      if (sram_read_valid) begin
-        read_returned[read_return] <= 1'b1;
-        read_return                <= read_return + 3'd1;
-      end
-      popped       <= queue_pop;
-      popped_reads <= head_reads_q;
-      if (popped) begin
+      if (queue_pop)  head_bank  <= {head_bank[1:0], head_bank[2]};
+      if (issue_done) issue_bank <= {issue_bank[1:0], issue_bank[2]};
+      if (issue_read) return_tail <= return_tail + 4'd1;
+      if (sram_read_valid) return_head <= return_head + 4'd1;
+      for (int b = 0; b < 3; b++) begin
         for (int k = 0; k < 3; k++) begin
-          if (2'(k) < popped_reads) read_returned[read_head + 3'(k)] <= 1'b0;
+          if (patch_match[b][k]) read_replaced[b][k] <= 1'b1;
+          if (issue_read && issue_bank[b] && issue_word == 2'(k)) read_replaced[b][k] <= 1'b0;
+          if (sram_read_valid && return_tag == {2'(b), 2'(k)}) read_returned[b][k] <= 1'b1;
         end
-        read_head   <= read_head + 3'(popped_reads);
-        read_head_1 <= read_head_1 + 3'(popped_reads);
-        read_head_2 <= read_head_2 + 3'(popped_reads);
-        read_head_select <= READ_SLOTS'({read_head_select, read_head_select} >> (READ_SLOTS - int'(popped_reads)));
+        if (queue_pop && head_bank[b]) read_returned[b] <= '0;
       end
-      read_used <= read_used + 4'(issue_read) - (popped ? 4'(popped_reads) : 4'd0);
     end
 
-    for (int i = 0; i < READ_SLOTS; i++) begin
-      if (patch_match[i]) read_word[i] <= patch_data;
-      else if (sram_read_valid && read_return == 3'(i) && !read_replaced[i]) read_word[i] <= sram_read_data;
+    for (int b = 0; b < 3; b++) begin
+      if (issue_read && issue_bank[b]) bank_upper[b] <= issue_address[18:2];
+      for (int k = 0; k < 3; k++) begin
+        if (issue_read && issue_bank[b] && issue_word == 2'(k)) read_word_number[b][k] <= issue_address[1:0];
+        if (patch_match[b][k]) read_word[b][k] <= patch_data;
+        else if (sram_read_valid && return_tag == {2'(b), 2'(k)} && !read_replaced[b][k])
+          read_word[b][k] <= sram_read_data;
+      end
     end
   end
 
@@ -795,8 +819,7 @@ module protocol_engine
       logic [35:0] word [3];
       for (int k = 0; k < 3; k++) begin
         word[k] = '0;
-        for (int i = 0; i < READ_SLOTS; i++)
-          if (read_head_select[(i + READ_SLOTS - k) % READ_SLOTS]) word[k] = word[k] | read_word[i];
+        for (int b = 0; b < 3; b++) if (head_bank[b]) word[k] = word[k] | read_word[b][k];
       end
       for (int k = 0; k < 3; k++) e2_word[k] <= word[k];
       e2_op     <= head_op;
@@ -865,9 +888,17 @@ module protocol_engine
   end
 
   // PLAN
+  // A command takes every field from the operation and leaves the ones its op does not use,
+  // so only the fields that depend on the action are chosen here. A second command is always
+  // the completion of the first, and the completion fields (p_status, p_from_ubuf, p_ring)
+  // belong to whichever of the two is the completion.
   logic [2:0]    p_write_count;
   logic [1:0]    p_command_count;
-  land_command_t p_command [2];
+  land_control_t p_control;
+  land_header_t  p_header;
+  status_t       p_status;
+  logic          p_from_ubuf;
+  logic [5:0]    p_ring;
   logic          p_queue, p_posted, p_message, p_slot_return, p_error;
   logic          p_slot_set, p_slot_clear, p_slot_write, p_lost_value;
   logic [7:0]    p_slot_address;
@@ -878,9 +909,9 @@ module protocol_engine
     decoded_t        d;
     match_result_t   r;
     op_store_entry_t o;
-    land_command_t   land, done_record, drop;
     logic            truncated, last, from_ubuf, open;
     logic [5:0]      ring;
+    land_op_t        land_op;
 
     d    = e2_op;
     r    = d.result;
@@ -889,8 +920,6 @@ module protocol_engine
 
     p_write_count   = '0;
     p_command_count = '0;
-    p_command[0]    = '0;
-    p_command[1]    = '0;
     p_queue        = 1'b0;
     p_posted       = 1'b0;
     p_message      = 1'b0;
@@ -902,32 +931,28 @@ module protocol_engine
     p_lost_value   = 1'b0;
     p_slot_address = {d.endpoint, o.slot[3:0]};
     p_slot_entry   = '0;
+    p_status       = STATUS_DONE;
+    p_from_ubuf    = 1'b0;
+    p_ring         = '0;
 
-    // landing of this frame's payload
-    drop                 = '0;
-    drop.op              = LAND_DROP;
-    drop.endpoint        = d.endpoint;
-    drop.from_get        = d.from_get;
-    drop.block           = o.block;
-    drop.bytes           = o.bytes;
-    drop.receive_index   = o.receive_index;
-    drop.source          = r.key.source;
-    drop.tag             = r.key.tag;
-    drop.length          = o.length;
+    p_control               = '0;
+    p_control.op            = LAND_DROP;
+    p_control.endpoint      = d.endpoint;
+    p_control.from_get      = d.from_get;
+    p_control.block         = o.block;
+    p_control.bytes         = o.bytes;
+    p_control.receive_index = o.receive_index;
+    p_control.land_bytes    = c_land_bytes;
+    p_control.truncated     = c_lost_now;
 
-    done_record               = '0;
-    done_record.op            = LAND_COMPLETE;
-    done_record.endpoint      = d.endpoint;
-    done_record.handle        = d.handle;
-    done_record.record_status = STATUS_DONE;
+    p_header              = '0;
+    p_header.host_address = c_host_address;
+    p_header.handle       = d.handle;
+    p_header.source       = r.key.source;
+    p_header.tag          = r.key.tag;
+    p_header.length       = o.length;
 
-    land              = drop;
-    land.op           = c_land_none ? LAND_DROP : LAND_PAYLOAD;
-    land.land_bytes   = c_land_bytes;
-    land.host_address = c_host_address;
-    land.truncated    = c_lost_now;
-    land.handle       = d.handle;
-
+    land_op   = c_land_none ? LAND_DROP : LAND_PAYLOAD;
     from_ubuf = e2_word[0][32];
     ring      = e2_word[0][27:22];
     open      = c_open;
@@ -935,43 +960,43 @@ module protocol_engine
 
     unique case (1'b1)
       e2_is[ACT_POSTED]: begin
-        p_write_count      = 3'd3;
-        p_queue            = 1'b1;
+        p_write_count = 3'd3;
+        p_queue       = 1'b1;
       end
 
       e2_is[ACT_CANCELLED]: begin
-        p_write_count              = 3'd1;
-        p_command_count            = 2'd1;
-        p_command[0]               = done_record;
-        p_command[0].record_status = STATUS_CANCELLED;
-        p_queue                    = 1'b1;
-        p_posted                   = 1'b1;
+        p_write_count    = 3'd1;
+        p_command_count  = 2'd1;
+        p_control.op     = LAND_COMPLETE;
+        p_header.length  = '0;
+        p_status         = STATUS_CANCELLED;
+        p_queue          = 1'b1;
+        p_posted         = 1'b1;
       end
 
       e2_is[ACT_NOT_FOUND]: begin
-        p_command_count            = 2'd1;
-        p_command[0]               = done_record;
-        p_command[0].record_status = STATUS_NOT_CANCELLED;
-        p_queue                    = 1'b1;
+        p_command_count  = 2'd1;
+        p_control.op     = LAND_COMPLETE;
+        p_header.length  = '0;
+        p_status         = STATUS_NOT_CANCELLED;
+        p_queue          = 1'b1;
       end
 
       e2_is[ACT_EAGER_MATCHED]: begin
-        truncated          = c_trunc_matched;
-        p_posted           = 1'b1;
-        p_message          = 1'b1;
-        p_write_count      = 3'd1;
-        p_command_count    = 2'd1;
-        p_command[0]       = land;
+        truncated       = c_trunc_matched;
+        p_posted        = 1'b1;
+        p_message       = 1'b1;
+        p_write_count   = 3'd1;
+        p_command_count = 2'd1;
+        p_control.op    = land_op;
         if (last) begin
           if (!truncated) begin
-            p_command[0].op       = LAND_PAYLOAD;
-            p_command[0].complete = 1'b1;
-            p_command[0].has_tag  = r.any_tag;
+            p_control.op       = LAND_PAYLOAD;
+            p_control.complete = 1'b1;
+            p_control.has_tag  = r.any_tag;
           end else begin
-            p_command_count            = 2'd2;
-            p_command[1]               = done_record;
-            p_command[1].record_status = STATUS_TRUNCATED;
-            p_command[1].length        = o.length;
+            p_command_count = 2'd2;
+            p_status        = STATUS_TRUNCATED;
           end
         end else begin
           p_slot_set             = 1'b1;
@@ -987,37 +1012,33 @@ module protocol_engine
       end
 
       e2_is[ACT_CONT_HANDLE]: begin
-        truncated           = c_trunc_cont;
-        p_command_count     = 2'd1;
-        p_command[0]        = land;
-        p_lost_value        = c_lost_any;
+        truncated       = c_trunc_cont;
+        p_command_count = 2'd1;
+        p_control.op    = land_op;
+        p_lost_value    = c_lost_any;
         if (last) begin
-          p_slot_clear       = 1'b1;
-          p_slot_return      = 1'b1;
-          p_write_count      = 3'd1;
+          p_slot_clear  = 1'b1;
+          p_slot_return = 1'b1;
+          p_write_count = 3'd1;
           if (!truncated && !from_ubuf) begin
-            p_command[0].op       = LAND_PAYLOAD;
-            p_command[0].complete = 1'b1;
-            p_command[0].has_tag  = r.any_tag;
+            p_control.op       = LAND_PAYLOAD;
+            p_control.complete = 1'b1;
+            p_control.has_tag  = r.any_tag;
           end else begin
-            p_command_count                = 2'd2;
-            p_command[1]                   = done_record;
-            p_command[1].handle            = d.handle;
-            p_command[1].record_status     = truncated ? STATUS_TRUNCATED : STATUS_DONE;
-            p_command[1].record_from_ubuf  = from_ubuf;
-            p_command[1].record_ring_index = ring;
-            p_command[1].length            = o.length;
+            p_command_count = 2'd2;
+            p_status        = truncated ? STATUS_TRUNCATED : STATUS_DONE;
+            p_from_ubuf     = from_ubuf;
+            p_ring          = ring;
           end
         end
       end
 
       e2_is[ACT_EAGER_UNEXPECTED]: begin
-        p_command_count         = 2'd1;
-        p_command[0]            = land;
-        p_command[0].op         = LAND_PAYLOAD;
-        p_command[0].unexpected = 1'b1;
-        p_command[0].handle     = {9'd0, e2_ubuf_ring};
-        p_write_count           = 3'd4;
+        p_command_count      = 2'd1;
+        p_control.op         = LAND_PAYLOAD;
+        p_control.unexpected = 1'b1;
+        p_header.handle      = {9'd0, e2_ubuf_ring};
+        p_write_count        = 3'd4;
         if (!last) begin
           p_slot_set             = 1'b1;
           p_slot_write           = 1'b1;
@@ -1031,14 +1052,14 @@ module protocol_engine
       end
 
       e2_is[ACT_CONT_RECORD]: begin
-        p_command_count     = 2'd1;
-        p_command[0]        = land;
-        p_command[0].handle = {9'd0, e2_word[0][27:22]};
-        p_lost_value        = c_lost_any;
+        p_command_count  = 2'd1;
+        p_control.op     = land_op;
+        p_header.handle  = {9'd0, ring};
+        p_lost_value     = c_lost_any;
         if (last) begin
-          p_slot_clear       = 1'b1;
-          p_slot_return      = 1'b1;
-          p_write_count      = 3'd2;
+          p_slot_clear  = 1'b1;
+          p_slot_return = 1'b1;
+          p_write_count = 3'd2;
         end
       end
 
@@ -1059,42 +1080,39 @@ module protocol_engine
           p_slot_entry.tag       = r.key.tag;
           p_slot_entry.length    = e2_word[1][31:0];
         end else begin
-          p_write_count                  = 3'd1;
-          p_command_count                = 2'd1;
-          p_command[0]                   = done_record;
-          p_command[0].record_status     = (e2_word[0][33] || c_took_over) ? STATUS_TRUNCATED : STATUS_DONE;
-          p_command[0].record_from_ubuf  = 1'b1;
-          p_command[0].record_ring_index = e2_word[0][27:22];
-          p_command[0].length            = e2_word[1][31:0];
+          p_write_count    = 3'd1;
+          p_command_count  = 2'd1;
+          p_control.op     = LAND_COMPLETE;
+          p_header.length  = e2_word[1][31:0];
+          p_status         = (e2_word[0][33] || c_took_over) ? STATUS_TRUNCATED : STATUS_DONE;
+          p_from_ubuf      = 1'b1;
+          p_ring           = ring;
         end
       end
 
       e2_is[ACT_TOOK_RTS]: begin
         // words: record 1 (sender handle), record 2 (message length)
-        p_queue            = 1'b1;
-        p_posted           = 1'b1;
-        p_message          = 1'b1;
-        p_write_count      = 3'd5;
+        p_queue       = 1'b1;
+        p_posted      = 1'b1;
+        p_message     = 1'b1;
+        p_write_count = 3'd5;
       end
 
       e2_is[ACT_RTS_MATCHED]: begin
         // words: handle 0, handle 2 (buffer length)
-        p_posted           = 1'b1;
-        p_message          = 1'b1;
-        p_command_count    = 2'd1;
-        p_command[0]       = drop;
-        p_write_count      = 3'd3;
+        p_posted        = 1'b1;
+        p_message       = 1'b1;
+        p_command_count = 2'd1;
+        p_write_count   = 3'd3;
       end
 
       e2_is[ACT_RTS_UNEXPECTED]: begin
-        p_command_count    = 2'd1;
-        p_command[0]       = drop;
-        p_write_count      = 3'd3;
+        p_command_count = 2'd1;
+        p_write_count   = 3'd3;
       end
 
       e2_is[ACT_DROP]: begin
         p_command_count = 2'd1;
-        p_command[0]    = drop;
         p_message       = !d.from_get && (r.kind == OP_EAGER || r.kind == OP_RTS);
       end
 
@@ -1192,9 +1210,12 @@ module protocol_engine
   // from the execute registers, which hold still from PLAN until the stage is idle again.
   logic [2:0]    plan_write_count;
   logic [1:0]    plan_command_count;
-  land_command_t plan_command [2];
+  land_control_t plan_control;
+  land_header_t  plan_header;
+  status_t       plan_status;
+  logic          plan_from_ubuf;
+  logic [5:0]    plan_ring;
   logic          emit_go, emit_write, land_push;
-  land_command_t land_push_command;
 
   // The write queue may not fill while the staged write is still on its way in. The room
   // check is registered and counts a write emitted in the same cycle, so it keeps one entry
@@ -1210,14 +1231,16 @@ module protocol_engine
   assign emit_count        = (plan_write_count > 3'(plan_command_count)) ? plan_write_count : 3'(plan_command_count);
   assign emit_write        = emit_go && emit_index < plan_write_count;
   assign land_push         = emit_go && emit_index < 3'(plan_command_count);
-  assign land_push_command = plan_command[emit_index[0]];
 
   always_ff @(posedge clk) begin
     if (e2_state == E2_PLAN) begin
       plan_write_count   <= p_write_count;
       plan_command_count <= p_command_count;
-      plan_command[0]    <= p_command[0];
-      plan_command[1]    <= p_command[1];
+      plan_control       <= p_control;
+      plan_header        <= p_header;
+      plan_status        <= p_status;
+      plan_from_ubuf     <= p_from_ubuf;
+      plan_ring          <= p_ring;
     end
   end
 
@@ -1396,40 +1419,39 @@ module protocol_engine
                               (e2_op.result.outcome == OUT_POSTED || e2_op.result.outcome == OUT_REFUSED));
 
   // LANDING FIFO
-  // A command is staged one cycle before it is written, and counted as it is written,
-  // together with the release of its reservation, so the sum of the two never dips.
-  // The FIFO keeps the record fields of a completion in its block field and the low bit of
-  // its byte count, which are zero in a completion. The record fields of any other command
-  // and payload_skip are always zero here, so their FIFO bits are never read.
-  function automatic land_command_t land_pack(input land_command_t command);
-    land_command_t entry;
-    entry = command;
-    {entry.bytes[0], entry.block} = {command.bytes[0], command.block} |
-                                    {command.record_status, command.record_from_ubuf, command.record_ring_index};
-    {entry.record_status, entry.record_from_ubuf, entry.record_ring_index} = '0;
-    return entry;
-  endfunction
+  // The fields that the landing unit uses as it takes a command are kept in distributed RAM
+  // and read directly. The rest, which it only registers, are kept in block RAM, read one
+  // cycle ahead at the next head. A command is written as it is pushed and counted one
+  // cycle later, together with the release of its reservation, so the block RAM has always
+  // been written before the command is shown, and a read of the entry being written is
+  // never used. A completion keeps its record fields in the low bits of the host address,
+  // which it does not use.
+  localparam int LAND_BITS = $clog2(LAND_DEPTH);
 
-  function automatic land_command_t land_unpack(input land_command_t entry);
-    land_command_t command;
-    command              = entry;
-    command.payload_skip = '0;
-    {command.record_status, command.record_from_ubuf, command.record_ring_index} = '0;
-    if (entry.op == LAND_COMPLETE) begin
-      {command.record_status, command.record_from_ubuf, command.record_ring_index} = {entry.bytes[0], entry.block};
-      {command.bytes[0], command.block} = '0;
-    end
-    return command;
-  endfunction
+  land_control_t land_controls [LAND_DEPTH];
+  (* ram_style = "block", no_rw_check *) land_header_t land_headers [LAND_DEPTH];
+  land_control_t land_control_in, land_control_out;
+  land_header_t  land_header_in, land_header_out;
+  logic [LAND_BITS-1:0] land_head, land_head_next, land_tail;
+  logic          land_pop;
 
-  land_command_t land_fifo [LAND_DEPTH];
-  logic [$clog2(LAND_DEPTH)-1:0] land_head, land_tail;
+  always_comb begin
+    land_control_in = plan_control;
+    land_header_in  = plan_header;
+    if (emit_index[0]) land_control_in.op = LAND_COMPLETE;
+    if (land_control_in.op == LAND_COMPLETE)
+      land_header_in.host_address[9:0] = {plan_status, plan_from_ubuf, plan_ring};
+  end
 
-  land_command_t land_staged;
+  assign land_pop       = land_valid && land_ready;
+  assign land_head_next = land_head + LAND_BITS'(land_pop);
 
   always_ff @(posedge clk) begin
-    land_staged <= land_pack(land_push_command);
-    if (land_pushed) land_fifo[land_tail] <= land_staged;
+    if (land_push) begin
+      land_controls[land_tail] <= land_control_in;
+      land_headers[land_tail]  <= land_header_in;
+    end
+    land_header_out <= land_headers[land_head_next];
   end
 
   always_ff @(posedge clk) begin
@@ -1438,14 +1460,36 @@ module protocol_engine
       land_tail  <= '0;
       land_count <= '0;
     end else begin
-      if (land_pushed) land_tail <= land_tail + 1'b1;
-      if (land_valid && land_ready) land_head <= land_head + 1'b1;
-      land_count <= land_count + 5'(land_pushed) - 5'(land_valid && land_ready);
+      if (land_push) land_tail <= land_tail + 1'b1;
+      land_head  <= land_head_next;
+      land_count <= land_count + 5'(land_pushed) - 5'(land_pop);
     end
   end
 
-  assign land_valid   = land_count != 5'd0;
-  assign land_command = land_unpack(land_fifo[land_head]);
+  assign land_control_out = land_controls[land_head];
+  assign land_valid       = land_count != 5'd0;
+
+  always_comb begin
+    land_command                   = '0;
+    land_command.op                = land_control_out.op;
+    land_command.endpoint          = land_control_out.endpoint;
+    land_command.from_get          = land_control_out.from_get;
+    land_command.block             = land_control_out.block;
+    land_command.bytes             = land_control_out.bytes;
+    land_command.receive_index     = land_control_out.receive_index;
+    land_command.land_bytes        = land_control_out.land_bytes;
+    land_command.complete          = land_control_out.complete;
+    land_command.unexpected        = land_control_out.unexpected;
+    land_command.truncated         = land_control_out.truncated;
+    land_command.has_tag           = land_control_out.has_tag;
+    land_command.host_address      = land_header_out.host_address;
+    land_command.handle            = land_header_out.handle;
+    land_command.source            = land_header_out.source;
+    land_command.length            = land_header_out.length;
+    land_command.tag               = land_header_out.tag;
+    {land_command.record_status, land_command.record_from_ubuf, land_command.record_ring_index} =
+      land_header_out.host_address[9:0];
+  end
 
   // NETWORK TRANSMIT
   // GET_REQ and FIN are not issued yet; the ports are held idle.
