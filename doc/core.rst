@@ -58,9 +58,11 @@ The protocol engine takes one result at a time from the sixteen endpoint
 result streams and the get stream, reads the in-flight entry or record it
 needs, decides the table writes and landing commands, and emits them. It
 contains the operation store (one FIFO of 32 entries per endpoint in block
-RAM), the eager slot table (16 slots per endpoint in block RAM, with the valid
-and lost bits in distributed RAM, one 16-bit word per endpoint), an operation
-queue of 8 entries, the read holders and the landing FIFO of 32 commands.
+RAM, with its pointers in distributed RAM), the eager slot table (16 slots per
+endpoint in block RAM, with the valid and lost bits in distributed RAM, one
+16-bit word per endpoint), an operation queue of 8 entries, nine read holders
+in three banks and the landing FIFO of 32 commands (block RAM for the header
+fields, distributed RAM for the rest).
 
 Pipeline
 ~~~~~~~~
@@ -137,10 +139,10 @@ two rules instead of a search of the pending writes:
   holds nothing. Every write decided before the read has then reached the
   SRAM controller ahead of it, and the controller serves requests in order.
 * Every write decided after the read passes the write stage. Each read holder
-  (8 of them, one for each outstanding word) compares its address with that
-  write, registers the match, and takes the write's data in the next cycle
-  (the patch). A patched holder ignores the SRAM data when it comes back.
-  The newest write always wins because writes pass the stage one at a time.
+  compares its address with that write, registers the match, and takes the
+  write's data in the next cycle (the patch). A patched holder ignores the
+  SRAM data when it comes back. The newest write always wins because writes
+  pass the stage one at a time.
 
 An operation that has reads is loaded only after the last staged write has
 been patched into the holders. This costs up to two cycles after an operation
@@ -148,6 +150,14 @@ that ended with a write, and nothing otherwise. The holders are the in-flight
 cache of the plan. The first version searched a log of the 16 newest writes
 when an operation gathered its words, and that search together with the load
 of the execute stage limited the engine to 50 MHz out of context.
+
+The holders form three banks of three, one holder for each word an operation
+can read. The operations in the queue take the banks in turn (operation n of
+the queue uses bank n mod 3), so the three oldest operations, the only ones
+allowed to read, never share a bank, and LOAD picks the head's bank with a
+three-way select. A bank compares the upper 17 address bits once for its
+operation and each holder adds its own word number. Returning SRAM data finds
+its holder through a queue of bank and word numbers kept in issue order.
 
 Actions
 ~~~~~~~
@@ -250,6 +260,61 @@ Eligibility, the room checks and the counting of a grant are all registered,
 so the landing room check keeps a margin of five grants (ten places) and the
 front-end check a margin of three operations.
 
+Operation store
+~~~~~~~~~~~~~~~
+
+The operation store keeps its read and write pointers in distributed RAM and
+looks them up only for the endpoint being written and the endpoint being read.
+The RAM has no reset, so a pointer reads as zero until its endpoint's first
+write or read after reset, which a flag for each endpoint and pointer records.
+A write is registered as it arrives and looked up one cycle later. The flags
+are looked up a cycle ahead, for a write as it arrives and for a read from the
+endpoint of F0, so they are not on the path into the block RAM address.
+
+The space and fill flags are set from the looked-up pointers in the cycle
+after the lookup, so a write shows in ``op_space`` three cycles after
+``op_write_valid`` and a read shows in the fill flag two cycles after it. The
+classifier leaves two cycles between pushes, so at most two of its pushes are
+not yet seen when it checks ``op_space``, and the store keeps two entries back
+for them. A result never arrives within a few cycles of its store entry, so
+the later fill flag does not delay a grant.
+
+Landing FIFO
+~~~~~~~~~~~~
+
+The landing FIFO keeps each command in two parts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Memory
+     - Fields
+   * - control
+     - distributed RAM, read at the head
+     - ``op``, ``endpoint``, ``from_get``, ``block``, ``bytes``,
+       ``receive_index``, ``land_bytes``, ``complete``, ``unexpected``,
+       ``truncated``, ``has_tag``
+   * - header
+     - four DP16KD, read a cycle ahead at the next head
+     - ``host_address``, ``handle``, ``source``, ``length``, ``tag``
+
+The landing unit computes from the control fields as it takes a command and
+only registers the header fields, so the block RAM output feeds its command
+register directly. A command is written as EMIT pushes it and counted one
+cycle later, so the block RAM has always been written before the command
+shows in ``land_valid``.
+
+PLAN only chooses the command fields that depend on the action. The fields an
+op does not use carry whatever the operation held (a drop or a completion
+carries the host address of the last CALC, for example). A completion keeps
+its status, unexpected-buffer flag and ring index in bits 9:0 of
+``host_address``, so the record fields of every other command show those
+address bits. The landing unit reads the record fields only in a completion
+and the host address only in a LAND. A second command of an operation is
+always the completion of the first and differs from it only in ``op`` and the
+record fields.
+
 In-flight entry words
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -322,10 +387,13 @@ receive buffer at two words a cycle and realigns it with a byte shifter when
 the landing skips bytes. A LAND starts only once the frame's payload has
 passed its frame CRC (``payload_done``).
 
-* Completion records wait in a buffer of 8. They go out as one COMPLETE when
-  the buffer is full, after 32 idle cycles, or before a LAND of an endpoint
-  that has a record waiting, so that no LAND overtakes an earlier completion.
-* REG_DATA and EVENT frames alternate with LANDs.
+* Completion records wait in a buffer of 8 in distributed RAM. They go out as
+  one COMPLETE when the buffer is full, after 32 idle cycles, or before a LAND
+  of an endpoint that has a record waiting, so that no LAND overtakes an
+  earlier completion. The records are read into a register one cycle ahead of
+  the word feed.
+* REG_DATA and EVENT frames alternate with LANDs. The event queue of 4 is held
+  in distributed RAM.
 * A frame is started only when the host transmit buffer (4,096 words) has room
   for the largest frame of 72 words. The transmitter's free pointer is the
   start of the oldest frame it still holds, so the room is
@@ -336,45 +404,66 @@ passed its frame CRC (``payload_done``).
   serves the regions one at a time, so a freed block at the head of its
   region goes back within 16 x 17 cycles.
 * ``landing_rings`` keeps 64 unexpected buffers per endpoint with the size of
-  each. An address that arrives for a full ring is dropped and raises error
-  code 0x03.
+  each. The ring pointers are held in distributed RAM, which has no reset, so
+  after reset they are written to zero, one ring a cycle, and
+  ``ubuf_add_ready`` stays low for those 16 cycles. An address passes one
+  register stage, which also reads its ring's pointers and full flag, so
+  ``ubuf_available`` rises two cycles after the address is offered. An address
+  that arrives for a full ring is dropped and raises error code 0x03.
 
 Credit unit
 -----------
 
 The credit unit keeps one cumulative count for every pool (48 on the network
-link, 33 on the host link). ``credit_pools`` visits pools with work round
-robin, adds the returns gathered since the last visit and pushes the new count
-into the link transmitter's credit FIFO. STATUS bit 2 (core ready) rises once
-every pool has been loaded after reset.
+link, 33 on the host link). The pools of a link form classes of 16, one pool
+per endpoint (``0x00+e``, ``0x10+e``, ``0x20+e``). Every source of returns
+that gives back at most one credit a cycle to one class is a return stream.
+Each stream keeps a running total per endpoint in distributed RAM, so no pool
+has a counter of its own. ``credit_pools`` visits the pools with work round
+robin, forms the count from the class base and the totals of the pool's
+streams, and pushes it into the link transmitter's credit FIFO. STATUS bit 2
+(core ready) rises once every pool has been loaded after reset.
 
 .. list-table::
    :header-rows: 1
 
    * - Pool
-     - Start
-     - Returned by
+     - Count at a visit
+     - Return streams
    * - network buffer ``0x00+e``
-     - 16
+     - 16 + total
      - ``landing_blocks``, one block a cycle
    * - network message ``0x10+e``
-     - partition
+     - offset + totals
      - PLAN of a match, a take or a dropped header, and the classifier for
        a header to a disabled endpoint
    * - network slots ``0x20+e``
-     - vector 0
+     - the slot vector
      - PLAN of a last fragment, which toggles the slot's bit
    * - host queue ``0x00+e``
-     - 8
+     - 8 + totals
      - PLAN of every post and cancel, and the classifier for a drop
    * - host posted entry ``0x10+e``
-     - partition
+     - partition + totals
      - PLAN when the receive leaves the posted list (match, cancel), when
        the post matches at once and for a refused post, and the classifier
        for a dropped post
    * - host control ``0x20``
-     - 16
+     - 16 + total
      - the classifier when a UBUF_ADD or register frame has been taken
+
+The protocol engine returns for one endpoint at a time, so its queue,
+posted-entry and message returns share one endpoint number. The unit relies on
+this and on ``landing_blocks`` returning one block a cycle. The first pass
+after reset visits every pool once, writes every total to zero and loads the
+message offsets with the partition. No credit has been granted before it, so
+no return can arrive during it.
+
+Returns are registered as they enter the unit, and a credit word goes to the
+transmitter 5 cycles after its return, or 6 when the scanner has to move to the
+pool's group. Slot returns are not registered and take one cycle less. A report
+that the transmitter refuses (only while its domain or the core is in reset)
+marks every pool, so every count is sent again afterwards.
 
 A post takes a queue credit and a posted-entry credit and a cancel only a queue
 credit, so with all 512 posted entries of an endpoint in use the host bridge
@@ -405,11 +494,16 @@ Message pools follow the revoke and release handshake of the Interfaces note.
        so every message the chip sent has been returned
      - ``EP_RELEASED`` bit set
 
-A split write is accepted only while both endpoints of the unit are disabled,
-empty and released. The posted-entry pools of the host link take the new
-partition at the same point as the message pools, when the endpoint is enabled
-again. Both endpoints are empty then, so the count moves by the difference of
-the two partitions.
+A draining pool is released at a visit when its count equals the released
+total plus the partition. The release shows in ``EP_RELEASED`` 4 cycles after
+the release word reaches the credit unit, or 5 when the scanner has to move to
+the pool's group. A load (enable after a release) sets the offset so that the
+count equals the released total plus the new partition. A split write is
+accepted only while both endpoints of the unit are disabled, empty and
+released. A posted-entry pool counts from its endpoint's partition, so its
+count moves with an accepted split write, and it is reported again whenever its
+endpoint is enabled or disabled. Both endpoints are empty then, so the count
+never falls below what the host bridge has sent.
 
 Register block
 --------------
@@ -470,11 +564,16 @@ units are checked only in the full design.
      - 7
      - 175.3 MHz
      - 144.3 MHz
-   * - protocol engine, as built
+   * - protocol engine, first area rework
      - 4,720
      - 7
      - 176.7 MHz
      - 152.4 MHz
+   * - protocol engine, as built
+     - 3,773
+     - 11
+     - 178.4 MHz
+     - 154.9 MHz
    * - classifier, as built
      - 438
      - 0
@@ -482,15 +581,18 @@ units are checked only in the full design.
      - 169.2 MHz
 
 The classifier meets 167 MHz on both grades, and the protocol engine on grade
-8. On grade 7 the protocol engine's worst path is the CALC compare of the
-frame end with the buffer length (``k_fits``, 6.6 ns, of which 4.9 ns is
-routing). Before the area rework it ran from the
-issue word count through the read issue decision into the enables of the read
-holders (6.9 ns). The paths behind it are spread over the whole pipeline.
-Between runs with small RTL changes the figures moved by up to 10% in both
-directions, so one run on the default seed is a rough figure. The protocol
-engine now uses 4,720 LUT4 against the plan's estimate of 5,000, without the
-rendezvous logic.
+8. On grade 7 the protocol engine's worst path runs from the operation store
+block RAM into its output register (6.5 ns, of which 5.1 ns is the block RAM
+clock-to-out), and on grade 8 from the registered grant into the count of
+granted operations (``front_count``, 5.6 ns). After the first area rework the
+grade 7 path was the CALC compare of the frame end with the buffer length
+(``k_fits``, 6.6 ns), and before it the issue word count through the read
+issue decision into the enables of the read holders (6.9 ns). The paths
+behind these are spread over the whole pipeline. Between runs with small RTL
+changes the figures moved by up to 10% in both directions, so one run on the
+default seed is a rough figure. The protocol engine now takes 4,831 logic
+cells (counted as below) against the 5,000 LUTs of the statement of work,
+without the rendezvous logic.
 
 What got us from 50 MHz to here, in the order the critical path moved:
 
@@ -595,6 +697,136 @@ The landing commands are still registered at PLAN. Forming them at EMIT as
 well saved another 127 LUT4, but the command logic then ran straight into the
 landing FIFO stage and held grade 7 to 139.1 MHz.
 
+Second area rework of the protocol engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole design still packed into 95.9 % of the logic cells (80,159 of
+83,640 in ``make synth-units``), and the engine took 6,472 against the 5,000
+of the statement of work, so we cut it again
+with the same rule: no port, size, rate or result changes, and neither grade
+may get slower. The before and after rows come from
+``make ooc OOC_TOP=protocol_engine`` (default seed), the steps between them
+from out-of-context syntheses and placements of the intermediate RTL with the
+same script and options.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - FF
+     - DP16KD
+     - Logic cells
+     - Fmax grade 8
+     - Fmax grade 7
+   * - before
+     - 4,720
+     - 306
+     - 190
+     - 4,294
+     - 7
+     - 6,472
+     - 176.7 MHz
+     - 152.4 MHz
+   * - operation store pointers
+     - 4,541
+     - 148
+     - 198
+     - 4,336
+     - 7
+     - 6,025
+     - 170.8 MHz
+     - 135.8 MHz
+   * - landing FIFO and commands
+     - 4,171
+     - 148
+     - 126
+     - 4,079
+     - 11
+     - 5,223
+     - 169.0 MHz
+     - 143.2 MHz
+   * - read holder banks
+     - 3,705
+     - 148
+     - 127
+     - 3,997
+     - 11
+     - 4,763
+     - 164.3 MHz
+     - 146.5 MHz
+   * - issue count split
+     - 3,729
+     - 148
+     - 127
+     - 3,997
+     - 11
+     - 4,787
+     - 177.8 MHz
+     - 155.5 MHz
+   * - after (pointer flags ahead)
+     - 3,773
+     - 148
+     - 127
+     - 4,015
+     - 11
+     - 4,831
+     - 178.4 MHz
+     - 154.9 MHz
+
+In the order they were made:
+
+* The operation store kept 32 pointers of 6 bits in flip-flops, each with its
+  own incrementer, and a subtraction and compare for every endpoint's space
+  flag (176 CCU2C, 654 logic cells for the store alone). The pointers moved
+  into distributed RAM with one lookup for the write and one for the read
+  (see Operation store), 447 cells less. Our first version computed the space
+  and fill flags in the cycle of the event and looked up the
+  written-since-reset flags in the same cycle. It reached only 122.0 MHz on
+  grade 8, through the flag lookup, the subtraction and the compare. We
+  registered the write as it arrives, set the space and fill flags a cycle
+  after the lookup, and for a while dropped the flag of the read pointer,
+  letting each FIFO start from whatever the RAM held. That would leave the
+  pointers unknown in a four-state simulation, so the last step below brought
+  the flag back, looked up a cycle ahead.
+* The landing FIFO held 32 commands of about 190 bits in 96 distributed RAMs
+  with a 2-to-1 select behind each pair. The header fields (143 bits) went
+  into four DP16KD, which removes 72 distributed RAMs and their selects, about
+  140 cells a block. PLAN now forms one command with the fields that every
+  action takes from the operation, and the second command of an operation
+  only changes ``op`` and the record fields, so the two full commands and the
+  select between them at EMIT are gone. Without ``no_rw_check`` on the block
+  RAM, yosys added a bypass for a read of the entry being written, 121 LUT4
+  and a grade 8 path of 5.7 ns. Together 802 cells less.
+* The eight read holders formed a ring, and LOAD selected each of the three
+  words from eight holders. In three banks of three (see In-flight cache and
+  pending writes) LOAD selects from three, and a bank compares the upper
+  address bits once, 460 cells less. The limit of eight outstanding reads
+  went with the ring, since each of the three oldest operations has its own
+  bank.
+* With the other paths shortened, the read count registered for the issue
+  pointer became the worst path on both grades (6.1 ns on grade 8). The
+  counts at the pointer and at the entry after it are now both looked up and
+  ``issue_done`` only picks one, 24 cells more.
+* The read pointer's written-since-reset flag came back, looked up from the
+  endpoint of F0 a cycle before the read, and the write's flags are looked up
+  as the write arrives. No pointer then depends on what the RAM holds after
+  reset, for 44 cells more. The four-state run itself was not made.
+
+We also tried Johnson counters for the per-endpoint slot interlock instead of
+the 4-bit up and down counters. The 8-bit compare of the two counts cost more
+than the counters it replaced (30 LUT4 more), so they stayed.
+
+The top-level cases give the same results as before (25 passed, the seven
+rendezvous cases listed misses) and ``top_latency`` still measures 655 ns. As
+in the first rework, no equivalence check against the earlier RTL was run,
+and no case drives the engine at its full operation rate. The changes keep
+the execute stage's cycle counts, so its throughput is unchanged on paper.
+The space flag now follows a write by three cycles instead of one, which uses
+the two entries that the store keeps back (see Operation store).
+
 Timing of the landing unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -672,6 +904,99 @@ byte mask and took the word feed without ``shift_valid`` (151.3 and 137.0 MHz),
 and one that wrote the byte shifter as an eight-way select per byte (150.4 and
 133.8 MHz, 292 more LUT4). As for
 the other units, the figures move by up to 10% between runs of small changes.
+
+Area of the credit and landing units
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We cut both units by moving per-pool and per-endpoint register arrays into
+distributed RAM. Logic cells count LUT4 as one, CCU2C as two and DPR16X4 as
+six. The figures come from ``make ooc OOC_TOP=credit_unit`` and
+``make ooc OOC_TOP=landing_unit`` (synthesis statistics of the flat netlist,
+Fmax from the nextpnr logs, default seed). Neither unit uses more block RAM
+than before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - FF
+     - Logic cells
+     - Fmax grade 8
+     - Fmax grade 7
+   * - credit unit, before
+     - 3,009
+     - 78
+     - 36
+     - 1,296
+     - 3,381
+     - 146.9 MHz
+     - 131.7 MHz
+   * - credit unit, after
+     - 1,389
+     - 112
+     - 72
+     - 555
+     - 2,045
+     - 162.2 MHz
+     - 143.2 MHz
+   * - landing unit, before
+     - 2,502
+     - 218
+     - 18
+     - 2,084
+     - 3,046
+     - 167.5 MHz
+     - 142.3 MHz
+   * - landing unit, after
+     - 1,746
+     - 98
+     - 53
+     - 1,365
+     - 2,260
+     - 177.7 MHz
+     - 148.6 MHz
+
+In the credit unit the 7-bit return counter of every pool, with its adder and
+the 48-way select of the visit, gave way to the return streams. A stream costs
+two copies of a 16 x 16 RAM (one read at the returning endpoint to count, one
+at the visited pool) and an incrementer. Further cuts:
+
+* The posted-entry pools count from the partition, which removes the granted
+  partition of every endpoint and its comparison.
+* The eager slot vectors moved into the network pools as a class whose returns
+  toggle a bit, and the first pass clears them with the totals.
+* The partition of an odd endpoint is formed as the complement of the split
+  with the carry of the following adder, and one select of the split serves
+  each link.
+* Load flags exist only for the message pools, and the revoke bit is taken
+  from the pool state.
+
+Timing was kept by registering the endpoint numbers of the returns before the
+totals are read, adding up a pool's totals in the visit cycle, ending the
+first pass on the visit of the last pool instead of on the scanner's group,
+and selecting the base class ahead of the adder. The worst grade-8 path runs
+from the work flags through the scanner's candidate select into its group
+register (6.2 ns). The worst grade-7 path runs from the visit registers
+through the count adder and the release comparison into ``release_due``
+(7.0 ns).
+
+In the landing unit the completion records (8 x 64 bits), the event queue and
+the ring pointers moved into distributed RAM. The per-ring pointer registers
+with their own incrementers and compares (120 CCU2C) went with them. The
+ring-full check compares the incremented tail with the head bit by bit,
+without a carry chain, and the add stage reads its pointers on the way in,
+with the add and the take of the same cycle forwarded. The records are read
+into a register a cycle before the word feed takes them. The worst paths on
+both grades are still those from ``shift`` through the byte shifter and the
+word feed (5.6 ns on grade 8, 6.7 ns on grade 7).
+
+A variant that also cleared the block toggles and region heads of
+``landing_blocks`` after reset, instead of guarding every read with a written
+flag, used 120 LUT4 fewer but placed the byte shifter worse (152.7 and
+138.6 MHz on the default seed), so it was backed out.
 
 Verification
 ------------

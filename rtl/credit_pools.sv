@@ -1,58 +1,53 @@
-// Cumulative credit counts of one link, updated in place and reported to its transmitter.
+// Cumulative credit counts of one link, kept as running return totals and reported to its transmitter.
 module credit_pools
   import tme_pkg::*;
 #(
-  parameter int POOLS = 48,
+  parameter int         POOLS          = 48,
+  parameter logic [5:0] STREAMS        = 6'b00_11_01,  // bit 2c+s: class c has return stream s
+  parameter logic [2:0] OFFSET_CLASSES = 3'b010,       // counts kept as an offset, which a load sets
+  parameter logic [2:0] TOGGLE_CLASSES = 3'b100,       // a return toggles bit return_slot instead of counting
   localparam int INDEX = $clog2(POOLS)
 ) (
-  input  logic              clk,
-  input  logic              rst,
+  input  logic                clk,
+  input  logic                rst,
 
-  input  logic [POOLS-1:0]  add_first,
-  input  logic [POOLS-1:0]  add_second,
-  input  logic [POOLS-1:0]  touch,          // report the pool again
-  input  logic [POOLS-1:0]  load,           // take visit_base as the count at the next visit
+  // Class c holds pools 16c to 16c+15, one per endpoint.
+  input  logic [2:0][1:0]      return_valid,    // one credit back to the class's pool of the endpoint
+  input  logic [2:0][1:0][3:0] return_endpoint,
+  input  logic [3:0]           return_slot,
+  input  logic [POOLS-1:0]     mark,            // report the pool at its next visit
+  input  logic [POOLS-1:0]     load,            // take visit_base as the count at the next visit
 
-  output logic              visit_valid,    // the pool below is visited this cycle
-  output logic [INDEX-1:0]  visit_pool,
-  output logic [15:0]       visit_count,    // count after the visit, one cycle after visit_valid
-  input  logic [15:0]       visit_base,
-  input  logic [15:0]       visit_delta,
-  input  logic              visit_revoke,
+  output logic                visit_valid,      // the pool below is visited this cycle
+  output logic [INDEX-1:0]    visit_pool,
+  input  logic [15:0]         visit_base,
+  input  logic                visit_carry,      // add one to the count
+  input  logic                visit_revoke,
+  output logic                visit_at_base,    // the count after the visit, a cycle later, equals its base
 
-  output logic              credit_valid,
-  input  logic              credit_ready,
-  output credit_word_t      credit_word,
+  output logic                credit_valid,
+  input  logic                credit_ready,
+  output credit_word_t        credit_word,
 
-  output logic              settled         // every pool has been loaded since reset
+  output logic                first_pass,       // the pools are being visited once each after reset
+  output logic                settled           // every pool has been loaded since reset
 );
 
   localparam int GROUP      = 8;
   localparam int GROUPS     = (POOLS + GROUP - 1) / GROUP;
   localparam int GROUP_BITS = $clog2(GROUPS);
 
-  // POOL STATE
-  // Returns wait in a 7-bit counter per pool until the pool is visited. A pool with work is
-  // visited within POOLS + GROUPS + 2 cycles, so at two returns a cycle the counter stays
-  // below 128.
-  logic [POOLS-1:0][6:0] pending;
-  logic [POOLS-1:0]      load_pending;
-  logic [POOLS-1:0]      work;           // returns, a load or a report are waiting
-  logic [POOLS-1:0]      visit_hit;      // one-hot copy of visit_pool
-  logic [POOLS-1:0]      commit_hit;
-  logic [15:0]           count [POOLS];
-
-  function automatic logic [6:0] bump(input logic [6:0] value, input logic first, input logic second);
-    logic [6:0] next;
-    logic       carry;
-    next[0] = value[0] ^ first ^ second;
-    carry   = (value[0] & (first | second)) | (first & second);
-    for (int i = 1; i < 7; i++) begin
-      next[i] = value[i] ^ carry;
-      carry   = carry & value[i];
-    end
-    return next;
+  // POOL FLAGS
+  // Only a pool kept as an offset can be loaded.
+  function automatic logic [POOLS-1:0] offset_pools();
+    for (int p = 0; p < POOLS; p++) offset_pools[p] = OFFSET_CLASSES[p / 16];
   endfunction
+
+  localparam logic [POOLS-1:0] LOADABLE = offset_pools();
+
+  logic [POOLS-1:0] load_pending;
+  logic [POOLS-1:0] work;           // a report is waiting
+  logic [POOLS-1:0] visit_hit;      // one-hot copy of visit_pool
 
   // SCANNER
   // The scanner picks, once each, the pools of its group of eight that have work, then
@@ -104,13 +99,11 @@ module credit_pools
   end
 
   // Every pool has work after reset, so the first pass visits each pool once, in order,
-  // and ends when the scanner leaves the last group. Each of those visits is a load, which
-  // spares a load flag in every pool that is never loaded later.
-  logic first_pass;
-
+  // and ends with the visit of the last pool. Its visits clear the return totals and load
+  // every offset.
   always_ff @(posedge clk) begin
-    if (rst)                                                  first_pass <= 1'b1;
-    else if (candidates == '0 && scan_group_hit[GROUPS - 1]) first_pass <= 1'b0;
+    if (rst)                                                   first_pass <= 1'b1;
+    else if (visit_valid && visit_pool == INDEX'(POOLS - 1)) first_pass <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
@@ -134,65 +127,123 @@ module credit_pools
     visit_pool <= INDEX'({scan_group, first_index});
   end
 
-  // VISIT
-  // The visit takes the pool's returns and flags, and samples the base, delta and revoke
-  // flag that the owner looks up by pool number. The count is formed in the next cycle,
-  // which keeps that lookup off the adder. The scanner never picks the pool being visited,
-  // so a pool's count is written before its next visit reads it.
-  logic             commit_valid, commit_load, commit_revoke;
-  logic [INDEX-1:0] commit_pool;
-  logic [6:0]       commit_taken;
-  logic [15:0]      commit_count, commit_base, commit_delta;
+  // RETURN TOTALS
+  // Each stream counts its returns per endpoint in distributed RAM, read back at the visit.
+  // The RAMs have no reset, so the first pass writes every entry to zero. No credit has
+  // been granted before then, so no return can arrive and be lost. A class with a single
+  // pool keeps its total in a register.
+  logic [1:0]            visit_class;
+  logic [3:0]            visit_endpoint;
+  logic [2:0][1:0][15:0] visit_totals;
+  logic [2:0][15:0]      visit_offsets;
+  logic                  commit_valid, commit_load, commit_revoke, commit_offset_write, commit_from_offset;
+  logic [1:0]            commit_class;
+  logic [INDEX-1:0]      commit_pool;
+  logic [15:0]           commit_offset, commit_base, commit_sum;
 
+  assign visit_class    = 2'(visit_pool >> 4);
+  assign visit_endpoint = visit_pool[3:0];
+
+  for (genvar c = 0; c < 3; c++) begin : g_class
+    for (genvar s = 0; s < 2; s++) begin : g_stream
+      if (!STREAMS[2*c+s]) begin : g_none
+        logic unused_stream;
+        assign unused_stream      = ^{return_valid[c][s], return_endpoint[c][s]};
+        assign visit_totals[c][s] = '0;
+
+      end else if (POOLS - 16*c == 1) begin : g_register
+        logic [15:0] total;
+        logic        unused_endpoint;
+
+        assign unused_endpoint = ^return_endpoint[c][s];
+
+        always_ff @(posedge clk) begin
+          if (rst)                     total <= '0;
+          else if (return_valid[c][s]) total <= total + 16'd1;
+        end
+
+        assign visit_totals[c][s] = total;
+
+      end else begin : g_memory
+        logic [15:0] total_memory [16];
+        logic [15:0] total, total_next;
+        logic        clear;
+
+        assign total      = total_memory[return_endpoint[c][s]];
+        assign total_next = TOGGLE_CLASSES[c] ? total ^ (16'd1 << return_slot) : total + 16'd1;
+        assign clear      = first_pass && visit_valid && visit_class == 2'(c);
+
+        always_ff @(posedge clk) begin
+          if (clear)                   total_memory[visit_endpoint]        <= '0;
+          else if (return_valid[c][s]) total_memory[return_endpoint[c][s]] <= total_next;
+        end
+
+        assign visit_totals[c][s] = total_memory[visit_endpoint];
+      end
+    end
+
+    // OFFSETS
+    if (OFFSET_CLASSES[c]) begin : g_offset
+      logic [15:0] offset_memory [16];
+
+      always_ff @(posedge clk) begin
+        if (commit_offset_write && commit_class == 2'(c)) offset_memory[commit_pool[3:0]] <= commit_base - commit_sum;
+      end
+
+      assign visit_offsets[c] = offset_memory[visit_endpoint];
+    end else begin : g_no_offset
+      assign visit_offsets[c] = '0;
+    end
+  end
+
+  logic unused_slot;
+  assign unused_slot = ^return_slot;  // read only by a toggle class
+
+  // VISIT
+  // The visit takes the pool's flags and adds up its class's totals, and samples the base
+  // and revoke flag that the owner looks up by pool number. A class without an offset counts
+  // from its base, which the owner gives as a constant or a plain lookup. The count is formed
+  // in the next cycle. The scanner never picks the pool being visited, so a pool's offset is
+  // written before its next visit reads it.
   always_ff @(posedge clk) begin
-    logic [6:0] taken;
-    logic       taken_load;
-    taken      = '0;
+    logic taken_load;
     taken_load = 1'b0;
-    for (int p = 0; p < POOLS; p++) begin
-      taken      = taken | (pending[p] & {7{visit_hit[p]}});
-      taken_load = taken_load | (load_pending[p] && visit_hit[p]);
-    end
-    if (rst) begin
-      commit_valid <= 1'b0;
-      commit_hit   <= '0;
-    end else begin
-      commit_valid <= visit_valid;
-      commit_hit   <= visit_hit;
-    end
-    commit_pool   <= visit_pool;
-    commit_load   <= taken_load || first_pass;
-    commit_taken  <= taken;
-    commit_count  <= count[visit_pool];
-    commit_base   <= visit_base;
-    commit_delta  <= visit_delta;
-    commit_revoke <= visit_revoke;
+    for (int p = 0; p < POOLS; p++) taken_load = taken_load | (load_pending[p] && visit_hit[p]);
+    if (rst) commit_valid <= 1'b0;
+    else     commit_valid <= visit_valid;
+    commit_pool        <= visit_pool;
+    commit_class       <= visit_class;
+    commit_load        <= taken_load || first_pass;
+    commit_from_offset <= OFFSET_CLASSES[visit_class] && !(taken_load || first_pass);
+    commit_offset      <= visit_offsets[visit_class];
+    commit_base        <= visit_base;
+    commit_revoke      <= visit_revoke;
+    if (first_pass) commit_sum <= '0;
+    else            commit_sum <= visit_totals[visit_class][0] + visit_totals[visit_class][1] + 16'(visit_carry);
   end
 
   // COMMIT
-  logic output_free, refused;
+  logic        output_free, refused;
+  logic [15:0] visit_count;
 
   assign output_free = !credit_valid || credit_ready;
   assign refused     = commit_valid && !output_free;
-  assign visit_count = (commit_load ? commit_base : commit_count) + 16'(commit_taken) + commit_delta;
 
-  always_ff @(posedge clk) begin
-    if (commit_valid) count[commit_pool] <= visit_count;
-  end
+  assign commit_offset_write = commit_valid && commit_load && OFFSET_CLASSES[commit_class];
+  assign visit_count         = commit_offset_write ? commit_base
+                             : (commit_from_offset ? commit_offset : commit_base) + commit_sum;
+  assign visit_at_base       = visit_count == commit_base;
 
-  // A report that finds the output busy leaves the pool's work flag set for the next round.
+  // A report that finds the output busy sets the work flag of every pool. The output refuses
+  // only while the transmitter or the core is held in reset, and every count is sent again
+  // afterwards.
   always_ff @(posedge clk) begin
     if (rst) begin
-      pending      <= '0;
       load_pending <= '0;
       work         <= '1;
     end else begin
-      for (int p = 0; p < POOLS; p++) begin
-        pending[p]      <= bump(visit_hit[p] ? 7'd0 : pending[p], add_first[p], add_second[p]);
-        load_pending[p] <= load[p] || (load_pending[p] && !visit_hit[p]);
-        work[p]         <= add_first[p] || add_second[p] || touch[p] || load[p] || (commit_hit[p] && refused)
-                        || (work[p] && !visit_hit[p]);
-      end
+      load_pending <= LOADABLE & (load | (load_pending & ~visit_hit));
+      work         <= mark | load | {POOLS{refused}} | (work & ~visit_hit);
     end
   end
 

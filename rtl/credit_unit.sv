@@ -43,54 +43,75 @@ module credit_unit
 
   typedef enum logic [1:0] {POOL_OPEN, POOL_REVOKED, POOL_DRAINING, POOL_RELEASED} message_state_t;
 
-  // PARTITIONS
-  logic [ENDPOINTS-1:0][10:0] partition;
+  // RETURNS
+  // Returns are registered on entry, and each pool is marked for a report in the same cycle
+  // as its total is counted. The protocol engine returns for one endpoint at a time, so its
+  // three vectors share one endpoint number, and landing_blocks returns one block a cycle.
+  // The endpoint numbers are formed ahead of the register.
+  function automatic logic [3:0] endpoint_of(input logic [ENDPOINTS-1:0] one_hot);
+    endpoint_of = '0;
+    for (int e = 0; e < ENDPOINTS; e++) if (one_hot[e]) endpoint_of = endpoint_of | 4'(e);
+  endfunction
 
-  always_comb begin
-    for (int u = 0; u < MATCH_UNITS; u++) begin
-      partition[2*u]   = {1'b0, split[u]};
-      partition[2*u+1] = 11'd1024 - {1'b0, split[u]};
+  logic [ENDPOINTS-1:0] buffer_seen, queue_seen, posted_seen, message_seen;
+  logic                 buffer_valid, queue_valid, posted_valid, message_valid;
+  logic [3:0]           buffer_endpoint, engine_endpoint;
+  logic                 drop_seen, control_seen;
+  logic [3:0]           drop_endpoint;
+  op_kind_t             drop_kind;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      buffer_seen   <= '0;
+      queue_seen    <= '0;
+      posted_seen   <= '0;
+      message_seen  <= '0;
+      buffer_valid  <= 1'b0;
+      queue_valid   <= 1'b0;
+      posted_valid  <= 1'b0;
+      message_valid <= 1'b0;
+      drop_seen     <= 1'b0;
+      control_seen  <= 1'b0;
+    end else begin
+      buffer_seen   <= buffer_return;
+      queue_seen    <= return_queue;
+      posted_seen   <= return_posted;
+      message_seen  <= return_message;
+      buffer_valid  <= |buffer_return;
+      queue_valid   <= |return_queue;
+      posted_valid  <= |return_posted;
+      message_valid <= |return_message;
+      drop_seen     <= drop_event_valid;
+      control_seen  <= control_frame_done;
     end
+    buffer_endpoint <= endpoint_of(buffer_return);
+    engine_endpoint <= endpoint_of(return_queue | return_posted | return_message);
+    drop_endpoint   <= drop_event_endpoint;
+    drop_kind       <= op_kind_t'(drop_event_kind);
   end
 
   // DROPPED FRAMES
-  logic [ENDPOINTS-1:0] drop_message, drop_queue, drop_posted;
+  logic                 drop_message_valid, drop_queue_valid, drop_posted_valid;
+  logic [ENDPOINTS-1:0] drop_hit, drop_message, drop_queue, drop_posted;
 
-  always_comb begin
-    drop_message = '0;
-    drop_queue   = '0;
-    drop_posted  = '0;
-    if (drop_event_valid) begin
-      case (op_kind_t'(drop_event_kind))
-        OP_EAGER, OP_RTS: drop_message[drop_event_endpoint] = 1'b1;
-        OP_POST: begin
-          drop_queue[drop_event_endpoint]  = 1'b1;
-          drop_posted[drop_event_endpoint] = 1'b1;
-        end
-        OP_CANCEL: drop_queue[drop_event_endpoint] = 1'b1;
-        default: ;
-      endcase
-    end
-  end
+  assign drop_message_valid = drop_seen && (drop_kind == OP_EAGER || drop_kind == OP_RTS);
+  assign drop_queue_valid   = drop_seen && (drop_kind == OP_POST || drop_kind == OP_CANCEL);
+  assign drop_posted_valid  = drop_seen && drop_kind == OP_POST;
+  assign drop_hit           = ENDPOINTS'(1) << drop_endpoint;
+  assign drop_message       = drop_message_valid ? drop_hit : '0;
+  assign drop_queue         = drop_queue_valid ? drop_hit : '0;
+  assign drop_posted        = drop_posted_valid ? drop_hit : '0;
+
+  // PARTITIONS
+  // The odd endpoint of a unit has 1024 - split entries, which is the complement of the
+  // split plus one. The one goes in as the carry of the adder that takes the partition.
+  function automatic logic [15:0] split_or_complement(input logic [3:0] endpoint);
+    return 16'(split[endpoint[3:1]] ^ {10{endpoint[0]}});
+  endfunction
 
   // EAGER SLOT VECTORS
-  // The vectors live in distributed RAM, which has no reset, so a vector reads as zero
-  // until its endpoint returns a slot after reset.
-  logic [EAGER_SLOTS-1:0] slot_memory [ENDPOINTS];
-  logic [ENDPOINTS-1:0]   slot_written;
-  logic [EAGER_SLOTS-1:0] slot_vector;
-  logic [ENDPOINTS-1:0]   slot_changed;
-
-  assign slot_vector = slot_written[slot_return_endpoint] ? slot_memory[slot_return_endpoint] : '0;
-
-  always_ff @(posedge clk) begin
-    if (slot_return_valid) slot_memory[slot_return_endpoint] <= slot_vector ^ (EAGER_SLOTS'(1) << slot_return_slot);
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) slot_written <= '0;
-    else if (slot_return_valid) slot_written[slot_return_endpoint] <= 1'b1;
-  end
+  // The vectors are kept by the network pools, where a slot return toggles its bit.
+  logic [ENDPOINTS-1:0] slot_changed;
 
   always_comb begin
     slot_changed = '0;
@@ -99,12 +120,11 @@ module credit_unit
 
   // MESSAGE POOLS
   // A disabled endpoint's pool is revoked. The peer answers with its total sent, and the pool
-  // counts as released once every one of those messages has come back as a credit.
+  // counts as released once every one of those messages has come back as a credit. The
+  // revoke bit is set in every state but open.
   message_state_t [ENDPOINTS-1:0] message_state;
-  logic [ENDPOINTS-1:0]           revoke;
   logic [15:0]                    released_memory [ENDPOINTS];  // total sent, from the release
-  logic [ENDPOINTS-1:0]           released_written;
-  logic [15:0]                    released_total, release_base;
+  logic [15:0]                    released_total;
   logic                           release_check, release_due;
   logic [3:0]                     release_endpoint;
   logic [ENDPOINTS-1:0]           enable_seen;
@@ -113,9 +133,8 @@ module credit_unit
 
   logic                       net_visit_valid;
   logic [5:0]                 net_visit_pool;
-  logic [15:0]                net_visit_count;
   logic [15:0]                net_visit_base;
-  logic                       net_visit_revoke;
+  logic                       net_visit_revoke, net_visit_at_base, net_first_pass;
 
   logic       peer_release, release_taken;
   logic [3:0] peer_endpoint;
@@ -124,15 +143,12 @@ module credit_unit
   assign peer_release  = net_peer_credit_valid && net_peer_credit_word.release_
                       && net_peer_credit_word.pool[7:4] == POOL_NET_MESSAGE[7:4];
   assign peer_endpoint = net_peer_credit_word.pool[3:0];
-  assign release_taken = peer_release && message_state[peer_endpoint] == POOL_REVOKED
-                      && enable_seen[peer_endpoint] == endpoint_enable[peer_endpoint];
+  assign release_taken = peer_release && message_state[peer_endpoint] == POOL_REVOKED;
   assign release_touch = release_taken ? ENDPOINTS'(1) << peer_endpoint : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       message_state    <= {ENDPOINTS{POOL_REVOKED}};
-      revoke           <= '1;
-      released_written <= '0;
       enable_seen      <= '0;
       message_touch    <= '0;
       message_load     <= '0;
@@ -143,16 +159,13 @@ module credit_unit
         message_load[e]  <= 1'b0;
         if (enable_seen[e] && !endpoint_enable[e]) begin
           message_state[e] <= POOL_REVOKED;
-          revoke[e]        <= 1'b1;
           message_touch[e] <= 1'b1;
         end else if (!enable_seen[e] && endpoint_enable[e]) begin
           message_state[e] <= POOL_OPEN;
-          revoke[e]        <= 1'b0;
           if (message_state[e] == POOL_RELEASED) message_load[e] <= 1'b1;
           else message_touch[e] <= 1'b1;
         end else if (release_taken && peer_endpoint == 4'(e)) begin
-          message_state[e]    <= POOL_DRAINING;
-          released_written[e] <= 1'b1;
+          message_state[e] <= POOL_DRAINING;
         end else if (release_due && release_endpoint == 4'(e) && message_state[e] == POOL_DRAINING) begin
           message_state[e] <= POOL_RELEASED;
         end
@@ -186,111 +199,94 @@ module credit_unit
     end else begin
       release_check <= net_visit_valid && net_visit_pool[5:4] == 2'd1
                     && message_state[net_visit_pool[3:0]] == POOL_DRAINING;
-      release_due   <= release_check && net_visit_count == release_base;
+      release_due   <= release_check && net_visit_at_base;
     end
     release_check_endpoint <= net_visit_pool[3:0];
     release_endpoint       <= release_check_endpoint;
-    release_base           <= net_visit_base;
   end
 
+  // The classes are selected ahead of the adder, which then feeds the visit register
+  // directly. The released total is unknown until the first release, and the first pass
+  // loads the message pools with the partition alone.
   always_comb begin
-    logic [3:0] e;
-    e = net_visit_pool[3:0];
-    released_total = released_written[e] ? released_memory[e] : 16'd0;
+    logic [3:0]  e;
+    logic        message_class;
+    logic [15:0] partition_part;
+    e              = net_visit_pool[3:0];
+    message_class  = net_visit_pool[5:4] == 2'd1;
+    released_total = net_first_pass ? 16'd0 : released_memory[e];
+    partition_part = message_class ? split_or_complement(e) : 16'd0;
     case (net_visit_pool[5:4])
       2'd0:    net_visit_base = 16'(REGION_BLOCKS);
-      2'd1:    net_visit_base = released_total + 16'(partition[e]);
-      default: net_visit_base = slot_written[e] ? slot_memory[e] : 16'd0;
+      2'd1:    net_visit_base = released_total;
+      default: net_visit_base = 16'd0;
     endcase
-    net_visit_revoke = net_visit_pool[5:4] == 2'd1 && revoke[e];
+    net_visit_base   = net_visit_base + partition_part + 16'(message_class && e[0]);
+    net_visit_revoke = message_class && message_state[e] != POOL_OPEN;
   end
 
-  credit_pools #(.POOLS(NET_POOLS)) u_net_pools (
-    .clk          (clk),
-    .rst          (rst),
-    .add_first    ({16'd0, return_message, buffer_return}),
-    .add_second   ({16'd0, drop_message, 16'd0}),
-    .touch        ({16'd0, message_touch | release_touch, 16'd0}),
-    .load         ({slot_changed, message_load, 16'd0}),
-    .visit_valid  (net_visit_valid),
-    .visit_pool   (net_visit_pool),
-    .visit_count  (net_visit_count),
-    .visit_base   (net_visit_base),
-    .visit_delta  (16'd0),
-    .visit_revoke (net_visit_revoke),
-    .credit_valid (net_credit_valid),
-    .credit_ready (net_credit_ready),
-    .credit_word  (net_credit_word),
-    .settled      (net_settled)
+  credit_pools #(.POOLS(NET_POOLS), .STREAMS(6'b01_11_01), .OFFSET_CLASSES(3'b010), .TOGGLE_CLASSES(3'b100)) u_net_pools (
+    .clk             (clk),
+    .rst             (rst),
+    .return_valid    ({1'b0, slot_return_valid, drop_message_valid, message_valid, 1'b0, buffer_valid}),
+    .return_endpoint ({4'd0, slot_return_endpoint, drop_endpoint, engine_endpoint, 4'd0, buffer_endpoint}),
+    .return_slot     (slot_return_slot),
+    .mark            ({slot_changed, message_seen | drop_message | message_touch | release_touch, buffer_seen}),
+    .load            ({16'd0, message_load, 16'd0}),
+    .visit_valid     (net_visit_valid),
+    .visit_pool      (net_visit_pool),
+    .visit_base      (net_visit_base),
+    .visit_carry     (1'b0),
+    .visit_revoke    (net_visit_revoke),
+    .visit_at_base   (net_visit_at_base),
+    .credit_valid    (net_credit_valid),
+    .credit_ready    (net_credit_ready),
+    .credit_word     (net_credit_word),
+    .first_pass      (net_first_pass),
+    .settled         (net_settled)
   );
 
   // HOST POOLS
-  // The host bridge sends no release. A split change moves each posted pool by the difference
-  // of its partition, and only once the endpoint is enabled again, which is also when the
-  // network message pool takes its new size. Both endpoints are empty at that time.
-  // Host pools are loaded only in the first pass after reset, which visits every pool
-  // before any resize can, so a posted pool always loads the reset grant.
-  localparam logic [10:0] POSTED_START = 11'd512;
-
-  logic [ENDPOINTS-1:0][10:0] posted_granted;
-  logic [ENDPOINTS-1:0]       posted_resize;
-  logic                       host_visit_valid;
-  logic [5:0]                 host_visit_pool;
-  logic [15:0]                host_visit_base, host_visit_delta, host_visit_count;
-  logic                       host_visit_resize;
-
-  // The resize flags are registered for timing. A pool is never visited in two cycles in
-  // a row, so a flag has caught up with posted_granted by the pool's next visit.
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENDPOINTS; e++)
-      posted_resize[e] <= endpoint_enable[e] && posted_granted[e] != partition[e];
-  end
+  // The host bridge sends no release. A posted pool counts from the endpoint's partition,
+  // so a split change moves it by the difference. Both endpoints are empty whenever the
+  // split changes, and the pool is reported again whenever its endpoint is enabled or
+  // disabled.
+  logic        host_visit_valid, host_visit_at_base, host_first_pass;
+  logic [5:0]  host_visit_pool;
+  logic [15:0] host_visit_base;
 
   always_comb begin
-    logic [3:0] e;
-    e = host_visit_pool[3:0];
-    host_visit_delta  = 16'd0;
-    host_visit_resize = host_visit_pool[5:4] == 2'd1 && posted_resize[e];
     case (host_visit_pool[5:4])
-      2'd0: host_visit_base = 16'(HOST_QUEUE_CREDITS);
-      2'd1: begin
-        host_visit_base = 16'(POSTED_START);
-        if (host_visit_resize) host_visit_delta = 16'(partition[e]) - 16'(posted_granted[e]);
-      end
+      2'd0:    host_visit_base = 16'(HOST_QUEUE_CREDITS);
+      2'd1:    host_visit_base = split_or_complement(host_visit_pool[3:0]);
       default: host_visit_base = 16'(HOST_CONTROL_CREDITS);
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      posted_granted <= {ENDPOINTS{POSTED_START}};
-    end else if (host_visit_valid && host_visit_resize) begin
-      posted_granted[host_visit_pool[3:0]] <= partition[host_visit_pool[3:0]];
-    end
-  end
-
-  credit_pools #(.POOLS(HOST_POOLS)) u_host_pools (
-    .clk          (clk),
-    .rst          (rst),
-    .add_first    ({control_frame_done, return_posted, return_queue}),
-    .add_second   ({1'b0, drop_posted, drop_queue}),
-    .touch        ({1'b0, posted_resize, 16'd0}),
-    .load         ('0),
-    .visit_valid  (host_visit_valid),
-    .visit_pool   (host_visit_pool),
-    .visit_count  (host_visit_count),
-    .visit_base   (host_visit_base),
-    .visit_delta  (host_visit_delta),
-    .visit_revoke (1'b0),
-    .credit_valid (host_credit_valid),
-    .credit_ready (host_credit_ready),
-    .credit_word  (host_credit_word),
-    .settled      (host_settled)
+  credit_pools #(.POOLS(HOST_POOLS), .STREAMS(6'b01_11_11), .OFFSET_CLASSES(3'b000), .TOGGLE_CLASSES(3'b000)) u_host_pools (
+    .clk             (clk),
+    .rst             (rst),
+    .return_valid    ({1'b0, control_seen, drop_posted_valid, posted_valid, drop_queue_valid, queue_valid}),
+    .return_endpoint ({8'd0, drop_endpoint, engine_endpoint, drop_endpoint, engine_endpoint}),
+    .return_slot     (4'd0),
+    .mark            ({control_seen, posted_seen | drop_posted | message_touch | message_load, queue_seen | drop_queue}),
+    .load            ('0),
+    .visit_valid     (host_visit_valid),
+    .visit_pool      (host_visit_pool),
+    .visit_base      (host_visit_base),
+    .visit_carry     (host_visit_pool[5:4] == 2'd1 && host_visit_pool[0]),
+    .visit_revoke    (1'b0),
+    .visit_at_base   (host_visit_at_base),
+    .credit_valid    (host_credit_valid),
+    .credit_ready    (host_credit_ready),
+    .credit_word     (host_credit_word),
+    .first_pass      (host_first_pass),
+    .settled         (host_settled)
   );
 
   assign settled = net_settled && host_settled;
 
   logic unused_fields;
-  assign unused_fields = ^{host_visit_count, net_peer_credit_word.revoke, net_peer_credit_word.reserved};
+  assign unused_fields = ^{host_visit_valid, host_visit_at_base, host_first_pass, net_peer_credit_word.revoke, net_peer_credit_word.reserved};
 
 endmodule

@@ -153,7 +153,7 @@ module landing_unit
   // EVENT QUEUE
   localparam int EVENT_DEPTH = 4;
 
-  logic [EVENT_DEPTH-1:0][43:0] event_queue;
+  logic [43:0] event_memory [EVENT_DEPTH];
   logic [2:0]  event_head, event_tail;
   logic        event_empty, event_full, event_take;
   logic [43:0] event_next;
@@ -162,7 +162,7 @@ module landing_unit
 
   // Ready leaves room for the event that is already on its way from the classifier.
   assign event_ready = (event_tail - event_head) < 3'(EVENT_DEPTH - 1);
-  assign event_next  = event_queue[event_head[1:0]];
+  assign event_next  = event_memory[event_head[1:0]];
 
   // The empty flag is kept from the next pointers, so the job choice reads a flop.
   logic [2:0] event_head_next, event_tail_next;
@@ -178,15 +178,20 @@ module landing_unit
       event_lost  <= 1'b0;
     end else begin
       event_lost <= event_valid && event_full;
-      if (event_valid && !event_full) event_queue[event_tail[1:0]] <= {event_code, event_endpoint, event_data};
       event_tail  <= event_tail_next;
       event_head  <= event_head_next;
       event_empty <= event_head_next == event_tail_next;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (event_valid && !event_full) event_memory[event_tail[1:0]] <= {event_code, event_endpoint, event_data};
+  end
+
   // COMPLETION RECORDS
-  logic [RECORDS-1:0][63:0]  records;
+  logic [63:0]               record_memory [RECORDS];
+  logic [63:0]               record_word;
+  logic [2:0]                record_read, record_read_next;
   logic [3:0]                record_count;
   logic [ENDPOINTS-1:0]      record_endpoints;
   logic [5:0]                record_wait;
@@ -370,8 +375,8 @@ module landing_unit
       BODY: begin
         if (job == JOB_COMPLETE) begin
           feed_count = 2'd2;
-          feed_word0 = records[0][63:32];
-          feed_word1 = records[0][31:0];
+          feed_word0 = record_word[63:32];
+          feed_word1 = record_word[31:0];
         end else if (shift_valid) begin
           // An odd word count leaves the second word of the last pair zero, which is the CRC slot.
           feed_count = 2'd2;
@@ -489,16 +494,23 @@ module landing_unit
     end
   end
 
-  // Records shift out one per cycle while the COMPLETE body is written. The next free slot
-  // is written whenever a COMPLETE command waits, even in a cycle that flushes instead,
-  // because slots from record_count up are never sent and a full store is never written.
+  // Records are read out one per cycle while the COMPLETE body is written, each a cycle
+  // ahead into a register. The next free slot is written whenever a COMPLETE command waits,
+  // even in a cycle that flushes instead, because slots from record_count up are never sent
+  // and a full store is never written. Writes happen only while idle, so a read never meets
+  // a write.
   logic record_slot_write;
 
   assign record_slot_write = state == IDLE && command_valid && command.op == LAND_COMPLETE && !record_count[3];
+  assign record_read_next  = (state == BODY) ? record_read + 3'd1 : 3'd0;
 
   always_ff @(posedge clk) begin
-    if (record_slot_write) records[record_count[2:0]] <= record_new;
-    else if (state == BODY && job == JOB_COMPLETE) records[RECORDS-2:0] <= records[RECORDS-1:1];
+    if (record_slot_write) record_memory[record_count[2:0]] <= record_new;
+  end
+
+  always_ff @(posedge clk) begin
+    record_read <= record_read_next;
+    record_word <= record_memory[record_read_next];
   end
 
   // WORD ALIGNMENT
