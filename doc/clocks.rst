@@ -180,8 +180,9 @@ works:
 
 * For ``cdc_sync`` and ``cdc_pulse`` the source register must reach the first
   stage within one destination period (8 ns).
-* The published value of a ``cdc_gray`` steps one count a source cycle, so at
-  most one bit changes a cycle. Every bit must reach the first stage within
+* The published value of a ``cdc_gray``, and each count that is Gray coded in
+  its source domain ahead of a ``cdc_sync``, steps one count a source cycle, so
+  at most one bit changes a cycle. Every bit must reach the first stage within
   one source period (8 ns), which keeps the skew across the bus below one
   period.
 * A FIFO entry (``cdc_fifo``, ``link_commit_fifo``) is written two source
@@ -277,10 +278,10 @@ been measured yet.
      - 8 ns pointers, 16 ns data
      - not yet measured
    * - ``rx_sclk``
-     - each link: ``core_clk``
+     - ``core_clk`` (network)
      - peer credit words, 32 x 32
-     - ``link_commit_fifo`` ``u_peer_credit``
-     - 8 ns pointers, 16 ns data
+     - ``link_commit_fifo`` ``g_peer_credit.u_peer_credit`` in block RAM
+     - 8 ns pointers, array only
      - not yet measured
    * - ``rx_sclk``
      - ``core_clk`` (network)
@@ -291,7 +292,7 @@ been measured yet.
    * - ``rx_sclk``
      - ``core_clk`` (network)
      - ``payload_done``, 10 bits
-     - ``cdc_gray`` ``g_rxbuf.u_payload_done``
+     - Gray register ``payload_done_gray``, ``cdc_sync`` ``g_rxbuf.u_payload_done``
      - 8 ns
      - not yet measured
    * - ``rx_sclk``
@@ -351,13 +352,13 @@ been measured yet.
    * - ``tx_sclk``
      - each link: ``core_clk``
      - retrain count, 16 bits
-     - ``cdc_gray`` ``u_retrains``
+     - Gray register ``retrains_gray``, ``cdc_sync`` ``u_retrains``
      - 8 ns
      - not yet measured
    * - ``rx_sclk``
      - each link: ``core_clk``
      - CRC error count, 16 bits
-     - ``cdc_gray`` ``u_crc_errors``
+     - Gray register ``crc_errors_gray``, ``cdc_sync`` ``u_crc_errors``
      - 8 ns
      - not yet measured
    * - ``tx_sclk``
@@ -373,8 +374,13 @@ been measured yet.
      - 8 ns
      - not yet measured
 
-Each ``cdc_fifo`` and ``link_commit_fifo`` contains two ``cdc_gray``
-instances, one for each pointer, and both pointers follow the bounds above.
+Each ``link_commit_fifo`` contains two ``cdc_gray`` instances and each
+``cdc_fifo`` two ``cdc_sync`` instances on its own Gray pointers, one for each
+pointer, and both pointers follow the bounds above. A ``cdc_fifo`` holds its
+write pointer for two write cycles after the entry is written before it
+crosses. The ``payload_done`` count steps by at most one a cycle, also at a
+flush, which moves it to the receive index, at most one frame ahead. The host
+link has no peer credit FIFO, because the host bridge grants no credits.
 Two ``cdc_pulse`` pulses closer than three destination cycles merge into one.
 The retrain request and the retrain trigger are single events, and the
 receiver restart is sent once a training, so a merge only drops a duplicate.

@@ -29,6 +29,13 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
   localparam int CREDIT_DEPTH  = 32;
   localparam int HOLD_STRETCH  = 32;
 
+  // Counters that step by at most one a cycle cross as Gray codes, decoded here.
+  function automatic logic [15:0] binary_of(input logic [15:0] gray);
+    binary_of[15] = gray[15];
+    for (int bit_index = 14; bit_index >= 0; bit_index--)
+      binary_of[bit_index] = binary_of[bit_index + 1] ^ gray[bit_index];
+  endfunction
+
   // RESETS
   logic rx_sclk, rx_rst;
   logic core_link_rst;
@@ -137,17 +144,40 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
   assign hdr_valid = hdr_fifo_valid && !core_closed && !core_paused;
 
   // PEER CREDIT REPORTS
-  logic peer_credit_fifo_valid;
+  // The block RAM output is registered once more on the core side, so that its
+  // clock-to-out does not reach the credit logic in the core. The host bridge
+  // is granted credits but grants none, so the host link passes no credit
+  // words on.
+  if (NETWORK) begin : g_peer_credit
+    logic         fifo_valid, word_valid;
+    credit_word_t fifo_word;
 
-  link_commit_fifo #(.WIDTH(32), .DEPTH(CREDIT_DEPTH)) u_peer_credit (
-    .write_clk(rx_sclk), .write_rst(rx_rst),
-    .write(peer_credit_write), .write_offset(peer_credit_offset), .write_data(peer_credit_data),
-    .commit(peer_credit_commit), .commit_count(peer_credit_count), .room(peer_credit_room),
-    .read_clk(core_clk), .read_rst(core_link_rst), .read_drain(core_closed),
-    .read_valid(peer_credit_fifo_valid), .read_ready(1'b1), .read_data(peer_credit_word)
-  );
+    link_commit_fifo #(.WIDTH(32), .DEPTH(CREDIT_DEPTH), .RAM_STYLE("block")) u_peer_credit (
+      .write_clk(rx_sclk), .write_rst(rx_rst),
+      .write(peer_credit_write), .write_offset(peer_credit_offset), .write_data(peer_credit_data),
+      .commit(peer_credit_commit), .commit_count(peer_credit_count), .room(peer_credit_room),
+      .read_clk(core_clk), .read_rst(core_link_rst), .read_drain(core_closed),
+      .read_valid(fifo_valid), .read_ready(1'b1), .read_data(fifo_word)
+    );
 
-  assign peer_credit_valid = peer_credit_fifo_valid && !core_closed;
+    always_ff @(posedge core_clk) begin
+      if (core_link_rst)
+        word_valid <= 1'b0;
+      else
+        word_valid <= fifo_valid && !core_closed;
+      peer_credit_word <= fifo_word;
+    end
+
+    assign peer_credit_valid = word_valid && !core_closed;
+  end else begin : g_no_peer_credit
+    logic unused_credit;
+
+    assign unused_credit     = ^{peer_credit_write, peer_credit_offset, peer_credit_data, peer_credit_commit,
+                                 peer_credit_count};
+    assign peer_credit_room  = ($clog2(CREDIT_DEPTH) + 1)'(CREDIT_DEPTH);
+    assign peer_credit_valid = 1'b0;
+    assign peer_credit_word  = '0;
+  end
 
   // RECEIVE BUFFER
   if (NETWORK) begin : g_rxbuf
@@ -156,10 +186,19 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
       .read_clk(core_clk), .read_address(rxbuf_read_address), .read_data(rxbuf_read_data)
     );
 
-    cdc_gray #(.WIDTH(10)) u_payload_done (
-      .source_clk(rx_sclk), .source_rst(rx_rst), .source_count(payload_done_rx),
-      .destination_clk(core_clk), .destination_rst(core_link_rst), .destination_count(payload_done)
+    // A flush moves payload_done to the receive index, which is at most one
+    // frame ahead, so this count also steps by at most one.
+    logic [9:0] payload_done_gray, payload_done_synced;
+
+    always_ff @(posedge rx_sclk)
+      payload_done_gray <= payload_done_rx ^ (payload_done_rx >> 1);
+
+    cdc_sync #(.WIDTH(10)) u_payload_done (
+      .clk(core_clk), .rst(core_link_rst), .source(payload_done_gray), .synced(payload_done_synced)
     );
+
+    always_ff @(posedge core_clk)
+      payload_done <= core_link_rst ? '0 : 10'(binary_of(16'(payload_done_synced)));
   end else begin : g_no_rxbuf
     logic unused_buffer;
 
@@ -312,15 +351,26 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
     .destination_clk(core_clk), .destination_rst(core_counts_rst), .destination_count(frames_acknowledged)
   );
 
-  cdc_gray #(.WIDTH(16)) u_retrains (
-    .source_clk(tx_sclk), .source_rst(tx_link_reset), .source_count(retrains_tx),
-    .destination_clk(core_clk), .destination_rst(core_link_rst), .destination_count(retrains)
-  );
+  logic [15:0] retrains_gray, retrains_synced, crc_errors_gray, crc_errors_synced;
 
-  cdc_gray #(.WIDTH(16)) u_crc_errors (
-    .source_clk(rx_sclk), .source_rst(rx_rst), .source_count(crc_errors_rx),
-    .destination_clk(core_clk), .destination_rst(core_link_rst), .destination_count(crc_errors)
-  );
+  always_ff @(posedge tx_sclk)
+    retrains_gray <= retrains_tx ^ (retrains_tx >> 1);
+
+  always_ff @(posedge rx_sclk)
+    crc_errors_gray <= crc_errors_rx ^ (crc_errors_rx >> 1);
+
+  cdc_sync #(.WIDTH(16)) u_retrains (.clk(core_clk), .rst(core_link_rst), .source(retrains_gray), .synced(retrains_synced));
+  cdc_sync #(.WIDTH(16)) u_crc_errors (.clk(core_clk), .rst(core_link_rst), .source(crc_errors_gray), .synced(crc_errors_synced));
+
+  always_ff @(posedge core_clk) begin
+    if (core_link_rst) begin
+      retrains   <= '0;
+      crc_errors <= '0;
+    end else begin
+      retrains   <= binary_of(retrains_synced);
+      crc_errors <= binary_of(crc_errors_synced);
+    end
+  end
 
   cdc_sync u_link_up (.clk(core_clk), .rst(core_link_rst), .source(link_up_tx), .synced(link_up));
 

@@ -1,7 +1,10 @@
 // Asynchronous FIFO whose writer places a frame's entries first and publishes them on commit.
 module link_commit_fifo #(
   parameter int WIDTH = 36,
-  parameter int DEPTH = 64
+  parameter int DEPTH = 64,
+  /* verilator lint_off UNUSEDPARAM */
+  parameter     RAM_STYLE = "auto"   // read by synthesis only
+  /* verilator lint_on UNUSEDPARAM */
 ) (
   input  logic                      write_clk,
   input  logic                      write_rst,
@@ -22,14 +25,15 @@ module link_commit_fifo #(
 
   localparam int ADDRESS_BITS = $clog2(DEPTH);
 
-  logic [WIDTH-1:0] memory [DEPTH];
+  (* ram_style = RAM_STYLE *) logic [WIDTH-1:0] memory [DEPTH];
 
   // WRITE SIDE
   // Entries past the committed pointer are invisible to the reader, so a
   // frame that fails its check is dropped by not committing it.
   logic [ADDRESS_BITS:0] committed, read_pointer_synced;
 
-  assign room = (ADDRESS_BITS + 1)'(DEPTH) - (committed - read_pointer_synced);
+  // DEPTH is a power of two, so adding it to the read pointer flips its top bit.
+  assign room = {~read_pointer_synced[ADDRESS_BITS], read_pointer_synced[ADDRESS_BITS-1:0]} - committed;
 
   always_ff @(posedge write_clk) begin
     if (write_rst)

@@ -78,7 +78,8 @@ module link_lanes_rx (
   logic               move_phase;
 
   logic [LANES-1:0][6:0] good_count;
-  logic [LANES-1:0][6:0] run_start, run_length, best_start, best_length, moves_left;
+  logic [LANES-1:0][6:0] run_start, run_length, best_start, best_length, center;
+  logic [LANES-1:0]      centered;
 
   logic [LANES-1:0][2:0] train_run;
   logic [LANES-1:0]      marker_seen;
@@ -112,7 +113,8 @@ module link_lanes_rx (
       run_length      <= '0;
       best_start      <= '0;
       best_length     <= '0;
-      moves_left      <= '0;
+      center          <= '0;
+      centered        <= '0;
       train_run       <= '0;
       marker_seen     <= '0;
       arrival         <= '0;
@@ -157,18 +159,20 @@ module link_lanes_rx (
           end
         end
 
+        // A run starts at the tap after the last bad one. A run grows by one a
+        // tap, so it passes the best run exactly when their lengths are equal,
+        // and a run of all 128 taps keeps the length 127.
         S_STEP_UP: begin
           for (int lane = 0; lane < LANES; lane++) begin
             if (eye_good[lane]) begin
-              if (run_length[lane] == '0)
-                run_start[lane] <= tap;
               run_length[lane] <= run_length[lane] + 1'b1;
-              if (run_length[lane] + 1'b1 > best_length[lane]) begin
+              if (run_length[lane] == best_length[lane] && run_length[lane] != 7'(LAST_TAP)) begin
                 best_length[lane] <= run_length[lane] + 1'b1;
-                best_start[lane]  <= (run_length[lane] == '0) ? tap : run_start[lane];
+                best_start[lane]  <= run_start[lane];
               end
             end else begin
               run_length[lane] <= '0;
+              run_start[lane]  <= tap + 1'b1;
             end
           end
           if (tap == 7'(LAST_TAP)) begin
@@ -181,22 +185,30 @@ module link_lanes_rx (
         end
 
         // walk each lane back to the middle of its widest eye
+        // Every lane still moving sits at the shared tap, so a lane stops
+        // where the tap count meets its centre.
         S_CENTER: begin
           delay_direction <= '1;
           move_phase      <= ~move_phase;
           if (!move_phase) begin
             if (timer == '0) begin
               for (int lane = 0; lane < LANES; lane++)
-                moves_left[lane] <= 7'(LAST_TAP) - (best_start[lane] + (best_length[lane] >> 1));
-              timer <= 7'd1;
+                center[lane] <= best_start[lane] + (best_length[lane] >> 1);
+              centered <= '0;
+              timer    <= 7'd1;
             end else begin
+              tap <= tap - 1'b1;
               for (int lane = 0; lane < LANES; lane++)
-                if (moves_left[lane] != '0 && !delay_limit[lane]) begin
+                if (tap == center[lane])
+                  centered[lane] <= 1'b1;
+                else if (!centered[lane] && !delay_limit[lane])
                   delay_move[lane] <= 1'b1;
-                  moves_left[lane] <= moves_left[lane] - 1'b1;
-                end
             end
-          end else if (timer != '0 && (moves_left == '0 || &delay_limit)) begin
+          end else if (timer != '0 && (&centered || &delay_limit)) begin
+            // The count goes back to the last tap, where the sweep left it, so
+            // a search that fails later does not sweep again. Its next pass
+            // measures tap 0 only and leaves every lane there.
+            tap    <= 7'(LAST_TAP);
             timer  <= '0;
             rounds <= '0;
             state  <= (&eye_found) ? S_ALIGN_SETTLE : S_LOAD;
@@ -309,12 +321,21 @@ module link_lanes_rx (
   endfunction
 
   // DESKEW DELAY LINES
-  logic [LANES-1:0][3:0][3:0] history;
+  // The delay is built from an optional one-word stage and an optional
+  // two-word stage, which needs a 2:1 select per bit in each instead of a 4:1
+  // select at the end.
+  logic [LANES-1:0][3:0] single_delay, after_single;
+  logic [LANES-1:0][1:0][3:0] double_delay;
+
+  always_comb
+    for (int lane = 0; lane < LANES; lane++)
+      after_single[lane] = skew[lane][0] ? single_delay[lane] : nibble[lane];
 
   always_ff @(posedge rx_sclk) begin
     for (int lane = 0; lane < LANES; lane++) begin
-      history[lane] <= {history[lane][2:0], nibble[lane]};
-      word[4*lane +: 4] <= (skew[lane] == 2'd0) ? nibble[lane] : history[lane][skew[lane] - 1'b1];
+      single_delay[lane] <= nibble[lane];
+      double_delay[lane] <= {double_delay[lane][0], after_single[lane]};
+      word[4*lane +: 4]  <= skew[lane][1] ? double_delay[lane][1] : after_single[lane];
     end
   end
 

@@ -79,90 +79,142 @@ module link_tx import tme_pkg::*; #(
   // CREDIT TABLE
   // Pools to report wait in a queue, each pool at most once, and the pools seen
   // so far are kept in a list that keepalive frames walk round. A report is
-  // written to the table at once and queued a cycle later.
-  (* ram_style = "distributed" *) logic [31:0] credit_table [64];   // a block RAM here is too slow on grade 7
-  logic [5:0]  dirty_queue  [64];
-  logic [5:0]  present_list [64];
-  logic [63:0] credit_present, credit_dirty;
-  logic [6:0]  dirty_head, dirty_tail, present_count;
-  logic [5:0]  refresh_index, present_last, credit_pick, arriving_pool, queued_pool;
-  logic        credit_due;   // the queue holds a pool
-  logic [6:0]  dirty_count;
-  logic        credit_slot, credit_take, push_dirty, push_present;
-  logic        queued_valid, queued_new, queued_dirty;
-  logic        clear_pending;
-  logic [5:0]  cleared_pool;
+  // written to the table at once and queued a cycle later. The pool number is
+  // the table index and reserved bits go out as zero, so the table keeps the
+  // other fields only.
+  typedef struct packed {
+    logic [1:0]  pool_high;
+    logic        revoke;
+    logic        release_;
+    logic [15:0] count;
+  } credit_entry_t;
 
+  typedef struct packed {
+    logic       parity;     // the pool's push flag after this push
+    logic [5:0] pool;
+  } queue_entry_t;
+
+  (* ram_style = "distributed" *) credit_entry_t credit_table [64];   // a block RAM here is too slow on grade 7
+  queue_entry_t dirty_queue  [64];
+  logic [5:0]   present_list [64];
+  logic [6:0]   dirty_head, dirty_tail, present_count;
+  logic [5:0]   refresh_index, credit_pick, arriving_pool, queued_pool;
+  logic         credit_due;   // the queue holds a pool
+  logic         credit_slot, credit_take, push_dirty, push_present;
+  logic         queued_valid, queued_new, queued_dirty, queued_parity;
+  logic         clear_pending, cleared_parity;
+  logic [5:0]   cleared_pool;
+  queue_entry_t queue_head;
+
+  logic unused_reserved;
+
+  assign unused_reserved = ^credit_word.reserved;
   assign credit_ready  = !clear && !frozen;
   assign credit_take   = credit_valid && credit_ready;
   assign arriving_pool = credit_word.pool[5:0];
-  assign credit_pick   = credit_due ? dirty_queue[dirty_head[5:0]] : present_list[refresh_index];
+  assign queue_head    = dirty_queue[dirty_head[5:0]];
+  assign credit_pick   = credit_due ? queue_head.pool : present_list[refresh_index];
   assign push_present  = queued_valid && queued_new;
   assign push_dirty    = queued_valid && queued_dirty;
 
   always_ff @(posedge clk) begin
     if (credit_take)
-      credit_table[arriving_pool] <= credit_word;
+      credit_table[arriving_pool] <= '{pool_high: credit_word.pool[7:6], revoke: credit_word.revoke,
+                                       release_: credit_word.release_, count: credit_word.count};
     if (push_dirty)
-      dirty_queue[dirty_tail[5:0]] <= queued_pool;
+      dirty_queue[dirty_tail[5:0]] <= '{parity: !queued_parity, pool: queued_pool};
     if (push_present)
       present_list[present_count[5:0]] <= queued_pool;
+  end
+
+  // POOL FLAGS
+  // The flags are 64-entry distributed RAMs in four banks of 16, so that the
+  // banks can be cleared together in 16 cycles while clear is asserted, which
+  // lasts longer than that. A pool is queued while its push and pop flags
+  // differ. A push inverts the push flag and the queue entry carries the new
+  // value, which its pop copies into the pop flag. The present and push flags
+  // share a word, and every write of that word sets present, because a pool
+  // that is pushed is present or becomes present in the same write.
+  logic [3:0] wipe_address;
+  logic [1:0] flag_write;
+  logic [1:0] flag_data    [2];
+  logic [5:0] flag_address [2];
+  logic [1:0] flag_read    [2];
+  logic       pool_present, pool_pushed, pool_popped;
+
+  always_ff @(posedge clk)
+    wipe_address <= rst ? '0 : wipe_address + 1'b1;
+
+  assign flag_write   = {clear_pending, push_present || push_dirty};
+  assign flag_data    = '{{queued_parity ^ push_dirty, 1'b1}, {1'b0, cleared_parity}};
+  assign flag_address = '{queued_pool, cleared_pool};
+  assign pool_present = flag_read[0][0];
+  assign pool_pushed  = flag_read[0][1];
+  assign pool_popped  = flag_read[1][0];
+
+  for (genvar group = 0; group < 2; group++) begin : g_flag
+    logic [1:0] bank_read [4];
+
+    for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+      logic [1:0] bits [16];
+
+      always_ff @(posedge clk) begin
+        if (rst || clear)
+          bits[wipe_address] <= '0;
+        else if (flag_write[group] && flag_address[group][5:4] == 2'(bank))
+          bits[flag_address[group][3:0]] <= flag_data[group];
+      end
+
+      assign bank_read[bank] = bits[arriving_pool[3:0]];
+    end
+
+    assign flag_read[group] = bank_read[arriving_pool[5:4]];
   end
 
   // A report needs a queue entry unless its pool is queued already. A pool
   // taken from the queue in this cycle needs none, because the table is read
   // a cycle later and the word carries the new count. One taken in the cycle
-  // before (its bit not yet cleared) needs a new entry.
+  // before (its flag not yet written) needs a new entry.
   always_ff @(posedge clk) begin
-    queued_pool  <= arriving_pool;
-    queued_new   <= !credit_present[arriving_pool] && !(push_present && queued_pool == arriving_pool);
-    queued_dirty <= (!credit_dirty[arriving_pool] || (clear_pending && cleared_pool == arriving_pool))
-                    && !(push_dirty && queued_pool == arriving_pool);
+    queued_pool   <= arriving_pool;
+    queued_parity <= pool_pushed;
+    queued_new    <= !pool_present && !(push_present && queued_pool == arriving_pool);
+    queued_dirty  <= (pool_pushed == pool_popped || (clear_pending && cleared_pool == arriving_pool))
+                     && !(push_dirty && queued_pool == arriving_pool);
   end
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
-      credit_present <= '0;
-      credit_dirty   <= '0;
       clear_pending  <= 1'b0;
       queued_valid   <= 1'b0;
       dirty_head     <= '0;
       dirty_tail     <= '0;
       credit_due     <= 1'b0;
-      dirty_count    <= '0;
       present_count  <= '0;
       refresh_index  <= '0;
-      present_last   <= '0;
     end else begin
-      dirty_count <= dirty_count + 7'(push_dirty) - 7'(credit_slot && credit_due);
       if (push_dirty)
         credit_due <= 1'b1;
       else if (credit_slot && credit_due)
-        credit_due <= dirty_count != 7'd1;
+        credit_due <= dirty_tail != dirty_head + 1'b1;
 
       queued_valid <= credit_take;
-      present_last <= 6'(present_count - 7'd1);   // a cycle late, so one walk may wrap early
 
-      // The dirty bit of a pool taken from the queue is cleared a cycle later.
-      clear_pending <= credit_slot && credit_due;
-      cleared_pool  <= credit_pick;
-      if (clear_pending)
-        credit_dirty[cleared_pool] <= 1'b0;
+      // The pop flag of a pool taken from the queue is written a cycle later.
+      clear_pending  <= credit_slot && credit_due;
+      cleared_pool   <= credit_pick;
+      cleared_parity <= queue_head.parity;
 
       if (credit_slot && credit_due) begin
         dirty_head <= dirty_head + 1'b1;
       end else if (credit_slot) begin
-        refresh_index <= (refresh_index == present_last) ? '0 : refresh_index + 1'b1;
+        refresh_index <= (7'(refresh_index) + 1'b1 == present_count) ? '0 : refresh_index + 1'b1;
       end
 
-      if (push_dirty) begin
-        dirty_tail                 <= dirty_tail + 1'b1;
-        credit_dirty[queued_pool]  <= 1'b1;
-      end
-      if (push_present) begin
-        present_count               <= present_count + 1'b1;
-        credit_present[queued_pool] <= 1'b1;
-      end
+      if (push_dirty)
+        dirty_tail <= dirty_tail + 1'b1;
+      if (push_present)
+        present_count <= present_count + 1'b1;
     end
   end
 
@@ -508,7 +560,9 @@ module link_tx import tme_pkg::*; #(
   word_control_t control_1, control_2;
   word_kind_t    kind_3;
   logic          crc_start_3;
-  logic [31:0]   credit_1, credit_2;
+  credit_entry_t credit_1;
+  logic [5:0]    credit_index_1;
+  credit_word_t  credit_2;
   logic [31:0]   crc, crc_next;
   logic [31:0]   outgoing, word_3;
 
@@ -524,8 +578,10 @@ module link_tx import tme_pkg::*; #(
       kind_3      <= control_2.kind;
       crc_start_3 <= control_2.crc_start;
     end
-    credit_1 <= credit_table[credit_index_0];
-    credit_2 <= credit_1;
+    credit_1       <= credit_table[credit_index_0];
+    credit_index_1 <= credit_index_0;
+    credit_2       <= '{pool: {credit_1.pool_high, credit_index_1}, revoke: credit_1.revoke,
+                        release_: credit_1.release_, reserved: 6'd0, count: credit_1.count};
     word_3   <= outgoing;
   end
 
