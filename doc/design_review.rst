@@ -42,9 +42,11 @@ verification note and the known-issues list, not here.
        twice. The same happens to a cancel that overlaps a match and to two
        posts that meet one unexpected message.
      - serious
-     - At commit, every entry and bin that the search read is compared with
-       what the previous operation unlinked, relinked or added, and the
-       search runs again on any overlap.
+     - A search overlaps exactly one commit. Every bin word that commit
+       writes is forwarded from its registers, and a walk reads entries only
+       after the commit's last step on that table (the match unit note,
+       Commit and search overlap). The first fix, a compare at commit with a
+       replay of the search, never replayed in any case and was removed.
      - ``match_duplicate_headers.txt``, ``match_cancel_race.txt``,
        ``match_post_race.txt``, ``top_r2_duplicate_headers.txt``,
        ``top_cancel_race.txt``, ``make model`` run ``match`` (plants 1 to

@@ -31,10 +31,10 @@ Every block RAM is a DP16KD in true dual-port mode, 1K x 18 a port.
        order previous 10, order next 10
    * - unexpected entries
      - 1,024
-     - 107 of 126
+     - 115 of 126
      - 7
-     - key 64, kind 1, exact-bin previous 10 and next 10 with its end bit,
-       communicator-bin previous 10 and next 10 with its end bit
+     - key 64, kind 1, exact bin 8, exact-bin previous 10 and next 10 with
+       its end bit, communicator-bin previous 10 and next 10 with its end bit
    * - posted bin heads
      - 2 x 512 bins
      - 11 of 18
@@ -106,19 +106,18 @@ keeps. The salt is ``HASH_SALT``, which changes only while every endpoint is
 disabled and empty. The hash is linear in the key bits for a given salt, so
 the communicator, the source and the tag are hashed once each as an operation
 leaves the queue, and the bin of each class is the XOR of the hashes of the
-fields it keeps. The exact bin of an unexpected candidate, which a wildcard
-post needs to unlink it, is hashed from the whole key in one pass.
+fields it keeps. Every unexpected entry keeps the exact bin of its key, so a
+wildcard post unlinks its candidate without hashing the key again.
 
 A next or previous pointer that points to its own entry marks the end of its
 list, so the pointers need no valid bits. Each next
 pointer that a walk follows (posted word 0, unexpected words 0 and 1) also has
 an end bit beside it that repeats this, so a walk sees the end of its list
 without comparing the pointer with the entry's own index. Key bits 63 to 11
-sit in words 4 to 6 at the same place in both tables, so posted and
-unexpected walks share one key compare.
+sit in words 4 to 6 at the same place in both tables.
 
 The statement of work gives 12 block RAMs a match unit. A posted entry needs
-126 bits with its end bit and an unexpected entry 107, and a 1K x 18 port
+126 bits with its end bit and an unexpected entry 115, and a 1K x 18 port
 holds 18 bits an entry, so each table needs 7 block RAMs and the bin tables 4
 more: 18 a unit, 144 for eight units. We keep 18. The device total is recorded
 in the specification.
@@ -182,16 +181,33 @@ change:
 * A walk issues a read only when no later step of the running commit uses a
   RAM of the table it walks. The entries it reads are therefore final too.
 
-On top of this, the recheck remains. A bin read while the
-running commit still has a later step on that bin RAM, or an entry read while
-the commit still has a later step on that table, is marked. At commit, a
-marked bin or entry that the previous operation unlinked, relinked or added
-replays the search from the start. The marks are taken when each word is read
-and kept in registers, so the check adds no logic in front of the commit. With
-the two rules above a marked read can only concern a bin or entry that the
-commit leaves alone, so the recheck guards the rules. It replayed no search
-in any of the 13 cases of ``make match-test``, counted with a print statement
-in a copy of the RTL.
+The commit does not recheck what the search read, because with these rules
+no read can see a word that the running commit is still to change:
+
+* The search is loaded in the cycle in which the commit starts, and the next
+  commit can start only after the search has finished. The commit beside a
+  search therefore stays the same for the whole search, with the same flags,
+  bins and forwarded words.
+* Every bin word that the commit writes is matched by the forwarding compare
+  in the first cycle of the search, before any read of a bin is decided, and
+  is then taken from the commit's registers. The posted heads, which may be
+  read in that first cycle, are written only in the first step, when their
+  port is busy. A bin word read from the RAM is therefore one that the commit
+  leaves alone.
+* A walk issues a read only when no later step of the commit uses a RAM of
+  its table. The remaining steps of a commit never take on a RAM, so every
+  entry word that the walk reads has been written for the last time.
+* The tail word of a post's insertion is read for its handle bits only,
+  which no commit changes while the entry is in use. A tail that the commit
+  removes or adds is forwarded.
+
+An earlier version of the unit compared every read with the commit's lists
+and replayed the search on a hit. With the rules above it could only hit a
+bin word beside the one the commit writes (the tail of a bin whose head is
+written, for example), and it replayed no search in any case of
+``make match-test``. A planted fault that lets an unexpected walk read while
+the commit still has steps on its table is caught by ``match_full`` without
+it.
 
 Two identical headers therefore cannot take one receive, a cancel cannot
 remove an entry that a header has just taken, and a header and a post that
@@ -339,18 +355,44 @@ rate:
 * The result FIFO of each endpoint (two entries of 98 bits) is held in
   flip-flops. In distributed RAM it took 25 cells (150 LUT equivalents),
   where the flip-flops need a 98-bit read multiplexer.
-* The bin hashes are formed from one hash of each key field (see Memory map),
-  and the exact bin of an unexpected candidate takes one mix instead of three.
-* Both entry layouts keep the upper key bits in the same place (see Memory
-  map), so the key compare and most insertion words serve both tables.
+* The bin hashes are formed from one hash of each key field (see Memory map).
 * An idle entry RAM port reads at the last walk address, which starts inside
   the endpoint's own half after reset and after a split change, so the port
   needs no constant address.
 * One register holds the next entry of a stalled walk for all three loop
   RAMs.
 * The commit registers that only some commit types use (links, forwarded bin
-  words, recheck lists, insertion words) are loaded by ``cand_valid`` and
-  ``is_post`` instead of by the decoded commit type.
+  words) are loaded by ``cand_valid`` and ``is_post`` instead of by the
+  decoded commit type.
+
+A second round took the unit from 6,857 to 5,854 LUT equivalents, again with
+every table, queue depth, result and rate unchanged (the rates of
+``tests/cases/match_rate.txt`` are the same to the cycle):
+
+* The commit no longer rechecks what the search read. Commit and search
+  overlap gives the reason it was redundant.
+* Each table has its own compare and candidate registers. Only the two
+  unexpected loop words still depend on the list being walked, where before
+  all 126 bits of the compare stage chose between the tables. The price is a
+  second key compare.
+* The words of an inserted entry are put together from the commit registers.
+  For an insertion ``c_link_a`` and ``c_link_c`` hold the entries that the new
+  entry follows (the bin tail and the newest entry of a post, the exact and
+  communicator tails of a header). The second step rewrites their next
+  pointers, and the new entry's previous pointers hold them, or the entry
+  itself where the list was empty. The insertion words and the link rewrites of a RAM
+  then share their sources, and the 126-bit ``c_words`` register with its
+  table multiplexer is gone. The tail flags of a removal come from the end
+  bits, and the free-list link of a freed entry is the old head even when the
+  list was empty, because it is read only while the list holds another entry.
+* Every unexpected entry keeps the exact bin of its key (word 0 bits 6 to 0,
+  word 6 bit 17). All entries of one exact bin hold the same number, so a
+  rewrite of a next pointer in that bin writes the low bits of word 0 back
+  unchanged, and a wildcard post takes its candidate's bin from the entry
+  instead of hashing the key again.
+* The loop RAM of a walk reads at the walk address whenever the walk has an
+  entry to read, and the read counts only when it is issued (see Timing), so
+  the port multiplexers no longer wait for the commit and renumbering tests.
 
 .. list-table:: One match unit out of context, ``make ooc OOC_TOP=match_unit``
    :header-rows: 1
@@ -420,20 +462,72 @@ rate:
      - 6,857
      - 117.2 MHz
      - 105.0 MHz
+   * - no commit recheck
+     - 5,584
+     - 174
+     - 84
+     - 3,280
+     - 18
+     - 6,436
+     - 97.0 MHz
+     - 88.9 MHz
+   * - compare and candidate registers for each table
+     - 5,464
+     - 174
+     - 84
+     - 3,522
+     - 18
+     - 6,316
+     - 113.3 MHz
+     - 97.4 MHz
+   * - insertion words from the link registers, tail flags from the end bits
+     - 5,079
+     - 174
+     - 84
+     - 3,482
+     - 18
+     - 5,931
+     - 111.8 MHz
+     - 99.1 MHz
+   * - exact bin kept in the unexpected entry
+     - 4,985
+     - 174
+     - 84
+     - 3,512
+     - 18
+     - 5,837
+     - 113.2 MHz
+     - 88.8 MHz
+   * - walk port held while the walk has an entry to read, commit start and
+       search load formed last
+     - 5,002
+     - 174
+     - 84
+     - 3,512
+     - 18
+     - 5,854
+     - 124.3 MHz
+     - 101.4 MHz
 
-Every row is ``make ooc OOC_TOP=match_unit`` on the RTL of that step. The
-cell counts are the ``stat`` of the synthesis log (``synth_stat.txt``), the
-frequencies the nextpnr reports of the two grades. Each frequency is one
-placement, and the placement alone moves it by several MHz (see Timing), so
-the middle rows show no loss that the timing changes had to win back. The
-unit now takes
-6,857 LUT equivalents, 1,221 fewer than before, which is still far above
-the 3,900 of the statement of work and above our target of 5,500. What
-is left is spread out: the two endpoint queues (42 distributed RAM cells each,
-because every endpoint must hold 32 operations of 84 bits), the port
-multiplexers of the 18 RAMs, the recheck compares, the hashes, and the result
-multiplexers and registers. No single item is large enough to close the gap
-alone.
+Every row is ``make ooc OOC_TOP=match_unit`` on the RTL of that step, with
+``FLOW_BUILD`` naming a build folder of its own. The cell counts are the
+``stat`` of the synthesis log (``synth_stat.txt``), the frequencies the
+nextpnr reports of the two grades. Each frequency is one placement, and the
+placement alone moves it by several MHz (see Timing), so the middle rows show
+no loss that the timing changes had to win back. The low grade 7 figures of
+the second round's middle rows belong to the commit decision, which the last
+row rebuilt.
+
+The unit now takes 5,854 LUT equivalents, 2,224 fewer than before any logic
+work and 1,003 fewer than after the first round, so the eight units take
+8,024 fewer. It is still above the 3,900 of the statement of work and above
+our target of 5,500. What is left is spread out. The two endpoint queues hold
+42 distributed RAM cells each (504 LUT equivalents a unit), because every
+endpoint must hold 32 operations of 84 bits. In block RAM a queue needs three
+blocks at 36 bits a port, 48 for the eight units, where 29 are free. The rest
+goes to the commit
+write data and the port multiplexers of the 18 RAMs, the result FIFO and its
+multiplexers, the hashes, the two key compares and the walk control.
 
 Timing
 ------
@@ -478,6 +572,14 @@ nextpnr ``--out-of-context --freq 167 --placer static`` on grades 8 and 7).
      - 18
      - 120.8 MHz
      - 103.8 MHz
+   * - second logic cost round
+     - 5,002
+     - 174
+     - 84
+     - 3,512
+     - 18
+     - 124.3 MHz
+     - 101.4 MHz
 
 The after and logic cost rows are from ``make ooc OOC_TOP=match_unit``. The
 before row is the earlier RTL with the RAM fix below, run with the same yosys
@@ -545,7 +647,8 @@ We removed these paths, each of them the critical path of one run:
 * The renumbering urgency (a 16-bit span subtraction) fed the commit
   decision. It is now a register.
 * The recheck compared every held entry and bin with the commit's lists in
-  front of the commit. The comparisons are now made as each word is read.
+  front of the commit. The comparisons were then made as each word was read,
+  and the recheck has since been removed (see Commit and search overlap).
 * The room and free-list tests of the allocation (11-bit compares) fed the
   commit decision. They are registers now, one cycle late, which is safe
   because a commit that changes them keeps the next commit off for a cycle.
@@ -572,8 +675,7 @@ removed them as well:
   the bin settling of a search. ``posted_none`` and ``unexp_none`` are
   registers now, set and cleared by the commit start.
 * The search restart waited for ``commit_start`` and ``search_load`` in turn.
-  It is written out from the parts of the commit decision, and the reads a
-  restarted search starts with are chosen by the conflict register.
+  It is now the search load itself (``walk_reset`` with the reset).
 * The span subtraction of renumbering fed the start of a pass. The span is a
   register now, one cycle late and zero during a pass and in the cycle after
   it, so a pass that has just lowered the floor does not start another. The
@@ -592,6 +694,90 @@ The critical paths of the logic cost run:
   and ``walk_issue`` to the address of block RAM 8. 2.14 ns of logic and
   7.49 ns of routing.
 
+In the second logic cost round the commit decision became critical on both
+grades. Yosys maps the logic with abc9, which takes every register output as
+arriving at the start of the cycle, and it built the test for an empty walk
+pipeline (``walk_read``, ``walk_drop``, ``r0_valid``, ``r1_valid``) into the
+front of a seven-LUT chain to ``commit_start``, which then went on to the
+renumbering registers and to the resets of a new search. We changed three
+things:
+
+* The pipeline test (``pipeline_empty``) is left out of ``search_finished``.
+  The commit start and the search load are each the AND of a term made from
+  registers (``commit_ready``, ``load_allowed``) and that test. Without a
+  search the pipeline is empty, so the load needs nothing else.
+* ``walk_reset``, the reset of the search registers, is written from the
+  same two terms instead of from ``search_load``.
+* The loop RAM reads at the walk address whenever the walk has an entry to
+  read (``walk_want``), and the read counts only when ``walk_allow`` lets it
+  issue, so the commit and renumbering tests no longer reach the RAM address.
+  A read that is not issued is dropped like an idle read. It never displaces
+  a commit step on that RAM, whose address comes first.
+
+We first kept ``commit_ready``, ``pipeline_empty``, ``load_allowed`` and
+``walk_reset`` as nets (``keep`` attribute). That made both grades slower
+(106.6 and 93.0 MHz), because abc9 takes a kept net as an input that arrives
+at the start of the cycle and puts it deep into the logic behind it, so the
+final RTL keeps none of them.
+
+The critical paths of the second round's run:
+
+* Grade 8 (124.3 MHz, 8.04 ns): ``search_valid`` through ``walk_want`` to the
+  address of block RAM 0 (posted word 0). 1.86 ns of logic and 6.19 ns of
+  routing.
+* Grade 7 (101.4 MHz, 9.86 ns): the compare ``posted_count > 11'd1`` of the
+  renumbering start, a carry chain, through the start condition to the
+  enable of ``rn_cursor``. 2.54 ns of logic and 7.32 ns of routing. A
+  register for that compare, set at the commit start like ``posted_none``,
+  would take the carry chain out of the path.
+
+We placed the netlists of the first round's last row and of the second round
+with seeds 1 to 4 as well:
+
+.. list-table:: Fmax over five placements, second round, MHz
+   :header-rows: 1
+
+   * - RTL
+     - Grade
+     - make ooc
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - list counts (6,857 LUT equivalents)
+     - 8
+     - 117.2
+     - 116.9
+     - 118.5
+     - 115.6
+     - 118.3
+   * - second round (5,854)
+     - 8
+     - 124.3
+     - 119.7
+     - 114.9
+     - 118.0
+     - 115.5
+   * - list counts (6,857 LUT equivalents)
+     - 7
+     - 105.0
+     - 101.9
+     - 99.6
+     - 97.1
+     - 99.2
+   * - second round (5,854)
+     - 7
+     - 101.4
+     - 104.0
+     - 101.1
+     - 102.1
+     - 105.2
+
+The median rises from 117.2 to 118.0 MHz on grade 8 and from 99.6 to
+102.1 MHz on grade 7. The ``make ooc`` figure of grade 7 is lower than before
+(101.4 against 105.0 MHz) only because the earlier ``make ooc`` placement was
+the best of its five.
+
 The commit start is the advance signal of the endpoint. It decides the commit,
 loads the next search and updates the list registers in one cycle. To close
 it at 125 MHz on grade 7, the list updates must move into the first commit
@@ -605,7 +791,7 @@ output 4.10 ns and 4.85 ns). With the output register the same loop reaches
 473 MHz and 392 MHz. The way to 167 MHz is the next-but-one pointer: every
 table RAM with its output register and a two-cycle loop. The posted
 next-but-one pointers need one more block RAM a unit, 19 a unit and
-152 for eight. The unexpected lists need 20 more bits an entry where 19 are
+152 for eight. The unexpected lists need 20 more bits an entry where 11 are
 spare, and unlinking an entry then also rewrites its predecessor's
 predecessor, which costs a commit step. The alternative for the unexpected
 lists is a walk of one entry every two cycles, which the latency limit allows
@@ -613,11 +799,15 @@ because it counts posted walks only. None of this is built yet. The bare-loop
 figures came from a one-RAM design run through yosys and nextpnr with the OOC
 options and ``--timing-allow-fail``.
 
-What was run on the final RTL, with the scripts behind the make targets: the
-15 cases that ``make match-test`` runs (all pass, with the rates of the table
-above unchanged), the two long cases of ``make match-test-long`` (both
-pass), the eight
-planted faults of ``make match-test-bad`` (all caught), Verilator lint with
-``flow/lint.vlt`` (``make lint``, clean), and ``make ooc``. What was not run:
-the top-level testbench with the new unit, ``make synth-units`` and the
-whole-design place and route.
+What was run on the RTL of the second round, with the scripts behind the
+make targets: the 15 cases of ``make match-test`` (all pass, with the rates of
+the Rate table unchanged to the cycle), the two long cases of
+``make match-test-long`` (both pass), the ten planted faults of
+``make match-test-bad`` (all caught), ``make lint`` (clean),
+``make top-test`` (25 cases pass, the 7 listed misses miss, and the planted
+expectation is caught), and ``make ooc`` with the seed runs above. What was
+not run: ``make synth-units`` and the whole-design place and route.
+
+Moving one assignment in ``match_endpoint.sv``, with the logic unchanged,
+moved the unit from 5,854 to 5,909 LUT equivalents in synthesis, so a step
+smaller than a few tens of LUTs cannot be seen in these figures.

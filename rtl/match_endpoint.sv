@@ -125,29 +125,27 @@ module match_endpoint
   bin_t              search_xbin;
   bin_t              search_cbin;
   logic [1:0]        search_class;
-  logic              search_restart;
+  logic              walk_reset;       // a new search starts, or reset
   logic              is_header;
   logic              is_post;
   logic              is_cancel;
   logic              walk_unexp;       // search walks the unexpected table
   logic              walk_comm;        // unexpected walk follows the communicator bin
 
-  logic              commit_ready;
   logic              commit_start;
-  logic              conflict;
+  logic              commit_ready;     // every term but the walk pipeline
+  logic              pipeline_empty;
   logic              alloc_wait;       // the commit waits for a free entry's successor
   logic              c_active;
   logic [1:0]        c_step;
   commit_type_t      c_type;
   logic [RAMS-1:0]   c_use_now;        // RAMs of the current commit step
-  logic [RAMS-1:0]   c_use_later;      // RAMs of the steps after it
+  logic [13:0]       c_use_later;      // entry RAMs of the steps after it
   logic [RAMS-1:0]   c_use_step1;
   logic [RAMS-1:0]   c_use_step2;
   commit_type_t      c_type_next;
   logic [3:0]        flag_next;
-  logic              m_pbin_valid;     // bins changed by the running commit
-  bin_t              m_pbin;
-  logic [1:0]        m_ubin_valid;
+  bin_t              m_pbin;           // bins changed by the running commit
   bin_t [1:0]        m_ubin;
   outcome_t          outcome_next;
 
@@ -186,14 +184,14 @@ module match_endpoint
   index_t            rn_prev;
 
   // SEARCH STAGE LOAD
-  // The restart is written out from the commit decision's parts, so it does
-  // not wait for commit_start and search_load in turn.
+  // Without a search the walk pipeline is empty, so the load and the commit
+  // start share the pipeline test.
   logic queue_head_ready;
+  logic load_allowed;
 
   assign queue_head_ready = !init_busy && queue_head_valid;
-  assign search_load      = queue_head_ready && (!search_valid || commit_start);
-  assign search_restart   = (queue_head_ready && !search_valid)
-                         || (commit_ready && (conflict || (queue_head_ready && !alloc_wait)));
+  assign load_allowed     = queue_head_ready && (!search_valid || commit_ready);
+  assign search_load      = load_allowed && pipeline_empty;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -218,27 +216,21 @@ module match_endpoint
   end
 
   // Kind flags of the op under search, decoded as it is loaded.
-  logic [9:0] search_start;
-  logic [9:0] restart_reads;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      is_header    <= 1'b0;
-      is_post      <= 1'b0;
-      is_cancel    <= 1'b0;
-      walk_comm    <= 1'b0;
-      search_start <= '0;
+      is_header <= 1'b0;
+      is_post   <= 1'b0;
+      is_cancel <= 1'b0;
+      walk_comm <= 1'b0;
     end else if (search_load) begin
-      is_header    <= queue_head.kind == OP_EAGER || queue_head.kind == OP_RTS;
-      is_post      <= queue_head.kind == OP_POST;
-      is_cancel    <= queue_head.kind == OP_CANCEL;
-      walk_comm    <= queue_head.any_source || queue_head.any_tag;
-      search_start <= queue_head_start;
+      is_header <= queue_head.kind == OP_EAGER || queue_head.kind == OP_RTS;
+      is_post   <= queue_head.kind == OP_POST;
+      is_cancel <= queue_head.kind == OP_CANCEL;
+      walk_comm <= queue_head.any_source || queue_head.any_tag;
     end
   end
 
-  assign walk_unexp    = is_post;
-  assign restart_reads = (search_valid && conflict) ? search_start : queue_head_start;
+  assign walk_unexp = is_post;
 
   // BIN READS OF THE SEARCH
   // A bin word that the running commit writes is taken from the commit's
@@ -287,12 +279,6 @@ module match_endpoint
   logic         pword_issued;
   logic         pword_ready;
   logic [6:0]   pword_low;
-  logic         head_read_early;  // read while the commit still has that RAM to write
-  logic         tail_read_early;
-  logic         uhead_read_early;
-  logic         ptail_read_early;
-  logic         ptail_early;
-  logic         ptail_checked;    // the held tail was compared with the commit
   bin_t         uhead_bin;
 
   assign uhead_bin = walk_comm ? search_cbin : search_xbin;
@@ -317,11 +303,6 @@ module match_endpoint
   assign ptail_forward = c_active && fw_ptail_hit && m_pbin == search_pbin[search_class];
   assign ptail_settle  = ptail_pending && (posted_none || ptail_forward);
 
-  assign head_read_early  = c_active && c_use_later[RAM_PHEAD];
-  assign tail_read_early  = c_active && c_use_later[RAM_UTAIL];
-  assign uhead_read_early = c_active && c_use_later[RAM_UHEAD];
-  assign ptail_read_early = c_active && c_use_later[RAM_PTAIL];
-
   // A bin is read from the RAM one cycle after it was found to need a read,
   // to keep the forwarding compare out of the RAM address.
   assign head_go  = search_valid && |head_ask && !c_use_now[RAM_PHEAD];
@@ -332,7 +313,7 @@ module match_endpoint
                  && !c_use_now[RAM_P0];
 
   always_ff @(posedge clk) begin
-    if (rst || search_restart) begin
+    if (walk_reset) begin
       head_issued  <= 1'b0;
       uhead_issued <= 1'b0;
       tail_issued  <= 1'b0;
@@ -356,12 +337,12 @@ module match_endpoint
         // The op being searched after this edge decides which reads are needed.
         // Posted heads may be read in the first cycle, because a head that
         // the running commit writes has its port busy in that cycle.
-        head_pending  <= restart_reads[9:6];
-        head_ask      <= restart_reads[9:6];
-        slot_ready    <= restart_reads[5:2];
-        tail_pending  <= {2{restart_reads[1]}};
-        uhead_pending <= restart_reads[0];
-        ptail_pending <= restart_reads[0];
+        head_pending  <= queue_head_start[9:6];
+        head_ask      <= queue_head_start[9:6];
+        slot_ready    <= queue_head_start[5:2];
+        tail_pending  <= {2{queue_head_start[1]}};
+        uhead_pending <= queue_head_start[0];
+        ptail_pending <= queue_head_start[0];
       end
     end else begin
       head_ask  <= head_ask_next;
@@ -450,7 +431,6 @@ module match_endpoint
       ptail_index <= fw_ptail_index;
       pword_low   <= fw_ptail_low;
     end
-    if (ptail_go) ptail_early <= ptail_read_early;
     if (ptail_issued) begin
       ptail_valid <= ram_rdata[RAM_PTAIL][10];
       ptail_index <= ram_rdata[RAM_PTAIL][9:0];
@@ -468,6 +448,7 @@ module match_endpoint
   logic       walk_table_busy;
   logic       walk_stop;
   logic       walk_allow;
+  logic       walk_want;        // the walk holds the port of its loop RAM
   logic       walk_issue;
   logic       walk_direct;
   logic       walk_issued;      // a read of the walk returns, not counting a dropped one
@@ -476,7 +457,6 @@ module match_endpoint
   logic       walk_drop;        // the returning read repeats the end of a list
   (* keep *) logic [2:0] end_table;
   logic [1:0] walk_address_slot;
-  logic       walk_address_early;
   index_t     walk_address;
   index_t     walk_held;        // next entry of a stalled walk
   index_t     walk_base_address;
@@ -488,7 +468,6 @@ module match_endpoint
   logic [2:0] end_bits;         // end bits of the three loop RAMs
   (* keep *) logic leave_step;
   (* keep *) logic stop_step;
-  (* keep *) logic walk_reset;
   logic       slot_change;
   logic       slot_done;
   logic [2:0] next_slot;
@@ -517,8 +496,8 @@ module match_endpoint
 
   // The end of a list and the terms of a slot change that come from registers
   // are kept as nets, so the end bit from the RAM passes three LUTs on its way
-  // to walk_slot and walk_started.
-  assign walk_reset  = rst || search_restart;
+  // to walk_slot and walk_started. The search reset repeats the load terms.
+  assign walk_reset  = rst || (load_allowed && pipeline_empty);
   assign walk_step   = search_valid && !walk_slot[2];
   assign walk_leave  = walk_stop || (slot_ready[walk_slot[1:0]] && !slot_valid[walk_slot[1:0]]);
   assign leave_step  = walk_step && walk_leave;
@@ -528,22 +507,26 @@ module match_endpoint
 
   assign walk_slot_live = !walk_slot[2] && slot_ready[walk_slot[1:0]] && slot_valid[walk_slot[1:0]];
   assign walk_stop      = stop_pulse && {1'b0, stop_slot} == walk_slot;
-  assign walk_issue     = search_valid && walk_slot_live && !walk_stop && walk_allow;
-  assign walk_direct    = walk_issue && walk_started && walk_issued;
+  // The loop RAM reads at the walk's address whenever the walk has an entry
+  // to read, and the read counts only when it is issued, so the address does
+  // not wait for the commit and renumbering tests.
+  assign walk_want      = search_valid && walk_slot_live && !walk_stop;
+  assign walk_issue     = walk_want && walk_allow;
+  assign walk_direct    = walk_want && walk_started && walk_issued;
   assign walk_base_address  = walk_started ? walk_held : slot_head[walk_slot[1:0]];
   assign walk_issue_address = walk_direct ? loop_next : walk_base_address;
 
   always_comb begin
     walk_use_now = '0;
     if (!walk_unexp) begin
-      walk_use_now[RAM_P0] = walk_issue;
+      walk_use_now[RAM_P0] = walk_want;
       walk_use_now[6:1]    = {6{walk_issued}};
     end else if (walk_comm) begin
-      walk_use_now[RAM_U1] = walk_issue;
+      walk_use_now[RAM_U1] = walk_want;
       walk_use_now[RAM_U0] = walk_issued;
       walk_use_now[13:9]   = {5{walk_issued}};
     end else begin
-      walk_use_now[RAM_U0] = walk_issue;
+      walk_use_now[RAM_U0] = walk_want;
       walk_use_now[13:8]   = {6{walk_issued}};
     end
   end
@@ -556,10 +539,7 @@ module match_endpoint
   end
 
   always_ff @(posedge clk) begin
-    if (walk_issue) begin
-      walk_address_slot  <= walk_slot[1:0];
-      walk_address_early <= c_active && walk_table_busy;
-    end
+    if (walk_issue) walk_address_slot <= walk_slot[1:0];
     if (walk_issued) begin
       walk_held <= loop_next;
     end
@@ -596,7 +576,6 @@ module match_endpoint
   logic         r0_valid;
   index_t       r0_index;
   logic [1:0]   r0_slot;
-  logic         r0_early;
   word_t        r0_p0_word;       // loop words as read, one for each loop RAM
   word_t        r0_u0_word;
   word_t        r0_u1_word;
@@ -606,8 +585,10 @@ module match_endpoint
   logic         r1_valid;
   index_t       r1_index;
   logic [1:0]   r1_slot;
-  logic         r1_early;
-  entry_words_t r1_words;
+  /* verilator lint_off UNUSEDSIGNAL */
+  posted_entry_t     r1_posted;   // each search uses only its own fields
+  unexpected_entry_t r1_unexp;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic         r1_prev_valid;
   index_t       r1_prev_index;
   logic [6:0]   r1_prev_low;
@@ -616,25 +597,21 @@ module match_endpoint
   index_t       last_index;
   logic [6:0]   last_low;
   entry_words_t r1_load;
+  entry_words_t r1_unexp_load;
 
+  // Each table has its own compare registers, so only the two unexpected
+  // loop words depend on the list being walked.
   always_comb begin
-    r1_load = '0;
-    if (!walk_unexp) begin
-      r1_load[0]   = r0_p0_word;
-      r1_load[6:1] = ram_rdata[6:1];
-      if (rn_write_go && rn_cursor == r0_index) r1_load[3][17:2] = rn_value;
-    end else if (walk_comm) begin
-      r1_load[0]   = ram_rdata[RAM_U0];
-      r1_load[1]   = r0_u1_word;
-      r1_load[6:2] = ram_rdata[13:9];
-    end else begin
-      r1_load[0]   = r0_u0_word;
-      r1_load[6:1] = ram_rdata[13:8];
-    end
+    r1_load[0]         = r0_p0_word;
+    r1_load[6:1]       = ram_rdata[6:1];
+    if (rn_write_go && rn_cursor == r0_index) r1_load[3][17:2] = rn_value;
+    r1_unexp_load[0]   = walk_comm ? ram_rdata[RAM_U0] : r0_u0_word;
+    r1_unexp_load[1]   = walk_comm ? r0_u1_word : ram_rdata[RAM_U1];
+    r1_unexp_load[6:2] = ram_rdata[13:9];
   end
 
   always_ff @(posedge clk) begin
-    if (rst || search_restart) begin
+    if (walk_reset) begin
       r0_valid   <= 1'b0;
       r1_valid   <= 1'b0;
       last_valid <= 1'b0;
@@ -650,7 +627,6 @@ module match_endpoint
       last_low      <= ram_rdata[RAM_P0][6:0];
       r0_index      <= walk_address;
       r0_slot       <= walk_address_slot;
-      r0_early      <= walk_address_early || (c_active && walk_table_busy);
       r0_p0_word    <= ram_rdata[RAM_P0];
       r0_u0_word    <= ram_rdata[RAM_U0];
       r0_u1_word    <= ram_rdata[RAM_U1];
@@ -661,8 +637,8 @@ module match_endpoint
     if (r0_valid) begin
       r1_index      <= r0_index;
       r1_slot       <= r0_slot;
-      r1_early      <= r0_early;
-      r1_words      <= r1_load;
+      r1_posted     <= posted_unpack(r1_load);
+      r1_unexp      <= unexpected_unpack(r1_unexp_load);
       r1_prev_valid <= r0_prev_valid;
       r1_prev_index <= r0_prev_index;
       r1_prev_low   <= r0_prev_low;
@@ -670,11 +646,6 @@ module match_endpoint
   end
 
   // CANDIDATE SELECTION
-  // Views of the entry under compare. Each search uses only its own fields.
-  /* verilator lint_off UNUSEDSIGNAL */
-  posted_entry_t     r1_posted;
-  unexpected_entry_t r1_unexp;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic              r1_fit;
   logic [15:0]       number_difference;
   logic              r1_better;
@@ -683,33 +654,23 @@ module match_endpoint
   logic              cand_valid;
   index_t            cand_index;
   logic [1:0]        cand_slot;
-  entry_words_t      cand_words;
   logic [15:0]       cand_number;
   logic              cand_prev_valid;
   index_t            cand_prev_index;
   logic [6:0]        cand_prev_low;
-  bin_t              cand_xbin;
   /* verilator lint_off UNUSEDSIGNAL */
   posted_entry_t     cand_posted;     // the key and number of a posted candidate are not needed
-  unexpected_entry_t cand_unexp;      // nor the end bits of an unexpected one
+  unexpected_entry_t cand_unexp;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign r1_posted = posted_unpack(r1_words);
-  assign r1_unexp  = unexpected_unpack(r1_words);
   assign number_difference = r1_posted.number - cand_number;
 
-  // Both layouts keep key bits 63 to 11 in the same place, so a header and a
-  // post share one key compare.
-  match_key_t r1_key;
-  logic       r1_any_source;
-  logic       r1_any_tag;
-
+  // A header takes the wildcards of the class it walks, and a post compares
+  // with its own.
   always_comb begin
-    r1_key        = walk_unexp ? r1_unexp.key : r1_posted.key;
-    r1_any_source = is_header ? r1_slot[0] : search_op.any_source;
-    r1_any_tag    = is_header ? r1_slot[1] : search_op.any_tag;
-    if (is_cancel) r1_fit = r1_posted.handle == search_op.handle;
-    else           r1_fit = key_fits(r1_key, search_op.key, r1_any_source, r1_any_tag);
+    if (walk_unexp)     r1_fit = key_fits(r1_unexp.key, search_op.key, search_op.any_source, search_op.any_tag);
+    else if (is_cancel) r1_fit = r1_posted.handle == search_op.handle;
+    else                r1_fit = key_fits(r1_posted.key, search_op.key, r1_slot[0], r1_slot[1]);
   end
 
   // Post numbers compare as signed differences modulo 2^16.
@@ -718,7 +679,7 @@ module match_endpoint
   assign cand_update = r1_valid && r1_fit && (is_header ? r1_better : !cand_valid);
 
   always_ff @(posedge clk) begin
-    if (rst || search_restart) begin
+    if (walk_reset) begin
       cand_valid <= 1'b0;
       stop_pulse <= 1'b0;
     end else begin
@@ -733,32 +694,28 @@ module match_endpoint
     if (cand_update) begin
       cand_index      <= r1_index;
       cand_slot       <= r1_slot;
-      cand_words      <= r1_words;
+      cand_posted     <= r1_posted;
+      cand_unexp      <= r1_unexp;
       cand_prev_valid <= r1_prev_valid;
       cand_prev_index <= r1_prev_index;
       cand_prev_low   <= r1_prev_low;
-      cand_xbin       <= key_bin(r1_unexp.key, salt);
     end
   end
 
-  assign cand_posted = posted_unpack(cand_words);
-  assign cand_unexp  = unexpected_unpack(cand_words);
-
   // SEARCH COMPLETION
-  logic pipeline_empty;
-
+  // The walk pipeline is also empty for an op without a walk, so its test is
+  // left out here and applied once in the commit and load decisions.
   assign pipeline_empty = !walk_issued && !r0_valid && !r1_valid;
 
   always_comb begin
     search_finished = 1'b0;
     if (search_valid) begin
       if (is_header)
-        search_finished = walk_slot == 3'd4 && pipeline_empty && tail_ready == 2'b11;
+        search_finished = walk_slot == 3'd4 && tail_ready == 2'b11;
       else if (is_cancel)
-        search_finished = walk_slot == 3'd4 && pipeline_empty;
+        search_finished = walk_slot == 3'd4;
       else if (is_post)
-        search_finished = walk_slot == 3'd4 && pipeline_empty && ptail_ready
-                       && (!ptail_valid || (pword_ready && ptail_checked));
+        search_finished = walk_slot == 3'd4 && ptail_ready && (!ptail_valid || pword_ready);
       else
         search_finished = 1'b1;
     end
@@ -828,9 +785,9 @@ module match_endpoint
   assign needs_posted_alloc = is_post && !cand_valid;
   assign alloc_wait         = (needs_unexp_alloc && u_alloc_wait) || (needs_posted_alloc && p_alloc_wait);
 
-  assign commit_ready = search_valid && search_finished && !c_active && !init_busy && result_room
-                     && rn_phase == 2'd0 && !rn_hold;
-  assign commit_start = commit_ready && !conflict && !alloc_wait;
+  assign commit_ready = search_finished && !c_active && !init_busy && result_room
+                     && rn_phase == 2'd0 && !rn_hold && !alloc_wait;
+  assign commit_start = commit_ready && pipeline_empty;
 
   always_comb begin
     c_type_next  = COMMIT_NONE;
@@ -849,68 +806,6 @@ module match_endpoint
     end
   end
 
-  // CONFLICT CHECK
-  // Every bin and entry that the search read while the previous commit was
-  // still to write that RAM is compared with what the commit changes, when it
-  // is read. A hit replays the search, which then reads settled tables.
-  logic [3:0]      m_pentry_valid;
-  index_t [3:0]    m_pentry;
-  logic [4:0]      m_uentry_valid;
-  index_t [4:0]    m_uentry;
-  logic            read_conflict;
-  logic            cand_conflict;
-  logic            ptail_conflict;
-
-  function automatic logic pbin_hit(input bin_t bin);
-    return m_pbin_valid && bin == m_pbin;
-  endfunction
-
-  function automatic logic ubin_hit(input bin_t bin);
-    return (m_ubin_valid[0] && bin == m_ubin[0]) || (m_ubin_valid[1] && bin == m_ubin[1]);
-  endfunction
-
-  function automatic logic entry_hit(input index_t index, input logic [4:0] valid, input index_t [4:0] list);
-    logic hit;
-    hit = 1'b0;
-    for (int j = 0; j < 5; j++)
-      if (valid[j] && index == list[j]) hit = 1'b1;
-    return hit;
-  endfunction
-
-  function automatic logic pentry_hit(input index_t index);
-    return entry_hit(index, {1'b0, m_pentry_valid}, {10'd0, m_pentry});
-  endfunction
-
-  function automatic logic uentry_hit(input index_t index);
-    return entry_hit(index, m_uentry_valid, m_uentry);
-  endfunction
-
-  always_ff @(posedge clk) begin
-    if (rst || search_restart) begin
-      read_conflict  <= 1'b0;
-      cand_conflict  <= 1'b0;
-      ptail_conflict <= 1'b0;
-      ptail_checked  <= 1'b0;
-    end else begin
-      if ((head_go && head_read_early && pbin_hit(search_pbin[head_class]))
-          || (tail_go && tail_read_early && ubin_hit(tail_which ? search_cbin : search_xbin))
-          || (uhead_go && uhead_read_early && ubin_hit(uhead_bin))
-          || (ptail_go && ptail_read_early && pbin_hit(search_pbin[search_class])))
-        read_conflict <= 1'b1;
-      if (cand_update)
-        cand_conflict <= r1_early && (walk_unexp ? uentry_hit(r1_index) : pentry_hit(r1_index));
-      // A forwarded or empty tail is final and needs no check.
-      if (ptail_settle) begin
-        ptail_checked <= 1'b1;
-      end else if (ptail_ready && !ptail_checked) begin
-        ptail_checked  <= 1'b1;
-        ptail_conflict <= ptail_valid && ptail_early && pentry_hit(ptail_index);
-      end
-    end
-  end
-
-  assign conflict = read_conflict || cand_conflict || ptail_conflict;
-
   // COMMIT REGISTERS
   index_t       c_entry;
   index_t       c_bin;
@@ -924,7 +819,10 @@ module match_endpoint
   logic [6:0]   c_low_a;
   logic [7:0]   c_low_b;
   index_t       c_free_link;
-  entry_words_t c_words;
+  match_key_t   c_key;            // fields of an inserted entry
+  logic [14:0]  c_handle;
+  logic [15:0]  c_number;
+  logic         c_kind;
   logic [7:0]   c_rmw_a;          // fixed bits of the neighbour word being rewritten
   logic [7:0]   c_rmw_b;
 
@@ -938,16 +836,16 @@ module match_endpoint
   logic              t_exact_tail;
   logic              t_comm_head;
   logic              t_comm_tail;
-  bin_t              t_xbin;
+  bin_t              t_xbin;          // exact bin of the entry being added or removed
 
-  assign m_tail   = cand_posted.bin_next == cand_index;
+  assign m_tail   = cand_posted.bin_last;
   assign m_oldest = cand_posted.order_prev == cand_index;
   assign m_newest = cand_posted.order_next == cand_index;
   assign t_exact_head = cand_unexp.exact_prev == cand_index;
-  assign t_exact_tail = cand_unexp.exact_next == cand_index;
+  assign t_exact_tail = cand_unexp.exact_last;
   assign t_comm_head  = cand_unexp.comm_prev == cand_index;
-  assign t_comm_tail  = cand_unexp.comm_next == cand_index;
-  assign t_xbin       = walk_comm ? cand_xbin : search_xbin;
+  assign t_comm_tail  = cand_unexp.comm_last;
+  assign t_xbin       = is_post ? {1'b0, cand_unexp.exact_bin} : search_xbin;
 
   always_comb begin
     case (c_type_next)
@@ -959,22 +857,25 @@ module match_endpoint
     endcase
   end
 
+  // The words of an inserted entry are put together from the commit
+  // registers, so their pointers share the sources of the link rewrites.
   always_comb begin
-    new_posted.key        = search_op.key;
-    new_posted.handle     = search_op.handle;
-    new_posted.number     = number_next;
-    new_posted.bin_next   = p_alloc;
+    new_posted.key        = c_key;
+    new_posted.handle     = c_handle;
+    new_posted.number     = c_number;
+    new_posted.bin_next   = c_entry;
     new_posted.bin_last   = 1'b1;
-    new_posted.order_prev = posted_none ? p_alloc : newest;
-    new_posted.order_next = p_alloc;
-    new_unexp.key         = search_op.key;
-    new_unexp.kind        = search_op.kind == OP_RTS;
-    new_unexp.exact_next  = u_alloc;
+    new_posted.order_prev = c_link_c;
+    new_posted.order_next = c_entry;
+    new_unexp.key         = c_key;
+    new_unexp.kind        = c_kind;
+    new_unexp.exact_bin   = c_xbin[7:0];
+    new_unexp.exact_next  = c_entry;
     new_unexp.exact_last  = 1'b1;
-    new_unexp.exact_prev  = tail_valid[0] ? tail_index[0] : u_alloc;
-    new_unexp.comm_next   = u_alloc;
+    new_unexp.exact_prev  = c_link_a;
+    new_unexp.comm_next   = c_entry;
     new_unexp.comm_last   = 1'b1;
-    new_unexp.comm_prev   = tail_valid[1] ? tail_index[1] : u_alloc;
+    new_unexp.comm_prev   = c_link_c;
   end
 
   always_ff @(posedge clk) begin
@@ -1004,40 +905,13 @@ module match_endpoint
   // commit starts and then hold, so commit_start does not have to reach them.
   always_ff @(posedge clk) begin
     if (rst) begin
-      c_type         <= COMMIT_NONE;
-      m_pbin_valid   <= 1'b0;
-      m_ubin_valid   <= '0;
-      m_pentry_valid <= '0;
-      m_uentry_valid <= '0;
+      c_type <= COMMIT_NONE;
     end else if (!c_active) begin
-      c_type         <= c_type_next;
-      m_pbin_valid   <= 1'b0;
-      m_ubin_valid   <= '0;
-      m_pentry_valid <= '0;
-      m_uentry_valid <= '0;
-      case (c_type_next)
-        COMMIT_POSTED_REMOVE: begin
-          m_pbin_valid   <= 1'b1;
-          m_pentry_valid <= {!m_newest, !m_oldest, cand_prev_valid, 1'b1};
-        end
-        COMMIT_POSTED_INSERT: begin
-          m_pbin_valid   <= 1'b1;
-          m_pentry_valid <= {1'b0, !posted_none, ptail_valid, 1'b1};
-        end
-        COMMIT_UNEXP_INSERT: begin
-          m_ubin_valid   <= 2'b11;
-          m_uentry_valid <= {2'b00, tail_valid, 1'b1};
-        end
-        COMMIT_UNEXP_REMOVE: begin
-          m_ubin_valid   <= 2'b11;
-          m_uentry_valid <= {!t_comm_tail, !t_comm_head, !t_exact_tail, !t_exact_head, 1'b1};
-        end
-        default: ;
-      endcase
+      c_type <= c_type_next;
     end
   end
 
-  assign c_use_later = c_use_step1 | c_use_step2;
+  assign c_use_later = c_use_step1[13:0] | c_use_step2[13:0];
 
   // FORWARDED BIN WORDS
   always_ff @(posedge clk) begin
@@ -1105,33 +979,33 @@ module match_endpoint
   always_ff @(posedge clk) begin
     if (!c_active) begin
       c_bin  <= {ODD, search_pbin[is_post ? search_class : cand_slot]};
-      c_xbin <= {ODD, is_post ? t_xbin : search_xbin};
+      c_xbin <= {ODD, t_xbin};
       c_cbin <= {ODD, search_cbin};
       m_pbin <= search_pbin[is_post ? search_class : cand_slot];
-      m_ubin <= {search_cbin, is_post ? t_xbin : search_xbin};
+      m_ubin <= {search_cbin, t_xbin};
       c_flag <= flag_next;
       c_low_b <= newest_low;
-      c_words <= is_post ? posted_pack(new_posted) : unexpected_pack(new_unexp);
-      c_free_link <= is_post ? (u_free_count == 11'd0 ? cand_index : u_free_head)
-                             : (p_free_count == 11'd0 ? cand_index : p_free_head);
+      c_key    <= search_op.key;
+      c_handle <= search_op.handle;
+      c_number <= number_next;
+      c_kind   <= search_op.kind == OP_RTS;
+      // The next word of a freed entry is read only while the free list
+      // holds another entry, so it need not point to itself.
+      c_free_link <= is_post ? u_free_head : p_free_head;
+      c_link_b <= is_post ? cand_unexp.exact_next : cand_posted.bin_next;
       c_link_d <= is_post ? cand_unexp.comm_next : cand_posted.order_next;
       if (cand_valid) begin
         c_entry  <= cand_index;
         c_link_a <= is_post ? cand_unexp.exact_prev : cand_prev_index;
-        c_link_b <= is_post ? cand_unexp.exact_next : cand_posted.bin_next;
         c_link_c <= is_post ? cand_unexp.comm_prev : cand_posted.order_prev;
         c_low_a  <= cand_prev_low;
-        m_pentry <= {cand_posted.order_next, cand_posted.order_prev, cand_prev_index, cand_index};
-        m_uentry <= {cand_unexp.comm_next, cand_unexp.comm_prev, cand_unexp.exact_next,
-                     cand_unexp.exact_prev, cand_index};
       end else begin
+        // An insertion holds the previous pointers of the new entry, which
+        // are also the tails to be linked when they are not the entry itself.
         c_entry  <= is_post ? p_alloc : u_alloc;
-        c_link_a <= is_post ? ptail_index : tail_index[0];
-        c_link_b <= tail_index[1];
-        c_link_c <= newest;
+        c_link_a <= is_post ? ptail_index : (tail_valid[0] ? tail_index[0] : u_alloc);
+        c_link_c <= is_post ? (posted_none ? p_alloc : newest) : (tail_valid[1] ? tail_index[1] : u_alloc);
         c_low_a  <= pword_low;
-        m_pentry <= {newest, newest, ptail_index, p_alloc};
-        m_uentry <= {u_alloc, u_alloc, tail_index[1], tail_index[0], u_alloc};
       end
     end
     if (c_active && c_step == 2'd1) begin
@@ -1145,6 +1019,11 @@ module match_endpoint
   index_t [RAMS-1:0] c_address;
   logic   [RAMS-1:0] c_write;
   word_t  [RAMS-1:0] c_wdata;
+  entry_words_t      posted_words;
+  entry_words_t      unexp_words;
+
+  assign posted_words = posted_pack(new_posted);
+  assign unexp_words  = unexpected_pack(new_unexp);
 
   // Addresses and data that no step uses are left open, so synthesis can merge
   // the cases. Only the write enables need a defined idle value.
@@ -1178,7 +1057,7 @@ module match_endpoint
             2'd1: begin
               c_address[RAM_P0] = c_entry;
               c_write[RAM_P0]   = 1'b1;
-              c_wdata[RAM_P0]   = {c_free_link, 8'd0};
+              c_wdata[RAM_P0]   = {c_free_link, 1'b0, c_low_a};
             end
             default: begin
               c_address[RAM_P1] = c_link_d;
@@ -1197,7 +1076,7 @@ module match_endpoint
               for (int r = 0; r < 7; r++) begin
                 c_address[r] = c_entry;
                 c_write[r]   = 1'b1;
-                c_wdata[r]   = c_words[r];
+                c_wdata[r]   = posted_words[r];
               end
               c_address[RAM_PTAIL] = c_bin;
               c_write[RAM_PTAIL]   = 1'b1;
@@ -1217,13 +1096,14 @@ module match_endpoint
           endcase
 
         // flags: 0 exact bin had a tail, 1 communicator bin had a tail
+        // links: a exact previous, c communicator previous
         COMMIT_UNEXP_INSERT:
           case (c_step)
             2'd0: begin
               for (int r = 0; r < 7; r++) begin
                 c_address[RAM_U0 + r] = c_entry;
                 c_write[RAM_U0 + r]   = 1'b1;
-                c_wdata[RAM_U0 + r]   = c_words[r];
+                c_wdata[RAM_U0 + r]   = unexp_words[r];
               end
               c_address[RAM_UTAIL] = c_xbin;
               c_write[RAM_UTAIL]   = 1'b1;
@@ -1232,11 +1112,11 @@ module match_endpoint
             2'd1: begin
               c_address[RAM_U0]    = c_link_a;
               c_write[RAM_U0]      = c_flag[0];
-              c_wdata[RAM_U0]      = {c_entry, 8'd0};
+              c_wdata[RAM_U0]      = {c_entry, 1'b0, c_xbin[6:0]};
               c_address[RAM_UHEAD] = c_xbin;
               c_write[RAM_UHEAD]   = !c_flag[0];
               c_wdata[RAM_UHEAD]   = bin_word(1'b1, c_entry);
-              c_address[RAM_U1]    = c_link_b;
+              c_address[RAM_U1]    = c_link_c;
               c_write[RAM_U1]      = c_flag[1];
               c_wdata[RAM_U1]      = {c_entry, 8'd0};
               c_address[RAM_UTAIL] = c_cbin;
@@ -1257,7 +1137,7 @@ module match_endpoint
             2'd0: begin
               c_address[RAM_U0] = c_link_a;
               c_write[RAM_U0]   = !c_flag[0];
-              c_wdata[RAM_U0]   = {c_flag[1] ? c_link_a : c_link_b, c_flag[1], 7'd0};
+              c_wdata[RAM_U0]   = {c_flag[1] ? c_link_a : c_link_b, c_flag[1], c_xbin[6:0]};
               c_address[RAM_U1] = c_link_c;
               c_write[RAM_U1]   = !c_flag[2];
               c_wdata[RAM_U1]   = {c_flag[3] ? c_link_c : c_link_d, c_flag[3], 7'd0};
@@ -1273,7 +1153,7 @@ module match_endpoint
             2'd1: begin
               c_address[RAM_U0] = c_entry;
               c_write[RAM_U0]   = 1'b1;
-              c_wdata[RAM_U0]   = {c_free_link, 8'd0};
+              c_wdata[RAM_U0]   = {c_free_link, 1'b0, c_xbin[6:0]};
               c_address[RAM_UHEAD] = c_cbin;
               c_write[RAM_UHEAD]   = c_flag[2];
               c_wdata[RAM_UHEAD]   = bin_word(!c_flag[3], c_link_d);
@@ -1546,16 +1426,13 @@ module match_endpoint
 
     // walk
     if (!walk_unexp) begin
-      if (walk_issue) base_address[RAM_P0] = walk_base_address;
       if (walk_issued) for (int r = 1; r < 7; r++) base_address[r] = walk_address;
     end else if (walk_comm) begin
-      if (walk_issue) base_address[RAM_U1] = walk_base_address;
       if (walk_issued) begin
         base_address[RAM_U0] = walk_address;
         for (int r = RAM_U2; r < RAM_U2 + 5; r++) base_address[r] = walk_address;
       end
     end else begin
-      if (walk_issue) base_address[RAM_U0] = walk_base_address;
       if (walk_issued) for (int r = RAM_U1; r < RAM_U1 + 6; r++) base_address[r] = walk_address;
     end
 
@@ -1578,12 +1455,25 @@ module match_endpoint
     end
   end
 
-  // Only the walk's next pointer reaches an address without a register.
+  // Only the walk's next pointer reaches an address without a register. The
+  // walk address of a loop RAM is chosen last as well, because walk_want
+  // settles late, and it gives way to a commit step on that RAM.
+  logic [2:0] loop_port;         // P0, U0, U1
+  logic [2:0] loop_direct;
+
+  assign loop_port   = {3{walk_want}} & {walk_unexp && walk_comm, walk_unexp && !walk_comm, !walk_unexp}
+                     & ~{c_use_now[RAM_U1], c_use_now[RAM_U0], c_use_now[RAM_P0]};
+  assign loop_direct = {3{walk_direct}} & {walk_unexp && walk_comm, walk_unexp && !walk_comm, !walk_unexp}
+                     & ~{c_use_now[RAM_U1], c_use_now[RAM_U0], c_use_now[RAM_P0]};
+
   always_comb begin
     ram_address = base_address;
-    if (walk_direct && !walk_unexp)              ram_address[RAM_P0] = ram_rdata[RAM_P0][17:8];
-    if (walk_direct && walk_unexp && !walk_comm) ram_address[RAM_U0] = ram_rdata[RAM_U0][17:8];
-    if (walk_direct && walk_unexp && walk_comm)  ram_address[RAM_U1] = ram_rdata[RAM_U1][17:8];
+    if (loop_port[0])   ram_address[RAM_P0] = walk_base_address;
+    if (loop_port[1])   ram_address[RAM_U0] = walk_base_address;
+    if (loop_port[2])   ram_address[RAM_U1] = walk_base_address;
+    if (loop_direct[0]) ram_address[RAM_P0] = ram_rdata[RAM_P0][17:8];
+    if (loop_direct[1]) ram_address[RAM_U0] = ram_rdata[RAM_U0][17:8];
+    if (loop_direct[2]) ram_address[RAM_U1] = ram_rdata[RAM_U1][17:8];
   end
 
   // RESULTS

@@ -41,6 +41,7 @@ package match_pkg;
   typedef struct packed {
     match_key_t key;
     logic       kind;               // 0 eager, 1 RTS
+    logic [7:0] exact_bin;          // hash of the key, kept for the unlink of a wildcard post
     index_t     exact_next;
     logic       exact_last;
     index_t     exact_prev;
@@ -77,17 +78,18 @@ package match_pkg;
   endfunction
 
   // UNEXPECTED LAYOUT
-  // Key bits 63 to 11 sit where the posted layout has them, so both tables
-  // share the compare and the insertion words of those bits.
+  // Key bits 63 to 11 sit where the posted layout has them. Every entry of
+  // one exact bin holds the same bin number in word 0, so a rewrite of a next
+  // pointer in that bin knows the low bits of the word.
   function automatic entry_words_t unexpected_pack(input unexpected_entry_t e);
     entry_words_t w;
-    w[0] = {e.exact_next, e.exact_last, 7'd0};
+    w[0] = {e.exact_next, e.exact_last, e.exact_bin[6:0]};
     w[1] = {e.comm_next, e.comm_last, 7'd0};
     w[2] = {e.exact_prev, e.kind, e.key[6:0]};
     w[3] = {e.comm_prev, 4'd0, e.key[10:7]};
     w[4] = e.key[28:11];
     w[5] = e.key[46:29];
-    w[6] = {1'b0, e.key[63:47]};
+    w[6] = {e.exact_bin[7], e.key[63:47]};
     return w;
   endfunction
 
@@ -95,6 +97,7 @@ package match_pkg;
     unexpected_entry_t e;
     e.key        = {w[6][16:0], w[5], w[4], w[3][3:0], w[2][6:0]};
     e.kind       = w[2][7];
+    e.exact_bin  = {w[6][17], w[0][6:0]};
     e.exact_next = w[0][17:8];
     e.exact_last = w[0][7];
     e.comm_next  = w[1][17:8];
@@ -142,12 +145,6 @@ package match_pkg;
       CLASS_ANY_TAG:    return {3'b110, h.communicator[5:0] ^ h.source[5:0]};
       default:          return {3'b111, h.communicator[5:0]};
     endcase
-  endfunction
-
-  // Exact bin of a single key, with one mix instead of three.
-  function automatic bin_t key_bin(input match_key_t key, input logic [31:0] salt);
-    return {1'b0, bin_mix(key.communicator ^ {key.source[8:0], key.source[15:9]}
-                          ^ {key.tag[28:16], key.tag[31:29]} ^ {key.tag[4:0], key.tag[15:5]}, salt)};
   endfunction
 
   function automatic bin_t exact_bin(input field_hash_t h);
