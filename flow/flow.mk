@@ -5,7 +5,8 @@ LPF            ?= constraints/tme_pins.lpf
 PRE_PLACE      ?=
 SEEDS          ?= 1 2 3 4
 COMMITTED_SEED ?= 1
-NEXTPNR_THREADS ?= 1
+NEXTPNR_THREADS ?= 3
+ROUTER         ?= router2
 OOC_TOP        ?= match_unit
 OOC_FREQ       ?= 167
 
@@ -75,7 +76,7 @@ PNR8_DONE = $(foreach seed,$(SEEDS),$(FLOW_BUILD)/pnr8_seed$(seed)/done)
 PNR7_DONE = $(foreach seed,$(SEEDS),$(FLOW_BUILD)/pnr7_seed$(seed)/done)
 
 $(FLOW_BUILD)/pnr%/inputs.sha: flow-force | $(FLOW_BUILD)/synth/tme_top.json
-	$(call content_hash,$@,$(TOOLS_ID) $*,$(FLOW_BUILD)/synth/tme_top.json $(LPF) $(PRE_PLACE))
+	$(call content_hash,$@,$(TOOLS_ID) $* $(ROUTER),$(FLOW_BUILD)/synth/tme_top.json $(LPF) $(PRE_PLACE))
 
 # nextpnr exits non-zero when a clock misses but still writes its report, so
 # the exit status is left to timing_report.py, which sees every seed. A run
@@ -83,7 +84,7 @@ $(FLOW_BUILD)/pnr%/inputs.sha: flow-force | $(FLOW_BUILD)/synth/tme_top.json
 $(FLOW_BUILD)/pnr%/done: $(FLOW_BUILD)/pnr%/inputs.sha
 	rm -f $(@D)/report.json $(@D)/tme_top.config
 	-$(NEXTPNR) -q --speed $(firstword $(subst _seed, ,$*)) --seed $(lastword $(subst _seed, ,$*)) \
-		--json $(FLOW_BUILD)/synth/tme_top.json --lpf $(LPF) --placer static --threads $(NEXTPNR_THREADS) \
+		--json $(FLOW_BUILD)/synth/tme_top.json --lpf $(LPF) --placer static --router $(ROUTER) --threads $(NEXTPNR_THREADS) \
 		$(if $(PRE_PLACE),--pre-place $(PRE_PLACE)) --textcfg $(@D)/tme_top.config --report $(@D)/report.json \
 		--detailed-timing-report --write $(@D)/routed.json -l $(@D)/pnr.log
 	test -s $(@D)/report.json
