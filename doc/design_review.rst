@@ -49,9 +49,8 @@ verification note and the known-issues list, not here.
        replay of the search, never replayed in any case and was removed.
      - ``match_duplicate_headers.txt``, ``match_cancel_race.txt``,
        ``match_post_race.txt``, ``top_r2_duplicate_headers.txt``,
-       ``top_cancel_race.txt``, ``make model`` run ``match`` (plants 1 to
-       4); the last block of ``match_cancel_race.txt`` is the test for
-       plant 1
+       ``top_cancel_race.txt``, ``make model`` runs ``match`` (plants 2,
+       3, 4 and 9) and ``match_comms`` (plant 1)
    * - R3
      - 600 unexpected messages reach one endpoint before any post. Buffer
        credits come back, so the network keeps sending. Entry 513 cannot be
@@ -260,11 +259,10 @@ verification note and the known-issues list, not here.
        empty, becomes unexpected, and the receive stays posted, so the two
        never meet.
      - serious
-     - A class that a search skips because its bin is empty counts as read,
-       and its bin is compared at commit. The match unit forwards the bin
-       words of the running commit to the search, so the class is not seen
-       as empty (Match unit note).
-     - ``make model`` run ``match`` (plant 4),
+     - The empty tests of the posted classes are set at the start of the
+       commit ahead, and the bin words that commit writes are forwarded to
+       the search, so the class is not seen as empty (Match unit note).
+     - ``make model`` run ``match`` (plant 9),
        ``match_model_skipped_class.txt``
    * - M3
      - A POST is followed at once by a header that matches it. The header

@@ -14,7 +14,7 @@ write it later are model-checked in Murphi. We keep two models in
 
 Both are checked with Rumur (Debian package ``rumur``). ``make model`` runs
 them outside CI. The link model is run in three configurations and the
-pipeline model in two, chosen by overriding constants at the top of each
+pipeline model in three, chosen by overriding constants at the top of each
 file, because one run of everything does not finish in five minutes. Sizes
 are the smallest at which requests collide, and a message that a state does
 not expect is an error.
@@ -119,26 +119,96 @@ Pipeline model
 Match endpoint
 ~~~~~~~~~~~~~~
 
-The model holds one endpoint's posted entries, unexpected entries, the posted
-bins (exact bins for two sources and one any-source bin), the unexpected bins
-(two exact bins and the communicator bin), the posting-order list and the
-post numbers. Communicator and tag are the same in every operation, and the
-source is 0 or 1. The host and the network queue posts, cancels and headers
-within their credits, in any order. A search reads one bin word or one entry
-a port cycle and records what it read. The next search starts when the commit
-stage is free, so a search overlaps exactly the commit of the operation ahead
-of it.
+The model holds one endpoint's tables as the RAMs of the design. Posted and
+unexpected entries are split into the words that a commit writes separately,
+and the posted and unexpected bins each have a head word and a tail word. The
+list registers (counts, newest entry, next post number, free lists) are
+registers as in the design. Posted bins are the exact bins of source 0 and 1
+and one any-source bin for each communicator. Unexpected bins are the exact
+bins of source 0 and 1 and one bin for each communicator. The tag is the same
+in every operation. With two communicators the exact bins are shared between
+them, which is a hash collision that the design allows. The host and the
+network queue posts, cancels and headers within their credits, in any order.
 
-At commit the search's reads are compared with what the previous commit
-unlinked, relinked or added. On any overlap the search runs again, and the
-younger search restarts behind it. Every commit is checked against a
-reference of the matching rules (earliest fitting receive, earliest fitting
-message, cancel by handle).
+One rule firing is one core cycle, in which the running commit makes one
+step and the search of the next operation makes one cycle. The search is
+loaded in the cycle in which the commit of the operation ahead of it starts.
+When the queue was empty then, the search is loaded as soon as its operation
+arrives, which may be in the middle of a commit. A commit starts only after
+its search has finished and the previous commit has ended. It decides from
+what the search read (the candidate's words, its bin predecessor, the tails
+and the tail's handle bits), never from the tables.
 
-Renumbering may start whenever two receives are posted and takes one step in
-any port cycle. A step reads the cursor entry and gives its predecessor the
-cursor's number minus one. Post numbers may skip values, which stands for
-posts that came and went.
+The steps of each commit are those of the design. A step uses only the RAMs
+that it reads or writes, and a RAM that it leaves alone is free for the
+search in that cycle. A commit ends after its last step that uses a RAM.
+
+.. list-table:: Commit steps in the model
+   :header-rows: 1
+
+   * - Commit
+     - First step
+     - Second step
+     - Third step
+   * - posted removal
+     - bin link of the predecessor or the bin head, the bin tail if the entry
+       ends its bin, read of the neighbours' order words
+     - word 0 of the freed entry
+     - order words of both neighbours
+   * - posted insertion
+     - every word of the new entry, the bin tail, the bin head if the bin was
+       empty
+     - bin link of the old tail, order word of the old newest entry
+     -
+   * - unexpected insertion
+     - every word of the new entry, the exact tail
+     - exact link of the old tail or the exact head, communicator link of the
+       old tail, the communicator tail
+     - the communicator head if that bin was empty
+   * - unexpected removal
+     - exact and communicator links of the predecessors, the exact head and
+       tail, read of the successors' previous-pointer words
+     - word 0 of the freed entry, the communicator head and tail
+     - previous-pointer words of both successors
+
+A search goes through these cycles:
+
+* In its first cycle it settles the bin words it needs (the posted heads of a
+  header or a cancel, the unexpected head and the posted tail of a post, the
+  unexpected tails of a header). A word is empty when the empty test of its
+  table says so. The empty tests are registers that the commit start sets, so
+  they already count the commit beside the search. A word that this commit
+  writes is taken, with its final value, from the commit's registers.
+* Every other bin word is read from its RAM, one word a RAM a cycle, on a
+  port that the commit step leaves free. A read is decided one cycle before
+  it is issued, so only the posted heads can be read in the first cycle.
+* A walk issues one entry a cycle, and only when the step leaves its loop RAM
+  free and no later step of the commit uses a RAM of its table. The loop word
+  is read in the issue cycle and the other words in the next cycle, after
+  that cycle's commit step.
+* The tail word of a post's insertion is read for its handle bits when the
+  step leaves word 0 free.
+* A value read or settled in one cycle is used from the next.
+
+The search may lose any cycle beside a commit. This covers port cycles taken
+by renumbering and the free-list prefetch, and the later start of a walk
+through four posted classes instead of two.
+
+Every commit start is checked against a reference of the matching rules
+(earliest fitting receive, earliest fitting message, cancel by handle).
+The model also checks what the search reads. A bin word read from a RAM must
+not be written by a later step of the commit beside it, and neither may any
+word of an entry that a walk reads. A walk may not read a word in a cycle in
+which a commit step uses that RAM, because the commit takes the port and the
+walk would get another word. Between commits every list must be linked both
+ways.
+
+Renumbering may start whenever two receives are posted and takes one step
+at a time while no commit runs. A step reads the cursor entry and gives its
+predecessor the cursor's number minus one. A commit that removes the entry
+under the cursor moves the cursor to that entry's predecessor in posting
+order when it starts. Post numbers may skip values, which stands for posts
+that came and went.
 
 Protocol engine
 ~~~~~~~~~~~~~~~
@@ -168,8 +238,14 @@ arbitration order, gives the value that every read must see.
      - Model
      - Design
    * - operations queued on the endpoint
-     - 5
+     - 5 (4 in ``match_comms``)
      - 32 a queue
+   * - communicators and tags
+     - 1 and 1 (2 and 1 in ``match_comms``)
+     - 16 and 32 bits, hashed into bins
+   * - posted classes
+     - 2 (exact, any source)
+     - 4
    * - posted and unexpected entries
      - 3 and 2
      - 512 and 512 by default
@@ -192,9 +268,19 @@ arbitration order, gives the value that every read must see.
    * - Property
      - How it is checked
    * - every commit follows the matching rules
-     - outcome, receive and message compared with the reference at commit
+     - outcome, receive and message compared with the reference at the
+       commit start
+   * - a search reads no bin word that the commit beside it is still to
+       write
+     - checked at every bin read from a RAM
+   * - a walk reads only final entry words, and no read meets a commit step
+       on its RAM
+     - checked at every walk read
+   * - lists stay linked both ways
+     - invariant between commits, with every bin tail ending its list
    * - post numbers rise along the posting order
-     - invariant, and a renumbering step never lowers a number
+     - invariant between commits, and a renumbering step never lowers a
+       number
    * - renumbering never writes a freed entry
      - a freed entry is undefined, and reading it is an error
    * - every engine read sees the newest value
@@ -228,12 +314,15 @@ The pipeline model leaves out:
 
 * the match unit and the engine in one run. The engine's endpoint 0 stream is
   fixed instead of coming from the match unit,
-* wildcards on the tag, and the hashing of keys into bins,
-* a commit's writes spread over several port cycles. Each commit is applied in
-  one step, so a search sees a bin before or after a commit but never half of
-  it. A search that reads any word the commit writes, before or after, runs
-  again, so only the length of a walk through a half-written list is
-  unchecked,
+* wildcards on the tag, so the any-tag classes, and the hashing of keys into
+  bins. Bins are fixed by source and communicator, and in ``match_comms`` the
+  exact bins of the two communicators collide,
+* the compare stages of a walk. The model decides on an entry in the cycle
+  after its issue and issues nothing behind a stop, so the reads that the
+  design drops behind a stop or the end of a list are not modelled,
+* key bits that share a word with a link. A rewrite of such a word is
+  modelled by the port it takes, not by its data,
+* a renumbering step beside a commit, which the design does not allow either,
 * the free lists, which are registers in the model with the lowest free entry
   taken first,
 * the renumbering threshold, the wrap of 16-bit post numbers and comparison
@@ -258,14 +347,13 @@ note, and the models depend on them. They belong in the specification.
   request reached the network chip" are the same test after training.
 * A transmitter replays once for a given NAK value. A lost or repeated NAK is
   recovered by the acknowledgement time-out.
-* In the match unit the next search starts only when the commit stage is
-  free, so a search overlaps the commit of exactly one older operation. When
-  a commit finds a conflict, the younger search is dropped and restarts after
-  the replayed one.
-* A commit counts the bin it unlinked from or appended to as written, even
-  when the bin's head and tail stay the same.
-* A renumbering step is atomic with respect to commits, and each commit is
-  applied in one step.
+* The commit steps use the RAMs given in the table of commit steps. The
+  Match unit note says only that a commit takes one to three steps, and the
+  model takes the steps from the RTL of the match endpoint.
+* A search whose operation arrives while no search is loaded is loaded at
+  once, also in the middle of a commit. It settles its bin words against
+  that commit in its first cycle.
+* A renumbering step is atomic with respect to commits.
 * The eager slot table is read by a fragment at arbitration and written at
   execute. A post that takes an unexpected message reads the slot at execute.
 * Writes enter the in-flight cache and the pending-write queue at execute. A
@@ -275,7 +363,7 @@ note, and the models depend on them. They belong in the specification.
 Findings
 --------
 
-The model runs found four rules that the design needs and the notes do not
+The model runs found three rules that the design needs and the notes do not
 state. Each is now in the models, and a planted fault that removes it is
 caught (see below).
 
@@ -292,12 +380,6 @@ caught (see below).
   arrive in order on the link, so once a response under the current epoch has
   been accepted no older response is left in flight, and two epochs are
   enough in the model.
-* **A skipped class must count as read.** A header's search skips a posted
-  class that holds no entries. If the post ahead of it commits the first
-  entry of that class while the header searches, the header becomes
-  unexpected and the receive stays posted, and they never meet. The bin of a
-  skipped class goes into the read set, so the commit check replays the
-  search.
 * **Forwarding must also cover operations that have not yet executed.** The
   cache and the pending-write queue forward a write only once it has been
   made. A post of handle 0 followed at once by a header that matches it
@@ -312,14 +394,59 @@ caught (see below).
   operation of its endpoint that writes the slot (a first fragment, a post
   that takes an unexpected message, or a last fragment) is in flight.
 
+The match unit's present rules, the forwarding of the commit's bin words and
+the walk's wait for the commit's last step on its table, hold in every run.
+The model found these points about them:
+
+* **A skipped class and the post ahead of it.** In the replay design a
+  header's search skipped a posted class that held no entries. When the post
+  ahead of it committed the first entry of that class during the search, the
+  header was stored and the receive stayed posted, unless the skipped bin
+  counted as read. The present unit skips posted bins only while the
+  endpoint holds no posted entry, or when the bin word it gets is empty. The
+  empty test is a register that the commit start sets, so in the header's
+  first cycle it already counts the post ahead. The post's commit writes the
+  bin head in its first step, so the header either takes the head from the
+  commit's registers or reads it after that step, when the port is free
+  again. The case runs in ``match`` (a post into an empty table or an empty
+  bin, then a matching header) without a miss. If the search sees the empty
+  tests as they were before the commit (plant 9), the model stops at one of
+  two counterexamples, depending on the order in which its threads search.
+  Either the header is stored and the receive stays posted, or a post behind
+  another post of the same key links itself into the bin as if it were
+  empty, and a header then takes the newer receive.
+* **Forwarding is needed for one bin word.** Every bin word but one is
+  written before the first cycle in which the search could read it from its
+  RAM, or in that cycle, when the port is busy. The port alone therefore
+  keeps the search from a stale bin word. The exception is the communicator head written in the
+  third step of an unexpected insertion. That step exists only when the
+  exact bin already has a tail and the communicator bin is empty, which
+  needs an entry of another communicator in the same exact bin. Without
+  forwarding (plant 1), a wildcard post directly behind such a header reads
+  the empty head in the second step, is posted, and the message stays
+  unexpected. ``match_comms`` holds two communicators with shared exact
+  bins for this case. With one communicator (``match``) the same plant is
+  not caught.
+* **The walk's wait acts beside an unexpected removal.** A wildcard post
+  behind a post that took a message walks the communicator bin from the
+  forwarded head in the second step of the removal, when the loop RAM (word
+  1) is free. The third step still rewrites the previous pointers of the
+  successors (words 2 and 3), which the walk would read in the next cycle.
+  Without the wait (plant 4) the walk reads them before the rewrite, and a
+  post that then takes that message unlinks it from a freed predecessor. A
+  posted walk cannot issue before the last step that uses its table, because
+  it has no bin word yet in the first step and its loop RAM is busy in the
+  second, so the wait only acts on unexpected walks.
+
 The models confirmed the rest of the design at their sizes. The early-header
 record keeps a header from being matched twice across a frame CRC error, a
 retrain and a replay. The reset generation drops a late response after a core
 reset. Go-back-N with the idle-run rule recovers a damaged length field, a
-lost frame, a lost NAK and a lost credit return. The commit check with replay
-keeps two headers from taking one receive, a cancel from removing a receive a
-header has just taken, and a post from missing a message that arrives with
-it. A post after a reused slot completes from its record.
+lost frame, a lost NAK and a lost credit return. Forwarding and the walk's
+wait keep two headers from taking one receive, a cancel from removing a
+receive a header has just taken, and a post from missing a message that
+arrives with it, with no recheck at commit. A post after a reused slot
+completes from its record.
 
 Running the models
 ------------------
@@ -355,6 +482,11 @@ target. ``model/run_model.sh`` does one run.
      - ``pipeline.m``
      - ``ENGINE_ON=0``
      - match endpoint with renumbering, five operations
+   * - ``match_comms``
+     - ``pipeline.m``
+     - ``ENGINE_ON=0 COMMS=2 OPS=4``
+     - match endpoint, two communicators with shared exact bins, four
+       operations
    * - ``engine``
      - ``pipeline.m``
      - ``MATCH_ON=0``
@@ -370,29 +502,36 @@ target. ``model/run_model.sh`` does one run.
    * - ``link_eager``
      - 3,395,311
      - 17,456,444
-     - 54
+     - 57
    * - ``link_get``
      - 8,310,429
      - 31,668,832
-     - 159
+     - 149
    * - ``link_retrain``
      - 3,201,634
      - 10,225,894
-     - 53
+     - 50
    * - ``match``
-     - 4,232,609
-     - 12,801,503
-     - 88
+     - 3,230,811
+     - 9,165,012
+     - 168
+   * - ``match_comms``
+     - 4,589,555
+     - 11,838,960
+     - 210
    * - ``engine``
      - 240,477
      - 823,714
-     - 11
+     - 14
 
 Every run reported ``No error found.`` The seconds are the verifier's own
 figure with three threads on a machine shared with other jobs. The whole
-target took 7 min 44 s, of which about 25 s a run is generating and compiling
-the verifier. ``link_get`` is the largest and uses about half of its limit,
-so any growth of that configuration needs a cut elsewhere.
+target took 13 min 0 s, of which about 25 s a run is generating and compiling
+the verifier. The two match runs spend most of their time in the liveness
+proof, which follows the search of the state space (42 s of 168 s in
+``match``, 58 s of 210 s in ``match_comms``). ``match_comms`` uses about
+two thirds of its limit and ``link_get`` half of its, so any growth of these
+configurations needs a cut elsewhere.
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -429,10 +568,10 @@ every planted fault and passes only if each one is caught.
      - 3
      - every incomplete acknowledged get advances its epoch at a retrain
      - epoch reused while a frame carrying it is in flight
-   * - ``match``
+   * - ``match_comms``
      - 1
-     - no commit check
-     - commit outcome differs from the matching rules
+     - no forwarding of the bin words that the commit writes
+     - search read a bin word before the running commit writes it
    * - ``match``
      - 2
      - renumbering leaves the search's held post number alone
@@ -443,8 +582,12 @@ every planted fault and passes only if each one is caught.
      - read of an undefined (freed) entry in the renumbering step
    * - ``match``
      - 4
-     - a skipped class is not in the read set
-     - commit outcome differs from the matching rules
+     - a walk does not wait for the commit's last step on its table
+     - walk read an entry word before the running commit writes it
+   * - ``match``
+     - 9
+     - the empty tests do not yet count the commit beside the search
+     - commit took another receive
    * - ``engine``
      - 5
      - no slot interlock for fragments
@@ -462,9 +605,13 @@ every planted fault and passes only if each one is caught.
      - no forwarding from the cache or the pending-write queue
      - operation read a stale word
 
-``make model-bad`` failed as it must, after 35 s, with the liveness property
+``make model-bad`` failed as it must, after 37 s, with the liveness property
 violated (``MODEL FAIL bad_link_replay``), and ``make model-plants`` reported
-every plant caught.
+all 14 plants caught in 6 min 36 s.
+
+Plant 1 is run in ``match_comms`` because ``match`` cannot catch it. A run of
+``match`` with ``PLANT=1`` (one thread) reported ``No error found.`` with
+3,274,393 states, as the finding on forwarding explains.
 
 Counterexamples and the tests they need
 ---------------------------------------
@@ -503,9 +650,19 @@ planted fault, needs a case in the top-level testbench.
        accepted.
      - Every byte lands once. The request after the second retrain carries
        the same epoch as the one after the first.
-   * - Cancel misses its post (match, plant 1)
+   * - Cancel misses its post (replay design without its commit check)
      - POST and CANCEL of the same receive back to back on one endpoint.
      - The cancel completes as cancelled.
+   * - Stale communicator head (match_comms, plant 1)
+     - A header stored in an empty table, then a header of another
+       communicator whose key falls in the same exact bin, directly followed
+       by an any-source post of that communicator.
+     - The post takes the second message.
+   * - Walk beside a removal (match, plant 4)
+     - Two headers of source 0 stored, then a post of source 0 that takes the
+       first, directly followed by an any-source post.
+     - The second post takes the second message, and a later header or post
+       sees both lists intact.
    * - Stale held number (match, plant 2)
      - An any-source receive, then an exact one, then a newer exact one with a
        gap in post numbers, and a header that fits all three while
@@ -515,10 +672,12 @@ planted fault, needs a case in the top-level testbench.
      - A match or cancel removes the entry under the renumbering cursor.
      - Post numbers keep rising along the posting order, and no freed or
        reused entry is written.
-   * - Skipped class (match, plant 4)
-     - The first receive of a class is posted directly before a header that
-       fits it, with the class empty when the header's search starts.
-     - The header matches the receive.
+   * - Skipped class (match, plant 9)
+     - The first receive is posted into an empty endpoint directly before a
+       header that fits it. Then two receives of one key are posted back to
+       back into an empty endpoint, followed by a header of that key.
+     - The first header matches its receive, and the second header takes the
+       older of the two receives.
    * - Stale entry read (engine, plants 6 and 8)
      - A POST followed at once by a header that matches it, and an unexpected
        message followed at once by the post that takes it, with SRAM writes

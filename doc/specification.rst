@@ -630,13 +630,14 @@ and passes only if the named run then fails.
      - ``link_eager``
      - built, with the NAK guard and time-out of the Interfaces note
    * - Finding: a posted class that a header's search skips because its bin
-       is empty counts as read, and its bin is compared at commit
-     - ``match``, plant 4
-     - met by forwarding instead (below)
-   * - The next search starts only when the commit stage is free, so a search
-       overlaps the commit of exactly one older operation. On a replay the
-       younger search is dropped and restarts behind the replayed one.
-     - ``match``
+       is empty must not miss the first entry that the commit ahead adds
+     - ``match``, plant 9
+     - built as empty tests set at the commit start, with forwarding
+   * - A search is loaded at the commit start of the operation ahead, or on
+       arrival when none is loaded, so it overlaps at most one commit. Every
+       bin word that commit writes is forwarded, and a walk reads a table
+       only after the commit's last step on it. Nothing is replayed.
+     - ``match`` (plant 4), ``match_comms`` (plant 1)
      - built
    * - A commit counts every bin it unlinked from or appended to as written,
        even when the bin's head and tail stay the same

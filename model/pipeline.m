@@ -4,6 +4,7 @@ const
   MATCH_ON   : 1;    -- endpoint 0 runs through the match unit
   ENGINE_ON  : 1;    -- both endpoint streams run through the protocol engine
   OPS        : 5;    -- operations queued on endpoint 0
+  COMMS      : 1;    -- communicators of endpoint 0
   POSTED     : 3;    -- posted entries of endpoint 0
   UNEXPECTED : 2;    -- unexpected entries of endpoint 0
   HANDLES    : 5;    -- 0 to 2 endpoint 0, 3 and 4 endpoint 1
@@ -17,16 +18,19 @@ const
 
 type
   src_t      : 0..1;
+  comm_t     : 0..COMMS-1;
   pidx_t     : 0..POSTED-1;
   pptr_t     : 0..POSTED;          -- POSTED ends a list
   uidx_t     : 0..UNEXPECTED-1;
   uptr_t     : 0..UNEXPECTED;      -- UNEXPECTED ends a list
   handle_t   : 0..HANDLES-1;
   number_t   : 0..NUMBER_MAX;
-  pbin_t     : 0..2;               -- exact bins of source 0 and 1, then any source
-  ubin_t     : 0..2;               -- exact bins of source 0 and 1, then communicator
+  pbin_t     : 0..COMMS+1;         -- exact bins of source 0 and 1, then any source of each communicator
+  ubin_t     : pbin_t;             -- exact bins of source 0 and 1, then each communicator
   op_index_t : 0..OPS;
   msg_t      : 0..OPS-1;           -- ghost message names of endpoint 0
+  step_t     : 0..2;
+  slot_t     : 0..2;               -- 2 when the walk is over
 
   kind_t     : enum { HEADER, POST, CANCEL };
   outcome_t  : enum { MATCHED, STORED, POSTED_NEW, TOOK, CANCELLED, NOT_FOUND };
@@ -34,6 +38,7 @@ type
   op_t : record
     kind   : kind_t;
     src    : src_t;
+    comm   : comm_t;
     any    : boolean;     -- post or cancel with any source
     handle : handle_t;    -- post or cancel
     msg    : msg_t;       -- ghost, header
@@ -46,23 +51,28 @@ type
     msg     : msg_t;      -- ghost
   end;
 
+  -- Word 0 holds the bin link and the low handle bits, word 1 the previous
+  -- and word 2 the next entry in posting order, words 3 to 6 the rest.
   posted_entry_t : record
     src      : src_t;
+    comm     : comm_t;
     any      : boolean;
     handle   : handle_t;
     number   : number_t;
     bin_next : pptr_t;
-    prev     : pptr_t;    -- posting order
+    prev     : pptr_t;
     next     : pptr_t;
   end;
 
+  -- Words 0 to 3 hold the four links, words 4 to 6 the key.
   unexpected_entry_t : record
     src   : src_t;
+    comm  : comm_t;
     msg   : msg_t;        -- ghost
-    xprev : uptr_t;       -- exact bin
-    xnext : uptr_t;
-    cprev : uptr_t;       -- communicator bin
-    cnext : uptr_t;
+    xnext : uptr_t;       -- exact bin
+    cnext : uptr_t;       -- communicator bin
+    xprev : uptr_t;
+    cprev : uptr_t;
   end;
 
   pbin_word_t : record
@@ -77,22 +87,78 @@ type
 
   pmask_t : array [pidx_t] of boolean;
   umask_t : array [uidx_t] of boolean;
-  pbmask_t : array [pbin_t] of boolean;
-  ubmask_t : array [ubin_t] of boolean;
 
-  access_t : record
-    posted  : pmask_t;
-    pbins   : pbmask_t;
-    unexp   : umask_t;
-    ubins   : ubmask_t;
+  -- RAM_P3 stands for posted words 3 to 6 and RAM_U4 for unexpected words
+  -- 4 to 6, which a commit writes only together.
+  ram_t : enum { RAM_P0, RAM_P1, RAM_P2, RAM_P3, RAM_PHEAD, RAM_PTAIL,
+                 RAM_U0, RAM_U1, RAM_U2, RAM_U3, RAM_U4, RAM_UHEAD, RAM_UTAIL };
+
+  bin_word_t : enum { POSTED_HEAD, POSTED_TAIL, UNEXP_HEAD, UNEXP_TAIL };
+
+  -- RAMs and words that commit steps use, and the bin words they write
+  marks_t : record
+    use      : array [ram_t] of boolean;
+    pword    : array [pidx_t] of array [0..3] of boolean;
+    uword    : array [uidx_t] of array [0..4] of boolean;
+    bin      : array [bin_word_t] of array [pbin_t] of boolean;
+    bin_to   : array [bin_word_t] of array [pbin_t] of pptr_t;
   end;
 
-  phase_t : enum { S_IDLE, S_BIN, S_WALK, S_DONE };
+  commit_kind_t : enum { POSTED_REMOVE, POSTED_INSERT, UNEXP_INSERT, UNEXP_REMOVE };
+
+  -- Links of a posted removal: a bin predecessor, b bin successor, c and d
+  -- previous and next in posting order. Of an unexpected removal: a and b
+  -- exact previous and next, c and d communicator previous and next. An
+  -- insertion links after a (bin or exact tail) and c (newest entry or
+  -- communicator tail). An end value means there is none.
+  commit_t : record
+    active : boolean;
+    kind   : commit_kind_t;
+    step   : step_t;
+    op     : op_index_t;
+    entry  : pidx_t;
+    bin    : pbin_t;      -- posted bin, or exact bin of an unexpected entry
+    cbin   : ubin_t;
+    a      : pptr_t;
+    b      : pptr_t;
+    c      : pptr_t;
+    d      : pptr_t;
+    low    : handle_t;    -- handle bits of the entry whose word 0 is rewritten
+    number : number_t;
+  end;
+
+  phase_t : enum { S_IDLE, S_RUN, S_DONE };
+
+  -- Slot 0 is the exact bin of a header or the bin of a cancel or post,
+  -- slot 1 the any-source bin of a header. Tails are the exact and
+  -- communicator tails of a header, or the posted tail of a post.
+  search_t : record
+    phase      : phase_t;
+    op         : op_index_t;
+    first      : boolean;
+    head_known : array [0..1] of boolean;
+    head       : array [0..1] of pptr_t;
+    tail_known : array [0..1] of boolean;
+    tail       : array [0..1] of pptr_t;
+    word_known : boolean;
+    word_low   : handle_t;    -- handle bits of the posted tail
+    slot       : slot_t;
+    ptr        : pptr_t;      -- next entry of the walk
+    pred       : pptr_t;
+    pred_low   : handle_t;
+    best       : pptr_t;
+    best_entry : posted_entry_t;
+    best_pred  : pptr_t;
+    best_low   : handle_t;
+    found      : uptr_t;
+    found_entry : unexpected_entry_t;
+  end;
 
   ref_entry_t : record
     handle : handle_t;
     msg    : msg_t;
     src    : src_t;
+    comm   : comm_t;
     any    : boolean;
   end;
 
@@ -161,30 +227,18 @@ type
     completes  : boolean;
   end;
 
-  search_t : record
-    phase  : phase_t;
-    op     : op_index_t;
-    class  : 0..1;          -- posted classes 0 exact, 1 any source
-    bin    : 0..2;
-    ptr    : pptr_t;        -- also an unexpected pointer
-    pred   : pptr_t;
-    best   : pptr_t;
-    best_number : number_t;
-    best_pred   : pptr_t;
-    found  : uptr_t;
-    read   : access_t;
-  end;
 
 -- STATE
 var
-  -- match unit memories
+  -- match unit memories and list registers
   posted     : array [pidx_t] of posted_entry_t;
   unexpected : array [uidx_t] of unexpected_entry_t;
   pbin       : array [pbin_t] of pbin_word_t;
   ubin       : array [ubin_t] of ubin_word_t;
   pfree      : pmask_t;
   ufree      : umask_t;
-  oldest     : pptr_t;     -- posting-order list
+  posted_count : 0..POSTED;
+  unexp_count  : 0..UNEXPECTED;
   newest     : pptr_t;
   next_number: number_t;
 
@@ -196,12 +250,11 @@ var
   msg_credits  : 0..UNEXPECTED;  -- network message pool of endpoint 0
   post_credits : 0..POSTED;      -- host posted-entry pool of endpoint 0
 
-  -- search of the younger operation, and the one waiting for its commit
+  -- search of the next operation and the commit beside it
   search     : search_t;
-  held       : search_t;
-  committed  : op_index_t;
-  last_write : access_t;    -- what the previous commit unlinked, relinked or added
-  skipped    : 0..GAP;      -- post numbers skipped so far
+  commit     : commit_t;
+  started    : op_index_t;       -- operations whose commit has started
+  skipped    : 0..GAP;           -- post numbers skipped so far
 
   -- renumbering
   renumber : record
@@ -209,7 +262,7 @@ var
     cursor : pptr_t;
   end;
 
-  -- reference of the matching rules, updated at commit
+  -- reference of the matching rules, updated at commit start
   ref_posted : ref_list_t;
   ref_unexp  : ref_list_t;
 
@@ -243,46 +296,40 @@ var
   completed  : array [handle_t] of boolean;
 
 -- FUNCTIONS
-function empty_access() : access_t;
-var a : access_t;
+function pbin_of(src : src_t; comm : comm_t; any : boolean) : pbin_t;
 begin
-  for i : pidx_t do a.posted[i] := false; end;
-  for i : uidx_t do a.unexp[i] := false; end;
-  for b : pbin_t do a.pbins[b] := false; end;
-  for b : ubin_t do a.ubins[b] := false; end;
-  return a;
+  return (any ? 2 + comm : src);
 end;
 
-function overlap(a : access_t; b : access_t) : boolean;
+function fits(e : posted_entry_t; op : op_t) : boolean;
 begin
-  for i : pidx_t do if a.posted[i] & b.posted[i] then return true; end; end;
-  for i : uidx_t do if a.unexp[i] & b.unexp[i] then return true; end; end;
-  for i : pbin_t do if a.pbins[i] & b.pbins[i] then return true; end; end;
-  for i : ubin_t do if a.ubins[i] & b.ubins[i] then return true; end; end;
-  return false;
+  return e.comm = op.comm & (e.any | e.src = op.src);
 end;
 
-function pbin_of(src : src_t; any : boolean) : pbin_t;
+function ufits(e : unexpected_entry_t; op : op_t) : boolean;
 begin
-  return (any ? 2 : src);
+  return e.comm = op.comm & (op.any | e.src = op.src);
 end;
 
-function fits(e : posted_entry_t; src : src_t) : boolean;
+function posted_ram(w : 0..3) : ram_t;
 begin
-  return e.any | e.src = src;
-end;
-
-function ufits(e : unexpected_entry_t; src : src_t; any : boolean) : boolean;
-begin
-  return any | e.src = src;
-end;
-
-function class_used(c : 0..1) : boolean;
-begin
-  if c = 0 then
-    return !(pbin[0].head = POSTED & pbin[1].head = POSTED);
+  switch w
+  case 0: return RAM_P0;
+  case 1: return RAM_P1;
+  case 2: return RAM_P2;
+  else    return RAM_P3;
   end;
-  return pbin[2].head != POSTED;
+end;
+
+function unexp_ram(w : 0..4) : ram_t;
+begin
+  switch w
+  case 0: return RAM_U0;
+  case 1: return RAM_U1;
+  case 2: return RAM_U2;
+  case 3: return RAM_U3;
+  else    return RAM_U4;
+  end;
 end;
 
 function idle_search() : search_t;
@@ -290,38 +337,64 @@ var x : search_t;
 begin
   undefine x;
   x.phase := S_IDLE;
-  x.read := empty_access();
   return x;
 end;
 
-procedure start_search(op_index : op_index_t);
-var op : op_t;
+function idle_commit() : commit_t;
+var x : commit_t;
 begin
-  op := ops[op_index];
-  search := idle_search();
-  search.op := op_index;
-  search.best := POSTED;
-  search.found := UNEXPECTED;
-  search.phase := S_BIN;
-  search.class := 0;
+  undefine x;
+  x.active := false;
+  return x;
+end;
+
+-- Bins of the words a search needs. Slot 0 of a post is its unexpected bin.
+function slot_bin(op : op_t; k : 0..1) : pbin_t;
+begin
   switch op.kind
   case HEADER:
-    search.bin := op.src;
+    return (k = 0 ? op.src : 2 + op.comm);
+  case CANCEL:
+    return pbin_of(op.src, op.comm, op.any);
   else
-    search.bin := pbin_of(op.src, op.any);
+    return (op.any ? 2 + op.comm : op.src);
   end;
 end;
 
-procedure next_class();
+function tail_bin(op : op_t; k : 0..1) : pbin_t;
 begin
-  undefine search.ptr;
-  undefine search.pred;
-  if ops[search.op].kind = HEADER & search.class = 0 then
-    search.class := 1;
-    search.bin := 2;
-    search.phase := S_BIN;
-  else
-    search.phase := S_DONE;
+  if op.kind = POST then
+    return pbin_of(op.src, op.comm, op.any);
+  end;
+  return (k = 0 ? op.src : 2 + op.comm);
+end;
+
+procedure load_search(i : op_index_t);
+var op : op_t;
+begin
+  op := ops[i];
+  search := idle_search();
+  search.phase := S_RUN;
+  search.op := i;
+  search.first := true;
+  search.slot := 0;
+  search.best := POSTED;
+  search.found := UNEXPECTED;
+  for k : 0..1 do
+    search.head_known[k] := false;
+    search.tail_known[k] := false;
+  end;
+  search.word_known := true;
+  switch op.kind
+  case HEADER:
+  case CANCEL:
+    search.head_known[1] := true;
+    search.tail_known[0] := true;
+    search.tail_known[1] := true;
+  case POST:
+    search.head_known[1] := true;
+    search.tail_known[1] := true;
+    search.word_known := false;
   end;
 end;
 
@@ -333,16 +406,20 @@ begin
 end;
 
 -- REFERENCE
+function ref_fits(e : ref_entry_t; op : op_t) : boolean;
+begin
+  if op.kind = CANCEL then
+    return e.handle = op.handle;
+  end;
+  return e.comm = op.comm & (op.any | e.any | e.src = op.src);
+end;
+
 -- First entry in list order that fits, or the list length when none does.
 function first_fit(list : ref_list_t; op : op_t) : 0..POSTED;
 begin
   for i : pidx_t do
     if i < list.n then
-      if op.kind = CANCEL then
-        if list.entry[i].handle = op.handle then return i; end;
-      elsif op.any | list.entry[i].any | list.entry[i].src = op.src then
-        return i;
-      end;
+      if ref_fits(list.entry[i], op) then return i; end;
     end;
   end;
   return list.n;
@@ -403,6 +480,7 @@ begin
   undefine e;
   undefine taken;
   e.src := op.src;
+  e.comm := op.comm;
   e.any := op.any;
   if op.kind = HEADER then e.msg := op.msg; else e.handle := op.handle; end;
 
@@ -434,65 +512,185 @@ begin
   return r;
 end;
 
--- COMMIT
-procedure free_posted(i : pidx_t);
+-- COMMIT STEPS
+procedure clear_marks(var m : marks_t);
 begin
-  undefine posted[i];
-  pfree[i] := true;
-  if renumber.active & renumber.cursor = i & PLANT != 3 then
-    renumber.cursor := POSTED;
+  for r : ram_t do m.use[r] := false; end;
+  for i : pidx_t do for w : 0..3 do m.pword[i][w] := false; end; end;
+  for i : uidx_t do for w : 0..4 do m.uword[i][w] := false; end; end;
+  for word : bin_word_t do
+    for b : pbin_t do m.bin[word][b] := false; end;
   end;
 end;
 
--- Unlink a posted entry from its bin (its predecessor came from the search)
--- and from the posting-order list.
-procedure unlink_posted(i : pidx_t; pred : pptr_t; var w : access_t);
-var b : pbin_t;
-    p : pptr_t;
-    n : pptr_t;
+function any_use(var m : marks_t) : boolean;
 begin
-  b := pbin_of(posted[i].src, posted[i].any);
-  w.posted[i] := true;
-  w.pbins[b] := true;
-  if pred = POSTED then
-    pbin[b].head := posted[i].bin_next;
-  else
-    posted[pred].bin_next := posted[i].bin_next;
-    w.posted[pred] := true;
+  for r : ram_t do
+    if m.use[r] then return true; end;
   end;
-  if pbin[b].tail = i then
-    pbin[b].tail := pred;
-  end;
-
-  p := posted[i].prev;
-  n := posted[i].next;
-  if p = POSTED then oldest := n; else posted[p].next := n; w.posted[p] := true; end;
-  if n = POSTED then newest := p; else posted[n].prev := p; w.posted[n] := true; end;
-  if renumber.active & renumber.cursor = i & PLANT != 3 then
-    renumber.cursor := p;
-  end;
-  free_posted(i);
+  return false;
 end;
 
-procedure unlink_unexpected(u : uidx_t; var w : access_t);
-var p : uptr_t;
-    n : uptr_t;
-    b : ubin_t;
+procedure mark_posted(i : pidx_t; w : 0..3; var m : marks_t);
 begin
-  w.unexp[u] := true;
-  b := unexpected[u].src;
-  p := unexpected[u].xprev;
-  n := unexpected[u].xnext;
-  w.ubins[b] := true;
-  if p = UNEXPECTED then ubin[b].head := n; else unexpected[p].xnext := n; w.unexp[p] := true; end;
-  if n = UNEXPECTED then ubin[b].tail := p; else unexpected[n].xprev := p; w.unexp[n] := true; end;
-  p := unexpected[u].cprev;
-  n := unexpected[u].cnext;
-  w.ubins[2] := true;
-  if p = UNEXPECTED then ubin[2].head := n; else unexpected[p].cnext := n; w.unexp[p] := true; end;
-  if n = UNEXPECTED then ubin[2].tail := p; else unexpected[n].cprev := p; w.unexp[n] := true; end;
-  undefine unexpected[u];
-  ufree[u] := true;
+  m.use[posted_ram(w)] := true;
+  m.pword[i][w] := true;
+end;
+
+procedure mark_unexp(i : uidx_t; w : 0..4; var m : marks_t);
+begin
+  m.use[unexp_ram(w)] := true;
+  m.uword[i][w] := true;
+end;
+
+function bin_ram(word : bin_word_t) : ram_t;
+begin
+  switch word
+  case POSTED_HEAD: return RAM_PHEAD;
+  case POSTED_TAIL: return RAM_PTAIL;
+  case UNEXP_HEAD:  return RAM_UHEAD;
+  else              return RAM_UTAIL;
+  end;
+end;
+
+procedure write_bin(word : bin_word_t; b : pbin_t; v : pptr_t; apply : boolean; var m : marks_t);
+begin
+  m.use[bin_ram(word)] := true;
+  m.bin[word][b] := true;
+  m.bin_to[word][b] := v;
+  if apply then
+    switch word
+    case POSTED_HEAD: pbin[b].head := v;
+    case POSTED_TAIL: pbin[b].tail := v;
+    case UNEXP_HEAD:  ubin[b].head := v;
+    else              ubin[b].tail := v;
+    end;
+  end;
+end;
+
+-- One step of the running commit. With apply clear it only marks what the
+-- step uses, which is how a search sees the steps still to come.
+procedure commit_step(s : step_t; apply : boolean; var m : marks_t);
+var c : commit_t;
+    op : op_t;
+begin
+  c := commit;
+  switch c.kind
+  case POSTED_REMOVE:
+    if s = 0 then
+      if c.a != POSTED then
+        mark_posted(c.a, 0, m);
+        if apply then posted[c.a].bin_next := c.b; posted[c.a].handle := c.low; end;
+      else
+        write_bin(POSTED_HEAD, c.bin, c.b, apply, m);
+      end;
+      if c.b = POSTED then write_bin(POSTED_TAIL, c.bin, c.a, apply, m); end;
+      -- read half of the order-word rewrites in step 2
+      if c.d != POSTED then m.use[RAM_P1] := true; end;
+      if c.c != POSTED then m.use[RAM_P2] := true; end;
+    elsif s = 1 then
+      mark_posted(c.entry, 0, m);
+      if apply then undefine posted[c.entry]; pfree[c.entry] := true; end;
+    else
+      if c.d != POSTED then
+        mark_posted(c.d, 1, m);
+        if apply then posted[c.d].prev := c.c; end;
+      end;
+      if c.c != POSTED then
+        mark_posted(c.c, 2, m);
+        if apply then posted[c.c].next := c.d; end;
+      end;
+    end;
+
+  case POSTED_INSERT:
+    if s = 0 then
+      for w : 0..3 do mark_posted(c.entry, w, m); end;
+      if apply then
+        op := ops[c.op];
+        posted[c.entry].src := op.src;
+        posted[c.entry].comm := op.comm;
+        posted[c.entry].any := op.any;
+        posted[c.entry].handle := op.handle;
+        posted[c.entry].number := c.number;
+        posted[c.entry].bin_next := POSTED;
+        posted[c.entry].prev := c.c;
+        posted[c.entry].next := POSTED;
+      end;
+      write_bin(POSTED_TAIL, c.bin, c.entry, apply, m);
+      if c.a = POSTED then write_bin(POSTED_HEAD, c.bin, c.entry, apply, m); end;
+    elsif s = 1 then
+      if c.a != POSTED then
+        mark_posted(c.a, 0, m);
+        if apply then posted[c.a].bin_next := c.entry; posted[c.a].handle := c.low; end;
+      end;
+      if c.c != POSTED then
+        mark_posted(c.c, 2, m);
+        if apply then posted[c.c].next := c.entry; end;
+      end;
+    end;
+
+  case UNEXP_INSERT:
+    if s = 0 then
+      for w : 0..4 do mark_unexp(c.entry, w, m); end;
+      if apply then
+        op := ops[c.op];
+        unexpected[c.entry].src := op.src;
+        unexpected[c.entry].comm := op.comm;
+        unexpected[c.entry].msg := op.msg;
+        unexpected[c.entry].xnext := UNEXPECTED;
+        unexpected[c.entry].cnext := UNEXPECTED;
+        unexpected[c.entry].xprev := c.a;
+        unexpected[c.entry].cprev := c.c;
+      end;
+      write_bin(UNEXP_TAIL, c.bin, c.entry, apply, m);
+    elsif s = 1 then
+      if c.a != UNEXPECTED then
+        mark_unexp(c.a, 0, m);
+        if apply then unexpected[c.a].xnext := c.entry; end;
+      else
+        write_bin(UNEXP_HEAD, c.bin, c.entry, apply, m);
+      end;
+      if c.c != UNEXPECTED then
+        mark_unexp(c.c, 1, m);
+        if apply then unexpected[c.c].cnext := c.entry; end;
+      end;
+      write_bin(UNEXP_TAIL, c.cbin, c.entry, apply, m);
+    elsif c.c = UNEXPECTED then
+      write_bin(UNEXP_HEAD, c.cbin, c.entry, apply, m);
+    end;
+
+  case UNEXP_REMOVE:
+    if s = 0 then
+      if c.a != UNEXPECTED then
+        mark_unexp(c.a, 0, m);
+        if apply then unexpected[c.a].xnext := c.b; end;
+      else
+        write_bin(UNEXP_HEAD, c.bin, c.b, apply, m);
+      end;
+      if c.c != UNEXPECTED then
+        mark_unexp(c.c, 1, m);
+        if apply then unexpected[c.c].cnext := c.d; end;
+      end;
+      if c.b = UNEXPECTED then write_bin(UNEXP_TAIL, c.bin, c.a, apply, m); end;
+      -- read half of the previous-pointer rewrites in step 2
+      if c.b != UNEXPECTED then m.use[RAM_U2] := true; end;
+      if c.d != UNEXPECTED then m.use[RAM_U3] := true; end;
+    elsif s = 1 then
+      mark_unexp(c.entry, 0, m);
+      if apply then undefine unexpected[c.entry]; ufree[c.entry] := true; end;
+      if c.c = UNEXPECTED then write_bin(UNEXP_HEAD, c.cbin, c.d, apply, m); end;
+      if c.d = UNEXPECTED then write_bin(UNEXP_TAIL, c.cbin, c.c, apply, m); end;
+    else
+      if c.b != UNEXPECTED then
+        mark_unexp(c.b, 2, m);
+        if apply then unexpected[c.b].xprev := c.a; end;
+      end;
+      if c.d != UNEXPECTED then
+        mark_unexp(c.d, 3, m);
+        if apply then unexpected[c.d].cprev := c.c; end;
+      end;
+    end;
+  end;
 end;
 
 function first_free_posted() : pptr_t;
@@ -507,59 +705,286 @@ begin
   return UNEXPECTED;
 end;
 
-procedure append_unexpected(op : op_t; var w : access_t; var u : uidx_t);
-var t : uptr_t;
+-- SEARCH CYCLE
+-- A slot whose head is known to be empty is left at once.
+procedure walk_enter();
 begin
-  t := first_free_unexpected();
-  assert t != UNEXPECTED "unexpected list overflow";
-  u := t;
-  ufree[u] := false;
-  w.unexp[u] := true;
-  unexpected[u].src := op.src;
-  unexpected[u].msg := op.msg;
-  unexpected[u].xnext := UNEXPECTED;
-  unexpected[u].cnext := UNEXPECTED;
-  t := ubin[op.src].tail;
-  unexpected[u].xprev := t;
-  if t = UNEXPECTED then ubin[op.src].head := u; else unexpected[t].xnext := u; w.unexp[t] := true; end;
-  ubin[op.src].tail := u;
-  w.ubins[op.src] := true;
-  t := ubin[2].tail;
-  unexpected[u].cprev := t;
-  if t = UNEXPECTED then ubin[2].head := u; else unexpected[t].cnext := u; w.unexp[t] := true; end;
-  ubin[2].tail := u;
-  w.ubins[2] := true;
+  for k : 0..1 do
+    if search.slot < 2 then
+      if search.head_known[search.slot] & isundefined(search.ptr) then
+        search.ptr := search.head[search.slot];
+        search.pred := POSTED;
+        if search.ptr = POSTED | (ops[search.op].kind = POST & search.ptr = UNEXPECTED) then
+          undefine search.ptr;
+          search.slot := (ops[search.op].kind = HEADER & search.slot = 0 ? 1 : 2);
+        end;
+      end;
+    end;
+  end;
 end;
 
-procedure append_posted(op : op_t; var w : access_t);
-var i : pptr_t;
-    b : pbin_t;
-    t : pptr_t;
+procedure slot_done();
 begin
-  i := first_free_posted();
-  assert i != POSTED "posted list overflow";
-  pfree[i] := false;
-  w.posted[i] := true;
-  b := pbin_of(op.src, op.any);
-  posted[i].src := op.src;
-  posted[i].any := op.any;
-  posted[i].handle := op.handle;
-  posted[i].number := next_number;
-  assert next_number < NUMBER_MAX "post numbers run out";
-  next_number := next_number + 1;
-  posted[i].bin_next := POSTED;
-  t := pbin[b].tail;
-  if t = POSTED then pbin[b].head := i; else posted[t].bin_next := i; w.posted[t] := true; end;
-  pbin[b].tail := i;
-  w.pbins[b] := true;
-  posted[i].prev := newest;
-  posted[i].next := POSTED;
-  if newest = POSTED then oldest := i; else posted[newest].next := i; w.posted[newest] := true; end;
-  newest := i;
+  undefine search.ptr;
+  undefine search.pred;
+  undefine search.pred_low;
+  search.slot := (ops[search.op].kind = HEADER & search.slot = 0 ? 1 : 2);
+end;
+
+-- The loop word is read in the issue cycle and the other words of the
+-- entry in the next one, after this cycle's commit step.
+procedure walk_posted(x : pidx_t; var ahead : marks_t; var following : marks_t);
+var op : op_t;
+    e : posted_entry_t;
+begin
+  op := ops[search.op];
+  assert !pfree[x] "walk read a freed entry";
+  for w : 0..3 do
+    assert !ahead.pword[x][w] "walk read an entry word before the running commit writes it";
+  end;
+  for w : 1..3 do
+    assert !following.use[posted_ram(w)] "walk read spoiled by a commit step on its RAM";
+  end;
+  e := posted[x];
+
+  if op.kind = CANCEL then
+    if e.handle = op.handle then
+      search.best := x;
+      search.best_entry := e;
+      search.best_pred := search.pred;
+      if search.pred != POSTED then search.best_low := search.pred_low; end;
+      slot_done();
+      return;
+    end;
+  elsif search.best != POSTED & e.number > search.best_entry.number then
+    slot_done();
+    return;
+  elsif fits(e, op) then
+    search.best := x;
+    search.best_entry := e;
+    search.best_pred := search.pred;
+    if search.pred != POSTED then search.best_low := search.pred_low; else undefine search.best_low; end;
+    slot_done();
+    return;
+  end;
+
+  search.pred := x;
+  search.pred_low := e.handle;
+  search.ptr := e.bin_next;
+  if search.ptr = POSTED then slot_done(); end;
+end;
+
+procedure walk_unexp(x : uidx_t; var ahead : marks_t; var following : marks_t);
+var op : op_t;
+    e : unexpected_entry_t;
+    loop : 0..1;
+begin
+  op := ops[search.op];
+  loop := (op.any ? 1 : 0);
+  assert !ufree[x] "walk read a freed entry";
+  for w : 0..4 do
+    assert !ahead.uword[x][w] "walk read an entry word before the running commit writes it";
+    if w != loop then
+      assert !following.use[unexp_ram(w)] "walk read spoiled by a commit step on its RAM";
+    end;
+  end;
+  e := unexpected[x];
+
+  if ufits(e, op) then
+    search.found := x;
+    search.found_entry := e;
+    slot_done();
+    return;
+  end;
+  search.ptr := (op.any ? e.cnext : e.xnext);
+  if search.ptr = UNEXPECTED then slot_done(); end;
+end;
+
+function table_busy(var m : marks_t; unexp : boolean) : boolean;
+begin
+  for w : 0..4 do
+    if unexp then
+      if m.use[unexp_ram(w)] then return true; end;
+    elsif w < 4 then
+      if m.use[posted_ram(w)] then return true; end;
+    end;
+  end;
+  return false;
+end;
+
+-- The empty tests are registers that the commit start sets. Plant 9 lets a
+-- search see them as they were before the commit beside it.
+function posted_empty(var beside : commit_t) : boolean;
+begin
+  if PLANT = 9 & beside.active then
+    if beside.kind = POSTED_INSERT then return posted_count = 1; end;
+    if beside.kind = POSTED_REMOVE then return false; end;
+  end;
+  return posted_count = 0;
+end;
+
+function unexp_empty(var beside : commit_t) : boolean;
+begin
+  if PLANT = 9 & beside.active then
+    if beside.kind = UNEXP_INSERT then return unexp_count = 1; end;
+    if beside.kind = UNEXP_REMOVE then return false; end;
+  end;
+  return unexp_count = 0;
+end;
+
+-- Bin words the search needs are settled in its first cycle, from the empty
+-- tests or from the commit's registers.
+procedure settle(var beside : commit_t; var whole : marks_t);
+var op : op_t;
+    b : pbin_t;
+    forward : boolean;
+begin
+  op := ops[search.op];
+  forward := beside.active & PLANT != 1;
+  for k : 0..1 do
+    if !search.head_known[k] then
+      b := slot_bin(op, k);
+      if op.kind = POST then
+        if unexp_empty(beside) then
+          search.head_known[k] := true;
+          search.head[k] := UNEXPECTED;
+        elsif forward & whole.bin[UNEXP_HEAD][b] then
+          search.head_known[k] := true;
+          search.head[k] := whole.bin_to[UNEXP_HEAD][b];
+        end;
+      elsif posted_empty(beside) then
+        search.head_known[k] := true;
+        search.head[k] := POSTED;
+      elsif forward & whole.bin[POSTED_HEAD][b] then
+        search.head_known[k] := true;
+        search.head[k] := whole.bin_to[POSTED_HEAD][b];
+      end;
+    end;
+  end;
+
+  for k : 0..1 do
+    if !search.tail_known[k] then
+      b := tail_bin(op, k);
+      if op.kind = POST then
+        if posted_empty(beside) then
+          search.tail_known[k] := true;
+          search.tail[k] := POSTED;
+          search.word_known := true;
+        elsif forward & whole.bin[POSTED_TAIL][b] then
+          search.tail_known[k] := true;
+          search.tail[k] := whole.bin_to[POSTED_TAIL][b];
+          search.word_known := true;
+          if search.tail[k] != POSTED then
+            if beside.kind = POSTED_INSERT then
+              search.word_low := ops[beside.op].handle;
+            else
+              search.word_low := beside.low;
+            end;
+          end;
+        end;
+      elsif unexp_empty(beside) then
+        search.tail_known[k] := true;
+        search.tail[k] := UNEXPECTED;
+      elsif forward & whole.bin[UNEXP_TAIL][b] then
+        search.tail_known[k] := true;
+        search.tail[k] := whole.bin_to[UNEXP_TAIL][b];
+      end;
+    end;
+  end;
+end;
+
+-- Bin words not settled are read from the RAMs, one word a RAM a cycle and
+-- only on a port that the commit step leaves free. Only the posted heads may
+-- be read in the first cycle.
+procedure read_bins(var now : marks_t; var ahead : marks_t);
+var op : op_t;
+    b : pbin_t;
+    done : boolean;
+begin
+  op := ops[search.op];
+
+  -- tail word of a post's insertion, handle bits only
+  if op.kind = POST & search.tail_known[0] & !search.word_known & !now.use[RAM_P0] then
+    assert !pfree[search.tail[0]] "tail word read from a freed entry";
+    search.word_low := posted[search.tail[0]].handle;
+    search.word_known := true;
+  end;
+
+  done := false;
+  for k : 0..1 do
+    if !search.head_known[k] & !done then
+      done := true;
+      b := slot_bin(op, k);
+      if op.kind != POST & !now.use[RAM_PHEAD] then
+        assert !ahead.bin[POSTED_HEAD][b] "search read a bin word before the running commit writes it";
+        search.head_known[k] := true;
+        search.head[k] := pbin[b].head;
+      elsif op.kind = POST & !search.first & !now.use[RAM_UHEAD] then
+        assert !ahead.bin[UNEXP_HEAD][b] "search read a bin word before the running commit writes it";
+        search.head_known[k] := true;
+        search.head[k] := ubin[b].head;
+      end;
+    end;
+  end;
+
+  done := false;
+  for k : 0..1 do
+    if !search.tail_known[k] & !done & !search.first then
+      done := true;
+      b := tail_bin(op, k);
+      if op.kind = POST & !now.use[RAM_PTAIL] then
+        assert !ahead.bin[POSTED_TAIL][b] "search read a bin word before the running commit writes it";
+        search.tail_known[k] := true;
+        search.tail[k] := pbin[b].tail;
+        if search.tail[k] = POSTED then search.word_known := true; end;
+      elsif op.kind != POST & !now.use[RAM_UTAIL] then
+        assert !ahead.bin[UNEXP_TAIL][b] "search read a bin word before the running commit writes it";
+        search.tail_known[k] := true;
+        search.tail[k] := ubin[b].tail;
+      end;
+    end;
+  end;
+end;
+
+-- One cycle of the search, after the commit step of the same cycle. Values
+-- read or settled in a cycle are used from the next one.
+procedure search_cycle(var beside : commit_t; var whole : marks_t; var now : marks_t;
+                       var ahead : marks_t; var following : marks_t);
+var op : op_t;
+    unexp : boolean;
+    loop : ram_t;
+begin
+  op := ops[search.op];
+  unexp := op.kind = POST;
+
+  -- walk
+  walk_enter();
+  if search.slot < 2 & !isundefined(search.ptr) then
+    loop := (unexp ? (op.any ? RAM_U1 : RAM_U0) : RAM_P0);
+    if !now.use[loop] & (PLANT = 4 | !table_busy(ahead, unexp)) then
+      if unexp then
+        walk_unexp(search.ptr, ahead, following);
+      else
+        walk_posted(search.ptr, ahead, following);
+      end;
+    end;
+  end;
+
+  -- bin words
+  if search.first then
+    settle(beside, whole);
+  end;
+  read_bins(now, ahead);
+  search.first := false;
+
+  walk_enter();
+  if search.slot = 2 & search.tail_known[0] & search.tail_known[1] & search.word_known then
+    search.phase := S_DONE;
+  end;
 end;
 
 -- MATCH UNIT RULES
-ruleset src : src_t do
+ruleset src : src_t; comm : comm_t do
   rule "queue header"
     MATCH_ON = 1 & queued < OPS & msgs_made < OPS & msg_credits > 0
   ==>
@@ -569,6 +994,7 @@ ruleset src : src_t do
     ops[queued].any := false;
     undefine ops[queued].handle;
     ops[queued].src := src;
+    ops[queued].comm := comm;
     ops[queued].msg := msgs_made;
     msgs_made := msgs_made + 1;
     queued := queued + 1;
@@ -576,7 +1002,7 @@ ruleset src : src_t do
 end;
 
 -- An any-source post keeps source 0, which its bin ignores.
-ruleset src : src_t; any : boolean do
+ruleset src : src_t; comm : comm_t; any : boolean do
   rule "queue post"
     MATCH_ON = 1 & queued < OPS & posts_made < 3 & post_credits > 0 & !(any & src = 1)
   ==>
@@ -584,6 +1010,7 @@ ruleset src : src_t; any : boolean do
     post_credits := post_credits - 1;
     ops[queued].kind := POST;
     ops[queued].src := src;
+    ops[queued].comm := comm;
     ops[queued].any := any;
     ops[queued].handle := posts_made;
     undefine ops[queued].msg;
@@ -603,6 +1030,7 @@ ruleset h : 0..2 do
       if i < queued & !found then
         if ops[i].kind = POST & ops[i].handle = h then
           ops[queued].src := ops[i].src;
+          ops[queued].comm := ops[i].comm;
           ops[queued].any := ops[i].any;
           found := true;
         end;
@@ -615,155 +1043,147 @@ ruleset h : 0..2 do
   end;
 end;
 
--- The next search starts only when the commit stage is free for it, so a
--- search overlaps the commit of the one operation ahead of it.
-rule "search starts"
-  search.phase = S_IDLE & committed + (held.phase = S_DONE ? 1 : 0) < queued
+-- A search is loaded at a commit start, or when an operation arrives while
+-- no search is loaded, which may be in the middle of a commit.
+rule "search loads"
+  search.phase = S_IDLE & started < queued
 ==>
 begin
-  start_search(committed + (held.phase = S_DONE ? 1 : 0));
+  load_search(started);
 end;
 
--- One port cycle reads a bin word or one entry.
-rule "search reads"
-  search.phase = S_BIN | search.phase = S_WALK
+-- One core cycle: a commit step and a search cycle. The search may lose any
+-- cycle beside a commit, which covers ports taken by renumbering and the
+-- free-list prefetch.
+ruleset stall : boolean do
+  rule "cycle"
+    (commit.active | search.phase = S_RUN)
+    & (!stall | (commit.active & search.phase = S_RUN))
+  ==>
+  var whole : marks_t;
+      now : marks_t;
+      ahead : marks_t;
+      following : marks_t;
+      beside : commit_t;
+      look : boolean;
+  begin
+    look := search.phase = S_RUN & !stall;
+    clear_marks(following);
+    clear_marks(now);
+    clear_marks(ahead);
+    clear_marks(whole);
+    beside := commit;
+    if commit.active then
+      for s : step_t do
+        if s = commit.step + 1 then commit_step(s, false, following); end;
+        if look then
+          if s = commit.step then commit_step(s, false, now); end;
+          if s > commit.step then commit_step(s, false, ahead); end;
+          if search.first then commit_step(s, false, whole); end;
+        end;
+      end;
+
+      -- a commit ends after its last step that uses a RAM
+      commit_step(commit.step, true, now);
+      if commit.step < 2 & any_use(following) then
+        commit.step := commit.step + 1;
+      else
+        commit := idle_commit();
+      end;
+    end;
+
+    if look then
+      search_cycle(beside, whole, now, ahead, following);
+    end;
+  end;
+end;
+
+-- The commit decides from what the search read, never from the tables.
+rule "commit starts"
+  !commit.active & search.phase = S_DONE
 ==>
 var op : op_t;
+    c : commit_t;
+    r : result_t;
+    expect : result_t;
+    i : pptr_t;
     e : posted_entry_t;
     u : unexpected_entry_t;
 begin
   op := ops[search.op];
-  if op.kind = POST then
-    -- walk the unexpected exact or communicator bin
-    if search.phase = S_BIN then
-      search.read.ubins[search.bin] := true;
-      search.ptr := ubin[search.bin].head;
-      search.phase := S_WALK;
-      if search.ptr = UNEXPECTED then
-        search.phase := S_DONE;
-      end;
-    else
-      search.read.unexp[search.ptr] := true;
-      u := unexpected[search.ptr];
-      if isundefined(u.src) then
-        search.phase := S_DONE;
-      elsif ufits(u, op.src, op.any) then
-        search.found := search.ptr;
-        search.phase := S_DONE;
-      else
-        search.ptr := (op.any ? u.cnext : u.xnext);
-        if search.ptr = UNEXPECTED then search.phase := S_DONE; end;
-      end;
-    end;
-  else
-    if search.phase = S_BIN then
-      -- A class with no entries is skipped, but its bin still goes into the
-      -- read set so that a commit adding the class's first entry replays
-      -- this search.
-      if op.kind = HEADER & !class_used(search.class) then
-        if PLANT != 4 then
-          search.read.pbins[search.bin] := true;
-        end;
-        next_class();
-      else
-        search.read.pbins[search.bin] := true;
-        search.ptr := pbin[search.bin].head;
-        search.pred := POSTED;
-        search.phase := S_WALK;
-        if search.ptr = POSTED then next_class(); end;
-      end;
-    else
-      search.read.posted[search.ptr] := true;
-      e := posted[search.ptr];
-      if isundefined(e.handle) then
-        -- freed under the search, so the commit check replays it
-        next_class();
-      elsif op.kind = CANCEL then
-        if e.handle = op.handle then
-          search.best := search.ptr;
-          search.best_pred := search.pred;
-          search.phase := S_DONE;
-        else
-          search.pred := search.ptr;
-          search.ptr := e.bin_next;
-          if search.ptr = POSTED then next_class(); end;
-        end;
-      elsif search.best != POSTED & e.number > search.best_number then
-        next_class();
-      elsif fits(e, op.src) then
-        search.best := search.ptr;
-        search.best_number := e.number;
-        search.best_pred := search.pred;
-        next_class();
-      else
-        search.pred := search.ptr;
-        search.ptr := e.bin_next;
-        if search.ptr = POSTED then next_class(); end;
-      end;
-    end;
-  end;
-end;
-
-rule "search hands over"
-  search.phase = S_DONE & held.phase = S_IDLE & search.op = committed
-==>
-begin
-  held := search;
-  search := idle_search();
-end;
-
--- Commit in queue order. A search that read anything the previous commit
--- wrote is run again, and the younger search restarts behind it.
-rule "commit"
-  held.phase = S_DONE
-==>
-var op : op_t;
-    w : access_t;
-    r : result_t;
-    expect : result_t;
-    u : uidx_t;
-begin
-  op := ops[committed];
-  if overlap(held.read, last_write) & PLANT != 1 then
-    held := idle_search();
-    start_search(committed);
-    last_write := empty_access();
-    return;
-  end;
-
-  w := empty_access();
+  c := idle_commit();
+  c.op := search.op;
+  c.step := 0;
   undefine r;
-  switch op.kind
-  case HEADER:
-    r.msg := op.msg;
-    if held.best != POSTED then
-      r.outcome := MATCHED;
-      r.handle := posted[held.best].handle;
-      unlink_posted(held.best, held.best_pred, w);
-    else
-      r.outcome := STORED;
-      append_unexpected(op, w, u);
-      r.entry := u;
+  if op.kind = HEADER then r.msg := op.msg; else r.handle := op.handle; end;
+
+  if op.kind != POST & search.best != POSTED then
+    -- header match or cancel
+    e := search.best_entry;
+    r.outcome := (op.kind = HEADER ? MATCHED : CANCELLED);
+    r.handle := e.handle;
+    c.active := true;
+    c.kind := POSTED_REMOVE;
+    c.entry := search.best;
+    c.bin := pbin_of(e.src, e.comm, e.any);
+    c.a := search.best_pred;
+    c.b := e.bin_next;
+    c.c := e.prev;
+    c.d := e.next;
+    if c.a != POSTED then c.low := search.best_low; end;
+    posted_count := posted_count - 1;
+    if c.d = POSTED then newest := c.c; end;
+    if renumber.active & renumber.cursor = search.best & PLANT != 3 then
+      renumber.cursor := c.c;
     end;
-  case POST:
-    r.handle := op.handle;
-    if held.found != UNEXPECTED then
-      r.outcome := TOOK;
-      r.msg := unexpected[held.found].msg;
-      r.entry := held.found;
-      unlink_unexpected(held.found, w);
-    else
-      r.outcome := POSTED_NEW;
-      append_posted(op, w);
-    end;
-  case CANCEL:
-    r.handle := op.handle;
-    if held.best != POSTED then
-      r.outcome := CANCELLED;
-      unlink_posted(held.best, held.best_pred, w);
-    else
-      r.outcome := NOT_FOUND;
-    end;
+  elsif op.kind = HEADER then
+    i := first_free_unexpected();
+    assert i != UNEXPECTED "unexpected list overflow";
+    ufree[i] := false;
+    r.outcome := STORED;
+    r.entry := i;
+    c.active := true;
+    c.kind := UNEXP_INSERT;
+    c.entry := i;
+    c.bin := op.src;
+    c.cbin := 2 + op.comm;
+    c.a := search.tail[0];
+    c.c := search.tail[1];
+    unexp_count := unexp_count + 1;
+  elsif op.kind = POST & search.found != UNEXPECTED then
+    u := search.found_entry;
+    r.outcome := TOOK;
+    r.msg := u.msg;
+    r.entry := search.found;
+    c.active := true;
+    c.kind := UNEXP_REMOVE;
+    c.entry := search.found;
+    c.bin := u.src;
+    c.cbin := 2 + u.comm;
+    c.a := u.xprev;
+    c.b := u.xnext;
+    c.c := u.cprev;
+    c.d := u.cnext;
+    unexp_count := unexp_count - 1;
+  elsif op.kind = POST then
+    i := first_free_posted();
+    assert i != POSTED "posted list overflow";
+    assert next_number < NUMBER_MAX "post numbers run out";
+    pfree[i] := false;
+    r.outcome := POSTED_NEW;
+    c.active := true;
+    c.kind := POSTED_INSERT;
+    c.entry := i;
+    c.bin := pbin_of(op.src, op.comm, op.any);
+    c.a := search.tail[0];
+    if c.a != POSTED then c.low := search.word_low; end;
+    c.c := newest;
+    c.number := next_number;
+    next_number := next_number + 1;
+    posted_count := posted_count + 1;
+    newest := i;
+  else
+    r.outcome := NOT_FOUND;
   end;
 
   expect := reference(op);
@@ -777,10 +1197,7 @@ begin
 
   -- credits come back
   switch r.outcome
-  case MATCHED:
-    msg_credits := msg_credits + 1;
-    post_credits := post_credits + 1;
-  case TOOK:
+  case MATCHED, TOOK:
     msg_credits := msg_credits + 1;
     post_credits := post_credits + 1;
   case CANCELLED:
@@ -789,9 +1206,15 @@ begin
   end;
 
   emit(r);
-  last_write := w;
-  committed := committed + 1;
-  held := idle_search();
+  if !c.active then
+    c := idle_commit();
+  end;
+  commit := c;
+  started := started + 1;
+  search := idle_search();
+  if started < queued then
+    load_search(started);
+  end;
 end;
 
 -- A skipped post number stands for a post that came and went.
@@ -806,18 +1229,19 @@ end;
 -- The model may start renumbering whenever two receives are posted, which
 -- covers the span threshold of the design.
 rule "renumber starts"
-  !renumber.active & newest != POSTED & oldest != newest
+  !renumber.active & !commit.active & posted_count >= 2
 ==>
 begin
   renumber.active := true;
   renumber.cursor := newest;
 end;
 
--- A renumbering step takes one spare port cycle. It reads the cursor entry
--- and gives its predecessor the cursor's number minus one. A search holding
--- the predecessor as its best candidate takes the new number too.
+-- A renumbering step takes one spare port cycle outside any commit. It
+-- reads the cursor entry and gives its predecessor the cursor's number
+-- minus one. A search holding the predecessor as its best candidate takes
+-- the new number too.
 rule "renumber step"
-  renumber.active
+  renumber.active & !commit.active
 ==>
 var p : pptr_t;
     n : number_t;
@@ -836,16 +1260,9 @@ begin
   n := posted[renumber.cursor].number - 1;
   assert n >= posted[p].number "renumbering lowered a post number";
   posted[p].number := n;
-  if PLANT != 2 then
-    if search.phase != S_IDLE then
-      if search.best = p & !isundefined(search.best_number) then
-        search.best_number := n;
-      end;
-    end;
-    if held.phase != S_IDLE then
-      if held.best = p & !isundefined(held.best_number) then
-        held.best_number := n;
-      end;
+  if PLANT != 2 & search.phase != S_IDLE then
+    if search.best = p & !isundefined(search.best_entry.number) then
+      search.best_entry.number := n;
     end;
   end;
   renumber.cursor := p;
@@ -1415,6 +1832,7 @@ begin
   result_n := 4;
 end;
 
+
 -- START
 ruleset took_at : 0..3 do
 startstate
@@ -1423,7 +1841,8 @@ begin
   for i : uidx_t do undefine unexpected[i]; ufree[i] := true; end;
   for b : pbin_t do pbin[b].head := POSTED; pbin[b].tail := POSTED; end;
   for b : ubin_t do ubin[b].head := UNEXPECTED; ubin[b].tail := UNEXPECTED; end;
-  oldest := POSTED;
+  posted_count := 0;
+  unexp_count := 0;
   newest := POSTED;
   next_number := 0;
   queued := 0;
@@ -1433,9 +1852,8 @@ begin
   msg_credits := UNEXPECTED;
   post_credits := POSTED;
   search := idle_search();
-  held := idle_search();
-  committed := 0;
-  last_write := empty_access();
+  commit := idle_commit();
+  started := 0;
   skipped := 0;
   renumber.active := false;
   undefine renumber.cursor;
@@ -1474,10 +1892,32 @@ end;
 
 -- CHECKS
 invariant "posting order keeps post numbers rising"
-  forall i : pidx_t do
-    pfree[i] | posted[i].next = POSTED | posted[i].number < posted[posted[i].next].number
-  end;
+  commit.active
+  | forall i : pidx_t do
+      pfree[i] | posted[i].next = POSTED | posted[i].number < posted[posted[i].next].number
+    end;
+
+invariant "lists are linked both ways between commits"
+  commit.active
+  | ((forall i : pidx_t do
+        pfree[i] | posted[i].next = POSTED | posted[posted[i].next].prev = i
+      end)
+     & (forall i : uidx_t do
+          ufree[i]
+          | ((unexpected[i].xnext = UNEXPECTED | unexpected[unexpected[i].xnext].xprev = i)
+             & (unexpected[i].cnext = UNEXPECTED | unexpected[unexpected[i].cnext].cprev = i))
+        end)
+     & (forall b : pbin_t do
+          (pbin[b].head = POSTED) = (pbin[b].tail = POSTED)
+          & (pbin[b].tail = POSTED | posted[pbin[b].tail].bin_next = POSTED)
+        end)
+     & (forall b : ubin_t do
+          (ubin[b].head = UNEXPECTED) = (ubin[b].tail = UNEXPECTED)
+          & (ubin[b].tail = UNEXPECTED
+             | (b < 2 & unexpected[ubin[b].tail].xnext = UNEXPECTED)
+             | (b >= 2 & unexpected[ubin[b].tail].cnext = UNEXPECTED))
+        end));
 
 liveness "every operation commits and passes the engine"
-  committed = queued
+  started = queued & !commit.active & search.phase = S_IDLE
   & (ENGINE_ON = 0 | (taken0 = result_n & isundefined(script[taken1].kind) & engine_idle()));
