@@ -831,7 +831,7 @@ Timing of the landing unit
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Both rows come from
-``make ooc OOC_TOP=landing_unit FLOW_BUILD=build/landing-link/flow`` (cells
+``make ooc OOC_TOP=landing_unit`` (cells
 from the synthesis statistics, Fmax from the nextpnr logs, default seed), and
 logic cells are counted as above. Both versions use four block RAMs for the
 rings.

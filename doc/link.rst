@@ -408,7 +408,7 @@ Verification
 
 The top-level testbench was built and run on every short top case with::
 
-    make top-test BUILD=build/link-area
+    make top-test
 
 25 cases pass, among them top_link_length_error, top_link_lost_nak,
 top_mixed_drift_skew, top_domain_resets, top_r1_early_header and
@@ -431,9 +431,9 @@ every DELAYF to connect directly to a top-level pin. ``link_rx`` and
 ``link_tx`` were therefore timed alone at 167 MHz, and ``link`` was
 synthesized only, with::
 
-    make ooc OOC_TOP=link_rx FLOW_BUILD=build/link-area/flow
-    make ooc OOC_TOP=link_tx FLOW_BUILD=build/link-area/flow
-    make ooc OOC_TOP=link FLOW_BUILD=build/link-area/flow
+    make ooc OOC_TOP=link_rx
+    make ooc OOC_TOP=link_tx
+    make ooc OOC_TOP=link
 
 The lanes, the crossings and the buffers were not timed out of context. The
 table gives the cells after synthesis (``synth_stat.txt`` of the same runs,
@@ -519,7 +519,7 @@ Area
 The whole design is counted by unit with ``make synth-units``, which keeps the
 hierarchy. Both links were measured that way with::
 
-    make synth-units FLOW_BUILD=build/link-area/units
+    make synth-units
 
 .. list-table:: Link instances, synthesis with the hierarchy kept
    :header-rows: 1
