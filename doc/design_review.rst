@@ -6,7 +6,12 @@ came with a concrete failing case, was checked against the plan, and changed
 the plan where a fix was needed. Rows R1 to R15 are the findings of that
 review. Rows C1 to C5 are later cases of the same kind, found while the units
 were designed, and got the same treatment. Rows M1 to M4 are the rules that
-the Murphi models found missing (Protocol models note, Findings).
+the Murphi models found missing (Protocol models note, Findings). Rows A1 to
+A4 come from a review of the match unit after its commit recheck was removed.
+That review read only the statement of work, the plan, the earlier findings
+and the Match unit note, and worked its cases against the note's text. Each
+row was then checked against the RTL, which already kept it from failing, and
+the note now states the rule.
 
 The last column names the test case (in ``tests/cases/``), the make target
 or the run of ``make model`` that covers the row. Where the fix is not in the
@@ -49,8 +54,9 @@ verification note and the known-issues list, not here.
        replay of the search, never replayed in any case and was removed.
      - ``match_duplicate_headers.txt``, ``match_cancel_race.txt``,
        ``match_post_race.txt``, ``top_r2_duplicate_headers.txt``,
-       ``top_cancel_race.txt``, ``make model`` runs ``match`` (plants 2,
-       3, 4 and 9) and ``match_comms`` (plant 1)
+       ``top_cancel_race.txt``, ``match_review_walk_step.txt``,
+       ``match_review_free_link.txt``, ``make model`` runs ``match`` (plants
+       2, 3, 4 and 9) and ``match_comms`` (plant 1)
    * - R3
      - 600 unexpected messages reach one endpoint before any post. Buffer
        credits come back, so the network keeps sending. Entry 513 cannot be
@@ -158,7 +164,8 @@ verification note and the known-issues list, not here.
        once the span of live post numbers reaches 2^14. Order holds at every
        step.
      - ``match_renumber.txt``, ``match_long_renumber.txt`` (``make
-       match-test-long``), ``top_long_renumber.txt`` (``make top-long``)
+       match-test-long``), ``top_long_renumber.txt`` (``make top-long``),
+       ``match_review_order_word.txt``, ``match_review_cancel_cursor.txt``
    * - R12
      - A 256-way gather of 4 KB eager messages to one endpoint holds all 256
        eager slots during its long walks, and no other endpoint can start an
@@ -288,3 +295,44 @@ verification note and the known-issues list, not here.
        out last fragments, which is safe because the next fragment on that
        slot waits behind a new first fragment (Specification note).
      - ``make model`` run ``engine`` (plant 5), ``top_model_stale_slot.txt``
+   * - A1
+     - A post inserts into a bin that has a tail (two steps), and a header
+       behind it reads a bin head from the RAM and starts its walk in the
+       commit's last step, which holds the walk's loop RAM. The walk takes
+       the word of the entry that the step writes and returns a handle mixed
+       from two receives.
+     - serious as the note was written
+     - A walk issues only in a cycle in which neither the current step nor a
+       later step of the running commit uses a RAM of its table. Every other
+       reader also waits for its port and retries (Match unit note, Commit
+       and search overlap).
+     - ``match_review_walk_step.txt`` (zero to three empty earlier bins and
+       delays, two- and three-step commits), planted faults in
+       ``tb/match_unit/faults.txt``
+   * - A2
+     - A header takes the head of the free list's neighbour bin and a post
+       behind it takes a free entry. The free-list prefetch reads the freed
+       entry's link before the freeing commit writes it, so a live receive
+       is handed out as free.
+     - serious as the note was written
+     - The link of a freed head comes from the old-head register, not from
+       the RAM, and an allocation waits for a known link.
+     - ``match_review_free_link.txt``, two planted faults
+   * - A3
+     - A renumbering pass runs during a post's search, and the post's commit
+       rewrites the newest entry's word with bits read before the pass, so
+       the post number goes back and order breaks.
+     - serious as the note was written
+     - The post number sits alone in word 3 with two key bits, which no
+       commit rewrites on a live entry. The note lists the source of the
+       unchanged bits of every partial rewrite.
+     - ``match_review_order_word.txt``, two planted faults
+   * - A4
+     - A cancel removes the receive under the renumbering cursor, the entry is
+       reused as the newest receive and renumbered below an older one.
+     - serious as the note was written
+     - Every posted removal under the cursor moves it, a cancel as well as a
+       header. The note also states commit serialization
+       (``pipeline_empty``), the step table of each commit type and the
+       urgency that keeps a pass running on a saturated endpoint.
+     - ``match_review_cancel_cursor.txt``, a planted fault

@@ -163,43 +163,211 @@ Commit and search overlap
 -------------------------
 
 The search of one operation is loaded in the cycle in which the previous
-operation of the same endpoint starts its commit, so every search overlaps
-exactly one commit. A commit takes one to three steps of one cycle. Each
-step uses only the RAMs that it reads or writes, given the flags of the
-commit (for example, a posted insertion into a bin that already has a tail
-does not touch the bin head RAM), and a RAM that a step leaves alone is free
-for the search in that cycle.
+operation of the same endpoint starts its commit, so a search normally
+overlaps exactly one commit. A commit takes one to three steps of one cycle,
+and each step uses only the RAMs that it reads or writes, given the flags of
+the commit. A RAM that a step leaves alone is free for the search in that
+cycle. A commit that changes no table (passed, refused, not found) takes no
+step.
 
-Two rules keep the search from seeing a table that the commit is about to
-change:
+In the table below, Pn and Un are word n of the posted and the unexpected
+entries, and PH, PT, UH and UT are the posted and unexpected bin heads and
+tails. A RAM is used in a step only under the condition in parentheses.
+
+.. list-table:: RAMs of each commit step (``commit_rams`` in ``match_pkg``)
+   :header-rows: 1
+
+   * - Commit
+     - Step 0
+     - Step 1
+     - Step 2
+   * - posted removal (header matched, cancel), flags: bin predecessor,
+       bin tail, oldest, newest
+     - write P0 of the bin predecessor (predecessor) or PH (no
+       predecessor), write PT (tail), read P1 of the order successor (not
+       newest) and P2 of the order predecessor (not oldest)
+     - write P0 of the freed entry
+     - write P1 of the order successor (not newest) and P2 of the order
+       predecessor (not oldest)
+   * - posted insertion (post posted), flags: bin had a tail, list had a
+       newest entry
+     - write P0 to P6 of the new entry and PT, write PH (bin was empty)
+     - write P0 of the old tail (bin had a tail) and P2 of the old newest
+       entry (list had one)
+     - none
+   * - unexpected insertion (header stored), flags: exact bin had a tail,
+       communicator bin had a tail
+     - write U0 to U6 of the new entry and UT of the exact bin
+     - write U0 of the exact tail (had a tail) or UH of the exact bin
+       (empty), U1 of the communicator tail (had a tail), UT of the
+       communicator bin
+     - write UH of the communicator bin (was empty)
+   * - unexpected removal (post took a message), flags: exact head, exact
+       tail, communicator head, communicator tail
+     - write U0 of the exact predecessor (not head) or UH of the exact bin
+       (head), U1 of the communicator predecessor (not head), UT of the
+       exact bin (tail), read U2 of the exact successor (not tail) and U3
+       of the communicator successor (not tail)
+     - write U0 of the freed entry, UH and UT of the communicator bin (head,
+       tail)
+     - write U2 of the exact successor (not tail) and U3 of the
+       communicator successor (not tail)
+
+A commit ends after its last step that uses a RAM. Note that the posted bin
+heads are written only in step 0, and the loop RAMs of the walks (P0, U0 and
+U1) only in steps 0 and 1.
+
+Commits never overlap. ``commit_start`` is the AND of ``commit_ready`` and
+``pipeline_empty``:
+
+* ``commit_ready`` needs the search to have finished, no commit running
+  (``c_active`` falls after the last step), no renumbering step under way
+  (``rn_phase`` zero, no ``rn_hold``), room in the result FIFO, a known
+  free-list link where the commit allocates, and the bins cleared after reset.
+* ``pipeline_empty`` needs no walk read returning (``walk_issued``) and no
+  entry in either compare stage (``r0_valid``, ``r1_valid``), so every read
+  of the search has been compared before its commit starts.
+
+When the queue is empty at a commit start, the next operation is loaded
+later, in whatever step the running commit has reached. The forwarded bin
+words and the step masks hold until that commit ends, so the rules below
+apply from any step.
+
+Three rules keep a search from seeing a word that the running commit is
+still to change:
 
 * A bin word that the running commit writes is taken from the commit's own
-  registers, not from the RAM. The commit knows at its start the new head and
-  tail of every bin it changes (an insertion makes the new entry the tail, and
-  the head when the bin was empty; a removal gives the next entry or the
-  predecessor). Every other bin word is final and is read from the RAM.
-* A walk issues a read only when no later step of the running commit uses a
-  RAM of the table it walks. The entries it reads are therefore final too.
-
-The commit does not recheck what the search read, because with these rules
-no read can see a word that the running commit is still to change:
-
-* The search is loaded in the cycle in which the commit starts, and the next
-  commit can start only after the search has finished. The commit beside a
-  search therefore stays the same for the whole search, with the same flags,
-  bins and forwarded words.
-* Every bin word that the commit writes is matched by the forwarding compare
-  in the first cycle of the search, before any read of a bin is decided, and
-  is then taken from the commit's registers. The posted heads, which may be
-  read in that first cycle, are written only in the first step, when their
-  port is busy. A bin word read from the RAM is therefore one that the commit
-  leaves alone.
-* A walk issues a read only when no later step of the commit uses a RAM of
-  its table. The remaining steps of a commit never take on a RAM, so every
-  entry word that the walk reads has been written for the last time.
+  registers (``fw_phead_*``, ``fw_ptail_*``, ``fw_uhead_*``, ``fw_utail_*``),
+  not from the RAM. The forwarding compare runs in the first cycle of the
+  search, and a bin read is issued at the earliest one cycle later, except the
+  posted heads, whose port is busy in the first step whenever the commit
+  writes one of them. Every other bin word is final when it is read.
+* A walk issues a read of its loop RAM (``walk_allow``) only in a cycle in
+  which the current step does not use that RAM (``c_use_now``) and no later
+  step uses any RAM of the walked table (``c_use_later``). The other words of
+  the entry are read in the next cycle, after the current step, so every
+  entry word that a walk reads has been written for the last time.
 * The tail word of a post's insertion is read for its handle bits only,
-  which no commit changes while the entry is in use. A tail that the commit
-  removes or adds is forwarded.
+  which no commit changes while the entry is in use. A tail that the running
+  commit removes or adds is forwarded with its handle bits
+  (``fw_ptail_low``).
+
+A read counts only in a cycle in which no commit step, renumbering write or
+bin clearing holds its port, and a read that does not count stays pending
+and is issued again in a later cycle:
+
+.. list-table:: Reads and the port terms that hold them off
+   :header-rows: 1
+
+   * - Read
+     - Issued by
+     - Held off by
+   * - posted bin heads, unexpected bin head, unexpected bin tails, posted
+       bin tail
+     - ``head_go``, ``uhead_go``, ``tail_go``, ``ptail_go``
+     - ``c_use_now`` of PH, UH, UT, PT
+   * - tail word of a post
+     - ``pword_go``
+     - ``c_use_now`` of P0
+   * - loop RAM of a walk
+     - ``walk_issue``
+     - ``walk_allow``, and ``rn_hold`` for posted walks
+   * - other words of a walked entry
+     - ``walk_issued``
+     - nothing, because ``walk_allow`` has excluded the step; the
+       renumbering read and write wait instead (``walk_use_now``)
+   * - free-list link
+     - ``p_free_go``, ``u_free_go``
+     - ``c_use_now`` and ``walk_use_now`` of P0 or U0, and ``pword_go``
+   * - renumbering read and write
+     - ``rn_read_go``, ``rn_write_go``
+     - any commit (read only), ``walk_use_now`` of P1 and P3
+
+With the step masks above, the current-step term of ``walk_allow`` never
+decides alone. A walk cannot want a read before step 1 (a bin head read from
+the RAM gives step 2 at the earliest), and when a head forwarded in the
+first cycle lets it start in step 1, that step either leaves the loop RAM
+alone (an insertion that wrote the head of an empty bin) or is followed by a
+step 2 on the same table (a removal whose bin still holds an entry). A
+planted fault that drops the term alone is therefore not caught, and the
+term is kept so that a change of the step masks cannot open the hazard.
+``tests/cases/match_review_walk_step.txt`` starts walks after zero to three
+empty bins and from forwarded heads, beside two- and three-step commits of
+both tables. Its walks meet steps 1 and 2, and in step 1 the removals hold
+them off.
+
+Free entries
+~~~~~~~~~~~~
+
+A removal puts the freed entry at the head of its free list at the commit
+start and takes the link behind it from the old head register
+(``p_free_next`` and ``u_free_next`` load ``p_free_head`` and
+``u_free_head``). The RAM is read only for the successor of a head that an
+allocation has just used up. That successor was freed by an earlier commit,
+which has written its word 0 because commits do not overlap, and no step of
+the allocating commit writes it. The read (``p_free_go``, ``u_free_go``)
+waits for a free port, and an allocation waits (``alloc_wait``) while more
+than one entry is free and the link is not yet back.
+``tests/cases/match_review_free_link.txt`` takes both entries right behind
+the commit that frees the first.
+
+Partial rewrites
+~~~~~~~~~~~~~~~~
+
+A rewrite of a pointer writes the whole 18-bit word. The bits it leaves
+unchanged come from these sources:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rewrite
+     - Word
+     - Unchanged bits
+     - Source
+   * - next pointer of the bin predecessor (posted removal, step 0)
+     - P0
+     - handle 6 to 0
+     - the predecessor's word as the walk read it (``cand_prev_low``)
+   * - link of a freed posted entry (step 1)
+     - P0
+     - handle 6 to 0
+     - ``cand_prev_low`` too, unused while the entry is free
+   * - order pointers of the neighbours (posted removal, step 2)
+     - P1, P2
+     - handle 14 to 8 and key bit 0, key 8 to 1
+     - the commit's own read in step 0 (``c_rmw_a``, ``c_rmw_b``)
+   * - next pointer of the old tail (posted insertion, step 1)
+     - P0
+     - handle 6 to 0
+     - the tail word read by the post's search (``pword_low``) or the
+       forwarded word (``fw_ptail_low``)
+   * - order next pointer of the old newest entry (posted insertion, step 1)
+     - P2
+     - key 8 to 1
+     - ``newest_low``, taken from the post at its insertion and from the
+       removal's step 0 read when the newest entry is removed
+   * - post number (renumbering)
+     - P3
+     - key 10 to 9
+     - the read of the same renumbering step (``rn_key_bits``)
+   * - next pointers in an exact bin (both unexpected commits)
+     - U0
+     - exact bin 6 to 0
+     - the commit's bin, which every entry of the bin holds
+   * - next pointers in a communicator bin
+     - U1
+     - none, bits 6 to 0 are zero in every entry
+     - constant
+   * - previous pointers of the successors (unexpected removal, step 2)
+     - U2, U3
+     - kind and key 6 to 0, key 10 to 7
+     - the commit's own read in step 0 (``c_rmw_a``, ``c_rmw_b``)
+
+The post number shares word 3 only with key bits 10 and 9. No commit
+rewrites word 3 of a live entry, so a commit can never write back a number
+that a renumbering step has changed. ``tests/cases/match_review_order_word.txt``
+renumbers the newest receive during the search of a post whose commit then
+rewrites that receive's order word.
 
 An earlier version of the unit compared every read with the commit's lists
 and replayed the search on a hit. With the rules above it could only hit a
@@ -212,6 +380,12 @@ it.
 Two identical headers therefore cannot take one receive, a cancel cannot
 remove an entry that a header has just taken, and a header and a post that
 meet cannot miss each other.
+
+After a reset every endpoint clears its 512 bins, one a cycle
+(``init_busy``), with the bin RAM ports taken over. Operations are queued
+meanwhile, but no search is loaded and no commit starts until the clearing
+has ended. The counts also start at zero, so a search would read no bin
+anyway.
 
 Renumbering
 -----------
@@ -228,10 +402,12 @@ exclude:
 * A renumbering write also updates every copy of that entry's number that a
   search holds, so a search never compares an old number with a new one.
 * A renumbering step (read the entry's order word, then write its number) is
-  atomic with respect to commits, and a commit that unlinks the entry under
-  the renumbering cursor moves the cursor to that entry's predecessor (or ends
-  the pass at the oldest entry), so renumbering never writes an entry that has
-  been freed or reused.
+  atomic with respect to commits. Every posted removal, by a header or by a
+  cancel, that takes the entry under the cursor moves the cursor to that
+  entry's predecessor (or ends the pass at the oldest entry), so renumbering
+  never writes an entry that has been freed or reused. Insertions and the
+  unexpected commits leave the cursor alone, because a new entry is newer
+  than the start of the pass.
 
 A search holds a number in three places, and the write reaches each of them
 in the cycle it happens:
@@ -259,12 +435,33 @@ in the cycle it happens:
      - ``commit_ready`` needs ``rn_phase == 0``, and ``rn_read_go`` needs
        ``!c_active && !commit_start``
    * - cursor moves
-     - removal of the entry under the cursor
+     - removal of the entry under the cursor, header or cancel
      - ``commit_start``, ``c_type_next == COMMIT_POSTED_REMOVE``,
        ``rn_cursor == cand_index``
+   * - pass start
+     - span of 2^14 and at least two receives
+     - ``span_high`` nonzero, ``posted_count > 1``, ``!c_active`` and
+       ``!commit_start``
+   * - urgency
+     - span of 3 x 2^13 during a pass
+     - ``rn_hold`` stops posted walks and commits until a step has been
+       written since the last commit start (``rn_yield``)
 
 A renumbering write of the number word never coincides with the walk's read
 of the same word, because both use the endpoint's one port of that RAM.
+
+A pass needs spare port cycles, and an endpoint kept busy by long walks may
+have few. Once the span reaches 24,576 during a pass, the urgency gives the
+pass at least one step for every commit. A commit adds at most one number,
+and a pass has at most 1,023 entries to rewrite, so the span stays below
+25,600, well inside the 2^15 that the signed compare allows. The start of a
+pass is not forced. It needs one cycle in which no commit runs or starts,
+which every case that raises the span has given. No case of
+``make match-test`` needs the urgency either, and a planted fault that never
+sets ``rn_urgent`` is not caught.
+
+``tests/cases/match_review_cancel_cursor.txt`` cancels receives as the
+cursor reaches them and reuses their entries at once.
 
 Rate
 ----
