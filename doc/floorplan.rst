@@ -95,14 +95,40 @@ unit of the plan's size (3,900 LUTs) needs about 5,600 LUT sites, which is 700
 logic tiles, for example 40 columns by 18 rows. Two such units fit beside each
 other in the band between two block RAM rows.
 
-The match units as synthesized take 7,631 LUT equivalents each (run record
-``runs/2026-12-20-first-build.rst``), which would need 1,360 tiles per unit,
-10,900 for all eight, more than the whole device. The design as a whole needs
-109 % of the logic cells, so it does not place with or without regions. We
-therefore set no region, and the flow has a ``PRE_PLACE`` setting in
-``flow/flow.mk`` for the nextpnr pre-place script that will hold them. Regions
-will be tried once the design places without them, and kept only if they
-improve the achieved clock on the four seeds.
+The match units now take about 5,850 LUT equivalents each, which at 70 %
+would need about 1,040 tiles a unit, 8,360 for all eight, against 10,455 in
+the device. The regions below give a unit between 54 % (the two upper rows)
+and 74 % (the bottom row) of their LUT sites, and the rest of the engine
+shares them.
+``constraints/floorplan.py`` is a
+nextpnr pre-place script that puts each match unit in the band of logic rows
+around its block RAM row, two units a row, one in each half of the device
+(``make pnr PRE_PLACE=constraints/floorplan.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Units
+     - Block RAM row
+     - Rows of the band
+   * - 0, 1
+     - Y22
+     - Y11 to Y33
+   * - 2, 3
+     - Y46
+     - Y35 to Y57
+   * - 4, 5
+     - Y70
+     - Y59 to Y76
+   * - 6, 7
+     - Y82
+     - Y77 to Y93
+
+Even units take columns X2 to X63, odd units X62 to X124. The other units of
+the engine have no region. The placer honours the regions, but in the run record "Whole
+design on grade 8 after the area work" the router's overuse was worse with
+them (about 41,000 overused wires at best against 27,000 to 32,000 without),
+so the flow sets no region by default.
 
 Checks
 ------

@@ -16,7 +16,8 @@ Runs
 * ``make -j2 pnr FLOW_BUILD=build/integ/flowfinal SEEDS="1 2"`` on the
   netlist of commit 25475a7, started at 18:55.
 * One placement without routing (``--no-route``, seed 1, commit 496db56) for
-  the placement picture ``runs/2026-12-20-placement-grade8.png``.
+  a placement picture. The picture in ``runs/`` now shows the later
+  placement of the record "Whole design on grade 8 after the area work".
 
 Utilization
 -----------
@@ -90,15 +91,11 @@ seeds still had these arcs to route::
 Seed 2 had been near 218,000 for the last ten minutes, so it was not
 converging. The runs end with the session.
 
-The placement picture (one colour a unit, from the ``--no-route`` run) shows
-the match units in the block RAM rows, each in its own band, with the
-protocol engine (red) spread across the top right, the network link (pink)
-on the left, the host link (teal) on the bottom right, and the credit unit
-(lavender) in the middle. Colours: match units 0 yellow, 1 blue, 2 lime,
-3 orange, 4 green, 5 magenta, 6 cyan, 7 purple; landing brown; registers
-mint; classifier olive; SRAM controller navy. No placement regions were set,
-so this is the placer's own floorplan, not the one planned in the floorplan
-note.
+The placement of that run (not kept as a picture) had the match units in
+the block RAM rows, each in its own band, with the protocol engine spread
+across the top right, the network link on the left, the host link on the
+bottom right and the credit unit in the middle. No placement regions were
+set.
 
 What failed and what comes next
 -------------------------------

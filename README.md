@@ -68,41 +68,49 @@ and FIN are not built yet.
 | Check | Result | Where it comes from |
 |---|---|---|
 | Lint | Verilator `-Wall` clean on the whole design | `make lint` |
-| CI | `.ci/run` on a clean clone with an empty HOME: 12 checks pass in 12 to 13 minutes | commits 25475a7 and f6f9df6 |
-| Match unit testbench | 15 of 15 cases pass, 10 of 10 planted faults caught; a header and a post take 15 port cycles on one endpoint (limit 16) | `make match-test` at commit 25475a7, `make match-test-bad` at 955c0a7 |
-| Top-level testbench | 25 of 32 short cases pass; the other 7 are listed misses that need rendezvous gets | `make top-test`, commit e8b617a |
+| CI | `.ci/run` on a clean clone with an empty HOME: 12 checks pass in 9 minutes | commit 574f0e5 |
+| Match unit testbench | 19 of 19 cases pass, 22 of 22 planted faults caught (three more listed as not plantable); a header and a post take 15 port cycles on one endpoint (limit 16) | `make match-test`, `make match-test-bad`, commit 574f0e5 |
+| Top-level testbench | 25 of 32 short cases pass; the other 7 are listed misses that need rendezvous gets | `make top-test`, commit 6187fc1 |
 | Header rate at line rate | 7.812 M headers/s, every posted entry in use (bar 7.8) | `runs/2026-12-20-long-runs.rst` |
 | Latency, one message at a time | 623 to 655 ns, match at posted position 64 of the post order (bar 1 us) | `top_latency`, `doc/verification.rst` |
-| Murphi models | five runs, all `No error found.`, each under 5 minutes (longest 159 s); 13 planted rule breaks caught | `make model`, `doc/models.rst` |
+| Murphi models | six runs, all `No error found.`, each under 5 minutes (longest 210 s); 14 planted rule breaks caught | `make model`, `make model-plants`, commit 28438c6, `doc/models.rst` |
 | Reference model | 24 of 24 unit tests | `make refmodel-test` |
 | Pins | every port has a pin and an I/O standard; receivers moved next to their transmitters (banks 6 and 3), see R15 | `make pinout-check`, `doc/pinout.rst` |
-| Device fit | 80,169 of 83,640 logic cells (95.9 %), 177 of 208 block RAMs (plan 190); `make pack` passes its utilization check | `make pack`, commit 25475a7 |
+| Device fit | 66,308 of 83,640 logic cells (79.3 %), 182 of 208 block RAMs (plan 190); `make pack` passes its utilization check | `make pack`, commit 6187fc1 |
 | Planted faults | 3 of 3 active faults caught, one in the pin file; one more listed as equivalent | `tests/faults.tsv`, `scripts/faults.py run` |
-| Out of context, 167 MHz | grade 8: classifier 183.9, protocol engine 176.7, landing unit 167.5, link receiver 195.6, link transmitter 186.7 MHz; grade 7: classifier 169.2, link receiver 174.2, link transmitter 169.3 MHz | `make ooc`, `doc/core.rst`, `doc/link.rst` |
+| Out of context, 167 MHz | grade 8: classifier 183.9, protocol engine 178.4, landing unit 177.7, link receiver 195.6, link transmitter 201.2 MHz; grade 7: classifier 169.2, link receiver 174.2, link transmitter 181.7 MHz | `make ooc`, `doc/core.rst`, `doc/link.rst` |
 
 ### Open
 
-* **Place and route.** The whole design placed legally on grade 8 on all
-  four seeds, but routing did not finish within the session, so there is no
-  routed Fmax, crossing delay or hold figure, and grade 7 was not run.
-  After placement nextpnr estimated core_clk at 56 to 59 MHz and the network
-  receive clock at 54 to 82 MHz against 125 MHz, on the netlists of commits
-  496db56 and 25475a7 (`runs/2026-12-20-pnr-grade8.rst`, with the placement
-  picture).
+* **Place and route.** After the area work the whole design packs into
+  79.3 % of the logic cells (commit 6187fc1) and places legally on every
+  seed, but routing did not converge on any seed with router2 or router1,
+  with or without match unit regions or timing weights. Router2's overused
+  wires fall to about 27,000 to 32,000 by the seventh to ninth iteration and
+  then grow again. There is no routed Fmax, crossing delay or hold figure,
+  and grade 7 was not run. After placement nextpnr estimated core_clk at 45
+  to 56 MHz and the network receive clock at 44 to 59 MHz against 125 MHz
+  (`runs/2026-12-20-pnr-grade8-area.rst`, with the placement picture; the
+  earlier runs at 95.9 % are in `runs/2026-12-20-pnr-grade8.rst`). The
+  congestion sits around the first block RAM row and in the nets of four of
+  the match units; `core_rst` (7,122 loads) is routed on general wires.
 
 Known issues, each with its reason:
 
-* **Device fill.** 95.9 % of the logic cells is too full to route in
-  reasonable time; about 85 % is the aim. The match units take 6,857 logic
-  cells each against the statement of work's 3,900 LUTs.
-* **Match unit timing.** Out of context it reaches 117.2 MHz on grade 8 and
-  105.0 MHz on grade 7, below its 125 MHz clock (`doc/match_unit.rst`). The
-  paths are the walk issue to the RAM address and the commit-start fan-out.
-  The next-but-one pointer with output registers is the planned fix.
+* **Logic above the statement of work's estimate.** The match units take
+  5,854 logic cells each against 3,900 LUTs, the links 3,864 and 4,117
+  against 3,300 (`make synth-units`, commit 6187fc1). The device is 79.3 %
+  full.
+* **Match unit timing.** Out of context it reaches 124.3 MHz on grade 8 and
+  101.4 MHz on grade 7 (median of five placements 118.0 and 102.1 MHz), below
+  its 125 MHz clock (`doc/match_unit.rst`). The grade-7 path runs through the
+  post count compare of the renumbering start; the next-but-one pointer with
+  output registers is the planned fix for the walk.
 * **Other units below 167 MHz out of context.** Protocol engine on grade 7
-  (152.4 MHz), landing unit on grade 7 (142.3 MHz), credit unit (146.9 MHz on
-  grade 8, 131.7 MHz on grade 7). The link lanes, crossings and buffers were
-  not timed out of context.
+  (154.9 MHz), landing unit on grade 7 (148.6 MHz), credit unit (162.2 MHz on
+  grade 8, 143.2 MHz on grade 7). The link lanes, crossings and buffers were
+  not timed out of context (`link` does not place out of context because
+  DELAYF must sit at a pin).
 * **Latency.** At line rate the worst case is 1.23 us (mean 841 ns, 99th
   percentile 975 ns) against 1 us, because the host link is 96 % loaded
   (`runs/2026-12-20-long-runs.rst`). The testbench's position 64 is in post
@@ -130,9 +138,35 @@ Known issues, each with its reason:
   holds up the other link's frames in the classifier.
 * **Link domain resets alone** leave the links and the core disagreeing about
   credits until the next core reset, as the specification states.
-* **Match unit commit recheck** never fired in any case: the search now waits
-  for or forwards every write of the running commit, so the recheck is either
-  redundant or reached by no test.
+* **Match unit without a commit recheck.** The recheck was removed, with the
+  argument in `doc/match_unit.rst` (Commit and search overlap), the pipeline
+  model brought to the new rules and three new plants caught. The change has
+  had one review from the documents alone; its findings and the directed
+  cases that answer them are in `doc/design_review.rst`.
+* **Renumbering urgency not reached by a test.** A planted fault that never
+  sets `rn_urgent` is caught by no match case, because no case brings a pass
+  near a span of 2^15. It is listed, not planted, in `tb/match_unit/faults.txt`.
+* **Protocol engine operation store.** Its space flag changes three cycles
+  after a write. This holds only because the classifier leaves two cycles
+  between pushes, which uses up the two entries the store keeps back; a
+  faster classifier would rely on the credit limit of 24 entries alone.
+* **Landing command fields.** Fields that an operation does not use are no
+  longer zero (a completion keeps its record fields in `host_address[9:0]`).
+  The landing unit ignores them, but the interface note does not say which
+  fields each operation uses.
+* **Credit unit assumptions.** It relies on the protocol engine returning
+  credits for one endpoint a cycle and on `landing_blocks` returning one block
+  a cycle, and on no return arriving in the first pass after reset (about 50
+  cycles). No assertion checks these. `released_memory` has no reset, so a
+  four-state run would carry an unknown into data on visits that do not use
+  it. A credit word now follows its return by 5 cycles (6 when the scanner
+  moves group).
+* **Lane search after a failure.** After a failure inside `link_lanes_rx` the
+  search does not sweep again: every lane stays at tap 0 until `link_rx`
+  restarts training. In a traced run of `top_mixed_drift_skew` the first
+  deskew failed on both links at the centred taps and both links came up only
+  through the tap-0 pass. The cause was not found; it may be the DELAYF model
+  or a real margin problem.
 * **Match RAM collision model.** A read of the word the other port writes is
   spoiled in simulation; no case has been seen to fail on it yet.
 * **Testbench gaps.** SRAM contents are not compared with a model, loss of
