@@ -140,7 +140,8 @@ gearboxes take a registered copy of their own domain's reset.
    * - ``core_rst``
      - ``system_rst``, or a core reset request (CONTROL bit 2) stretched to
        16 cycles
-     - ``u_clock_reset.core_sync``, then an OR with the stretched request
+     - ``u_clock_reset.core_sync``, which sets the request register
+       ``core_request_rst``, then the DCCA ``core_reset_buffer``
    * - ``net_tx_rst``, ``host_tx_rst``
      - ``system_rst``
      - ``u_clock_reset.net_tx_sync_rst``, ``host_tx_sync_rst``
@@ -385,9 +386,12 @@ Two ``cdc_pulse`` pulses closer than three destination cycles merge into one.
 The retrain request and the retrain trigger are single events, and the
 receiver restart is sent once a training, so a merge only drops a duplicate.
 
-Note that ``u_hold_to_tx`` samples ``core_rst``, which is the OR of two
-``core_clk`` registers rather than a single register. The two never change in
-the same cycle in normal operation, so the OR does not glitch.
+Note that ``u_hold_to_tx`` samples ``core_rst``, which is the single register
+``core_request_rst`` passed through a DCCA onto a global net. The buffer has
+no logic, so the sampled signal cannot glitch. The global net carries the
+reset to about 7,000 flip-flops, which on general wires was the most
+congested net of the router (run record "Whole design on grade 8 after the
+area work").
 
 The SRAM interface is not a crossing. Its forwarded clock is ``core_clk``
 shifted by half a period, and its budget belongs with the SRAM controller

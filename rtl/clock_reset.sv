@@ -148,8 +148,9 @@ module clock_reset (
       core_request_rst <= core_reset_request || core_reset_count != '0;
 
   // The request flop is set by the system reset too, so it alone is the core reset. Other
-  // domains synchronize it, which needs a single flop rather than a gate.
-  assign core_rst = core_request_rst;
+  // domains synchronize it, which needs a single flop rather than a gate. It drives about
+  // 7,000 loads, so it goes on a global net, which nextpnr does not do for a reset itself.
+  DCCA core_reset_buffer (.CLKI(core_request_rst), .CE(1'b1), .CLKO(core_rst));
 
   cdc_reset net_tx_sync_rst  (.clk(net_tx_sclk),  .rst_async(system_rst), .rst(net_tx_rst));
   cdc_reset host_tx_sync_rst (.clk(host_tx_sclk), .rst_async(system_rst), .rst(host_tx_rst));
