@@ -70,13 +70,15 @@ All runs are nextpnr 0.11.1 on grade 8 with ``--placer static``.
      - router2, 3 threads
      - 1 to 4
      - seed 2: 102,222, 66,254, 46,942, 36,578, 31,062, 28,556, 27,369,
-       27,272, 27,270, then up to 45,076 at iteration 19; seed 1 lowest
-       31,689 at iteration 8; seeds 3 and 4 stopped at 47,332 and 43,532
+       27,272, 27,270, then up to 52,371 at iteration 22; seed 1 lowest
+       31,689 at iteration 8, 46,022 at 18; seeds 3 and 4 stopped at 47,332
+       and 43,532
    * - no timing weights
      - 6187fc1
      - router2, ``--no-tmdriv``
      - 1, 2
-     - lowest 32,982 and 29,966 by iteration 6, the same course
+     - lowest about 30,000, then 44,503 and 50,573 by iterations 13 and
+       16, the same course
    * - match unit regions
      - 6187fc1
      - router2, ``--pre-place constraints/floorplan.py``
@@ -86,8 +88,15 @@ All runs are nextpnr 0.11.1 on grade 8 with ``--placer static``.
      - 6187fc1
      - router1
      - 1, 2
-     - 262,390 and 279,379 arcs still to route after 111,000 and 92,000
-       iterations (about 35 minutes), falling by a few hundred a minute
+     - 234,282 and 271,680 arcs still to route after 81 and 75 minutes of
+       routing, falling by a few hundred a minute
+   * - core reset on a global net
+     - 8132cec (79.3 %)
+     - router2, 2 threads
+     - 1, 2
+     - seed 1: 101,086, 64,970, 44,902, 34,453, 29,499, 26,684, 25,641,
+       25,239, then up to 27,405 at iteration 12; seed 2 lowest 23,659 at
+       iteration 8, 27,582 at 13
 
 Router1 on the 95.9 % netlist (previous record) stalled near 218,000 arcs.
 On the 79.3 % netlist it needed fewer rip-ups but still had 262,000 arcs to
@@ -108,7 +117,9 @@ units 3, 5, 7 and 4 carried about 19,000, 19,000, 15,000 and 9,500 of the
 89,000 overused wire uses, against 2,000 to 6,000 for the others. The most
 congested single net was ``core_rst`` (7,122 loads, 6,787 of them flip-flop
 LSR inputs, routed on general wires because nextpnr promotes only clocks to
-global nets).
+global nets). Commit 8132cec drives it through a DCCA onto a global net, and
+the lowest overuse of seeds 1 and 2 fell from 31,689 and 27,272 wires to
+25,239 and 23,659, but the course stayed the same.
 
 Regions that keep each match unit in the band of its block RAM row
 (``constraints/floorplan.py``, two units a row, one in each half) were
@@ -181,8 +192,10 @@ What failed and what comes next
   and the timing report's sign-off rule was not applied. Grade 7 was not run.
 * The runs were stopped when the session's work was landed; the overuse of
   every router2 seed had been growing for several iterations.
-* The next steps are to cut the wire demand, not only the cell count: put
-  ``core_rst`` on a global buffer (a DCCA in ``clock_reset``), find why
-  units 3, 5 and 7 carry four times the congestion of the others, and look
-  at the match unit's RAM port nets, which dominate its congested nets. The
-  core clock needs the inter-unit paths registered.
+* The next steps are to cut the wire demand, not only the cell count: find
+  why units 3, 5 and 7 carry four times the congestion of the others, and
+  look at the match unit's RAM port nets, which dominate its congested nets.
+  Router1 was still making progress when stopped, but at its pace the
+  remaining 234,000 arcs would take many hours, and it may stall as it did
+  at 95.9 %. The core clock needs the
+  inter-unit paths registered.

@@ -93,7 +93,9 @@ and FIN are not built yet.
   (`runs/2026-12-20-pnr-grade8-area.rst`, with the placement picture; the
   earlier runs at 95.9 % are in `runs/2026-12-20-pnr-grade8.rst`). The
   congestion sits around the first block RAM row and in the nets of four of
-  the match units; `core_rst` (7,122 loads) is routed on general wires.
+  the match units. Putting `core_rst` (7,122 loads) on a global net (commit
+  8132cec) lowered the router's best overuse by 13 to 20 % but did not make
+  it converge.
 
 Known issues, each with its reason:
 
