@@ -88,7 +88,7 @@ All runs are nextpnr 0.11.1 on grade 8 with ``--placer static``.
      - 6187fc1
      - router1
      - 1, 2
-     - 234,282 and 271,680 arcs still to route after 81 and 75 minutes of
+     - 220,032 and 271,131 arcs still to route after 103 and 95 minutes of
        routing, falling by a few hundred a minute
    * - core reset on a global net
      - 8132cec (79.3 %)
@@ -100,7 +100,7 @@ All runs are nextpnr 0.11.1 on grade 8 with ``--placer static``.
 
 Router1 on the 95.9 % netlist (previous record) stalled near 218,000 arcs.
 On the 79.3 % netlist it needed fewer rip-ups but still had 262,000 arcs to
-route after half an hour. Router2 is now the flow's router
+route after half an hour and 220,000 after 103 minutes. Router2 is now the flow's router
 (``ROUTER = router2`` in ``flow/flow.mk``), because it reached a few per cent
 of overused wires within half an hour on every netlist.
 
@@ -120,6 +120,13 @@ LSR inputs, routed on general wires because nextpnr promotes only clocks to
 global nets). Commit 8132cec drives it through a DCCA onto a global net, and
 the lowest overuse of seeds 1 and 2 fell from 31,689 and 27,272 wires to
 25,239 and 23,659, but the course stayed the same.
+
+The placement itself is even. In a placement without routing (seed 2,
+commit 8132cec, ``--no-route --write``) 10,379 of the 10,455 logic tiles hold
+logic, and the logic cells of every match unit fill 79 to 82 % of the LUT
+sites of the tiles where that unit is the majority, the same as the rest of
+the engine (79 %). No unit is packed tighter than the others, so the
+overuse comes from how many wires the nets need, not from crowded tiles.
 
 Regions that keep each match unit in the band of its block RAM row
 (``constraints/floorplan.py``, two units a row, one in each half) were
@@ -196,6 +203,6 @@ What failed and what comes next
   why units 3, 5 and 7 carry four times the congestion of the others, and
   look at the match unit's RAM port nets, which dominate its congested nets.
   Router1 was still making progress when stopped, but at its pace the
-  remaining 234,000 arcs would take many hours, and it may stall as it did
+  remaining 220,000 arcs would take many hours, and it may stall as it did
   at 95.9 %. The core clock needs the
   inter-unit paths registered.
