@@ -95,8 +95,15 @@ All runs are nextpnr 0.11.1 on grade 8 with ``--placer static``.
      - router2, 2 threads
      - 1, 2
      - seed 1: 101,086, 64,970, 44,902, 34,453, 29,499, 26,684, 25,641,
-       25,239, then up to 27,405 at iteration 12; seed 2 lowest 23,659 at
-       iteration 8, 27,582 at 13
+       25,239, then up to 38,441 at iteration 19; seed 2 lowest 23,659 at
+       iteration 8, 44,408 at 20
+   * - heap placer
+     - 8132cec
+     - ``--placer heap --placer-heap-beta 0.82``, router2
+     - 1, 2
+     - 118,500 and 117,186 at iteration 1, 72,487 and 63,290 at iterations
+       3 and 4, worse than the static placer at the same iteration; core_clk
+       estimated at 38.5 and 48.2 MHz
 
 Router1 on the 95.9 % netlist (previous record) stalled near 218,000 arcs.
 On the 79.3 % netlist it needed fewer rip-ups but still had 262,000 arcs to

@@ -71,7 +71,7 @@ and FIN are not built yet.
 | CI | `.ci/run` on a clean clone with an empty HOME: 12 checks pass in 9 minutes | commit 574f0e5 |
 | Match unit testbench | 19 of 19 cases pass, 22 of 22 planted faults caught (three more listed as not plantable); a header and a post take 15 port cycles on one endpoint (limit 16) | `make match-test`, `make match-test-bad`, commit 574f0e5 |
 | Top-level testbench | 25 of 32 short cases pass; the other 7 are listed misses that need rendezvous gets | `make top-test`, commit 6187fc1 |
-| Header rate at line rate | 7.812 M headers/s, every posted entry in use (bar 7.8) | `runs/2026-12-20-long-runs.rst` |
+| Header rate at line rate | 7.812 M headers/s, every posted entry in use (bar 7.8) | `make top-long`, commit 26416ff, `runs/2026-12-21-long-runs.rst` |
 | Latency, one message at a time | 623 to 655 ns, match at posted position 64 of the post order (bar 1 us) | `top_latency`, `doc/verification.rst` |
 | Murphi models | six runs, all `No error found.`, each under 5 minutes (longest 210 s); 14 planted rule breaks caught | `make model`, `make model-plants`, commit 28438c6, `doc/models.rst` |
 | Reference model | 24 of 24 unit tests | `make refmodel-test` |
@@ -113,14 +113,18 @@ Known issues, each with its reason:
   grade 8, 143.2 MHz on grade 7). The link lanes, crossings and buffers were
   not timed out of context (`link` does not place out of context because
   DELAYF must sit at a pin).
-* **Latency.** At line rate the worst case is 1.23 us (mean 841 ns, 99th
-  percentile 975 ns) against 1 us, because the host link is 96 % loaded
-  (`runs/2026-12-20-long-runs.rst`). The testbench's position 64 is in post
+* **Latency.** At line rate the worst case is 5.55 us (mean 1,248 ns, 99th
+  percentile 2,983 ns) against 1 us, with the host link 96.5 % loaded
+  (commit 26416ff, `runs/2026-12-21-long-runs.rst`). It was 1.26 us before
+  the protocol engine pipeline was rebuilt for timing (commit 23931b7), which
+  added 0.07 host-link words a message; the cause inside the engine was not
+  found. The testbench's position 64 is in post
   order, not in one hash bin, so the 63-entry walk is not measured; by the
   specification's reading of the RTL it would take about 1.12 us alone.
-* **Unexpected short messages.** 6.73 M/s against the specification's
+* **Unexpected short messages.** 6.76 M/s against the specification's
   7.03 M/s host-link figure: 18.1 host-link words a message against 17.4.
-* **One endpoint alone** takes 5.66 M headers/s (`top_long_renumber`), below
+* **One endpoint alone** takes 5.04 M headers/s (`top_long_renumber`, commit
+  26416ff; 5.66 M/s in the earlier record), below
   the 7.8 M/s that the plan's 16-cycle budget implies. A busy host link sends
   credit reports only every 256 cycles, which limits one endpoint's posts.
 * **Not built.** Rendezvous GET_REQ and FIN, the get window with epochs and
