@@ -427,8 +427,8 @@ An earlier RTL failed ``top_latency`` on 42 host frames dropped and NAKed with
 nothing damaged, and ``top_domain_resets`` on a transmitter reset that left the
 link's core side open. Both checks have therefore been seen to fail.
 
-Long runs, ``make top-long`` (280 s of wall time with the build, 3 cases at a
-time), all three failing:
+Long runs, ``make top-long`` at commit 26416ff (about 200 s a case), two of
+three failing (run record "Full-length runs after the area work"):
 
 .. list-table::
    :header-rows: 1
@@ -438,31 +438,36 @@ time), all three failing:
      - Bar
      - Result
    * - ``top_long_line_rate``, 100,000 messages
-     - header rate 7.812 M/s, completion rate 7.811 M/s
+     - header rate 7.812 M/s, completion rate 7.812 M/s
      - 7.8 M/s
      - met
    * - ``top_long_line_rate``
-     - latency mean 1,768 ns, 99th percentile 3,055 ns, worst 4,767 ns
+     - latency mean 1,248 ns, 99th percentile 2,983 ns, worst 5,551 ns
      - 1,000 ns
      - not met
    * - ``top_latency`` (short case), 64 single messages
-     - latency 623 ns
+     - latency 623 to 655 ns
      - 1,000 ns
      - met
    * - ``top_long_unexpected``, 100,000 messages
-     - completion rate 6.689 M/s (headers 6.932 M/s)
+     - completion rate 6.759 M/s (headers 7.006 M/s)
      - 7.03 M/s
      - not met
    * - ``top_long_renumber``, 70,000 messages and 70,512 posts on one
        endpoint, one any-source receive kept posted
-     - latency mean 779 ns, 99th percentile 2,207 ns, worst 3,807 ns; the
-       old receive is still found by its cancel
+     - latency mean 748 ns, 99th percentile 847 ns, worst 967 ns; the old
+       receive is still found by its cancel
      - 1,000 ns
-     - not met
+     - met
    * - ``top_long_renumber``
-     - header rate 5.663 M/s on one endpoint
+     - header rate 5.041 M/s on one endpoint
      - none (7.8 M/s in the plan's budget)
      - reported
+
+The discussion below was written for an earlier run (commit aa6c376 and
+before), in which ``top_long_renumber`` took 5.663 M/s with a worst latency
+of 3.8 us and the line-rate case 15.99 host-link words a message. It has not
+been redone for the figures above.
 
 With all traffic on one endpoint the engine keeps up with 5.7 M headers and
 as many posts a second. The load waits whenever fewer than 64 reposts have been
