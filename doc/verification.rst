@@ -464,9 +464,10 @@ three failing (run record "Full-length runs after the area work"):
      - none (7.8 M/s in the plan's budget)
      - reported
 
-The discussion below was written for an earlier run (commit aa6c376 and
-before), in which ``top_long_renumber`` took 5.663 M/s with a worst latency
-of 3.8 us and the line-rate case 15.99 host-link words a message. It has not
+The discussion below was written for the first long runs (the "before" run
+of the record "Full-length runs at line rate"), in which
+``top_long_renumber`` took 5.663 M/s with a worst latency of 3.8 us and the
+line-rate case 15.99 host-link words a message. It has not
 been redone for the figures above.
 
 With all traffic on one endpoint the engine keeps up with 5.7 M headers and
