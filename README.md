@@ -68,9 +68,9 @@ and FIN are not built yet.
 | Check | Result | Where it comes from |
 |---|---|---|
 | Lint | Verilator `-Wall` clean on the whole design | `make lint` |
-| CI | `.ci/run` on a clean clone with an empty HOME: 12 checks pass in 9 minutes | commit 574f0e5 |
+| CI | `.ci/run` on a clean clone with an empty HOME: 12 checks pass in 9 to 10 minutes | commits 574f0e5 and 26416ff |
 | Match unit testbench | 19 of 19 cases pass, 22 of 22 planted faults caught (three more listed as not plantable); a header and a post take 15 port cycles on one endpoint (limit 16) | `make match-test`, `make match-test-bad`, commit 574f0e5 |
-| Top-level testbench | 25 of 32 short cases pass; the other 7 are listed misses that need rendezvous gets | `make top-test`, commit 6187fc1 |
+| Top-level testbench | 25 of 32 short cases pass; the other 7 are listed misses that need rendezvous gets | `make top-test`, commits 6187fc1 and 26416ff (CI) |
 | Header rate at line rate | 7.812 M headers/s, every posted entry in use (bar 7.8) | `make top-long`, commit 26416ff, `runs/2026-12-21-long-runs.rst` |
 | Latency, one message at a time | 623 to 655 ns, match at posted position 64 of the post order (bar 1 us) | `top_latency`, `doc/verification.rst` |
 | Murphi models | six runs, all `No error found.`, each under 5 minutes (longest 210 s); 14 planted rule breaks caught | `make model`, `make model-plants`, commit 28438c6, `doc/models.rst` |
