@@ -181,9 +181,9 @@ works:
 
 * For ``cdc_sync`` and ``cdc_pulse`` the source register must reach the first
   stage within one destination period (8 ns).
-* The published value of a ``cdc_gray``, and each count that is Gray coded in
-  its source domain ahead of a ``cdc_sync``, steps one count a source cycle, so
-  at most one bit changes a cycle. Every bit must reach the first stage within
+* The published value of a ``cdc_gray`` steps one count a source cycle (with
+  ``FOLLOW`` 0 because the count itself does), so at most one bit changes a
+  cycle. Every bit must reach the first stage within
   one source period (8 ns), which keeps the skew across the bus below one
   period.
 * A FIFO entry (``cdc_fifo``, ``link_commit_fifo``) is written two source
@@ -293,7 +293,7 @@ been measured yet.
    * - ``rx_sclk``
      - ``core_clk`` (network)
      - ``payload_done``, 10 bits
-     - Gray register ``payload_done_gray``, ``cdc_sync`` ``g_rxbuf.u_payload_done``
+     - ``cdc_gray`` ``g_rxbuf.u_payload_done``, no follower
      - 8 ns
      - not yet measured
    * - ``rx_sclk``
@@ -353,13 +353,13 @@ been measured yet.
    * - ``tx_sclk``
      - each link: ``core_clk``
      - retrain count, 16 bits
-     - Gray register ``retrains_gray``, ``cdc_sync`` ``u_retrains``
+     - ``cdc_gray`` ``u_retrains``, no follower
      - 8 ns
      - not yet measured
    * - ``rx_sclk``
      - each link: ``core_clk``
      - CRC error count, 16 bits
-     - Gray register ``crc_errors_gray``, ``cdc_sync`` ``u_crc_errors``
+     - ``cdc_gray`` ``u_crc_errors``, no follower
      - 8 ns
      - not yet measured
    * - ``tx_sclk``

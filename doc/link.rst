@@ -299,7 +299,7 @@ Crossings
      - ``link_commit_fifo`` with Gray pointers
    * - ``payload_done``, CRC error count
      - receive, core
-     - registered Gray code through ``cdc_sync``
+     - ``cdc_gray`` without a follower (``FOLLOW`` 0)
    * - receiver status (locks, acknowledgements, NAK, expected number)
      - receive, transmit
      - ``cdc_fifo`` of 4, newest value kept
@@ -314,7 +314,7 @@ Crossings
      - ``cdc_gray``
    * - retrain count
      - transmit, core
-     - registered Gray code through ``cdc_sync``
+     - ``cdc_gray`` without a follower (``FOLLOW`` 0)
    * - link up, core reset, transmitter pause
      - either way
      - ``cdc_sync``
@@ -326,11 +326,11 @@ Crossings
      - dual-clock block RAM, written and read on their own clocks
 
 The retrain count, the CRC error count and ``payload_done`` step by at most one
-a cycle, so their Gray codes cross directly and are decoded on the core side.
-A flush moves ``payload_done`` to the receive index, which is at most one frame
-ahead, so it steps by one there too. ``cdc_gray`` is kept for the counts that
-jump (``free_pointer``, frames acknowledged, the commit pointer of
-``link_commit_fifo``).
+a cycle, so their ``cdc_gray`` instances take the count's Gray code directly
+(``FOLLOW`` 0) instead of following it one step a cycle. A flush moves
+``payload_done`` to the receive index, which is at most one frame ahead, so it
+steps by one there too. The counts that jump (``free_pointer``, frames
+acknowledged, the commit pointer of ``link_commit_fifo``) keep the follower.
 
 ``cdc_fifo`` steps both its pointers by one and crosses their Gray codes
 through ``cdc_sync``. The write pointer is held two cycles after its entry is

@@ -1,6 +1,7 @@
 // Counter crossing in Gray code, stepping one count a cycle toward its target.
 module cdc_gray #(
-  parameter int WIDTH = 8
+  parameter int WIDTH  = 8,
+  parameter bit FOLLOW = 1'b1   // 0 when the source count itself steps by at most one
 ) (
   input  logic             source_clk,
   input  logic             source_rst,
@@ -15,15 +16,22 @@ module cdc_gray #(
   // step a cycle, so exactly one Gray bit changes per source cycle.
   logic [WIDTH-1:0] published, gray;
 
-  always_ff @(posedge source_clk) begin
-    if (source_rst) begin
-      published <= '0;
-      gray      <= '0;
-    end else begin
-      if (published != source_count)
+  if (FOLLOW) begin : g_follow
+    always_ff @(posedge source_clk) begin
+      if (source_rst)
+        published <= '0;
+      else if (published != source_count)
         published <= published + 1'b1;
-      gray <= published ^ (published >> 1);
     end
+  end else begin : g_direct
+    assign published = source_count;
+  end
+
+  always_ff @(posedge source_clk) begin
+    if (source_rst)
+      gray <= '0;
+    else
+      gray <= published ^ (published >> 1);
   end
 
   // DESTINATION

@@ -29,13 +29,6 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
   localparam int CREDIT_DEPTH  = 32;
   localparam int HOLD_STRETCH  = 32;
 
-  // Counters that step by at most one a cycle cross as Gray codes, decoded here.
-  function automatic logic [15:0] binary_of(input logic [15:0] gray);
-    binary_of[15] = gray[15];
-    for (int bit_index = 14; bit_index >= 0; bit_index--)
-      binary_of[bit_index] = binary_of[bit_index + 1] ^ gray[bit_index];
-  endfunction
-
   // RESETS
   logic rx_sclk, rx_rst;
   logic core_link_rst;
@@ -188,17 +181,10 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
 
     // A flush moves payload_done to the receive index, which is at most one
     // frame ahead, so this count also steps by at most one.
-    logic [9:0] payload_done_gray, payload_done_synced;
-
-    always_ff @(posedge rx_sclk)
-      payload_done_gray <= payload_done_rx ^ (payload_done_rx >> 1);
-
-    cdc_sync #(.WIDTH(10)) u_payload_done (
-      .clk(core_clk), .rst(core_link_rst), .source(payload_done_gray), .synced(payload_done_synced)
+    cdc_gray #(.WIDTH(10), .FOLLOW(1'b0)) u_payload_done (
+      .source_clk(rx_sclk), .source_rst(rx_rst), .source_count(payload_done_rx),
+      .destination_clk(core_clk), .destination_rst(core_link_rst), .destination_count(payload_done)
     );
-
-    always_ff @(posedge core_clk)
-      payload_done <= core_link_rst ? '0 : 10'(binary_of(16'(payload_done_synced)));
   end else begin : g_no_rxbuf
     logic unused_buffer;
 
@@ -351,26 +337,16 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
     .destination_clk(core_clk), .destination_rst(core_counts_rst), .destination_count(frames_acknowledged)
   );
 
-  logic [15:0] retrains_gray, retrains_synced, crc_errors_gray, crc_errors_synced;
+  // Both counts step by at most one a cycle, so they cross without a follower.
+  cdc_gray #(.WIDTH(16), .FOLLOW(1'b0)) u_retrains (
+    .source_clk(tx_sclk), .source_rst(tx_link_reset), .source_count(retrains_tx),
+    .destination_clk(core_clk), .destination_rst(core_link_rst), .destination_count(retrains)
+  );
 
-  always_ff @(posedge tx_sclk)
-    retrains_gray <= retrains_tx ^ (retrains_tx >> 1);
-
-  always_ff @(posedge rx_sclk)
-    crc_errors_gray <= crc_errors_rx ^ (crc_errors_rx >> 1);
-
-  cdc_sync #(.WIDTH(16)) u_retrains (.clk(core_clk), .rst(core_link_rst), .source(retrains_gray), .synced(retrains_synced));
-  cdc_sync #(.WIDTH(16)) u_crc_errors (.clk(core_clk), .rst(core_link_rst), .source(crc_errors_gray), .synced(crc_errors_synced));
-
-  always_ff @(posedge core_clk) begin
-    if (core_link_rst) begin
-      retrains   <= '0;
-      crc_errors <= '0;
-    end else begin
-      retrains   <= binary_of(retrains_synced);
-      crc_errors <= binary_of(crc_errors_synced);
-    end
-  end
+  cdc_gray #(.WIDTH(16), .FOLLOW(1'b0)) u_crc_errors (
+    .source_clk(rx_sclk), .source_rst(rx_rst), .source_count(crc_errors_rx),
+    .destination_clk(core_clk), .destination_rst(core_link_rst), .destination_count(crc_errors)
+  );
 
   cdc_sync u_link_up (.clk(core_clk), .rst(core_link_rst), .source(link_up_tx), .synced(link_up));
 
