@@ -2,11 +2,11 @@ Core units
 ==========
 
 The core clock domain holds everything between the two links apart from the
-match units: the classifier, the protocol engine with its operation store, the
-SRAM controller, the landing unit, the credit unit and the register block.
+match units: the classifier, the queue store, the protocol engine with its
+operation store, the SRAM controller, the landing unit, the credit unit and the register block.
 ``engine_core`` only wires them together. A network header goes from the
-classifier into its endpoint queue in a match unit, and the match unit's result
-goes to the protocol engine. The protocol engine reads and writes the in-flight
+classifier into its endpoint queue in the queue store, which hands it to its
+match unit, and the match unit's result goes to the protocol engine. The protocol engine reads and writes the in-flight
 table in the SRAM and hands landing commands to the landing unit, which builds
 every frame to the host. The credit unit turns the returns of all units into
 cumulative credit counts for both link transmitters. Formats at the unit
@@ -50,6 +50,49 @@ of its two words. The classifier therefore keeps up with the host link at line
 rate. An earlier version needed about ten cycles a POST, and the host link
 receiver overflowed and dropped frames under a stream of posts
 (``top_latency``, 42 replays).
+
+Queue store
+-----------
+
+The sixteen endpoint queues live in one memory, ``queue_store``, between the
+classifier and the match units. Each queue holds 32 entries of 84 bits (the
+endpoint queue entry of the Interfaces note), 512 words in all, which is three
+block RAMs at 36 bits a port. The match units keep no queue memory of their
+own: each endpoint has a one-entry input register in front of its head
+register.
+
+* **Push.** The classifier writes at most one entry a cycle, to one endpoint,
+  at word ``endpoint * 32 + write pointer``. ``room[e]`` is high while the
+  queue of ``e`` holds fewer than 32 entries, and the classifier pushes only
+  where it saw room (the spacing rule above).
+* **Pick.** Each endpoint has one credit, for its input register. An endpoint
+  is a candidate while its queue holds an entry and its credit is free. One
+  candidate a cycle is picked, round-robin from the endpoint after the last
+  pick, and the pick takes the credit and the entry (the count falls at once).
+* **Delivery.** The pick and its read address are registered, the block RAM
+  reads the word in the next cycle, and a delivery register drives one entry
+  bus to all eight match units with a one-hot valid. An entry reaches its
+  endpoint's input register three cycles after its pick, five cycles after its
+  push at the earliest.
+* **Credit return.** The store samples every endpoint's ``queue_ready`` (its
+  input register is free) through a register stage and gives the credit back
+  on a rising edge. The delivery takes the register, so ``queue_ready`` falls
+  for at least one cycle after it and a rising edge can only follow the
+  delivery that spent the credit. The register is free again one or two
+  cycles after the entry moves on into the head register.
+* **Held.** ``held[e]`` is high while the queue of ``e`` holds an entry or its
+  credit is spent. The engine's endpoint-empty bit is the match unit's
+  ``empty`` with ``held`` and the endpoint's open eager slots cleared, so an
+  entry on its way to the unit is never reported as empty.
+
+The store is reset with the core. Simulation checks three rules on every cycle:
+at most one push a cycle, no push to a full queue, and no delivery to an
+endpoint whose input register is taken.
+
+Before the store, each endpoint kept its queue in 42 distributed RAM cells
+(252 LUT equivalents) with a 32-to-1 read multiplexer, 16 times over. The
+architecture puts the input queues in block RAM; one memory for all sixteen
+needs three blocks where sixteen separate queues would need 48.
 
 Protocol engine
 ---------------

@@ -799,6 +799,14 @@ endpoint queue of its endpoint, and at the same time writes the operation's
 other fields into the operation store in the protocol engine. Both are in the
 same per-endpoint order, so the protocol engine pairs them without a tag.
 
+The endpoint queues are in the queue store (core units note), which hands the
+oldest entry of an endpoint to its match unit on a shared entry bus. At the
+match unit each endpoint has ``queue_valid``, ``queue_ready`` and
+``queue_entry``: ``queue_ready`` is high while the endpoint's one-entry input
+register is free, and an entry is taken in a cycle where both are high. The
+store raises ``queue_valid`` only for an endpoint whose register it knows to be
+free, so it never waits on ``queue_ready``.
+
 .. list-table:: Endpoint queue entry (84 bits)
    :header-rows: 1
 

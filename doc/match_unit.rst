@@ -55,11 +55,11 @@ Every block RAM is a DP16KD in true dual-port mode, 1K x 18 a port.
      - 11 of 18
      - 1
      - valid 1, tail 10
-   * - endpoint queues
-     - 2 x 32
+   * - endpoint input registers
+     - 2 x 1
      - 84
      - 0
-     - distributed RAM
+     - flip-flops (the queues are in the queue store, see the core units note)
    * - total
      -
      -
@@ -382,8 +382,8 @@ remove an entry that a header has just taken, and a header and a post that
 meet cannot miss each other.
 
 After a reset every endpoint clears its 512 bins, one a cycle
-(``init_busy``), with the bin RAM ports taken over. Operations are queued
-meanwhile, but no search is loaded and no commit starts until the clearing
+(``init_busy``), with the bin RAM ports taken over. Operations wait in the
+queue store and in the input and head registers meanwhile, but no search is loaded and no commit starts until the clearing
 has ended. The counts also start at zero, so a search would read no bin
 anyway.
 
@@ -718,10 +718,13 @@ row rebuilt.
 The unit now takes 5,854 LUT equivalents, 2,224 fewer than before any logic
 work and 1,003 fewer than after the first round, so the eight units take
 8,024 fewer. It is still above the 3,900 of the statement of work and above
-our target of 5,500. What is left is spread out. The two endpoint queues hold
+our target of 5,500. What is left is spread out. At that point the two endpoint queues held
 42 distributed RAM cells each (504 LUT equivalents a unit), because every
-endpoint must hold 32 operations of 84 bits. In block RAM a queue needs three
-blocks at 36 bits a port, 48 for the eight units, where 29 are free. The rest
+endpoint must hold 32 operations of 84 bits. In block RAM a queue of its own
+needs three blocks at 36 bits a port, 48 for the eight units, where 29 were
+free. The queues have since moved into one memory for all sixteen endpoints,
+the queue store (three block RAMs, see the core units note), and each
+endpoint keeps a one-entry input register. The rest
 goes to the commit
 write data and the port multiplexers of the 18 RAMs, the result FIFO and its
 multiplexers, the hashes, the two key compares and the walk control.

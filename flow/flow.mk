@@ -2,7 +2,7 @@
 FLOW_BUILD     ?= build/flow
 RTL_FILES      ?= rtl/tme_pkg.sv rtl/match_pkg.sv $(filter-out rtl/tme_pkg.sv rtl/match_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 LPF            ?= constraints/tme_pins.lpf
-PRE_PLACE      ?=
+PRE_PLACE      ?= constraints/bram_anchor.py
 SEEDS          ?= 1 2 3 4
 COMMITTED_SEED ?= 1
 NEXTPNR_THREADS ?= 3

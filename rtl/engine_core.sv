@@ -208,6 +208,22 @@ module engine_core
     .control_frame_done  (control_frame_done)
   );
 
+  // QUEUE STORE
+  logic [ENDPOINTS-1:0] deliver_valid, input_free, queue_held;
+  queue_entry_t         deliver_entry;
+
+  queue_store u_queue_store (
+    .clk           (clk),
+    .rst           (rst),
+    .push          (queue_push),
+    .push_entry    (queue_entry),
+    .room          (queue_ready),
+    .deliver_valid (deliver_valid),
+    .deliver_entry (deliver_entry),
+    .input_free    (input_free),
+    .held          (queue_held)
+  );
+
   // MATCH UNITS
   logic [ENDPOINTS-1:0]        result_valid, result_ready;
   match_result_t [ENDPOINTS-1:0] result;
@@ -219,9 +235,9 @@ module engine_core
       .rst          (rst),
       .split        (split[u]),
       .salt         (salt),
-      .queue_valid  (queue_push[2*u +: 2]),
-      .queue_ready  (queue_ready[2*u +: 2]),
-      .queue_entry  ({queue_entry, queue_entry}),
+      .queue_valid  (deliver_valid[2*u +: 2]),
+      .queue_ready  (input_free[2*u +: 2]),
+      .queue_entry  ({deliver_entry, deliver_entry}),
       .result_valid (result_valid[2*u +: 2]),
       .result_ready (result_ready[2*u +: 2]),
       .result       (result[2*u +: 2]),
@@ -314,7 +330,7 @@ module engine_core
     .protocol_error          (protocol_error)
   );
 
-  assign endpoint_empty = match_empty & ~open_slots;
+  assign endpoint_empty = match_empty & ~queue_held & ~open_slots;
 
   // SRAM CONTROLLER
   sram_ctrl u_sram (

@@ -49,14 +49,13 @@ module match_endpoint
     end
   end
 
-  // ENDPOINT QUEUE
-  // The oldest entry waits in a register with its bins already hashed, so a
-  // search starts from registers. The register refills in the cycle after a
-  // search takes it.
-  queue_entry_t queue_memory [QUEUE_DEPTH];
-  logic [4:0]   queue_write_pointer;
-  logic [4:0]   queue_read_pointer;
-  logic [5:0]   queue_count;       // entries in the memory
+  // ENDPOINT INPUT
+  // The endpoint queue lives in the queue store, which delivers the oldest entry into
+  // the input register whenever it is free. The entry moves on into the head register
+  // with its bins hashed, so a search starts from registers. The head refills in the
+  // cycle after a search takes it, and the input register is free again a cycle later.
+  queue_entry_t queue_next;
+  logic         queue_next_valid;
   logic         queue_push;
   logic         queue_pop;
   queue_entry_t queue_out;
@@ -79,25 +78,22 @@ module match_endpoint
     endcase
   endfunction
 
-  assign queue_ready = !rst && queue_count != 6'd32;
+  assign queue_ready = !rst && !queue_next_valid;
   assign queue_push  = queue_valid && queue_ready;
-  assign queue_out   = queue_memory[queue_read_pointer];
-  assign queue_pop   = queue_count != 6'd0 && !queue_head_valid;
+  assign queue_out   = queue_next;
+  assign queue_pop   = queue_next_valid && !queue_head_valid;
 
   always_ff @(posedge clk) begin
-    if (queue_push) queue_memory[queue_write_pointer] <= queue_entry;
+    if (queue_push) queue_next <= queue_entry;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_write_pointer <= '0;
-      queue_read_pointer  <= '0;
-      queue_count         <= '0;
-      queue_head_valid    <= 1'b0;
+      queue_next_valid <= 1'b0;
+      queue_head_valid <= 1'b0;
     end else begin
-      if (queue_push) queue_write_pointer <= queue_write_pointer + 5'd1;
-      if (queue_pop)  queue_read_pointer  <= queue_read_pointer + 5'd1;
-      queue_count <= queue_count + {5'd0, queue_push} - {5'd0, queue_pop};
+      if (queue_push)      queue_next_valid <= 1'b1;
+      else if (queue_pop)  queue_next_valid <= 1'b0;
       if (queue_pop)        queue_head_valid <= 1'b1;
       else if (search_load) queue_head_valid <= 1'b0;
     end
@@ -1549,7 +1545,7 @@ module match_endpoint
     end
   end
 
-  assign empty = !init_busy && posted_none && unexp_none && queue_count == 6'd0
+  assign empty = !init_busy && posted_none && unexp_none && !queue_next_valid
               && !queue_head_valid
               && !search_valid && !c_active && result_count == 2'd0;
 

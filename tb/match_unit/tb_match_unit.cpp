@@ -26,7 +26,9 @@
 // packed pair sits in the low bits.
 static const int ENTRY_BITS = 84;
 static const int RESULT_BITS = 98;
-static const int QUEUE_DEPTH = 32;
+// Each endpoint takes one operation into its input register; the endpoint
+// queues themselves are in the queue store, outside the unit.
+static const int QUEUE_INPUT = 1;
 static const int UNIT_ENTRIES = 1024;
 static const double CORE_HZ = 125e6;
 
@@ -430,7 +432,7 @@ void Bench::step(bool in_reset) {
 
     // queue room
     if (checking && ready_seen_since_reset && !((queue_ready >> endpoint) & 1) &&
-        (int)state.outstanding.size() < QUEUE_DEPTH)
+        (int)state.outstanding.size() < QUEUE_INPUT)
       error("endpoint %d: queue_ready low with only %zu operations outstanding", endpoint,
             state.outstanding.size());
 
