@@ -68,22 +68,32 @@ register.
 * **Pick.** Each endpoint has one credit, for its input register. An endpoint
   is a candidate while its queue holds an entry and its credit is free. One
   candidate a cycle is picked, round-robin from the endpoint after the last
-  pick, and the pick takes the credit and the entry (the count falls at once).
+  pick. At the end of the pick cycle the credit is spent and the count falls.
 * **Delivery.** The pick and its read address are registered, the block RAM
   reads the word in the next cycle, and a delivery register drives one entry
-  bus to all eight match units with a one-hot valid. An entry reaches its
-  endpoint's input register three cycles after its pick, five cycles after its
-  push at the earliest.
+  bus to all eight match units with a one-hot valid. If ``push`` is high in
+  cycle ``t`` and the endpoint's credit is free, the pick is in cycle
+  ``t+1``, ``deliver_valid`` is high in cycle ``t+4`` and the entry is in the
+  input register from cycle ``t+5``.
 * **Credit return.** The store samples every endpoint's ``queue_ready`` (its
   input register is free) through a register stage and gives the credit back
   on a rising edge. The delivery takes the register, so ``queue_ready`` falls
   for at least one cycle after it and a rising edge can only follow the
-  delivery that spent the credit. The register is free again one or two
-  cycles after the entry moves on into the head register.
+  delivery that spent the credit. If the input register is free again from
+  cycle ``f``, the rising edge is seen in cycle ``f+1``, the endpoint can be
+  picked in cycle ``f+2`` and its next entry can be in the register from
+  cycle ``f+6``.
 * **Held.** ``held[e]`` is high while the queue of ``e`` holds an entry or its
   credit is spent. The engine's endpoint-empty bit is the match unit's
   ``empty`` with ``held`` and the endpoint's open eager slots cleared, so an
   entry on its way to the unit is never reported as empty.
+
+The block RAM has no bypass. A word is read two cycles after its push at the
+earliest, and a word freed by a pick is written again only after the
+classifier has seen the new ``room`` through its registered checks and its
+output register, so the two never meet in one cycle. This relies on the
+classifier's timing in `Classifier`_: ``room`` is one cycle old when the
+classifier registers it and the push leaves through an output register.
 
 The store is reset with the core. Simulation checks three rules on every cycle:
 at most one push a cycle, no push to a full queue, and no delivery to an

@@ -5,7 +5,8 @@ The engine sits on one LFE5U-85F in CABGA554 between the network chip on the
 left and the host bridge chip on the right. The pins, the PLLs and the block
 RAM rows fix most of the floorplan. Placement inside that frame is left to the
 nextpnr static placer (``--placer static``), and no placement region is set
-today. The reason is in `Regions`_.
+except for the block RAMs, which are anchored by unit (`Block RAM anchors`_).
+Regions for whole units made routing worse (`Regions`_).
 
 Device grid
 -----------
@@ -129,6 +130,42 @@ the engine have no region. The placer honours the regions, but in the run record
 design on grade 8 after the area work" the router's overuse was worse with
 them (about 41,000 overused wires at best against 27,000 to 32,000 without),
 so the flow sets no region by default.
+
+Block RAM anchors
+-----------------
+
+Without constraints the static placer scattered the 18 block RAMs of a match
+unit over two or three rows and 40 to 80 columns, with the unit's logic in one
+place. The RAM read data, write data and address nets then carried about half
+of a unit's wirelength (read data alone averaged 26 tiles a net in one
+placement), and the overuse sat around the first block RAM row.
+
+``constraints/bram_anchor.py``, the flow's default pre-place script, puts the
+block RAMs of every unit into one stretch of one row and constrains nothing
+else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Sites from the left (52 a row)
+   * - Y22
+     - match unit 0 (0 to 17), protocol engine (18 to 33), match unit 1
+       (34 to 51)
+   * - Y46
+     - match unit 2 (0 to 17), queue store (18 to 21), match unit 3 (22 to
+       39), landing unit (40 to 51)
+   * - Y70
+     - network link (0 to 13), match unit 4 (14 to 31), match unit 5 (32 to
+       51)
+   * - Y82
+     - match unit 6 (0 to 19), match unit 7 (20 to 38), host link (39 to 51)
+
+The logic follows its RAMs. In the placement of the run record "Whole design
+on grade 8 with block RAM anchors" (netlist of commit c61b681), the placed
+wirelength fell from about 545,000 to 498,000 and the lowest overuse of
+router2 from 27,000 to 12,300 wires. The script fails when a unit has no block
+RAM or more block RAMs than sites, or when a block RAM belongs to no unit.
 
 Checks
 ------

@@ -1,10 +1,4 @@
 // Queue store: the sixteen endpoint queues in block RAM, delivering to the match units.
-//
-// The classifier writes each operation into the queue of its endpoint. Every endpoint
-// of a match unit has a one-entry input register, and the store delivers the oldest
-// entry of an endpoint whenever that register is free. One entry leaves the store a
-// cycle, chosen round-robin among the endpoints that have an entry and a free input
-// register, on one entry bus shared by all match units.
 module queue_store
   import tme_pkg::*;
 #(
