@@ -6,7 +6,9 @@ PRE_PLACE      ?= constraints/bram_anchor.py
 SEEDS          ?= 1 2 3 4
 COMMITTED_SEED ?= 1
 NEXTPNR_THREADS ?= 3
-ROUTER         ?= router2
+# router2 does not converge on this design (its overuse falls for ten
+# iterations and then grows), while router1 finishes in about 50 minutes.
+ROUTER         ?= router1
 OOC_TOP        ?= match_unit
 OOC_FREQ       ?= 167
 

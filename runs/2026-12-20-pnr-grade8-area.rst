@@ -191,8 +191,9 @@ module (the lanes, the receive buffer or the crossings).
 Placement picture
 -----------------
 
-``runs/2026-12-20-placement-grade8.png`` is the placement with regions
-(seed 1, ``--no-route``, commit 6187fc1), drawn by
+The picture of this record, since replaced by the routed placement of the
+record "Whole design on grade 8 with block RAM anchors", was the placement
+with regions (seed 1, ``--no-route``, commit 6187fc1), drawn by
 ``scripts/placement_png.py``, one colour a unit. The eight match units fill
 their bands (unit 0 orange and unit 1 green in the top row, 2 yellow and 3
 blue, 4 cyan and 5 purple, 6 magenta and 7 red at the bottom), the protocol

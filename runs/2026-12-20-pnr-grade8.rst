@@ -16,8 +16,8 @@ Runs
 * ``make -j2 pnr FLOW_BUILD=build/integ/flowfinal SEEDS="1 2"`` on the
   netlist of commit 25475a7, started at 18:55.
 * One placement without routing (``--no-route``, seed 1, commit 496db56) for
-  a placement picture. The picture in ``runs/`` now shows the later
-  placement of the record "Whole design on grade 8 after the area work".
+  a placement picture. The picture in ``runs/`` now shows the routed
+  placement of the record "Whole design on grade 8 with block RAM anchors".
 
 Utilization
 -----------

@@ -1,0 +1,222 @@
+Whole design on grade 8 with block RAM anchors
+==============================================
+
+The whole design is now placed and routed on grade 8, with no overused wire
+and no unrouted arc. Two changes did it. The block RAMs of each unit are
+anchored in one stretch of one row (``constraints/bram_anchor.py``), and the
+flow uses router1, which finishes where router2 turns back. Moving the
+endpoint queues into the queue store (commit 283c058) also took the device
+from 79.4 % to 73.2 % of its logic cells. Every link clock meets 125 MHz on
+one of the two routed seeds of that netlist, but ``core_clk`` reaches only
+70.3 and 73.0 MHz against 125 MHz.
+
+Cause
+-----
+
+In every earlier placement the static placer spread the 18 block RAMs of a
+match unit over two or three rows and 40 to 80 columns while the unit's
+logic stayed in one place. We measured half-perimeter wirelength by net from
+a placed netlist (commit 8132cec, seed 2, ``--no-route --write``): in match
+unit 7 the RAM read data averaged 26 tiles a net (15,054 of the unit's
+67,200), and the RAM data and address nets carried about half of the unit's
+wirelength. A rectangular estimate of wire demand by tile put the
+block RAM rows at two to three times the demand of the rows between them.
+
+The anchors keep each unit's RAMs together and leave the logic free, so the
+logic gathers around its RAMs. With anchors, on the netlist of commit
+c61b681:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placement
+     - Placed wirelength (nextpnr)
+     - Timing cost
+     - router2 lowest overused wires
+   * - no anchors (earlier record, seed 2)
+     - 543,676
+     - 2,052
+     - 27,270 at iteration 9
+   * - anchors, seed 1
+     - 498,031 at SA iteration 10
+     - 1,264
+     - 12,285 at iteration 10
+   * - anchors, seed 2
+     - 495,742 at SA iteration 15
+     - 1,209
+     - 14,059 at iteration 9
+
+router2 still turned back after its lowest point (seed 1: 12,407 at
+iteration 13, 14,733 at 16). Its heat map at iteration 13 (seed 1, anchors)
+spread the remaining overuse over every general wire type (V02 2,649, H02
+2,274, V06 1,538, H06 1,483, H01 903, tile inputs 1,880), with the short
+wires about 70 % used over the whole device (V02 133,636 of 192,000 in use,
+H02 131,395 of 191,008). router1 on the same anchored placement (seed 2)
+routed every arc in 88 minutes of routing, so the flow now uses router1
+(``ROUTER = router1`` in ``flow/flow.mk``).
+
+Runs
+----
+
+All runs are nextpnr 0.11.1, ``--speed 8 --placer static``, with the
+anchors unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Router
+     - Seeds
+     - Result
+   * - c61b681 (66,380 logic cells)
+     - router2 ``--router2-alt-weights``, no anchors
+     - 1, 2
+     - 52,393 and 44,779 overused wires at iterations 3 and 4, no better
+       than the default weights; stopped
+   * - c61b681
+     - router2
+     - 1, 2
+     - lowest 12,285 and 14,059, then growing; stopped at iterations 16
+       and 15
+   * - c61b681
+     - router1
+     - 2
+     - routed, router1 time 5,273 s; core_clk 75.68 MHz, network transmit
+       121.82 MHz (both fail), network receive 126.98, host receive 145.54,
+       host transmit 154.20 MHz
+   * - 283c058 (61,228 logic cells, queue store)
+     - router2 (``make pnr``)
+     - 1, 2
+     - lowest 12,636 and 14,345 at iterations 11 and 10, 18,084 and 20,429
+       at iteration 17; stopped
+   * - 283c058
+     - router1 (``make pnr ROUTER=router1``)
+     - 3, 4
+     - both routed (router1 time 3,546 s and 2,974 s; each seed about 70
+       minutes in all)
+   * - 283c058
+     - router1
+     - 1, 2
+     - still routing when this record was written
+
+The netlist of seeds 1 to 4 was synthesized from the RTL of commit 283c058.
+Commit 2ae66f2 changed only the first comment of ``rtl/queue_store.sv``.
+
+Utilization
+-----------
+
+From the routed seed 4 (nextpnr's device utilisation):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Used
+     - Available
+   * - Logic cells (TRELLIS_COMB)
+     - 61,228 (73 %)
+     - 83,640
+   * - Flip-flops
+     - 40,997 (49 %)
+     - 83,640
+   * - Distributed RAM write ports (TRELLIS_RAMW)
+     - 380
+     - 10,455
+   * - Block RAMs (DP16KD)
+     - 185 (89 %), plan 190
+     - 208
+
+Timing
+------
+
+``flow/timing_report.py`` on each routed seed (MHz, target 125 for every
+clock but the 100 MHz reference):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Seed 3
+     - Seed 4
+   * - core_clk
+     - 73.02, miss
+     - 70.32, miss
+   * - network transmit (net_tx_sclk)
+     - 149.77
+     - 147.86
+   * - network receive
+     - 122.04, miss
+     - 132.68
+   * - host transmit
+     - 137.04
+     - 145.94
+   * - host receive
+     - 135.54
+     - 132.05
+   * - reference
+     - 291.80
+     - 327.12
+
+Every crossing is within its bound (seed 4: the longest between 125 MHz
+clocks is 1.79 ns against 8 ns, and 5.42 ns from the reference clock
+against 160 ns). nextpnr printed no hold violation line, which on this
+version does not show that hold is met (run record "Hold check").
+
+The critical paths of ``core_clk``:
+
+* Seed 4, 14.22 ns, 2.91 ns of it logic: inside match unit 3, endpoint 1,
+  from ``walk_slot`` through ``search_finished``, ``search_load``,
+  ``commit_start``, ``rn_active`` and ``p_room`` to the enable of
+  ``number_floor``, 14 LUTs.
+
+  ::
+
+    clk-to-q  0.40  0.40 Source u_core.g_match[3].u_match.g_endpoint[1].u_endpoint.walk_slot_TRELLIS_FF_Q_2.Q
+    logic     0.18  7.23 Source ...u_endpoint.commit_start_LUT4_Z.F
+    setup     0.00 14.22 Source ...u_endpoint.number_floor_TRELLIS_FF_Q_13.CE
+
+* Seed 3, 13.69 ns, 12.04 ns of it routing: the core system reset from the
+  host link's reset synchronizer at X114 to the network link's credit
+  echo at X22 (4.95 ns), then the network link's peer credit valid into the
+  credit unit at X94 (3.50 ns) and through seven LUTs to a
+  ``message_state`` enable.
+
+  ::
+
+    routing  4.95  5.35 Net u_clock_reset.core_system_rst (114,41) -> (22,61)
+    routing  3.50  9.40 Net u_net_link.g_peer_credit.word_valid_LUT4_B_Z[1] (22,61) -> (94,48)
+    setup    0.00 13.69 Source u_core.u_credits.message_state_TRELLIS_FF_Q_28.CE
+
+* The routed c61b681 run had the same kind of path as seed 4, 15 LUTs
+  inside match unit 7 from ``is_post`` to ``rn_cursor`` (13.21 ns, 10.12 ns
+  of it routing).
+
+The network receive miss of seed 3 (8.19 ns) runs from a lane word through
+eight LUTs of ``link_rx`` (frame sync, ``info_valid``, ``peer_nak``) to a
+reset of ``allocation``, all within X9 to X19.
+
+Placement picture
+-----------------
+
+``runs/2026-12-21-placement-grade8.png`` is the routed seed 4, drawn by
+``scripts/placement_png.py`` (one colour a unit, 4 pixels a tile). The
+eight match units are blue (0, top left), orange (1, top right), purple (2),
+magenta (3), light green (4), yellow (5), green (6, bottom left) and cyan
+(7); the protocol engine is red at the top centre, the network link pink on
+the left and the host link teal on the right. The palette repeats after 18
+units, so the SRAM controller and the clock and reset block share the
+colours of the protocol engine and match unit 6; both are small.
+
+What is open
+------------
+
+* ``core_clk`` at 70 to 73 MHz against 125 MHz. Out of context the match
+  unit reaches 124.3 MHz on grade 8 (match unit note), where its critical
+  path is 8.04 ns, three quarters of it routing. In the full device the
+  cone from the walk through the commit start into the renumbering and
+  allocation state takes 13 to 14 ns, so it must be cut by a register. The
+  credit path between the network link and the credit unit crosses the
+  device without a register.
+* Seeds 1 and 2 of the queue store netlist were still routing.
+* Grade 7 was not run, and hold was not checked.
+* router2 was not made to converge; router1 takes about 50 minutes a seed.

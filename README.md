@@ -15,7 +15,7 @@ make check
 at once: Verilator lint of the whole design, the reference model's unit tests
 (and a planted wrong expectation, which must fail), the match unit testbench
 (and the same testbench against copies of the unit with planted faults, each of
-which must fail), the pin and bank check (and a bad pin file, which must fail),
+which must fail), the queue store testbench (and its planted faults), the pin and bank check (and a bad pin file, which must fail),
 the timing report checker's self-test, the short top-level testbench with a
 planted wrong expectation, yosys synthesis of the whole design for the device,
 a nextpnr pack with a utilization check, and the planted faults of
@@ -29,7 +29,7 @@ each line there gives its reason.
 |---|---|
 | `make model` | both Murphi models, five runs with rumur (outside CI; `apt-get install rumur`) |
 | `make model-bad`, `make model-plants` | a planted broken replay, which must fail; the planted rule breaks, each of which must be caught |
-| `make pnr` | place and route on grade 8, four seeds side by side (`make -j4 pnr`) |
+| `make pnr` | place and route on grade 8 with the block RAM anchors and router1, four seeds side by side (`make -j4 pnr`, about 70 minutes a seed) |
 | `make pnr7` | the same on grade 7 |
 | `make ooc OOC_TOP=unit` | out-of-context timing of one unit at 167 MHz, grades 8 and 7 |
 | `make synth-units` | LUTs, flip-flops and block RAMs of each unit |
@@ -47,7 +47,7 @@ committed.
 | `doc/specification.rst` | the engine as built, sizes and margins derived, resets |
 | `doc/interface.rst` | ports, frame formats, credits, registers, ordering |
 | `doc/match_unit.rst` | match unit memory map, pipeline and timing |
-| `doc/link.rst`, `doc/core.rst` | the links; classifier, protocol engine, SRAM controller, landing, credits and registers |
+| `doc/link.rst`, `doc/core.rst` | the links; classifier, queue store, protocol engine, SRAM controller, landing, credits and registers |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `doc/models.rst` | the Murphi models, what they found and leave out |
 | `doc/verification.rst` | the top-level testbench and its cases |
@@ -68,41 +68,39 @@ and FIN are not built yet.
 | Check | Result | Where it comes from |
 |---|---|---|
 | Lint | Verilator `-Wall` clean on the whole design | `make lint` |
-| CI | `.ci/run` on a clean clone with an empty HOME: 12 checks pass in 9 to 10 minutes | commits 574f0e5 and 26416ff |
-| Match unit testbench | 19 of 19 cases pass, 22 of 22 planted faults caught (three more listed as not plantable); a header and a post take 15 port cycles on one endpoint (limit 16) | `make match-test`, `make match-test-bad`, commit 574f0e5 |
-| Top-level testbench | 25 of 32 short cases pass; the other 7 are listed misses that need rendezvous gets | `make top-test`, commits 6187fc1 and 26416ff (CI) |
+| CI | `.ci/run` on a clean clone with an empty HOME: 14 checks pass in 11 min 43 s, beside four place-and-route runs | commit 2ae66f2 |
+| Match unit testbench | 19 of 19 cases pass, 22 of 22 planted faults caught (three more listed as not plantable); a header and a post take 15 port cycles on one endpoint (limit 16) | `make match-test`, `make match-test-bad`, commit 2ae66f2 (CI) |
+| Top-level testbench | 25 of 32 short cases pass; the other 7 are listed misses that need rendezvous gets | `make top-test`, commit 2ae66f2 (CI) |
+| Queue store testbench | 7 of 7 cases pass, 12 of 12 planted faults caught | `make queue-store-test`, `make queue-store-test-bad`, commit 2ae66f2 (CI) |
 | Header rate at line rate | 7.812 M headers/s, every posted entry in use (bar 7.8) | `make top-long`, commit 26416ff, `runs/2026-12-21-long-runs.rst` |
 | Latency, one message at a time | 623 to 655 ns, match at posted position 64 of the post order (bar 1 us) | `top_latency`, `doc/verification.rst` |
 | Murphi models | six runs, all `No error found.`, each under 5 minutes (longest 210 s); 14 planted rule breaks caught | `make model`, `make model-plants`, commit 28438c6, `doc/models.rst` |
 | Reference model | 24 of 24 unit tests | `make refmodel-test` |
 | Pins | every port has a pin and an I/O standard; receivers moved next to their transmitters (banks 6 and 3), see R15 | `make pinout-check`, `doc/pinout.rst` |
-| Device fit | 66,308 of 83,640 logic cells (79.3 %), 182 of 208 block RAMs (plan 190); `make pack` passes its utilization check | `make pack`, commit 6187fc1 |
+| Device fit | 61,228 of 83,640 logic cells (73.2 %), 185 of 208 block RAMs (plan 190); `make pack` passes its utilization check | routed seed 4 of commit 283c058, `runs/2026-12-21-pnr-grade8-routed.rst` |
+| Place and route, grade 8 | the whole design placed and routed with no overused wire on seeds 3 and 4; every crossing within its bound; network and host link clocks 132.0 to 147.9 MHz on seed 4 (core_clk misses, see Open) | `make pnr`, commit 283c058, `runs/2026-12-21-pnr-grade8-routed.rst` |
 | Planted faults | 3 of 3 active faults caught, one in the pin file; one more listed as equivalent | `tests/faults.tsv`, `scripts/faults.py run` |
 | Out of context, 167 MHz | grade 8: classifier 183.9, protocol engine 178.4, landing unit 177.7, link receiver 195.6, link transmitter 201.2 MHz; grade 7: classifier 169.2, link receiver 174.2, link transmitter 181.7 MHz | `make ooc`, `doc/core.rst`, `doc/link.rst` |
 
 ### Open
 
-* **Place and route.** After the area work the whole design packs into
-  79.3 % of the logic cells (commit 6187fc1) and places legally on every
-  seed, but routing did not converge on any seed with router2 or router1,
-  with or without match unit regions or timing weights. Router2's overused
-  wires fall to about 27,000 to 32,000 by the seventh to ninth iteration and
-  then grow again. There is no routed Fmax, crossing delay or hold figure,
-  and grade 7 was not run. After placement nextpnr estimated core_clk at 45
-  to 56 MHz and the network receive clock at 44 to 59 MHz against 125 MHz
-  (`runs/2026-12-20-pnr-grade8-area.rst`, with the placement picture; the
-  earlier runs at 95.9 % are in `runs/2026-12-20-pnr-grade8.rst`). The
-  congestion sits around the first block RAM row and in the nets of four of
-  the match units. Putting `core_rst` (7,122 loads) on a global net (commit
-  8132cec) lowered the router's best overuse by 13 to 20 % but did not make
-  it converge.
+* **Core clock.** On the two routed seeds `core_clk` reaches 70.3 and 73.0 MHz
+  against 125 MHz, and seed 3's network receive clock 122.0 MHz (commit
+  283c058, `runs/2026-12-21-pnr-grade8-routed.rst`). The critical paths are
+  the match endpoint's cone from the walk through the commit start into the
+  renumbering and allocation state (14 LUTs, 14.2 ns) and a credit path from
+  the core reset through the network link into the credit unit that crosses
+  the device without a register (12.0 ns of routing). Grade 7 was not run.
+  router2 does not converge on this design, so the flow uses router1, about
+  70 minutes a seed. Seeds 1 and 2 of commit 283c058 were still routing.
 
 Known issues, each with its reason:
 
-* **Logic above the statement of work's estimate.** The match units take
+* **Logic above the statement of work's estimate.** The match units took
   5,854 logic cells each against 3,900 LUTs, the links 3,864 and 4,117
-  against 3,300 (`make synth-units`, commit 6187fc1). The device is 79.3 %
-  full.
+  against 3,300 (`make synth-units`, commit 6187fc1). Moving the endpoint
+  queues into the queue store (commit 283c058) took 5,150 LUT equivalents out
+  of the match units; the device is 73.2 % full.
 * **Match unit timing.** Out of context it reaches 124.3 MHz on grade 8 and
   101.4 MHz on grade 7 (median of five placements 118.0 and 102.1 MHz), below
   its 125 MHz clock (`doc/match_unit.rst`). The grade-7 path runs through the
@@ -132,6 +130,13 @@ Known issues, each with its reason:
   counters beyond the matched-message count, the event trace. The eager
   threshold register is stored but not used. Seven top-level cases stay
   listed misses for this (`tests/known_misses.txt`).
+* **Queue store checks.** Its testbench never pushes to one endpoint in two
+  consecutive cycles, does not model a read and a write of one block RAM word
+  in the same cycle, and skips the `room` and `held` checks in the three
+  cycles before each reset. The block RAM needs no bypass only because of the
+  classifier's push spacing, which the store's own assertions do not check.
+  The queue store adds about three cycles from push to search; its effect on
+  the line-rate latency was not measured yet.
 * **Hold** is not checked: nextpnr 0.11.1 gives global clock sinks no skew,
   so its hold check cannot fail on these clocks (`runs/2026-12-20-hold-check.rst`).
 * **Release checks not run.** Line coverage, the smoke test on the
