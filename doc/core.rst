@@ -186,11 +186,15 @@ In-flight cache and pending writes
 
 An operation may read a word that an earlier operation has just written and
 that is still in the write queue or even in EMIT. We keep this ordering with
-two rules instead of a search of the pending writes:
+two rules instead of forwarding from the pending writes:
 
-* A read is issued only while the write queue is empty and the write stage
-  holds nothing. Every write decided before the read has then reached the
-  SRAM controller ahead of it, and the controller serves requests in order.
+* A read waits while a write to the operation's table entry (address bits
+  18 to 4, the handle or record) is in the write queue, in the write stage or
+  leaving EMIT. Otherwise reads go to the SRAM controller ahead of the queued
+  writes. The entry is folded to eight bits for the compare, so an unrelated
+  write can hold a read back for a few cycles but a real conflict is never
+  missed. The check is registered a cycle ahead for the operation at the
+  issue pointer and the one after it, so it stays out of the issue decision.
 * Every write decided after the read passes the write stage. Each read holder
   compares its address with that write, registers the match, and takes the
   write's data in the next cycle (the patch). A patched holder ignores the
@@ -429,7 +433,7 @@ of setup and hold at the SRAM.
 
 A read directly after a write, or a write directly after a read, waits one
 cycle, because write data stays on the bus half a cycle past the SRAM edge.
-The protocol engine gives writes priority over reads.
+The protocol engine gives reads priority over writes.
 
 Landing unit
 ------------

@@ -162,6 +162,11 @@ module protocol_engine
     return {2'b00, record, 2'b11, word};
   endfunction
 
+  // Table entry folded to eight bits for the write conflict check.
+  function automatic logic [7:0] entry_key(input logic [14:0] entry);
+    return entry[7:0] ^ {1'b0, entry[14:8]};
+  endfunction
+
   function automatic logic [1:0] read_count_of(input action_t action);
     unique case (action)
       ACT_EAGER_MATCHED, ACT_CONT_HANDLE, ACT_CONT_RECORD: return 2'd3;
@@ -545,6 +550,7 @@ module protocol_engine
   decoded_t              op_queue   [OP_QUEUE_DEPTH];
   logic [OP_QUEUE_DEPTH-1:0][1:0] op_reads;   // flip-flops, read at two pointers
   read_plan_t            op_read_plan [OP_QUEUE_DEPTH];
+  logic [7:0]            op_key [OP_QUEUE_DEPTH];     // entry key of the reads
   logic [OP_QUEUE_BITS-1:0] queue_head, queue_tail;
   logic                  queue_pop;
 
@@ -553,6 +559,7 @@ module protocol_engine
   logic        f6_valid;
   decoded_t    f6_decoded;
   logic [12:0] f6_record;
+  logic [7:0]  f6_key;                 // entry key of the reads
   logic [31:0] f6_offset;
 
   always_ff @(posedge clk) begin
@@ -560,6 +567,7 @@ module protocol_engine
     else     f6_valid <= f5_valid;
     f6_decoded <= f5_decoded;
     f6_record  <= f5_record;
+    f6_key     <= entry_key(read_plan_of(f5_decoded.action, f5_decoded.handle, f5_record).pointer);
     f6_offset  <= f5_offset;
   end
 
@@ -573,6 +581,7 @@ module protocol_engine
       op_queue[queue_tail] <= entry;
       op_reads[queue_tail] <= read_count_of(f6_decoded.action);
       op_read_plan[queue_tail] <= read_plan_of(f6_decoded.action, f6_decoded.handle, f6_record);
+      op_key[queue_tail]       <= f6_key;
     end
   end
 
@@ -588,11 +597,16 @@ module protocol_engine
   logic [2:0]  write_head, write_tail;
   logic [3:0]  write_count;
   logic        write_pending;
+  logic        write_issue;            // head write taken by the SRAM controller
+  logic [7:0]  write_waiting;          // queue entries not yet taken
+  logic [7:0]  write_key [8];          // entry key of each queue entry
+  logic [7:0]  staged_key;             // entry key of the staged write
 
   assign write_pending = write_count != 4'd0;
 
   always_ff @(posedge clk) begin
     if (write_valid) write_queue[write_tail] <= {write_address, write_data};
+    if (write_valid) write_key[write_tail]   <= staged_key;
   end
 
   always_ff @(posedge clk) begin
@@ -600,17 +614,22 @@ module protocol_engine
       write_head  <= '0;
       write_tail  <= '0;
       write_count <= '0;
+      write_waiting <= '0;
     end else begin
+      for (int i = 0; i < 8; i++) begin
+        if (write_issue && write_head == 3'(i)) write_waiting[i] <= 1'b0;
+        if (write_valid && write_tail == 3'(i)) write_waiting[i] <= 1'b1;
+      end
       if (write_valid) write_tail <= write_tail + 3'd1;
-      if (write_pending && sram_request_ready) write_head <= write_head + 3'd1;
-      write_count <= write_count + 4'(write_valid) - 4'(write_pending && sram_request_ready);
+      if (write_issue) write_head <= write_head + 3'd1;
+      write_count <= write_count + 4'(write_valid) - 4'(write_issue);
     end
   end
 
   // READ ISSUE
-  // Reads go out in operation order, and only while no write is waiting or staged, so every
-  // later write reaches the SRAM after the read and is caught by the read holders. Only the
-  // three oldest queued operations may read.
+  // Reads go out in operation order and ahead of the queued writes, so every later write
+  // reaches the SRAM after the read and is caught by the read holders. Only the three oldest
+  // queued operations may read.
   logic [OP_QUEUE_BITS-1:0] issue_pointer;
   logic [1:0]            issue_word;
   logic [2:0]            issue_position;
@@ -630,7 +649,6 @@ module protocol_engine
   assign issue_plan         = op_read_plan[issue_pointer];
   assign issue_address      = issue_plan.record ? record_word(issue_plan.pointer[12:0], issue_plan.word[issue_word])
                                                 : handle_word(issue_plan.pointer, {2'b00, issue_plan.word[issue_word]});
-  assign issue_pointer_after = issue_pointer + 1'b1;
 
   always_comb begin
     reads_here  = op_reads[issue_pointer];
@@ -641,16 +659,19 @@ module protocol_engine
 
   always_ff @(posedge clk) issue_reads <= issue_done ? reads_after : reads_here;
   assign issue_done      = issue_has_op && issue_word >= issue_reads;
+  logic issue_conflict;                // a queued or coming write goes to the operation's entry
+
   assign issue_candidate = issue_has_op && issue_position < 3'd3 && issue_word < issue_reads &&
-                           !write_pending && !write_valid;
+                           !issue_conflict;
   assign issue_read      = issue_candidate && sram_request_ready;
+  assign write_issue     = write_pending && !issue_candidate && sram_request_ready;
 
   always_comb begin
     sram_request_valid      = write_pending || issue_candidate;
-    sram_request_write      = write_pending;
-    sram_request_address    = write_pending ? write_queue[write_head][54:36] : issue_address;
+    sram_request_write      = !issue_candidate;
+    sram_request_address    = issue_candidate ? issue_address : write_queue[write_head][54:36];
     sram_request_data       = write_queue[write_head][35:0];
-    sram_request_byte_write = write_pending ? 4'hF : 4'h0;
+    sram_request_byte_write = issue_candidate ? 4'h0 : 4'hF;
   end
 
   // READ HOLDERS
@@ -767,6 +788,7 @@ module protocol_engine
       queue_tail     <= '0;
       queue_count    <= '0;
       issue_pointer  <= '0;
+      issue_pointer_after <= OP_QUEUE_BITS'(1);
       issue_position <= '0;
       issue_word     <= '0;
       front_count    <= '0;
@@ -778,6 +800,7 @@ module protocol_engine
       issue_position <= issue_position + 3'(issue_done) - 3'(queue_pop);
       if (issue_done) begin
         issue_pointer <= issue_pointer + 1'b1;
+        issue_pointer_after <= issue_pointer_after + 1'b1;
         issue_word    <= '0;
       end else if (issue_read) begin
         issue_word <= issue_word + 2'd1;
@@ -1232,6 +1255,78 @@ module protocol_engine
   assign emit_write        = emit_go && emit_index < plan_write_count;
   assign land_push         = emit_go && emit_index < 3'(plan_command_count);
 
+  // WRITE CONFLICTS
+  // An operation may not read while a write to its table entry (address bits 18:4, the
+  // handle or record) waits in the queue or the write stage, because that write is older
+  // than the read and the holders only catch the writes staged after it. The entry is
+  // folded to eight bits, so an unrelated write can hold a read back but a real conflict is
+  // never missed. The check is made a cycle ahead, for the operation at the issue pointer
+  // and the one after it like the read count, from registered copies of their keys. It
+  // covers every queue entry, even one leaving in that cycle, the staged write and the
+  // write that EMIT stages next. An operation written into the queue in this cycle is
+  // checked with the key from F6 in parallel, so that choice comes after the compares.
+  logic [7:0] key_here, key_after, key_next;
+  logic [OP_QUEUE_BITS-1:0] pointer_next;
+  logic       queued_here, queued_after;
+  logic       hit_here, hit_after, hit_queued;
+  logic       conflict_here, conflict_after;
+
+  function automatic logic write_hit(input logic [7:0] key, input logic [7:0] waiting,
+                                     input logic [7:0] keys [8], input logic staged,
+                                     input logic [7:0] stage_key, input logic emitted,
+                                     input logic [7:0] emitted_key);
+    logic hit;
+    hit = (staged && stage_key == key) || (emitted && emitted_key == key);
+    for (int i = 0; i < 8; i++) hit = hit || (waiting[i] && keys[i] == key);
+    return hit;
+  endfunction
+
+  assign queued_here  = f6_valid && queue_tail == issue_pointer;
+  assign queued_after = f6_valid && queue_tail == issue_pointer_after;
+  assign pointer_next = issue_pointer_after + 1'b1;
+  assign key_next     = (f6_valid && queue_tail == pointer_next) ? f6_key : op_key[pointer_next];
+
+  always_ff @(posedge clk) begin
+    key_here  <= issue_done ? (queued_after ? f6_key : key_after) : (queued_here ? f6_key : key_here);
+    key_after <= issue_done ? key_next : (queued_after ? f6_key : key_after);
+  end
+
+  assign hit_here   = write_hit(key_here, write_waiting, write_key, write_valid, staged_key,
+                                emit_write, entry_key(word_address[18:4]));
+  assign hit_after  = write_hit(key_after, write_waiting, write_key, write_valid, staged_key,
+                                emit_write, entry_key(word_address[18:4]));
+  assign hit_queued = write_hit(f6_key, write_waiting, write_key, write_valid, staged_key,
+                                emit_write, entry_key(word_address[18:4]));
+
+  assign conflict_here  = queued_here ? hit_queued : hit_here;
+  assign conflict_after = queued_after ? hit_queued : hit_after;
+
+  // Both results are registered and picked afterwards, to keep issue_done off the compares.
+  logic conflict_here_q, conflict_after_q, issue_done_q;
+
+  always_ff @(posedge clk) begin
+    conflict_here_q  <= rst || conflict_here;
+    conflict_after_q <= rst || conflict_after;
+    issue_done_q     <= issue_done;
+  end
+
+  assign issue_conflict = issue_done_q ? conflict_after_q : conflict_here_q;
+
+`ifndef SYNTHESIS
+  // The folded, registered check must hold back every read whose entry has an older write
+  // still waiting. Checked here on the full entry of every waiting and staged write.
+  always_ff @(posedge clk) begin
+    if (!rst && issue_read) begin
+      for (int i = 0; i < 8; i++) begin
+        if (write_waiting[i] && write_queue[i][54:40] == issue_address[18:4])
+          $error("protocol_engine: read of entry %h passes a queued write to it", issue_address[18:4]);
+      end
+      if (write_valid && write_address[18:4] == issue_address[18:4])
+        $error("protocol_engine: read of entry %h passes the staged write to it", issue_address[18:4]);
+    end
+  end
+`endif
+
   always_ff @(posedge clk) begin
     if (e2_state == E2_PLAN) begin
       plan_write_count   <= p_write_count;
@@ -1257,6 +1352,7 @@ module protocol_engine
     first_step    <= emit_step_next[0];
     word_source   <= word_source_of(e2_is, emit_step_next);
     write_address <= word_address;
+    staged_key    <= entry_key(word_address[18:4]);
     write_data    <= word_data;
   end
 
