@@ -631,14 +631,21 @@ units are checked only in the full design.
      - 11
      - 178.4 MHz
      - 154.9 MHz
+   * - protocol engine, reads passing queued writes (commit 19e224b)
+     - 4,130
+     - 11
+     - 162.4 MHz
+     - 139.9 MHz
    * - classifier, as built
      - 438
      - 0
      - 183.9 MHz
      - 169.2 MHz
 
-The classifier meets 167 MHz on both grades, and the protocol engine on grade
-8. On grade 7 the protocol engine's worst path runs from the operation store
+The classifier meets 167 MHz on both grades. The protocol engine met it on
+grade 8 until its reads were allowed past queued writes, and now misses on
+both grades, with the worst path from the registered conflict check through
+the read issue to ``read_replaced`` (6.2 ns on grade 8, six LUTs). On grade 7 the protocol engine's worst path runs from the operation store
 block RAM into its output register (6.5 ns, of which 5.1 ns is the block RAM
 clock-to-out), and on grade 8 from the registered grant into the count of
 granted operations (``front_count``, 5.6 ns). After the first area rework the

@@ -427,7 +427,7 @@ An earlier RTL failed ``top_latency`` on 42 host frames dropped and NAKed with
 nothing damaged, and ``top_domain_resets`` on a transmitter reset that left the
 link's core side open. Both checks have therefore been seen to fail.
 
-Long runs, ``make top-long`` at commit 26416ff (about 200 s a case), two of
+Long runs, ``make top-long`` at commit 19e224b (about 230 s a case), one of
 three failing (run record "Full-length runs after the area work"):
 
 .. list-table::
@@ -442,25 +442,25 @@ three failing (run record "Full-length runs after the area work"):
      - 7.8 M/s
      - met
    * - ``top_long_line_rate``
-     - latency mean 1,248 ns, 99th percentile 2,983 ns, worst 5,551 ns
+     - latency mean 729.4 ns, 99th percentile 807 ns, worst 951 ns
      - 1,000 ns
-     - not met
+     - met
    * - ``top_latency`` (short case), 64 single messages
      - latency 623 to 655 ns
      - 1,000 ns
      - met
    * - ``top_long_unexpected``, 100,000 messages
-     - completion rate 6.759 M/s (headers 7.006 M/s)
+     - completion rate 6.762 M/s (headers 7.007 M/s)
      - 7.03 M/s
      - not met
    * - ``top_long_renumber``, 70,000 messages and 70,512 posts on one
        endpoint, one any-source receive kept posted
-     - latency mean 748 ns, 99th percentile 847 ns, worst 967 ns; the old
+     - latency mean 733 ns, 99th percentile 791 ns, worst 871 ns; the old
        receive is still found by its cancel
      - 1,000 ns
      - met
    * - ``top_long_renumber``
-     - header rate 5.041 M/s on one endpoint
+     - header rate 4.508 M/s on one endpoint
      - none (7.8 M/s in the plan's budget)
      - reported
 

@@ -97,16 +97,142 @@ a clean checkout of each commit below:
      - 5,551 ns
 
 The latency tail grew with commit 23931b7, which rebuilt the protocol engine
-pipeline for timing. The host link then carries 0.07 more words a message
-at 96.5 % load, and at that load a small rise in words or in the engine's
-service time lengthens the queue in front of the host transmitter. Which of
-the two it is was not found. The area work of this session left the figures
-almost unchanged.
+pipeline for timing. The area work of this session left the figures almost
+unchanged.
+
+Cause
+-----
+
+The host link was not the cause. We traced every message of
+``top_long_line_rate`` through each stage (a trace block added to the
+testbench in a scratch copy, not committed) on aa6c376, 23931b7 and 2ae66f2.
+In every run the host link carried 100,001 LAND frames of exactly 15 words
+and 6-word credit frames (6,476 at aa6c376, 7,379 at 23931b7, 7,284 at
+2ae66f2), and nothing else during the load. The extra credit frames fill
+gaps of 24 quiet cycles that only appear when the engine stalls, so the 0.07
+words are an effect, not the cause.
+
+Since 23931b7 the protocol engine issued a read only while its write queue
+was empty and nothing was staged. A repost writes three words and an EAGER
+one, so the three reads of the next EAGER often waited for the queue to
+drain. The engine then needed about 16 core cycles a message, the arrival
+interval of back-to-back 64-byte frames, so it ran at full load and every
+burst built a backlog in the match unit result registers and the engine.
+Interval between back-to-back operations (core cycles, the next operation
+already waiting):
+
+.. list-table::
+   :header-rows: 1
+
+   * - From, to
+     - aa6c376
+     - 2ae66f2
+   * - POST, POST
+     - 4.0
+     - 5.0
+   * - POST, EAGER
+     - 13.9
+     - 10.5 (median 7, 90th percentile 17)
+   * - EAGER, POST
+     - 2.0
+     - 5.0
+   * - EAGER, EAGER
+     - 7.0
+     - 11.4 (median 10, 90th percentile 17)
+
+Latency by stage at 2ae66f2 (ns, mean of all messages and of the worst 1 %):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - All
+     - Worst 1 %
+   * - pins, classifier, queue push
+     - 145
+     - 145
+   * - queue store
+     - 33
+     - 45
+   * - match unit, with its wait for the engine
+     - 131
+     - 1,500
+   * - result waiting for the engine
+     - 99
+     - 710
+   * - engine, result to operation pop
+     - 263
+     - 356
+   * - execute, landing, frame built
+     - 194
+     - 336
+   * - host transmit queue to line
+     - 349
+     - 322
+   * - line to pins
+     - 56
+     - 56
+
+Fix
+---
+
+Commit 19e224b lets reads go ahead of the queued writes. A read waits only
+while a write to its own table entry (SRAM address bits 18 to 4) is queued,
+staged or leaving EMIT, compared on an 8-bit fold of the entry so that a
+real conflict is never missed (core units note, In-flight cache and pending
+writes). A simulation assertion checks every issued read against the full
+entry of every waiting and staged write. With the check disabled in a
+scratch copy, seven top-level cases failed on it.
+
+``make top-long`` at 19e224b:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 26416ff
+     - 19e224b
+     - Bar
+   * - Matched header rate
+     - 7.812 M/s
+     - 7.812 M/s
+     - 7.8 M/s, met
+   * - Host link words a matched message, load
+     - 15.44, 96.5 %
+     - 15.36, 96.0 %
+     -
+   * - Latency mean, 99th percentile
+     - 1,248 ns, 2,983 ns
+     - 729.4 ns, 807 ns
+     -
+   * - Latency worst
+     - 5,551 ns
+     - 951 ns
+     - 1,000 ns, met
+   * - Unexpected completion rate
+     - 6.759 M/s
+     - 6.762 M/s
+     - 7.03 M/s, not met
+   * - One endpoint alone (``top_long_renumber``)
+     - 5.04 M/s, worst 967 ns
+     - 4.508 M/s, worst 871 ns
+     -
+
+No assertion fired in the three long runs.
 
 What is open
 ------------
 
-* The worst latency at line rate is 5.6 times the bar. The next step is to
-  compare the landing command stream of aa6c376 and 23931b7 (order of LAND and
-  COMPLETE frames, completion batching) on the same case.
-* The one-endpoint rate fell from 5.66 to 5.04 M/s; it was not bisected.
+* The worst latency at line rate is 49 ns under the bar, and the host link
+  at 96 % load still turns any burst from the engine into a long queue.
+* The one-endpoint rate fell from 5.04 to 4.51 M/s with the fix, and from
+  5.66 to 5.04 M/s before it without a bisection. The waits for reposts in
+  that case grew; the cadence of credit frames on the host link is a
+  suspect, not a finding.
+* The protocol engine out of context fell from 178.4 to 162.4 MHz on grade 8
+  and from 154.9 to 139.9 MHz on grade 7 (one placement each), below the
+  167 MHz target. Its critical path now runs from the registered conflict
+  check through the read issue to ``read_replaced``. Its logic grew by 369
+  cells to about 5,200.
+* No directed case is known to make a read meet a queued write to its own
+  entry; the assertion has only been seen to hold in the existing cases.

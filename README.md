@@ -72,15 +72,16 @@ and FIN are not built yet.
 | Match unit testbench | 19 of 19 cases pass, 22 of 22 planted faults caught (three more listed as not plantable); a header and a post take 15 port cycles on one endpoint (limit 16) | `make match-test`, `make match-test-bad`, commit 2ae66f2 (CI) |
 | Top-level testbench | 25 of 32 short cases pass; the other 7 are listed misses that need rendezvous gets | `make top-test`, commit 2ae66f2 (CI) |
 | Queue store testbench | 7 of 7 cases pass, 12 of 12 planted faults caught | `make queue-store-test`, `make queue-store-test-bad`, commit 2ae66f2 (CI) |
-| Header rate at line rate | 7.812 M headers/s, every posted entry in use (bar 7.8) | `make top-long`, commit 26416ff, `runs/2026-12-21-long-runs.rst` |
+| Header rate at line rate | 7.812 M headers/s, every posted entry in use (bar 7.8) | `make top-long`, commit 19e224b, `runs/2026-12-21-long-runs.rst` |
 | Latency, one message at a time | 623 to 655 ns, match at posted position 64 of the post order (bar 1 us) | `top_latency`, `doc/verification.rst` |
+| Latency at line rate | worst 951 ns, mean 729 ns, 99th percentile 807 ns, every posted entry in use (bar 1 us) | `make top-long`, commit 19e224b, `runs/2026-12-21-long-runs.rst` |
 | Murphi models | six runs, all `No error found.`, each under 5 minutes (longest 210 s); 14 planted rule breaks caught | `make model`, `make model-plants`, commit 28438c6, `doc/models.rst` |
 | Reference model | 24 of 24 unit tests | `make refmodel-test` |
 | Pins | every port has a pin and an I/O standard; receivers moved next to their transmitters (banks 6 and 3), see R15 | `make pinout-check`, `doc/pinout.rst` |
 | Device fit | 61,228 of 83,640 logic cells (73.2 %), 185 of 208 block RAMs (plan 190); `make pack` passes its utilization check | routed seed 4 of commit 283c058, `runs/2026-12-21-pnr-grade8-routed.rst` |
 | Place and route, grade 8 | the whole design placed and routed with no overused wire on seeds 3 and 4; every crossing within its bound; network and host link clocks 132.0 to 147.9 MHz on seed 4 (core_clk misses, see Open) | `make pnr`, commit 283c058, `runs/2026-12-21-pnr-grade8-routed.rst` |
 | Planted faults | 3 of 3 active faults caught, one in the pin file; one more listed as equivalent | `tests/faults.tsv`, `scripts/faults.py run` |
-| Out of context, 167 MHz | grade 8: classifier 183.9, protocol engine 178.4, landing unit 177.7, link receiver 195.6, link transmitter 201.2 MHz; grade 7: classifier 169.2, link receiver 174.2, link transmitter 181.7 MHz | `make ooc`, `doc/core.rst`, `doc/link.rst` |
+| Out of context, 167 MHz | grade 8: classifier 183.9, landing unit 177.7, link receiver 195.6, link transmitter 201.2 MHz; grade 7: classifier 169.2, link receiver 174.2, link transmitter 181.7 MHz | `make ooc`, `doc/core.rst`, `doc/link.rst` |
 
 ### Open
 
@@ -96,33 +97,39 @@ and FIN are not built yet.
 
 Known issues, each with its reason:
 
-* **Logic above the statement of work's estimate.** The match units took
-  5,854 logic cells each against 3,900 LUTs, the links 3,864 and 4,117
-  against 3,300 (`make synth-units`, commit 6187fc1). Moving the endpoint
-  queues into the queue store (commit 283c058) took 5,150 LUT equivalents out
-  of the match units; the device is 73.2 % full.
+* **Logic above the statement of work's estimate.** The match units take
+  5,130 LUT equivalents each against 3,900 LUTs (5,891 before the endpoint
+  queues moved into the queue store, which takes 796), the links 3,888 and
+  4,192 against 3,300 (`make synth-units`, commit 2ae66f2). The device is
+  73.2 % full.
 * **Match unit timing.** Out of context it reaches 124.3 MHz on grade 8 and
   101.4 MHz on grade 7 (median of five placements 118.0 and 102.1 MHz), below
-  its 125 MHz clock (`doc/match_unit.rst`). The grade-7 path runs through the
+  its 125 MHz clock (`doc/match_unit.rst`); with the queue store (commit
+  2ae66f2, one placement) 117.3 and 98.6 MHz. The grade-7 path runs through the
   post count compare of the renumbering start; the next-but-one pointer with
   output registers is the planned fix for the walk.
-* **Other units below 167 MHz out of context.** Protocol engine on grade 7
-  (154.9 MHz), landing unit on grade 7 (148.6 MHz), credit unit (162.2 MHz on
-  grade 8, 143.2 MHz on grade 7). The link lanes, crossings and buffers were
+* **Other units below 167 MHz out of context.** The protocol engine reaches
+  162.4 MHz on grade 8 and 139.9 MHz on grade 7 since its reads pass queued
+  writes (commit 19e224b, one placement each, against 178.4 and 154.9 MHz
+  before), with the critical path from the registered conflict check into
+  the read issue. Also the landing unit on grade 7 (148.6 MHz) and the credit
+  unit (162.2 MHz on grade 8, 143.2 MHz on grade 7). The link lanes, crossings and buffers were
   not timed out of context (`link` does not place out of context because
   DELAYF must sit at a pin).
-* **Latency.** At line rate the worst case is 5.55 us (mean 1,248 ns, 99th
-  percentile 2,983 ns) against 1 us, with the host link 96.5 % loaded
-  (commit 26416ff, `runs/2026-12-21-long-runs.rst`). It was 1.26 us before
-  the protocol engine pipeline was rebuilt for timing (commit 23931b7), which
-  added 0.07 host-link words a message; the cause inside the engine was not
-  found. The testbench's position 64 is in post
+* **Latency margin.** The worst case at line rate is 951 ns, 49 ns under the
+  bar, with the host link 96.0 % loaded, so a burst from the engine still
+  becomes a long queue in front of the host transmitter (commit 19e224b,
+  `runs/2026-12-21-long-runs.rst`). The testbench's position 64 is in post
   order, not in one hash bin, so the 63-entry walk is not measured; by the
-  specification's reading of the RTL it would take about 1.12 us alone.
+  specification's reading of the RTL it would take about 1.12 us alone. No
+  directed case is known to make a protocol engine read meet a queued write
+  to its own entry; a simulation assertion checks every read, and has only
+  been seen to hold in the existing cases.
 * **Unexpected short messages.** 6.76 M/s against the specification's
-  7.03 M/s host-link figure: 18.1 host-link words a message against 17.4.
-* **One endpoint alone** takes 5.04 M headers/s (`top_long_renumber`, commit
-  26416ff; 5.66 M/s in the earlier record), below
+  7.03 M/s host-link figure: 18.1 host-link words a message against 17.4
+  (commit 19e224b).
+* **One endpoint alone** takes 4.51 M headers/s (`top_long_renumber`, commit
+  19e224b; 5.04 M/s at 26416ff and 5.66 M/s in the earlier record), below
   the 7.8 M/s that the plan's 16-cycle budget implies. A busy host link sends
   credit reports only every 256 cycles, which limits one endpoint's posts.
 * **Not built.** Rendezvous GET_REQ and FIN, the get window with epochs and
