@@ -6,9 +6,9 @@ and no unrouted arc. Two changes did it. The block RAMs of each unit are
 anchored in one stretch of one row (``constraints/bram_anchor.py``), and the
 flow uses router1, which finishes where router2 turns back. Moving the
 endpoint queues into the queue store (commit 283c058) also took the device
-from 79.4 % to 73.2 % of its logic cells. Every link clock meets 125 MHz on
-one of the two routed seeds of that netlist, but ``core_clk`` reaches only
-70.3 and 73.0 MHz against 125 MHz.
+from 79.4 % to 73.2 % of its logic cells. Three seeds of that netlist are
+routed. Every link clock meets 125 MHz on two of them, but ``core_clk``
+reaches only 70.0 to 73.0 MHz against 125 MHz.
 
 Cause
 -----
@@ -97,7 +97,9 @@ anchors unless stated.
    * - 283c058
      - router1
      - 1, 2
-     - still routing when this record was written
+     - seed 1 routed (router1 time 2,910 s); seed 2 still had about 18,000
+       arcs to route after 50 minutes of routing when this record was
+       written
 
 The netlist of seeds 1 to 4 was synthesized from the RTL of commit 283c058.
 Commit 2ae66f2 changed only the first comment of ``rtl/queue_store.sv``.
@@ -136,26 +138,33 @@ clock but the 100 MHz reference):
    :header-rows: 1
 
    * - Clock
+     - Seed 1
      - Seed 3
      - Seed 4
    * - core_clk
-     - 73.02, miss
-     - 70.32, miss
+     - 70.0, miss
+     - 73.0, miss
+     - 70.3, miss
    * - network transmit (net_tx_sclk)
-     - 149.77
-     - 147.86
+     - 139.7
+     - 149.8
+     - 147.9
    * - network receive
-     - 122.04, miss
-     - 132.68
+     - 127.0
+     - 122.0, miss
+     - 132.7
    * - host transmit
-     - 137.04
-     - 145.94
+     - 145.5
+     - 137.0
+     - 145.9
    * - host receive
-     - 135.54
-     - 132.05
+     - 134.0
+     - 135.5
+     - 132.0
    * - reference
-     - 291.80
-     - 327.12
+     - 273.7
+     - 291.8
+     - 327.1
 
 Every crossing is within its bound (seed 4: the longest between 125 MHz
 clocks is 1.79 ns against 8 ns, and 5.42 ns from the reference clock
@@ -164,7 +173,8 @@ version does not show that hold is met (run record "Hold check").
 
 The critical paths of ``core_clk``:
 
-* Seed 4, 14.22 ns, 2.91 ns of it logic: inside match unit 3, endpoint 1,
+* Seeds 1 and 4, 14.28 and 14.22 ns, 2.91 ns of it logic: inside match
+  unit 3, endpoint 1,
   from ``walk_slot`` through ``search_finished``, ``search_load``,
   ``commit_start``, ``rn_active`` and ``p_room`` to the enable of
   ``number_floor``, 14 LUTs.
@@ -217,6 +227,6 @@ What is open
   allocation state takes 13 to 14 ns, so it must be cut by a register. The
   credit path between the network link and the credit unit crosses the
   device without a register.
-* Seeds 1 and 2 of the queue store netlist were still routing.
+* Seed 2 of the queue store netlist was still routing.
 * Grade 7 was not run, and hold was not checked.
 * router2 was not made to converge; router1 takes about 50 minutes a seed.
