@@ -6,7 +6,7 @@ and no unrouted arc. Two changes did it. The block RAMs of each unit are
 anchored in one stretch of one row (``constraints/bram_anchor.py``), and the
 flow uses router1, which finishes where router2 turns back. Moving the
 endpoint queues into the queue store (commit 283c058) also took the device
-from 79.4 % to 73.2 % of its logic cells. Three seeds of that netlist are
+from 79.4 % to 73.2 % of its logic cells. All four seeds of that netlist
 routed. Every link clock meets 125 MHz on two of them, but ``core_clk``
 reaches only 70.0 to 73.0 MHz against 125 MHz.
 
@@ -97,9 +97,7 @@ anchors unless stated.
    * - 283c058
      - router1
      - 1, 2
-     - seed 1 routed (router1 time 2,910 s); seed 2 still had about 18,000
-       arcs to route after 50 minutes of routing when this record was
-       written
+     - both routed (router1 time 2,910 s and 3,784 s)
 
 The netlist of seeds 1 to 4 was synthesized from the RTL of commit 283c058.
 Commit 2ae66f2 changed only the first comment of ``rtl/queue_store.sv``.
@@ -139,30 +137,37 @@ clock but the 100 MHz reference):
 
    * - Clock
      - Seed 1
+     - Seed 2
      - Seed 3
      - Seed 4
    * - core_clk
      - 70.0, miss
+     - 71.8, miss
      - 73.0, miss
      - 70.3, miss
    * - network transmit (net_tx_sclk)
      - 139.7
+     - 140.8
      - 149.8
      - 147.9
    * - network receive
      - 127.0
+     - 110.7, miss
      - 122.0, miss
      - 132.7
    * - host transmit
      - 145.5
+     - 149.3
      - 137.0
      - 145.9
    * - host receive
      - 134.0
+     - 131.3
      - 135.5
      - 132.0
    * - reference
      - 273.7
+     - 306.7
      - 291.8
      - 327.1
 
@@ -201,9 +206,11 @@ The critical paths of ``core_clk``:
   inside match unit 7 from ``is_post`` to ``rn_cursor`` (13.21 ns, 10.12 ns
   of it routing).
 
-The network receive miss of seed 3 (8.19 ns) runs from a lane word through
-eight LUTs of ``link_rx`` (frame sync, ``info_valid``, ``peer_nak``) to a
-reset of ``allocation``, all within X9 to X19.
+The network receive misses of seeds 2 and 3 (9.03 and 8.19 ns) run from a
+lane word through eight LUTs of ``link_rx`` (frame sync, ``info_valid``,
+``peer_nak``) to a reset of ``allocation``, all within a few tiles near the
+left edge (X7 to X19). Out of context ``link_rx`` reaches 195.6 MHz, a
+worst path of 5.1 ns.
 
 Placement picture
 -----------------
@@ -227,6 +234,7 @@ What is open
   allocation state takes 13 to 14 ns, so it must be cut by a register. The
   credit path between the network link and the credit unit crosses the
   device without a register.
-* Seed 2 of the queue store netlist was still routing.
+* The network receive clock misses on two seeds of four. The frame sync
+  to ``allocation`` path of ``link_rx`` needs a register.
 * Grade 7 was not run, and hold was not checked.
 * router2 was not made to converge; router1 takes about 50 minutes a seed.

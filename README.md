@@ -79,22 +79,25 @@ and FIN are not built yet.
 | Reference model | 24 of 24 unit tests | `make refmodel-test` |
 | Pins | every port has a pin and an I/O standard; receivers moved next to their transmitters (banks 6 and 3), see R15 | `make pinout-check`, `doc/pinout.rst` |
 | Device fit | 61,475 of 83,640 logic cells (73.5 %), 185 of 208 block RAMs (plan 190); `make pack` passes its utilization check | `make pack` in CI, commit 5cfda29 (61,228 in the routed netlist of commit 283c058) |
-| Place and route, grade 8 | the whole design placed and routed with no overused wire on seeds 1, 3 and 4; every crossing within its bound; every link clock at 127.0 MHz or more on seeds 1 and 4 (core_clk misses, see Open) | `make pnr`, commit 283c058, `runs/2026-12-21-pnr-grade8-routed.rst` |
+| Place and route, grade 8 | the whole design placed and routed with no overused wire on seeds 1 to 4; every crossing within its bound; every link clock at 127.0 MHz or more on seeds 1 and 4 (core_clk misses, see Open) | `make pnr`, commit 283c058, `runs/2026-12-21-pnr-grade8-routed.rst` |
 | Planted faults | 3 of 3 active faults caught, one in the pin file; one more listed as equivalent | `tests/faults.tsv`, `scripts/faults.py run` |
 | Out of context, 167 MHz | grade 8: classifier 183.9, landing unit 177.7, link receiver 195.6, link transmitter 201.2 MHz; grade 7: classifier 169.2, link receiver 174.2, link transmitter 181.7 MHz | `make ooc`, `doc/core.rst`, `doc/link.rst` |
 
 ### Open
 
-* **Core clock.** On the three routed seeds `core_clk` reaches 70.0 to 73.0
-  MHz against 125 MHz, and seed 3's network receive clock 122.0 MHz (commit
-  283c058, `runs/2026-12-21-pnr-grade8-routed.rst`). The critical paths are
-  the match endpoint's cone from the walk through the commit start into the
+* **Core clock and network receive clock.** On the four routed seeds
+  `core_clk` reaches 70.0 to 73.0 MHz against 125 MHz, and the network
+  receive clock misses on two of them (110.7 and 122.0 MHz) (commit 283c058,
+  `runs/2026-12-21-pnr-grade8-routed.rst`). The core critical paths are the
+  match endpoint's cone from the walk through the commit start into the
   renumbering and allocation state (14 LUTs, 14.2 ns) and a credit path from
   the core reset through the network link into the credit unit that crosses
   the device without a register (12.0 ns of routing). The match unit alone
   reaches 117 to 124 MHz, so its commit decision must be pipelined whatever
-  the placement. router2 does not converge on this design, so the flow uses
-  router1, about 70 minutes a seed; seed 2 was still routing.
+  the placement. The network receive misses run from a lane word through
+  eight LUTs of `link_rx` to a reset of `allocation`. router2 does not
+  converge on this design, so the flow uses router1, about 70 minutes a
+  seed.
 
 Known issues, each with its reason:
 
