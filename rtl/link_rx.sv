@@ -106,6 +106,20 @@ module link_rx import tme_pkg::*; #(
   logic [10:0]   payload_pointer;
   logic [6:0]    payload_left;
 
+  // INPUT STAGE
+  // The lane word is registered once more, with its compares against the fixed words
+  // made a cycle ahead, so that no 32-bit compare sits in front of the state decisions.
+  logic [31:0]   line_word;
+  logic          line_deskewed, line_idle, line_train_mark, line_train_a;
+
+  always_ff @(posedge clk) begin
+    line_word       <= word;
+    line_deskewed   <= deskewed;
+    line_idle       <= word == WORD_IDLE;
+    line_train_mark <= word == WORD_TRAIN_MARK;
+    line_train_a    <= word == WORD_TRAIN_A;
+  end
+
   // DECODE OF THE CURRENT WORD
   framing_word_t incoming;
   logic [2:0]    incoming_headers;
@@ -119,7 +133,7 @@ module link_rx import tme_pkg::*; #(
   logic [2:0]    blocks;
   logic [6:0]    new_pointer_block;
 
-  assign incoming         = framing_word_t'(word);
+  assign incoming         = framing_word_t'(line_word);
   assign incoming_headers = header_words(incoming.frame_type);
 
   always_comb begin
@@ -152,11 +166,11 @@ module link_rx import tme_pkg::*; #(
 
   always_comb
     for (int pair = 0; pair < 16; pair++)
-      pair_match[pair] = (word[2*pair +: 2] ^ crc[2*pair +: 2]) == 2'b11;
+      pair_match[pair] = (line_word[2*pair +: 2] ^ crc[2*pair +: 2]) == 2'b11;
 
   assign crc_matches = &pair_match;
 
-  link_crc u_crc (.restart(crc_restart), .crc, .data(word), .next(crc_next));
+  link_crc u_crc (.restart(crc_restart), .crc, .data(line_word), .next(crc_next));
 
   always_ff @(posedge clk)
     crc <= crc_next;
@@ -313,16 +327,16 @@ module link_rx import tme_pkg::*; #(
           mark_seen      <= 1'b0;
           info_seen      <= 1'b0;
 
-          if (word == WORD_TRAIN_MARK) begin
+          if (line_train_mark) begin
             mark_seen      <= 1'b1;
             block_position <= '0;
           end
           if (mark_seen) begin
             info_seen <= 1'b1;
-            info_word <= word;
+            info_word <= line_word;
           end
           if (info_seen) begin
-            if (info_word[31:24] == INFO_MAGIC && word == ~info_word) begin
+            if (info_word[31:24] == INFO_MAGIC && line_word == ~info_word) begin
               if (good_blocks != 2'd2)
                 good_blocks <= good_blocks + 1'b1;
               missed_blocks      <= '0;
@@ -341,17 +355,17 @@ module link_rx import tme_pkg::*; #(
           end
 
           // a locked receiver expects the mark every 16 words
-          if (block_position == 5'd16 && word != WORD_TRAIN_MARK) begin
+          if (block_position == 5'd16 && !line_train_mark) begin
             block_position <= '0;
             good_blocks    <= '0;
             missed_blocks  <= missed_blocks + 1'b1;
           end
-          if (good_blocks == 2'd2 && deskewed)
+          if (good_blocks == 2'd2 && line_deskewed)
             rx_locked <= 1'b1;
           if (rx_locked)
             train_timer <= '0;
 
-          if (rx_locked && (missed_blocks == 2'd2 || !deskewed)) begin
+          if (rx_locked && (missed_blocks == 2'd2 || !line_deskewed)) begin
             state         <= R_TRAIN;
             train_timer   <= '0;
             good_blocks   <= '0;
@@ -360,7 +374,7 @@ module link_rx import tme_pkg::*; #(
             rx_locked     <= 1'b0;
             peer_locked   <= 1'b0;
             restart_lanes <= 1'b1;
-          end else if (rx_locked && info_valid && word == WORD_IDLE) begin
+          end else if (rx_locked && info_valid && line_idle) begin
             // The peer has left training and sends its idle run.
             state      <= R_RESYNC;
             idle_count <= 7'd1;
@@ -387,7 +401,7 @@ module link_rx import tme_pkg::*; #(
         // WAIT FOR AN IDLE RUN
         // The word after the 80th idle may already be a framing word.
         R_RESYNC: begin
-          if (word != WORD_IDLE)
+          if (!line_idle)
             idle_count <= '0;
           else if (idle_count == IDLE_RUN_WORDS - 7'd1)
             state <= R_GAP;
@@ -397,7 +411,7 @@ module link_rx import tme_pkg::*; #(
 
         // BETWEEN FRAMES
         R_GAP: begin
-          if (word != WORD_IDLE) begin
+          if (!line_idle) begin
             if (framing_valid) begin
               state        <= R_FRAME;
               frame_type   <= incoming.frame_type;
@@ -439,7 +453,7 @@ module link_rx import tme_pkg::*; #(
             if (!last_word) begin
               credit_write  <= 1'b1;
               credit_offset <= $bits(credit_offset)'(index - 7'd1);
-              credit_data   <= word;
+              credit_data   <= line_word;
               if (32'(index) > 32'(credit_room))
                 overflow <= 1'b1;
             end else begin
@@ -449,18 +463,18 @@ module link_rx import tme_pkg::*; #(
           end else if (in_header) begin
             // header words, behind the descriptor slot
             if (index == 7'd1) begin
-              endpoint <= word[31:28];
-              bytes    <= word[8:0];
+              endpoint <= line_word[31:28];
+              bytes    <= line_word[8:0];
             end
             if (index == 7'd2)
-              get_slot <= word[10:5];
+              get_slot <= line_word[10:5];
             if (index == 7'd3)
-              get_block <= word[10:6];
+              get_block <= line_word[10:6];
             stream_write          <= 1'b1;
             stream_offset         <= $bits(stream_offset)'(index);
             stream_data           <= '0;
             stream_data.end_      <= index == 7'(header_count) && (NETWORK || frame_length == 7'(header_count) + 7'd2);
-            stream_data.word      <= word;
+            stream_data.word      <= line_word;
             if (32'(index) >= 32'(stream_room))
               overflow <= 1'b1;
 
@@ -495,7 +509,7 @@ module link_rx import tme_pkg::*; #(
                 payload_left    <= payload_left - 1'b1;
                 payload_pointer <= payload_pointer + 1'b1;
                 buffer_write    <= !verdict_fail;
-                buffer_data     <= word;
+                buffer_data     <= line_word;
                 buffer_address  <= frame_get ? {2'b10, payload_pointer}
                                              : {1'b0, frame_endpoint, payload_pointer[7:0]};
               end
@@ -504,7 +518,7 @@ module link_rx import tme_pkg::*; #(
               stream_offset    <= $bits(stream_offset)'(index - 7'd1);
               stream_data      <= '0;
               stream_data.end_ <= index == frame_crc_index;
-              stream_data.word <= word;
+              stream_data.word <= line_word;
               if (32'(index) > 32'(stream_room))
                 overflow <= 1'b1;
             end
@@ -575,7 +589,7 @@ module link_rx import tme_pkg::*; #(
 
       // RETRAIN TRIGGERS
       if (state != R_TRAIN) begin
-        if (state != R_FRAME && word == WORD_TRAIN_A)
+        if (state != R_FRAME && line_train_a)
           train_a_count <= (train_a_count == 3'd4) ? 3'd4 : train_a_count + 1'b1;
         else
           train_a_count <= '0;
