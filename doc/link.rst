@@ -167,11 +167,19 @@ and resends in order from the first unacknowledged frame.
 
 At a gap the transmitter chooses, in this order: a control frame when credit
 reports are waiting and no control frame with credit words has gone for 256
-cycles, a data frame (replayed before new), and a control frame when no frame
-has started for 256 cycles, or when credit reports, the acknowledgement or NAK
-have changed and no frame has started for 24 cycles. The 24-cycle wait keeps
-control frames out of the short gaps between data frames, whose framing words
-already carry the acknowledgement. The flags behind these choices are
+cycles, or for 128 cycles when all waiting reports fit into one frame, a data
+frame (replayed before new), and a control frame when no frame has started for
+256 cycles, or when credit reports, the acknowledgement or NAK have changed
+and no frame has started for 24 cycles. The 24-cycle wait keeps control frames
+out of the short gaps between data frames, whose framing words already carry
+the acknowledgement.
+
+The shorter interval is for a busy line with few endpoints in use. With one
+endpoint, its 8 queue credits would otherwise wait up to 256 cycles behind a
+run of LANDs, which held the endpoint far below line rate. The frames it adds
+take at most 6 words in 128 (4.7 %) of the host link. With many endpoints in
+use more pools wait than one frame holds, and the 256-cycle interval applies
+as before. The flags behind these choices are
 registered and may lag their sources by a cycle. The sequencer covers the lag,
 because every frame lasts at least two cycles, and it takes no data frame in
 the cycle after an acknowledgement step or a training exit, when ``replaying``
@@ -248,6 +256,9 @@ Timers and sizes
    * - keepalive and credit interval
      - 256 cycles
      - ``link_tx``
+   * - credit interval when the waiting reports fit one frame
+     - 128 cycles
+     - ``CREDIT_PROMPT``
    * - quiet line before a change is reported
      - 24 cycles
      - ``LINE_QUIET``
@@ -629,11 +640,13 @@ Open points
   list was filled (top_latency), and 42 frames were dropped and replayed. With
   the current classifier there are none.
 * Credit reports on a busy line. A credit control frame is forced between
-  data frames only 256 cycles after the last one, while the Interface note
-  asks for a control frame within 32 cycles of a change. With 8 queue
-  credits, a host endpoint then gets at most 8 posts in about 300 cycles
-  while the engine-to-host line is full. Sending one every 32 cycles would
-  take about 16% of the host link.
+  data frames only 128 or 256 cycles after the last one, while the Interface
+  note asks for a control frame within 32 cycles of a change. With 8 queue
+  credits, a host endpoint then gets at most 8 posts in about 150 to 300
+  cycles while the engine-to-host line is full. Sending one every 32 cycles
+  would take about 16% of the host link. With all endpoints in use, the 33
+  host pools share four credit words every 256 cycles, so each pool is
+  reported about every 2,000 cycles.
 * A link reset alone (``rst_async`` without the core reset) flushes the peers
   while the core keeps its credit counts. The design never asserts it alone.
 * ``link_lanes_rx`` does not compile in Icarus 13, which rejects packed arrays

@@ -42,6 +42,7 @@ module link_tx import tme_pkg::*; #(
   localparam int ACK_TIMEOUT   = 2048;
   localparam int KEEPALIVE     = 256;
   localparam int LINE_QUIET    = 24;
+  localparam int CREDIT_PROMPT = 128;
   localparam int HEADER_CRC_AT = 5;
 
   // WORD KINDS
@@ -307,13 +308,17 @@ module link_tx import tme_pkg::*; #(
   // once no frame has started for LINE_QUIET cycles. Under load the framing words
   // carry the acknowledgement and credit_forced sends the counts every KEEPALIVE
   // cycles, so control frames do not take the gaps between data frames.
+  // While every waiting pool fits into one frame, the counts go every
+  // CREDIT_PROMPT cycles instead. A single busy host endpoint otherwise waits
+  // up to KEEPALIVE cycles for its 8 queue credits and cannot keep its rate.
   // The flags below follow their sources a cycle late, which the sequencer
   // covers because a frame it starts lasts at least two cycles.
   logic keepalive_due, credit_interval_due, line_quiet, any_present, long_control;
 
   always_ff @(posedge clk) begin
     keepalive_due       <= quiet_timer == 9'(KEEPALIVE - 1);
-    credit_interval_due <= control_timer == 9'(KEEPALIVE - 1);
+    credit_interval_due <= control_timer == 9'(KEEPALIVE - 1)
+                           || (control_timer >= 9'(CREDIT_PROMPT - 1) && dirty_tail - dirty_head <= 7'(CREDIT_WORDS));
     line_quiet          <= quiet_timer >= 9'(LINE_QUIET);
     any_present         <= present_count != '0;
     ack_changed         <= own_expected != announced_ack || own_nak != announced_nak;
