@@ -471,6 +471,14 @@ the same commands run on the code before the area changes below.
      - 921
      - 195.6 MHz
      - 174.2 MHz
+   * - ``link_rx``, input register (commit 08c8383)
+     - 750
+     - 97
+     - 0
+     - 545
+     - 1,034
+     - 173.9 MHz
+     - 150.1 MHz
    * - ``link_tx``, before
      - 1,178
      - 114
@@ -503,6 +511,14 @@ the same commands run on the code before the area changes below.
      - 4,115
      - does not place
      - does not place
+
+The input register of ``link_rx`` (lane word and its compares with the idle,
+training-mark and training-A words made a cycle ahead) was added for the
+routed design, where the network receive clock missed on two seeds of four
+through the idle compare. Out of context its worst grade-7 path now runs from
+``missed_blocks`` through the training state into the synchronous reset of
+``allocation`` (6.66 ns), and the grade-7 figure fell below 167 MHz on this
+one placement.
 
 ``link`` uses 16 block RAMs against 15 before, the extra one being the
 peer credit FIFO. The worst grade-7 path of ``link_tx`` runs from ``acked``

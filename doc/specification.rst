@@ -465,7 +465,7 @@ Queues against the credits
 
 An endpoint can have at most 16 network operations outstanding (each frame
 takes at least one of its 16 blocks) and 8 host operations (its queue
-credits). Its match unit queue and its operation store hold 32 each, so
+credits). Its queue in the queue store and its operation store hold 32 each, so
 neither can fill and the classifier never waits for an endpoint. The header
 FIFO of the network link holds 64 entries. A network frame uses at most 6 of
 them and takes at least 16 cycles on the line, so the FIFO only fills while the
@@ -480,12 +480,18 @@ The queue credits of the host link turn around in about 110 cycles (POST,
 match, protocol engine, credit report, host bridge), against 8 credits x 16
 cycles = 128 cycles at line rate to one endpoint. That holds only while credit
 reports leave promptly. On a saturated host link a report waits for a gap or
-for the 256-cycle forced control frame, which can hold one endpoint's posts
-below line rate. With every header and post on one endpoint,
-``top_long_renumber`` of ``make top-long`` reached 5.66 M headers and posts a
-second, which is what 8 credits give with a round trip of about 180 cycles.
-Whether the credit round trip or the match unit sets that figure has not been
-separated yet (see the Top-level verification note).
+for the forced control frame, which can hold one endpoint's posts below line
+rate. The transmitter forces that frame after 128 cycles while every waiting
+report fits into one frame and after 256 cycles otherwise (link note). With
+every header and post on one endpoint, ``top_long_renumber`` of ``make
+top-long`` reached 6.27 M headers and posts a second at commit 5dd5d9f, against
+4.51 M with the 256-cycle interval alone. With reports every 64 cycles the same
+case reached 7.58 M a second in an uncommitted variant, with the host link
+full and a latency of 4 us, so the credit round trip, not the match unit, sets
+the figure. In an instrumented run of ``top_long_line_rate`` at commit 5cfda29
+the queue credits came back in 2,037 cycles on average, against the 2,048
+cycles that 8 credits allow at line rate over sixteen endpoints, so that
+direction has no headroom.
 
 Replay buffers against the acknowledgement round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -427,7 +427,7 @@ An earlier RTL failed ``top_latency`` on 42 host frames dropped and NAKed with
 nothing damaged, and ``top_domain_resets`` on a transmitter reset that left the
 link's core side open. Both checks have therefore been seen to fail.
 
-Long runs, ``make top-long`` at commit 19e224b (about 230 s a case), one of
+Long runs, ``make top-long`` at commit 5dd5d9f (about 200 s a case), one of
 three failing (run record "Full-length runs after the area work"):
 
 .. list-table::
@@ -442,7 +442,7 @@ three failing (run record "Full-length runs after the area work"):
      - 7.8 M/s
      - met
    * - ``top_long_line_rate``
-     - latency mean 729.4 ns, 99th percentile 807 ns, worst 951 ns
+     - latency mean 738.6 ns, 99th percentile 815 ns, worst 871 ns
      - 1,000 ns
      - met
    * - ``top_latency`` (short case), 64 single messages
@@ -450,17 +450,17 @@ three failing (run record "Full-length runs after the area work"):
      - 1,000 ns
      - met
    * - ``top_long_unexpected``, 100,000 messages
-     - completion rate 6.762 M/s (headers 7.007 M/s)
+     - completion rate 6.762 M/s (headers 7.009 M/s)
      - 7.03 M/s
      - not met
    * - ``top_long_renumber``, 70,000 messages and 70,512 posts on one
        endpoint, one any-source receive kept posted
-     - latency mean 733 ns, 99th percentile 791 ns, worst 871 ns; the old
+     - latency mean 763.1 ns, 99th percentile 823 ns, worst 879 ns; the old
        receive is still found by its cancel
      - 1,000 ns
      - met
    * - ``top_long_renumber``
-     - header rate 4.508 M/s on one endpoint
+     - header rate 6.272 M/s on one endpoint
      - none (7.8 M/s in the plan's budget)
      - reported
 

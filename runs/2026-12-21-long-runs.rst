@@ -220,15 +220,80 @@ scratch copy, seven top-level cases failed on it.
 
 No assertion fired in the three long runs.
 
+Credit reports and one endpoint
+-------------------------------
+
+With one endpoint busy the host bridge waited on queue credits in 78 % of
+its ticks. Two thirds of the credits came back eight at a time after 192 to
+320 cycles, with the forced 256-cycle control frame behind a run of LANDs
+(instrumented run at 5cfda29, not committed). Commit 5dd5d9f forces the
+credit frame after 128 cycles while every waiting report fits into one frame
+(link note). Variants tried on ``top_long_renumber`` in scratch builds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - One endpoint
+     - Latency mean, 99th percentile, worst
+   * - 256 cycles (19e224b)
+     - 4.508 M/s
+     - 733, 791, 871 ns
+   * - queue pool of 12 instead of 8
+     - 5.485 M/s
+     - 867, 967, 1,015 ns
+   * - reports every 64 cycles
+     - 7.578 M/s
+     - 3,976, 4,055, 4,071 ns (host link full)
+   * - 128 cycles while the reports fit one frame
+     - 6.041 M/s
+     - 760, 815, 919 ns
+
+Neither the larger pool nor the 64-cycle interval is allowed (the pool is
+the specification's, and the second fills the host link). ``make top-long``
+at 5dd5d9f, which also has the link receiver's new input register (commit
+08c8383):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - 19e224b
+     - 5dd5d9f
+   * - ``top_long_line_rate`` header rate
+     - 7.812 M/s
+     - 7.812 M/s
+   * - ``top_long_line_rate`` latency mean, 99th percentile, worst
+     - 729.4, 807, 951 ns
+     - 738.6, 815, 871 ns
+   * - ``top_long_renumber``, one endpoint
+     - 4.508 M/s, worst 871 ns
+     - 6.272 M/s, worst 879 ns, host link 81.0 %
+   * - ``top_long_unexpected`` completion rate
+     - 6.762 M/s
+     - 6.762 M/s, not met
+
+The unexpected rate cannot reach its bar. Every unexpected message lands 15
+words and its share of a COMPLETE frame, and the landing unit must send an
+endpoint's waiting records before that endpoint's next LAND (interface note,
+Ordering at the ports). With sixteen endpoints this leaves about 5.5 records
+a COMPLETE frame instead of eight (18,168 frames for 100,000 records), 2.55
+words a message instead of 2.38, and control frames add 0.52 words against
+0.43. The specification's own figure, 125 x 250/256 / 17.375 = 7.026 M/s, is
+already below the case's bar of 7.030 M/s, and with the measured packing the
+ceiling is about 6.96 M/s. A larger queue pool did not help (6.767 M/s), so
+the host link's words are the limit.
+
 What is open
 ------------
 
-* The worst latency at line rate is 49 ns under the bar, and the host link
+* The unexpected rate misses its bar for the reasons above; meeting it needs
+  a change to the ordering rule or to the COMPLETE format, which the
+  specification does not allow.
+* No case runs two to four busy endpoints near line rate, where the
+  128-cycle credit frame is active and could bring the host link near 98 %.
+* The worst latency at line rate is 129 ns under the bar, and the host link
   at 96 % load still turns any burst from the engine into a long queue.
-* The one-endpoint rate fell from 5.04 to 4.51 M/s with the fix, and from
-  5.66 to 5.04 M/s before it without a bisection. The waits for reposts in
-  that case grew; the cadence of credit frames on the host link is a
-  suspect, not a finding.
 * The protocol engine out of context fell from 178.4 to 162.4 MHz on grade 8
   and from 154.9 to 139.9 MHz on grade 7 (one placement each), below the
   167 MHz target. Its critical path now runs from the registered conflict

@@ -72,16 +72,16 @@ and FIN are not built yet.
 | Match unit testbench | 19 of 19 cases pass, 22 of 22 planted faults caught (three more listed as not plantable); a header and a post take 15 port cycles on one endpoint (limit 16) | `make match-test`, `make match-test-bad`, commit 5cfda29 (CI) |
 | Top-level testbench | 25 of 32 short cases pass; the other 7 are listed misses that need rendezvous gets | `make top-test`, commit 5cfda29 (CI) |
 | Queue store testbench | 7 of 7 cases pass, 12 of 12 planted faults caught | `make queue-store-test`, `make queue-store-test-bad`, commit 5cfda29 (CI) |
-| Header rate at line rate | 7.812 M headers/s, every posted entry in use (bar 7.8) | `make top-long`, commit 19e224b, `runs/2026-12-21-long-runs.rst` |
+| Header rate at line rate | 7.812 M headers/s, every posted entry in use (bar 7.8) | `make top-long`, commit 5dd5d9f, `runs/2026-12-21-long-runs.rst` |
 | Latency, one message at a time | 623 to 655 ns, match at posted position 64 of the post order (bar 1 us) | `top_latency`, `doc/verification.rst` |
-| Latency at line rate | worst 951 ns, mean 729 ns, 99th percentile 807 ns, every posted entry in use (bar 1 us) | `make top-long`, commit 19e224b, `runs/2026-12-21-long-runs.rst` |
+| Latency at line rate | worst 871 ns, mean 739 ns, 99th percentile 815 ns, every posted entry in use (bar 1 us) | `make top-long`, commit 5dd5d9f, `runs/2026-12-21-long-runs.rst` |
 | Murphi models | six runs, all `No error found.`, each under 5 minutes (longest 210 s); 14 planted rule breaks caught | `make model`, `make model-plants`, commit 28438c6, `doc/models.rst` |
 | Reference model | 24 of 24 unit tests | `make refmodel-test` |
 | Pins | every port has a pin and an I/O standard; receivers moved next to their transmitters (banks 6 and 3), see R15 | `make pinout-check`, `doc/pinout.rst` |
 | Device fit | 61,475 of 83,640 logic cells (73.5 %), 185 of 208 block RAMs (plan 190); `make pack` passes its utilization check | `make pack` in CI, commit 5cfda29 (61,228 in the routed netlist of commit 283c058) |
 | Place and route, grade 8 | the whole design placed and routed with no overused wire on seeds 1 to 4; every crossing within its bound; every link clock at 127.0 MHz or more on seeds 1 and 4 (core_clk misses, see Open) | `make pnr`, commit 283c058, `runs/2026-12-21-pnr-grade8-routed.rst` |
 | Planted faults | 3 of 3 active faults caught, one in the pin file; one more listed as equivalent | `tests/faults.tsv`, `scripts/faults.py run` |
-| Out of context, 167 MHz | grade 8: classifier 183.9, landing unit 177.7, link receiver 195.6, link transmitter 201.2 MHz; grade 7: classifier 169.2, link receiver 174.2, link transmitter 181.7 MHz | `make ooc`, `doc/core.rst`, `doc/link.rst` |
+| Out of context, 167 MHz | grade 8: classifier 183.9, landing unit 177.7, link receiver 173.9, link transmitter 210.8 MHz; grade 7: classifier 169.2, link transmitter 177.7 MHz | `make ooc`, `doc/core.rst`, `doc/link.rst`; link receiver at commit 08c8383, link transmitter (network instance) at 5dd5d9f |
 
 ### Open
 
@@ -116,26 +116,35 @@ Known issues, each with its reason:
   162.4 MHz on grade 8 and 139.9 MHz on grade 7 since its reads pass queued
   writes (commit 19e224b, one placement each, against 178.4 and 154.9 MHz
   before), with the critical path from the registered conflict check into
-  the read issue. Also the landing unit on grade 7 (148.6 MHz) and the credit
-  unit (162.2 MHz on grade 8, 143.2 MHz on grade 7). The link lanes, crossings and buffers were
+  the read issue. Also the landing unit on grade 7 (148.6 MHz), the credit
+  unit (162.2 MHz on grade 8, 143.2 MHz on grade 7) and the link receiver on
+  grade 7 (150.1 MHz at commit 08c8383, 174.2 MHz before its input register;
+  one placement each, from the training state into the `allocation` reset). The link lanes, crossings and buffers were
   not timed out of context (`link` does not place out of context because
   DELAYF must sit at a pin).
-* **Latency margin.** The worst case at line rate is 951 ns, 49 ns under the
-  bar, with the host link 96.0 % loaded, so a burst from the engine still
-  becomes a long queue in front of the host transmitter (commit 19e224b,
+* **Latency margin.** The worst case at line rate is 871 ns, 129 ns under
+  the bar, with the host link 96.0 % loaded, so a burst from the engine still
+  becomes a long queue in front of the host transmitter (commit 5dd5d9f,
   `runs/2026-12-21-long-runs.rst`). The testbench's position 64 is in post
   order, not in one hash bin, so the 63-entry walk is not measured; by the
   specification's reading of the RTL it would take about 1.12 us alone. No
   directed case is known to make a protocol engine read meet a queued write
   to its own entry; a simulation assertion checks every read, and has only
   been seen to hold in the existing cases.
-* **Unexpected short messages.** 6.76 M/s against the specification's
-  7.03 M/s host-link figure: 18.1 host-link words a message against 17.4
-  (commit 19e224b).
-* **One endpoint alone** takes 4.51 M headers/s (`top_long_renumber`, commit
-  19e224b; 5.04 M/s at 26416ff and 5.66 M/s in the earlier record), below
-  the 7.8 M/s that the plan's 16-cycle budget implies. A busy host link sends
-  credit reports only every 256 cycles, which limits one endpoint's posts.
+* **Unexpected short messages.** 6.762 M/s against the case's bar of
+  7.03 M/s (commit 5dd5d9f): 18.07 host-link words a message against 17.4.
+  The landing unit must send an endpoint's waiting records before its next
+  LAND, which leaves about 5.5 records a COMPLETE frame instead of eight, and
+  the specification's own figure (7.026 M/s) is already below the bar. It
+  cannot be met without a change to the ordering rule or the COMPLETE format,
+  which the specification does not allow.
+* **One endpoint alone** takes 6.27 M headers/s (`top_long_renumber`, commit
+  5dd5d9f), below the 7.8 M/s that the plan's 16-cycle budget implies. Its 8
+  queue credits wait for the credit frame, which is forced after 128 cycles
+  while every waiting report fits into one frame. No case runs two to four
+  busy endpoints near line rate, where that rule could bring the host link
+  near 98 %. At line rate over sixteen endpoints the queue credits come back
+  with no headroom (2,037 cycles against 2,048 in an instrumented run).
 * **Not built.** Rendezvous GET_REQ and FIN, the get window with epochs and
   re-requests, the reset generation bit in get tags, sender-side abort,
   counters beyond the matched-message count, the event trace. The eager
