@@ -212,6 +212,49 @@ lane word through eight LUTs of ``link_rx`` (frame sync, ``info_valid``,
 left edge (X7 to X19). Out of context ``link_rx`` reaches 195.6 MHz, a
 worst path of 5.1 ns.
 
+Grade 7
+-------
+
+``make -j2 pnr7 SEEDS="1 2"`` on the same netlist (commit 283c058, anchors,
+router1) routed both seeds (router1 time 2,962 s and 2,974 s). Every
+crossing is within its bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Seed 1
+     - Seed 2
+   * - core_clk
+     - 61.0, miss
+     - 63.3, miss
+   * - network transmit
+     - 113.8, miss
+     - 125.9
+   * - network receive
+     - 114.8, miss
+     - 113.1, miss
+   * - host transmit
+     - 135.9
+     - 144.3
+   * - host receive
+     - 117.7, miss
+     - 122.9, miss
+   * - reference
+     - 255.6
+     - 260.6
+
+On both seeds the critical path of ``core_clk`` is the credit path of seed 3
+on grade 8: the core reset register, which yosys shares between the host
+link and the clock and reset block, feeds the close gate of the network
+link's peer credit word at the other edge of the device, and the word runs
+on into the credit unit (16.41 and 15.80 ns).
+
+::
+
+  clk-to-q  0.46  0.46 Source u_host_link.u_core_reset.rst_TRELLIS_FF_Q.Q
+  setup     0.00 16.41 Source u_core.u_credits.message_state_TRELLIS_FF_Q_18.CE
+
 Placement picture
 -----------------
 
@@ -236,5 +279,11 @@ What is open
   device without a register.
 * The network receive clock misses on two seeds of four. The frame sync
   to ``allocation`` path of ``link_rx`` needs a register.
-* Grade 7 was not run, and hold was not checked.
+* Grade 7 misses every clock but the host transmit clock on at least one
+  seed. The peer credit word of the network link should be registered near
+  the credit unit, and its close gate should not take the core reset as a
+  data input; a register in front of the credit unit was tried and broke
+  ``top_split_768``, which writes the split a few cycles after the release
+  word (README known issues).
+* Hold was not checked (run record "Hold check").
 * router2 was not made to converge; router1 takes about 50 minutes a seed.

@@ -95,7 +95,9 @@ and FIN are not built yet.
   the device without a register (12.0 ns of routing). The match unit alone
   reaches 117 to 124 MHz, so its commit decision must be pipelined whatever
   the placement. The network receive misses run from a lane word through
-  eight LUTs of `link_rx` to a reset of `allocation`. router2 does not
+  eight LUTs of `link_rx` to a reset of `allocation`. On grade 7 (two
+  seeds) `core_clk` reaches 61.0 and 63.3 MHz on the credit path, and the
+  link receive clocks miss (113.1 to 122.9 MHz). router2 does not
   converge on this design, so the flow uses router1, about 70 minutes a
   seed.
 
@@ -160,8 +162,8 @@ Known issues, each with its reason:
 * **Hold** is not checked: nextpnr 0.11.1 gives global clock sinks no skew,
   so its hold check cannot fail on these clocks (`runs/2026-12-20-hold-check.rst`).
 * **Release checks not run.** Line coverage, the smoke test on the
-  synthesized netlist, the four-state Icarus run (the link receive lanes do
-  not compile under Icarus 13), and grade 7 place and route.
+  synthesized netlist and the four-state Icarus run (the link receive lanes do
+  not compile under Icarus 13).
 * **Host header buffer.** The host receiver holds 512 entries, fewer than the
   host credits allow (about 1,184). A stalled classifier makes it drop and NAK
   credited frames rather than hold them back.
