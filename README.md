@@ -68,17 +68,17 @@ and FIN are not built yet.
 | Check | Result | Where it comes from |
 |---|---|---|
 | Lint | Verilator `-Wall` clean on the whole design | `make lint` |
-| CI | `.ci/run` on a clean clone with an empty HOME: 14 checks pass in 11 min 0 s, beside four place-and-route runs | commit 5cfda29 |
-| Match unit testbench | 19 of 19 cases pass, 22 of 22 planted faults caught (three more listed as not plantable); a header and a post take 15 port cycles on one endpoint (limit 16) | `make match-test`, `make match-test-bad`, commit 5cfda29 (CI) |
-| Top-level testbench | 25 of 32 short cases pass; the other 7 are listed misses that need rendezvous gets | `make top-test`, commit 5cfda29 (CI) |
-| Queue store testbench | 7 of 7 cases pass, 12 of 12 planted faults caught | `make queue-store-test`, `make queue-store-test-bad`, commit 5cfda29 (CI) |
+| CI | `.ci/run` on a clean clone with an empty HOME: 14 checks pass in 10 min 6 s, beside four place-and-route runs | commit 3bbe554 |
+| Match unit testbench | 19 of 19 cases pass, 22 of 22 planted faults caught (three more listed as not plantable); a header and a post take 15 port cycles on one endpoint (limit 16) | `make match-test`, `make match-test-bad`, commit 3bbe554 (CI) |
+| Top-level testbench | 25 of 32 short cases pass; the other 7 are listed misses that need rendezvous gets | `make top-test`, commit 3bbe554 (CI) |
+| Queue store testbench | 7 of 7 cases pass, 12 of 12 planted faults caught | `make queue-store-test`, `make queue-store-test-bad`, commit 3bbe554 (CI) |
 | Header rate at line rate | 7.812 M headers/s, every posted entry in use (bar 7.8) | `make top-long`, commit 5dd5d9f, `runs/2026-12-21-long-runs.rst` |
 | Latency, one message at a time | 623 to 655 ns, match at posted position 64 of the post order (bar 1 us) | `top_latency`, `doc/verification.rst` |
 | Latency at line rate | worst 871 ns, mean 739 ns, 99th percentile 815 ns, every posted entry in use (bar 1 us) | `make top-long`, commit 5dd5d9f, `runs/2026-12-21-long-runs.rst` |
 | Murphi models | six runs, all `No error found.`, each under 5 minutes (longest 210 s); 14 planted rule breaks caught | `make model`, `make model-plants`, commit 28438c6, `doc/models.rst` |
 | Reference model | 24 of 24 unit tests | `make refmodel-test` |
 | Pins | every port has a pin and an I/O standard; receivers moved next to their transmitters (banks 6 and 3), see R15 | `make pinout-check`, `doc/pinout.rst` |
-| Device fit | 61,475 of 83,640 logic cells (73.5 %), 185 of 208 block RAMs (plan 190); `make pack` passes its utilization check | `make pack` in CI, commit 5cfda29 (61,228 in the routed netlist of commit 283c058) |
+| Device fit | 61,539 of 83,640 logic cells (73.6 %), 185 of 208 block RAMs (plan 190); `make pack` passes its utilization check | `make pack` in CI, commit 3bbe554 (61,228 in the routed netlist of commit 283c058) |
 | Place and route, grade 8 | the whole design placed and routed with no overused wire on seeds 1 to 4; every crossing within its bound; every link clock at 127.0 MHz or more on seeds 1 and 4 (core_clk misses, see Open) | `make pnr`, commit 283c058, `runs/2026-12-21-pnr-grade8-routed.rst` |
 | Planted faults | 3 of 3 active faults caught, one in the pin file; one more listed as equivalent | `tests/faults.tsv`, `scripts/faults.py run` |
 | Out of context, 167 MHz | grade 8: classifier 183.9, landing unit 177.7, link receiver 173.9, link transmitter 210.8 MHz; grade 7: classifier 169.2, link transmitter 177.7 MHz | `make ooc`, `doc/core.rst`, `doc/link.rst`; link receiver at commit 08c8383, link transmitter (network instance) at 5dd5d9f |
@@ -107,7 +107,7 @@ Known issues, each with its reason:
   5,130 LUT equivalents each against 3,900 LUTs (5,891 before the endpoint
   queues moved into the queue store, which takes 796), the links 3,888 and
   4,192 against 3,300 (`make synth-units`, commit 2ae66f2). The device is
-  73.2 % full.
+  73.6 % full (commit 3bbe554).
 * **Match unit timing.** Out of context it reaches 124.3 MHz on grade 8 and
   101.4 MHz on grade 7 (median of five placements 118.0 and 102.1 MHz), below
   its 125 MHz clock (`doc/match_unit.rst`); with the queue store (commit
