@@ -212,6 +212,67 @@ lane word through eight LUTs of ``link_rx`` (frame sync, ``info_valid``,
 left edge (X7 to X19). Out of context ``link_rx`` reaches 195.6 MHz, a
 worst path of 5.1 ns.
 
+With the link receiver input register
+-------------------------------------
+
+Commit 08c8383 registers the lane word and its fixed-word compares at the
+input of ``link_rx`` (link note). ``make -j4 pnr`` on that commit, whose
+netlist also has the protocol engine change of commit 19e224b (61,512 logic
+cells), routed all four seeds (router1 time 2,897 to 3,172 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+   * - core_clk
+     - 75.8, miss
+     - 81.0, miss
+     - 77.3, miss
+     - 78.3, miss
+   * - network transmit
+     - 132.9
+     - 142.2
+     - 134.6
+     - 143.2
+   * - network receive
+     - 148.7
+     - 135.1
+     - 142.5
+     - 138.9
+   * - host transmit
+     - 149.0
+     - 151.2
+     - 148.8
+     - 147.7
+   * - host receive
+     - 128.1
+     - 137.5
+     - 140.5
+     - 133.3
+
+Every link clock now meets 125 MHz on every seed, and every crossing is
+within its bound. On seeds 1, 3 and 4 the critical path of ``core_clk`` is a
+new one: an endpoint's empty flags (``unexp_none``, ``c_active``) travel to
+the register block, where the enable and empty state of all endpoints decide
+whether a ``split`` or ``salt`` write is taken (12.8 to 13.2 ns, of which 3
+to 5 ns is one or two wires across the device). On seed 2 it is the match
+endpoint's cone into ``number_floor`` (12.35 ns).
+
+::
+
+  clk-to-q  0.40  0.40 Source u_core.g_match[6].u_match.g_endpoint[0].u_endpoint.unexp_none_TRELLIS_FF_Q.Q
+  routing   2.69  5.30 Net ...queue_next_valid_LUT4_B_Z[3] (49,88) -> (62,55)
+  routing   1.73  7.21 Net u_core.core_ready_LUT4_A_Z_LUT4_C_Z_LUT4_Z_8_C_LUT4_Z_D[0] (62,55) -> (78,35)
+  setup     0.00 13.19 Source u_core.u_registers.salt_TRELLIS_FF_Q_25.CE
+
+The empty flags change slowly and a disabled endpoint can only go from
+busy to empty, so a register on the endpoint-empty vector in front of the
+register block would take these paths out; this has not been tried.
+
 Grade 7
 -------
 
@@ -277,8 +338,9 @@ What is open
   allocation state takes 13 to 14 ns, so it must be cut by a register. The
   credit path between the network link and the credit unit crosses the
   device without a register.
-* The network receive clock misses on two seeds of four. The frame sync
-  to ``allocation`` path of ``link_rx`` needs a register.
+* The network receive clock missed on two seeds of four at 283c058 and met
+  on all four after the link receiver input register (08c8383).
+* The endpoint-empty paths into the register block (above).
 * Grade 7 misses every clock but the host transmit clock on at least one
   seed. The peer credit word of the network link should be registered near
   the credit unit, and its close gate should not take the core reset as a

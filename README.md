@@ -79,27 +79,25 @@ and FIN are not built yet.
 | Reference model | 24 of 24 unit tests | `make refmodel-test` |
 | Pins | every port has a pin and an I/O standard; receivers moved next to their transmitters (banks 6 and 3), see R15 | `make pinout-check`, `doc/pinout.rst` |
 | Device fit | 61,539 of 83,640 logic cells (73.6 %), 185 of 208 block RAMs (plan 190); `make pack` passes its utilization check | `make pack` in CI, commit 3bbe554 (61,228 in the routed netlist of commit 283c058) |
-| Place and route, grade 8 | the whole design placed and routed with no overused wire on seeds 1 to 4; every crossing within its bound; every link clock at 127.0 MHz or more on seeds 1 and 4 (core_clk misses, see Open) | `make pnr`, commit 283c058, `runs/2026-12-21-pnr-grade8-routed.rst` |
+| Place and route, grade 8 | the whole design placed and routed with no overused wire on seeds 1 to 4; every crossing within its bound; every link clock at 128.1 MHz or more on every seed (core_clk misses, see Open) | `make -j4 pnr`, commit 08c8383, `runs/2026-12-21-pnr-grade8-routed.rst` |
 | Planted faults | 3 of 3 active faults caught, one in the pin file; one more listed as equivalent | `tests/faults.tsv`, `scripts/faults.py run` |
 | Out of context, 167 MHz | grade 8: classifier 183.9, landing unit 177.7, link receiver 173.9, link transmitter 210.8 MHz; grade 7: classifier 169.2, link transmitter 177.7 MHz | `make ooc`, `doc/core.rst`, `doc/link.rst`; link receiver at commit 08c8383, link transmitter (network instance) at 5dd5d9f |
 
 ### Open
 
-* **Core clock and network receive clock.** On the four routed seeds
-  `core_clk` reaches 70.0 to 73.0 MHz against 125 MHz, and the network
-  receive clock misses on two of them (110.7 and 122.0 MHz) (commit 283c058,
-  `runs/2026-12-21-pnr-grade8-routed.rst`). The core critical paths are the
-  match endpoint's cone from the walk through the commit start into the
-  renumbering and allocation state (14 LUTs, 14.2 ns) and a credit path from
-  the core reset through the network link into the credit unit that crosses
-  the device without a register (12.0 ns of routing). The match unit alone
-  reaches 117 to 124 MHz, so its commit decision must be pipelined whatever
-  the placement. The network receive misses run from a lane word through
-  eight LUTs of `link_rx` to a reset of `allocation`. On grade 7 (two
-  seeds) `core_clk` reaches 61.0 and 63.3 MHz on the credit path, and the
-  link receive clocks miss (113.1 to 122.9 MHz). router2 does not
-  converge on this design, so the flow uses router1, about 70 minutes a
-  seed.
+* **Core clock.** On four routed seeds of commit 08c8383 `core_clk` reaches
+  75.8 to 81.0 MHz against 125 MHz, while every link clock meets 125 MHz
+  (`runs/2026-12-21-pnr-grade8-routed.rst`). The critical paths are the
+  endpoint-empty flags of the match units travelling across the device into
+  the register block's `split` and `salt` write enables (12.8 to 13.2 ns),
+  and the match endpoint's cone from the walk through the commit start into
+  the renumbering and allocation state (12.4 to 14.2 ns, 14 LUTs). The match
+  unit alone reaches 117 to 124 MHz, so its commit decision must be
+  pipelined whatever the placement. On grade 7 (commit 283c058, two seeds)
+  `core_clk` reaches 61.0 and 63.3 MHz on a credit path from the core reset
+  through the network link into the credit unit, and the link receive clocks
+  miss (113.1 to 122.9 MHz). router2 does not converge on this design, so the
+  flow uses router1, about 70 minutes a seed.
 
 Known issues, each with its reason:
 
