@@ -7,8 +7,10 @@ anchored in one stretch of one row (``constraints/bram_anchor.py``), and the
 flow uses router1, which finishes where router2 turns back. Moving the
 endpoint queues into the queue store (commit 283c058) also took the device
 from 79.4 % to 73.2 % of its logic cells. All four seeds of that netlist
-routed. Every link clock meets 125 MHz on two of them, but ``core_clk``
-reaches only 70.0 to 73.0 MHz against 125 MHz.
+routed, with every link clock at 125 MHz on two of them and ``core_clk`` at
+70.0 to 73.0 MHz. With a register added at the link receiver input (commit
+08c8383) every link clock meets 125 MHz on all four seeds, and ``core_clk``
+reaches 75.8 to 81.0 MHz against its 125 MHz.
 
 Cause
 -----
@@ -49,7 +51,7 @@ c61b681:
 router2 still turned back after its lowest point (seed 1: 12,407 at
 iteration 13, 14,733 at 16). Its heat map at iteration 13 (seed 1, anchors)
 spread the remaining overuse over every general wire type (V02 2,649, H02
-2,274, V06 1,538, H06 1,483, H01 903, tile inputs 1,880), with the short
+2,274, V06 1,538, H06 1,483, H01 903, and 1,880 wires of no named type), with the short
 wires about 70 % used over the whole device (V02 133,636 of 192,000 in use,
 H02 131,395 of 191,008). router1 on the same anchored placement (seed 2)
 routed every arc in 88 minutes of routing, so the flow now uses router1
