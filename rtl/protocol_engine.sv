@@ -1270,6 +1270,7 @@ module protocol_engine
   logic       queued_here, queued_after;
   logic       hit_here, hit_after, hit_queued;
   logic       conflict_here, conflict_after;
+  logic [7:0] emit_key;                // entry key of the write that EMIT stages next
 
   function automatic logic write_hit(input logic [7:0] key, input logic [7:0] waiting,
                                      input logic [7:0] keys [8], input logic staged,
@@ -1281,6 +1282,7 @@ module protocol_engine
     return hit;
   endfunction
 
+  assign emit_key     = entry_key(word_address[18:4]);
   assign queued_here  = f6_valid && queue_tail == issue_pointer;
   assign queued_after = f6_valid && queue_tail == issue_pointer_after;
   assign pointer_next = issue_pointer_after + 1'b1;
@@ -1292,11 +1294,11 @@ module protocol_engine
   end
 
   assign hit_here   = write_hit(key_here, write_waiting, write_key, write_valid, staged_key,
-                                emit_write, entry_key(word_address[18:4]));
+                                emit_write, emit_key);
   assign hit_after  = write_hit(key_after, write_waiting, write_key, write_valid, staged_key,
-                                emit_write, entry_key(word_address[18:4]));
+                                emit_write, emit_key);
   assign hit_queued = write_hit(f6_key, write_waiting, write_key, write_valid, staged_key,
-                                emit_write, entry_key(word_address[18:4]));
+                                emit_write, emit_key);
 
   assign conflict_here  = queued_here ? hit_queued : hit_here;
   assign conflict_after = queued_after ? hit_queued : hit_after;
@@ -1352,7 +1354,7 @@ module protocol_engine
     first_step    <= emit_step_next[0];
     word_source   <= word_source_of(e2_is, emit_step_next);
     write_address <= word_address;
-    staged_key    <= entry_key(word_address[18:4]);
+    staged_key    <= emit_key;
     write_data    <= word_data;
   end
 

@@ -95,10 +95,10 @@ module queue_store
 
   // STAGES
   // P: pick, registered with its read address; R: block RAM read; D: delivery
-  // register, which drives the entry bus.
+  // register, which drives the entry bus. The one-hot endpoint of each stage is zero
+  // when the stage is empty.
   logic [3:0]                  pick_endpoint;
   logic [$clog2(ENDPOINTS*DEPTH)-1:0] read_address;
-  logic                        read_valid, data_valid;
   logic [ENDPOINTS-1:0]        read_endpoint, data_endpoint;
   queue_entry_t                read_data;
 
@@ -117,9 +117,7 @@ module queue_store
       outstanding   <= '0;
       candidate     <= '0;
       last_pick     <= 16'd1 << (ENDPOINTS - 1);
-      read_valid    <= 1'b0;
       read_endpoint <= '0;
-      data_valid    <= 1'b0;
       data_endpoint <= '0;
       deliver_valid <= '0;
     end else begin
@@ -135,11 +133,9 @@ module queue_store
         candidate[e]   <= count_next != '0 && !outstanding_next;
       end
       if (|pick) last_pick <= pick;
-      read_valid    <= |pick;
       read_endpoint <= pick;
-      data_valid    <= read_valid;
       data_endpoint <= read_endpoint;
-      deliver_valid <= data_valid ? data_endpoint : '0;
+      deliver_valid <= data_endpoint;
     end
   end
 
