@@ -71,11 +71,7 @@ module engine_core
   output logic          error_seen
 );
 
-  // ERROR CODES
-  localparam logic [7:0] ERROR_REFUSED        = 8'h01;
-  localparam logic [7:0] ERROR_PROTOCOL       = 8'h02;
-  localparam logic [7:0] ERROR_RING_OVERFLOW  = 8'h03;
-  localparam logic [7:0] ERROR_EVENT_LOST     = 8'h04;
+  // EVENT CODES
   localparam logic [7:0] EVENT_DISABLED_DROP  = 8'h01;
 
   // REGISTERS

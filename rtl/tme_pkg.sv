@@ -189,6 +189,47 @@ package tme_pkg;
     logic [5:0]  record_ring_index;
   } land_command_t;
 
+  // ENDPOINT COUNTERS
+  // A unit reports the counts of one endpoint a cycle as a bit for each counter, so one
+  // operation can raise several (a match that truncates raises both).
+  localparam int COUNT_MATCHED        = 0;
+  localparam int COUNT_UNEXPECTED     = 1;
+  localparam int COUNT_POSTED         = 2;
+  localparam int COUNT_CANCEL_FOUND   = 3;
+  localparam int COUNT_CANCEL_MISSED  = 4;
+  localparam int COUNT_TRUNCATED      = 5;
+  localparam int COUNT_GET            = 6;
+  localparam int COUNT_REREQUEST      = 7;
+  localparam int COUNT_FIN            = 8;
+  localparam int COUNT_THRESHOLD      = 9;
+  localparam int COUNT_LATE_RESPONSE  = 10;
+  localparam int COUNT_DISABLED_DROP  = 11;
+  localparam int COUNT_KINDS          = 12;
+
+  typedef struct packed {
+    logic [3:0]             endpoint;
+    logic [COUNT_KINDS-1:0] kinds;     // zero when idle
+  } count_event_t;
+
+  // ERROR REPORTS
+  localparam logic [7:0] ERROR_REFUSED         = 8'h01;
+  localparam logic [7:0] ERROR_PROTOCOL        = 8'h02;
+  localparam logic [7:0] ERROR_RING_OVERFLOW   = 8'h03;
+  localparam logic [7:0] ERROR_EVENT_LOST      = 8'h04;
+  localparam logic [7:0] ERROR_THRESHOLD       = 8'h05;
+  localparam logic [7:0] ERROR_NO_OPEN_GET     = 8'h06;
+  localparam logic [7:0] ERROR_UNKNOWN_HANDLE  = 8'h07;
+  localparam logic [7:0] ERROR_CREDIT_OVERRUN  = 8'h08;
+  localparam logic [7:0] ERROR_DISABLED        = 8'h09;
+
+  typedef struct packed {
+    logic        valid;
+    logic [7:0]  code;
+    logic [3:0]  endpoint;
+    logic [31:0] field0;    // first frame or operation word that caused it
+    logic [31:0] field1;    // second word
+  } error_report_t;
+
   // CRC-32, polynomial 0x04C11DB7, one word at a time, no reflection
   function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [31:0] data);
     logic [31:0] c;
