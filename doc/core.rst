@@ -594,6 +594,25 @@ reset, with the code and detail that ``engine_core`` gives it:
      - an EVENT lost because the event queue was full
      - 0
 
+Empty flags
+~~~~~~~~~~~
+
+The empty flag of an endpoint combines its match unit's flags with the queue
+store's held bit and the protocol engine's open slots. These come from all over
+the device, so ``engine_core`` registers the vector before the register block
+uses it for EP_EMPTY and for the write rules.
+
+A one-cycle-old empty bit is safe only if a disabled endpoint can never go from
+empty to busy. That holds once its operations in flight have arrived. The
+classifier reads the enables a cycle late and its push reaches the queue store
+count two cycles later, so for three cycles after an enable write a frame may
+still be on its way to an endpoint that was just disabled. The whole vector
+therefore reads as busy for eight cycles after any change of EP_ENABLE. A
+simulation assertion in ``engine_core`` checks that a disabled endpoint that
+reads as empty is still empty in the next cycle. With the classifier planted to
+push the posts of one disabled endpoint, it stopped ``top_disabled_endpoint``
+at its first such post.
+
 Timing out of context
 ---------------------
 

@@ -677,7 +677,8 @@ refuse writes.
    * - ``0x0014``
      - ``EP_EMPTY``
      - RO
-     - bit ``e``: no posted or unexpected entry, empty queue, no open slot
+     - bit ``e``: no posted or unexpected entry, empty queue, no open slot.
+       Every bit reads as zero for eight cycles after a change of EP_ENABLE.
    * - ``0x0018``
      - ``EP_RELEASED``
      - RO

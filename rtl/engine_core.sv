@@ -326,7 +326,36 @@ module engine_core
     .protocol_error          (protocol_error)
   );
 
-  assign endpoint_empty = match_empty & ~queue_held & ~open_slots;
+  // ENDPOINT EMPTY
+  // The flags come from every match unit across the device, so the register block gets them
+  // a cycle late. A frame classified just before its endpoint was disabled can still be on its
+  // way to the queue for a few cycles, so the vector reads as busy until eight cycles after
+  // any change of the enables. After that a disabled endpoint can only go from busy to empty,
+  // and a one-cycle-old empty bit is still true.
+  logic [ENDPOINTS-1:0] endpoint_empty_now, enable_before;
+  logic [2:0]           enable_settle;
+
+  assign endpoint_empty_now = match_empty & ~queue_held & ~open_slots;
+
+  always_ff @(posedge clk) begin
+    enable_before <= endpoint_enable;
+    if (rst) begin
+      enable_settle  <= '1;
+      endpoint_empty <= '0;
+    end else begin
+      if (endpoint_enable != enable_before) enable_settle <= '1;
+      else if (enable_settle != '0)         enable_settle <= enable_settle - 3'd1;
+      endpoint_empty <= (endpoint_enable != enable_before || enable_settle != '0) ? '0 : endpoint_empty_now;
+    end
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && enable_settle == '0 && endpoint_enable == enable_before &&
+        |(endpoint_empty & ~endpoint_enable & ~endpoint_empty_now))
+      $error("engine_core: disabled endpoints %h left the empty state", endpoint_empty & ~endpoint_enable & ~endpoint_empty_now);
+  end
+`endif
 
   // SRAM CONTROLLER
   sram_ctrl u_sram (
