@@ -69,6 +69,10 @@ register.
   is a candidate while its queue holds an entry and its credit is free. One
   candidate a cycle is picked, round-robin from the endpoint after the last
   pick. At the end of the pick cycle the credit is spent and the count falls.
+  The pick is chosen a cycle ahead, from the counts, the push of that cycle
+  and the returned credits, and registered one-hot, so the read address is
+  formed from a register. The endpoint picked in the cycle before is masked,
+  because its count and credit do not show the pick yet.
 * **Delivery.** The pick and its read address are registered, the block RAM
   reads the word in the next cycle, and a delivery register drives one entry
   bus to all eight match units with a one-hot valid. If ``push`` is high in
@@ -616,9 +620,9 @@ at its first such post.
 Timing out of context
 ---------------------
 
-We place and route the protocol engine and the classifier alone at 167 MHz on
-both grades with ``make ooc OOC_TOP=protocol_engine`` and
-``make ooc OOC_TOP=classifier`` (nextpnr static placer, its default seed).
+We place and route the protocol engine, the classifier and the queue store
+alone at 167 MHz on both grades with ``make ooc OOC_TOP=protocol_engine``,
+``make ooc OOC_TOP=classifier`` and ``make ooc OOC_TOP=queue_store`` (nextpnr static placer, its default seed).
 Inputs and outputs are not timed in this mode, so paths that cross into other
 units are checked only in the full design.
 
@@ -660,6 +664,25 @@ units are checked only in the full design.
      - 0
      - 183.9 MHz
      - 169.2 MHz
+   * - queue store, first version (commit 72351b3)
+     - not counted
+     - 3
+     - 104.0 MHz
+     - 91.1 MHz
+   * - queue store, pick a cycle ahead (commit QSCOMMIT)
+     - not counted
+     - 3
+     - 161.8 MHz
+     - 143.5 MHz
+
+The queue store's first pick ran from the registered candidates through a
+32-bit priority loop, the binary endpoint number and a 16-to-1 select of the
+read pointers into the read address (9.6 ns on grade 8). The pick is now
+chosen in the cycle before, from the counts and the push, with two carry
+chains for the lowest set bit, and the read address is an AND-OR of the
+registered one-hot pick. The push-to-delivery timing is unchanged. The
+remaining path runs from the registered pick through the eligibility and the
+carry chain into the round-robin mask (6.2 ns).
 
 The classifier meets 167 MHz on both grades. The protocol engine met it on
 grade 8 until its reads were allowed past queued writes, and now misses on

@@ -52,60 +52,59 @@ module queue_store
   // it was filled. The register is seen through a register stage, so a rising edge can
   // only follow the fall that the delivery caused.
   logic [ENDPOINTS-1:0] outstanding;
-  logic [ENDPOINTS-1:0] free_seen, free_seen_before, freed;
+  logic [ENDPOINTS-1:0] free_seen, freed;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      free_seen        <= '0;
-      free_seen_before <= '0;
+      free_seen <= '0;
+      freed     <= '0;
     end else begin
-      free_seen        <= input_free;
-      free_seen_before <= free_seen;
+      free_seen <= input_free;
+      freed     <= input_free & ~free_seen;
     end
   end
-
-  assign freed = free_seen & ~free_seen_before;
 
   // PICK
-  // Round-robin from the endpoint after the last one picked. The candidates are
-  // registered, so the pick and the read address come from registers.
-  logic [ENDPOINTS-1:0]   candidate;
-  logic [ENDPOINTS-1:0]   pick;
-  logic [ENDPOINTS-1:0]   last_pick;
-  logic [2*ENDPOINTS-1:0] doubled;
-  logic [ENDPOINTS-1:0]   after_last;
+  // Round-robin from the endpoint after the last one picked, decided in the cycle of the
+  // push and registered, so the read address is formed a cycle later from a one-hot pick.
+  // Counts and credits take the registered pick, so that endpoint is masked here. Both
+  // lowest-bit searches are carry chains, and the chain over the masked requests also
+  // tells whether any of them is set.
+  logic [ENDPOINTS-1:0] eligible, masked, pick, picked, after_last, nonempty;
+  logic [ENDPOINTS:0]   masked_less, eligible_less;
+  logic                 masked_none;
 
   always_comb begin
-    after_last = '0;
     for (int e = 0; e < ENDPOINTS; e++) begin
-      for (int l = 0; l < e; l++) after_last[e] |= last_pick[l];
+      eligible[e] = (nonempty[e] || push[e]) && !picked[e] && (!outstanding[e] || freed[e]);
     end
   end
 
-  always_comb begin
-    pick    = '0;
-    doubled = {candidate, candidate & after_last};
-    for (int i = 2*ENDPOINTS - 1; i >= 0; i--) begin
-      if (doubled[i]) begin
-        pick    = '0;
-        pick[i % ENDPOINTS] = 1'b1;
-      end
-    end
-  end
+  assign masked        = eligible & after_last;
+  assign masked_less   = {1'b0, masked} - 1'b1;
+  assign eligible_less = {1'b0, eligible} - 1'b1;
+  assign masked_none   = masked_less[ENDPOINTS];
+  assign pick          = masked_none ? eligible & ~eligible_less[ENDPOINTS-1:0]
+                                     : masked & ~masked_less[ENDPOINTS-1:0];
 
   // STAGES
-  // P: pick, registered with its read address; R: block RAM read; D: delivery
-  // register, which drives the entry bus. The one-hot endpoint of each stage is zero
-  // when the stage is empty.
-  logic [3:0]                  pick_endpoint;
-  logic [$clog2(ENDPOINTS*DEPTH)-1:0] read_address;
-  logic [ENDPOINTS-1:0]        read_endpoint, data_endpoint;
-  queue_entry_t                read_data;
+  // P: pick registered; A: read address; R: block RAM read; D: delivery register,
+  // which drives the entry bus. The one-hot endpoint of each stage is zero when the
+  // stage is empty.
+  localparam int RAW = $clog2(ENDPOINTS*DEPTH);
+  logic [RAW-1:0]       read_address, pick_address;
+  logic [ENDPOINTS-1:0] read_endpoint, data_endpoint;
+  queue_entry_t         read_data;
 
-  assign pick_endpoint = index_of(pick);
+  always_comb begin
+    pick_address = '0;
+    for (int e = 0; e < ENDPOINTS; e++) begin
+      pick_address |= {RAW{picked[e]}} & {4'(e), read_pointer[e]};
+    end
+  end
 
   always_ff @(posedge clk) begin
-    read_address <= {pick_endpoint, read_pointer[pick_endpoint]};
+    read_address <= pick_address;
     read_data    <= memory[read_address];
   end
 
@@ -114,26 +113,28 @@ module queue_store
       write_pointer <= '0;
       read_pointer  <= '0;
       count         <= '0;
+      nonempty      <= '0;
       outstanding   <= '0;
-      candidate     <= '0;
-      last_pick     <= 16'd1 << (ENDPOINTS - 1);
+      after_last    <= '0;
+      picked        <= '0;
       read_endpoint <= '0;
       data_endpoint <= '0;
       deliver_valid <= '0;
     end else begin
       for (int e = 0; e < ENDPOINTS; e++) begin
         logic [AW:0] count_next;
-        logic        outstanding_next;
-        count_next       = count[e] + {{AW{1'b0}}, push[e]} - {{AW{1'b0}}, pick[e]};
-        outstanding_next = pick[e] || (outstanding[e] && !freed[e]);
-        if (push[e]) write_pointer[e] <= write_pointer[e] + 1'b1;
-        if (pick[e]) read_pointer[e]  <= read_pointer[e] + 1'b1;
+        count_next     = count[e] + {{AW{1'b0}}, push[e]} - {{AW{1'b0}}, picked[e]};
         count[e]       <= count_next;
-        outstanding[e] <= outstanding_next;
-        candidate[e]   <= count_next != '0 && !outstanding_next;
+        nonempty[e]    <= count_next != '0;
+        outstanding[e] <= picked[e] || (outstanding[e] && !freed[e]);
+        if (push[e]) write_pointer[e] <= write_pointer[e] + 1'b1;
+        // the address is formed from the pointer before this step
+        if (picked[e]) read_pointer[e] <= read_pointer[e] + 1'b1;
       end
-      if (|pick) last_pick <= pick;
-      read_endpoint <= pick;
+      if (!masked_none)                   after_last <= ~(masked ^ masked_less[ENDPOINTS-1:0]);
+      else if (!eligible_less[ENDPOINTS]) after_last <= ~(eligible ^ eligible_less[ENDPOINTS-1:0]);
+      picked        <= pick;
+      read_endpoint <= picked;
       data_endpoint <= read_endpoint;
       deliver_valid <= data_endpoint;
     end
