@@ -669,7 +669,7 @@ units are checked only in the full design.
      - 3
      - 104.0 MHz
      - 91.1 MHz
-   * - queue store, pick a cycle ahead (commit QSCOMMIT)
+   * - queue store, pick a cycle ahead (commit 5f3a619)
      - not counted
      - 3
      - 161.8 MHz
