@@ -8,7 +8,11 @@ SITES = [4, 6, 8, 10, 13, 15, 17, 19, 22, 24, 26, 28, 31, 33, 35, 37, 40, 42, 44
          58, 60, 62, 64, 69, 71, 73, 75, 78, 80, 82, 84, 87, 89, 91, 93, 96, 98, 100, 102, 105, 107,
          109, 111, 114, 116, 118, 120]
 
-# (cell name prefix, row, first site, last site)
+# The header streams of both links sit next to the queue store and the
+# classifier, because their read side runs at the core clock and the block RAM
+# clock-to-out left too little of the cycle to cross the device. The write side
+# crosses instead, from a register of the link receiver.
+# (cell name prefix, row, first site, last site; the first matching prefix wins)
 PLAN = [
     ("u_core.g_match[0].", 22, 0, 17),
     ("u_core.u_protocol_engine.", 22, 18, 33),
@@ -16,7 +20,9 @@ PLAN = [
     ("u_core.g_match[2].", 46, 0, 17),
     ("u_core.u_queue_store.", 46, 18, 21),
     ("u_core.g_match[3].", 46, 22, 39),
-    ("u_core.u_landing.", 46, 40, 51),
+    ("u_net_link.u_stream.", 46, 40, 40),
+    ("u_host_link.u_stream.", 46, 41, 41),
+    ("u_core.u_landing.", 46, 42, 51),
     ("u_net_link.", 70, 0, 13),
     ("u_core.g_match[4].", 70, 14, 31),
     ("u_core.g_match[5].", 70, 32, 51),
