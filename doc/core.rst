@@ -551,10 +551,13 @@ Message pools follow the revoke and release handshake of the Interfaces note.
        so every message the chip sent has been returned
      - ``EP_RELEASED`` bit set
 
-A draining pool is released at a visit when its count equals the released
-total plus the partition. The release shows in ``EP_RELEASED`` 4 cycles after
-the release word reaches the credit unit, or 5 when the scanner has to move to
-the pool's group. A load (enable after a release) sets the offset so that the
+The network link's peer credit words are registered as they enter the unit,
+because the link sits at the far edge of the device. A draining pool is
+released at a visit when its count equals the released total plus the
+partition. The release shows in ``EP_RELEASED`` 6 cycles after the release
+word leaves the link, or 7 when the scanner has to move to the pool's group.
+Host software waits for that bit before it writes a split (Interfaces note,
+Message pools and the split), so no other unit depends on the delay. A load (enable after a release) sets the offset so that the
 count equals the released total plus the new partition. A split write is
 accepted only while both endpoints of the unit are disabled, empty and
 released. A posted-entry pool counts from its endpoint's partition, so its

@@ -374,9 +374,16 @@ disabled and empty, and the network chip may hold message credits for the old
 size. When an endpoint is disabled the engine sends its message pool with the
 revoke bit. The network chip stops sending to the endpoint and answers with the
 release bit and its total sent. The pool is released once the engine has
-received that many messages. A split write is accepted only while both
-endpoints of the unit are disabled, empty and released. On enable the engine
-grants the new partition size on top of the released total and clears revoke.
+received that many messages, and ``EP_RELEASED`` then shows it. A split write
+is accepted only while both endpoints of the unit are disabled, empty and
+released. On enable the engine grants the new partition size on top of the
+released total and clears revoke.
+
+Host software learns of a release only from ``EP_RELEASED``. It writes
+``SPLIT[u]`` after a read has shown both bits of the unit set, never on the
+strength of time since it disabled the endpoints. The release word travels the
+network link and the release is found by the credit unit's next visit of the
+pool, so no bound on that delay is part of this interface.
 
 The host bridge gives no release for the posted-entry pools. When a split
 write is accepted, the engine moves the cumulative count of each of the unit's

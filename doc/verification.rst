@@ -176,7 +176,8 @@ written as in C (``0x`` hexadecimal, a leading ``0`` octal) and may use ``+``,
        ``wait_released ep``
      - wait for both links up, for nothing in flight and nothing expected, for
        every queued message started, for a core reset to finish, or for a
-       message pool release (``us=`` sets the limit)
+       message pool release, which the host reads from ``EP_RELEASED``
+       (``us=`` sets the limit)
    * - ``enable mask [ubuf=size]``
      - write ``EP_ENABLE`` and keep the rings of the enabled endpoints filled
    * - ``regwr addr data``, ``regrd addr``

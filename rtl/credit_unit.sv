@@ -140,9 +140,19 @@ module credit_unit
   logic [3:0] peer_endpoint;
   logic       net_settled, host_settled;
 
-  assign peer_release  = net_peer_credit_valid && net_peer_credit_word.release_
-                      && net_peer_credit_word.pool[7:4] == POOL_NET_MESSAGE[7:4];
-  assign peer_endpoint = net_peer_credit_word.pool[3:0];
+  // The network link sits at the other edge of the device, so its credit words are
+  // registered here before any logic uses them.
+  logic         peer_valid;
+  credit_word_t peer_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) peer_valid <= 1'b0;
+    else     peer_valid <= net_peer_credit_valid;
+    peer_word <= net_peer_credit_word;
+  end
+
+  assign peer_release  = peer_valid && peer_word.release_ && peer_word.pool[7:4] == POOL_NET_MESSAGE[7:4];
+  assign peer_endpoint = peer_word.pool[3:0];
   assign release_taken = peer_release && message_state[peer_endpoint] == POOL_REVOKED;
   assign release_touch = release_taken ? ENDPOINTS'(1) << peer_endpoint : '0;
 
@@ -174,15 +184,11 @@ module credit_unit
   end
 
   always_ff @(posedge clk) begin
-    if (release_taken) released_memory[peer_endpoint] <= net_peer_credit_word.count;
+    if (release_taken) released_memory[peer_endpoint] <= peer_word.count;
   end
 
-  // A release found by the comparison shows at once, a cycle before the state has it.
   always_comb begin
-    for (int e = 0; e < ENDPOINTS; e++)
-      released[e] = message_state[e] == POOL_RELEASED
-                 || (release_due && release_endpoint == 4'(e) && message_state[e] == POOL_DRAINING
-                     && enable_seen[e] == endpoint_enable[e]);
+    for (int e = 0; e < ENDPOINTS; e++) released[e] = message_state[e] == POOL_RELEASED;
   end
 
   // NETWORK POOLS
@@ -287,6 +293,6 @@ module credit_unit
   assign settled = net_settled && host_settled;
 
   logic unused_fields;
-  assign unused_fields = ^{host_visit_valid, host_visit_at_base, host_first_pass, net_peer_credit_word.revoke, net_peer_credit_word.reserved};
+  assign unused_fields = ^{host_visit_valid, host_visit_at_base, host_first_pass, peer_word.revoke, peer_word.reserved};
 
 endmodule

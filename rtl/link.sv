@@ -138,9 +138,11 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
 
   // PEER CREDIT REPORTS
   // The block RAM output is registered once more on the core side, so that its
-  // clock-to-out does not reach the credit logic in the core. The host bridge
-  // is granted credits but grants none, so the host link passes no credit
-  // words on.
+  // clock-to-out does not reach the credit logic in the core. The close gate
+  // acts on that register only, because the credit unit at the other edge of
+  // the device registers the word again and is itself in reset whenever the
+  // gate closes. The host bridge is granted credits but grants none, so the
+  // host link passes no credit words on.
   if (NETWORK) begin : g_peer_credit
     logic         fifo_valid, word_valid;
     credit_word_t fifo_word;
@@ -161,7 +163,7 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
       peer_credit_word <= fifo_word;
     end
 
-    assign peer_credit_valid = word_valid && !core_closed;
+    assign peer_credit_valid = word_valid;
   end else begin : g_no_peer_credit
     logic unused_credit;
 

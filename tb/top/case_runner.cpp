@@ -20,6 +20,7 @@ constexpr double kLinkWordsPerUs = 125.0;
 constexpr int kOpPost = 3;
 constexpr uint16_t kLoadCommunicator = 1;
 constexpr int kRegControl = 0x0004;
+constexpr int kRegEpReleased = 0x0018;
 constexpr int kRegErrorCapture = 0x0300;
 constexpr uint32_t kControlCoreResetBit = 1u << 2;
 
@@ -321,8 +322,21 @@ bool CaseRunner::condition_met() {
       if (!(scoreboard_.quiet() && net_.idle() && host_.idle() && !reset_bits_)) quiet_since_ps_ = now_ps_;
       if (now_ps_ - quiet_since_ps_ >= kSettleLongestPs) return true;
       return now_ps_ - quiet_since_ps_ >= kSettlePs && credit_problems().empty();
-    case kReleased:
-      return net_.released(wait_argument_);
+    case kReleased: {
+      // Host software learns of a release from EP_RELEASED, never from the network chip,
+      // so the register is read until the endpoint's bit is set.
+      if (!net_.released(wait_argument_)) return false;
+      uint32_t released = 0;
+      if (release_polled_ && !scoreboard_.read_value(kRegEpReleased, released)) return false;
+      if (release_polled_ && ((released >> wait_argument_) & 1)) return true;
+      RegAccess access;
+      access.request_tag = next_request_tag_++ & 255;
+      access.address = kRegEpReleased;
+      scoreboard_.forget_read(kRegEpReleased);
+      release_polled_ = true;
+      host_.reg_access(access, RegExpect());
+      return false;
+    }
     case kLoad:
       return load_.done >= load_.count;
     case kSent:
@@ -482,6 +496,7 @@ bool CaseRunner::run_line(const Line &line) {
   } else if (command == "wait_released") {
     wait_ = kReleased;
     wait_argument_ = int(arg(1));
+    release_polled_ = false;
     wait_deadline_ps_ = now_ps_ + 100 * kUs;
   } else if (command == "enable" || command == "regwr" || command == "regrd") {
     RegAccess access;

@@ -120,6 +120,7 @@ class CaseRunner {
   uint64_t wait_until_ps_ = 0;
   uint64_t wait_deadline_ps_ = 0;
   int wait_argument_ = 0;
+  bool release_polled_ = false;   // a read of EP_RELEASED is out for the current wait
   const Line *wait_line_ = nullptr;
   int control_ = 0;
   uint64_t reset_end_ps_ = 0;

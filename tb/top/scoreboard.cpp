@@ -295,6 +295,7 @@ void Scoreboard::host_reg_data(const RegData &data) {
     return;
   }
   if (data.refused) count("regs.refused");
+  if (!p.access.write) last_read_[p.access.address] = data.data;
   if (p.expect.refused >= 0 && int(data.refused) != p.expect.refused) {
     snprintf(text, sizeof text, "register 0x%04x %s data 0x%x: expected %s, seen %s", p.access.address,
              p.access.write ? "write" : "read", p.access.data, p.expect.refused ? "refused" : "accepted",

@@ -51,6 +51,14 @@ class Scoreboard {
   void host_land(const Land &land);
   void host_record(const Record &record);
   void host_reg_data(const RegData &data);
+  // The newest answer to a read of the address since it was last forgotten.
+  bool read_value(int address, uint32_t &value) const {
+    auto it = last_read_.find(address);
+    if (it == last_read_.end()) return false;
+    value = it->second;
+    return true;
+  }
+  void forget_read(int address) { last_read_.erase(address); }
   void get_req(const GetReq &request);
   void fin(const Fin &fin);
   void network_retrain() { model.network_retrain(); }
@@ -96,6 +104,7 @@ class Scoreboard {
   std::array<std::deque<NetPending>, kEndpoints> net_pending_;
   std::array<std::deque<HostPending>, kEndpoints> host_pending_;
   std::deque<RegPending> reg_pending_;
+  std::map<int, uint32_t> last_read_;
   std::array<long, kEndpoints> drops_{}, events_{};
   uint32_t sure_enabled_ = 0;
   bool in_reset_ = false;           // from a core reset to the host link's flush
