@@ -159,6 +159,40 @@ gearboxes take a registered copy of their own domain's reset.
      - ``system_rst`` (``link_rst``)
      - ``u_core_reset`` in each link
 
+Core reset tree
+~~~~~~~~~~~~~~~
+
+Apart from the global net itself, no reset reaches logic across the device
+inside one cycle. The core reset starts at a single register
+(``core_request_rst``) and goes through the DCCA onto a global net. It is one
+of the first eight globals, which also reach logic inputs, and nextpnr routes
+each of its loads from the global branch of the load's own tile. The flip-flop
+resets (LSR) and the loads that take the reset as data are therefore all fed
+locally, at about the same delay everywhere.
+
+The other resets are local to one domain and one place. Yosys merges identical
+registers, so the synchronizers of one clock and one source became a single
+pair: the core-side reset of both links (``u_core_reset``) and the core
+synchronizer of the clock and reset block were one pair of flip-flops at the
+host edge, which fed the close gate of the network link at the other edge. A
+``keep`` attribute on the registers of ``cdc_reset`` now gives every instance
+its own pair, placed beside the logic that it resets.
+
+A registered copy of the core reset for each unit was tried instead and
+synthesized (15 copies with 13 to 716 loads each), but not placed. It would put
+the 6,787 flip-flop reset inputs that the global net carries back on general
+wires, where that reset was the most congested net of the router before the
+DCCA (run record "Whole design on grade 8 after the area work"), so it was
+backed out.
+
+All units leave the core reset on the same edge. Each link closes its core
+side on ``core_rst`` itself and opens it only after the transmitter's hold
+echo has crossed back, about 38 cycles after ``core_rst`` falls, so no port
+passes anything into a unit that is still in reset. The credit unit registers
+the peer credit word of the network link on entry, so the path that crosses
+the device is that word from one register to another, and the close gate of
+the link acts only on the link's own register.
+
 The stretch counter of the core reset request is cleared only by
 ``system_rst``, so the request survives the reset that it causes. While the
 core is in reset each link holds its own transmitter in training and keeps its

@@ -7,6 +7,9 @@ module cdc_reset (
 
   (* async_reg = "true" *) logic stage;
 
+  // Synthesis would merge the synchronizers of one clock and source into one pair, shared
+  // by units at opposite edges of the device, so each instance keeps its own.
+  (* keep *)
   always_ff @(posedge clk or posedge rst_async) begin
     if (rst_async) begin
       stage <= 1'b1;
