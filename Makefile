@@ -16,6 +16,7 @@ include flow/flow.mk
 include refmodel/refmodel.mk
 include tb/match_unit/match_unit.mk
 include tb/queue_store/queue_store.mk
+include tb/credit_unit/credit_unit.mk
 include tb/top/top.mk
 include model/model.mk
 

@@ -95,9 +95,13 @@ output register, so the two never meet in one cycle. This relies on the
 classifier's timing in `Classifier`_: ``room`` is one cycle old when the
 classifier registers it and the push leaves through an output register.
 
-The store is reset with the core. Simulation checks three rules on every cycle:
-at most one push a cycle, no push to a full queue, and no delivery to an
-endpoint whose input register is taken.
+The store is reset with the core. Simulation checks four rules on every cycle:
+at most one push a cycle, no push to a full queue, no push on room that rose in
+the same cycle (the spacing that keeps a push off the word being read), and no
+delivery to an endpoint whose input register is taken. ``make
+queue-store-test-bad`` drives pushes on the room of the current cycle
+(``tests/cases/plant_queue_store_spacing.txt``) and demands that the spacing
+check stops them.
 
 Before the store, each endpoint kept its queue in 42 distributed RAM cells
 (252 LUT equivalents) with a 32-to-1 read multiplexer, 16 times over. The
@@ -512,15 +516,20 @@ streams, and pushes it into the link transmitter's credit FIFO. STATUS bit 2
 The protocol engine returns for one endpoint at a time, so its queue,
 posted-entry and message returns share one endpoint number. The unit relies on
 this and on ``landing_blocks`` returning one block a cycle. The first pass
-after reset visits every pool once, writes every total to zero and loads the
-message offsets with the partition. No credit has been granted before it, so
-no return can arrive during it.
+after reset visits every pool once, writes every total and every released
+total to zero and loads the message offsets with the partition. No credit has
+been granted before it, so no return and no release can arrive during it.
+Simulation checks all three rules on every cycle (below).
 
-Returns are registered as they enter the unit, and a credit word goes to the
-transmitter 5 cycles after its return, or 6 when the scanner has to move to the
-pool's group. Slot returns are not registered and take one cycle less. A report
-that the transmitter refuses (only while its domain or the core is in reset)
-marks every pool, so every count is sent again afterwards.
+The scanner works on a registered copy of the work flags of one group of eight
+pools. It visits the pools of that copy one a cycle, then takes a cycle to move
+to the next group with work and one to copy that group's flags. Returns are
+registered as they enter the unit. On a quiet unit a credit word goes to the
+transmitter 7 cycles after its return, and up to 10 cycles later while the
+scanner sweeps a full group first. Slot returns are not registered and take
+one cycle less. A report that the transmitter refuses (only while its domain or
+the core is in reset) marks every pool, so every count is sent again
+afterwards.
 
 A post takes a queue credit and a posted-entry credit and a cancel only a queue
 credit, so with all 512 posted entries of an endpoint in use the host bridge
@@ -552,12 +561,12 @@ Message pools follow the revoke and release handshake of the Interfaces note.
      - ``EP_RELEASED`` bit set
 
 The network link's peer credit words are registered as they enter the unit,
-because the link sits at the far edge of the device. A draining pool is
-released at a visit when its count equals the released total plus the
-partition. The release shows in ``EP_RELEASED`` 6 cycles after the release
-word leaves the link, or 7 when the scanner has to move to the pool's group.
-Host software waits for that bit before it writes a split (Interfaces note,
-Message pools and the split), so no other unit depends on the delay. A load (enable after a release) sets the offset so that the
+because the link sits at the far edge of the device, and a release is decoded
+to its endpoint in a second register. A draining pool is released at a visit
+when its count equals the released total plus the partition. The release shows
+in ``EP_RELEASED`` 9 cycles after the release word leaves the link on a quiet
+unit. Host software waits for that bit before it writes a split (Interfaces
+note, Message pools and the split), so no other unit depends on the delay. A load (enable after a release) sets the offset so that the
 count equals the released total plus the new partition. A split write is
 accepted only while both endpoints of the unit are disabled, empty and
 released. A posted-entry pool counts from its endpoint's partition, so its
@@ -1068,7 +1077,15 @@ flag, used 120 LUT4 fewer but placed the byte shifter worse (152.7 and
 Verification
 ------------
 
-The core units have no testbench of their own. They are exercised through the
+The credit unit has a small testbench of its own, ``make credit-unit-test``
+(``tb/credit_unit``), for the rules that it takes on trust. A run within the
+rules must pass, and four runs must each stop on the unit's assertion for the
+rule they break: a return during the first pass, a release during the first
+pass, protocol engine returns for two endpoints in one cycle, and two buffer
+blocks in one cycle. The good run also reports the release and return delays
+given above.
+
+The other core units have no testbench of their own. They are exercised through the
 pins by the top-level testbench against the reference model
 (``tb/top/run_cases.sh``, one simulation a case). What each case shows is in
 its own header. The ones that bear most on these units are:

@@ -23,7 +23,7 @@ module credit_pools
   input  logic [15:0]         visit_base,
   input  logic                visit_carry,      // add one to the count
   input  logic                visit_revoke,
-  output logic                visit_at_base,    // the count after the visit, a cycle later, equals its base
+  output logic                visit_at_base,    // the count after the visit, two cycles later, equals its base
 
   output logic                credit_valid,
   input  logic                credit_ready,
@@ -50,23 +50,25 @@ module credit_pools
   logic [POOLS-1:0] visit_hit;      // one-hot copy of visit_pool
 
   // SCANNER
-  // The scanner picks, once each, the pools of its group of eight that have work, then
-  // spends one cycle moving to the next group with work. The group's mask keeps the pool
-  // being visited out, and no pool is visited in the cycle after a move. The next group is
+  // The scanner takes a copy of the work flags of its group of eight, visits the pools of
+  // that copy one a cycle, and then spends a cycle moving to the next group with work and
+  // a cycle taking that group's copy, in which nothing is pending. Candidates thus come
+  // from registers. Work that arrives for a pool of the group during the sweep waits for
+  // the next copy, and a pool is never picked while it is being visited. The next group is
   // worked out for every possible current group, so no arithmetic on the group number
   // lies on the path.
   logic [GROUPS*GROUP-1:0]   work_slots;
   logic [GROUPS-1:0]         group_busy, scan_group_hit, next_group_hit;  // one-hot groups
   logic [GROUP_BITS-1:0]     scan_group, next_group;
-  logic [GROUP-1:0]          scan_mask, candidates, first_candidate;
+  logic [GROUP-1:0]          pending, group_work, first_candidate;
   logic [$clog2(GROUP)-1:0]  first_index;
+  logic                      scan_load;   // the group was just entered, take its copy
 
   assign work_slots = (GROUPS*GROUP)'(work);
 
   always_comb begin
-    candidates = '0;
-    for (int g = 0; g < GROUPS; g++) candidates = candidates | (work_slots[g*GROUP +: GROUP] & {GROUP{scan_group_hit[g]}});
-    candidates = candidates & scan_mask;
+    group_work = '0;
+    for (int g = 0; g < GROUPS; g++) group_work = group_work | (work_slots[g*GROUP +: GROUP] & {GROUP{scan_group_hit[g]}});
   end
 
   always_comb begin
@@ -90,7 +92,7 @@ module credit_pools
     first_candidate = '0;
     first_index     = '0;
     for (int i = GROUP - 1; i >= 0; i--) begin
-      if (candidates[i]) begin
+      if (pending[i]) begin
         first_candidate    = '0;
         first_candidate[i] = 1'b1;
         first_index        = ($clog2(GROUP))'(i);
@@ -110,17 +112,21 @@ module credit_pools
     if (rst) begin
       scan_group     <= '0;
       scan_group_hit <= GROUPS'(1);
-      scan_mask      <= '1;
+      scan_load      <= 1'b1;
+      pending        <= '0;
       visit_valid    <= 1'b0;
       visit_hit      <= '0;
     end else begin
-      visit_valid <= candidates != '0;
-      if (candidates != '0) begin
-        scan_mask <= scan_mask & ~first_candidate;
+      visit_valid <= pending != '0;
+      scan_load   <= 1'b0;
+      if (scan_load) begin
+        pending <= group_work;
+      end else if (pending != '0) begin
+        pending <= pending & ~first_candidate;
       end else begin
         scan_group     <= next_group;
         scan_group_hit <= next_group_hit;
-        scan_mask      <= '1;
+        scan_load      <= 1'b1;
       end
       for (int p = 0; p < POOLS; p++) visit_hit[p] <= scan_group_hit[p / GROUP] && first_candidate[p % GROUP];
     end
@@ -232,7 +238,16 @@ module credit_pools
   assign commit_offset_write = commit_valid && commit_load && OFFSET_CLASSES[commit_class];
   assign visit_count         = commit_offset_write ? commit_base
                              : (commit_from_offset ? commit_offset : commit_base) + commit_sum;
-  assign visit_at_base       = visit_count == commit_base;
+
+  // The comparison with the base follows the count through a register, off the adder.
+  logic [15:0] counted, counted_base;
+
+  always_ff @(posedge clk) begin
+    counted      <= visit_count;
+    counted_base <= commit_base;
+  end
+
+  assign visit_at_base = counted == counted_base;
 
   // A report that finds the output busy sets the work flag of every pool. The output refuses
   // only while the transmitter or the core is held in reset, and every count is sent again
@@ -251,6 +266,14 @@ module credit_pools
     if (rst) settled <= 1'b0;
     else     settled <= !first_pass && load_pending == '0;
   end
+
+`ifndef SYNTHESIS
+  // The first pass clears the totals, so a return during it could be lost.
+  always_ff @(posedge clk) begin
+    if (!rst && first_pass && return_valid != '0)
+      $error("credit_pools: return during the first pass (streams %b)", return_valid);
+  end
+`endif
 
   // REPORT
   always_ff @(posedge clk) begin

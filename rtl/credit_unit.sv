@@ -136,25 +136,38 @@ module credit_unit
   logic [15:0]                net_visit_base;
   logic                       net_visit_revoke, net_visit_at_base, net_first_pass;
 
-  logic       peer_release, release_taken;
-  logic [3:0] peer_endpoint;
-  logic       net_settled, host_settled;
+  logic                 release_taken;
+  logic [3:0]           peer_endpoint;
+  logic [15:0]          peer_total;
+  logic                 net_settled, host_settled;
 
   // The network link sits at the other edge of the device, so its credit words are
-  // registered here before any logic uses them.
-  logic         peer_valid;
-  credit_word_t peer_word;
+  // registered here before any logic uses them. A release is then decoded to its
+  // endpoint in a second register.
+  logic                 peer_valid;
+  credit_word_t         peer_word;
+  logic [ENDPOINTS-1:0] peer_release, release_hit;
 
   always_ff @(posedge clk) begin
-    if (rst) peer_valid <= 1'b0;
-    else     peer_valid <= net_peer_credit_valid;
-    peer_word <= net_peer_credit_word;
+    if (rst) begin
+      peer_valid   <= 1'b0;
+      peer_release <= '0;
+    end else begin
+      peer_valid   <= net_peer_credit_valid;
+      peer_release <= peer_valid && peer_word.release_ && peer_word.pool[7:4] == POOL_NET_MESSAGE[7:4]
+                    ? ENDPOINTS'(1) << peer_word.pool[3:0] : '0;
+    end
+    peer_word     <= net_peer_credit_word;
+    peer_endpoint <= peer_word.pool[3:0];
+    peer_total    <= peer_word.count;
   end
 
-  assign peer_release  = peer_valid && peer_word.release_ && peer_word.pool[7:4] == POOL_NET_MESSAGE[7:4];
-  assign peer_endpoint = peer_word.pool[3:0];
-  assign release_taken = peer_release && message_state[peer_endpoint] == POOL_REVOKED;
-  assign release_touch = release_taken ? ENDPOINTS'(1) << peer_endpoint : '0;
+  always_comb begin
+    for (int e = 0; e < ENDPOINTS; e++) release_hit[e] = peer_release[e] && message_state[e] == POOL_REVOKED;
+  end
+
+  assign release_taken = release_hit != '0;
+  assign release_touch = release_hit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -174,7 +187,7 @@ module credit_unit
           message_state[e] <= POOL_OPEN;
           if (message_state[e] == POOL_RELEASED) message_load[e] <= 1'b1;
           else message_touch[e] <= 1'b1;
-        end else if (release_taken && peer_endpoint == 4'(e)) begin
+        end else if (release_hit[e]) begin
           message_state[e] <= POOL_DRAINING;
         end else if (release_due && release_endpoint == 4'(e) && message_state[e] == POOL_DRAINING) begin
           message_state[e] <= POOL_RELEASED;
@@ -183,8 +196,26 @@ module credit_unit
     end
   end
 
+  // The released totals sit in distributed RAM, which has no reset, so the first pass
+  // writes each message pool's entry to zero at its visit. No release can come during the
+  // first pass, because no pool has been reported yet. A release is written a cycle after
+  // it is taken, still well before the drain check of its pool reads it.
+  logic        released_clear, released_write;
+  logic [3:0]  released_endpoint;
+  logic [15:0] released_value;
+
+  assign released_clear = net_first_pass && net_visit_valid && net_visit_pool[5:4] == 2'd1;
+
   always_ff @(posedge clk) begin
-    if (release_taken) released_memory[peer_endpoint] <= peer_word.count;
+    if (rst) released_write <= 1'b0;
+    else     released_write <= release_taken;
+    released_endpoint <= peer_endpoint;
+    released_value    <= peer_total;
+  end
+
+  always_ff @(posedge clk) begin
+    if (released_clear)      released_memory[net_visit_pool[3:0]] <= '0;
+    else if (released_write) released_memory[released_endpoint]   <= released_value;
   end
 
   always_comb begin
@@ -194,25 +225,29 @@ module credit_unit
   // NETWORK POOLS
   // Pools 0x00 to 0x0F are buffer blocks, 0x10 to 0x1F messages, 0x20 to 0x2F slot vectors.
   // A pool that is draining at its visit is released when the count equals the released
-  // total plus the partition, which is the message base. The count comes a cycle after
-  // the visit, and the comparison is registered once more for timing.
-  logic [3:0] release_check_endpoint;
+  // total plus the partition, which is the message base. The comparison comes two cycles
+  // after the visit, when the check has been registered twice.
+  logic       release_checked;
+  logic [3:0] release_check_endpoint, release_checked_endpoint;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      release_check <= 1'b0;
-      release_due   <= 1'b0;
+      release_check   <= 1'b0;
+      release_checked <= 1'b0;
+      release_due     <= 1'b0;
     end else begin
-      release_check <= net_visit_valid && net_visit_pool[5:4] == 2'd1
-                    && message_state[net_visit_pool[3:0]] == POOL_DRAINING;
-      release_due   <= release_check && net_visit_at_base;
+      release_check   <= net_visit_valid && net_visit_pool[5:4] == 2'd1
+                      && message_state[net_visit_pool[3:0]] == POOL_DRAINING;
+      release_checked <= release_check;
+      release_due     <= release_checked && net_visit_at_base;
     end
-    release_check_endpoint <= net_visit_pool[3:0];
-    release_endpoint       <= release_check_endpoint;
+    release_check_endpoint   <= net_visit_pool[3:0];
+    release_checked_endpoint <= release_check_endpoint;
+    release_endpoint         <= release_checked_endpoint;
   end
 
   // The classes are selected ahead of the adder, which then feeds the visit register
-  // directly. The released total is unknown until the first release, and the first pass
+  // directly. The first pass reads the released totals before it has cleared them, so it
   // loads the message pools with the partition alone.
   always_comb begin
     logic [3:0]  e;
@@ -291,6 +326,21 @@ module credit_unit
   );
 
   assign settled = net_settled && host_settled;
+
+`ifndef SYNTHESIS
+  // RETURN ASSUMPTIONS
+  // The return registers keep one endpoint number for the protocol engine and one for
+  // landing_blocks, and a release during the first pass would be cleared with its entry.
+  always_ff @(posedge clk) begin
+    if (!rst && !$onehot0(return_queue | return_posted | return_message))
+      $error("credit_unit: protocol engine returns for endpoints %h in one cycle",
+             return_queue | return_posted | return_message);
+    if (!rst && !$onehot0(buffer_return))
+      $error("credit_unit: buffer returns for endpoints %h in one cycle", buffer_return);
+    if (!rst && release_taken && net_first_pass)
+      $error("credit_unit: release of endpoint %0d during the first pass", peer_endpoint);
+  end
+`endif
 
   logic unused_fields;
   assign unused_fields = ^{host_visit_valid, host_visit_at_base, host_first_pass, peer_word.revoke, peer_word.reserved};

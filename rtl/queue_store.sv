@@ -151,8 +151,17 @@ module queue_store
   end
 
 `ifndef SYNTHESIS
-  // The classifier pushes to one endpoint at a time and only where it saw room.
+  // The classifier pushes to one endpoint at a time and only where it saw room. Its room
+  // is a cycle old, which the memory relies on: a word freed by a pick is read at the
+  // second edge after the pick, so a push on room that rose in this cycle would write
+  // the word being read.
+  logic [ENDPOINTS-1:0] room_before;
+
+  always_ff @(posedge clk) room_before <= rst ? '1 : room;
+
   always_ff @(posedge clk) begin
+    if (!rst && |(push & room & ~room_before))
+      $error("queue_store: push on room that rose this cycle (endpoints %h)", push & room & ~room_before);
     if (!rst && $countones(push) > 1)
       $error("queue_store: push to %0d endpoints in one cycle", $countones(push));
     if (!rst && |(push & ~room))

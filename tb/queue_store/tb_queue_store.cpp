@@ -80,6 +80,7 @@ struct PushTiming {
   double rate = 0.0;
   int spacing = 3;
   uint16_t endpoints = 0xffff;
+  bool fresh_room = false;   // push on the room of the current cycle, which breaks the spacing rule
 };
 
 class Bench {
@@ -221,9 +222,10 @@ int Bench::choose_push() {
   if (std::uniform_real_distribution<double>(0, 1)(random) >= pushes.rate) return -1;
   std::vector<int> choices;
   for (int e = 0; e < ENDPOINTS; e++) {
-    if (!((pushes.endpoints >> e) & 1) || !room_seen_for(e)) continue;
+    bool room = pushes.fresh_room ? ((top.room >> e) & 1) : room_seen_for(e);
+    if (!((pushes.endpoints >> e) & 1) || !room) continue;
     // back-to-back pushes go to different endpoints, each a full spacing apart
-    if (last_push_to[e] != NEVER && next - last_push_to[e] < 3) continue;
+    if (!pushes.fresh_room && last_push_to[e] != NEVER && next - last_push_to[e] < 3) continue;
     choices.push_back(e);
   }
   if (choices.empty()) return -1;
@@ -552,7 +554,7 @@ void Bench::command(const std::string &line) {
   static const std::map<std::string, std::vector<std::string>> keys = {
       {"seed", {"value"}},
       {"registers", {"delay", "stall", "stall_length"}},
-      {"pushes", {"rate", "spacing", "endpoints"}},
+      {"pushes", {"rate", "spacing", "endpoints", "fresh_room"}},
       {"run", {"cycles"}},
       {"latency", {"count"}},
       {"fill", {}},
@@ -588,6 +590,7 @@ void Bench::command(const std::string &line) {
     } else if (name == "pushes") {
       pushes.rate = number("rate", pushes.rate);
       pushes.spacing = int(number("spacing", pushes.spacing));
+      pushes.fresh_room = number("fresh_room", pushes.fresh_room ? 1 : 0) != 0;
       if (args.count("endpoints")) pushes.endpoints = uint16_t(std::stoul(args["endpoints"], nullptr, 16));
     } else if (name == "run") {
       int cycles = int(number("cycles", 0));
