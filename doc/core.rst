@@ -1074,6 +1074,53 @@ A variant that also cleared the block toggles and region heads of
 flag, used 120 LUT4 fewer but placed the byte shifter worse (152.7 and
 138.6 MHz on the default seed), so it was backed out.
 
+Credit unit timing
+~~~~~~~~~~~~~~~~~~
+
+The credit unit was brought to 167 MHz on grade 8 in five steps, each run with
+``make ooc OOC_TOP=credit_unit`` on the default seed. The last row is commit
+e9a50a7, which has 1,359 LUT4, 112 CCU2C, 72 DPR16X4 and 677 flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Fmax grade 8
+     - Fmax grade 7
+     - Worst path after it
+   * - before (commit 4eb29d5)
+     - 162.2 MHz
+     - 143.2 MHz
+     - work flags through the candidate select into the group register
+       enable (grade 8), count adder through the drain comparison into
+       ``release_due`` (grade 7)
+   * - the group move follows a registered empty flag
+     - 164.3 MHz
+     - 143.3 MHz
+     - group hit through the candidate select into ``visit_pool``
+   * - candidates from a registered copy of the group's work flags
+     - 167.9 MHz
+     - 147.6 MHz
+     - pool state through the release take into the ``released_memory`` write
+   * - releases decoded to a one-hot register
+     - 171.3 MHz
+     - 150.6 MHz
+     - the same, shorter
+   * - the release written a cycle after it is taken
+     - 173.1 MHz
+     - 146.3 MHz
+     - commit adder through the drain comparison
+   * - the drain comparison on the registered count
+     - 178.7 MHz
+     - 153.2 MHz
+     - visit pool into the base select (grade 8), work flags into the next
+       group (grade 7)
+
+Grade 7 stays below 167 MHz, at 153.2 MHz, which clears the 125 MHz core clock
+by 22 %. The changes add two cycles to the credit latency and five to the
+release latency (figures in `Credit unit`_). As elsewhere, a single run moves
+by a few percent with small changes, as the fourth row shows on grade 7.
+
 Verification
 ------------
 
