@@ -62,10 +62,14 @@ lane to show it, and the early lanes are delayed by up to three words. The
 delay of a lane is an optional one-word stage followed by an optional two-word
 stage, selected by the two bits of its skew.
 
-A failure in any of these steps reloads every DELAYF to tap 0 but does not
-sweep again. The tap count stays at 127, so the next pass measures tap 0 only,
-keeps the eye figures of the first sweep and leaves every lane at tap 0 for the
-alignment and the deskew. Only a restart from ``link_rx`` sweeps again.
+The 128 taps span about 3.2 ns, more than one bit of 2 ns, so a lane whose
+edge falls early in the sweep sees two eyes and is centred in the wider one,
+which is then the later bit. In top_mixed_drift_skew the two lanes with 500 ps
+of skew settle at tap 95 (2,375 ps) and the others at tap 39. Word alignment
+and the deskew take up the extra bit.
+
+A failure in any of these steps reloads every DELAYF to tap 0, drops the eye
+figures and sweeps again, as a restart from ``link_rx`` does.
 
 ``link_rx`` reports the receiver locked after two consecutive good blocks
 (mark, ``TRAIN_INFO`` and its complement in place). Once locked, two missing
@@ -434,6 +438,37 @@ is no unit testbench of the link, so the races of the credit flags (a report
 of a pool in the cycle after it leaves the queue) and the drain of
 ``cdc_fifo`` are covered only as far as the top cases reach them.
 
+Lane search
+~~~~~~~~~~~
+
+The testbench prints each link's DELAYF taps when the lane search leaves the
+centring step, when it starts again and when the lanes are deskewed (``LANES``
+lines in the case log). At commit 4eb29d5 top_mixed_drift_skew gave::
+
+    LANES net 79084092 ps: centred, taps 39 39 39 95 39 39 39 39
+    LANES net 81691831 ps: search starts again after S_DESKEW, taps 39 39 39 95 39 39 39 39
+    LANES net 82371763 ps: centred, taps 0 0 0 0 0 0 0 0
+    LANES net 82971703 ps: deskewed, taps 0 0 0 0 0 0 0 0
+
+and the same on the host link with lane 6 at tap 95. The deskew failed on the
+lane centred beyond one bit. The DELAYF model delayed its output with an
+intra-assignment delay, which Verilator applies late when the input changes
+again before the first change has come out. Above tap 80 (2 ns) the single-bit
+runs of ``TRAIN_MARK`` and of every frame were therefore mangled, while
+``TRAIN_A``, which changes every second bit, passed and showed a clean eye up
+to tap 127. The model now keeps every edge in a queue with its due time, and
+the same case gives::
+
+    LANES net 79084092 ps: centred, taps 39 39 39 95 39 39 39 39
+    LANES net 79772023 ps: deskewed, taps 39 39 39 95 39 39 39 39
+    LANES host 79099909 ps: centred, taps 39 39 39 39 39 39 95 39
+    LANES host 79787978 ps: deskewed, taps 39 39 39 39 39 39 95 39
+
+The loop test of the ECP5 models (``make ecp5-models``) drives a 127-tap
+DELAYF with a 1 ns toggle and checks every output edge. The old model fails it
+in Verilator (21 errors) and passes in Icarus, which applies intra-assignment
+delays as transport delays.
+
 Timing
 ------
 
@@ -644,11 +679,6 @@ Open points
   ``link_tx``, do not meet 167 MHz on grade 7. A block RAM read that goes
   straight into a register takes 6.04 ns there (5.05 ns clock-to-out and about
   1 ns of routing), and yosys does not use the output register of DP16KD.
-* The lane search does not sweep again after a failure inside
-  ``link_lanes_rx`` (see Lanes and training). In a traced run of
-  top_mixed_drift_skew the first deskew failed on both links, which then came
-  up through the second pass with every lane at tap 0. Why the deskew fails at
-  the centred taps was not investigated.
 * The host header FIFO holds 512 entries, while the credits allow 16 x 8
   queued POSTs and 16 control frames (1,184 entries). It does not overflow as
   long as the classifier keeps up with the link. An earlier classifier, which

@@ -126,10 +126,15 @@ module link_lanes_rx (
       align_word <= '0;
 
       case (state)
-        // back to tap zero
+        // back to tap zero, with the eye figures of any earlier sweep dropped
         S_LOAD: begin
           delay_loadn     <= '0;
           delay_direction <= '0;
+          tap             <= '0;
+          run_start       <= '0;
+          run_length      <= '0;
+          best_start      <= '0;
+          best_length     <= '0;
           timer           <= timer + 1'b1;
           if (timer == 7'(SETTLE)) begin
             delay_loadn <= '1;
@@ -205,10 +210,6 @@ module link_lanes_rx (
                   delay_move[lane] <= 1'b1;
             end
           end else if (timer != '0 && (&centered || &delay_limit)) begin
-            // The count goes back to the last tap, where the sweep left it, so
-            // a search that fails later does not sweep again. Its next pass
-            // measures tap 0 only and leaves every lane there.
-            tap    <= 7'(LAST_TAP);
             timer  <= '0;
             rounds <= '0;
             state  <= (&eye_found) ? S_ALIGN_SETTLE : S_LOAD;

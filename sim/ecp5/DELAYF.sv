@@ -15,7 +15,7 @@ module DELAYF #(
   timeunit 1ps;
   timeprecision 1ps;
 
-  localparam real    TAP_PS  = 25.0;
+  localparam integer TAP_PS  = 25;
   localparam integer MAX_TAP = 127;
 
   initial begin
@@ -41,10 +41,45 @@ module DELAYF #(
 
   assign CFLAG = DIRECTION ? (tap == 0) : (tap == MAX_TAP);
 
-  // Transport delay, so pulses shorter than the delay pass through.
-  initial Z = 1'b0;
+  // EDGE QUEUE
+  // Every change of A is kept with its due time and played out in order, so
+  // that edges closer together than the delay all pass. An intra-assignment
+  // delay does not do this in Verilator, which applies the first change late
+  // when a second one arrives before it has matured. A due time is never
+  // earlier than the one before it, so a lane whose delay is cut in one step
+  // (LOADN) holds its old edges until they have passed.
+  localparam integer PENDING = 8;
 
-  always @(A)
-    Z <= #(tap * TAP_PS) A;
+  longint pending_due [PENDING];
+  logic   pending_level [PENDING];
+  int     queued = 0;
+  int     played = 0;
+  longint last_due = 0;
+  longint due;
+  event   edge_queued;
+
+  always @(A) begin
+    due = longint'($time) + longint'(tap * TAP_PS);
+    if (due > last_due)
+      last_due = due;
+    if (queued - played == PENDING)
+      $fatal(1, "DELAYF %m: more than %0d edges in flight", PENDING);
+    pending_due[queued % PENDING]   = last_due;
+    pending_level[queued % PENDING] = A;
+    queued = queued + 1;
+    -> edge_queued;
+  end
+
+  initial begin
+    Z = 1'b0;
+    forever begin
+      while (played == queued)
+        @(edge_queued);
+      if (pending_due[played % PENDING] > $time)
+        #(pending_due[played % PENDING] - $time);
+      Z = pending_level[played % PENDING];
+      played = played + 1;
+    end
+  end
 endmodule
 /* verilator lint_on PROCASSINIT */

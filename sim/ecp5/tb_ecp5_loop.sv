@@ -194,6 +194,39 @@ module tb_ecp5_loop;
     if (delay_flag[0] !== 1'b0) fail("CFLAG set after LOADN");
   endtask
 
+  // LONG DELAY
+  // At 127 taps a delay spans more than one bit, and every edge of a 1 ns
+  // toggle must still come out exactly 127 taps late.
+  localparam integer LONG_EDGES = 24;
+
+  logic long_in = 1'b0, long_out, long_flag;
+  logic long_running = 1'b0;
+  realtime long_sent [LONG_EDGES];
+  int long_seen = 0;
+
+  DELAYF #(.DEL_MODE("USER_DEFINED"), .DEL_VALUE(127)) long_delay (
+    .A(long_in), .LOADN(1'b1), .MOVE(1'b0), .DIRECTION(1'b0), .Z(long_out), .CFLAG(long_flag)
+  );
+
+  always @(long_out) if (long_running) begin
+    if (long_seen < LONG_EDGES && $realtime - long_sent[long_seen] != 127 * 25.0)
+      fail($sformatf("long DELAYF edge %0d came %.1f ps after its input", long_seen,
+                     $realtime - long_sent[long_seen]));
+    long_seen++;
+  end
+
+  task automatic check_long_delay();
+    long_running = 1'b1;
+    for (int i = 0; i < LONG_EDGES; i++) begin
+      #1000;
+      long_sent[i] = $realtime;
+      long_in = ~long_in;
+    end
+    #5000;
+    if (long_seen != LONG_EDGES)
+      fail($sformatf("long DELAYF passed %0d of %0d edges", long_seen, LONG_EDGES));
+  endtask
+
   // WORD ALIGNMENT
   // Each ALIGNWD pulse goes to the divider and the deserializers together,
   // which moves the word boundary by three bits, so four pulses try every
@@ -249,6 +282,7 @@ module tb_ecp5_loop;
     rx_reset = 1'b0;
     repeat (8) @(posedge rx_sclk);
     check_delay();
+    check_long_delay();
     train();
     check_words();
     if (errors == 0)

@@ -247,6 +247,34 @@ module tb_top;
   end
 `endif
 
+  // LANE SEARCH
+  // Each link reports its DELAYF taps when the lane search leaves the centring
+  // step, when it starts again and when the lanes are deskewed.
+`define LANE_TAPS(link) $sformatf("%0d %0d %0d %0d %0d %0d %0d %0d", \
+    dut.link.u_lanes_rx.g_lane[0].u_delay.tap, dut.link.u_lanes_rx.g_lane[1].u_delay.tap, \
+    dut.link.u_lanes_rx.g_lane[2].u_delay.tap, dut.link.u_lanes_rx.g_lane[3].u_delay.tap, \
+    dut.link.u_lanes_rx.g_lane[4].u_delay.tap, dut.link.u_lanes_rx.g_lane[5].u_delay.tap, \
+    dut.link.u_lanes_rx.g_lane[6].u_delay.tap, dut.link.u_lanes_rx.g_lane[7].u_delay.tap)
+
+`define LANE_MONITOR(link, label) \
+  string label``_state = "S_LOAD"; \
+  always @(posedge dut.link.rx_sclk) begin \
+    string next_state; \
+    next_state = dut.link.u_lanes_rx.state.name(); \
+    if (started && next_state != label``_state) begin \
+      if (label``_state == "S_CENTER") \
+        $display("LANES %s %0t ps: centred, taps %s", `"label`", $time, `LANE_TAPS(link)); \
+      if (next_state == "S_LOAD") \
+        $display("LANES %s %0t ps: search starts again after %s, taps %s", `"label`", $time, label``_state, `LANE_TAPS(link)); \
+      if (next_state == "S_DONE") \
+        $display("LANES %s %0t ps: deskewed, taps %s", `"label`", $time, `LANE_TAPS(link)); \
+    end \
+    label``_state = next_state; \
+  end
+
+  `LANE_MONITOR(u_net_link, net)
+  `LANE_MONITOR(u_host_link, host)
+
   // CORE RESETS
   // The case runner decides whether a core reset that it did not force was asked for.
   always @(posedge dut.u_core.rst)
