@@ -74,8 +74,8 @@ module link_rx import tme_pkg::*; #(
 
   // training block decode
   logic [4:0]    block_position;
-  logic          mark_seen, info_seen;
-  logic [31:0]   info_word;
+  logic          mark_seen, info_seen, info_magic;
+  logic [23:15]  info_word;          // locked, flush and next expected
   logic [1:0]    good_blocks, missed_blocks;
   logic          info_valid;
   logic [6:0]    peer_next_expected;
@@ -98,6 +98,7 @@ module link_rx import tme_pkg::*; #(
   // placement
   logic [3:0]    allocation [16];
   logic [3:0]    allocation_sum;      // region pointer after the frame being checked
+  logic          allocation_clear;
   logic [9:0]    receive_index;
   logic          early_valid;
   logic [8:0]    early_block;
@@ -108,9 +109,16 @@ module link_rx import tme_pkg::*; #(
 
   // INPUT STAGE
   // The lane word is registered once more, with its compares against the fixed words
-  // made a cycle ahead, so that no 32-bit compare sits in front of the state decisions.
+  // and the framing-word check made a cycle ahead, so that no 32-bit compare or length
+  // check sits in front of the state decisions.
+  framing_word_t arriving;
+  logic [2:0]    arriving_headers;
   logic [31:0]   line_word;
-  logic          line_deskewed, line_idle, line_train_mark, line_train_a;
+  logic          line_deskewed, line_idle, line_train_mark, line_train_a, line_framing;
+  logic          line_complement;    // the word is the complement of the one before
+
+  assign arriving         = framing_word_t'(word);
+  assign arriving_headers = header_words(arriving.frame_type);
 
   always_ff @(posedge clk) begin
     line_word       <= word;
@@ -118,12 +126,16 @@ module link_rx import tme_pkg::*; #(
     line_idle       <= word == WORD_IDLE;
     line_train_mark <= word == WORD_TRAIN_MARK;
     line_train_a    <= word == WORD_TRAIN_A;
+    line_complement <= word == ~line_word;
+    line_framing    <= (arriving.frame_type == FT_CTRL || arriving_headers != '0) && arriving.reserved == '0
+                       && arriving.length <= 7'(MAX_FRAME_WORDS)
+                       && (arriving.frame_type == FT_CTRL ? arriving.length >= 7'd2
+                                                          : arriving.length >= 7'(arriving_headers) + 7'd2);
   end
 
   // DECODE OF THE CURRENT WORD
   framing_word_t incoming;
   logic [2:0]    incoming_headers;
-  logic          type_valid, framing_valid;
   logic          last_word, header_crc_word, in_header, crc_matches;
   logic          at_last, at_header_crc, crc_restart, seq_ok, descriptor_due, header_ok;
   logic          check_control, check_header, check_frame;   // the word is a CRC word to act on
@@ -136,13 +148,8 @@ module link_rx import tme_pkg::*; #(
   assign incoming         = framing_word_t'(line_word);
   assign incoming_headers = header_words(incoming.frame_type);
 
-  always_comb begin
-    type_valid    = incoming.frame_type == FT_CTRL || incoming_headers != '0;
-    framing_valid = type_valid && incoming.reserved == '0
-                    && incoming.length <= 7'(MAX_FRAME_WORDS)
-                    && (incoming.frame_type == FT_CTRL ? incoming.length >= 7'd2
-                                                       : incoming.length >= 7'(incoming_headers) + 7'd2);
-  end
+  logic unused_fields;
+  assign unused_fields = ^{arriving.seq, arriving.ack, arriving.nak, incoming.reserved};
 
   // Word positions are decoded a cycle ahead and the CRC restarts through a
   // flag, which keeps the check of a CRC word off the CRC update path.
@@ -238,6 +245,19 @@ module link_rx import tme_pkg::*; #(
   always_ff @(posedge clk)
     sync_expired <= state != R_TRAIN && sync_timer == 13'(SYNC_LOSS - 1);
 
+  // REGION ALLOCATION
+  // A flush clears the region pointers a cycle after it is decided, which
+  // keeps the training decode out of their reset. The receiver is then in
+  // R_RESYNC, where no frame can commit.
+  always_ff @(posedge clk) begin
+    if (rst || allocation_clear) begin
+      for (int region = 0; region < 16; region++)
+        allocation[region] <= '0;
+    end else if (NETWORK && !restart && verdict_commit && frame_type != FT_GET_RESP) begin
+      allocation[endpoint] <= allocation_sum;
+    end
+  end
+
   // MAIN
   always_ff @(posedge clk) begin
     stream_write    <= 1'b0;
@@ -247,6 +267,7 @@ module link_rx import tme_pkg::*; #(
     buffer_write    <= 1'b0;
     retrain_trigger <= 1'b0;
     restart_lanes   <= 1'b0;
+    allocation_clear <= 1'b0;
     crc_restart     <= 1'b1;
     check_control   <= 1'b0;
     check_header    <= 1'b0;
@@ -262,6 +283,7 @@ module link_rx import tme_pkg::*; #(
       mark_seen          <= 1'b0;
       info_seen          <= 1'b0;
       info_word          <= '0;
+      info_magic         <= 1'b0;
       good_blocks        <= '0;
       missed_blocks      <= '0;
       info_valid         <= 1'b0;
@@ -300,8 +322,6 @@ module link_rx import tme_pkg::*; #(
       payload_pointer    <= '0;
       payload_left       <= '0;
       crc_errors         <= '0;
-      for (int region = 0; region < 16; region++)
-        allocation[region] <= '0;
     end else if (restart) begin
       // A retrain clears alignment and framing only.
       state         <= R_TRAIN;
@@ -332,11 +352,12 @@ module link_rx import tme_pkg::*; #(
             block_position <= '0;
           end
           if (mark_seen) begin
-            info_seen <= 1'b1;
-            info_word <= line_word;
+            info_seen  <= 1'b1;
+            info_word  <= line_word[23:15];
+            info_magic <= line_word[31:24] == INFO_MAGIC;
           end
           if (info_seen) begin
-            if (info_word[31:24] == INFO_MAGIC && line_word == ~info_word) begin
+            if (info_magic && line_complement) begin
               if (good_blocks != 2'd2)
                 good_blocks <= good_blocks + 1'b1;
               missed_blocks      <= '0;
@@ -386,8 +407,7 @@ module link_rx import tme_pkg::*; #(
               peer_ack     <= '0;
               early_valid  <= 1'b0;
               payload_done <= receive_index;
-              for (int region = 0; region < 16; region++)
-                allocation[region] <= '0;
+              allocation_clear <= 1'b1;
             end else begin
               peer_ack <= peer_next_expected;
             end
@@ -412,7 +432,7 @@ module link_rx import tme_pkg::*; #(
         // BETWEEN FRAMES
         R_GAP: begin
           if (!line_idle) begin
-            if (framing_valid) begin
+            if (line_framing) begin
               state        <= R_FRAME;
               frame_type   <= incoming.frame_type;
               frame_length <= incoming.length;
@@ -574,8 +594,6 @@ module link_rx import tme_pkg::*; #(
         if (NETWORK) begin
           early_valid <= 1'b1;
           early_block <= new_block;
-          if (frame_type != FT_GET_RESP)
-            allocation[endpoint] <= allocation_sum;
         end
       end
 
