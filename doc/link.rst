@@ -514,6 +514,14 @@ the same commands run on the code before the area changes below.
      - 1,034
      - 173.9 MHz
      - 150.1 MHz
+   * - ``link_rx``, checks a cycle ahead (commit b4b8511)
+     - 725
+     - 97
+     - 0
+     - 526
+     - 919
+     - 203.2 MHz
+     - 170.5 MHz
    * - ``link_tx``, before
      - 1,178
      - 114
@@ -550,10 +558,26 @@ the same commands run on the code before the area changes below.
 The input register of ``link_rx`` (lane word and its compares with the idle,
 training-mark and training-A words made a cycle ahead) was added for the
 routed design, where the network receive clock missed on two seeds of four
-through the idle compare. Out of context its worst grade-7 path now runs from
+through the idle compare. Out of context its worst grade-7 path then ran from
 ``missed_blocks`` through the training state into the synchronous reset of
-``allocation`` (6.66 ns), and the grade-7 figure fell below 167 MHz on this
-one placement.
+``allocation`` (6.66 ns), and the grade-7 figure fell below 167 MHz.
+
+Commit b4b8511 moves three more decisions a cycle ahead, with the figures in
+the table:
+
+* A flush sets ``allocation_clear``, and the region pointers are cleared in
+  the next cycle. The receiver is then in ``R_RESYNC``, where no frame can
+  commit, so the cycle costs nothing.
+* The framing-word check (type, reserved bits, length against the header
+  size) is made on the lane word and registered as ``line_framing``. Without
+  it the next grade-7 path ran from the line word through the length compare
+  into ``idle_count`` (6.55 ns, 152.6 MHz).
+* The compare of ``TRAIN_INFO`` with its complement is registered as
+  ``line_complement``, and the magic byte as ``info_magic``. Without them the
+  path from ``info_word`` into ``peer_locked`` took 6.45 ns (154.9 MHz).
+
+The worst grade-7 path is now the room check of a header word into
+``overflow`` (5.86 ns). Each figure comes from one placement.
 
 ``link`` uses 16 block RAMs against 15 before, the extra one being the
 peer credit FIFO. The worst grade-7 path of ``link_tx`` runs from ``acked``
