@@ -366,6 +366,12 @@ A post takes both a queue credit and a posted-entry credit, and a cancel takes
 only a queue credit, so a full posted list never blocks a cancel and a post
 never reaches a match unit that has no free posted entry.
 
+The engine holds every frame that the host credits allow (128 POST or CANCEL
+and 16 control frames) in its host header FIFO, so a credited host frame is
+never dropped or negatively acknowledged for lack of room, even while the
+engine takes none of them. A NAK on the host link therefore always means a
+damaged frame or a sequence gap.
+
 Message pools and the split
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -276,7 +276,7 @@ Timers and sizes
      - 32 transmit cycles
      - ``HOLD_STRETCH``
    * - header FIFO
-     - 64 entries network, 512 host
+     - 64 entries network, 2,048 host
      - ``STREAM_DEPTH``
    * - peer credit FIFO
      - 32 entries, network link only
@@ -291,9 +291,17 @@ Timers and sizes
      - 24 KB
      - ``link_rxbuf``
 
-The host header FIFO holds the 16 control frames that the control pool allows
-(a UBUF_ADD with eight addresses is 18 entries), so a burst of UBUF_ADD is
-never dropped while the classifier hands the addresses on.
+The host header FIFO holds every frame that the host credits allow (see the
+Specification note, Queues against the credits), so a credited host frame waits
+there however long the classifier stalls.
+
+A word is written to a header FIFO only when its entry is free. A frame that
+finds too little room is dropped with NAK and replayed, and the entries the
+core has not read yet stay intact. Before this rule a dropped frame wrote its
+words over them, which a stall of the host stream at 512 entries showed as
+corrupted posts. The network FIFO (64 entries) can still fill while the
+classifier waits for the protocol engine to take a get response, and then
+drops and replays network frames.
 
 Each of the two 32-bit word columns of the receive buffer is built from a
 2,048-word part in 2048 x 9 block RAMs and a 1,024-word part in 1024 x 18 block
@@ -703,12 +711,9 @@ Open points
   ``link_tx``, do not meet 167 MHz on grade 7. A block RAM read that goes
   straight into a register takes 6.04 ns there (5.05 ns clock-to-out and about
   1 ns of routing), and yosys does not use the output register of DP16KD.
-* The host header FIFO holds 512 entries, while the credits allow 16 x 8
-  queued POSTs and 16 control frames (1,184 entries). It does not overflow as
-  long as the classifier keeps up with the link. An earlier classifier, which
-  stalled the stream after every UBUF_ADD address, did not when every posted
-  list was filled (top_latency), and 42 frames were dropped and replayed. With
-  the current classifier there are none.
+* The network header FIFO holds 64 entries, while the network credits allow
+  256 frames of up to 6 entries. A classifier that waits for the get stream
+  makes it drop and replay credited frames.
 * Credit reports on a busy line. A credit control frame is forced between
   data frames only 128 or 256 cycles after the last one, while the Interface
   note asks for a control frame within 32 cycles of a change. With 8 queue

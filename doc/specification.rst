@@ -405,7 +405,7 @@ of work's 96 raises its total to 194. The count of the RTL is:
      - 12 + 1 + 1 + 2
    * - Host link (transmit buffer, header FIFO, credit table)
      - 6
-     - 8 + 1 + 1
+     - 8 + 4 + 1
    * - Classifier
      - 2
      - 0
@@ -469,12 +469,23 @@ credits). Its queue in the queue store and its operation store hold 32 each, so
 neither can fill and the classifier never waits for an endpoint. The header
 FIFO of the network link holds 64 entries. A network frame uses at most 6 of
 them and takes at least 16 cycles on the line, so the FIFO only fills while the
-classifier waits for the protocol engine to take a get response. On the host
-link a POST uses 7 entries in 8 cycles, but the classifier takes a UBUF_ADD at
-3 cycles for each address pair. The host FIFO therefore holds 512 entries,
-enough for every frame that the control credits allow (16 UBUF_ADD frames of 18
-entries). A frame that finds its FIFO full is dropped and negatively
-acknowledged, and the peer replays it.
+classifier waits for the protocol engine to take a get response. A frame that
+finds its FIFO full is dropped and negatively acknowledged, and the peer
+replays it.
+
+The host FIFO is sized to the host credits instead, so that no credited host
+frame is dropped however long the classifier stalls:
+
+* 16 endpoints x 8 queue credits, each a POST of at most 7 entries
+  (descriptor and six header words): 896 entries. A CANCEL takes 4.
+* 16 control credits, each a UBUF_ADD of at most 18 entries (descriptor, one
+  header word and eight addresses of two words): 288 entries. A REG_WR takes
+  3 and a REG_RD 2.
+
+That is 1,184 entries. The next power of two is 2,048 (four block RAMs of
+2048 x 9), which leaves 864 entries spare. ``top_host_stream_stall`` holds the
+classifier while the host bridge sends all 144 frames and sees no NAK, where
+the 512 entries of commit 4eb29d5 dropped and replayed four times.
 
 The queue credits of the host link turn around in about 110 cycles (POST,
 match, protocol engine, credit report, host bridge), against 8 credits x 16

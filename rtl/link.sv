@@ -23,9 +23,10 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
 );
 
   localparam int ADDRESS_BITS  = $clog2(TX_BUFFER_WORDS);
-  // The host stream holds every control frame that credits allow (16 UBUF_ADD
-  // of 18 entries), because the classifier takes UBUF_ADD below link rate.
-  localparam int STREAM_DEPTH  = NETWORK ? 64 : 512;
+  // The host stream holds every frame that the host credits allow (128 POST of
+  // 7 entries and 16 UBUF_ADD of 18), so a stalled classifier never costs a
+  // credited frame.
+  localparam int STREAM_DEPTH  = NETWORK ? 64 : 2048;
   localparam int CREDIT_DEPTH  = 32;
   localparam int HOLD_STRETCH  = 32;
 

@@ -471,7 +471,7 @@ module link_rx import tme_pkg::*; #(
 
           if (is_control) begin
             if (!last_word) begin
-              credit_write  <= 1'b1;
+              credit_write  <= 32'(index) <= 32'(credit_room);
               credit_offset <= $bits(credit_offset)'(index - 7'd1);
               credit_data   <= line_word;
               if (32'(index) > 32'(credit_room))
@@ -490,7 +490,9 @@ module link_rx import tme_pkg::*; #(
               get_slot <= line_word[10:5];
             if (index == 7'd3)
               get_block <= line_word[10:6];
-            stream_write          <= 1'b1;
+            // An entry beyond the room still holds one that the core has
+            // not read, so the word is not written and the frame is dropped.
+            stream_write          <= 32'(index) < 32'(stream_room);
             stream_offset         <= $bits(stream_offset)'(index);
             stream_data           <= '0;
             stream_data.end_      <= index == 7'(header_count) && (NETWORK || frame_length == 7'(header_count) + 7'd2);
@@ -515,7 +517,7 @@ module link_rx import tme_pkg::*; #(
               end
             end
             if (descriptor_due) begin
-              stream_write  <= 1'b1;
+              stream_write  <= stream_room != '0;
               stream_offset <= '0;
               stream_data   <= descriptor_entry;
               stream_count  <= $bits(stream_count)'(header_count) + 1'b1;
@@ -534,7 +536,7 @@ module link_rx import tme_pkg::*; #(
                                              : {1'b0, frame_endpoint, payload_pointer[7:0]};
               end
             end else begin
-              stream_write     <= 1'b1;
+              stream_write     <= 32'(index) <= 32'(stream_room);
               stream_offset    <= $bits(stream_offset)'(index - 7'd1);
               stream_data      <= '0;
               stream_data.end_ <= index == frame_crc_index;
@@ -546,7 +548,7 @@ module link_rx import tme_pkg::*; #(
           end else begin
             // frame CRC
             if (!NETWORK) begin
-              stream_write  <= 1'b1;
+              stream_write  <= stream_room != '0;
               stream_offset <= '0;
               stream_data   <= descriptor_entry;
               stream_count  <= $bits(stream_count)'(frame_length - 7'd2);

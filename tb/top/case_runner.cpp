@@ -280,6 +280,7 @@ int CaseRunner::tick(uint64_t now_ps, int status) {
 
   if (reset_bits_ && now_ps >= reset_end_ps_) reset_bits_ = 0;
   control_ = reset_bits_;
+  if (now_ps < classifier_stall_end_ps_) control_ |= kControlClassifierStall;
 
   if (now_ps > timeout_ps_) {
     failures_.push_back("time-out at " + std::to_string(now_ps / kUs) + " us");
@@ -615,6 +616,8 @@ bool CaseRunner::run_line(const Line &line) {
   } else if (command == "reset") {
     if (w.size() < 3) return bad("reset needs a domain and a length in ns");
     apply_reset(w[1], uint64_t(arg(2)) * kNs);
+  } else if (command == "stall_classifier") {
+    classifier_stall_end_ps_ = now_ps_ + uint64_t(std::max(0L, arg(1))) * kNs;
   } else if (command == "expect") {
     if (w.size() < 4) return bad("expect needs a counter, an operator and a value");
     long seen = scoreboard_.counter(w[1]);

@@ -23,6 +23,7 @@ enum Control : int {
   kControlNetTxReset = 1 << 2,
   kControlHostTxReset = 1 << 3,
   kControlLinkReset = 1 << 4,
+  kControlClassifierStall = 1 << 5,   // the classifier takes no host header word
   kControlFinish = 1 << 8,
 };
 
@@ -140,6 +141,7 @@ class CaseRunner {
   int status_ = 0;
   uint64_t host_flushes_ = 0;
   long resets_before_wait_ = 0;
+  uint64_t classifier_stall_end_ps_ = 0;
 };
 
 }  // namespace tme

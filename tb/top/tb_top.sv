@@ -247,6 +247,27 @@ module tb_top;
   end
 `endif
 
+  // CLASSIFIER STALL
+  // The host header FIFO's ready and the classifier's valid are forced low
+  // together, so that neither side takes a word while the stall lasts. Both
+  // change in the middle of a cycle, so that no register sees one without the
+  // other.
+  logic classifier_forced = 1'b0;
+
+  always @(negedge dut.core_clk) begin
+    if (control[5] && !classifier_forced) begin
+      force dut.u_host_link.hdr_ready = 1'b0;
+      force dut.u_core.host_hdr_valid = 1'b0;
+      force dut.u_core.u_classifier.host_hdr_valid = 1'b0;
+      classifier_forced = 1'b1;
+    end else if (!control[5] && classifier_forced) begin
+      release dut.u_host_link.hdr_ready;
+      release dut.u_core.host_hdr_valid;
+      release dut.u_core.u_classifier.host_hdr_valid;
+      classifier_forced = 1'b0;
+    end
+  end
+
   // LANE SEARCH
   // Each link reports its DELAYF taps when the lane search leaves the centring
   // step, when it starts again and when the lanes are deskewed.
