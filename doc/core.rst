@@ -29,10 +29,15 @@ frame (descriptor and up to six header words) until it is dispatched.
 * REG_WR and REG_RD go to the register block.
 * Any other type is discarded.
 
-A frame for a disabled endpoint is dropped as soon as the landing unit has room
-for its EVENT (a queue of four). The classifier then reports the
-drop to the credit unit, which returns the frame's credits, and to the landing
-unit, which frees its receive-buffer blocks and sends EVENT 0x01. The control
+A frame for a disabled endpoint is dropped in the cycle it is dispatched, so
+neither the other link nor another endpoint ever waits behind it. The drop
+goes into a queue of 512 in one block RAM, which feeds the landing unit's
+event queue of four, one entry every other cycle while it has room. As each
+drop leaves the queue the classifier reports it to the credit unit, which
+returns the frame's credits, and to the landing unit, which frees its
+receive-buffer blocks and sends EVENT 0x01. The peers therefore hold the
+credits of a dropped frame until its EVENT is on its way, and that bounds the
+queue (Specification note, Queues against the credits). The control
 credit of a UBUF_ADD comes back when its last address has been taken, and that
 of a register frame when the register block has taken the request.
 
@@ -641,8 +646,19 @@ units are checked only in the full design.
      - 0
      - 183.9 MHz
      - 169.2 MHz
+   * - classifier, drop queue
+     - 461
+     - 1
+     - 197.4 MHz
+     - 166.9 MHz
 
-The classifier meets 167 MHz on both grades. The protocol engine met it on
+The classifier with its drop queue meets 167 MHz on grade 8 and misses it on
+grade 7 by 0.1 MHz. Its worst grade-7 path is the drop queue's block RAM
+output into the EVENT register (5.99 ns, of which 5.05 ns is the block RAM
+clock-to-out), and yosys uses no output register of DP16KD. The dispatch
+paths in front of it were shortened for the drop queue: the data multiplexers
+select on the side that has the turn, the queued frame types are decoded when
+the descriptor arrives, and the drop is registered before its block RAM write. The protocol engine met it on
 grade 8 until its reads were allowed past queued writes, and now misses on
 both grades, with the worst path from the registered conflict check through
 the read issue to ``read_replaced`` (6.2 ns on grade 8, six LUTs). On grade 7 the protocol engine's worst path runs from the operation store

@@ -646,8 +646,10 @@ few cycles is free. Every outcome below follows from the commit order.
        answered with ``refused`` and counted. Endpoint enables take effect
        between two operations of the endpoint.
    * - A frame to a disabled endpoint
-     - A header, post or cancel to a disabled endpoint is dropped, its credits
-       are returned, and an EVENT (code 0x01) is sent.
+     - A header, post or cancel to a disabled endpoint is dropped without
+       holding up any other frame. Its EVENT (code 0x01) is sent, in drop
+       order, once the engine has room for it, and its credits are returned
+       with that EVENT.
 
 Register map
 ------------
@@ -746,7 +748,7 @@ refuse writes.
      - endpoint in ``[3:0]``
    * - ``0x04``
      - event lost: an EVENT was due while four were already waiting. The
-       classifier holds a dropped frame until there is room, so this marks a
+       classifier queues dropped frames until there is room, so this marks a
        fault.
      - zero
 

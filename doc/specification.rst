@@ -406,9 +406,9 @@ of work's 96 raises its total to 194. The count of the RTL is:
    * - Host link (transmit buffer, header FIFO, credit table)
      - 6
      - 8 + 4 + 1
-   * - Classifier
+   * - Classifier (drop queue)
      - 2
-     - 0
+     - 1
    * - Protocol engine (operation store, slot table)
      - 10
      - 7
@@ -486,6 +486,12 @@ That is 1,184 entries. The next power of two is 2,048 (four block RAMs of
 2048 x 9), which leaves 864 entries spare. ``top_host_stream_stall`` holds the
 classifier while the host bridge sends all 144 frames and sees no NAK, where
 the 512 entries of commit 4eb29d5 dropped and replayed four times.
+
+A frame for a disabled endpoint keeps its credits until its EVENT leaves the
+classifier's drop queue. At most 16 network frames (one block each at least)
+and 8 host frames (queue credits) can therefore wait for each endpoint, 384 in
+all, and the drop queue holds 512 (one block RAM). ``top_disabled_flood`` fills
+it to 8 with EVENTs queued behind 256-byte LANDs.
 
 The queue credits of the host link turn around in about 110 cycles (POST,
 match, protocol engine, credit report, host bridge), against 8 credits x 16

@@ -61,6 +61,7 @@ module classifier
 
   // NETWORK PARSER
   logic           net_full;          // frame captured, waiting for dispatch
+  logic           net_queued;        // a type that goes to an endpoint queue
   logic [2:0]     net_index;
   rx_descriptor_t net_descriptor;
   logic [31:0]    net_word [1:5];
@@ -76,6 +77,7 @@ module classifier
       if (net_hdr_valid && net_hdr_ready) begin
         if (net_hdr_word.start) begin
           net_descriptor <= rx_descriptor_t'(net_hdr_word.word);
+          net_queued     <= frame_type_t'(net_hdr_word.word[31:28]) inside {FT_EAGER, FT_EAGER_CONT, FT_RTS};
           net_index      <= 3'd1;
           for (int i = 1; i <= 5; i++) net_word[i] <= '0;
         end else begin
@@ -90,6 +92,7 @@ module classifier
 
   // HOST PARSER
   logic           host_full;
+  logic           host_queued;
   logic [2:0]     host_index;
   frame_type_t    host_type;
   logic [31:0]    host_word [1:6];
@@ -127,6 +130,7 @@ module classifier
       if (host_hdr_valid && host_hdr_ready) begin
         if (host_hdr_word.start) begin
           host_type  <= frame_type_t'(host_hdr_word.word[31:28]);
+          host_queued <= frame_type_t'(host_hdr_word.word[31:28]) inside {FT_POST, FT_CANCEL};
           host_index <= 3'd1;
           ubuf_frame <= frame_type_t'(host_hdr_word.word[31:28]) == FT_UBUF_ADD;
           ubuf_odd   <= 1'b0;
@@ -169,7 +173,6 @@ module classifier
 
   // FIELDS
   logic [3:0]  net_endpoint, host_endpoint;
-  logic        net_queued_type, host_queued_type;
   op_kind_t    net_kind, host_kind;
   logic [3:0]  net_blocks;
 
@@ -177,25 +180,12 @@ module classifier
   assign host_endpoint = host_word[1][31:28];
 
   always_comb begin
-    net_queued_type = 1'b1;
     unique case (net_descriptor.frame_type)
-      FT_EAGER:      net_kind = OP_EAGER;
       FT_EAGER_CONT: net_kind = OP_CONT;
       FT_RTS:        net_kind = OP_RTS;
-      default: begin
-        net_kind        = OP_EAGER;
-        net_queued_type = 1'b0;
-      end
+      default:       net_kind = OP_EAGER;
     endcase
-    host_queued_type = 1'b1;
-    unique case (host_type)
-      FT_POST:   host_kind = OP_POST;
-      FT_CANCEL: host_kind = OP_CANCEL;
-      default: begin
-        host_kind        = OP_POST;
-        host_queued_type = 1'b0;
-      end
-    endcase
+    host_kind = (host_type == FT_CANCEL) ? OP_CANCEL : OP_POST;
   end
 
   assign net_blocks = (net_descriptor.bytes == 9'd0) ? 4'd1 : 4'((net_descriptor.bytes + 9'd63) >> 6);
@@ -253,8 +243,8 @@ module classifier
   logic [1:0] recent_push;           // pushes decided one and two cycles ago
 
   assign net_is_get       = net_descriptor.frame_type == FT_GET_RESP;
-  assign net_wants_queue  = net_full && net_queued_type;
-  assign host_wants_queue = host_full && host_queued_type;
+  assign net_wants_queue  = net_full && net_queued;
+  assign host_wants_queue = host_full && host_queued;
   assign host_is_reg      = host_type == FT_REG_WR || host_type == FT_REG_RD;
 
   // The endpoint word is never the last word of a queued frame, so the checks of the frame's
@@ -267,23 +257,24 @@ module classifier
   end
 
   // A side whose endpoint queue is full gives its turn away, so the other link never waits
-  // behind it.
-  logic net_moves, host_moves;
+  // behind it. A frame for a disabled endpoint never waits at all.
+  logic net_moves, host_moves, host_turn;
 
   assign net_moves  = net_wants_queue && (!net_enabled || (net_room && recent_push == '0));
   assign host_moves = host_wants_queue && (!host_enabled || (host_room && recent_push == '0));
+  assign host_turn  = host_moves && (host_first || !net_moves);
 
   always_comb begin
     net_push  = 1'b0;
     host_push = 1'b0;
     net_drop  = 1'b0;
     host_drop = 1'b0;
-    if (host_moves && (host_first || !net_moves)) begin
+    if (host_turn) begin
       host_push = host_enabled;
-      host_drop = !host_enabled && drop_event_ready;
+      host_drop = !host_enabled;
     end else if (net_moves) begin
       net_push = net_enabled;
-      net_drop = !net_enabled && drop_event_ready;
+      net_drop = !net_enabled;
     end
   end
 
@@ -306,22 +297,72 @@ module classifier
       op_write_valid  <= net_push || host_push;
       recent_push     <= {recent_push[0], net_push || host_push};
     end
-    queue_entry       <= host_push ? host_entry : net_entry;
-    op_write_endpoint <= host_push ? host_endpoint : net_endpoint;
-    op_write_entry    <= host_push ? host_op : net_op;
+    queue_entry       <= host_turn ? host_entry : net_entry;
+    op_write_endpoint <= host_turn ? host_endpoint : net_endpoint;
+    op_write_entry    <= host_turn ? host_op : net_op;
+  end
+
+  // DROPPED FRAMES
+  // A dropped frame waits in a block RAM queue for room in the landing unit's event queue,
+  // and its credits and blocks go back with its EVENT. The peers hold those credits until
+  // then, so at most 16 network frames (one block each at least) and 8 host frames (queue
+  // credits) wait for each endpoint, 384 in all. An EVENT leaves every other cycle, which
+  // leaves the landing unit's ready a cycle to count the one on its way.
+  localparam int DROP_DEPTH = 512;
+
+  typedef struct packed {
+    logic [3:0] endpoint;
+    op_kind_t   kind;
+    logic [3:0] blocks;
+    logic [3:0] block;
+  } drop_entry_t;
+
+  // The queue never reads the word it writes, because a read needs an entry
+  // written in an earlier cycle, so yosys adds no bypass.
+  (* no_rw_check *) drop_entry_t drop_memory [DROP_DEPTH];
+  drop_entry_t                  drop_new, drop_written, drop_read;
+  logic [$clog2(DROP_DEPTH):0]  drop_head, drop_tail;
+  logic                         drop_write, drop_issue, drop_issued;
+
+  assign drop_new   = '{endpoint: host_turn ? host_endpoint : net_endpoint,
+                        kind:     host_turn ? host_kind : net_kind,
+                        blocks:   host_turn ? 4'd0 : net_blocks,
+                        block:    net_descriptor.block[3:0]};
+  assign drop_issue = drop_head != drop_tail && drop_event_ready && !drop_issued;
+
+  // The drop is registered before the write, which keeps the dispatch decision away from
+  // the block RAM's inputs.
+  always_ff @(posedge clk) begin
+    drop_written <= drop_new;
+    if (drop_write) drop_memory[drop_tail[$clog2(DROP_DEPTH)-1:0]] <= drop_written;
+    if (drop_issue) drop_read <= drop_memory[drop_head[$clog2(DROP_DEPTH)-1:0]];
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      drop_write       <= 1'b0;
+      drop_head        <= '0;
+      drop_tail        <= '0;
+      drop_issued      <= 1'b0;
       drop_event_valid <= 1'b0;
     end else begin
-      drop_event_valid    <= net_drop || host_drop;
-      drop_event_endpoint <= host_drop ? host_endpoint : net_endpoint;
-      drop_event_kind     <= host_drop ? host_kind : net_kind;
-      drop_event_blocks   <= host_drop ? 4'd0 : net_blocks;
-      drop_event_block    <= net_descriptor.block[3:0];
+      drop_write <= net_drop || host_drop;
+      if (drop_write) drop_tail <= drop_tail + 1'b1;
+      if (drop_issue) drop_head <= drop_head + 1'b1;
+      drop_issued      <= drop_issue;
+      drop_event_valid <= drop_issued;
     end
+    drop_event_endpoint <= drop_read.endpoint;
+    drop_event_kind     <= drop_read.kind;
+    drop_event_blocks   <= drop_read.blocks;
+    drop_event_block    <= drop_read.block;
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (!rst && drop_write && drop_tail - drop_head == ($clog2(DROP_DEPTH) + 1)'(DROP_DEPTH))
+      $error("classifier: dropped frame for endpoint %0d with its queue full", drop_written.endpoint);
+`endif
 
   assign get_valid         = net_full && net_is_get;
   assign get_tag           = net_word[2][15:0];
@@ -339,8 +380,8 @@ module classifier
   logic unused_reserved;
   assign unused_reserved = ^{net_hdr_word.reserved, host_hdr_word.reserved};
 
-  assign net_done  = net_full && (net_push || net_drop || (get_valid && get_ready) || (!net_queued_type && !net_is_get));
+  assign net_done  = net_full && (net_push || net_drop || (get_valid && get_ready) || (!net_queued && !net_is_get));
   assign host_done = host_full && (host_push || host_drop || (reg_request_valid && reg_request_ready) ||
-                                   (!host_queued_type && !host_is_reg));
+                                   (!host_queued && !host_is_reg));
 
 endmodule

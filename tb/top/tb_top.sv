@@ -268,6 +268,28 @@ module tb_top;
     end
   end
 
+  // CLASSIFIER DROPS
+  // A frame for a disabled endpoint must leave the classifier within two
+  // cycles whatever the room for its EVENT, so that no frame behind it waits.
+  // The peak of the classifier's drop queue is printed when it was used.
+  int net_disabled_cycles = 0, host_disabled_cycles = 0, drop_queue_peak = 0;
+
+  always @(negedge dut.core_clk) begin
+    net_disabled_cycles = (dut.u_core.u_classifier.net_wants_queue && !dut.u_core.u_classifier.net_enabled)
+                          ? net_disabled_cycles + 1 : 0;
+    host_disabled_cycles = (dut.u_core.u_classifier.host_wants_queue && !dut.u_core.u_classifier.host_enabled)
+                           ? host_disabled_cycles + 1 : 0;
+    if (net_disabled_cycles == 3)
+      tb_assert_fail("network frame for a disabled endpoint held in the classifier for 3 cycles");
+    if (host_disabled_cycles == 3)
+      tb_assert_fail("host frame for a disabled endpoint held in the classifier for 3 cycles");
+    if (int'(dut.u_core.u_classifier.drop_tail - dut.u_core.u_classifier.drop_head) > drop_queue_peak)
+      drop_queue_peak = int'(dut.u_core.u_classifier.drop_tail - dut.u_core.u_classifier.drop_head);
+  end
+
+  final
+    if (drop_queue_peak > 0) $display("  classifier drop queue peak %0d entries", drop_queue_peak);
+
   // LANE SEARCH
   // Each link reports its DELAYF taps when the lane search leaves the centring
   // step, when it starts again and when the lanes are deskewed.
