@@ -138,8 +138,8 @@ gearboxes take a registered copy of their own domain's reset.
      - Asserted by
      - Synchronizer
    * - ``core_rst``
-     - ``system_rst``, or a core reset request (CONTROL bit 2) stretched to
-       16 cycles
+     - ``system_rst``, or a core reset request (CONTROL bit 2, or either
+       link's reset) stretched to 16 cycles
      - ``u_clock_reset.core_sync``, which sets the request register
        ``core_request_rst``, then the DCCA ``core_reset_buffer``
    * - ``net_tx_rst``, ``host_tx_rst``
@@ -165,7 +165,10 @@ core is in reset each link holds its own transmitter in training and keeps its
 core-side ports closed, and the hold is echoed back to the core and lasts 32
 transmit cycles past the end of the core reset. While a transmitter restarts
 alone, its link pauses the core-side ports for the same 32 cycles without
-dropping anything. What each reset does to the
+dropping anything. A link reset requests a core reset for as long as it lasts,
+from the output of the link's ``u_core_reset``, so that the core's credit
+counts restart with those of the flushed peers when a link is reset alone.
+With the system reset the request changes nothing. What each reset does to the
 engine's state is in the Specification note (Resets).
 
 Clock domain crossings

@@ -371,8 +371,9 @@ Resets
    * - Reset
      - Link behaviour
    * - link reset (``rst_async``, part of the system reset)
-     - Clears everything in the link, the crossings included. The core reset
-       comes with it, so the link trains with the flush flag.
+     - Clears everything in the link, the crossings included, and the link
+       trains with the flush flag. The link raises ``core_reset_request``
+       for as long as its reset lasts, so the core is reset with it.
    * - core reset (``core_rst``)
      - The core side closes and drains the header and credit FIFOs. The
        transmitter holds its link in training while the core is in reset and
@@ -393,6 +394,19 @@ early-header record, restarts every endpoint region's allocation and moves
 ``payload_done`` to the receive index. The transmitter restarts its sequence
 numbers at 0 and hands the words of every unacknowledged frame back to the
 core.
+
+A flush makes the peer drop its open eager slots and gets and start every
+credit pool again at its size. After a link reset alone the core would still
+hold its old credit counts, landing state and slot table, and the two sides
+would disagree until the next core reset. The link therefore asks for a core
+reset for as long as its own reset is asserted (``core_reset_request``, on
+the core clock from ``u_core_reset``), and the core reset holds both links in
+training with the flush flag.
+Both links and the core then start together, and host software recovers as
+after a core reset of its own (Specification note, Core reset alone). The design
+asserts the link resets only with the system reset, so this is a guard, and
+``top_link_reset_alone`` forces each link's reset alone in mid-traffic to show
+it.
 
 Review cases
 ------------
@@ -722,8 +736,6 @@ Open points
   would take about 16% of the host link. With all endpoints in use, the 33
   host pools share four credit words every 256 cycles, so each pool is
   reported about every 2,000 cycles.
-* A link reset alone (``rst_async`` without the core reset) flushes the peers
-  while the core keeps its credit counts. The design never asserts it alone.
 * ``link_lanes_rx`` does not compile in Icarus 13, which rejects packed arrays
   indexed by loop variables, so the four-state run cannot include the links
   yet.

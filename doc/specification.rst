@@ -567,11 +567,12 @@ reset.
      - training and transmit framing of that link, as a retrain
      - sequence numbers, replay buffer, credit reports, the crossings, the
        link's receiver, the core
-   * - Both links (``link_rst``)
+   * - One or both links (``link_rst``)
      - only with the pin or lock reset in this design
-     - receivers, transmitters and core-side FIFO ends of both links. The
-       links train with the flush flag.
-     - the core
+     - receivers, transmitters and core-side FIFO ends of the link, and the
+       core through a core reset request. The links train with the flush
+       flag.
+     - SRAM contents
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -602,15 +603,16 @@ and the transmit framing restart, while the sequence numbers, the replay
 buffer, the credit reports and every crossing are kept, and the core side of
 the link pauses without dropping anything. Traffic resumes by replay.
 
-A reset of the link domains of both links (``link_rst``) also resets the
-receivers and the core-side FIFO ends, and the links train with the flush
-flag, but the core is not reset with them. The receivers restart their
-receive-buffer allocation at the start of each region and their
-``payload_done`` count, while the landing unit keeps its region heads and
-pending landing commands, so the core and the links no longer agree. Traffic
-after such a reset is not guaranteed until the core is reset as well.
-``top_domain_resets`` follows every link-domain reset with a core reset, so it
-checks the port rules of all three and the traffic only after the core reset.
+A reset of the link domains of one or both links (``link_rst``) also resets
+the receivers and the core-side FIFO ends, and the links train with the flush
+flag. The flushed peers restart every credit pool full and drop their open
+slots and gets, so a link that is reset while the core runs requests a core
+reset as well (Link note, Resets). The core's credit counts, landing state and
+slot table then restart with the peers', and traffic resumes once host
+software has enabled the endpoints again. ``top_link_reset_alone`` resets each
+link alone in mid-traffic and checks the traffic after it and every credit
+pool at the end. ``top_domain_resets`` resets both links together and checks
+the port rules.
 
 What the models found and decided
 ---------------------------------

@@ -19,7 +19,8 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
   output logic link_up, input logic retrain_request,
   output logic [15:0] crc_errors, output logic [15:0] retrains,
   output logic [15:0] frames_acknowledged,
-  output logic retrain_done
+  output logic retrain_done,
+  output logic core_reset_request      // the link was reset without the core
 );
 
   localparam int ADDRESS_BITS  = $clog2(TX_BUFFER_WORDS);
@@ -37,6 +38,13 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
 
   cdc_reset u_core_reset (.clk(core_clk), .rst_async(rst_async), .rst(core_link_rst));
   cdc_reset u_tx_reset (.clk(tx_sclk), .rst_async(rst_async), .rst(tx_link_reset));
+
+  // A reset of the link alone trains with the flush flag, after which the peer
+  // restarts every credit pool full and has dropped its open slots and gets.
+  // The core is reset with it, so that its credit counts and open state start
+  // again too. The request lasts as long as the link reset, which keeps it to
+  // one core reset, and during the system reset it changes nothing.
+  assign core_reset_request = core_link_rst;
 
   // A reset of the transmit domain alone is a retrain. It restarts training
   // and the transmit framing, and keeps the crossings, the sequence numbers,

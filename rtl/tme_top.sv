@@ -39,12 +39,12 @@ module tme_top
   logic net_tx_eclk, net_tx_sclk, net_tx_rst;
   logic host_tx_eclk, host_tx_sclk, host_tx_rst;
   logic link_rst_async;
-  logic core_reset_request;
+  logic core_reset_request, net_core_reset_request, host_core_reset_request;
 
   clock_reset u_clock_reset (
     .ref_clk            (ref_clk),
     .rst_n              (rst_n),
-    .core_reset_request (core_reset_request),
+    .core_reset_request (core_reset_request || net_core_reset_request || host_core_reset_request),
     .core_clk           (core_clk),
     .core_rst           (core_rst),
     .net_tx_eclk        (net_tx_eclk),
@@ -113,7 +113,8 @@ module tme_top
     .crc_errors          (net_crc_errors),
     .retrains            (net_retrains),
     .frames_acknowledged (net_frames_acknowledged),
-    .retrain_done        (net_retrain_done)
+    .retrain_done        (net_retrain_done),
+    .core_reset_request  (net_core_reset_request)
   );
 
   // HOST LINK
@@ -170,7 +171,8 @@ module tme_top
     .crc_errors          (host_crc_errors),
     .retrains            (host_retrains),
     .frames_acknowledged (),
-    .retrain_done        ()
+    .retrain_done        (),
+    .core_reset_request  (host_core_reset_request)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 

@@ -376,11 +376,15 @@ void CaseRunner::apply_reset(const std::string &which, uint64_t duration_ps) {
   if (which == "net_tx") bits = kControlNetTxReset;
   if (which == "host_tx") bits = kControlHostTxReset;
   if (which == "links") bits = kControlLinkReset;
+  if (which == "net_link") bits = kControlNetLinkReset;
+  if (which == "host_link") bits = kControlHostLinkReset;
   reset_bits_ |= bits;
   reset_end_ps_ = now_ps_ + duration_ps;
   control_ = reset_bits_;
   if (bits & (kControlResetPin | kControlCoreReset)) forget_core_state();
-  if (bits & (kControlNetTxReset | kControlHostTxReset | kControlLinkReset)) scoreboard_.suspend_checks();
+  if (bits & (kControlNetTxReset | kControlHostTxReset | kControlLinkReset | kControlNetLinkReset |
+              kControlHostLinkReset))
+    scoreboard_.suspend_checks();
   scoreboard_.count("resets." + which);
 }
 
@@ -400,6 +404,12 @@ void CaseRunner::core_reset_seen(uint64_t now_ps) {
   now_ps_ = now_ps;
   scoreboard_.now_ps = now_ps;
   if (!up_once_ || (reset_bits_ & (kControlResetPin | kControlCoreReset))) return;
+  // A link reset alone resets the core with it.
+  if (reset_bits_ & (kControlLinkReset | kControlNetLinkReset | kControlHostLinkReset)) {
+    forget_core_state();
+    scoreboard_.count("resets.by_link");
+    return;
+  }
   if (!core_reset_requested_) {
     scoreboard_.error("core reset that no CONTROL write asked for");
     return;

@@ -24,6 +24,8 @@ enum Control : int {
   kControlHostTxReset = 1 << 3,
   kControlLinkReset = 1 << 4,
   kControlClassifierStall = 1 << 5,   // the classifier takes no host header word
+  kControlNetLinkReset = 1 << 6,      // the network link's own domains only
+  kControlHostLinkReset = 1 << 7,
   kControlFinish = 1 << 8,
 };
 

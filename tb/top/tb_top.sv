@@ -194,6 +194,23 @@ module tb_top;
     end
   end
 
+  // One link's domains alone, forced on that instance only.
+`define FORCED_RESET(target, bit_index, forced) \
+    if (control[bit_index] && !forced) begin \
+      force target = 1'b1; \
+      forced = 1'b1; \
+    end else if (!control[bit_index] && forced) begin \
+      release target; \
+      forced = 1'b0; \
+    end
+
+  logic net_link_forced = 1'b0, host_link_forced = 1'b0;
+
+  always @(posedge dut.core_clk) begin
+    `FORCED_RESET(dut.u_net_link.rst_async, 6, net_link_forced)
+    `FORCED_RESET(dut.u_host_link.rst_async, 7, host_link_forced)
+  end
+
   always @(posedge dut.net_tx_sclk) begin
     if (control[2] && !net_tx_forced) begin
       force dut.net_tx_rst = 1'b1;
@@ -226,8 +243,8 @@ module tb_top;
   int net_tx_reset_cycles = 0, host_tx_reset_cycles = 0;
 
   always @(negedge dut.core_clk) begin
-    net_tx_reset_cycles = (net_tx_forced || links_forced) ? net_tx_reset_cycles + 1 : 0;
-    host_tx_reset_cycles = (host_tx_forced || links_forced) ? host_tx_reset_cycles + 1 : 0;
+    net_tx_reset_cycles = (net_tx_forced || links_forced || net_link_forced) ? net_tx_reset_cycles + 1 : 0;
+    host_tx_reset_cycles = (host_tx_forced || links_forced || host_link_forced) ? host_tx_reset_cycles + 1 : 0;
 
     if (dut.u_core.rst && dut.net_hdr_valid && dut.net_hdr_ready)
       tb_assert_fail("network header taken during core reset");
