@@ -447,9 +447,9 @@ The top-level testbench was built and run on every short top case with::
 
     make top-test
 
-25 cases pass, among them top_link_length_error, top_link_lost_nak,
-top_mixed_drift_skew, top_domain_resets, top_r1_early_header and
-top_r7_core_reset. Seven cases fail because the protocol engine does not issue
+28 cases pass, among them top_link_length_error, top_link_lost_nak,
+top_mixed_drift_skew, top_domain_resets, top_link_reset_alone,
+top_host_stream_stall, top_r1_early_header and top_r7_core_reset. Seven cases fail because the protocol engine does not issue
 GET_REQ yet: the listed misses top_retrain_get, top_truncation_rendezvous,
 top_r10_rendezvous_repost and top_rendezvous_drift, and top_model_epoch,
 top_model_late_response and top_model_request_once. The get re-request after a
@@ -490,6 +490,14 @@ The loop test of the ECP5 models (``make ecp5-models``) drives a 127-tap
 DELAYF with a 1 ns toggle and checks every output edge. The old model fails it
 in Verilator (21 errors) and passes in Icarus, which applies intra-assignment
 delays as transport delays.
+
+A failed search now sweeps again instead of falling back to tap 0, because
+tap 0 lies outside the measured eye of many lanes (on the edge itself for a
+lane without skew). A lane that fails at its centre every time therefore keeps
+its link in training. With the old model and the new search,
+top_mixed_drift_skew failed its deskew at the centred taps eight times in a
+row, sweeping again about every 77 us, and the links never came up. No case
+makes the search fail with the queued model.
 
 Timing
 ------

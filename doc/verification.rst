@@ -201,8 +201,11 @@ written as in C (``0x`` hexadecimal, a leading ``0`` octal) and may use ``+``,
      - idle words, held transmission, forced retrain
    * - ``lose_responses on|off``
      - the network chip loses its queued get responses on a retrain
-   * - ``reset pin|core|net_tx|host_tx|links ns``
-     - forced reset of one domain
+   * - ``reset pin|core|net_tx|host_tx|links|net_link|host_link ns``
+     - forced reset of one domain (``links`` both links, ``net_link`` and
+       ``host_link`` one)
+   * - ``stall_classifier ns``
+     - the classifier takes no host header word for that long
    * - ``load_matched``, ``load_unexpected``
      - load runs, see below
    * - ``expect counter op value``, ``print``, ``plant``
@@ -296,6 +299,17 @@ Cases
    * - ``top_disabled_endpoint``
      - posts and cancels to a disabled endpoint each give an EVENT and return
        their credits
+   * - ``top_disabled_flood``
+     - posts and cancels flood a disabled endpoint while the others receive
+       256-byte messages, so that its EVENTs queue behind long LANDs; no frame
+       for a disabled endpoint stays three cycles in the classifier
+   * - ``top_host_stream_stall``
+     - the classifier takes no host frame for 30 us while the host bridge
+       sends every frame its credits allow; none is dropped or replayed
+   * - ``top_link_reset_alone``
+     - each link's domains reset alone in mid-traffic; the core is reset with
+       it, traffic flows after it and every credit pool ends where the model
+       says
    * - ``top_latency``
      - latency of single messages matching posted position 64, no other
        traffic
@@ -345,6 +359,9 @@ parse, or names a case that does not exist, stops the run.
 Logs are in ``build/top/logs``. ``TB_TRACE=1`` prints link events and each case
 line, ``TB_WORDS=1`` every non-idle word at both peers, and ``+sram_trace``
 every SRAM access.
+Every log also has a ``LANES`` line with the DELAYF taps of each lane whenever
+a lane search centres, starts again or deskews, and the peak of the
+classifier's drop queue when a frame was dropped.
 
 Rates and latency
 -----------------
