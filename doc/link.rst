@@ -552,6 +552,14 @@ the same commands run on the code before the area changes below.
      - 919
      - 203.2 MHz
      - 170.5 MHz
+   * - ``link_rx``, header FIFO room checks (commit 4d92222)
+     - 723
+     - 97
+     - 0
+     - 526
+     - 917
+     - 193.4 MHz
+     - 181.3 MHz
    * - ``link_tx``, before
      - 1,178
      - 114
@@ -606,8 +614,12 @@ the table:
   ``line_complement``, and the magic byte as ``info_magic``. Without them the
   path from ``info_word`` into ``peer_locked`` took 6.45 ns (154.9 MHz).
 
-The worst grade-7 path is now the room check of a header word into
-``overflow`` (5.86 ns). Each figure comes from one placement.
+The worst grade-7 path was then the room check of a header word into
+``overflow`` (5.86 ns). Commit 33fef38 gates every header FIFO write with the
+same check, and at commit 4d92222 the worst grade-7 path runs from ``index``
+through the header position compare into ``check_frame`` (5.51 ns). Each
+figure comes from one placement, and the two rows differ by about the spread
+that logically equal code shows.
 
 ``link`` uses 16 block RAMs against 15 before, the extra one being the
 peer credit FIFO. The worst grade-7 path of ``link_tx`` runs from ``acked``

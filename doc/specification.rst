@@ -423,13 +423,17 @@ of work's 96 raises its total to 194. The count of the RTL is:
      - 0 (no trace)
    * - Total of 208
      - 190
-     - 181, 27 spare
+     - 189, 19 spare
 
-The run record "First whole-design build on grade 8" confirms the count: 181
-DP16KD with the hierarchy kept, and 179 in the flat netlist, where the network
-transmit buffer is removed because nothing writes it yet. The spare block RAMs
-pay for the next-but-one pointer on grade 7 (one a unit, 8 in all) and for the
-event trace.
+The run record "First whole-design build on grade 8" confirmed 181 DP16KD
+with the hierarchy kept, and 179 in the flat netlist, where the network
+transmit buffer was removed because nothing wrote it yet. Since then the queue
+store (3), the protocol engine's rework and the peer credit FIFO have changed
+the count, and the other rows were not recounted. ``make pack`` on the flat
+netlist of commit 4d92222 places 189 DP16KD, after four more for the host
+header FIFO and the classifier's drop queue. The spare block RAMs pay for the
+next-but-one pointer on grade 7 (one a unit, 8 in all) and for the event
+trace.
 
 Logic and timing
 ~~~~~~~~~~~~~~~~

@@ -20,7 +20,7 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
   output logic [15:0] crc_errors, output logic [15:0] retrains,
   output logic [15:0] frames_acknowledged,
   output logic retrain_done,
-  output logic core_reset_request      // the link was reset without the core
+  output logic core_reset_request      // reset the core with the link
 );
 
   localparam int ADDRESS_BITS  = $clog2(TX_BUFFER_WORDS);
