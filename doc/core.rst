@@ -646,7 +646,7 @@ units are checked only in the full design.
      - 0
      - 183.9 MHz
      - 169.2 MHz
-   * - classifier, drop queue
+   * - classifier, drop queue (commit e28290a)
      - 461
      - 1
      - 197.4 MHz
@@ -658,9 +658,10 @@ output into the EVENT register (5.99 ns, of which 5.05 ns is the block RAM
 clock-to-out), and yosys uses no output register of DP16KD. The dispatch
 paths in front of it were shortened for the drop queue: the data multiplexers
 select on the side that has the turn, the queued frame types are decoded when
-the descriptor arrives, and the drop is registered before its block RAM write. The protocol engine met it on
-grade 8 until its reads were allowed past queued writes, and now misses on
-both grades, with the worst path from the registered conflict check through
+the descriptor arrives, and the drop is registered before its block RAM write.
+
+The protocol engine met 167 MHz on grade 8 until its reads were allowed past
+queued writes, and now misses on both grades, with the worst path from the registered conflict check through
 the read issue to ``read_replaced`` (6.2 ns on grade 8, six LUTs). On grade 7 the protocol engine's worst path runs from the operation store
 block RAM into its output register (6.5 ns, of which 5.1 ns is the block RAM
 clock-to-out), and on grade 8 from the registered grant into the count of
