@@ -277,7 +277,7 @@ been measured yet.
      - not yet measured
    * - ``rx_sclk``
      - each link: ``core_clk``
-     - header stream, 64 x 36 (network) or 512 x 36 (host)
+     - header stream, 64 x 36 (network) or 2,048 x 36 (host)
      - ``link_commit_fifo`` ``u_stream``, Gray pointers
      - 8 ns pointers, 16 ns data
      - not yet measured

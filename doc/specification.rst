@@ -127,9 +127,9 @@ banks in the Pin and bank plan. In short:
      - 2 (0 today)
    * - header stream FIFOs
      - ``u_stream`` in each link
-     - 64 x 36 network, 512 x 36 host
-     - PDPW16KD
-     - 2
+     - 64 x 36 network, 2,048 x 36 host
+     - PDPW16KD network, four DP16KD of 2048 x 9 host
+     - 5
    * - credit tables of the transmitters
      - ``u_tx.credit_table`` in each link
      - 64 x 32
@@ -150,6 +150,11 @@ banks in the Pin and bank plan. In short:
      - 16 endpoints x 64 x 64
      - DP16KD
      - 4
+   * - classifier drop queue
+     - ``u_classifier.drop_memory``
+     - 512 x 15
+     - DP16KD
+     - 1
    * - endpoint queues, result FIFOs, small FIFOs, credit counts
      - match endpoints, protocol engine, links, credit pools
      - 64 entries or fewer
