@@ -366,6 +366,12 @@ A post takes both a queue credit and a posted-entry credit, and a cancel takes
 only a queue credit, so a full posted list never blocks a cancel and a post
 never reaches a match unit that has no free posted entry.
 
+The engine holds every frame that the host credits allow (128 POST or CANCEL
+and 16 control frames) in its host header FIFO, so a credited host frame is
+never dropped or negatively acknowledged for lack of room, even while the
+engine takes none of them. A NAK on the host link therefore always means a
+damaged frame or a sequence gap.
+
 Message pools and the split
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -647,8 +653,10 @@ few cycles is free. Every outcome below follows from the commit order.
        answered with ``refused`` and counted. Endpoint enables take effect
        between two operations of the endpoint.
    * - A frame to a disabled endpoint
-     - A header, post or cancel to a disabled endpoint is dropped, its credits
-       are returned, and an EVENT (code 0x01) is sent.
+     - A header, post or cancel to a disabled endpoint is dropped without
+       holding up any other frame. Its EVENT (code 0x01) is sent, in drop
+       order, once the engine has room for it, and its credits are returned
+       with that EVENT.
 
 Register map
 ------------
@@ -748,7 +756,7 @@ refuse writes.
      - endpoint in ``[3:0]``
    * - ``0x04``
      - event lost: an EVENT was due while four were already waiting. The
-       classifier holds a dropped frame until there is room, so this marks a
+       classifier queues dropped frames until there is room, so this marks a
        fault.
      - zero
 

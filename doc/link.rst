@@ -62,10 +62,14 @@ lane to show it, and the early lanes are delayed by up to three words. The
 delay of a lane is an optional one-word stage followed by an optional two-word
 stage, selected by the two bits of its skew.
 
-A failure in any of these steps reloads every DELAYF to tap 0 but does not
-sweep again. The tap count stays at 127, so the next pass measures tap 0 only,
-keeps the eye figures of the first sweep and leaves every lane at tap 0 for the
-alignment and the deskew. Only a restart from ``link_rx`` sweeps again.
+The 128 taps span about 3.2 ns, more than one bit of 2 ns, so a lane whose
+edge falls early in the sweep sees two eyes and is centred in the wider one,
+which is then the later bit. In top_mixed_drift_skew the two lanes with 500 ps
+of skew settle at tap 95 (2,375 ps) and the others at tap 39. Word alignment
+and the deskew take up the extra bit.
+
+A failure in any of these steps reloads every DELAYF to tap 0, drops the eye
+figures and sweeps again, as a restart from ``link_rx`` does.
 
 ``link_rx`` reports the receiver locked after two consecutive good blocks
 (mark, ``TRAIN_INFO`` and its complement in place). Once locked, two missing
@@ -272,7 +276,7 @@ Timers and sizes
      - 32 transmit cycles
      - ``HOLD_STRETCH``
    * - header FIFO
-     - 64 entries network, 512 host
+     - 64 entries network, 2,048 host
      - ``STREAM_DEPTH``
    * - peer credit FIFO
      - 32 entries, network link only
@@ -287,9 +291,17 @@ Timers and sizes
      - 24 KB
      - ``link_rxbuf``
 
-The host header FIFO holds the 16 control frames that the control pool allows
-(a UBUF_ADD with eight addresses is 18 entries), so a burst of UBUF_ADD is
-never dropped while the classifier hands the addresses on.
+The host header FIFO holds every frame that the host credits allow (see the
+Specification note, Queues against the credits), so a credited host frame waits
+there however long the classifier stalls.
+
+A word is written to a header FIFO only when its entry is free. A frame that
+finds too little room is dropped with NAK and replayed, and the entries the
+core has not read yet stay intact. Before this rule a dropped frame wrote its
+words over them, which a stall of the host stream at 512 entries showed as
+corrupted posts. The network FIFO (64 entries) can still fill while the
+classifier waits for the protocol engine to take a get response, and then
+drops and replays network frames.
 
 Each of the two 32-bit word columns of the receive buffer is built from a
 2,048-word part in 2048 x 9 block RAMs and a 1,024-word part in 1024 x 18 block
@@ -359,8 +371,9 @@ Resets
    * - Reset
      - Link behaviour
    * - link reset (``rst_async``, part of the system reset)
-     - Clears everything in the link, the crossings included. The core reset
-       comes with it, so the link trains with the flush flag.
+     - Clears everything in the link, the crossings included, and the link
+       trains with the flush flag. The link raises ``core_reset_request``
+       for as long as its reset lasts, so the core is reset with it.
    * - core reset (``core_rst``)
      - The core side closes and drains the header and credit FIFOs. The
        transmitter holds its link in training while the core is in reset and
@@ -381,6 +394,19 @@ early-header record, restarts every endpoint region's allocation and moves
 ``payload_done`` to the receive index. The transmitter restarts its sequence
 numbers at 0 and hands the words of every unacknowledged frame back to the
 core.
+
+A flush makes the peer drop its open eager slots and gets and start every
+credit pool again at its size. After a link reset alone the core would still
+hold its old credit counts, landing state and slot table, and the two sides
+would disagree until the next core reset. The link therefore asks for a core
+reset for as long as its own reset is asserted (``core_reset_request``, on
+the core clock from ``u_core_reset``), and the core reset holds both links in
+training with the flush flag.
+Both links and the core then start together, and host software recovers as
+after a core reset of its own (Specification note, Core reset alone). The design
+asserts the link resets only with the system reset, so this is a guard, and
+``top_link_reset_alone`` forces each link's reset alone in mid-traffic to show
+it.
 
 Review cases
 ------------
@@ -421,9 +447,9 @@ The top-level testbench was built and run on every short top case with::
 
     make top-test
 
-25 cases pass, among them top_link_length_error, top_link_lost_nak,
-top_mixed_drift_skew, top_domain_resets, top_r1_early_header and
-top_r7_core_reset. Seven cases fail because the protocol engine does not issue
+28 cases pass, among them top_link_length_error, top_link_lost_nak,
+top_mixed_drift_skew, top_domain_resets, top_link_reset_alone,
+top_host_stream_stall, top_r1_early_header and top_r7_core_reset. Seven cases fail because the protocol engine does not issue
 GET_REQ yet: the listed misses top_retrain_get, top_truncation_rendezvous,
 top_r10_rendezvous_repost and top_rendezvous_drift, and top_model_epoch,
 top_model_late_response and top_model_request_once. The get re-request after a
@@ -433,6 +459,45 @@ as separate cases before the area changes and were not run after them. There
 is no unit testbench of the link, so the races of the credit flags (a report
 of a pool in the cycle after it leaves the queue) and the drain of
 ``cdc_fifo`` are covered only as far as the top cases reach them.
+
+Lane search
+~~~~~~~~~~~
+
+The testbench prints each link's DELAYF taps when the lane search leaves the
+centring step, when it starts again and when the lanes are deskewed (``LANES``
+lines in the case log). At commit 4eb29d5 top_mixed_drift_skew gave::
+
+    LANES net 79084092 ps: centred, taps 39 39 39 95 39 39 39 39
+    LANES net 81691831 ps: search starts again after S_DESKEW, taps 39 39 39 95 39 39 39 39
+    LANES net 82371763 ps: centred, taps 0 0 0 0 0 0 0 0
+    LANES net 82971703 ps: deskewed, taps 0 0 0 0 0 0 0 0
+
+and the same on the host link with lane 6 at tap 95. The deskew failed on the
+lane centred beyond one bit. The DELAYF model delayed its output with an
+intra-assignment delay, which Verilator applies late when the input changes
+again before the first change has come out. Above tap 80 (2 ns) the single-bit
+runs of ``TRAIN_MARK`` and of every frame were therefore mangled, while
+``TRAIN_A``, which changes every second bit, passed and showed a clean eye up
+to tap 127. The model now keeps every edge in a queue with its due time, and
+the same case gives::
+
+    LANES net 79084092 ps: centred, taps 39 39 39 95 39 39 39 39
+    LANES net 79772023 ps: deskewed, taps 39 39 39 95 39 39 39 39
+    LANES host 79099909 ps: centred, taps 39 39 39 39 39 39 95 39
+    LANES host 79787978 ps: deskewed, taps 39 39 39 39 39 39 95 39
+
+The loop test of the ECP5 models (``make ecp5-models``) drives a 127-tap
+DELAYF with a 1 ns toggle and checks every output edge. The old model fails it
+in Verilator (21 errors) and passes in Icarus, which applies intra-assignment
+delays as transport delays.
+
+A failed search now sweeps again instead of falling back to tap 0, because
+tap 0 lies outside the measured eye of many lanes (on the edge itself for a
+lane without skew). A lane that fails at its centre every time therefore keeps
+its link in training. With the old model and the new search,
+top_mixed_drift_skew failed its deskew at the centred taps eight times in a
+row, sweeping again about every 77 us, and the links never came up. No case
+makes the search fail with the queued model.
 
 Timing
 ------
@@ -479,6 +544,22 @@ the same commands run on the code before the area changes below.
      - 1,034
      - 173.9 MHz
      - 150.1 MHz
+   * - ``link_rx``, checks a cycle ahead (commit b4b8511)
+     - 725
+     - 97
+     - 0
+     - 526
+     - 919
+     - 203.2 MHz
+     - 170.5 MHz
+   * - ``link_rx``, header FIFO room checks (commit 4d92222)
+     - 723
+     - 97
+     - 0
+     - 526
+     - 917
+     - 193.4 MHz
+     - 181.3 MHz
    * - ``link_tx``, before
      - 1,178
      - 114
@@ -515,10 +596,30 @@ the same commands run on the code before the area changes below.
 The input register of ``link_rx`` (lane word and its compares with the idle,
 training-mark and training-A words made a cycle ahead) was added for the
 routed design, where the network receive clock missed on two seeds of four
-through the idle compare. Out of context its worst grade-7 path now runs from
+through the idle compare. Out of context its worst grade-7 path then ran from
 ``missed_blocks`` through the training state into the synchronous reset of
-``allocation`` (6.66 ns), and the grade-7 figure fell below 167 MHz on this
-one placement.
+``allocation`` (6.66 ns), and the grade-7 figure fell below 167 MHz.
+
+Commit b4b8511 moves three more decisions a cycle ahead, with the figures in
+the table:
+
+* A flush sets ``allocation_clear``, and the region pointers are cleared in
+  the next cycle. The receiver is then in ``R_RESYNC``, where no frame can
+  commit, so the cycle costs nothing.
+* The framing-word check (type, reserved bits, length against the header
+  size) is made on the lane word and registered as ``line_framing``. Without
+  it the next grade-7 path ran from the line word through the length compare
+  into ``idle_count`` (6.55 ns, 152.6 MHz).
+* The compare of ``TRAIN_INFO`` with its complement is registered as
+  ``line_complement``, and the magic byte as ``info_magic``. Without them the
+  path from ``info_word`` into ``peer_locked`` took 6.45 ns (154.9 MHz).
+
+The worst grade-7 path was then the room check of a header word into
+``overflow`` (5.86 ns). Commit 33fef38 gates every header FIFO write with the
+same check, and at commit 4d92222 the worst grade-7 path runs from ``index``
+through the header position compare into ``check_frame`` (5.51 ns). Each
+figure comes from one placement, and the two rows differ by about the spread
+that logically equal code shows.
 
 ``link`` uses 16 block RAMs against 15 before, the extra one being the
 peer credit FIFO. The worst grade-7 path of ``link_tx`` runs from ``acked``
@@ -644,17 +745,9 @@ Open points
   ``link_tx``, do not meet 167 MHz on grade 7. A block RAM read that goes
   straight into a register takes 6.04 ns there (5.05 ns clock-to-out and about
   1 ns of routing), and yosys does not use the output register of DP16KD.
-* The lane search does not sweep again after a failure inside
-  ``link_lanes_rx`` (see Lanes and training). In a traced run of
-  top_mixed_drift_skew the first deskew failed on both links, which then came
-  up through the second pass with every lane at tap 0. Why the deskew fails at
-  the centred taps was not investigated.
-* The host header FIFO holds 512 entries, while the credits allow 16 x 8
-  queued POSTs and 16 control frames (1,184 entries). It does not overflow as
-  long as the classifier keeps up with the link. An earlier classifier, which
-  stalled the stream after every UBUF_ADD address, did not when every posted
-  list was filled (top_latency), and 42 frames were dropped and replayed. With
-  the current classifier there are none.
+* The network header FIFO holds 64 entries, while the network credits allow
+  256 frames of up to 6 entries. A classifier that waits for the get stream
+  makes it drop and replay credited frames.
 * Credit reports on a busy line. A credit control frame is forced between
   data frames only 128 or 256 cycles after the last one, while the Interface
   note asks for a control frame within 32 cycles of a change. With 8 queue
@@ -663,8 +756,6 @@ Open points
   would take about 16% of the host link. With all endpoints in use, the 33
   host pools share four credit words every 256 cycles, so each pool is
   reported about every 2,000 cycles.
-* A link reset alone (``rst_async`` without the core reset) flushes the peers
-  while the core keeps its credit counts. The design never asserts it alone.
 * ``link_lanes_rx`` does not compile in Icarus 13, which rejects packed arrays
   indexed by loop variables, so the four-state run cannot include the links
   yet.

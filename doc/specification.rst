@@ -127,9 +127,9 @@ banks in the Pin and bank plan. In short:
      - 2 (0 today)
    * - header stream FIFOs
      - ``u_stream`` in each link
-     - 64 x 36 network, 512 x 36 host
-     - PDPW16KD
-     - 2
+     - 64 x 36 network, 2,048 x 36 host
+     - PDPW16KD network, four DP16KD of 2048 x 9 host
+     - 5
    * - credit tables of the transmitters
      - ``u_tx.credit_table`` in each link
      - 64 x 32
@@ -150,6 +150,11 @@ banks in the Pin and bank plan. In short:
      - 16 endpoints x 64 x 64
      - DP16KD
      - 4
+   * - classifier drop queue
+     - ``u_classifier.drop_memory``
+     - 512 x 15
+     - DP16KD
+     - 1
    * - endpoint queues, result FIFOs, small FIFOs, credit counts
      - match endpoints, protocol engine, links, credit pools
      - 64 entries or fewer
@@ -405,10 +410,10 @@ of work's 96 raises its total to 194. The count of the RTL is:
      - 12 + 1 + 1 + 2
    * - Host link (transmit buffer, header FIFO, credit table)
      - 6
-     - 8 + 1 + 1
-   * - Classifier
+     - 8 + 4 + 1
+   * - Classifier (drop queue)
      - 2
-     - 0
+     - 1
    * - Protocol engine (operation store, slot table)
      - 10
      - 7
@@ -423,13 +428,17 @@ of work's 96 raises its total to 194. The count of the RTL is:
      - 0 (no trace)
    * - Total of 208
      - 190
-     - 181, 27 spare
+     - 189, 19 spare
 
-The run record "First whole-design build on grade 8" confirms the count: 181
-DP16KD with the hierarchy kept, and 179 in the flat netlist, where the network
-transmit buffer is removed because nothing writes it yet. The spare block RAMs
-pay for the next-but-one pointer on grade 7 (one a unit, 8 in all) and for the
-event trace.
+The run record "First whole-design build on grade 8" confirmed 181 DP16KD
+with the hierarchy kept, and 179 in the flat netlist, where the network
+transmit buffer was removed because nothing wrote it yet. Since then the queue
+store (3), the protocol engine's rework and the peer credit FIFO have changed
+the count, and the other rows were not recounted. ``make pack`` on the flat
+netlist of commit 4d92222 places 189 DP16KD, after four more for the host
+header FIFO and the classifier's drop queue. The spare block RAMs pay for the
+next-but-one pointer on grade 7 (one a unit, 8 in all) and for the event
+trace.
 
 Logic and timing
 ~~~~~~~~~~~~~~~~
@@ -469,12 +478,29 @@ credits). Its queue in the queue store and its operation store hold 32 each, so
 neither can fill and the classifier never waits for an endpoint. The header
 FIFO of the network link holds 64 entries. A network frame uses at most 6 of
 them and takes at least 16 cycles on the line, so the FIFO only fills while the
-classifier waits for the protocol engine to take a get response. On the host
-link a POST uses 7 entries in 8 cycles, but the classifier takes a UBUF_ADD at
-3 cycles for each address pair. The host FIFO therefore holds 512 entries,
-enough for every frame that the control credits allow (16 UBUF_ADD frames of 18
-entries). A frame that finds its FIFO full is dropped and negatively
-acknowledged, and the peer replays it.
+classifier waits for the protocol engine to take a get response. A frame that
+finds its FIFO full is dropped and negatively acknowledged, and the peer
+replays it.
+
+The host FIFO is sized to the host credits instead, so that no credited host
+frame is dropped however long the classifier stalls:
+
+* 16 endpoints x 8 queue credits, each a POST of at most 7 entries
+  (descriptor and six header words): 896 entries. A CANCEL takes 4.
+* 16 control credits, each a UBUF_ADD of at most 18 entries (descriptor, one
+  header word and eight addresses of two words): 288 entries. A REG_WR takes
+  3 and a REG_RD 2.
+
+That is 1,184 entries. The next power of two is 2,048 (four block RAMs of
+2048 x 9), which leaves 864 entries spare. ``top_host_stream_stall`` holds the
+classifier while the host bridge sends all 144 frames and sees no NAK, where
+the 512 entries of commit 4eb29d5 dropped and replayed four times.
+
+A frame for a disabled endpoint keeps its credits until its EVENT leaves the
+classifier's drop queue. At most 16 network frames (one block each at least)
+and 8 host frames (queue credits) can therefore wait for each endpoint, 384 in
+all, and the drop queue holds 512 (one block RAM). ``top_disabled_flood`` fills
+it to 8 with EVENTs queued behind 256-byte LANDs.
 
 The queue credits of the host link turn around in about 110 cycles (POST,
 match, protocol engine, credit report, host bridge), against 8 credits x 16
@@ -550,11 +576,12 @@ reset.
      - training and transmit framing of that link, as a retrain
      - sequence numbers, replay buffer, credit reports, the crossings, the
        link's receiver, the core
-   * - Both links (``link_rst``)
+   * - One or both links (``link_rst``)
      - only with the pin or lock reset in this design
-     - receivers, transmitters and core-side FIFO ends of both links. The
-       links train with the flush flag.
-     - the core
+     - receivers, transmitters and core-side FIFO ends of the link, and the
+       core through a core reset request. The links train with the flush
+       flag.
+     - SRAM contents
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
@@ -585,15 +612,16 @@ and the transmit framing restart, while the sequence numbers, the replay
 buffer, the credit reports and every crossing are kept, and the core side of
 the link pauses without dropping anything. Traffic resumes by replay.
 
-A reset of the link domains of both links (``link_rst``) also resets the
-receivers and the core-side FIFO ends, and the links train with the flush
-flag, but the core is not reset with them. The receivers restart their
-receive-buffer allocation at the start of each region and their
-``payload_done`` count, while the landing unit keeps its region heads and
-pending landing commands, so the core and the links no longer agree. Traffic
-after such a reset is not guaranteed until the core is reset as well.
-``top_domain_resets`` follows every link-domain reset with a core reset, so it
-checks the port rules of all three and the traffic only after the core reset.
+A reset of the link domains of one or both links (``link_rst``) also resets
+the receivers and the core-side FIFO ends, and the links train with the flush
+flag. The flushed peers restart every credit pool full and drop their open
+slots and gets, so a link that is reset while the core runs requests a core
+reset as well (Link note, Resets). The core's credit counts, landing state and
+slot table then restart with the peers', and traffic resumes once host
+software has enabled the endpoints again. ``top_link_reset_alone`` resets each
+link alone in mid-traffic and checks the traffic after it and every credit
+pool at the end. ``top_domain_resets`` resets both links together and checks
+the port rules.
 
 What the models found and decided
 ---------------------------------

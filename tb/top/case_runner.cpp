@@ -281,6 +281,7 @@ int CaseRunner::tick(uint64_t now_ps, int status) {
 
   if (reset_bits_ && now_ps >= reset_end_ps_) reset_bits_ = 0;
   control_ = reset_bits_;
+  if (now_ps < classifier_stall_end_ps_) control_ |= kControlClassifierStall;
 
   if (now_ps > timeout_ps_) {
     failures_.push_back("time-out at " + std::to_string(now_ps / kUs) + " us");
@@ -389,11 +390,15 @@ void CaseRunner::apply_reset(const std::string &which, uint64_t duration_ps) {
   if (which == "net_tx") bits = kControlNetTxReset;
   if (which == "host_tx") bits = kControlHostTxReset;
   if (which == "links") bits = kControlLinkReset;
+  if (which == "net_link") bits = kControlNetLinkReset;
+  if (which == "host_link") bits = kControlHostLinkReset;
   reset_bits_ |= bits;
   reset_end_ps_ = now_ps_ + duration_ps;
   control_ = reset_bits_;
   if (bits & (kControlResetPin | kControlCoreReset)) forget_core_state();
-  if (bits & (kControlNetTxReset | kControlHostTxReset | kControlLinkReset)) scoreboard_.suspend_checks();
+  if (bits & (kControlNetTxReset | kControlHostTxReset | kControlLinkReset | kControlNetLinkReset |
+              kControlHostLinkReset))
+    scoreboard_.suspend_checks();
   scoreboard_.count("resets." + which);
 }
 
@@ -413,6 +418,12 @@ void CaseRunner::core_reset_seen(uint64_t now_ps) {
   now_ps_ = now_ps;
   scoreboard_.now_ps = now_ps;
   if (!up_once_ || (reset_bits_ & (kControlResetPin | kControlCoreReset))) return;
+  // A link reset alone resets the core with it.
+  if (reset_bits_ & (kControlLinkReset | kControlNetLinkReset | kControlHostLinkReset)) {
+    forget_core_state();
+    scoreboard_.count("resets.by_link");
+    return;
+  }
   if (!core_reset_requested_) {
     scoreboard_.error("core reset that no CONTROL write asked for");
     return;
@@ -630,6 +641,8 @@ bool CaseRunner::run_line(const Line &line) {
   } else if (command == "reset") {
     if (w.size() < 3) return bad("reset needs a domain and a length in ns");
     apply_reset(w[1], uint64_t(arg(2)) * kNs);
+  } else if (command == "stall_classifier") {
+    classifier_stall_end_ps_ = now_ps_ + uint64_t(std::max(0L, arg(1))) * kNs;
   } else if (command == "expect") {
     if (w.size() < 4) return bad("expect needs a counter, an operator and a value");
     long seen = scoreboard_.counter(w[1]);

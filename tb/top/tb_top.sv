@@ -194,6 +194,23 @@ module tb_top;
     end
   end
 
+  // One link's domains alone, forced on that instance only.
+`define FORCED_RESET(target, bit_index, forced) \
+    if (control[bit_index] && !forced) begin \
+      force target = 1'b1; \
+      forced = 1'b1; \
+    end else if (!control[bit_index] && forced) begin \
+      release target; \
+      forced = 1'b0; \
+    end
+
+  logic net_link_forced = 1'b0, host_link_forced = 1'b0;
+
+  always @(posedge dut.core_clk) begin
+    `FORCED_RESET(dut.u_net_link.rst_async, 6, net_link_forced)
+    `FORCED_RESET(dut.u_host_link.rst_async, 7, host_link_forced)
+  end
+
   always @(posedge dut.net_tx_sclk) begin
     if (control[2] && !net_tx_forced) begin
       force dut.net_tx_rst = 1'b1;
@@ -226,8 +243,8 @@ module tb_top;
   int net_tx_reset_cycles = 0, host_tx_reset_cycles = 0;
 
   always @(negedge dut.core_clk) begin
-    net_tx_reset_cycles = (net_tx_forced || links_forced) ? net_tx_reset_cycles + 1 : 0;
-    host_tx_reset_cycles = (host_tx_forced || links_forced) ? host_tx_reset_cycles + 1 : 0;
+    net_tx_reset_cycles = (net_tx_forced || links_forced || net_link_forced) ? net_tx_reset_cycles + 1 : 0;
+    host_tx_reset_cycles = (host_tx_forced || links_forced || host_link_forced) ? host_tx_reset_cycles + 1 : 0;
 
     if (dut.u_core.rst && dut.net_hdr_valid && dut.net_hdr_ready)
       tb_assert_fail("network header taken during core reset");
@@ -246,6 +263,77 @@ module tb_top;
                                host_tx_reset_cycles));
   end
 `endif
+
+  // CLASSIFIER STALL
+  // The host header FIFO's ready and the classifier's valid are forced low
+  // together, so that neither side takes a word while the stall lasts. Both
+  // change in the middle of a cycle, so that no register sees one without the
+  // other.
+  logic classifier_forced = 1'b0;
+
+  always @(negedge dut.core_clk) begin
+    if (control[5] && !classifier_forced) begin
+      force dut.u_host_link.hdr_ready = 1'b0;
+      force dut.u_core.host_hdr_valid = 1'b0;
+      force dut.u_core.u_classifier.host_hdr_valid = 1'b0;
+      classifier_forced = 1'b1;
+    end else if (!control[5] && classifier_forced) begin
+      release dut.u_host_link.hdr_ready;
+      release dut.u_core.host_hdr_valid;
+      release dut.u_core.u_classifier.host_hdr_valid;
+      classifier_forced = 1'b0;
+    end
+  end
+
+  // CLASSIFIER DROPS
+  // A frame for a disabled endpoint must leave the classifier within two
+  // cycles whatever the room for its EVENT, so that no frame behind it waits.
+  // The peak of the classifier's drop queue is printed when it was used.
+  int net_disabled_cycles = 0, host_disabled_cycles = 0, drop_queue_peak = 0;
+
+  always @(negedge dut.core_clk) begin
+    net_disabled_cycles = (dut.u_core.u_classifier.net_wants_queue && !dut.u_core.u_classifier.net_enabled)
+                          ? net_disabled_cycles + 1 : 0;
+    host_disabled_cycles = (dut.u_core.u_classifier.host_wants_queue && !dut.u_core.u_classifier.host_enabled)
+                           ? host_disabled_cycles + 1 : 0;
+    if (net_disabled_cycles == 3)
+      tb_assert_fail("network frame for a disabled endpoint held in the classifier for 3 cycles");
+    if (host_disabled_cycles == 3)
+      tb_assert_fail("host frame for a disabled endpoint held in the classifier for 3 cycles");
+    if (int'(dut.u_core.u_classifier.drop_tail - dut.u_core.u_classifier.drop_head) > drop_queue_peak)
+      drop_queue_peak = int'(dut.u_core.u_classifier.drop_tail - dut.u_core.u_classifier.drop_head);
+  end
+
+  final
+    if (drop_queue_peak > 0) $display("  classifier drop queue peak %0d entries", drop_queue_peak);
+
+  // LANE SEARCH
+  // Each link reports its DELAYF taps when the lane search leaves the centring
+  // step, when it starts again and when the lanes are deskewed.
+`define LANE_TAPS(link) $sformatf("%0d %0d %0d %0d %0d %0d %0d %0d", \
+    dut.link.u_lanes_rx.g_lane[0].u_delay.tap, dut.link.u_lanes_rx.g_lane[1].u_delay.tap, \
+    dut.link.u_lanes_rx.g_lane[2].u_delay.tap, dut.link.u_lanes_rx.g_lane[3].u_delay.tap, \
+    dut.link.u_lanes_rx.g_lane[4].u_delay.tap, dut.link.u_lanes_rx.g_lane[5].u_delay.tap, \
+    dut.link.u_lanes_rx.g_lane[6].u_delay.tap, dut.link.u_lanes_rx.g_lane[7].u_delay.tap)
+
+`define LANE_MONITOR(link, label) \
+  string label``_state = "S_LOAD"; \
+  always @(posedge dut.link.rx_sclk) begin \
+    string next_state; \
+    next_state = dut.link.u_lanes_rx.state.name(); \
+    if (started && next_state != label``_state) begin \
+      if (label``_state == "S_CENTER") \
+        $display("LANES %s %0t ps: centred, taps %s", `"label`", $time, `LANE_TAPS(link)); \
+      if (next_state == "S_LOAD") \
+        $display("LANES %s %0t ps: search starts again after %s, taps %s", `"label`", $time, label``_state, `LANE_TAPS(link)); \
+      if (next_state == "S_DONE") \
+        $display("LANES %s %0t ps: deskewed, taps %s", `"label`", $time, `LANE_TAPS(link)); \
+    end \
+    label``_state = next_state; \
+  end
+
+  `LANE_MONITOR(u_net_link, net)
+  `LANE_MONITOR(u_host_link, host)
 
   // CORE RESETS
   // The case runner decides whether a core reset that it did not force was asked for.
