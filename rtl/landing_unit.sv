@@ -83,7 +83,8 @@ module landing_unit
   // TRANSMIT ROOM
   // The free pointer is the start of the oldest frame the transmitter still holds. Both
   // inputs of room_ok are a cycle old. The free pointer only moves forward and no two frames
-  // start in consecutive cycles, so the stale value is never optimistic.
+  // start in consecutive cycles, so the stale value is never optimistic. A frame also needs
+  // the descriptor register, which is free in the next cycle unless the link holds it back.
   localparam logic [12:0] TXBUF_WORDS = 13'd4096;
 
   logic [12:0] free_pointer;
@@ -92,7 +93,8 @@ module landing_unit
 
   always_ff @(posedge clk) begin
     free_pointer <= host_txbuf_free_pointer;
-    room_ok      <= !rst && (write_pointer - free_pointer) <= TXBUF_WORDS - LARGEST_FRAME;
+    room_ok      <= !rst && (write_pointer - free_pointer) <= TXBUF_WORDS - LARGEST_FRAME
+                    && !(host_txframe_valid && !host_txframe_ready);
   end
 
   // COMMAND REGISTER
@@ -251,13 +253,15 @@ module landing_unit
   // A LAND of an endpoint that has a record waiting would overtake that record, so the
   // records go out first. The flush decision is registered from the next state of the
   // store and of the command register. A record is only added while a command is held,
-  // and it takes the command, so no LAND is left to check then.
-  logic     command_valid_next;
+  // and it takes the command, so no LAND is left to check then. A held LAND whose endpoint
+  // has records already has the flush raised and cannot start, so the command is counted
+  // as staying whether or not it is taken, which keeps the start out of this path.
+  logic     command_held_next;
   land_op_t next_command_op;
 
   assign next_command_endpoint = (land_valid && land_ready) ? land_command.endpoint : command.endpoint;
   assign next_command_op       = (land_valid && land_ready) ? land_command.op : command.op;
-  assign command_valid_next    = (land_valid && land_ready) || (command_valid && !command_take);
+  assign command_held_next     = (land_valid && land_ready) || command_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -280,7 +284,7 @@ module landing_unit
       record_flush <= record_count != 0
                       && (record_count == 4'(RECORDS)
                           || record_wait == 6'(RECORD_WAIT) || record_wait == 6'(RECORD_WAIT - 1)
-                          || (command_valid_next && next_command_op == LAND_PAYLOAD
+                          || (command_held_next && next_command_op == LAND_PAYLOAD
                               && record_endpoints[next_command_endpoint]));
     end
   end
@@ -294,8 +298,6 @@ module landing_unit
   logic [2:0]       shift;
   logic [7:0]       last_keep;
   logic             tail_needed;
-  logic [11:0]      frame_start;
-  logic [6:0]       frame_length;
   logic [3:0]       job_endpoint;
   logic [3:0]       job_block;
   logic [3:0]       job_blocks;
@@ -407,7 +409,6 @@ module landing_unit
         // Everything but the state and the write pointer is free while idle, so it is
         // loaded for the job that would start, to keep the start off its clock enables.
         IDLE: begin
-          frame_start     <= write_pointer[11:0];
           header[4]       <= command.unexpected ? command.tag : command.length;
           header[5]       <= command.tag;
           records_left    <= record_count;
@@ -427,7 +428,6 @@ module landing_unit
             header[0]    <= {FT_COMPLETE, 7'd3 + {2'd0, record_count, 1'b0}, 21'd0};
             header[1]    <= {28'd0, record_count};
             header_left  <= 3'd2;
-            frame_length <= 7'd3 + {2'd0, record_count, 1'b0};
           end else if (land_candidate) begin
             job          <= JOB_LAND;
             header[0]    <= {FT_LAND, land_length, 21'd0};
@@ -436,7 +436,6 @@ module landing_unit
             header[2]    <= {command.source, command.host_address[47:32]};
             header[3]    <= command.host_address[31:0];
             header_left  <= command.has_tag ? 3'd6 : 3'd5;
-            frame_length <= land_length;
           end else begin
             job          <= JOB_SHORT;
             header[0]    <= {FT_REG_DATA, 7'd4, 21'd0};
@@ -444,7 +443,6 @@ module landing_unit
             header[2]    <= short_word2;
             header[3]    <= 32'd0;
             header_left  <= 3'd4;
-            frame_length <= 7'd4;
           end
 
           if (start_land) begin
@@ -482,12 +480,9 @@ module landing_unit
           end
         end
 
-        TAIL:  state <= FLUSH;
-        FLUSH: state <= FINISH;
-
-        FINISH: begin
-          if (!host_txframe_valid || host_txframe_ready) state <= IDLE;
-        end
+        TAIL:   state <= FLUSH;
+        FLUSH:  state <= FINISH;
+        FINISH: state <= IDLE;
 
         default: state <= IDLE;
       endcase
@@ -562,15 +557,25 @@ module landing_unit
   end
 
   // FRAME DESCRIPTOR
+  // The descriptor leaves as the frame starts, before its words are written. From then on
+  // the frame is written at two words a cycle without a stall, while the transmitter reads
+  // one word a cycle and sees the descriptor at least five cycles later through its
+  // crossing, so it never reaches a word that is not written yet (checked in the testbench).
+  // Start and length are loaded every cycle while the register is free, like the job.
   always_ff @(posedge clk) begin
     if (rst) begin
       host_txframe_valid <= 1'b0;
-    end else if (state == FINISH && (!host_txframe_valid || host_txframe_ready)) begin
-      host_txframe_valid  <= 1'b1;
-      host_txframe_start  <= frame_start;
-      host_txframe_length <= frame_length;
+    end else if (start_land || start_complete || start_short) begin
+      host_txframe_valid <= 1'b1;
     end else if (host_txframe_ready) begin
       host_txframe_valid <= 1'b0;
+    end
+
+    if (!host_txframe_valid) begin
+      host_txframe_start <= write_pointer[11:0];
+      if (record_flush)        host_txframe_length <= 7'd3 + {2'd0, record_count, 1'b0};
+      else if (land_candidate) host_txframe_length <= land_length;
+      else                     host_txframe_length <= 7'd4;
     end
   end
 
@@ -580,7 +585,7 @@ module landing_unit
   logic [3:0] own_free_endpoint, own_free_block, own_free_count;
   logic       land_done;
 
-  assign land_done = state == FINISH && job == JOB_LAND && (!host_txframe_valid || host_txframe_ready);
+  assign land_done = state == FINISH && job == JOB_LAND;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -7,6 +7,8 @@
 #include <fstream>
 #include <sstream>
 
+#include "bin_hash.h"
+
 namespace tme {
 
 namespace {
@@ -21,6 +23,7 @@ constexpr int kOpPost = 3;
 constexpr uint16_t kLoadCommunicator = 1;
 constexpr int kRegControl = 0x0004;
 constexpr int kRegErrorCapture = 0x0300;
+constexpr int kRegHashSalt = 0x0024;
 constexpr uint32_t kControlCoreResetBit = 1u << 2;
 
 Bytes message_bytes(size_t count, uint64_t seed) {
@@ -73,6 +76,7 @@ CaseRunner::CaseRunner()
   net_.on_header_sent = [this](int endpoint, uint64_t end_ps) {
     if (!load_.active) return;
     load_.header_times[size_t(endpoint)].push_back(end_ps);
+    stages_.header_sent(endpoint, end_ps);
     if (!load_.first_header_ps) {
       load_.first_header_ps = end_ps;
       load_.words_at_start = host_link_.counters().rx_words_by_type;
@@ -85,6 +89,7 @@ CaseRunner::CaseRunner()
     auto &times = load_.header_times[size_t(land.endpoint)];
     if (!load_.unexpected && land.complete && !times.empty()) {
       load_.latencies_ns.push_back(double(host_link_.frame_start_ps() - times.front()) / 1000.0);
+      stages_.landed(land.endpoint, host_link_.frame_start_ps());
       times.pop_front();
       ++load_.done;
       load_.last_done_ps = now_ps_;
@@ -95,7 +100,7 @@ CaseRunner::CaseRunner()
         p.handle = land.handle;
         p.key.communicator = kLoadCommunicator;
         p.key.source = uint16_t(land.endpoint);
-        p.key.tag = load_.next_tag++;
+        p.key.tag = load_tag(land.endpoint);
         p.address = 0x100000000000ull | (uint64_t(p.handle) << 16);
         p.length = 256;
         tag->second = p.key.tag;
@@ -391,6 +396,7 @@ void CaseRunner::forget_core_state() {
   }
   host_.set_auto_ubuf(0, 0);
   load_ = Load();
+  salt_ = 0;
 }
 
 // A reset the runner forced was accounted when it was applied. Any other core
@@ -510,6 +516,7 @@ bool CaseRunner::run_line(const Line &line) {
       expect.data = uint32_t(named("value", 0));
     }
     if (o.named.count("count")) expect.matched_count_of = int(named("count", 0));
+    if (access.write && access.address == kRegHashSalt && expect.refused == 0) salt_ = access.data;
     host_.reg_access(access, expect);
   } else if (command == "auto_ubuf") {
     host_.set_auto_ubuf(uint32_t(arg(1)), uint32_t(arg(2)));
@@ -657,6 +664,10 @@ bool CaseRunner::run_line(const Line &line) {
     load_.bar_completion = double(named("bar_completion_milli", 0)) / 1000.0;
     load_.bar_latency_ns = double(named("bar_latency_ns", 1000));
     load_.gap_ps = uint64_t(named("gap_ns", 0)) * kNs;
+    load_.one_bin = uint32_t(named("one_bin", 0));
+    load_.salt = uint32_t(named("salt", long(salt_)));
+    load_.bins.fill(-1);
+    stages_.clear();
     load_line_ = &line;
     load_.start_ps = now_ps_;
     if (!load_.unexpected) {
@@ -668,7 +679,7 @@ bool CaseRunner::run_line(const Line &line) {
           p.handle = e * 1024 + k;
           p.key.communicator = kLoadCommunicator;
           p.key.source = uint16_t(e);
-          p.key.tag = load_.next_tag++;
+          p.key.tag = load_tag(e);
           p.address = 0x100000000000ull | (uint64_t(p.handle) << 16);
           p.length = 256;
           load_.handle_tag[p.handle] = p.key.tag;
@@ -773,6 +784,46 @@ void CaseRunner::load_report() {
   printf("MEASURE latency_p99 %.1f ns\n", sorted[sorted.size() * 99 / 100]);
   printf("MEASURE latency_worst %.1f ns\n", sorted.back());
   bar("latency_worst", sorted.back(), load_.bar_latency_ns, false, "ns");
+
+  stages_.report();
+  if (load_.one_bin) bin_report();
+}
+
+// Tags for an endpoint of a one-bin load are searched for, so that every key falls in
+// the exact bin of the endpoint's first key under the salt the case wrote.
+uint32_t CaseRunner::load_tag(int endpoint) {
+  if (!((load_.one_bin >> endpoint) & 1)) return load_.next_tag++;
+  Key key;
+  key.communicator = kLoadCommunicator;
+  key.source = uint16_t(endpoint);
+  int &bin = load_.bins[size_t(endpoint)];
+  for (;;) {
+    key.tag = load_.next_tag++;
+    int found = exact_bin(key, load_.salt);
+    if (bin < 0) bin = found;
+    if (found == bin) return key.tag;
+  }
+}
+
+// Every committed post of a one-bin endpoint must be in its bin, and no header search may
+// be shorter than a walk past the receives in front of the fitting one.
+void CaseRunner::bin_report() {
+  for (int e = 0; e < kEndpoints; ++e)
+    if ((load_.one_bin >> e) & 1)
+      printf("  endpoint %d: exact bin 0x%02x under salt 0x%08x\n", e, load_.bins[size_t(e)], load_.salt);
+  printf("MEASURE one_bin_posts %llu count, %llu outside their bin\n", (unsigned long long)load_.bin_posts,
+         (unsigned long long)load_.bin_strays);
+  if (!load_line_) return;
+  if (load_.bin_posts == 0 || load_.bin_strays != 0) fail(*load_line_, "posts of a one-bin endpoint outside its bin");
+  if (!stages_.measured()) {
+    fail(*load_line_, "no stage times, so the walk length is unknown");
+    return;
+  }
+  double walk_ns = double(load_.position - 1) * 8.0;
+  double search_ns = stages_.shortest_ns(StageTimes::kMatch, load_.one_bin);
+  printf("  shortest search %.1f ns, a walk past %d receives takes at least %.1f ns\n", search_ns,
+         load_.position - 1, walk_ns);
+  if (search_ns < walk_ns) fail(*load_line_, "a search shorter than the walk");
 }
 
 // A receive armed for reposting is posted again as soon as it completes.
@@ -805,6 +856,14 @@ void CaseRunner::probe(int endpoint, int kind, const Key &key, bool any_source, 
   scoreboard_.probe(endpoint, kind, key, any_source, any_tag, handle);
   bool load_post = load_.active && !load_.unexpected && kind == kOpPost && key.communicator == kLoadCommunicator;
   if (load_post && ((load_.endpoints >> endpoint) & 1)) load_.posted_tags[size_t(endpoint)].push_back(key.tag);
+  if (load_post && ((load_.one_bin >> endpoint) & 1)) {
+    ++load_.bin_posts;
+    if (exact_bin(key, load_.salt) != load_.bins[size_t(endpoint)]) ++load_.bin_strays;
+  }
+}
+
+void CaseRunner::stage(int stage, int endpoint, uint64_t now_ps) {
+  if (load_.active) stages_.event(stage, endpoint, now_ps);
 }
 
 // RESULT

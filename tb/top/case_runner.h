@@ -13,6 +13,7 @@
 #include "network_peer.h"
 #include "phy.h"
 #include "scoreboard.h"
+#include "stage_times.h"
 
 namespace tme {
 
@@ -44,6 +45,7 @@ class CaseRunner {
   int exit_code() const { return exit_code_; }
   void assertion(const std::string &text) { scoreboard_.assertion(text); }
   void core_reset_seen(uint64_t now_ps);
+  void stage(int stage, int endpoint, uint64_t now_ps);
 
  private:
   struct Line {
@@ -83,6 +85,11 @@ class CaseRunner {
     uint64_t held_back = 0;
     std::array<uint64_t, 16> words_at_start{};
     uint64_t last_queued_ps = 0;
+    uint32_t one_bin = 0;           // endpoints whose receives share one exact bin
+    uint32_t salt = 0;
+    std::array<int, kEndpoints> bins{};
+    uint64_t bin_posts = 0;
+    uint64_t bin_strays = 0;
   };
 
   bool expand(std::vector<Line> &out, size_t &index, const std::vector<Line> &in, int depth,
@@ -101,6 +108,8 @@ class CaseRunner {
   void forget_core_state();
   std::string credit_problems();
   void repost(int endpoint, int handle);
+  uint32_t load_tag(int endpoint);
+  void bin_report();
 
   Scoreboard scoreboard_;
   LinkPeer net_link_;
@@ -140,6 +149,8 @@ class CaseRunner {
   int status_ = 0;
   uint64_t host_flushes_ = 0;
   long resets_before_wait_ = 0;
+  uint32_t salt_ = 0;             // HASH_SALT as the case last wrote it, accepted
+  StageTimes stages_;
 };
 
 }  // namespace tme

@@ -7,11 +7,13 @@ TOP_LONG_SECONDS ?= 7200
 TOP_RTL ?= $(RTL_FILES)
 TOP_SIM ?= $(SIM_FILES)
 TOP_PROBE := $(if $(shell grep -ls '^module match_unit\b' $(TOP_RTL)),tb/top/commit_probe.sv)
-TOP_TB_SV := tb/top/tb_dpi_pkg.sv $(TOP_PROBE) tb/top/tb_top.sv
+TOP_STAGE_PROBE := $(if $(and $(shell grep -ls '^module engine_core\b' $(TOP_RTL)),$(shell grep -ls '^module landing_unit\b' $(TOP_RTL))),tb/top/stage_probe.sv)
+TOP_TXBUF_CHECK := $(if $(shell grep -ls '^module link_tx\b' $(TOP_RTL)),tb/top/txbuf_check.sv)
+TOP_TB_SV := tb/top/tb_dpi_pkg.sv $(TOP_PROBE) $(TOP_STAGE_PROBE) $(TOP_TXBUF_CHECK) tb/top/tb_top.sv
 TOP_TB_CPP := refmodel/frames.cpp refmodel/model.cpp $(sort $(wildcard tb/top/*.cpp))
 TOP_CFLAGS := -std=c++17 -O2 -I$(CURDIR)/refmodel -I$(CURDIR)/tb/top
 
-.PHONY: top-build top-test top-long top-plant top-plant-run
+.PHONY: top-build top-test top-long top-plant top-plant-run top-plant-land
 
 # The binary is removed first so that a failed build never runs an old one.
 top-build:
@@ -40,3 +42,27 @@ top-plant-run:
 	! KNOWN_MISSES=/dev/null tb/top/run_cases.sh $(TOP_BUILD) $(TOP_CASE_SECONDS) tests/cases/plant_top_expectation.txt
 	grep -q "^  ERROR .*(address expected" $(TOP_BUILD)/logs/plant_top_expectation.log
 	@echo "top-plant: the planted expectation was caught"
+	! KNOWN_MISSES=/dev/null tb/top/run_cases.sh $(TOP_BUILD) $(TOP_CASE_SECONDS) tests/cases/plant_top_latency.txt
+	grep -q "FAIL line 11: latency_worst misses its bar" $(TOP_BUILD)/logs/plant_top_latency.log
+	grep -q "FAIL line 13: a search shorter than the walk" $(TOP_BUILD)/logs/plant_top_latency.log
+	@echo "top-plant: the planted latency bar and bin salt were caught"
+
+# Each fault is planted in its own copy of the landing unit and must be caught by its own
+# check: a descriptor longer than its frame by the transmit buffer check, and a LAND that
+# starts without its payload check by the frame CRC error of the early-header case.
+PLANT_LAND := $(BUILD)/plant_land
+
+define plant_land
+	mkdir -p $(PLANT_LAND)/$(1)
+	sed -e '$(2)' rtl/landing_unit.sv > $(PLANT_LAND)/$(1)/landing_unit.sv
+	! cmp -s rtl/landing_unit.sv $(PLANT_LAND)/$(1)/landing_unit.sv
+	$(MAKE) --no-print-directory top-build BUILD=$(PLANT_LAND)/$(1) \
+	  TOP_RTL="$(filter-out rtl/landing_unit.sv,$(RTL_FILES)) $(PLANT_LAND)/$(1)/landing_unit.sv"
+	! KNOWN_MISSES=/dev/null tb/top/run_cases.sh $(PLANT_LAND)/$(1)/top $(TOP_CASE_SECONDS) tests/cases/$(3).txt
+	grep -q "$(4)" $(PLANT_LAND)/$(1)/top/logs/$(3).log
+endef
+
+top-plant-land:
+	$(call plant_land,length,s/host_txframe_length <= land_length;/host_txframe_length <= land_length + 6;/,top_latency_frame_crc,transmit buffer word .* never written)
+	$(call plant_land,early,s/command.op == LAND_PAYLOAD \&\& payload_ready/command.op == LAND_PAYLOAD/,top_r1_early_header,seen LAND .*payload differs from byte)
+	@echo "top-plant-land: both planted faults were caught"

@@ -1,0 +1,75 @@
+#include "stage_times.h"
+
+#include <cstdio>
+
+namespace tme {
+
+namespace {
+
+constexpr const char *kStageNames[] = {"pins",   "link",    "classifier", "queue",    "match",
+                                       "engine", "landing", "descriptor", "host_pins"};
+constexpr double kCorePeriodNs = 8.0;
+
+}  // namespace
+
+void StageTimes::event(int stage, int endpoint, uint64_t ps) {
+  if (stage == kLink) {
+    link_order_.push_back(ps);
+    return;
+  }
+  if (stage <= kLink || stage >= kHostPins || endpoint < 0 || endpoint >= kEndpoints) return;
+  if (stage == kClassifier && !link_order_.empty()) {
+    times_[kLink][size_t(endpoint)].push_back(link_order_.front());
+    link_order_.pop_front();
+  }
+  times_[size_t(stage)][size_t(endpoint)].push_back(ps);
+}
+
+// A message is counted only when every stage saw it, so a run without the probes
+// in the engine reports no stages.
+void StageTimes::landed(int endpoint, uint64_t ps) {
+  std::array<uint64_t, kStages> at{};
+  bool complete = true;
+  for (size_t stage = 0; stage < kHostPins; ++stage) {
+    auto &queue = times_[stage][size_t(endpoint)];
+    if (queue.empty()) {
+      complete = false;
+      continue;
+    }
+    at[stage] = queue.front();
+    queue.pop_front();
+  }
+  at[kHostPins] = ps;
+  if (!complete) return;
+  for (size_t stage = 1; stage < kStages; ++stage) {
+    uint64_t step = at[stage] - at[stage - 1];
+    uint64_t &shortest = shortest_ps_[stage][size_t(endpoint)];
+    total_ps_[stage] += step;
+    if (step > longest_ps_[stage]) longest_ps_[stage] = step;
+    if (shortest == 0 || step < shortest) shortest = step;
+  }
+  ++messages_;
+}
+
+// Zero when no message of those endpoints was measured.
+double StageTimes::shortest_ns(Stage stage, uint32_t endpoints) const {
+  uint64_t least = 0;
+  for (int e = 0; e < kEndpoints; ++e) {
+    uint64_t shortest = shortest_ps_[size_t(stage)][size_t(e)];
+    if (((endpoints >> e) & 1) && shortest && (!least || shortest < least)) least = shortest;
+  }
+  return double(least) / 1000.0;
+}
+
+void StageTimes::report() const {
+  if (!messages_) return;
+  printf("  stage times over %llu messages (mean, shortest, longest in ns; mean in core cycles)\n",
+         (unsigned long long)messages_);
+  for (size_t stage = 1; stage < kStages; ++stage) {
+    double mean = double(total_ps_[stage]) / double(messages_) / 1000.0;
+    printf("MEASURE stage_%s %.1f ns, %.1f to %.1f ns, %.1f cycles\n", kStageNames[stage], mean,
+           shortest_ns(Stage(stage), ~0u), double(longest_ps_[stage]) / 1000.0, mean / kCorePeriodNs);
+  }
+}
+
+}  // namespace tme

@@ -1,0 +1,46 @@
+#pragma once
+
+#include <array>
+#include <cstdint>
+#include <deque>
+
+#include "frames.h"
+
+namespace tme {
+
+// Times at which each matched header passes the stages between the pins, paired in
+// order per endpoint. The network link keeps one order for all endpoints, so its
+// stage is assigned to an endpoint when the classifier pushes the header.
+class StageTimes {
+ public:
+  enum Stage {
+    kPins,          // end of the header CRC word at the network pins
+    kLink,          // descriptor taken from the network link by the classifier
+    kClassifier,    // pushed into the queue store
+    kQueue,         // delivered into the match unit's input register
+    kMatch,         // result taken by the protocol engine
+    kEngine,        // landing command taken by the landing unit
+    kLandingStart,  // LAND frame started in the landing unit
+    kDescriptor,    // LAND descriptor taken by the host link
+    kHostPins,      // first bit of the LAND at the host pins
+    kStages
+  };
+
+  void clear() { *this = StageTimes(); }
+  void header_sent(int endpoint, uint64_t ps) { times_[kPins][size_t(endpoint)].push_back(ps); }
+  void event(int stage, int endpoint, uint64_t ps);
+  void landed(int endpoint, uint64_t ps);
+  bool measured() const { return messages_ > 0; }
+  double shortest_ns(Stage stage, uint32_t endpoints) const;
+  void report() const;
+
+ private:
+  std::array<std::array<std::deque<uint64_t>, kEndpoints>, kStages> times_;
+  std::deque<uint64_t> link_order_;
+  std::array<uint64_t, kStages> total_ps_{};
+  std::array<uint64_t, kStages> longest_ps_{};
+  std::array<std::array<uint64_t, kEndpoints>, kStages> shortest_ps_{};
+  uint64_t messages_ = 0;
+};
+
+}  // namespace tme
