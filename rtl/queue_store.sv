@@ -102,6 +102,18 @@ module queue_store
   logic [ENDPOINTS-1:0]        read_endpoint, data_endpoint;
   queue_entry_t                read_data;
 
+  // BYPASS
+  // A push to an endpoint with no entry in the store and a free credit goes straight to
+  // the delivery register, unless a read is delivered in the same cycle. It spends the
+  // credit but is never counted, and the word it writes is written again by the
+  // endpoint's next push. The candidate flag ignores the bypass, which always spends the
+  // credit, and an idle endpoint is never picked, so idle is formed without the pick.
+  logic [ENDPOINTS-1:0] idle;       // nothing in the store and the credit free
+  logic                 data_idle;  // no read reaches the delivery register next
+  logic [ENDPOINTS-1:0] bypass;
+
+  assign bypass = push & idle & {ENDPOINTS{data_idle}};
+
   assign pick_endpoint = index_of(pick);
 
   always_ff @(posedge clk) begin
@@ -116,6 +128,8 @@ module queue_store
       count         <= '0;
       outstanding   <= '0;
       candidate     <= '0;
+      idle          <= '1;
+      data_idle     <= 1'b1;
       last_pick     <= 16'd1 << (ENDPOINTS - 1);
       read_endpoint <= '0;
       data_endpoint <= '0;
@@ -125,22 +139,24 @@ module queue_store
         logic [AW:0] count_next;
         logic        outstanding_next;
         count_next       = count[e] + {{AW{1'b0}}, push[e]} - {{AW{1'b0}}, pick[e]};
-        outstanding_next = pick[e] || (outstanding[e] && !freed[e]);
-        if (push[e]) write_pointer[e] <= write_pointer[e] + 1'b1;
+        outstanding_next = pick[e] || bypass[e] || (outstanding[e] && !freed[e]);
+        if (push[e] && !bypass[e]) write_pointer[e] <= write_pointer[e] + 1'b1;
         if (pick[e]) read_pointer[e]  <= read_pointer[e] + 1'b1;
-        count[e]       <= count_next;
+        count[e]       <= bypass[e] ? '0 : count_next;
         outstanding[e] <= outstanding_next;
         candidate[e]   <= count_next != '0 && !outstanding_next;
+        idle[e]        <= !push[e] && count[e] == '0 && (!outstanding[e] || freed[e]);
       end
       if (|pick) last_pick <= pick;
       read_endpoint <= pick;
       data_endpoint <= read_endpoint;
-      deliver_valid <= data_endpoint;
+      data_idle     <= read_endpoint == '0;
+      deliver_valid <= data_endpoint | bypass;
     end
   end
 
   always_ff @(posedge clk) begin
-    deliver_entry <= read_data;
+    deliver_entry <= (|bypass) ? push_entry : read_data;
   end
 
   always_comb begin

@@ -26,6 +26,10 @@ static const uint64_t NEVER = UINT64_MAX;
 // fall. Latencies are r-p.
 static const uint64_t PICK_TO_REGISTER = 3;
 static const uint64_t PUSH_TO_REGISTER = 5;
+// A push to an endpoint with nothing in the store and its credit back goes straight to
+// the delivery register, unless a read is delivered in that cycle. It spends the credit
+// at the push edge and is never counted.
+static const uint64_t BYPASS_TO_REGISTER = 2;
 // A push is counted from cycle p+1, so the earliest pick is one cycle after an
 // endpoint shows an entry and a free credit.
 static const uint64_t READY_TO_PICK = PUSH_TO_REGISTER - PICK_TO_REGISTER - 1;
@@ -33,6 +37,7 @@ static const uint64_t READY_TO_PICK = PUSH_TO_REGISTER - PICK_TO_REGISTER - 1;
 // edge gives the credit back from cycle f+2.
 static const uint64_t FREE_TO_CREDIT = 2;
 static const uint64_t FREE_TO_REGISTER = FREE_TO_CREDIT + READY_TO_PICK + PICK_TO_REGISTER;
+static const uint64_t FREE_TO_BYPASS = FREE_TO_CREDIT + BYPASS_TO_REGISTER;
 // Round-robin over sixteen candidates: at most fifteen other picks come first.
 static const uint64_t ROUND_ROBIN_WAIT = ENDPOINTS - 1;
 
@@ -53,9 +58,11 @@ struct Queued {
   uint64_t pushed;  // cycle with push high
 };
 
-// Delivery and the edge its register emptied again (NEVER while it is full).
+// Delivery, the first cycle of its spent credit, and the edge its register emptied
+// again (NEVER while it is full).
 struct Spent {
   uint64_t delivered;
+  uint64_t from;
   uint64_t freed;
 };
 
@@ -104,6 +111,7 @@ private:
   uint64_t empty_at[ENDPOINTS] = {};
   uint64_t freed_at[ENDPOINTS] = {};
   std::deque<Spent> spent[ENDPOINTS];
+  std::deque<uint64_t> bypass_pushed[ENDPOINTS];   // push cycles of recent bypassed entries
   std::deque<Snapshot> history;
   bool hold_registers = false;
   RegisterTiming registers;
@@ -119,6 +127,7 @@ private:
   uint64_t min_latency = NEVER;
   uint64_t max_latency = 0;
   uint64_t last_latency = 0;
+  uint64_t min_store_latency = NEVER;   // of entries that went through the block RAM
   uint64_t max_wait = 0;
   uint64_t deliveries = 0;
   uint64_t pushes_made = 0;
@@ -184,6 +193,7 @@ void Bench::reset_model() {
     empty_at[e] = NEVER;
     freed_at[e] = edge;
     spent[e].clear();
+    bypass_pushed[e].clear();
     last_push_to[e] = NEVER;
   }
   history.clear();
@@ -274,6 +284,7 @@ void Bench::edge_update(uint16_t valid, const Entry &delivered, int push_endpoin
     delivered_to.push_back(e);
     delivered_at.push_back(edge);
     if (register_full[e]) error("delivery to endpoint %d whose input register is full", e);
+    bool bypassed = false;
     if (queue[e].empty()) {
       error("delivery to endpoint %d with nothing pushed: %s", e, delivered.text().c_str());
     } else {
@@ -282,19 +293,25 @@ void Bench::edge_update(uint16_t valid, const Entry &delivered, int push_endpoin
         error("endpoint %d delivered %s, oldest entry is %s (pushed in cycle %llu)", e,
               delivered.text().c_str(), oldest.entry.text().c_str(), (unsigned long long)oldest.pushed);
       uint64_t latency = edge - oldest.pushed;
-      if (latency < PUSH_TO_REGISTER)
+      bypassed = latency == BYPASS_TO_REGISTER;
+      if (latency < PUSH_TO_REGISTER && !bypassed)
         error("endpoint %d got its entry %llu cycles after the push", e, (unsigned long long)latency);
+      if (bypassed && in_store(e) != 1)
+        error("endpoint %d got an entry past the store with %u entries in it", e, in_store(e));
+      if (bypassed) bypass_pushed[e].push_back(oldest.pushed);
+      if (bypass_pushed[e].size() > 4) bypass_pushed[e].pop_front();
       min_latency = std::min(min_latency, latency);
       max_latency = std::max(max_latency, latency);
+      if (!bypassed) min_store_latency = std::min(min_store_latency, latency);
       last_latency = latency;
       queue[e].pop_front();
     }
-    if (edge < freed_at[e] + FREE_TO_REGISTER)
+    if (edge < freed_at[e] + (bypassed ? FREE_TO_BYPASS : FREE_TO_REGISTER))
       error("endpoint %d delivered %llu cycles after its register emptied, before its credit was back", e,
             (unsigned long long)(edge - freed_at[e]));
     delivered_total[e]++;
     register_full[e] = true;
-    spent[e].push_back({edge, NEVER});
+    spent[e].push_back({edge, bypassed ? edge - 1 : edge - PICK_TO_REGISTER, NEVER});
     if (spent[e].size() > 4) spent[e].pop_front();
     empty_at[e] = NEVER;
     if (!hold_registers) {
@@ -335,13 +352,16 @@ void Bench::edge_update(uint16_t valid, const Entry &delivered, int push_endpoin
 }
 
 // Picks up to cycle S are the deliveries up to edge S+3, so the count at S and the
-// credit state at S are known now.
+// credit state at S are known now. A bypassed entry pushed in cycle S or S+1 is already
+// delivered but not yet in the snapshot's pushes.
 void Bench::check_snapshot(const Snapshot &snapshot) {
   for (int e = 0; e < ENDPOINTS; e++) {
     uint32_t count = snapshot.pushed[e] - delivered_total[e];
+    for (uint64_t pushed : bypass_pushed[e])
+      if (pushed >= snapshot.edge) count++;
     bool credit_spent = false;
     for (const Spent &s : spent[e])
-      if (s.delivered <= snapshot.edge + PICK_TO_REGISTER && s.delivered - PICK_TO_REGISTER <= snapshot.edge &&
+      if (s.delivered <= snapshot.edge + PICK_TO_REGISTER && s.from <= snapshot.edge &&
           (s.freed == NEVER || snapshot.edge < s.freed + FREE_TO_CREDIT))
         credit_spent = true;
     bool room = (snapshot.room >> e) & 1;
@@ -421,10 +441,10 @@ void Bench::do_latency(int count) {
     cycle(endpoint, entry, false);
     uint64_t push_cycle = edge - 1;
     for (int j = 0; j < 12; j++) step(false);
-    if (!queue[endpoint].empty() || last_latency != PUSH_TO_REGISTER)
+    if (!queue[endpoint].empty() || last_latency != BYPASS_TO_REGISTER)
       error("isolated push to endpoint %d in cycle %llu: in its register %llu cycles later, expected %llu", endpoint,
             (unsigned long long)push_cycle, (unsigned long long)last_latency,
-            (unsigned long long)PUSH_TO_REGISTER);
+            (unsigned long long)BYPASS_TO_REGISTER);
   }
   registers = saved;
   printf("latency: %d isolated pushes, minimum %llu cycles\n", count, (unsigned long long)min_latency);
@@ -555,6 +575,7 @@ void Bench::command(const std::string &line) {
       {"pushes", {"rate", "spacing", "endpoints"}},
       {"run", {"cycles"}},
       {"latency", {"count"}},
+      {"store_latency", {}},
       {"fill", {}},
       {"fairness", {"rounds"}},
       {"reset", {"cycles"}},
@@ -594,6 +615,14 @@ void Bench::command(const std::string &line) {
       for (int i = 0; i < cycles; i++) step();
     } else if (name == "latency") {
       do_latency(int(number("count", 50)));
+    } else if (name == "store_latency") {
+      // The shortest path through the block RAM must have been taken at least once.
+      if (min_store_latency != PUSH_TO_REGISTER)
+        error("shortest latency through the store %llu cycles, expected %llu",
+              (unsigned long long)(min_store_latency == NEVER ? 0 : min_store_latency),
+              (unsigned long long)PUSH_TO_REGISTER);
+      printf("store latency: shortest %llu cycles\n",
+             (unsigned long long)(min_store_latency == NEVER ? 0 : min_store_latency));
     } else if (name == "fill") {
       do_fill();
     } else if (name == "fairness") {
