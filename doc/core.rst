@@ -72,9 +72,15 @@ register.
 * **Delivery.** The pick and its read address are registered, the block RAM
   reads the word in the next cycle, and a delivery register drives one entry
   bus to all eight match units with a one-hot valid. If ``push`` is high in
-  cycle ``t`` and the endpoint's credit is free, the pick is in cycle
-  ``t+1``, ``deliver_valid`` is high in cycle ``t+4`` and the entry is in the
-  input register from cycle ``t+5``.
+  cycle ``t`` and the entry goes through the block RAM, the pick is in cycle
+  ``t+1`` at the earliest, ``deliver_valid`` is high in cycle ``t+4`` and the
+  entry is in the input register from cycle ``t+5``.
+* **Bypass.** A push to an endpoint whose queue is empty and whose credit is
+  free goes straight into the delivery register, so ``deliver_valid`` is high
+  in cycle ``t+1`` and the entry is in the input register from ``t+2``. It
+  spends the credit like a pick and is never counted. The delivery register
+  takes one entry a cycle, so a push that meets a read delivered in the same
+  cycle goes through the block RAM instead.
 * **Credit return.** The store samples every endpoint's ``queue_ready`` (its
   input register is free) through a register stage and gives the credit back
   on a rising edge. The delivery takes the register, so ``queue_ready`` falls
@@ -88,10 +94,10 @@ register.
   ``empty`` with ``held`` and the endpoint's open eager slots cleared, so an
   entry on its way to the unit is never reported as empty.
 
-The block RAM has no bypass. A word is read two cycles after its push at the
-earliest, and a word freed by a pick is written again only after the
-classifier has seen the new ``room`` through its registered checks and its
-output register, so the two never meet in one cycle. This relies on the
+The block RAM has no read-during-write forwarding. A word is read two cycles
+after its push at the earliest, and a word freed by a pick is written again
+only after the classifier has seen the new ``room`` through its registered
+checks and its output register, so the two never meet in one cycle. This relies on the
 classifier's timing in `Classifier`_: ``room`` is one cycle old when the
 classifier registers it and the push leaves through an output register.
 
@@ -455,6 +461,15 @@ passed its frame CRC (``payload_done``).
   for the largest frame of 72 words. The transmitter's free pointer is the
   start of the oldest frame it still holds, so the room is
   4,096 - (write pointer - free pointer).
+* The frame's descriptor (start and length) goes to the host link as the frame
+  starts, before its words are written, and a frame starts only while the
+  descriptor register is free. From the start the unit writes the frame at two
+  words a cycle without a stall. The transmitter sees the descriptor at the
+  earliest five cycles later, after the frame FIFO's crossing, and then reads
+  one word a cycle, so every word is written at least four cycles before it
+  is read, whatever the phase of the transmit clock. The testbench checks
+  every read of the transmit buffer against the time of the word's last write
+  and found five cycles at the least (Top-level verification note).
 * Receive-buffer blocks are freed after the last pair of a LAND has been read,
   or when a drop is taken. ``landing_blocks`` returns them to the credit unit
   in ring order per endpoint region, whatever order they are freed in. It
@@ -969,6 +984,49 @@ and one that wrote the byte shifter as an eight-way select per byte (150.4 and
 133.8 MHz, 292 more LUT4). As for
 the other units, the figures move by up to 10% between runs of small changes.
 
+A first version that sent the descriptor at the frame start lowered the unit
+to 159.5 and 140.7 MHz. The start decision now also loads the descriptor
+register, and its fan-out put the path from ``command_valid`` through the job
+choice and the start into ``record_flush`` on top (6.3 ns on grade 8). The
+flush decision now counts a held command as staying whether or not it is taken
+this cycle. A held LAND of an endpoint with waiting records already has the
+flush raised and cannot start, so the decision is unchanged and the start
+leaves that path. The figures come from ``make ooc OOC_TOP=landing_unit`` as
+above, and the first row is the result of the area work below:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - FF
+     - Logic cells
+     - Fmax grade 8
+     - Fmax grade 7
+   * - commit 4eb29d5
+     - 1,746
+     - 98
+     - 53
+     - 1,365
+     - 2,260
+     - 177.7 MHz
+     - 148.6 MHz
+   * - commit 0945cc6
+     - 1,683
+     - 98
+     - 53
+     - 1,346
+     - 2,197
+     - 167.1 MHz
+     - 149.7 MHz
+
+The grade-8 worst path is again the byte shifter into the transmit buffer
+data (6.0 ns), and on grade 7 it runs from ``state`` through the choice of the
+short frame into the header words (6.7 ns). Grade 8 meets 167 MHz with no
+margin to spare.
+
 Area of the credit and landing units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1090,11 +1148,15 @@ its own header. The ones that bear most on these units are:
    * - ``top_disabled_endpoint``
      - drops, EVENT 0x01 and credit returns for a disabled endpoint
    * - ``top_latency``
-     - latency at posted position 64 (655 ns in our last run) and the
+     - latency at posted position 64 (575 ns at commit 3964043) and the
        classifier keeping up with a stream of posts
+   * - ``top_latency_one_bin``, ``top_latency_frame_crc``
+     - latency behind a 64-entry bin and behind a 256-byte frame CRC, the
+       descriptor sent at the frame start, the queue store bypass
 
-In our last run of all 32 cases with the current testbench, 25 passed and the
-seven rendezvous cases failed as listed misses. No case drives the protocol
+In a run of all 34 short cases at commit 3964043, 26 passed and the eight
+listed misses failed: the seven rendezvous cases and
+``top_latency_one_bin``. No case drives the protocol
 engine at its full operation rate, so the throughput of the execute stage
 (four cycles an operation plus one for each table write or landing command,
 whichever are more, two fewer for an operation that skips CALC, and up to two

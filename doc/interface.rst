@@ -954,10 +954,12 @@ issues an unexpected landing.
 Core to link transmitter
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The core writes a whole frame, framing word with its type and length,
-header words and payload, into the transmitter's buffer (64-bit write port,
-core clock), then pushes ``{start address, length}`` into the transmitter's
-frame FIFO. The transmitter fills in the sequence number, acknowledgement and
+The core writes a frame, framing word with its type and length, header words
+and payload, into the transmitter's buffer (64-bit write port, core clock), and
+pushes ``{start address, length}`` into the transmitter's frame FIFO. The push
+may come before the frame is written, as long as every word is written before
+the transmitter can read it. The landing unit pushes as it starts a frame and
+then writes two words a cycle without a stall (Core units note, Landing unit). The transmitter fills in the sequence number, acknowledgement and
 NAK, computes the CRCs, and keeps the frame in the buffer until it is
 acknowledged, so the buffer is also the replay buffer. The transmitter
 returns its free pointer to the core through a Gray-coded crossing.

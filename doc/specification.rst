@@ -218,71 +218,111 @@ Latency
 ~~~~~~~
 
 The limit is 1 us (125 core cycles) from the last header bit at the network
-pins to the first LAND bit at the host pins, with the match at position 64 of
-the posted list. The worst such case has all 64 receives in one bin (the same
-key, or wildcards of one class), so that the walk passes 63 entries before the
-one that fits. The plan budgeted 108 cycles. Reading the pipeline depths of the
-RTL gives more, mainly because the protocol engine has been lengthened to meet
-its clock and the landing unit writes a whole frame into the transmit buffer
-before the transmitter sees it:
+pins to the first LAND bit at the host pins, when the match is among the first
+64 posted entries. The worst such header finds its only fitting receive at
+position 64 of one bin, behind 63 receives of the same bin that do not fit
+(keys that collide under the salt). Its walk passes those 63 entries at one a
+cycle, which takes 504 ns at 125 MHz and would take 630 ns at 100 MHz. The rest
+of the path must therefore fit in 62 core cycles, and a slower core clock
+cannot help, so the core clock stays at 125 MHz on grade 7 as well and the
+fixed part of the path is cut instead. Pipelining the match unit's commit
+decision may add up to three cycles to the search, which leaves 59 cycles for
+everything but the walk.
+
+The table gives each stage in core cycles. The plan column is the
+architecture's budget, the RTL column our reading of the pipeline depths, and
+the measured column the mean of ``top_latency_one_bin`` (36-byte payloads) at
+commit 3964043, taken by the stage probes of the top-level testbench
+(Top-level verification note, Rates and latency).
 
 .. list-table::
    :header-rows: 1
 
-   * - Step
+   * - Stage
      - Plan
      - RTL reading
      - Measured
-   * - IDDRX2F, lane registers, header CRC, commit into the header FIFO
+   * - Network link: IDDRX2F, lanes, header CRC, header FIFO and its crossing,
+       up to the classifier taking the descriptor
      - 6
-     - 5
+     - 11
+     - 12.9
+   * - Classifier: four header words, dispatch, output register
+     - 7 (with the crossing)
+     - 6
+     - 6
+   * - Queue store, push to delivery
      - 
-   * - Crossing into the core, classifier, endpoint queue
-     - 7
-     - 13
-     - 
-   * - Queue, hash, bin heads, candidates, select
+     - 1 (4 through the block RAM)
+     - 1
+   * - Match unit at the head of a list, with the protocol engine's grant
      - 10
      - 
-     - 11 (match at the head)
+     - 13 (``top_latency_frame_crc``)
    * - Walk of 63 more entries
      - 63
-     - 
-     - 62 (73 to position 64)
-   * - Protocol engine with three SRAM reads
+     - 63
+     - 63
+   * - Protocol engine with three SRAM reads, up to the landing command
      - 12
      - 24
+     - 23
+   * - Landing unit, command to frame start
+     - 10 (landing, crossing, framing, ODDRX2F)
+     - 1
+     - 1
+   * - Landing unit, frame start to descriptor taken by the host link
      - 
-   * - Landing unit (36-byte payload), crossing, framing, ODDRX2F
-     - 10
-     - 27
+     - 1
+     - 1
+   * - Host link: descriptor crossing, transmitter, ODDRX2F, first bit at the
+       pins
      - 
-   * - Total, match at the head
-     - 
-     - about 80 (640 ns)
-     - 623 ns
+     - 12
+     - 12
    * - Total, match at position 64 of one bin
      - 108 (864 ns)
-     - about 142 (1.13 us)
-     - not measured
+     - 
+     - 1,063 ns (36 bytes), 1,071 ns (256 bytes)
 
-The match unit figures come from ``match_deep_bins`` in the same run as the
-rate figures above, for a cancel that walks the same 64-entry bin as a header
-would. The 623 ns is the worst of 64 single messages in ``top_latency`` of
-``make top-test``, as reported in the Top-level verification note. That case
-posts 512 receives with different tags on each endpoint, so the receive at
-position 64 sits in its own hash bin and the walk is short. Its agreement with
-the RTL reading for a match at the head (about 80 cycles) supports the reading,
-and adding the measured walk of 62 cycles gives about 1.12 us at position 64 of
-one bin. Copying a 256-byte payload adds 27 cycles in the landing unit, about
-169 cycles (1.35 us) in all. The frame CRC of such a fragment arrives 65 words
-after its header CRC, which the walk covers. The specification's 1 us is
-therefore not met in its worst case, and the top-level case that would show it
-is not written yet.
+The match unit row is the search of ``top_latency_frame_crc`` (a one-entry
+list), and the walk is the rest of the 76 cycles that the same stage takes in
+``top_latency_one_bin``. Every search of the one-bin case is checked to be at
+least as long as the walk, which confirms that the 64 receives share a bin.
 
-Under load the latency grows further. In ``top_long_line_rate`` of ``make
-top-long`` (all sixteen endpoints at line rate, matched) the host link is full,
-LANDs queue in the engine, and the mean latency is 1,768 ns (worst 4,767 ns).
+Two cuts were made:
+
+* The landing unit sends a LAND's descriptor to the host link as it starts the
+  frame, instead of after writing the last word. It writes two words a cycle
+  without a stall, while the transmitter reads one word a cycle and sees the
+  descriptor only after its crossing, so it never reaches a word that is not
+  written yet (Core units note, Landing unit). This saved 11 cycles for a
+  36-byte payload and 39 for 256 bytes, which had made the larger payload
+  224 ns slower.
+* A push to an idle endpoint passes the queue store's block RAM and reaches the
+  match unit two cycles after the push instead of five.
+
+The 256-byte payload is no longer slower, because the walk covers its frame
+CRC, which arrives 65 words after the header CRC. A LAND still never starts
+before its frame CRC has checked. When the match is fast and the payload long
+(``top_latency_frame_crc``, 256 bytes at the head of a list), the LAND waits
+for the check and the latency is 711 ns.
+
+The path around the walk still takes 71 cycles against 59, so the bar is not
+met and ``top_latency_one_bin`` is a listed miss. The protocol engine holds
+most of the rest. It takes five cycles from a waiting result to taking it
+(eligibility and grant registers, grants every other cycle) and six more
+before its SRAM reads start. The two link crossings hold about three cycles
+beyond their synchronizers, and the classifier dispatches a frame a cycle
+after its last header word.
+
+Under load the latency grows further, because the host link is 96 % loaded and
+LANDs queue in front of its transmitter, and a header can wait behind the walk
+of the header before it. In the full-length runs at commit 3964043 (run record
+"Latency behind a 64-entry bin") ``top_long_line_rate`` has a mean of 639 ns
+and a worst case of 879 ns. In ``top_long_line_rate_one_bin``, where every
+header to the eight odd endpoints walks 63 receives of one bin, the mean is
+921 ns, the 99th percentile 1,319 ns and the worst 1,527 ns.
 
 SRAM words per fragment
 ~~~~~~~~~~~~~~~~~~~~~~~

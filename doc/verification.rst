@@ -10,7 +10,8 @@ that steps through a case file in simulated time. The reference model predicts
 every frame the engine sends to the host and every GET_REQ and FIN it sends to
 the network chip. We check the engine only at its pins and through one probe on
 the match unit queues, which gives the commit order that the rules are defined
-in.
+in. Two more probes time the stages of the latency path and check the reads
+of the transmit buffers.
 
 Testbench
 ---------
@@ -25,6 +26,14 @@ Testbench
        forced domain resets, port assertions during resets
    * - ``tb/top/commit_probe.sv``
      - bound into every ``match_unit``, reports each endpoint queue push
+   * - ``tb/top/stage_probe.sv``, ``tb/top/stage_times.cpp``
+     - bound into ``engine_core`` and ``landing_unit``, time each header at
+       the units it passes (Rates and latency)
+   * - ``tb/top/txbuf_check.sv``
+     - bound into each ``link``, checks every transmit buffer read against
+       the word's last write
+   * - ``tb/top/bin_hash.h``
+     - the exact-class bin hash of the match unit, for loads in one bin
    * - ``tb/top/phy.cpp``
      - drifting peer clocks, lane skew and jitter, word alignment of the
        engine's transmit pins
@@ -128,6 +137,13 @@ come back. The runner waits until the engine is quiet for 3 us and all credits
 are back, or for 20 us, before it makes these checks. It also reads
 ``ERROR_CAPTURE`` at the end of every case, which must be zero unless the case
 says ``error_capture allowed``.
+
+The landing unit sends a frame's descriptor to the host link before it has
+written the frame. Every transmit buffer word that a link transmitter reads
+for a frame must therefore have been written after that frame's framing word
+and at least one core cycle before the read. ``txbuf_check`` fails the case
+otherwise, and prints the number of reads it checked and the shortest gap it
+saw.
 
 Assertions in ``tb_top.sv`` check at every core clock that no header, SRAM
 request, transmit frame or credit report is taken while the logic behind it is
@@ -299,9 +315,19 @@ Cases
    * - ``top_latency``
      - latency of single messages matching posted position 64, no other
        traffic
+   * - ``top_latency_one_bin``
+     - the latency bar's worst case: single messages whose only fitting
+       receive is the 64th of one exact bin, behind 63 that do not fit, with
+       36-byte and 256-byte payloads (listed as a miss)
+   * - ``top_latency_frame_crc``
+     - single 256-byte messages matched at the head of a list, whose LAND
+       waits for the frame CRC
    * - ``top_long_line_rate``
      - R5: 100,000 back-to-back minimum frames over all endpoints with every
        posted entry in use, header rate and latency
+   * - ``top_long_line_rate_one_bin``
+     - the same with every receive of the eight odd endpoints in one exact bin,
+       so half of the headers walk 63 receives
    * - ``top_long_unexpected``
      - R5: 100,000 unexpected short messages against the host-link figure
    * - ``top_long_renumber``
@@ -329,7 +355,14 @@ Running
      - ``tests/cases/top_long_*.txt``, outside CI
    * - ``make top-plant``
      - ``tests/cases/plant_top_expectation.txt``, which must fail on its
-       planted address mismatch
+       planted address mismatch, and ``plant_top_latency.txt``, which must
+       fail on a latency bar lowered to 500 ns and on bin tags computed under
+       the wrong salt
+   * - ``make top-plant-land``
+     - two planted copies of the landing unit, outside CI: a descriptor six
+       words longer than its frame must trip the transmit buffer check, and a
+       LAND that starts without its payload check must fail
+       ``top_r1_early_header``
    * - ``make refmodel-test``
      - unit tests of the reference model
 
@@ -382,6 +415,12 @@ posts a fitting receive as soon as the unexpected LAND arrives.
    * - ``gap_ns``
      - 0
      - time between messages, 0 for back to back
+   * - ``one_bin``
+     - 0
+     - endpoints whose receives all fall in one exact bin
+   * - ``salt``
+     - the last ``HASH_SALT`` write of the case marked ``accepted``
+     - salt under which the one-bin tags are computed
    * - ``us``
      - 20000
      - limit on the run
@@ -408,6 +447,22 @@ posts a fitting receive as soon as the unexpected LAND arrives.
      - words the engine sent to the host over the same time as the completion
        rate, against 125 M words a second, with the share of each frame type
 
+For an endpoint in ``one_bin`` the runner searches the tags upward from the
+next unused one and keeps those whose exact bin, computed as the match unit
+computes it, equals the bin of the endpoint's first tag. The log names each
+endpoint's bin and counts the committed posts outside it, which must be none.
+A search that is shorter than a walk past ``position - 1`` receives at one a
+cycle fails the run, so a salt or hash that does not match the RTL cannot pass
+unnoticed.
+
+The stage probes time every header of a matched load at the units it passes,
+paired in order per endpoint: the classifier taking its descriptor from the
+network link, its push into the queue store, its delivery to the match unit,
+its result taken by the protocol engine, the landing command taken by the
+landing unit, the start of the LAND frame, and its descriptor taken by the
+host link. With the two times at the pins this gives eight stages, each
+printed as ``MEASURE stage_<name>`` with the mean, shortest and longest time.
+
 Each figure is printed as ``MEASURE name value unit`` and compared with its
 bar as ``BAR name value unit, limit x: met|NOT MET``. A missed bar fails the
 case. The bars are 7.8 M headers a second and 1 us for the matched run, and
@@ -417,11 +472,10 @@ unexpected run, where credits hold back the headers the host link cannot take.
 Results
 -------
 
-Short cases, ``make top-test`` (25 cases, 4 at a time, 27 s of wall time plus
-about a minute to build): 21 pass. The four that fail all wait for a GET_REQ
-that the protocol engine does not send yet (Specification, Later work):
-``top_truncation_rendezvous``, ``top_r10_rendezvous_repost``,
-``top_retrain_get`` and ``top_rendezvous_drift``. ``top_r7_core_reset`` passes,
+Short cases, ``make top-test`` at commit 3964043 (34 cases, 3 at a time):
+26 pass and 8 fail as listed misses. Seven of them wait for a GET_REQ that the
+protocol engine does not send yet (Specification, Later work), and
+``top_latency_one_bin`` misses the latency bar (below). ``top_r7_core_reset`` passes,
 but its rendezvous is only cleared by the reset, not carried through a get.
 An earlier RTL failed ``top_latency`` on 42 host frames dropped and NAKed with
 nothing damaged, and ``top_domain_resets`` on a transmitter reset that left the
@@ -463,6 +517,39 @@ three failing (run record "Full-length runs after the area work"):
      - header rate 6.272 M/s on one endpoint
      - none (7.8 M/s in the plan's budget)
      - reported
+
+The latency cases at commit 3964043 (run record "Latency behind a 64-entry
+bin", which also gives the figures before the two cuts):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Figure
+     - Bar
+     - Result
+   * - ``top_latency_one_bin``, 24 messages of 36 bytes and 24 of 256 bytes
+     - worst 1,063 ns and 1,071 ns
+     - 1,000 ns
+     - not met, listed
+   * - ``top_latency``, 64 single messages
+     - 575 ns
+     - 1,000 ns
+     - met
+   * - ``top_latency_frame_crc``, 16 single messages
+     - 711 ns
+     - 1,000 ns
+     - met
+   * - ``top_long_line_rate``, 100,000 messages
+     - header rate 7.812 M/s; latency mean 639.2 ns, 99th percentile 727 ns,
+       worst 879 ns
+     - 7.8 M/s, 1,000 ns
+     - met
+   * - ``top_long_line_rate_one_bin``, 100,000 messages
+     - header rate 7.812 M/s; latency mean 920.5 ns, 99th percentile
+       1,319 ns, worst 1,527 ns
+     - 7.8 M/s, 1,000 ns
+     - rate met, latency not met, listed
 
 The discussion below was written for the first long runs (the "before" run
 of the record "Full-length runs at line rate"), in which
@@ -508,5 +595,8 @@ Not covered
 * The port assertions skip the first four core cycles of a transmitter reset.
 * Besides the pins, the testbench reads the reset inputs of ``engine_core``
   and both ``link`` instances, the SRAM request handshake inside
-  ``engine_core`` and the queue ports of ``match_unit``. A change of those
-  names breaks the build of the testbench, not a case.
+  ``engine_core``, the queue ports of ``match_unit``, the handshakes between
+  the core units named in Rates and latency, the frame start of
+  ``landing_unit``, and the transmit buffer ports, word kind and frame start
+  of each link transmitter. A change of those names breaks the build of the
+  testbench, not a case.

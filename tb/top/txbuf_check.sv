@@ -23,6 +23,8 @@ module txbuf_check
   localparam longint MARGIN_PS = 8000;   // one core cycle between the write and the read
 
   longint written_ps [WORDS];
+  longint reads = 0;
+  longint least_gap_ps = -1;
 
   initial for (int i = 0; i < WORDS; i++) written_ps[i] = -1;
 
@@ -43,8 +45,17 @@ module txbuf_check
       else if ($time - written_ps[read_address] < MARGIN_PS)
         tb_assert_fail($sformatf("transmit buffer word %0d of the frame at %0d read %0d ps after its write",
                                  read_address, frame_start, $time - written_ps[read_address]));
+      if (written_ps[read_address] >= 0) begin
+        reads++;
+        if (least_gap_ps < 0 || $time - written_ps[read_address] < least_gap_ps)
+          least_gap_ps = $time - written_ps[read_address];
+      end
     end
   end
+
+  final
+    if (reads != 0)
+      $display("  %m: %0d transmit buffer reads checked, shortest gap after the write %0d ps", reads, least_gap_ps);
 
 endmodule
 
