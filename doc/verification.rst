@@ -461,7 +461,8 @@ network link, its push into the queue store, its delivery to the match unit,
 its result taken by the protocol engine, the landing command taken by the
 landing unit, the start of the LAND frame, and its descriptor taken by the
 host link. With the two times at the pins this gives eight stages, each
-printed as ``MEASURE stage_<name>`` with the mean, shortest and longest time.
+printed as ``MEASURE stage_<name>`` with the mean, shortest and longest time,
+followed by the stages of the slowest message.
 
 Each figure is printed as ``MEASURE name value unit`` and compared with its
 bar as ``BAR name value unit, limit x: met|NOT MET``. A missed bar fails the

@@ -145,8 +145,11 @@ it must take 59 or less. The rest sits in the protocol engine (five cycles from
 a waiting result to taking it and six more before its SRAM reads), the two link
 crossings, which hold about three cycles beyond their synchronizers, and the
 classifier's dispatch cycle. At line rate a header can also wait behind the
-walk of the header before it on the same endpoint (the match stage reached 100
-cycles), which sets the one-bin run's tail.
+walk of the header before it on the same endpoint, which sets the one-bin
+run's tail. Its slowest message spent 800 ns in the match stage and 336 ns in
+the protocol engine::
+
+    slowest message, endpoint 1, 1527.0 ns: link 103 classifier 48 queue 8 match 800 engine 336 landing 48 descriptor 8 host_pins 176
 
 Out of context
 --------------
@@ -180,14 +183,22 @@ of the landing unit). The queue store's worst path is the same on both sides,
 from the round-robin pick into the read address (9.6 ns before, 10.0 ns
 after), and it misses the 125 MHz core clock with or without the bypass.
 
+A third cut was tried and backed out. Dispatching a network frame from the
+classifier in the cycle its last header word arrives saves one cycle, but the
+arrival then decides the arbitration between the two links in the same cycle,
+and the classifier fell from 183.9 and 169.2 MHz to 157.9 and 131.0 MHz out of
+context.
+
 Not checked
 -----------
 
 * The bar is not met, and ``top_latency_one_bin`` and
   ``top_long_line_rate_one_bin`` are listed misses.
 * The worst latency of ``top_long_line_rate`` rose from 783 to 879 ns between
-  0945cc6 and 3964043 while its mean and 99th percentile fell. The one message
-  behind it was not traced.
+  0945cc6 and 3964043 while its mean and 99th percentile fell. A rerun that
+  prints the stages of the slowest message (same figures) shows it waiting in
+  the match stage (248 ns) and in the protocol engine (360 ns, against 184 ns
+  alone). Why the bypass moves that tail was not traced further.
 * Nothing here was placed and routed, and no full-length run was made on
   grade 7 timing. The stage probes do not run on a netlist.
 * The four-cycle margin of the transmit buffer holds for any phase of the

@@ -41,6 +41,10 @@ void StageTimes::landed(int endpoint, uint64_t ps) {
   }
   at[kHostPins] = ps;
   if (!complete) return;
+  if (slowest_endpoint_ < 0 || at[kHostPins] - at[kPins] > slowest_[kHostPins] - slowest_[kPins]) {
+    slowest_ = at;
+    slowest_endpoint_ = endpoint;
+  }
   for (size_t stage = 1; stage < kStages; ++stage) {
     uint64_t step = at[stage] - at[stage - 1];
     uint64_t &shortest = shortest_ps_[stage][size_t(endpoint)];
@@ -70,6 +74,11 @@ void StageTimes::report() const {
     printf("MEASURE stage_%s %.1f ns, %.1f to %.1f ns, %.1f cycles\n", kStageNames[stage], mean,
            shortest_ns(Stage(stage), ~0u), double(longest_ps_[stage]) / 1000.0, mean / kCorePeriodNs);
   }
+  printf("  slowest message, endpoint %d, %.1f ns:", slowest_endpoint_,
+         double(slowest_[kHostPins] - slowest_[kPins]) / 1000.0);
+  for (size_t stage = 1; stage < kStages; ++stage)
+    printf(" %s %.0f", kStageNames[stage], double(slowest_[stage] - slowest_[stage - 1]) / 1000.0);
+  printf("\n");
 }
 
 }  // namespace tme

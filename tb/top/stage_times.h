@@ -41,6 +41,8 @@ class StageTimes {
   std::array<uint64_t, kStages> longest_ps_{};
   std::array<std::array<uint64_t, kEndpoints>, kStages> shortest_ps_{};
   uint64_t messages_ = 0;
+  std::array<uint64_t, kStages> slowest_{};   // stage times of the slowest message
+  int slowest_endpoint_ = -1;
 };
 
 }  // namespace tme
