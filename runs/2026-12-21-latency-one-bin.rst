@@ -74,6 +74,37 @@ Results
 The before figures of ``top_latency_frame_crc`` show that a 256-byte message
 missed the bar even when it matched at the head of its list.
 
+The other two long cases of ``make top-long`` (``TOP_JOBS=3``, commit 6511657,
+the RTL of 3964043) against the before tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case, figure
+     - Before
+     - 0945cc6
+     - 3964043
+     - Bar
+   * - ``top_long_renumber``, one endpoint alone, header rate
+     - 6.272 M/s
+     - 6.104 M/s
+     - 6.178 M/s
+     - none (7.8 M/s in the plan's budget)
+   * - ``top_long_renumber``, worst latency
+     - 879 ns
+     - 783 ns
+     - 783 ns
+     - 1,000 ns, met
+   * - ``top_long_unexpected``, completion rate
+     - 6.762 M/s
+     - 
+     - 6.765 M/s
+     - 7.03 M/s, not met (a known issue)
+
+The one-endpoint rate fell by 1.5 %. It is set by the host link's queue
+credits, which wait for a credit report on a nearly full link, and LANDs that
+start sooner probably leave fewer gaps for that report. This was not traced.
+
 Stages of the one-bin case, mean core cycles (36-byte payloads, 256-byte ones
 where they differ):
 
