@@ -24,7 +24,7 @@ module queue_store
   // MEMORY
   // A word is read two cycles after it was written at the earliest (pick from a registered
   // count, then a registered read address), and a freed word is written again only after
-  // the classifier has seen the new room, so the block RAM needs no bypass.
+  // the classifier has seen the new room, so the block RAM needs no forwarding.
   (* no_rw_check *) queue_entry_t memory [ENDPOINTS*DEPTH];
 
   logic [ENDPOINTS-1:0][AW-1:0] write_pointer, read_pointer;
@@ -64,6 +64,19 @@ module queue_store
     end
   end
 
+  // BYPASS
+  // A push to an endpoint with no entry in the store and a free credit goes straight to
+  // the delivery register, unless a read is delivered in the same cycle. It spends the
+  // credit but is never counted or picked, and the word it writes is written again by
+  // the endpoint's next push. Idle is registered from the state before the pick, which
+  // an empty endpoint never has in flight.
+  logic [ENDPOINTS-1:0] idle;         // nothing in the store and the credit free
+  logic                 data_idle;    // no read reaches the delivery register next
+  logic [ENDPOINTS-1:0] bypass_open, bypass;
+
+  assign bypass_open = idle & {ENDPOINTS{data_idle}};
+  assign bypass      = push & bypass_open;
+
   // PICK
   // Round-robin from the endpoint after the last one picked, decided in the cycle of the
   // push and registered, so the read address is formed a cycle later from a one-hot pick.
@@ -76,7 +89,7 @@ module queue_store
 
   always_comb begin
     for (int e = 0; e < ENDPOINTS; e++) begin
-      eligible[e] = (nonempty[e] || push[e]) && !picked[e] && (!outstanding[e] || freed[e]);
+      eligible[e] = (nonempty[e] || (push[e] && !bypass_open[e])) && !picked[e] && (!outstanding[e] || freed[e]);
     end
   end
 
@@ -115,6 +128,8 @@ module queue_store
       count         <= '0;
       nonempty      <= '0;
       outstanding   <= '0;
+      idle          <= '1;
+      data_idle     <= 1'b1;
       after_last    <= '0;
       picked        <= '0;
       read_endpoint <= '0;
@@ -123,11 +138,12 @@ module queue_store
     end else begin
       for (int e = 0; e < ENDPOINTS; e++) begin
         logic [AW:0] count_next;
-        count_next     = count[e] + {{AW{1'b0}}, push[e]} - {{AW{1'b0}}, picked[e]};
+        count_next     = bypass[e] ? '0 : count[e] + {{AW{1'b0}}, push[e]} - {{AW{1'b0}}, picked[e]};
         count[e]       <= count_next;
         nonempty[e]    <= count_next != '0;
-        outstanding[e] <= picked[e] || (outstanding[e] && !freed[e]);
-        if (push[e]) write_pointer[e] <= write_pointer[e] + 1'b1;
+        outstanding[e] <= picked[e] || bypass[e] || (outstanding[e] && !freed[e]);
+        idle[e]        <= !push[e] && count[e] == '0 && (!outstanding[e] || freed[e]);
+        if (push[e] && !bypass[e]) write_pointer[e] <= write_pointer[e] + 1'b1;
         // the address is formed from the pointer before this step
         if (picked[e]) read_pointer[e] <= read_pointer[e] + 1'b1;
       end
@@ -136,12 +152,13 @@ module queue_store
       picked        <= pick;
       read_endpoint <= picked;
       data_endpoint <= read_endpoint;
-      deliver_valid <= data_endpoint;
+      data_idle     <= read_endpoint == '0;
+      deliver_valid <= data_endpoint | bypass;
     end
   end
 
   always_ff @(posedge clk) begin
-    deliver_entry <= read_data;
+    deliver_entry <= (bypass != '0) ? push_entry : read_data;
   end
 
   always_comb begin
