@@ -224,7 +224,8 @@ module credit_pools
     commit_offset      <= visit_offsets[visit_class];
     commit_base        <= visit_base;
     commit_revoke      <= visit_revoke;
-    if (first_pass) commit_sum <= '0;
+    // The carry is part of the base, so the first pass takes it too.
+    if (first_pass) commit_sum <= 16'(visit_carry);
     else            commit_sum <= visit_totals[visit_class][0] + visit_totals[visit_class][1] + 16'(visit_carry);
   end
 
