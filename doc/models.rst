@@ -139,6 +139,14 @@ its search has finished and the previous commit has ended. It decides from
 what the search read (the candidate's words, its bin predecessor, the tails
 and the tail's handle bits), never from the tables.
 
+The commit start changes only the empty tests of the tables. The other list
+registers (counts, newest entry, next post number, free lists) follow in the
+first cycle of the commit, from the commit's own registers, as in the design.
+A commit of one step (a receive posted into an empty list) has ended by then,
+and the cycle after it is a cycle of its own in which no commit and no
+renumbering pass may start, because the design's room and free-list tests are
+registers one cycle behind the counts.
+
 The steps of each commit are those of the design. A step uses only the RAMs
 that it reads or writes, and a RAM that it leaves alone is free for the
 search in that cycle. A commit ends after its last step that uses a RAM.
@@ -177,8 +185,9 @@ A search goes through these cycles:
   header or a cancel, the unexpected head and the posted tail of a post, the
   unexpected tails of a header). A word is empty when the empty test of its
   table says so. The empty tests are registers that the commit start sets, so
-  they already count the commit beside the search. A word that this commit
-  writes is taken, with its final value, from the commit's registers.
+  they already count the commit beside the search, while the counts do not
+  yet. A word that this commit writes is taken, with its final value, from
+  the commit's registers.
 * Every other bin word is read from its RAM, one word a RAM a cycle, on a
   port that the commit step leaves free. A read is decided one cycle before
   it is issued, so only the posted heads can be read in the first cycle.
@@ -203,12 +212,15 @@ which a commit step uses that RAM, because the commit takes the port and the
 walk would get another word. Between commits every list must be linked both
 ways.
 
-Renumbering may start whenever two receives are posted and takes one step
-at a time while no commit runs. A step reads the cursor entry and gives its
-predecessor the cursor's number minus one. A commit that removes the entry
-under the cursor moves the cursor to that entry's predecessor in posting
-order when it starts. Post numbers may skip values, which stands for posts
-that came and went.
+Renumbering may start whenever two receives are posted, also in the cycle of
+a commit start, when it takes the newest entry from before that commit. A
+step reads the cursor entry in a cycle in which no commit runs and later
+gives its predecessor the cursor's number minus one. A commit may start in
+the cycle of that read but not later in the step, and the commit's first
+cycle drops the step, which is read again after the commit. In the same
+cycle a commit that removes the entry under the cursor moves the cursor to
+that entry's predecessor in posting order. Post numbers may skip values,
+which stands for posts that came and went.
 
 Protocol engine
 ~~~~~~~~~~~~~~~
@@ -322,7 +334,14 @@ The pipeline model leaves out:
   design drops behind a stop or the end of a list are not modelled,
 * key bits that share a word with a link. A rewrite of such a word is
   modelled by the port it takes, not by its data,
-* a renumbering step beside a commit, which the design does not allow either,
+* a renumbering write beside a commit, which the design does not allow either,
+* renumbering in ``match_comms``, which is cut to keep that run within five
+  minutes (renumbering is checked in ``match``),
+* the room, free-list and post count tests as registers. The model reads the
+  counts themselves and instead keeps a commit or a pass from starting in the
+  cycle after a one-step commit, as the design does. A fault in that wait
+  cannot show at the model's sizes, where the credits keep every list from
+  filling up,
 * the free lists, which are registers in the model with the lowest free entry
   taken first,
 * the renumbering threshold, the wrap of 16-bit post numbers and comparison
@@ -353,7 +372,9 @@ note, and the models depend on them. They belong in the specification.
 * A search whose operation arrives while no search is loaded is loaded at
   once, also in the middle of a commit. It settles its bin words against
   that commit in its first cycle.
-* A renumbering step is atomic with respect to commits.
+* A renumbering step is atomic with respect to commits, except that a commit
+  may start in the cycle of its read, and the commit's first cycle then drops
+  the step.
 * The eager slot table is read by a fragment at arbitration and written at
   execute. A post that takes an unexpected message reads the slot at execute.
 * Writes enter the in-flight cache and the pending-write queue at execute. A
@@ -438,6 +459,25 @@ The model found these points about them:
   it has no bin word yet in the first step and its loop RAM is busy in the
   second, so the wait only acts on unexpected walks.
 
+The list registers now follow a commit one cycle after it starts (see the
+Match unit note, Commit pipeline). Writing that stage into the model fixed
+three rules, and the last two have plants:
+
+* **The empty tests still change at the commit start.** The search loaded at
+  the commit start settles its bins against them in its first cycle, which is
+  the cycle in which the counts are updated. Taken from the counts (plant 9)
+  they miss the commit beside the search, as before.
+* **A renumbering read may meet a commit start and is then dropped.** The
+  read no longer waits for the commit decision, so a commit can start in the
+  cycle of a read. If the step went on (plant 10), a cancel that removes the
+  cursor entry moves the cursor to its predecessor, and the step then writes
+  that predecessor with the number it computes from itself.
+* **The cursor move looks at the pass in the commit's first cycle.** A pass
+  can now start in the cycle of a commit start and takes the newest entry
+  from before that commit. When the commit removes that entry, the cursor must
+  still move. Decided at the commit start (plant 11), the move misses such a
+  pass, and the pass goes on from a freed entry.
+
 The models confirmed the rest of the design at their sizes. The early-header
 record keeps a header from being matched twice across a frame CRC error, a
 retrain and a replay. The reset generation drops a late response after a core
@@ -484,9 +524,9 @@ target. ``model/run_model.sh`` does one run.
      - match endpoint with renumbering, five operations
    * - ``match_comms``
      - ``pipeline.m``
-     - ``ENGINE_ON=0 COMMS=2 OPS=4``
-     - match endpoint, two communicators with shared exact bins, four
-       operations
+     - ``ENGINE_ON=0 COMMS=2 OPS=4 RENUMBER_ON=0``
+     - match endpoint without renumbering, two communicators with shared
+       exact bins, four operations
    * - ``engine``
      - ``pipeline.m``
      - ``MATCH_ON=0``
@@ -512,26 +552,33 @@ target. ``model/run_model.sh`` does one run.
      - 10,225,894
      - 50
    * - ``match``
-     - 3,230,811
-     - 9,165,012
-     - 168
+     - 3,972,585
+     - 11,054,531
+     - 176
    * - ``match_comms``
-     - 4,589,555
-     - 11,838,960
-     - 210
+     - 2,744,049
+     - 6,498,536
+     - 133
    * - ``engine``
      - 240,477
      - 823,714
-     - 14
+     - 12
 
 Every run reported ``No error found.`` The seconds are the verifier's own
-figure with three threads on a machine shared with other jobs. The whole
-target took 13 min 0 s, of which about 25 s a run is generating and compiling
-the verifier. The two match runs spend most of their time in the liveness
-proof, which follows the search of the state space (42 s of 168 s in
-``match``, 58 s of 210 s in ``match_comms``). ``match_comms`` uses about
-two thirds of its limit and ``link_get`` half of its, so any growth of these
-configurations needs a cut elsewhere.
+figure with three threads on a machine shared with other jobs. The link runs
+are from commit 28438c6, when the whole target took 13 min 0 s, of which
+about 25 s a run is generating and compiling the verifier. The pipeline runs
+are from commit MODEL_COMMIT, run one at a time with ``model/run_model.sh``
+and the settings of ``make model``. The two match runs spend most of their
+time in the liveness proof, which follows the search of the state space
+(59 s of 176 s in ``match``, 42 s of 133 s in ``match_comms``).
+
+The list update stage and the two-part renumbering step took ``match`` from
+3,230,811 to 3,972,585 states and ``match_comms`` from 4,589,555 states
+(210 s) to 5,735,753 states (260 s), too close to the five-minute limit.
+``match_comms`` therefore runs without renumbering, which ``match`` checks.
+``match`` now uses about three fifths of its limit and ``link_get`` half of
+its, so any growth of these configurations needs a cut elsewhere.
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -579,15 +626,25 @@ every planted fault and passes only if each one is caught.
    * - ``match``
      - 3
      - a commit does not move the renumbering cursor
-     - read of an undefined (freed) entry in the renumbering step
+     - read of an undefined (freed) entry in the renumbering read
    * - ``match``
      - 4
      - a walk does not wait for the commit's last step on its table
      - walk read an entry word before the running commit writes it
    * - ``match``
      - 9
-     - the empty tests do not yet count the commit beside the search
-     - commit took another receive
+     - the empty tests are taken from the counts, which do not yet count the
+       commit beside the search
+     - commit outcome differs from the matching rules
+   * - ``match``
+     - 10
+     - a renumbering step whose read meets a commit start is not dropped
+     - renumbering lowered a post number
+   * - ``match``
+     - 11
+     - a commit moves the renumbering cursor only for a pass that was running
+       when the commit started
+     - read of an undefined (freed) entry in the renumbering read
    * - ``engine``
      - 5
      - no slot interlock for fragments
@@ -606,8 +663,9 @@ every planted fault and passes only if each one is caught.
      - operation read a stale word
 
 ``make model-bad`` failed as it must, after 37 s, with the liveness property
-violated (``MODEL FAIL bad_link_replay``), and ``make model-plants`` reported
-all 14 plants caught in 6 min 36 s.
+violated (``MODEL FAIL bad_link_replay``, commit 28438c6). ``make
+model-plants`` reported all 16 plants caught in 6 min 18 s (commit
+MODEL_COMMIT).
 
 Plant 1 is run in ``match_comms`` because ``match`` cannot catch it. A run of
 ``match`` with ``PLANT=1`` (one thread) reported ``No error found.`` with
@@ -678,6 +736,17 @@ planted fault, needs a case in the top-level testbench.
        back into an empty endpoint, followed by a header of that key.
      - The first header matches its receive, and the second header takes the
        older of the two receives.
+   * - Step beside a commit start (match, plant 10)
+     - An any-source receive and then an exact receive are posted, a
+       renumbering pass starts on the newer one, and a cancel of the newer
+       one starts its commit in the cycle of the step's read.
+     - The cancel completes, the older receive keeps a number below every
+       newer one, and a header that fits it takes it.
+   * - Pass beside a commit start (match, plant 11)
+     - A renumbering pass starts in the cycle in which a cancel of the newest
+       receive starts its commit.
+     - The pass moves on to the predecessor, no freed or reused entry is
+       renumbered, and post numbers keep rising along the posting order.
    * - Stale entry read (engine, plants 6 and 8)
      - A POST followed at once by a header that matches it, and an unexpected
        message followed at once by the post that takes it, with SRAM writes

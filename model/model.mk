@@ -12,7 +12,7 @@ model:
 	$(MODEL_RUN) link_get model/link.m $(MODEL_BUILD) $(MODEL_SECONDS) EAGER_ON=0 DAMAGES=1 TRAINS=1
 	$(MODEL_RUN) link_retrain model/link.m $(MODEL_BUILD) $(MODEL_SECONDS) EAGER_ON=0 DAMAGES=0 GETS=1
 	$(MODEL_RUN) match model/pipeline.m $(MODEL_BUILD) $(MODEL_SECONDS) ENGINE_ON=0
-	$(MODEL_RUN) match_comms model/pipeline.m $(MODEL_BUILD) $(MODEL_SECONDS) ENGINE_ON=0 COMMS=2 OPS=4
+	$(MODEL_RUN) match_comms model/pipeline.m $(MODEL_BUILD) $(MODEL_SECONDS) ENGINE_ON=0 COMMS=2 OPS=4 RENUMBER_ON=0
 	$(MODEL_RUN) engine model/pipeline.m $(MODEL_BUILD) $(MODEL_SECONDS) MATCH_ON=0
 
 # PLANTED FAULTS
@@ -29,11 +29,13 @@ MODEL_PLANTS := \
   link_get:link.m:EAGER_ON=0,DAMAGES=1,TRAINS=1,PLANT=4 \
   link_retrain:link.m:EAGER_ON=0,DAMAGES=0,GETS=1,PLANT=2 \
   link_retrain:link.m:EAGER_ON=0,DAMAGES=0,GETS=1,PLANT=3 \
-  match_comms:pipeline.m:ENGINE_ON=0,COMMS=2,OPS=4,PLANT=1 \
+  match_comms:pipeline.m:ENGINE_ON=0,COMMS=2,OPS=4,RENUMBER_ON=0,PLANT=1 \
   match:pipeline.m:ENGINE_ON=0,PLANT=2 \
   match:pipeline.m:ENGINE_ON=0,PLANT=3 \
   match:pipeline.m:ENGINE_ON=0,PLANT=4 \
   match:pipeline.m:ENGINE_ON=0,PLANT=9 \
+  match:pipeline.m:ENGINE_ON=0,PLANT=10 \
+  match:pipeline.m:ENGINE_ON=0,PLANT=11 \
   engine:pipeline.m:MATCH_ON=0,PLANT=5 \
   engine:pipeline.m:MATCH_ON=0,PLANT=6 \
   engine:pipeline.m:MATCH_ON=0,PLANT=7 \

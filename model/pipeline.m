@@ -1,20 +1,21 @@
 -- SIZES
 const
-  PLANT      : 0;    -- planted fault, 0 for none
-  MATCH_ON   : 1;    -- endpoint 0 runs through the match unit
-  ENGINE_ON  : 1;    -- both endpoint streams run through the protocol engine
-  OPS        : 5;    -- operations queued on endpoint 0
-  COMMS      : 1;    -- communicators of endpoint 0
-  POSTED     : 3;    -- posted entries of endpoint 0
-  UNEXPECTED : 2;    -- unexpected entries of endpoint 0
-  HANDLES    : 5;    -- 0 to 2 endpoint 0, 3 and 4 endpoint 1
-  NUMBER_MAX : 7;    -- post numbers, 2^16 in the design
-  GAP        : 2;    -- largest gap a new post number may leave
-  SRAM_DELAY : 5;    -- core cycles from request to read data
-  DEPTH      : 3;    -- operations between arbitration and execute
-  WRITES     : 3;    -- pending-write queue
-  CACHE      : 1;    -- in-flight cache lines
-  RECORDS    : 3;    -- 0 and 1 endpoint 0, 2 endpoint 1
+  PLANT       : 0;    -- planted fault, 0 for none
+  MATCH_ON    : 1;    -- endpoint 0 runs through the match unit
+  ENGINE_ON   : 1;    -- both endpoint streams run through the protocol engine
+  RENUMBER_ON : 1;    -- renumbering passes on endpoint 0
+  OPS         : 5;    -- operations queued on endpoint 0
+  COMMS       : 1;    -- communicators of endpoint 0
+  POSTED      : 3;    -- posted entries of endpoint 0
+  UNEXPECTED  : 2;    -- unexpected entries of endpoint 0
+  HANDLES     : 5;    -- 0 to 2 endpoint 0, 3 and 4 endpoint 1
+  NUMBER_MAX  : 7;    -- post numbers, 2^16 in the design
+  GAP         : 2;    -- largest gap a new post number may leave
+  SRAM_DELAY  : 5;    -- core cycles from request to read data
+  DEPTH       : 3;    -- operations between arbitration and execute
+  WRITES      : 3;    -- pending-write queue
+  CACHE       : 1;    -- in-flight cache lines
+  RECORDS     : 3;    -- 0 and 1 endpoint 0, 2 endpoint 1
 
 type
   src_t      : 0..1;
@@ -125,6 +126,8 @@ type
     d      : pptr_t;
     low    : handle_t;    -- handle bits of the entry whose word 0 is rewritten
     number : number_t;
+    fresh  : boolean;     -- list registers not yet updated
+    pass_seen : boolean;  -- plant 11 only
   end;
 
   phase_t : enum { S_IDLE, S_RUN, S_DONE };
@@ -241,6 +244,9 @@ var
   unexp_count  : 0..UNEXPECTED;
   newest     : pptr_t;
   next_number: number_t;
+  posted_none : boolean;         -- empty tests, set at the commit start
+  unexp_none  : boolean;
+  list_settle : boolean;         -- list registers were updated in the last cycle
 
   -- endpoint queue, filled by the host and network side
   queued     : op_index_t;
@@ -258,8 +264,11 @@ var
 
   -- renumbering
   renumber : record
-    active : boolean;
-    cursor : pptr_t;
+    active  : boolean;
+    cursor  : pptr_t;
+    reading : boolean;           -- a step has read the cursor entry
+    fresh   : boolean;           -- in this cycle
+    prev    : pptr_t;
   end;
 
   -- reference of the matching rules, updated at commit start
@@ -812,24 +821,19 @@ begin
   return false;
 end;
 
--- The empty tests are registers that the commit start sets. Plant 9 lets a
--- search see them as they were before the commit beside it.
-function posted_empty(var beside : commit_t) : boolean;
+-- The empty tests are registers that the commit start sets, while the
+-- counts follow in the first cycle of the commit. Plant 9 lets a search take
+-- the empty tests from the counts.
+function posted_empty() : boolean;
 begin
-  if PLANT = 9 & beside.active then
-    if beside.kind = POSTED_INSERT then return posted_count = 1; end;
-    if beside.kind = POSTED_REMOVE then return false; end;
-  end;
-  return posted_count = 0;
+  if PLANT = 9 then return posted_count = 0; end;
+  return posted_none;
 end;
 
-function unexp_empty(var beside : commit_t) : boolean;
+function unexp_empty() : boolean;
 begin
-  if PLANT = 9 & beside.active then
-    if beside.kind = UNEXP_INSERT then return unexp_count = 1; end;
-    if beside.kind = UNEXP_REMOVE then return false; end;
-  end;
-  return unexp_count = 0;
+  if PLANT = 9 then return unexp_count = 0; end;
+  return unexp_none;
 end;
 
 -- Bin words the search needs are settled in its first cycle, from the empty
@@ -845,14 +849,14 @@ begin
     if !search.head_known[k] then
       b := slot_bin(op, k);
       if op.kind = POST then
-        if unexp_empty(beside) then
+        if unexp_empty() then
           search.head_known[k] := true;
           search.head[k] := UNEXPECTED;
         elsif forward & whole.bin[UNEXP_HEAD][b] then
           search.head_known[k] := true;
           search.head[k] := whole.bin_to[UNEXP_HEAD][b];
         end;
-      elsif posted_empty(beside) then
+      elsif posted_empty() then
         search.head_known[k] := true;
         search.head[k] := POSTED;
       elsif forward & whole.bin[POSTED_HEAD][b] then
@@ -866,7 +870,7 @@ begin
     if !search.tail_known[k] then
       b := tail_bin(op, k);
       if op.kind = POST then
-        if posted_empty(beside) then
+        if posted_empty() then
           search.tail_known[k] := true;
           search.tail[k] := POSTED;
           search.word_known := true;
@@ -882,7 +886,7 @@ begin
             end;
           end;
         end;
-      elsif unexp_empty(beside) then
+      elsif unexp_empty() then
         search.tail_known[k] := true;
         search.tail[k] := UNEXPECTED;
       elsif forward & whole.bin[UNEXP_TAIL][b] then
@@ -1052,12 +1056,43 @@ begin
   load_search(started);
 end;
 
+-- LIST REGISTERS
+-- The counts, the newest entry, the next post number and the free lists
+-- follow the commit in its first cycle, from the commit's own registers. A
+-- renumbering step whose read met the commit start is dropped then.
+procedure list_update(c : commit_t);
+begin
+  switch c.kind
+  case POSTED_REMOVE:
+    posted_count := posted_count - 1;
+    if c.d = POSTED then newest := c.c; end;
+    if renumber.active & renumber.cursor = c.entry & PLANT != 3 & (PLANT != 11 | c.pass_seen) then
+      renumber.cursor := c.c;
+    end;
+  case POSTED_INSERT:
+    pfree[c.entry] := false;
+    next_number := next_number + 1;
+    posted_count := posted_count + 1;
+    newest := c.entry;
+  case UNEXP_INSERT:
+    ufree[c.entry] := false;
+    unexp_count := unexp_count + 1;
+  case UNEXP_REMOVE:
+    unexp_count := unexp_count - 1;
+  end;
+  if renumber.reading & PLANT != 10 then
+    renumber.reading := false;
+    undefine renumber.prev;
+  end;
+end;
+
 -- One core cycle: a commit step and a search cycle. The search may lose any
 -- cycle beside a commit, which covers ports taken by renumbering and the
--- free-list prefetch.
+-- free-list prefetch. The cycle after a list update is a cycle of its own,
+-- because commits and renumbering starts wait for it.
 ruleset stall : boolean do
   rule "cycle"
-    (commit.active | search.phase = S_RUN)
+    (commit.active | search.phase = S_RUN | list_settle)
     & (!stall | (commit.active & search.phase = S_RUN))
   ==>
   var whole : marks_t;
@@ -1066,7 +1101,12 @@ ruleset stall : boolean do
       following : marks_t;
       beside : commit_t;
       look : boolean;
+      update : boolean;
   begin
+    list_settle := false;
+    renumber.fresh := false;
+    update := commit.active & commit.fresh;
+    if update then commit.fresh := false; end;
     look := search.phase = S_RUN & !stall;
     clear_marks(following);
     clear_marks(now);
@@ -1095,12 +1135,23 @@ ruleset stall : boolean do
     if look then
       search_cycle(beside, whole, now, ahead, following);
     end;
+
+    -- registers take their new values at the end of the cycle, and the
+    -- settle cycle matters only after a commit of one step
+    if update then
+      list_update(beside);
+      list_settle := !commit.active;
+    end;
   end;
 end;
 
 -- The commit decides from what the search read, never from the tables.
+-- A commit may start in the cycle of a renumbering read, but not while a
+-- step is under way, nor in the cycle after a list update, whose room and
+-- free-list tests are registers one cycle behind.
 rule "commit starts"
-  !commit.active & search.phase = S_DONE
+  !commit.active & search.phase = S_DONE & !list_settle
+  & (!renumber.reading | renumber.fresh)
 ==>
 var op : op_t;
     c : commit_t;
@@ -1131,15 +1182,10 @@ begin
     c.c := e.prev;
     c.d := e.next;
     if c.a != POSTED then c.low := search.best_low; end;
-    posted_count := posted_count - 1;
-    if c.d = POSTED then newest := c.c; end;
-    if renumber.active & renumber.cursor = search.best & PLANT != 3 then
-      renumber.cursor := c.c;
-    end;
+    posted_none := posted_count = 1;
   elsif op.kind = HEADER then
     i := first_free_unexpected();
     assert i != UNEXPECTED "unexpected list overflow";
-    ufree[i] := false;
     r.outcome := STORED;
     r.entry := i;
     c.active := true;
@@ -1149,7 +1195,7 @@ begin
     c.cbin := 2 + op.comm;
     c.a := search.tail[0];
     c.c := search.tail[1];
-    unexp_count := unexp_count + 1;
+    unexp_none := false;
   elsif op.kind = POST & search.found != UNEXPECTED then
     u := search.found_entry;
     r.outcome := TOOK;
@@ -1164,12 +1210,11 @@ begin
     c.b := u.xnext;
     c.c := u.cprev;
     c.d := u.cnext;
-    unexp_count := unexp_count - 1;
+    unexp_none := unexp_count = 1;
   elsif op.kind = POST then
     i := first_free_posted();
     assert i != POSTED "posted list overflow";
     assert next_number < NUMBER_MAX "post numbers run out";
-    pfree[i] := false;
     r.outcome := POSTED_NEW;
     c.active := true;
     c.kind := POSTED_INSERT;
@@ -1179,9 +1224,7 @@ begin
     if c.a != POSTED then c.low := search.word_low; end;
     c.c := newest;
     c.number := next_number;
-    next_number := next_number + 1;
-    posted_count := posted_count + 1;
-    newest := i;
+    posted_none := false;
   else
     r.outcome := NOT_FOUND;
   end;
@@ -1206,7 +1249,10 @@ begin
   end;
 
   emit(r);
-  if !c.active then
+  if c.active then
+    c.fresh := true;
+    if PLANT = 11 then c.pass_seen := renumber.active; end;
+  else
     c := idle_commit();
   end;
   commit := c;
@@ -1219,7 +1265,7 @@ end;
 
 -- A skipped post number stands for a post that came and went.
 rule "skip a post number"
-  skipped < GAP & next_number < NUMBER_MAX
+  skipped < GAP & next_number < NUMBER_MAX & !(commit.active & commit.fresh)
 ==>
 begin
   next_number := next_number + 1;
@@ -1227,24 +1273,26 @@ begin
 end;
 
 -- The model may start renumbering whenever two receives are posted, which
--- covers the span threshold of the design.
+-- covers the span threshold of the design. A pass may start in the cycle of
+-- a commit start, and then takes the list registers before that commit.
 rule "renumber starts"
-  !renumber.active & !commit.active & posted_count >= 2
+  RENUMBER_ON = 1 & !renumber.active & (!commit.active | commit.fresh) & !list_settle
+  & posted_count >= 2
 ==>
 begin
   renumber.active := true;
   renumber.cursor := newest;
 end;
 
--- A renumbering step takes one spare port cycle outside any commit. It
--- reads the cursor entry and gives its predecessor the cursor's number
--- minus one. A search holding the predecessor as its best candidate takes
--- the new number too.
-rule "renumber step"
-  renumber.active & !commit.active
+-- A renumbering step reads the cursor entry in a cycle outside any commit
+-- and later gives its predecessor the cursor's number minus one. A search
+-- holding the predecessor as its best candidate takes the new number too.
+-- A commit may start in the cycle of the read, and its first cycle drops
+-- the step.
+rule "renumber reads"
+  renumber.active & !renumber.reading & !commit.active
 ==>
 var p : pptr_t;
-    n : number_t;
 begin
   if renumber.cursor = POSTED then
     renumber.active := false;
@@ -1257,8 +1305,21 @@ begin
     undefine renumber.cursor;
     return;
   end;
+  renumber.reading := true;
+  renumber.fresh := true;
+  renumber.prev := p;
+end;
+
+rule "renumber writes"
+  renumber.reading & !(commit.active & commit.fresh)
+==>
+var p : pptr_t;
+    n : number_t;
+begin
+  p := renumber.prev;
+  assert !pfree[p] "renumbering wrote a freed entry";
+  assert posted[p].number < posted[renumber.cursor].number "renumbering lowered a post number";
   n := posted[renumber.cursor].number - 1;
-  assert n >= posted[p].number "renumbering lowered a post number";
   posted[p].number := n;
   if PLANT != 2 & search.phase != S_IDLE then
     if search.best = p & !isundefined(search.best_entry.number) then
@@ -1266,6 +1327,9 @@ begin
     end;
   end;
   renumber.cursor := p;
+  renumber.reading := false;
+  renumber.fresh := false;
+  undefine renumber.prev;
 end;
 
 -- ENGINE FUNCTIONS
@@ -1845,6 +1909,9 @@ begin
   unexp_count := 0;
   newest := POSTED;
   next_number := 0;
+  posted_none := true;
+  unexp_none := true;
+  list_settle := false;
   queued := 0;
   for i : op_index_t do undefine ops[i]; undefine results[i]; end;
   posts_made := 0;
@@ -1857,6 +1924,9 @@ begin
   skipped := 0;
   renumber.active := false;
   undefine renumber.cursor;
+  renumber.reading := false;
+  renumber.fresh := false;
+  undefine renumber.prev;
   undefine ref_posted;
   undefine ref_unexp;
   ref_posted.n := 0;
