@@ -221,7 +221,8 @@ Commits never overlap. ``commit_start`` is the AND of ``commit_ready`` and
 ``pipeline_empty``:
 
 * ``commit_ready`` needs the search to have finished, no commit running
-  (``c_active`` falls after the last step), no renumbering step under way
+  (``c_active`` falls after the last step) and none in its settle cycle
+  (``c_settle``, see Commit pipeline), no renumbering step under way
   (``rn_phase`` zero, no ``rn_hold``), room in the result FIFO, a known
   free-list link where the commit allocates, and the bins cleared after reset.
 * ``pipeline_empty`` needs no walk read returning (``walk_issued``) and no
@@ -296,11 +297,88 @@ empty bins and from forwarded heads, beside two- and three-step commits of
 both tables. Its walks meet steps 1 and 2, and in step 1 the removals hold
 them off.
 
+Commit pipeline
+~~~~~~~~~~~~~~~
+
+The commit start decides the commit, loads the next search and pushes the
+result. Everything else that a commit changes outside the RAMs follows one
+cycle later, in the first step (``c_first``), from the commit registers
+(``c_type``, ``c_entry``, ``c_link_c``, ``c_flag``, ``c_key``, ``c_remove``).
+No path therefore runs from the walk through ``search_finished`` and
+``commit_start`` into the renumbering, allocation or free-list registers.
+
+.. list-table:: What a commit changes, and when
+   :header-rows: 1
+
+   * - Cycle
+     - Registers
+   * - commit start
+     - ``c_active``, step masks, commit registers (they hold from here),
+       ``posted_none`` and ``unexp_none``, result FIFO and ``refused``,
+       the next search (``search_load``, ``walk_reset``)
+   * - first step (``c_first``)
+     - counts, ``newest`` and ``newest_low``, ``number_next``,
+       ``number_last``, ``number_floor``, high-water marks and free lists,
+       renumbering cursor and ``rn_yield``, and the drop of a renumbering read
+   * - second step (``c_settle``)
+     - ``p_room``, ``u_room``, ``p_free_many``, ``u_free_many``,
+       ``posted_many`` and ``span_high`` take the new counts
+
+The empty tests stay at the commit start because the search loaded there
+settles its bins against them in its first cycle, which is the cycle of the
+list update. They are single flip-flops with a short input.
+
+The room, free-list and post count tests are registers of the counts, so they
+show the new lists only in the second step. A commit with more than one step
+keeps the next commit off until then anyway. The one commit of a single step
+is a receive posted into an empty posted list, and the next commit and the
+next renumbering pass wait for ``c_settle`` after it. A search that allocates
+an entry takes at least three cycles from its load, so the wait only delays a
+passed operation (EAGER_CONT) directly behind such a commit, by one cycle. It
+is kept so that a faster search cannot use the old room tests.
+
+Renumbering no longer waits for the commit decision:
+
+* A renumbering read (``rn_read_go``) needs no commit running but may meet a
+  commit start. The first step of that commit sets ``rn_phase`` back to zero,
+  so the step is read again after the commit. Left running, the step would
+  write the number it read for an entry that the commit has removed or moved
+  the cursor past.
+* A pass may start in the cycle of a commit start. It then takes ``newest``
+  and ``number_last`` from before that commit, and the commit's first step
+  moves the cursor if it removes the entry under it, because the move looks at
+  ``rn_active`` in that step.
+
+The pipeline model covers both (plants 10 and 11, see the Protocol models
+note).
+
+Endpoint empty flag
+~~~~~~~~~~~~~~~~~~~
+
+``empty`` leaves the unit straight from a flip-flop. It is high when the
+endpoint holds no posted and no unexpected entry, its input and head
+registers are free, no search or commit is under way and its result FIFO is
+empty, and never during reset or the bin clearing after it.
+
+.. list-table:: Age of ``empty``
+   :header-rows: 1
+
+   * - Change
+     - ``empty`` follows
+   * - an operation enters the input register (``queue_valid`` and
+       ``queue_ready``)
+     - at the same edge, because the handshake is a term of the register
+   * - the endpoint drains (last result taken, last entry removed)
+     - one cycle later
+
+The flag is therefore never high while the endpoint holds an operation or an
+entry, and it may read low for one cycle after the endpoint has drained.
+
 Free entries
 ~~~~~~~~~~~~
 
-A removal puts the freed entry at the head of its free list at the commit
-start and takes the link behind it from the old head register
+A removal puts the freed entry at the head of its free list in the first
+commit step and takes the link behind it from the old head register
 (``p_free_next`` and ``u_free_next`` load ``p_free_head`` and
 ``u_free_head``). The RAM is read only for the successor of a head that an
 allocation has just used up. That successor was freed by an earlier commit,
@@ -402,10 +480,11 @@ exclude:
 * A renumbering write also updates every copy of that entry's number that a
   search holds, so a search never compares an old number with a new one.
 * A renumbering step (read the entry's order word, then write its number) is
-  atomic with respect to commits. Every posted removal, by a header or by a
-  cancel, that takes the entry under the cursor moves the cursor to that
-  entry's predecessor (or ends the pass at the oldest entry), so renumbering
-  never writes an entry that has been freed or reused. Insertions and the
+  atomic with respect to commits. A commit may start only in the cycle of the
+  read, and its first step drops the step. Every posted removal, by a header
+  or by a cancel, that takes the entry under the cursor moves the cursor to
+  that entry's predecessor (or ends the pass at the oldest entry), so
+  renumbering never writes an entry that has been freed or reused. Insertions and the
   unexpected commits leave the cursor alone, because a new entry is newer
   than the start of the pass.
 
@@ -432,16 +511,16 @@ in the cycle it happens:
        ``rn_cursor == cand_index``
    * - atomic step
      - commits wait for the step
-     - ``commit_ready`` needs ``rn_phase == 0``, and ``rn_read_go`` needs
-       ``!c_active && !commit_start``
+     - ``commit_ready`` needs ``rn_phase == 0``, ``rn_read_go`` needs
+       ``!c_active``, and ``c_first`` drops a read that met a commit start
    * - cursor moves
      - removal of the entry under the cursor, header or cancel
-     - ``commit_start``, ``c_type_next == COMMIT_POSTED_REMOVE``,
-       ``rn_cursor == cand_index``
+     - ``c_first``, ``c_type == COMMIT_POSTED_REMOVE``,
+       ``rn_cursor == c_entry``
    * - pass start
      - span of 2^14 and at least two receives
-     - ``span_high`` nonzero, ``posted_count > 1``, ``!c_active`` and
-       ``!commit_start``
+     - ``span_high`` nonzero, ``posted_many``, ``!c_active`` and
+       ``!c_settle``
    * - urgency
      - span of 3 x 2^13 during a pass
      - ``rn_hold`` stops posted walks and commits until a step has been
@@ -452,11 +531,13 @@ of the same word, because both use the endpoint's one port of that RAM.
 
 A pass needs spare port cycles, and an endpoint kept busy by long walks may
 have few. Once the span reaches 24,576 during a pass, the urgency gives the
-pass at least one step for every commit. A commit adds at most one number,
-and a pass has at most 1,023 entries to rewrite, so the span stays below
-25,600, well inside the 2^15 that the signed compare allows. The start of a
-pass is not forced. It needs one cycle in which no commit runs or starts,
-which every case that raises the span has given. No case of
+pass at least one step for every commit that changes a table (``rn_yield``
+is cleared in the first step of such a commit). Only such a commit adds a
+number, at most one, and a pass has at most 1,023 entries to rewrite, so the
+span stays below 25,600, well inside the 2^15 that the signed compare
+allows. The start of a pass is not forced. It needs one cycle in which no
+commit runs and none is in its settle cycle, which every case that raises
+the span has given. No case of
 ``make match-test`` needs the urgency either, and a planted fault that never
 sets ``rn_urgent`` is not caught.
 
@@ -978,13 +1059,104 @@ The median rises from 117.2 to 118.0 MHz on grade 8 and from 99.6 to
 (101.4 against 105.0 MHz) only because the earlier ``make ooc`` placement was
 the best of its five.
 
-The commit start is the advance signal of the endpoint. It decides the commit,
-loads the next search and updates the list registers in one cycle. To close
-it at 125 MHz on grade 7, the list updates must move into the first commit
-step, with the counts that the new search reads in its first cycle forwarded.
+The commit start was the advance signal of the endpoint. It decided the
+commit, loaded the next search and updated the list registers in one cycle.
+In the routed whole design on grade 8 (commit 08c8383) the worst path of the
+unit ran from ``walk_slot`` through ``search_finished``, ``commit_start``,
+``rn_active`` and ``p_room`` to the enable of ``number_floor`` (14 LUTs,
+12.4 to 14.2 ns), and out of context four placements of six ended in the
+enable of ``rn_cursor``.
 
-Even then 167 MHz cannot be reached with a walk that advances one entry a
-cycle through a RAM without output register. A bare loop (one DP16KD whose
+Commit pipeline timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The list registers now follow a commit in its first step (see Commit
+pipeline), the renumbering read and the start of a pass no longer wait for
+``commit_start``, and the post count compare of the pass start is a register
+(``posted_many``). The commit start still loads the next search, because a
+search that started a cycle later would cost a cycle an operation, and a
+header and a post would take 17 cycles against the 16 of the rate.
+
+We placed each netlist three times side by side (the ``make ooc`` options
+with ``--threads 1``, without a seed and with seeds 1 and 2). Commit 4eb29d5
+is the RTL before the change.
+
+.. list-table:: Fmax over three placements, commit pipeline, MHz
+   :header-rows: 1
+
+   * - RTL
+     - Grade
+     - No seed
+     - Seed 1
+     - Seed 2
+     - Median
+     - Best
+   * - 4eb29d5
+     - 8
+     - 117.3
+     - 121.2
+     - 117.7
+     - 117.7
+     - 121.2
+   * - RTL_COMMIT
+     - 8
+     - 113.5
+     - 117.0
+     - 121.6
+     - 117.0
+     - 121.6
+   * - 4eb29d5
+     - 7
+     - 98.6
+     - 95.6
+     - 105.1
+     - 98.6
+     - 105.1
+   * - RTL_COMMIT
+     - 7
+     - 107.7
+     - 96.6
+     - 107.5
+     - 107.5
+     - 107.7
+
+The unit takes 4,816 LUT4, 156 carry cells and 3,650 flip-flops (5,128 LUT
+equivalents), against 4,843, 156 and 3,640 before. Grade 7 gains 9 MHz in
+the median. Grade 8 does not move, because its worst paths had another path
+of nearly the same length behind them.
+
+.. list-table:: Critical paths, each the worst of its placement
+   :header-rows: 1
+
+   * - RTL
+     - Grade 8
+     - Grade 7
+   * - 4eb29d5
+     - ``walk_slot`` or ``rn_urgent`` to the enable of ``rn_cursor``, 7 to
+       9 LUTs, on all three
+     - block RAM end bit to ``walk_slot``, 4 LUTs, 10.1 and 10.5 ns, and
+       ``cand_valid`` to the enable of ``rn_cursor``, 8 LUTs, 9.5 ns
+   * - RTL_COMMIT
+     - block RAM end bit to ``walk_slot`` or ``walk_started``, 4 LUTs,
+       8.8 and 8.2 ns, and ``walk_slot`` through ``commit_start`` and
+       ``walk_reset`` to ``walk_started``, 9 LUTs, 8.5 ns
+     - ``walk_slot`` or ``cand_valid`` through ``commit_start`` and
+       ``walk_reset`` to the search registers, 9 LUTs, 9.3 ns, and block RAM
+       end bit to ``walk_started``, 4 LUTs, 10.4 ns
+
+No critical path ends in a renumbering, allocation or free-list register any
+more. Two kinds of path are left, and each alone holds the unit near
+120 MHz on grade 8:
+
+* The end bit of a loop RAM reaches the walk slot through four LUTs after
+  the block RAM's clock to output of 4.10 ns (4.85 ns on grade 7).
+* The commit decision loads the next search. Synthesis (abc9) builds the
+  AND of some thirty register terms behind ``commit_start`` as a chain of
+  up to seven LUTs, because paths from the block RAM outputs set its delay
+  target and the register paths appear to have slack.
+
+Even with both removed, 167 MHz cannot be reached with a walk that advances
+one entry a cycle through a RAM without output register. A bare loop (one DP16KD whose
 output selects its own address through one LUT, nothing else on the device)
 reaches 165.1 MHz on grade 8 and 143.9 MHz on grade 7 (block RAM clock to
 output 4.10 ns and 4.85 ns). With the output register the same loop reaches

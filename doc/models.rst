@@ -568,7 +568,7 @@ Every run reported ``No error found.`` The seconds are the verifier's own
 figure with three threads on a machine shared with other jobs. The link runs
 are from commit 28438c6, when the whole target took 13 min 0 s, of which
 about 25 s a run is generating and compiling the verifier. The pipeline runs
-are from commit MODEL_COMMIT, run one at a time with ``model/run_model.sh``
+are from commit d931f77, run one at a time with ``model/run_model.sh``
 and the settings of ``make model``. The two match runs spend most of their
 time in the liveness proof, which follows the search of the state space
 (59 s of 176 s in ``match``, 42 s of 133 s in ``match_comms``).
@@ -665,7 +665,7 @@ every planted fault and passes only if each one is caught.
 ``make model-bad`` failed as it must, after 37 s, with the liveness property
 violated (``MODEL FAIL bad_link_replay``, commit 28438c6). ``make
 model-plants`` reported all 16 plants caught in 6 min 18 s (commit
-MODEL_COMMIT).
+d931f77).
 
 Plant 1 is run in ``match_comms`` because ``match`` cannot catch it. A run of
 ``match`` with ``PLANT=1`` (one thread) reported ``No error found.`` with

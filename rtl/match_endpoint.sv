@@ -133,6 +133,9 @@ module match_endpoint
   logic              pipeline_empty;
   logic              alloc_wait;       // the commit waits for a free entry's successor
   logic              c_active;
+  logic              c_first;          // list registers follow the commit in this cycle
+  logic              c_settle;         // room and free-list tests are a cycle behind
+  logic              c_remove;         // the commit removes an entry
   logic [1:0]        c_step;
   commit_type_t      c_type;
   logic [RAMS-1:0]   c_use_now;        // RAMs of the current commit step
@@ -164,6 +167,7 @@ module match_endpoint
   logic [10:0]       unexp_count;
   logic              posted_none;      // posted_count is zero
   logic              unexp_none;       // unexp_count is zero
+  logic              posted_many;      // posted_count above one, a cycle late
   index_t            newest;
   logic [7:0]        newest_low;       // fixed bits of the newest entry's order word
   logic [15:0]       number_next;
@@ -755,14 +759,15 @@ module match_endpoint
   assign u_alloc_wait = !u_from_high && u_free_many && !u_free_next_valid;
   assign u_alloc      = u_from_high ? u_high[9:0] : u_free_head;
 
-  // Room is taken one cycle late. The counts change only at a commit start,
-  // and a commit that changes them keeps the next one off for a cycle.
+  // Room is taken one cycle late. The counts change only in the first step of
+  // a commit, and the next commit waits for c_settle.
   logic p_room;
   logic u_room;
 
   always_ff @(posedge clk) begin
     p_room      <= p_can_alloc;
     u_room      <= u_can_alloc;
+    posted_many <= posted_count > 11'd1;
     p_free_many <= p_free_count[10:1] != '0;
     u_free_many <= u_free_count[10:1] != '0;
   end
@@ -781,7 +786,10 @@ module match_endpoint
   assign needs_posted_alloc = is_post && !cand_valid;
   assign alloc_wait         = (needs_unexp_alloc && u_alloc_wait) || (needs_posted_alloc && p_alloc_wait);
 
-  assign commit_ready = search_finished && !c_active && !init_busy && result_room
+  // The list registers follow a commit one cycle after it starts, and the
+  // room and free-list tests one more cycle later, so the next commit waits
+  // for c_settle. Only a one-step commit ends early enough to meet it.
+  assign commit_ready = search_finished && !c_active && !init_busy && !c_settle && result_room
                      && rn_phase == 2'd0 && !rn_hold && !alloc_wait;
   assign commit_start = commit_ready && pipeline_empty;
 
@@ -872,6 +880,16 @@ module match_endpoint
     new_unexp.comm_next   = c_entry;
     new_unexp.comm_last   = 1'b1;
     new_unexp.comm_prev   = c_link_c;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      c_first  <= 1'b0;
+      c_settle <= 1'b0;
+    end else begin
+      c_first  <= commit_start && c_type_next != COMMIT_NONE;
+      c_settle <= c_first;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -980,6 +998,7 @@ module match_endpoint
       m_pbin <= search_pbin[is_post ? search_class : cand_slot];
       m_ubin <= {search_cbin, t_xbin};
       c_flag <= flag_next;
+      c_remove <= cand_valid;
       c_low_b <= newest_low;
       c_key    <= search_op.key;
       c_handle <= search_op.handle;
@@ -1173,25 +1192,41 @@ module match_endpoint
   end
 
   // LIST REGISTERS
-  // Each count moves by one at a commit start, down or up as the commit
-  // removes or inserts, so one adder serves both directions.
+  // The lists follow a commit in its first step (c_first), from the commit
+  // registers, so no list register waits for the commit decision. Only the
+  // empty tests change at the commit start, because the search loaded then
+  // settles its bins against them in its first cycle. Each count moves by
+  // one, down or up as the commit removes or inserts.
   logic [10:0] posted_stepped;
   logic [10:0] unexp_stepped;
   logic [10:0] p_free_stepped;
   logic [10:0] u_free_stepped;
 
-  assign posted_stepped = posted_count + (cand_valid ? 11'h7FF : 11'h001);
-  assign unexp_stepped  = unexp_count + (cand_valid ? 11'h7FF : 11'h001);
-  assign p_free_stepped = p_free_count + (cand_valid ? 11'h001 : 11'h7FF);
-  assign u_free_stepped = u_free_count + (cand_valid ? 11'h001 : 11'h7FF);
+  assign posted_stepped = posted_count + (c_remove ? 11'h7FF : 11'h001);
+  assign unexp_stepped  = unexp_count + (c_remove ? 11'h7FF : 11'h001);
+  assign p_free_stepped = p_free_count + (c_remove ? 11'h001 : 11'h7FF);
+  assign u_free_stepped = u_free_count + (c_remove ? 11'h001 : 11'h7FF);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      posted_none <= 1'b1;
+      unexp_none  <= 1'b1;
+    end else if (commit_start) begin
+      case (c_type_next)
+        COMMIT_POSTED_REMOVE: posted_none <= posted_count == 11'd1;
+        COMMIT_POSTED_INSERT: posted_none <= 1'b0;
+        COMMIT_UNEXP_INSERT:  unexp_none  <= 1'b0;
+        COMMIT_UNEXP_REMOVE:  unexp_none  <= unexp_count == 11'd1;
+        default: ;
+      endcase
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       split_seen    <= split;
       posted_count  <= '0;
       unexp_count   <= '0;
-      posted_none   <= 1'b1;
-      unexp_none    <= 1'b1;
       newest        <= '0;
       newest_low    <= '0;
       number_next   <= '0;
@@ -1241,13 +1276,12 @@ module match_endpoint
         u_free_next_valid <= 1'b1;
       end
 
-      if (commit_start) begin
-        case (c_type_next)
+      if (c_first) begin
+        case (c_type)
           COMMIT_POSTED_REMOVE: begin
             posted_count <= posted_stepped;
-            posted_none  <= posted_count == 11'd1;
-            if (m_newest) newest <= cand_posted.order_prev;
-            p_free_head         <= cand_index;
+            if (c_flag[3]) newest <= c_link_c;
+            p_free_head         <= c_entry;
             p_free_next         <= p_free_head;
             p_free_next_valid   <= p_free_count != 11'd0;
             p_free_count        <= p_free_stepped;
@@ -1256,12 +1290,11 @@ module match_endpoint
           end
           COMMIT_POSTED_INSERT: begin
             posted_count <= posted_stepped;
-            posted_none  <= 1'b0;
-            newest       <= p_alloc;
-            newest_low   <= search_op.key[8:1];
+            newest       <= c_entry;
+            newest_low   <= c_key[8:1];
             number_next  <= number_next + 16'd1;
             number_last  <= number_next;
-            if (posted_none) number_floor <= number_next;
+            if (!c_flag[2]) number_floor <= number_next;
             if (p_from_high) begin
               p_high      <= p_high + 11'd1;
               p_from_high <= p_high + 11'd1 != entry_limit;
@@ -1274,7 +1307,6 @@ module match_endpoint
           end
           COMMIT_UNEXP_INSERT: begin
             unexp_count <= unexp_stepped;
-            unexp_none  <= 1'b0;
             if (u_from_high) begin
               u_high      <= u_high + 11'd1;
               u_from_high <= u_high + 11'd1 != entry_limit;
@@ -1287,8 +1319,7 @@ module match_endpoint
           end
           COMMIT_UNEXP_REMOVE: begin
             unexp_count <= unexp_stepped;
-            unexp_none  <= unexp_count == 11'd1;
-            u_free_head         <= cand_index;
+            u_free_head         <= c_entry;
             u_free_next         <= u_free_head;
             u_free_next_valid   <= u_free_count != 11'd0;
             u_free_count        <= u_free_stepped;
@@ -1302,8 +1333,8 @@ module match_endpoint
       if (c_active && c_type == COMMIT_POSTED_REMOVE && c_step == 2'd1 && c_flag[3] && !c_flag[2])
         newest_low <= ram_rdata[RAM_P2][7:0];
       if (rn_write_go && rn_prev == rn_cursor) number_floor <= rn_value;
-      if (commit_start && c_type_next == COMMIT_POSTED_REMOVE && rn_active && rn_cursor == cand_index
-          && m_oldest) number_floor <= rn_value;
+      if (c_first && c_type == COMMIT_POSTED_REMOVE && rn_active && rn_cursor == c_entry
+          && c_flag[2]) number_floor <= rn_value;
     end
   end
 
@@ -1337,7 +1368,9 @@ module match_endpoint
 
   assign rn_hold = rn_urgent && rn_phase == 2'd0 && !rn_yield;
 
-  assign rn_read_go  = rn_active && rn_phase == 2'd0 && !c_active && !commit_start
+  // A read may meet a commit start. The first step of that commit drops it,
+  // and it is read again once the commit has ended.
+  assign rn_read_go  = rn_active && rn_phase == 2'd0 && !c_active
                     && !walk_use_now[RAM_P1] && !walk_use_now[RAM_P3];
   assign rn_write_go = rn_active && rn_phase == 2'd2 && !walk_use_now[RAM_P3];
 
@@ -1351,18 +1384,23 @@ module match_endpoint
       rn_prev     <= '0;
       rn_key_bits <= '0;
     end else begin
-      if (commit_start) rn_yield <= 1'b0;
+      if (c_first) rn_yield <= 1'b0;
 
+      // A pass that starts beside a commit start takes the list registers
+      // before that commit, which moves the cursor in its first step.
       if (!rn_active) begin
-        if (!c_active && !commit_start && posted_count > 11'd1 && span_high[2:1] != 2'd0) begin
+        if (!c_active && !c_settle && posted_many && span_high[2:1] != 2'd0) begin
           rn_active <= 1'b1;
           rn_phase  <= 2'd0;
           rn_cursor <= newest;
           rn_value  <= number_last;
         end
-      end else if (commit_start && c_type_next == COMMIT_POSTED_REMOVE && rn_cursor == cand_index) begin
-        if (m_oldest) rn_active <= 1'b0;
-        else          rn_cursor <= cand_posted.order_prev;
+      end else if (c_first) begin
+        rn_phase <= 2'd0;
+        if (c_type == COMMIT_POSTED_REMOVE && rn_cursor == c_entry) begin
+          if (c_flag[2]) rn_active <= 1'b0;
+          else           rn_cursor <= c_link_c;
+        end
       end else begin
         case (rn_phase)
           2'd0: if (rn_read_go) rn_phase <= 2'd1;
@@ -1545,8 +1583,14 @@ module match_endpoint
     end
   end
 
-  assign empty = !init_busy && posted_none && unexp_none && !queue_next_valid
-              && !queue_head_valid
-              && !search_valid && !c_active && result_count == 2'd0;
+  // EMPTY
+  // The flag is a register, so it leaves the unit without logic behind it. It
+  // falls at the edge that takes an operation into the input register and
+  // rises one cycle after the endpoint has drained.
+  always_ff @(posedge clk) begin
+    if (rst) empty <= 1'b0;
+    else     empty <= !init_busy && posted_none && unexp_none && !queue_push && !queue_next_valid
+                   && !queue_head_valid && !search_valid && !c_active && result_count == 2'd0;
+  end
 
 endmodule
