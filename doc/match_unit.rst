@@ -1098,7 +1098,7 @@ is the RTL before the change.
      - 117.7
      - 117.7
      - 121.2
-   * - RTL_COMMIT
+   * - 963a926
      - 8
      - 113.5
      - 117.0
@@ -1112,7 +1112,7 @@ is the RTL before the change.
      - 105.1
      - 98.6
      - 105.1
-   * - RTL_COMMIT
+   * - 963a926
      - 7
      - 107.7
      - 96.6
@@ -1136,7 +1136,7 @@ of nearly the same length behind them.
        9 LUTs, on all three
      - block RAM end bit to ``walk_slot``, 4 LUTs, 10.1 and 10.5 ns, and
        ``cand_valid`` to the enable of ``rn_cursor``, 8 LUTs, 9.5 ns
-   * - RTL_COMMIT
+   * - 963a926
      - block RAM end bit to ``walk_slot`` or ``walk_started``, 4 LUTs,
        8.8 and 8.2 ns, and ``walk_slot`` through ``commit_start`` and
        ``walk_reset`` to ``walk_started``, 9 LUTs, 8.5 ns
@@ -1154,6 +1154,38 @@ more. Two kinds of path are left, and each alone holds the unit near
   AND of some thirty register terms behind ``commit_start`` as a chain of
   up to seven LUTs, because paths from the block RAM outputs set its delay
   target and the register paths appear to have slack.
+
+Two more attempts on the second kind of path did not help, and neither is
+committed:
+
+* A delay target for abc9 (``-D 2500`` and ``-D 1500`` in place of the
+  ``synth_ecp5`` mapping step). abc reports that it cannot meet the target
+  and maps as without one. The 1.5 ns run, which also allowed wider LUTs,
+  reached 107.8 MHz on grade 8 and 107.0 MHz on grade 7 (one placement
+  each).
+* One register for the six terms of ``commit_ready`` that do not come from
+  the search (``!c_active``, ``!c_settle``, ``!init_busy``,
+  ``result_room``, ``rn_phase == 0``, ``!rn_hold``), loaded with their
+  values after the edge and checked against them by a simulation assertion.
+  All 19 match cases passed with the rates unchanged, but the three
+  placements reached 114.6, 115.4 and 114.1 MHz on grade 8 and 98.9, 106.3
+  and 96.8 MHz on grade 7. abc built the remaining terms into a chain of the
+  same length, now through the allocation tests and the search load into
+  the bin read requests.
+
+What was run on commit 963a926: the 19 cases of ``make match-test`` (all
+pass, and the rates of the Rate table are unchanged to the cycle), the 25
+planted faults of ``make match-test-bad`` (all caught), ``make top-test`` (25
+cases pass, the 7 listed misses miss, and the planted expectation is
+caught), the two long cases of ``make match-test-long`` (both pass),
+``make lint`` (clean), the three pipeline model runs and
+``make model-plants`` (see the Protocol models note), and the placements
+above. A header queued directly behind a receive posted into an empty
+endpoint takes its result 5 cycles after the receive's, as before. Six
+planted faults of ``tb/match_unit/faults.txt`` are listed without being
+planted, three of them new. Two are equivalent now that the lists follow the
+commit in its first step, and the settle wait is equivalent while no search
+that allocates an entry can finish within two cycles of its load.
 
 Even with both removed, 167 MHz cannot be reached with a walk that advances
 one entry a cycle through a RAM without output register. A bare loop (one DP16KD whose
