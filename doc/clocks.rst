@@ -188,7 +188,10 @@ backed out.
 All units leave the core reset on the same edge. Each link closes its core
 side on ``core_rst`` itself and opens it only after the transmitter's hold
 echo has crossed back, about 38 cycles after ``core_rst`` falls, so no port
-passes anything into a unit that is still in reset. The credit unit registers
+passes anything into a unit that is still in reset. The header stream's gate
+is a register beside the classifier, so it closes a cycle after ``core_rst``
+rises, when the classifier is already in reset, and opens a cycle after the
+rest of the link's core side. The credit unit registers
 the peer credit word of the network link on entry, so the path that crosses
 the device is that word from one register to another, and the close gate of
 the link acts only on the link's own register.

@@ -133,17 +133,26 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
   );
 
   // HEADER STREAM
-  logic hdr_fifo_valid;
+  // The stream's read side sits next to the classifier, far from the reset and
+  // pause sources, so its gate is a register of its own. It closes a cycle after
+  // a core reset starts, when the classifier is already held in reset, and its
+  // pause only starts a synchronized level a cycle later.
+  logic hdr_fifo_valid, stream_closed, stream_held;
+
+  always_ff @(posedge core_clk) begin
+    stream_closed <= core_closed;
+    stream_held   <= core_closed || core_paused;
+  end
 
   link_commit_fifo #(.WIDTH($bits(stream_word_t)), .DEPTH(STREAM_DEPTH)) u_stream (
     .write_clk(rx_sclk), .write_rst(rx_rst),
     .write(stream_write), .write_offset(stream_offset), .write_data(stream_data),
     .commit(stream_commit), .commit_count(stream_count), .room(stream_room),
-    .read_clk(core_clk), .read_rst(core_link_rst), .read_drain(core_closed),
-    .read_valid(hdr_fifo_valid), .read_ready(hdr_ready && !core_closed && !core_paused), .read_data(hdr_word)
+    .read_clk(core_clk), .read_rst(core_link_rst), .read_drain(stream_closed),
+    .read_valid(hdr_fifo_valid), .read_ready(hdr_ready && !stream_held), .read_data(hdr_word)
   );
 
-  assign hdr_valid = hdr_fifo_valid && !core_closed && !core_paused;
+  assign hdr_valid = hdr_fifo_valid && !stream_held;
 
   // PEER CREDIT REPORTS
   // The block RAM output is registered once more on the core side, so that its
