@@ -271,12 +271,12 @@ Actions
    * - took RTS
      - record 1 and 2
      - entry 0 to 4
-     - none
+     - record if nothing is to be read
      - queue, posted entry, message
    * - RTS matched
      - entry 0 and 2
      - entry 0, 3, 4
-     - drop
+     - drop, and a record if nothing is to be read
      - message, posted entry
    * - RTS unexpected
      - none
@@ -284,9 +284,9 @@ Actions
      - drop
      - none
    * - get response
-     - none
-     - none
-     - drop
+     - entry 0, 1, 3
+     - entry 5 if accepted, and entry 0 on the last response of the transfer
+     - LAND if accepted, else drop
      - none
    * - refused or wrong outcome
      - none
@@ -295,7 +295,12 @@ Actions
      - queue and posted entry for a post, message for a header
 
 A refused post, a result that does not fit its operation and a CONT without an
-open slot raise ``protocol_error`` (error capture code 0x02). When a receive
+open slot raise ``protocol_error`` (error capture code 0x02). Took RTS and RTS
+matched hand the transfer to the get window (below). An EAGER first fragment
+above the threshold is matched or stored as usual by its match unit, and the
+engine then drops its payload (matched) or marks its record (unexpected) as
+the Interfaces note describes. The slot entry of such a message carries a
+discard flag, so its later fragments are dropped. When a receive
 takes an unexpected eager message, the slot is written only if it is still open
 and still points at that record, so later fragments land in the user buffer.
 Otherwise the receive completes from the record.
@@ -312,6 +317,10 @@ Three counts keep a granted operation from finding its resource gone:
   buffer. A second one is not granted until the buffer has been taken.
 * Every granted operation that can land reserves two places in the landing
   FIFO, and PLAN gives back the ones it does not use.
+* An RTS that matched and a post that took an unexpected RTS each reserve a
+  transfer place in the get window at grant, and PLAN gives it back when the
+  get window has taken the transfer. An endpoint whose head needs a place
+  while fewer than four are unreserved is skipped.
 
 Eligibility, the room checks and the counting of a grant are all registered,
 so the landing room check keeps a margin of five grants (ten places) and the
@@ -333,7 +342,8 @@ after the lookup, so a write shows in ``op_space`` three cycles after
 ``op_write_valid`` and a read shows in the fill flag two cycles after it. The
 classifier leaves two cycles between pushes, so at most two of its pushes are
 not yet seen when it checks ``op_space``, and the store keeps two entries back
-for them. A result never arrives within a few cycles of its store entry, so
+for them. A simulation assertion in the store stops the run when two writes
+come less than three cycles apart. A result never arrives within a few cycles of its store entry, so
 the later fill flag does not delay a grant.
 
 Landing FIFO
@@ -389,9 +399,12 @@ In-flight entry words
      - buffer address bits 31:0, buffer length
    * - entry 3, 4
      - message length and sender handle of a rendezvous transfer
+   * - entry 5
+     - bytes of a rendezvous transfer landed so far, written by every
+       accepted get response
    * - record 0
      - ``[35]`` all fragments landed, ``[34]`` RTS, ``[33]`` truncated,
-       ``[31:28]`` slot, ``[27:22]`` ring index, ``[15:0]`` buffer address bits
+       ``[32]`` above the eager threshold, ``[31:28]`` slot, ``[27:22]`` ring index, ``[15:0]`` buffer address bits
        47:32
    * - record 1, 2
      - buffer address bits 31:0 (or the sender handle of an RTS), message
@@ -399,12 +412,84 @@ In-flight entry words
    * - record 3
      - ``[31:16]`` bytes landed, ``[15:0]`` buffer size
 
-Not built
-~~~~~~~~~
+Get window
+~~~~~~~~~~
 
-GET_REQ and FIN are not issued, and every GET_RESP is dropped (its blocks are
-freed), so a rendezvous transfer never completes. The network transmit ports
-of the engine are held idle.
+``get_window`` issues the GET_REQ and FIN frames of rendezvous transfers and
+keeps the state of the 64 get-window slots. The execute stage does all the
+work of a get response, so the unit only decides what to request and when.
+Its formats and rules are in the Interfaces note (Rendezvous transfers, Gets
+across a retrain).
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Memory
+     - Written by
+   * - transfer table, 16 entries (handle, endpoint, sender handle, ``L``,
+       truncated, source, tag, next offset to request)
+     - distributed RAM, the handle, source and tag in a copy read by the
+       front end
+     - the start hand-off, the issue of a new get
+   * - slot map (transfer and endpoint of the last get of each slot)
+     - distributed RAM, read by the front end
+     - the issue of a new get
+   * - slot state (open, epoch, first byte not accepted, end, last get of
+       its transfer)
+     - distributed RAM with one read port, shared by LOAD and the unit
+     - the accept hand-off, the retrain visit, the issue of a new get
+   * - slot issue data (slots taken, frame number of the latest GET_REQ,
+       landing mark)
+     - distributed RAM
+     - the issue of a get, the accept hand-off of a get's last response
+   * - fresh, marked for re-request, transfer flags
+     - flip-flops
+     -
+
+Two hand-offs come from the execute stage, both registered one cycle after
+PLAN. The start hand-off gives a new transfer (handle, endpoint, sender
+handle, ``L``, truncated, source and tag). The accept hand-off gives the
+slot's new first byte not accepted, and flags for the end of the get and of
+the transfer. The unit writes the slot state in the cycle it registers the
+hand-off, so the next LOAD, at least one cycle later, reads the new value.
+
+A get response passes the front end like any other operation. In F2 the slot
+map is read with the slot of its tag, and in F3 the transfer table with the
+transfer found there, which gives the handle for the SRAM reads and the
+source and tag for the LAND. These reads are never out of date for a response
+that will be accepted, because a slot's map entry is written before its
+GET_REQ is sent and is not written again before the get has completed. The
+slot state is read at LOAD from the registered slot of the head operation,
+and CALC and CALC2 make the checks of the Interfaces note from the registered
+copy. Only the execute stage and the retrain visit change the state of an open
+get, and the visit runs only while no get response is between LOAD and the
+accept hand-off, so the copy is still current at PLAN. A new get only takes
+free slots, and a response for a free slot is dropped either way.
+
+The unit raises ``hold_gets`` for every cycle in which it reads the slot
+state, and a get response is not loaded while it is high. It holds the read
+port for the retrain visit and while it issues a get or a re-request.
+
+The unit works on one thing at a time, in this order: the accept hand-off
+(never waits), the start hand-off, the retrain visit, a marked re-request, a
+FIN, a new get, the release of the oldest slots. A frame is written into the
+network transmit buffer as three pairs of words (framing word and h1, h2 and
+h3, h4 and the header CRC place) and its start and length are then pushed
+into the frame FIFO. A frame is started only while the buffer has room for
+it, computed from ``net_txbuf_free_pointer`` as for the host buffer. The unit
+counts the frames it pushes, keeps the count of each slot's latest GET_REQ,
+and compares it with ``net_frames_acknowledged`` at the retrain visit.
+
+The landing mark of a get is the count of get-region blocks in the landing
+commands issued up to its last response. The oldest slots are freed when
+their get has ended and the count of blocks freed by the landing unit has
+reached the mark. Every get response takes at least one block in this count,
+dropped or not, exactly as the landing unit counts it.
+
+After a core reset the unit clears the slot state, one slot a cycle (64
+cycles), while ``hold_gets`` is high, and toggles the reset generation bit,
+which has no reset of its own (its flip-flop starts at 0 at configuration).
 
 SRAM controller
 ---------------

@@ -460,6 +460,99 @@ order. The engine accepts a response only when its offset is the first byte of
 the get not yet accepted. A response for an earlier offset is dropped, and one
 for a later offset is a protocol engine error.
 
+Rendezvous transfers
+~~~~~~~~~~~~~~~~~~~~
+
+An RTS that matches a posted receive, or is taken later by a post, starts a
+transfer of ``L`` bytes, where ``L`` is the smaller of the message length and
+the buffer length. The engine reads the message from the sender with gets of
+2,048 bytes at offsets 0, 2,048, 4,096 and so on, the last one ``L`` modulo
+2,048 bytes (or 2,048), and never asks for a byte at or beyond ``L``. A
+transfer has one get open at a time, and its next GET_REQ goes out only after
+the last response of the open get has been accepted, so the responses of a
+transfer land in offset order. Up to 16 transfers are open at once. A header
+or post that would start a seventeenth waits in its endpoint stream, which
+holds back only that endpoint.
+
+The get region of the receive buffer (blocks 256 to 383) is divided into the
+64 get-window slots, 128 bytes each. A get of ``n`` bytes takes
+``ceil(n/128)`` consecutive slots, and its tag names the first of them. Slots
+are handed out in ring order, and a get is issued only when all of its slots
+are free. The network receiver places a response of slot ``s`` at offset ``o``
+from block ``256 + ((2s + o[10:6]) mod 128)`` on, so every response of a get
+except its last must carry a multiple of 64 bytes. A get's slots are freed, in
+the order in which they were handed out, once its last response has been
+accepted and the landing unit has carried out every landing command of the
+get responses taken up to that one.
+
+Each slot has a 4-bit epoch, 0 after a core reset. A GET_REQ carries the
+current epoch of its slot. The epoch advances by one (modulo 16) when the get
+on the slot completes, and at a network retrain as described below. The reset
+generation bit is not cleared by a core reset and toggles at each one.
+
+The engine takes GET_RESP frames in arrival order and checks each one in this
+order. Bits 10:0 of the offset are compared, which is enough because every
+get starts at a multiple of 2,048.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Outcome
+   * - reset generation differs from the engine's
+     - dropped, counted as a late response
+   * - epoch differs from the slot's
+     - dropped, counted as a late response
+   * - the slot holds no open get
+     - dropped, error ``ERROR_NO_OPEN_GET``
+   * - offset before the first byte not accepted
+     - dropped, counted as a late response
+   * - offset after the first byte not accepted
+     - dropped, error ``ERROR_PROTOCOL`` (code 0x02)
+   * - otherwise
+     - accepted and landed
+
+Every response frame gets one landing command, a LAND when it is accepted and a
+drop otherwise, so its blocks are freed either way. A late response is counted
+for the endpoint of the last get issued on its slot (endpoint 0 if the slot has
+not been used since the core reset).
+
+An accepted response becomes a LAND of its bytes to the buffer address plus
+its offset, with the receive's handle, the message source in l2 and the
+message length in l4. The response that ends the transfer has ``complete`` set,
+``truncated`` set when the message is longer than the buffer, and ``has_tag``
+with the tag in l5 when the receive was posted with ``any_tag``. Every other
+LAND of the transfer has the three flags clear. A transfer with ``L`` of zero
+sends no GET_REQ and completes with a COMPLETE record (status 1 when the
+message is longer than the buffer, otherwise 0, and the message length).
+
+After the last response of a transfer has been accepted, or at once when ``L``
+is zero, the engine sends one FIN with status 0 (done) or 1 (truncated), the
+sender handle and ``L`` as the bytes transferred. Every matched RTS gets
+exactly one FIN unless a core reset comes first.
+
+Gets across a retrain
+~~~~~~~~~~~~~~~~~~~~~
+
+A GET_REQ counts as acknowledged once the network link transmitter has retired
+its frame (``frames_acknowledged`` has passed it). At the end of every network
+retrain that does not flush, the engine waits 256 core cycles for the
+acknowledgements exchanged in training to arrive, stops taking get responses,
+and visits every slot. A slot with an open get whose latest GET_REQ is
+acknowledged, and that is not yet marked, is marked for a re-request. Its
+epoch advances first if a response under the current epoch has been accepted
+since the epoch last advanced. A get whose request is not acknowledged is left
+to the link replay. After the visit the engine takes responses again and sends
+the marked re-requests before any new get or FIN. A re-request asks for the
+rest of the get, from the first byte not accepted to the get's end, under the
+slot's current epoch, and clears the mark. A retrain of the host link does not
+affect gets.
+
+A core reset forgets every open get and transfer. No FIN is sent for them,
+their in-flight entries stay in state rendezvous, and the peer drops its jobs
+at the flush. Responses sent before the flush carry the old reset generation
+and are dropped.
+
 Host link frames
 ----------------
 
@@ -613,6 +706,13 @@ few cycles is free. Every outcome below follows from the commit order.
        the header looks further. If the header commits first, the cancel finds
        nothing, completes as not cancelled, and the message completes
        normally.
+   * - Cancel and an RTS that fits the cancelled receive, or a cancel of a
+       receive whose post takes an unexpected RTS
+     - If the cancel commits first, the receive completes as cancelled and
+       the RTS looks further or is stored as unexpected. If the RTS or the
+       post commits first, the cancel finds nothing and completes as not
+       cancelled, and its record leaves before any LAND of the transfer. The
+       transfer goes on to its completing LAND and its FIN as usual.
    * - A post between fragments of an unexpected eager message
      - Fragments that passed the engine before the post landed in the
        unexpected buffer; the rest land straight into the user buffer. The
@@ -634,6 +734,17 @@ few cycles is free. Every outcome below follows from the commit order.
      - The links train with the flush flag; the peers drop every open slot,
        get and unacknowledged frame. Nothing from before the reset lands after
        it.
+   * - An EAGER first fragment whose message length is above
+       ``EAGER_THRESHOLD``
+     - A protocol error, reported as ``ERROR_THRESHOLD`` with h2 and the
+       message length and counted once. If the header matches a posted
+       receive, its payload is dropped and the receive completes with a
+       COMPLETE record of status 5 (error) and the message length. If it is
+       stored as unexpected, the first fragment lands in an unexpected buffer
+       as usual, and a post that takes the message completes with status 5,
+       naming that buffer. Later fragments of the message are dropped either
+       way, their blocks are freed and the slot is returned with the last
+       one. Message and posted-entry credits come back as for any match.
    * - Register writes under traffic
      - A write of the threshold, salt or split while an affected endpoint is
        enabled, not empty or (for the split) not released is refused,
@@ -944,12 +1055,94 @@ the blocks in that order. A command either lands the payload or drops it.
      - 64
      - for op 2
 
-Get responses use the same command with ``block`` in the get region.
+Get responses use the same command with ``block`` in the get region. The
+landing unit carries out commands in the order it takes them, and reports the
+blocks it frees in the get region as a count (``get_free_valid``,
+``get_free_blocks``). The protocol engine relies on that order to free get
+slots.
 
 The landing unit owns the unexpected-buffer rings (64 addresses per endpoint,
 each with the buffer size of its UBUF_ADD). It shows which rings are not empty,
 and the protocol engine pops an address, its size and its ring index before it
 issues an unexpected landing.
+
+Protocol engine to register block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The protocol engine reports endpoint counts as two ``count_event_t`` streams
+and errors as one ``error_report_t``, each valid for one cycle with no ready.
+``plan_count`` and ``error_report`` come from the execute stage in the cycle
+after an operation's PLAN, which is also the cycle of its credit returns.
+``get_count`` comes from the get window in the cycle after the transmitter's
+frame FIFO took the GET_REQ or FIN. One event can raise several kinds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Stream
+     - Raised for
+   * - ``COUNT_MATCHED``
+     - ``plan_count``
+     - an EAGER first fragment or RTS that matched a posted receive, and a
+       post that took an unexpected message
+   * - ``COUNT_UNEXPECTED``
+     - ``plan_count``
+     - an EAGER first fragment or RTS stored as unexpected
+   * - ``COUNT_POSTED``
+     - ``plan_count``
+     - every post that was not refused, whether it was posted or took a
+       message
+   * - ``COUNT_CANCEL_FOUND``, ``COUNT_CANCEL_MISSED``
+     - ``plan_count``
+     - a cancel that completes as cancelled or as not cancelled
+   * - ``COUNT_TRUNCATED``
+     - ``plan_count``
+     - every completion with status 1, in a COMPLETE record or in a
+       completing LAND
+   * - ``COUNT_THRESHOLD``
+     - ``plan_count``
+     - an EAGER first fragment above ``EAGER_THRESHOLD``
+   * - ``COUNT_LATE_RESPONSE``
+     - ``plan_count``
+     - a get response dropped as late (Rendezvous transfers)
+   * - ``COUNT_GET``
+     - ``get_count``
+     - every GET_REQ, re-requests included
+   * - ``COUNT_REREQUEST``
+     - ``get_count``
+     - a GET_REQ that asks again for the rest of a get after a retrain
+   * - ``COUNT_FIN``
+     - ``get_count``
+     - every FIN
+
+.. list-table:: Errors reported by the protocol engine
+   :header-rows: 1
+
+   * - Code
+     - Raised for
+     - ``field0``, ``field1``
+   * - ``ERROR_PROTOCOL``
+     - a refused post, an outcome that its operation cannot have, an
+       EAGER_CONT without an open slot
+     - ``{kind[31:29], outcome[28:26], 0, handle[14:0]}``, zero
+   * - ``ERROR_PROTOCOL``
+     - a get response beyond the first byte not accepted
+     - ``{0[31:25], bytes[24:16], get tag[15:0]}``, offset
+   * - ``ERROR_NO_OPEN_GET``
+     - a get response of the current reset generation and epoch for a slot
+       with no open get
+     - as above
+   * - ``ERROR_THRESHOLD``
+     - an EAGER first fragment above ``EAGER_THRESHOLD``
+     - h2 ``{communicator, source}``, message length
+   * - ``ERROR_UNKNOWN_HANDLE``
+     - an EAGER or RTS that matched a receive whose in-flight entry is not in
+       state posted. The operation goes on as usual.
+     - as for the first row, ``{0[31:3], state[2:0]}``
+
+The endpoint of a report is that of its operation, and for a get response
+that of the last get issued on its slot.
 
 Core to link transmitter
 ~~~~~~~~~~~~~~~~~~~~~~~~
