@@ -121,6 +121,15 @@ module op_store
     read_read        <= read_side_read;
   end
 
+`ifndef SYNTHESIS
+  // A write within two cycles of the last one would not yet show in space, and the two entries
+  // kept back would no longer cover the writes the classifier cannot see.
+  always_ff @(posedge clk) begin
+    if (!rst && write_valid && (input_valid || written))
+      $error("op_store: writes %0d cycles apart, the space flag needs at least 3", input_valid ? 1 : 2);
+  end
+`endif
+
   assign written_fill = written_write - written_read;
   assign read_fill    = read_write - read_read;
 
