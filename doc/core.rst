@@ -1178,8 +1178,14 @@ its own header. The ones that bear most on these units are:
      - latency at posted position 64 (655 ns in our last run) and the
        classifier keeping up with a stream of posts
 
-In our last run of all 32 cases with the current testbench, 25 passed and the
-seven rendezvous cases failed as listed misses. No case drives the protocol
+With the get window in (``make top-test``), all 32 cases pass, the seven
+rendezvous cases among them: ``top_truncation_rendezvous``,
+``top_r10_rendezvous_repost``, ``top_retrain_get``, ``top_rendezvous_drift``
+and the three cases from the link model's counterexamples,
+``top_model_late_response``, ``top_model_request_once`` and
+``top_model_epoch``. The testbench does not see get tags, so epochs and the
+reset generation bit are checked only through the bytes that land and the
+requests that reach the network chip. No case drives the protocol
 engine at its full operation rate, so the throughput of the execute stage
 (four cycles an operation plus one for each table write or landing command,
 whichever are more, two fewer for an operation that skips CALC, and up to two

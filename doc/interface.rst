@@ -534,10 +534,13 @@ exactly one FIN unless a core reset comes first.
 Gets across a retrain
 ~~~~~~~~~~~~~~~~~~~~~
 
-A GET_REQ counts as acknowledged once the network link transmitter has retired
-its frame (``frames_acknowledged`` has passed it). At the end of every network
-retrain that does not flush, the engine waits 256 core cycles for the
-acknowledgements exchanged in training to arrive, stops taking get responses,
+A GET_REQ counts as acknowledged at a retrain when the network link
+transmitter has retired its frame 32 core cycles after the end of the retrain
+(``frames_acknowledged`` has passed it). That covers the acknowledgements
+exchanged in training and their crossing into the core, and no replayed frame
+can be acknowledged so early, because a replay begins with an idle run of 80
+words. At the end of every network retrain that does not flush, the engine
+sends no frame until it has taken that count, then stops taking get responses
 and visits every slot. A slot with an open get whose latest GET_REQ is
 acknowledged, and that is not yet marked, is marked for a re-request. Its
 epoch advances first if a response under the current epoch has been accepted

@@ -268,6 +268,10 @@ module engine_core
   logic                 sram_read_valid;
   logic [35:0]          sram_read_data;
   logic                 protocol_error;
+  logic                 get_free_valid;
+  logic [3:0]           get_free_blocks;
+  count_event_t         engine_plan_count, engine_get_count;
+  error_report_t        engine_error_report;
 
   protocol_engine u_protocol_engine (
     .clk                     (clk),
@@ -315,6 +319,8 @@ module engine_core
     .net_txbuf_free_pointer  (net_txbuf_free_pointer),
     .net_frames_acknowledged (net_frames_acknowledged),
     .net_retrain_done        (net_retrain_done),
+    .get_free_valid          (get_free_valid),
+    .get_free_blocks         (get_free_blocks),
     .sram_request_valid      (sram_request_valid),
     .sram_request_ready      (sram_request_ready),
     .sram_request_write      (sram_request_write),
@@ -323,8 +329,15 @@ module engine_core
     .sram_request_byte_write (sram_request_byte_write),
     .sram_read_valid         (sram_read_valid),
     .sram_read_data          (sram_read_data),
-    .protocol_error          (protocol_error)
+    .protocol_error          (protocol_error),
+    .plan_count              (engine_plan_count),
+    .get_count               (engine_get_count),
+    .error_report            (engine_error_report)
   );
+
+  // The register block does not count or capture from these reports yet.
+  logic unused_engine_reports;
+  assign unused_engine_reports = ^{engine_plan_count, engine_get_count, engine_error_report};
 
   assign endpoint_empty = match_empty & ~queue_held & ~open_slots;
 
@@ -356,13 +369,6 @@ module engine_core
   logic                 event_lost, ring_overflow;
   logic [3:0]           ring_overflow_endpoint;
   logic [ENDPOINTS-1:0] buffer_return;
-  logic                 get_free_valid;
-  logic [3:0]           get_free_blocks;
-
-  // The protocol engine issues no gets yet, so nothing reserves get-region blocks and the
-  // landing unit's count of freed get blocks has no user.
-  logic unused_get_free;
-  assign unused_get_free = ^{get_free_valid, get_free_blocks};
 
   landing_unit u_landing (
     .clk                      (clk),

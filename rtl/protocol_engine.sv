@@ -66,6 +66,10 @@ module protocol_engine
   input  logic [15:0]               net_frames_acknowledged,
   input  logic                      net_retrain_done,
 
+  // get-region blocks freed by the landing unit
+  input  logic                      get_free_valid,
+  input  logic [3:0]                get_free_blocks,
+
   // SRAM controller
   output logic                      sram_request_valid,
   input  logic                      sram_request_ready,
@@ -76,7 +80,10 @@ module protocol_engine
   input  logic                      sram_read_valid,
   input  logic [35:0]               sram_read_data,
 
-  output logic                      protocol_error
+  output logic                      protocol_error,
+  output count_event_t              plan_count,
+  output count_event_t              get_count,
+  output error_report_t             error_report
 );
 
   // TYPES
@@ -93,7 +100,8 @@ module protocol_engine
     ACT_TOOK_RTS,
     ACT_RTS_MATCHED,
     ACT_RTS_UNEXPECTED,
-    ACT_DROP
+    ACT_DROP,
+    ACT_GET_RESPONSE
   } action_t;
 
   typedef struct packed {
@@ -169,7 +177,8 @@ module protocol_engine
 
   function automatic logic [1:0] read_count_of(input action_t action);
     unique case (action)
-      ACT_EAGER_MATCHED, ACT_CONT_HANDLE, ACT_CONT_RECORD: return 2'd3;
+      ACT_EAGER_MATCHED, ACT_CONT_HANDLE, ACT_CONT_RECORD,
+      ACT_GET_RESPONSE:                                    return 2'd3;
       ACT_TOOK_EAGER, ACT_TOOK_RTS, ACT_RTS_MATCHED:       return 2'd2;
       default:                                             return 2'd0;
     endcase
@@ -192,6 +201,7 @@ module protocol_engine
       ACT_TOOK_EAGER:  plan.word = {2'd0, 2'd2, 2'd2, 2'd0};
       ACT_TOOK_RTS:    plan.word = {2'd0, 2'd2, 2'd2, 2'd1};
       ACT_RTS_MATCHED: plan.word = {2'd0, 2'd2, 2'd2, 2'd0};
+      ACT_GET_RESPONSE: plan.word = {2'd0, 2'd3, 2'd1, 2'd0};
       default:         plan.word = {2'd0, 2'd2, 2'd1, 2'd0};
     endcase
     return plan;
@@ -250,10 +260,11 @@ module protocol_engine
   // grant. A requester is masked while its grant waits in the grant register. The shared
   // room checks are registered too and are several cycles old by the time a grant's
   // reservation is counted, so they keep a margin of five grants.
-  logic [15:0] needs_land, needs_ubuf, needs_slot, counts_slot;
-  logic [15:0] counts_slot_q, needs_ubuf_q, needs_land_q;
-  logic [15:0] counts_slot_g, needs_ubuf_g, needs_land_g;
-  logic        land_room, front_room;
+  logic [15:0] needs_land, needs_ubuf, needs_slot, counts_slot, needs_transfer;
+  logic [15:0] counts_slot_q, needs_ubuf_q, needs_land_q, needs_transfer_q;
+  logic [15:0] counts_slot_g, needs_ubuf_g, needs_land_g, needs_transfer_g;
+  logic        land_room, front_room, transfer_room;
+  logic [4:0]  transfers_open, transfer_reserved;
   logic [16:0] eligible_q, requests, masked, grant, grant_q;
   logic [16:0] round_mask;             // requesters at or after the round-robin point
   logic        grant_valid;
@@ -261,6 +272,7 @@ module protocol_engine
   always_ff @(posedge clk) begin
     land_room  <= !rst && (7'(land_count) + 7'(land_reserved) + 7'd10) <= 7'(LAND_DEPTH);
     front_room <= !rst && (5'(front_count) + 5'(queue_count)) <= 5'(OP_QUEUE_DEPTH - 3);
+    transfer_room <= !rst && (6'(transfers_open) + 6'(transfer_reserved)) <= 6'd12;
   end
 
   always_comb begin
@@ -272,6 +284,9 @@ module protocol_engine
                        (result[e].kind == OP_POST && result[e].outcome == OUT_TOOK);
       counts_slot[e] = result[e].kind == OP_EAGER ||
                        (result[e].kind == OP_POST && result[e].outcome == OUT_TOOK);
+      needs_transfer[e] = (result[e].kind == OP_RTS && result[e].outcome == OUT_MATCHED) ||
+                          (result[e].kind == OP_POST && result[e].outcome == OUT_TOOK &&
+                           result[e].unexpected_kind);
     end
   end
 
@@ -283,13 +298,15 @@ module protocol_engine
         eligible_q[e] <= result_valid[e] && store_filled[e] && !grant_q[e] && front_room &&
                          !(needs_land[e] && !land_room) &&
                          !(needs_ubuf[e] && (!ubuf_available[e] || ubuf_busy[e])) &&
-                         !(needs_slot[e] && slot_busy[e] != 4'd0);
+                         !(needs_slot[e] && slot_busy[e] != 4'd0) &&
+                         !(needs_transfer[e] && !transfer_room);
       end
       eligible_q[16] <= get_valid && !grant_q[16] && land_room && front_room;
     end
     counts_slot_q <= counts_slot;
     needs_ubuf_q  <= needs_ubuf;
     needs_land_q  <= needs_land;
+    needs_transfer_q <= needs_transfer;
   end
 
   // Round robin: the lowest request at or after the mask, else the lowest request. Grants
@@ -342,6 +359,7 @@ module protocol_engine
     counts_slot_g <= counts_slot_q;
     needs_ubuf_g  <= needs_ubuf_q;
     needs_land_g  <= needs_land_q;
+    needs_transfer_g <= needs_transfer_q;
   end
 
   // FRONT STAGES
@@ -449,8 +467,17 @@ module protocol_engine
         OP_CONT: decode_action = ACT_CONT_HANDLE;
         default: decode_error  = 1'b1;
       endcase
+    end else begin
+      decode_action = ACT_GET_RESPONSE;
     end
   end
+
+  // A get response looks up the transfer of its slot here and the transfer's handle, source
+  // and tag in F3, both in distributed RAM of the get window.
+  logic [5:0]  map_slot;
+  logic [3:0]  map_transfer, map_endpoint, f3_get_transfer, f3_get_endpoint;
+
+  assign map_slot = f2.op.length[10:5];
 
   always_ff @(posedge clk) begin
     if (rst) f3_valid <= 1'b0;
@@ -460,6 +487,8 @@ module protocol_engine
     f3.error      <= decode_error;
     f3_store      <= store_entry;
     f3_slot_group <= slot_valid_group(f2.endpoint);
+    f3_get_transfer <= map_transfer;
+    f3_get_endpoint <= map_endpoint;
   end
 
   // EAGER SLOT TABLE
@@ -479,6 +508,10 @@ module protocol_engine
   // F4: slot table data arrives
   logic        f4_slot_valid, f5_slot_valid;
   slot_entry_t f5_slot_entry;
+  logic [14:0] front_handle, f4_get_handle, f5_get_handle;
+  logic [15:0] front_source, f4_get_source, f5_get_source;
+  logic [31:0] front_tag, f4_get_tag, f5_get_tag;
+  logic [3:0]  f4_get_endpoint, f5_get_endpoint;
   decoded_t    f5_decoded;
   logic [12:0] f5_record;
   logic [31:0] f5_offset;              // byte offset of this fragment in its buffer
@@ -497,6 +530,14 @@ module protocol_engine
     f5            <= f4;
     f5_slot_valid <= f4_slot_valid;
     f5_slot_entry <= slot_read_entry;
+    f4_get_handle   <= front_handle;
+    f4_get_source   <= front_source;
+    f4_get_tag      <= front_tag;
+    f4_get_endpoint <= f3_get_endpoint;
+    f5_get_handle   <= f4_get_handle;
+    f5_get_source   <= f4_get_source;
+    f5_get_tag      <= f4_get_tag;
+    f5_get_endpoint <= f4_get_endpoint;
   end
 
   // F5: decode
@@ -531,7 +572,13 @@ module protocol_engine
         d.op.length          = f5_slot_entry.length;
       end
     end
-    if (f5.result.kind == OP_CONT) f5_offset = f5.op.address[31:0];
+    if (f5.get) begin
+      d.endpoint          = f5_get_endpoint;
+      d.handle            = f5_get_handle;
+      d.result.key.source = f5_get_source;
+      d.result.key.tag    = f5_get_tag;
+    end
+    if (f5.result.kind == OP_CONT || f5.get) f5_offset = f5.op.address[31:0];
     unique case (f5.action)
       ACT_EAGER_MATCHED, ACT_CONT_HANDLE: d.length_word = LENGTH_WORD2;
       ACT_RTS_MATCHED:                    d.length_word = LENGTH_WORD1;
@@ -732,19 +779,24 @@ module protocol_engine
   // The gather check is registered. This is harmless because the execute stage is busy for
   // at least three cycles after a pop. An operation with reads also waits until the last
   // staged write has been patched into the holders.
-  logic       head_ready, head_has_reads;
+  logic       head_ready, head_has_reads, head_is_get;
   logic [3:0] head_endpoint_q;
+  logic [5:0] head_get_slot;           // slot of a get response at the head
+  logic       hold_gets;               // the get window owns the slot state read port
 
   assign gather_complete = head_valid && (head_reads < 2'd1 || head_returned[0])
                                       && (head_reads < 2'd2 || head_returned[1])
                                       && (head_reads < 2'd3 || head_returned[2]);
-  assign queue_pop = head_ready && e2_free && !(head_has_reads && (write_valid || patch_valid));
+  assign queue_pop = head_ready && e2_free && !(head_has_reads && (write_valid || patch_valid)) &&
+                     !(head_is_get && hold_gets);
 
   always_ff @(posedge clk) begin
     if (rst) head_ready <= 1'b0;
     else     head_ready <= gather_complete && !queue_pop;
     head_has_reads  <= head_reads != 2'd0;
     head_endpoint_q <= head_op.endpoint;
+    head_is_get     <= head_op.from_get;
+    head_get_slot   <= head_op.op.length[10:5];
   end
 
   always_ff @(posedge clk) begin
@@ -819,7 +871,8 @@ module protocol_engine
 
   e2_state_t   e2_state;
   decoded_t    e2_op;
-  logic [12:0] e2_is;                  // e2_op.action, one-hot
+  logic [13:0] e2_is;                  // e2_op.action, one-hot
+  get_slot_t   load_get_state, e2_get;   // slot state of a get response
   logic [35:0] e2_word [3];
   logic [47:0] e2_base;
   logic [31:0] e2_buffer_length;
@@ -846,11 +899,12 @@ module protocol_engine
       end
       for (int k = 0; k < 3; k++) e2_word[k] <= word[k];
       e2_op     <= head_op;
-      e2_is     <= 13'(1) << head_op.action;
+      e2_is     <= 14'(1) << head_op.action;
+      e2_get    <= load_get_state;
       e2_slot_valid_group <= slot_valid_group(head_endpoint_q);
       e2_slot_lost_group  <= slot_lost_group(head_endpoint_q);
       e2_base   <= {word[0][15:0], word[1][31:0]};
-      e2_offset <= (head_op.result.kind == OP_CONT) ? head_op.op.address[31:0] : '0;
+      e2_offset <= (head_op.result.kind == OP_CONT || head_op.from_get) ? head_op.op.address[31:0] : '0;
       e2_end    <= head_op.frame_end;
       unique case (head_op.length_word)
         LENGTH_WORD2:  e2_buffer_length <= word[2][31:0];
@@ -884,6 +938,47 @@ module protocol_engine
   logic        c_trunc_matched;        // matched eager message truncated
   logic        c_trunc_cont;           // message of a CONT truncated
   logic        c_open;
+
+  // Get responses: the checks of the slot state, and the length of a new transfer.
+  logic        generation;
+  logic        k_get_generation, k_get_epoch, k_get_match, k_get_before, k_rts_empty;
+  logic [11:0] k_get_end;              // end of the response inside its get
+  logic        c_get_accept, c_get_late, c_get_no_open, c_get_beyond, c_get_done, c_transfer_done;
+  logic        c_rts_empty;
+  logic [31:0] c_rts_length;
+  get_slot_t   c_get_state;            // slot state after an accepted response
+
+  always_ff @(posedge clk) begin
+    if (e2_state == E2_CALC) begin
+      k_get_generation <= e2_op.op.length[0] == generation;
+      k_get_epoch      <= e2_op.op.length[4:1] == e2_get.epoch;
+      k_get_match      <= {1'b0, e2_offset[10:0]} == e2_get.accepted;
+      k_get_before     <= {1'b0, e2_offset[10:0]} < e2_get.accepted;
+      k_get_end        <= {1'b0, e2_offset[10:0]} + 12'(e2_op.op.bytes);
+      k_rts_empty      <= e2_op.op.length == '0 ||
+                          (e2_is[ACT_TOOK_RTS] ? e2_word[1][31:0] == '0 : e2_buffer_length == '0);
+    end
+    if (e2_state == E2_CALC2) begin
+      logic current, fits;
+      current = k_get_generation && k_get_epoch;
+      fits    = k_get_end <= e2_get.end_;
+      c_get_accept    <= current && e2_get.open && k_get_match && fits;
+      c_get_late      <= !current || (e2_get.open && k_get_before);
+      c_get_no_open   <= current && !e2_get.open;
+      c_get_beyond    <= current && e2_get.open && !k_get_before && !(k_get_match && fits);
+      c_get_done      <= k_get_end == e2_get.end_;
+      c_transfer_done <= k_get_end == e2_get.end_ && e2_get.last;
+      c_get_state          <= e2_get;
+      c_get_state.accepted <= k_get_end;
+      if (k_get_end == e2_get.end_) begin
+        c_get_state.open  <= 1'b0;
+        c_get_state.epoch <= e2_get.epoch + 4'd1;
+      end
+      c_rts_empty  <= k_rts_empty;
+      if (e2_is[ACT_TOOK_RTS]) c_rts_length <= c_took_over ? e2_op.op.length : e2_word[1][31:0];
+      else                     c_rts_length <= k_message_over ? e2_buffer_length : e2_op.op.length;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (e2_state == E2_CALC) begin
@@ -1119,14 +1214,37 @@ module protocol_engine
         p_posted      = 1'b1;
         p_message     = 1'b1;
         p_write_count = 3'd5;
+        if (c_rts_empty) begin
+          p_command_count = 2'd1;
+          p_control.op    = LAND_COMPLETE;
+          p_header.length = e2_word[1][31:0];
+          p_status        = c_took_over ? STATUS_TRUNCATED : STATUS_DONE;
+        end
       end
 
       e2_is[ACT_RTS_MATCHED]: begin
         // words: handle 0, handle 2 (buffer length)
         p_posted        = 1'b1;
         p_message       = 1'b1;
-        p_command_count = 2'd1;
+        p_command_count = c_rts_empty ? 2'd2 : 2'd1;
         p_write_count   = 3'd3;
+        p_status        = c_length_over ? STATUS_TRUNCATED : STATUS_DONE;
+      end
+
+      e2_is[ACT_GET_RESPONSE]: begin
+        // words: handle 0, handle 1, handle 3 (message length)
+        p_command_count     = 2'd1;
+        p_header.length     = e2_word[2][31:0];
+        p_control.truncated = 1'b0;
+        p_error             = c_get_beyond;
+        if (c_get_accept) begin
+          p_control.op         = LAND_PAYLOAD;
+          p_control.land_bytes = o.bytes;
+          p_control.complete   = c_transfer_done;
+          p_control.truncated  = c_transfer_done && e2_word[0][31];
+          p_control.has_tag    = c_transfer_done && e2_word[0][30];
+          p_write_count        = c_transfer_done ? 3'd2 : 3'd1;
+        end
       end
 
       e2_is[ACT_RTS_UNEXPECTED]: begin
@@ -1153,20 +1271,20 @@ module protocol_engine
   // registered a cycle ahead of its emit, so EMIT only has a short AND-OR to the write stage.
   typedef enum logic [2:0] {
     SOURCE_ADDRESS, SOURCE_LENGTH, SOURCE_BASE, SOURCE_SIZES, SOURCE_RECORD_BYTES, SOURCE_WORD1,
-    SOURCE_WORD0
+    SOURCE_WORD0, SOURCE_COMPLETE
   } word_source_t;
 
   logic [2:0]  emit_index, emit_count;
   logic [4:0]  emit_step, emit_step_next;  // emit_index, one-hot
-  logic [6:0]  word_source;            // one-hot, word_source_t
+  logic [7:0]  word_source;            // one-hot, word_source_t
   logic        first_step;
   logic [35:0] first_word;
   logic [18:0] word_address;
   logic [35:0] word_data;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [6:0] word_source_of(input logic [12:0] is, input logic [4:0] step);
-    logic [6:0] source;
+  function automatic logic [7:0] word_source_of(input logic [13:0] is, input logic [4:0] step);
+    logic [7:0] source;
     logic       address_then_length;    // words 1 and 2 are the buffer address and the length
     address_then_length = is[ACT_POSTED] || is[ACT_TOOK_EAGER] || is[ACT_TOOK_RTS] || is[ACT_RTS_UNEXPECTED];
     source[SOURCE_ADDRESS]      = (step[1] && address_then_length) || (step[2] && is[ACT_RTS_MATCHED]);
@@ -1177,6 +1295,7 @@ module protocol_engine
     source[SOURCE_RECORD_BYTES] = step[1] && is[ACT_CONT_RECORD];
     source[SOURCE_WORD1]        = step[3] && is[ACT_TOOK_RTS];
     source[SOURCE_WORD0]        = step[4] && is[ACT_TOOK_RTS];
+    source[SOURCE_COMPLETE]     = step[1] && is[ACT_GET_RESPONSE];
     return source;
   endfunction
   /* verilator lint_on UNUSEDSIGNAL */
@@ -1187,7 +1306,7 @@ module protocol_engine
       logic [2:0]  state;
       logic [35:0] word;
       state = STATE_POSTED;
-      if (e2_is[ACT_TOOK_RTS])   state = STATE_RENDEZVOUS;
+      if (e2_is[ACT_TOOK_RTS])   state = c_rts_empty ? STATE_COMPLETE : STATE_RENDEZVOUS;
       if (e2_is[ACT_TOOK_EAGER]) state = c_open ? STATE_RECEIVING : STATE_COMPLETE;
       word = '0;
       if (e2_is[ACT_POSTED] || e2_is[ACT_TOOK_EAGER] || e2_is[ACT_TOOK_RTS])
@@ -1197,7 +1316,9 @@ module protocol_engine
       if (e2_is[ACT_CANCELLED])     word = {STATE_CANCELLED, 33'd0};
       if (e2_is[ACT_EAGER_MATCHED]) word = {e2_op.op.slot[4] ? STATE_COMPLETE : STATE_RECEIVING, e2_word[0][32:0]};
       if (e2_is[ACT_CONT_HANDLE])   word = {STATE_COMPLETE, e2_word[0][32:0]};
-      if (e2_is[ACT_RTS_MATCHED])   word = {STATE_RENDEZVOUS, e2_word[0][32], c_length_over, e2_word[0][30:0]};
+      if (e2_is[ACT_RTS_MATCHED])
+        word = {c_rts_empty ? STATE_COMPLETE : STATE_RENDEZVOUS, e2_word[0][32], c_length_over, e2_word[0][30:0]};
+      if (e2_is[ACT_GET_RESPONSE])  word = {4'd0, e2_end};
       if (e2_is[ACT_CONT_RECORD])   word = {1'b1, e2_word[0][34], c_lost_any, e2_word[0][32:0]};
       if (e2_is[ACT_EAGER_UNEXPECTED])
         word = {e2_op.op.slot[4], 1'b0, c_lost_now, 1'b0, e2_op.op.slot[3:0], e2_ubuf_ring, 6'd0, e2_base[47:32]};
@@ -1214,6 +1335,7 @@ module protocol_engine
     index = emit_index;
     if (e2_is[ACT_RTS_MATCHED] && emit_index != 3'd0) index = emit_index + 3'd2;
     if (e2_is[ACT_CONT_RECORD] && emit_index == 3'd1) index = 3'd3;
+    if (e2_is[ACT_GET_RESPONSE]) index = (emit_index == 3'd0) ? 3'd5 : 3'd0;
     word_address = record_action ? record_word(e2_op.handle[12:0], index[1:0])
                                  : handle_word(e2_op.handle, {1'b0, index});
 
@@ -1226,6 +1348,7 @@ module protocol_engine
       word_data = word_data | {4'd0, c_fits ? e2_end[15:0] : e2_buffer_length[15:0], e2_word[2][15:0]};
     if (word_source[SOURCE_WORD1])   word_data = word_data | {4'd0, e2_word[1][31:0]};
     if (word_source[SOURCE_WORD0])   word_data = word_data | {4'd0, e2_word[0][31:0]};
+    if (word_source[SOURCE_COMPLETE]) word_data = word_data | {STATE_COMPLETE, e2_word[0][32:0]};
   end
 
   // PLAN REGISTERS
@@ -1465,7 +1588,7 @@ module protocol_engine
   logic       e2_op_needs_land;        // granted with a landing reservation
   logic       grant_needs_ubuf_any, grant_needs_land_any;
   logic [3:0] grant_endpoint;
-  logic       release_slot, release_valid;
+  logic       release_slot, release_valid, release_transfer, grant_transfer;
   logic [3:0] release_endpoint;
   logic [1:0] release_land;
   logic       land_pushed;             // a landing command pushed one cycle ago
@@ -1486,6 +1609,7 @@ module protocol_engine
       release_valid <= e2_state == E2_PLAN;
     end
     release_slot     <= e2_op.slot_counted;
+    release_transfer <= e2_is[ACT_RTS_MATCHED] || e2_is[ACT_TOOK_RTS];
     release_endpoint <= e2_op.endpoint;
     release_land     <= e2_op_needs_land ? 2'd2 - p_command_count : 2'd0;
   end
@@ -1497,6 +1621,8 @@ module protocol_engine
       land_reserved <= '0;
       land_pushed   <= 1'b0;
       grant_land    <= 1'b0;
+      grant_transfer    <= 1'b0;
+      transfer_reserved <= '0;
     end else begin
       for (int e = 0; e < 16; e++) begin
         slot_busy[e] <= slot_busy[e] + 4'(grant_q[e] && counts_slot_g[e])
@@ -1509,6 +1635,8 @@ module protocol_engine
       land_reserved <= land_reserved + (grant_land ? 6'd2 : 6'd0)
                        - (release_valid ? 6'(release_land) : 6'd0)
                        - 6'(land_pushed);
+      grant_transfer    <= |(grant_q[15:0] & needs_transfer_g);
+      transfer_reserved <= transfer_reserved + 5'(grant_transfer) - 5'(release_valid && release_transfer);
     end
   end
 
@@ -1589,18 +1717,133 @@ module protocol_engine
       land_header_out.host_address[9:0];
   end
 
-  // NETWORK TRANSMIT
-  // GET_REQ and FIN are not issued yet; the ports are held idle.
-  assign net_txbuf_write         = 1'b0;
-  assign net_txbuf_write_address = '0;
-  assign net_txbuf_write_data    = '0;
-  assign net_txbuf_write_mask    = '0;
-  assign net_txframe_valid       = 1'b0;
-  assign net_txframe_start       = '0;
-  assign net_txframe_length      = '0;
+  // GET WINDOW HAND-OFFS
+  // Registered one cycle after PLAN, like the credit returns.
+  logic        start_valid, start_truncated;
+  logic [14:0] start_handle;
+  logic [3:0]  start_endpoint;
+  logic [31:0] start_sender, start_length, start_tag;
+  logic [15:0] start_source;
+  logic        response_valid, response_accepted, response_get_done, response_transfer_done;
+  logic [5:0]  response_slot;
+  get_slot_t   response_state;
+  logic [3:0]  response_blocks;
+  logic        gets_in_execute;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_valid    <= 1'b0;
+      response_valid <= 1'b0;
+    end else begin
+      start_valid    <= e2_state == E2_PLAN && (e2_is[ACT_RTS_MATCHED] || e2_is[ACT_TOOK_RTS]);
+      response_valid <= e2_state == E2_PLAN && e2_is[ACT_GET_RESPONSE];
+    end
+    start_handle    <= e2_op.handle;
+    start_endpoint  <= e2_op.endpoint;
+    start_sender    <= e2_is[ACT_TOOK_RTS] ? e2_word[0][31:0] : e2_op.op.address[31:0];
+    start_length    <= c_rts_empty ? '0 : c_rts_length;
+    start_truncated <= e2_is[ACT_TOOK_RTS] ? c_took_over : c_length_over;
+    start_source    <= e2_op.result.key.source;
+    start_tag       <= e2_op.result.key.tag;
+    response_accepted      <= c_get_accept;
+    response_slot          <= e2_op.op.length[10:5];
+    response_state         <= c_get_state;
+    response_get_done      <= c_get_done;
+    response_transfer_done <= c_transfer_done;
+    response_blocks        <= (e2_op.op.bytes == '0) ? 4'd1 : 4'((10'(e2_op.op.bytes) + 10'd63) >> 6);
+  end
+
+  assign gets_in_execute = (e2_state != E2_IDLE && e2_op.from_get) || response_valid;
+
+  get_window u_get_window (
+    .clk                     (clk),
+    .rst                     (rst),
+    .start_valid             (start_valid),
+    .start_handle            (start_handle),
+    .start_endpoint          (start_endpoint),
+    .start_sender            (start_sender),
+    .start_length            (start_length),
+    .start_truncated         (start_truncated),
+    .start_source            (start_source),
+    .start_tag               (start_tag),
+    .transfers_open          (transfers_open),
+    .map_slot                (map_slot),
+    .map_transfer            (map_transfer),
+    .map_endpoint            (map_endpoint),
+    .front_transfer          (f3_get_transfer),
+    .front_handle            (front_handle),
+    .front_source            (front_source),
+    .front_tag               (front_tag),
+    .load_slot               (head_get_slot),
+    .load_state              (load_get_state),
+    .hold_gets               (hold_gets),
+    .gets_in_execute         (gets_in_execute),
+    .generation              (generation),
+    .response_valid          (response_valid),
+    .response_accepted       (response_accepted),
+    .response_slot           (response_slot),
+    .response_state          (response_state),
+    .response_get_done       (response_get_done),
+    .response_transfer_done  (response_transfer_done),
+    .response_blocks         (response_blocks),
+    .get_free_valid          (get_free_valid),
+    .get_free_blocks         (get_free_blocks),
+    .net_txbuf_write         (net_txbuf_write),
+    .net_txbuf_write_address (net_txbuf_write_address),
+    .net_txbuf_write_data    (net_txbuf_write_data),
+    .net_txbuf_write_mask    (net_txbuf_write_mask),
+    .net_txframe_valid       (net_txframe_valid),
+    .net_txframe_ready       (net_txframe_ready),
+    .net_txframe_start       (net_txframe_start),
+    .net_txframe_length      (net_txframe_length),
+    .net_txbuf_free_pointer  (net_txbuf_free_pointer),
+    .net_frames_acknowledged (net_frames_acknowledged),
+    .net_retrain_done        (net_retrain_done),
+    .get_count               (get_count)
+  );
+
+  // COUNTS AND ERRORS
+  // Raised in the cycle after PLAN, together with the credit returns.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      plan_count   <= '0;
+      error_report <= '0;
+    end else begin
+      logic [COUNT_KINDS-1:0] kinds;
+      logic                   completion, truncated_completion;
+      completion = p_command_count == 2'd2 || p_control.op == LAND_COMPLETE;
+      truncated_completion = (completion && p_status == STATUS_TRUNCATED) ||
+                             (p_control.complete && p_control.truncated);
+      kinds = '0;
+      kinds[COUNT_MATCHED]       = e2_is[ACT_EAGER_MATCHED] || e2_is[ACT_RTS_MATCHED] ||
+                                   e2_is[ACT_TOOK_EAGER] || e2_is[ACT_TOOK_RTS];
+      kinds[COUNT_UNEXPECTED]    = e2_is[ACT_EAGER_UNEXPECTED] || e2_is[ACT_RTS_UNEXPECTED];
+      kinds[COUNT_POSTED]        = e2_is[ACT_POSTED] || e2_is[ACT_TOOK_EAGER] || e2_is[ACT_TOOK_RTS];
+      kinds[COUNT_CANCEL_FOUND]  = e2_is[ACT_CANCELLED];
+      kinds[COUNT_CANCEL_MISSED] = e2_is[ACT_NOT_FOUND];
+      kinds[COUNT_TRUNCATED]     = truncated_completion;
+      kinds[COUNT_LATE_RESPONSE] = e2_is[ACT_GET_RESPONSE] && c_get_late;
+      plan_count.endpoint <= e2_op.endpoint;
+      plan_count.kinds    <= (e2_state == E2_PLAN) ? kinds : '0;
+
+      error_report          <= '0;
+      error_report.endpoint <= e2_op.endpoint;
+      error_report.field0   <= {e2_op.result.kind, e2_op.result.outcome, 11'd0, e2_op.result.handle};
+      if (e2_state == E2_PLAN) begin
+        if (e2_is[ACT_GET_RESPONSE] && (c_get_beyond || c_get_no_open)) begin
+          error_report.valid  <= 1'b1;
+          error_report.code   <= c_get_beyond ? ERROR_PROTOCOL : ERROR_NO_OPEN_GET;
+          error_report.field0 <= {7'd0, e2_op.op.bytes, e2_op.op.length[15:0]};
+          error_report.field1 <= e2_offset;
+        end else if (p_error) begin
+          error_report.valid <= 1'b1;
+          error_report.code  <= ERROR_PROTOCOL;
+        end
+      end
+    end
+  end
 
   logic unused_inputs;
-  assign unused_inputs = ^{eager_threshold, net_txframe_ready, net_txbuf_free_pointer,
-                           net_frames_acknowledged, net_retrain_done, e2_is[ACT_NONE]};
+  assign unused_inputs = ^{eager_threshold, e2_is[ACT_NONE]};
 
 endmodule

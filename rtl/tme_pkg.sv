@@ -189,6 +189,16 @@ package tme_pkg;
     logic [5:0]  record_ring_index;
   } land_command_t;
 
+  // GET WINDOW
+  typedef struct packed {
+    logic        open;
+    logic [3:0]  epoch;
+    logic [11:0] accepted;    // first byte of the get not accepted
+    logic [11:0] end_;        // bytes of the get
+    logic        last;        // last get of its transfer
+    logic [3:0]  transfer;
+  } get_slot_t;
+
   // ENDPOINT COUNTERS
   // A unit reports the counts of one endpoint a cycle as a bit for each counter, so one
   // operation can raise several (a match that truncates raises both).
