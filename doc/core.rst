@@ -190,7 +190,8 @@ two rules instead of forwarding from the pending writes:
 
 * A read waits while a write to the operation's table entry (address bits
   18 to 4, the handle or record) is in the write queue, in the write stage or
-  leaving EMIT. Otherwise reads go to the SRAM controller ahead of the queued
+  in EMIT. Every EMIT cycle counts, whether or not it writes, which keeps the
+  emit decision out of the check. Otherwise reads go to the SRAM controller ahead of the queued
   writes. The entry is folded to eight bits for the compare, so an unrelated
   write can hold a read back for a few cycles but a real conflict is never
   missed. The check is registered a cycle ahead for the operation at the
@@ -198,7 +199,10 @@ two rules instead of forwarding from the pending writes:
 * Every write decided after the read passes the write stage. Each read holder
   compares its address with that write, registers the match, and takes the
   write's data in the next cycle (the patch). A patched holder ignores the
-  SRAM data when it comes back. The newest write always wins because writes
+  SRAM data when it comes back. The flag that marks it is cleared one cycle
+  after the holder's read is issued, which keeps the issue decision off the
+  flags. The data comes back five cycles after the issue, and a patch in the
+  cycle of the clear still sets the flag. The newest write always wins because writes
   pass the stage one at a time.
 
 An operation that has reads is loaded only after the last staged write has
@@ -257,6 +261,11 @@ Actions
      - entry 0 to 2
      - entry 0 on the last fragment
      - LAND, as for eager matched
+     - slot on the last fragment
+   * - CONT of a message above the threshold, matched at once
+     - none
+     - none
+     - drop
      - slot on the last fragment
    * - CONT to a record
      - record 0, 1, 3
@@ -435,24 +444,27 @@ across a retrain).
    * - slot map (transfer and endpoint of the last get of each slot)
      - distributed RAM, read by the front end
      - the issue of a new get
-   * - slot state (open, epoch, first byte not accepted, end, last get of
-       its transfer)
-     - distributed RAM with one read port, shared by LOAD and the unit
-     - the accept hand-off, the retrain visit, the issue of a new get
+   * - slot state (open, fresh, marked for a re-request, epoch, first byte
+       not accepted, end, last get of its transfer)
+     - distributed RAM with one read port, shared by LOAD and the unit, and
+       one-bit copies of the open and marked flags
+     - an accepted response, the retrain visit, a re-request, the issue of a
+       new get
    * - slot issue data (slots taken, frame number of the latest GET_REQ,
        landing mark)
      - distributed RAM
-     - the issue of a get, the accept hand-off of a get's last response
-   * - fresh, marked for re-request, transfer flags
+     - the issue of a get or a re-request, the last response of a get
+   * - transfer flags (active, get open, more to request, FIN due)
      - flip-flops
      -
 
-Two hand-offs come from the execute stage, both registered one cycle after
-PLAN. The start hand-off gives a new transfer (handle, endpoint, sender
-handle, ``L``, truncated, source and tag). The accept hand-off gives the
-slot's new first byte not accepted, and flags for the end of the get and of
-the transfer. The unit writes the slot state in the cycle it registers the
-hand-off, so the next LOAD, at least one cycle later, reads the new value.
+The execute stage hands over two things. A new transfer (handle, endpoint,
+sender handle, ``L``, truncated, source and tag) is registered one cycle after
+PLAN. A get response goes over in its PLAN cycle, with the slot's new state
+from the CALC2 registers and flags for the end of the get and of the
+transfer. Every slot state write is chosen a cycle ahead and registered, so
+the write of an accepted response is made at the end of the cycle after PLAN,
+which is always an EMIT cycle, and the next LOAD reads the new value.
 
 A get response passes the front end like any other operation. In F2 the slot
 map is read with the slot of its tag, and in F3 the transfer table with the
@@ -462,30 +474,40 @@ that will be accepted, because a slot's map entry is written before its
 GET_REQ is sent and is not written again before the get has completed. The
 slot state is read at LOAD from the registered slot of the head operation,
 and CALC and CALC2 make the checks of the Interfaces note from the registered
-copy. Only the execute stage and the retrain visit change the state of an open
-get, and the visit runs only while no get response is between LOAD and the
-accept hand-off, so the copy is still current at PLAN. A new get only takes
-free slots, and a response for a free slot is dropped either way.
+copy. Only the execute stage, the retrain visit and a re-request change the
+state of an open get, and the unit does the last two only while no get
+response is between LOAD and its write, so the copy is still current at PLAN.
+A new get only takes free slots, and a response for a free slot is dropped
+either way.
 
-The unit raises ``hold_gets`` for every cycle in which it reads the slot
-state, and a get response is not loaded while it is high. It holds the read
-port for the retrain visit and while it issues a get or a re-request.
+The unit raises ``hold_gets`` while it needs the slot state port, from the
+cycle it sets the port address until the cycle after its last write, and a
+get response is not loaded while it is high. It waits for the execute stage
+to be free of get responses before it reads. The port is held for the sweep
+after reset, the retrain visit (about 66 cycles), a re-request (4 cycles) and
+the issue of a new get (2 cycles or more).
 
-The unit works on one thing at a time, in this order: the accept hand-off
-(never waits), the start hand-off, the retrain visit, a marked re-request, a
-FIN, a new get, the release of the oldest slots. A frame is written into the
-network transmit buffer as three pairs of words (framing word and h1, h2 and
-h3, h4 and the header CRC place) and its start and length are then pushed
-into the frame FIFO. A frame is started only while the buffer has room for
-it, computed from ``net_txbuf_free_pointer`` as for the host buffer. The unit
-counts the frames it pushes, keeps the count of each slot's latest GET_REQ,
-and compares it with ``net_frames_acknowledged`` at the retrain visit.
+The unit works on one thing at a time, in this order: the retrain visit, a
+marked re-request, a FIN, a new get. New transfers and responses are taken in
+any state. A frame is written into the network transmit buffer as three pairs
+of words (framing word and h1, h2 and h3, h4 and the header CRC place) and its
+start and length are then pushed into the frame FIFO. A frame is started only
+while the buffer has room for it, computed from ``net_txbuf_free_pointer`` as
+for the host buffer. The unit counts the frames it pushes, keeps the count of
+each slot's latest GET_REQ, and compares it with the count of
+``net_frames_acknowledged`` taken at the retrain. A new get takes five cycles
+from its choice to the slot write (the size, the slots it needs and the room
+in the ring are each registered). Transfers are chosen round robin from
+registered flags, and marked slots are found by a scan that stops at a marked
+slot.
 
 The landing mark of a get is the count of get-region blocks in the landing
 commands issued up to its last response. The oldest slots are freed when
 their get has ended and the count of blocks freed by the landing unit has
 reached the mark. Every get response takes at least one block in this count,
-dropped or not, exactly as the landing unit counts it.
+dropped or not, exactly as the landing unit counts it. The release is decided
+from registers, and a simulation assertion stops the run if the tail passes
+an open get.
 
 After a core reset the unit clears the slot state, one slot a cycle (64
 cycles), while ``hold_gets`` is high, and toggles the reset generation bit,

@@ -32,14 +32,14 @@ module get_window
   input  logic                gets_in_execute,
   output logic                generation,
 
-  // every get response, one cycle after PLAN
-  input  logic                response_valid,
-  input  logic                response_accepted,
-  input  logic [5:0]          response_slot,
-  input  get_slot_t           response_state,      // slot state after the response
-  input  logic                response_get_done,
-  input  logic                response_transfer_done,
-  input  logic [3:0]          response_blocks,
+  // every get response, in its PLAN cycle
+  input  logic                plan_response_valid,
+  input  logic                plan_response_accepted,
+  input  logic [5:0]          plan_response_slot,
+  input  get_slot_t           plan_response_state,      // slot state after the response
+  input  logic                plan_response_get_done,
+  input  logic                plan_response_transfer_done,
+  input  logic [3:0]          plan_response_blocks,
 
   input  logic                get_free_valid,
   input  logic [3:0]          get_free_blocks,
@@ -81,6 +81,23 @@ module get_window
 
   assign generation = generation_bit;
 
+  // RESPONSES
+  // The slot state write of an accepted response is decided in its PLAN cycle, the rest of
+  // the bookkeeping a cycle later.
+  logic       response_valid, response_accepted, response_get_done, response_transfer_done;
+  logic [5:0] response_slot;
+  logic [3:0] response_transfer, response_blocks;
+
+  always_ff @(posedge clk) begin
+    response_valid         <= !rst && plan_response_valid;
+    response_accepted      <= plan_response_accepted;
+    response_slot          <= plan_response_slot;
+    response_transfer      <= plan_response_state.transfer;
+    response_get_done      <= plan_response_get_done;
+    response_transfer_done <= plan_response_transfer_done;
+    response_blocks        <= plan_response_blocks;
+  end
+
   // TRANSFER TABLE
   // Fields that never change during a transfer are written once at its start, in two copies:
   // one read by the front end and one by the issue logic. The next offset to request is
@@ -89,12 +106,22 @@ module get_window
   logic [68:0]  transfer_issue [16];   // {endpoint, sender, length, truncated}
   logic [31:0]  transfer_next  [16];
   logic [15:0]  active, get_open, fin_due, more, untouched;
-  logic [3:0]   start_index;
+  logic [3:0]   start_index;           // a free entry, registered
 
-  always_comb begin
-    start_index = '0;
-    for (int t = 15; t >= 0; t--) if (!active[t]) start_index = 4'(t);
-  end
+  // Lowest set bit of 16: the lowest bit of each group of four and the lowest group, side by side.
+  function automatic logic [3:0] lowest_of(input logic [15:0] bits);
+    logic [3:0][1:0] low;
+    logic [2:0]      any;
+    for (int g = 0; g < 4; g++) low[g] = bits[4*g] ? 2'd0 : bits[4*g + 1] ? 2'd1 : bits[4*g + 2] ? 2'd2 : 2'd3;
+    for (int g = 0; g < 3; g++) any[g] = bits[4*g +: 4] != '0;
+    if (any[0]) return {2'd0, low[0]};
+    if (any[1]) return {2'd1, low[1]};
+    if (any[2]) return {2'd2, low[2]};
+    return {2'd3, low[3]};
+  endfunction
+
+  // Starts come at least four cycles apart, so the registered free entry is always current.
+  always_ff @(posedge clk) start_index <= lowest_of(~active);
 
   always_ff @(posedge clk) begin
     if (start_valid) begin
@@ -113,18 +140,21 @@ module get_window
   logic [4:0]  slot_units [64];        // slots taken by the get that starts here
   logic [7:0]  slot_frame [64];        // frame number of the latest GET_REQ
   logic [9:0]  slot_mark  [64];        // get-region blocks commanded up to the last response
-  logic [63:0] fresh, marked, ended;
+  logic        slot_marked [64];       // copies of two bits of the slot state, for the
+  logic        slot_open   [64];       // re-request scan and the release of the tail
   logic [5:0]  port_slot;
-  get_slot_t   port_state;
+  get_slot_t   port_state, port_state_q;   // the latter one cycle old, for writes back
+
+  always_ff @(posedge clk) port_state_q <= port_state;
 
   assign {map_transfer, map_endpoint} = slot_map[map_slot];
   assign port_state = slot_state[hold_gets ? port_slot : load_slot];
   assign load_state = port_state;
 
   // CONTROL
-  typedef enum logic [3:0] {
-    S_SWEEP, S_IDLE, S_PREPARE, S_CHECK, S_HOLD, S_VISIT, S_REREQUEST, S_REREQUEST_FRAME, S_ISSUE,
-    S_FIN, S_WRITE, S_PUSH
+  typedef enum logic [4:0] {
+    S_SWEEP, S_IDLE, S_FETCH, S_PREPARE, S_SIZE, S_UNITS, S_ROOM, S_HOLD, S_VISIT, S_VISIT_LAST, S_REREQUEST,
+    S_REREQUEST_START, S_REREQUEST_FRAME, S_ISSUE, S_FIN, S_WRITE, S_PUSH
   } state_t;
 
   typedef enum logic [1:0] {WORK_VISIT, WORK_REREQUEST, WORK_ISSUE} work_t;
@@ -136,6 +166,7 @@ module get_window
   logic        retrain_waiting, visit_due, visit_start;
   logic [3:0]  rerequest_epoch;
   logic [11:0] rerequest_accepted, rerequest_end;
+  logic [31:0] rerequest_start;
 
   // frame being written
   logic [4:0][31:0] frame_word;
@@ -147,7 +178,7 @@ module get_window
   logic [3:0]  frame_endpoint;
 
   // chosen work
-  logic [3:0]  issue_transfer, fin_transfer, round_point;
+  logic [3:0]  issue_transfer, fin_transfer;
   logic        issue_any, fin_any, rerequest_any;
   logic [5:0]  rerequest_slot;
   logic [31:0] issue_offset, issue_length_left;
@@ -164,22 +195,42 @@ module get_window
   logic        tail_release;
 
   logic [9:0]  blocks_past_mark;
+  logic        tail_ready, tail_moved;
+  logic [4:0]  tail_units;
+  logic [6:0]  ring_used;
 
+  // The release is decided from registers. A decision made in the cycle the tail moves is
+  // about the old tail, so the cycle after a release decides nothing.
   assign tail_slot        = ring_tail[5:0];
   assign blocks_past_mark = blocks_freed - slot_mark[tail_slot];
-  assign tail_release     = ring_head != ring_tail && ended[tail_slot] && blocks_past_mark < 10'd512;
+  assign tail_release     = tail_ready && !tail_moved;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ring_tail        <= '0;
       blocks_commanded <= '0;
       blocks_freed     <= '0;
+      tail_ready       <= 1'b0;
+      tail_moved       <= 1'b0;
+      ring_used        <= '0;
     end else begin
-      if (tail_release) ring_tail <= ring_tail + 7'(slot_units[tail_slot]);
+      tail_ready <= ring_head != ring_tail && !slot_open[tail_slot] && blocks_past_mark < 10'd512;
+      tail_moved <= tail_release;
+      ring_used  <= ring_head - ring_tail;
+      if (tail_release) ring_tail <= ring_tail + 7'(tail_units);
       if (response_valid) blocks_commanded <= blocks_commanded + 10'(response_blocks);
       if (get_free_valid) blocks_freed <= blocks_freed + 10'(get_free_blocks);
     end
+    tail_units <= slot_units[tail_slot];
   end
+
+`ifndef SYNTHESIS
+  // The tail may only pass slots whose get has ended.
+  always_ff @(posedge clk) begin
+    if (!rst && tail_release && slot_open[tail_slot])
+      $error("get_window: slot %0d freed while its get is open", tail_slot);
+  end
+`endif
 
   always_ff @(posedge clk) begin
     if (response_valid && response_accepted && response_get_done)
@@ -195,25 +246,32 @@ module get_window
   // A transfer asks for its next get when it has no get open, bytes left and no FIN due. The
   // transfers are served round robin.
   logic [15:0] issue_ready, issue_masked;
+  logic [15:0] round_mask;             // transfers after the last one served
 
-  assign issue_ready  = active & ~get_open & ~fin_due & more;
-  assign issue_masked = issue_ready & ~((16'd2 << round_point) - 16'd1);
+  // The choice is two stages behind the flags. Every flag change made by the sequence is
+  // followed by at least four cycles before it is back in IDLE.
+  always_ff @(posedge clk) begin
+    issue_ready  <= active & ~get_open & ~fin_due & more;
+    issue_masked <= active & ~get_open & ~fin_due & more & round_mask;
+  end
 
   always_ff @(posedge clk) begin
     issue_any      <= issue_ready != '0;
     fin_any        <= fin_due != '0;
-    rerequest_any  <= marked != '0;
-    issue_transfer <= '0;
-    fin_transfer   <= '0;
-    rerequest_slot <= '0;
-    for (int t = 15; t >= 0; t--) begin
-      if (issue_ready[t]) issue_transfer <= 4'(t);
+    issue_transfer <= (issue_masked != '0) ? lowest_of(issue_masked) : lowest_of(issue_ready);
+    fin_transfer   <= lowest_of(fin_due);
+  end
+
+  // Marked slots are found by a scan that stops at a marked slot. Re-requests are rare, so
+  // the scan's delay of up to 64 cycles does not matter.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rerequest_slot <= '0;
+      rerequest_any  <= 1'b0;
+    end else begin
+      rerequest_any <= slot_marked[rerequest_slot];
+      if (!slot_marked[rerequest_slot]) rerequest_slot <= rerequest_slot + 6'd1;
     end
-    for (int t = 15; t >= 0; t--) begin
-      if (issue_masked[t]) issue_transfer <= 4'(t);
-      if (fin_due[t]) fin_transfer <= 4'(t);
-    end
-    for (int s = 63; s >= 0; s--) if (marked[s]) rerequest_slot <= 6'(s);
   end
 
   // Fields of the transfer being worked on
@@ -267,38 +325,78 @@ module get_window
             {FT_GET_REQ, 7'(FRAME_WORDS), 21'd0}};
   endfunction
 
-  // SEQUENCE
-  get_slot_t write_state;
-  logic      write_slot_state;
-  logic [5:0] write_slot;
+  // RETRAIN VISIT
+  // Two stages: a slot's state and request are read and registered, and the decision is made
+  // and written back a cycle later, while the next slot is read.
+  logic        visit_valid, visit_acknowledged, visit_mark;
+  logic [5:0]  visit_slot;
+  get_slot_t   visit_state;
+
+  always_ff @(posedge clk) begin
+    visit_valid        <= !rst && state == S_VISIT;
+    visit_slot         <= port_slot;
+    visit_state        <= port_state;
+    visit_acknowledged <= acknowledged(slot_frame[port_slot]);
+  end
+
+  assign visit_mark = visit_valid && visit_state.open && visit_acknowledged && !visit_state.marked;
+
+  // SLOT STATE WRITES
+  // Every write is chosen a cycle ahead and registered, so the write port sees only
+  // registers. The unit keeps hold_gets up for a cycle after its last write is chosen.
+  logic       write_enable, write_next_enable;
+  logic [5:0] write_slot, write_next_slot;
+  get_slot_t  write_state, write_next_state;
 
   always_comb begin
-    write_slot_state = 1'b0;
-    write_slot       = port_slot;
-    write_state      = port_state;
-    if (response_valid && response_accepted) begin
-      write_slot_state = 1'b1;
-      write_slot       = response_slot;
-      write_state      = response_state;
+    write_next_enable = 1'b0;
+    write_next_slot   = port_slot;
+    write_next_state  = port_state_q;
+    if (plan_response_valid && plan_response_accepted) begin
+      write_next_enable = 1'b1;
+      write_next_slot   = plan_response_slot;
+      write_next_state  = plan_response_state;
     end else if (state == S_SWEEP) begin
-      write_slot_state = 1'b1;
-      write_state      = '0;
-    end else if (state == S_VISIT) begin
-      write_slot_state = 1'b1;
-      if (port_state.open && acknowledged(slot_frame[port_slot]) && !marked[port_slot] && fresh[port_slot])
-        write_state.epoch = port_state.epoch + 4'd1;
+      write_next_enable = 1'b1;
+      write_next_state  = '0;
+    end else if (visit_mark) begin
+      write_next_enable        = 1'b1;
+      write_next_slot          = visit_slot;
+      write_next_state         = visit_state;
+      write_next_state.marked  = 1'b1;
+      write_next_state.fresh   = 1'b0;
+      if (visit_state.fresh) write_next_state.epoch = visit_state.epoch + 4'd1;
+    end else if (state == S_REREQUEST) begin
+      write_next_enable       = 1'b1;
+      write_next_state.marked = 1'b0;
     end else if (state == S_ISSUE) begin
-      write_slot_state       = 1'b1;
-      write_state.open       = 1'b1;
-      write_state.accepted   = '0;
-      write_state.end_       = issue_bytes;
-      write_state.last       = issue_last;
-      write_state.transfer   = work_transfer;
+      write_next_enable         = 1'b1;
+      write_next_state.fresh    = 1'b0;
+      write_next_state.marked   = 1'b0;
+      write_next_state.open     = 1'b1;
+      write_next_state.accepted = '0;
+      write_next_state.end_     = issue_bytes;
+      write_next_state.last     = issue_last;
+      write_next_state.transfer = work_transfer;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_slot_state) slot_state[write_slot] <= write_state;
+    write_enable <= !rst && write_next_enable;
+    write_slot   <= write_next_slot;
+    write_state  <= write_next_state;
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_enable) begin
+      slot_state[write_slot]  <= write_state;
+      slot_marked[write_slot] <= write_state.marked;
+    end
+
+    // The open copy of a new get is written at once, since the tail may already be on its
+    // slot in the next cycle.
+    if (state == S_ISSUE)  slot_open[port_slot]  <= 1'b1;
+    else if (write_enable) slot_open[write_slot] <= write_state.open;
     if (state == S_ISSUE) begin
       slot_map[port_slot]   <= {work_transfer, work_endpoint};
       slot_units[port_slot] <= issue_units;
@@ -307,11 +405,15 @@ module get_window
     if (state == S_ISSUE) transfer_next[work_transfer] <= issue_offset + 32'(issue_bytes);
   end
 
+  // SEQUENCE
+  logic hold_release;                  // drop hold_gets next cycle
+
   always_ff @(posedge clk) begin
     if (rst) begin
       state          <= S_SWEEP;
       work           <= WORK_VISIT;
       hold_gets      <= 1'b1;
+      hold_release   <= 1'b0;
       port_slot      <= '0;
       ring_head      <= '0;
       active         <= '0;
@@ -319,10 +421,7 @@ module get_window
       fin_due        <= '0;
       more           <= '0;
       untouched      <= '0;
-      fresh          <= '0;
-      marked         <= '0;
-      ended          <= '0;
-      round_point    <= '0;
+      round_mask     <= '1;
       write_pointer  <= '0;
       frames_pushed  <= '0;
       frame_pair     <= '0;
@@ -331,6 +430,10 @@ module get_window
       get_count      <= '0;
     end else begin
       get_count <= '0;
+      if (hold_release) begin
+        hold_gets    <= 1'b0;
+        hold_release <= 1'b0;
+      end
 
       // TRANSFER STARTS
       if (start_valid) begin
@@ -342,15 +445,10 @@ module get_window
       transfers_open <= transfers_open + 5'(start_valid) - 5'(state == S_FIN);
 
       // RESPONSES
-      if (response_valid && response_accepted) begin
-        fresh[response_slot] <= !response_get_done;
-        if (response_get_done) begin
-          ended[response_slot]                    <= 1'b1;
-          get_open[response_state.transfer]       <= 1'b0;
-          if (response_transfer_done) fin_due[response_state.transfer] <= 1'b1;
-        end
+      if (response_valid && response_accepted && response_get_done) begin
+        get_open[response_transfer] <= 1'b0;
+        if (response_transfer_done) fin_due[response_transfer] <= 1'b1;
       end
-      if (tail_release) ended[tail_slot] <= 1'b0;
 
       // The sweep after reset and the retrain visit step through every slot.
       if (state == S_SWEEP || state == S_VISIT) port_slot <= port_slot + 6'd1;
@@ -359,7 +457,7 @@ module get_window
         S_SWEEP: begin
           if (port_slot == 6'd63) begin
             state     <= S_IDLE;
-            hold_gets <= 1'b0;
+            hold_release <= 1'b1;
           end
         end
 
@@ -383,28 +481,40 @@ module get_window
             state         <= S_FIN;
           end else if (issue_any && room_ok) begin
             work_transfer <= issue_transfer;
-            round_point   <= issue_transfer;
-            state         <= S_PREPARE;
+            for (int t = 0; t < 16; t++) round_mask[t] <= 4'(t) > issue_transfer;
+            state         <= S_FETCH;
           end
         end
 
-        S_PREPARE: begin
+        S_FETCH: begin
           issue_offset      <= work_next;
-          issue_length_left <= work_length - work_next;
-          state             <= S_CHECK;
+          issue_length_left <= work_length;
+          state             <= S_PREPARE;
+        end
+
+        S_PREPARE: begin
+          issue_length_left <= issue_length_left - issue_offset;
+          state             <= S_SIZE;
+        end
+
+        S_SIZE: begin
+          logic more_than_get;
+          more_than_get = issue_length_left[31:12] != '0 ||
+                          (issue_length_left[11] && issue_length_left[10:0] != '0);
+          issue_bytes <= more_than_get ? 12'(GET_BYTES) : issue_length_left[11:0];
+          issue_last  <= !more_than_get;
+          state       <= S_UNITS;
+        end
+
+        S_UNITS: begin
+          issue_units <= 5'((issue_bytes + 12'(SLOT_BYTES - 1)) >> 7);
+          state       <= S_ROOM;
         end
 
         // A get waits in IDLE while the ring has no room for all of its slots.
-        S_CHECK: begin
-          logic [11:0] bytes;
-          logic [4:0]  units;
-          bytes = (issue_length_left > 32'(GET_BYTES)) ? 12'(GET_BYTES) : issue_length_left[11:0];
-          units = 5'((bytes + 12'(SLOT_BYTES - 1)) >> 7);
-          issue_bytes <= bytes;
-          issue_units <= units;
-          issue_last  <= issue_length_left <= 32'(GET_BYTES);
-          state       <= S_IDLE;
-          if (7'(ring_head - ring_tail) + 7'(units) <= 7'd64) begin
+        S_ROOM: begin
+          state <= S_IDLE;
+          if (ring_used + 7'(issue_units) <= 7'd64) begin
             state     <= S_HOLD;
             work      <= WORK_ISSUE;
             hold_gets <= 1'b1;
@@ -424,48 +534,51 @@ module get_window
         end
 
         S_VISIT: begin
-          if (port_state.open && acknowledged(slot_frame[port_slot]) && !marked[port_slot]) begin
-            marked[port_slot] <= 1'b1;
-            if (fresh[port_slot]) fresh[port_slot] <= 1'b0;
-          end
-          if (port_slot == 6'd63) begin
-            state     <= S_IDLE;
-            hold_gets <= 1'b0;
-          end
+          if (port_slot == 6'd63) state <= S_VISIT_LAST;
+        end
+
+        S_VISIT_LAST: begin
+          state     <= S_IDLE;
+          hold_release <= 1'b1;
         end
 
         // The rest of the get, from the first byte not accepted. A transfer has one get open,
         // so the get ends at the transfer's next offset to request.
         S_REREQUEST: begin
-          rerequest_epoch    <= port_state.epoch;
-          rerequest_accepted <= port_state.accepted;
-          rerequest_end      <= port_state.end_;
-          work_transfer     <= port_state.transfer;
-          marked[port_slot] <= 1'b0;
-          state             <= S_REREQUEST_FRAME;
+          rerequest_epoch    <= port_state_q.epoch;
+          rerequest_accepted <= port_state_q.accepted;
+          rerequest_end      <= port_state_q.end_;
+          work_transfer      <= port_state_q.transfer;
+          state              <= S_REREQUEST_START;
+          if (!port_state_q.marked) begin
+            state     <= S_IDLE;
+            hold_release <= 1'b1;
+          end
+        end
+
+        S_REREQUEST_START: begin
+          rerequest_start <= transfer_next[work_transfer] - 32'(rerequest_end);
+          state           <= S_REREQUEST_FRAME;
         end
 
         S_REREQUEST_FRAME: begin
-          frame_word     <= get_request(transfer_next[work_transfer] - 32'(rerequest_end) +
-                                        32'(rerequest_accepted), rerequest_end - rerequest_accepted,
-                                        rerequest_epoch);
+          frame_word     <= get_request(rerequest_start + 32'(rerequest_accepted),
+                                        rerequest_end - rerequest_accepted, rerequest_epoch);
           frame_kinds    <= COUNT_KINDS'((1 << COUNT_GET) | (1 << COUNT_REREQUEST));
           frame_endpoint <= work_endpoint;
-          hold_gets      <= 1'b0;
+          hold_release   <= 1'b1;
           state          <= S_WRITE;
         end
 
         S_ISSUE: begin
-          frame_word     <= get_request(issue_offset, issue_bytes, port_state.epoch);
+          frame_word     <= get_request(issue_offset, issue_bytes, port_state_q.epoch);
           frame_kinds    <= COUNT_KINDS'(1 << COUNT_GET);
           frame_endpoint <= work_endpoint;
           ring_head      <= ring_head + 7'(issue_units);
           get_open[work_transfer]  <= 1'b1;
           untouched[work_transfer] <= 1'b0;
           if (issue_last) more[work_transfer] <= 1'b0;
-          fresh[port_slot]  <= 1'b0;
-          marked[port_slot] <= 1'b0;
-          hold_gets      <= 1'b0;
+          hold_release   <= 1'b1;
           state          <= S_WRITE;
         end
 

@@ -101,11 +101,13 @@ module protocol_engine
     ACT_RTS_MATCHED,
     ACT_RTS_UNEXPECTED,
     ACT_DROP,
-    ACT_GET_RESPONSE
+    ACT_GET_RESPONSE,
+    ACT_DISCARD                        // a later fragment of a message above the threshold
   } action_t;
 
   typedef struct packed {
     logic        to_record;
+    logic        discard;              // message above the eager threshold, matched at once
     logic [14:0] pointer;              // handle, or record number
     logic        any_tag;
     logic [15:0] source;
@@ -124,6 +126,7 @@ module protocol_engine
     logic            from_get;
     logic            slot_counted;     // counted in slot_busy
     logic            error;
+    logic            has_offset;       // a CONT or get response, with its offset in op.address
     match_result_t   result;
     op_store_entry_t op;
     logic [14:0]     handle;           // record number for the actions that write a record
@@ -561,6 +564,8 @@ module protocol_engine
       if (!f5_slot_valid) begin
         d.action = ACT_DROP;
         d.error  = 1'b1;
+      end else if (f5_slot_entry.discard) begin
+        d.action = ACT_DISCARD;
       end else if (f5_slot_entry.to_record) begin
         d.action  = ACT_CONT_RECORD;
         f5_record = f5_slot_entry.pointer[12:0];
@@ -578,7 +583,8 @@ module protocol_engine
       d.result.key.source = f5_get_source;
       d.result.key.tag    = f5_get_tag;
     end
-    if (f5.result.kind == OP_CONT || f5.get) f5_offset = f5.op.address[31:0];
+    d.has_offset = f5.result.kind == OP_CONT || f5.get;
+    if (d.has_offset) f5_offset = f5.op.address[31:0];
     unique case (f5.action)
       ACT_EAGER_MATCHED, ACT_CONT_HANDLE: d.length_word = LENGTH_WORD2;
       ACT_RTS_MATCHED:                    d.length_word = LENGTH_WORD1;
@@ -586,7 +592,7 @@ module protocol_engine
     endcase
     if (f5.action == ACT_CONT_HANDLE && f5_slot_entry.to_record) d.length_word = LENGTH_SHORT2;
     d.needs_calc = !(f5.action inside {ACT_NONE, ACT_POSTED, ACT_CANCELLED, ACT_NOT_FOUND,
-                                       ACT_RTS_UNEXPECTED, ACT_DROP});
+                                       ACT_RTS_UNEXPECTED, ACT_DROP}) && d.action != ACT_DISCARD;
     f5_decoded = d;
   end
 
@@ -735,6 +741,7 @@ module protocol_engine
   logic [2:0][2:0][1:0]        read_word_number;       // address bits 1:0 of each holder
   logic [2:0][2:0][35:0]       read_word;
   logic [2:0][2:0]             read_returned, read_replaced, patch_match;
+  logic [2:0][2:0]             read_issued;            // holders whose read went out last cycle
   logic [35:0]                 patch_data;
   logic                        patch_valid;
   logic [3:0]                  return_tags [16];       // {bank, word} of each read in flight
@@ -807,6 +814,7 @@ module protocol_engine
       return_tail   <= '0;
       read_returned <= '0;
       read_replaced <= '0;
+      read_issued   <= '0;
     end else begin
       if (queue_pop)  head_bank  <= {head_bank[1:0], head_bank[2]};
       if (issue_done) issue_bank <= {issue_bank[1:0], issue_bank[2]};
@@ -814,8 +822,12 @@ module protocol_engine
       if (sram_read_valid) return_head <= return_head + 4'd1;
       for (int b = 0; b < 3; b++) begin
         for (int k = 0; k < 3; k++) begin
+          // The replaced flag of a new read is cleared a cycle after its issue, which keeps
+          // the issue decision off the flags. Its data returns five cycles later, and a patch
+          // in the cycle of the clear still wins.
+          read_issued[b][k] <= issue_read && issue_bank[b] && issue_word == 2'(k);
+          if (read_issued[b][k]) read_replaced[b][k] <= 1'b0;
           if (patch_match[b][k]) read_replaced[b][k] <= 1'b1;
-          if (issue_read && issue_bank[b] && issue_word == 2'(k)) read_replaced[b][k] <= 1'b0;
           if (sram_read_valid && return_tag == {2'(b), 2'(k)}) read_returned[b][k] <= 1'b1;
         end
         if (queue_pop && head_bank[b]) read_returned[b] <= '0;
@@ -871,7 +883,7 @@ module protocol_engine
 
   e2_state_t   e2_state;
   decoded_t    e2_op;
-  logic [13:0] e2_is;                  // e2_op.action, one-hot
+  logic [14:0] e2_is;                  // e2_op.action, one-hot
   get_slot_t   load_get_state, e2_get;   // slot state of a get response
   logic [35:0] e2_word [3];
   logic [47:0] e2_base;
@@ -899,12 +911,12 @@ module protocol_engine
       end
       for (int k = 0; k < 3; k++) e2_word[k] <= word[k];
       e2_op     <= head_op;
-      e2_is     <= 14'(1) << head_op.action;
+      e2_is     <= 15'(1) << head_op.action;
       e2_get    <= load_get_state;
       e2_slot_valid_group <= slot_valid_group(head_endpoint_q);
       e2_slot_lost_group  <= slot_lost_group(head_endpoint_q);
       e2_base   <= {word[0][15:0], word[1][31:0]};
-      e2_offset <= (head_op.result.kind == OP_CONT || head_op.from_get) ? head_op.op.address[31:0] : '0;
+      e2_offset <= head_op.has_offset ? head_op.op.address[31:0] : '0;
       e2_end    <= head_op.frame_end;
       unique case (head_op.length_word)
         LENGTH_WORD2:  e2_buffer_length <= word[2][31:0];
@@ -946,6 +958,7 @@ module protocol_engine
   logic        c_get_accept, c_get_late, c_get_no_open, c_get_beyond, c_get_done, c_transfer_done;
   logic        c_rts_empty;
   logic [31:0] c_rts_length;
+  logic        k_threshold, c_threshold;   // EAGER first fragment above the threshold
   get_slot_t   c_get_state;            // slot state after an accepted response
 
   always_ff @(posedge clk) begin
@@ -955,6 +968,7 @@ module protocol_engine
       k_get_match      <= {1'b0, e2_offset[10:0]} == e2_get.accepted;
       k_get_before     <= {1'b0, e2_offset[10:0]} < e2_get.accepted;
       k_get_end        <= {1'b0, e2_offset[10:0]} + 12'(e2_op.op.bytes);
+      k_threshold      <= e2_op.op.length > eager_threshold;
       k_rts_empty      <= e2_op.op.length == '0 ||
                           (e2_is[ACT_TOOK_RTS] ? e2_word[1][31:0] == '0 : e2_buffer_length == '0);
     end
@@ -970,11 +984,15 @@ module protocol_engine
       c_transfer_done <= k_get_end == e2_get.end_ && e2_get.last;
       c_get_state          <= e2_get;
       c_get_state.accepted <= k_get_end;
+      c_get_state.fresh    <= 1'b1;
       if (k_get_end == e2_get.end_) begin
-        c_get_state.open  <= 1'b0;
-        c_get_state.epoch <= e2_get.epoch + 4'd1;
+        c_get_state.open   <= 1'b0;
+        c_get_state.fresh  <= 1'b0;
+        c_get_state.marked <= 1'b0;
+        c_get_state.epoch  <= e2_get.epoch + 4'd1;
       end
       c_rts_empty  <= k_rts_empty;
+      c_threshold  <= k_threshold && (e2_is[ACT_EAGER_MATCHED] || e2_is[ACT_EAGER_UNEXPECTED]);
       if (e2_is[ACT_TOOK_RTS]) c_rts_length <= c_took_over ? e2_op.op.length : e2_word[1][31:0];
       else                     c_rts_length <= k_message_over ? e2_buffer_length : e2_op.op.length;
     end
@@ -989,7 +1007,7 @@ module protocol_engine
       k_lost_before  <= e2_slot_lost_group[e2_op.op.slot[3:0]];
       c_host_address <= e2_base + 48'(e2_offset);
       c_took_over    <= e2_word[1][31:0] > e2_op.op.length;
-      c_open         <= !e2_word[0][35] && e2_slot_valid_group[e2_word[0][31:28]];
+      c_open         <= !e2_word[0][35] && !e2_word[0][32] && e2_slot_valid_group[e2_word[0][31:28]];
     end
     if (e2_state == E2_CALC2) begin
       logic lost;
@@ -1127,6 +1145,24 @@ module protocol_engine
           p_slot_entry.tag       = r.key.tag;
           p_slot_entry.length    = o.length;
         end
+        // Nothing of a message above the threshold lands, and the receive completes with an
+        // error at once. Its later fragments find the discard flag in the slot.
+        if (c_threshold) begin
+          p_control.op         = LAND_DROP;
+          p_control.complete   = 1'b0;
+          p_control.has_tag    = 1'b0;
+          p_command_count      = 2'd2;
+          p_status             = STATUS_ERROR;
+          p_slot_entry.discard = 1'b1;
+        end
+      end
+
+      e2_is[ACT_DISCARD]: begin
+        p_command_count = 2'd1;
+        if (last) begin
+          p_slot_clear  = 1'b1;
+          p_slot_return = 1'b1;
+        end
       end
 
       e2_is[ACT_CONT_HANDLE]: begin
@@ -1171,7 +1207,7 @@ module protocol_engine
 
       e2_is[ACT_CONT_RECORD]: begin
         p_command_count  = 2'd1;
-        p_control.op     = land_op;
+        p_control.op     = e2_word[0][32] ? LAND_DROP : land_op;
         p_header.handle  = {9'd0, ring};
         p_lost_value     = c_lost_any;
         if (last) begin
@@ -1202,7 +1238,8 @@ module protocol_engine
           p_command_count  = 2'd1;
           p_control.op     = LAND_COMPLETE;
           p_header.length  = e2_word[1][31:0];
-          p_status         = (e2_word[0][33] || c_took_over) ? STATUS_TRUNCATED : STATUS_DONE;
+          p_status         = e2_word[0][32] ? STATUS_ERROR :
+                             (e2_word[0][33] || c_took_over) ? STATUS_TRUNCATED : STATUS_DONE;
           p_from_ubuf      = 1'b1;
           p_ring           = ring;
         end
@@ -1283,7 +1320,7 @@ module protocol_engine
   logic [35:0] word_data;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  function automatic logic [7:0] word_source_of(input logic [13:0] is, input logic [4:0] step);
+  function automatic logic [7:0] word_source_of(input logic [14:0] is, input logic [4:0] step);
     logic [7:0] source;
     logic       address_then_length;    // words 1 and 2 are the buffer address and the length
     address_then_length = is[ACT_POSTED] || is[ACT_TOOK_EAGER] || is[ACT_TOOK_RTS] || is[ACT_RTS_UNEXPECTED];
@@ -1314,14 +1351,16 @@ module protocol_engine
                 e2_op.result.any_tag, e2_op.result.any_source, 1'b0,
                 e2_is[ACT_TOOK_EAGER] ? e2_word[0][27:22] : 6'd0, 6'd0, e2_op.op.address[47:32]};
       if (e2_is[ACT_CANCELLED])     word = {STATE_CANCELLED, 33'd0};
-      if (e2_is[ACT_EAGER_MATCHED]) word = {e2_op.op.slot[4] ? STATE_COMPLETE : STATE_RECEIVING, e2_word[0][32:0]};
+      if (e2_is[ACT_EAGER_MATCHED])
+        word = {(e2_op.op.slot[4] || c_threshold) ? STATE_COMPLETE : STATE_RECEIVING, e2_word[0][32:0]};
       if (e2_is[ACT_CONT_HANDLE])   word = {STATE_COMPLETE, e2_word[0][32:0]};
       if (e2_is[ACT_RTS_MATCHED])
         word = {c_rts_empty ? STATE_COMPLETE : STATE_RENDEZVOUS, e2_word[0][32], c_length_over, e2_word[0][30:0]};
       if (e2_is[ACT_GET_RESPONSE])  word = {4'd0, e2_end};
       if (e2_is[ACT_CONT_RECORD])   word = {1'b1, e2_word[0][34], c_lost_any, e2_word[0][32:0]};
       if (e2_is[ACT_EAGER_UNEXPECTED])
-        word = {e2_op.op.slot[4], 1'b0, c_lost_now, 1'b0, e2_op.op.slot[3:0], e2_ubuf_ring, 6'd0, e2_base[47:32]};
+        word = {e2_op.op.slot[4], 1'b0, c_lost_now, c_threshold, e2_op.op.slot[3:0], e2_ubuf_ring, 6'd0,
+                e2_base[47:32]};
       if (e2_is[ACT_RTS_UNEXPECTED]) word = {2'b11, 34'd0};
       first_word <= word;
     end
@@ -1387,13 +1426,17 @@ module protocol_engine
   // and the one after it like the read count, from registered copies of their keys. It
   // covers every queue entry, even one leaving in that cycle, the staged write and the
   // write that EMIT stages next. An operation written into the queue in this cycle is
-  // checked with the key from F6 in parallel, so that choice comes after the compares.
+  // checked with the key from F6 in parallel, so that choice comes after the compares. Every
+  // EMIT cycle counts as a write of the executing operation's entry, whether or not it
+  // writes, which keeps the emit decision out of the check at the cost of a cycle now and
+  // then.
   logic [7:0] key_here, key_after, key_next;
   logic [OP_QUEUE_BITS-1:0] pointer_next;
   logic       queued_here, queued_after;
   logic       hit_here, hit_after, hit_queued;
   logic       conflict_here, conflict_after;
   logic [7:0] emit_key;                // entry key of the write that EMIT stages next
+  logic       emitting;
 
   function automatic logic write_hit(input logic [7:0] key, input logic [7:0] waiting,
                                      input logic [7:0] keys [8], input logic staged,
@@ -1405,7 +1448,22 @@ module protocol_engine
     return hit;
   endfunction
 
-  assign emit_key     = entry_key(word_address[18:4]);
+  // Every table write of an operation goes to one entry, so its key is registered once the
+  // operation is loaded, at least two cycles before its first EMIT.
+  always_ff @(posedge clk) begin
+    logic record_action;
+    record_action = e2_is[ACT_EAGER_UNEXPECTED] || e2_is[ACT_CONT_RECORD] || e2_is[ACT_RTS_UNEXPECTED];
+    emit_key <= entry_key(record_action ? {2'b00, e2_op.handle[12:0]} : e2_op.handle);
+  end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && emit_write && emit_key != entry_key(word_address[18:4]))
+      $error("protocol_engine: registered entry key %h differs from the write to %h", emit_key, word_address);
+  end
+`endif
+
+  assign emitting     = e2_state == E2_EMIT;
   assign queued_here  = f6_valid && queue_tail == issue_pointer;
   assign queued_after = f6_valid && queue_tail == issue_pointer_after;
   assign pointer_next = issue_pointer_after + 1'b1;
@@ -1417,11 +1475,11 @@ module protocol_engine
   end
 
   assign hit_here   = write_hit(key_here, write_waiting, write_key, write_valid, staged_key,
-                                emit_write, emit_key);
+                                emitting, emit_key);
   assign hit_after  = write_hit(key_after, write_waiting, write_key, write_valid, staged_key,
-                                emit_write, emit_key);
+                                emitting, emit_key);
   assign hit_queued = write_hit(f6_key, write_waiting, write_key, write_valid, staged_key,
-                                emit_write, emit_key);
+                                emitting, emit_key);
 
   assign conflict_here  = queued_here ? hit_queued : hit_here;
   assign conflict_after = queued_after ? hit_queued : hit_after;
@@ -1718,26 +1776,21 @@ module protocol_engine
   end
 
   // GET WINDOW HAND-OFFS
-  // Registered one cycle after PLAN, like the credit returns.
+  // A transfer start is registered one cycle after PLAN, like the credit returns. A get
+  // response goes over in its PLAN cycle, from the CALC2 registers, because the get window
+  // registers the slot state write itself.
   logic        start_valid, start_truncated;
   logic [14:0] start_handle;
   logic [3:0]  start_endpoint;
   logic [31:0] start_sender, start_length, start_tag;
   logic [15:0] start_source;
-  logic        response_valid, response_accepted, response_get_done, response_transfer_done;
-  logic [5:0]  response_slot;
-  get_slot_t   response_state;
-  logic [3:0]  response_blocks;
+  logic        response_valid;
+  logic [3:0]  c_get_blocks;
   logic        gets_in_execute;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      start_valid    <= 1'b0;
-      response_valid <= 1'b0;
-    end else begin
-      start_valid    <= e2_state == E2_PLAN && (e2_is[ACT_RTS_MATCHED] || e2_is[ACT_TOOK_RTS]);
-      response_valid <= e2_state == E2_PLAN && e2_is[ACT_GET_RESPONSE];
-    end
+    if (rst) start_valid <= 1'b0;
+    else     start_valid <= e2_state == E2_PLAN && (e2_is[ACT_RTS_MATCHED] || e2_is[ACT_TOOK_RTS]);
     start_handle    <= e2_op.handle;
     start_endpoint  <= e2_op.endpoint;
     start_sender    <= e2_is[ACT_TOOK_RTS] ? e2_word[0][31:0] : e2_op.op.address[31:0];
@@ -1745,15 +1798,14 @@ module protocol_engine
     start_truncated <= e2_is[ACT_TOOK_RTS] ? c_took_over : c_length_over;
     start_source    <= e2_op.result.key.source;
     start_tag       <= e2_op.result.key.tag;
-    response_accepted      <= c_get_accept;
-    response_slot          <= e2_op.op.length[10:5];
-    response_state         <= c_get_state;
-    response_get_done      <= c_get_done;
-    response_transfer_done <= c_transfer_done;
-    response_blocks        <= (e2_op.op.bytes == '0) ? 4'd1 : 4'((10'(e2_op.op.bytes) + 10'd63) >> 6);
+    if (e2_state == E2_CALC2)
+      c_get_blocks <= (e2_op.op.bytes == '0) ? 4'd1 : 4'((10'(e2_op.op.bytes) + 10'd63) >> 6);
   end
 
-  assign gets_in_execute = (e2_state != E2_IDLE && e2_op.from_get) || response_valid;
+  // A response's slot state is written at the end of the cycle after PLAN, which is always
+  // an EMIT cycle, so the execute stage is not idle before the write.
+  assign response_valid  = e2_state == E2_PLAN && e2_is[ACT_GET_RESPONSE];
+  assign gets_in_execute = e2_state != E2_IDLE && e2_op.from_get;
 
   get_window u_get_window (
     .clk                     (clk),
@@ -1779,13 +1831,13 @@ module protocol_engine
     .hold_gets               (hold_gets),
     .gets_in_execute         (gets_in_execute),
     .generation              (generation),
-    .response_valid          (response_valid),
-    .response_accepted       (response_accepted),
-    .response_slot           (response_slot),
-    .response_state          (response_state),
-    .response_get_done       (response_get_done),
-    .response_transfer_done  (response_transfer_done),
-    .response_blocks         (response_blocks),
+    .plan_response_valid     (response_valid),
+    .plan_response_accepted  (c_get_accept),
+    .plan_response_slot      (e2_op.op.length[10:5]),
+    .plan_response_state     (c_get_state),
+    .plan_response_get_done  (c_get_done),
+    .plan_response_transfer_done (c_transfer_done),
+    .plan_response_blocks    (c_get_blocks),
     .get_free_valid          (get_free_valid),
     .get_free_blocks         (get_free_blocks),
     .net_txbuf_write         (net_txbuf_write),
@@ -1823,6 +1875,7 @@ module protocol_engine
       kinds[COUNT_CANCEL_MISSED] = e2_is[ACT_NOT_FOUND];
       kinds[COUNT_TRUNCATED]     = truncated_completion;
       kinds[COUNT_LATE_RESPONSE] = e2_is[ACT_GET_RESPONSE] && c_get_late;
+      kinds[COUNT_THRESHOLD]     = c_threshold;
       plan_count.endpoint <= e2_op.endpoint;
       plan_count.kinds    <= (e2_state == E2_PLAN) ? kinds : '0;
 
@@ -1838,12 +1891,21 @@ module protocol_engine
         end else if (p_error) begin
           error_report.valid <= 1'b1;
           error_report.code  <= ERROR_PROTOCOL;
+        end else if (c_threshold) begin
+          error_report.valid  <= 1'b1;
+          error_report.code   <= ERROR_THRESHOLD;
+          error_report.field0 <= {e2_op.result.key.communicator, e2_op.result.key.source};
+          error_report.field1 <= e2_op.op.length;
+        end else if ((e2_is[ACT_EAGER_MATCHED] || e2_is[ACT_RTS_MATCHED]) && e2_word[0][35:33] != STATE_POSTED) begin
+          error_report.valid  <= 1'b1;
+          error_report.code   <= ERROR_UNKNOWN_HANDLE;
+          error_report.field1 <= {29'd0, e2_word[0][35:33]};
         end
       end
     end
   end
 
   logic unused_inputs;
-  assign unused_inputs = ^{eager_threshold, e2_is[ACT_NONE]};
+  assign unused_inputs = e2_is[ACT_NONE];
 
 endmodule

@@ -192,6 +192,8 @@ package tme_pkg;
   // GET WINDOW
   typedef struct packed {
     logic        open;
+    logic        fresh;       // a response under the current epoch accepted since it advanced
+    logic        marked;      // to be requested again after a retrain
     logic [3:0]  epoch;
     logic [11:0] accepted;    // first byte of the get not accepted
     logic [11:0] end_;        // bytes of the get
