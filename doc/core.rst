@@ -209,7 +209,8 @@ two rules instead of forwarding from the pending writes:
 
 * A read waits while a write to the operation's table entry (address bits
   18 to 4, the handle or record) is in the write queue, in the write stage or
-  leaving EMIT. Otherwise reads go to the SRAM controller ahead of the queued
+  in EMIT. Every EMIT cycle counts, whether or not it writes, which keeps the
+  emit decision out of the check. Otherwise reads go to the SRAM controller ahead of the queued
   writes. The entry is folded to eight bits for the compare, so an unrelated
   write can hold a read back for a few cycles but a real conflict is never
   missed. The check is registered a cycle ahead for the operation at the
@@ -217,7 +218,10 @@ two rules instead of forwarding from the pending writes:
 * Every write decided after the read passes the write stage. Each read holder
   compares its address with that write, registers the match, and takes the
   write's data in the next cycle (the patch). A patched holder ignores the
-  SRAM data when it comes back. The newest write always wins because writes
+  SRAM data when it comes back. The flag that marks it is cleared one cycle
+  after the holder's read is issued, which keeps the issue decision off the
+  flags. The data comes back five cycles after the issue, and a patch in the
+  cycle of the clear still sets the flag. The newest write always wins because writes
   pass the stage one at a time.
 
 An operation that has reads is loaded only after the last staged write has
@@ -277,6 +281,11 @@ Actions
      - entry 0 on the last fragment
      - LAND, as for eager matched
      - slot on the last fragment
+   * - CONT of a message above the threshold, matched at once
+     - none
+     - none
+     - drop
+     - slot on the last fragment
    * - CONT to a record
      - record 0, 1, 3
      - record 0 and 3 on the last fragment
@@ -290,12 +299,12 @@ Actions
    * - took RTS
      - record 1 and 2
      - entry 0 to 4
-     - none
+     - record if nothing is to be read
      - queue, posted entry, message
    * - RTS matched
      - entry 0 and 2
      - entry 0, 3, 4
-     - drop
+     - drop, and a record if nothing is to be read
      - message, posted entry
    * - RTS unexpected
      - none
@@ -303,9 +312,9 @@ Actions
      - drop
      - none
    * - get response
-     - none
-     - none
-     - drop
+     - entry 0, 1, 3
+     - entry 5 if accepted, and entry 0 on the last response of the transfer
+     - LAND if accepted, else drop
      - none
    * - refused or wrong outcome
      - none
@@ -314,7 +323,12 @@ Actions
      - queue and posted entry for a post, message for a header
 
 A refused post, a result that does not fit its operation and a CONT without an
-open slot raise ``protocol_error`` (error capture code 0x02). When a receive
+open slot raise ``protocol_error`` (error capture code 0x02). Took RTS and RTS
+matched hand the transfer to the get window (below). An EAGER first fragment
+above the threshold is matched or stored as usual by its match unit, and the
+engine then drops its payload (matched) or marks its record (unexpected) as
+the Interfaces note describes. The slot entry of such a message carries a
+discard flag, so its later fragments are dropped. When a receive
 takes an unexpected eager message, the slot is written only if it is still open
 and still points at that record, so later fragments land in the user buffer.
 Otherwise the receive completes from the record.
@@ -331,6 +345,10 @@ Three counts keep a granted operation from finding its resource gone:
   buffer. A second one is not granted until the buffer has been taken.
 * Every granted operation that can land reserves two places in the landing
   FIFO, and PLAN gives back the ones it does not use.
+* An RTS that matched and a post that took an unexpected RTS each reserve a
+  transfer place in the get window at grant, and PLAN gives it back when the
+  get window has taken the transfer. An endpoint whose head needs a place
+  while fewer than four are unreserved is skipped.
 
 Eligibility, the room checks and the counting of a grant are all registered,
 so the landing room check keeps a margin of five grants (ten places) and the
@@ -352,7 +370,8 @@ after the lookup, so a write shows in ``op_space`` three cycles after
 ``op_write_valid`` and a read shows in the fill flag two cycles after it. The
 classifier leaves two cycles between pushes, so at most two of its pushes are
 not yet seen when it checks ``op_space``, and the store keeps two entries back
-for them. A result never arrives within a few cycles of its store entry, so
+for them. A simulation assertion in the store stops the run when two writes
+come less than three cycles apart. A result never arrives within a few cycles of its store entry, so
 the later fill flag does not delay a grant.
 
 Landing FIFO
@@ -408,9 +427,12 @@ In-flight entry words
      - buffer address bits 31:0, buffer length
    * - entry 3, 4
      - message length and sender handle of a rendezvous transfer
+   * - entry 5
+     - bytes of a rendezvous transfer landed so far, written by every
+       accepted get response
    * - record 0
      - ``[35]`` all fragments landed, ``[34]`` RTS, ``[33]`` truncated,
-       ``[31:28]`` slot, ``[27:22]`` ring index, ``[15:0]`` buffer address bits
+       ``[32]`` above the eager threshold, ``[31:28]`` slot, ``[27:22]`` ring index, ``[15:0]`` buffer address bits
        47:32
    * - record 1, 2
      - buffer address bits 31:0 (or the sender handle of an RTS), message
@@ -418,12 +440,97 @@ In-flight entry words
    * - record 3
      - ``[31:16]`` bytes landed, ``[15:0]`` buffer size
 
-Not built
-~~~~~~~~~
+Get window
+~~~~~~~~~~
 
-GET_REQ and FIN are not issued, and every GET_RESP is dropped (its blocks are
-freed), so a rendezvous transfer never completes. The network transmit ports
-of the engine are held idle.
+``get_window`` issues the GET_REQ and FIN frames of rendezvous transfers and
+keeps the state of the 64 get-window slots. The execute stage does all the
+work of a get response, so the unit only decides what to request and when.
+Its formats and rules are in the Interfaces note (Rendezvous transfers, Gets
+across a retrain).
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Memory
+     - Written by
+   * - transfer table, 16 entries (handle, endpoint, sender handle, ``L``,
+       truncated, source, tag, next offset to request)
+     - distributed RAM, the handle, source and tag in a copy read by the
+       front end
+     - the start hand-off, the issue of a new get
+   * - slot map (transfer and endpoint of the last get of each slot)
+     - distributed RAM, read by the front end
+     - the issue of a new get
+   * - slot state (open, fresh, marked for a re-request, epoch, first byte
+       not accepted, end, last get of its transfer)
+     - distributed RAM with one read port, shared by LOAD and the unit, and
+       one-bit copies of the open and marked flags
+     - an accepted response, the retrain visit, a re-request, the issue of a
+       new get
+   * - slot issue data (slots taken, frame number of the latest GET_REQ,
+       landing mark)
+     - distributed RAM
+     - the issue of a get or a re-request, the last response of a get
+   * - transfer flags (active, get open, more to request, FIN due)
+     - flip-flops
+     -
+
+The execute stage hands over two things. A new transfer (handle, endpoint,
+sender handle, ``L``, truncated, source and tag) is registered one cycle after
+PLAN. A get response goes over in its PLAN cycle, with the slot's new state
+from the CALC2 registers and flags for the end of the get and of the
+transfer. Every slot state write is chosen a cycle ahead and registered, so
+the write of an accepted response is made at the end of the cycle after PLAN,
+which is always an EMIT cycle, and the next LOAD reads the new value.
+
+A get response passes the front end like any other operation. In F2 the slot
+map is read with the slot of its tag, and in F3 the transfer table with the
+transfer found there, which gives the handle for the SRAM reads and the
+source and tag for the LAND. These reads are never out of date for a response
+that will be accepted, because a slot's map entry is written before its
+GET_REQ is sent and is not written again before the get has completed. The
+slot state is read at LOAD from the registered slot of the head operation,
+and CALC and CALC2 make the checks of the Interfaces note from the registered
+copy. Only the execute stage, the retrain visit and a re-request change the
+state of an open get, and the unit does the last two only while no get
+response is between LOAD and its write, so the copy is still current at PLAN.
+A new get only takes free slots, and a response for a free slot is dropped
+either way.
+
+The unit raises ``hold_gets`` while it needs the slot state port, from the
+cycle it sets the port address until the cycle after its last write, and a
+get response is not loaded while it is high. It waits for the execute stage
+to be free of get responses before it reads. The port is held for the sweep
+after reset, the retrain visit (about 66 cycles), a re-request (4 cycles) and
+the issue of a new get (2 cycles or more).
+
+The unit works on one thing at a time, in this order: the retrain visit, a
+marked re-request, a FIN, a new get. New transfers and responses are taken in
+any state. A frame is written into the network transmit buffer as three pairs
+of words (framing word and h1, h2 and h3, h4 and the header CRC place) and its
+start and length are then pushed into the frame FIFO. A frame is started only
+while the buffer has room for it, computed from ``net_txbuf_free_pointer`` as
+for the host buffer. The unit counts the frames it pushes, keeps the count of
+each slot's latest GET_REQ, and compares it with the count of
+``net_frames_acknowledged`` taken at the retrain. A new get takes five cycles
+from its choice to the slot write (the size, the slots it needs and the room
+in the ring are each registered). Transfers are chosen round robin from
+registered flags, and marked slots are found by a scan that stops at a marked
+slot.
+
+The landing mark of a get is the count of get-region blocks in the landing
+commands issued up to its last response. The oldest slots are freed when
+their get has ended and the count of blocks freed by the landing unit has
+reached the mark. Every get response takes at least one block in this count,
+dropped or not, exactly as the landing unit counts it. The release is decided
+from registers, and a simulation assertion stops the run if the tail passes
+an open get.
+
+After a core reset the unit clears the slot state, one slot a cycle (64
+cycles), while ``hold_gets`` is high, and toggles the reset generation bit,
+which has no reset of its own (its flip-flop starts at 0 at configuration).
 
 SRAM controller
 ---------------
@@ -1280,9 +1387,14 @@ its own header. The ones that bear most on these units are:
      - latency behind a 64-entry bin and behind a 256-byte frame CRC, the
        descriptor sent at the frame start, the queue store bypass
 
-In a run of all 34 short cases at commit 3964043, 26 passed and the eight
-listed misses failed: the seven rendezvous cases and
-``top_latency_one_bin``. No case drives the protocol
+With the get window in (``make top-test``), the seven rendezvous cases pass:
+``top_truncation_rendezvous``, ``top_r10_rendezvous_repost``,
+``top_retrain_get``, ``top_rendezvous_drift`` and the three cases from the
+link model's counterexamples, ``top_model_late_response``,
+``top_model_request_once`` and ``top_model_epoch``. The testbench does not see
+get tags, so epochs and the reset generation bit are checked only through the
+bytes that land and the requests that reach the network chip.
+``top_latency_one_bin`` is a listed miss. No case drives the protocol
 engine at its full operation rate, so the throughput of the execute stage
 (four cycles an operation plus one for each table write or landing command,
 whichever are more, two fewer for an operation that skips CALC, and up to two
