@@ -641,13 +641,16 @@ few cycles is free. Every outcome below follows from the commit order.
        between two operations of the endpoint.
    * - A frame to a disabled endpoint
      - A header, post or cancel to a disabled endpoint is dropped, its credits
-       are returned, and an EVENT (code 0x01) is sent.
+       are returned, an EVENT (code 0x01) is sent and error ``0x09`` is
+       reported.
 
 Register map
 ------------
 
 Registers are 32 bits at byte addresses. Unlisted addresses read as zero and
-refuse writes.
+refuse writes, and so does a write to a read-only register. A register frame
+is answered after the register has been read, which takes a few cycles longer
+for the counters and trace entries held in block RAM.
 
 .. list-table::
    :header-rows: 1
@@ -655,99 +658,396 @@ refuse writes.
    * - Address
      - Name
      - Access
+     - Reset
      - Contents
    * - ``0x0000``
      - ``ID``
      - RO
      - ``0x544D_4501``
+     -
    * - ``0x0004``
      - ``CONTROL``
      - RW
+     - 0
      - bit 0 retrain network link, bit 1 retrain host link, bit 2 reset the
        core alone (all self-clearing, read as zero). A write with bit 2 set
        is not answered, because the reset clears the answer before it leaves.
    * - ``0x0008``
      - ``STATUS``
      - RO
-     - bit 0 network link up, bit 1 host link up, bit 2 core ready
+     -
+     - bit 0 network link up, bit 1 host link up, bit 2 core ready, bit 3
+       error captured (as ``status[3]``)
+   * - ``0x000C``
+     - ``CLEAR``
+     - WO
+     - 0
+     - bit 0 clears the endpoint counters, bit 1 the link counters, bit 2 the
+       error capture and ``ERROR_LATER``. Always accepted, reads as zero.
    * - ``0x0010``
      - ``EP_ENABLE``
      - RW
-     - bit ``e`` enables endpoint ``e``, 0 after reset
+     - 0
+     - bit ``e`` enables endpoint ``e``
    * - ``0x0014``
      - ``EP_EMPTY``
      - RO
+     -
      - bit ``e``: no posted or unexpected entry, empty queue, no open slot
    * - ``0x0018``
      - ``EP_RELEASED``
      - RO
+     -
      - bit ``e``: the endpoint's message pool is released
    * - ``0x0020``
      - ``EAGER_THRESHOLD``
      - RW
-     - largest eager message in bytes, 4,096 after reset. Refused unless every
-       endpoint is disabled and empty.
+     - 4,096
+     - largest eager message in bytes. Refused unless every endpoint is
+       disabled and empty.
    * - ``0x0024``
      - ``HASH_SALT``
      - RW
-     - salt of the bin hash, 0 after reset. Refused unless every endpoint is
-       disabled and empty.
+     - 0
+     - salt of the bin hash. Refused unless every endpoint is disabled and
+       empty.
    * - ``0x0028``
      - ``REFUSED_WRITES``
      - RO
+     - 0
      - count of refused writes
    * - ``0x0040 + 4u``
      - ``SPLIT[u]``
      - RW
+     - 512
      - posted and unexpected entries of the even endpoint of match unit ``u``
-       (1 to 1,023, 512 after reset); the odd endpoint has the rest. Refused
-       unless both endpoints are disabled, empty and released.
+       (1 to 1,023); the odd endpoint has the rest. Refused unless both
+       endpoints are disabled, empty and released.
    * - ``0x0100 + 4e``
      - ``EP_COUNT[e]``
      - RO
-     - messages matched on endpoint ``e``
+     - 0
+     - the same value as ``EP_COUNTER[e][0]`` (messages matched)
    * - ``0x0200``
      - ``LINK_ERRORS``
      - RO
-     - ``[15:0]`` network CRC errors, ``[31:16]`` host CRC errors
+     - 0
+     - ``[15:0]`` network CRC errors, ``[31:16]`` host CRC errors, counted
+       since the last reset of the link, wrapping
    * - ``0x0204``
      - ``RETRAINS``
      - RO
-     - ``[15:0]`` network, ``[31:16]`` host
+     - 0
+     - ``[15:0]`` network, ``[31:16]`` host, as ``LINK_ERRORS``
+   * - ``0x0280 + 0x20l + 4k``
+     - ``LINK_COUNTER[l][k]``
+     - RO
+     - 0
+     - counter ``k`` (0 to 5) of link ``l`` (0 network, 1 host), see Counters
    * - ``0x0300``
      - ``ERROR_CAPTURE``
      - RO
-     - first error since the last core reset: ``[31:24]`` code, ``[23:0]``
-       detail (see below). Zero while no error has been seen.
+     - 0
+     - first error since the last clear: ``[31:24]`` code, ``[23:4]`` zero,
+       ``[3:0]`` endpoint. Zero while no error is captured.
+   * - ``0x0304``
+     - ``ERROR_FIELD0``
+     - RO
+     - 0
+     - first field of the captured error
+   * - ``0x0308``
+     - ``ERROR_FIELD1``
+     - RO
+     - 0
+     - second field of the captured error
+   * - ``0x030C``
+     - ``ERROR_LATER``
+     - RO
+     - 0
+     - errors reported after the captured one, saturating at
+       ``0xFFFF_FFFF``
+   * - ``0x0380``
+     - ``TRACE_CONTROL``
+     - RW
+     - ``0x0100_0003``
+     - bit 0 run, bit 1 stop on error, ``[31:16]`` entries recorded after
+       the error before the trace stops (see Event trace)
+   * - ``0x0384``
+     - ``TRACE_STATUS``
+     - RO
+     - 1
+     - bit 0 running, bit 1 stopped by an error, bit 2 wrapped, ``[24:16]``
+       index of the next entry to be written
+   * - ``0x0388``
+     - ``TRACE_LOST``
+     - RO
+     - 0
+     - events not recorded since the trace was started
+   * - ``0x0400 + 0x40e + 4k``
+     - ``EP_COUNTER[e][k]``
+     - RO
+     - 0
+     - counter ``k`` (0 to 11) of endpoint ``e``, see Counters. ``k`` from 12
+       to 15 reads as zero.
+   * - ``0x1000 + 8i``, ``0x1004 + 8i``
+     - ``TRACE_ENTRY[i]``
+     - RO
+     -
+     - words 0 and 1 of trace entry ``i`` (0 to 511)
 
-.. list-table:: Error capture codes
+Counters
+~~~~~~~~
+
+Every counter in ``EP_COUNTER`` and ``LINK_COUNTER`` is 32 bits wide and
+stops at ``0xFFFF_FFFF``. A core reset clears them all, and a write of
+``CLEAR`` clears one group. A reset of a link domain alone clears neither
+group. Several events in one cycle, on one counter or on several, are all
+counted, unless error ``0x0A`` has been reported. A counter that is read while no event is on its way returns the
+exact count. An event that happens within a few cycles of a read or of a
+clear may fall on either side of it.
+
+.. list-table:: Endpoint counters, ``EP_COUNTER[e][k]``
+   :header-rows: 1
+
+   * - ``k``
+     - Counts, on endpoint ``e``
+     - Source
+   * - 0
+     - messages matched: a header that matched a posted receive, or a post
+       that took an unexpected message (result outcomes 0 and 3)
+     - match results
+   * - 1
+     - headers stored as unexpected (outcome 1)
+     - match results
+   * - 2
+     - posts, whether they were added to the posted list or took an
+       unexpected message (outcomes 2 and 3)
+     - match results
+   * - 3
+     - cancels that removed their receive (outcome 4)
+     - match results
+   * - 4
+     - cancels that found nothing (outcome 5)
+     - match results
+   * - 5
+     - truncated transfers
+     - protocol engine
+   * - 6
+     - GET_REQ frames sent, re-requests included
+     - protocol engine
+   * - 7
+     - gets requested again after a retrain
+     - protocol engine
+   * - 8
+     - FIN frames sent
+     - protocol engine
+   * - 9
+     - eager messages longer than ``EAGER_THRESHOLD``
+     - protocol engine
+   * - 10
+     - get responses dropped for an old epoch or reset generation
+     - protocol engine
+   * - 11
+     - headers, posts and cancels dropped for a disabled endpoint
+     - classifier
+
+A refused operation (outcome 7) and an EAGER_CONT (outcome 6) count
+nowhere. Counters 5 to 10 count the events that the protocol engine reports
+(see Count events and error reports). The engine reports none yet, so they
+stay at zero.
+
+.. list-table:: Link counters, ``LINK_COUNTER[l][k]``
+   :header-rows: 1
+
+   * - ``k``
+     - Counts, on link ``l``
+   * - 0
+     - frames dropped for a bad header or frame CRC, control frames included
+   * - 1
+     - NAKs sent: the receiver dropped a frame and started to set NAK
+   * - 2
+     - NAKs received: a good frame from the peer set NAK where the frame
+       before it did not
+   * - 3
+     - replays started by a NAK or by the acknowledgement time-out (the
+       replay at the end of a training is not counted)
+   * - 4
+     - retrains, as in ``RETRAINS``
+   * - 5
+     - acknowledgement time-outs: replays started because the
+       acknowledgement had not moved for 2,048 cycles
+
+Error capture
+~~~~~~~~~~~~~
+
+The register block keeps the first error reported after the last clear, with
+its code, its endpoint and two fields, until ``CLEAR`` bit 2 is written or the
+core is reset. ``status[3]`` and ``STATUS`` bit 3 are set while an error is
+captured. Every error reported after it adds one to ``ERROR_LATER``. When
+several sources report in one cycle the lowest code is captured and every
+other report counts as a later error. Refusals of several match units in one
+cycle are one report, naming the lowest endpoint.
+
+.. list-table:: Error codes
    :header-rows: 1
 
    * - Code
      - Error
-     - Detail ``[23:0]``
+     - Endpoint
+     - ``ERROR_FIELD0``
+     - ``ERROR_FIELD1``
    * - ``0x01``
      - a match unit refused an operation (no free entry)
-     - endpoint in ``[3:0]``
+     - yes
+     - 0
+     - 0
    * - ``0x02``
      - protocol engine error (an outcome that its operation cannot have, a
        refusal included, an EAGER_CONT for a slot that is not open, or a get
        response beyond the first byte not accepted)
-     - zero
+     - 0
+     - 0
+     - 0
    * - ``0x03``
      - unexpected-buffer ring overflow: a UBUF_ADD address arrived for a full
        ring of 64 and was dropped
-     - endpoint in ``[3:0]``
+     - yes
+     - 0
+     - 0
    * - ``0x04``
      - event lost: an EVENT was due while four were already waiting. The
        classifier holds a dropped frame until there is room, so this marks a
        fault.
-     - zero
+     - 0
+     - 0
+     - 0
+   * - ``0x05``
+     - an eager message longer than ``EAGER_THRESHOLD``
+     - yes
+     - message length
+     - tag
+   * - ``0x06``
+     - a get response for no open get
+     - 0
+     - ``{0[31:16], get tag[15:0]}``
+     - byte offset
+   * - ``0x07``
+     - an operation on an unknown handle
+     - yes
+     - ``{0[31:15], handle[14:0]}``
+     - 0
+   * - ``0x08``
+     - a credit overrun: a frame arrived on a pool with no credit left
+     - yes
+     - ``{0[31:8], pool[7:0]}``
+     - 0
+   * - ``0x09``
+     - a header, post or cancel for a disabled endpoint (also sent as EVENT
+       0x01)
+     - yes
+     - ``{0[31:3], kind[2:0]}`` (queue entry kind)
+     - ``{0[31:8], blocks[7:4], first block[3:0]}`` of a network frame, 0
+       for a host frame
+   * - ``0x0A``
+     - a count event lost in the register block (see Count events and error
+       reports)
+     - 0
+     - 1 classifier drops, 2 and 3 protocol engine count ports 0 and 1
+     - 0
 
-Only the first error is kept. When several occur in one cycle the lowest code
-wins, and among refusals the lowest endpoint. The first error also raises
-``status[3]``. The write rules of the register block count refused writes in
-``REFUSED_WRITES`` and do not count as errors.
+Codes ``0x05`` to ``0x08`` come from the protocol engine's error report, which
+it does not raise yet. A refused register write is answered with ``refused``,
+counted in ``REFUSED_WRITES`` and is not an error.
+
+Event trace
+~~~~~~~~~~~
+
+The trace is a ring of 512 entries of two words in block RAM. While it runs,
+the register block writes one entry for each event below, in the order in
+which the events are taken, and the ring wraps over the oldest entries. An
+entry is ``TRACE_ENTRY[i]``, where ``i`` runs from the write index in
+``TRACE_STATUS`` (the oldest entry once the ring has wrapped) round to the
+entry before it.
+
+.. list-table:: Trace entry
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - ``[31:28]``
+     - event kind
+   * - 0
+     - ``[27:24]``
+     - endpoint, or the link for kind 8 (0 network, 1 host)
+   * - 0
+     - ``[23:0]``
+     - time of the event in core cycles since the core reset, modulo 2^24
+   * - 1
+     - ``[31:0]``
+     - detail
+
+.. list-table:: Trace events
+   :header-rows: 1
+
+   * - Kind
+     - Event
+     - Detail
+   * - 1
+     - an operation put into its endpoint queue by the classifier
+     - ``[31:29]`` queue entry kind, ``[28:14]`` handle (POST, CANCEL),
+       ``[13:0]`` tag ``[13:0]``
+   * - 2
+     - a frame dropped for a disabled endpoint
+     - ``{0[31:11], kind[10:8], blocks[7:4], first block[3:0]}``, the
+       fields of error ``0x09``
+   * - 3
+     - a match result taken by the protocol engine
+     - ``[31:29]`` kind, ``[28:26]`` outcome, ``[14:0]`` handle
+   * - 4
+     - a get response taken by the protocol engine (endpoint 0)
+     - ``[31:16]`` get tag, ``[8:0]`` bytes
+   * - 5
+     - a landing command taken by the landing unit
+     - ``[31:30]`` op, ``[29]`` complete, ``[28]`` unexpected, ``[27]``
+       truncated, ``[26]`` from the get region, ``[25:17]`` bytes landed,
+       ``[14:0]`` handle or ring index
+   * - 6
+     - a frame (GET_REQ or FIN) queued for the network transmitter by the
+       protocol engine (endpoint 0)
+     - ``[22:16]`` length in words, ``[9:0]`` first word in the transmit
+       buffer
+   * - 7
+     - a count event of the protocol engine (GET_REQ, re-request, FIN,
+       truncation, threshold error, late response)
+     - ``[11:0]`` the event's kind bits
+   * - 8
+     - a link went up or down, or the network link finished a retrain
+     - ``[0]`` link up, ``[1]`` retrain done
+   * - 9
+     - an error report (the one captured, or a later one)
+     - ``[7:0]`` code, ``[11:8]`` number of sources that reported in that
+       cycle
+   * - 15
+     - the trace started
+     - 0 after a core reset, 1 after a write of ``TRACE_CONTROL``
+
+Events of one kind are written in the order they happened. Events of different
+kinds that happen within a few cycles of each other may be written in either
+order, and the time field tells them apart. Each kind holds one event while it
+waits for its turn at the ring. An event that finds the previous event of its
+kind still waiting is not recorded and adds one to ``TRACE_LOST``.
+
+A write of ``TRACE_CONTROL`` with bit 0 set starts a stopped trace: the write
+index, the wrapped flag and ``TRACE_LOST`` return to zero and the first entry
+is a start entry. The same write to a running trace changes only bit 1 and
+``[31:16]``. A write with bit 0 clear stops the trace after the events already
+waiting. With bit 1 set, the first error entry after the start arms the
+trigger, the trace records ``TRACE_CONTROL[31:16]`` more entries and then
+stops with ``TRACE_STATUS`` bit 1 set. A core reset restarts the trace with
+the reset values. Entries can be read while the trace runs, but an entry can
+be overwritten between the reads of its two words.
 
 Units and streams inside the core
 ---------------------------------
@@ -989,3 +1289,23 @@ older operations leave them:
   operation of its endpoint that writes the slot table (a first fragment, a
   post that takes an unexpected message, or a last fragment) is in flight. A
   post that takes an unexpected message reads the slot state at execute.
+
+Count events and error reports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The protocol engine reports counts on two ports, each carrying one
+``count_event_t`` a cycle: an endpoint and a bit for each endpoint counter
+(bit ``k`` for ``EP_COUNTER[e][k]``), zero when idle. One event may set
+several bits. The register block counts bits 5 to 10 from these ports and
+ignores the others, because it counts matches, posts, cancels and drops from
+the match results and the classifier itself. Each port has a queue of 16
+events in the register block, which takes one bit a cycle from the two queues
+together, fewer while the host reads an engine counter. An event that finds
+its queue full is lost and reported as error ``0x0A``, and a simulation
+assertion fails.
+
+The protocol engine reports errors on one ``error_report_t`` port, at most
+one a cycle, with the code, the endpoint and the two fields of the error
+codes table. The register block registers every count and error input once
+before it uses it. Until the protocol engine drives these ports, the core
+ties them to zero.
