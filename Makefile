@@ -16,6 +16,7 @@ include flow/flow.mk
 include refmodel/refmodel.mk
 include tb/match_unit/match_unit.mk
 include tb/queue_store/queue_store.mk
+include tb/reg_block/reg_block.mk
 include tb/top/top.mk
 include model/model.mk
 

@@ -362,6 +362,20 @@ been measured yet.
      - ``cdc_gray`` ``u_crc_errors``, no follower
      - 8 ns
      - not yet measured
+   * - ``rx_sclk``
+     - each link: ``core_clk``
+     - counter events (CRC errors, NAKs sent, NAKs received), three 4-bit
+       counts
+     - ``cdc_count`` ``u_rx_counts``, one ``cdc_gray`` a count, no follower
+     - 8 ns
+     - not yet measured
+   * - ``tx_sclk``
+     - each link: ``core_clk``
+     - counter events (replays, retrains, acknowledgement time-outs), three
+       4-bit counts
+     - ``cdc_count`` ``u_tx_counts``, one ``cdc_gray`` a count, no follower
+     - 8 ns
+     - not yet measured
    * - ``tx_sclk``
      - each link: ``core_clk``
      - link up
@@ -382,6 +396,13 @@ write pointer for two write cycles after the entry is written before it
 crosses. The ``payload_done`` count steps by at most one a cycle, also at a
 flush, which moves it to the receive index, at most one frame ahead. The host
 link has no peer credit FIFO, because the host bridge grants no credits.
+Each ``cdc_count`` counts its events in the source domain and crosses the
+count like the other ``cdc_gray`` counts. On the core side it passes on the
+difference from the count it saw a cycle before, at most three a cycle (two
+source edges at 100 ppm and one held back by the synchronizer), and a
+simulation assertion checks that bound. Both sides are reset by the link's own
+resets, so a reset of a link domain alone restarts the count on both sides
+together and adds nothing to the counters in the register block.
 Two ``cdc_pulse`` pulses closer than three destination cycles merge into one.
 The retrain request and the retrain trigger are single events, and the
 receiver restart is sent once a training, so a merge only drops a duplicate.

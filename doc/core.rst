@@ -571,28 +571,174 @@ EAGER_THRESHOLD and HASH_SALT need every endpoint disabled and empty, and a
 SPLIT write needs both endpoints of its unit disabled, empty and released and a
 value from 1 to 1,023. A refused write is answered with the refused bit and the
 unchanged value, and counted in REFUSED_WRITES. CONTROL bit 2 resets the core
-alone, so that write is not answered. ERROR_CAPTURE keeps the first error after
-reset, with the code and detail that ``engine_core`` gives it:
+alone, so that write is not answered. Registers in flip-flops are answered in
+the cycle after the request is taken. Link counters and trace entries are
+answered two cycles later and endpoint counters, read from block RAM, about
+seven cycles later, or later still while match results and drops keep lane S
+busy.
+
+The block has three parts besides the configuration registers: the counter
+bank (``counter_bank`` with two ``counter_lane``), the error capture
+(``error_capture``) and the event trace (``event_trace``). Their registers,
+codes and entry formats are in the Interfaces note (Register map).
+
+Taps
+~~~~
+
+Every signal that the block takes from another unit is registered once at its
+input, so no path of the counters or the trace starts in another unit's logic.
+A match result is taken in two registered steps, an AND-OR over each half of
+the sixteen streams and then the OR of the halves, so a result reaches the
+counters three cycles after the protocol engine takes it. Only the fields that
+the counters and the trace use are tapped (kind, outcome and handle of a
+result, the LAND header flags of a landing command).
 
 .. list-table::
    :header-rows: 1
 
-   * - Code
-     - Error
-     - Detail
-   * - 0x01
-     - a match unit refused an operation
-     - endpoint
-   * - 0x02
-     - protocol engine error (refused post, wrong outcome, CONT without an
-       open slot)
-     - 0
-   * - 0x03
-     - an address for a full unexpected-buffer ring
-     - endpoint
-   * - 0x04
-     - an EVENT lost because the event queue was full
-     - 0
+   * - Tap
+     - From
+     - Used by
+   * - queued operation
+     - classifier output register (``op_write_valid``, ``queue_entry``)
+     - trace
+   * - disabled-endpoint drop
+     - classifier (``drop_event_*``)
+     - counters, error capture, trace
+   * - match result taken
+     - the sixteen result streams, ``result_valid`` and ``result_ready``
+     - counters, trace
+   * - get response taken
+     - the get stream into the protocol engine
+     - trace
+   * - landing command taken
+     - ``land_valid`` and ``land_ready``
+     - trace
+   * - network frame queued
+     - the protocol engine's network transmit port
+     - trace
+   * - count events
+     - two ``count_event_t`` ports of the protocol engine
+     - counters, trace
+   * - link status
+     - ``net_link_up``, ``host_link_up``, ``net_retrain_done``
+     - trace
+   * - link counts
+     - ``count_steps`` of each link
+     - counters
+   * - errors
+     - match unit refusals, ``protocol_error``, ``ring_overflow``,
+       ``event_lost``, the protocol engine's ``error_report_t``
+     - error capture, trace
+
+The protocol engine does not drive count events or an error report yet, and
+``engine_core`` ties both to zero. Until it does, endpoint counters 5 to 10
+stay at zero and error codes ``0x05`` to ``0x08`` are never captured. This is
+a gap of the engine, not a result.
+
+Counters
+~~~~~~~~
+
+Endpoint counters live in two block RAM lanes of 128 words of 32 bits, each a
+pseudo-dual-port block RAM. Lane S holds one word per match outcome and
+endpoint (matched, unexpected, posted, took, cancelled, not found) and the
+disabled-endpoint drops, so every result and every drop is one increment.
+Messages matched and posts are read as the sum of two words, because a post
+that takes an unexpected message is both. Lane E holds the six kinds that only
+the protocol engine reports.
+
+A lane takes one operation a cycle, an increment or a read. The block RAM is
+read in the cycle after the operation is issued, the word is registered, and
+the sum is written at the end of the next cycle. An operation therefore misses
+the writes of the two operations ahead of it, so it takes the value from the
+last or the second-to-last write instead when their address matches. The
+compares are registered while the block RAM reads. A counter stops at
+``0xFFFF_FFFF``.
+
+A clear marks every word of a lane stale in one cycle (128 flip-flops a lane)
+instead of writing zeros. A stale word counts from zero at its next increment
+and reads as zero. The clear also drops the forwarded values and marks the two
+operations in flight stale, so no event after the clear is lost and none before
+it survives.
+
+Lane S serves a result at once, a waiting drop when there is no result, and a
+register read when there is neither. The drop queue holds four drops. Results
+come at most every other cycle because the protocol engine grants every other
+cycle, and each link side of the classifier drops at most one frame in four
+cycles, because a queued frame has at least four stream words. In any four
+cycles there are therefore at most two drops and at least two free slots, and
+the queue never holds more than two. A simulation assertion checks the result
+spacing, and a drop that finds the queue full is reported as error ``0x0A``.
+
+Lane E serves a register read first. A serializer takes the events of the two
+engine ports, each from a queue of 16 in distributed RAM, and counts one kind a
+cycle. It loads the next event, from the two queues in turn, in the cycle in
+which it counts the last kind of the current one, so it counts a kind in every
+cycle while events wait. An event that finds its queue full is lost and
+reported as error ``0x0A``, and a simulation assertion fails. The protocol
+engine must keep its count events within that rate.
+
+Link counters are twelve 32-bit saturating counters in flip-flops, which add
+the step of each link kind (0 to 3) every cycle. The steps cross from the link
+clock domains in each link (see the Clock and reset plan).
+
+Error capture
+~~~~~~~~~~~~~
+
+The seven sources (refusals, protocol engine error, ring overflow, lost EVENT,
+the protocol engine's report, disabled-endpoint drop, lost count event) are
+listed by code. The first source present and the number of sources are
+registered, and the capture takes that report when it holds nothing, while
+every other report adds to ``ERROR_LATER``. A clear in the same cycle as a
+report lets the report be the first one after the clear. ``status[3]`` is the
+valid bit of the capture register.
+
+Event trace
+~~~~~~~~~~~
+
+Each of the eleven trace sources has one holding register (slot), plus one
+slot for the start entry. A slot takes an event with its time stamp, a
+round-robin arbiter grants one slot a cycle, and the granted slot is written
+into the ring in the next cycle. A slot that is being written takes a new event
+in the same cycle. A waiting slot is granted within eleven cycles, so a source
+whose events are at least thirteen cycles apart loses none. A burst closer than
+that (results every other cycle, landing commands back to back) loses events,
+which ``TRACE_LOST`` counts.
+
+The ring is 512 entries of 64 bits in two block RAMs. Its write port belongs to
+the trace and its read port to the register reads, so reads never hold up
+writes.
+
+Block RAMs
+~~~~~~~~~~
+
+The block uses four block RAMs: one for each counter lane and two for the
+trace ring, within the four that the plan allows. While the protocol engine
+ties its count ports to zero, synthesis of the whole design removes lane E,
+which then counts three. The engine queues of lane E are in distributed RAM.
+
+Testbench
+~~~~~~~~~
+
+``make reg-block-test`` runs ``tb/reg_block/tb_reg_block.sv`` on five seeds
+and then plants the faults of ``tb/reg_block/faults.txt`` in copies of the
+RTL, each of which must make a seed fail. The testbench drives every tap with
+random events at the spacing rules above and checks against its own model:
+
+* every endpoint and link counter, exactly, after the traffic stops, with
+  bursts on two endpoints so that forwarding is exercised, and register reads
+  under traffic;
+* clears under traffic, where events from eight cycles before to twelve cycles
+  after the clear write may fall either side;
+* the captured error, its fields, ``ERROR_LATER`` and ``STATUS`` bit 3, with
+  several sources in one cycle, and the clear;
+* every trace entry of a run without loss (kind, endpoint, detail, order within
+  a kind and a fixed delay from the event), the stop five entries after an
+  error, and the lost count and the wrap under a heavy load.
+
+Saturation at ``0xFFFF_FFFF`` is not reached by any test, and the lost count
+event of error ``0x0A`` is not provoked, because the assertion behind it stops
+the simulation.
 
 Timing out of context
 ---------------------

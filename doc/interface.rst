@@ -1033,17 +1033,20 @@ entry before it.
      - the trace started
      - 0 after a core reset, 1 after a write of ``TRACE_CONTROL``
 
-Events of one kind are written in the order they happened. Events of different
-kinds that happen within a few cycles of each other may be written in either
-order, and the time field tells them apart. Each kind holds one event while it
-waits for its turn at the ring. An event that finds the previous event of its
-kind still waiting is not recorded and adds one to ``TRACE_LOST``.
+Events of one source are written in the order they happened. Events of
+different sources (the two count ports and the two links among them) that
+happen within a few cycles of each other may be written in either order, and
+the time field tells them apart. Each source holds one event while it waits for
+its turn at the ring. An event that finds the previous event of its source
+still waiting is not recorded and adds one to ``TRACE_LOST``. A source whose
+events are at least 13 cycles apart loses none.
 
 A write of ``TRACE_CONTROL`` with bit 0 set starts a stopped trace: the write
 index, the wrapped flag and ``TRACE_LOST`` return to zero and the first entry
 is a start entry. The same write to a running trace changes only bit 1 and
-``[31:16]``. A write with bit 0 clear stops the trace after the events already
-waiting. With bit 1 set, the first error entry after the start arms the
+``[31:16]``. A write with bit 0 clear stops the trace at once, and events
+still waiting are not recorded. While the trace is stopped no event is recorded
+or counted. With bit 1 set, the first error entry after the start arms the
 trigger, the trace records ``TRACE_CONTROL[31:16]`` more entries and then
 stops with ``TRACE_STATUS`` bit 1 set. A core reset restarts the trace with
 the reset values. Entries can be read while the trace runs, but an entry can

@@ -32,6 +32,7 @@ module engine_core
   input  logic [15:0]   net_retrains,
   input  logic [15:0]   net_frames_acknowledged,
   input  logic          net_retrain_done,
+  input  logic [LINK_COUNT_KINDS-1:0][1:0] net_count_steps,
 
   // host link
   input  logic          host_hdr_valid,
@@ -53,6 +54,7 @@ module engine_core
   output logic          host_retrain_request,
   input  logic [15:0]   host_crc_errors,
   input  logic [15:0]   host_retrains,
+  input  logic [LINK_COUNT_KINDS-1:0][1:0] host_count_steps,
 
   // SRAM pins
   output logic          sram_clk,
@@ -81,10 +83,6 @@ module engine_core
   logic [MATCH_UNITS-1:0][9:0] split;
   logic [ENDPOINTS-1:0]        endpoint_empty;
   logic [ENDPOINTS-1:0]        released;
-  logic [ENDPOINTS-1:0]        message_matched;
-  logic                        error_valid;
-  logic [7:0]                  error_code;
-  logic [23:0]                 error_detail;
 
   logic        reg_request_valid, reg_request_ready, reg_request_write;
   logic [7:0]  reg_request_tag;
@@ -95,44 +93,6 @@ module engine_core
   logic [15:0] reply_address;
   logic [31:0] reply_data;
   logic        settled;
-
-  reg_block u_registers (
-    .clk                  (clk),
-    .rst                  (rst),
-    .reg_request_valid    (reg_request_valid),
-    .reg_request_ready    (reg_request_ready),
-    .reg_request_write    (reg_request_write),
-    .reg_request_tag      (reg_request_tag),
-    .reg_request_address  (reg_request_address),
-    .reg_request_data     (reg_request_data),
-    .reply_valid          (reply_valid),
-    .reply_ready          (reply_ready),
-    .reply_tag            (reply_tag),
-    .reply_refused        (reply_refused),
-    .reply_address        (reply_address),
-    .reply_data           (reply_data),
-    .endpoint_enable      (endpoint_enable),
-    .eager_threshold      (eager_threshold),
-    .salt                 (salt),
-    .split                (split),
-    .net_retrain_request  (net_retrain_request),
-    .host_retrain_request (host_retrain_request),
-    .core_reset_request   (core_reset_request),
-    .endpoint_empty       (endpoint_empty),
-    .released             (released),
-    .net_link_up          (net_link_up),
-    .host_link_up         (host_link_up),
-    .core_ready           (core_ready),
-    .net_crc_errors       (net_crc_errors),
-    .host_crc_errors      (host_crc_errors),
-    .net_retrains         (net_retrains),
-    .host_retrains        (host_retrains),
-    .message_matched      (message_matched),
-    .error_valid          (error_valid),
-    .error_code           (error_code),
-    .error_detail         (error_detail),
-    .error_seen           (error_seen)
-  );
 
   always_ff @(posedge clk) begin
     if (rst) core_ready <= 1'b0;
@@ -240,13 +200,6 @@ module engine_core
       .empty        (match_empty[2*u +: 2]),
       .refused      (match_refused[2*u +: 2])
     );
-  end
-
-  always_comb begin
-    for (int e = 0; e < ENDPOINTS; e++) begin
-      message_matched[e] = result_valid[e] && result_ready[e] &&
-                           (result[e].outcome == OUT_MATCHED || result[e].outcome == OUT_TOOK);
-    end
   end
 
   // PROTOCOL ENGINE
@@ -446,36 +399,84 @@ module engine_core
     .settled               (settled)
   );
 
-  // ERROR CAPTURE
-  // When several units refuse in one cycle the lowest endpoint is named. Only the first
-  // error is kept anyway.
-  logic [3:0] refused_endpoint;
+  // REGISTER BLOCK
+  // The protocol engine raises no count events or error reports yet.
+  count_event_t [1:0] engine_counts;
+  error_report_t      engine_error;
 
-  always_comb begin
-    refused_endpoint = '0;
-    for (int e = ENDPOINTS - 1; e >= 0; e--) begin
-      if (match_refused[e]) refused_endpoint = 4'(e);
-    end
-  end
+  assign engine_counts = '0;
+  assign engine_error  = '0;
 
-  always_comb begin
-    error_valid  = 1'b1;
-    error_code   = ERROR_REFUSED;
-    error_detail = {20'd0, refused_endpoint};
-    if (|match_refused) begin
-      error_code = ERROR_REFUSED;
-    end else if (protocol_error) begin
-      error_code   = ERROR_PROTOCOL;
-      error_detail = '0;
-    end else if (ring_overflow) begin
-      error_code   = ERROR_RING_OVERFLOW;
-      error_detail = {20'd0, ring_overflow_endpoint};
-    end else if (event_lost) begin
-      error_code   = ERROR_EVENT_LOST;
-      error_detail = '0;
-    end else begin
-      error_valid = 1'b0;
-    end
-  end
+  reg_block u_registers (
+    .clk                    (clk),
+    .rst                    (rst),
+    .reg_request_valid      (reg_request_valid),
+    .reg_request_ready      (reg_request_ready),
+    .reg_request_write      (reg_request_write),
+    .reg_request_tag        (reg_request_tag),
+    .reg_request_address    (reg_request_address),
+    .reg_request_data       (reg_request_data),
+    .reply_valid            (reply_valid),
+    .reply_ready            (reply_ready),
+    .reply_tag              (reply_tag),
+    .reply_refused          (reply_refused),
+    .reply_address          (reply_address),
+    .reply_data             (reply_data),
+    .endpoint_enable        (endpoint_enable),
+    .eager_threshold        (eager_threshold),
+    .salt                   (salt),
+    .split                  (split),
+    .net_retrain_request    (net_retrain_request),
+    .host_retrain_request   (host_retrain_request),
+    .core_reset_request     (core_reset_request),
+    .endpoint_empty         (endpoint_empty),
+    .released               (released),
+    .net_link_up            (net_link_up),
+    .host_link_up           (host_link_up),
+    .core_ready             (core_ready),
+    .net_crc_errors         (net_crc_errors),
+    .host_crc_errors        (host_crc_errors),
+    .net_retrains           (net_retrains),
+    .host_retrains          (host_retrains),
+    .link_steps             ({host_count_steps, net_count_steps}),
+    .net_retrain_done       (net_retrain_done),
+    .op_valid               (op_write_valid),
+    .op_endpoint            (op_write_endpoint),
+    .op_kind                (queue_entry.kind),
+    .op_handle              (queue_entry.handle),
+    .op_tag                 (queue_entry.key.tag[13:0]),
+    .drop_valid             (drop_event_valid),
+    .drop_endpoint          (drop_event_endpoint),
+    .drop_kind              (drop_event_kind),
+    .drop_blocks            (drop_event_blocks),
+    .drop_block             (drop_event_block),
+    .result_valid           (result_valid),
+    .result_ready           (result_ready),
+    .result                 (result),
+    .get_valid              (get_valid),
+    .get_ready              (get_ready),
+    .get_tag                (get_tag),
+    .get_bytes              (get_bytes),
+    .land_valid             (land_valid),
+    .land_ready             (land_ready),
+    .land_op                (land_command.op),
+    .land_endpoint          (land_command.endpoint),
+    .land_flags             ({land_command.complete, land_command.unexpected, land_command.truncated,
+                              land_command.from_get}),
+    .land_bytes             (land_command.land_bytes),
+    .land_handle            (land_command.handle),
+    .net_frame_valid        (net_txframe_valid),
+    .net_frame_ready        (net_txframe_ready),
+    .net_frame_start        (net_txframe_start),
+    .net_frame_length       (net_txframe_length),
+    .engine_counts          (engine_counts),
+    .match_refused          (match_refused),
+    .protocol_error         (protocol_error),
+    .ring_overflow          (ring_overflow),
+    .ring_overflow_endpoint (ring_overflow_endpoint),
+    .event_lost             (event_lost),
+    .engine_error           (engine_error),
+    .error_seen             (error_seen)
+  );
 
 endmodule

@@ -19,7 +19,8 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
   output logic link_up, input logic retrain_request,
   output logic [15:0] crc_errors, output logic [15:0] retrains,
   output logic [15:0] frames_acknowledged,
-  output logic retrain_done
+  output logic retrain_done,
+  output logic [LINK_COUNT_KINDS-1:0][1:0] count_steps
 );
 
   localparam int ADDRESS_BITS  = $clog2(TX_BUFFER_WORDS);
@@ -273,6 +274,7 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
   logic [31:0]             txbuf_read_data;
   logic [ADDRESS_BITS:0]   free_pointer_tx;
   logic [15:0]             frames_retired_tx;
+  logic                    replay_started, ack_timed_out;
   logic                    frame_write_ready, credit_write_ready;
 
   cdc_fifo #(.WIDTH(ADDRESS_BITS + 7), .DEPTH(16)) u_frames (
@@ -309,7 +311,8 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
     .frame_start(frame_fifo_data[ADDRESS_BITS+6:7]), .frame_length(frame_fifo_data[6:0]),
     .credit_valid(credit_fifo_valid), .credit_ready(credit_fifo_ready), .credit_word(credit_fifo_data),
     .buffer_address(txbuf_read_address), .buffer_data(txbuf_read_data),
-    .free_pointer(free_pointer_tx), .frames_retired(frames_retired_tx)
+    .free_pointer(free_pointer_tx), .frames_retired(frames_retired_tx),
+    .replay_started, .ack_timed_out
   );
 
   // TRANSMIT LANES
@@ -349,6 +352,44 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
   );
 
   cdc_sync u_link_up (.clk(core_clk), .rst(core_link_rst), .source(link_up_tx), .synced(link_up));
+
+  // COUNTER EVENTS TO THE CORE
+  // The CRC error and retrain counts step by at most one a cycle, so a change of
+  // their lowest bit is one event.
+  logic own_nak_seen, peer_nak_seen, crc_error_bit, retrain_bit;
+
+  always_ff @(posedge rx_sclk) begin
+    if (rx_rst) begin
+      own_nak_seen  <= 1'b0;
+      peer_nak_seen <= 1'b0;
+      crc_error_bit <= 1'b0;
+    end else begin
+      own_nak_seen  <= own_nak;
+      peer_nak_seen <= peer_nak;
+      crc_error_bit <= crc_errors_rx[0];
+    end
+  end
+
+  always_ff @(posedge tx_sclk) begin
+    if (tx_link_reset)
+      retrain_bit <= 1'b0;
+    else
+      retrain_bit <= retrains_tx[0];
+  end
+
+  cdc_count #(.CHANNELS(3)) u_rx_counts (
+    .source_clk(rx_sclk), .source_rst(rx_rst),
+    .source_event({peer_nak && !peer_nak_seen, own_nak && !own_nak_seen, crc_errors_rx[0] != crc_error_bit}),
+    .destination_clk(core_clk), .destination_rst(core_link_rst),
+    .destination_step(count_steps[LINK_COUNT_NAK_RECEIVED:LINK_COUNT_CRC_ERROR])
+  );
+
+  cdc_count #(.CHANNELS(3)) u_tx_counts (
+    .source_clk(tx_sclk), .source_rst(tx_link_reset),
+    .source_event({ack_timed_out, retrains_tx[0] != retrain_bit, replay_started}),
+    .destination_clk(core_clk), .destination_rst(core_link_rst),
+    .destination_step(count_steps[LINK_COUNT_ACK_TIMEOUT:LINK_COUNT_REPLAY])
+  );
 
   cdc_pulse u_retrain_done (
     .source_clk(tx_sclk), .source_rst(tx_link_reset), .source_pulse(retrain_done_tx),

@@ -33,7 +33,9 @@ module link_tx import tme_pkg::*; #(
   input  logic [31:0]             buffer_data,
 
   output logic [ADDRESS_BITS:0]   free_pointer,
-  output logic [15:0]             frames_retired
+  output logic [15:0]             frames_retired,
+  output logic                    replay_started,
+  output logic                    ack_timed_out     // the replay that starts is the time-out's
 );
 
   localparam int CREDIT_WORDS  = NETWORK ? 8 : 4;
@@ -331,6 +333,7 @@ module link_tx import tme_pkg::*; #(
 
   // A replay is decided from registered conditions and starts a cycle later.
   logic nak_replay, timeout_replay, replay_due, replay_held, replay_begins, take_data;
+  logic replay_by_timeout;
 
   assign nak_replay     = up && peer_nak && peer_ack == acked && acked != next_seq
                           && !(guard_valid && last_replay == acked);
@@ -344,11 +347,16 @@ module link_tx import tme_pkg::*; #(
     if (rst || clear || frozen) begin
       replay_due  <= 1'b0;
       replay_held <= 1'b0;
+      replay_by_timeout <= 1'b0;
     end else begin
       replay_due  <= !start && (nak_replay || timeout_replay);
       replay_held <= replay_begins;
+      replay_by_timeout <= !nak_replay && timeout_replay;
     end
   end
+
+  assign replay_started = replay_begins && !start && !rst && !clear && !frozen;
+  assign ack_timed_out  = replay_started && replay_by_timeout;
 
   assign taken_end = {sent_end[ADDRESS_BITS] ^ (frame_start < sent_end[ADDRESS_BITS-1:0]), frame_start}
                      + (ADDRESS_BITS + 1)'(frame_length);

@@ -40,10 +40,47 @@ module reg_block
   input  logic [15:0]                 host_crc_errors,
   input  logic [15:0]                 net_retrains,
   input  logic [15:0]                 host_retrains,
-  input  logic [ENDPOINTS-1:0]        message_matched,
-  input  logic                        error_valid,
-  input  logic [7:0]                  error_code,
-  input  logic [23:0]                 error_detail,
+  input  logic [1:0][LINK_COUNT_KINDS-1:0][1:0] link_steps,     // network, host
+  input  logic                        net_retrain_done,
+
+  // taps on the core streams
+  input  logic                        op_valid,
+  input  logic [3:0]                  op_endpoint,
+  input  op_kind_t                    op_kind,
+  input  logic [14:0]                 op_handle,
+  input  logic [13:0]                 op_tag,
+  input  logic                        drop_valid,
+  input  logic [3:0]                  drop_endpoint,
+  input  op_kind_t                    drop_kind,
+  input  logic [3:0]                  drop_blocks,
+  input  logic [3:0]                  drop_block,
+  input  logic [ENDPOINTS-1:0]        result_valid,
+  input  logic [ENDPOINTS-1:0]        result_ready,
+  input  match_result_t [ENDPOINTS-1:0] result,
+  input  logic                        get_valid,
+  input  logic                        get_ready,
+  input  logic [15:0]                 get_tag,
+  input  logic [8:0]                  get_bytes,
+  input  logic                        land_valid,
+  input  logic                        land_ready,
+  input  land_op_t                    land_op,
+  input  logic [3:0]                  land_endpoint,
+  input  logic [3:0]                  land_flags,          // complete, unexpected, truncated, from get
+  input  logic [8:0]                  land_bytes,
+  input  logic [14:0]                 land_handle,
+  input  logic                        net_frame_valid,
+  input  logic                        net_frame_ready,
+  input  logic [9:0]                  net_frame_start,
+  input  logic [6:0]                  net_frame_length,
+  input  count_event_t [1:0]          engine_counts,
+
+  // errors
+  input  logic [ENDPOINTS-1:0]        match_refused,
+  input  logic                        protocol_error,
+  input  logic                        ring_overflow,
+  input  logic [3:0]                  ring_overflow_endpoint,
+  input  logic                        event_lost,
+  input  error_report_t               engine_error,
   output logic                        error_seen
 );
 
@@ -51,6 +88,7 @@ module reg_block
   localparam logic [15:0] ADDR_ID              = 16'h0000;
   localparam logic [15:0] ADDR_CONTROL         = 16'h0004;
   localparam logic [15:0] ADDR_STATUS          = 16'h0008;
+  localparam logic [15:0] ADDR_CLEAR           = 16'h000C;
   localparam logic [15:0] ADDR_EP_ENABLE       = 16'h0010;
   localparam logic [15:0] ADDR_EP_EMPTY        = 16'h0014;
   localparam logic [15:0] ADDR_EP_RELEASED     = 16'h0018;
@@ -60,29 +98,209 @@ module reg_block
   localparam logic [15:0] ADDR_LINK_ERRORS     = 16'h0200;
   localparam logic [15:0] ADDR_RETRAINS        = 16'h0204;
   localparam logic [15:0] ADDR_ERROR_CAPTURE   = 16'h0300;
+  localparam logic [15:0] ADDR_ERROR_FIELD0    = 16'h0304;
+  localparam logic [15:0] ADDR_ERROR_FIELD1    = 16'h0308;
+  localparam logic [15:0] ADDR_ERROR_LATER     = 16'h030C;
+  localparam logic [15:0] ADDR_TRACE_CONTROL   = 16'h0380;
+  localparam logic [15:0] ADDR_TRACE_STATUS    = 16'h0384;
+  localparam logic [15:0] ADDR_TRACE_LOST      = 16'h0388;
   localparam logic [31:0] ENGINE_ID            = 32'h544D_4501;
 
-  // COUNTERS AND CAPTURE
-  logic [ENDPOINTS-1:0][31:0] matched_count;
-  logic [31:0]                refused_count;
-  logic [31:0]                error_capture;
+  // TAPS
+  // Every input from the other units is registered here before it is used. A
+  // match result is taken in two steps, each half of the endpoints first.
+  logic [1:0]       half_valid;
+  logic [1:0][2:0]  half_endpoint;
+  logic [1:0][20:0] half_fields;                       // kind, outcome, handle
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      matched_count <= '0;
-      error_seen    <= 1'b0;
-      error_capture <= '0;
-    end else begin
-      for (int e = 0; e < ENDPOINTS; e++) begin
-        if (message_matched[e]) matched_count[e] <= matched_count[e] + 32'd1;
+    for (int h = 0; h < 2; h++) begin
+      logic [2:0]  endpoint;
+      logic [20:0] fields;
+      endpoint = '0;
+      fields   = '0;
+      for (int e = 0; e < 8; e++) begin
+        if (result_valid[8*h+e] && result_ready[8*h+e]) begin
+          endpoint = endpoint | 3'(e);
+          fields   = fields | {result[8*h+e].kind, result[8*h+e].outcome, result[8*h+e].handle};
+        end
       end
-      if (error_valid && !error_seen) begin
-        error_seen    <= 1'b1;
-        error_capture <= {error_code, error_detail};
-      end
+      half_valid[h]    <= !rst && |(result_valid[8*h +: 8] & result_ready[8*h +: 8]);
+      half_endpoint[h] <= endpoint;
+      half_fields[h]   <= fields;
     end
   end
 
+  logic        tap_result_valid;
+  logic [3:0]  tap_result_endpoint;
+  op_kind_t    tap_result_kind;
+  outcome_t    tap_result_outcome;
+  logic [14:0] tap_result_handle;
+
+  always_ff @(posedge clk) begin
+    tap_result_valid    <= !rst && |half_valid;
+    tap_result_endpoint <= half_valid[1] ? {1'b1, half_endpoint[1]} : {1'b0, half_endpoint[0]};
+    {tap_result_kind, tap_result_outcome, tap_result_handle} <= half_fields[0] | half_fields[1];
+  end
+
+  logic                                  tap_op_valid, tap_drop_valid, tap_get_valid, tap_land_valid;
+  logic                                  tap_frame_valid, tap_retrain_done, tap_protocol_error;
+  logic                                  tap_ring_overflow, tap_event_lost;
+  logic [1:0]                            tap_link_up, link_up_before;
+  logic [3:0]                            tap_op_endpoint, tap_drop_endpoint, tap_drop_blocks, tap_drop_block;
+  logic [3:0]                            tap_ring_overflow_endpoint;
+  op_kind_t                              tap_op_kind;
+  logic [14:0]                           tap_op_handle;
+  logic [13:0]                           tap_op_tag;
+  op_kind_t                              tap_drop_kind;
+  logic [15:0]                           tap_get_tag;
+  logic [8:0]                            tap_get_bytes;
+  land_op_t                              tap_land_op;
+  logic [3:0]                            tap_land_endpoint;
+  logic [3:0]                            tap_land_flags;
+  logic [8:0]                            tap_land_bytes;
+  logic [14:0]                           tap_land_handle;
+  logic [9:0]                            tap_frame_start;
+  logic [6:0]                            tap_frame_length;
+  count_event_t [1:0]                    tap_engine_counts;
+  error_report_t                         tap_engine_error;
+  logic [ENDPOINTS-1:0]                  tap_refused;
+  logic [1:0][LINK_COUNT_KINDS-1:0][1:0] tap_link_steps;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tap_op_valid       <= 1'b0;
+      tap_drop_valid     <= 1'b0;
+      tap_get_valid      <= 1'b0;
+      tap_land_valid     <= 1'b0;
+      tap_frame_valid    <= 1'b0;
+      tap_retrain_done   <= 1'b0;
+      tap_protocol_error <= 1'b0;
+      tap_ring_overflow  <= 1'b0;
+      tap_event_lost     <= 1'b0;
+      tap_engine_counts  <= '0;
+      tap_engine_error   <= '0;
+      tap_refused        <= '0;
+      tap_link_steps     <= '0;
+    end else begin
+      tap_op_valid       <= op_valid;
+      tap_drop_valid     <= drop_valid;
+      tap_get_valid      <= get_valid && get_ready;
+      tap_land_valid     <= land_valid && land_ready;
+      tap_frame_valid    <= net_frame_valid && net_frame_ready;
+      tap_retrain_done   <= net_retrain_done;
+      tap_protocol_error <= protocol_error;
+      tap_ring_overflow  <= ring_overflow;
+      tap_event_lost     <= event_lost;
+      tap_engine_counts  <= engine_counts;
+      tap_engine_error   <= engine_error;
+      tap_refused        <= match_refused;
+      tap_link_steps     <= link_steps;
+    end
+    tap_link_up                <= {host_link_up, net_link_up};
+    link_up_before             <= tap_link_up;
+    tap_op_endpoint            <= op_endpoint;
+    tap_op_kind                <= op_kind;
+    tap_op_handle              <= op_handle;
+    tap_op_tag                 <= op_tag;
+    tap_drop_endpoint          <= drop_endpoint;
+    tap_drop_kind              <= drop_kind;
+    tap_drop_blocks            <= drop_blocks;
+    tap_drop_block             <= drop_block;
+    tap_ring_overflow_endpoint <= ring_overflow_endpoint;
+    tap_get_tag                <= get_tag;
+    tap_get_bytes              <= get_bytes;
+    tap_land_op                <= land_op;
+    tap_land_endpoint          <= land_endpoint;
+    tap_land_flags             <= land_flags;
+    tap_land_bytes             <= land_bytes;
+    tap_land_handle            <= land_handle;
+    tap_frame_start            <= net_frame_start;
+    tap_frame_length           <= net_frame_length;
+  end
+
+  // COUNTERS
+  logic        clear_endpoints, clear_links, clear_errors;
+  logic        counter_read, counter_done, count_lost;
+  logic [31:0] counter_data;
+  logic [1:0]  count_lost_source;
+
+  counter_bank u_counters (
+    .clk, .rst, .clear_endpoints, .clear_links,
+    .result_valid(tap_result_valid), .result_endpoint(tap_result_endpoint), .result_outcome(tap_result_outcome),
+    .drop_valid(tap_drop_valid), .drop_endpoint(tap_drop_endpoint),
+    .engine_counts(tap_engine_counts), .link_steps(tap_link_steps),
+    .read_request(counter_read), .read_address(reg_request_address[15:2]),
+    .read_done(counter_done), .read_data(counter_data),
+    .lost_valid(count_lost), .lost_source(count_lost_source)
+  );
+
+  // ERROR CAPTURE
+  error_report_t capture;
+  logic [31:0]   errors_later;
+
+  assign error_seen = capture.valid;
+  logic          report_valid;
+  logic [7:0]    report_code;
+  logic [3:0]    report_endpoint, report_sources;
+
+  error_capture u_error_capture (
+    .clk, .rst, .clear(clear_errors),
+    .refused(tap_refused), .protocol_error(tap_protocol_error),
+    .ring_overflow(tap_ring_overflow), .ring_overflow_endpoint(tap_ring_overflow_endpoint),
+    .event_lost(tap_event_lost), .engine_report(tap_engine_error),
+    .drop_valid(tap_drop_valid), .drop_endpoint(tap_drop_endpoint), .drop_kind(tap_drop_kind),
+    .drop_blocks(tap_drop_blocks), .drop_block(tap_drop_block),
+    .count_lost, .count_lost_source,
+    .capture, .later(errors_later),
+    .report_valid, .report_code, .report_endpoint, .report_sources
+  );
+
+  // EVENT TRACE
+  localparam int TRACE_SOURCES = 11;
+
+  logic [TRACE_SOURCES-1:0]       trace_valid;
+  logic [TRACE_SOURCES-1:0][39:0] trace_entry;
+  logic                           trace_write, trace_read, trace_done;
+  logic [17:0]                    trace_write_data;
+  logic [31:0]                    trace_control, trace_status, trace_lost, trace_data;
+
+  always_comb begin
+    trace_valid = {report_valid,
+                   tap_link_up[1] != link_up_before[1],
+                   tap_link_up[0] != link_up_before[0] || tap_retrain_done,
+                   tap_engine_counts[1].kinds != '0,
+                   tap_engine_counts[0].kinds != '0,
+                   tap_frame_valid,
+                   tap_land_valid,
+                   tap_get_valid,
+                   tap_result_valid,
+                   tap_drop_valid,
+                   tap_op_valid};
+    trace_entry[0]  = {4'd1, tap_op_endpoint, tap_op_kind, tap_op_handle, tap_op_tag};
+    trace_entry[1]  = {4'd2, tap_drop_endpoint, 21'd0, tap_drop_kind, tap_drop_blocks, tap_drop_block};
+    trace_entry[2]  = {4'd3, tap_result_endpoint, tap_result_kind, tap_result_outcome, 11'd0, tap_result_handle};
+    trace_entry[3]  = {4'd4, 4'd0, tap_get_tag, 7'd0, tap_get_bytes};
+    trace_entry[4]  = {4'd5, tap_land_endpoint, tap_land_op, tap_land_flags, tap_land_bytes, 2'd0, tap_land_handle};
+    trace_entry[5]  = {4'd6, 4'd0, 9'd0, tap_frame_length, 6'd0, tap_frame_start};
+    trace_entry[6]  = {4'd7, tap_engine_counts[0].endpoint, 20'd0, tap_engine_counts[0].kinds};
+    trace_entry[7]  = {4'd7, tap_engine_counts[1].endpoint, 20'd0, tap_engine_counts[1].kinds};
+    trace_entry[8]  = {4'd8, 4'd0, 30'd0, tap_retrain_done, tap_link_up[0]};
+    trace_entry[9]  = {4'd8, 4'd1, 31'd0, tap_link_up[1]};
+    trace_entry[10] = {4'd9, report_endpoint, 20'd0, report_sources, report_code};
+  end
+
+  event_trace #(.SOURCES(TRACE_SOURCES)) u_trace (
+    .clk, .rst,
+    .event_valid(trace_valid), .event_entry(trace_entry),
+    .control_write(trace_write), .control_data(trace_write_data),
+    .control(trace_control), .status(trace_status), .lost(trace_lost),
+    .read_request(trace_read), .read_word(reg_request_address[11:2]),
+    .read_done(trace_done), .read_data(trace_data)
+  );
+
+  logic [31:0] refused_count;
+  logic        waiting;
   // READ VALUE
   logic [15:0] address;
   logic [2:0]  unit;
@@ -96,12 +314,10 @@ module reg_block
     read_value = 32'd0;
     if (address[15:5] == 11'h002) begin
       read_value = {22'd0, split[unit]};
-    end else if (address[15:6] == 10'h004) begin
-      read_value = matched_count[address[5:2]];
     end else begin
       case (address)
         ADDR_ID:              read_value = ENGINE_ID;
-        ADDR_STATUS:          read_value = {29'd0, core_ready, host_link_up, net_link_up};
+        ADDR_STATUS:          read_value = {28'd0, error_seen, core_ready, host_link_up, net_link_up};
         ADDR_EP_ENABLE:       read_value = {16'd0, endpoint_enable};
         ADDR_EP_EMPTY:        read_value = {16'd0, endpoint_empty};
         ADDR_EP_RELEASED:     read_value = {16'd0, released};
@@ -110,7 +326,13 @@ module reg_block
         ADDR_REFUSED_WRITES:  read_value = refused_count;
         ADDR_LINK_ERRORS:     read_value = {host_crc_errors, net_crc_errors};
         ADDR_RETRAINS:        read_value = {host_retrains, net_retrains};
-        ADDR_ERROR_CAPTURE:   read_value = error_capture;
+        ADDR_ERROR_CAPTURE:   read_value = {capture.code, 20'd0, capture.endpoint};
+        ADDR_ERROR_FIELD0:    read_value = capture.field0;
+        ADDR_ERROR_FIELD1:    read_value = capture.field1;
+        ADDR_ERROR_LATER:     read_value = errors_later;
+        ADDR_TRACE_CONTROL:   read_value = trace_control;
+        ADDR_TRACE_STATUS:    read_value = trace_status;
+        ADDR_TRACE_LOST:      read_value = trace_lost;
         default:              read_value = 32'd0;
       endcase
     end
@@ -135,9 +357,13 @@ module reg_block
       written_value = {22'd0, reg_request_data[9:0]};
     end else begin
       case (address)
-        ADDR_CONTROL: begin
+        ADDR_CONTROL, ADDR_CLEAR: begin
           write_ok      = 1'b1;
           written_value = 32'd0;
+        end
+        ADDR_TRACE_CONTROL: begin
+          write_ok      = 1'b1;
+          written_value = {reg_request_data[31:16], 14'd0, reg_request_data[1:0]};
         end
         ADDR_EP_ENABLE: begin
           write_ok      = 1'b1;
@@ -153,7 +379,7 @@ module reg_block
     if (!write_ok) written_value = read_value;
   end
 
-  assign reg_request_ready = !rst && !reply_valid;
+  assign reg_request_ready = !rst && !reply_valid && !waiting;
   assign accept            = reg_request_valid && reg_request_ready;
 
   // REGISTERS
@@ -187,12 +413,42 @@ module reg_block
     end
   end
 
+  // CLEARS AND TRACE CONTROL
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      clear_endpoints <= 1'b0;
+      clear_links     <= 1'b0;
+      clear_errors    <= 1'b0;
+      trace_write     <= 1'b0;
+    end else begin
+      clear_endpoints <= accept && reg_request_write && address == ADDR_CLEAR && reg_request_data[0];
+      clear_links     <= accept && reg_request_write && address == ADDR_CLEAR && reg_request_data[1];
+      clear_errors    <= accept && reg_request_write && address == ADDR_CLEAR && reg_request_data[2];
+      trace_write     <= accept && reg_request_write && address == ADDR_TRACE_CONTROL;
+    end
+    trace_write_data <= {reg_request_data[31:16], reg_request_data[1:0]};
+  end
+
   // ANSWER
+  // Counters and trace entries are read from block RAM, so their answer waits
+  // for the read. A write there is refused and answered with the value read.
+  logic counter_space, trace_space, slow;
+
+  assign counter_space = address[15:6] == 10'h004 || address[15:6] == 10'h00A || address[15:10] == 6'h01;
+  assign trace_space   = address[15:12] == 4'h1;
+  assign slow          = counter_space || trace_space;
+  assign counter_read  = accept && counter_space;
+  assign trace_read    = accept && trace_space;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       reply_valid <= 1'b0;
-    end else if (accept) begin
+      waiting     <= 1'b0;
+    end else if (accept && slow) begin
+      waiting     <= 1'b1;
+    end else if (accept || (waiting && (counter_done || trace_done))) begin
       reply_valid <= 1'b1;
+      waiting     <= 1'b0;
     end else if (reply_ready) begin
       reply_valid <= 1'b0;
     end
@@ -201,6 +457,8 @@ module reg_block
       reply_address <= reg_request_address;
       reply_refused <= reg_request_write && !write_ok;
       reply_data    <= reg_request_write ? written_value : read_value;
+    end else if (waiting) begin
+      reply_data    <= counter_done ? counter_data : trace_data;
     end
   end
 

@@ -211,6 +211,16 @@ package tme_pkg;
     logic [COUNT_KINDS-1:0] kinds;     // zero when idle
   } count_event_t;
 
+  // LINK COUNTERS
+  // A link reports the events of each kind that reached the core in a cycle, 0 to 3.
+  localparam int LINK_COUNT_CRC_ERROR    = 0;
+  localparam int LINK_COUNT_NAK_SENT     = 1;
+  localparam int LINK_COUNT_NAK_RECEIVED = 2;
+  localparam int LINK_COUNT_REPLAY       = 3;
+  localparam int LINK_COUNT_RETRAIN      = 4;
+  localparam int LINK_COUNT_ACK_TIMEOUT  = 5;
+  localparam int LINK_COUNT_KINDS        = 6;
+
   // ERROR REPORTS
   localparam logic [7:0] ERROR_REFUSED         = 8'h01;
   localparam logic [7:0] ERROR_PROTOCOL        = 8'h02;
@@ -221,6 +231,7 @@ package tme_pkg;
   localparam logic [7:0] ERROR_UNKNOWN_HANDLE  = 8'h07;
   localparam logic [7:0] ERROR_CREDIT_OVERRUN  = 8'h08;
   localparam logic [7:0] ERROR_DISABLED        = 8'h09;
+  localparam logic [7:0] ERROR_COUNT_LOST      = 8'h0A;
 
   typedef struct packed {
     logic        valid;

@@ -76,6 +76,7 @@ module tme_top
   credit_word_t net_peer_credit_word;
   logic        net_link_up, net_retrain_request, net_retrain_done;
   logic [15:0] net_crc_errors, net_retrains, net_frames_acknowledged;
+  logic [LINK_COUNT_KINDS-1:0][1:0] net_count_steps;
 
   link #(.NETWORK(1'b1), .TX_BUFFER_WORDS(1024)) u_net_link (
     .rx_clk_pin          (net_rx_clk),
@@ -113,7 +114,8 @@ module tme_top
     .crc_errors          (net_crc_errors),
     .retrains            (net_retrains),
     .frames_acknowledged (net_frames_acknowledged),
-    .retrain_done        (net_retrain_done)
+    .retrain_done        (net_retrain_done),
+    .count_steps         (net_count_steps)
   );
 
   // HOST LINK
@@ -131,6 +133,7 @@ module tme_top
   credit_word_t host_credit_word;
   logic        host_link_up, host_retrain_request;
   logic [15:0] host_crc_errors, host_retrains;
+  logic [LINK_COUNT_KINDS-1:0][1:0] host_count_steps;
 
   // The host link has no receive buffer and no get traffic, so those ports stay open.
   /* verilator lint_off PINCONNECTEMPTY */
@@ -170,7 +173,8 @@ module tme_top
     .crc_errors          (host_crc_errors),
     .retrains            (host_retrains),
     .frames_acknowledged (),
-    .retrain_done        ()
+    .retrain_done        (),
+    .count_steps         (host_count_steps)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -206,6 +210,7 @@ module tme_top
     .net_retrains             (net_retrains),
     .net_frames_acknowledged  (net_frames_acknowledged),
     .net_retrain_done         (net_retrain_done),
+    .net_count_steps          (net_count_steps),
     .host_hdr_valid           (host_hdr_valid),
     .host_hdr_ready           (host_hdr_ready),
     .host_hdr_word            (host_hdr_word),
@@ -225,6 +230,7 @@ module tme_top
     .host_retrain_request     (host_retrain_request),
     .host_crc_errors          (host_crc_errors),
     .host_retrains            (host_retrains),
+    .host_count_steps         (host_count_steps),
     .sram_clk                 (sram_clk),
     .sram_addr                (sram_addr),
     .sram_dq                  (sram_dq),

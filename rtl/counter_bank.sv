@@ -1,0 +1,343 @@
+// Endpoint counters in two block RAM lanes and link counters in flip-flops.
+module counter_bank
+  import tme_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst,
+  input  logic                               clear_endpoints,
+  input  logic                               clear_links,
+
+  // registered taps
+  input  logic                               result_valid,
+  input  logic [3:0]                         result_endpoint,
+  input  outcome_t                           result_outcome,
+  input  logic                               drop_valid,
+  input  logic [3:0]                         drop_endpoint,
+  input  count_event_t [1:0]                 engine_counts,
+  input  logic [1:0][LINK_COUNT_KINDS-1:0][1:0] link_steps,   // network, host
+
+  // register reads
+  input  logic                               read_request,
+  input  logic [15:2]                        read_address,
+  output logic                               read_done,
+  output logic [31:0]                        read_data,
+
+  output logic                               lost_valid,
+  output logic [1:0]                         lost_source     // 1 drops, 2 and 3 engine ports
+);
+
+  // LANE SLOTS
+  // Lane S holds the counts taken from match results and drops, one word per
+  // outcome, so every result is one increment. Lane E holds the six kinds that
+  // only the protocol engine reports.
+  localparam logic [2:0] SLOT_MATCHED    = 3'd0;
+  localparam logic [2:0] SLOT_UNEXPECTED = 3'd1;
+  localparam logic [2:0] SLOT_POSTED     = 3'd2;
+  localparam logic [2:0] SLOT_TOOK       = 3'd3;
+  localparam logic [2:0] SLOT_CANCELLED  = 3'd4;
+  localparam logic [2:0] SLOT_NOT_FOUND  = 3'd5;
+  localparam logic [2:0] SLOT_DROPPED    = 3'd6;
+  localparam int         ENGINE_KINDS    = COUNT_LATE_RESPONSE - COUNT_TRUNCATED + 1;
+  localparam int         DROP_DEPTH      = 4;
+  localparam int         ENGINE_DEPTH    = 16;
+
+  logic       s_op_valid, s_op_increment, e_op_valid, e_op_increment;
+  logic [6:0] s_op_address, e_op_address;
+  logic       s_read_valid, e_read_valid;
+  logic [31:0] s_read_value, e_read_value;
+
+  counter_lane #(.ADDRESS_BITS(7)) u_lane_s (
+    .clk, .rst, .clear(clear_endpoints),
+    .op_valid(s_op_valid), .op_increment(s_op_increment), .op_address(s_op_address),
+    .read_valid(s_read_valid), .read_value(s_read_value)
+  );
+
+  counter_lane #(.ADDRESS_BITS(7)) u_lane_e (
+    .clk, .rst, .clear(clear_endpoints),
+    .op_valid(e_op_valid), .op_increment(e_op_increment), .op_address(e_op_address),
+    .read_valid(e_read_valid), .read_value(e_read_value)
+  );
+
+  // RESULT SLOT
+  logic       result_counted;
+  logic [2:0] result_slot;
+
+  always_comb begin
+    result_counted = result_valid;
+    result_slot    = SLOT_MATCHED;
+    case (result_outcome)
+      OUT_MATCHED:    result_slot = SLOT_MATCHED;
+      OUT_UNEXPECTED: result_slot = SLOT_UNEXPECTED;
+      OUT_POSTED:     result_slot = SLOT_POSTED;
+      OUT_TOOK:       result_slot = SLOT_TOOK;
+      OUT_CANCELLED:  result_slot = SLOT_CANCELLED;
+      OUT_NOT_FOUND:  result_slot = SLOT_NOT_FOUND;
+      default:        result_counted = 1'b0;
+    endcase
+  end
+
+  // DROP QUEUE
+  // Results come at most every other cycle and take lane S at once, and each
+  // link side of the classifier drops at most one frame in four cycles, so the
+  // queue never holds more than two drops.
+  logic [DROP_DEPTH-1:0][3:0]        drop_queue;
+  logic [$clog2(DROP_DEPTH+1)-1:0]   drop_count;
+  logic                              drop_pop, drop_full;
+
+  assign drop_full = drop_count == ($clog2(DROP_DEPTH+1))'(DROP_DEPTH);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_count <= '0;
+    end else begin
+      drop_count <= drop_count + (drop_valid && !drop_full) - drop_pop;
+    end
+    if (drop_pop)
+      drop_queue <= {4'd0, drop_queue[DROP_DEPTH-1:1]};
+    if (drop_valid && !drop_full)
+      drop_queue[drop_count - drop_pop] <= drop_endpoint;
+  end
+
+  // ENGINE QUEUES
+  logic [1:0]              engine_push, engine_pop, engine_empty, engine_full;
+  logic [1:0][3:0]         engine_head_endpoint;
+  logic [1:0][ENGINE_KINDS-1:0] engine_head_kinds;
+
+  for (genvar p = 0; p < 2; p++) begin : g_engine_queue
+    (* ram_style = "distributed" *) logic [ENGINE_KINDS+3:0] entries [ENGINE_DEPTH];
+    logic [$clog2(ENGINE_DEPTH)-1:0] write_pointer, read_pointer;
+    logic [$clog2(ENGINE_DEPTH):0]   count;
+    logic [ENGINE_KINDS-1:0]         kinds;
+
+    assign kinds          = engine_counts[p].kinds[COUNT_LATE_RESPONSE:COUNT_TRUNCATED];
+    assign engine_push[p] = kinds != '0 && !engine_full[p];
+    assign engine_empty[p] = count == '0;
+    assign engine_full[p]  = count == ($clog2(ENGINE_DEPTH)+1)'(ENGINE_DEPTH);
+    assign {engine_head_endpoint[p], engine_head_kinds[p]} = entries[read_pointer];
+
+    always_ff @(posedge clk) begin
+      if (engine_push[p])
+        entries[write_pointer] <= {engine_counts[p].endpoint, kinds};
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        write_pointer <= '0;
+        read_pointer  <= '0;
+        count         <= '0;
+      end else begin
+        if (engine_push[p]) write_pointer <= write_pointer + 1'b1;
+        if (engine_pop[p])  read_pointer  <= read_pointer + 1'b1;
+        count <= count + engine_push[p] - engine_pop[p];
+      end
+    end
+  end
+
+  // LOSSES
+  logic [1:0] engine_lost;
+
+  for (genvar p = 0; p < 2; p++) begin : g_engine_lost
+    assign engine_lost[p] = engine_counts[p].kinds[COUNT_LATE_RESPONSE:COUNT_TRUNCATED] != '0 && engine_full[p];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lost_valid <= 1'b0;
+    end else begin
+      lost_valid <= (drop_valid && drop_full) || |engine_lost;
+    end
+    lost_source <= (drop_valid && drop_full) ? 2'd1 : engine_lost[0] ? 2'd2 : 2'd3;
+  end
+
+  // READ DECODE
+  // Messages matched and posts are each the sum of two lane S words, because a
+  // post that took an unexpected message is both.
+  logic [3:0]  read_endpoint, read_counter;
+  logic        read_link;
+  logic [1:0]  s_reads_left, reads_outstanding;
+  logic [1:0][6:0] s_read_address;
+  logic        e_read_left;
+  logic [6:0]  e_read_address;
+  logic        read_busy, read_immediate;
+  logic [31:0] link_value;
+
+  assign read_link     = read_address[15:6] == 10'h00A;
+  assign read_endpoint = read_address[15:6] == 10'h004 ? read_address[5:2] : read_address[9:6];
+  assign read_counter  = read_address[15:6] == 10'h004 ? 4'd0 : read_address[5:2];
+
+  // LANE S SCHEDULE
+  // A result never waits, drops wait behind it, and register reads take what is left.
+  logic s_read_issue, e_read_issue;
+
+  assign drop_pop     = !result_counted && drop_count != '0;
+  assign s_read_issue = !result_counted && drop_count == '0 && s_reads_left != '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      s_op_valid <= 1'b0;
+    end else begin
+      s_op_valid <= result_counted || drop_count != '0 || s_reads_left != '0;
+    end
+    s_op_increment <= result_counted || drop_count != '0;
+    if (result_counted)
+      s_op_address <= {result_slot, result_endpoint};
+    else if (drop_count != '0)
+      s_op_address <= {SLOT_DROPPED, drop_queue[0]};
+    else
+      s_op_address <= s_read_address[0];
+  end
+
+  // LANE E SCHEDULE
+  // A register read goes first. Otherwise the serializer counts one kind of its
+  // current event a cycle and loads the next event, from the two queues in turn,
+  // as it counts the last kind of the current one.
+  logic [3:0]              current_endpoint;
+  logic [ENGINE_KINDS-1:0] current_kinds, lowest_kind, remaining_kinds;
+  logic [2:0]              lowest_index;
+  logic                    emit, load, last_port, load_port;
+
+  assign e_read_issue    = e_read_left;
+  assign emit            = !e_read_issue && current_kinds != '0;
+  assign lowest_kind     = current_kinds & (~current_kinds + 1'b1);
+  assign remaining_kinds = emit ? current_kinds & ~lowest_kind : current_kinds;
+  assign load            = remaining_kinds == '0 && engine_empty != 2'b11;
+  assign load_port       = engine_empty[0] ? 1'b1 : engine_empty[1] ? 1'b0 : !last_port;
+  assign engine_pop      = load ? (load_port ? 2'b10 : 2'b01) : 2'b00;
+
+  always_comb begin
+    lowest_index = '0;
+    for (int k = ENGINE_KINDS - 1; k >= 0; k--) begin
+      if (current_kinds[k]) lowest_index = 3'(k);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      current_kinds <= '0;
+      last_port     <= 1'b1;
+      e_op_valid    <= 1'b0;
+    end else begin
+      if (load) begin
+        current_kinds <= engine_head_kinds[load_port];
+        last_port     <= load_port;
+      end else begin
+        current_kinds <= remaining_kinds;
+      end
+      e_op_valid <= e_read_issue || emit;
+    end
+    if (load)
+      current_endpoint <= engine_head_endpoint[load_port];
+    e_op_increment <= !e_read_issue;
+    e_op_address   <= e_read_issue ? e_read_address : {lowest_index, current_endpoint};
+  end
+
+  // LINK COUNTERS
+  logic [1:0][LINK_COUNT_KINDS-1:0][31:0] link_count;
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 2; l++) begin
+      for (int k = 0; k < LINK_COUNT_KINDS; k++) begin
+        logic [32:0] sum;
+        sum = {1'b0, link_count[l][k]} + 33'(link_steps[l][k]);
+        if (rst || clear_links)
+          link_count[l][k] <= '0;
+        else if (!sum[32])
+          link_count[l][k] <= sum[31:0];
+        else
+          link_count[l][k] <= '1;
+      end
+    end
+  end
+
+  assign link_value = read_address[4:2] < 3'(LINK_COUNT_KINDS) ?
+                      link_count[read_address[5]][read_address[4:2]] : 32'd0;
+
+  // READS
+  logic [32:0] read_sum;
+
+  assign read_sum = {1'b0, read_data} + {1'b0, s_read_valid ? s_read_value : e_read_value};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_busy         <= 1'b0;
+      read_done         <= 1'b0;
+      read_immediate    <= 1'b0;
+      s_reads_left      <= '0;
+      e_read_left       <= 1'b0;
+      reads_outstanding <= '0;
+    end else begin
+      read_done <= 1'b0;
+      if (read_request) begin
+        read_busy         <= 1'b1;
+        read_immediate    <= 1'b0;
+        read_data         <= '0;
+        s_reads_left      <= '0;
+        e_read_left       <= 1'b0;
+        reads_outstanding <= '0;
+        s_read_address    <= '0;
+        e_read_address    <= {3'(read_counter - 4'(COUNT_TRUNCATED)), read_endpoint};
+        if (read_link) begin
+          read_immediate <= 1'b1;
+          read_data      <= link_value;
+        end else begin
+          case (read_counter)
+            4'(COUNT_MATCHED): begin
+              s_reads_left      <= 2'd2;
+              reads_outstanding <= 2'd2;
+              s_read_address    <= {{SLOT_TOOK, read_endpoint}, {SLOT_MATCHED, read_endpoint}};
+            end
+            4'(COUNT_UNEXPECTED), 4'(COUNT_CANCEL_FOUND), 4'(COUNT_CANCEL_MISSED), 4'(COUNT_DISABLED_DROP): begin
+              s_reads_left      <= 2'd1;
+              reads_outstanding <= 2'd1;
+              s_read_address[0] <= {read_counter == 4'(COUNT_UNEXPECTED)    ? SLOT_UNEXPECTED :
+                                    read_counter == 4'(COUNT_CANCEL_FOUND)  ? SLOT_CANCELLED :
+                                    read_counter == 4'(COUNT_CANCEL_MISSED) ? SLOT_NOT_FOUND : SLOT_DROPPED,
+                                    read_endpoint};
+            end
+            4'(COUNT_POSTED): begin
+              s_reads_left      <= 2'd2;
+              reads_outstanding <= 2'd2;
+              s_read_address    <= {{SLOT_TOOK, read_endpoint}, {SLOT_POSTED, read_endpoint}};
+            end
+            4'(COUNT_TRUNCATED), 4'(COUNT_GET), 4'(COUNT_REREQUEST), 4'(COUNT_FIN), 4'(COUNT_THRESHOLD),
+            4'(COUNT_LATE_RESPONSE): begin
+              e_read_left       <= 1'b1;
+              reads_outstanding <= 2'd1;
+            end
+            default: read_immediate <= 1'b1;
+          endcase
+        end
+      end else if (read_busy) begin
+        if (s_read_issue) begin
+          s_reads_left      <= s_reads_left - 1'b1;
+          s_read_address[0] <= s_read_address[1];
+        end
+        if (e_read_issue)
+          e_read_left <= 1'b0;
+        if (s_read_valid || e_read_valid) begin
+          reads_outstanding <= reads_outstanding - 1'b1;
+          read_data         <= read_sum[32] ? '1 : read_sum[31:0];
+        end
+        if (read_immediate || ((s_read_valid || e_read_valid) && reads_outstanding == 2'd1)) begin
+          read_busy      <= 1'b0;
+          read_immediate <= 1'b0;
+          read_done      <= 1'b1;
+        end
+      end
+    end
+  end
+
+`ifndef SYNTHESIS
+  // The drop queue bound above rests on the result spacing, so both are checked.
+  logic result_before;
+
+  always_ff @(posedge clk) begin
+    result_before <= !rst && result_valid;
+    if (!rst && result_valid && result_before)
+      $error("counter_bank: match results in two consecutive cycles");
+    if (!rst && lost_valid)
+      $error("counter_bank: count event lost (source %0d)", lost_source);
+  end
+`endif
+
+endmodule

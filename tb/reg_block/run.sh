@@ -1,0 +1,28 @@
+#!/bin/bash
+# Build the register block testbench on the given RTL and run it on every seed.
+set -u
+build=$1
+seeds=$2
+shift 2
+mkdir -p "$build"
+rm -f "$build/Vtb_reg_block"
+if ! verilator --binary --timing -j 3 -CFLAGS -O1 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+     --top-module tb_reg_block --Mdir "$build/obj" -o ../Vtb_reg_block \
+     "$@" tb/reg_block/tb_reg_block.sv > "$build/build.log" 2>&1; then
+  tail -20 "$build/build.log"
+  echo "FAIL reg_block testbench does not build"
+  exit 1
+fi
+status=0
+for seed in $seeds; do
+  log="$build/seed$seed.log"
+  timeout 600 "$build/Vtb_reg_block" "+seed=$seed" > "$log" 2>&1
+  if grep -q "^REG BLOCK PASS" "$log" && ! grep -q "%Error" "$log"; then
+    echo "PASS reg_block seed $seed"
+  else
+    echo "FAIL reg_block seed $seed, see $log"
+    grep -m 10 "FAIL\|%Error" "$log"
+    status=1
+  fi
+done
+exit $status
