@@ -571,11 +571,16 @@ EAGER_THRESHOLD and HASH_SALT need every endpoint disabled and empty, and a
 SPLIT write needs both endpoints of its unit disabled, empty and released and a
 value from 1 to 1,023. A refused write is answered with the refused bit and the
 unchanged value, and counted in REFUSED_WRITES. CONTROL bit 2 resets the core
-alone, so that write is not answered. Registers in flip-flops are answered in
-the cycle after the request is taken. Link counters and trace entries are
-answered two cycles later and endpoint counters, read from block RAM, about
-seven cycles later, or later still while match results and drops keep lane S
-busy.
+alone, so that write is not answered.
+
+A request is registered as it is taken, together with a one-hot decode of its
+address. The next cycle reads the register and decides the write rules from
+these registers, and an accepted write lands in the cycle after that. Nothing
+else writes the configuration registers, and a disabled endpoint cannot become
+busy, so the decision still holds when the write lands. Registers in
+flip-flops are answered three cycles after the request is taken, link counters
+and trace entries about six, and endpoint counters about ten, later while
+match results and drops keep lane S busy.
 
 The block has three parts besides the configuration registers: the counter
 bank (``counter_bank`` with two ``counter_lane``), the error capture
@@ -648,48 +653,63 @@ that takes an unexpected message is both. Lane E holds the six kinds that only
 the protocol engine reports.
 
 A lane takes one operation a cycle, an increment or a read. The block RAM is
-read in the cycle after the operation is issued, the word is registered, and
-the sum is written at the end of the next cycle. An operation therefore misses
-the writes of the two operations ahead of it, so it takes the value from the
-last or the second-to-last write instead when their address matches. The
-compares are registered while the block RAM reads. A counter stops at
-``0xFFFF_FFFF``.
+read in the cycle after the operation is issued and the word is registered.
+The sum is formed in the next cycle, registered, and written one cycle later.
+An operation therefore reads before the writes of the three operations ahead
+of it have landed. The scheduler never issues two increments of one word in
+consecutive cycles, so the operation directly ahead never matters. The values
+of the two operations before it are still in the write registers while the
+block RAM reads, so their values plus one are formed then, and the sum stage
+only selects. Reads take no forwarded value and may miss increments that are
+on their way. A counter stops at ``0xFFFF_FFFF``.
 
 A clear marks every word of a lane stale in one cycle (128 flip-flops a lane)
 instead of writing zeros. A stale word counts from zero at its next increment
-and reads as zero. The clear also drops the forwarded values and marks the two
+and reads as zero. The clear also drops the write registers and marks the
 operations in flight stale, so no event after the clear is lost and none before
-it survives.
+it survives. The stale bit is looked up in two steps, 16 to 1 as the block RAM
+is read and 8 to 1 in the next cycle.
 
 Lane S serves a result at once, a waiting drop when there is no result, and a
-register read when there is neither. The drop queue holds four drops. Results
-come at most every other cycle because the protocol engine grants every other
-cycle, and each link side of the classifier drops at most one frame in four
-cycles, because a queued frame has at least four stream words. In any four
-cycles there are therefore at most two drops and at least two free slots, and
-the queue never holds more than two. A simulation assertion checks the result
-spacing, and a drop that finds the queue full is reported as error ``0x0A``.
+register read when there is neither. A drop for the endpoint of the drop just
+issued waits one cycle. The drop queue holds four drops. Results come at most
+every other cycle because the protocol engine grants every other cycle, and
+each link side of the classifier drops at most one frame in four cycles,
+because a queued frame has at least four stream words. A result never follows
+an increment of its own word, because results of one outcome come at least two
+cycles apart and drops use words of their own. A simulation assertion checks
+the result spacing, and a drop that finds the queue full is reported as error
+``0x0A``. We have not written down a proof that the queue never fills. The
+testbench drives drops and results at these limits and has not seen it fill.
 
 Lane E serves a register read first. A serializer takes the events of the two
 engine ports, each from a queue of 16 in distributed RAM, and counts one kind a
 cycle. It loads the next event, from the two queues in turn, in the cycle in
-which it counts the last kind of the current one, so it counts a kind in every
-cycle while events wait. An event that finds its queue full is lost and
-reported as error ``0x0A``, and a simulation assertion fails. The protocol
-engine must keep its count events within that rate.
+which it counts the last kind of the current one. An event of the same
+endpoint as the one before waits one cycle, so no word is incremented in
+consecutive cycles. An event that finds its queue full is lost and reported as
+error ``0x0A``, and a simulation assertion fails. The protocol engine must keep
+its count events within that rate.
 
-Link counters are twelve 32-bit saturating counters in flip-flops, which add
-the step of each link kind (0 to 3) every cycle. The steps cross from the link
-clock domains in each link (see the Clock and reset plan).
+The twelve link counters are 32 bits wide in distributed RAM. A scan visits
+one counter a cycle and adds, with saturation, what has gathered for it in a
+7-bit pending count since its last visit. A register read of a link counter
+takes the RAM read port for one cycle. A counter is visited at least every 17
+cycles (12, and one for each register read, which come at least three cycles
+apart) and gathers at most three events a cycle, so the pending count never
+exceeds 51. The steps cross from the link clock domains in each link (see the
+Clock and reset plan).
 
 Error capture
 ~~~~~~~~~~~~~
 
 The seven sources (refusals, protocol engine error, ring overflow, lost EVENT,
 the protocol engine's report, disabled-endpoint drop, lost count event) are
-listed by code. The first source present and the number of sources are
-registered, and the capture takes that report when it holds nothing, while
-every other report adds to ``ERROR_LATER``. A clear in the same cycle as a
+listed by code. The refusals of the sixteen endpoints are first reduced to the
+lowest endpoint, while the other sources wait a cycle beside them. The first
+source present is then selected by an AND-OR and registered with the number of
+sources, and the capture takes that report when it holds nothing, while every
+other report adds to ``ERROR_LATER`` a cycle later. A clear in the same cycle as a
 report lets the report be the first one after the clear. ``status[3]`` is the
 valid bit of the capture register.
 
@@ -697,17 +717,21 @@ Event trace
 ~~~~~~~~~~~
 
 Each of the eleven trace sources has one holding register (slot), plus one
-slot for the start entry. A slot takes an event with its time stamp, a
-round-robin arbiter grants one slot a cycle, and the granted slot is written
-into the ring in the next cycle. A slot that is being written takes a new event
-in the same cycle. A waiting slot is granted within eleven cycles, so a source
-whose events are at least thirteen cycles apart loses none. A burst closer than
-that (results every other cycle, landing commands back to back) loses events,
-which ``TRACE_LOST`` counts.
+slot for the start entry. A slot takes an event with its time stamp. A
+round-robin arbiter grants one slot a cycle, the lowest waiting slot above the
+one granted last, and forms the mask for the next grant beside the grant, so
+the grant is one short cone from registers. The granted entry is registered
+and written into the ring a cycle later, and the trigger works on that
+register. A slot is free from the cycle after its grant. A waiting slot is
+granted within eleven cycles, so a source whose events are at least thirteen
+cycles apart loses none. A burst closer than that (results every other cycle,
+landing commands back to back) loses events, which ``TRACE_LOST`` counts, two
+cycles late.
 
 The ring is 512 entries of 64 bits in two block RAMs. Its write port belongs to
 the trace and its read port to the register reads, so reads never hold up
-writes.
+writes. The read data is registered once more before the word is chosen,
+because the block RAM clock-to-out takes most of a cycle on grade 7.
 
 Block RAMs
 ~~~~~~~~~~
@@ -726,8 +750,8 @@ RTL, each of which must make a seed fail. The testbench drives every tap with
 random events at the spacing rules above and checks against its own model:
 
 * every endpoint and link counter, exactly, after the traffic stops, with
-  bursts on two endpoints so that forwarding is exercised, and register reads
-  under traffic;
+  bursts on two endpoints so that forwarding and the wait between increments
+  of one word are exercised, and register reads under traffic;
 * clears under traffic, where events from eight cycles before to twelve cycles
   after the clear write may fall either side;
 * the captured error, its fields, ``ERROR_LATER`` and ``STATUS`` bit 3, with
@@ -738,7 +762,54 @@ random events at the spacing rules above and checks against its own model:
 
 Saturation at ``0xFFFF_FFFF`` is not reached by any test, and the lost count
 event of error ``0x0A`` is not provoked, because the assertion behind it stops
-the simulation.
+the simulation. The testbench reads every register through the request port,
+but checks refused writes only at the top level (``top_r9_registers``).
+
+Timing and size
+~~~~~~~~~~~~~~~
+
+``make ooc OOC_TOP=reg_block`` places the block alone at 167 MHz (nextpnr
+static placer, default seed). Inputs are not timed in this mode, but every
+input is registered before use, so the paths inside the block are the ones
+that matter. One placement each, from the commit that adds this table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Grade 8
+     - Grade 7
+   * - Fmax
+     - 173.6 MHz
+     - 150.4 MHz
+   * - Total LUT4s (nextpnr, LUT4 + 2 x CCU2C + 6 x DPR16X4)
+     - 3,654
+     -
+   * - Flip-flops
+     - 2,956
+     -
+   * - Block RAMs
+     - 4
+     -
+
+The first placement of the counters, capture and trace reached 117.6 MHz on
+grade 8 and 103.0 MHz on grade 7. The paths that were cut, in order: the lost
+trace count after a wide pop count, the round-robin grant through a carry
+chain, the lane sum through a four-way select and a carry chain into the block
+RAM write, the serializer's load decision through a carry chain into the queue
+count, the refusal priority into the capture select, the register read and
+write rules through a 16-bit address compare, and the link counter read into
+the read data. On grade 7 the worst path is now the lane S schedule, from the
+drop wait flag through the result slot and the read issue into the read
+address shift (6.6 ns). The last small RTL changes moved the grade 8 figure
+between 167.0 and 175.7 MHz, so one placement is a rough figure.
+
+The block takes about twice the 1,800 LUTs that the statement of work
+estimates for registers, counters and trace. The larger parts are the trace
+(slots of 64 bits with their time stamps and the select into the ring), the
+two lanes (stale bits, forwarding and saturation), the register read and the
+taps. While the protocol engine ties its count ports to zero, the whole design
+loses lane E and the engine queues, about 600 LUT4s.
 
 Timing out of context
 ---------------------

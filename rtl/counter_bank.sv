@@ -103,32 +103,34 @@ module counter_bank
   logic [1:0][3:0]         engine_head_endpoint;
   logic [1:0][ENGINE_KINDS-1:0] engine_head_kinds;
 
+  // The pointers carry a wrap bit, so that full comes from registers without a
+  // count, and empty is registered because the serializer decides on it.
   for (genvar p = 0; p < 2; p++) begin : g_engine_queue
     (* ram_style = "distributed" *) logic [ENGINE_KINDS+3:0] entries [ENGINE_DEPTH];
-    logic [$clog2(ENGINE_DEPTH)-1:0] write_pointer, read_pointer;
-    logic [$clog2(ENGINE_DEPTH):0]   count;
-    logic [ENGINE_KINDS-1:0]         kinds;
+    logic [$clog2(ENGINE_DEPTH):0] write_pointer, read_pointer, read_next;
+    logic [ENGINE_KINDS-1:0]       kinds;
 
-    assign kinds          = engine_counts[p].kinds[COUNT_LATE_RESPONSE:COUNT_TRUNCATED];
-    assign engine_push[p] = kinds != '0 && !engine_full[p];
-    assign engine_empty[p] = count == '0;
-    assign engine_full[p]  = count == ($clog2(ENGINE_DEPTH)+1)'(ENGINE_DEPTH);
-    assign {engine_head_endpoint[p], engine_head_kinds[p]} = entries[read_pointer];
+    assign kinds           = engine_counts[p].kinds[COUNT_LATE_RESPONSE:COUNT_TRUNCATED];
+    assign engine_push[p]  = kinds != '0 && !engine_full[p];
+    assign engine_full[p]  = write_pointer == (read_pointer ^ ($clog2(ENGINE_DEPTH)+1)'(ENGINE_DEPTH));
+    assign read_next       = read_pointer + 1'b1;
+    assign {engine_head_endpoint[p], engine_head_kinds[p]} = entries[read_pointer[$clog2(ENGINE_DEPTH)-1:0]];
 
     always_ff @(posedge clk) begin
       if (engine_push[p])
-        entries[write_pointer] <= {engine_counts[p].endpoint, kinds};
+        entries[write_pointer[$clog2(ENGINE_DEPTH)-1:0]] <= {engine_counts[p].endpoint, kinds};
     end
 
     always_ff @(posedge clk) begin
       if (rst) begin
-        write_pointer <= '0;
-        read_pointer  <= '0;
-        count         <= '0;
+        write_pointer   <= '0;
+        read_pointer    <= '0;
+        engine_empty[p] <= 1'b1;
       end else begin
         if (engine_push[p]) write_pointer <= write_pointer + 1'b1;
-        if (engine_pop[p])  read_pointer  <= read_pointer + 1'b1;
-        count <= count + engine_push[p] - engine_pop[p];
+        if (engine_pop[p])  read_pointer  <= read_next;
+        engine_empty[p] <= (engine_push[p] ? write_pointer + 1'b1 : write_pointer)
+                           == (engine_pop[p] ? read_next : read_pointer);
       end
     end
   end
@@ -159,29 +161,52 @@ module counter_bank
   logic        e_read_left;
   logic [6:0]  e_read_address;
   logic        read_busy, read_immediate;
-  logic [31:0] link_value;
 
-  assign read_link     = read_address[15:6] == 10'h00A;
-  assign read_endpoint = read_address[15:6] == 10'h004 ? read_address[5:2] : read_address[9:6];
-  assign read_counter  = read_address[15:6] == 10'h004 ? 4'd0 : read_address[5:2];
+  // A read is decoded in the cycle after its request.
+  logic        read_start;
+  logic [15:2] read_held;
+
+  always_ff @(posedge clk) begin
+    read_start <= !rst && read_request;
+    if (read_request)
+      read_held <= read_address;
+  end
+
+  assign read_link     = read_held[15:6] == 10'h00A;
+  assign read_endpoint = read_held[15:6] == 10'h004 ? read_held[5:2] : read_held[9:6];
+  assign read_counter  = read_held[15:6] == 10'h004 ? 4'd0 : read_held[5:2];
 
   // LANE S SCHEDULE
-  // A result never waits, drops wait behind it, and register reads take what is left.
-  logic s_read_issue, e_read_issue;
+  // A result never waits, drops wait behind it, and register reads take what is
+  // left. A drop for the word incremented in the cycle before waits a cycle,
+  // because the lane cannot increment one word in consecutive cycles. Results
+  // never meet that case, because they come every other cycle at the most.
+  logic s_read_issue, e_read_issue, drop_ready, head_repeats;
 
-  assign drop_pop     = !result_counted && drop_count != '0;
-  assign s_read_issue = !result_counted && drop_count == '0 && s_reads_left != '0;
+  assign drop_ready   = drop_count != '0 && !head_repeats;
+  assign drop_pop     = !result_counted && drop_ready;
+  assign s_read_issue = !result_counted && !drop_ready && s_reads_left != '0;
+
+  // Set when the drop just issued has the endpoint of the next drop at the head.
+  always_ff @(posedge clk) begin
+    if (rst || !drop_pop)
+      head_repeats <= 1'b0;
+    else if (drop_count > 1)
+      head_repeats <= drop_queue[1] == drop_queue[0];
+    else
+      head_repeats <= drop_valid && drop_endpoint == drop_queue[0];
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s_op_valid <= 1'b0;
     end else begin
-      s_op_valid <= result_counted || drop_count != '0 || s_reads_left != '0;
+      s_op_valid <= result_counted || drop_ready || s_reads_left != '0;
     end
-    s_op_increment <= result_counted || drop_count != '0;
+    s_op_increment <= result_counted || drop_ready;
     if (result_counted)
       s_op_address <= {result_slot, result_endpoint};
-    else if (drop_count != '0)
+    else if (drop_ready)
       s_op_address <= {SLOT_DROPPED, drop_queue[0]};
     else
       s_op_address <= s_read_address[0];
@@ -190,33 +215,44 @@ module counter_bank
   // LANE E SCHEDULE
   // A register read goes first. Otherwise the serializer counts one kind of its
   // current event a cycle and loads the next event, from the two queues in turn,
-  // as it counts the last kind of the current one.
+  // as it counts the last kind of the current one. An event of the same
+  // endpoint as the one before waits a cycle, so that no word is incremented in
+  // consecutive cycles.
   logic [3:0]              current_endpoint;
   logic [ENGINE_KINDS-1:0] current_kinds, lowest_kind, remaining_kinds;
   logic [2:0]              lowest_index;
-  logic                    emit, load, last_port, load_port;
+  logic                    emit, last_kind, load, last_port, load_port, hold;
 
-  assign e_read_issue    = e_read_left;
-  assign emit            = !e_read_issue && current_kinds != '0;
-  assign lowest_kind     = current_kinds & (~current_kinds + 1'b1);
-  assign remaining_kinds = emit ? current_kinds & ~lowest_kind : current_kinds;
-  assign load            = remaining_kinds == '0 && engine_empty != 2'b11;
-  assign load_port       = engine_empty[0] ? 1'b1 : engine_empty[1] ? 1'b0 : !last_port;
-  assign engine_pop      = load ? (load_port ? 2'b10 : 2'b01) : 2'b00;
-
+  // The lowest kind and whether it is the last one are formed without a carry
+  // chain, so the load decision stays short.
   always_comb begin
+    logic seen;
+    seen         = 1'b0;
+    last_kind    = 1'b1;
     lowest_index = '0;
-    for (int k = ENGINE_KINDS - 1; k >= 0; k--) begin
-      if (current_kinds[k]) lowest_index = 3'(k);
+    for (int k = 0; k < ENGINE_KINDS; k++) begin
+      lowest_kind[k] = current_kinds[k] && !seen;
+      if (current_kinds[k] && seen) last_kind = 1'b0;
+      if (current_kinds[k] && !seen) lowest_index = 3'(k);
+      seen = seen || current_kinds[k];
     end
   end
+
+  assign e_read_issue    = e_read_left;
+  assign emit            = !e_read_issue && !hold && current_kinds != '0;
+  assign remaining_kinds = emit ? current_kinds & ~lowest_kind : current_kinds;
+  assign load            = (current_kinds == '0 || (emit && last_kind)) && engine_empty != 2'b11;
+  assign load_port       = engine_empty[0] ? 1'b1 : engine_empty[1] ? 1'b0 : !last_port;
+  assign engine_pop      = load ? (load_port ? 2'b10 : 2'b01) : 2'b00;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       current_kinds <= '0;
       last_port     <= 1'b1;
       e_op_valid    <= 1'b0;
+      hold          <= 1'b0;
     end else begin
+      hold <= load && current_kinds != '0 && engine_head_endpoint[load_port] == current_endpoint;
       if (load) begin
         current_kinds <= engine_head_kinds[load_port];
         last_port     <= load_port;
@@ -232,25 +268,70 @@ module counter_bank
   end
 
   // LINK COUNTERS
-  logic [1:0][LINK_COUNT_KINDS-1:0][31:0] link_count;
+  // The twelve link counters sit in distributed RAM. A scan visits one a cycle
+  // and adds what has gathered for it since its last visit, and a register read
+  // of a link counter takes the RAM read port for one cycle. A counter is
+  // visited at least every 17 cycles (12, and one for each register read, which
+  // come at least three cycles apart), and gathers at most three a cycle, so
+  // seven bits hold its events.
+  localparam int LINK_COUNTERS = 2 * LINK_COUNT_KINDS;
+
+  (* ram_style = "distributed" *) logic [31:0] link_memory [16];
+  logic [LINK_COUNTERS-1:0][1:0] link_step;
+  logic [LINK_COUNTERS-1:0][6:0] link_pending;
+  logic [LINK_COUNTERS-1:0]      link_stale;
+  logic [3:0]                    scan_index, scan_write_index, link_read_index;
+  logic                          link_read, scan_write;
+  logic [31:0]                   link_word, scan_base;
+  logic [6:0]                    scan_amount;
+  logic [32:0]                   scan_sum;
+
+  assign link_step = link_steps;
+  assign link_word = link_memory[link_read ? link_read_index : scan_index];
+  assign scan_sum  = {1'b0, scan_base} + {26'd0, scan_amount};
 
   always_ff @(posedge clk) begin
-    for (int l = 0; l < 2; l++) begin
-      for (int k = 0; k < LINK_COUNT_KINDS; k++) begin
-        logic [32:0] sum;
-        sum = {1'b0, link_count[l][k]} + 33'(link_steps[l][k]);
-        if (rst || clear_links)
-          link_count[l][k] <= '0;
-        else if (!sum[32])
-          link_count[l][k] <= sum[31:0];
-        else
-          link_count[l][k] <= '1;
-      end
+    for (int c = 0; c < LINK_COUNTERS; c++) begin
+      if (rst || clear_links)
+        link_pending[c] <= '0;
+      else if (!link_read && scan_index == 4'(c))
+        link_pending[c] <= {5'd0, link_step[c]};
+      else
+        link_pending[c] <= link_pending[c] + {5'd0, link_step[c]};
     end
+    if (rst) begin
+      scan_index <= '0;
+      scan_write <= 1'b0;
+    end else begin
+      if (!link_read)
+        scan_index <= scan_index == 4'(LINK_COUNTERS - 1) ? '0 : scan_index + 1'b1;
+      scan_write <= !link_read && !clear_links;
+    end
+    scan_write_index <= scan_index;
+    scan_amount      <= link_pending[scan_index];
+    scan_base        <= link_stale[scan_index] ? '0 : link_word;
   end
 
-  assign link_value = read_address[4:2] < 3'(LINK_COUNT_KINDS) ?
-                      link_count[read_address[5]][read_address[4:2]] : 32'd0;
+  // A register read takes the word into a register of its own first.
+  logic        link_taken;
+  logic [31:0] link_value;
+
+  always_ff @(posedge clk) begin
+    link_taken <= !rst && link_read;
+    link_value <= link_stale[link_read_index] ? '0 : link_word;
+  end
+
+  always_ff @(posedge clk) begin
+    if (scan_write && !clear_links)
+      link_memory[scan_write_index] <= scan_sum[32] ? '1 : scan_sum[31:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || clear_links)
+      link_stale <= '1;
+    else if (scan_write)
+      link_stale[scan_write_index] <= 1'b0;
+  end
 
   // READS
   logic [32:0] read_sum;
@@ -262,12 +343,13 @@ module counter_bank
       read_busy         <= 1'b0;
       read_done         <= 1'b0;
       read_immediate    <= 1'b0;
+      link_read         <= 1'b0;
       s_reads_left      <= '0;
       e_read_left       <= 1'b0;
       reads_outstanding <= '0;
     end else begin
       read_done <= 1'b0;
-      if (read_request) begin
+      if (read_start) begin
         read_busy         <= 1'b1;
         read_immediate    <= 1'b0;
         read_data         <= '0;
@@ -277,8 +359,10 @@ module counter_bank
         s_read_address    <= '0;
         e_read_address    <= {3'(read_counter - 4'(COUNT_TRUNCATED)), read_endpoint};
         if (read_link) begin
-          read_immediate <= 1'b1;
-          read_data      <= link_value;
+          read_immediate  <= read_held[4:2] >= 3'(LINK_COUNT_KINDS);
+          link_read       <= read_held[4:2] < 3'(LINK_COUNT_KINDS);
+          link_read_index <= read_held[5] ? 4'(LINK_COUNT_KINDS) + {1'b0, read_held[4:2]}
+                                          : {1'b0, read_held[4:2]};
         end else begin
           case (read_counter)
             4'(COUNT_MATCHED): begin
@@ -308,6 +392,12 @@ module counter_bank
           endcase
         end
       end else if (read_busy) begin
+        link_read <= 1'b0;
+        if (link_taken) begin
+          read_data <= link_value;
+          read_busy <= 1'b0;
+          read_done <= 1'b1;
+        end
         if (s_read_issue) begin
           s_reads_left      <= s_reads_left - 1'b1;
           s_read_address[0] <= s_read_address[1];

@@ -35,19 +35,35 @@ module counter_lane #(
   // READ
   op_t         read_op, data_op;
   logic [31:0] ram_data, data_held;
-  write_t      last_write;
-  logic [31:0] previous_value;
+  write_t      last_write, previous_write;
+
+  // The stale bit is looked up in two steps, the first as the block RAM is
+  // read, which sees the same writes.
+  localparam int GROUPS = WORDS / 16;
+
+  logic [GROUPS-1:0] stale_group;
 
   always_ff @(posedge clk) begin
     ram_data <= memory[op_address];
+    for (int g = 0; g < GROUPS; g++)
+      stale_group[g] <= clear || stale[16 * g + int'(op_address[3:0])];
   end
 
   // FORWARDING
-  // An operation reads the block RAM one cycle before the write of the one
-  // ahead of it and in the cycle of the write of the one two ahead, so it takes
-  // either value from the write registers instead. The compares are made while
-  // the block RAM reads.
-  logic hit_last, hit_previous, was_stale;
+  // A sum is registered before it is written, so an operation reads the block
+  // RAM before the writes of the three operations ahead of it have landed (the
+  // third in the same cycle). The one directly ahead never increments the same
+  // word, because the scheduler leaves a cycle between two increments of one
+  // word. The other two are still in the write registers while the operation
+  // reads, so their values plus one are formed then.
+  logic        hit_two, hit_three, was_stale;
+  logic [31:0] two_next, three_next;
+
+  function automatic logic [31:0] plus_one(input logic [31:0] value);
+    logic [32:0] sum;
+    sum = {1'b0, value} + 33'd1;
+    return sum[32] ? value : sum[31:0];
+  endfunction
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -57,59 +73,69 @@ module counter_lane #(
       read_op <= '{valid: op_valid, increment: op_increment, address: op_address};
       data_op <= read_op;
     end
-    data_held    <= ram_data;
-    hit_last     <= !clear && data_op.valid && data_op.increment && data_op.address == read_op.address;
-    hit_previous <= !clear && last_write.valid && last_write.address == read_op.address;
-    was_stale    <= clear || stale[read_op.address];
+    data_held  <= ram_data;
+    hit_two    <= !clear && last_write.valid && last_write.address == read_op.address;
+    hit_three  <= !clear && previous_write.valid && previous_write.address == read_op.address;
+    two_next   <= plus_one(last_write.value);
+    three_next <= plus_one(previous_write.value);
+    was_stale  <= clear || stale_group[read_op.address[ADDRESS_BITS-1:4]];
   end
 
   // SUM
-  logic [31:0] base, next_value;
-  logic [32:0] sum;
+  logic [31:0] next_value;
   logic        write;
 
   always_comb begin
-    if (hit_last)
-      base = last_write.value;
-    else if (hit_previous)
-      base = previous_value;
+    if (hit_two)
+      next_value = two_next;
+    else if (hit_three)
+      next_value = three_next;
     else if (was_stale)
-      base = '0;
+      next_value = 32'd1;
     else
-      base = data_held;
+      next_value = plus_one(data_held);
   end
 
-  assign sum        = {1'b0, base} + 33'd1;
-  assign next_value = sum[32] ? base : sum[31:0];
-  assign write      = data_op.valid && data_op.increment;
+  assign write = data_op.valid && data_op.increment;
 
   always_ff @(posedge clk) begin
-    if (write)
-      memory[data_op.address] <= next_value;
+    if (rst || clear) begin
+      last_write     <= '0;
+      previous_write <= '0;
+    end else begin
+      last_write     <= '{valid: write, address: data_op.address, value: next_value};
+      previous_write <= last_write;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (rst || clear)
-      last_write <= '0;
-    else
-      last_write <= '{valid: write, address: data_op.address, value: next_value};
-    previous_value <= last_write.value;
+    if (last_write.valid)
+      memory[last_write.address] <= last_write.value;
   end
 
   always_ff @(posedge clk) begin
     if (rst || clear)
       stale <= '1;
-    else if (write)
-      stale[data_op.address] <= 1'b0;
+    else if (last_write.valid)
+      stale[last_write.address] <= 1'b0;
   end
 
   // READ RESULT
+  // A read takes no forwarded value, so it misses increments still on their
+  // way to the block RAM.
   always_ff @(posedge clk) begin
     if (rst)
       read_valid <= 1'b0;
     else
       read_valid <= data_op.valid && !data_op.increment;
-    read_value <= base;
+    read_value <= was_stale ? '0 : data_held;
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && op_valid && op_increment && read_op.valid && read_op.increment && read_op.address == op_address)
+      $error("counter_lane: word %0d incremented in two consecutive cycles", op_address);
+  end
+`endif
 
 endmodule

@@ -33,72 +33,92 @@ module error_capture
 
   // REPORTS
   // The sources are listed by code, so the first one present has the lowest.
+  // The refusals are reduced to the lowest endpoint in a stage of their own,
+  // and the other sources wait beside them.
   localparam int SOURCES = 7;
 
   error_report_t [SOURCES-1:0] reports;
+  error_report_t [SOURCES-1:1] held;
   logic [3:0]                  refused_endpoint;
+  logic                        refused_any;
 
-  always_comb begin
-    refused_endpoint = '0;
+  always_ff @(posedge clk) begin
+    refused_endpoint <= '0;
     for (int e = ENDPOINTS - 1; e >= 0; e--) begin
-      if (refused[e]) refused_endpoint = 4'(e);
+      if (refused[e]) refused_endpoint <= 4'(e);
+    end
+    refused_any <= !rst && |refused;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held <= '0;
+    end else begin
+      held[1] <= '{valid: protocol_error, code: ERROR_PROTOCOL, endpoint: '0, field0: '0, field1: '0};
+      held[2] <= '{valid: ring_overflow, code: ERROR_RING_OVERFLOW, endpoint: ring_overflow_endpoint,
+                   field0: '0, field1: '0};
+      held[3] <= '{valid: event_lost, code: ERROR_EVENT_LOST, endpoint: '0, field0: '0, field1: '0};
+      held[4] <= engine_report;
+      held[5] <= '{valid: drop_valid, code: ERROR_DISABLED, endpoint: drop_endpoint,
+                   field0: {29'd0, drop_kind},
+                   field1: drop_blocks == '0 ? 32'd0 : {24'd0, drop_blocks, drop_block}};
+      held[6] <= '{valid: count_lost, code: ERROR_COUNT_LOST, endpoint: '0,
+                   field0: {30'd0, count_lost_source}, field1: '0};
     end
   end
 
-  always_comb begin
-    reports    = '0;
-    reports[0] = '{valid: |refused, code: ERROR_REFUSED, endpoint: refused_endpoint, field0: '0, field1: '0};
-    reports[1] = '{valid: protocol_error, code: ERROR_PROTOCOL, endpoint: '0, field0: '0, field1: '0};
-    reports[2] = '{valid: ring_overflow, code: ERROR_RING_OVERFLOW, endpoint: ring_overflow_endpoint,
-                   field0: '0, field1: '0};
-    reports[3] = '{valid: event_lost, code: ERROR_EVENT_LOST, endpoint: '0, field0: '0, field1: '0};
-    reports[4] = engine_report;
-    reports[5] = '{valid: drop_valid, code: ERROR_DISABLED, endpoint: drop_endpoint,
-                   field0: {29'd0, drop_kind},
-                   field1: drop_blocks == '0 ? 32'd0 : {24'd0, drop_blocks, drop_block}};
-    reports[6] = '{valid: count_lost, code: ERROR_COUNT_LOST, endpoint: '0,
-                   field0: {30'd0, count_lost_source}, field1: '0};
-  end
+  assign reports = {held, error_report_t'{valid: refused_any, code: ERROR_REFUSED, endpoint: refused_endpoint,
+                                          field0: '0, field1: '0}};
 
   // CHOICE
-  // Registered once more, so that the capture sees only the chosen report and
-  // the number of sources.
-  error_report_t first;
+  // The lowest report present is selected by an AND-OR and registered with the
+  // number of sources, so the capture sees only these.
+  error_report_t chosen, first;
   logic [3:0]    sources;
+
+  always_comb begin
+    logic seen;
+    seen   = 1'b0;
+    chosen = '0;
+    for (int s = 0; s < SOURCES; s++) begin
+      chosen = chosen | (reports[s] & {$bits(error_report_t){reports[s].valid && !seen}});
+      seen   = seen || reports[s].valid;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       first   <= '0;
       sources <= '0;
     end else begin
-      first   <= '0;
-      sources <= '0;
-      for (int s = SOURCES - 1; s >= 0; s--) begin
-        if (reports[s].valid) first <= reports[s];
-      end
+      first   <= chosen;
       sources <= 4'($countones({reports[6].valid, reports[5].valid, reports[4].valid, reports[3].valid,
                                 reports[2].valid, reports[1].valid, reports[0].valid}));
     end
   end
 
   // CAPTURE
-  // A report in the cycle of a clear is the first one after it.
-  logic        holding;
+  // A report in the cycle of a clear is the first one after it. The count of
+  // later errors is added a cycle after the capture, so it lags by one cycle.
+  logic        holding, restart;
   logic [3:0]  counted;
   logic [32:0] later_sum;
 
   assign holding   = capture.valid && !clear;
-  assign counted   = holding ? sources : sources - {3'd0, first.valid};
-  assign later_sum = {1'b0, holding ? later : 32'd0} + {29'd0, counted};
+  assign later_sum = {1'b0, restart ? 32'd0 : later} + {29'd0, counted};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       capture <= '0;
       later   <= '0;
+      counted <= '0;
+      restart <= 1'b1;
     end else begin
       if (!holding)
         capture <= first;
-      later <= later_sum[32] ? '1 : later_sum[31:0];
+      counted <= holding ? sources : sources - {3'd0, first.valid};
+      restart <= !holding;
+      later   <= later_sum[32] ? '1 : later_sum[31:0];
     end
   end
 

@@ -21,19 +21,28 @@ module event_trace #(
   output logic [31:0]              read_data
 );
 
-  localparam int         SLOTS       = SOURCES + 1;   // slot 0 holds the start entry
-  localparam int         ENTRIES     = 512;
-  localparam logic [3:0] KIND_ERROR  = 4'd9;
-  localparam logic [3:0] KIND_START  = 4'd15;
+  localparam int         SLOTS      = SOURCES + 1;   // slot 0 holds the start entry
+  localparam int         ENTRIES    = 512;
+  localparam logic [3:0] KIND_ERROR = 4'd9;
+  localparam logic [3:0] KIND_START = 4'd15;
 
   // CONTROL
+  // A control write is decoded into registered start and stop pulses, which
+  // act in the next cycle.
   logic        running, stop_on_error, armed, counting, triggered, wrapped;
   logic [15:0] after, remaining;
   logic [8:0]  write_index;
   logic        start, stop;
 
-  assign start = control_write && control_data[0] && !running;
-  assign stop  = control_write && !control_data[0];
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start <= 1'b0;
+      stop  <= 1'b0;
+    end else begin
+      start <= control_write && control_data[0] && !running;
+      stop  <= control_write && !control_data[0];
+    end
+  end
 
   assign control = {after, 14'd0, stop_on_error, running};
   assign status  = {7'd0, write_index, 13'd0, wrapped, triggered, running};
@@ -47,30 +56,27 @@ module event_trace #(
   end
 
   // SLOTS
-  // A slot holds one event until its entry is written. A slot that is being
-  // written takes a new event in the same cycle.
-  logic [SLOTS-1:0]       slot_valid, grant, granted, accept, missed;
+  // A slot holds one event until it is granted, and is free again from the
+  // cycle after the grant, in which its entry is taken for the write.
+  logic [SLOTS-1:0]       slot_valid, grant, granted, accept, missed, incoming;
   logic [SLOTS-1:0][63:0] slot;
-  logic [SLOTS-1:0]       incoming;
 
   assign incoming = {event_valid, 1'b0};
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      accept[s] = running && !stop && incoming[s] && (!slot_valid[s] || granted[s]);
-      missed[s] = running && !stop && incoming[s] && slot_valid[s] && !granted[s];
+      accept[s] = running && !stop && incoming[s] && !slot_valid[s];
+      missed[s] = running && !stop && incoming[s] && slot_valid[s];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_valid    <= '0;
-      slot_valid[0] <= 1'b1;
-      slot[0]       <= {KIND_START, 4'd0, 24'd0, 32'd0};
+      slot_valid <= {{SLOTS-1{1'b0}}, 1'b1};
+      slot[0]    <= {KIND_START, 4'd0, 24'd0, 32'd0};
     end else if (start) begin
-      slot_valid    <= '0;
-      slot_valid[0] <= 1'b1;
-      slot[0]       <= {KIND_START, 4'd0, time_now, 32'd1};
+      slot_valid <= {{SLOTS-1{1'b0}}, 1'b1};
+      slot[0]    <= {KIND_START, 4'd0, time_now, 32'd1};
     end else if (!running || stop) begin
       slot_valid <= '0;
     end else begin
@@ -78,27 +84,32 @@ module event_trace #(
         if (accept[s])
           slot[s] <= {event_entry[s-1][39:32], time_now, event_entry[s-1][31:0]};
       end
-      slot_valid <= (slot_valid & ~granted) | accept;
+      slot_valid <= (slot_valid & ~grant) | accept;
     end
   end
 
   // ROUND ROBIN
-  // The grant is registered, and the granted slot is written in the next cycle.
-  // The search starts above the slot granted last.
-  logic [SLOTS-1:0] waiting, above, pick_from, last_grant;
+  // The lowest waiting slot above the one granted last wins, or else the lowest
+  // waiting slot. Both candidates and the mask for the next grant are formed
+  // side by side from registered state.
+  logic [SLOTS-1:0] above_mask, above, below_above, below_any;
+  logic             any_above;
 
   always_comb begin
-    logic passed;
-    passed = 1'b0;
+    logic seen_above, seen_any;
+    seen_above = 1'b0;
+    seen_any   = 1'b0;
     for (int s = 0; s < SLOTS; s++) begin
-      waiting[s] = slot_valid[s] && !granted[s];
-      above[s]   = waiting[s] && passed;
-      passed     = passed || last_grant[s];
+      above[s]       = slot_valid[s] && above_mask[s];
+      below_above[s] = seen_above;
+      below_any[s]   = seen_any;
+      seen_above     = seen_above || above[s];
+      seen_any       = seen_any || slot_valid[s];
     end
+    any_above = seen_above;
+    for (int s = 0; s < SLOTS; s++)
+      grant[s] = any_above ? above[s] && !below_above[s] : slot_valid[s] && !below_any[s];
   end
-
-  assign pick_from = above != '0 ? above : waiting;
-  assign grant     = pick_from & (~pick_from + 1'b1);
 
   always_ff @(posedge clk) begin
     if (rst || start || !running || stop)
@@ -106,17 +117,20 @@ module event_trace #(
     else
       granted <= grant;
     if (rst)
-      last_grant <= '0;
-    else if (grant != '0)
-      last_grant <= grant;
+      above_mask <= '0;
+    else if (slot_valid != '0)
+      above_mask <= any_above ? below_above : below_any;
   end
 
   // RING WRITE
+  // The granted slot is registered and written a cycle later, and the trigger
+  // looks at that register. An entry still in it when the trace stops is not
+  // written.
   (* ram_style = "block", no_rw_check *) logic [63:0] ring [ENTRIES];
-  logic [63:0] entry;
-  logic        writing, write_pending;
-  logic [8:0]  write_address;
   logic [63:0] write_data;
+  logic        write_pending, write;
+
+  logic [63:0] entry;
 
   always_comb begin
     entry = '0;
@@ -125,15 +139,19 @@ module event_trace #(
     end
   end
 
-  assign writing = |granted && running && !stop;
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      write_pending <= 1'b0;
+    else
+      write_pending <= |granted;
+    write_data <= entry;
+  end
+
+  assign write = write_pending && running && !stop;
 
   always_ff @(posedge clk) begin
-    if (rst) write_pending <= 1'b0;
-    else     write_pending <= writing;
-    write_address <= write_index;
-    write_data    <= entry;
-    if (write_pending)
-      ring[write_address] <= write_data;
+    if (write)
+      ring[write_index] <= write_data;
   end
 
   // TRIGGER
@@ -155,7 +173,7 @@ module event_trace #(
       end
       if (start) begin
         running     <= 1'b1;
-        armed       <= control_data[1];
+        armed       <= stop_on_error;
         counting    <= 1'b0;
         triggered   <= 1'b0;
         wrapped     <= 1'b0;
@@ -163,11 +181,11 @@ module event_trace #(
       end else if (stop) begin
         running <= 1'b0;
         armed   <= 1'b0;
-      end else if (writing) begin
+      end else if (write) begin
         write_index <= write_index + 1'b1;
         if (write_index == 9'(ENTRIES - 1))
           wrapped <= 1'b1;
-        if (armed && entry[63:60] == KIND_ERROR) begin
+        if (armed && write_data[63:60] == KIND_ERROR) begin
           armed     <= 1'b0;
           counting  <= after != '0;
           remaining <= after;
@@ -188,33 +206,43 @@ module event_trace #(
   end
 
   // LOST EVENTS
-  logic [32:0] lost_sum;
+  logic [SLOTS-1:0] missed_held;
+  logic [3:0]       missed_count;
+  logic [32:0]      lost_sum;
 
-  assign lost_sum = {1'b0, lost} + 33'($countones(missed));
+  assign lost_sum = {1'b0, lost} + {29'd0, missed_count};
 
   always_ff @(posedge clk) begin
-    if (rst || start)
-      lost <= '0;
-    else
-      lost <= lost_sum[32] ? '1 : lost_sum[31:0];
+    if (rst || start) begin
+      missed_held  <= '0;
+      missed_count <= '0;
+      lost         <= '0;
+    end else begin
+      missed_held  <= missed;
+      missed_count <= 4'($countones(missed_held));
+      lost         <= lost_sum[32] ? '1 : lost_sum[31:0];
+    end
   end
 
   // READ
-  logic [63:0] ring_data;
-  logic        read_pending, read_high;
+  // The block RAM output is registered before the word is chosen.
+  logic [63:0] ring_data, ring_held;
+  logic [1:0]  read_pending;
+  logic        read_low;
 
   always_ff @(posedge clk) begin
     ring_data <= ring[read_word[9:1]];
+    ring_held <= ring_data;
     if (rst) begin
-      read_pending <= 1'b0;
+      read_pending <= '0;
       read_done    <= 1'b0;
     end else begin
-      read_pending <= read_request;
-      read_done    <= read_pending;
+      read_pending <= {read_pending[0], read_request};
+      read_done    <= read_pending[1];
     end
     if (read_request)
-      read_high <= read_word[0];
-    read_data <= read_high ? ring_data[31:0] : ring_data[63:32];
+      read_low <= read_word[0];
+    read_data <= read_low ? ring_held[31:0] : ring_held[63:32];
   end
 
 endmodule

@@ -106,6 +106,26 @@ module reg_block
   localparam logic [15:0] ADDR_TRACE_LOST      = 16'h0388;
   localparam logic [31:0] ENGINE_ID            = 32'h544D_4501;
 
+  // REQUEST
+  // A request is registered as it is taken and decoded in the next cycle.
+  logic        request_taken, request_write;
+  logic [15:2] request_address;
+  logic [31:0] request_data;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      request_taken <= 1'b0;
+    else
+      request_taken <= reg_request_valid && reg_request_ready;
+    if (reg_request_valid && reg_request_ready) begin
+      request_write   <= reg_request_write;
+      request_address <= reg_request_address[15:2];
+      request_data    <= reg_request_data;
+      reply_tag       <= reg_request_tag;
+      reply_address   <= reg_request_address;
+    end
+  end
+
   // TAPS
   // Every input from the other units is registered here before it is used. A
   // match result is taken in two steps, each half of the endpoints first.
@@ -230,7 +250,7 @@ module reg_block
     .result_valid(tap_result_valid), .result_endpoint(tap_result_endpoint), .result_outcome(tap_result_outcome),
     .drop_valid(tap_drop_valid), .drop_endpoint(tap_drop_endpoint),
     .engine_counts(tap_engine_counts), .link_steps(tap_link_steps),
-    .read_request(counter_read), .read_address(reg_request_address[15:2]),
+    .read_request(counter_read), .read_address(request_address[15:2]),
     .read_done(counter_done), .read_data(counter_data),
     .lost_valid(count_lost), .lost_source(count_lost_source)
   );
@@ -295,47 +315,111 @@ module reg_block
     .event_valid(trace_valid), .event_entry(trace_entry),
     .control_write(trace_write), .control_data(trace_write_data),
     .control(trace_control), .status(trace_status), .lost(trace_lost),
-    .read_request(trace_read), .read_word(reg_request_address[11:2]),
+    .read_request(trace_read), .read_word(request_address[11:2]),
     .read_done(trace_done), .read_data(trace_data)
   );
 
   logic [31:0] refused_count;
   logic        waiting;
+  // REGISTER DECODE
+  // The register is decoded as the request is taken, so the read and the write
+  // rules work from a registered one-hot select.
+  localparam int SEL_ID             = 0;
+  localparam int SEL_CONTROL        = 1;
+  localparam int SEL_STATUS         = 2;
+  localparam int SEL_CLEAR          = 3;
+  localparam int SEL_EP_ENABLE      = 4;
+  localparam int SEL_EP_EMPTY       = 5;
+  localparam int SEL_EP_RELEASED    = 6;
+  localparam int SEL_THRESHOLD      = 7;
+  localparam int SEL_SALT           = 8;
+  localparam int SEL_REFUSED_WRITES = 9;
+  localparam int SEL_SPLIT          = 10;
+  localparam int SEL_LINK_ERRORS    = 11;
+  localparam int SEL_RETRAINS       = 12;
+  localparam int SEL_ERROR_CAPTURE  = 13;
+  localparam int SEL_ERROR_FIELD0   = 14;
+  localparam int SEL_ERROR_FIELD1   = 15;
+  localparam int SEL_ERROR_LATER    = 16;
+  localparam int SEL_TRACE_CONTROL  = 17;
+  localparam int SEL_TRACE_STATUS   = 18;
+  localparam int SEL_TRACE_LOST     = 19;
+  localparam int SELECTS            = 20;
+
+  function automatic logic [SELECTS-1:0] select_of(input logic [15:0] request);
+    logic [SELECTS-1:0] select;
+    select = '0;
+    if (request[15:5] == 11'h002 && request[1:0] == 2'b00) begin
+      select[SEL_SPLIT] = 1'b1;
+    end else begin
+      case (request)
+        ADDR_ID:              select[SEL_ID]             = 1'b1;
+        ADDR_CONTROL:         select[SEL_CONTROL]        = 1'b1;
+        ADDR_STATUS:          select[SEL_STATUS]         = 1'b1;
+        ADDR_CLEAR:           select[SEL_CLEAR]          = 1'b1;
+        ADDR_EP_ENABLE:       select[SEL_EP_ENABLE]      = 1'b1;
+        ADDR_EP_EMPTY:        select[SEL_EP_EMPTY]       = 1'b1;
+        ADDR_EP_RELEASED:     select[SEL_EP_RELEASED]    = 1'b1;
+        ADDR_EAGER_THRESHOLD: select[SEL_THRESHOLD]      = 1'b1;
+        ADDR_HASH_SALT:       select[SEL_SALT]           = 1'b1;
+        ADDR_REFUSED_WRITES:  select[SEL_REFUSED_WRITES] = 1'b1;
+        ADDR_LINK_ERRORS:     select[SEL_LINK_ERRORS]    = 1'b1;
+        ADDR_RETRAINS:        select[SEL_RETRAINS]       = 1'b1;
+        ADDR_ERROR_CAPTURE:   select[SEL_ERROR_CAPTURE]  = 1'b1;
+        ADDR_ERROR_FIELD0:    select[SEL_ERROR_FIELD0]   = 1'b1;
+        ADDR_ERROR_FIELD1:    select[SEL_ERROR_FIELD1]   = 1'b1;
+        ADDR_ERROR_LATER:     select[SEL_ERROR_LATER]    = 1'b1;
+        ADDR_TRACE_CONTROL:   select[SEL_TRACE_CONTROL]  = 1'b1;
+        ADDR_TRACE_STATUS:    select[SEL_TRACE_STATUS]   = 1'b1;
+        ADDR_TRACE_LOST:      select[SEL_TRACE_LOST]     = 1'b1;
+        default: ;
+      endcase
+    end
+    return select;
+  endfunction
+
+  logic [SELECTS-1:0]     selected;
+  logic [MATCH_UNITS-1:0] unit_selected;
+  logic                   counter_space, trace_space, split_legal;
+
+  always_ff @(posedge clk) begin
+    if (reg_request_valid && reg_request_ready) begin
+      selected      <= select_of(reg_request_address);
+      unit_selected <= MATCH_UNITS'(1) << reg_request_address[4:2];
+      split_legal   <= reg_request_data[31:10] == 22'd0 && reg_request_data[9:0] != 10'd0;
+      counter_space <= reg_request_address[15:6] == 10'h004 || reg_request_address[15:6] == 10'h00A ||
+                       reg_request_address[15:10] == 6'h01;
+      trace_space   <= reg_request_address[15:12] == 4'h1;
+    end
+  end
+
   // READ VALUE
-  logic [15:0] address;
   logic [2:0]  unit;
   logic [31:0] read_value;
-  logic        all_quiet, unit_quiet, split_legal;
+  logic        all_quiet, unit_quiet;
 
-  assign address = reg_request_address;
-  assign unit    = address[4:2];
+  assign unit = request_address[4:2];
 
   always_comb begin
     read_value = 32'd0;
-    if (address[15:5] == 11'h002) begin
-      read_value = {22'd0, split[unit]};
-    end else begin
-      case (address)
-        ADDR_ID:              read_value = ENGINE_ID;
-        ADDR_STATUS:          read_value = {28'd0, error_seen, core_ready, host_link_up, net_link_up};
-        ADDR_EP_ENABLE:       read_value = {16'd0, endpoint_enable};
-        ADDR_EP_EMPTY:        read_value = {16'd0, endpoint_empty};
-        ADDR_EP_RELEASED:     read_value = {16'd0, released};
-        ADDR_EAGER_THRESHOLD: read_value = eager_threshold;
-        ADDR_HASH_SALT:       read_value = salt;
-        ADDR_REFUSED_WRITES:  read_value = refused_count;
-        ADDR_LINK_ERRORS:     read_value = {host_crc_errors, net_crc_errors};
-        ADDR_RETRAINS:        read_value = {host_retrains, net_retrains};
-        ADDR_ERROR_CAPTURE:   read_value = {capture.code, 20'd0, capture.endpoint};
-        ADDR_ERROR_FIELD0:    read_value = capture.field0;
-        ADDR_ERROR_FIELD1:    read_value = capture.field1;
-        ADDR_ERROR_LATER:     read_value = errors_later;
-        ADDR_TRACE_CONTROL:   read_value = trace_control;
-        ADDR_TRACE_STATUS:    read_value = trace_status;
-        ADDR_TRACE_LOST:      read_value = trace_lost;
-        default:              read_value = 32'd0;
-      endcase
-    end
+    if (selected[SEL_SPLIT])          read_value |= {22'd0, split[unit]};
+    if (selected[SEL_ID])             read_value |= ENGINE_ID;
+    if (selected[SEL_STATUS])         read_value |= {28'd0, error_seen, core_ready, host_link_up, net_link_up};
+    if (selected[SEL_EP_ENABLE])      read_value |= {16'd0, endpoint_enable};
+    if (selected[SEL_EP_EMPTY])       read_value |= {16'd0, endpoint_empty};
+    if (selected[SEL_EP_RELEASED])    read_value |= {16'd0, released};
+    if (selected[SEL_THRESHOLD])      read_value |= eager_threshold;
+    if (selected[SEL_SALT])           read_value |= salt;
+    if (selected[SEL_REFUSED_WRITES]) read_value |= refused_count;
+    if (selected[SEL_LINK_ERRORS])    read_value |= {host_crc_errors, net_crc_errors};
+    if (selected[SEL_RETRAINS])       read_value |= {host_retrains, net_retrains};
+    if (selected[SEL_ERROR_CAPTURE])  read_value |= {capture.code, 20'd0, capture.endpoint};
+    if (selected[SEL_ERROR_FIELD0])   read_value |= capture.field0;
+    if (selected[SEL_ERROR_FIELD1])   read_value |= capture.field1;
+    if (selected[SEL_ERROR_LATER])    read_value |= errors_later;
+    if (selected[SEL_TRACE_CONTROL])  read_value |= trace_control;
+    if (selected[SEL_TRACE_STATUS])   read_value |= trace_status;
+    if (selected[SEL_TRACE_LOST])     read_value |= trace_lost;
   end
 
   // WRITE RULES
@@ -345,44 +429,60 @@ module reg_block
   logic [31:0] written_value;
 
   assign all_quiet   = endpoint_enable == '0 && endpoint_empty == '1;
-  assign unit_quiet  = endpoint_enable[2*unit +: 2] == 2'b00 && endpoint_empty[2*unit +: 2] == 2'b11
-                    && released[2*unit +: 2] == 2'b11;
-  assign split_legal = reg_request_data[31:10] == 22'd0 && reg_request_data[9:0] != 10'd0;
+
+  always_comb begin
+    unit_quiet = 1'b0;
+    for (int u = 0; u < MATCH_UNITS; u++) begin
+      if (unit_selected[u] && endpoint_enable[2*u +: 2] == 2'b00 && endpoint_empty[2*u +: 2] == 2'b11
+          && released[2*u +: 2] == 2'b11)
+        unit_quiet = 1'b1;
+    end
+  end
 
   always_comb begin
     write_ok      = 1'b0;
     written_value = read_value;
-    if (address[15:5] == 11'h002 && address[1:0] == 2'b00) begin
+    if (selected[SEL_SPLIT]) begin
       write_ok      = unit_quiet && split_legal;
-      written_value = {22'd0, reg_request_data[9:0]};
-    end else begin
-      case (address)
-        ADDR_CONTROL, ADDR_CLEAR: begin
-          write_ok      = 1'b1;
-          written_value = 32'd0;
-        end
-        ADDR_TRACE_CONTROL: begin
-          write_ok      = 1'b1;
-          written_value = {reg_request_data[31:16], 14'd0, reg_request_data[1:0]};
-        end
-        ADDR_EP_ENABLE: begin
-          write_ok      = 1'b1;
-          written_value = {16'd0, reg_request_data[15:0]};
-        end
-        ADDR_EAGER_THRESHOLD, ADDR_HASH_SALT: begin
-          write_ok      = all_quiet;
-          written_value = reg_request_data;
-        end
-        default: write_ok = 1'b0;
-      endcase
+      written_value = {22'd0, request_data[9:0]};
     end
-    if (!write_ok) written_value = read_value;
+    if (selected[SEL_CONTROL] || selected[SEL_CLEAR]) begin
+      write_ok      = 1'b1;
+      written_value = 32'd0;
+    end
+    if (selected[SEL_TRACE_CONTROL]) begin
+      write_ok      = 1'b1;
+      written_value = {request_data[31:16], 14'd0, request_data[1:0]};
+    end
+    if (selected[SEL_EP_ENABLE]) begin
+      write_ok      = 1'b1;
+      written_value = {16'd0, request_data[15:0]};
+    end
+    if (selected[SEL_THRESHOLD] || selected[SEL_SALT]) begin
+      write_ok      = all_quiet;
+      written_value = request_data;
+    end
   end
 
-  assign reg_request_ready = !rst && !reply_valid && !waiting;
-  assign accept            = reg_request_valid && reg_request_ready;
+  assign reg_request_ready = !rst && !reply_valid && !waiting && !request_taken;
+  assign accept            = request_taken;
 
   // REGISTERS
+  // The write rules are decided in the decode cycle and the accepted write
+  // lands in the cycle after. Nothing else writes these registers, and a
+  // disabled endpoint cannot become busy, so the decision still holds then.
+  logic commit, refuse;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit <= 1'b0;
+      refuse <= 1'b0;
+    end else begin
+      commit <= accept && request_write && write_ok;
+      refuse <= accept && request_write && !write_ok;
+    end
+  end
+
   always_ff @(posedge clk) begin
     net_retrain_request  <= 1'b0;
     host_retrain_request <= 1'b0;
@@ -393,23 +493,18 @@ module reg_block
       salt            <= '0;
       split           <= {MATCH_UNITS{10'd512}};
       refused_count   <= '0;
-    end else if (accept && reg_request_write) begin
-      if (write_ok) begin
-        if (address[15:5] == 11'h002) split[unit] <= reg_request_data[9:0];
-        case (address)
-          ADDR_CONTROL: begin
-            net_retrain_request  <= reg_request_data[0];
-            host_retrain_request <= reg_request_data[1];
-            core_reset_request   <= reg_request_data[2];
-          end
-          ADDR_EP_ENABLE:       endpoint_enable <= reg_request_data[15:0];
-          ADDR_EAGER_THRESHOLD: eager_threshold <= reg_request_data;
-          ADDR_HASH_SALT:       salt            <= reg_request_data;
-          default: ;
-        endcase
-      end else begin
-        refused_count <= refused_count + 32'd1;
+    end else if (commit) begin
+      if (selected[SEL_SPLIT]) split[unit] <= request_data[9:0];
+      if (selected[SEL_CONTROL]) begin
+        net_retrain_request  <= request_data[0];
+        host_retrain_request <= request_data[1];
+        core_reset_request   <= request_data[2];
       end
+      if (selected[SEL_EP_ENABLE]) endpoint_enable <= request_data[15:0];
+      if (selected[SEL_THRESHOLD]) eager_threshold <= request_data;
+      if (selected[SEL_SALT])      salt            <= request_data;
+    end else if (refuse) begin
+      refused_count <= refused_count + 32'd1;
     end
   end
 
@@ -421,21 +516,23 @@ module reg_block
       clear_errors    <= 1'b0;
       trace_write     <= 1'b0;
     end else begin
-      clear_endpoints <= accept && reg_request_write && address == ADDR_CLEAR && reg_request_data[0];
-      clear_links     <= accept && reg_request_write && address == ADDR_CLEAR && reg_request_data[1];
-      clear_errors    <= accept && reg_request_write && address == ADDR_CLEAR && reg_request_data[2];
-      trace_write     <= accept && reg_request_write && address == ADDR_TRACE_CONTROL;
+      clear_endpoints <= accept && request_write && selected[SEL_CLEAR] && request_data[0];
+      clear_links     <= accept && request_write && selected[SEL_CLEAR] && request_data[1];
+      clear_errors    <= accept && request_write && selected[SEL_CLEAR] && request_data[2];
+      trace_write     <= accept && request_write && selected[SEL_TRACE_CONTROL];
     end
-    trace_write_data <= {reg_request_data[31:16], reg_request_data[1:0]};
+    trace_write_data <= {request_data[31:16], request_data[1:0]};
   end
 
   // ANSWER
-  // Counters and trace entries are read from block RAM, so their answer waits
-  // for the read. A write there is refused and answered with the value read.
-  logic counter_space, trace_space, slow;
+  // A register in flip-flops is answered three cycles after the request is
+  // taken, from values registered in the cycle before. Counters and trace entries are read from
+  // block RAM, so their answer waits for the read. A write there is refused and
+  // answered with the value read.
+  logic        slow;
+  logic        answer_fast, answer_write, answer_ok;
+  logic [31:0] answer_read, answer_written;
 
-  assign counter_space = address[15:6] == 10'h004 || address[15:6] == 10'h00A || address[15:10] == 6'h01;
-  assign trace_space   = address[15:12] == 4'h1;
   assign slow          = counter_space || trace_space;
   assign counter_read  = accept && counter_space;
   assign trace_read    = accept && trace_space;
@@ -444,20 +541,29 @@ module reg_block
     if (rst) begin
       reply_valid <= 1'b0;
       waiting     <= 1'b0;
-    end else if (accept && slow) begin
-      waiting     <= 1'b1;
-    end else if (accept || (waiting && (counter_done || trace_done))) begin
-      reply_valid <= 1'b1;
-      waiting     <= 1'b0;
-    end else if (reply_ready) begin
-      reply_valid <= 1'b0;
+      answer_fast <= 1'b0;
+    end else begin
+      answer_fast <= accept && !slow;
+      if (accept) begin
+        waiting <= 1'b1;
+      end else if (answer_fast || (waiting && (counter_done || trace_done))) begin
+        reply_valid <= 1'b1;
+        waiting     <= 1'b0;
+      end else if (reply_ready) begin
+        reply_valid <= 1'b0;
+      end
     end
     if (accept) begin
-      reply_tag     <= reg_request_tag;
-      reply_address <= reg_request_address;
-      reply_refused <= reg_request_write && !write_ok;
-      reply_data    <= reg_request_write ? written_value : read_value;
+      answer_write   <= request_write;
+      answer_ok      <= write_ok;
+      answer_read    <= read_value;
+      answer_written <= written_value;
+    end
+    if (answer_fast) begin
+      reply_refused <= answer_write && !answer_ok;
+      reply_data    <= answer_write && answer_ok ? answer_written : answer_read;
     end else if (waiting) begin
+      reply_refused <= answer_write;
       reply_data    <= counter_done ? counter_data : trace_data;
     end
   end
