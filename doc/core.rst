@@ -652,16 +652,16 @@ Messages matched and posts are read as the sum of two words, because a post
 that takes an unexpected message is both. Lane E holds the six kinds that only
 the protocol engine reports.
 
-A lane takes one operation a cycle, an increment or a read. The block RAM is
-read in the cycle after the operation is issued and the word is registered.
-The sum is formed in the next cycle, registered, and written one cycle later.
-An operation therefore reads before the writes of the three operations ahead
-of it have landed. The scheduler never issues two increments of one word in
-consecutive cycles, so the operation directly ahead never matters. The values
-of the two operations before it are still in the write registers while the
-block RAM reads, so their values plus one are formed then, and the sum stage
-only selects. Reads take no forwarded value and may miss increments that are
-on their way. A counter stops at ``0xFFFF_FFFF``.
+A lane takes one operation a cycle, the addition of an amount (1 to 31) or a
+read. The block RAM is read in the cycle after the operation is issued and the
+word is registered. The sum is formed in the next cycle, registered, and
+written one cycle later. An operation therefore reads before the writes of the
+three operations ahead of it have landed. The schedulers never add to one word
+in consecutive cycles, so the operation directly ahead never matters. The
+values of the two operations before it are still in the write registers while
+the block RAM reads, so their sums with the new amount are formed then, and
+the sum stage only selects. Reads take no forwarded value and may miss
+additions that are on their way. A counter stops at ``0xFFFF_FFFF``.
 
 A clear marks every word of a lane stale in one cycle (128 flip-flops a lane)
 instead of writing zeros. A stale word counts from zero at its next increment
@@ -670,17 +670,18 @@ operations in flight stale, so no event after the clear is lost and none before
 it survives. The stale bit is looked up in two steps, 16 to 1 as the block RAM
 is read and 8 to 1 in the next cycle.
 
-Lane S serves a result at once, a waiting drop when there is no result, and a
-register read when there is neither. A drop for the endpoint of the drop just
-issued waits one cycle. The drop queue holds four drops. Results come at most
-every other cycle because the protocol engine grants every other cycle, and
-each link side of the classifier drops at most one frame in four cycles,
-because a queued frame has at least four stream words. A result never follows
-an increment of its own word, because results of one outcome come at least two
-cycles apart and drops use words of their own. A simulation assertion checks
-the result spacing, and a drop that finds the queue full is reported as error
-``0x0A``. We have not written down a proof that the queue never fills. The
-testbench drives drops and results at these limits and has not seen it fill.
+Lane S adds a result at once, the drops of one endpoint when there is no
+result, and serves a register read when there is neither. Results come at
+most every other cycle because the protocol engine grants every other cycle,
+so a result never follows an addition to its own word (drops use words of
+their own). Drops gather in a 5-bit count for each endpoint. A scan visits one
+endpoint a cycle and picks it if its count is not zero, and the pick is added
+in the next cycle without a result, at most one cycle later. Every endpoint is
+therefore visited within 32 cycles. Each link side of the classifier drops at
+most one frame in four cycles, because a queued frame has at least four stream
+words, so an endpoint gathers at most 17 drops between visits and no drop is
+lost. Two picks in a row are for different endpoints. Simulation assertions
+check the result spacing and that no count reaches 31.
 
 Lane E serves a register read first. A serializer takes the events of the two
 engine ports, each from a queue of 16 in distributed RAM, and counts one kind a
@@ -737,9 +738,11 @@ Block RAMs
 ~~~~~~~~~~
 
 The block uses four block RAMs: one for each counter lane and two for the
-trace ring, within the four that the plan allows. While the protocol engine
-ties its count ports to zero, synthesis of the whole design removes lane E,
-which then counts three. The engine queues of lane E are in distributed RAM.
+trace ring, within the four that the plan allows. Synthesis of the whole
+design keeps all four although the protocol engine ties its count ports to
+zero, and ``make pack`` counts 189 of 208 block RAMs (185 before the counters
+and trace). The engine queues of lane E and the link counters are in
+distributed RAM.
 
 Testbench
 ~~~~~~~~~
@@ -780,13 +783,13 @@ that matter. One placement each, from the commit that adds this table:
      - Grade 8
      - Grade 7
    * - Fmax
-     - 173.6 MHz
-     - 150.4 MHz
+     - 177.5 MHz
+     - 150.6 MHz
    * - Total LUT4s (nextpnr, LUT4 + 2 x CCU2C + 6 x DPR16X4)
-     - 3,654
+     - 3,774
      -
    * - Flip-flops
-     - 2,956
+     - 3,036
      -
    * - Block RAMs
      - 4
@@ -798,18 +801,18 @@ trace count after a wide pop count, the round-robin grant through a carry
 chain, the lane sum through a four-way select and a carry chain into the block
 RAM write, the serializer's load decision through a carry chain into the queue
 count, the refusal priority into the capture select, the register read and
-write rules through a 16-bit address compare, and the link counter read into
-the read data. On grade 7 the worst path is now the lane S schedule, from the
-drop wait flag through the result slot and the read issue into the read
-address shift (6.6 ns). The last small RTL changes moved the grade 8 figure
-between 167.0 and 175.7 MHz, so one placement is a rough figure.
+write rules through a 16-bit address compare, the link counter read into the
+read data, and a round-robin pick of the drop counts, which a scan replaced.
+On grade 7 the worst path is now the decode of a counter read into the lane S
+read addresses (6.6 ns). The last small RTL changes moved the grade 8 figure between 167.0 and
+177.5 MHz, so one placement is a rough figure.
 
 The block takes about twice the 1,800 LUTs that the statement of work
 estimates for registers, counters and trace. The larger parts are the trace
 (slots of 64 bits with their time stamps and the select into the ring), the
 two lanes (stale bits, forwarding and saturation), the register read and the
-taps. While the protocol engine ties its count ports to zero, the whole design
-loses lane E and the engine queues, about 600 LUT4s.
+taps. In the whole design ``make pack`` counts 63,826 of 83,640 logic cells
+(76.3 %) against 61,539 (73.6 %) before the counters and trace.
 
 Timing out of context
 ---------------------

@@ -802,9 +802,11 @@ Every counter in ``EP_COUNTER`` and ``LINK_COUNTER`` is 32 bits wide and
 stops at ``0xFFFF_FFFF``. A core reset clears them all, and a write of
 ``CLEAR`` clears one group. A reset of a link domain alone clears neither
 group. Several events in one cycle, on one counter or on several, are all
-counted, unless error ``0x0A`` has been reported. A counter that is read while no event is on its way returns the
-exact count. An event that happens within a few cycles of a read or of a
-clear may fall on either side of it.
+counted, unless error ``0x0A`` has been reported. A counter that is read while
+no event is on its way returns the exact count. An event that happens within a
+few cycles of a read or of a clear may fall on either side of it, and so may a
+count event of the protocol engine that still waits in its queue (up to 16 a
+port).
 
 .. list-table:: Endpoint counters, ``EP_COUNTER[e][k]``
    :header-rows: 1
@@ -952,7 +954,7 @@ cycle are one report, naming the lowest endpoint.
      - a count event lost in the register block (see Count events and error
        reports)
      - 0
-     - 1 classifier drops, 2 and 3 protocol engine count ports 0 and 1
+     - 2 or 3, the protocol engine's count port 0 or 1
      - 0
 
 Codes ``0x05`` to ``0x08`` come from the protocol engine's error report, which

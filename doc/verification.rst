@@ -269,7 +269,9 @@ Cases
    * - ``top_domain_resets``
      - each of network transmitter, host transmitter, both links and the
        reset pin in mid-traffic, with traffic queued for the first cycle the
-       link allows, then a core reset and full traffic
+       link allows, then a core reset and full traffic (frames that arrive
+       before the enable after a core reset are error 0x09, so the capture
+       may be set)
    * - ``top_mixed_drift_skew``
      - mixed wildcard traffic at +-100 ppm ramping to -+100 ppm, lane skew of
        3.25 and 4.25 bits, 40 ps jitter, stalls on both links
@@ -295,7 +297,9 @@ Cases
        release, under traffic on other units
    * - ``top_disabled_endpoint``
      - posts and cancels to a disabled endpoint each give an EVENT and return
-       their credits
+       their credits; the first is captured as error 0x09 with its fields,
+       the rest counted in ``ERROR_LATER`` and ``EP_COUNTER[5][11]``, and the
+       capture cleared
    * - ``top_latency``
      - latency of single messages matching posted position 64, no other
        traffic

@@ -23,7 +23,7 @@ module counter_bank
   output logic [31:0]                        read_data,
 
   output logic                               lost_valid,
-  output logic [1:0]                         lost_source     // 1 drops, 2 and 3 engine ports
+  output logic [1:0]                         lost_source     // 2 and 3 engine ports
 );
 
   // LANE SLOTS
@@ -38,23 +38,23 @@ module counter_bank
   localparam logic [2:0] SLOT_NOT_FOUND  = 3'd5;
   localparam logic [2:0] SLOT_DROPPED    = 3'd6;
   localparam int         ENGINE_KINDS    = COUNT_LATE_RESPONSE - COUNT_TRUNCATED + 1;
-  localparam int         DROP_DEPTH      = 4;
   localparam int         ENGINE_DEPTH    = 16;
 
-  logic       s_op_valid, s_op_increment, e_op_valid, e_op_increment;
+  logic       s_op_valid, e_op_valid;
+  logic [4:0] s_op_amount, e_op_amount;     // 0 reads the counter
   logic [6:0] s_op_address, e_op_address;
   logic       s_read_valid, e_read_valid;
   logic [31:0] s_read_value, e_read_value;
 
   counter_lane #(.ADDRESS_BITS(7)) u_lane_s (
     .clk, .rst, .clear(clear_endpoints),
-    .op_valid(s_op_valid), .op_increment(s_op_increment), .op_address(s_op_address),
+    .op_valid(s_op_valid), .op_amount(s_op_amount), .op_address(s_op_address),
     .read_valid(s_read_valid), .read_value(s_read_value)
   );
 
   counter_lane #(.ADDRESS_BITS(7)) u_lane_e (
     .clk, .rst, .clear(clear_endpoints),
-    .op_valid(e_op_valid), .op_increment(e_op_increment), .op_address(e_op_address),
+    .op_valid(e_op_valid), .op_amount(e_op_amount), .op_address(e_op_address),
     .read_valid(e_read_valid), .read_value(e_read_value)
   );
 
@@ -76,26 +76,43 @@ module counter_bank
     endcase
   end
 
-  // DROP QUEUE
-  // Results come at most every other cycle and take lane S at once, and each
-  // link side of the classifier drops at most one frame in four cycles, so the
-  // queue never holds more than two drops.
-  logic [DROP_DEPTH-1:0][3:0]        drop_queue;
-  logic [$clog2(DROP_DEPTH+1)-1:0]   drop_count;
-  logic                              drop_pop, drop_full;
+  // DROPS
+  // Drops gather in a count for each endpoint. A scan visits one endpoint a
+  // cycle and picks it if it has drops, and the pick is added to lane S in the
+  // next cycle without a result, which comes at most one cycle later because
+  // results come at most every other cycle. So every endpoint is visited within
+  // 32 cycles. Each link side of the classifier drops at most one frame in
+  // four cycles, so an endpoint gathers at most 17 drops between visits, which
+  // five bits hold. Two picks in a row are for different endpoints, so no word
+  // is added to in consecutive cycles.
+  localparam int PENDING_BITS = 5;
 
-  assign drop_full = drop_count == ($clog2(DROP_DEPTH+1))'(DROP_DEPTH);
+  logic [ENDPOINTS-1:0][PENDING_BITS-1:0] drop_pending;
+  logic [3:0]                             drop_scan, drop_pick;
+  logic                                   drop_picked, drop_issue;
+  logic [PENDING_BITS-1:0]                drop_amount;
+
+  assign drop_issue  = drop_picked && !result_counted;
+  assign drop_amount = drop_pending[drop_pick];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      drop_count <= '0;
-    end else begin
-      drop_count <= drop_count + (drop_valid && !drop_full) - drop_pop;
+    for (int e = 0; e < ENDPOINTS; e++) begin
+      if (rst)
+        drop_pending[e] <= '0;
+      else if (drop_issue && drop_pick == 4'(e))
+        drop_pending[e] <= PENDING_BITS'(drop_valid && drop_endpoint == 4'(e));
+      else if (drop_valid && drop_endpoint == 4'(e))
+        drop_pending[e] <= drop_pending[e] + 1'b1;
     end
-    if (drop_pop)
-      drop_queue <= {4'd0, drop_queue[DROP_DEPTH-1:1]};
-    if (drop_valid && !drop_full)
-      drop_queue[drop_count - drop_pop] <= drop_endpoint;
+    if (rst) begin
+      drop_scan   <= '0;
+      drop_picked <= 1'b0;
+    end else if (!drop_picked || drop_issue) begin
+      drop_scan   <= drop_scan + 1'b1;
+      drop_picked <= drop_pending[drop_scan] != '0;
+    end
+    if (!drop_picked || drop_issue)
+      drop_pick <= drop_scan;
   end
 
   // ENGINE QUEUES
@@ -146,9 +163,9 @@ module counter_bank
     if (rst) begin
       lost_valid <= 1'b0;
     end else begin
-      lost_valid <= (drop_valid && drop_full) || |engine_lost;
+      lost_valid <= |engine_lost;
     end
-    lost_source <= (drop_valid && drop_full) ? 2'd1 : engine_lost[0] ? 2'd2 : 2'd3;
+    lost_source <= engine_lost[0] ? 2'd2 : 2'd3;
   end
 
   // READ DECODE
@@ -177,39 +194,29 @@ module counter_bank
   assign read_counter  = read_held[15:6] == 10'h004 ? 4'd0 : read_held[5:2];
 
   // LANE S SCHEDULE
-  // A result never waits, drops wait behind it, and register reads take what is
-  // left. A drop for the word incremented in the cycle before waits a cycle,
-  // because the lane cannot increment one word in consecutive cycles. Results
-  // never meet that case, because they come every other cycle at the most.
-  logic s_read_issue, e_read_issue, drop_ready, head_repeats;
+  // A result never waits, drops take the cycles without one, and register
+  // reads take what is left. Results never increment one word in consecutive
+  // cycles, because they come every other cycle at the most.
+  logic s_read_issue, e_read_issue;
 
-  assign drop_ready   = drop_count != '0 && !head_repeats;
-  assign drop_pop     = !result_counted && drop_ready;
-  assign s_read_issue = !result_counted && !drop_ready && s_reads_left != '0;
-
-  // Set when the drop just issued has the endpoint of the next drop at the head.
-  always_ff @(posedge clk) begin
-    if (rst || !drop_pop)
-      head_repeats <= 1'b0;
-    else if (drop_count > 1)
-      head_repeats <= drop_queue[1] == drop_queue[0];
-    else
-      head_repeats <= drop_valid && drop_endpoint == drop_queue[0];
-  end
+  assign s_read_issue = !result_counted && !drop_issue && s_reads_left != '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       s_op_valid <= 1'b0;
     end else begin
-      s_op_valid <= result_counted || drop_ready || s_reads_left != '0;
+      s_op_valid <= result_counted || drop_issue || s_reads_left != '0;
     end
-    s_op_increment <= result_counted || drop_ready;
-    if (result_counted)
+    if (result_counted) begin
+      s_op_amount  <= 5'd1;
       s_op_address <= {result_slot, result_endpoint};
-    else if (drop_ready)
-      s_op_address <= {SLOT_DROPPED, drop_queue[0]};
-    else
+    end else if (drop_issue) begin
+      s_op_amount  <= drop_amount;
+      s_op_address <= {SLOT_DROPPED, drop_pick};
+    end else begin
+      s_op_amount  <= '0;
       s_op_address <= s_read_address[0];
+    end
   end
 
   // LANE E SCHEDULE
@@ -263,7 +270,7 @@ module counter_bank
     end
     if (load)
       current_endpoint <= engine_head_endpoint[load_port];
-    e_op_increment <= !e_read_issue;
+    e_op_amount    <= e_read_issue ? 5'd0 : 5'd1;
     e_op_address   <= e_read_issue ? e_read_address : {lowest_index, current_endpoint};
   end
 
@@ -418,13 +425,15 @@ module counter_bank
   end
 
 `ifndef SYNTHESIS
-  // The drop queue bound above rests on the result spacing, so both are checked.
+  // The drop bound above rests on the result spacing, so both are checked.
   logic result_before;
 
   always_ff @(posedge clk) begin
     result_before <= !rst && result_valid;
     if (!rst && result_valid && result_before)
       $error("counter_bank: match results in two consecutive cycles");
+    if (!rst && drop_valid && drop_pending[drop_endpoint] == '1)
+      $error("counter_bank: drop count of endpoint %0d overflows", drop_endpoint);
     if (!rst && lost_valid)
       $error("counter_bank: count event lost (source %0d)", lost_source);
   end

@@ -1,12 +1,13 @@
-// Saturating 32-bit counters in block RAM, one increment or read a cycle by read-modify-write.
+// Saturating 32-bit counters in block RAM, one addition or read a cycle by read-modify-write.
 module counter_lane #(
-  parameter int ADDRESS_BITS = 7
+  parameter int ADDRESS_BITS = 7,
+  parameter int AMOUNT_BITS  = 5
 ) (
   input  logic                    clk,
   input  logic                    rst,
   input  logic                    clear,
   input  logic                    op_valid,
-  input  logic                    op_increment,    // a read when low
+  input  logic [AMOUNT_BITS-1:0]  op_amount,       // 0 reads the counter
   input  logic [ADDRESS_BITS-1:0] op_address,
   output logic                    read_valid,
   output logic [31:0]             read_value
@@ -16,7 +17,7 @@ module counter_lane #(
 
   typedef struct packed {
     logic                    valid;
-    logic                    increment;
+    logic [AMOUNT_BITS-1:0]  amount;
     logic [ADDRESS_BITS-1:0] address;
   } op_t;
 
@@ -52,17 +53,17 @@ module counter_lane #(
   // FORWARDING
   // A sum is registered before it is written, so an operation reads the block
   // RAM before the writes of the three operations ahead of it have landed (the
-  // third in the same cycle). The one directly ahead never increments the same
-  // word, because the scheduler leaves a cycle between two increments of one
+  // third in the same cycle). The one directly ahead never adds to the same
+  // word, because the schedulers leave a cycle between two additions to one
   // word. The other two are still in the write registers while the operation
-  // reads, so their values plus one are formed then.
+  // reads, so their sums with its amount are formed then.
   logic        hit_two, hit_three, was_stale;
   logic [31:0] two_next, three_next;
 
-  function automatic logic [31:0] plus_one(input logic [31:0] value);
+  function automatic logic [31:0] plus(input logic [31:0] value, input logic [AMOUNT_BITS-1:0] amount);
     logic [32:0] sum;
-    sum = {1'b0, value} + 33'd1;
-    return sum[32] ? value : sum[31:0];
+    sum = {1'b0, value} + 33'(amount);
+    return sum[32] ? '1 : sum[31:0];
   endfunction
 
   always_ff @(posedge clk) begin
@@ -70,14 +71,14 @@ module counter_lane #(
       read_op <= '0;
       data_op <= '0;
     end else begin
-      read_op <= '{valid: op_valid, increment: op_increment, address: op_address};
+      read_op <= '{valid: op_valid, amount: op_amount, address: op_address};
       data_op <= read_op;
     end
     data_held  <= ram_data;
     hit_two    <= !clear && last_write.valid && last_write.address == read_op.address;
     hit_three  <= !clear && previous_write.valid && previous_write.address == read_op.address;
-    two_next   <= plus_one(last_write.value);
-    three_next <= plus_one(previous_write.value);
+    two_next   <= plus(last_write.value, read_op.amount);
+    three_next <= plus(previous_write.value, read_op.amount);
     was_stale  <= clear || stale_group[read_op.address[ADDRESS_BITS-1:4]];
   end
 
@@ -91,12 +92,12 @@ module counter_lane #(
     else if (hit_three)
       next_value = three_next;
     else if (was_stale)
-      next_value = 32'd1;
+      next_value = 32'(data_op.amount);
     else
-      next_value = plus_one(data_held);
+      next_value = plus(data_held, data_op.amount);
   end
 
-  assign write = data_op.valid && data_op.increment;
+  assign write = data_op.valid && data_op.amount != '0;
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -127,14 +128,14 @@ module counter_lane #(
     if (rst)
       read_valid <= 1'b0;
     else
-      read_valid <= data_op.valid && !data_op.increment;
+      read_valid <= data_op.valid && data_op.amount == '0;
     read_value <= was_stale ? '0 : data_held;
   end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (!rst && op_valid && op_increment && read_op.valid && read_op.increment && read_op.address == op_address)
-      $error("counter_lane: word %0d incremented in two consecutive cycles", op_address);
+    if (!rst && op_valid && op_amount != '0 && read_op.valid && read_op.amount != '0 && read_op.address == op_address)
+      $error("counter_lane: word %0d added to in two consecutive cycles", op_address);
   end
 `endif
 

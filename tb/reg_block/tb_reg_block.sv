@@ -177,7 +177,7 @@ module tb_reg_block;
     ring_overflow    = 1'b0;
     event_lost       = 1'b0;
     engine_error     = '0;
-    while (recent.size() != 0 && recent[0].time_of < cycle - 16) void'(recent.pop_front());
+    while (recent.size() != 0 && recent[0].time_of < cycle - 80) void'(recent.pop_front());
     if (force_error) begin
       protocol_error = 1'b1;
       force_error    = 1'b0;
@@ -420,8 +420,9 @@ module tb_reg_block;
     end
   endtask
 
-  // Events from eight cycles before the clear is asked for to twelve cycles
-  // after may fall on either side of it.
+  // Events from 64 cycles before the clear is asked for to twelve cycles after
+  // may fall on either side of it, because engine events may wait in their
+  // queues that long.
   task automatic clear_counters(input logic [1:0] groups);
     doubt_until = cycle + 12;
     for (int e = 0; e < ENDPOINTS; e++) begin
@@ -441,7 +442,7 @@ module tb_reg_block;
       end
     end
     foreach (recent[i]) begin
-      if (recent[i].time_of >= cycle - 8 && groups[recent[i].link]) begin
+      if (recent[i].time_of >= cycle - 64 && groups[recent[i].link]) begin
         if (recent[i].link) begin
           link_count[recent[i].index][recent[i].kind] += recent[i].amount;
           link_doubt[recent[i].index][recent[i].kind] += recent[i].amount;
