@@ -770,8 +770,9 @@ for the counters and trace entries held in block RAM.
      - ``TRACE_CONTROL``
      - RW
      - ``0x0100_0003``
-     - bit 0 run, bit 1 stop on error, ``[31:16]`` entries recorded after
-       the error before the trace stops (see Event trace)
+     - bit 0 run (reads whether the trace runs), bit 1 stop on error,
+       ``[31:16]`` entries recorded after the error before the trace stops
+       (see Event trace)
    * - ``0x0384``
      - ``TRACE_STATUS``
      - RO
@@ -1045,8 +1046,8 @@ events are at least 13 cycles apart loses none.
 
 A write of ``TRACE_CONTROL`` with bit 0 set starts a stopped trace: the write
 index, the wrapped flag and ``TRACE_LOST`` return to zero and the first entry
-is a start entry. The same write to a running trace changes only bit 1 and
-``[31:16]``. A write with bit 0 clear stops the trace at once, and events
+is a start entry. The same write to a running trace changes only bit 1, which
+takes effect at the next start, and ``[31:16]``. A write with bit 0 clear stops the trace at once, and events
 still waiting are not recorded. While the trace is stopped no event is recorded
 or counted. With bit 1 set, the first error entry after the start arms the
 trigger, the trace records ``TRACE_CONTROL[31:16]`` more entries and then
