@@ -71,16 +71,17 @@ Units
    * - Registers
      - ``reg_block``
      - core
-     - configuration, status, counters, error capture
+     - configuration, status, counters, error capture, event trace
 
 ``tme_top`` holds the clock and reset unit, the two links and ``engine_core``,
 which holds every core unit. All core logic runs on one 125 MHz clock. Both
 links are the same design, with the receive buffer and its ``payload_done``
 counter present only in the network link.
 
-Not built yet: rendezvous gets and FIN (see Later work), sender-side abort,
-and the event trace of the register block. The eager threshold register is
-held but not used by the protocol engine.
+Not built yet: rendezvous gets and FIN (see Later work) and sender-side
+abort. The protocol engine raises no count events or error reports for the
+register block yet. The eager threshold register is held but not used by the
+protocol engine.
 
 Clocks, banks and memories
 --------------------------
@@ -420,16 +421,17 @@ of work's 96 raises its total to 194. The count of the RTL is:
      - 4
    * - Registers, counters, trace
      - 4
-     - 0 (no trace)
+     - 4 (two counter lanes, two for the trace ring)
    * - Total of 208
      - 190
-     - 181, 27 spare
+     - 185, 23 spare
 
 The run record "First whole-design build on grade 8" confirms the count: 181
 DP16KD with the hierarchy kept, and 179 in the flat netlist, where the network
 transmit buffer is removed because nothing writes it yet. The spare block RAMs
 pay for the next-but-one pointer on grade 7 (one a unit, 8 in all) and for the
-event trace.
+event trace. ``make pack`` of the whole design now counts 189 block RAMs with
+the counters and trace, and counted 185 without them.
 
 Logic and timing
 ~~~~~~~~~~~~~~~~
@@ -536,7 +538,7 @@ reset.
      - CONTROL bit 2, stretched to 16 cycles
      - classifier, match units, protocol engine, SRAM controller, landing
        unit, credits, registers (endpoints disabled, threshold 4,096, salt 0,
-       split 512, counters and error capture cleared)
+       split 512, counters and error capture cleared, trace restarted)
      - SRAM contents, link error and retrain counts
    * - Link retrain
      - CONTROL bit 0 or 1, four TRAIN_A words from the peer, 4,096 cycles
