@@ -326,6 +326,11 @@ Crossings
    * - retrain count
      - transmit, core
      - ``cdc_gray`` without a follower (``FOLLOW`` 0)
+   * - counter events (CRC errors, NAKs sent and received; replays,
+       retrains, acknowledgement time-outs)
+     - receive and transmit, core
+     - ``cdc_count``: a 4-bit count of each kind in ``cdc_gray`` without a
+       follower, passed on as the step of each core cycle (``count_steps``)
    * - link up, core reset, transmitter pause
      - either way
      - ``cdc_sync``
@@ -335,6 +340,12 @@ Crossings
    * - transmit buffer, receive buffer
      - core and transmit, receive and core
      - dual-clock block RAM, written and read on their own clocks
+
+A NAK sent is counted when the receiver's NAK flag rises and a NAK received
+when the NAK flag of the peer's frames rises. ``link_tx`` marks every replay
+that starts from a NAK or from the acknowledgement time-out, and the replays
+that the time-out started. The register block adds the steps into its link
+counters.
 
 The retrain count, the CRC error count and ``payload_done`` step by at most one
 a cycle, so their ``cdc_gray`` instances take the count's Gray code directly
