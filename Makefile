@@ -17,6 +17,7 @@ include refmodel/refmodel.mk
 include tb/match_unit/match_unit.mk
 include tb/queue_store/queue_store.mk
 include tb/credit_unit/credit_unit.mk
+include tb/reg_block/reg_block.mk
 include tb/top/top.mk
 include model/model.mk
 

@@ -714,28 +714,246 @@ EAGER_THRESHOLD and HASH_SALT need every endpoint disabled and empty, and a
 SPLIT write needs both endpoints of its unit disabled, empty and released and a
 value from 1 to 1,023. A refused write is answered with the refused bit and the
 unchanged value, and counted in REFUSED_WRITES. CONTROL bit 2 resets the core
-alone, so that write is not answered. ERROR_CAPTURE keeps the first error after
-reset, with the code and detail that ``engine_core`` gives it:
+alone, so that write is not answered.
+
+A request is registered as it is taken, together with a one-hot decode of its
+address. The next cycle reads the register and decides the write rules from
+these registers, and an accepted write lands in the cycle after that. Nothing
+else writes the configuration registers, and a disabled endpoint cannot become
+busy, so the decision still holds when the write lands. Registers in
+flip-flops are answered three cycles after the request is taken, link counters
+and trace entries about six, and endpoint counters about ten, later while
+match results and drops keep lane S busy.
+
+The block has three parts besides the configuration registers: the counter
+bank (``counter_bank`` with two ``counter_lane``), the error capture
+(``error_capture``) and the event trace (``event_trace``). Their registers,
+codes and entry formats are in the Interfaces note (Register map).
+
+Taps
+~~~~
+
+Every signal that the block takes from another unit is registered once at its
+input, so no path of the counters or the trace starts in another unit's logic.
+A match result is taken in two registered steps, an AND-OR over each half of
+the sixteen streams and then the OR of the halves, so a result reaches the
+counters three cycles after the protocol engine takes it. Only the fields that
+the counters and the trace use are tapped (kind, outcome and handle of a
+result, the LAND header flags of a landing command).
 
 .. list-table::
    :header-rows: 1
 
-   * - Code
-     - Error
-     - Detail
-   * - 0x01
-     - a match unit refused an operation
-     - endpoint
-   * - 0x02
-     - protocol engine error (refused post, wrong outcome, CONT without an
-       open slot)
-     - 0
-   * - 0x03
-     - an address for a full unexpected-buffer ring
-     - endpoint
-   * - 0x04
-     - an EVENT lost because the event queue was full
-     - 0
+   * - Tap
+     - From
+     - Used by
+   * - queued operation
+     - classifier output register (``op_write_valid``, ``queue_entry``)
+     - trace
+   * - disabled-endpoint drop
+     - classifier (``drop_event_*``)
+     - counters, error capture, trace
+   * - match result taken
+     - the sixteen result streams, ``result_valid`` and ``result_ready``
+     - counters, trace
+   * - get response taken
+     - the get stream into the protocol engine
+     - trace
+   * - landing command taken
+     - ``land_valid`` and ``land_ready``
+     - trace
+   * - network frame queued
+     - the protocol engine's network transmit port
+     - trace
+   * - count events
+     - two ``count_event_t`` ports of the protocol engine
+     - counters, trace
+   * - link status
+     - ``net_link_up``, ``host_link_up``, ``net_retrain_done``
+     - trace
+   * - link counts
+     - ``count_steps`` of each link
+     - counters
+   * - errors
+     - match unit refusals, ``protocol_error``, ``ring_overflow``,
+       ``event_lost``, the protocol engine's ``error_report_t``
+     - error capture, trace
+
+The protocol engine drives its two count streams and its error report
+straight into the register block, which registers them on entry.
+
+Counters
+~~~~~~~~
+
+Endpoint counters live in two block RAM lanes of 128 words of 32 bits, each a
+pseudo-dual-port block RAM. Lane S holds one word per match outcome and
+endpoint (matched, unexpected, posted, took, cancelled, not found) and the
+disabled-endpoint drops, so every result and every drop is one increment.
+Messages matched and posts are read as the sum of two words, because a post
+that takes an unexpected message is both. Lane E holds the six kinds that only
+the protocol engine reports.
+
+A lane takes one operation a cycle, the addition of an amount (1 to 31) or a
+read. The block RAM is read in the cycle after the operation is issued and the
+word is registered. The sum is formed in the next cycle, registered, and
+written one cycle later. An operation therefore reads before the writes of the
+three operations ahead of it have landed. The schedulers never add to one word
+in consecutive cycles, so the operation directly ahead never matters. The
+values of the two operations before it are still in the write registers while
+the block RAM reads, so their sums with the new amount are formed then, and
+the sum stage only selects. Reads take no forwarded value and may miss
+additions that are on their way. A counter stops at ``0xFFFF_FFFF``.
+
+A clear marks every word of a lane stale in one cycle (128 flip-flops a lane)
+instead of writing zeros. A stale word counts from zero at its next increment
+and reads as zero. The clear also drops the write registers and marks the
+operations in flight stale, so no event after the clear is lost and none before
+it survives. The stale bit is looked up in two steps, 16 to 1 as the block RAM
+is read and 8 to 1 in the next cycle.
+
+Lane S adds a result at once, the drops of one endpoint when there is no
+result, and serves a register read when there is neither. Results come at
+most every other cycle because the protocol engine grants every other cycle,
+so a result never follows an addition to its own word (drops use words of
+their own). Drops gather in a 5-bit count for each endpoint. A scan visits one
+endpoint a cycle and picks it if its count is not zero, and the pick is added
+in the next cycle without a result, at most one cycle later. Every endpoint is
+therefore visited within 32 cycles. Each link side of the classifier drops at
+most one frame in four cycles, because a queued frame has at least four stream
+words, so an endpoint gathers at most 17 drops between visits and no drop is
+lost. Two picks in a row are for different endpoints. Simulation assertions
+check the result spacing and that no count reaches 31.
+
+Lane E serves a register read first. A serializer takes the events of the two
+engine ports, each from a queue of 16 in distributed RAM, and counts one kind a
+cycle. It loads the next event, from the two queues in turn, in the cycle in
+which it counts the last kind of the current one. An event of the same
+endpoint as the one before waits one cycle, so no word is incremented in
+consecutive cycles. An event that finds its queue full is lost and reported as
+error ``0x0A``, and a simulation assertion fails. The protocol engine must keep
+its count events within that rate.
+
+The twelve link counters are 32 bits wide in distributed RAM. A scan visits
+one counter a cycle and adds, with saturation, what has gathered for it in a
+7-bit pending count since its last visit. A register read of a link counter
+takes the RAM read port for one cycle. A counter is visited at least every 17
+cycles (12, and one for each register read, which come at least three cycles
+apart) and gathers at most three events a cycle, so the pending count never
+exceeds 51. The steps cross from the link clock domains in each link (see the
+Clock and reset plan).
+
+Error capture
+~~~~~~~~~~~~~
+
+The seven sources (refusals, protocol engine error, ring overflow, lost EVENT,
+the protocol engine's report, disabled-endpoint drop, lost count event) are
+listed by code. The refusals of the sixteen endpoints are first reduced to the
+lowest endpoint, while the other sources wait a cycle beside them. The first
+source present is then selected by an AND-OR and registered with the number of
+sources, and the capture takes that report when it holds nothing, while every
+other report adds to ``ERROR_LATER`` a cycle later. A clear in the same cycle as a
+report lets the report be the first one after the clear. ``status[3]`` is the
+valid bit of the capture register.
+
+Event trace
+~~~~~~~~~~~
+
+Each of the eleven trace sources has one holding register (slot), plus one
+slot for the start entry. A slot takes an event with its time stamp. A
+round-robin arbiter grants one slot a cycle, the lowest waiting slot above the
+one granted last, and forms the mask for the next grant beside the grant, so
+the grant is one short cone from registers. The granted entry is registered
+and written into the ring a cycle later, and the trigger works on that
+register. A slot is free from the cycle after its grant. A waiting slot is
+granted within eleven cycles, so a source whose events are at least thirteen
+cycles apart loses none. A burst closer than that (results every other cycle,
+landing commands back to back) loses events, which ``TRACE_LOST`` counts, two
+cycles late.
+
+The ring is 512 entries of 64 bits in two block RAMs. Its write port belongs to
+the trace and its read port to the register reads, so reads never hold up
+writes. The read data is registered once more before the word is chosen,
+because the block RAM clock-to-out takes most of a cycle on grade 7.
+
+Block RAMs
+~~~~~~~~~~
+
+The block uses four block RAMs: one for each counter lane and two for the
+trace ring, within the four that the plan allows. Synthesis of the whole
+design keeps all four although the protocol engine ties its count ports to
+zero, and ``make pack`` counts 189 of 208 block RAMs (185 before the counters
+and trace). The engine queues of lane E and the link counters are in
+distributed RAM.
+
+Testbench
+~~~~~~~~~
+
+``make reg-block-test`` runs ``tb/reg_block/tb_reg_block.sv`` on five seeds
+and then plants the faults of ``tb/reg_block/faults.txt`` in copies of the
+RTL, each of which must make a seed fail. The testbench drives every tap with
+random events at the spacing rules above and checks against its own model:
+
+* every endpoint and link counter, exactly, after the traffic stops, with
+  bursts on two endpoints so that forwarding and the wait between increments
+  of one word are exercised, and register reads under traffic;
+* clears under traffic, where events from eight cycles before to twelve cycles
+  after the clear write may fall either side;
+* the captured error, its fields, ``ERROR_LATER`` and ``STATUS`` bit 3, with
+  several sources in one cycle, and the clear;
+* every trace entry of a run without loss (kind, endpoint, detail, order within
+  a kind and a fixed delay from the event), the stop five entries after an
+  error, and the lost count and the wrap under a heavy load.
+
+Saturation at ``0xFFFF_FFFF`` is not reached by any test, and the lost count
+event of error ``0x0A`` is not provoked, because the assertion behind it stops
+the simulation. The testbench reads every register through the request port,
+but checks refused writes only at the top level (``top_r9_registers``).
+
+Timing and size
+~~~~~~~~~~~~~~~
+
+``make ooc OOC_TOP=reg_block`` places the block alone at 167 MHz (nextpnr
+static placer, default seed). Inputs are not timed in this mode, but every
+input is registered before use, so the paths inside the block are the ones
+that matter. One placement each, from the commit that adds this table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Grade 8
+     - Grade 7
+   * - Fmax
+     - 177.5 MHz
+     - 150.6 MHz
+   * - Total LUT4s (nextpnr, LUT4 + 2 x CCU2C + 6 x DPR16X4)
+     - 3,774
+     -
+   * - Flip-flops
+     - 3,036
+     -
+   * - Block RAMs
+     - 4
+     -
+
+The first placement of the counters, capture and trace reached 117.6 MHz on
+grade 8 and 103.0 MHz on grade 7. The paths that were cut, in order: the lost
+trace count after a wide pop count, the round-robin grant through a carry
+chain, the lane sum through a four-way select and a carry chain into the block
+RAM write, the serializer's load decision through a carry chain into the queue
+count, the refusal priority into the capture select, the register read and
+write rules through a 16-bit address compare, the link counter read into the
+read data, and a round-robin pick of the drop counts, which a scan replaced.
+On grade 7 the worst path is now the decode of a counter read into the lane S
+read addresses (6.6 ns). The last small RTL changes moved the grade 8 figure between 167.0 and
+177.5 MHz, so one placement is a rough figure.
+
+The block takes about twice the 1,800 LUTs that the statement of work
+estimates for registers, counters and trace. The larger parts are the trace
+(slots of 64 bits with their time stamps and the select into the ring), the
+two lanes (stale bits, forwarding and saturation), the register read and the
+taps. In the whole design ``make pack`` counts 63,826 of 83,640 logic cells
+(76.3 %) against 61,539 (73.6 %) before the counters and trace.
 
 Empty flags
 ~~~~~~~~~~~

@@ -76,6 +76,7 @@ module tme_top
   credit_word_t net_peer_credit_word;
   logic        net_link_up, net_retrain_request, net_retrain_done;
   logic [15:0] net_crc_errors, net_retrains, net_frames_acknowledged;
+  logic [LINK_COUNT_KINDS-1:0][1:0] net_count_steps;
 
   link #(.NETWORK(1'b1), .TX_BUFFER_WORDS(1024)) u_net_link (
     .rx_clk_pin          (net_rx_clk),
@@ -114,7 +115,8 @@ module tme_top
     .retrains            (net_retrains),
     .frames_acknowledged (net_frames_acknowledged),
     .retrain_done        (net_retrain_done),
-    .core_reset_request  (net_core_reset_request)
+    .core_reset_request  (net_core_reset_request),
+    .count_steps         (net_count_steps)
   );
 
   // HOST LINK
@@ -132,6 +134,7 @@ module tme_top
   credit_word_t host_credit_word;
   logic        host_link_up, host_retrain_request;
   logic [15:0] host_crc_errors, host_retrains;
+  logic [LINK_COUNT_KINDS-1:0][1:0] host_count_steps;
 
   // The host link has no receive buffer and no get traffic, so those ports stay open.
   /* verilator lint_off PINCONNECTEMPTY */
@@ -172,7 +175,8 @@ module tme_top
     .retrains            (host_retrains),
     .frames_acknowledged (),
     .retrain_done        (),
-    .core_reset_request  (host_core_reset_request)
+    .core_reset_request  (host_core_reset_request),
+    .count_steps         (host_count_steps)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -208,6 +212,7 @@ module tme_top
     .net_retrains             (net_retrains),
     .net_frames_acknowledged  (net_frames_acknowledged),
     .net_retrain_done         (net_retrain_done),
+    .net_count_steps          (net_count_steps),
     .host_hdr_valid           (host_hdr_valid),
     .host_hdr_ready           (host_hdr_ready),
     .host_hdr_word            (host_hdr_word),
@@ -227,6 +232,7 @@ module tme_top
     .host_retrain_request     (host_retrain_request),
     .host_crc_errors          (host_crc_errors),
     .host_retrains            (host_retrains),
+    .host_count_steps         (host_count_steps),
     .sram_clk                 (sram_clk),
     .sram_addr                (sram_addr),
     .sram_dq                  (sram_dq),
