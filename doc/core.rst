@@ -783,10 +783,10 @@ that matter. One placement each, from the commit that adds this table:
      - Grade 8
      - Grade 7
    * - Fmax
-     - 177.5 MHz
-     - 150.6 MHz
+     - 170.0 MHz
+     - 144.5 MHz
    * - Total LUT4s (nextpnr, LUT4 + 2 x CCU2C + 6 x DPR16X4)
-     - 3,774
+     - 3,791
      -
    * - Flip-flops
      - 3,036
@@ -804,8 +804,10 @@ count, the refusal priority into the capture select, the register read and
 write rules through a 16-bit address compare, the link counter read into the
 read data, and a round-robin pick of the drop counts, which a scan replaced.
 On grade 7 the worst path is now the decode of a counter read into the lane S
-read addresses (6.6 ns). The last small RTL changes moved the grade 8 figure between 167.0 and
-177.5 MHz, so one placement is a rough figure.
+read addresses (6.6 ns). The last small RTL changes moved the figures between 167.0 and 177.5 MHz on
+grade 8 and between 143.7 and 153.1 MHz on grade 7, and the change that made
+the RTL compile under Icarus alone moved them from 177.5 and 150.6 MHz to the
+figures above, so one placement is a rough figure.
 
 The block takes about twice the 1,800 LUTs that the statement of work
 estimates for registers, counters and trace. The larger parts are the trace

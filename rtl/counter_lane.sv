@@ -71,7 +71,7 @@ module counter_lane #(
       read_op <= '0;
       data_op <= '0;
     end else begin
-      read_op <= '{valid: op_valid, amount: op_amount, address: op_address};
+      read_op <= {op_valid, op_amount, op_address};
       data_op <= read_op;
     end
     data_held  <= ram_data;
@@ -104,7 +104,7 @@ module counter_lane #(
       last_write     <= '0;
       previous_write <= '0;
     end else begin
-      last_write     <= '{valid: write, address: data_op.address, value: next_value};
+      last_write     <= {write, data_op.address, next_value};
       previous_write <= last_write;
     end
   end

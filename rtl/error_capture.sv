@@ -54,21 +54,17 @@ module error_capture
     if (rst) begin
       held <= '0;
     end else begin
-      held[1] <= '{valid: protocol_error, code: ERROR_PROTOCOL, endpoint: '0, field0: '0, field1: '0};
-      held[2] <= '{valid: ring_overflow, code: ERROR_RING_OVERFLOW, endpoint: ring_overflow_endpoint,
-                   field0: '0, field1: '0};
-      held[3] <= '{valid: event_lost, code: ERROR_EVENT_LOST, endpoint: '0, field0: '0, field1: '0};
+      held[1] <= {protocol_error, ERROR_PROTOCOL, 4'd0, 64'd0};
+      held[2] <= {ring_overflow, ERROR_RING_OVERFLOW, ring_overflow_endpoint, 64'd0};
+      held[3] <= {event_lost, ERROR_EVENT_LOST, 4'd0, 64'd0};
       held[4] <= engine_report;
-      held[5] <= '{valid: drop_valid, code: ERROR_DISABLED, endpoint: drop_endpoint,
-                   field0: {29'd0, drop_kind},
-                   field1: drop_blocks == '0 ? 32'd0 : {24'd0, drop_blocks, drop_block}};
-      held[6] <= '{valid: count_lost, code: ERROR_COUNT_LOST, endpoint: '0,
-                   field0: {30'd0, count_lost_source}, field1: '0};
+      held[5] <= {drop_valid, ERROR_DISABLED, drop_endpoint, 29'd0, drop_kind,
+                  drop_blocks == '0 ? 32'd0 : {24'd0, drop_blocks, drop_block}};
+      held[6] <= {count_lost, ERROR_COUNT_LOST, 4'd0, 30'd0, count_lost_source, 32'd0};
     end
   end
 
-  assign reports = {held, error_report_t'{valid: refused_any, code: ERROR_REFUSED, endpoint: refused_endpoint,
-                                          field0: '0, field1: '0}};
+  assign reports = {held, refused_any, ERROR_REFUSED, refused_endpoint, 64'd0};
 
   // CHOICE
   // The lowest report present is selected by an AND-OR and registered with the

@@ -58,8 +58,8 @@ module event_trace #(
   // SLOTS
   // A slot holds one event until it is granted, and is free again from the
   // cycle after the grant, in which its entry is taken for the write.
-  logic [SLOTS-1:0]       slot_valid, grant, granted, accept, missed, incoming;
-  logic [SLOTS-1:0][63:0] slot;
+  logic [SLOTS-1:0] slot_valid, grant, granted, accept, missed, incoming;
+  logic [63:0]      slot [SLOTS];
 
   assign incoming = {event_valid, 1'b0};
 
@@ -80,11 +80,14 @@ module event_trace #(
     end else if (!running || stop) begin
       slot_valid <= '0;
     end else begin
-      for (int s = 1; s < SLOTS; s++) begin
-        if (accept[s])
-          slot[s] <= {event_entry[s-1][39:32], time_now, event_entry[s-1][31:0]};
-      end
       slot_valid <= (slot_valid & ~grant) | accept;
+    end
+  end
+
+  for (genvar g = 1; g < SLOTS; g++) begin : g_slot
+    always_ff @(posedge clk) begin
+      if (!rst && !start && accept[g])
+        slot[g] <= {event_entry[g-1][39:32], time_now, event_entry[g-1][31:0]};
     end
   end
 
