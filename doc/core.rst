@@ -807,7 +807,9 @@ On grade 7 the worst path is now the decode of a counter read into the lane S
 read addresses (6.6 ns). The last small RTL changes moved the figures between 167.0 and 177.5 MHz on
 grade 8 and between 143.7 and 153.1 MHz on grade 7, and the change that made
 the RTL compile under Icarus alone moved them from 177.5 and 150.6 MHz to the
-figures above, so one placement is a rough figure.
+figures above, so one placement is a rough figure. The same netlist placed
+with nextpnr seeds 2 and 3 reached 171.9 and 174.6 MHz on grade 8 and 155.2
+and 149.2 MHz on grade 7.
 
 The block takes about twice the 1,800 LUTs that the statement of work
 estimates for registers, counters and trace. The larger parts are the trace
