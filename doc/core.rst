@@ -747,9 +747,11 @@ distributed RAM.
 Testbench
 ~~~~~~~~~
 
-``make reg-block-test`` runs ``tb/reg_block/tb_reg_block.sv`` on five seeds
-and then plants the faults of ``tb/reg_block/faults.txt`` in copies of the
-RTL, each of which must make a seed fail. The testbench drives every tap with
+``make reg-block-test`` runs ``tb/reg_block/tb_reg_block.sv`` on five seeds.
+It then runs two bad inputs, results in consecutive cycles and engine events
+of every kind in every cycle, each of which must stop the run on its
+assertion, and plants the faults of ``tb/reg_block/faults.txt`` in copies of
+the RTL, each of which must make a seed fail. The testbench drives every tap with
 random events at the spacing rules above and checks against its own model:
 
 * every endpoint and link counter, exactly, after the traffic stops, with

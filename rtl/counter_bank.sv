@@ -425,7 +425,8 @@ module counter_bank
   end
 
 `ifndef SYNTHESIS
-  // The drop bound above rests on the result spacing, so both are checked.
+  // The drop bound above rests on the result spacing, so both are checked, and
+  // so is the bound on the link counts.
   logic result_before;
 
   always_ff @(posedge clk) begin
@@ -434,6 +435,9 @@ module counter_bank
       $error("counter_bank: match results in two consecutive cycles");
     if (!rst && drop_valid && drop_pending[drop_endpoint] == '1)
       $error("counter_bank: drop count of endpoint %0d overflows", drop_endpoint);
+    for (int c = 0; c < LINK_COUNTERS; c++)
+      if (!rst && link_pending[c] > 7'd124)
+        $error("counter_bank: pending count of link counter %0d overflows", c);
     if (!rst && lost_valid)
       $error("counter_bank: count event lost (source %0d)", lost_source);
   end

@@ -6,11 +6,16 @@ RBTB_SEEDS ?= 1 2 3 4 5
 
 .PHONY: reg-block-test reg-block-test-bad
 
-# Each seed must print the pass line, and each planted fault must make a seed fail.
+# Each seed must print the pass line. Each bad input must stop a run on its
+# assertion, and each planted fault must make a seed fail.
 reg-block-test:
 	tb/reg_block/run.sh $(RBTB_BUILD)/good "$(RBTB_SEEDS)" $(RBTB_RTL)
 	$(MAKE) --no-print-directory reg-block-test-bad
 
 reg-block-test-bad:
+	BAD_INPUT=flood_results BAD_MESSAGE="match results in two consecutive cycles" \
+		tb/reg_block/run.sh $(RBTB_BUILD)/good 1 $(RBTB_RTL)
+	BAD_INPUT=flood_engine BAD_MESSAGE="count event lost" \
+		tb/reg_block/run.sh $(RBTB_BUILD)/good 1 $(RBTB_RTL)
 	python3 tb/reg_block/plant_faults.py --build $(RBTB_BUILD)/faults --seeds "$(RBTB_SEEDS)" \
 		--faults tb/reg_block/faults.txt $(RBTB_RTL)

@@ -140,6 +140,11 @@ module tb_reg_block;
   // cycle, and each link side drops at most one frame in four cycles, as the
   // engine and the classifier guarantee.
   int  result_rate = 30, drop_rate = 10, engine_rate = 6, link_rate = 3, error_rate = 0;
+
+  // Bad inputs that break the rules the design relies on, for the checks that
+  // must catch them: results in consecutive cycles, or engine events of every
+  // kind in every cycle.
+  bit  flood_results = 1'b0, flood_engine = 1'b0;
   int  trace_rate = 0;        // other trace taps
   int  endpoint_span = 16;
   bit  stimulus_on = 1'b0, two_ports = 1'b1, force_error = 1'b0;
@@ -187,7 +192,7 @@ module tb_reg_block;
 
     // results, with results offered but not taken on other endpoints
     result_valid = 16'($urandom) & 16'($urandom);
-    if (cycle - last_result >= 2 && int'($urandom_range(99)) < result_rate && spaced(3)) begin
+    if ((flood_results || cycle - last_result >= 2) && int'($urandom_range(99)) < result_rate && spaced(3)) begin
       e = $urandom_range(endpoint_span - 1);
       result_valid[e] = 1'b1;
       result_ready[e] = 1'b1;
@@ -236,7 +241,7 @@ module tb_reg_block;
       if ((two_ports || p == 0 || engine_counts[0].kinds == '0) && int'($urandom_range(99)) < engine_rate
           && spaced(7)) begin
         engine_counts[p].endpoint = 4'($urandom_range(endpoint_span - 1));
-        engine_counts[p].kinds    = 12'($urandom);
+        engine_counts[p].kinds    = flood_engine ? 12'h7E0 : 12'($urandom);
         for (int k = COUNT_TRUNCATED; k <= COUNT_LATE_RESPONSE; k++)
           if (engine_counts[p].kinds[k]) count_endpoint(engine_counts[p].endpoint, k);
         if (engine_counts[p].kinds != '0)
@@ -543,6 +548,14 @@ module tb_reg_block;
   initial begin
     logic [31:0] value, status;
     if ($value$plusargs("seed=%d", seed)) ;
+    if ($test$plusargs("flood_results")) begin
+      flood_results = 1'b1;
+      result_rate   = 100;
+    end
+    if ($test$plusargs("flood_engine")) begin
+      flood_engine = 1'b1;
+      engine_rate  = 100;
+    end
     void'($urandom(seed));
     repeat (5) @(negedge clk);
     rst = 1'b0;
