@@ -1306,7 +1306,8 @@ several bits. The register block counts bits 5 to 10 from these ports and
 ignores the others, because it counts matches, posts, cancels and drops from
 the match results and the classifier itself. Each port has a queue of 16
 events in the register block, which takes one bit a cycle from the two queues
-together, fewer while the host reads an engine counter. An event that finds
+together, less one cycle for each register read of an engine counter and for
+each event of the same endpoint as the event before it. An event that finds
 its queue full is lost and reported as error ``0x0A``, and a simulation
 assertion fails.
 

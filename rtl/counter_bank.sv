@@ -1,4 +1,4 @@
-// Endpoint counters in two block RAM lanes and link counters in flip-flops.
+// Endpoint counters in two block RAM lanes and link counters in distributed RAM.
 module counter_bank
   import tme_pkg::*;
 (
