@@ -888,9 +888,11 @@ distributed RAM.
 Testbench
 ~~~~~~~~~
 
-``make reg-block-test`` runs ``tb/reg_block/tb_reg_block.sv`` on five seeds
-and then plants the faults of ``tb/reg_block/faults.txt`` in copies of the
-RTL, each of which must make a seed fail. The testbench drives every tap with
+``make reg-block-test`` runs ``tb/reg_block/tb_reg_block.sv`` on five seeds.
+It then runs two bad inputs, results in consecutive cycles and engine events
+of every kind in every cycle, each of which must stop the run on its
+assertion, and plants the faults of ``tb/reg_block/faults.txt`` in copies of
+the RTL, each of which must make a seed fail. The testbench drives every tap with
 random events at the spacing rules above and checks against its own model:
 
 * every endpoint and link counter, exactly, after the traffic stops, with
@@ -924,10 +926,10 @@ that matter. One placement each, from the commit that adds this table:
      - Grade 8
      - Grade 7
    * - Fmax
-     - 177.5 MHz
-     - 150.6 MHz
+     - 170.0 MHz
+     - 144.5 MHz
    * - Total LUT4s (nextpnr, LUT4 + 2 x CCU2C + 6 x DPR16X4)
-     - 3,774
+     - 3,791
      -
    * - Flip-flops
      - 3,036
@@ -945,8 +947,12 @@ count, the refusal priority into the capture select, the register read and
 write rules through a 16-bit address compare, the link counter read into the
 read data, and a round-robin pick of the drop counts, which a scan replaced.
 On grade 7 the worst path is now the decode of a counter read into the lane S
-read addresses (6.6 ns). The last small RTL changes moved the grade 8 figure between 167.0 and
-177.5 MHz, so one placement is a rough figure.
+read addresses (6.6 ns). The last small RTL changes moved the figures between 167.0 and 177.5 MHz on
+grade 8 and between 143.7 and 153.1 MHz on grade 7, and the change that made
+the RTL compile under Icarus alone moved them from 177.5 and 150.6 MHz to the
+figures above, so one placement is a rough figure. The same netlist placed
+with nextpnr seeds 2 and 3 reached 171.9 and 174.6 MHz on grade 8 and 155.2
+and 149.2 MHz on grade 7.
 
 The block takes about twice the 1,800 LUTs that the statement of work
 estimates for registers, counters and trace. The larger parts are the trace
