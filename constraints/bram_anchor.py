@@ -24,33 +24,59 @@ PLAN = [
     ("u_host_link.u_stream.", 46, 41, 44),
     ("u_core.u_classifier.", 46, 45, 45),
     ("u_core.u_landing.", 46, 46, 51),
-    ("u_net_link.", 70, 0, 13),
-    ("u_core.g_match[4].", 70, 14, 31),
-    ("u_core.g_match[5].", 70, 32, 51),
-    ("u_core.g_match[6].", 82, 0, 19),
-    ("u_core.g_match[7].", 82, 20, 38),
-    ("u_host_link.", 82, 39, 51),
+    ("u_net_link.", 70, 0, 14),
+    ("u_core.g_match[4].", 70, 15, 32),
+    ("u_core.g_match[5].", 70, 33, 51),
+    ("u_core.g_match[6].", 82, 0, 17),
+    ("u_core.g_match[7].", 82, 18, 35),
+    ("u_core.u_registers.", 82, 36, 39),
+    ("u_host_link.", 82, 40, 51),
 ]
 
-for number, (prefix, row, first, last) in enumerate(PLAN):
-    ctx.createRectangularRegion(f"bram{number}", SITES[first], row, SITES[last], row)
-
-count = [0] * len(PLAN)
-unplanned = []
-for name, cell in ctx.cells:
-    if cell.type != "DP16KD":
-        continue
+def unit_of(name):
     for number, (prefix, row, first, last) in enumerate(PLAN):
         if name.startswith(prefix):
-            ctx.constrainCellToRegion(name, f"bram{number}")
-            count[number] += 1
-            break
-    else:
-        unplanned.append(name)
+            return number
+    return None
 
-for number, (prefix, row, first, last) in enumerate(PLAN):
-    print(f"bram_anchor: {prefix} {count[number]} block RAMs in row {row}, sites {first} to {last}")
-    if count[number] == 0 or count[number] > last - first + 1:
-        raise RuntimeError(f"bram_anchor: {prefix} has {count[number]} block RAMs for {last - first + 1} sites")
-if unplanned:
-    raise RuntimeError(f"bram_anchor: block RAMs of no unit, for example {unplanned[:4]}")
+
+def check(names):
+    count = [0] * len(PLAN)
+    unplanned = []
+    for name in names:
+        number = unit_of(name)
+        if number is None:
+            unplanned.append(name)
+        else:
+            count[number] += 1
+    for number, (prefix, row, first, last) in enumerate(PLAN):
+        print(f"bram_anchor: {prefix} {count[number]} block RAMs in row {row}, sites {first} to {last}")
+        if count[number] == 0 or count[number] > last - first + 1:
+            raise RuntimeError(f"bram_anchor: {prefix} has {count[number]} block RAMs for {last - first + 1} sites")
+    if unplanned:
+        raise RuntimeError(f"bram_anchor: block RAMs of no unit, for example {unplanned[:4]}")
+
+
+# Inside nextpnr the script places the anchors. Run alone on a synthesized netlist it
+# only checks the plan, so that a unit that outgrows its stretch stops the pack and
+# not an hour of place and route.
+if "ctx" in globals():
+    for number, (prefix, row, first, last) in enumerate(PLAN):
+        ctx.createRectangularRegion(f"bram{number}", SITES[first], row, SITES[last], row)
+    names = []
+    for name, cell in ctx.cells:
+        if cell.type != "DP16KD":
+            continue
+        names.append(name)
+        number = unit_of(name)
+        if number is not None:
+            ctx.constrainCellToRegion(name, f"bram{number}")
+    check(names)
+else:
+    import json
+    import sys
+
+    with open(sys.argv[1]) as handle:
+        netlist = json.load(handle)
+    cells = netlist["modules"]["tme_top"]["cells"]
+    check([name for name, cell in cells.items() if cell["type"] == "DP16KD"])

@@ -61,10 +61,11 @@ synth-units:
 
 # PACKING
 $(FLOW_BUILD)/pack/inputs.sha: flow-force | $(FLOW_BUILD)/synth/tme_top.json
-	$(call content_hash,$@,$(TOOLS_ID),$(FLOW_BUILD)/synth/tme_top.json $(LPF))
+	$(call content_hash,$@,$(TOOLS_ID),$(FLOW_BUILD)/synth/tme_top.json $(LPF) $(PRE_PLACE))
 
 $(FLOW_BUILD)/pack/done: $(FLOW_BUILD)/pack/inputs.sha
 	python3 scripts/pinout_check.py $(LPF) --netlist $(FLOW_BUILD)/synth/tme_top.json
+	$(if $(PRE_PLACE),python3 $(PRE_PLACE) $(FLOW_BUILD)/synth/tme_top.json)
 	$(NEXTPNR) --speed 8 --json $(FLOW_BUILD)/synth/tme_top.json --lpf $(LPF) --pack-only \
 		--threads $(NEXTPNR_THREADS) --report $(FLOW_BUILD)/pack/report.json -l $(FLOW_BUILD)/pack/pack.log
 	python3 flow/utilization.py $(FLOW_BUILD)/pack/report.json
