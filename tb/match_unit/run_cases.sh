@@ -99,7 +99,7 @@ for case_file in "$@"; do
   timeout "$time_limit" "$binary" +case="$case_file" +seed="$seed" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  grep -E '^(rate|latency|walk|compare|outcomes|renumbering) ' "$log" | sed 's/^/    /'
+  grep -E '^(rate|latency|walk|compare|apart|outcomes|renumbering|pipeline) ' "$log" | sed 's/^/    /'
   if [ "$status" -eq 0 ] && tail -n 1 "$log" | grep -q '^PASS '; then
     if [ -n "$reason" ]; then
       printf 'PASS %s (listed as a miss, now passes)\n    %.1f s\n' "$name" "$seconds"

@@ -124,6 +124,9 @@ struct Record {
   bool during_pass = false;     // searched while a renumbering pass ran
   bool held_renumbered = false;  // its held candidate was renumbered mid-search
   bool took_cursor = false;      // it removed the entry under the renumbering cursor
+  bool one_step = false;         // a receive posted into an empty posted list
+  bool committed = false;
+  uint64_t commit_cycle = 0;
 };
 
 struct SectionStats {
@@ -153,7 +156,7 @@ enum {
 };
 
 struct Probe {
-  const VerilatedVar *signal[PROBES] = {};
+  std::vector<const VerilatedVar *> signal;
   std::string missing;  // empty when every signal was found
 
   uint32_t read(int which) const {
@@ -164,6 +167,67 @@ struct Probe {
     default: return *static_cast<const uint32_t *>(var->datap());
     }
   }
+};
+
+// PIPELINE PROBE
+// Commit, list and flag timing of one endpoint, also made readable by public.vlt.
+static const char *const PIPELINE_SIGNALS[] = {"c_active", "c_first",     "c_settle", "search_finished",
+                                               "rn_read_go", "rn_phase",  "c_entry",  "newest",
+                                               "number_last", "rn_value", "init_busy"};
+enum {
+  C_ACTIVE, C_FIRST, C_SETTLE, SEARCH_FINISHED, RN_READ_GO, RN_PHASE, C_ENTRY, NEWEST, NUMBER_LAST, RN_VALUE,
+  INIT_BUSY, PIPELINE_PROBES
+};
+
+// Posted entries as the unit holds them, in posting order, updated in the
+// first step of each commit.
+struct ShadowEntry {
+  bool live = false;
+  uint16_t handle = 0;
+  uint16_t number = 0;
+  bool numbered = false;
+  uint64_t inserted = 0;  // cycle of its commit start
+  int previous = -1, next = -1;
+};
+
+struct CommitEvent {
+  uint64_t start = 0;
+  int outcome = 0;
+  int kind = 0;
+  uint16_t handle = 0;
+  bool one_step = false;
+  int entry = -1;           // posted entry inserted or removed
+  int cursor_after = -2;    // expected cursor after the first step, -1 for the end of the pass
+  std::string where;
+};
+
+// Collisions of a renumbering read or a pass start with a commit start, by
+// what the commit does
+enum { MEET_CURSOR, MEET_PREDECESSOR, MEET_NEWEST, MEET_OLDEST, MEET_REMOVAL, MEET_INSERTION, MEET_UNEXPECTED,
+       MEET_OTHER, MEETINGS };
+static const char *const MEETING_NAMES[] = {"cursor", "predecessor", "newest",     "oldest",
+                                            "removal", "insertion",  "unexpected", "other"};
+
+struct PipelineStats {
+  long commits = 0;  // commit starts since reset
+  long results = 0;  // results taken since reset
+  uint64_t last_one_step = 0;
+  bool one_step_seen = false;
+  bool was_active = false;
+  uint64_t pass_start = 0;
+  std::deque<CommitEvent> events;
+  std::vector<ShadowEntry> entries = std::vector<ShadowEntry>(UNIT_ENTRIES);
+  std::map<uint16_t, int> entry_of_handle;
+  int oldest = -1, newest = -1;
+  bool empty_next = false;  // empty as the flip-flop must show it in the next cycle
+  bool empty_known = false;
+
+  long one_step = 0;
+  long settle_held = 0;
+  long read_meets[MEETINGS] = {};
+  long start_meets[MEETINGS] = {};
+  long cursor_header = 0, cursor_cancel = 0, cursor_end = 0;
+  long empty_rises = 0, empty_falls = 0, empty_reset = 0;
 };
 
 struct RenumberStats {
@@ -216,6 +280,8 @@ struct EndpointState {
 
   Probe probe;
   RenumberStats renumber;
+  Probe pipeline_probe;
+  PipelineStats pipeline;
 };
 
 class Bench {
@@ -242,6 +308,7 @@ private:
   std::map<std::string, long> labels;
   std::map<long, int> index_of_entry;
   std::map<std::string, uint64_t> latency;
+  std::map<std::string, uint64_t> result_cycle, commit_cycle;
   std::vector<SectionStats> sections;
   int current_section = -1;
   uint64_t timeout_cycles = 200000;
@@ -262,6 +329,15 @@ private:
   void need_probe(int endpoint, const std::string &directive);
   void await_renumbering(int which, long rewrites);
   void report_renumbering();
+  void find_signals(Probe &probe, int endpoint, const char *const *names, int count);
+  void sample_pipeline(int endpoint, bool in_reset, bool accepted);
+  void commit_started(int endpoint, Record &record);
+  void first_step(int endpoint, CommitEvent &event);
+  void list_settled(int endpoint, CommitEvent &event);
+  void renumbering_write(int endpoint, int entry, uint16_t value);
+  void check_order(int endpoint, int entry);
+  int meeting(int endpoint, const Record &record, int cursor, bool pass_start);
+  void report_pipeline();
   void drain();
   void check_progress();
   void accept(int endpoint, Record record);
@@ -305,6 +381,13 @@ void Bench::reset(int length) {
     state.busy_changed = cycle;
     state.renumber.loads = state.renumber.results = 0;
     state.renumber.was_active = false;
+    PipelineStats &pipeline = state.pipeline;
+    pipeline.commits = pipeline.results = 0;
+    pipeline.one_step_seen = pipeline.was_active = false;
+    pipeline.events.clear();
+    pipeline.entries.assign(UNIT_ENTRIES, ShadowEntry());
+    pipeline.entry_of_handle.clear();
+    pipeline.oldest = pipeline.newest = -1;
   }
   dut->rst = 1;
   reset_start = cycle;
@@ -396,6 +479,9 @@ void Bench::step(bool in_reset) {
     }
   }
 
+  for (int endpoint = 0; endpoint < 2; endpoint++)
+    sample_pipeline(endpoint, in_reset, !in_reset && (((valid & queue_ready) >> endpoint) & 1));
+
   for (int endpoint = 0; endpoint < 2 && !in_reset; endpoint++) {
     EndpointState &state = endpoints[endpoint];
     sample_probe(endpoint);
@@ -464,6 +550,11 @@ void Bench::step(bool in_reset) {
         Record record = state.outstanding.front();
         state.outstanding.pop_front();
         state.renumber.results++;
+        if (state.pipeline_probe.missing.empty()) {
+          state.pipeline.results++;
+          if (!record.committed)
+            error("endpoint %d: %s: result taken before its commit started", endpoint, record.where.c_str());
+        }
         check_result(endpoint, seen, record);
       }
       state.head_valid_seen = false;
@@ -489,18 +580,22 @@ void Bench::step(bool in_reset) {
 
 // RENUMBERING
 
+void Bench::find_signals(Probe &probe, int endpoint, const char *const *names, int count) {
+  std::string scope_name = "TOP.match_unit.g_endpoint[" + std::to_string(endpoint) + "].u_endpoint";
+  const VerilatedScope *scope = Verilated::threadContextp()->scopeFind(scope_name.c_str());
+  for (int which = 0; which < count; which++) {
+    const VerilatedVar *var = scope ? scope->varFind(names[which]) : nullptr;
+    if (var && var->vltype() != VLVT_UINT8 && var->vltype() != VLVT_UINT16 && var->vltype() != VLVT_UINT32)
+      var = nullptr;
+    if (!var) probe.missing += (probe.missing.empty() ? "" : ", ") + scope_name + "." + names[which];
+    probe.signal.push_back(var);
+  }
+}
+
 void Bench::find_probes() {
   for (int endpoint = 0; endpoint < 2; endpoint++) {
-    Probe &probe = endpoints[endpoint].probe;
-    std::string scope_name = "TOP.match_unit.g_endpoint[" + std::to_string(endpoint) + "].u_endpoint";
-    const VerilatedScope *scope = Verilated::threadContextp()->scopeFind(scope_name.c_str());
-    for (int which = 0; which < PROBES; which++) {
-      const VerilatedVar *var = scope ? scope->varFind(PROBE_SIGNALS[which]) : nullptr;
-      if (var && var->vltype() != VLVT_UINT8 && var->vltype() != VLVT_UINT16 && var->vltype() != VLVT_UINT32)
-        var = nullptr;
-      if (!var) probe.missing += (probe.missing.empty() ? "" : ", ") + scope_name + "." + PROBE_SIGNALS[which];
-      probe.signal[which] = var;
-    }
+    find_signals(endpoints[endpoint].probe, endpoint, PROBE_SIGNALS, PROBES);
+    find_signals(endpoints[endpoint].pipeline_probe, endpoint, PIPELINE_SIGNALS, PIPELINE_PROBES);
   }
 }
 
@@ -591,6 +686,287 @@ void Bench::report_renumbering() {
   }
 }
 
+// COMMIT PIPELINE
+
+static bool number_below(uint16_t lower, uint16_t higher) { return (int16_t)(uint16_t)(higher - lower) > 0; }
+
+static bool removes_posted(int outcome) { return outcome == OUT_MATCHED || outcome == OUT_CANCELLED; }
+
+static bool changes_table(int outcome) {
+  return outcome == OUT_MATCHED || outcome == OUT_CANCELLED || outcome == OUT_POSTED || outcome == OUT_UNEXPECTED ||
+         outcome == OUT_TOOK;
+}
+
+void Bench::sample_pipeline(int endpoint, bool in_reset, bool accepted) {
+  EndpointState &state = endpoints[endpoint];
+  const Probe &probe = state.pipeline_probe;
+  if (!probe.missing.empty()) return;
+  PipelineStats &pipeline = state.pipeline;
+  auto read = [&](int which) { return probe.read(which); };
+
+  // EMPTY FLAG
+  // The flag is a register of the endpoint's terms, and the handshake that
+  // takes an operation clears it at the same edge.
+  bool empty_here = (dut->empty >> endpoint) & 1;
+  if (pipeline.empty_known) {
+    if (empty_here != pipeline.empty_next)
+      error("endpoint %d: empty is %d, the terms of the last cycle give %d", endpoint, empty_here,
+            pipeline.empty_next);
+    if (in_reset || read(INIT_BUSY)) pipeline.empty_reset += !empty_here;
+  }
+  bool clear = !in_reset && !read(INIT_BUSY) && !read(C_ACTIVE) && state.outstanding.empty() &&
+               !state.model.holds_entries() && !accepted;
+  if (pipeline.empty_known && empty_here && !clear) pipeline.empty_falls++;
+  if (pipeline.empty_known && !empty_here && clear) pipeline.empty_rises++;
+  pipeline.empty_next = clear;
+  pipeline.empty_known = true;
+  if (in_reset) return;
+
+  // PASS START
+  bool active = state.probe.missing.empty() && state.probe.read(RN_ACTIVE);
+  if (active && !pipeline.was_active) {
+    pipeline.pass_start = cycle - 1;
+    if (pipeline.one_step_seen && pipeline.pass_start > pipeline.last_one_step &&
+        pipeline.pass_start <= pipeline.last_one_step + 2)
+      error("endpoint %d: renumbering pass starts %llu cycles after a receive posted into an empty list", endpoint,
+            (unsigned long long)(pipeline.pass_start - pipeline.last_one_step));
+    int cursor = (int)state.probe.read(RN_CURSOR);
+    if (cursor != pipeline.newest)
+      error("endpoint %d: renumbering pass starts at entry %d, the newest receive is in entry %d", endpoint, cursor,
+            pipeline.newest);
+    if (!pipeline.events.empty() && pipeline.events.back().start == cycle - 1) {
+      long position = pipeline.commits - 1 - pipeline.results;
+      if (position >= 0 && position < (long)state.outstanding.size())
+        pipeline.start_meets[meeting(endpoint, state.outstanding[position], cursor, true)]++;
+    }
+  }
+  pipeline.was_active = active;
+
+  // RENUMBERING WRITE
+  if (state.probe.missing.empty() && state.probe.read(RN_WRITE_GO)) {
+    if (read(C_ACTIVE)) error("endpoint %d: renumbering write while a commit runs", endpoint);
+    renumbering_write(endpoint, (int)state.probe.read(RN_CURSOR), (uint16_t)read(RN_VALUE));
+  }
+
+  // FIRST AND SECOND STEP
+  for (auto &event : pipeline.events) {
+    if (event.start + 1 == cycle) first_step(endpoint, event);
+    if (event.start + 2 == cycle) list_settled(endpoint, event);
+  }
+  while (!pipeline.events.empty() && pipeline.events.front().start + 2 <= cycle) pipeline.events.pop_front();
+
+  // SETTLE WAIT
+  if (read(C_SETTLE) && !read(C_ACTIVE) && read(SEARCH_FINISHED)) pipeline.settle_held++;
+
+  // COMMIT START
+  if (state.probe.missing.empty() && state.probe.read(COMMIT_START)) {
+    long position = pipeline.commits - pipeline.results;
+    pipeline.commits++;
+    if (position < 0 || position >= (long)state.outstanding.size()) {
+      error("endpoint %d: commit start %ld, but only %zu operations are outstanding", endpoint, pipeline.commits,
+            state.outstanding.size());
+      return;
+    }
+    Record &record = state.outstanding[position];
+    if (read(RN_READ_GO))
+      pipeline.read_meets[meeting(endpoint, record, (int)state.probe.read(RN_CURSOR), false)]++;
+    commit_started(endpoint, record);
+  }
+}
+
+// What a commit does to the posted list beside a renumbering read or a pass
+// start, seen from the cursor
+int Bench::meeting(int endpoint, const Record &record, int cursor, bool pass_start) {
+  const PipelineStats &pipeline = endpoints[endpoint].pipeline;
+  int outcome = record.expected.outcome;
+  if (outcome == OUT_POSTED) return MEET_INSERTION;
+  if (outcome == OUT_UNEXPECTED || outcome == OUT_TOOK) return MEET_UNEXPECTED;
+  if (!removes_posted(outcome)) return MEET_OTHER;
+  auto found = pipeline.entry_of_handle.find(record.expected.handle);
+  if (found == pipeline.entry_of_handle.end()) return MEET_OTHER;
+  int entry = found->second;
+  if (pass_start) {
+    if (entry == pipeline.newest) return MEET_NEWEST;
+    if (entry == pipeline.oldest) return MEET_OLDEST;
+    return MEET_REMOVAL;
+  }
+  if (entry == cursor) return MEET_CURSOR;
+  if (cursor >= 0 && cursor < UNIT_ENTRIES && entry == pipeline.entries[cursor].previous) return MEET_PREDECESSOR;
+  return MEET_REMOVAL;
+}
+
+void Bench::commit_started(int endpoint, Record &record) {
+  PipelineStats &pipeline = endpoints[endpoint].pipeline;
+  record.committed = true;
+  record.commit_cycle = cycle;
+
+  // A one-step commit keeps the next commit off for its step and its settle cycle
+  if (pipeline.one_step_seen && cycle <= pipeline.last_one_step + 2)
+    error("endpoint %d: %s: commit starts %llu cycles after a receive posted into an empty list", endpoint,
+          record.where.c_str(), (unsigned long long)(cycle - pipeline.last_one_step));
+  if (record.one_step) {
+    pipeline.one_step++;
+    pipeline.one_step_seen = true;
+    pipeline.last_one_step = cycle;
+  }
+
+  CommitEvent event;
+  event.start = cycle;
+  event.outcome = record.expected.outcome;
+  event.kind = record.op.kind;
+  event.handle = record.expected.handle;
+  event.one_step = record.one_step;
+  event.where = record.where;
+  pipeline.events.push_back(event);
+}
+
+void Bench::first_step(int endpoint, CommitEvent &event) {
+  EndpointState &state = endpoints[endpoint];
+  PipelineStats &pipeline = state.pipeline;
+  const Probe &probe = state.pipeline_probe;
+  if (changes_table(event.outcome) && !probe.read(C_FIRST))
+    error("endpoint %d: %s: c_first is low in the cycle after the commit start", endpoint, event.where.c_str());
+  int entry = (int)probe.read(C_ENTRY);
+
+  // INSERTION
+  if (event.outcome == OUT_POSTED) {
+    if (entry < 0 || entry >= UNIT_ENTRIES || pipeline.entries[entry].live) {
+      error("endpoint %d: %s: receive posted into entry %d, which is in use", endpoint, event.where.c_str(), entry);
+      return;
+    }
+    ShadowEntry &fresh = pipeline.entries[entry];
+    fresh = ShadowEntry();
+    fresh.live = true;
+    fresh.handle = event.handle;
+    fresh.inserted = event.start;
+    fresh.previous = pipeline.newest;
+    if (pipeline.newest >= 0) pipeline.entries[pipeline.newest].next = entry;
+    if (pipeline.oldest < 0) pipeline.oldest = entry;
+    pipeline.newest = entry;
+    pipeline.entry_of_handle[event.handle] = entry;
+    event.entry = entry;
+    return;
+  }
+
+  // REMOVAL
+  if (!removes_posted(event.outcome)) return;
+  auto found = pipeline.entry_of_handle.find(event.handle);
+  if (found == pipeline.entry_of_handle.end()) {
+    error("endpoint %d: %s: removed receive %u was never seen posted", endpoint, event.where.c_str(), event.handle);
+    return;
+  }
+  int removed = found->second;
+  if (entry != removed)
+    error("endpoint %d: %s: commit removes entry %d, receive %u is in entry %d", endpoint, event.where.c_str(), entry,
+          event.handle, removed);
+  ShadowEntry &gone = pipeline.entries[removed];
+  bool on_cursor = state.probe.missing.empty() && state.probe.read(RN_ACTIVE) &&
+                   (int)state.probe.read(RN_CURSOR) == removed;
+  if (on_cursor) event.cursor_after = gone.previous;
+  if (gone.previous >= 0)
+    pipeline.entries[gone.previous].next = gone.next;
+  else
+    pipeline.oldest = gone.next;
+  if (gone.next >= 0)
+    pipeline.entries[gone.next].previous = gone.previous;
+  else
+    pipeline.newest = gone.previous;
+  if (gone.previous >= 0 && gone.next >= 0) check_order(endpoint, gone.next);
+  pipeline.entry_of_handle.erase(found);
+  gone = ShadowEntry();
+  event.entry = removed;
+}
+
+// One cycle after the first step the list registers show the commit
+void Bench::list_settled(int endpoint, CommitEvent &event) {
+  EndpointState &state = endpoints[endpoint];
+  PipelineStats &pipeline = state.pipeline;
+  const Probe &probe = state.pipeline_probe;
+
+  if (event.outcome == OUT_POSTED && event.entry >= 0) {
+    ShadowEntry &fresh = pipeline.entries[event.entry];
+    if ((int)probe.read(NEWEST) != event.entry)
+      error("endpoint %d: %s: newest is entry %u after posting into entry %d", endpoint, event.where.c_str(),
+            probe.read(NEWEST), event.entry);
+    fresh.number = (uint16_t)probe.read(NUMBER_LAST);
+    fresh.numbered = true;
+    check_order(endpoint, event.entry);
+  }
+
+  // CURSOR MOVE
+  if (event.cursor_after == -2) return;
+  bool active = state.probe.read(RN_ACTIVE);
+  int cursor = (int)state.probe.read(RN_CURSOR);
+  if (event.cursor_after == -1) {
+    pipeline.cursor_end++;
+    if (active) error("endpoint %d: %s: the pass goes on after removing the oldest receive under the cursor",
+                      endpoint, event.where.c_str());
+  } else if (!active || cursor != event.cursor_after) {
+    error("endpoint %d: %s: cursor is entry %d (pass %s) after removing the entry under it, its predecessor is %d",
+          endpoint, event.where.c_str(), cursor, active ? "running" : "ended", event.cursor_after);
+  }
+  if (event.kind == KIND_CANCEL)
+    pipeline.cursor_cancel++;
+  else
+    pipeline.cursor_header++;
+}
+
+void Bench::renumbering_write(int endpoint, int entry, uint16_t value) {
+  PipelineStats &pipeline = endpoints[endpoint].pipeline;
+  if (entry < 0 || entry >= UNIT_ENTRIES || !pipeline.entries[entry].live) {
+    error("endpoint %d: renumbering writes entry %d, which holds no receive", endpoint, entry);
+    return;
+  }
+  ShadowEntry &written = pipeline.entries[entry];
+  if (written.inserted >= pipeline.pass_start)
+    error("endpoint %d: renumbering writes entry %d, posted after the pass started", endpoint, entry);
+  if (written.numbered && number_below(value, written.number))
+    error("endpoint %d: renumbering lowers entry %d from %u to %u", endpoint, entry, written.number, value);
+  written.number = value;
+  written.numbered = true;
+  check_order(endpoint, entry);
+}
+
+// Post numbers rise along the posting order
+void Bench::check_order(int endpoint, int entry) {
+  const PipelineStats &pipeline = endpoints[endpoint].pipeline;
+  const ShadowEntry &here = pipeline.entries[entry];
+  if (!here.numbered) return;
+  if (here.previous >= 0) {
+    const ShadowEntry &older = pipeline.entries[here.previous];
+    if (older.numbered && !number_below(older.number, here.number))
+      error("endpoint %d: receive %u (entry %d, number %u) is posted after receive %u (entry %d, number %u)",
+            endpoint, here.handle, entry, here.number, older.handle, here.previous, older.number);
+  }
+  if (here.next >= 0) {
+    const ShadowEntry &newer = pipeline.entries[here.next];
+    if (newer.numbered && !number_below(here.number, newer.number))
+      error("endpoint %d: receive %u (entry %d, number %u) is posted before receive %u (entry %d, number %u)",
+            endpoint, here.handle, entry, here.number, newer.handle, here.next, newer.number);
+  }
+}
+
+void Bench::report_pipeline() {
+  for (int endpoint = 0; endpoint < 2; endpoint++) {
+    const EndpointState &state = endpoints[endpoint];
+    if (!state.pipeline_probe.missing.empty()) {
+      printf("pipeline endpoint %d: not observed, missing %s\n", endpoint, state.pipeline_probe.missing.c_str());
+      continue;
+    }
+    const PipelineStats &stats = state.pipeline;
+    std::string reads, starts;
+    for (int which = 0; which < MEETINGS; which++) {
+      reads += " " + std::string(MEETING_NAMES[which]) + " " + std::to_string(stats.read_meets[which]);
+      starts += " " + std::string(MEETING_NAMES[which]) + " " + std::to_string(stats.start_meets[which]);
+    }
+    printf("pipeline endpoint %d: %ld one-step commits, %ld settle cycles holding a finished search; "
+           "read meets commit:%s; pass starts with commit:%s; cursor moved by %ld headers and %ld cancels, "
+           "%ld at the oldest; empty rose %ld and fell %ld times, low %ld cycles in reset and clearing\n",
+           endpoint, stats.one_step, stats.settle_held, reads.c_str(), starts.c_str(), stats.cursor_header,
+           stats.cursor_cancel, stats.cursor_end, stats.empty_rises, stats.empty_falls, stats.empty_reset);
+  }
+}
+
 // MODEL AND CHECKS
 
 void Bench::accept(int endpoint, Record record) {
@@ -598,8 +974,10 @@ void Bench::accept(int endpoint, Record record) {
   record.push_cycle = cycle;
   if (record.op.kind == KIND_POST && state.model.handle_live(record.op.handle))
     throw std::runtime_error(record.where + ": the case posts a handle that is still posted");
+  bool posted_none = state.model.posted.empty();
   record.expected = state.model.apply(record.op);
   const Expected &expected = record.expected;
+  record.one_step = posted_none && expected.outcome == OUT_POSTED;
   if (expected.outcome == OUT_REFUSED) state.refused_predicted++;
   state.outcome_count[expected.outcome]++;
   state.most_posted = std::max(state.most_posted, state.model.posted.size());
@@ -728,6 +1106,8 @@ void Bench::check_result(int endpoint, const Seen &seen, Record &record) {
   state.longest_latency = std::max(state.longest_latency, latency_cycles);
   if (!record.time_label.empty()) {
     latency[record.time_label] = latency_cycles;
+    result_cycle[record.time_label] = state.head_valid_cycle;
+    commit_cycle[record.time_label] = record.commit_cycle;
     printf("latency %s: %llu cycles from queue entry to result (endpoint %d, %s)\n", record.time_label.c_str(),
            (unsigned long long)latency_cycles, endpoint, outcome_name(seen.outcome));
   }
@@ -1014,6 +1394,7 @@ void Bench::run_file(const std::string &path) {
   execute(0, lines.size(), variables);
   drain();
   report_renumbering();
+  report_pipeline();
 
   for (int endpoint = 0; endpoint < 2; endpoint++) {
     EndpointState &state = endpoints[endpoint];
@@ -1204,6 +1585,51 @@ void Bench::execute_line(const std::vector<std::string> &tokens, int line) {
       long least = value(tokens[i].substr(equals + 1));
       if (counts.at(name) < least)
         error("endpoint %d: renumbering count %s is %ld, below %ld", endpoint, name.c_str(), counts.at(name), least);
+    }
+  } else if (word == "apart") {
+    need(4);
+    drain();
+    const std::string &first = tokens[1], &second = tokens[2];
+    if (!result_cycle.count(first) || !result_cycle.count(second)) {
+      error("apart %s %s: result not recorded", first.c_str(), second.c_str());
+      return;
+    }
+    long results = (long)(result_cycle[second] - result_cycle[first]);
+    long commits = (long)(commit_cycle[second] - commit_cycle[first]);
+    printf("apart %s to %s: results %ld cycles apart, commit starts %ld\n", first.c_str(), second.c_str(), results,
+           commits);
+    if (results != value(tokens[3]))
+      error("apart %s %s: results %ld cycles apart, expected %s", first.c_str(), second.c_str(), results,
+            tokens[3].c_str());
+  } else if (word == "pipeline") {
+    if (tokens.size() < 3) throw std::runtime_error("line " + std::to_string(line) + ": pipeline EP NAME=MIN...");
+    drain();
+    int endpoint = (int)value(tokens[1]);
+    if (endpoint != 0 && endpoint != 1) throw std::runtime_error("line " + std::to_string(line) + ": endpoint must be 0 or 1");
+    const EndpointState &state = endpoints[endpoint];
+    if (!state.pipeline_probe.missing.empty() || !state.probe.missing.empty()) {
+      error("pipeline on endpoint %d cannot run, the model does not expose %s%s", endpoint,
+            state.pipeline_probe.missing.c_str(), state.probe.missing.c_str());
+      throw Abort("pipeline state not readable");
+    }
+    const PipelineStats &stats = state.pipeline;
+    std::map<std::string, long> counts = {{"one_step", stats.one_step},        {"settle", stats.settle_held},
+                                          {"cursor_headers", stats.cursor_header},
+                                          {"cursor_cancels", stats.cursor_cancel}, {"cursor_end", stats.cursor_end},
+                                          {"empty_rises", stats.empty_rises},    {"empty_falls", stats.empty_falls},
+                                          {"empty_reset", stats.empty_reset}};
+    for (int which = 0; which < MEETINGS; which++) {
+      counts[std::string("read_") + MEETING_NAMES[which]] = stats.read_meets[which];
+      counts[std::string("start_") + MEETING_NAMES[which]] = stats.start_meets[which];
+    }
+    for (size_t i = 2; i < tokens.size(); i++) {
+      size_t equals = tokens[i].find('=');
+      std::string name = tokens[i].substr(0, equals);
+      if (equals == std::string::npos || !counts.count(name))
+        throw std::runtime_error("line " + std::to_string(line) + ": pipeline has no count " + tokens[i]);
+      long least = value(tokens[i].substr(equals + 1));
+      if (counts.at(name) < least)
+        error("endpoint %d: pipeline count %s is %ld, below %ld", endpoint, name.c_str(), counts.at(name), least);
     }
   } else if (word == "timeout") {
     need(2);
