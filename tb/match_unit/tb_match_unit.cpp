@@ -203,10 +203,10 @@ struct CommitEvent {
 
 // Collisions of a renumbering read or a pass start with a commit start, by
 // what the commit does
-enum { MEET_CURSOR, MEET_PREDECESSOR, MEET_NEWEST, MEET_OLDEST, MEET_REMOVAL, MEET_INSERTION, MEET_UNEXPECTED,
-       MEET_OTHER, MEETINGS };
-static const char *const MEETING_NAMES[] = {"cursor", "predecessor", "newest",     "oldest",
-                                            "removal", "insertion",  "unexpected", "other"};
+enum { MEET_CURSOR, MEET_PREDECESSOR, MEET_SUCCESSOR, MEET_NEWEST, MEET_OLDEST, MEET_REMOVAL, MEET_INSERTION,
+       MEET_UNEXPECTED, MEET_OTHER, MEETINGS };
+static const char *const MEETING_NAMES[] = {"cursor",  "predecessor", "successor",  "newest", "oldest",
+                                            "removal", "insertion",   "unexpected", "other"};
 
 struct PipelineStats {
   long commits = 0;  // commit starts since reset
@@ -312,6 +312,7 @@ private:
   std::vector<SectionStats> sections;
   int current_section = -1;
   uint64_t timeout_cycles = 200000;
+  bool trace = getenv("MATCH_TRACE") != nullptr;
   std::string file_name;
 
   // case file
@@ -724,6 +725,11 @@ void Bench::sample_pipeline(int endpoint, bool in_reset, bool accepted) {
 
   // PASS START
   bool active = state.probe.missing.empty() && state.probe.read(RN_ACTIVE);
+  if (trace && endpoint == 0 && (active || state.probe.read(COMMIT_START)))
+    printf("trace %llu: active %d commit %d read %d write %d phase %u cursor %u c_active %d settle %d finished %d\n",
+           (unsigned long long)cycle, active, state.probe.read(COMMIT_START), read(RN_READ_GO),
+           state.probe.read(RN_WRITE_GO), read(RN_PHASE), state.probe.read(RN_CURSOR), read(C_ACTIVE), read(C_SETTLE),
+           read(SEARCH_FINISHED));
   if (active && !pipeline.was_active) {
     pipeline.pass_start = cycle - 1;
     if (pipeline.one_step_seen && pipeline.pass_start > pipeline.last_one_step &&
@@ -792,6 +798,7 @@ int Bench::meeting(int endpoint, const Record &record, int cursor, bool pass_sta
   }
   if (entry == cursor) return MEET_CURSOR;
   if (cursor >= 0 && cursor < UNIT_ENTRIES && entry == pipeline.entries[cursor].previous) return MEET_PREDECESSOR;
+  if (cursor >= 0 && cursor < UNIT_ENTRIES && entry == pipeline.entries[cursor].next) return MEET_SUCCESSOR;
   return MEET_REMOVAL;
 }
 
