@@ -599,6 +599,113 @@ Specification budgets 15 and 17.375 words plus a 6-word control frame every 256
 cycles (2.3 %). With the host link full, LANDs queue in the engine, and the
 same match that takes 623 ns alone takes 1.77 us on average.
 
+Match unit cases
+----------------
+
+The match unit has a testbench of its own (``tb/match_unit``, described in its
+README), which checks every result against the reference model of one
+endpoint. For the pipelined commit we added cases that also check the cycles
+that the Match unit note gives. The harness pairs every commit start with its
+operation and keeps the posted list as the unit holds it, with the entry and
+post number of every receive. On every cycle it checks the two free cycles
+after a receive is posted into an empty posted list, every renumbering write
+(never during a commit, only to a receive posted before the pass started,
+never lowering a number, numbers rising along the posting order), the cursor
+after a removal of the receive under it, and the ``empty`` flag against its
+terms of the cycle before. These checks run in every match case.
+
+Each case prints how often it met the condition it aims at, and fails if a
+count stays below the figure it states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it does
+     - Reached on each endpoint
+   * - ``match_pipeline_settle``
+     - EAGER_CONT directly behind a receive posted into an empty posted list,
+       with and without stored messages, and every kind of operation 0 to 3
+       cycles behind such a post
+     - 15 one-step commits, 6 cycles in which the settle cycle held a
+       finished search
+   * - ``match_pipeline_header``
+     - headers behind the first receive of each class, two receives of one
+       key and then a header, and headers behind the removal of the last
+       receive by a cancel or a header, 0 to 5 cycles apart
+     - every result as the model gives it
+   * - ``match_pipeline_header_time``
+     - the header behind a receive posted into an empty endpoint, against the
+       5 cycles between their results that the Match unit note gives
+     - listed miss, see below
+   * - ``match_pipeline_empty``
+     - last operations of each kind, results held back, random traffic with
+       gaps, reset in mid-traffic and while idle, an operation in the first
+       cycle after reset
+     - 63 rises and 62 falls of ``empty``, low through 1,545 cycles of reset
+       and bin clearing
+   * - ``match_pipeline_read``
+     - the pipeline model's counterexample (an any-source receive, an exact
+       receive that starts the pass, its cancel 0 to 7 cycles behind it), and
+       a pass over 100 receives under back-to-back cancels and posts
+     - reads meeting a commit that removes the receive under the cursor 2
+       times, its predecessor 2, its successor 6 (the counterexample), another
+       receive 148, and an insertion 52
+   * - ``match_pipeline_pass_start``
+     - the post that takes the span to 2^14, followed 0 to 3 cycles later by
+       a post, a cancel or a header that removes the newest or the oldest
+       receive, or an EAGER_CONT
+     - 4 passes starting beside an EAGER_CONT commit, the cursor moved by 4
+       headers and 4 cancels, 8 passes ended at the oldest receive
+   * - ``match_pipeline_pass_start_kinds``
+     - the same sequences, requiring a pass beside an insertion and beside a
+       removal of either end
+     - listed miss, see below
+   * - ``match_review_cancel_cursor``
+     - now also requires cursor moves by cancels
+     - 12 cursor moves by cancels
+
+All figures are from ``make match-test`` at commit ea7d025: 24 cases pass and
+the two listed misses miss. The cases take about 60 s, of which the new ones
+take about 20 s. We also ran the new cases against
+the match unit of commit 4eb29d5, before the commit pipeline. There the
+EAGER_CONT behind the one-step post took its result 2 cycles after the post's,
+against 3 now, and behind a two-step post 3 cycles in both, which is the one
+cycle that the Match unit note gives for the settle wait.
+
+The new checks were each seen to fail on a planted fault, run with
+``tb/match_unit/run_faults.sh`` and a fault list of the plants concerned:
+
+* the commit start without the settle cycle, which was listed as not
+  plantable, fails the settle check in ``match_pipeline_settle`` and is now
+  in ``tb/match_unit/faults.txt``,
+* three new plants of ``empty`` (rising in the cycle after an operation is
+  taken, while the last commit still has steps, and during the bin clearing)
+  fail the flag check,
+* the existing plants of a renumbering read that is not dropped and of a
+  removal that leaves the cursor in place fail the write check and the
+  cursor check in ``match_pipeline_read``.
+
+What is not reached or not met:
+
+* No case starts a pass in the cycle of a commit start that inserts a receive
+  or removes the newest or the oldest receive. The pass can start three
+  cycles after the start of the post that takes the span to 2^14, and only a
+  search that ends by then commits in that cycle, which is an EAGER_CONT
+  behind the post. The cursor move from a pass that starts beside a removal
+  (the pipeline model's plant 11) is therefore not checked in the RTL, and no
+  such plant is in the fault list.
+* The settle wait also keeps a pass from starting in the cycle after a
+  one-step commit. A pass needs two receives, and the list holds one until
+  the next commit, so the harness check on the pass start cannot fail.
+* A header queued directly behind a receive posted into an empty endpoint
+  takes its result 7 cycles after the receive's for an exact receive, and 10,
+  9 and 11 cycles for the any-tag, any-source and any-source-and-tag classes,
+  where the Match unit note gives 5. Commit 4eb29d5 gives the same cycles, so
+  the commit pipeline did not change them.
+* ``make match-test-bad`` was not run in full with the four new plants. Each
+  of them was run with the match cases and caught.
+
 Not covered
 -----------
 
