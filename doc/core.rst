@@ -480,10 +480,12 @@ response is between LOAD and its write, so the copy is still current at PLAN.
 A new get only takes free slots, and a response for a free slot is dropped
 either way.
 
-The unit raises ``hold_gets`` while it needs the slot state port, from the
-cycle it sets the port address until the cycle after its last write, and a
-get response is not loaded while it is high. It waits for the execute stage
-to be free of get responses before it reads. The port is held for the sweep
+The unit raises ``hold_gets`` while it needs the slot state port, until the
+cycle after its last write. The engine stops loading get responses one cycle
+after ``hold_gets`` rises (it is part of the registered ``head_ready``), and
+the port changes hands one cycle after ``hold_gets`` in both directions. The
+unit then waits for the execute stage to be free of get responses before it
+reads. The port is held for the sweep
 after reset, the retrain visit (about 66 cycles), a re-request (4 cycles) and
 the issue of a new get (2 cycles or more).
 

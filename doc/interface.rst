@@ -1074,8 +1074,8 @@ Protocol engine to register block
 
 The protocol engine reports endpoint counts as two ``count_event_t`` streams
 and errors as one ``error_report_t``, each valid for one cycle with no ready.
-``plan_count`` and ``error_report`` come from the execute stage in the cycle
-after an operation's PLAN, which is also the cycle of its credit returns.
+``plan_count`` and ``error_report`` come from the execute stage two cycles
+after an operation's PLAN, one cycle after its credit returns.
 ``get_count`` comes from the get window in the cycle after the transmitter's
 frame FIFO took the GET_REQ or FIN. One event can raise several kinds.
 

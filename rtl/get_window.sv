@@ -148,12 +148,18 @@ module get_window
   always_ff @(posedge clk) port_state_q <= port_state;
 
   assign {map_transfer, map_endpoint} = slot_map[map_slot];
-  assign port_state = slot_state[hold_gets ? port_slot : load_slot];
+  // The engine stops loading get responses one cycle after hold_gets rises, so the port
+  // changes hands a cycle after hold_gets in both directions.
+  logic port_owned;
+
+  always_ff @(posedge clk) port_owned <= rst || hold_gets;
+
+  assign port_state = slot_state[port_owned ? port_slot : load_slot];
   assign load_state = port_state;
 
   // CONTROL
   typedef enum logic [4:0] {
-    S_SWEEP, S_IDLE, S_FETCH, S_PREPARE, S_SIZE, S_UNITS, S_ROOM, S_HOLD, S_VISIT, S_VISIT_LAST, S_REREQUEST,
+    S_SWEEP, S_IDLE, S_FETCH, S_PREPARE, S_SIZE, S_UNITS, S_ROOM, S_CLAIM, S_HOLD, S_VISIT, S_VISIT_LAST, S_REREQUEST,
     S_REREQUEST_START, S_REREQUEST_FRAME, S_ISSUE, S_FIN, S_WRITE, S_PUSH
   } state_t;
 
@@ -184,7 +190,7 @@ module get_window
   logic [31:0] issue_offset, issue_length_left;
   logic [11:0] issue_bytes;
   logic [4:0]  issue_units;
-  logic        issue_last;
+  logic        issue_last, ring_fits;
 
   // RING
   // Slots are handed out in ring order from head and freed in the same order at tail. Both
@@ -194,16 +200,17 @@ module get_window
   logic [5:0]  tail_slot;
   logic        tail_release;
 
-  logic [9:0]  blocks_past_mark;
-  logic        tail_ready, tail_moved;
+  logic [9:0]  blocks_past_mark, tail_mark;
+  logic        tail_ready, tail_allocated, tail_open;
+  logic [1:0]  tail_moved;             // releases in the last two cycles
   logic [4:0]  tail_units;
   logic [6:0]  ring_used;
 
-  // The release is decided from registers. A decision made in the cycle the tail moves is
-  // about the old tail, so the cycle after a release decides nothing.
+  // The release is decided in two registered stages, the tail's slot read and then the
+  // compare. The two decisions after a release are about the old tail, so they are ignored.
   assign tail_slot        = ring_tail[5:0];
-  assign blocks_past_mark = blocks_freed - slot_mark[tail_slot];
-  assign tail_release     = tail_ready && !tail_moved;
+  assign blocks_past_mark = blocks_freed - tail_mark;
+  assign tail_release     = tail_ready && tail_moved == '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -211,17 +218,21 @@ module get_window
       blocks_commanded <= '0;
       blocks_freed     <= '0;
       tail_ready       <= 1'b0;
-      tail_moved       <= 1'b0;
+      tail_allocated   <= 1'b0;
+      tail_moved       <= '0;
       ring_used        <= '0;
     end else begin
-      tail_ready <= ring_head != ring_tail && !slot_open[tail_slot] && blocks_past_mark < 10'd512;
-      tail_moved <= tail_release;
+      tail_allocated <= ring_head != ring_tail;
+      tail_ready     <= tail_allocated && !tail_open && blocks_past_mark < 10'd512;
+      tail_moved     <= {tail_moved[0], tail_release};
       ring_used  <= ring_head - ring_tail;
       if (tail_release) ring_tail <= ring_tail + 7'(tail_units);
       if (response_valid) blocks_commanded <= blocks_commanded + 10'(response_blocks);
       if (get_free_valid) blocks_freed <= blocks_freed + 10'(get_free_blocks);
     end
     tail_units <= slot_units[tail_slot];
+    tail_mark  <= slot_mark[tail_slot];
+    tail_open  <= slot_open[tail_slot];
   end
 
 `ifndef SYNTHESIS
@@ -511,10 +522,15 @@ module get_window
           state       <= S_ROOM;
         end
 
-        // A get waits in IDLE while the ring has no room for all of its slots.
         S_ROOM: begin
+          ring_fits <= ring_used + 7'(issue_units) <= 7'd64;
+          state     <= S_CLAIM;
+        end
+
+        // A get waits in IDLE while the ring has no room for all of its slots.
+        S_CLAIM: begin
           state <= S_IDLE;
-          if (ring_used + 7'(issue_units) <= 7'd64) begin
+          if (ring_fits) begin
             state     <= S_HOLD;
             work      <= WORK_ISSUE;
             hold_gets <= 1'b1;
@@ -524,7 +540,7 @@ module get_window
 
         // The slot state is read only once no get response is between LOAD and its hand-off.
         S_HOLD: begin
-          if (!gets_in_execute) begin
+          if (port_owned && !gets_in_execute) begin
             unique case (work)
               WORK_VISIT:     state <= S_VISIT;
               WORK_REREQUEST: state <= S_REREQUEST;

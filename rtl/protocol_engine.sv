@@ -648,14 +648,15 @@ module protocol_engine
   // PENDING WRITES
   logic [54:0] write_queue [8];        // {address, data}
   logic [2:0]  write_head, write_tail;
-  logic [3:0]  write_count;
+  logic [2:0]  write_count;            // at most 7, so the pointers tell it
   logic        write_pending;
   logic        write_issue;            // head write taken by the SRAM controller
   logic [7:0]  write_waiting;          // queue entries not yet taken
   logic [7:0]  write_key [8];          // entry key of each queue entry
   logic [7:0]  staged_key;             // entry key of the staged write
 
-  assign write_pending = write_count != 4'd0;
+  assign write_pending = write_head != write_tail;
+  assign write_count   = write_tail - write_head;
 
   always_ff @(posedge clk) begin
     if (write_valid) write_queue[write_tail] <= {write_address, write_data};
@@ -666,7 +667,6 @@ module protocol_engine
     if (rst) begin
       write_head  <= '0;
       write_tail  <= '0;
-      write_count <= '0;
       write_waiting <= '0;
     end else begin
       for (int i = 0; i < 8; i++) begin
@@ -675,7 +675,6 @@ module protocol_engine
       end
       if (write_valid) write_tail <= write_tail + 3'd1;
       if (write_issue) write_head <= write_head + 3'd1;
-      write_count <= write_count + 4'(write_valid) - 4'(write_issue);
     end
   end
 
@@ -786,23 +785,21 @@ module protocol_engine
   // The gather check is registered. This is harmless because the execute stage is busy for
   // at least three cycles after a pop. An operation with reads also waits until the last
   // staged write has been patched into the holders.
-  logic       head_ready, head_has_reads, head_is_get;
+  logic       head_ready, head_has_reads;
   logic [3:0] head_endpoint_q;
   logic [5:0] head_get_slot;           // slot of a get response at the head
-  logic       hold_gets;               // the get window owns the slot state read port
+  logic       hold_gets;               // the get window is about to read or change slot states
 
   assign gather_complete = head_valid && (head_reads < 2'd1 || head_returned[0])
                                       && (head_reads < 2'd2 || head_returned[1])
                                       && (head_reads < 2'd3 || head_returned[2]);
-  assign queue_pop = head_ready && e2_free && !(head_has_reads && (write_valid || patch_valid)) &&
-                     !(head_is_get && hold_gets);
+  assign queue_pop = head_ready && e2_free && !(head_has_reads && (write_valid || patch_valid));
 
   always_ff @(posedge clk) begin
     if (rst) head_ready <= 1'b0;
-    else     head_ready <= gather_complete && !queue_pop;
+    else     head_ready <= gather_complete && !queue_pop && !(head_op.from_get && hold_gets);
     head_has_reads  <= head_reads != 2'd0;
     head_endpoint_q <= head_op.endpoint;
-    head_is_get     <= head_op.from_get;
     head_get_slot   <= head_op.op.length[10:5];
   end
 
@@ -1408,7 +1405,7 @@ module protocol_engine
   logic write_room;
 
   always_ff @(posedge clk) begin
-    write_room <= !rst && (write_count + 4'(write_valid)) < 4'd7;
+    write_room <= !rst && (4'(write_count) + 4'(write_valid)) < 4'd7;
   end
 
   assign emit_go           = e2_state == E2_EMIT && write_room;
@@ -1442,10 +1439,11 @@ module protocol_engine
                                      input logic [7:0] keys [8], input logic staged,
                                      input logic [7:0] stage_key, input logic emitted,
                                      input logic [7:0] emitted_key);
-    logic hit;
-    hit = (staged && stage_key == key) || (emitted && emitted_key == key);
-    for (int i = 0; i < 8; i++) hit = hit || (waiting[i] && keys[i] == key);
-    return hit;
+    logic [9:0] hits;                  // reduced as a tree, not a chain
+    for (int i = 0; i < 8; i++) hits[i] = waiting[i] && keys[i] == key;
+    hits[8] = staged && stage_key == key;
+    hits[9] = emitted && emitted_key == key;
+    return |hits;
   endfunction
 
   // Every table write of an operation goes to one entry, so its key is registered once the
@@ -1644,20 +1642,13 @@ module protocol_engine
   // Grants are counted two cycles after the grant, and plan releases in the cycle after the
   // plan; both delays only make the room checks more careful.
   logic       e2_op_needs_land;        // granted with a landing reservation
-  logic       grant_needs_ubuf_any, grant_needs_land_any;
-  logic [3:0] grant_endpoint;
+  logic       grant_needs_land_any;
   logic       release_slot, release_valid, release_transfer, grant_transfer;
   logic [3:0] release_endpoint;
   logic [1:0] release_land;
   logic       land_pushed;             // a landing command pushed one cycle ago
   logic       grant_land;              // a grant that reserves landing places, one cycle ago
 
-  always_comb begin
-    grant_endpoint = '0;
-    for (int e = 0; e < 16; e++) if (grant_q[e]) grant_endpoint = grant_endpoint | 4'(e);
-  end
-
-  assign grant_needs_ubuf_any = |(grant_q[15:0] & needs_ubuf_g);
   assign grant_needs_land_any = grant_q[16] || |(grant_q[15:0] & needs_land_g);
 
   always_ff @(posedge clk) begin
@@ -1686,8 +1677,9 @@ module protocol_engine
         slot_busy[e] <= slot_busy[e] + 4'(grant_q[e] && counts_slot_g[e])
                                      - 4'(release_valid && release_slot && release_endpoint == 4'(e));
       end
-      if (grant_needs_ubuf_any) ubuf_busy[grant_endpoint] <= 1'b1;
-      if (e2_state == E2_WAIT && ubuf_take_done) ubuf_busy[e2_op.endpoint] <= 1'b0;
+      // set from the one-hot grant, without encoding the endpoint first
+      ubuf_busy <= (ubuf_busy | (grant_q[15:0] & needs_ubuf_g)) &
+                   ~((e2_state == E2_WAIT && ubuf_take_done) ? 16'(1) << e2_op.endpoint : 16'd0);
       land_pushed   <= land_push;
       grant_land    <= grant_needs_land_any;
       land_reserved <= land_reserved + (grant_land ? 6'd2 : 6'd0)
@@ -1855,17 +1847,23 @@ module protocol_engine
   );
 
   // COUNTS AND ERRORS
-  // Raised in the cycle after PLAN, together with the credit returns.
+  // Formed from the plan registers in the cycle after PLAN and raised in the cycle after
+  // that. The execute registers hold still until the next LOAD, at least two cycles after
+  // PLAN.
+  logic planned;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      planned      <= 1'b0;
       plan_count   <= '0;
       error_report <= '0;
     end else begin
       logic [COUNT_KINDS-1:0] kinds;
       logic                   completion, truncated_completion;
-      completion = p_command_count == 2'd2 || p_control.op == LAND_COMPLETE;
-      truncated_completion = (completion && p_status == STATUS_TRUNCATED) ||
-                             (p_control.complete && p_control.truncated);
+      planned <= e2_state == E2_PLAN;
+      completion = plan_command_count == 2'd2 || plan_control.op == LAND_COMPLETE;
+      truncated_completion = (completion && plan_status == STATUS_TRUNCATED) ||
+                             (plan_control.complete && plan_control.truncated);
       kinds = '0;
       kinds[COUNT_MATCHED]       = e2_is[ACT_EAGER_MATCHED] || e2_is[ACT_RTS_MATCHED] ||
                                    e2_is[ACT_TOOK_EAGER] || e2_is[ACT_TOOK_RTS];
@@ -1877,18 +1875,18 @@ module protocol_engine
       kinds[COUNT_LATE_RESPONSE] = e2_is[ACT_GET_RESPONSE] && c_get_late;
       kinds[COUNT_THRESHOLD]     = c_threshold;
       plan_count.endpoint <= e2_op.endpoint;
-      plan_count.kinds    <= (e2_state == E2_PLAN) ? kinds : '0;
+      plan_count.kinds    <= planned ? kinds : '0;
 
       error_report          <= '0;
       error_report.endpoint <= e2_op.endpoint;
       error_report.field0   <= {e2_op.result.kind, e2_op.result.outcome, 11'd0, e2_op.result.handle};
-      if (e2_state == E2_PLAN) begin
+      if (planned) begin
         if (e2_is[ACT_GET_RESPONSE] && (c_get_beyond || c_get_no_open)) begin
           error_report.valid  <= 1'b1;
           error_report.code   <= c_get_beyond ? ERROR_PROTOCOL : ERROR_NO_OPEN_GET;
           error_report.field0 <= {7'd0, e2_op.op.bytes, e2_op.op.length[15:0]};
           error_report.field1 <= e2_offset;
-        end else if (p_error) begin
+        end else if (e2_op.error) begin
           error_report.valid <= 1'b1;
           error_report.code  <= ERROR_PROTOCOL;
         end else if (c_threshold) begin
