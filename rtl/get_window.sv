@@ -175,7 +175,8 @@ module get_window
   logic [31:0] rerequest_start;
 
   // frame being written
-  logic [4:0][31:0] frame_word;
+  logic        frame_fin;              // FIN, else GET_REQ
+  logic [31:0] frame_offset, frame_h4; // h3 and h4 of a GET_REQ
   logic [1:0]  frame_pair;
   logic [10:0] write_pointer;
   logic [7:0]  frames_pushed;
@@ -190,7 +191,7 @@ module get_window
   logic [31:0] issue_offset, issue_length_left;
   logic [11:0] issue_bytes;
   logic [4:0]  issue_units;
-  logic        issue_last, ring_fits;
+  logic        issue_last, ring_fits, fin_pushed;
 
   // RING
   // Slots are handed out in ring order from head and freed in the same order at tail. Both
@@ -329,11 +330,9 @@ module get_window
     return past < 8'd128;
   endfunction
 
-  // GET_REQ words, for the transfer being worked on and the slot at the port
-  function automatic logic [4:0][31:0] get_request(input logic [31:0] offset, input logic [11:0] bytes,
-                                                    input logic [3:0] epoch);
-    return {{16'(bytes), 5'd0, port_slot, epoch, generation_bit}, offset, work_sender, 32'd0,
-            {FT_GET_REQ, 7'(FRAME_WORDS), 21'd0}};
+  // h4 of a GET_REQ for the slot at the port
+  function automatic logic [31:0] get_request_h4(input logic [11:0] bytes, input logic [3:0] epoch);
+    return {16'(bytes), 5'd0, port_slot, epoch, generation_bit};
   endfunction
 
   // RETRAIN VISIT
@@ -351,6 +350,19 @@ module get_window
   end
 
   assign visit_mark = visit_valid && visit_state.open && visit_acknowledged && !visit_state.marked;
+
+  // GET SIZE
+  // Each figure follows the one before it by a cycle, and the sequence waits a cycle for each.
+  // They hold still from S_CLAIM to S_ISSUE because the length left only changes in S_FETCH
+  // and S_PREPARE.
+  always_ff @(posedge clk) begin
+    logic more_than_get;
+    more_than_get = issue_length_left[31:12] != '0 || (issue_length_left[11] && issue_length_left[10:0] != '0);
+    issue_bytes <= more_than_get ? 12'(GET_BYTES) : issue_length_left[11:0];
+    issue_last  <= !more_than_get;
+    issue_units <= 5'((issue_bytes + 12'(SLOT_BYTES - 1)) >> 7);
+    ring_fits   <= ring_used + 7'(issue_units) <= 7'd64;
+  end
 
   // SLOT STATE WRITES
   // Every write is chosen a cycle ahead and registered, so the write port sees only
@@ -437,6 +449,7 @@ module get_window
       frames_pushed  <= '0;
       frame_pair     <= '0;
       transfers_open <= '0;
+      fin_pushed     <= 1'b0;
       net_txframe_valid <= 1'b0;
       get_count      <= '0;
     end else begin
@@ -453,7 +466,8 @@ module get_window
         more[start_index]      <= start_length != '0;
         fin_due[start_index]   <= start_length == '0;
       end
-      transfers_open <= transfers_open + 5'(start_valid) - 5'(state == S_FIN);
+      fin_pushed     <= state == S_PUSH && net_txframe_ready && frame_fin;
+      transfers_open <= transfers_open + 5'(start_valid) - 5'(fin_pushed);
 
       // RESPONSES
       if (response_valid && response_accepted && response_get_done) begin
@@ -508,24 +522,10 @@ module get_window
           state             <= S_SIZE;
         end
 
-        S_SIZE: begin
-          logic more_than_get;
-          more_than_get = issue_length_left[31:12] != '0 ||
-                          (issue_length_left[11] && issue_length_left[10:0] != '0);
-          issue_bytes <= more_than_get ? 12'(GET_BYTES) : issue_length_left[11:0];
-          issue_last  <= !more_than_get;
-          state       <= S_UNITS;
-        end
-
-        S_UNITS: begin
-          issue_units <= 5'((issue_bytes + 12'(SLOT_BYTES - 1)) >> 7);
-          state       <= S_ROOM;
-        end
-
-        S_ROOM: begin
-          ring_fits <= ring_used + 7'(issue_units) <= 7'd64;
-          state     <= S_CLAIM;
-        end
+        // The size, the slots and the room are registered outside the sequence (GET SIZE).
+        S_SIZE:  state <= S_UNITS;
+        S_UNITS: state <= S_ROOM;
+        S_ROOM:  state <= S_CLAIM;
 
         // A get waits in IDLE while the ring has no room for all of its slots.
         S_CLAIM: begin
@@ -578,8 +578,9 @@ module get_window
         end
 
         S_REREQUEST_FRAME: begin
-          frame_word     <= get_request(rerequest_start + 32'(rerequest_accepted),
-                                        rerequest_end - rerequest_accepted, rerequest_epoch);
+          frame_fin      <= 1'b0;
+          frame_offset   <= rerequest_start + 32'(rerequest_accepted);
+          frame_h4       <= get_request_h4(rerequest_end - rerequest_accepted, rerequest_epoch);
           frame_kinds    <= COUNT_KINDS'((1 << COUNT_GET) | (1 << COUNT_REREQUEST));
           frame_endpoint <= work_endpoint;
           hold_release   <= 1'b1;
@@ -587,7 +588,9 @@ module get_window
         end
 
         S_ISSUE: begin
-          frame_word     <= get_request(issue_offset, issue_bytes, port_state_q.epoch);
+          frame_fin      <= 1'b0;
+          frame_offset   <= issue_offset;
+          frame_h4       <= get_request_h4(issue_bytes, port_state_q.epoch);
           frame_kinds    <= COUNT_KINDS'(1 << COUNT_GET);
           frame_endpoint <= work_endpoint;
           ring_head      <= ring_head + 7'(issue_units);
@@ -599,14 +602,9 @@ module get_window
         end
 
         S_FIN: begin
-          frame_word[0]  <= {FT_FIN, 7'(FRAME_WORDS), 21'd0};
-          frame_word[1]  <= {work_truncated ? STATUS_TRUNCATED : STATUS_DONE, 29'd0};
-          frame_word[2]  <= work_sender;
-          frame_word[3]  <= work_length;
-          frame_word[4]  <= '0;
+          frame_fin      <= 1'b1;
           frame_kinds    <= COUNT_KINDS'(1 << COUNT_FIN);
           frame_endpoint <= work_endpoint;
-          active[work_transfer]  <= 1'b0;
           fin_due[work_transfer] <= 1'b0;
           state          <= S_WRITE;
         end
@@ -625,6 +623,7 @@ module get_window
         S_PUSH: begin
           if (net_txframe_ready) begin
             net_txframe_valid <= 1'b0;
+            if (frame_fin) active[work_transfer] <= 1'b0;   // its entry is read until here
             write_pointer     <= write_pointer + 11'(FRAME_WORDS);
             frames_pushed     <= frames_pushed + 8'd1;
             get_count.endpoint <= frame_endpoint;
@@ -639,14 +638,16 @@ module get_window
   end
 
   // FRAME WRITES
+  // The transfer's own fields hold still from the choice of the frame until its push.
   always_comb begin
     net_txbuf_write         = state == S_WRITE;
     net_txbuf_write_address = 9'(write_pointer[9:1] + 9'(frame_pair));
     net_txbuf_write_mask    = 2'b11;
     unique case (frame_pair)
-      2'd0:    net_txbuf_write_data = {frame_word[0], frame_word[1]};
-      2'd1:    net_txbuf_write_data = {frame_word[2], frame_word[3]};
-      default: net_txbuf_write_data = {frame_word[4], 32'd0};
+      2'd0:    net_txbuf_write_data = {frame_fin ? FT_FIN : FT_GET_REQ, 7'(FRAME_WORDS), 21'd0,
+                                       frame_fin && work_truncated ? STATUS_TRUNCATED : STATUS_DONE, 29'd0};
+      2'd1:    net_txbuf_write_data = {work_sender, frame_fin ? work_length : frame_offset};
+      default: net_txbuf_write_data = {frame_fin ? 32'd0 : frame_h4, 32'd0};
     endcase
   end
 
