@@ -114,8 +114,9 @@ contains the operation store (one FIFO of 32 entries per endpoint in block
 RAM, with its pointers in distributed RAM), the eager slot table (16 slots per
 endpoint in block RAM, with the valid and lost bits in distributed RAM, one
 16-bit word per endpoint), an operation queue of 8 entries, nine read holders
-in three banks and the landing FIFO of 32 commands (block RAM for the header
-fields, distributed RAM for the rest).
+in three banks, the landing FIFO of 32 commands (block RAM for the header
+fields, distributed RAM for the rest) and the get window of rendezvous
+transfers.
 
 Pipeline
 ~~~~~~~~
@@ -745,6 +746,21 @@ units are checked only in the full design.
      - 11
      - 162.4 MHz
      - 139.9 MHz
+   * - protocol engine with the get window, first version (commit 60460fb)
+     - 6,691
+     - 11
+     - 75.6 MHz
+     - 73.8 MHz
+   * - protocol engine with the get window (commit e7108c5)
+     - 5,885
+     - 11
+     - 163.8 MHz
+     - 138.6 MHz
+   * - protocol engine with the get window (commit 7dd21f2)
+     - 5,872
+     - 11
+     - 160.8 MHz
+     - 140.3 MHz
    * - classifier, as built
      - 438
      - 0
@@ -752,7 +768,7 @@ units are checked only in the full design.
      - 169.2 MHz
 
 The classifier meets 167 MHz on both grades. The protocol engine met it on
-grade 8 until its reads were allowed past queued writes, and now misses on
+grade 8 until its reads were allowed past queued writes, and misses on
 both grades, with the worst path from the registered conflict check through
 the read issue to ``read_replaced`` (6.2 ns on grade 8, six LUTs). On grade 7 the protocol engine's worst path runs from the operation store
 block RAM into its output register (6.5 ns, of which 5.1 ns is the block RAM
@@ -763,9 +779,9 @@ grade 7 path was the CALC compare of the frame end with the buffer length
 issue decision into the enables of the read holders (6.9 ns). The paths
 behind these are spread over the whole pipeline. Between runs with small RTL
 changes the figures moved by up to 10% in both directions, so one run on the
-default seed is a rough figure. The protocol engine now takes 4,831 logic
-cells (counted as below) against the 5,000 LUTs of the statement of work,
-without the rendezvous logic.
+default seed is a rough figure. Before the get window the protocol engine
+took 4,831 logic cells (counted as below) against the 5,000 LUTs of the
+statement of work.
 
 What got us from 50 MHz to here, in the order the critical path moved:
 
@@ -789,6 +805,58 @@ at the pins, with the match at posted position 64, against the specification's
 1 us. Closing 167 MHz on grade 7 would need more of these paths registered,
 the read issue among them (the holders would then have to catch a write in the
 cycle after the issue), or placement regions for the engine.
+
+Timing and area with the get window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first version of the get window brought the engine down to 75.6 MHz on
+grade 8 and 73.8 MHz on grade 7 (``make ooc OOC_TOP=protocol_engine``,
+default seed), through the unit's own decisions: a 32-bit compare into the
+slot count of a new get, a 64-way priority search for marked slots, and slot
+state writes chosen from the read port in the same cycle. We registered each
+of them in turn:
+
+* the size of a new get, the slots it needs and the room in the ring each
+  take a cycle, and the transfer to serve is chosen two stages behind its
+  flags with a lowest-bit search in two levels,
+* marked slots are found by a scan instead of a priority search,
+* the retrain visit reads a slot in one cycle and decides in the next, and
+  every slot state write is chosen a cycle ahead,
+* the release of the oldest slots is decided in two registered stages,
+* the count and error reports are formed from the plan registers,
+* the engine stops loading get responses through ``head_ready`` instead of
+  the pop, and the port changes hands a cycle after ``hold_gets``.
+
+With the get window out of the way, the engine's own paths led again, some
+of them longer than before because the placement spreads wider. We also
+changed these, without moving any port by a cycle: a read's replaced flag is
+cleared a cycle after the issue, every EMIT cycle counts as a write in the
+conflict check, the entry key of an operation's writes is registered after
+LOAD, the write queue count comes from its pointers, ``ubuf_busy`` is set
+from the one-hot grant, and the ten matches of the conflict check are reduced
+as a tree.
+
+The last three runs, one placement each on the default seed, gave 162.1,
+163.8 and 160.8 MHz on grade 8 and 142.4, 138.6 and 140.3 MHz on grade 7,
+against 162.4 and 139.9 MHz before the get window. The engine is therefore
+about as fast as before, within the 10% that placements of small changes
+move, and neither grade is faster or slower in every run. The worst path on
+grade 8 is the registered write conflict check for an operation entering the
+queue (from ``f6_key`` through the ten key compares into
+``conflict_after_q``, 6.2 ns at commit 7dd21f2), and on grade 7 the pop into
+the execute registers (7.1 ns). 167 MHz on grade 8 is not met. Checking the
+operation that enters the queue one cycle later would shorten the first path,
+but would add a cycle to every read of an operation that finds the queue
+empty, which is the latency path, so we left it.
+
+At commit 7dd21f2 the engine takes 5,872 LUT4, 341 CCU2C, 257 DPR16X4 and 11
+DP16KD, which is 8,096 logic cells. A yosys run of the engine at commit
+4eb29d5, the last one before the get window, gives 4,116 LUT4, 148 CCU2C,
+129 DPR16X4 and 11 DP16KD (5,186 logic cells), and a run of ``get_window``
+alone 979 LUT4, 148 CCU2C and 122 DPR16X4 (2,007 logic cells), most of it
+the slot and transfer memories in distributed RAM. The block RAM count is
+unchanged, and the get window uses none. The engine is well above the
+statement of work's 5,000 LUTs.
 
 Logic cells of the protocol engine
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

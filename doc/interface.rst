@@ -470,9 +470,10 @@ the buffer length. The engine reads the message from the sender with gets of
 2,048 bytes (or 2,048), and never asks for a byte at or beyond ``L``. A
 transfer has one get open at a time, and its next GET_REQ goes out only after
 the last response of the open get has been accepted, so the responses of a
-transfer land in offset order. Up to 16 transfers are open at once. A header
-or post that would start a seventeenth waits in its endpoint stream, which
-holds back only that endpoint.
+transfer land in offset order. The engine keeps up to 16 transfers. It takes
+a header or post that starts a transfer only while at least four places are
+free, so 12 to 16 transfers can be open at once. Otherwise the operation
+waits in its endpoint stream, which holds back only that endpoint.
 
 The get region of the receive buffer (blocks 256 to 383) is divided into the
 64 get-window slots, 128 bytes each. A get of ``n`` bytes takes
@@ -514,8 +515,8 @@ get starts at a multiple of 2,048.
 
 Every response frame gets one landing command, a LAND when it is accepted and a
 drop otherwise, so its blocks are freed either way. A late response is counted
-for the endpoint of the last get issued on its slot (endpoint 0 if the slot has
-not been used since the core reset).
+for the endpoint of the last get issued on its slot, which a core reset does
+not clear.
 
 An accepted response becomes a LAND of its bytes to the buffer address plus
 its offset, with the receive's handle, the message source in l2 and the
@@ -548,8 +549,9 @@ since the epoch last advanced. A get whose request is not acknowledged is left
 to the link replay. After the visit the engine takes responses again and sends
 the marked re-requests before any new get or FIN. A re-request asks for the
 rest of the get, from the first byte not accepted to the get's end, under the
-slot's current epoch, and clears the mark. A retrain of the host link does not
-affect gets.
+slot's current epoch, and clears the mark. A get that completes before its
+re-request has gone out loses its mark and is not requested again. A retrain
+of the host link does not affect gets.
 
 A core reset forgets every open get and transfer. No FIN is sent for them,
 their in-flight entries stay in state rendezvous, and the peer drops its jobs
@@ -714,8 +716,9 @@ few cycles is free. Every outcome below follows from the commit order.
      - If the cancel commits first, the receive completes as cancelled and
        the RTS looks further or is stored as unexpected. If the RTS or the
        post commits first, the cancel finds nothing and completes as not
-       cancelled, and its record leaves before any LAND of the transfer. The
-       transfer goes on to its completing LAND and its FIN as usual.
+       cancelled, and the transfer goes on to its completing LAND and its FIN
+       as usual. The cancel's record and the LANDs of the transfer are in no
+       fixed order.
    * - A post between fragments of an unexpected eager message
      - Fragments that passed the engine before the post landed in the
        unexpected buffer; the rest land straight into the user buffer. The
