@@ -148,12 +148,18 @@ module get_window
   always_ff @(posedge clk) port_state_q <= port_state;
 
   assign {map_transfer, map_endpoint} = slot_map[map_slot];
-  assign port_state = slot_state[hold_gets ? port_slot : load_slot];
+  // The engine stops loading get responses one cycle after hold_gets rises, so the port
+  // changes hands a cycle after hold_gets in both directions.
+  logic port_owned;
+
+  always_ff @(posedge clk) port_owned <= rst || hold_gets;
+
+  assign port_state = slot_state[port_owned ? port_slot : load_slot];
   assign load_state = port_state;
 
   // CONTROL
   typedef enum logic [4:0] {
-    S_SWEEP, S_IDLE, S_FETCH, S_PREPARE, S_SIZE, S_UNITS, S_ROOM, S_HOLD, S_VISIT, S_VISIT_LAST, S_REREQUEST,
+    S_SWEEP, S_IDLE, S_FETCH, S_PREPARE, S_SIZE, S_UNITS, S_ROOM, S_CLAIM, S_HOLD, S_VISIT, S_VISIT_LAST, S_REREQUEST,
     S_REREQUEST_START, S_REREQUEST_FRAME, S_ISSUE, S_FIN, S_WRITE, S_PUSH
   } state_t;
 
@@ -169,7 +175,8 @@ module get_window
   logic [31:0] rerequest_start;
 
   // frame being written
-  logic [4:0][31:0] frame_word;
+  logic        frame_fin;              // FIN, else GET_REQ
+  logic [31:0] frame_offset, frame_h4; // h3 and h4 of a GET_REQ
   logic [1:0]  frame_pair;
   logic [10:0] write_pointer;
   logic [7:0]  frames_pushed;
@@ -184,7 +191,7 @@ module get_window
   logic [31:0] issue_offset, issue_length_left;
   logic [11:0] issue_bytes;
   logic [4:0]  issue_units;
-  logic        issue_last;
+  logic        issue_last, ring_fits, fin_pushed;
 
   // RING
   // Slots are handed out in ring order from head and freed in the same order at tail. Both
@@ -194,16 +201,17 @@ module get_window
   logic [5:0]  tail_slot;
   logic        tail_release;
 
-  logic [9:0]  blocks_past_mark;
-  logic        tail_ready, tail_moved;
+  logic [9:0]  blocks_past_mark, tail_mark;
+  logic        tail_ready, tail_allocated, tail_open;
+  logic [1:0]  tail_moved;             // releases in the last two cycles
   logic [4:0]  tail_units;
   logic [6:0]  ring_used;
 
-  // The release is decided from registers. A decision made in the cycle the tail moves is
-  // about the old tail, so the cycle after a release decides nothing.
+  // The release is decided in two registered stages, the tail's slot read and then the
+  // compare. The two decisions after a release are about the old tail, so they are ignored.
   assign tail_slot        = ring_tail[5:0];
-  assign blocks_past_mark = blocks_freed - slot_mark[tail_slot];
-  assign tail_release     = tail_ready && !tail_moved;
+  assign blocks_past_mark = blocks_freed - tail_mark;
+  assign tail_release     = tail_ready && tail_moved == '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -211,17 +219,21 @@ module get_window
       blocks_commanded <= '0;
       blocks_freed     <= '0;
       tail_ready       <= 1'b0;
-      tail_moved       <= 1'b0;
+      tail_allocated   <= 1'b0;
+      tail_moved       <= '0;
       ring_used        <= '0;
     end else begin
-      tail_ready <= ring_head != ring_tail && !slot_open[tail_slot] && blocks_past_mark < 10'd512;
-      tail_moved <= tail_release;
+      tail_allocated <= ring_head != ring_tail;
+      tail_ready     <= tail_allocated && !tail_open && blocks_past_mark < 10'd512;
+      tail_moved     <= {tail_moved[0], tail_release};
       ring_used  <= ring_head - ring_tail;
       if (tail_release) ring_tail <= ring_tail + 7'(tail_units);
       if (response_valid) blocks_commanded <= blocks_commanded + 10'(response_blocks);
       if (get_free_valid) blocks_freed <= blocks_freed + 10'(get_free_blocks);
     end
     tail_units <= slot_units[tail_slot];
+    tail_mark  <= slot_mark[tail_slot];
+    tail_open  <= slot_open[tail_slot];
   end
 
 `ifndef SYNTHESIS
@@ -318,11 +330,9 @@ module get_window
     return past < 8'd128;
   endfunction
 
-  // GET_REQ words, for the transfer being worked on and the slot at the port
-  function automatic logic [4:0][31:0] get_request(input logic [31:0] offset, input logic [11:0] bytes,
-                                                    input logic [3:0] epoch);
-    return {{16'(bytes), 5'd0, port_slot, epoch, generation_bit}, offset, work_sender, 32'd0,
-            {FT_GET_REQ, 7'(FRAME_WORDS), 21'd0}};
+  // h4 of a GET_REQ for the slot at the port
+  function automatic logic [31:0] get_request_h4(input logic [11:0] bytes, input logic [3:0] epoch);
+    return {16'(bytes), 5'd0, port_slot, epoch, generation_bit};
   endfunction
 
   // RETRAIN VISIT
@@ -340,6 +350,19 @@ module get_window
   end
 
   assign visit_mark = visit_valid && visit_state.open && visit_acknowledged && !visit_state.marked;
+
+  // GET SIZE
+  // Each figure follows the one before it by a cycle, and the sequence waits a cycle for each.
+  // They hold still from S_CLAIM to S_ISSUE because the length left only changes in S_FETCH
+  // and S_PREPARE.
+  always_ff @(posedge clk) begin
+    logic more_than_get;
+    more_than_get = issue_length_left[31:12] != '0 || (issue_length_left[11] && issue_length_left[10:0] != '0);
+    issue_bytes <= more_than_get ? 12'(GET_BYTES) : issue_length_left[11:0];
+    issue_last  <= !more_than_get;
+    issue_units <= 5'((issue_bytes + 12'(SLOT_BYTES - 1)) >> 7);
+    ring_fits   <= ring_used + 7'(issue_units) <= 7'd64;
+  end
 
   // SLOT STATE WRITES
   // Every write is chosen a cycle ahead and registered, so the write port sees only
@@ -426,6 +449,7 @@ module get_window
       frames_pushed  <= '0;
       frame_pair     <= '0;
       transfers_open <= '0;
+      fin_pushed     <= 1'b0;
       net_txframe_valid <= 1'b0;
       get_count      <= '0;
     end else begin
@@ -442,7 +466,8 @@ module get_window
         more[start_index]      <= start_length != '0;
         fin_due[start_index]   <= start_length == '0;
       end
-      transfers_open <= transfers_open + 5'(start_valid) - 5'(state == S_FIN);
+      fin_pushed     <= state == S_PUSH && net_txframe_ready && frame_fin;
+      transfers_open <= transfers_open + 5'(start_valid) - 5'(fin_pushed);
 
       // RESPONSES
       if (response_valid && response_accepted && response_get_done) begin
@@ -497,24 +522,15 @@ module get_window
           state             <= S_SIZE;
         end
 
-        S_SIZE: begin
-          logic more_than_get;
-          more_than_get = issue_length_left[31:12] != '0 ||
-                          (issue_length_left[11] && issue_length_left[10:0] != '0);
-          issue_bytes <= more_than_get ? 12'(GET_BYTES) : issue_length_left[11:0];
-          issue_last  <= !more_than_get;
-          state       <= S_UNITS;
-        end
-
-        S_UNITS: begin
-          issue_units <= 5'((issue_bytes + 12'(SLOT_BYTES - 1)) >> 7);
-          state       <= S_ROOM;
-        end
+        // The size, the slots and the room are registered outside the sequence (GET SIZE).
+        S_SIZE:  state <= S_UNITS;
+        S_UNITS: state <= S_ROOM;
+        S_ROOM:  state <= S_CLAIM;
 
         // A get waits in IDLE while the ring has no room for all of its slots.
-        S_ROOM: begin
+        S_CLAIM: begin
           state <= S_IDLE;
-          if (ring_used + 7'(issue_units) <= 7'd64) begin
+          if (ring_fits) begin
             state     <= S_HOLD;
             work      <= WORK_ISSUE;
             hold_gets <= 1'b1;
@@ -524,7 +540,7 @@ module get_window
 
         // The slot state is read only once no get response is between LOAD and its hand-off.
         S_HOLD: begin
-          if (!gets_in_execute) begin
+          if (port_owned && !gets_in_execute) begin
             unique case (work)
               WORK_VISIT:     state <= S_VISIT;
               WORK_REREQUEST: state <= S_REREQUEST;
@@ -562,8 +578,9 @@ module get_window
         end
 
         S_REREQUEST_FRAME: begin
-          frame_word     <= get_request(rerequest_start + 32'(rerequest_accepted),
-                                        rerequest_end - rerequest_accepted, rerequest_epoch);
+          frame_fin      <= 1'b0;
+          frame_offset   <= rerequest_start + 32'(rerequest_accepted);
+          frame_h4       <= get_request_h4(rerequest_end - rerequest_accepted, rerequest_epoch);
           frame_kinds    <= COUNT_KINDS'((1 << COUNT_GET) | (1 << COUNT_REREQUEST));
           frame_endpoint <= work_endpoint;
           hold_release   <= 1'b1;
@@ -571,7 +588,9 @@ module get_window
         end
 
         S_ISSUE: begin
-          frame_word     <= get_request(issue_offset, issue_bytes, port_state_q.epoch);
+          frame_fin      <= 1'b0;
+          frame_offset   <= issue_offset;
+          frame_h4       <= get_request_h4(issue_bytes, port_state_q.epoch);
           frame_kinds    <= COUNT_KINDS'(1 << COUNT_GET);
           frame_endpoint <= work_endpoint;
           ring_head      <= ring_head + 7'(issue_units);
@@ -583,14 +602,9 @@ module get_window
         end
 
         S_FIN: begin
-          frame_word[0]  <= {FT_FIN, 7'(FRAME_WORDS), 21'd0};
-          frame_word[1]  <= {work_truncated ? STATUS_TRUNCATED : STATUS_DONE, 29'd0};
-          frame_word[2]  <= work_sender;
-          frame_word[3]  <= work_length;
-          frame_word[4]  <= '0;
+          frame_fin      <= 1'b1;
           frame_kinds    <= COUNT_KINDS'(1 << COUNT_FIN);
           frame_endpoint <= work_endpoint;
-          active[work_transfer]  <= 1'b0;
           fin_due[work_transfer] <= 1'b0;
           state          <= S_WRITE;
         end
@@ -609,6 +623,7 @@ module get_window
         S_PUSH: begin
           if (net_txframe_ready) begin
             net_txframe_valid <= 1'b0;
+            if (frame_fin) active[work_transfer] <= 1'b0;   // its entry is read until here
             write_pointer     <= write_pointer + 11'(FRAME_WORDS);
             frames_pushed     <= frames_pushed + 8'd1;
             get_count.endpoint <= frame_endpoint;
@@ -623,14 +638,16 @@ module get_window
   end
 
   // FRAME WRITES
+  // The transfer's own fields hold still from the choice of the frame until its push.
   always_comb begin
     net_txbuf_write         = state == S_WRITE;
     net_txbuf_write_address = 9'(write_pointer[9:1] + 9'(frame_pair));
     net_txbuf_write_mask    = 2'b11;
     unique case (frame_pair)
-      2'd0:    net_txbuf_write_data = {frame_word[0], frame_word[1]};
-      2'd1:    net_txbuf_write_data = {frame_word[2], frame_word[3]};
-      default: net_txbuf_write_data = {frame_word[4], 32'd0};
+      2'd0:    net_txbuf_write_data = {frame_fin ? FT_FIN : FT_GET_REQ, 7'(FRAME_WORDS), 21'd0,
+                                       frame_fin && work_truncated ? STATUS_TRUNCATED : STATUS_DONE, 29'd0};
+      2'd1:    net_txbuf_write_data = {work_sender, frame_fin ? work_length : frame_offset};
+      default: net_txbuf_write_data = {frame_fin ? 32'd0 : frame_h4, 32'd0};
     endcase
   end
 
