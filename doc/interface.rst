@@ -218,7 +218,8 @@ word. Frames are separated by zero or more idle words.
      - NAK: this side's receiver dropped a frame and waits for a replay
        starting at the acknowledgement value
    * - ``[5:0]``
-     - reserved, zero
+     - queue credit hint in a data frame from the engine to the host bridge
+       (see Credits), otherwise reserved, zero
 
 A data frame is the framing word, its header words, a header CRC word, its
 payload words, padding and a frame CRC word. The header CRC covers the framing
@@ -356,6 +357,20 @@ accept frames at link rate.
      - 16
      - every UBUF_ADD, REG_WR and REG_RD
      - the frame has been processed
+
+Every data frame from the engine to the host bridge (LAND, COMPLETE,
+REG_DATA, EVENT) also carries a queue credit hint in bits ``[5:0]`` of its
+framing word: an endpoint ``e`` in ``[5:2]`` and the two low bits of the
+cumulative count of its queue pool ``0x00+e`` in ``[1:0]``. The host bridge
+adds ``(hint - count) mod 4`` to its own count of that pool, for frames that
+it accepts in sequence. Counts and hints leave the engine in the order in
+which they were formed and never fall, so the difference is at most the number
+of credits returned since the host bridge last updated the pool, and a hint
+never grants more than a control frame would. It carries up to three credits,
+and larger steps wait for the next credit word. A pool not reported since the
+last flush is hinted at its size, which the host bridge already holds. Control
+frames carry no hint. The hint lets the queue credits of a busy endpoint come
+back with the next frame of any endpoint on a loaded link.
 
 Eager slots are named, so the slot pool reports a vector instead of a count.
 Bit ``s`` of the vector toggles every time the engine returns slot ``s``. The

@@ -167,19 +167,19 @@ and resends in order from the first unacknowledged frame.
 
 At a gap the transmitter chooses, in this order: a control frame when credit
 reports are waiting and no control frame with credit words has gone for 256
-cycles, or for 128 cycles when all waiting reports fit into one frame, a data
-frame (replayed before new), and a control frame when no frame has started for
-256 cycles, or when credit reports, the acknowledgement or NAK have changed
-and no frame has started for 24 cycles. The 24-cycle wait keeps control frames
-out of the short gaps between data frames, whose framing words already carry
-the acknowledgement.
+cycles (on the network link also for 128 cycles when all waiting reports fit
+into one frame), a data frame (replayed before new), and a control frame when
+no frame has started for 256 cycles, or when credit reports, the
+acknowledgement or NAK have changed and no frame has started for 24 cycles.
+The 24-cycle wait keeps control frames out of the short gaps between data
+frames, whose framing words already carry the acknowledgement.
 
-The shorter interval is for a busy line with few endpoints in use. With one
-endpoint, its 8 queue credits would otherwise wait up to 256 cycles behind a
-run of LANDs, which held the endpoint far below line rate. The frames it adds
-take at most 6 words in 128 (4.7 %) of the host link. With many endpoints in
-use more pools wait than one frame holds, and the 256-cycle interval applies
-as before. The flags behind these choices are
+On the host link the framing word of every data frame also carries a queue
+credit hint (Interfaces note, Credits), so a busy endpoint's 8 queue credits
+come back with the next LAND of any endpoint instead of waiting up to 256
+cycles for a control frame. The 128-cycle interval that the host link used
+before the hints added up to 6 words in 128 (4.7 %) to a loaded host link, and
+it is now kept on the network link only. The flags behind these choices are
 registered and may lag their sources by a cycle. The sequencer covers the lag,
 because every frame lasts at least two cycles, and it takes no data frame in
 the cycle after an acknowledgement step or a training exit, when ``replaying``
@@ -197,6 +197,15 @@ control frame takes pools from the queue first and fills its remaining slots
 from a list of every pool seen so far, which keepalive frames walk in turn. A
 lost control frame is therefore repaired by the next report of that pool or by
 the walk.
+
+On the host link a report of a queue pool (``0x00`` to ``0x0F``) also marks the
+pool for a hint. The pools marked take turns, one a data frame, after the pool
+hinted last. When a data frame starts, the pool's table entry is read in place
+of a credit word and the framing word takes the pool number and the two low
+bits of its count. A pool not reported since ``clear`` gives the pool size
+instead, because its table entry may still hold a count from before the core
+reset. A data frame with no pool marked repeats the last pool hinted, which is
+harmless because its count has not moved since.
 
 Three flags per pool record whether it is in the list (present) and whether it
 is queued. They sit in distributed RAM, in four banks of 16 entries. A push
@@ -256,7 +265,7 @@ Timers and sizes
    * - keepalive and credit interval
      - 256 cycles
      - ``link_tx``
-   * - credit interval when the waiting reports fit one frame
+   * - credit interval when the waiting reports fit one frame, network link
      - 128 cycles
      - ``CREDIT_PROMPT``
    * - quiet line before a change is reported

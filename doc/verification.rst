@@ -308,6 +308,10 @@ Cases
    * - ``top_long_renumber``
      - R11: one any-source receive kept posted through 70,512 posts on one
        endpoint, order and latency throughout, cancelled at the end
+   * - ``top_long_four_endpoints``
+     - 100,000 back-to-back minimum frames shared by four endpoints in four
+       match units, each turning its queue credits over four times as fast as
+       at line rate over sixteen
 
 Rows R and C are those of the Design review note. In every case the model
 predicts every host frame and get request: a LAND, COMPLETE, REG_DATA, EVENT,
@@ -408,6 +412,13 @@ posts a fitting receive as soon as the unexpected LAND arrives.
    * - host link load
      - words the engine sent to the host over the same time as the completion
        rate, against 125 M words a second, with the share of each frame type
+   * - queue credit round trip
+     - mean and worst core cycles from a POST or CANCEL handed to the host
+       link to the control frame or hint that gives its queue credit back,
+       from the first header of the run on
+   * - host frame credit wait
+     - mean and worst core cycles that a host frame waited in the host bridge
+       for credits of either of its pools
 
 Each figure is printed as ``MEASURE name value unit`` and compared with its
 bar as ``BAR name value unit, limit x: met|NOT MET``. A missed bar fails the

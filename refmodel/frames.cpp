@@ -53,7 +53,7 @@ Bytes unpack_bytes(const Words &words, size_t first_word, size_t count) {
 
 Word pack_framing(const Framing &f) {
   return (Word(f.type & 15) << 28) | (Word(f.length & 127) << 21) | (Word(f.seq & 127) << 14) |
-         (Word(f.ack & 127) << 7) | (Word(f.nak ? 1 : 0) << 6);
+         (Word(f.ack & 127) << 7) | (Word(f.nak ? 1 : 0) << 6) | Word(f.hint & 63);
 }
 
 bool unpack_framing(Word word, Framing &f) {
@@ -62,7 +62,8 @@ bool unpack_framing(Word word, Framing &f) {
   f.seq = int((word >> 14) & 127);
   f.ack = int((word >> 7) & 127);
   f.nak = (word >> 6) & 1;
-  return f.type != 0 && (word & 63) == 0;
+  f.hint = int(word & 63);
+  return f.type != 0;
 }
 
 Word pack_train_info(const TrainInfo &info) {
@@ -431,6 +432,10 @@ bool split_frame(Sender sender, const Words &words, SplitFrame &split, std::stri
   }
   if (size_t(split.framing.length) != words.size()) {
     error = "length field does not match the words taken";
+    return false;
+  }
+  if (split.framing.hint != 0 && (sender != Sender::kEngineToHost || split.framing.type == kCtrl)) {
+    error = "credit hint in a frame that carries none";
     return false;
   }
   int header = header_words_of(sender, split.framing.type);

@@ -83,6 +83,7 @@ struct Framing {
   int seq = 0;
   int ack = 0;
   bool nak = false;
+  int hint = 0;   // engine to host: queue pool [5:2] and the two low bits of its count [1:0]
 };
 
 Word pack_framing(const Framing &framing);

@@ -219,6 +219,58 @@ module link_tx import tme_pkg::*; #(
     end
   end
 
+  // QUEUE CREDIT HINTS
+  // On the host link every data frame names one endpoint's queue pool in its framing
+  // word, with the two low bits of that pool's count. The host adds the difference of
+  // those bits to its own count, which can never take it past the real count, so a busy
+  // endpoint gets its queue credits back with the next frame of any endpoint. Pools with
+  // a new count take turns. Until a pool has been reported since the core reset its
+  // count is the pool size, which the hint then gives instead of the stale table entry.
+  logic [15:0] hint_pending, queue_reported, hint_after_last, hint_vector, hint_lowest;
+  logic [3:0]  hint_pool, hint_last, hint_choice;
+  logic        hint_taken, hint_fresh_1, hint_fresh_2;
+
+  // The choice takes two registered steps, after the last pool hinted and then the
+  // lowest pool. A pool chosen a cycle late is still a true count.
+  always_comb begin
+    for (int e = 0; e < 16; e++) hint_after_last[e] = 4'(e) > hint_last;
+    hint_lowest = hint_vector & (~hint_vector + 16'd1);
+    hint_choice = '0;
+    for (int e = 0; e < 16; e++) hint_choice = hint_choice | (hint_lowest[e] ? 4'(e) : 4'd0);
+  end
+
+  if (NETWORK) begin : g_no_hints
+    assign hint_pending   = '0;
+    assign queue_reported = '0;
+    assign hint_vector    = '0;
+    assign hint_pool      = '0;
+    assign hint_last      = '0;
+    logic unused_hints;
+    assign unused_hints = ^{hint_taken, hint_choice, hint_after_last, hint_pending};
+  end else begin : g_hints
+    always_ff @(posedge clk) begin
+      if (rst || clear) begin
+        hint_pending   <= '0;
+        queue_reported <= '0;
+        hint_vector    <= '0;
+        hint_pool      <= '0;
+        hint_last      <= 4'd15;
+      end else begin
+        if (hint_taken) begin
+          hint_pending[hint_pool] <= 1'b0;
+          hint_last               <= hint_pool;
+        end
+        if (credit_take && credit_word.pool[7:4] == 4'h0) begin
+          hint_pending[arriving_pool[3:0]]   <= 1'b1;
+          queue_reported[arriving_pool[3:0]] <= 1'b1;
+        end
+        hint_vector <= (hint_pending & hint_after_last) != '0 ? hint_pending & hint_after_last : hint_pending;
+        if (!hint_taken && hint_vector != '0)
+          hint_pool <= hint_choice;
+      end
+    end
+  end
+
   // SEQUENCER STATE
   typedef enum logic [1:0] {Q_GAP, Q_IDLE_RUN, Q_DATA, Q_CONTROL} sequencer_t;
 
@@ -307,10 +359,10 @@ module link_tx import tme_pkg::*; #(
   // A changed acknowledgement or credit count goes out in a control frame only
   // once no frame has started for LINE_QUIET cycles. Under load the framing words
   // carry the acknowledgement and credit_forced sends the counts every KEEPALIVE
-  // cycles, so control frames do not take the gaps between data frames.
-  // While every waiting pool fits into one frame, the counts go every
-  // CREDIT_PROMPT cycles instead. A single busy host endpoint otherwise waits
-  // up to KEEPALIVE cycles for its 8 queue credits and cannot keep its rate.
+  // cycles, so control frames do not take the gaps between data frames. On the
+  // network link, while every waiting pool fits into one frame, the counts go
+  // every CREDIT_PROMPT cycles instead. The host link needs no such rule, because
+  // its queue credits ride in the framing words (hints above).
   // The flags below follow their sources a cycle late, which the sequencer
   // covers because a frame it starts lasts at least two cycles.
   logic keepalive_due, credit_interval_due, line_quiet, any_present, long_control;
@@ -318,7 +370,8 @@ module link_tx import tme_pkg::*; #(
   always_ff @(posedge clk) begin
     keepalive_due       <= quiet_timer == 9'(KEEPALIVE - 1);
     credit_interval_due <= control_timer == 9'(KEEPALIVE - 1)
-                           || (control_timer >= 9'(CREDIT_PROMPT - 1) && dirty_tail - dirty_head <= 7'(CREDIT_WORDS));
+                           || (NETWORK && control_timer >= 9'(CREDIT_PROMPT - 1)
+                               && dirty_tail - dirty_head <= 7'(CREDIT_WORDS));
     line_quiet          <= quiet_timer >= 9'(LINE_QUIET);
     any_present         <= present_count != '0;
     ack_changed         <= own_expected != announced_ack || own_nak != announced_nak;
@@ -354,6 +407,7 @@ module link_tx import tme_pkg::*; #(
                      + (ADDRESS_BITS + 1)'(frame_length);
 
   assign take_data      = up && !start && sequencer == Q_GAP && data_ready && !credit_forced;
+  assign hint_taken     = !rst && !clear && !frozen && take_data && !(need_idle && !replay_begins);
   assign frame_ready    = !clear && take_data && !replaying;
   assign credit_slot    = !rst && !clear && !frozen && up && !start && sequencer == Q_CONTROL
                           && !final_word;
@@ -452,6 +506,7 @@ module link_tx import tme_pkg::*; #(
               quiet_timer   <= '0;
               announced_ack <= own_expected;
               announced_nak <= own_nak;
+              credit_index_0 <= {2'b00, hint_pool};
               // A data frame has at least three words, so its second word is never the last.
               if (replaying) begin
                 current_seq    <= replay_seq;
@@ -585,14 +640,21 @@ module link_tx import tme_pkg::*; #(
     end
     credit_1       <= credit_table[credit_index_0];
     credit_index_1 <= credit_index_0;
+    hint_fresh_1   <= queue_reported[credit_index_0[3:0]];
+    hint_fresh_2   <= hint_fresh_1;
     credit_2       <= '{pool: {credit_1.pool_high, credit_index_1}, revoke: credit_1.revoke,
                         release_: credit_1.release_, reserved: 6'd0, count: credit_1.count};
     word_3   <= outgoing;
   end
 
+  logic [5:0] hint;
+
+  assign hint = NETWORK ? 6'd0
+              : {credit_2.pool[3:0], hint_fresh_2 ? credit_2.count[1:0] : 2'(HOST_QUEUE_CREDITS)};
+
   always_comb begin
     case (control_2.kind)
-      W_FRAMING: outgoing = {buffer_data[31:28], control_2.length, control_2.seq, own_expected, own_nak, 6'd0};
+      W_FRAMING: outgoing = {buffer_data[31:28], control_2.length, control_2.seq, own_expected, own_nak, hint};
       W_BUFFER:  outgoing = buffer_data;
       W_CONTROL: outgoing = {FT_CTRL, control_2.length, 7'd0, own_expected, own_nak, 6'd0};
       W_CREDIT:  outgoing = credit_2;

@@ -77,6 +77,7 @@ CaseRunner::CaseRunner()
     if (!load_.first_header_ps) {
       load_.first_header_ps = end_ps;
       load_.words_at_start = host_link_.counters().rx_words_by_type;
+      host_.clear_credit_times();
     }
     load_.last_header_ps = end_ps;
   };
@@ -85,7 +86,12 @@ CaseRunner::CaseRunner()
     if (!load_.active) return;
     auto &times = load_.header_times[size_t(land.endpoint)];
     if (!load_.unexpected && land.complete && !times.empty()) {
-      load_.latencies_ns.push_back(double(host_link_.frame_start_ps() - times.front()) / 1000.0);
+      double latency_ns = double(host_link_.frame_start_ps() - times.front()) / 1000.0;
+      if (latency_ns > load_.worst_ns) {
+        load_.worst_ns = latency_ns;
+        load_.worst_header_ps = times.front();
+      }
+      load_.latencies_ns.push_back(latency_ns);
       times.pop_front();
       ++load_.done;
       load_.last_done_ps = now_ps_;
@@ -763,6 +769,14 @@ void CaseRunner::load_report() {
   if (done_us > 0) printf("MEASURE host_link_load %.1f %%\n", 100.0 * double(total) / (done_us * kLinkWordsPerUs));
   if (load_.done) printf("MEASURE host_words_per_message %.2f words\n", double(total) / double(load_.done));
   if (load_.held_back) printf("  ticks in which an endpoint waited for its reposts: %llu\n", (unsigned long long)load_.held_back);
+  auto cycles = [](uint64_t ps) { return double(ps) / 8000.0; };
+  const HostPeer::CreditTimes &trip = host_.queue_round_trip, &wait = host_.credit_wait;
+  if (trip.count)
+    printf("MEASURE queue_credit_round_trip %.1f cycles, worst %.1f, %llu credits\n",
+           cycles(trip.total_ps) / double(trip.count), cycles(trip.worst_ps), (unsigned long long)trip.count);
+  if (wait.count)
+    printf("MEASURE host_frame_credit_wait %.1f cycles, worst %.1f\n", cycles(wait.total_ps) / double(wait.count),
+           cycles(wait.worst_ps));
 
   auto bar = [&](const char *name, double value, double limit, bool above, const char *unit) {
     bool met = above ? value >= limit : value <= limit;
@@ -787,6 +801,9 @@ void CaseRunner::load_report() {
   printf("MEASURE latency_mean %.1f ns\n", mean);
   printf("MEASURE latency_p99 %.1f ns\n", sorted[sorted.size() * 99 / 100]);
   printf("MEASURE latency_worst %.1f ns\n", sorted.back());
+  printf("  worst latency for the header that ended at %.3f us\n", double(load_.worst_header_ps) / 1e6);
+  size_t over = size_t(sorted.end() - std::upper_bound(sorted.begin(), sorted.end(), load_.bar_latency_ns));
+  if (over) printf("  messages over the latency bar: %zu\n", over);
   bar("latency_worst", sorted.back(), load_.bar_latency_ns, false, "ns");
 }
 

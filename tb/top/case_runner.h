@@ -75,6 +75,8 @@ class CaseRunner {
     std::array<std::deque<uint32_t>, kEndpoints> posted_tags;
     std::array<std::deque<uint64_t>, kEndpoints> header_times;
     std::vector<double> latencies_ns;
+    double worst_ns = -1;
+    uint64_t worst_header_ps = 0;   // header end of the message with the worst latency
     std::map<int, uint32_t> handle_tag;
     double bar_rate = 7.8;
     double bar_completion = 0;

@@ -12,6 +12,7 @@ HostPeer::HostPeer(LinkPeer &link, Scoreboard &scoreboard) : link_(link), scoreb
   on_flush();
   link_.on_frame = [this](int type, const Words &header, const Words &payload) { on_frame(type, header, payload); };
   link_.on_credit = [this](const CreditWord &credit) { on_credit(credit); };
+  link_.on_hint = [this](int hint) { on_hint(hint); };
   link_.on_flush = [this]() { on_flush(); };
   link_.on_first_send = [this](int type, const Words &, const Words &) {
     if (type == kCtrl) return;
@@ -40,6 +41,7 @@ HostPeer::HostPeer(LinkPeer &link, Scoreboard &scoreboard) : link_(link), scoreb
 
 void HostPeer::enqueue(Outgoing out) {
   out.order = next_order_++;
+  out.queued_ps = now_ps;
   if (out.endpoint < 0)
     control_queue_.push_back(out);
   else
@@ -137,6 +139,7 @@ void HostPeer::on_flush() {
   grant_limit_ = partition_;
   queue_granted_.fill(kHostQueueCredits);
   queue_sent_.fill(0);
+  for (auto &times : queue_sent_ps_) times.clear();
   for (int e = 0; e < kEndpoints; ++e) posted_granted_[size_t(e)] = uint16_t(partition_[size_t(e)]);
   posted_sent_.fill(0);
   control_granted_ = kHostControlCredits;
@@ -166,9 +169,7 @@ void HostPeer::on_credit(const CreditWord &c) {
   if (scoreboard_.in_reset()) return;
   int e = c.pool & 15;
   if (c.pool < 0x10) {
-    queue_granted_[size_t(e)] = c.count;
-    if (queue_credits(e) > kHostQueueCredits)
-      scoreboard_.error("queue pool of endpoint " + std::to_string(e) + " grants " + std::to_string(queue_credits(e)));
+    queue_returned(e, c.count);
   } else if (c.pool < 0x20) {
     posted_granted_[size_t(e)] = c.count;
     if (posted_credits(e) <= partition_[size_t(e)]) grant_limit_[size_t(e)] = partition_[size_t(e)];
@@ -182,6 +183,26 @@ void HostPeer::on_credit(const CreditWord &c) {
   } else {
     scoreboard_.error("host credit word for unknown pool " + std::to_string(c.pool));
   }
+}
+
+// A hint gives the two low bits of a queue pool's count. The difference to ours is at
+// most what the engine has returned since, so adding it never grants too much.
+void HostPeer::on_hint(int hint) {
+  if (scoreboard_.in_reset()) return;
+  int e = (hint >> 2) & 15;
+  queue_returned(e, uint16_t(queue_granted_[size_t(e)] + ((hint - queue_granted_[size_t(e)]) & 3)));
+}
+
+void HostPeer::queue_returned(int e, uint16_t count) {
+  uint16_t returned = uint16_t(count - queue_granted_[size_t(e)]);
+  auto &times = queue_sent_ps_[size_t(e)];
+  for (uint16_t i = 0; i < returned && returned <= kHostQueueCredits && !times.empty(); ++i) {
+    queue_round_trip.add(now_ps - times.front());
+    times.pop_front();
+  }
+  queue_granted_[size_t(e)] = count;
+  if (queue_credits(e) > kHostQueueCredits)
+    scoreboard_.error("queue pool of endpoint " + std::to_string(e) + " grants " + std::to_string(queue_credits(e)));
 }
 
 // SENDING
@@ -231,8 +252,10 @@ void HostPeer::pump() {
     ++control_sent_;
   } else {
     ++queue_sent_[size_t(out.endpoint)];
+    queue_sent_ps_[size_t(out.endpoint)].push_back(now_ps);
     if (out.type == kPost) ++posted_sent_[size_t(out.endpoint)];
   }
+  credit_wait.add(now_ps - out.queued_ps);
   in_link_.push_back(out);
   link_.queue_frame(out.type, out.header, out.payload);
 }

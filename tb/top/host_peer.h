@@ -1,5 +1,6 @@
 #pragma once
 
+#include <algorithm>
 #include <array>
 #include <cstdint>
 #include <deque>
@@ -50,6 +51,19 @@ class HostPeer {
   void set_partition(int endpoint, int size);
   std::string end_checks(const std::array<int, kEndpoints> &posted_held);
 
+  // Queue-credit round trip: from a post or cancel handed to the link to the report that
+  // gives its credit back, and how long frames waited here for credits of either pool.
+  struct CreditTimes {
+    uint64_t count = 0, total_ps = 0, worst_ps = 0;
+    void add(uint64_t ps) {
+      ++count;
+      total_ps += ps;
+      worst_ps = std::max(worst_ps, ps);
+    }
+  };
+  CreditTimes queue_round_trip, credit_wait;
+  void clear_credit_times() { queue_round_trip = credit_wait = CreditTimes(); }
+
   std::function<void(const Land &)> on_land;
   std::function<void(const Record &)> on_record;
   std::function<void(uint64_t first_bit_ps)> on_land_start;
@@ -62,6 +76,7 @@ class HostPeer {
     Words header;
     Words payload;
     uint64_t order = 0;
+    uint64_t queued_ps = 0;
     Post post;
     Cancel cancel;
     UbufAdd ubuf;
@@ -72,6 +87,8 @@ class HostPeer {
   void enqueue(Outgoing out);
   void on_frame(int type, const Words &header, const Words &payload);
   void on_credit(const CreditWord &credit);
+  void on_hint(int hint);
+  void queue_returned(int endpoint, uint16_t count);
   void on_flush();
   void refill();
 
@@ -82,6 +99,7 @@ class HostPeer {
   std::deque<Outgoing> in_link_;       // handed to the link, waiting to be numbered
   uint64_t next_order_ = 0;
   std::array<uint16_t, kEndpoints> queue_granted_{}, queue_sent_{};
+  std::array<std::deque<uint64_t>, kEndpoints> queue_sent_ps_;   // one a queue credit in use
   std::array<uint16_t, kEndpoints> posted_granted_{}, posted_sent_{};
   uint16_t control_granted_ = 0, control_sent_ = 0;
   std::array<int, kEndpoints> partition_{};

@@ -388,6 +388,7 @@ void LinkPeer::rx_frame(const Words &words) {
   rx_nak_ = false;
   ctrl_due_ = true;
   ++counters_.frames_received;
+  if (on_hint) on_hint(split.framing.hint);
   if (on_frame) on_frame(split.framing.type, split.header, split.payload);
 }
 

@@ -37,6 +37,7 @@ class LinkPeer {
   // APPLICATION HOOKS
   std::function<void(int type, const Words &header, const Words &payload)> on_frame;
   std::function<void(const CreditWord &)> on_credit;
+  std::function<void(int hint)> on_hint;   // framing word bits [5:0] of a data frame taken in order
   std::function<void()> on_flush;      // both sides restart at sequence 0
   std::function<void()> on_up;
   std::function<void()> on_training;   // entered training
