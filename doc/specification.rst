@@ -476,22 +476,59 @@ enough for every frame that the control credits allow (16 UBUF_ADD frames of 18
 entries). A frame that finds its FIFO full is dropped and negatively
 acknowledged, and the peer replays it.
 
-The queue credits of the host link turn around in about 110 cycles (POST,
-match, protocol engine, credit report, host bridge), against 8 credits x 16
-cycles = 128 cycles at line rate to one endpoint. That holds only while credit
-reports leave promptly. On a saturated host link a report waits for a gap or
-for the forced control frame, which can hold one endpoint's posts below line
-rate. The transmitter forces that frame after 128 cycles while every waiting
-report fits into one frame and after 256 cycles otherwise (link note). With
-every header and post on one endpoint, ``top_long_renumber`` of ``make
-top-long`` reached 6.27 M headers and posts a second at commit 5dd5d9f, against
-4.51 M with the 256-cycle interval alone. With reports every 64 cycles the same
-case reached 7.58 M a second in an uncommitted variant, with the host link
-full and a latency of 4 us, so the credit round trip, not the match unit, sets
-the figure. In an instrumented run of ``top_long_line_rate`` at commit 5cfda29
-the queue credits came back in 2,037 cycles on average, against the 2,048
-cycles that 8 credits allow at line rate over sixteen endpoints, so that
-direction has no headroom.
+The queue credits of the host link must turn around within 8 credits times
+the interval between one endpoint's operations: 128 cycles with every header
+and post on one endpoint at line rate, 512 cycles with four busy endpoints and
+2,048 cycles with all sixteen. The turnaround runs from the POST through the
+match, the protocol engine and the credit unit to the host bridge. It was
+about 95 cycles with an immediate report, and up to 256 cycles more while
+reports waited for a control frame on a loaded host link. Every data frame to
+the host bridge now carries a queue credit hint in its framing word
+(Interfaces note, Credits), so the report waits only for the next data frame,
+and the host link's 128-cycle credit interval was dropped.
+
+The testbench's ``queue_credit_round_trip`` figure runs from a POST handed to
+the host link to the report that returns its credit. The hints are from
+``make top-long`` at commit 07eee1d. The figures before them are from runs of
+5,000 and 8,000 messages on the RTL of commit e695c0d with the same
+testbench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Budget
+     - Before, mean and worst
+     - With hints, mean and worst
+     - Host link load
+   * - ``top_long_renumber``, one endpoint
+     - 128 cycles
+     - 141 and 250 (5,000 messages)
+     - 114.8 and 239
+     - 96.0 % (81.0 % at 6.27 M/s, commit 5dd5d9f)
+   * - ``top_long_four_endpoints``, four endpoints
+     - 512 cycles
+     - not run
+     - 129.9 and 239
+     - 96.0 %
+   * - ``top_long_line_rate``, sixteen endpoints
+     - 2,048 cycles
+     - 2,021 and 2,118 (8,000 messages)
+     - 122.2 and 2,086
+     - 96.0 %
+
+The mean now leaves 13 cycles (10 %) with one endpoint, 382 with four and
+1,926 with sixteen. The one-endpoint margin is the one that the match unit's
+pipelining eats into, and each added cycle of the path is a cycle of it. The
+worst credits with sixteen endpoints are the few whose pool moved by four or
+more between two hints, which two low bits cannot show. They come back with
+the pool's next credit word in a control frame, which at that load visits a
+pool only every 2,048 cycles or so.
+
+The link model holds the network link only, so it does not check the hint
+rule. The rule rests on the argument in the Interfaces note (Credits) and on
+the host bridge model, which flags a pool granted beyond its size in every
+case. A hint raised by one in a scratch copy of the RTL was caught that way.
 
 Replay buffers against the acknowledgement round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

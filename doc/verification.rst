@@ -476,6 +476,46 @@ three failing (run record "Full-length runs after the area work"):
      - none (7.8 M/s in the plan's budget)
      - reported
 
+``make top-long`` at commit 07eee1d, after the queue credit hints
+(Specification, Queues against the credits), two of four failing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Figure
+     - Bar
+     - Result
+   * - ``top_long_line_rate``
+     - header rate 7.812 M/s; latency mean 755.8 ns, 99th percentile 831 ns,
+       worst 959 ns; host link 96.0 %
+     - 7.8 M/s, 1,000 ns
+     - met
+   * - ``top_long_four_endpoints``
+     - header rate 7.812 M/s; latency worst 847 ns; host link 96.0 %
+     - 7.8 M/s, 1,000 ns
+     - met
+   * - ``top_long_renumber``
+     - header rate 7.813 M/s on one endpoint; latency mean 825.1 ns, 99th
+       percentile 887 ns, worst 1,279 ns, with 524 messages over 1 us in
+       windows about 2.05 ms apart (every 2^14 posts)
+     - 1,000 ns
+     - not met, listed
+   * - ``top_long_unexpected``
+     - completion rate 6.789 M/s (headers 7.040 M/s)
+     - 7.03 M/s
+     - not met, listed
+
+The windows of ``top_long_renumber`` fall where the span of post numbers
+reaches 2^14 and the match unit renumbers. At 6.27 M/s the endpoint had spare
+port cycles for it, and at line rate it has about one in 16. With an earlier
+version of the hints, which chose the hinted pool in one step, one run of the
+unexpected case also reported one completion record in 100,000 with ring index
+41, the low bits of its handle, instead of 2 (endpoint 7, handle 20009, at
+1,986.8 us). Only the timing of the host's posts differed from the run before
+the hints, and no credit was granted beyond its pool. The final RTL did not
+repeat it, and its cause was not found.
+
 The discussion below was written for the first long runs (the "before" run
 of the record "Full-length runs at line rate"), in which
 ``top_long_renumber`` took 5.663 M/s with a worst latency of 3.8 us and the
