@@ -2,7 +2,7 @@ Protocol models
 ===============
 
 The network link protocol and the two pipelines that read protocol state and
-write it later are model-checked in Murphi. We keep two models in
+write it later are model-checked in Murphi. We keep three models in
 ``model/``:
 
 * ``link.m``, the messages of the network link: sequence numbers,
@@ -11,10 +11,12 @@ write it later are model-checked in Murphi. We keep two models in
 * ``pipeline.m``, cycle by cycle: one endpoint's search and commit overlap in
   its match unit with renumbering, and the protocol engine taking two endpoint
   streams through its in-flight cache, pending-write queue and SRAM.
+* ``credit_hint.m``, one queue pool of the host link, returned by credit words
+  and by the hints in the framing words of data frames.
 
 Both are checked with Rumur (Debian package ``rumur``). ``make model`` runs
-them outside CI. The link model is run in three configurations and the
-pipeline model in three, chosen by overriding constants at the top of each
+them outside CI. The link model is run in three configurations, the
+pipeline model in three and the hint model in one, chosen by overriding constants at the top of each
 file, because one run of everything does not finish in five minutes. Sizes
 are the smallest at which requests collide, and a message that a state does
 not expect is an error.
@@ -293,6 +295,44 @@ arbitration order, gives the value that every read must see.
    * - no deadlock
      - from every state a state is reachable in which every queued operation
        has committed and passed the engine with nothing pending
+
+Queue credit hint model
+-----------------------
+
+The host link returns queue credits in credit words and in two low bits of
+the count in the framing word of every data frame (Interfaces note, Credits).
+The model holds one queue pool: the credit unit's count, the transmitter's
+table entry, which follows the count and is not reset, the host bridge's count
+and posts, and a wire of up to three frames to the host. Frames can be lost,
+which also stands for a data frame that is replayed later with a new hint,
+and a core reset clears the wire, restarts both counts at the pool size and
+leaves the table entry stale. The table starts with every possible count.
+
+.. list-table:: Hint model sizes
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - queue credits
+     - 3
+     - 8
+   * - counts, hint values
+     - modulo 8, 2 values
+     - modulo 2^16, 4 values
+   * - frames on the wire, frames lost, core resets
+     - 3, 2, 1
+     - link latency, any, any
+
+The pool is larger than the hint can show, so a run of returns that a hint
+cannot carry is reached. The model checks that the host bridge never holds a
+credit that the engine has not returned, and that from every state the host
+bridge can catch up with the engine's count. ``make model`` runs it in under a
+second (43,824 states). Two planted faults are caught by the first check: a
+hint raised by one, and a hint taken from the stale table entry after a core
+reset (the pool-size rule of the transmitter removed). The second plant is
+not caught by any top-level case, because every queue pool is reported again
+long before the first data frame after a reset.
 
 What the models leave out
 -------------------------

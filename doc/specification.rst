@@ -525,10 +525,10 @@ more between two hints, which two low bits cannot show. They come back with
 the pool's next credit word in a control frame, which at that load visits a
 pool only every 2,048 cycles or so.
 
-The link model holds the network link only, so it does not check the hint
-rule. The rule rests on the argument in the Interfaces note (Credits) and on
-the host bridge model, which flags a pool granted beyond its size in every
-case. A hint raised by one in a scratch copy of the RTL was caught that way.
+The hint rule is checked by a model of its own (Protocol models, Queue credit
+hint model), and in every top-level case the host bridge model flags a pool
+granted beyond its size. A hint raised by one is caught by both, as a planted
+fault in the model and in a scratch copy of the RTL.
 
 Replay buffers against the acknowledgement round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

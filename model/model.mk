@@ -14,6 +14,7 @@ model:
 	$(MODEL_RUN) match model/pipeline.m $(MODEL_BUILD) $(MODEL_SECONDS) ENGINE_ON=0
 	$(MODEL_RUN) match_comms model/pipeline.m $(MODEL_BUILD) $(MODEL_SECONDS) ENGINE_ON=0 COMMS=2 OPS=4
 	$(MODEL_RUN) engine model/pipeline.m $(MODEL_BUILD) $(MODEL_SECONDS) MATCH_ON=0
+	$(MODEL_RUN) credit_hint model/credit_hint.m $(MODEL_BUILD) $(MODEL_SECONDS)
 
 # PLANTED FAULTS
 # model-bad must fail: the link replays from the frame after the first
@@ -37,7 +38,9 @@ MODEL_PLANTS := \
   engine:pipeline.m:MATCH_ON=0,PLANT=5 \
   engine:pipeline.m:MATCH_ON=0,PLANT=6 \
   engine:pipeline.m:MATCH_ON=0,PLANT=7 \
-  engine:pipeline.m:MATCH_ON=0,PLANT=8
+  engine:pipeline.m:MATCH_ON=0,PLANT=8 \
+  credit_hint:credit_hint.m:PLANT=1 \
+  credit_hint:credit_hint.m:PLANT=2
 
 model-plants:
 	@missed=0; \
