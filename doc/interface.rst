@@ -366,10 +366,10 @@ adds ``(hint - count) mod 4`` to its own count of that pool, for frames that
 it accepts in sequence. Counts and hints leave the engine in the order in
 which they were formed and never fall, so the difference is at most the number
 of credits returned since the host bridge last updated the pool, and a hint
-never grants more than a control frame would. It carries up to three credits,
-and larger steps wait for the next credit word. A pool not reported since the
-last flush is hinted at its size, which the host bridge already holds. Control
-frames carry no hint. The hint lets the queue credits of a busy endpoint come
+never grants more than a control frame would. The engine moves the hinted
+count by at most three a hint and hints the pool again until the host bridge
+has caught up. A pool not reported since the last flush is hinted at its size,
+which the host bridge already holds. Control frames carry no hint. The hint lets the queue credits of a busy endpoint come
 back with the next frame of any endpoint on a loaded link.
 
 Eager slots are named, so the slot pool reports a vector instead of a count.

@@ -201,11 +201,16 @@ the walk.
 On the host link a report of a queue pool (``0x00`` to ``0x0F``) also marks the
 pool for a hint. The pools marked take turns, one a data frame, after the pool
 hinted last. When a data frame starts, the pool's table entry is read in place
-of a credit word and the framing word takes the pool number and the two low
-bits of its count. A pool not reported since ``clear`` gives the pool size
-instead, because its table entry may still hold a count from before the core
-reset. A data frame with no pool marked repeats the last pool hinted, which is
-harmless because its count has not moved since.
+of a credit word. The transmitter keeps the low four bits of the count that
+the host bridge holds for each queue pool after the frames sent so far. The
+hint moves that count toward the table by at most three and the framing word
+takes the pool number and the two low bits of the result, so the host bridge
+never misses part of a step, and a pool left further behind is marked again.
+A credit word of the pool sets the kept count to the table. A pool not reported
+since ``clear`` is not moved, because its table entry may still hold a count
+from before the core reset, and the host bridge holds the pool size. A data
+frame with no pool marked repeats the last pool hinted, which is harmless
+because the host bridge already has its count.
 
 Three flags per pool record whether it is in the list (present) and whether it
 is queued. They sit in distributed RAM, in four banks of 16 entries. A push

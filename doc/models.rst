@@ -302,8 +302,9 @@ Queue credit hint model
 The host link returns queue credits in credit words and in two low bits of
 the count in the framing word of every data frame (Interfaces note, Credits).
 The model holds one queue pool: the credit unit's count, the transmitter's
-table entry, which follows the count and is not reset, the host bridge's count
-and posts, and a wire of up to three frames to the host. Frames can be lost,
+table entry, which follows the count and is not reset, the count that the
+transmitter expects the host bridge to hold, the host bridge's count and
+posts, and a wire of up to three frames to the host. Frames can be lost,
 which also stands for a data frame that is replayed later with a new hint,
 and a core reset clears the wire, restarts both counts at the pool size and
 leaves the table entry stale. The table starts with every possible count.
@@ -325,14 +326,17 @@ leaves the table entry stale. The table starts with every possible count.
      - link latency, any, any
 
 The pool is larger than the hint can show, so a run of returns that a hint
-cannot carry is reached. The model checks that the host bridge never holds a
-credit that the engine has not returned, and that from every state the host
-bridge can catch up with the engine's count. ``make model`` runs it in under a
-second (43,824 states). Two planted faults are caught by the first check: a
-hint raised by one, and a hint taken from the stale table entry after a core
-reset (the pool-size rule of the transmitter removed). The second plant is
-not caught by any top-level case, because every queue pool is reported again
-long before the first data frame after a reset.
+cannot carry in one step is reached. The model checks that the host bridge
+never holds a credit that the engine has not returned, that while no frame is
+lost its count is the one that the transmitter expects whenever the wire is
+empty, and that from every state the host bridge can catch up with the
+engine's count. ``make model`` runs it in under a second (59,488 states).
+Three planted faults are caught: a hint raised by one and a hint taken from
+the stale table entry after a core reset (the pool-size rule removed) by the
+first check, and a hint that moves the count by more than it can show by the
+second. The stale-entry plant is not caught by any top-level case, because
+every queue pool is reported again long before the first data frame after a
+reset.
 
 What the models leave out
 -------------------------

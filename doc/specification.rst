@@ -489,9 +489,9 @@ and the host link's 128-cycle credit interval was dropped.
 
 The testbench's ``queue_credit_round_trip`` figure runs from a POST handed to
 the host link to the report that returns its credit. The hints are from
-``make top-long`` at commit 07eee1d. The figures before them are from runs of
-5,000 and 8,000 messages on the RTL of commit e695c0d with the same
-testbench.
+``make top-long`` on the commit that limits each hint to three credits (the
+one after 2f3a169). The figures before them are from runs of 5,000 and 8,000
+messages on the RTL of commit e695c0d with the same testbench.
 
 .. list-table::
    :header-rows: 1
@@ -514,16 +514,23 @@ testbench.
    * - ``top_long_line_rate``, sixteen endpoints
      - 2,048 cycles
      - 2,021 and 2,118 (8,000 messages)
-     - 122.2 and 2,086
+     - 122.0 and 239
      - 96.0 %
 
 The mean now leaves 13 cycles (10 %) with one endpoint, 382 with four and
-1,926 with sixteen. The one-endpoint margin is the one that the match unit's
-pipelining eats into, and each added cycle of the path is a cycle of it. The
-worst credits with sixteen endpoints are the few whose pool moved by four or
-more between two hints, which two low bits cannot show. They come back with
-the pool's next credit word in a control frame, which at that load visits a
-pool only every 2,048 cycles or so.
+1,926 with sixteen, and the worst credit of every case comes back within 239
+cycles. The one-endpoint margin is the one that the match unit's pipelining
+eats into, and each added cycle of the path is a cycle of it. In a first
+version of the hints (commit 07eee1d) a pool that moved by four or more
+between two hints lost that step until its next credit word, which at line
+rate over sixteen endpoints comes every 2,048 cycles or so, and the worst
+credit took 2,086 cycles. The transmitter now moves the host's count by at
+most three a hint and hints the pool again.
+
+In ``top_long_unexpected`` the round trip is 2,277 cycles on average. The host
+link is full there (97.8 %), so operations wait in the engine for room in the
+host transmit buffer (not traced further), and the rate of that case is set by
+the host link, not by the credits.
 
 The hint rule is checked by a model of its own (Protocol models, Queue credit
 hint model), and in every top-level case the host bridge model flags a pool

@@ -30,6 +30,7 @@ var
   count    : count_t;
   table    : count_t;
   reported : boolean;  -- the table has been written since the last reset
+  view     : count_t;  -- the host's count as the transmitter expects it
   held     : held_t;   -- operations taken and not yet returned
 
   -- host bridge
@@ -39,6 +40,7 @@ var
   wire   : array [0..WIRE_MAX-1] of frame_t;
   fill   : fill_t;
   losses : 0..LOSSES;
+  lost   : boolean;    -- a frame was lost since the last reset
   resets : 0..RESETS;
 
 -- FUNCTIONS
@@ -68,11 +70,13 @@ procedure flush();
 begin
   count    := POOL;
   reported := false;
+  view     := POOL;
   held     := 0;
   granted  := POOL;
   sent     := 0;
   undefine wire;
   fill     := 0;
+  lost     := false;
 end;
 
 -- START
@@ -134,23 +138,31 @@ begin
   undefine f;
   f.kind := CTRL;
   f.count := table;
+  view := table;
   push(f);
 end;
 
--- A data frame, new or replayed, takes its hint when it starts.
+-- A data frame, new or replayed, takes its hint when it starts. The hint moves
+-- the expected host count toward the table by at most the largest step that
+-- the hint bits show.
 rule "engine sends a data frame"
   fill < WIRE_MAX
 ==>
 var
-  f : frame_t;
+  f    : frame_t;
+  step : count_t;
 begin
   undefine f;
   f.kind := DATA;
+  step := 0;
   if reported | PLANT = 2 then
-    f.hint := table % HINT_MOD;
-  else
-    f.hint := POOL % HINT_MOD;
+    step := credits(view, table);
+    if step > HINT_MOD - 1 & PLANT != 3 then
+      step := HINT_MOD - 1;
+    end;
   end;
+  view := (view + step) % COUNT_MOD;
+  f.hint := view % HINT_MOD;
   if PLANT = 1 then
     f.hint := (f.hint + 1) % HINT_MOD;
   end;
@@ -163,6 +175,7 @@ rule "a frame is lost"
 begin
   pop();
   losses := losses + 1;
+  lost := true;
 end;
 
 rule "core reset"
@@ -178,6 +191,11 @@ end;
 -- the credits of the operations that are not held.
 invariant "the host holds no credit that the engine has not returned"
   credits(sent, granted) <= POOL - held;
+
+-- Without a lost frame the host's count is the one that the transmitter
+-- expects, so a hint never hides part of a step.
+invariant "the host follows the transmitter while no frame is lost"
+  fill != 0 | lost | granted = view;
 
 liveness "the host can always catch up with the engine"
   granted = count;

@@ -40,7 +40,8 @@ MODEL_PLANTS := \
   engine:pipeline.m:MATCH_ON=0,PLANT=7 \
   engine:pipeline.m:MATCH_ON=0,PLANT=8 \
   credit_hint:credit_hint.m:PLANT=1 \
-  credit_hint:credit_hint.m:PLANT=2
+  credit_hint:credit_hint.m:PLANT=2 \
+  credit_hint:credit_hint.m:PLANT=3
 
 model-plants:
 	@missed=0; \

@@ -224,11 +224,12 @@ module link_tx import tme_pkg::*; #(
   // word, with the two low bits of that pool's count. The host adds the difference of
   // those bits to its own count, which can never take it past the real count, so a busy
   // endpoint gets its queue credits back with the next frame of any endpoint. Pools with
-  // a new count take turns. Until a pool has been reported since the core reset its
-  // count is the pool size, which the hint then gives instead of the stale table entry.
+  // a new count take turns (hint value below).
   logic [15:0] hint_pending, queue_reported, hint_after_last, hint_vector, hint_lowest;
   logic [3:0]  hint_pool, hint_last, hint_choice;
-  logic        hint_taken, hint_fresh_1, hint_fresh_2;
+  logic        hint_taken, hint_fresh_1;
+  logic        hint_more;        // the pool hinted a cycle ago needs another hint
+  logic [3:0]  hint_more_pool;
 
   // The choice takes two registered steps, after the last pool hinted and then the
   // lowest pool. A pool chosen a cycle late is still a true count.
@@ -246,7 +247,7 @@ module link_tx import tme_pkg::*; #(
     assign hint_pool      = '0;
     assign hint_last      = '0;
     logic unused_hints;
-    assign unused_hints = ^{hint_taken, hint_choice, hint_after_last, hint_pending};
+    assign unused_hints = ^{hint_taken, hint_choice, hint_after_last, hint_pending, hint_more, hint_more_pool};
   end else begin : g_hints
     always_ff @(posedge clk) begin
       if (rst || clear) begin
@@ -264,6 +265,8 @@ module link_tx import tme_pkg::*; #(
           hint_pending[arriving_pool[3:0]]   <= 1'b1;
           queue_reported[arriving_pool[3:0]] <= 1'b1;
         end
+        if (hint_more)
+          hint_pending[hint_more_pool] <= 1'b1;
         hint_vector <= (hint_pending & hint_after_last) != '0 ? hint_pending & hint_after_last : hint_pending;
         if (!hint_taken && hint_vector != '0)
           hint_pool <= hint_choice;
@@ -641,16 +644,55 @@ module link_tx import tme_pkg::*; #(
     credit_1       <= credit_table[credit_index_0];
     credit_index_1 <= credit_index_0;
     hint_fresh_1   <= queue_reported[credit_index_0[3:0]];
-    hint_fresh_2   <= hint_fresh_1;
     credit_2       <= '{pool: {credit_1.pool_high, credit_index_1}, revoke: credit_1.revoke,
                         release_: credit_1.release_, reserved: 6'd0, count: credit_1.count};
     word_3   <= outgoing;
   end
 
-  logic [5:0] hint;
+  // HINT VALUE
+  // The transmitter keeps the low bits of the host's count of every queue pool,
+  // as the host will have it after the frames sent so far, and a hint moves that
+  // count by at most three toward the table. Two bits then always show the whole
+  // step, and a pool left further behind is hinted again. Until a pool has been
+  // reported since the core reset its table entry may be stale, and the hint
+  // repeats the host's count, which is the pool size. The kept count is read beside
+  // the table, which is safe because a framing word never follows a word that writes
+  // the kept count.
+  logic [15:0][3:0] hint_view;
+  logic [3:0]       hint_view_1, hint_gap, hint_value;
+  logic [1:0]       hint_bits_2;
+  logic [5:0]       hint;
 
-  assign hint = NETWORK ? 6'd0
-              : {credit_2.pool[3:0], hint_fresh_2 ? credit_2.count[1:0] : 2'(HOST_QUEUE_CREDITS)};
+  assign hint_gap   = credit_1.count[3:0] - hint_view_1;
+  assign hint_value = hint_view_1 + (!hint_fresh_1 ? 4'd0 : hint_gap > 4'd3 ? 4'd3 : hint_gap);
+
+  if (NETWORK) begin : g_no_hint_value
+    assign hint_more      = 1'b0;
+    assign hint_more_pool = '0;
+    assign hint_bits_2    = '0;
+    assign hint_view_1    = '0;
+    assign hint_view      = '0;
+    logic unused_hint_value;
+    assign unused_hint_value = ^{hint_value, hint_fresh_1, hint_view};
+  end else begin : g_hint_value
+    always_ff @(posedge clk) begin
+      if (rst || clear) begin
+        for (int e = 0; e < 16; e++) hint_view[e] <= 4'(HOST_QUEUE_CREDITS);
+        hint_more <= 1'b0;
+      end else begin
+        hint_more <= control_1.kind == W_FRAMING && hint_fresh_1 && hint_gap > 4'd3;
+        if (control_1.kind == W_FRAMING)
+          hint_view[credit_index_1[3:0]] <= hint_value;
+        else if (control_1.kind == W_CREDIT && credit_index_1[5:4] == 2'd0 && credit_1.pool_high == 2'd0)
+          hint_view[credit_index_1[3:0]] <= credit_1.count[3:0];
+      end
+      hint_more_pool <= credit_index_1[3:0];
+      hint_bits_2    <= hint_value[1:0];
+      hint_view_1    <= hint_view[credit_index_0[3:0]];
+    end
+  end
+
+  assign hint = NETWORK ? 6'd0 : {credit_2.pool[3:0], hint_bits_2};
 
   always_comb begin
     case (control_2.kind)
