@@ -534,6 +534,15 @@ through the idle compare. Out of context its worst grade-7 path now runs from
 ``allocation`` (6.66 ns), and the grade-7 figure fell below 167 MHz on this
 one placement.
 
+``make ooc`` builds ``link_tx`` with the network parameters, which leave out
+the queue credit hints. The host instance (``NETWORK`` 0, 4,096-word buffer)
+was synthesized with the same ``synth_ecp5`` command and a parameter override
+in a scratch script and placed the same way at commit 40d8dd3: 1,148 LUT4, 120
+CCU2C, 62 DPR16X4 and 672 flip-flops, 185.6 MHz on grade 8 and 163.6 MHz on
+grade 7, on one placement each. A version that looked up the host's kept count
+in the same cycle as the hint reached 133.8 and 118.2 MHz, and one that chose
+the hinted pool in one step 154.4 and 135.6 MHz.
+
 ``link`` uses 16 block RAMs against 15 before, the extra one being the
 peer credit FIFO. The worst grade-7 path of ``link_tx`` runs from ``acked``
 through ``in_window`` into ``frames_retired``, which takes the whole window at

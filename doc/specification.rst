@@ -489,8 +489,8 @@ and the host link's 128-cycle credit interval was dropped.
 
 The testbench's ``queue_credit_round_trip`` figure runs from a POST handed to
 the host link to the report that returns its credit. The hints are from
-``make top-long`` on the commit that limits each hint to three credits (the
-one after 2f3a169). The figures before them are from runs of 5,000 and 8,000
+``make top-long`` at commit 40d8dd3, which limits each hint to three
+credits. The figures before them are from runs of 5,000 and 8,000
 messages on the RTL of commit e695c0d with the same testbench.
 
 .. list-table::
