@@ -171,19 +171,19 @@ and resends in order from the first unacknowledged frame.
 
 At a gap the transmitter chooses, in this order: a control frame when credit
 reports are waiting and no control frame with credit words has gone for 256
-cycles, or for 128 cycles when all waiting reports fit into one frame, a data
-frame (replayed before new), and a control frame when no frame has started for
-256 cycles, or when credit reports, the acknowledgement or NAK have changed
-and no frame has started for 24 cycles. The 24-cycle wait keeps control frames
-out of the short gaps between data frames, whose framing words already carry
-the acknowledgement.
+cycles (on the network link also for 128 cycles when all waiting reports fit
+into one frame), a data frame (replayed before new), and a control frame when
+no frame has started for 256 cycles, or when credit reports, the
+acknowledgement or NAK have changed and no frame has started for 24 cycles.
+The 24-cycle wait keeps control frames out of the short gaps between data
+frames, whose framing words already carry the acknowledgement.
 
-The shorter interval is for a busy line with few endpoints in use. With one
-endpoint, its 8 queue credits would otherwise wait up to 256 cycles behind a
-run of LANDs, which held the endpoint far below line rate. The frames it adds
-take at most 6 words in 128 (4.7 %) of the host link. With many endpoints in
-use more pools wait than one frame holds, and the 256-cycle interval applies
-as before. The flags behind these choices are
+On the host link the framing word of every data frame also carries a queue
+credit hint (Interfaces note, Credits), so a busy endpoint's 8 queue credits
+come back with the next LAND of any endpoint instead of waiting up to 256
+cycles for a control frame. The 128-cycle interval that the host link used
+before the hints added up to 6 words in 128 (4.7 %) to a loaded host link, and
+it is now kept on the network link only. The flags behind these choices are
 registered and may lag their sources by a cycle. The sequencer covers the lag,
 because every frame lasts at least two cycles, and it takes no data frame in
 the cycle after an acknowledgement step or a training exit, when ``replaying``
@@ -201,6 +201,20 @@ control frame takes pools from the queue first and fills its remaining slots
 from a list of every pool seen so far, which keepalive frames walk in turn. A
 lost control frame is therefore repaired by the next report of that pool or by
 the walk.
+
+On the host link a report of a queue pool (``0x00`` to ``0x0F``) also marks the
+pool for a hint. The pools marked take turns, one a data frame, after the pool
+hinted last. When a data frame starts, the pool's table entry is read in place
+of a credit word. The transmitter keeps the low four bits of the count that
+the host bridge holds for each queue pool after the frames sent so far. The
+hint moves that count toward the table by at most three and the framing word
+takes the pool number and the two low bits of the result, so the host bridge
+never misses part of a step, and a pool left further behind is marked again.
+A credit word of the pool sets the kept count to the table. A pool not reported
+since ``clear`` is not moved, because its table entry may still hold a count
+from before the core reset, and the host bridge holds the pool size. A data
+frame with no pool marked repeats the last pool hinted, which is harmless
+because the host bridge already has its count.
 
 Three flags per pool record whether it is in the list (present) and whether it
 is queued. They sit in distributed RAM, in four banks of 16 entries. A push
@@ -260,7 +274,7 @@ Timers and sizes
    * - keepalive and credit interval
      - 256 cycles
      - ``link_tx``
-   * - credit interval when the waiting reports fit one frame
+   * - credit interval when the waiting reports fit one frame, network link
      - 128 cycles
      - ``CREDIT_PROMPT``
    * - quiet line before a change is reported
@@ -631,6 +645,15 @@ same check, and at commit 4d92222 the worst grade-7 path runs from ``index``
 through the header position compare into ``check_frame`` (5.51 ns). Each
 figure comes from one placement, and the two rows differ by about the spread
 that logically equal code shows.
+
+``make ooc`` builds ``link_tx`` with the network parameters, which leave out
+the queue credit hints. The host instance (``NETWORK`` 0, 4,096-word buffer)
+was synthesized with the same ``synth_ecp5`` command and a parameter override
+in a scratch script and placed the same way at commit 40d8dd3: 1,148 LUT4, 120
+CCU2C, 62 DPR16X4 and 672 flip-flops, 185.6 MHz on grade 8 and 163.6 MHz on
+grade 7, on one placement each. A version that looked up the host's kept count
+in the same cycle as the hint reached 133.8 and 118.2 MHz, and one that chose
+the hinted pool in one step 154.4 and 135.6 MHz.
 
 ``link`` uses 16 block RAMs against 15 before, the extra one being the
 peer credit FIFO. The worst grade-7 path of ``link_tx`` runs from ``acked``
