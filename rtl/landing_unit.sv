@@ -306,9 +306,11 @@ module landing_unit
 
   logic [31:0] short_word1, short_word2;
 
-  assign short_word1 = short_is_reply ? {reply_tag, reply_refused, 7'd0, reply_address}
+  // A short frame answers a waiting reply before an event, so the words are chosen by
+  // reply_valid alone and not by the start decision.
+  assign short_word1 = reply_valid ? {reply_tag, reply_refused, 7'd0, reply_address}
                                       : {8'h00, 8'hEE, event_next[43:36], event_next[35:32], 4'd0};
-  assign short_word2 = short_is_reply ? reply_data : event_next[31:0];
+  assign short_word2 = reply_valid ? reply_data : event_next[31:0];
 
   // PAYLOAD READ
   logic [5:0]  reads_left;
@@ -320,6 +322,8 @@ module landing_unit
   logic        first_pair;
   logic        shift_valid;
   logic [63:0] shift_pair;
+  logic        shifted_valid, shifted_last;
+  logic [63:0] shifted_pair;
 
   assign read_issue = (start_land && command_pairs != 0) || reads_left != 0;
 
@@ -364,6 +368,15 @@ module landing_unit
     end
   end
 
+  // The shifted pair is registered, so the shifter and the word feed take a cycle each.
+  // This delays the payload, not the LAND, whose descriptor has already left.
+  always_ff @(posedge clk) begin
+    if (rst) shifted_valid <= 1'b0;
+    else     shifted_valid <= shift_valid;
+    shifted_pair <= shift_pair;
+    shifted_last <= last_output;
+  end
+
   // WORD FEED
   logic [1:0]  feed_count;
   logic [31:0] feed_word0, feed_word1;
@@ -379,11 +392,11 @@ module landing_unit
           feed_count = 2'd2;
           feed_word0 = record_word[63:32];
           feed_word1 = record_word[31:0];
-        end else if (shift_valid) begin
+        end else if (shifted_valid) begin
           // An odd word count leaves the second word of the last pair zero, which is the CRC slot.
           feed_count = 2'd2;
-          feed_word0 = shift_pair[63:32];
-          feed_word1 = shift_pair[31:0];
+          feed_word0 = shifted_pair[63:32];
+          feed_word1 = shifted_pair[31:0];
         end
       end
       TAIL: begin
@@ -473,10 +486,12 @@ module landing_unit
           if (job == JOB_COMPLETE) begin
             records_left <= records_left - 4'd1;
             if (records_left == 4'd1) state <= TAIL;
-          end else if (shift_valid) begin
-            outputs_left <= outputs_left - 6'd1;
-            last_output  <= outputs_left == 6'd2;
-            if (last_output) state <= tail_needed ? TAIL : FLUSH;
+          end else begin
+            if (shift_valid) begin
+              outputs_left <= outputs_left - 6'd1;
+              last_output  <= outputs_left == 6'd2;
+            end
+            if (shifted_valid && shifted_last) state <= tail_needed ? TAIL : FLUSH;
           end
         end
 
