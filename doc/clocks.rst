@@ -191,12 +191,12 @@ works:
   the write clock to the read register must stay within 16 ns. The header
   FIFOs sit in block RAM, where only the array crosses.
 * In the dual-clock block RAMs (receive and transmit buffers) no routed net
-  crosses, only the array. A word is read at least four destination cycles
+  crosses, only the array. A word is read at least three destination cycles
   after it is written. In the receive buffer and the network transmit buffer
   the read is released by a pointer that crosses after the write. The landing
   unit pushes a host frame's descriptor as it starts the frame and then writes
   two words a cycle while the transmitter reads one, which keeps every word
-  four cycles ahead of its read (Core units note, Landing unit). The testbench
+  three cycles ahead of its read (Core units note, Landing unit). The testbench
   checks every read of both transmit buffers against the time of the word's
   last write.
 * The asynchronous assertion of a ``cdc_reset`` is not timed. Its release is a

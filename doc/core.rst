@@ -466,10 +466,10 @@ passed its frame CRC (``payload_done``).
   descriptor register is free. From the start the unit writes the frame at two
   words a cycle without a stall. The transmitter sees the descriptor at the
   earliest five cycles later, after the frame FIFO's crossing, and then reads
-  one word a cycle, so every word is written at least four cycles before it
+  one word a cycle, so every word is written at least three cycles before it
   is read, whatever the phase of the transmit clock. The testbench checks
   every read of the transmit buffer against the time of the word's last write
-  and found five cycles at the least (Top-level verification note).
+  and found four cycles at the least (Top-level verification note).
 * Receive-buffer blocks are freed after the last pair of a LAND has been read,
   or when a drop is taken. ``landing_blocks`` returns them to the credit unit
   in ring order per endpoint region, whatever order they are freed in. It
@@ -1022,10 +1022,40 @@ above, and the first row is the result of the area work below:
      - 167.1 MHz
      - 149.7 MHz
 
-The grade-8 worst path is again the byte shifter into the transmit buffer
-data (6.0 ns), and on grade 7 it runs from ``state`` through the choice of the
-short frame into the header words (6.7 ns). Grade 8 meets 167 MHz with no
-margin to spare.
+The grade-8 worst path was again the byte shifter into the transmit buffer
+data (6.0 ns), and on grade 7 it ran from ``state`` through the choice of the
+short frame into the header words (6.7 ns). Since the descriptor leaves at the
+frame start, the payload may be written later without delaying the LAND, so
+the shifted pair is now registered before the word feed (commit cff4da9). The
+words of a register answer or event are also chosen by ``reply_valid`` alone,
+which is the choice the start makes, instead of by the start decision. This
+adds a cycle to the writing of a LAND's payload. A minimum LAND then takes 13
+cycles by our reading, against the 16 of a network frame.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - LUT4
+     - CCU2C
+     - DPR16X4
+     - FF
+     - Logic cells
+     - Fmax grade 8
+     - Fmax grade 7
+   * - commit cff4da9
+     - 1,666
+     - 98
+     - 53
+     - 1,412
+     - 2,180
+     - 174.9 MHz
+     - 153.5 MHz
+
+The worst path on both grades is now the scanner of ``landing_blocks``, from
+the region's freed blocks through the head compare into the clock enables of
+the scanner (5.7 ns on grade 8, 6.5 ns on grade 7). The unit still misses
+167 MHz on grade 7.
 
 Area of the credit and landing units
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -159,8 +159,9 @@ payload pair. That cost 12 cycles for 36 bytes and 40 for 256 bytes. It now
 pushes the descriptor when it starts the frame. It writes two words a cycle
 without a stall, and the transmitter reads one word a cycle after the
 descriptor's crossing, so every word is written at least four cycles before it
-is read. A testbench check on both transmit buffers fails any read of a word
-not written for its frame, and found five cycles at the least. The planted
+is read (three since commit cff4da9, below). A testbench check on both
+transmit buffers fails any read of a word not written for its frame, and found
+five cycles at the least (four since cff4da9). The planted
 faults of ``make top-plant-land`` show that the check catches a descriptor
 longer than its frame, and that ``top_r1_early_header`` still catches a LAND
 started before its frame CRC.
@@ -201,6 +202,11 @@ seed, one placement each:
      - 148.6 MHz
      - 167.1 MHz
      - 149.7 MHz
+   * - landing unit (commit cff4da9)
+     - 177.7 MHz
+     - 148.6 MHz
+     - 174.9 MHz
+     - 153.5 MHz
    * - queue store (commit 3964043)
      - 104.0 MHz
      - 91.1 MHz
@@ -210,7 +216,12 @@ seed, one placement each:
 A first version of the descriptor change reached only 159.5 and 140.7 MHz,
 because the start decision also fed the flush of the completion records. The
 flush now ignores whether the held command is taken (Core units note, Timing
-of the landing unit). The queue store's worst path is the same on both sides,
+of the landing unit). Commit cff4da9 then registered the shifted payload pair,
+which the early descriptor allows without delaying the LAND, and the worst path
+moved into ``landing_blocks``. Its reruns of ``top_long_line_rate`` and
+``top_long_renumber`` gave the same figures as 3964043, and
+``top_long_unexpected`` 6.756 M/s (6.765 before). The shortest gap between a
+transmit buffer write and its read fell from 40 to 32 ns. The queue store's worst path is the same on both sides,
 from the round-robin pick into the read address (9.6 ns before, 10.0 ns
 after), and it misses the 125 MHz core clock with or without the bypass.
 
@@ -232,5 +243,6 @@ Not checked
   alone). Why the bypass moves that tail was not traced further.
 * Nothing here was placed and routed, and no full-length run was made on
   grade 7 timing. The stage probes do not run on a netlist.
-* The four-cycle margin of the transmit buffer holds for any phase of the
-  transmit clock by the argument above. The testbench runs one phase only.
+* The three-cycle margin of the transmit buffer (since cff4da9) holds for any
+  phase of the transmit clock by the argument above. The testbench runs one
+  phase only.
