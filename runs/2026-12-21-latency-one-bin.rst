@@ -99,7 +99,7 @@ the RTL of 3964043) against the before tree:
      - 6.762 M/s
      - 
      - 6.765 M/s
-     - 7.03 M/s, not met (a known issue)
+     - 7.03 M/s, not met, as before
 
 The one-endpoint rate fell by 1.5 %. It is set by the host link's queue
 credits, which wait for a credit report on a nearly full link, and LANDs that
