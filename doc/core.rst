@@ -1184,9 +1184,8 @@ its own header. The ones that bear most on these units are:
      - latency behind a 64-entry bin and behind a 256-byte frame CRC, the
        descriptor sent at the frame start, the queue store bypass
 
-In a run of all 34 short cases at commit 3964043, 26 passed and the eight
-listed misses failed: the seven rendezvous cases and
-``top_latency_one_bin``. No case drives the protocol
+In our last run of all 32 cases with the current testbench, 25 passed and the
+seven rendezvous cases failed as listed misses. No case drives the protocol
 engine at its full operation rate, so the throughput of the execute stage
 (four cycles an operation plus one for each table write or landing command,
 whichever are more, two fewer for an operation that skips CALC, and up to two

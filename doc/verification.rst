@@ -351,18 +351,20 @@ Running
    * - ``make top-test``
      - every ``tests/cases/top_*.txt`` except the long runs, 4 at a time,
        150 s of wall time a case, then the planted case below
-   * - ``make top-long``
-     - ``tests/cases/top_long_*.txt``, outside CI
-   * - ``make top-plant``
-     - ``tests/cases/plant_top_expectation.txt``, which must fail on its
-       planted address mismatch, and ``plant_top_latency.txt``, which must
-       fail on a latency bar lowered to 500 ns and on bin tags computed under
-       the wrong salt
+   * - ``make top-plant-latency``
+     - ``tests/cases/plant_top_latency.txt`` on the simulator of
+       ``make top-build``, part of ``make top-test``. It must fail on a latency
+       bar lowered to 500 ns and on bin tags computed under another salt.
    * - ``make top-plant-land``
      - two planted copies of the landing unit, outside CI: a descriptor six
        words longer than its frame must trip the transmit buffer check, and a
        LAND that starts without its payload check must fail
        ``top_r1_early_header``
+   * - ``make top-long``
+     - ``tests/cases/top_long_*.txt``, outside CI
+   * - ``make top-plant``
+     - ``tests/cases/plant_top_expectation.txt``, which must fail on its
+       planted address mismatch
    * - ``make refmodel-test``
      - unit tests of the reference model
 

@@ -86,10 +86,10 @@ CaseRunner::CaseRunner()
   host_.on_land = [this](const Land &land) {
     if (land.complete && !land.unexpected) repost(land.endpoint, land.handle);
     if (!load_.active) return;
+    if (!load_.unexpected && land.complete) stages_.landed(land.endpoint, host_link_.frame_start_ps());
     auto &times = load_.header_times[size_t(land.endpoint)];
     if (!load_.unexpected && land.complete && !times.empty()) {
       load_.latencies_ns.push_back(double(host_link_.frame_start_ps() - times.front()) / 1000.0);
-      stages_.landed(land.endpoint, host_link_.frame_start_ps());
       times.pop_front();
       ++load_.done;
       load_.last_done_ps = now_ps_;

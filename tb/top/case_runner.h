@@ -62,6 +62,11 @@ class CaseRunner {
   struct Load {
     bool active = false;
     bool unexpected = false;
+    uint32_t one_bin = 0;           // endpoints whose receives share one exact bin
+    uint32_t salt = 0;
+    std::array<int, kEndpoints> bins{};
+    uint64_t bin_posts = 0;
+    uint64_t bin_strays = 0;
     uint32_t endpoints = 0;
     uint64_t count = 0;
     uint64_t sent = 0;
@@ -85,11 +90,6 @@ class CaseRunner {
     uint64_t held_back = 0;
     std::array<uint64_t, 16> words_at_start{};
     uint64_t last_queued_ps = 0;
-    uint32_t one_bin = 0;           // endpoints whose receives share one exact bin
-    uint32_t salt = 0;
-    std::array<int, kEndpoints> bins{};
-    uint64_t bin_posts = 0;
-    uint64_t bin_strays = 0;
   };
 
   bool expand(std::vector<Line> &out, size_t &index, const std::vector<Line> &in, int depth,
@@ -103,15 +103,17 @@ class CaseRunner {
   Options options(const std::vector<std::string> &words, size_t first);
   int link_index(const std::string &name, bool &ok);
   void load_pump();
+  uint32_t load_tag(int endpoint);
+  void bin_report();
   void load_report();
   void apply_reset(const std::string &which, uint64_t duration_ps);
   void forget_core_state();
   std::string credit_problems();
   void repost(int endpoint, int handle);
-  uint32_t load_tag(int endpoint);
-  void bin_report();
 
   Scoreboard scoreboard_;
+  StageTimes stages_;
+  uint32_t salt_ = 0;             // HASH_SALT as the case last wrote it, accepted
   LinkPeer net_link_;
   LinkPeer host_link_;
   NetworkPeer net_;
@@ -149,8 +151,6 @@ class CaseRunner {
   int status_ = 0;
   uint64_t host_flushes_ = 0;
   long resets_before_wait_ = 0;
-  uint32_t salt_ = 0;             // HASH_SALT as the case last wrote it, accepted
-  StageTimes stages_;
 };
 
 }  // namespace tme

@@ -44,10 +44,10 @@ void tb_probe(int endpoint, int kind, int communicator, int source, int tag, int
   runner->probe(endpoint, kind, key, any_source != 0, any_tag != 0, handle);
 }
 
+void tb_stage(int stage, int endpoint, long long now_ps) { runner->stage(stage, endpoint, uint64_t(now_ps)); }
+
 void tb_assert_fail(const char *text) { runner->assertion(text); }
 
 void tb_core_reset(long long now_ps) { runner->core_reset_seen(uint64_t(now_ps)); }
-
-void tb_stage(int stage, int endpoint, long long now_ps) { runner->stage(stage, endpoint, uint64_t(now_ps)); }
 
 }

@@ -28,6 +28,7 @@ void StageTimes::event(int stage, int endpoint, uint64_t ps) {
 // A message is counted only when every stage saw it, so a run without the probes
 // in the engine reports no stages.
 void StageTimes::landed(int endpoint, uint64_t ps) {
+  if (times_[kPins][size_t(endpoint)].empty()) return;
   std::array<uint64_t, kStages> at{};
   bool complete = true;
   for (size_t stage = 0; stage < kHostPins; ++stage) {

@@ -11,7 +11,7 @@ package tb_dpi_pkg;
   import "DPI-C" function void tb_probe(input int endpoint, input int kind, input int communicator,
                                         input int source, input int tag, input int any_source,
                                         input int any_tag, input int handle);
+  import "DPI-C" function void tb_stage(input int stage, input int endpoint, input longint now_ps);
   import "DPI-C" function void tb_assert_fail(input string text);
   import "DPI-C" function void tb_core_reset(input longint now_ps);
-  import "DPI-C" function void tb_stage(input int stage, input int endpoint, input longint now_ps);
 endpackage

@@ -13,7 +13,7 @@ TOP_TB_SV := tb/top/tb_dpi_pkg.sv $(TOP_PROBE) $(TOP_STAGE_PROBE) $(TOP_TXBUF_CH
 TOP_TB_CPP := refmodel/frames.cpp refmodel/model.cpp $(sort $(wildcard tb/top/*.cpp))
 TOP_CFLAGS := -std=c++17 -O2 -I$(CURDIR)/refmodel -I$(CURDIR)/tb/top
 
-.PHONY: top-build top-test top-long top-plant top-plant-run top-plant-land
+.PHONY: top-build top-test top-long top-plant top-plant-run
 
 # The binary is removed first so that a failed build never runs an old one.
 top-build:
@@ -28,6 +28,7 @@ top-test:
 	-$(MAKE) --no-print-directory top-build
 	tb/top/run_cases.sh $(TOP_BUILD) $(TOP_CASE_SECONDS) $(TOP_CASES)
 	$(MAKE) --no-print-directory top-plant-run
+	$(MAKE) --no-print-directory top-plant-latency
 
 top-long:
 	-$(MAKE) --no-print-directory top-build
@@ -42,10 +43,16 @@ top-plant-run:
 	! KNOWN_MISSES=/dev/null tb/top/run_cases.sh $(TOP_BUILD) $(TOP_CASE_SECONDS) tests/cases/plant_top_expectation.txt
 	grep -q "^  ERROR .*(address expected" $(TOP_BUILD)/logs/plant_top_expectation.log
 	@echo "top-plant: the planted expectation was caught"
+
+# The one-bin latency load must fail on a lowered bar and on tags computed under another
+# salt. It runs on the simulator of top-build.
+.PHONY: top-plant-latency top-plant-land
+
+top-plant-latency:
 	! KNOWN_MISSES=/dev/null tb/top/run_cases.sh $(TOP_BUILD) $(TOP_CASE_SECONDS) tests/cases/plant_top_latency.txt
 	grep -q "FAIL line 11: latency_worst misses its bar" $(TOP_BUILD)/logs/plant_top_latency.log
 	grep -q "FAIL line 13: a search shorter than the walk" $(TOP_BUILD)/logs/plant_top_latency.log
-	@echo "top-plant: the planted latency bar and bin salt were caught"
+	@echo "top-plant-latency: the planted latency bar and bin salt were caught"
 
 # Each fault is planted in its own copy of the landing unit and must be caught by its own
 # check: a descriptor longer than its frame by the transmit buffer check, and a LAND that
