@@ -76,12 +76,12 @@ CaseRunner::CaseRunner()
   net_.on_header_sent = [this](int endpoint, uint64_t end_ps) {
     if (!load_.active) return;
     load_.header_times[size_t(endpoint)].push_back(end_ps);
-    stages_.header_sent(endpoint, end_ps);
     if (!load_.first_header_ps) {
       load_.first_header_ps = end_ps;
       load_.words_at_start = host_link_.counters().rx_words_by_type;
     }
     load_.last_header_ps = end_ps;
+    stages_.header_sent(endpoint, end_ps);
   };
   host_.on_land = [this](const Land &land) {
     if (land.complete && !land.unexpected) repost(land.endpoint, land.handle);
@@ -664,12 +664,12 @@ bool CaseRunner::run_line(const Line &line) {
     load_.bar_completion = double(named("bar_completion_milli", 0)) / 1000.0;
     load_.bar_latency_ns = double(named("bar_latency_ns", 1000));
     load_.gap_ps = uint64_t(named("gap_ns", 0)) * kNs;
+    load_line_ = &line;
+    load_.start_ps = now_ps_;
     load_.one_bin = uint32_t(named("one_bin", 0));
     load_.salt = uint32_t(named("salt", long(salt_)));
     load_.bins.fill(-1);
     stages_.clear();
-    load_line_ = &line;
-    load_.start_ps = now_ps_;
     if (!load_.unexpected) {
       for (int e = 0; e < kEndpoints; ++e) {
         if (!((load_.endpoints >> e) & 1)) continue;

@@ -42,10 +42,10 @@ class CaseRunner {
   int lane_bits(int link, int lane) const { return lanes_[link & 1].whole_bits(lane); }
   void engine_pair(int link, uint16_t bits, uint64_t sample_ps) { aligners_[link & 1].push_pair(bits, sample_ps); }
   void probe(int endpoint, int kind, const Key &key, bool any_source, bool any_tag, int handle);
+  void stage(int stage, int endpoint, uint64_t now_ps);
   int exit_code() const { return exit_code_; }
   void assertion(const std::string &text) { scoreboard_.assertion(text); }
   void core_reset_seen(uint64_t now_ps);
-  void stage(int stage, int endpoint, uint64_t now_ps);
 
  private:
   struct Line {

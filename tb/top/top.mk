@@ -34,16 +34,6 @@ top-long:
 	-$(MAKE) --no-print-directory top-build
 	tb/top/run_cases.sh $(TOP_BUILD) $(TOP_LONG_SECONDS) $(TOP_LONG_CASES)
 
-# A case that plants a wrong expectation must fail, and for the planted reason.
-top-plant:
-	-$(MAKE) --no-print-directory top-build
-	$(MAKE) --no-print-directory top-plant-run
-
-top-plant-run:
-	! KNOWN_MISSES=/dev/null tb/top/run_cases.sh $(TOP_BUILD) $(TOP_CASE_SECONDS) tests/cases/plant_top_expectation.txt
-	grep -q "^  ERROR .*(address expected" $(TOP_BUILD)/logs/plant_top_expectation.log
-	@echo "top-plant: the planted expectation was caught"
-
 # The one-bin latency load must fail on a lowered bar and on tags computed under another
 # salt. It runs on the simulator of top-build.
 .PHONY: top-plant-latency top-plant-land
@@ -73,3 +63,13 @@ top-plant-land:
 	$(call plant_land,length,s/host_txframe_length <= land_length;/host_txframe_length <= land_length + 6;/,top_latency_frame_crc,transmit buffer word .* never written)
 	$(call plant_land,early,s/command.op == LAND_PAYLOAD \&\& payload_ready/command.op == LAND_PAYLOAD/,top_r1_early_header,seen LAND .*payload differs from byte)
 	@echo "top-plant-land: both planted faults were caught"
+
+# A case that plants a wrong expectation must fail, and for the planted reason.
+top-plant:
+	-$(MAKE) --no-print-directory top-build
+	$(MAKE) --no-print-directory top-plant-run
+
+top-plant-run:
+	! KNOWN_MISSES=/dev/null tb/top/run_cases.sh $(TOP_BUILD) $(TOP_CASE_SECONDS) tests/cases/plant_top_expectation.txt
+	grep -q "^  ERROR .*(address expected" $(TOP_BUILD)/logs/plant_top_expectation.log
+	@echo "top-plant: the planted expectation was caught"
