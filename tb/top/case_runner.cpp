@@ -734,6 +734,43 @@ void CaseRunner::load_pump() {
   }
 }
 
+// Tags for an endpoint of a one-bin load are searched for, so that every key falls in
+// the exact bin of the endpoint's first key under the salt the case wrote.
+uint32_t CaseRunner::load_tag(int endpoint) {
+  if (!((load_.one_bin >> endpoint) & 1)) return load_.next_tag++;
+  Key key;
+  key.communicator = kLoadCommunicator;
+  key.source = uint16_t(endpoint);
+  int &bin = load_.bins[size_t(endpoint)];
+  for (;;) {
+    key.tag = load_.next_tag++;
+    int found = exact_bin(key, load_.salt);
+    if (bin < 0) bin = found;
+    if (found == bin) return key.tag;
+  }
+}
+
+// Every committed post of a one-bin endpoint must be in its bin, and no header search may
+// be shorter than a walk past the receives in front of the fitting one.
+void CaseRunner::bin_report() {
+  for (int e = 0; e < kEndpoints; ++e)
+    if ((load_.one_bin >> e) & 1)
+      printf("  endpoint %d: exact bin 0x%02x under salt 0x%08x\n", e, load_.bins[size_t(e)], load_.salt);
+  printf("MEASURE one_bin_posts %llu count, %llu outside their bin\n", (unsigned long long)load_.bin_posts,
+         (unsigned long long)load_.bin_strays);
+  if (!load_line_) return;
+  if (load_.bin_posts == 0 || load_.bin_strays != 0) fail(*load_line_, "posts of a one-bin endpoint outside its bin");
+  if (!stages_.measured()) {
+    fail(*load_line_, "no stage times, so the walk length is unknown");
+    return;
+  }
+  double walk_ns = double(load_.position - 1) * 8.0;
+  double search_ns = stages_.shortest_ns(StageTimes::kMatch, load_.one_bin);
+  printf("  shortest search %.1f ns, a walk past %d receives takes at least %.1f ns\n", search_ns,
+         load_.position - 1, walk_ns);
+  if (search_ns < walk_ns) fail(*load_line_, "a search shorter than the walk");
+}
+
 void CaseRunner::load_report() {
   if (!load_.active) return;
   load_.active = false;
@@ -787,43 +824,6 @@ void CaseRunner::load_report() {
 
   stages_.report();
   if (load_.one_bin) bin_report();
-}
-
-// Tags for an endpoint of a one-bin load are searched for, so that every key falls in
-// the exact bin of the endpoint's first key under the salt the case wrote.
-uint32_t CaseRunner::load_tag(int endpoint) {
-  if (!((load_.one_bin >> endpoint) & 1)) return load_.next_tag++;
-  Key key;
-  key.communicator = kLoadCommunicator;
-  key.source = uint16_t(endpoint);
-  int &bin = load_.bins[size_t(endpoint)];
-  for (;;) {
-    key.tag = load_.next_tag++;
-    int found = exact_bin(key, load_.salt);
-    if (bin < 0) bin = found;
-    if (found == bin) return key.tag;
-  }
-}
-
-// Every committed post of a one-bin endpoint must be in its bin, and no header search may
-// be shorter than a walk past the receives in front of the fitting one.
-void CaseRunner::bin_report() {
-  for (int e = 0; e < kEndpoints; ++e)
-    if ((load_.one_bin >> e) & 1)
-      printf("  endpoint %d: exact bin 0x%02x under salt 0x%08x\n", e, load_.bins[size_t(e)], load_.salt);
-  printf("MEASURE one_bin_posts %llu count, %llu outside their bin\n", (unsigned long long)load_.bin_posts,
-         (unsigned long long)load_.bin_strays);
-  if (!load_line_) return;
-  if (load_.bin_posts == 0 || load_.bin_strays != 0) fail(*load_line_, "posts of a one-bin endpoint outside its bin");
-  if (!stages_.measured()) {
-    fail(*load_line_, "no stage times, so the walk length is unknown");
-    return;
-  }
-  double walk_ns = double(load_.position - 1) * 8.0;
-  double search_ns = stages_.shortest_ns(StageTimes::kMatch, load_.one_bin);
-  printf("  shortest search %.1f ns, a walk past %d receives takes at least %.1f ns\n", search_ns,
-         load_.position - 1, walk_ns);
-  if (search_ns < walk_ns) fail(*load_line_, "a search shorter than the walk");
 }
 
 // A receive armed for reposting is posted again as soon as it completes.
