@@ -161,10 +161,10 @@ without a stall, and the transmitter reads one word a cycle after the
 descriptor's crossing, so every word is written at least four cycles before it
 is read (three since commit cff4da9, below). A testbench check on both
 transmit buffers fails any read of a word not written for its frame, and found
-five cycles at the least (four since cff4da9). The planted
-faults of ``make top-plant-land`` show that the check catches a descriptor
-longer than its frame, and that ``top_r1_early_header`` still catches a LAND
-started before its frame CRC.
+five cycles at the least (four since cff4da9). The planted faults of ``make
+top-plant-land`` show that the check catches a descriptor longer than its
+frame, and that ``top_r1_early_header`` still catches a LAND started before
+its frame CRC.
 
 The queue store took four cycles from a push to the delivery even into an
 empty queue. A push to an endpoint with nothing in the store and its credit
@@ -225,15 +225,15 @@ transmit buffer write and its read fell from 40 to 32 ns. The queue store's wors
 from the round-robin pick into the read address (9.6 ns before, 10.0 ns
 after), and it misses the 125 MHz core clock with or without the bypass.
 
-Two more cuts were measured on copies of the RTL of commit 22b2646 and not
-committed, because both change crossings that the clock plan bounds. Crossing
+Two cuts in the link crossings were measured on copies of the RTL of commit
+22b2646 and not committed, because both change crossings that the clock plan bounds. Crossing
 the frame FIFO's write pointer without its two-cycle hold (``cdc_fifo``) took
 the host link stage from 12 to 10 cycles, and dropping the output register of
 ``cdc_gray`` on top of that took the network link stage from 12.9 to 11.9
 cycles. ``top_latency_one_bin`` then measured 1,039 to 1,047 ns, so the
 protocol engine must lose about ten cycles as well.
 
-A third cut was tried and backed out. Dispatching a network frame from the
+A cut in the classifier was tried and backed out. Dispatching a network frame from the
 classifier in the cycle its last header word arrives saves one cycle, but the
 arrival then decides the arbitration between the two links in the same cycle,
 and the classifier fell from 183.9 and 169.2 MHz to 157.9 and 131.0 MHz out of
