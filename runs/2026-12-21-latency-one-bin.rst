@@ -226,17 +226,17 @@ from the round-robin pick into the read address (9.6 ns before, 10.0 ns
 after), and it misses the 125 MHz core clock with or without the bypass.
 
 Two cuts in the link crossings were measured on copies of the RTL of commit
-22b2646 and not committed, because both change crossings that the clock plan bounds. Crossing
-the frame FIFO's write pointer without its two-cycle hold (``cdc_fifo``) took
-the host link stage from 12 to 10 cycles, and dropping the output register of
-``cdc_gray`` on top of that took the network link stage from 12.9 to 11.9
-cycles. ``top_latency_one_bin`` then measured 1,039 to 1,047 ns, so the
-protocol engine must lose about ten cycles as well.
+22b2646 and not committed, because both change crossings that the clock plan
+bounds. Crossing the frame FIFO's write pointer without its two-cycle hold
+(``cdc_fifo``) took the host link stage from 12 to 10 cycles, and dropping the
+output register of ``cdc_gray`` on top of that took the network link stage
+from 12.9 to 11.9 cycles. ``top_latency_one_bin`` then measured 1,039 to
+1,047 ns, so the protocol engine must lose about ten cycles as well.
 
-A cut in the classifier was tried and backed out. Dispatching a network frame from the
-classifier in the cycle its last header word arrives saves one cycle, but the
-arrival then decides the arbitration between the two links in the same cycle,
-and the classifier fell from 183.9 and 169.2 MHz to 157.9 and 131.0 MHz out of
+A cut in the classifier was tried and backed out. Dispatching a network frame
+in the cycle its last header word arrives saves one cycle, but the arrival
+then decides the arbitration between the two links in the same cycle, and the
+classifier fell from 183.9 and 169.2 MHz to 157.9 and 131.0 MHz out of
 context.
 
 Not checked
