@@ -77,17 +77,18 @@ CaseRunner::CaseRunner()
   net_.on_header_sent = [this](int endpoint, uint64_t end_ps) {
     if (!load_.active) return;
     load_.header_times[size_t(endpoint)].push_back(end_ps);
-    stages_.header_sent(endpoint, end_ps);
     if (!load_.first_header_ps) {
       load_.first_header_ps = end_ps;
       load_.words_at_start = host_link_.counters().rx_words_by_type;
       host_.clear_credit_times();
     }
     load_.last_header_ps = end_ps;
+    stages_.header_sent(endpoint, end_ps);
   };
   host_.on_land = [this](const Land &land) {
     if (land.complete && !land.unexpected) repost(land.endpoint, land.handle);
     if (!load_.active) return;
+    if (!load_.unexpected && land.complete) stages_.landed(land.endpoint, host_link_.frame_start_ps());
     auto &times = load_.header_times[size_t(land.endpoint)];
     if (!load_.unexpected && land.complete && !times.empty()) {
       double latency_ns = double(host_link_.frame_start_ps() - times.front()) / 1000.0;
@@ -96,7 +97,6 @@ CaseRunner::CaseRunner()
         load_.worst_header_ps = times.front();
       }
       load_.latencies_ns.push_back(latency_ns);
-      stages_.landed(land.endpoint, host_link_.frame_start_ps());
       times.pop_front();
       ++load_.done;
       load_.last_done_ps = now_ps_;
@@ -698,12 +698,12 @@ bool CaseRunner::run_line(const Line &line) {
     load_.bar_completion = double(named("bar_completion_milli", 0)) / 1000.0;
     load_.bar_latency_ns = double(named("bar_latency_ns", 1000));
     load_.gap_ps = uint64_t(named("gap_ns", 0)) * kNs;
+    load_line_ = &line;
+    load_.start_ps = now_ps_;
     load_.one_bin = uint32_t(named("one_bin", 0));
     load_.salt = uint32_t(named("salt", long(salt_)));
     load_.bins.fill(-1);
     stages_.clear();
-    load_line_ = &line;
-    load_.start_ps = now_ps_;
     if (!load_.unexpected) {
       for (int e = 0; e < kEndpoints; ++e) {
         if (!((load_.endpoints >> e) & 1)) continue;
@@ -766,6 +766,43 @@ void CaseRunner::load_pump() {
     net_.send_message(m);
     ++load_.sent;
   }
+}
+
+// Tags for an endpoint of a one-bin load are searched for, so that every key falls in
+// the exact bin of the endpoint's first key under the salt the case wrote.
+uint32_t CaseRunner::load_tag(int endpoint) {
+  if (!((load_.one_bin >> endpoint) & 1)) return load_.next_tag++;
+  Key key;
+  key.communicator = kLoadCommunicator;
+  key.source = uint16_t(endpoint);
+  int &bin = load_.bins[size_t(endpoint)];
+  for (;;) {
+    key.tag = load_.next_tag++;
+    int found = exact_bin(key, load_.salt);
+    if (bin < 0) bin = found;
+    if (found == bin) return key.tag;
+  }
+}
+
+// Every committed post of a one-bin endpoint must be in its bin, and no header search may
+// be shorter than a walk past the receives in front of the fitting one.
+void CaseRunner::bin_report() {
+  for (int e = 0; e < kEndpoints; ++e)
+    if ((load_.one_bin >> e) & 1)
+      printf("  endpoint %d: exact bin 0x%02x under salt 0x%08x\n", e, load_.bins[size_t(e)], load_.salt);
+  printf("MEASURE one_bin_posts %llu count, %llu outside their bin\n", (unsigned long long)load_.bin_posts,
+         (unsigned long long)load_.bin_strays);
+  if (!load_line_) return;
+  if (load_.bin_posts == 0 || load_.bin_strays != 0) fail(*load_line_, "posts of a one-bin endpoint outside its bin");
+  if (!stages_.measured()) {
+    fail(*load_line_, "no stage times, so the walk length is unknown");
+    return;
+  }
+  double walk_ns = double(load_.position - 1) * 8.0;
+  double search_ns = stages_.shortest_ns(StageTimes::kMatch, load_.one_bin);
+  printf("  shortest search %.1f ns, a walk past %d receives takes at least %.1f ns\n", search_ns,
+         load_.position - 1, walk_ns);
+  if (search_ns < walk_ns) fail(*load_line_, "a search shorter than the walk");
 }
 
 void CaseRunner::load_report() {
@@ -832,43 +869,6 @@ void CaseRunner::load_report() {
 
   stages_.report();
   if (load_.one_bin) bin_report();
-}
-
-// Tags for an endpoint of a one-bin load are searched for, so that every key falls in
-// the exact bin of the endpoint's first key under the salt the case wrote.
-uint32_t CaseRunner::load_tag(int endpoint) {
-  if (!((load_.one_bin >> endpoint) & 1)) return load_.next_tag++;
-  Key key;
-  key.communicator = kLoadCommunicator;
-  key.source = uint16_t(endpoint);
-  int &bin = load_.bins[size_t(endpoint)];
-  for (;;) {
-    key.tag = load_.next_tag++;
-    int found = exact_bin(key, load_.salt);
-    if (bin < 0) bin = found;
-    if (found == bin) return key.tag;
-  }
-}
-
-// Every committed post of a one-bin endpoint must be in its bin, and no header search may
-// be shorter than a walk past the receives in front of the fitting one.
-void CaseRunner::bin_report() {
-  for (int e = 0; e < kEndpoints; ++e)
-    if ((load_.one_bin >> e) & 1)
-      printf("  endpoint %d: exact bin 0x%02x under salt 0x%08x\n", e, load_.bins[size_t(e)], load_.salt);
-  printf("MEASURE one_bin_posts %llu count, %llu outside their bin\n", (unsigned long long)load_.bin_posts,
-         (unsigned long long)load_.bin_strays);
-  if (!load_line_) return;
-  if (load_.bin_posts == 0 || load_.bin_strays != 0) fail(*load_line_, "posts of a one-bin endpoint outside its bin");
-  if (!stages_.measured()) {
-    fail(*load_line_, "no stage times, so the walk length is unknown");
-    return;
-  }
-  double walk_ns = double(load_.position - 1) * 8.0;
-  double search_ns = stages_.shortest_ns(StageTimes::kMatch, load_.one_bin);
-  printf("  shortest search %.1f ns, a walk past %d receives takes at least %.1f ns\n", search_ns,
-         load_.position - 1, walk_ns);
-  if (search_ns < walk_ns) fail(*load_line_, "a search shorter than the walk");
 }
 
 // A receive armed for reposting is posted again as soon as it completes.

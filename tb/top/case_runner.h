@@ -45,10 +45,10 @@ class CaseRunner {
   int lane_bits(int link, int lane) const { return lanes_[link & 1].whole_bits(lane); }
   void engine_pair(int link, uint16_t bits, uint64_t sample_ps) { aligners_[link & 1].push_pair(bits, sample_ps); }
   void probe(int endpoint, int kind, const Key &key, bool any_source, bool any_tag, int handle);
+  void stage(int stage, int endpoint, uint64_t now_ps);
   int exit_code() const { return exit_code_; }
   void assertion(const std::string &text) { scoreboard_.assertion(text); }
   void core_reset_seen(uint64_t now_ps);
-  void stage(int stage, int endpoint, uint64_t now_ps);
 
  private:
   struct Line {
@@ -65,6 +65,11 @@ class CaseRunner {
   struct Load {
     bool active = false;
     bool unexpected = false;
+    uint32_t one_bin = 0;           // endpoints whose receives share one exact bin
+    uint32_t salt = 0;
+    std::array<int, kEndpoints> bins{};
+    uint64_t bin_posts = 0;
+    uint64_t bin_strays = 0;
     uint32_t endpoints = 0;
     uint64_t count = 0;
     uint64_t sent = 0;
@@ -90,11 +95,6 @@ class CaseRunner {
     uint64_t held_back = 0;
     std::array<uint64_t, 16> words_at_start{};
     uint64_t last_queued_ps = 0;
-    uint32_t one_bin = 0;           // endpoints whose receives share one exact bin
-    uint32_t salt = 0;
-    std::array<int, kEndpoints> bins{};
-    uint64_t bin_posts = 0;
-    uint64_t bin_strays = 0;
   };
 
   bool expand(std::vector<Line> &out, size_t &index, const std::vector<Line> &in, int depth,
@@ -108,15 +108,17 @@ class CaseRunner {
   Options options(const std::vector<std::string> &words, size_t first);
   int link_index(const std::string &name, bool &ok);
   void load_pump();
+  uint32_t load_tag(int endpoint);
+  void bin_report();
   void load_report();
   void apply_reset(const std::string &which, uint64_t duration_ps);
   void forget_core_state();
   std::string credit_problems();
   void repost(int endpoint, int handle);
-  uint32_t load_tag(int endpoint);
-  void bin_report();
 
   Scoreboard scoreboard_;
+  StageTimes stages_;
+  uint32_t salt_ = 0;             // HASH_SALT as the case last wrote it, accepted
   LinkPeer net_link_;
   LinkPeer host_link_;
   NetworkPeer net_;
@@ -156,8 +158,6 @@ class CaseRunner {
   uint64_t host_flushes_ = 0;
   long resets_before_wait_ = 0;
   uint64_t classifier_stall_end_ps_ = 0;
-  uint32_t salt_ = 0;             // HASH_SALT as the case last wrote it, accepted
-  StageTimes stages_;
 };
 
 }  // namespace tme
