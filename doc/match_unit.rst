@@ -322,14 +322,14 @@ No path therefore runs from the walk through ``search_finished`` and
        renumbering cursor and ``rn_yield``, and the drop of a renumbering read
    * - second step (``c_settle``)
      - ``p_room``, ``u_room``, ``p_free_many``, ``u_free_many``,
-       ``posted_many`` and ``span_high`` take the new counts
+       ``posted_many`` and ``span_high`` take the new counts at its end
 
 The empty tests stay at the commit start because the search loaded there
 settles its bins against them in its first cycle, which is the cycle of the
 list update. They are single flip-flops with a short input.
 
 The room, free-list and post count tests are registers of the counts, so they
-show the new lists only in the second step. A commit with more than one step
+show the new lists only after the second step. A commit with more than one step
 keeps the next commit off until then anyway. The one commit of a single step
 is a receive posted into an empty posted list, and the next commit and the
 next renumbering pass wait for ``c_settle`` after it. A search that allocates
@@ -1151,12 +1151,12 @@ more. Two kinds of path are left, and each alone holds the unit near
 * The end bit of a loop RAM reaches the walk slot through four LUTs after
   the block RAM's clock to output of 4.10 ns (4.85 ns on grade 7).
 * The commit decision loads the next search. Synthesis (abc9) builds the
-  AND of some thirty register terms behind ``commit_start`` as a chain of
-  up to seven LUTs, because paths from the block RAM outputs set its delay
-  target and the register paths appear to have slack.
+  decision from some thirty register terms, and the search load and reset
+  behind it, as a chain of up to nine LUTs, because paths from the block RAM
+  outputs set its delay target and the register paths appear to have slack.
 
 Two more attempts on the second kind of path did not help, and neither is
-committed:
+committed (each on 963a926 with only the change named):
 
 * A delay target for abc9 (``-D 2500`` and ``-D 1500`` in place of the
   ``synth_ecp5`` mapping step). abc reports that it cannot meet the target
@@ -1173,14 +1173,19 @@ committed:
   same length, now through the allocation tests and the search load into
   the bin read requests.
 
+A further attempt, on the first kind of path, folded the walk step into an
+arming bit of each loop RAM, so that the end bit needs two LUTs to
+``walk_slot``. It reached 109.7, 118.0 and 117.0 MHz on grade 8 and 104.1,
+101.4 and 99.2 MHz on grade 7. The end bit still passed three LUTs to the
+reset of ``walk_started``, so it is not committed either.
+
 What was run on commit 963a926: the 19 cases of ``make match-test`` (all
 pass, and the rates of the Rate table are unchanged to the cycle), the 25
 planted faults of ``make match-test-bad`` (all caught), ``make top-test`` (25
 cases pass, the 7 listed misses miss, and the planted expectation is
 caught), the two long cases of ``make match-test-long`` (both pass),
-``make lint`` (clean), the three pipeline model runs and
-``make model-plants`` (see the Protocol models note), and the placements
-above. A header queued directly behind a receive posted into an empty
+``make lint`` (clean), ``make model`` and ``make model-plants`` (see the
+Protocol models note), and the placements above. A header queued directly behind a receive posted into an empty
 endpoint takes its result 5 cycles after the receive's, as before. Six
 planted faults of ``tb/match_unit/faults.txt`` are listed without being
 planted, three of them new. Two are equivalent now that the lists follow the
@@ -1202,6 +1207,17 @@ lists is a walk of one entry every two cycles, which the latency limit allows
 because it counts posted walks only. None of this is built yet. The bare-loop
 figures came from a one-RAM design run through yosys and nextpnr with the OOC
 options and ``--timing-allow-fail``.
+
+The runs of 963a926 show what the next-but-one pointer would have to carry.
+Behind an output register the end bit would leave at a flip-flop's clock to
+output instead of 4.10 ns, which removes the first kind of path. The walk
+control would then see each end bit a cycle later, so the slot change has to
+come from the end bit of the entry before (the next-but-one pointer's own end
+bit) to keep one entry a cycle. The commit decision into the search load
+stays and must be cut as well. We expect abc to map it shallower once no
+block RAM path sets its delay target, but that was not tried. At 19 block
+RAMs a unit the whole design would take 193 of the 208 block RAMs (185 in
+the pack of commit 3bbe554).
 
 What was run on the RTL of the second round, with the scripts behind the
 make targets: the 15 cases of ``make match-test`` (all pass, with the rates of

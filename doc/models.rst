@@ -542,11 +542,11 @@ target. ``model/run_model.sh`` does one run.
    * - ``link_eager``
      - 3,395,311
      - 17,456,444
-     - 57
+     - 59
    * - ``link_get``
      - 8,310,429
      - 31,668,832
-     - 149
+     - 153
    * - ``link_retrain``
      - 3,201,634
      - 10,225,894
@@ -554,28 +554,28 @@ target. ``model/run_model.sh`` does one run.
    * - ``match``
      - 3,972,585
      - 11,054,531
-     - 176
+     - 161
    * - ``match_comms``
      - 2,744,049
      - 6,498,536
-     - 133
+     - 132
    * - ``engine``
      - 240,477
      - 823,714
-     - 12
+     - 11
 
 Every run reported ``No error found.`` The seconds are the verifier's own
-figure with three threads on a machine shared with other jobs. The link runs
-are from commit 28438c6, when the whole target took 13 min 0 s, of which
-about 25 s a run is generating and compiling the verifier. The pipeline runs
-are from commit d931f77, run one at a time with ``model/run_model.sh``
-and the settings of ``make model``. The two match runs spend most of their
-time in the liveness proof, which follows the search of the state space
-(59 s of 176 s in ``match``, 42 s of 133 s in ``match_comms``).
+figure with three threads on a machine shared with other jobs. ``make model``
+on commit 0fd2982 (the models of d931f77) took 11 min 28 s, of which about
+25 s a run is generating and compiling the verifier. The two match runs
+spend most of their time in the liveness proof, which follows the search of
+the state space (59 s of 176 s in ``match`` in a separate run, 42 s of 133 s
+in ``match_comms``).
 
 The list update stage and the two-part renumbering step took ``match`` from
 3,230,811 to 3,972,585 states and ``match_comms`` from 4,589,555 states
-(210 s) to 5,735,753 states (260 s), too close to the five-minute limit.
+(210 s) to 5,735,753 states (260 s, in a run before the cut below), too
+close to the five-minute limit.
 ``match_comms`` therefore runs without renumbering, which ``match`` checks.
 ``match`` now uses about three fifths of its limit and ``link_get`` half of
 its, so any growth of these configurations needs a cut elsewhere.
