@@ -1173,6 +1173,17 @@ committed (each on 963a926 with only the change named):
   same length, now through the allocation tests and the search load into
   the bin read requests.
 
+The mapping itself was tried last. With the classic abc (``abc -lut 4
+-dress`` in place of the ``abc9`` step of ``synth_ecp5``, which otherwise
+runs as in ``make ooc``), the unit takes 4,532 LUT4 and reaches 119.7, 120.5
+and 125.1 MHz on grade 8 (median 120.5) and 100.9, 106.1 and 105.3 MHz on
+grade 7 (median 105.3), on the RTL of 963a926. The commit decision is in no
+critical path of these six placements. They all end in the walk: the end
+bit of a loop RAM into ``walk_slot`` or ``walk_started`` (three LUTs), the
+read issue into the loop RAM address, and once the key compare into the
+candidate registers. The mapping is a setting of the whole flow and is left
+as it is here.
+
 A further attempt, on the first kind of path, folded the walk step into an
 arming bit of each loop RAM, so that the end bit needs two LUTs to
 ``walk_slot``. It reached 109.7, 118.0 and 117.0 MHz on grade 8 and 104.1,
