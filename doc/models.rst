@@ -294,7 +294,8 @@ arbitration order, gives the value that every read must see.
      - invariant between commits, and a renumbering step never lowers a
        number
    * - renumbering never writes a freed entry
-     - a freed entry is undefined, and reading it is an error
+     - a freed entry is undefined, reading it is an error, and every
+       renumbering write checks that its entry is in use
    * - every engine read sees the newest value
      - each word and each slot read is compared at execute with the
        reference in arbitration order
