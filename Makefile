@@ -17,6 +17,7 @@ include refmodel/refmodel.mk
 include tb/match_unit/match_unit.mk
 include tb/queue_store/queue_store.mk
 include tb/top/top.mk
+include tb/release/release.mk
 include model/model.mk
 
 # LINT
@@ -30,7 +31,7 @@ check:
 
 # RELEASE RUNS
 # Every step runs even when an earlier one fails, and the release fails if any did.
-RELEASE_STEPS = model "ooc OOC_TOP=match_unit" "ooc OOC_TOP=protocol_engine" "-j4 pnr" "-j4 pnr7" top-long
+RELEASE_STEPS = model "ooc OOC_TOP=match_unit" "ooc OOC_TOP=protocol_engine" "-j4 pnr" "-j4 pnr7" top-long coverage
 
 release:
 	status=0; \

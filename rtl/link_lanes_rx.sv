@@ -57,12 +57,10 @@ module link_lanes_rx (
   // NIBBLE CLASSES
   logic [LANES-1:0] is_train, is_aligned, is_mark;
 
-  always_comb begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      is_train[lane]   = (nibble[lane][3] ^ nibble[lane][1]) && (nibble[lane][2] ^ nibble[lane][0]);   // a rotation of 1100
-      is_aligned[lane] = nibble[lane] == 4'b1100;
-      is_mark[lane]    = nibble[lane] == 4'b1010;
-    end
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_class
+    assign is_train[lane]   = (nibble[lane][3] ^ nibble[lane][1]) && (nibble[lane][2] ^ nibble[lane][0]);   // a rotation of 1100
+    assign is_aligned[lane] = nibble[lane] == 4'b1100;
+    assign is_mark[lane]    = nibble[lane] == 4'b1010;
   end
 
   // SEQUENCER
@@ -211,7 +209,8 @@ module link_lanes_rx (
             tap    <= 7'(LAST_TAP);
             timer  <= '0;
             rounds <= '0;
-            state  <= (&eye_found) ? S_ALIGN_SETTLE : S_LOAD;
+            if (&eye_found) state <= S_ALIGN_SETTLE;
+            else            state <= S_LOAD;
           end
         end
 
@@ -327,12 +326,10 @@ module link_lanes_rx (
   logic [LANES-1:0][3:0] single_delay, after_single;
   logic [LANES-1:0][1:0][3:0] double_delay;
 
-  always_comb
-    for (int lane = 0; lane < LANES; lane++)
-      after_single[lane] = skew[lane][0] ? single_delay[lane] : nibble[lane];
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_deskew
+    assign after_single[lane] = skew[lane][0] ? single_delay[lane] : nibble[lane];
 
-  always_ff @(posedge rx_sclk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
+    always_ff @(posedge rx_sclk) begin
       single_delay[lane] <= nibble[lane];
       double_delay[lane] <= {double_delay[lane][0], after_single[lane]};
       word[4*lane +: 4]  <= skew[lane][1] ? double_delay[lane][1] : after_single[lane];

@@ -6,6 +6,7 @@ TOP_CASE_SECONDS ?= 150
 TOP_LONG_SECONDS ?= 7200
 TOP_RTL ?= $(RTL_FILES)
 TOP_SIM ?= $(SIM_FILES)
+TOP_VERILATOR_OPTIONS ?=
 TOP_PROBE := $(if $(shell grep -ls '^module match_unit\b' $(TOP_RTL)),tb/top/commit_probe.sv)
 TOP_TB_SV := tb/top/tb_dpi_pkg.sv $(TOP_PROBE) tb/top/tb_top.sv
 TOP_TB_CPP := refmodel/frames.cpp refmodel/model.cpp $(sort $(wildcard tb/top/*.cpp))
@@ -18,7 +19,7 @@ top-build:
 	rm -f $(TOP_BUILD)/Vtb_top
 	mkdir -p $(TOP_BUILD)
 	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
-	  --top-module tb_top --Mdir $(TOP_BUILD)/obj -o ../Vtb_top \
+	  --top-module tb_top --Mdir $(TOP_BUILD)/obj -o ../Vtb_top $(TOP_VERILATOR_OPTIONS) \
 	  -CFLAGS "$(TOP_CFLAGS)" $(TOP_SIM) $(TOP_RTL) $(TOP_TB_SV) $(TOP_TB_CPP) \
 	  > $(TOP_BUILD)/build.log 2>&1 || (tail -30 $(TOP_BUILD)/build.log; false)
 
