@@ -31,7 +31,7 @@ check:
 
 # RELEASE RUNS
 # Every step runs even when an earlier one fails, and the release fails if any did.
-RELEASE_STEPS = model "ooc OOC_TOP=match_unit" "ooc OOC_TOP=protocol_engine" "-j4 pnr" "-j4 pnr7" top-long coverage
+RELEASE_STEPS = model "ooc OOC_TOP=match_unit" "ooc OOC_TOP=protocol_engine" "-j4 pnr" "-j4 pnr7" top-long coverage netlist-smoke four-state
 
 release:
 	status=0; \

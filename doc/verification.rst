@@ -489,6 +489,130 @@ Specification budgets 15 and 17.375 words plus a 6-word control frame every 256
 cycles (2.3 %). With the host link full, LANDs queue in the engine, and the
 same match that takes 623 ns alone takes 1.77 us on average.
 
+Release checks
+--------------
+
+Three checks run outside CI and are part of ``make release``. Each one fails
+when it cannot run, and each has a ``-bad`` target that shows it failing once
+on a bad input. Their results are in the run record "Release checks".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Runs
+   * - ``make coverage``
+     - every short top-level case on a build with ``--coverage-line``, then a
+       table of line coverage by file of ``rtl/*.sv`` and the missed lines of
+       each file grouped by reason (bar 90 %)
+   * - ``make netlist-smoke``
+     - the netlist of ``make synth`` in the top-level testbench, with the
+       cell models of the yosys installation, on 15 short cases
+   * - ``make four-state``
+     - a four-state Icarus run of ``top_truncation`` from reset, which must
+       show no unknown on a control output
+   * - ``make coverage-bad``, ``make netlist-smoke-bad``, ``make four-state-bad``
+     - missing and garbled coverage data, the planted wrong expectation on the
+       netlist, and an unknown forced onto ``sram_we_n``, each of which must
+       fail
+
+Line coverage
+~~~~~~~~~~~~~
+
+Verilator counts a line once any instance of its module executes the block
+that holds it. Lines outside any block (declarations, continuous assignments)
+are not counted, and a package counts no lines. Every case writes its own data
+file, and a case without one fails the target. The files are merged by
+``verilator_coverage --write``, and ``tb/release/coverage_report.py`` reads the
+merged file and stops on any line it cannot parse.
+
+A missed block gets its reason from the line that opens it. A case arm ending
+in ``return`` is never counted by Verilator 5.046 even when its function runs,
+so such arms are named as that. Otherwise the reviewed list in
+``tb/release/coverage_reasons.txt`` gives the reason by file and a piece of the
+opening line, and a ``default`` arm left over is named as a case default. A
+block that none of these match is printed as not reviewed, with its opening
+line, so a new miss cannot hide in an old group.
+
+Netlist smoke test
+~~~~~~~~~~~~~~~~~~
+
+The netlist is ``build/flow/synth/tme_top_syn.v`` from the flow's own
+``synth_ecp5`` run. The cells come from the yosys installation where they lie:
+``ecp5/common_sim.vh`` and ``ecp5/ccu2c_sim.vh`` (which ``cells_sim.v``
+includes) and ``simcells.v`` for the tristate buffers of ``sram_dq``.
+``cells_sim.v`` itself is not read, because its ``DP16KD`` has parameters and
+no behaviour. ``tb/release/DP16KD.sv`` models the block RAM in the three
+configurations that this netlist uses (9 and 18 bits on both ports with
+``NORMAL`` or ``READBEFOREWRITE``, and 36 bits written on port A and read on
+port B) and stops the simulation on any other.
+
+A netlist has no ``match_unit`` for the commit probe, so the testbench is built
+with ``TB_NO_FORCE`` and run with ``TB_NO_PROBE=1``, which applies every frame
+to the model when it is sent. That order is right only in cases where no host
+operation races a network frame to one endpoint, and the smoke set is the 15
+short cases that pass this way on the RTL:
+
+``top_full_posted_list``, ``top_link_length_error``, ``top_link_lost_nak``,
+``top_mixed_drift_skew``, ``top_model_header_timeout``,
+``top_model_lost_last_frame``, ``top_model_stale_slot``,
+``top_post_between_fragments``, ``top_r12_slots``, ``top_r1_early_header``,
+``top_r2_duplicate_headers``, ``top_r4_slot_reuse``, ``top_split_change``,
+``top_truncation`` and ``top_wildcards_behind_specific``.
+
+The Verilator build of the netlist takes about 35 minutes at three jobs, so it
+is redone only when the netlist, a cell model or the testbench changes. The
+cases take about 2.5 minutes.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+Icarus 13 cannot compile the RTL as it stands (``cdc_fifo``, ``credit_pools``,
+``link_tx``, ``protocol_engine``, ``classifier``, ``landing_unit`` and
+``match_endpoint`` use assignment patterns, ``inside``, casts and selects that
+it rejects). The run therefore simulates yosys's elaboration of the RTL
+(``tb/release/four_state.ys``: ``read_slang``, ``proc`` and ``memory_collect``,
+with no optimisation beyond removing unused wires), with the sim models and the
+SRAM model. Icarus has no DPI, so
+``tb/release/vpi_bridge.cpp`` gives it the testbench functions as system
+tasks, and ``tb/release/tb_vpi_pkg.sv`` stands in for ``tb_dpi_pkg``.
+
+The elaboration turns every ``if`` into a multiplexer, and a multiplexer with an
+unknown select gives an unknown wherever its inputs differ. An ``if`` in the
+RTL would take its ``else`` branch instead. The run is therefore more
+pessimistic than a four-state run of the RTL itself.
+
+Two runs are made of ``top_truncation``:
+
+* strict, in which every register and memory starts unknown
+* configured, in which they start at zero as the device does after
+  configuration, except ``released_memory``, which starts unknown because it
+  has no reset
+
+``tb/release/four_state_monitor.sv`` checks these outputs, each once the
+domain that drives it has been through a reset and left it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Checked
+   * - ``net_tx_clk``, ``net_tx_data``, ``host_tx_clk``, ``host_tx_data``
+     - every nanosecond after the transmitter reset of the link
+   * - ``status``, ``sram_clk``, ``sram_ce_n``, ``sram_we_n``, ``sram_oe_n``,
+       ``sram_adv_ld``, ``sram_cke_n``, ``sram_zz``, ``flash_*``
+     - every nanosecond after the core reset
+   * - ``sram_addr``, ``sram_bw_n``
+     - at each SRAM clock while ``sram_ce_n`` is low
+   * - ``sram_dq``
+     - at the SRAM clock two clocks after a write, in the written bytes only
+
+The link lanes have no valid. They carry training, idle or frame words in every
+bit once the transmitter is out of reset, so every bit counts. The monitor
+also counts the network credit words that carry an unknown, because
+``released_memory`` would reach the network link through them, and how many
+entries of ``released_memory`` are still unknown at the end.
+
 Not covered
 -----------
 

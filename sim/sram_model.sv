@@ -18,7 +18,13 @@ module sram_model #(
   input  wire        sram_zz
 );
 
+  // Icarus has no associative arrays. Its array starts unknown, so an unwritten
+  // word still reads as X there.
+`ifdef __ICARUS__
+  logic [35:0] memory [0:(1 << 19) - 1];
+`else
   logic [35:0] memory [logic [18:0]];
+`endif
 
   // PIPELINE
   // Stage 1 holds the cycle registered at the last clock, stage 2 the one before. A write
@@ -45,8 +51,12 @@ module sram_model #(
   assign sram_dq = (out_drive && !sram_oe_n) ? out_data : 36'bz;
 
   function automatic logic [35:0] read_word(input logic [18:0] address);
+`ifdef __ICARUS__
+    return memory[address];
+`else
     if (memory.exists(address)) return memory[address];
     return 36'hX_XXXX_XXXX;
+`endif
   endfunction
 
   always @(posedge sram_clk) begin
@@ -78,8 +88,14 @@ module sram_model #(
   // BUS TIMING
   // Each change runs in its own process. The clock-to-out delay is longer than
   // a clock period, and an intra-assignment delay that is overtaken by the next
-  // assignment is applied one change late in this simulator.
+  // assignment is applied one change late in this simulator. Icarus gives a
+  // forked process the argument of the next call of the task, so there each
+  // change is scheduled with an intra-assignment delay instead.
   task automatic drive_bus(input logic [35:0] value);
+`ifdef __ICARUS__
+    out_data  <= #(PIN_DELAY + CLOCK_TO_OUT) value;
+    out_drive <= #(PIN_DELAY + CLOCK_TO_OUT) 1'b1;
+`else
     fork
       begin
         #(PIN_DELAY + CLOCK_TO_OUT);
@@ -87,15 +103,20 @@ module sram_model #(
         out_drive = 1'b1;
       end
     join_none
+`endif
   endtask
 
   task automatic release_bus();
+`ifdef __ICARUS__
+    out_drive <= #(PIN_DELAY + OUTPUT_HOLD) 1'b0;
+`else
     fork
       begin
         #(PIN_DELAY + OUTPUT_HOLD);
         out_drive = 1'b0;
       end
     join_none
+`endif
   endtask
 
   always @(posedge sram_clk) begin

@@ -50,6 +50,8 @@ CaseRunner::CaseRunner()
       host_(host_link_, scoreboard_) {
   net_link_.trace = host_link_.trace = getenv("TB_TRACE") != nullptr;
   net_link_.trace_words = host_link_.trace_words = getenv("TB_WORDS") != nullptr;
+  // A netlist has no match unit for the commit probe, so frames are applied in send order.
+  scoreboard_.probe_mode = getenv("TB_NO_PROBE") == nullptr;
   aligners_[0].on_word = [this](Word word, uint64_t time) { net_link_.rx_word(word, time); };
   aligners_[1].on_word = [this](Word word, uint64_t time) { host_link_.rx_word(word, time); };
   auto host_flush = host_link_.on_flush;

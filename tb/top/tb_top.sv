@@ -4,10 +4,10 @@
 /* verilator lint_off UNUSEDSIGNAL */
 /* verilator lint_off INITIALDLY */
 module tb_top;
-  import tb_dpi_pkg::*;
-
   timeunit 1ps;
   timeprecision 1ps;
+
+  import tb_dpi_pkg::*;
 
   // REFERENCE CLOCK AND START
   logic ref_clk = 1'b0;
@@ -90,6 +90,7 @@ module tb_top;
     logic [7:0] data_raw  = '0;
     logic [7:0] data_pin  = '0;
     logic [7:0][15:0] history = '0;
+    logic [15:0] lane_history;
     int unsigned word;
     int delay;
 
@@ -100,8 +101,10 @@ module tb_top;
         for (int bit_index = 3; bit_index >= 0; bit_index--) begin
           clock_raw = bit_index[0];
           for (int lane = 0; lane < 8; lane++) begin
-            history[lane] = {history[lane][14:0], word[4 * lane + bit_index]};
-            data_raw[lane] = history[lane][tb_lane_bits(link, lane) & 15];
+            lane_history   = history[lane];
+            lane_history   = {lane_history[14:0], word[4 * lane + bit_index]};
+            history[lane]  = lane_history;
+            data_raw[lane] = lane_history[tb_lane_bits(link, lane) & 15];
           end
           delay = tb_peer_half_period(link, $time);
           #(delay);
@@ -245,12 +248,12 @@ module tb_top;
       tb_assert_fail($sformatf("host link took a header, frame or credit %0d core cycles into its transmitter reset",
                                host_tx_reset_cycles));
   end
-`endif
 
   // CORE RESETS
   // The case runner decides whether a core reset that it did not force was asked for.
   always @(posedge dut.u_core.rst)
     if (started) tb_core_reset($time);
+`endif
 
 endmodule
 /* verilator lint_on PROCASSINIT */
