@@ -10,6 +10,12 @@ module four_state_monitor;
   int unknowns = 0;
   int credit_words = 0, unknown_credit_words = 0;
 
+  // Icarus 13 can return true from $isunknown after an earlier true result in
+  // the same process, so the reduction XOR is used instead.
+  function automatic bit unknown(input logic [63:0] value);
+    return (^value) === 1'bx;
+  endfunction
+
   // The run stops once enough unknowns have been reported, because an
   // unknown in the link state stays for good and the case would run to its
   // own time limit.
@@ -67,20 +73,20 @@ module four_state_monitor;
       #(SAMPLE_PS);
       if (net_tx_ready) begin
         checks++;
-        if ($isunknown({tb_top.net_tx_clk, tb_top.net_tx_data})) report("net_tx_clk/net_tx_data", {tb_top.net_tx_clk, tb_top.net_tx_data});
+        if (unknown({tb_top.net_tx_clk, tb_top.net_tx_data})) report("net_tx_clk/net_tx_data", {tb_top.net_tx_clk, tb_top.net_tx_data});
       end
       if (host_tx_ready) begin
         checks++;
-        if ($isunknown({tb_top.host_tx_clk, tb_top.host_tx_data})) report("host_tx_clk/host_tx_data", {tb_top.host_tx_clk, tb_top.host_tx_data});
+        if (unknown({tb_top.host_tx_clk, tb_top.host_tx_data})) report("host_tx_clk/host_tx_data", {tb_top.host_tx_clk, tb_top.host_tx_data});
       end
       if (core_ready) begin
         checks++;
-        if ($isunknown(tb_top.status)) report("status", tb_top.status);
-        if ($isunknown({tb_top.sram_clk, tb_top.sram_ce_n, tb_top.sram_we_n, tb_top.sram_oe_n, tb_top.sram_adv_ld,
+        if (unknown(tb_top.status)) report("status", tb_top.status);
+        if (unknown({tb_top.sram_clk, tb_top.sram_ce_n, tb_top.sram_we_n, tb_top.sram_oe_n, tb_top.sram_adv_ld,
                         tb_top.sram_cke_n, tb_top.sram_zz}))
           report("sram_clk/ce_n/we_n/oe_n/adv_ld/cke_n/zz", {tb_top.sram_clk, tb_top.sram_ce_n, tb_top.sram_we_n, tb_top.sram_oe_n,
                                                             tb_top.sram_adv_ld, tb_top.sram_cke_n, tb_top.sram_zz});
-        if ($isunknown({tb_top.flash_cs_n, tb_top.flash_mosi, tb_top.flash_wp_n, tb_top.flash_hold_n}))
+        if (unknown({tb_top.flash_cs_n, tb_top.flash_mosi, tb_top.flash_wp_n, tb_top.flash_hold_n}))
           report("flash_cs_n/mosi/wp_n/hold_n", {tb_top.flash_cs_n, tb_top.flash_mosi, tb_top.flash_wp_n, tb_top.flash_hold_n});
       end
     end
@@ -94,11 +100,11 @@ module four_state_monitor;
 
   always @(posedge tb_top.sram_clk) begin
     if (core_ready) begin
-      if (tb_top.sram_ce_n === 1'b0 && $isunknown({tb_top.sram_addr, tb_top.sram_bw_n}))
+      if (tb_top.sram_ce_n === 1'b0 && unknown({tb_top.sram_addr, tb_top.sram_bw_n}))
         report("sram_addr/sram_bw_n", {tb_top.sram_addr, tb_top.sram_bw_n});
       if (write_stage[1])
         for (int lane = 0; lane < 4; lane++)
-          if (!write_bytes[1][lane] && $isunknown(tb_top.sram_dq[9 * lane +: 9]))
+          if (!write_bytes[1][lane] && unknown(tb_top.sram_dq[9 * lane +: 9]))
             report("sram_dq", tb_top.sram_dq);
     end
     write_stage    <= {write_stage[0], tb_top.sram_ce_n === 1'b0 && tb_top.sram_we_n === 1'b0};
@@ -112,7 +118,7 @@ module four_state_monitor;
   always @(posedge tb_top.dut.core_clk) begin
     if (core_ready && tb_top.dut.net_credit_valid === 1'b1 && tb_top.dut.net_credit_ready === 1'b1) begin
       credit_words++;
-      if ($isunknown(tb_top.dut.net_credit_word)) begin
+      if (unknown(tb_top.dut.net_credit_word)) begin
         unknown_credit_words++;
         if (unknown_credit_words <= 10)
           $display("FOUR-STATE unknown in a network credit word at %0t ps: %b", $time, tb_top.dut.net_credit_word);
@@ -130,7 +136,7 @@ module four_state_monitor;
     int unknown_entries;
     unknown_entries = 0;
     for (int entry = 0; entry < 16; entry++)
-      if ($isunknown(tb_top.dut.u_core.\u_credits.released_memory [entry]))
+      if (unknown(tb_top.dut.u_core.\u_credits.released_memory [entry]))
         unknown_entries++;
     $display("FOUR-STATE released_memory entries still unknown at the end: %0d of 16", unknown_entries);
     $display("FOUR-STATE network credit words: %0d, with an unknown bit: %0d", credit_words, unknown_credit_words);
