@@ -573,9 +573,9 @@ Icarus 13 cannot compile the RTL as it stands (``cdc_fifo``, ``credit_pools``,
 it rejects). The run therefore simulates yosys's elaboration of the RTL
 (``tb/release/four_state.ys``: ``read_slang``, ``proc`` and ``memory_collect``,
 with no optimisation beyond removing unused wires), with the sim models and the
-SRAM model. Icarus has no DPI, so
-``tb/release/vpi_bridge.cpp`` gives it the testbench functions as system
-tasks, and ``tb/release/tb_vpi_pkg.sv`` stands in for ``tb_dpi_pkg``.
+SRAM model. Icarus has no DPI, so ``tb/release/vpi_bridge.cpp`` gives it the
+testbench functions as system tasks, and ``tb/release/tb_vpi_pkg.sv`` stands
+in for ``tb_dpi_pkg``.
 
 The elaboration turns every ``if`` into a multiplexer, and a multiplexer with an
 unknown select gives an unknown wherever its inputs differ. An ``if`` in the
@@ -612,6 +612,14 @@ bit once the transmitter is out of reset, so every bit counts. The monitor
 also counts the network credit words that carry an unknown, because
 ``released_memory`` would reach the network link through them, and how many
 entries of ``released_memory`` are still unknown at the end.
+
+A run passes only on the monitor's ``PASS`` line, and the target needs both.
+The monitor stops a run after 50 unknowns, and ``timeout`` stops one after
+20 minutes (``FOUR_STATE_SECONDS``), neither of which prints that line. The
+case's own verdict is printed beside it but does not decide the target. The
+configured netlist starts its memories from loops that
+``tb/release/memory_init_loops.py`` writes in place of the word-by-word
+initial blocks of ``write_verilog``, which took Icarus 19 minutes to compile.
 
 Not covered
 -----------
