@@ -19,6 +19,7 @@ include tb/queue_store/queue_store.mk
 include tb/credit_unit/credit_unit.mk
 include tb/reg_block/reg_block.mk
 include tb/top/top.mk
+include tb/release/release.mk
 include model/model.mk
 
 # LINT
@@ -32,7 +33,7 @@ check:
 
 # RELEASE RUNS
 # Every step runs even when an earlier one fails, and the release fails if any did.
-RELEASE_STEPS = model "ooc OOC_TOP=match_unit" "ooc OOC_TOP=protocol_engine" "-j4 pnr" "-j4 pnr7" top-long
+RELEASE_STEPS = model "ooc OOC_TOP=match_unit" "ooc OOC_TOP=protocol_engine" "-j4 pnr" "-j4 pnr7" top-long coverage netlist-smoke four-state
 
 release:
 	status=0; \

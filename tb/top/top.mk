@@ -6,6 +6,7 @@ TOP_CASE_SECONDS ?= 150
 TOP_LONG_SECONDS ?= 7200
 TOP_RTL ?= $(RTL_FILES)
 TOP_SIM ?= $(SIM_FILES)
+TOP_VERILATOR_OPTIONS ?=
 TOP_PROBE := $(if $(shell grep -ls '^module match_unit\b' $(TOP_RTL)),tb/top/commit_probe.sv)
 TOP_STAGE_PROBE := $(if $(and $(shell grep -ls '^module engine_core\b' $(TOP_RTL)),$(shell grep -ls '^module landing_unit\b' $(TOP_RTL))),tb/top/stage_probe.sv)
 TOP_TXBUF_CHECK := $(if $(shell grep -ls '^module link_tx\b' $(TOP_RTL)),tb/top/txbuf_check.sv)
@@ -20,7 +21,7 @@ top-build:
 	rm -f $(TOP_BUILD)/Vtb_top
 	mkdir -p $(TOP_BUILD)
 	verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style --timescale 1ps/1ps \
-	  --top-module tb_top --Mdir $(TOP_BUILD)/obj -o ../Vtb_top \
+	  --top-module tb_top --Mdir $(TOP_BUILD)/obj -o ../Vtb_top $(TOP_VERILATOR_OPTIONS) \
 	  -CFLAGS "$(TOP_CFLAGS)" $(TOP_SIM) $(TOP_RTL) $(TOP_TB_SV) $(TOP_TB_CPP) \
 	  > $(TOP_BUILD)/build.log 2>&1 || (tail -30 $(TOP_BUILD)/build.log; false)
 
