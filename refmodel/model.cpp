@@ -106,6 +106,9 @@ void Model::core_reset() {
   for (Endpoint &ep : endpoints_) ep = Endpoint();
   for (auto &stream : streams_) stream.clear();
   transfers_.clear();
+  threshold_ = 4096;
+  reported_.clear();
+  for (auto &list : outcomes) list.clear();
 }
 
 void Model::clear_rings() {
@@ -222,6 +225,7 @@ std::list<Model::Receive>::iterator Model::find_receive(Endpoint &ep, const Key 
 }
 
 void Model::push_record(int endpoint, const Record &record, const std::string &origin) {
+  if (record.status == kTruncated) ++counts_[size_t(endpoint)].truncations;
   Expect e;
   e.kind = Expect::kRecordItem;
   e.record = record;
@@ -238,13 +242,46 @@ void Model::eager_first(int endpoint, const NetFrame &f) {
   if (!f.last && ep.slots[size_t(f.slot)].state != Slot::kFree)
     error(origin + " on slot " + std::to_string(f.slot) + " still open");
 
+  // A message above the threshold is an error. It is matched or stored as
+  // usual, but only an unexpected first fragment lands.
+  bool above = f.message_length > threshold_;
+  if (above) {
+    ++counts.threshold_errors;
+    ErrorReport report;
+    report.code = kErrorThreshold;
+    report.endpoint = endpoint;
+    report.fields_known = true;
+    report.field0 = f.message_length;
+    report.field1 = f.key.tag;
+    report_error(report);
+  }
+
   auto it = find_receive(ep, f.key);
+  if (it != ep.posted.end() && above) {
+    Record record;
+    record.status = kError;
+    record.endpoint = endpoint;
+    record.handle = it->handle;
+    record.length = f.message_length;
+    ep.posted.erase(it);
+    ++counts.matched;
+    ++counts.message_credits_returned;
+    ++counts.posted_credits_returned;
+    result(endpoint, 0, 0, record.handle);
+    push_record(endpoint, record, origin + " above the threshold");
+    if (!f.last) {
+      ep.slots[size_t(f.slot)] = Slot();
+      ep.slots[size_t(f.slot)].state = Slot::kDiscard;
+    }
+    return;
+  }
   if (it != ep.posted.end()) {
     Slot delivery;
     delivery.state = Slot::kToReceive;
     delivery.receive = *it;
     delivery.key = f.key;
     delivery.message_length = f.message_length;
+    result(endpoint, 0, 0, it->handle);
     ep.posted.erase(it);
     ++counts.matched;
     ++counts.message_credits_returned;
@@ -258,18 +295,21 @@ void Model::eager_first(int endpoint, const NetFrame &f) {
   message.id = next_unexpected_id_++;
   message.key = f.key;
   message.message_length = f.message_length;
+  ++counts.stored;
   Ubuf ubuf = ep.ring.front();
   ep.ring.pop_front();
   message.ubuf_address = ubuf.address;
   message.ubuf_size = ubuf.size;
   message.ring_index = ubuf.ring_index;
   message.done = f.last;
+  message.above_threshold = above;
+  result(endpoint, 0, 1, 0);
   ++counts.unexpected_landings;
   land_to_ubuf(endpoint, message, 0, f.payload, true, origin);
   if (!f.last) {
     Slot &slot = ep.slots[size_t(f.slot)];
     slot = Slot();
-    slot.state = Slot::kToUbuf;
+    slot.state = above ? Slot::kDiscard : Slot::kToUbuf;
     slot.unexpected_id = message.id;
   }
   ep.unexpected.push_back(message);
@@ -284,7 +324,10 @@ void Model::eager_cont(int endpoint, const NetFrame &f) {
     error(origin + " on a free slot");
     return;
   }
-  if (slot.state == Slot::kToReceive) {
+  result(endpoint, 2, 6, 0);
+  if (slot.state == Slot::kDiscard) {
+    // Fragments of a message above the threshold are dropped.
+  } else if (slot.state == Slot::kToReceive) {
     land_to_receive(endpoint, slot, f.offset, f.payload, f.last, origin);
   } else {
     auto it = std::find_if(ep.unexpected.begin(), ep.unexpected.end(),
@@ -371,12 +414,15 @@ void Model::rts(int endpoint, const NetFrame &f, const Bytes &data) {
     ++counts.matched;
     ++counts.message_credits_returned;
     ++counts.posted_credits_returned;
+    result(endpoint, 1, 0, receive.handle);
     start_transfer(endpoint, receive, f.key, f.message_length, f.sender_handle, data);
     return;
   }
+  result(endpoint, 1, 1, 0);
   Unexpected message;
   message.id = next_unexpected_id_++;
   message.rts = true;
+  ++counts.stored;
   message.key = f.key;
   message.message_length = f.message_length;
   message.sender_handle = f.sender_handle;
@@ -399,6 +445,7 @@ void Model::start_transfer(int endpoint, const Receive &receive, const Key &key,
   t.length = std::min(message_length, receive.length);
   t.truncated = message_length > receive.length;
   t.data = data;
+  if (t.truncated && t.length > 0) ++counts_[size_t(endpoint)].truncations;
   if (data.size() < t.length) error("RTS data shorter than the message");
   if (t.length == 0) {
     Record record;
@@ -418,6 +465,7 @@ void Model::do_post(int endpoint, const Post &p) {
   Endpoint &ep = endpoints_[size_t(endpoint)];
   EndpointCounts &counts = counts_[size_t(endpoint)];
   std::string origin = op_text("POST", endpoint, p.key) + " handle " + std::to_string(p.handle);
+  ++counts.posts;
 
   Receive receive;
   receive.handle = p.handle;
@@ -430,9 +478,11 @@ void Model::do_post(int endpoint, const Post &p) {
   auto it = std::find_if(ep.unexpected.begin(), ep.unexpected.end(),
                          [&](const Unexpected &u) { return fits(u.key, p.key, p.any_source, p.any_tag); });
   if (it == ep.unexpected.end()) {
+    result(endpoint, 3, 2, p.handle);
     ep.posted.push_back(receive);
     return;
   }
+  result(endpoint, 3, 3, p.handle);
 
   Unexpected message = *it;
   ep.unexpected.erase(it);
@@ -441,6 +491,17 @@ void Model::do_post(int endpoint, const Post &p) {
   ++counts.posted_credits_returned;
   if (message.rts) {
     start_transfer(endpoint, receive, message.key, message.message_length, message.sender_handle, message.data);
+    return;
+  }
+  if (message.above_threshold) {
+    Record record;
+    record.status = kError;
+    record.from_ubuf = true;
+    record.endpoint = endpoint;
+    record.ring_index = message.ring_index;
+    record.handle = p.handle;
+    record.length = message.message_length;
+    push_record(endpoint, record, origin + " takes a message above the threshold");
     return;
   }
   if (message.done) {
@@ -485,9 +546,13 @@ void Model::do_cancel(int endpoint, const Cancel &c) {
   if (it != ep.posted.end()) {
     ep.posted.erase(it);
     ++counts_[size_t(endpoint)].posted_credits_returned;
+    ++counts_[size_t(endpoint)].cancels_found;
     record.status = kCancelled;
+    result(endpoint, 4, 4, c.handle);
   } else {
+    ++counts_[size_t(endpoint)].cancels_not_found;
     record.status = kNotCancelled;
+    result(endpoint, 4, 5, c.handle);
   }
   push_record(endpoint, record, op_text("CANCEL", endpoint, c.key) + " handle " + std::to_string(c.handle));
 }
@@ -508,16 +573,39 @@ bool Model::is_transfer_handle(int endpoint, int handle) const {
 }
 
 void Model::network_retrain() {
-  for (auto &entry : transfers_) {
-    Transfer &t = entry.second;
-    for (GetWindow &g : t.gets)
-      if (t.landed < g.offset + g.length) ++g.requests;
-  }
+  for (auto &entry : transfers_)
+    for (GetWindow &g : entry.second.gets)
+      if (g.landed < g.length) g.requests = 1;
+}
+
+GetWindow *Model::get_of(uint32_t sender_handle, uint32_t offset) {
+  Transfer *t = transfer_by_sender(sender_handle);
+  if (!t) return nullptr;
+  for (GetWindow &g : t->gets)
+    if (offset >= g.offset && offset < g.offset + g.length) return &g;
+  return nullptr;
+}
+
+void Model::require_rerequest(uint32_t sender_handle, uint32_t offset) {
+  GetWindow *g = get_of(sender_handle, offset);
+  if (!g) return;
+  g->owed = true;
+  g->requests = 1;
+}
+
+std::string Model::unmet_rerequests() const {
+  std::string text;
+  for (const auto &entry : transfers_)
+    for (const GetWindow &g : entry.second.gets)
+      if (g.owed)
+        text += "get of sender " + std::to_string(entry.first) + " at offset " + std::to_string(g.offset) +
+                " lost bytes in a retrain and was never requested again\n";
+  return text;
 }
 
 std::string Model::check_get_req(const GetReq &r) {
   Transfer *t = transfer_by_sender(r.sender_handle);
-  char text[200];
+  char text[240];
   if (!t) {
     snprintf(text, sizeof text, "GET_REQ for sender handle %u with no matched RTS", r.sender_handle);
     return text;
@@ -532,18 +620,21 @@ std::string Model::check_get_req(const GetReq &r) {
     GetWindow g;
     g.offset = r.offset;
     g.length = r.length;
+    g.tag = r.tag;
     t->gets.push_back(g);
     t->next_get += r.length;
+    ++counts_[size_t(t->endpoint)].gets;
     return "";
   }
 
-  // Re-request after a retrain: the rest of one get, from a byte not yet landed.
+  // Re-request after a retrain: the rest of one get, from a byte not yet landed,
+  // on the get's own window slot and reset generation.
   for (GetWindow &g : t->gets) {
     uint32_t end = g.offset + g.length;
     if (r.offset >= g.offset && r.offset < end && r.offset + r.length == end) {
-      if (r.offset < t->landed) {
-        snprintf(text, sizeof text, "GET_REQ sender %u re-requests from %u, but %u bytes have landed",
-                 r.sender_handle, r.offset, t->landed);
+      if (r.offset < g.offset + g.landed) {
+        snprintf(text, sizeof text, "GET_REQ sender %u re-requests from %u, but bytes up to %u have landed",
+                 r.sender_handle, r.offset, g.offset + g.landed);
         return text;
       }
       if (g.requests <= 0) {
@@ -551,7 +642,15 @@ std::string Model::check_get_req(const GetReq &r) {
                  r.sender_handle, r.offset, r.length);
         return text;
       }
+      if (get_tag_slot(r.tag) != get_tag_slot(g.tag) || get_tag_generation(r.tag) != get_tag_generation(g.tag)) {
+        snprintf(text, sizeof text, "GET_REQ sender %u offset %u tag 0x%04x re-requests a get sent with tag 0x%04x",
+                 r.sender_handle, r.offset, r.tag, g.tag);
+        return text;
+      }
       --g.requests;
+      g.owed = false;
+      ++g.rerequests;
+      ++counts_[size_t(t->endpoint)].rerequests;
       return "";
     }
   }
@@ -560,12 +659,29 @@ std::string Model::check_get_req(const GetReq &r) {
   return text;
 }
 
+// Gets of one transfer may interleave, but each lands in offset order.
 std::string Model::check_get_land(const Land &l) {
   Transfer *t = nullptr;
   for (auto &entry : transfers_)
     if (entry.second.endpoint == l.endpoint && entry.second.handle == l.handle && !entry.second.landed_all)
       t = &entry.second;
   if (!t) return "LAND for handle " + std::to_string(l.handle) + " with no open transfer";
+
+  GetWindow *g = nullptr;
+  uint64_t offset = l.address - t->address;
+  std::string next;
+  for (GetWindow &window : t->gets) {
+    if (window.landed >= window.length) continue;
+    uint32_t at = window.offset + window.landed + plant_shift;
+    if (offset == at) g = &window;
+    next += (next.empty() ? "" : ", ") + std::to_string(at);
+  }
+  plant_shift = 0;
+  if (!g) {
+    std::string where = l.address < t->address ? "below the buffer" : "at offset " + std::to_string(offset);
+    return "rendezvous " + land_text(l) + ": lands " + where + ", next bytes due at offsets " +
+           (next.empty() ? std::string("none (no get open)") : next);
+  }
 
   Expect e;
   e.land.complete = t->landed + uint32_t(l.bytes) == t->length;
@@ -575,15 +691,16 @@ std::string Model::check_get_land(const Land &l) {
   e.land.bytes = l.bytes;
   e.land.handle = t->handle;
   e.land.source = t->key.source;
-  e.land.address = t->address + t->landed;
+  e.land.address = l.address;
   e.land.word4 = t->message_length;
   e.land.tag = t->key.tag;
-  e.land.payload = slice(t->data, t->landed, size_t(l.bytes));
+  e.land.payload = slice(t->data, size_t(offset), size_t(l.bytes));
   if (!e.land.complete) e.loose |= kLooseTruncated;
   if (!e.land.complete && t->any_tag) e.loose |= kLooseHasTag;
   std::string diff = compare_land(e, l);
-  if (l.bytes <= 0 || t->landed + uint32_t(l.bytes) > t->length) diff += " (landing runs past the transfer)";
+  if (l.bytes <= 0 || g->landed + uint32_t(l.bytes) > g->length) diff += " (landing runs past its get)";
   if (!diff.empty()) return "rendezvous " + land_text(l) + ": " + diff;
+  g->landed += uint32_t(l.bytes);
   t->landed += uint32_t(l.bytes);
   if (t->landed == t->length) t->landed_all = true;
   return "";
@@ -601,6 +718,7 @@ std::string Model::check_fin(const Fin &f) {
     return text;
   }
   t->fin_seen = true;
+  ++counts_[size_t(t->endpoint)].fins;
   int status = t->truncated ? kTruncated : kDone;
   if (f.status != status || f.bytes != t->length) {
     snprintf(text, sizeof text, "FIN sender %u status %s bytes %u, expected %s bytes %u", f.sender_handle,

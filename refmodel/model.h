@@ -41,7 +41,11 @@ std::string compare_record(const Expect &expect, const Record &seen);
 struct GetWindow {
   uint32_t offset = 0;
   uint32_t length = 0;
-  int requests = 0;
+  uint16_t tag = 0;             // of the first request
+  uint32_t landed = 0;          // bytes landed from offset on
+  int requests = 0;             // re-requests allowed now, at most one a retrain
+  bool owed = false;            // a re-request must come
+  int rerequests = 0;
 };
 
 // A matched rendezvous transfer, from its match to its FIN.
@@ -64,6 +68,27 @@ struct Transfer {
   bool fin_seen = false;
 };
 
+// An error as the engine reports it to the register block. The fields of
+// some codes depend on state the testbench does not see.
+struct ErrorReport {
+  int code = 0;
+  int endpoint = 0;
+  bool fields_known = false;
+  uint32_t field0 = 0;
+  uint32_t field1 = 0;
+};
+
+constexpr int kErrorThreshold = 0x05;
+constexpr int kErrorDisabled = 0x09;
+
+// A match result as the protocol engine takes it (kind and outcome as in the
+// result stream). The handle is meaningful for outcomes 0 and 2 to 5.
+struct Outcome {
+  int kind = 0;
+  int outcome = 0;
+  int handle = 0;
+};
+
 struct EndpointCounts {
   uint64_t matched = 0;                 // EP_COUNT
   uint64_t message_credits_returned = 0;
@@ -71,6 +96,15 @@ struct EndpointCounts {
   uint64_t slots_returned = 0;
   uint64_t unexpected_landings = 0;
   uint64_t operations = 0;
+  uint64_t stored = 0;                  // headers stored as unexpected
+  uint64_t posts = 0;
+  uint64_t cancels_found = 0;
+  uint64_t cancels_not_found = 0;
+  uint64_t truncations = 0;
+  uint64_t gets = 0;
+  uint64_t rerequests = 0;
+  uint64_t fins = 0;
+  uint64_t threshold_errors = 0;
 };
 
 class Model {
@@ -89,6 +123,18 @@ class Model {
 
   // Clears everything the core reset clears.
   void core_reset();
+
+  // EAGER_THRESHOLD as accepted by the engine.
+  void set_threshold(uint32_t bytes) { threshold_ = bytes; }
+  uint32_t threshold() const { return threshold_; }
+
+  // MATCH RESULTS IN ORDER, per endpoint
+  std::array<std::vector<Outcome>, kEndpoints> outcomes;
+
+  // ERROR CAPTURE
+  void report_error(const ErrorReport &report) { reported_.push_back(report); }
+  void clear_errors() { reported_.clear(); }
+  const std::vector<ErrorReport> &reported() const { return reported_; }
   void clear_rings();
 
   // EXPECTED HOST FRAMES
@@ -104,8 +150,19 @@ class Model {
   Transfer *transfer_by_sender(uint32_t sender_handle);
   const std::map<uint32_t, Transfer> &transfers() const { return transfers_; }
 
+  // Moves the byte that the next rendezvous LAND is expected at, to show that
+  // a wrong landing is caught.
+  uint32_t plant_shift = 0;
+
   // Marks every incomplete get of every transfer as open to one re-request.
   void network_retrain();
+
+  // The get of this sender that holds offset lost bytes that the engine
+  // never received, so it must be requested again.
+  void require_rerequest(uint32_t sender_handle, uint32_t offset);
+  GetWindow *get_of(uint32_t sender_handle, uint32_t offset);
+  std::string unmet_rerequests() const;
+  void count_rerequest(int endpoint) { ++counts_[size_t(endpoint)].rerequests; }
 
   // STATE FOR CHECKS
   const EndpointCounts &counts(int endpoint) const { return counts_[size_t(endpoint)]; }
@@ -138,13 +195,14 @@ class Model {
     int ring_index = 0;
     bool done = false;
     bool clipped = false;
+    bool above_threshold = false;
     uint32_t sender_handle = 0;
     Bytes data;
   };
 
   // Where the fragments of an open eager message go.
   struct Slot {
-    enum State { kFree, kToUbuf, kToReceive } state = kFree;
+    enum State { kFree, kToUbuf, kToReceive, kDiscard } state = kFree;
     int unexpected_id = 0;
     Receive receive;
     Key key;
@@ -193,6 +251,9 @@ class Model {
   void start_transfer(int endpoint, const Receive &receive, const Key &key, uint32_t message_length,
                       uint32_t sender_handle, const Bytes &data);
   void push_record(int endpoint, const Record &record, const std::string &origin);
+  void result(int endpoint, int kind, int outcome, int handle) {
+    outcomes[size_t(endpoint)].push_back(Outcome{kind, outcome, handle});
+  }
   void error(const std::string &text) { errors_.push_back(text); }
 
   std::array<Endpoint, kEndpoints> endpoints_;
@@ -201,6 +262,8 @@ class Model {
   std::map<uint32_t, Transfer> transfers_;
   std::vector<std::string> errors_;
   int next_unexpected_id_ = 1;
+  uint32_t threshold_ = 4096;
+  std::vector<ErrorReport> reported_;
 };
 
 }  // namespace tme

@@ -590,6 +590,95 @@ TEST(rendezvous_rerequest_once_after_retrain) {
   CHECK(!m.check_get_req(again).empty());
 }
 
+NetFrame rts_frame(int endpoint, Key k, uint32_t length, uint32_t sender_handle) {
+  NetFrame rts;
+  rts.type = kRts;
+  rts.endpoint = endpoint;
+  rts.key = k;
+  rts.message_length = length;
+  rts.sender_handle = sender_handle;
+  return rts;
+}
+
+Land get_land(const Bytes &data, int endpoint, int handle, uint64_t base, uint32_t offset, int bytes,
+              uint32_t message_length, uint16_t source) {
+  Land l;
+  l.endpoint = endpoint;
+  l.handle = handle;
+  l.bytes = bytes;
+  l.source = source;
+  l.address = base + offset;
+  l.word4 = message_length;
+  l.payload = Bytes(data.begin() + offset, data.begin() + offset + uint32_t(bytes));
+  return l;
+}
+
+TEST(rendezvous_gets_land_in_offset_order_each) {
+  Model m;
+  Bytes data = pattern(4096, 14);
+  m.post(make_post(3, 9, key(2, 2, 2), false, false, 0x400000, 4096));
+  m.network(rts_frame(3, key(2, 2, 2), 4096, 21), data);
+  GetReq r;
+  r.sender_handle = 21;
+  r.length = 2048;
+  CHECK(m.check_get_req(r).empty());
+  r.offset = 2048;
+  CHECK(m.check_get_req(r).empty());
+  CHECK(m.check_get_land(get_land(data, 3, 9, 0x400000, 2048, 256, 4096, 2)).empty());
+  CHECK(m.check_get_land(get_land(data, 3, 9, 0x400000, 0, 256, 4096, 2)).empty());
+  CHECK(!m.check_get_land(get_land(data, 3, 9, 0x400000, 0, 256, 4096, 2)).empty());
+  CHECK(!m.check_get_land(get_land(data, 3, 9, 0x400000, 768, 256, 4096, 2)).empty());
+  CHECK_EQ(m.counts(3).gets, 2);
+}
+
+TEST(rendezvous_owed_rerequest) {
+  Model m;
+  Bytes data = pattern(2048, 15);
+  m.post(make_post(4, 10, key(3, 3, 3), false, false, 0x500000, 4096));
+  m.network(rts_frame(4, key(3, 3, 3), 2048, 22), data);
+  GetReq r;
+  r.sender_handle = 22;
+  r.length = 2048;
+  r.tag = 0x0042;
+  CHECK(m.check_get_req(r).empty());
+  m.network_retrain();
+  m.require_rerequest(22, 0);
+  CHECK(!m.unmet_rerequests().empty());
+  GetReq other_slot = r;
+  other_slot.tag = 0x0062;
+  CHECK(!m.check_get_req(other_slot).empty());
+  GetReq again = r;
+  again.tag = 0x0044;
+  CHECK(m.check_get_req(again).empty());
+  CHECK(m.unmet_rerequests().empty());
+  CHECK_EQ(m.counts(4).rerequests, 1);
+}
+
+TEST(eager_above_threshold) {
+  Model m;
+  m.set_threshold(512);
+  m.ubuf_add(ubufs(5, 1024, {0x7000}));
+  m.post(make_post(5, 11, key(4, 4, 4), false, false, 0x600000, 4096));
+  for (const NetFrame &f : fragments(5, 2, key(4, 4, 4), pattern(600, 16))) m.network(f);
+  auto items = drain(m, 5);
+  CHECK_EQ(items.size(), 1);
+  CHECK(items[0].kind == Expect::kRecordItem && items[0].record.status == kError);
+  CHECK_EQ(items[0].record.length, 600);
+  CHECK_EQ(m.open_slots(5), 0);
+
+  for (const NetFrame &f : fragments(5, 3, key(4, 4, 5), pattern(600, 17))) m.network(f);
+  items = drain(m, 5);
+  CHECK_EQ(items.size(), 1);
+  CHECK(items[0].land.unexpected && items[0].land.bytes == 256);
+  m.post(make_post(5, 12, key(4, 4, 5), false, false, 0x610000, 4096));
+  items = drain(m, 5);
+  CHECK_EQ(items.size(), 1);
+  CHECK(items[0].record.status == kError && items[0].record.from_ubuf);
+  CHECK_EQ(m.counts(5).threshold_errors, 2);
+  CHECK_EQ(m.reported().size(), 2);
+  CHECK_EQ(m.reported()[0].code, kErrorThreshold);
+}
+
 TEST(unexpected_rts_taken_by_post) {
   Model m;
   NetFrame rts;

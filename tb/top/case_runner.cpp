@@ -18,6 +18,10 @@ constexpr uint64_t kSettlePs = 3 * kUs;
 constexpr uint64_t kSettleLongestPs = 20 * kUs;
 constexpr double kLinkWordsPerUs = 125.0;
 constexpr int kOpPost = 3;
+constexpr int kOpCancel = 4;
+constexpr int kTraceEntries = 512;
+constexpr int kRegTraceStatus = 0x0384;
+constexpr int kRegTraceEntries = 0x1000;
 constexpr uint16_t kLoadCommunicator = 1;
 constexpr int kRegControl = 0x0004;
 constexpr int kRegErrorCapture = 0x0300;
@@ -68,6 +72,12 @@ CaseRunner::CaseRunner()
     if (net_link_.trace) printf("%.3f us: %s\n", double(now_ps_) / 1e6, text.c_str());
   };
   host_link_.on_error = net_link_.on_error;
+  scoreboard_.register_model = [this](int address, uint32_t &value) { return register_value(address, value); };
+  scoreboard_.on_clear = [this](uint32_t bits) { clear_counts(bits); };
+  scoreboard_.on_trace_control = [this](uint32_t data) {
+    if (!(data & 1)) trace_running_ = false;
+    else if (!trace_running_) trace_start(1);
+  };
 
   // Latency: from the end of a header at the network pins to the first bit of its LAND.
   net_.on_header_sent = [this](int endpoint, uint64_t end_ps) {
@@ -346,6 +356,7 @@ bool CaseRunner::step() {
       access.address = kRegErrorCapture;
       expect.check_data = true;
       expect.data = 0;
+      expect.model = model_error_capture_;
       host_.reg_access(access, expect);
     }
     wait_ = kSettle;
@@ -378,13 +389,18 @@ void CaseRunner::apply_reset(const std::string &which, uint64_t duration_ps) {
   reset_bits_ |= bits;
   reset_end_ps_ = now_ps_ + duration_ps;
   control_ = reset_bits_;
-  if (bits & (kControlResetPin | kControlCoreReset)) forget_core_state();
+  if (bits & (kControlResetPin | kControlCoreReset)) {
+    forget_core_state();
+    net_.core_reset(bits & kControlResetPin);
+  }
   if (bits & (kControlNetTxReset | kControlHostTxReset | kControlLinkReset)) scoreboard_.suspend_checks();
   scoreboard_.count("resets." + which);
 }
 
 void CaseRunner::forget_core_state() {
   scoreboard_.core_reset();
+  clear_counts(3);
+  trace_start(0);
   for (int e = 0; e < kEndpoints; ++e) {
     net_.set_partition(e, kUnitEntries / 2);
     host_.set_partition(e, kUnitEntries / 2);
@@ -405,6 +421,7 @@ void CaseRunner::core_reset_seen(uint64_t now_ps) {
   }
   core_reset_requested_ = false;
   forget_core_state();
+  net_.core_reset(false);
   scoreboard_.count("resets.requested");
 }
 
@@ -461,10 +478,19 @@ bool CaseRunner::run_line(const Line &line) {
   } else if (command == "repost") {
     reposts_[int(arg(1))] += w.size() > 2 ? int(arg(2)) : 1;
   } else if (command == "error_capture") {
-    if (w.size() < 2 || (w[1] != "allowed" && w[1] != "checked")) return bad("error_capture takes allowed or checked");
-    check_error_capture_ = w[1] == "checked";
+    if (w.size() < 2 || (w[1] != "allowed" && w[1] != "checked" && w[1] != "model"))
+      return bad("error_capture takes allowed, checked or model");
+    check_error_capture_ = w[1] != "allowed";
+    model_error_capture_ = w[1] == "model";
   } else if (command == "plant") {
-    scoreboard_.plant_error = true;
+    std::string what = w.size() > 1 ? w[1] : "land";
+    if (what == "land") scoreboard_.plant_error = true;
+    else if (what == "register") scoreboard_.plant_register = true;
+    else if (what == "rendezvous") scoreboard_.model.plant_shift = 256;
+    else if (what == "rerequest") net_.plant_owed = true;
+    else if (what == "generation") net_.plant_core_reset();
+    else if (what == "trace") plant_trace_ = true;
+    else return bad("unknown plant " + what);
   } else if (command == "wait_up") {
     wait_ = kUp;
     wait_deadline_ps_ = now_ps_ + uint64_t(named("us", 400)) * kUs;
@@ -504,6 +530,7 @@ bool CaseRunner::run_line(const Line &line) {
     for (const std::string &word : o.plain) {
       if (word == "refused") expect.refused = 1;
       if (word == "accepted") expect.refused = 0;
+      if (word == "model") expect.model = true;
     }
     if (o.named.count("value")) {
       expect.check_data = true;
@@ -617,20 +644,10 @@ bool CaseRunner::run_line(const Line &line) {
     apply_reset(w[1], uint64_t(arg(2)) * kNs);
   } else if (command == "expect") {
     if (w.size() < 4) return bad("expect needs a counter, an operator and a value");
-    long seen = scoreboard_.counter(w[1]);
-    if (w[1] == "net.retrains") seen = long(net_link_.counters().trainings);
-    if (w[1] == "host.retrains") seen = long(host_link_.counters().trainings);
-    if (w[1] == "net.replays") seen = long(net_link_.counters().replays);
-    if (w[1] == "host.replays") seen = long(host_link_.counters().replays);
-    if (w[1] == "net.rx_bad") seen = long(net_link_.counters().rx_bad_frames);
-    if (w[1] == "host.rx_bad") seen = long(host_link_.counters().rx_bad_frames);
-    if (w[1] == "net.ctrl_corrupted") seen = long(net_link_.counters().ctrl_corrupted);
-    if (w[1] == "host.ctrl_corrupted") seen = long(host_link_.counters().ctrl_corrupted);
-    if (w[1] == "net.ack_timeouts") seen = long(net_link_.counters().ack_timeouts);
-    if (w[1] == "host.ack_timeouts") seen = long(host_link_.counters().ack_timeouts);
-    if (w[1] == "rerequests") seen = long(net_.rerequests);
-    if (w[1] == "fins") seen = long(net_.fins);
-    long want = arg(3);
+    long seen = counter_value(w[1]);
+    bool numeric = true;
+    number(w[3], numeric);
+    long want = numeric ? arg(3) : counter_value(w[3]);
     const std::string &op = w[2];
     bool met = op == "==" ? seen == want
              : op == ">=" ? seen >= want
@@ -640,6 +657,9 @@ bool CaseRunner::run_line(const Line &line) {
                           : (ok = false);
     if (ok && !met)
       fail(line, "expected " + w[1] + " " + op + " " + std::to_string(want) + ", seen " + std::to_string(seen));
+  } else if (command == "trace_check") {
+    trace_line_ = &line;
+    trace_read();
   } else if (command == "print") {
     std::string text;
     for (size_t i = 1; i < w.size(); ++i) text += (i > 1 ? " " : "") + w[i];
@@ -786,6 +806,239 @@ void CaseRunner::repost(int endpoint, int handle) {
   host_.post(it->second.post);
 }
 
+// COUNTERS AND ERROR CAPTURE
+
+long CaseRunner::counter_value(const std::string &name) {
+  const LinkPeer::Counters &net = net_link_.counters();
+  const LinkPeer::Counters &host = host_link_.counters();
+  if (name == "net.retrains") return long(net.trainings);
+  if (name == "host.retrains") return long(host.trainings);
+  if (name == "net.replays") return long(net.replays);
+  if (name == "host.replays") return long(host.replays);
+  if (name == "net.rx_bad") return long(net.rx_bad_frames);
+  if (name == "host.rx_bad") return long(host.rx_bad_frames);
+  if (name == "net.ctrl_corrupted") return long(net.ctrl_corrupted);
+  if (name == "host.ctrl_corrupted") return long(host.ctrl_corrupted);
+  if (name == "net.ack_timeouts") return long(net.ack_timeouts);
+  if (name == "host.ack_timeouts") return long(host.ack_timeouts);
+  if (name == "rerequests") return long(net_.rerequests);
+  if (name == "fins") return long(net_.fins);
+  if (name == "jobs_replaced") return long(net_.jobs_replaced);
+  if (name == "responses_lost") return long(net_.responses_lost);
+  return scoreboard_.counter(name);
+}
+
+// EP_COUNTER[e][k] as the model and the peers count it, since the last clear.
+uint64_t CaseRunner::endpoint_count(int e, int k) {
+  const EndpointCounts &c = scoreboard_.model.counts(e);
+  std::string ep = ".ep" + std::to_string(e);
+  uint64_t value = 0;
+  switch (k) {
+    case 0: value = c.matched; break;
+    case 1: value = c.stored; break;
+    case 2: value = c.posts; break;
+    case 3: value = c.cancels_found; break;
+    case 4: value = c.cancels_not_found; break;
+    case 5: value = c.truncations; break;
+    case 6: value = c.gets + c.rerequests; break;
+    case 7: value = c.rerequests; break;
+    case 8: value = c.fins; break;
+    case 9: value = c.threshold_errors; break;
+    case 10:
+      // Every response the engine took and did not land was dropped as late.
+      value = net_.responses_received[size_t(e)] - uint64_t(scoreboard_.counter("lands.rendezvous" + ep));
+      break;
+    case 11: value = uint64_t(scoreboard_.counter("dropped" + ep)); break;
+  }
+  return value;
+}
+
+// LINK_COUNTER[l][k] for the counters that a peer can see exactly.
+uint64_t CaseRunner::link_count(int link, int k) {
+  const LinkPeer::Counters &c = (link ? host_link_ : net_link_).counters();
+  switch (k) {
+    case 0: return c.crc_damaged + c.ctrl_corrupted;
+    case 1: return c.nak_episodes;
+    case 2: return c.naks_started;
+    case 4: return c.trainings;
+  }
+  return 0;
+}
+
+void CaseRunner::clear_counts(uint32_t bits) {
+  for (int e = 0; e < kEndpoints && (bits & 1); ++e)
+    for (int k = 0; k < 12; ++k) endpoint_base_[size_t(e)][size_t(k)] = endpoint_count(e, k);
+  for (int l = 0; l < 2 && (bits & 2); ++l)
+    for (int k = 0; k < 6; ++k) link_base_[size_t(l)][size_t(k)] = link_count(l, k);
+  if (bits & 4) scoreboard_.model.clear_errors();
+}
+
+bool CaseRunner::register_value(int address, uint32_t &value) {
+  auto saturate = [](uint64_t count) { return uint32_t(std::min<uint64_t>(count, 0xFFFFFFFFull)); };
+  if (address >= 0x0100 && address < 0x0140 && address % 4 == 0) {
+    int e = (address - 0x0100) / 4;
+    value = saturate(endpoint_count(e, 0) - endpoint_base_[size_t(e)][0]);
+    return true;
+  }
+  if (address >= 0x0400 && address < 0x0800 && address % 4 == 0) {
+    int e = (address - 0x0400) / 0x40, k = (address % 0x40) / 4;
+    value = k < 12 ? saturate(endpoint_count(e, k) - endpoint_base_[size_t(e)][size_t(k)]) : 0;
+    return true;
+  }
+  if (address >= 0x0280 && address < 0x02C0 && address % 4 == 0) {
+    int l = (address - 0x0280) / 0x20, k = (address % 0x20) / 4;
+    if (k != 0 && k != 1 && k != 2 && k != 4) return false;
+    value = saturate(link_count(l, k) - link_base_[size_t(l)][size_t(k)]);
+    return true;
+  }
+  const std::vector<ErrorReport> &reported = scoreboard_.model.reported();
+  switch (address) {
+    case 0x0300:
+      value = reported.empty() ? 0 : uint32_t(reported[0].code << 24 | reported[0].endpoint);
+      return true;
+    case 0x0304:
+    case 0x0308:
+      if (reported.empty()) {
+        value = 0;
+        return true;
+      }
+      value = address == 0x0304 ? reported[0].field0 : reported[0].field1;
+      return reported[0].fields_known;
+    case 0x030C:
+      value = reported.empty() ? 0 : saturate(reported.size() - 1);
+      return true;
+  }
+  return false;
+}
+
+// EVENT TRACE
+
+void CaseRunner::trace_start(int detail) {
+  trace_running_ = true;
+  trace_start_detail_ = detail;
+  for (auto &pushes : trace_pushes_) pushes.clear();
+  for (int e = 0; e < kEndpoints; ++e) trace_outcome_start_[size_t(e)] = scoreboard_.model.outcomes[size_t(e)].size();
+  trace_frames_start_ = net_.get_requests + net_.fins;
+}
+
+// Reads TRACE_STATUS, then every entry from the oldest on. The trace must be
+// stopped first, so that no entry changes under the reads.
+void CaseRunner::trace_read() {
+  RegAccess status;
+  RegExpect expect;
+  status.request_tag = next_request_tag_++ & 255;
+  status.address = kRegTraceStatus;
+  expect.on_answer = [this](const RegData &data) {
+    if (data.data & 1) {
+      fail(*trace_line_, "the trace is still running");
+      return;
+    }
+    int next = int(data.data >> 16) & (kTraceEntries - 1);
+    bool wrapped = (data.data >> 2) & 1;
+    int count = wrapped ? kTraceEntries : next;
+    int first = wrapped ? next : 0;
+    trace_entries_.assign(size_t(count), {0, 0});
+    trace_answers_ = 0;
+    if (count == 0) {
+      fail(*trace_line_, "the trace holds no entry");
+      return;
+    }
+    for (int i = 0; i < count; ++i) {
+      for (int word = 0; word < 2; ++word) {
+        RegAccess read;
+        RegExpect entry;
+        read.request_tag = next_request_tag_++ & 255;
+        read.address = kRegTraceEntries + 8 * ((first + i) % kTraceEntries) + 4 * word;
+        entry.on_answer = [this, i, word](const RegData &answer) {
+          trace_entries_[size_t(i)][size_t(word)] = answer.data;
+          if (++trace_answers_ == 2 * trace_entries_.size()) trace_compare();
+        };
+        host_.reg_access(read, entry);
+      }
+    }
+  };
+  host_.reg_access(status, expect);
+}
+
+// Entries of one kind are in order. Queue pushes must match the commit probe,
+// match results the model, and frames to the network chip its count of them.
+void CaseRunner::trace_compare() {
+  std::array<std::vector<uint32_t>, kEndpoints> pushes, results;
+  std::array<uint32_t, 16> last_time{};
+  std::array<bool, 16> seen{};
+  uint64_t frames = 0;
+  char text[200];
+  auto problem = [&](size_t i, const std::string &what) {
+    snprintf(text, sizeof text, "trace entry %zu (%08x %08x): ", i, trace_entries_[i][0], trace_entries_[i][1]);
+    fail(*trace_line_, text + what);
+  };
+  for (size_t i = 0; i < trace_entries_.size(); ++i) {
+    uint32_t word0 = trace_entries_[i][0], detail = trace_entries_[i][1];
+    int kind = int(word0 >> 28), endpoint = int(word0 >> 24) & 15;
+    uint32_t time = word0 & 0xFFFFFFu;
+    if (seen[size_t(kind)] && ((time - last_time[size_t(kind)]) & 0xFFFFFFu) >= 0x800000u)
+      return problem(i, "time runs back against the entry of its kind before it");
+    seen[size_t(kind)] = true;
+    last_time[size_t(kind)] = time;
+    if (i == 0 && trace_entries_.size() < size_t(kTraceEntries) && (kind != 15 || detail != uint32_t(trace_start_detail_)))
+      return problem(i, "the oldest entry is not the start entry " + std::to_string(trace_start_detail_));
+    if (kind == 1) {
+      int queue_kind = int(detail >> 29);
+      pushes[size_t(endpoint)].push_back(queue_kind == kOpPost || queue_kind == kOpCancel ? detail : detail & 0xE0003FFFu);
+    } else if (kind == 3) {
+      results[size_t(endpoint)].push_back(detail);
+    } else if (kind == 6) {
+      ++frames;
+    } else if (kind < 1 || (kind > 9 && kind != 15)) {
+      return problem(i, "unknown event kind");
+    }
+  }
+
+  if (plant_trace_) {
+    for (auto &list : trace_pushes_)
+      if (!list.empty()) {
+        list.front() ^= 1;
+        break;
+      }
+    plant_trace_ = false;
+  }
+  for (int e = 0; e < kEndpoints; ++e) {
+    const std::vector<uint32_t> &want = trace_pushes_[size_t(e)];
+    const std::vector<uint32_t> &got = pushes[size_t(e)];
+    for (size_t i = 0; i < std::max(want.size(), got.size()); ++i) {
+      if (i < want.size() && i < got.size() && want[i] == got[i]) continue;
+      snprintf(text, sizeof text, "trace: queue push %zu of endpoint %d is %s, the commit probe saw %s", i, e,
+               i < got.size() ? std::to_string(got[i]).c_str() : "missing",
+               i < want.size() ? std::to_string(want[i]).c_str() : "none");
+      fail(*trace_line_, text);
+      break;
+    }
+    const std::vector<Outcome> &outcomes = scoreboard_.model.outcomes[size_t(e)];
+    size_t first = trace_outcome_start_[size_t(e)];
+    size_t expected = outcomes.size() - std::min(first, outcomes.size());
+    for (size_t i = 0; i < std::max(expected, results[size_t(e)].size()); ++i) {
+      const Outcome *o = i < expected ? &outcomes[first + i] : nullptr;
+      uint32_t got_detail = i < results[size_t(e)].size() ? results[size_t(e)][i] : 0;
+      bool fits = o && i < results[size_t(e)].size() && int(got_detail >> 29) == o->kind &&
+                  int(got_detail >> 26 & 7) == o->outcome &&
+                  (o->outcome == 1 || o->outcome == 6 || int(got_detail & 0x7FFF) == o->handle);
+      if (fits) continue;
+      snprintf(text, sizeof text, "trace: match result %zu of endpoint %d is %s, the model has %s", i, e,
+               i < results[size_t(e)].size() ? std::to_string(got_detail).c_str() : "missing",
+               o ? ("kind " + std::to_string(o->kind) + " outcome " + std::to_string(o->outcome) + " handle " +
+                    std::to_string(o->handle)).c_str()
+                 : "none");
+      fail(*trace_line_, text);
+      break;
+    }
+  }
+  uint64_t want_frames = net_.get_requests + net_.fins - trace_frames_start_;
+  if (frames != want_frames)
+    fail(*trace_line_, "trace holds " + std::to_string(frames) + " frames to the network chip, the network peer got " +
+                           std::to_string(want_frames));
+  scoreboard_.count("trace.entries", long(trace_entries_.size()));
+}
+
 // PIN SHIM
 
 Word CaseRunner::peer_word(int link, uint64_t now_ps) {
@@ -803,6 +1056,11 @@ Word CaseRunner::peer_word(int link, uint64_t now_ps) {
 // message never aims at a post still waiting in the host bridge.
 void CaseRunner::probe(int endpoint, int kind, const Key &key, bool any_source, bool any_tag, int handle) {
   scoreboard_.probe(endpoint, kind, key, any_source, any_tag, handle);
+  if (trace_running_ && endpoint >= 0 && endpoint < kEndpoints) {
+    uint32_t detail = uint32_t(kind) << 29 | (key.tag & 0x3FFFu);
+    if (kind == kOpPost || kind == kOpCancel) detail |= uint32_t(handle & 0x7FFF) << 14;
+    trace_pushes_[size_t(endpoint)].push_back(detail);
+  }
   bool load_post = load_.active && !load_.unexpected && kind == kOpPost && key.communicator == kLoadCommunicator;
   if (load_post && ((load_.endpoints >> endpoint) & 1)) load_.posted_tags[size_t(endpoint)].push_back(key.tag);
 }

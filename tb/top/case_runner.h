@@ -102,6 +102,18 @@ class CaseRunner {
   std::string credit_problems();
   void repost(int endpoint, int handle);
 
+  // COUNTERS AND ERROR CAPTURE AS THE TESTBENCH SEES THEM
+  uint64_t endpoint_count(int endpoint, int k);
+  uint64_t link_count(int link, int k);
+  void clear_counts(uint32_t bits);
+  bool register_value(int address, uint32_t &value);
+  long counter_value(const std::string &name);
+
+  // EVENT TRACE
+  void trace_start(int detail);
+  void trace_read();
+  void trace_compare();
+
   Scoreboard scoreboard_;
   LinkPeer net_link_;
   LinkPeer host_link_;
@@ -130,6 +142,18 @@ class CaseRunner {
   bool up_once_ = false;
   bool core_reset_requested_ = false;
   bool check_error_capture_ = true;   // ERROR_CAPTURE must read 0 at the end
+  bool model_error_capture_ = false;  // or the first error the testbench expects
+  std::array<std::array<uint64_t, 12>, kEndpoints> endpoint_base_{};
+  std::array<std::array<uint64_t, 6>, 2> link_base_{};
+  bool trace_running_ = true;
+  int trace_start_detail_ = 0;
+  std::array<std::vector<uint32_t>, kEndpoints> trace_pushes_;
+  std::array<size_t, kEndpoints> trace_outcome_start_{};
+  uint64_t trace_frames_start_ = 0;
+  std::vector<std::array<uint32_t, 2>> trace_entries_;
+  size_t trace_answers_ = 0;
+  const Line *trace_line_ = nullptr;
+  bool plant_trace_ = false;
   int exit_code_ = 1;
   int next_request_tag_ = 1;
   std::map<int, PostRecord> posts_;

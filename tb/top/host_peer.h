@@ -21,6 +21,8 @@ struct RegExpect {
   uint32_t data = 0;
   int matched_count_of = -1;    // EP_COUNT of this endpoint, from the model
   bool no_answer = false;       // CONTROL bit 2 resets the core before the answer leaves
+  bool model = false;           // the value the testbench expects now (counters, error capture)
+  std::function<void(const RegData &)> on_answer;
 };
 
 // The host bridge: posts and cancels receives, hands over unexpected buffers,

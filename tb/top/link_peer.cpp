@@ -57,6 +57,7 @@ void LinkPeer::enter_training() {
   rx_up_ = false;
   flush_seen_ = false;
   cut_after_header_ = false;
+  resumed_ = false;
   ++counters_.trainings;
   if (trace) printf("%s: cycle %llu enters training\n", name_.c_str(), (unsigned long long)cycle_);
   if (on_training) on_training();
@@ -76,8 +77,15 @@ void LinkPeer::leave_training() {
   } else {
     handle_ack(engine_next_expected_, false);
     resend_index_ = 0;
+    resume();
   }
   if (on_up) on_up();
+}
+
+void LinkPeer::resume() {
+  if (resumed_) return;
+  resumed_ = true;
+  if (on_resume) on_resume();
 }
 
 // Both directions restart at sequence 0. This runs when the first of our
@@ -85,6 +93,7 @@ void LinkPeer::leave_training() {
 void LinkPeer::apply_flush() {
   ++counters_.flushes;
   flush_pending_ = false;
+  resumed_ = true;
   replay_.clear();
   resend_index_ = 0;
   tx_next_seq_ = 0;
@@ -103,7 +112,15 @@ void LinkPeer::receiver_up() {
   rx_waiting_idle_ = false;
   rx_frame_.clear();
   if (trace) printf("%s: cycle %llu receiver up\n", name_.c_str(), (unsigned long long)cycle_);
-  if (flush_pending_) apply_flush();
+  if (flush_pending_) {
+    apply_flush();
+    return;
+  }
+
+  // The engine may send before our transmitter leaves training, so what it
+  // received before the retrain is settled here already.
+  handle_ack(engine_next_expected_, false);
+  resume();
 }
 
 void LinkPeer::rx_training_word(Word word) {
@@ -129,6 +146,8 @@ void LinkPeer::rx_training_word(Word word) {
 
 Words LinkPeer::build(const Pending &frame) {
   bool nak = rx_nak_ && !lose_naks_;
+  if (nak && !sent_nak_) ++counters_.naks_started;
+  sent_nak_ = nak;
   return build_frame(own_style_, frame.type, frame.header, frame.payload, frame.seq, rx_expected_, nak);
 }
 
@@ -150,6 +169,7 @@ void LinkPeer::handle_ack(int ack, bool nak) {
   while (!replay_.empty()) {
     int distance = (ack - replay_.front().seq) & (kSeqModulo - 1);
     if (distance == 0 || distance > int(replay_.size())) break;
+    if (on_acknowledged) on_acknowledged(replay_.front().type, replay_.front().seq);
     replay_.pop_front();
     if (resend_index_ > 0) --resend_index_;
     last_ack_move_ = cycle_;
@@ -227,6 +247,8 @@ Word LinkPeer::next_tx_word() {
     last_ctrl_cycle_ = cycle_;
     if (!(lose_naks_ && rx_nak_)) {
       current_ = build_frame(own_style_, kCtrl, credit_words_, {}, 0, rx_expected_, rx_nak_);
+      if (rx_nak_ && !sent_nak_) ++counters_.naks_started;
+      sent_nak_ = rx_nak_;
       if (corrupt_ctrl_ > 0 && (rx_nak_ || !corrupt_ctrl_nak_only_)) {
         --corrupt_ctrl_;
         ++counters_.ctrl_corrupted;
@@ -240,6 +262,7 @@ Word LinkPeer::next_tx_word() {
     Pending frame = queue_.front();
     queue_.pop_front();
     frame.seq = tx_next_seq_;
+    numbered_seq_ = frame.seq;
     tx_next_seq_ = (tx_next_seq_ + 1) & (kSeqModulo - 1);
     if (replay_.empty()) last_ack_move_ = cycle_;
     replay_.push_back(frame);
@@ -264,9 +287,11 @@ Word LinkPeer::next_tx_word() {
         switch (c.where) {
           case Corruption::kHeaderCrc:
             current_[size_t(header + 1)] ^= 1u;
+            ++counters_.crc_damaged;
             break;
           case Corruption::kFrameCrc:
             current_.back() ^= 0x00010000u;
+            ++counters_.crc_damaged;
             break;
           case Corruption::kLength:
             current_[0] ^= 1u << 21;

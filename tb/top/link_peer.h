@@ -43,6 +43,15 @@ class LinkPeer {
   std::function<void(const std::string &)> on_error;
   std::function<void(int type, const Words &header, const Words &payload)> on_first_send;
 
+  // GET TRACKING
+  // on_acknowledged reports each data frame that the engine has received, in
+  // sequence order. on_resume runs once after a retrain without a flush, as
+  // soon as the engine's next expected sequence number from training has been
+  // applied, so every frame received before the retrain has been reported.
+  std::function<void(int type, int seq)> on_acknowledged;
+  std::function<void()> on_resume;
+  int numbered_seq() const { return numbered_seq_; }
+
   // TEST CONTROLS
   void force_retrain(bool cut_frame_after_header = false);
   void stall(int words) { stall_words_ += words; }
@@ -81,6 +90,8 @@ class LinkPeer {
     uint64_t tx_frame_words = 0;
     uint64_t rx_bad_frames = 0;
     uint64_t ctrl_corrupted = 0;
+    uint64_t crc_damaged = 0;       // data frames sent with a bad header or frame CRC
+    uint64_t naks_started = 0;      // frames we sent that set NAK after one that did not
   };
   const Counters &counters() const { return counters_; }
   const std::string &name() const { return name_; }
@@ -180,6 +191,10 @@ class LinkPeer {
   bool damaged_ = false;
   bool flush_pending_ = false;
   int engine_next_expected_ = 0;
+  int numbered_seq_ = -1;
+  bool sent_nak_ = false;
+  bool resumed_ = true;
+  void resume();
 };
 
 }  // namespace tme

@@ -15,11 +15,37 @@ NetworkPeer::NetworkPeer(LinkPeer &link, Scoreboard &scoreboard) : link_(link), 
   link_.on_training = [this]() {
     scoreboard_.network_retrain();
     if (!lose_responses_on_retrain_) return;
-    responses_lost += responses_.size();
-    responses_.clear();
+    for (Job &job : jobs_) {
+      if (!job.active) continue;
+      responses_lost += (job.end - job.next_offset + kMaxFragmentBytes - 1) / kMaxFragmentBytes;
+      job.active = false;
+    }
+  };
+  link_.on_resume = [this]() { on_resume(); };
+  link_.on_acknowledged = [this](int type, int seq) {
+    if (type != kGetResp) return;
+    if (unreceived_.empty() || unreceived_.front().seq != seq) {
+      scoreboard_.error("network link acknowledged a GET_RESP the network peer did not send");
+      return;
+    }
+    const SentResponse &r = unreceived_.front();
+    const Transfer *transfer = scoreboard_.model.transfer_by_sender(r.sender_handle);
+    if (transfer) ++responses_received[size_t(transfer->endpoint)];
+    auto &ranges = received_[r.sender_handle];
+    uint32_t &end = ranges[r.offset];
+    end = std::max(end, r.offset + r.bytes);
+    unreceived_.pop_front();
   };
   link_.on_first_send = [this](int type, const Words &header, const Words &payload) {
-    if (type == kCtrl || type == kGetResp) return;
+    if (type == kGetResp) {
+      for (SentResponse &r : unreceived_)
+        if (r.seq < 0) {
+          r.seq = link_.numbered_seq();
+          break;
+        }
+      return;
+    }
+    if (type == kCtrl) return;
     NetFrame frame;
     std::string error;
     if (!parse_net_frame(type, header, payload, frame, error)) {
@@ -43,7 +69,9 @@ void NetworkPeer::release_held(int endpoint) {
 
 // A message whose last fragment is held back waits for the case, not for the engine.
 bool NetworkPeer::idle() const {
-  if (!responses_.empty() || link_.queued_frames() > 0 || link_.unacknowledged() > 0) return false;
+  for (const Job &job : jobs_)
+    if (job.active) return false;
+  if ( link_.queued_frames() > 0 || link_.unacknowledged() > 0) return false;
   for (int e = 0; e < kEndpoints; ++e) {
     if (!queues_[size_t(e)].empty()) return false;
     for (const Message &m : open_[size_t(e)])
@@ -114,7 +142,9 @@ void NetworkPeer::on_flush() {
   revoked_.fill(false);
   released_.fill(false);
   for (auto &open : open_) open.clear();
-  responses_.clear();
+  for (Job &job : jobs_) job.active = false;
+  unreceived_.clear();
+  received_.clear();
   link_.clear_queue();
   report_credits();
 }
@@ -255,21 +285,38 @@ bool NetworkPeer::try_send(int e) {
   return true;
 }
 
+// Jobs take turns, one response each, so the gets of a transfer interleave.
+bool NetworkPeer::send_response() {
+  for (int i = 0; i < int(jobs_.size()); ++i) {
+    int slot = (next_job_ + i) % int(jobs_.size());
+    Job &job = jobs_[size_t(slot)];
+    if (!job.active) continue;
+    NetFrame f;
+    f.type = kGetResp;
+    f.get_tag = job.tag;
+    f.offset = job.next_offset;
+    uint32_t bytes = std::min<uint32_t>(kMaxFragmentBytes, job.end - job.next_offset);
+    const Bytes &data = rendezvous_data_[job.sender_handle];
+    f.payload.assign(data.begin() + job.next_offset, data.begin() + job.next_offset + bytes);
+    SentResponse sent;
+    sent.tag = job.tag;
+    sent.sender_handle = job.sender_handle;
+    sent.offset = job.next_offset;
+    sent.bytes = bytes;
+    unreceived_.push_back(sent);
+    send_frame(f, Bytes());
+    job.next_offset += bytes;
+    if (job.next_offset >= job.end) job.active = false;
+    next_job_ = (slot + 1) % int(jobs_.size());
+    return true;
+  }
+  return false;
+}
+
 void NetworkPeer::pump() {
   if (!link_.up() || link_.queued_frames() > 0) return;
   response_turn_ = !response_turn_;
-  if (response_turn_ && !responses_.empty()) {
-    Response r = responses_.front();
-    responses_.pop_front();
-    NetFrame f;
-    f.type = kGetResp;
-    f.get_tag = r.tag;
-    f.offset = r.offset;
-    const Bytes &data = rendezvous_data_[r.sender_handle];
-    f.payload.assign(data.begin() + r.offset, data.begin() + r.offset + r.bytes);
-    send_frame(f, Bytes());
-    return;
-  }
+  if (response_turn_ && send_response()) return;
   for (int i = 0; i < kEndpoints; ++i) {
     int e = (next_endpoint_ + i) % kEndpoints;
     if (try_send(e)) {
@@ -277,10 +324,7 @@ void NetworkPeer::pump() {
       return;
     }
   }
-  if (!responses_.empty()) {
-    response_turn_ = false;
-    pump();
-  }
+  if (!response_turn_) send_response();
 }
 
 // FRAMES FROM THE ENGINE
@@ -293,32 +337,7 @@ void NetworkPeer::on_frame(int type, const Words &header, const Words &) {
       scoreboard_.error(error);
       return;
     }
-    ++get_requests;
-    scoreboard_.get_req(r);
-    auto data = rendezvous_data_.find(r.sender_handle);
-    if (data == rendezvous_data_.end() || r.offset + r.length > data->second.size()) {
-      scoreboard_.error("GET_REQ outside the message of sender handle " + std::to_string(r.sender_handle));
-      return;
-    }
-
-    // A re-request replaces what is still queued of the same get.
-    size_t before = responses_.size();
-    responses_.erase(std::remove_if(responses_.begin(), responses_.end(),
-                                    [&](const Response &q) {
-                                      return q.sender_handle == r.sender_handle && q.offset >= r.offset &&
-                                             q.offset < r.offset + r.length;
-                                    }),
-                     responses_.end());
-    if (responses_.size() != before) ++rerequests;
-    for (uint32_t offset = r.offset; offset < r.offset + r.length; offset += kMaxFragmentBytes) {
-      Response q;
-      q.tag = r.tag;
-      q.sender_handle = r.sender_handle;
-      q.offset = offset;
-      q.get_offset = r.offset;
-      q.bytes = std::min<uint32_t>(kMaxFragmentBytes, r.offset + r.length - offset);
-      responses_.push_back(q);
-    }
+    on_get_req(r);
     return;
   }
   if (type == kFin) {
@@ -332,6 +351,101 @@ void NetworkPeer::on_frame(int type, const Words &header, const Words &) {
     return;
   }
   scoreboard_.error(std::string("network peer received a ") + type_name(type));
+}
+
+}  // namespace tme
+
+namespace tme {
+
+// GETS
+
+void NetworkPeer::core_reset(bool pin) {
+  if (pin) {
+    generation_ = -1;
+    generation_before_reset_ = -1;
+  } else if (generation_ >= 0) {
+    generation_before_reset_ = generation_;
+    generation_ = -1;
+  }
+}
+
+void NetworkPeer::on_get_req(const GetReq &r) {
+  ++get_requests;
+  char text[200];
+
+  // RESET GENERATION
+  int generation = get_tag_generation(r.tag);
+  if (generation_ < 0 && generation_before_reset_ >= 0 && generation == generation_before_reset_) {
+    snprintf(text, sizeof text, "GET_REQ tag 0x%04x after a core reset keeps the reset generation %d", r.tag, generation);
+    scoreboard_.error(text);
+  } else if (generation_ >= 0 && generation != generation_) {
+    snprintf(text, sizeof text, "GET_REQ tag 0x%04x changes the reset generation without a core reset", r.tag);
+    scoreboard_.error(text);
+  }
+  generation_ = generation;
+
+  // EPOCH REUSE
+  // A response of another get with this tag may still reach the engine.
+  const GetWindow *known = scoreboard_.model.get_of(r.sender_handle, r.offset);
+  uint32_t begin = known ? known->offset : r.offset;
+  uint32_t end = known ? known->offset + known->length : r.offset + r.length;
+  for (const SentResponse &old : unreceived_) {
+    bool same_get = old.sender_handle == r.sender_handle && old.offset >= begin && old.offset < end;
+    if (old.tag == r.tag && !same_get) {
+      snprintf(text, sizeof text,
+               "GET_REQ sender %u offset %u reuses tag 0x%04x while a response of sender %u offset %u carrying it "
+               "is not yet received",
+               r.sender_handle, r.offset, r.tag, old.sender_handle, old.offset);
+      scoreboard_.error(text);
+      break;
+    }
+  }
+
+  scoreboard_.get_req(r);
+  auto data = rendezvous_data_.find(r.sender_handle);
+  if (data == rendezvous_data_.end() || r.offset + r.length > data->second.size() || r.length == 0) {
+    scoreboard_.error("GET_REQ outside the message of sender handle " + std::to_string(r.sender_handle));
+    return;
+  }
+
+  Job &job = jobs_[size_t(get_tag_slot(r.tag))];
+  if (job.active) ++jobs_replaced;
+  if (job.active && job.sender_handle == r.sender_handle) ++rerequests;
+  job.active = true;
+  job.tag = r.tag;
+  job.sender_handle = r.sender_handle;
+  job.next_offset = r.offset;
+  job.end = r.offset + r.length;
+}
+
+bool NetworkPeer::covered(uint32_t sender_handle, uint32_t begin, uint32_t end) const {
+  auto ranges = received_.find(sender_handle);
+  if (ranges == received_.end()) return begin >= end;
+  for (const auto &range : ranges->second) {
+    if (range.first > begin) break;
+    if (range.second > begin) begin = range.second;
+  }
+  return begin >= end;
+}
+
+// A get whose request reached us before the retrain, and some of whose bytes
+// the engine had not received in any response by then, must be requested
+// again exactly once.
+void NetworkPeer::on_resume() {
+  for (const auto &entry : scoreboard_.model.transfers()) {
+    for (const GetWindow &g : entry.second.gets) {
+      if (plant_owed && g.landed >= g.length) {
+        plant_owed = false;
+        scoreboard_.model.require_rerequest(entry.first, g.offset);
+        continue;
+      }
+      if (g.owed || g.landed >= g.length) continue;
+      if (!covered(entry.first, g.offset, g.offset + g.length)) {
+        scoreboard_.model.require_rerequest(entry.first, g.offset);
+        scoreboard_.count("rerequests.owed");
+      }
+    }
+  }
 }
 
 }  // namespace tme

@@ -47,6 +47,12 @@ class NetworkPeer {
   int held_slots(int endpoint) const;
   void set_partition(int endpoint, int size) { partition_[size_t(endpoint)] = size; }
   void set_lose_responses_on_retrain(bool lose) { lose_responses_on_retrain_ = lose; }
+  void core_reset(bool pin);
+
+  // Planted wrong expectations: a completed get owed a re-request at the next
+  // retrain, and a core reset that never happened.
+  bool plant_owed = false;
+  void plant_core_reset() { core_reset(false); }
   bool released(int endpoint) const { return released_[size_t(endpoint)]; }
   int buffer_credits(int endpoint) const;
   int message_credits(int endpoint) const;
@@ -60,20 +66,36 @@ class NetworkPeer {
   uint64_t rerequests = 0;
   uint64_t fins = 0;
   uint64_t responses_lost = 0;
+  uint64_t jobs_replaced = 0;
+  std::array<uint64_t, kEndpoints> responses_received{};   // by the engine, by transfer endpoint
   uint64_t now_ps = 0;
 
  private:
-  struct Response {
+  // One job for each get-window slot. A GET_REQ replaces the job of its slot.
+  struct Job {
+    bool active = false;
+    uint16_t tag = 0;
+    uint32_t sender_handle = 0;
+    uint32_t next_offset = 0;
+    uint32_t end = 0;
+  };
+
+  // A response handed to the link that the engine has not received yet.
+  struct SentResponse {
     uint16_t tag = 0;
     uint32_t sender_handle = 0;
     uint32_t offset = 0;
     uint32_t bytes = 0;
-    uint32_t get_offset = 0;
+    int seq = -1;
   };
 
   void on_frame(int type, const Words &header, const Words &payload);
   void on_credit(const CreditWord &credit);
   void on_flush();
+  void on_get_req(const GetReq &request);
+  void on_resume();
+  bool send_response();
+  bool covered(uint32_t sender_handle, uint32_t begin, uint32_t end) const;
   bool try_send(int endpoint);
   void send_frame(const NetFrame &frame, const Bytes &data);
   void report_credits();
@@ -90,7 +112,12 @@ class NetworkPeer {
   std::array<bool, kEndpoints> revoked_{}, released_{};
   std::array<int, kEndpoints> partition_{};
   std::map<uint32_t, Bytes> rendezvous_data_;
-  std::deque<Response> responses_;
+  std::array<Job, 64> jobs_;
+  int next_job_ = 0;
+  std::deque<SentResponse> unreceived_;
+  std::map<uint32_t, std::map<uint32_t, uint32_t>> received_;  // sender, first byte, end
+  int generation_ = -1;                 // reset generation of the last GET_REQ
+  int generation_before_reset_ = -1;
   uint32_t next_sender_handle_ = 0x1000000;
   int next_endpoint_ = 0;
   bool response_turn_ = false;

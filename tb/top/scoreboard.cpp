@@ -8,7 +8,10 @@ namespace tme {
 namespace {
 
 constexpr size_t kErrorsKept = 40;
+constexpr int kRegClear = 0x000C;
 constexpr int kRegEpEnable = 0x0010;
+constexpr int kRegThreshold = 0x0020;
+constexpr int kRegTraceControl = 0x0380;
 
 std::string time_text(uint64_t ps) {
   char text[32];
@@ -127,9 +130,19 @@ void Scoreboard::apply_host(const HostPending &p) {
   }
 }
 
-void Scoreboard::dropped(int endpoint, bool sure_enabled, const std::string &what) {
+// The engine reports every frame it drops for a disabled endpoint as an error.
+void Scoreboard::count_drop(int endpoint) {
   ++drops_[size_t(endpoint)];
   count("dropped");
+  count("dropped.ep" + std::to_string(endpoint));
+  ErrorReport report;
+  report.code = kErrorDisabled;
+  report.endpoint = endpoint;
+  model.report_error(report);
+}
+
+void Scoreboard::dropped(int endpoint, bool sure_enabled, const std::string &what) {
+  count_drop(endpoint);
   if (sure_enabled)
     error(what + " to enabled endpoint " + std::to_string(endpoint) + " never reached its queue");
 }
@@ -146,14 +159,13 @@ void Scoreboard::retire_for_event(int endpoint) {
   auto host_it = std::find_if(host.begin(), host.end(), [](const HostPending &p) { return !p.sure_enabled; });
   bool net_first = net_it != net.end() && (host_it == host.end() || net_it->order < host_it->order);
   if (net_first) {
-    ++drops_[e];
-    count("dropped");
     net.erase(net_it);
   } else if (host_it != host.end()) {
-    ++drops_[e];
-    count("dropped");
     host.erase(host_it);
+  } else {
+    return;
   }
+  count_drop(endpoint);
 }
 
 void Scoreboard::probe(int endpoint, int kind, const Key &key, bool any_source, bool any_tag, int handle) {
@@ -231,6 +243,14 @@ void Scoreboard::host_land(const Land &land) {
     std::string problem = model.check_get_land(land);
     if (problem.empty()) {
       count("lands.rendezvous");
+      count("lands.rendezvous.ep" + std::to_string(land.endpoint));
+
+      // A cancel that found nothing because this transfer took its receive
+      // completes before any LAND of the transfer.
+      for (const Expect &item : stream)
+        if (item.kind == Expect::kRecordItem && item.record.status == kNotCancelled &&
+            item.record.handle == land.handle)
+          error("rendezvous " + land_text(land) + " before the record of its cancel, " + expect_text(item));
       return;
     }
     if (stream.empty() || stream.front().kind != Expect::kLandItem || stream.front().land.handle != land.handle) {
@@ -301,8 +321,24 @@ void Scoreboard::host_reg_data(const RegData &data) {
              data.refused ? "refused" : "accepted");
     error(text);
   }
+  if (p.expect.on_answer) p.expect.on_answer(data);
+  if (p.access.write && !data.refused && p.access.address == kRegThreshold) model.set_threshold(p.access.data);
+  if (p.access.write && !data.refused && p.access.address == kRegClear && on_clear) on_clear(p.access.data);
+  if (p.access.write && !data.refused && p.access.address == kRegTraceControl && on_trace_control)
+    on_trace_control(p.access.data);
   uint32_t want = p.expect.data;
   bool check = p.expect.check_data;
+  if (p.expect.model) {
+    check = register_model && register_model(p.access.address, want);
+    if (check && plant_register) {
+      ++want;
+      plant_register = false;
+    }
+    if (!check) {
+      snprintf(text, sizeof text, "register 0x%04x has no value in the testbench", p.access.address);
+      error(text);
+    }
+  }
   if (p.expect.matched_count_of >= 0) {
     want = uint32_t(model.counts(p.expect.matched_count_of).matched);
     check = true;
@@ -391,6 +427,8 @@ std::string Scoreboard::leftovers() const {
               (t.fin_seen ? "" : ", no FIN") + "\n";
   }
   if (!reg_pending_.empty()) text += "  " + std::to_string(reg_pending_.size()) + " register requests unanswered\n";
+  std::string unmet = model.unmet_rerequests();
+  if (!unmet.empty()) text += "  " + unmet;
   return text;
 }
 
@@ -404,6 +442,7 @@ std::string Scoreboard::final_checks() {
                   std::to_string(events_[size_t(e)]) + " EVENTs seen\n";
   }
   for (const std::string &text : model.errors()) problems += "model: " + text + "\n";
+  problems += model.unmet_rerequests();
   return problems;
 }
 

@@ -3,6 +3,7 @@
 #include <array>
 #include <cstdint>
 #include <deque>
+#include <functional>
 #include <map>
 #include <string>
 #include <vector>
@@ -23,6 +24,7 @@ class Scoreboard {
   uint64_t now_ps = 0;
   bool probe_mode = true;
   bool plant_error = false;     // shifts the next expected LAND address, to show a mismatch is caught
+  bool plant_register = false;  // adds one to the next register value the testbench expects
 
   void error(const std::string &text);
   void assertion(const std::string &text);
@@ -33,6 +35,11 @@ class Scoreboard {
   bool checks_suspended() const { return suspended_; }
   const std::vector<std::string> &notes() const { return notes_; }
   void count(const std::string &name, long amount = 1) { counters_[name] += amount; }
+
+  // Register values the testbench can predict, by address. False when it cannot.
+  std::function<bool(int address, uint32_t &value)> register_model;
+  std::function<void(uint32_t bits)> on_clear;     // an accepted CLEAR write
+  std::function<void(uint32_t data)> on_trace_control;
   long counter(const std::string &name) const;
   const std::map<std::string, long> &counters() const { return counters_; }
   const std::vector<std::string> &errors() const { return errors_; }
@@ -91,6 +98,7 @@ class Scoreboard {
   void apply_net(const NetPending &pending);
   void apply_host(const HostPending &pending);
   void dropped(int endpoint, bool sure_enabled, const std::string &what);
+  void count_drop(int endpoint);
   void retire_for_event(int endpoint);
 
   std::array<std::deque<NetPending>, kEndpoints> net_pending_;

@@ -11,7 +11,7 @@ TOP_TB_SV := tb/top/tb_dpi_pkg.sv $(TOP_PROBE) tb/top/tb_top.sv
 TOP_TB_CPP := refmodel/frames.cpp refmodel/model.cpp $(sort $(wildcard tb/top/*.cpp))
 TOP_CFLAGS := -std=c++17 -O2 -I$(CURDIR)/refmodel -I$(CURDIR)/tb/top
 
-.PHONY: top-build top-test top-long top-plant top-plant-run
+.PHONY: top-build top-test top-long top-plant top-plant-run top-plant-rendezvous
 
 # The binary is removed first so that a failed build never runs an old one.
 top-build:
@@ -39,4 +39,23 @@ top-plant:
 top-plant-run:
 	! KNOWN_MISSES=/dev/null tb/top/run_cases.sh $(TOP_BUILD) $(TOP_CASE_SECONDS) tests/cases/plant_top_expectation.txt
 	grep -q "^  ERROR .*(address expected" $(TOP_BUILD)/logs/plant_top_expectation.log
-	@echo "top-plant: the planted expectation was caught"
+	! KNOWN_MISSES=/dev/null tb/top/run_cases.sh $(TOP_BUILD) $(TOP_CASE_SECONDS) tests/cases/plant_top_register.txt
+	grep -q "^  ERROR .*register 0x0108 reads 0x1, expected 0x2" $(TOP_BUILD)/logs/plant_top_register.log
+	@echo "top-plant: the planted expectations were caught"
+
+# Planted expectations of the rendezvous, trace and get checks. They need an
+# engine that sends GET_REQ and keeps the trace, so they run outside CI.
+RENDEZVOUS_PLANTS := rendezvous:lands.at.offset rerequest:never.requested.again \
+  generation:keeps.the.reset.generation trace:trace:.queue.push
+
+top-plant-rendezvous:
+	-$(MAKE) --no-print-directory top-build
+	status=0; \
+	for plant in $(RENDEZVOUS_PLANTS); do \
+	  name=plant_top_$${plant%%:*}; pattern=$${plant#*:}; \
+	  if KNOWN_MISSES=/dev/null tb/top/run_cases.sh $(TOP_BUILD) $(TOP_CASE_SECONDS) tests/cases/$$name.txt > /dev/null; then \
+	    echo "$$name passed, the plant was not caught"; status=1; \
+	  elif ! grep -q "$$pattern" $(TOP_BUILD)/logs/$$name.log; then \
+	    echo "$$name failed for another reason"; status=1; \
+	  else echo "$$name caught"; fi; \
+	done; exit $$status
