@@ -17,6 +17,8 @@ constexpr uint64_t kUs = 1000 * kNs;
 constexpr uint64_t kSettlePs = 3 * kUs;
 constexpr uint64_t kSettleLongestPs = 20 * kUs;
 constexpr double kLinkWordsPerUs = 125.0;
+constexpr double kSramWordsPerUs = 87.5;
+constexpr int kOpRts = 1;
 constexpr int kOpPost = 3;
 constexpr int kOpCancel = 4;
 constexpr int kTraceEntries = 512;
@@ -80,12 +82,14 @@ CaseRunner::CaseRunner()
   };
 
   // Latency: from the end of a header at the network pins to the first bit of its LAND.
-  net_.on_header_sent = [this](int endpoint, uint64_t end_ps) {
+  net_.on_header_sent = [this](int endpoint, int type, uint64_t end_ps) {
     if (!load_.active) return;
-    load_.header_times[size_t(endpoint)].push_back(end_ps);
+    if (type == kEager) load_.header_times[size_t(endpoint)].push_back(end_ps);
     if (!load_.first_header_ps) {
       load_.first_header_ps = end_ps;
       load_.words_at_start = host_link_.counters().rx_words_by_type;
+      load_.sram_at_start = sram_reads_ + sram_writes_;
+      load_.frames_at_start = network_frames();
     }
     load_.last_header_ps = end_ps;
   };
@@ -93,11 +97,24 @@ CaseRunner::CaseRunner()
     if (land.complete && !land.unexpected) repost(land.endpoint, land.handle);
     if (!load_.active) return;
     auto &times = load_.header_times[size_t(land.endpoint)];
-    if (!load_.unexpected && land.complete && !times.empty()) {
-      load_.latencies_ns.push_back(double(host_link_.frame_start_ps() - times.front()) / 1000.0);
-      times.pop_front();
+    auto posted_tag = load_.handle_tag.find(land.handle);
+    bool rendezvous = land.complete && !land.unexpected &&
+                      (load_.unexpected || (posted_tag != load_.handle_tag.end() && load_.rts_tags.count(posted_tag->second)));
+    if (rendezvous) {
       ++load_.done;
       load_.last_done_ps = now_ps_;
+      load_note_done();
+      if (load_.unexpected) return;
+      load_.rts_tags.erase(posted_tag->second);
+    }
+    if (!load_.unexpected && land.complete && (rendezvous || !times.empty())) {
+      if (!rendezvous) {
+        load_.latencies_ns.push_back(double(host_link_.frame_start_ps() - times.front()) / 1000.0);
+        times.pop_front();
+        ++load_.done;
+        load_.last_done_ps = now_ps_;
+        load_note_done();
+      }
       auto tag = load_.handle_tag.find(land.handle);
       if (tag != load_.handle_tag.end()) {
         Post p;
@@ -107,7 +124,7 @@ CaseRunner::CaseRunner()
         p.key.source = uint16_t(land.endpoint);
         p.key.tag = load_.next_tag++;
         p.address = 0x100000000000ull | (uint64_t(p.handle) << 16);
-        p.length = 256;
+        p.length = load_.buffer;
         tag->second = p.key.tag;
         host_.post(p);
       }
@@ -130,6 +147,7 @@ CaseRunner::CaseRunner()
     if (load_.active && load_.unexpected && record.from_ubuf) {
       ++load_.done;
       load_.last_done_ps = now_ps_;
+      load_note_done();
     }
   };
 }
@@ -677,6 +695,9 @@ bool CaseRunner::run_line(const Line &line) {
     load_.bar_completion = double(named("bar_completion_milli", 0)) / 1000.0;
     load_.bar_latency_ns = double(named("bar_latency_ns", 1000));
     load_.gap_ps = uint64_t(named("gap_ns", 0)) * kNs;
+    load_.rts_every = int(named("rts_every", 0));
+    load_.rts_len = uint32_t(named("rts_len", 2048));
+    load_.buffer = uint32_t(named("buffer", 256));
     load_line_ = &line;
     load_.start_ps = now_ps_;
     if (!load_.unexpected) {
@@ -690,7 +711,7 @@ bool CaseRunner::run_line(const Line &line) {
           p.key.source = uint16_t(e);
           p.key.tag = load_.next_tag++;
           p.address = 0x100000000000ull | (uint64_t(p.handle) << 16);
-          p.length = 256;
+          p.length = load_.buffer;
           load_.handle_tag[p.handle] = p.key.tag;
           host_.post(p);
         }
@@ -721,7 +742,12 @@ void CaseRunner::load_pump() {
     load_.last_queued_ps = now_ps_;
     NetworkPeer::Message m;
     m.endpoint = e;
-    m.data = message_bytes(load_.bytes, load_.sent);
+    m.rendezvous = load_.rts_every > 0 && load_.sent % uint64_t(load_.rts_every) == 0;
+    m.data = message_bytes(m.rendezvous ? load_.rts_len : load_.bytes, load_.sent);
+    if (m.rendezvous) {
+      m.sender_handle = net_.new_sender_handle();
+      ++load_.rts_sent;
+    }
     if (load_.unexpected) {
       m.key.communicator = 2;
       m.key.source = uint16_t(e);
@@ -737,6 +763,7 @@ void CaseRunner::load_pump() {
       m.key.source = uint16_t(e);
       m.key.tag = tags[position - 1];
       tags.erase(tags.begin() + long(position - 1));
+      if (m.rendezvous) load_.rts_tags.insert(m.key.tag);
     }
     net_.send_message(m);
     ++load_.sent;
@@ -769,17 +796,27 @@ void CaseRunner::load_report() {
   if (load_.done) printf("MEASURE host_words_per_message %.2f words\n", double(total) / double(load_.done));
   if (load_.held_back) printf("  ticks in which an endpoint waited for its reposts: %llu\n", (unsigned long long)load_.held_back);
 
+  // SRAM words at the pins from the first header to the last completion,
+  // against 70 % of one word a cycle at 125 MHz.
+  uint64_t sram_words = load_.sram_at_done - load_.sram_at_start;
+  uint64_t fragments = load_.frames_at_done - load_.frames_at_start;
+  double sram_rate = done_us > 0 ? double(sram_words) / done_us : 0;
+  if (load_.rts_sent) printf("MEASURE rendezvous_messages %llu count\n", (unsigned long long)load_.rts_sent);
+  printf("MEASURE network_fragments %llu count\n", (unsigned long long)fragments);
+  if (fragments) printf("MEASURE sram_words_per_fragment %.2f words\n", double(sram_words) / double(fragments));
+  printf("MEASURE sram_word_rate %.2f M/s\n", sram_rate);
+
   auto bar = [&](const char *name, double value, double limit, bool above, const char *unit) {
     bool met = above ? value >= limit : value <= limit;
     printf("BAR %s %.3f %s, limit %.3f: %s\n", name, value, unit, limit, met ? "met" : "NOT MET");
     if (!met && load_line_) fail(*load_line_, std::string(name) + " misses its bar");
   };
   bar("header_rate", header_rate, load_.bar_rate, true, "M/s");
-  if (load_.unexpected) {
-    bar("completion_rate", done_rate, load_.bar_completion, true, "M/s");
-    return;
-  }
+  bar("sram_word_rate", sram_rate, kSramWordsPerUs, false, "M/s");
+  if (load_.unexpected || load_.rts_every) bar("completion_rate", done_rate, load_.bar_completion, true, "M/s");
+  if (load_.unexpected) return;
 
+  // In a mixed run only the eager messages are timed, and reported without a bar.
   std::vector<double> sorted = load_.latencies_ns;
   std::sort(sorted.begin(), sorted.end());
   if (sorted.empty()) {
@@ -792,7 +829,13 @@ void CaseRunner::load_report() {
   printf("MEASURE latency_mean %.1f ns\n", mean);
   printf("MEASURE latency_p99 %.1f ns\n", sorted[sorted.size() * 99 / 100]);
   printf("MEASURE latency_worst %.1f ns\n", sorted.back());
-  bar("latency_worst", sorted.back(), load_.bar_latency_ns, false, "ns");
+  if (!load_.rts_every) bar("latency_worst", sorted.back(), load_.bar_latency_ns, false, "ns");
+}
+
+// The SRAM window ends with the last completion.
+void CaseRunner::load_note_done() {
+  load_.sram_at_done = sram_reads_ + sram_writes_;
+  load_.frames_at_done = network_frames();
 }
 
 // A receive armed for reposting is posted again as soon as it completes.
@@ -1062,6 +1105,16 @@ void CaseRunner::probe(int endpoint, int kind, const Key &key, bool any_source, 
     trace_pushes_[size_t(endpoint)].push_back(detail);
   }
   bool load_post = load_.active && !load_.unexpected && kind == kOpPost && key.communicator == kLoadCommunicator;
+  if (load_.active && load_.unexpected && kind == kOpRts && key.communicator == 2) {
+    // Every RTS of this load is unexpected; a post takes it once it is stored.
+    Post p;
+    p.endpoint = endpoint;
+    p.handle = 0x4000 + endpoint * 512 + int(key.tag % 512);
+    p.key = key;
+    p.address = 0x200000000000ull | (uint64_t(p.handle) << 16);
+    p.length = load_.buffer;
+    host_.post(p);
+  }
   if (load_post && ((load_.endpoints >> endpoint) & 1)) load_.posted_tags[size_t(endpoint)].push_back(key.tag);
 }
 

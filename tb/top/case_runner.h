@@ -44,6 +44,7 @@ class CaseRunner {
   int exit_code() const { return exit_code_; }
   void assertion(const std::string &text) { scoreboard_.assertion(text); }
   void core_reset_seen(uint64_t now_ps);
+  void sram_access(bool write) { ++(write ? sram_writes_ : sram_reads_); }
 
  private:
   struct Line {
@@ -83,6 +84,17 @@ class CaseRunner {
     uint64_t held_back = 0;
     std::array<uint64_t, 16> words_at_start{};
     uint64_t last_queued_ps = 0;
+
+    // Rendezvous share: every rts_every-th message is an RTS of rts_len bytes.
+    int rts_every = 0;
+    uint32_t rts_len = 0;
+    uint32_t buffer = 256;
+    std::set<uint32_t> rts_tags;
+    uint64_t rts_sent = 0;
+    uint64_t sram_at_start = 0;
+    uint64_t frames_at_start = 0;
+    uint64_t sram_at_done = 0;
+    uint64_t frames_at_done = 0;
   };
 
   bool expand(std::vector<Line> &out, size_t &index, const std::vector<Line> &in, int depth,
@@ -97,6 +109,7 @@ class CaseRunner {
   int link_index(const std::string &name, bool &ok);
   void load_pump();
   void load_report();
+  void load_note_done();
   void apply_reset(const std::string &which, uint64_t duration_ps);
   void forget_core_state();
   std::string credit_problems();
@@ -163,6 +176,9 @@ class CaseRunner {
   const Line *load_line_ = nullptr;
   int status_ = 0;
   uint64_t host_flushes_ = 0;
+  uint64_t sram_reads_ = 0;
+  uint64_t sram_writes_ = 0;
+  uint64_t network_frames() const { return net_.headers_sent + net_.responses_sent; }
   long resets_before_wait_ = 0;
 };
 

@@ -48,4 +48,6 @@ void tb_assert_fail(const char *text) { runner->assertion(text); }
 
 void tb_core_reset(long long now_ps) { runner->core_reset_seen(uint64_t(now_ps)); }
 
+void tb_sram_access(int write) { runner->sram_access(write != 0); }
+
 }

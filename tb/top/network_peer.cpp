@@ -38,6 +38,7 @@ NetworkPeer::NetworkPeer(LinkPeer &link, Scoreboard &scoreboard) : link_(link), 
   };
   link_.on_first_send = [this](int type, const Words &header, const Words &payload) {
     if (type == kGetResp) {
+      ++responses_sent;
       for (SentResponse &r : unreceived_)
         if (r.seq < 0) {
           r.seq = link_.numbered_seq();
@@ -56,7 +57,7 @@ NetworkPeer::NetworkPeer(LinkPeer &link, Scoreboard &scoreboard) : link_(link), 
     if (type == kRts) data = rendezvous_data_[frame.sender_handle];
     scoreboard_.net_sent(frame, data);
     ++headers_sent;
-    if (on_header_sent && type != kEagerCont) on_header_sent(frame.endpoint, now_ps + 6 * 8000);
+    if (on_header_sent && type != kEagerCont) on_header_sent(frame.endpoint, type, now_ps + 6 * 8000);
   };
 }
 

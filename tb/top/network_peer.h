@@ -60,9 +60,10 @@ class NetworkPeer {
   std::string end_checks(const std::array<int, kEndpoints> &unexpected_held);
 
   // MEASUREMENT
-  std::function<void(int endpoint, uint64_t header_end_ps)> on_header_sent;
+  std::function<void(int endpoint, int type, uint64_t header_end_ps)> on_header_sent;
   uint64_t headers_sent = 0;
   uint64_t get_requests = 0;
+  uint64_t responses_sent = 0;
   uint64_t rerequests = 0;
   uint64_t fins = 0;
   uint64_t responses_lost = 0;

@@ -13,4 +13,5 @@ package tb_dpi_pkg;
                                         input int any_tag, input int handle);
   import "DPI-C" function void tb_assert_fail(input string text);
   import "DPI-C" function void tb_core_reset(input longint now_ps);
+  import "DPI-C" function void tb_sram_access(input int write);
 endpackage

@@ -80,6 +80,10 @@ module tb_top;
     .sram_zz     (sram_zz)
   );
 
+  // SRAM WORDS AT THE PINS
+  always @(posedge sram_clk)
+    if (started && sram_ce_n === 1'b0) tb_sram_access(sram_we_n === 1'b0);
+
   // PEER TRANSMITTERS
   // Each peer runs on its own drifting clock. A word goes out as four bits a
   // lane, most significant first, with the forwarded clock edge aligned. Whole
