@@ -107,9 +107,10 @@ verification note and the known-issues list, not here.
        from the first byte not accepted, once per retrain. A 4-bit epoch is
        never reused while in flight, and stale responses are dropped before
        they take buffer room. Gets are not in the RTL yet.
-     - ``top_retrain_get.txt``, ``top_rendezvous_drift.txt`` (both fail
-       until gets are built), ``top_model_request_once.txt`` (fails until
-       gets are built), ``make model`` runs ``link_get`` and
+     - ``top_retrain_get.txt`` (re-requests counted, each get that lost
+       bytes asked again exactly once), ``top_two_retrains.txt``,
+       ``top_model_request_once.txt``, ``top_model_epoch.txt``,
+       ``top_rendezvous_drift.txt``, ``make model`` runs ``link_get`` and
        ``link_retrain`` (plants 2 and 3)
    * - R7
      - A core reset alone while a get is open. After the reset a new get
@@ -188,8 +189,10 @@ verification note and the known-issues list, not here.
      - moderate
      - A FIN frame goes to the sender when a rendezvous transfer ends,
        truncated or not. FIN is not in the RTL yet.
-     - ``top_truncation_rendezvous.txt``, ``top_retrain_get.txt`` (both
-       count FIN frames, and fail until FIN is built)
+     - ``top_r14_fin_replay.txt`` (a damaged FIN replayed and seen once),
+       ``top_truncation_rendezvous.txt``, ``top_r10_rendezvous_repost.txt``,
+       ``top_rendezvous_match.txt``, ``top_retrain_get.txt`` (each counts
+       FIN frames)
    * - R15
      - Banks 7 and 2 have eight A/B pairs, so a nine-pair receiver there
        needs one C/D pair.

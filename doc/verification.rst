@@ -80,7 +80,12 @@ unacknowledged frames, open eager slots and queued get responses.
 
 The network chip sends round-robin over the endpoints, alternating with get
 responses. It takes buffer blocks, message credits and eager slots exactly as
-the credit table says, and answers a revoke with a release. The host bridge
+the credit table says, and answers a revoke with a release. For gets it keeps
+one job for each get-window slot, named by the slot in the get tag, and a
+GET_REQ replaces the job of its slot. Jobs take turns, one response each, and
+the responses of a job go out in offset order, 256 bytes each. With
+``lose_responses on`` a retrain drops every job, so only the responses already
+handed to the link layer survive it, in the replay buffer. The host bridge
 sends the oldest frame whose pools have room. A cancel may pass posts that wait
 for posted-entry credits, unless it cancels one of them. It keeps the
 unexpected-buffer ring of every enabled endpoint topped up.
@@ -112,10 +117,45 @@ Interface note leaves open:
      - either value (the note defines them for the first fragment only)
 
 Rendezvous LANDs bypass the endpoint queues. They are checked against the
-transfer's state: address, bytes and payload in offset order, ``complete`` on
-the last one. A GET_REQ must ask for the next 2 KB of a matched transfer, and
-may repeat the rest of an incomplete get only once after each network retrain.
-FIN comes once per transfer with its status and byte count. REG_DATA answers
+transfer's state: each get's bytes and payload in offset order at the buffer
+address plus offset, ``complete`` (with ``truncated`` and ``has_tag`` as the
+receive asks) on the LAND that finishes the transfer. A cancel that found
+nothing because the transfer took its receive must complete before any LAND
+of the transfer. A GET_REQ must ask for the next 2 KB of a matched transfer,
+and FIN comes once per transfer with its status and byte count.
+
+Gets across a retrain are checked at the network chip, which knows which of
+its frames the engine received before the retrain (those acknowledged by the
+sequence number exchanged in training):
+
+* A get whose request the chip had received, and some byte of which was in no
+  response handed to the link before the retrain, must be requested again.
+  The case fails at its end if such a get never is.
+* Any get not landed in full may be requested again, once for each retrain,
+  from a byte not yet landed to the end of the get, with the slot and reset
+  generation of its first request. A second request within one retrain fails.
+* A GET_REQ of another get must not reuse a tag that a response still in the
+  chip's replay buffer or link queue carries.
+* Every GET_REQ between two core resets carries one reset generation, and the
+  first after a core reset alone carries the other one.
+
+The model also knows ``EAGER_THRESHOLD`` from the accepted writes, and
+predicts the outcome of a message above it (Interfaces note, Where requests
+meet).
+
+A register read with ``model`` is compared with the testbench's own count: the
+endpoint counters and ``EP_COUNT`` from the model and the peers, the link
+counters 0, 1, 2 and 4 from the peers, and the error capture from the errors
+that the model expects (eager threshold, a frame for a disabled endpoint).
+Counters are compared since the last ``CLEAR`` of their group or core reset.
+The late responses of counter 10 are the responses the engine received for
+the endpoint's transfers less those it landed, so a case that reads it keeps
+its rendezvous transfers on one endpoint. ``trace_check`` reads the stopped
+trace from the oldest entry on and compares the queue pushes of each endpoint
+with the commit probe, the match results with the model, and the count of
+frames queued for the network chip with the GET_REQ and FIN frames it got. The
+oldest entry must be the start entry, and times must not run back within a
+kind. REG_DATA answers
 come in request order with the request's tag and address, and the expected
 ``refused`` flag and value where the case gives them.
 
@@ -180,8 +220,11 @@ written as in C (``0x`` hexadecimal, a leading ``0`` octal) and may use ``+``,
    * - ``enable mask [ubuf=size]``
      - write ``EP_ENABLE`` and keep the rings of the enabled endpoints filled
    * - ``regwr addr data``, ``regrd addr``
-     - register access, with ``refused``, ``accepted``, ``value=`` or
-       ``count=ep`` (``EP_COUNT`` from the model) as expectations
+     - register access, with ``refused``, ``accepted``, ``value=``,
+       ``count=ep`` (``EP_COUNT`` from the model) or ``model`` (see
+       Checking) as expectations
+   * - ``trace_check``
+     - read the stopped trace and compare it (see Checking)
    * - ``ubuf ep size n``, ``auto_ubuf mask size``
      - hand over unexpected buffers
    * - ``post ep handle comm src|* tag|* length``, ``cancel ep handle``
@@ -205,15 +248,23 @@ written as in C (``0x`` hexadecimal, a leading ``0`` octal) and may use ``+``,
      - forced reset of one domain
    * - ``load_matched``, ``load_unexpected``
      - load runs, see below
-   * - ``expect counter op value``, ``print``, ``plant``
-     - counter check, message, planted wrong expectation
-   * - ``error_capture allowed|checked``
-     - whether ``ERROR_CAPTURE`` must read zero at the end (checked by default)
+   * - ``expect counter op value``, ``print``
+     - counter check (the value may be another counter), message
+   * - ``plant [what]``
+     - planted wrong expectation: ``land`` (default), ``register``,
+       ``rendezvous``, ``rerequest``, ``generation`` or ``trace``
+   * - ``error_capture allowed|checked|model``
+     - whether ``ERROR_CAPTURE`` at the end is not read, must read zero
+       (the default) or must hold the first error the testbench expects
 
 ``expect`` takes any counter printed at the end of a log (for example
 ``lands.unexpected`` or ``records.truncated``), the link counters
 ``net.`` and ``host.`` ``retrains``, ``replays``, ``rx_bad``,
-``ack_timeouts`` and ``ctrl_corrupted``, and ``rerequests`` and ``fins``.
+``ack_timeouts`` and ``ctrl_corrupted``, and at the network chip
+``rerequests`` (GET_REQs that replaced a live job of the same transfer),
+``jobs_replaced``, ``responses_lost`` and ``fins``. ``get_rerequests`` counts
+the GET_REQs that asked again for the rest of a get, and ``rerequests.owed``
+the gets that had to be asked again.
 ``post`` also takes ``addr=`` for the buffer address.
 
 Cases
@@ -236,7 +287,9 @@ Cases
      - single and multi-fragment eager messages into short buffers, matched
        at once and taken from the unexpected list
    * - ``top_truncation_rendezvous``
-     - 5,000-byte rendezvous into 4,096 bytes
+     - 5,000-byte rendezvous into 4,096 bytes, a buffer ending on a get
+       boundary, an unexpected RTS taken by a short post, an any-tag receive
+       and a buffer of zero bytes
    * - ``top_r10_truncated_repost``
      - R10: truncated eager messages with the handle reposted the moment its
        completion arrives; no tail reaches the new buffer
@@ -275,9 +328,35 @@ Cases
        3.25 and 4.25 bits, 40 ps jitter, stalls on both links
    * - ``top_rendezvous_drift``
      - rendezvous transfers posted before and after their RTS at +-100 ppm
+   * - ``top_rendezvous_match``
+     - RTS matched at once and RTS unexpected then posted, 100 bytes to
+       9 KB, with wildcard receives and eager traffic beside them
+   * - ``top_cancel_rts_race``
+     - cancel and fitting RTS in both commit orders, 0 to 1,400 ns apart,
+       and a cancel behind a post that takes an unexpected RTS
    * - ``top_retrain_get``
-     - retrain during gets with lost responses; each incomplete get requested
-       again once, every byte landed once
+     - R6: retrain during gets with lost responses on one and then three
+       transfers; each get that lost bytes requested again exactly once,
+       every byte landed once
+   * - ``top_two_retrains``
+     - R6: two retrains in one 8 KB transfer, far apart and back to back
+   * - ``top_core_reset_gets``
+     - R7: forced and requested core resets with gets open; nothing old
+       lands, no FIN for the old transfers, the reset generation changes
+   * - ``top_r14_fin_replay``
+     - R14: a FIN damaged on the link and replayed, for a whole and a
+       truncated transfer, once with its NAK lost as well; one FIN each
+   * - ``top_threshold_error``
+     - eager messages above ``EAGER_THRESHOLD``, matched, unexpected, taken
+       between fragments and single-fragment; completions, counts and error
+       capture
+   * - ``top_registers_counters``
+     - endpoint and link counters, ``CLEAR``, error capture of dropped frames
+       and the event trace read back and compared
+   * - ``top_domain_resets_gets``
+     - each reset domain alone (both transmitters, both links, core, pin) in
+       the middle of gets, with traffic queued for the first cycle the link
+       allows
    * - ``top_link_length_error``
      - C3: a bit error in the length field of back-to-back minimum frames;
        the engine waits for an idle run and asks for a replay
@@ -307,6 +386,12 @@ Cases
    * - ``top_long_renumber``
      - R11: one any-source receive kept posted through 70,512 posts on one
        endpoint, order and latency throughout, cancelled at the end
+   * - ``top_long_rendezvous_mixed``
+     - 40,000 messages at line rate, every eighth a 1,024-byte rendezvous
+       transfer, SRAM words at the pins
+   * - ``top_long_rts_unexpected``
+     - 40,000 RTS frames, each stored as unexpected and taken by a post, SRAM
+       words at the pins
 
 Rows R and C are those of the Design review note. In every case the model
 predicts every host frame and get request: a LAND, COMPLETE, REG_DATA, EVENT,
@@ -328,8 +413,13 @@ Running
    * - ``make top-long``
      - ``tests/cases/top_long_*.txt``, outside CI
    * - ``make top-plant``
-     - ``tests/cases/plant_top_expectation.txt``, which must fail on its
-       planted address mismatch
+     - ``tests/cases/plant_top_expectation.txt`` and
+       ``plant_top_register.txt``, which must fail on their planted address
+       and register mismatches
+   * - ``make top-plant-rendezvous``
+     - the planted rendezvous LAND, re-request, reset generation and trace
+       expectations, each of which must fail for its own reason (outside CI,
+       because they need gets and the trace)
    * - ``make refmodel-test``
      - unit tests of the reference model
 
@@ -359,7 +449,9 @@ endpoint has fewer than ``position`` receives posted, its next message waits,
 so an endpoint that cannot keep up with its reposts shows as a lower header
 rate rather than as unexpected messages.
 ``load_unexpected`` sends messages that match nothing posted, and the host
-posts a fitting receive as soon as the unexpected LAND arrives.
+posts a fitting receive as soon as the unexpected LAND arrives, or for an RTS
+as soon as the probe has seen it pushed. In a run with rendezvous transfers
+only the eager messages are timed, and their latency has no bar.
 
 .. list-table::
    :header-rows: 1
@@ -388,6 +480,12 @@ posts a fitting receive as soon as the unexpected LAND arrives.
    * - ``bar_rate_milli``, ``bar_completion_milli``, ``bar_latency_ns``
      - 7800, 0, 1000
      - bars in thousandths of a million a second and in ns
+   * - ``rts_every``, ``rts_len``
+     - 0, 2048
+     - every ``rts_every``-th message is an RTS of ``rts_len`` bytes
+   * - ``buffer``
+     - 256
+     - buffer length of the load's receives
 
 .. list-table::
    :header-rows: 1
@@ -407,12 +505,19 @@ posts a fitting receive as soon as the unexpected LAND arrives.
    * - host link load
      - words the engine sent to the host over the same time as the completion
        rate, against 125 M words a second, with the share of each frame type
+   * - SRAM words
+     - cycles with ``sram_ce_n`` low at the SRAM pins over the same time, a
+       second and for each network frame (headers, continuations and get
+       responses), against 87.5 M words a second
 
 Each figure is printed as ``MEASURE name value unit`` and compared with its
 bar as ``BAR name value unit, limit x: met|NOT MET``. A missed bar fails the
 case. The bars are 7.8 M headers a second and 1 us for the matched run, and
 the Specification's host-link figure of 7.03 M completions a second for the
 unexpected run, where credits hold back the headers the host link cannot take.
+Every load run also has the bar of 87.5 M SRAM words a second. The mixed and
+RTS-heavy runs have no header-rate bar, because the get responses share the
+network link with the headers.
 
 Results
 -------
@@ -426,6 +531,16 @@ but its rendezvous is only cleared by the reset, not carried through a get.
 An earlier RTL failed ``top_latency`` on 42 host frames dropped and NAKed with
 nothing damaged, and ``top_domain_resets`` on a transmitter reset that left the
 link's core side open. Both checks have therefore been seen to fail.
+
+At commit 4237f21 the short set has 40 cases: the 25 above pass and 15 are
+listed misses. The eight new cases and the two extended ones need gets, FIN,
+the threshold outcome or the counters and trace, none of which the RTL of that
+commit has. Against it ``top_threshold_error`` fails on its first matched
+message above the threshold, which lands where a status 5 record is due, and
+every register read with ``model`` beyond ``EP_COUNT`` reads zero. The
+planted register expectation fails as it must. The checks of gets, re-requests,
+reset generations, tags and the trace have not yet run against an engine that
+sends GET_REQ.
 
 Long runs, ``make top-long`` at commit 5dd5d9f (about 200 s a case), one of
 three failing (run record "Full-length runs after the area work"):
@@ -496,6 +611,17 @@ Not covered
   against the RTL, which does not send GET_REQ yet. The 8 KB get region,
   stale get tags and the reset generation bit are not reached for the same
   reason.
+* A re-request is required only for a get with bytes that were in no response
+  handed to the link before the retrain. A get whose missing bytes were all in
+  the replay buffer may or may not be asked again, so an engine that skips
+  such a re-request, or makes one, passes either way.
+* The epoch of a GET_REQ is checked only against the tags of responses that
+  the network chip still holds, not against the slot's expected epoch. The
+  fields of an error report are checked only for the eager threshold, and
+  link counters 3 and 5 only where a case gives their value.
+* Counter 10 (late responses) is compared as the responses the engine took
+  less the ones it landed, which holds only while no response is dropped as
+  an error and the case keeps its transfers on one endpoint.
 * The SRAM contents are never compared with a model, only their effect at the
   pins, and host software reinitialization of reused entries is not modelled.
 * No case makes the engine's receiver lose frame sync for 4,096 cycles.
