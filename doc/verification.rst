@@ -128,9 +128,10 @@ Gets across a retrain are checked at the network chip, which knows which of
 its frames the engine received before the retrain (those acknowledged by the
 sequence number exchanged in training):
 
-* A get whose request the chip had received, and some byte of which was in no
-  response handed to the link before the retrain, must be requested again.
-  The case fails at its end if such a get never is.
+* When the retrain dropped the chip's jobs, a get whose request the chip had
+  received, and some byte of which was in no response handed to the link
+  before the retrain, must be requested again. The case fails at its end if
+  such a get never is.
 * Any get not landed in full may be requested again, once for each retrain,
   from a byte not yet landed to the end of the get, with the slot and reset
   generation of its first request. A second request within one retrain fails.

@@ -14,6 +14,7 @@ NetworkPeer::NetworkPeer(LinkPeer &link, Scoreboard &scoreboard) : link_(link), 
   link_.on_flush = [this]() { on_flush(); };
   link_.on_training = [this]() {
     scoreboard_.network_retrain();
+    jobs_lost_ = lose_responses_on_retrain_;
     if (!lose_responses_on_retrain_) return;
     for (Job &job : jobs_) {
       if (!job.active) continue;
@@ -419,19 +420,27 @@ void NetworkPeer::on_get_req(const GetReq &r) {
   job.end = r.offset + r.length;
 }
 
+// Whether every byte of [begin, end) was in a response handed to the link,
+// received by the engine or still in the replay buffer.
 bool NetworkPeer::covered(uint32_t sender_handle, uint32_t begin, uint32_t end) const {
-  auto ranges = received_.find(sender_handle);
-  if (ranges == received_.end()) return begin >= end;
-  for (const auto &range : ranges->second) {
+  std::map<uint32_t, uint32_t> ranges;
+  auto received = received_.find(sender_handle);
+  if (received != received_.end()) ranges = received->second;
+  for (const SentResponse &r : unreceived_) {
+    if (r.sender_handle != sender_handle) continue;
+    uint32_t &range_end = ranges[r.offset];
+    range_end = std::max(range_end, r.offset + r.bytes);
+  }
+  for (const auto &range : ranges) {
     if (range.first > begin) break;
     if (range.second > begin) begin = range.second;
   }
   return begin >= end;
 }
 
-// A get whose request reached us before the retrain, and some of whose bytes
-// the engine had not received in any response by then, must be requested
-// again exactly once.
+// When the retrain dropped the jobs, a get whose request reached us before it,
+// and some of whose bytes were in no response handed to the link, can only be
+// finished by a re-request, which must come exactly once.
 void NetworkPeer::on_resume() {
   for (const auto &entry : scoreboard_.model.transfers()) {
     for (const GetWindow &g : entry.second.gets) {
@@ -440,7 +449,7 @@ void NetworkPeer::on_resume() {
         scoreboard_.model.require_rerequest(entry.first, g.offset);
         continue;
       }
-      if (g.owed || g.landed >= g.length) continue;
+      if (!jobs_lost_ || g.owed || g.landed >= g.length) continue;
       if (!covered(entry.first, g.offset, g.offset + g.length)) {
         scoreboard_.model.require_rerequest(entry.first, g.offset);
         scoreboard_.count("rerequests.owed");

@@ -123,6 +123,7 @@ class NetworkPeer {
   int next_endpoint_ = 0;
   bool response_turn_ = false;
   bool lose_responses_on_retrain_ = false;
+  bool jobs_lost_ = false;              // the last retrain dropped the jobs
 };
 
 }  // namespace tme
