@@ -340,7 +340,8 @@ Cases
        transfers; each get that lost bytes requested again exactly once,
        every byte landed once
    * - ``top_two_retrains``
-     - R6: two retrains in one 8 KB transfer, far apart and back to back
+     - R6: two retrains in one 8 KB transfer, far apart, before the engine's
+       slot visit and about when the re-request leaves
    * - ``top_core_reset_gets``
      - R7: forced and requested core resets with gets open; nothing old
        lands, no FIN for the old transfers, the reset generation changes

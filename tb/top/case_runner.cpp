@@ -331,7 +331,12 @@ bool CaseRunner::condition_met() {
                      : wait_ == kReset                     ? "core reset"
                                                            : "condition";
     fail(*wait_line_, "no " + what + " within the line's time limit");
-    if (wait_ == kQuiet || wait_ == kSettle) failures_.push_back("left over:\n" + scoreboard_.leftovers());
+    if (wait_ == kQuiet || wait_ == kSettle) {
+      std::string peers;
+      if (!net_.idle()) peers += "  the network chip is not idle:" + net_.busy() + "\n";
+      if (!host_.idle()) peers += "  the host bridge is not idle, " + std::to_string(host_.queued()) + " frames queued\n";
+      failures_.push_back("left over:\n" + scoreboard_.leftovers() + peers);
+    }
     wait_deadline_ps_ = 0;
     finish(false);
     return false;

@@ -82,6 +82,23 @@ bool NetworkPeer::idle() const {
   return true;
 }
 
+std::string NetworkPeer::busy() const {
+  std::string text;
+  int jobs = 0;
+  for (const Job &job : jobs_) jobs += job.active;
+  if (jobs) text += " " + std::to_string(jobs) + " get jobs;";
+  if (link_.queued_frames() || link_.unacknowledged())
+    text += " " + std::to_string(link_.queued_frames()) + " frames queued and " + std::to_string(link_.unacknowledged()) +
+            " not acknowledged;";
+  for (int e = 0; e < kEndpoints; ++e)
+    if (!queues_[size_t(e)].empty() || !open_[size_t(e)].empty())
+      text += " endpoint " + std::to_string(e) + " has " + std::to_string(queues_[size_t(e)].size()) +
+              " messages waiting and " + std::to_string(open_[size_t(e)].size()) + " open, " +
+              std::to_string(message_credits(e)) + " message and " + std::to_string(buffer_credits(e)) +
+              " buffer credits;";
+  return text;
+}
+
 bool NetworkPeer::all_started() const {
   for (const auto &queue : queues_)
     if (!queue.empty()) return false;
@@ -349,6 +366,8 @@ void NetworkPeer::on_frame(int type, const Words &header, const Words &) {
       return;
     }
     ++fins;
+    if (link_.trace)
+      printf("%.3f us: FIN sender %u status %d bytes %u\n", double(now_ps) / 1e6, f.sender_handle, f.status, f.bytes);
     scoreboard_.fin(f);
     return;
   }
@@ -374,6 +393,9 @@ void NetworkPeer::core_reset(bool pin) {
 void NetworkPeer::on_get_req(const GetReq &r) {
   ++get_requests;
   char text[200];
+  if (link_.trace)
+    printf("%.3f us: GET_REQ sender %u offset %u length %u tag 0x%04x\n", double(now_ps) / 1e6, r.sender_handle, r.offset,
+           r.length, r.tag);
 
   // RESET GENERATION
   int generation = get_tag_generation(r.tag);
@@ -451,6 +473,7 @@ void NetworkPeer::on_resume() {
       }
       if (!jobs_lost_ || g.owed || g.landed >= g.length) continue;
       if (!covered(entry.first, g.offset, g.offset + g.length)) {
+        if (link_.trace) printf("get of sender %u at %u owes a re-request\n", entry.first, g.offset);
         scoreboard_.model.require_rerequest(entry.first, g.offset);
         scoreboard_.count("rerequests.owed");
       }

@@ -41,6 +41,7 @@ class NetworkPeer {
   uint32_t new_sender_handle() { return next_sender_handle_++; }
 
   bool idle() const;
+  std::string busy() const;     // why the chip is not idle
   bool all_started() const;
   size_t queued_messages(int endpoint) const { return queues_[size_t(endpoint)].size(); }
   int open_slots(int endpoint) const;
