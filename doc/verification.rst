@@ -253,7 +253,7 @@ written as in C (``0x`` hexadecimal, a leading ``0`` octal) and may use ``+``,
      - counter check (the value may be another counter), message
    * - ``plant [what]``
      - planted wrong expectation: ``land`` (default), ``register``,
-       ``rendezvous``, ``rerequest``, ``generation`` or ``trace``
+       ``rendezvous``, ``rerequest``, ``generation``, ``tag`` or ``trace``
    * - ``error_capture allowed|checked|model``
      - whether ``ERROR_CAPTURE`` at the end is not read, must read zero
        (the default) or must hold the first error the testbench expects
@@ -419,8 +419,8 @@ Running
        ``plant_top_register.txt``, which must fail on their planted address
        and register mismatches
    * - ``make top-plant-rendezvous``
-     - the planted rendezvous LAND, re-request, reset generation and trace
-       expectations, each of which must fail for its own reason (outside CI,
+     - the planted rendezvous LAND, re-request, reset generation, tag and
+       trace expectations, each of which must fail for its own reason (outside CI,
        because they need gets and the trace)
    * - ``make refmodel-test``
      - unit tests of the reference model
@@ -580,6 +580,14 @@ three failing (run record "Full-length runs after the area work"):
      - header rate 6.272 M/s on one endpoint
      - none (7.8 M/s in the plan's budget)
      - reported
+   * - ``top_long_line_rate``, at commit 4237f21
+     - 53.88 M SRAM words a second, 6.90 words a network frame
+     - 87.5 M/s
+     - met
+   * - ``top_long_unexpected``, at commit 4237f21
+     - 47.33 M SRAM words a second, 7.00 words a network frame
+     - 87.5 M/s
+     - met
 
 The discussion below was written for the first long runs (the "before" run
 of the record "Full-length runs at line rate"), in which

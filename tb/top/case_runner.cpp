@@ -512,6 +512,7 @@ bool CaseRunner::run_line(const Line &line) {
     else if (what == "rendezvous") scoreboard_.model.plant_shift = 256;
     else if (what == "rerequest") net_.plant_owed = true;
     else if (what == "generation") net_.plant_core_reset();
+    else if (what == "tag") net_.plant_tag = true;
     else if (what == "trace") plant_trace_ = true;
     else return bad("unknown plant " + what);
   } else if (command == "wait_up") {

@@ -413,7 +413,15 @@ void NetworkPeer::on_get_req(const GetReq &r) {
   const GetWindow *known = scoreboard_.model.get_of(r.sender_handle, r.offset);
   uint32_t begin = known ? known->offset : r.offset;
   uint32_t end = known ? known->offset + known->length : r.offset + r.length;
-  for (const SentResponse &old : unreceived_) {
+  std::deque<SentResponse> held = unreceived_;
+  if (plant_tag) {
+    SentResponse other;
+    other.tag = r.tag;
+    other.sender_handle = r.sender_handle + 1;
+    held.push_back(other);
+    plant_tag = false;
+  }
+  for (const SentResponse &old : held) {
     bool same_get = old.sender_handle == r.sender_handle && old.offset >= begin && old.offset < end;
     if (old.tag == r.tag && !same_get) {
       snprintf(text, sizeof text,

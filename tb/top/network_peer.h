@@ -51,8 +51,10 @@ class NetworkPeer {
   void core_reset(bool pin);
 
   // Planted wrong expectations: a completed get owed a re-request at the next
-  // retrain, and a core reset that never happened.
+  // retrain, a core reset that never happened, and a held response that
+  // carries the tag of the next GET_REQ.
   bool plant_owed = false;
+  bool plant_tag = false;       // a response of another get with the next tag still held
   void plant_core_reset() { core_reset(false); }
   bool released(int endpoint) const { return released_[size_t(endpoint)]; }
   int buffer_credits(int endpoint) const;
