@@ -185,7 +185,8 @@ engine too. A core reset that the runner did not force must come from a
 CONTROL bit 2 write of the case, and that write must not be answered.
 
 After a reset of one link domain alone the Specification (Resets) promises no
-traffic until the core is reset as well. From such a reset to the next core
+traffic until the core is reset as well, unless the case keeps a transmitter
+reset ``checked``. From such a reset to the next core
 reset, mismatches are printed as notes, while the port assertions stay in force.
 A case that ends with checks suspended fails.
 
@@ -245,8 +246,9 @@ written as in C (``0x`` hexadecimal, a leading ``0`` octal) and may use ``+``,
      - idle words, held transmission, forced retrain
    * - ``lose_responses on|off``
      - the network chip loses its queued get responses on a retrain
-   * - ``reset pin|core|net_tx|host_tx|links ns``
-     - forced reset of one domain
+   * - ``reset pin|core|net_tx|host_tx|links ns [checked]``
+     - forced reset of one domain; ``checked`` keeps every check on through
+       a transmitter reset, which acts as a retrain
    * - ``load_matched``, ``load_unexpected``
      - load runs, see below
    * - ``expect counter op value``, ``print``
@@ -358,7 +360,7 @@ Cases
    * - ``top_domain_resets_gets``
      - each reset domain alone (both transmitters, both links, core, pin) in
        the middle of gets, with traffic queued for the first cycle the link
-       allows
+       allows, then each transmitter reset again with every check on
    * - ``top_link_length_error``
      - C3: a bit error in the length field of back-to-back minimum frames;
        the engine waits for an idle run and asks for a replay

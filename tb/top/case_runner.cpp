@@ -402,7 +402,9 @@ bool CaseRunner::step() {
   return true;
 }
 
-void CaseRunner::apply_reset(const std::string &which, uint64_t duration_ps) {
+// A transmitter reset acts as a retrain, so a case may keep every check on
+// through it. Other link domain resets suspend the checks until a core reset.
+void CaseRunner::apply_reset(const std::string &which, uint64_t duration_ps, bool checked) {
   int bits = 0;
   if (which == "pin") bits = kControlResetPin;
   if (which == "core") bits = kControlCoreReset;
@@ -416,7 +418,7 @@ void CaseRunner::apply_reset(const std::string &which, uint64_t duration_ps) {
     forget_core_state();
     net_.core_reset(bits & kControlResetPin);
   }
-  if (bits & (kControlNetTxReset | kControlHostTxReset | kControlLinkReset)) scoreboard_.suspend_checks();
+  if ((bits & (kControlNetTxReset | kControlHostTxReset | kControlLinkReset)) && !checked) scoreboard_.suspend_checks();
   scoreboard_.count("resets." + which);
 }
 
@@ -665,7 +667,9 @@ bool CaseRunner::run_line(const Line &line) {
     (link ? host_link_ : net_link_).force_retrain(false);
   } else if (command == "reset") {
     if (w.size() < 3) return bad("reset needs a domain and a length in ns");
-    apply_reset(w[1], uint64_t(arg(2)) * kNs);
+    bool checked = w.size() > 3 && w[3] == "checked";
+    if (checked && w[1] != "net_tx" && w[1] != "host_tx") return bad("only a transmitter reset can stay checked");
+    apply_reset(w[1], uint64_t(arg(2)) * kNs, checked);
   } else if (command == "expect") {
     if (w.size() < 4) return bad("expect needs a counter, an operator and a value");
     long seen = counter_value(w[1]);

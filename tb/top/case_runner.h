@@ -110,7 +110,7 @@ class CaseRunner {
   void load_pump();
   void load_report();
   void load_note_done();
-  void apply_reset(const std::string &which, uint64_t duration_ps);
+  void apply_reset(const std::string &which, uint64_t duration_ps, bool checked = false);
   void forget_core_state();
   std::string credit_problems();
   void repost(int endpoint, int handle);
