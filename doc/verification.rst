@@ -185,10 +185,10 @@ engine too. A core reset that the runner did not force must come from a
 CONTROL bit 2 write of the case, and that write must not be answered.
 
 After a reset of one link domain alone the Specification (Resets) promises no
-traffic until the core is reset as well, unless the case keeps a transmitter
-reset ``checked``. From such a reset to the next core
+traffic until the core is reset as well. From such a reset to the next core
 reset, mismatches are printed as notes, while the port assertions stay in force.
-A case that ends with checks suspended fails.
+A case that ends with checks suspended fails. A transmitter reset alone acts as
+a retrain, so a case can keep every check on through it with ``checked``.
 
 Case language
 -------------
