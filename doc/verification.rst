@@ -394,8 +394,8 @@ Cases
      - 40,000 messages at line rate, every eighth a 1,024-byte rendezvous
        transfer, SRAM words at the pins
    * - ``top_long_rts_unexpected``
-     - 40,000 RTS frames, each stored as unexpected and taken by a post, SRAM
-       words at the pins
+     - 40,000 RTS frames of 36-byte messages, each stored as unexpected and
+       taken by a post, SRAM words at the pins
 
 Rows R and C are those of the Design review note. In every case the model
 predicts every host frame and get request: a LAND, COMPLETE, REG_DATA, EVENT,
