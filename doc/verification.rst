@@ -128,13 +128,13 @@ Gets across a retrain are checked at the network chip, which knows which of
 its frames the engine received before the retrain (those acknowledged by the
 sequence number exchanged in training):
 
-* When the retrain dropped the chip's jobs, a get whose request the chip had
-  received, and some byte of which was in no response handed to the link
-  before the retrain, must be requested again. The case fails at its end if
-  such a get never is.
-* Any get not landed in full may be requested again, once for each retrain,
-  from a byte not yet landed to the end of the get, with the slot and reset
-  generation of its first request. A second request within one retrain fails.
+* A get whose request the chip had received before the retrain, and whose
+  bytes from its latest request on the engine had not all received under that
+  request's tag, was open at the retrain. It must be requested again exactly
+  once, from a byte not yet landed to the end of the get, with the slot and
+  reset generation of its first request, whether the chip lost its responses
+  or not. A get asked again without such a retrain fails at once, and one
+  never asked again fails the case at its end.
 * A GET_REQ of another get must not reuse a tag that a response still in the
   chip's replay buffer or link queue carries.
 * Every GET_REQ between two core resets carries one reset generation, and the
@@ -623,10 +623,9 @@ Not covered
   against the RTL, which does not send GET_REQ yet. The 8 KB get region,
   stale get tags and the reset generation bit are not reached for the same
   reason.
-* A re-request is required only for a get with bytes that were in no response
-  handed to the link before the retrain. A get whose missing bytes were all in
-  the replay buffer may or may not be asked again, so an engine that skips
-  such a re-request, or makes one, passes either way.
+* Whether a get was open at a retrain is judged from the responses that the
+  engine received under the get's latest tag. If the engine had dropped one of
+  them for another reason, its re-request would be failed as one too many.
 * The epoch of a GET_REQ is checked only against the tags of responses that
   the network chip still holds, not against the slot's expected epoch. The
   fields of an error report are checked only for the eager threshold, and

@@ -572,12 +572,6 @@ bool Model::is_transfer_handle(int endpoint, int handle) const {
   return false;
 }
 
-void Model::network_retrain() {
-  for (auto &entry : transfers_)
-    for (GetWindow &g : entry.second.gets)
-      if (g.landed < g.length) g.requests = 1;
-}
-
 GetWindow *Model::get_of(uint32_t sender_handle, uint32_t offset) {
   Transfer *t = transfer_by_sender(sender_handle);
   if (!t) return nullptr;
@@ -599,7 +593,7 @@ std::string Model::unmet_rerequests() const {
     for (const GetWindow &g : entry.second.gets)
       if (g.owed)
         text += "get of sender " + std::to_string(entry.first) + " at offset " + std::to_string(g.offset) +
-                " lost bytes in a retrain and was never requested again\n";
+                " was open at a retrain and was never requested again\n";
   return text;
 }
 
@@ -621,6 +615,8 @@ std::string Model::check_get_req(const GetReq &r) {
     g.offset = r.offset;
     g.length = r.length;
     g.tag = r.tag;
+    g.latest_tag = r.tag;
+    g.latest_offset = r.offset;
     t->gets.push_back(g);
     t->next_get += r.length;
     ++counts_[size_t(t->endpoint)].gets;
@@ -649,6 +645,8 @@ std::string Model::check_get_req(const GetReq &r) {
       }
       --g.requests;
       g.owed = false;
+      g.latest_tag = r.tag;
+      g.latest_offset = r.offset;
       ++g.rerequests;
       ++counts_[size_t(t->endpoint)].rerequests;
       return "";

@@ -42,8 +42,10 @@ struct GetWindow {
   uint32_t offset = 0;
   uint32_t length = 0;
   uint16_t tag = 0;             // of the first request
+  uint16_t latest_tag = 0;      // of the latest request, first or again
+  uint32_t latest_offset = 0;
   uint32_t landed = 0;          // bytes landed from offset on
-  int requests = 0;             // re-requests allowed now, at most one a retrain
+  int requests = 0;             // re-requests allowed now
   bool owed = false;            // a re-request must come
   int rerequests = 0;
 };
@@ -154,11 +156,8 @@ class Model {
   // a wrong landing is caught.
   uint32_t plant_shift = 0;
 
-  // Marks every incomplete get of every transfer as open to one re-request.
-  void network_retrain();
-
-  // The get of this sender that holds offset lost bytes that the engine
-  // never received, so it must be requested again.
+  // The get of this sender that holds offset was open at a network retrain,
+  // so it must be requested again, once.
   void require_rerequest(uint32_t sender_handle, uint32_t offset);
   GetWindow *get_of(uint32_t sender_handle, uint32_t offset);
   std::string unmet_rerequests() const;

@@ -580,7 +580,7 @@ TEST(rendezvous_rerequest_once_after_retrain) {
   again.offset = 512;
   again.length = 1536;
   CHECK(!m.check_get_req(again).empty());
-  m.network_retrain();
+  m.require_rerequest(5, 0);
   again.offset = 128;
   again.length = 1920;
   CHECK(!m.check_get_req(again).empty());
@@ -641,7 +641,6 @@ TEST(rendezvous_owed_rerequest) {
   r.length = 2048;
   r.tag = 0x0042;
   CHECK(m.check_get_req(r).empty());
-  m.network_retrain();
   m.require_rerequest(22, 0);
   CHECK(!m.unmet_rerequests().empty());
   GetReq other_slot = r;

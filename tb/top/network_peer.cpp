@@ -13,8 +13,6 @@ NetworkPeer::NetworkPeer(LinkPeer &link, Scoreboard &scoreboard) : link_(link), 
   link_.on_credit = [this](const CreditWord &credit) { on_credit(credit); };
   link_.on_flush = [this]() { on_flush(); };
   link_.on_training = [this]() {
-    scoreboard_.network_retrain();
-    jobs_lost_ = lose_responses_on_retrain_;
     if (!lose_responses_on_retrain_) return;
     for (Job &job : jobs_) {
       if (!job.active) continue;
@@ -32,9 +30,7 @@ NetworkPeer::NetworkPeer(LinkPeer &link, Scoreboard &scoreboard) : link_(link), 
     const SentResponse &r = unreceived_.front();
     const Transfer *transfer = scoreboard_.model.transfer_by_sender(r.sender_handle);
     if (transfer) ++responses_received[size_t(transfer->endpoint)];
-    auto &ranges = received_[r.sender_handle];
-    uint32_t &end = ranges[r.offset];
-    end = std::max(end, r.offset + r.bytes);
+    received_[r.sender_handle].push_back(r);
     unreceived_.pop_front();
   };
   link_.on_first_send = [this](int type, const Words &header, const Words &payload) {
@@ -450,14 +446,14 @@ void NetworkPeer::on_get_req(const GetReq &r) {
   job.end = r.offset + r.length;
 }
 
-// Whether every byte of [begin, end) was in a response handed to the link,
-// received by the engine or still in the replay buffer.
-bool NetworkPeer::covered(uint32_t sender_handle, uint32_t begin, uint32_t end) const {
-  std::map<uint32_t, uint32_t> ranges;
+// Whether the engine has received every byte of [begin, end) in responses
+// carrying this tag. It drops a response with any other tag.
+bool NetworkPeer::covered(uint32_t sender_handle, uint16_t tag, uint32_t begin, uint32_t end) const {
   auto received = received_.find(sender_handle);
-  if (received != received_.end()) ranges = received->second;
-  for (const SentResponse &r : unreceived_) {
-    if (r.sender_handle != sender_handle) continue;
+  if (received == received_.end()) return begin >= end;
+  std::map<uint32_t, uint32_t> ranges;
+  for (const SentResponse &r : received->second) {
+    if (r.tag != tag) continue;
     uint32_t &range_end = ranges[r.offset];
     range_end = std::max(range_end, r.offset + r.bytes);
   }
@@ -468,9 +464,11 @@ bool NetworkPeer::covered(uint32_t sender_handle, uint32_t begin, uint32_t end) 
   return begin >= end;
 }
 
-// When the retrain dropped the jobs, a get whose request reached us before it,
-// and some of whose bytes were in no response handed to the link, can only be
-// finished by a re-request, which must come exactly once.
+// After a retrain the engine asks again, exactly once, for the rest of every
+// get whose request reached us before the retrain and that it had not received
+// in full by then, whether or not the responses were lost. Responses waiting in
+// our replay buffer arrive only after it has decided. Bytes before the latest
+// request of a get were accepted when it was sent.
 void NetworkPeer::on_resume() {
   for (const auto &entry : scoreboard_.model.transfers()) {
     for (const GetWindow &g : entry.second.gets) {
@@ -479,8 +477,8 @@ void NetworkPeer::on_resume() {
         scoreboard_.model.require_rerequest(entry.first, g.offset);
         continue;
       }
-      if (!jobs_lost_ || g.owed || g.landed >= g.length) continue;
-      if (!covered(entry.first, g.offset, g.offset + g.length)) {
+      if (g.owed || g.landed >= g.length) continue;
+      if (!covered(entry.first, g.latest_tag, g.latest_offset, g.offset + g.length)) {
         if (link_.trace) printf("get of sender %u at %u owes a re-request\n", entry.first, g.offset);
         scoreboard_.model.require_rerequest(entry.first, g.offset);
         scoreboard_.count("rerequests.owed");

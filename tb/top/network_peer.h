@@ -99,7 +99,7 @@ class NetworkPeer {
   void on_get_req(const GetReq &request);
   void on_resume();
   bool send_response();
-  bool covered(uint32_t sender_handle, uint32_t begin, uint32_t end) const;
+  bool covered(uint32_t sender_handle, uint16_t tag, uint32_t begin, uint32_t end) const;
   bool try_send(int endpoint);
   void send_frame(const NetFrame &frame, const Bytes &data);
   void report_credits();
@@ -119,14 +119,13 @@ class NetworkPeer {
   std::array<Job, 64> jobs_;
   int next_job_ = 0;
   std::deque<SentResponse> unreceived_;
-  std::map<uint32_t, std::map<uint32_t, uint32_t>> received_;  // sender, first byte, end
+  std::map<uint32_t, std::vector<SentResponse>> received_;   // by sender handle
   int generation_ = -1;                 // reset generation of the last GET_REQ
   int generation_before_reset_ = -1;
   uint32_t next_sender_handle_ = 0x1000000;
   int next_endpoint_ = 0;
   bool response_turn_ = false;
   bool lose_responses_on_retrain_ = false;
-  bool jobs_lost_ = false;              // the last retrain dropped the jobs
 };
 
 }  // namespace tme

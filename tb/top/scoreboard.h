@@ -60,7 +60,6 @@ class Scoreboard {
   void host_reg_data(const RegData &data);
   void get_req(const GetReq &request);
   void fin(const Fin &fin);
-  void network_retrain() { model.network_retrain(); }
 
   // RESETS
   void core_reset();
