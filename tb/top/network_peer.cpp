@@ -69,7 +69,7 @@ void NetworkPeer::release_held(int endpoint) {
 bool NetworkPeer::idle() const {
   for (const Job &job : jobs_)
     if (job.active) return false;
-  if ( link_.queued_frames() > 0 || link_.unacknowledged() > 0) return false;
+  if (link_.queued_frames() > 0 || link_.unacknowledged() > 0) return false;
   for (int e = 0; e < kEndpoints; ++e) {
     if (!queues_[size_t(e)].empty()) return false;
     for (const Message &m : open_[size_t(e)])
@@ -300,7 +300,8 @@ bool NetworkPeer::try_send(int e) {
   return true;
 }
 
-// Jobs take turns, one response each, so the gets of a transfer interleave.
+// Jobs take turns, one response each, so the gets of different transfers
+// interleave.
 bool NetworkPeer::send_response() {
   for (int i = 0; i < int(jobs_.size()); ++i) {
     int slot = (next_job_ + i) % int(jobs_.size());
