@@ -41,6 +41,12 @@ Bytes message_bytes(size_t count, uint64_t seed) {
   return bytes;
 }
 
+std::string hex_text(uint32_t value) {
+  char text[16];
+  snprintf(text, sizeof text, "0x%08x", value);
+  return text;
+}
+
 int frame_type_of(const std::string &name) {
   for (int type = 1; type < 16; ++type)
     if (name == type_name(type)) return type;
@@ -1061,8 +1067,7 @@ void CaseRunner::trace_compare() {
     for (size_t i = 0; i < std::max(want.size(), got.size()); ++i) {
       if (i < want.size() && i < got.size() && want[i] == got[i]) continue;
       snprintf(text, sizeof text, "trace: queue push %zu of endpoint %d is %s, the commit probe saw %s", i, e,
-               i < got.size() ? std::to_string(got[i]).c_str() : "missing",
-               i < want.size() ? std::to_string(want[i]).c_str() : "none");
+               i < got.size() ? hex_text(got[i]).c_str() : "missing", i < want.size() ? hex_text(want[i]).c_str() : "none");
       fail(*trace_line_, text);
       break;
     }
@@ -1077,7 +1082,7 @@ void CaseRunner::trace_compare() {
                   (o->outcome == 1 || o->outcome == 6 || int(got_detail & 0x7FFF) == o->handle);
       if (fits) continue;
       snprintf(text, sizeof text, "trace: match result %zu of endpoint %d is %s, the model has %s", i, e,
-               i < results[size_t(e)].size() ? std::to_string(got_detail).c_str() : "missing",
+               i < results[size_t(e)].size() ? hex_text(got_detail).c_str() : "missing",
                o ? ("kind " + std::to_string(o->kind) + " outcome " + std::to_string(o->outcome) + " handle " +
                     std::to_string(o->handle)).c_str()
                  : "none");
@@ -1116,7 +1121,7 @@ void CaseRunner::probe(int endpoint, int kind, const Key &key, bool any_source, 
   }
   bool load_post = load_.active && !load_.unexpected && kind == kOpPost && key.communicator == kLoadCommunicator;
   if (load_.active && load_.unexpected && kind == kOpRts && key.communicator == 2) {
-    // Every RTS of this load is unexpected; a post takes it once it is stored.
+    // Every RTS of this load is unexpected, and a post takes it once it is stored.
     Post p;
     p.endpoint = endpoint;
     p.handle = 0x4000 + endpoint * 512 + int(key.tag % 512);
