@@ -591,6 +591,10 @@ three failing (run record "Full-length runs after the area work"):
      - 87.5 M/s
      - met
 
+``top_long_rendezvous_mixed`` and ``top_long_rts_unexpected`` need gets and
+have not been run at a commit that has them, so the SRAM load of rendezvous
+traffic is not measured yet.
+
 The discussion below was written for the first long runs (the "before" run
 of the record "Full-length runs at line rate"), in which
 ``top_long_renumber`` took 5.663 M/s with a worst latency of 3.8 us and the
