@@ -8,6 +8,8 @@ namespace tme {
 namespace {
 
 constexpr size_t kErrorsKept = 40;
+constexpr int kOpPost = 3;
+constexpr int kOpCancel = 4;
 constexpr int kRegClear = 0x000C;
 constexpr int kRegEpEnable = 0x0010;
 constexpr int kRegThreshold = 0x0020;
@@ -131,18 +133,22 @@ void Scoreboard::apply_host(const HostPending &p) {
 }
 
 // The engine reports every frame it drops for a disabled endpoint as an error.
-void Scoreboard::count_drop(int endpoint) {
+// Its fields are known for a post or cancel (the queue entry kind and zero),
+// but for a network frame they name receive-buffer blocks.
+void Scoreboard::count_drop(int endpoint, int host_kind) {
   ++drops_[size_t(endpoint)];
   count("dropped");
   count("dropped.ep" + std::to_string(endpoint));
   ErrorReport report;
   report.code = kErrorDisabled;
   report.endpoint = endpoint;
+  report.fields_known = host_kind != 0;
+  report.field0 = uint32_t(host_kind);
   model.report_error(report);
 }
 
-void Scoreboard::dropped(int endpoint, bool sure_enabled, const std::string &what) {
-  count_drop(endpoint);
+void Scoreboard::dropped(int endpoint, bool sure_enabled, const std::string &what, int host_kind) {
+  count_drop(endpoint, host_kind);
   if (sure_enabled)
     error(what + " to enabled endpoint " + std::to_string(endpoint) + " never reached its queue");
 }
@@ -158,14 +164,16 @@ void Scoreboard::retire_for_event(int endpoint) {
   auto net_it = std::find_if(net.begin(), net.end(), [](const NetPending &p) { return !p.sure_enabled; });
   auto host_it = std::find_if(host.begin(), host.end(), [](const HostPending &p) { return !p.sure_enabled; });
   bool net_first = net_it != net.end() && (host_it == host.end() || net_it->order < host_it->order);
+  int host_kind = 0;
   if (net_first) {
     net.erase(net_it);
   } else if (host_it != host.end()) {
+    host_kind = host_it->cancel ? kOpCancel : kOpPost;
     host.erase(host_it);
   } else {
     return;
   }
-  count_drop(endpoint);
+  count_drop(endpoint, host_kind);
 }
 
 void Scoreboard::probe(int endpoint, int kind, const Key &key, bool any_source, bool any_tag, int handle) {
@@ -205,7 +213,8 @@ void Scoreboard::probe(int endpoint, int kind, const Key &key, bool any_source, 
     if (kind == 4 && fits) fits = h.cancel_op.any_source == any_source && h.cancel_op.any_tag == any_tag;
     if (!fits) continue;
     for (size_t j = 0; j < i; ++j) {
-      dropped(endpoint, pending.front().sure_enabled, pending.front().cancel ? "CANCEL" : "POST");
+      dropped(endpoint, pending.front().sure_enabled, pending.front().cancel ? "CANCEL" : "POST",
+              pending.front().cancel ? kOpCancel : kOpPost);
       pending.pop_front();
     }
     HostPending p = pending.front();

@@ -96,8 +96,8 @@ class Scoreboard {
 
   void apply_net(const NetPending &pending);
   void apply_host(const HostPending &pending);
-  void dropped(int endpoint, bool sure_enabled, const std::string &what);
-  void count_drop(int endpoint);
+  void dropped(int endpoint, bool sure_enabled, const std::string &what, int host_kind = 0);
+  void count_drop(int endpoint, int host_kind);
   void retire_for_event(int endpoint);
 
   std::array<std::deque<NetPending>, kEndpoints> net_pending_;
