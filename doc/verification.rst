@@ -631,9 +631,11 @@ Not covered
   engine received under the get's latest tag. If the engine had dropped one of
   them for another reason, its re-request would be failed as one too many.
 * The epoch of a GET_REQ is checked only against the tags of responses that
-  the network chip still holds, not against the slot's expected epoch. The
-  fields of an error report are checked only for the eager threshold, and
-  link counters 3 and 5 only where a case gives their value.
+  the network chip still holds, not against the slot's expected epoch.
+* The fields of a captured error are known only for the eager threshold and
+  for a post or cancel to a disabled endpoint, and only the second is read by
+  a case. Link counters 3 and 5 are compared only where a case gives their
+  value.
 * Counter 10 (late responses) is compared as the responses the engine took
   less the ones it landed, which holds only while no response is dropped as
   an error and the case keeps its transfers on one endpoint.
