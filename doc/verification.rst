@@ -128,9 +128,9 @@ Gets across a retrain are checked at the network chip, which knows which of
 its frames the engine received before the retrain (those acknowledged by the
 sequence number exchanged in training):
 
-* A get whose request the chip had received before the retrain, and whose
-  bytes from its latest request on the engine had not all received under that
-  request's tag, was open at the retrain. It must be requested again exactly
+* A get whose request the chip had received before the retrain, and the rest
+  of which, from its latest request on, the engine had not received in full
+  under that request's tag, was open at the retrain. It must be requested again exactly
   once, from a byte not yet landed to the end of the get, with the slot and
   reset generation of its first request, whether the chip lost its responses
   or not. A get asked again without such a retrain fails at once, and one
@@ -144,6 +144,9 @@ The model also knows ``EAGER_THRESHOLD`` from the accepted writes, and
 predicts the outcome of a message above it (Interfaces note, Where requests
 meet).
 
+REG_DATA answers come in request order with the request's tag and address,
+and the expected ``refused`` flag and value where the case gives them.
+
 A register read with ``model`` is compared with the testbench's own count: the
 endpoint counters and ``EP_COUNT`` from the model and the peers, the link
 counters 0, 1, 2 and 4 from the peers, and the error capture from the errors
@@ -156,9 +159,7 @@ trace from the oldest entry on and compares the queue pushes of each endpoint
 with the commit probe, the match results with the model, and the count of
 frames queued for the network chip with the GET_REQ and FIN frames it got. The
 oldest entry must be the start entry, and times must not run back within a
-kind. REG_DATA answers
-come in request order with the request's tag and address, and the expected
-``refused`` flag and value where the case gives them.
+kind.
 
 The engine may drop and NAK a frame only after something damaged a frame on
 that link or the link retrained, because the credits leave it room for every
@@ -168,7 +169,8 @@ unexpected entries that the model still holds, and every eager slot must have
 come back. The runner waits until the engine is quiet for 3 us and all credits
 are back, or for 20 us, before it makes these checks. It also reads
 ``ERROR_CAPTURE`` at the end of every case, which must be zero unless the case
-says ``error_capture allowed``.
+says ``error_capture allowed``, or hold the first error the testbench expects
+with ``error_capture model``.
 
 Assertions in ``tb_top.sv`` check at every core clock that no header, SRAM
 request, transmit frame or credit report is taken while the logic behind it is
