@@ -117,8 +117,8 @@ Interface note leaves open:
      - either value (the note defines them for the first fragment only)
 
 Rendezvous LANDs bypass the endpoint queues. They are checked against the
-transfer's state: each get's bytes and payload in offset order at the buffer
-address plus offset, ``complete`` (with ``truncated`` and ``has_tag`` as the
+transfer's state: bytes and payload in offset order at the buffer address
+plus offset, each within a get already asked for, ``complete`` (with ``truncated`` and ``has_tag`` as the
 receive asks) on the LAND that finishes the transfer. A cancel that found
 nothing because the transfer took its receive must complete before any LAND
 of the transfer. A GET_REQ must ask for the next 2 KB of a matched transfer,

@@ -657,7 +657,7 @@ std::string Model::check_get_req(const GetReq &r) {
   return text;
 }
 
-// Gets of one transfer may interleave, but each lands in offset order.
+// A transfer has one get open at a time, so its LANDs come in offset order.
 std::string Model::check_get_land(const Land &l) {
   Transfer *t = nullptr;
   for (auto &entry : transfers_)
@@ -665,20 +665,16 @@ std::string Model::check_get_land(const Land &l) {
       t = &entry.second;
   if (!t) return "LAND for handle " + std::to_string(l.handle) + " with no open transfer";
 
-  GetWindow *g = nullptr;
   uint64_t offset = l.address - t->address;
-  std::string next;
-  for (GetWindow &window : t->gets) {
-    if (window.landed >= window.length) continue;
-    uint32_t at = window.offset + window.landed + plant_shift;
-    if (offset == at) g = &window;
-    next += (next.empty() ? "" : ", ") + std::to_string(at);
-  }
+  uint32_t at = t->landed + plant_shift;
   plant_shift = 0;
-  if (!g) {
+  GetWindow *g = nullptr;
+  for (GetWindow &window : t->gets)
+    if (offset >= window.offset && offset < window.offset + window.length) g = &window;
+  if (offset != at || !g) {
     std::string where = l.address < t->address ? "below the buffer" : "at offset " + std::to_string(offset);
-    return "rendezvous " + land_text(l) + ": lands " + where + ", next bytes due at offsets " +
-           (next.empty() ? std::string("none (no get open)") : next);
+    return "rendezvous " + land_text(l) + ": lands " + where + ", the next byte is at offset " + std::to_string(at) +
+           (g ? "" : ", where no get has been asked for");
   }
 
   Expect e;

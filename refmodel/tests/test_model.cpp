@@ -613,7 +613,7 @@ Land get_land(const Bytes &data, int endpoint, int handle, uint64_t base, uint32
   return l;
 }
 
-TEST(rendezvous_gets_land_in_offset_order_each) {
+TEST(rendezvous_lands_in_offset_order) {
   Model m;
   Bytes data = pattern(4096, 14);
   m.post(make_post(3, 9, key(2, 2, 2), false, false, 0x400000, 4096));
@@ -622,13 +622,12 @@ TEST(rendezvous_gets_land_in_offset_order_each) {
   r.sender_handle = 21;
   r.length = 2048;
   CHECK(m.check_get_req(r).empty());
-  r.offset = 2048;
-  CHECK(m.check_get_req(r).empty());
-  CHECK(m.check_get_land(get_land(data, 3, 9, 0x400000, 2048, 256, 4096, 2)).empty());
+  CHECK(!m.check_get_land(get_land(data, 3, 9, 0x400000, 2048, 256, 4096, 2)).empty());
   CHECK(m.check_get_land(get_land(data, 3, 9, 0x400000, 0, 256, 4096, 2)).empty());
   CHECK(!m.check_get_land(get_land(data, 3, 9, 0x400000, 0, 256, 4096, 2)).empty());
   CHECK(!m.check_get_land(get_land(data, 3, 9, 0x400000, 768, 256, 4096, 2)).empty());
-  CHECK_EQ(m.counts(3).gets, 2);
+  CHECK(m.check_get_land(get_land(data, 3, 9, 0x400000, 256, 256, 4096, 2)).empty());
+  CHECK_EQ(m.counts(3).gets, 1);
 }
 
 TEST(rendezvous_owed_rerequest) {
