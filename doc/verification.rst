@@ -357,8 +357,9 @@ Cases
        between fragments and single-fragment; completions, counts and error
        capture
    * - ``top_registers_counters``
-     - endpoint and link counters, ``CLEAR``, error capture of dropped frames
-       and the event trace read back and compared
+     - endpoint and link counters (late responses after a retrain included),
+       ``CLEAR``, error capture of dropped frames and the event trace read
+       back and compared
    * - ``top_domain_resets_gets``
      - each reset domain alone (both transmitters, both links, core, pin) in
        the middle of gets, with traffic queued for the first cycle the link
