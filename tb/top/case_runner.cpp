@@ -420,16 +420,15 @@ void CaseRunner::apply_reset(const std::string &which, uint64_t duration_ps, boo
   reset_bits_ |= bits;
   reset_end_ps_ = now_ps_ + duration_ps;
   control_ = reset_bits_;
-  if (bits & (kControlResetPin | kControlCoreReset)) {
-    forget_core_state();
-    net_.core_reset(bits & kControlResetPin);
-  }
+  if (bits & (kControlResetPin | kControlCoreReset)) forget_core_state();
+  if (bits & kControlResetPin) net_.core_reset(true);
   if ((bits & (kControlNetTxReset | kControlHostTxReset | kControlLinkReset)) && !checked) scoreboard_.suspend_checks();
   scoreboard_.count("resets." + which);
 }
 
 void CaseRunner::forget_core_state() {
   scoreboard_.core_reset();
+  net_.core_reset(false);
   clear_counts(3);
   trace_start(0);
   for (int e = 0; e < kEndpoints; ++e) {
@@ -452,7 +451,6 @@ void CaseRunner::core_reset_seen(uint64_t now_ps) {
   }
   core_reset_requested_ = false;
   forget_core_state();
-  net_.core_reset(false);
   scoreboard_.count("resets.requested");
 }
 

@@ -371,20 +371,18 @@ void NetworkPeer::on_frame(int type, const Words &header, const Words &) {
   scoreboard_.error(std::string("network peer received a ") + type_name(type));
 }
 
-}  // namespace tme
-
-namespace tme {
-
 // GETS
 
+// Every core reset toggles the reset generation, whether a GET_REQ came since
+// the last one or not. A pin reset leaves it unknown.
 void NetworkPeer::core_reset(bool pin) {
-  if (pin) {
-    generation_ = -1;
-    generation_before_reset_ = -1;
-  } else if (generation_ >= 0) {
-    generation_before_reset_ = generation_;
-    generation_ = -1;
-  }
+  if (pin)
+    expected_generation_ = -1;
+  else if (generation_ >= 0)
+    expected_generation_ = 1 - generation_;
+  else if (expected_generation_ >= 0)
+    expected_generation_ = 1 - expected_generation_;
+  generation_ = -1;
 }
 
 void NetworkPeer::on_get_req(const GetReq &r) {
@@ -396,8 +394,9 @@ void NetworkPeer::on_get_req(const GetReq &r) {
 
   // RESET GENERATION
   int generation = get_tag_generation(r.tag);
-  if (generation_ < 0 && generation_before_reset_ >= 0 && generation == generation_before_reset_) {
-    snprintf(text, sizeof text, "GET_REQ tag 0x%04x after a core reset keeps the reset generation %d", r.tag, generation);
+  if (generation_ < 0 && expected_generation_ >= 0 && generation != expected_generation_) {
+    snprintf(text, sizeof text, "GET_REQ tag 0x%04x after a core reset carries reset generation %d, not %d", r.tag,
+             generation, expected_generation_);
     scoreboard_.error(text);
   } else if (generation_ >= 0 && generation != generation_) {
     snprintf(text, sizeof text, "GET_REQ tag 0x%04x changes the reset generation without a core reset", r.tag);

@@ -120,8 +120,8 @@ class NetworkPeer {
   int next_job_ = 0;
   std::deque<SentResponse> unreceived_;
   std::map<uint32_t, std::vector<SentResponse>> received_;   // by sender handle
-  int generation_ = -1;                 // reset generation of the last GET_REQ
-  int generation_before_reset_ = -1;
+  int generation_ = -1;                 // of the GET_REQs since the last core reset
+  int expected_generation_ = -1;        // of the first GET_REQ after it
   uint32_t next_sender_handle_ = 0x1000000;
   int next_endpoint_ = 0;
   bool response_turn_ = false;

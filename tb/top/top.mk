@@ -46,7 +46,7 @@ top-plant-run:
 # Planted expectations of the rendezvous, trace and get checks. They need an
 # engine that sends GET_REQ and keeps the trace, so they run outside CI.
 RENDEZVOUS_PLANTS := rendezvous:lands.at.offset rerequest:never.requested.again \
-  generation:keeps.the.reset.generation tag:reuses.tag trace:trace:.queue.push
+  generation:carries.reset.generation tag:reuses.tag trace:trace:.queue.push
 
 top-plant-rendezvous:
 	-$(MAKE) --no-print-directory top-build
