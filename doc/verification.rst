@@ -157,9 +157,10 @@ the endpoint's transfers less those it landed, so a case that reads it keeps
 its rendezvous transfers on one endpoint. ``trace_check`` reads the stopped
 trace from the oldest entry on and compares the queue pushes of each endpoint
 with the commit probe, the match results with the model, and the count of
-frames queued for the network chip with the GET_REQ and FIN frames it got. The
-oldest entry must be the start entry, and times must not run back within a
-kind.
+frames queued for the network chip with the GET_REQ and FIN frames it got.
+Expected events may be missing, but no more than ``TRACE_LOST`` counts, and
+every entry must be the next expected one or a later one. The oldest entry
+must be the start entry, and times must not run back within a kind.
 
 The engine may drop and NAK a frame only after something damaged a frame on
 that link or the link retrained, because the credits leave it room for every

@@ -5,6 +5,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <fstream>
+#include <functional>
 #include <sstream>
 
 namespace tme {
@@ -23,6 +24,7 @@ constexpr int kOpPost = 3;
 constexpr int kOpCancel = 4;
 constexpr int kTraceEntries = 512;
 constexpr int kRegTraceStatus = 0x0384;
+constexpr int kRegTraceLost = 0x0388;
 constexpr int kRegTraceEntries = 0x1000;
 constexpr uint16_t kLoadCommunicator = 1;
 constexpr int kRegControl = 0x0004;
@@ -981,6 +983,13 @@ void CaseRunner::trace_start(int detail) {
 // Reads TRACE_STATUS, then every entry from the oldest on. The trace must be
 // stopped first, so that no entry changes under the reads.
 void CaseRunner::trace_read() {
+  RegAccess lost;
+  RegExpect lost_answer;
+  lost.request_tag = next_request_tag_++ & 255;
+  lost.address = kRegTraceLost;
+  lost_answer.on_answer = [this](const RegData &data) { trace_lost_ = data.data; };
+  host_.reg_access(lost, lost_answer);
+
   RegAccess status;
   RegExpect expect;
   status.request_tag = next_request_tag_++ & 255;
@@ -1059,39 +1068,63 @@ void CaseRunner::trace_compare() {
       }
     plant_trace_ = false;
   }
+  // Events the trace lost may be missing, each counted in TRACE_LOST.
+  uint64_t missing = 0;
+  auto subsequence = [&](size_t want_count, size_t got_count, const std::function<bool(size_t, size_t)> &same,
+                         const std::function<std::string(size_t, size_t)> &describe) {
+    size_t w = 0;
+    for (size_t g = 0; g < got_count; ++g) {
+      size_t from = w;
+      while (w < want_count && !same(w, g)) ++w;
+      if (w == want_count) {
+        fail(*trace_line_, "trace: " + describe(from, g));
+        return;
+      }
+      missing += w - from;
+      ++w;
+    }
+    missing += want_count - w;
+  };
   for (int e = 0; e < kEndpoints; ++e) {
     const std::vector<uint32_t> &want = trace_pushes_[size_t(e)];
     const std::vector<uint32_t> &got = pushes[size_t(e)];
-    for (size_t i = 0; i < std::max(want.size(), got.size()); ++i) {
-      if (i < want.size() && i < got.size() && want[i] == got[i]) continue;
-      snprintf(text, sizeof text, "trace: queue push %zu of endpoint %d is %s, the commit probe saw %s", i, e,
-               i < got.size() ? hex_text(got[i]).c_str() : "missing", i < want.size() ? hex_text(want[i]).c_str() : "none");
-      fail(*trace_line_, text);
-      break;
-    }
+    subsequence(
+        want.size(), got.size(), [&](size_t w, size_t g) { return want[w] == got[g]; },
+        [&](size_t w, size_t g) {
+          return "queue push " + std::to_string(g) + " of endpoint " + std::to_string(e) + " is " + hex_text(got[g]) +
+                 ", the commit probe saw " + (w < want.size() ? hex_text(want[w]) : std::string("no more"));
+        });
+
     const std::vector<Outcome> &outcomes = scoreboard_.model.outcomes[size_t(e)];
-    size_t first = trace_outcome_start_[size_t(e)];
-    size_t expected = outcomes.size() - std::min(first, outcomes.size());
-    for (size_t i = 0; i < std::max(expected, results[size_t(e)].size()); ++i) {
-      const Outcome *o = i < expected ? &outcomes[first + i] : nullptr;
-      uint32_t got_detail = i < results[size_t(e)].size() ? results[size_t(e)][i] : 0;
-      bool fits = o && i < results[size_t(e)].size() && int(got_detail >> 29) == o->kind &&
-                  int(got_detail >> 26 & 7) == o->outcome &&
-                  (o->outcome == 1 || o->outcome == 6 || int(got_detail & 0x7FFF) == o->handle);
-      if (fits) continue;
-      snprintf(text, sizeof text, "trace: match result %zu of endpoint %d is %s, the model has %s", i, e,
-               i < results[size_t(e)].size() ? hex_text(got_detail).c_str() : "missing",
-               o ? ("kind " + std::to_string(o->kind) + " outcome " + std::to_string(o->outcome) + " handle " +
-                    std::to_string(o->handle)).c_str()
-                 : "none");
-      fail(*trace_line_, text);
-      break;
-    }
+    size_t first = std::min(trace_outcome_start_[size_t(e)], outcomes.size());
+    const std::vector<uint32_t> &seen = results[size_t(e)];
+    subsequence(
+        outcomes.size() - first, seen.size(),
+        [&](size_t w, size_t g) {
+          const Outcome &o = outcomes[first + w];
+          return int(seen[g] >> 29) == o.kind && int(seen[g] >> 26 & 7) == o.outcome &&
+                 (o.outcome == 1 || o.outcome == 6 || int(seen[g] & 0x7FFF) == o.handle);
+        },
+        [&](size_t w, size_t g) {
+          std::string model = "no more";
+          if (first + w < outcomes.size()) {
+            const Outcome &o = outcomes[first + w];
+            model = "kind " + std::to_string(o.kind) + " outcome " + std::to_string(o.outcome) + " handle " +
+                    std::to_string(o.handle);
+          }
+          return "match result " + std::to_string(g) + " of endpoint " + std::to_string(e) + " is " +
+                 hex_text(seen[g]) + ", the model has " + model;
+        });
   }
   uint64_t want_frames = net_.get_requests + net_.fins - trace_frames_start_;
-  if (frames != want_frames)
+  if (frames > want_frames)
     fail(*trace_line_, "trace holds " + std::to_string(frames) + " frames to the network chip, the network peer got " +
                            std::to_string(want_frames));
+  else
+    missing += want_frames - frames;
+  if (missing > trace_lost_)
+    fail(*trace_line_, "trace misses " + std::to_string(missing) + " events of the kinds compared, TRACE_LOST counts " +
+                           std::to_string(trace_lost_));
   scoreboard_.count("trace.entries", long(trace_entries_.size()));
 }
 

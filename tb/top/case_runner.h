@@ -165,6 +165,7 @@ class CaseRunner {
   uint64_t trace_frames_start_ = 0;
   std::vector<std::array<uint32_t, 2>> trace_entries_;
   size_t trace_answers_ = 0;
+  uint64_t trace_lost_ = 0;
   const Line *trace_line_ = nullptr;
   bool plant_trace_ = false;
   int exit_code_ = 1;
