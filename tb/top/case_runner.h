@@ -49,6 +49,7 @@ class CaseRunner {
   int exit_code() const { return exit_code_; }
   void assertion(const std::string &text) { scoreboard_.assertion(text); }
   void core_reset_seen(uint64_t now_ps);
+  void sram_access(bool write) { ++(write ? sram_writes_ : sram_reads_); }
 
  private:
   struct Line {
@@ -95,6 +96,17 @@ class CaseRunner {
     uint64_t held_back = 0;
     std::array<uint64_t, 16> words_at_start{};
     uint64_t last_queued_ps = 0;
+
+    // Rendezvous share: every rts_every-th message is an RTS of rts_len bytes.
+    int rts_every = 0;
+    uint32_t rts_len = 0;
+    uint32_t buffer = 256;
+    std::set<uint32_t> rts_tags;
+    uint64_t rts_sent = 0;
+    uint64_t sram_at_start = 0;
+    uint64_t frames_at_start = 0;
+    uint64_t sram_at_done = 0;
+    uint64_t frames_at_done = 0;
   };
 
   bool expand(std::vector<Line> &out, size_t &index, const std::vector<Line> &in, int depth,
@@ -111,10 +123,23 @@ class CaseRunner {
   uint32_t load_tag(int endpoint);
   void bin_report();
   void load_report();
-  void apply_reset(const std::string &which, uint64_t duration_ps);
+  void load_note_done();
+  void apply_reset(const std::string &which, uint64_t duration_ps, bool checked = false);
   void forget_core_state();
   std::string credit_problems();
   void repost(int endpoint, int handle);
+
+  // COUNTERS AND ERROR CAPTURE AS THE TESTBENCH SEES THEM
+  uint64_t endpoint_count(int endpoint, int k);
+  uint64_t link_count(int link, int k);
+  void clear_counts(uint32_t bits);
+  bool register_value(int address, uint32_t &value);
+  long counter_value(const std::string &name);
+
+  // EVENT TRACE
+  void trace_start(int detail);
+  void trace_read();
+  void trace_compare();
 
   Scoreboard scoreboard_;
   StageTimes stages_;
@@ -147,6 +172,19 @@ class CaseRunner {
   bool up_once_ = false;
   bool core_reset_requested_ = false;
   bool check_error_capture_ = true;   // ERROR_CAPTURE must read 0 at the end
+  bool model_error_capture_ = false;  // or the first error the testbench expects
+  std::array<std::array<uint64_t, 12>, kEndpoints> endpoint_base_{};
+  std::array<std::array<uint64_t, 6>, 2> link_base_{};
+  bool trace_running_ = true;
+  int trace_start_detail_ = 0;
+  std::array<std::vector<uint32_t>, kEndpoints> trace_pushes_;
+  std::array<size_t, kEndpoints> trace_outcome_start_{};
+  uint64_t trace_frames_start_ = 0;
+  std::vector<std::array<uint32_t, 2>> trace_entries_;
+  size_t trace_answers_ = 0;
+  uint64_t trace_lost_ = 0;
+  const Line *trace_line_ = nullptr;
+  bool plant_trace_ = false;
   int exit_code_ = 1;
   int next_request_tag_ = 1;
   std::map<int, PostRecord> posts_;
@@ -156,6 +194,9 @@ class CaseRunner {
   const Line *load_line_ = nullptr;
   int status_ = 0;
   uint64_t host_flushes_ = 0;
+  uint64_t sram_reads_ = 0;
+  uint64_t sram_writes_ = 0;
+  uint64_t network_frames() const { return net_.headers_sent + net_.responses_sent; }
   long resets_before_wait_ = 0;
   uint64_t classifier_stall_end_ps_ = 0;
 };

@@ -13,13 +13,37 @@ NetworkPeer::NetworkPeer(LinkPeer &link, Scoreboard &scoreboard) : link_(link), 
   link_.on_credit = [this](const CreditWord &credit) { on_credit(credit); };
   link_.on_flush = [this]() { on_flush(); };
   link_.on_training = [this]() {
-    scoreboard_.network_retrain();
     if (!lose_responses_on_retrain_) return;
-    responses_lost += responses_.size();
-    responses_.clear();
+    for (Job &job : jobs_) {
+      if (!job.active) continue;
+      responses_lost += (job.end - job.next_offset + kMaxFragmentBytes - 1) / kMaxFragmentBytes;
+      job.active = false;
+    }
+  };
+  link_.on_resume = [this]() { on_resume(); };
+  link_.on_acknowledged = [this](int type, int seq) {
+    if (type != kGetResp) return;
+    if (unreceived_.empty() || unreceived_.front().seq != seq) {
+      scoreboard_.error("network link acknowledged a GET_RESP the network peer did not send");
+      return;
+    }
+    const SentResponse &r = unreceived_.front();
+    const Transfer *transfer = scoreboard_.model.transfer_by_sender(r.sender_handle);
+    if (transfer) ++responses_received[size_t(transfer->endpoint)];
+    received_[r.sender_handle].push_back(r);
+    unreceived_.pop_front();
   };
   link_.on_first_send = [this](int type, const Words &header, const Words &payload) {
-    if (type == kCtrl || type == kGetResp) return;
+    if (type == kGetResp) {
+      ++responses_sent;
+      for (SentResponse &r : unreceived_)
+        if (r.seq < 0) {
+          r.seq = link_.numbered_seq();
+          break;
+        }
+      return;
+    }
+    if (type == kCtrl) return;
     NetFrame frame;
     std::string error;
     if (!parse_net_frame(type, header, payload, frame, error)) {
@@ -30,7 +54,7 @@ NetworkPeer::NetworkPeer(LinkPeer &link, Scoreboard &scoreboard) : link_(link), 
     if (type == kRts) data = rendezvous_data_[frame.sender_handle];
     scoreboard_.net_sent(frame, data);
     ++headers_sent;
-    if (on_header_sent && type != kEagerCont) on_header_sent(frame.endpoint, now_ps + 6 * 8000);
+    if (on_header_sent && type != kEagerCont) on_header_sent(frame.endpoint, type, now_ps + 6 * 8000);
   };
 }
 
@@ -43,13 +67,32 @@ void NetworkPeer::release_held(int endpoint) {
 
 // A message whose last fragment is held back waits for the case, not for the engine.
 bool NetworkPeer::idle() const {
-  if (!responses_.empty() || link_.queued_frames() > 0 || link_.unacknowledged() > 0) return false;
+  for (const Job &job : jobs_)
+    if (job.active) return false;
+  if (link_.queued_frames() > 0 || link_.unacknowledged() > 0) return false;
   for (int e = 0; e < kEndpoints; ++e) {
     if (!queues_[size_t(e)].empty()) return false;
     for (const Message &m : open_[size_t(e)])
       if (!m.hold_last || m.data.size() - m.next_offset > size_t(kMaxFragmentBytes)) return false;
   }
   return true;
+}
+
+std::string NetworkPeer::busy() const {
+  std::string text;
+  int jobs = 0;
+  for (const Job &job : jobs_) jobs += job.active;
+  if (jobs) text += " " + std::to_string(jobs) + " get jobs;";
+  if (link_.queued_frames() || link_.unacknowledged())
+    text += " " + std::to_string(link_.queued_frames()) + " frames queued and " + std::to_string(link_.unacknowledged()) +
+            " not acknowledged;";
+  for (int e = 0; e < kEndpoints; ++e)
+    if (!queues_[size_t(e)].empty() || !open_[size_t(e)].empty())
+      text += " endpoint " + std::to_string(e) + " has " + std::to_string(queues_[size_t(e)].size()) +
+              " messages waiting and " + std::to_string(open_[size_t(e)].size()) + " open, " +
+              std::to_string(message_credits(e)) + " message and " + std::to_string(buffer_credits(e)) +
+              " buffer credits;";
+  return text;
 }
 
 bool NetworkPeer::all_started() const {
@@ -114,7 +157,9 @@ void NetworkPeer::on_flush() {
   revoked_.fill(false);
   released_.fill(false);
   for (auto &open : open_) open.clear();
-  responses_.clear();
+  for (Job &job : jobs_) job.active = false;
+  unreceived_.clear();
+  received_.clear();
   link_.clear_queue();
   report_credits();
 }
@@ -255,21 +300,39 @@ bool NetworkPeer::try_send(int e) {
   return true;
 }
 
+// Jobs take turns, one response each, so the gets of different transfers
+// interleave.
+bool NetworkPeer::send_response() {
+  for (int i = 0; i < int(jobs_.size()); ++i) {
+    int slot = (next_job_ + i) % int(jobs_.size());
+    Job &job = jobs_[size_t(slot)];
+    if (!job.active) continue;
+    NetFrame f;
+    f.type = kGetResp;
+    f.get_tag = job.tag;
+    f.offset = job.next_offset;
+    uint32_t bytes = std::min<uint32_t>(kMaxFragmentBytes, job.end - job.next_offset);
+    const Bytes &data = rendezvous_data_[job.sender_handle];
+    f.payload.assign(data.begin() + job.next_offset, data.begin() + job.next_offset + bytes);
+    SentResponse sent;
+    sent.tag = job.tag;
+    sent.sender_handle = job.sender_handle;
+    sent.offset = job.next_offset;
+    sent.bytes = bytes;
+    unreceived_.push_back(sent);
+    send_frame(f, Bytes());
+    job.next_offset += bytes;
+    if (job.next_offset >= job.end) job.active = false;
+    next_job_ = (slot + 1) % int(jobs_.size());
+    return true;
+  }
+  return false;
+}
+
 void NetworkPeer::pump() {
   if (!link_.up() || link_.queued_frames() > 0) return;
   response_turn_ = !response_turn_;
-  if (response_turn_ && !responses_.empty()) {
-    Response r = responses_.front();
-    responses_.pop_front();
-    NetFrame f;
-    f.type = kGetResp;
-    f.get_tag = r.tag;
-    f.offset = r.offset;
-    const Bytes &data = rendezvous_data_[r.sender_handle];
-    f.payload.assign(data.begin() + r.offset, data.begin() + r.offset + r.bytes);
-    send_frame(f, Bytes());
-    return;
-  }
+  if (response_turn_ && send_response()) return;
   for (int i = 0; i < kEndpoints; ++i) {
     int e = (next_endpoint_ + i) % kEndpoints;
     if (try_send(e)) {
@@ -277,10 +340,7 @@ void NetworkPeer::pump() {
       return;
     }
   }
-  if (!responses_.empty()) {
-    response_turn_ = false;
-    pump();
-  }
+  if (!response_turn_) send_response();
 }
 
 // FRAMES FROM THE ENGINE
@@ -293,32 +353,7 @@ void NetworkPeer::on_frame(int type, const Words &header, const Words &) {
       scoreboard_.error(error);
       return;
     }
-    ++get_requests;
-    scoreboard_.get_req(r);
-    auto data = rendezvous_data_.find(r.sender_handle);
-    if (data == rendezvous_data_.end() || r.offset + r.length > data->second.size()) {
-      scoreboard_.error("GET_REQ outside the message of sender handle " + std::to_string(r.sender_handle));
-      return;
-    }
-
-    // A re-request replaces what is still queued of the same get.
-    size_t before = responses_.size();
-    responses_.erase(std::remove_if(responses_.begin(), responses_.end(),
-                                    [&](const Response &q) {
-                                      return q.sender_handle == r.sender_handle && q.offset >= r.offset &&
-                                             q.offset < r.offset + r.length;
-                                    }),
-                     responses_.end());
-    if (responses_.size() != before) ++rerequests;
-    for (uint32_t offset = r.offset; offset < r.offset + r.length; offset += kMaxFragmentBytes) {
-      Response q;
-      q.tag = r.tag;
-      q.sender_handle = r.sender_handle;
-      q.offset = offset;
-      q.get_offset = r.offset;
-      q.bytes = std::min<uint32_t>(kMaxFragmentBytes, r.offset + r.length - offset);
-      responses_.push_back(q);
-    }
+    on_get_req(r);
     return;
   }
   if (type == kFin) {
@@ -328,10 +363,128 @@ void NetworkPeer::on_frame(int type, const Words &header, const Words &) {
       return;
     }
     ++fins;
+    if (link_.trace)
+      printf("%.3f us: FIN sender %u status %d bytes %u\n", double(now_ps) / 1e6, f.sender_handle, f.status, f.bytes);
     scoreboard_.fin(f);
     return;
   }
   scoreboard_.error(std::string("network peer received a ") + type_name(type));
+}
+
+// GETS
+
+// Every core reset toggles the reset generation, whether a GET_REQ came since
+// the last one or not. A pin reset leaves it unknown.
+void NetworkPeer::core_reset(bool pin) {
+  if (pin)
+    expected_generation_ = -1;
+  else if (generation_ >= 0)
+    expected_generation_ = 1 - generation_;
+  else if (expected_generation_ >= 0)
+    expected_generation_ = 1 - expected_generation_;
+  generation_ = -1;
+}
+
+void NetworkPeer::on_get_req(const GetReq &r) {
+  ++get_requests;
+  char text[200];
+  if (link_.trace)
+    printf("%.3f us: GET_REQ sender %u offset %u length %u tag 0x%04x\n", double(now_ps) / 1e6, r.sender_handle, r.offset,
+           r.length, r.tag);
+
+  // RESET GENERATION
+  int generation = get_tag_generation(r.tag);
+  if (generation_ < 0 && expected_generation_ >= 0 && generation != expected_generation_) {
+    snprintf(text, sizeof text, "GET_REQ tag 0x%04x after a core reset carries reset generation %d, not %d", r.tag,
+             generation, expected_generation_);
+    scoreboard_.error(text);
+  } else if (generation_ >= 0 && generation != generation_) {
+    snprintf(text, sizeof text, "GET_REQ tag 0x%04x changes the reset generation without a core reset", r.tag);
+    scoreboard_.error(text);
+  }
+  generation_ = generation;
+
+  // EPOCH REUSE
+  // A response of another get with this tag may still reach the engine.
+  const GetWindow *known = scoreboard_.model.get_of(r.sender_handle, r.offset);
+  uint32_t begin = known ? known->offset : r.offset;
+  uint32_t end = known ? known->offset + known->length : r.offset + r.length;
+  std::deque<SentResponse> held = unreceived_;
+  if (plant_tag) {
+    SentResponse other;
+    other.tag = r.tag;
+    other.sender_handle = r.sender_handle + 1;
+    held.push_back(other);
+    plant_tag = false;
+  }
+  for (const SentResponse &old : held) {
+    bool same_get = old.sender_handle == r.sender_handle && old.offset >= begin && old.offset < end;
+    if (old.tag == r.tag && !same_get) {
+      snprintf(text, sizeof text,
+               "GET_REQ sender %u offset %u reuses tag 0x%04x while a response of sender %u offset %u carrying it "
+               "is not yet received",
+               r.sender_handle, r.offset, r.tag, old.sender_handle, old.offset);
+      scoreboard_.error(text);
+      break;
+    }
+  }
+
+  scoreboard_.get_req(r);
+  auto data = rendezvous_data_.find(r.sender_handle);
+  if (data == rendezvous_data_.end() || r.offset + r.length > data->second.size() || r.length == 0) {
+    scoreboard_.error("GET_REQ outside the message of sender handle " + std::to_string(r.sender_handle));
+    return;
+  }
+
+  Job &job = jobs_[size_t(get_tag_slot(r.tag))];
+  if (job.active) ++jobs_replaced;
+  if (job.active && job.sender_handle == r.sender_handle) ++rerequests;
+  job.active = true;
+  job.tag = r.tag;
+  job.sender_handle = r.sender_handle;
+  job.next_offset = r.offset;
+  job.end = r.offset + r.length;
+}
+
+// Whether the engine has received every byte of [begin, end) in responses
+// carrying this tag. It drops a response with any other tag.
+bool NetworkPeer::covered(uint32_t sender_handle, uint16_t tag, uint32_t begin, uint32_t end) const {
+  auto received = received_.find(sender_handle);
+  if (received == received_.end()) return begin >= end;
+  std::map<uint32_t, uint32_t> ranges;
+  for (const SentResponse &r : received->second) {
+    if (r.tag != tag) continue;
+    uint32_t &range_end = ranges[r.offset];
+    range_end = std::max(range_end, r.offset + r.bytes);
+  }
+  for (const auto &range : ranges) {
+    if (range.first > begin) break;
+    if (range.second > begin) begin = range.second;
+  }
+  return begin >= end;
+}
+
+// After a retrain the engine asks again, exactly once, for the rest of every
+// get whose request reached us before the retrain and that it had not received
+// in full by then, whether or not the responses were lost. Responses waiting in
+// our replay buffer arrive only after it has decided. Bytes before the latest
+// request of a get were accepted when it was sent.
+void NetworkPeer::on_resume() {
+  for (const auto &entry : scoreboard_.model.transfers()) {
+    for (const GetWindow &g : entry.second.gets) {
+      if (plant_owed && g.landed >= g.length) {
+        plant_owed = false;
+        scoreboard_.model.require_rerequest(entry.first, g.offset);
+        continue;
+      }
+      if (g.owed || g.landed >= g.length) continue;
+      if (!covered(entry.first, g.latest_tag, g.latest_offset, g.offset + g.length)) {
+        if (link_.trace) printf("get of sender %u at %u owes a re-request\n", entry.first, g.offset);
+        scoreboard_.model.require_rerequest(entry.first, g.offset);
+        scoreboard_.count("rerequests.owed");
+      }
+    }
+  }
 }
 
 }  // namespace tme
