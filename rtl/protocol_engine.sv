@@ -956,6 +956,11 @@ module protocol_engine
   logic        c_rts_empty;
   logic [31:0] c_rts_length;
   logic        k_threshold, c_threshold;   // EAGER first fragment above the threshold
+  logic        threshold_error;
+
+  // An operation that skips CALC leaves c_threshold as the last one set it, so the count
+  // and the error report take it only for the first fragment it was computed for.
+  assign threshold_error = c_threshold && (e2_is[ACT_EAGER_MATCHED] || e2_is[ACT_EAGER_UNEXPECTED]);
   get_slot_t   c_get_state;            // slot state after an accepted response
 
   always_ff @(posedge clk) begin
@@ -1873,7 +1878,7 @@ module protocol_engine
       kinds[COUNT_CANCEL_MISSED] = e2_is[ACT_NOT_FOUND];
       kinds[COUNT_TRUNCATED]     = truncated_completion;
       kinds[COUNT_LATE_RESPONSE] = e2_is[ACT_GET_RESPONSE] && c_get_late;
-      kinds[COUNT_THRESHOLD]     = c_threshold;
+      kinds[COUNT_THRESHOLD]     = threshold_error;
       plan_count.endpoint <= e2_op.endpoint;
       plan_count.kinds    <= planned ? kinds : '0;
 
@@ -1889,7 +1894,7 @@ module protocol_engine
         end else if (e2_op.error) begin
           error_report.valid <= 1'b1;
           error_report.code  <= ERROR_PROTOCOL;
-        end else if (c_threshold) begin
+        end else if (threshold_error) begin
           error_report.valid  <= 1'b1;
           error_report.code   <= ERROR_THRESHOLD;
           error_report.field0 <= {e2_op.result.key.communicator, e2_op.result.key.source};
