@@ -129,8 +129,9 @@ Rendezvous LANDs bypass the endpoint queues. They are checked against the
 transfer's state: bytes and payload in offset order at the buffer address
 plus offset, each within a get already asked for, ``complete`` (with ``truncated`` and ``has_tag`` as the
 receive asks) on the LAND that finishes the transfer. A cancel that found
-nothing because the transfer took its receive must complete before any LAND
-of the transfer. A GET_REQ must ask for the next 2 KB of a matched transfer,
+nothing because the transfer took its receive may complete before or after
+LANDs of the transfer, as the interface note allows, and the LANDs ahead of
+its record are counted (``lands.rendezvous.before_cancel_record``). A GET_REQ must ask for the next 2 KB of a matched transfer,
 and FIN comes once per transfer with its status and byte count.
 
 Gets across a retrain are checked at the network chip, which knows which of

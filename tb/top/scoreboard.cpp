@@ -254,12 +254,12 @@ void Scoreboard::host_land(const Land &land) {
       count("lands.rendezvous");
       count("lands.rendezvous.ep" + std::to_string(land.endpoint));
 
-      // A cancel that found nothing because this transfer took its receive
-      // completes before any LAND of the transfer.
+      // The record of a cancel that found nothing because this transfer took its
+      // receive may come before or after the transfer's LANDs. Those after it are counted.
       for (const Expect &item : stream)
         if (item.kind == Expect::kRecordItem && item.record.status == kNotCancelled &&
             item.record.handle == land.handle)
-          error("rendezvous " + land_text(land) + " before the record of its cancel, " + expect_text(item));
+          count("lands.rendezvous.before_cancel_record");
       return;
     }
     if (stream.empty() || stream.front().kind != Expect::kLandItem || stream.front().land.handle != land.handle) {
