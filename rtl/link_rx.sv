@@ -451,9 +451,11 @@ module link_rx import tme_pkg::*; #(
               at_header_crc <= incoming_headers == '0;
               in_header     <= incoming_headers != '0;
             end else begin
+              // A training word between frames starts the peer's retrain and drops
+              // nothing, so it sets no NAK.
               state      <= R_RESYNC;
               idle_count <= '0;
-              nak        <= 1'b1;
+              if (!line_train_a) nak <= 1'b1;
             end
           end
         end
