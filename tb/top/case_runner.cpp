@@ -1014,8 +1014,9 @@ uint64_t CaseRunner::endpoint_count(int e, int k) {
 uint64_t CaseRunner::link_count(int link, int k) {
   const LinkPeer::Counters &c = (link ? host_link_ : net_link_).counters();
   switch (k) {
-    case 0: return c.crc_damaged + c.ctrl_corrupted;
-    case 1: return c.nak_episodes;
+    // A frame that our peer cut by entering training is dropped and starts a NAK
+    case 0: return c.crc_damaged + c.ctrl_corrupted + c.frames_cut;
+    case 1: return c.nak_episodes + c.frames_cut;
     case 2: return c.naks_started;
     case 4: return c.trainings;
   }

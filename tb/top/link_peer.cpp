@@ -39,6 +39,11 @@ void LinkPeer::force_retrain(bool cut_frame_after_header) {
 // TRAINING
 
 void LinkPeer::enter_training() {
+  if (current_index_ > 0 && current_index_ < current_.size()) {
+    ++counters_.frames_cut;
+    printf("LINK %s %llu: training cuts a frame after %zu of %zu words\n", name_.c_str(),
+           (unsigned long long)cycle_, current_index_, current_.size());
+  }
   state_ = kTraining;
   train_word_ = 0;
   leave_after_block_ = false;

@@ -93,6 +93,7 @@ class LinkPeer {
     uint64_t ctrl_corrupted = 0;
     uint64_t crc_damaged = 0;       // data frames sent with a bad header or frame CRC
     uint64_t naks_started = 0;      // frames we sent that set NAK after one that did not
+    uint64_t frames_cut = 0;        // frames cut short by our own entry into training
   };
   const Counters &counters() const { return counters_; }
   const std::string &name() const { return name_; }
