@@ -106,8 +106,8 @@ verification note and the known-issues list, not here.
        was acknowledged and whose response is incomplete are requested again,
        from the first byte not accepted, once per retrain. A 4-bit epoch is
        never reused while in flight, and stale responses are dropped before
-       they take buffer room. Gets are not in the RTL yet.
-     - ``top_retrain_get.txt`` (re-requests counted, each get that lost
+       they take buffer room. The protocol engine's get window does this.
+     - passing at commit c2740c3 (``make top-test``): ``top_retrain_get.txt`` (re-requests counted, each get that lost
        bytes asked again exactly once), ``top_two_retrains.txt``,
        ``top_model_request_once.txt``, ``top_model_epoch.txt``,
        ``top_rendezvous_drift.txt``, ``make model`` runs ``link_get`` and
@@ -188,8 +188,8 @@ verification note and the known-issues list, not here.
        so the sender never learns that the transfer is over.
      - moderate
      - A FIN frame goes to the sender when a rendezvous transfer ends,
-       truncated or not. FIN is not in the RTL yet.
-     - ``top_r14_fin_replay.txt`` (a damaged FIN replayed and seen once),
+       truncated or not. The protocol engine sends it once per transfer.
+     - passing at commit c2740c3 (``make top-test``): ``top_r14_fin_replay.txt`` (a damaged FIN replayed and seen once),
        ``top_truncation_rendezvous.txt``, ``top_r10_rendezvous_repost.txt``,
        ``top_rendezvous_match.txt``, ``top_retrain_get.txt`` (each counts
        FIN frames)

@@ -445,19 +445,23 @@ of work's 96 raises its total to 194. The count of the RTL is:
    * - Match units
      - 144
      - 144
+   * - Queue store
+     - 0
+     - 3
    * - Network link (receive buffer, header FIFO, credit table, transmit
-       buffer)
+       buffer, header stream)
      - 15
-     - 12 + 1 + 1 + 2
-   * - Host link (transmit buffer, header FIFO, credit table)
+     - 15 + 1
+   * - Host link (transmit buffer, header FIFO, credit table, header
+       stream)
      - 6
-     - 8 + 4 + 1
+     - 8 + 4
    * - Classifier (drop queue)
      - 2
      - 1
    * - Protocol engine (operation store, slot table)
      - 10
-     - 7
+     - 11
    * - SRAM controller
      - 1
      - 0
@@ -469,27 +473,30 @@ of work's 96 raises its total to 194. The count of the RTL is:
      - 4 (two counter lanes, two for the trace ring)
    * - Total of 208
      - 190
-     - BRAMCOUNT
+     - 195
 
 The run record "First whole-design build on grade 8" confirmed 181 DP16KD
 with the hierarchy kept, and 179 in the flat netlist, where the network
 transmit buffer was removed because nothing wrote it yet. Since then the queue
 store (3), the protocol engine's rework and the peer credit FIFO have changed
-the count, and the other rows were not recounted. ``make pack`` on the flat
+the count. ``make pack`` on the flat
 netlist of commit 4d92222 placed 189 DP16KD, after four more for the host
 header FIFO and the classifier's drop queue, and the counters and event trace
-add four more (BRAMNOTE).
+add four more. ``make pack`` on the flat netlist of commit c2740c3, with the
+get window, counters and trace, places 195 DP16KD of the 208, which leaves
+13. The RTL column gives the count of each unit as ``constraints/bram_anchor.py``
+anchors it in that run.
 
 Logic and timing
 ~~~~~~~~~~~~~~~~
 
-The statement of work estimates 49,800 LUTs. The same run record packs the flat
-netlist into 91,487 logic cells (TRELLIS_COMB) of the device's 83,640 (109 %),
-with the eight match units at 61,049 LUT equivalents against 31,200 in the
-plan, so the design does not fit the device yet and the placer finds no legal
-placement. The run record "Match unit out of context on grades 8 and 7" reaches
-96.99 MHz on grade 8 and 88.94 MHz on grade 7 against the 125 MHz core clock.
-Neither the logic budget nor the core clock is met.
+The statement of work estimates 49,800 LUTs. ``make pack`` on the flat
+netlist of commit c2740c3 takes 68,816 logic cells (TRELLIS_COMB) of the
+device's 83,640 (82.3 %) and 46,245 flip-flops (55.3 %), so the design fits
+but is well above the estimate. The match units and the protocol engine are
+the largest overruns (see the Core and Match unit notes). The core clock of
+125 MHz is not met in the routed design (see the place-and-route run
+records).
 
 Receive buffer against the credit round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
