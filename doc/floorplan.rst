@@ -154,12 +154,26 @@ else:
        (34 to 51)
    * - Y46
      - match unit 2 (0 to 17), queue store (18 to 21), match unit 3 (22 to
-       39), landing unit (40 to 51)
+       39), network header stream (40), host header stream (41 to 44),
+       classifier (45), landing unit (46 to 51)
    * - Y70
-     - network link (0 to 13), match unit 4 (14 to 31), match unit 5 (32 to
+     - network link (0 to 14), match unit 4 (15 to 32), match unit 5 (33 to
        51)
    * - Y82
-     - match unit 6 (0 to 19), match unit 7 (20 to 38), host link (39 to 51)
+     - match unit 6 (0 to 17), match unit 7 (18 to 35), registers, counters
+       and trace (36 to 39), host link (40 to 51)
+
+The two header streams sit beside the queue store and the classifier that
+read them, because their read ports lie on the path from a link into the
+classifier. The close and pause gate of each stream is a register of its own
+(``stream_closed`` and ``stream_held`` in ``rtl/link.sv``), which the placer
+puts beside the stream's read side, so the classifier's word enables no longer
+run from the link's reset and pause flags at the device edge.
+A stretch holds only the block RAMs of its unit, and a unit with more block
+RAMs than its stretch fails the pre-place step, and ``make pack`` runs the
+same script on the synthesized netlist so that the count is checked before
+any placement. It failed that way once, when the network link grew to 15
+block RAMs against 14 sites.
 
 The logic follows its RAMs. In the placement of the run record "Whole design
 on grade 8 with block RAM anchors" (netlist of commit c61b681), the placed
@@ -176,4 +190,4 @@ Checks
 * ``make pnr`` and ``make pnr7`` place and route four seeds side by side and
   ``flow/timing_report.py`` checks every clock on every seed.
 * ``scripts/placement_png.py`` draws the placement of a routed run, one colour
-  a unit. No routed picture exists yet.
+  a unit. The pictures are in ``runs/``.
