@@ -753,10 +753,14 @@ module protocol_engine
       patch_match <= '0;
     end else begin
       patch_valid <= write_valid;
+      // A holder whose read issues in this cycle still shows the address of its last
+      // entry, so it takes no patch from this cycle's write. The conflict check keeps a
+      // write to the new entry out of this cycle.
       for (int b = 0; b < 3; b++)
         for (int k = 0; k < 3; k++)
           patch_match[b][k] <= write_valid && write_address[18:2] == bank_upper[b] &&
-                               write_address[1:0] == read_word_number[b][k];
+                               write_address[1:0] == read_word_number[b][k] &&
+                               !(issue_read && issue_bank[b] && issue_word == 2'(k));
     end
     patch_data <= write_data;
   end
@@ -1404,14 +1408,21 @@ module protocol_engine
   logic [5:0]    plan_ring;
   logic          emit_go, emit_write, land_push;
 
-  // The write queue may not fill while the staged write is still on its way in. The room
-  // check is registered and counts a write emitted in the same cycle, so it keeps one entry
-  // spare.
+  // The queue count comes from 3-bit pointers, so at most seven writes may wait. The room
+  // check is registered, so when it is made the staged write and the write that EMIT stages
+  // in that cycle are both still on their way in, and it keeps two entries for them.
   logic write_room;
 
   always_ff @(posedge clk) begin
-    write_room <= !rst && (4'(write_count) + 4'(write_valid)) < 4'd7;
+    write_room <= !rst && (4'(write_count) + 4'(write_valid)) < 4'd6;
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && write_valid && write_count == 3'd7 && !write_issue)
+      $error("protocol_engine: a staged write enters a write queue that already holds seven");
+  end
+`endif
 
   assign emit_go           = e2_state == E2_EMIT && write_room;
   assign emit_step_next    = (e2_state == E2_PLAN) ? 5'd1 : emit_go ? emit_step << 1 : emit_step;
