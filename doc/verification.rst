@@ -128,9 +128,10 @@ Interface note leaves open:
 Rendezvous LANDs bypass the endpoint queues. They are checked against the
 transfer's state: bytes and payload in offset order at the buffer address
 plus offset, each within a get already asked for, ``complete`` (with ``truncated`` and ``has_tag`` as the
-receive asks) on the LAND that finishes the transfer. A cancel that found
-nothing because the transfer took its receive must complete before any LAND
-of the transfer. A GET_REQ must ask for the next 2 KB of a matched transfer,
+receive asks) on the LAND that finishes the transfer. The record of a cancel
+that found nothing because the transfer took its receive is checked in its
+endpoint's stream and may come before, between or after the LANDs of the
+transfer, which the Interface note leaves in no fixed order. A GET_REQ must ask for the next 2 KB of a matched transfer,
 and FIN comes once per transfer with its status and byte count.
 
 Gets across a retrain are checked at the network chip, which knows which of

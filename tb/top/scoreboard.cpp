@@ -253,13 +253,6 @@ void Scoreboard::host_land(const Land &land) {
     if (problem.empty()) {
       count("lands.rendezvous");
       count("lands.rendezvous.ep" + std::to_string(land.endpoint));
-
-      // A cancel that found nothing because this transfer took its receive
-      // completes before any LAND of the transfer.
-      for (const Expect &item : stream)
-        if (item.kind == Expect::kRecordItem && item.record.status == kNotCancelled &&
-            item.record.handle == land.handle)
-          error("rendezvous " + land_text(land) + " before the record of its cancel, " + expect_text(item));
       return;
     }
     if (stream.empty() || stream.front().kind != Expect::kLandItem || stream.front().land.handle != land.handle) {
