@@ -642,6 +642,67 @@ planted register expectation fails as it must. The checks of gets, re-requests,
 reset generations, tags and the trace have not yet run against an engine that
 sends GET_REQ.
 
+At commit 2421b33, the first with the get window, the counters and the trace,
+``make top-test`` ran 45 cases (3 at a time). 40 pass, ``top_latency_one_bin``
+misses as listed and four failed. ``top_cancel_rts_race`` and
+``top_r7_core_reset`` failed on expectations that the Interface note does not
+make and pass since commit 3832d4f. ``top_threshold_error`` and
+``top_registers_counters`` fail on RTL faults and are listed misses. At commit
+f8686f2 the target passes with 42 cases and three listed misses (run record
+"Long runs on the merged design").
+
+Long runs, ``make top-long`` at commit 2421b33 (2 at a time, 225 to 466 s a
+case), two passing, three listed misses and two failing. SRAM words are
+counted at the SRAM pins over the time of the load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Figure
+     - Bar
+     - Result
+   * - ``top_long_line_rate``
+     - header rate 7.812 M/s; latency mean 635.2 ns, 99th percentile 719 ns,
+       worst 1,055 ns; host link 96.0 %; 7.00 SRAM words a fragment,
+       54.66 M a second
+     - 7.8 M/s, 1,000 ns, 87.5 M/s
+     - rate and SRAM met, latency not met, error 0x07 captured, listed
+   * - ``top_long_four_endpoints``
+     - header rate 7.812 M/s; latency worst 895 ns; 54.68 M SRAM words a
+       second
+     - 7.8 M/s, 1,000 ns, 87.5 M/s
+     - met, error 0x07 captured, listed
+   * - ``top_long_line_rate_one_bin``
+     - header rate 7.812 M/s; latency mean 916.4 ns, worst 1,447 ns
+     - 7.8 M/s, 1,000 ns
+     - latency not met, listed
+   * - ``top_long_renumber``
+     - header rate 7.813 M/s on one endpoint; latency worst 1,135 ns, 162
+       messages over 1 us; queue credit round trip 114.1 cycles, worst 180
+     - 1,000 ns, 128 cycles
+     - latency not met, listed
+   * - ``top_long_unexpected``
+     - completion rate 6.789 M/s (headers 7.041 M/s); host link 97.8 %;
+       47.53 M SRAM words a second
+     - 7.03 M/s, 87.5 M/s
+     - rate not met, listed; one record with a wrong ring index
+   * - ``top_long_rendezvous_mixed``, 40,000 messages, 5,000 of them
+       1,024-byte rendezvous transfers
+     - 6.17 SRAM words a fragment (get responses included), 22.45 M a
+       second; header rate 2.427 M/s; eager latency worst 1,399 ns
+     - 87.5 M/s
+     - met
+   * - ``top_long_rts_unexpected``, 40,000 unexpected RTS of 36 bytes
+     - 7.50 SRAM words a fragment (15 a transfer with its get response),
+       58.59 M a second; header rate 3.907 M/s
+     - 87.5 M/s
+     - met
+
+Error 0x07 comes from the protocol engine's read holders, which can take the
+word of another entry when a read and a write to the holder's previous entry
+meet in one cycle (run record "Long runs on the merged design").
+
 Long runs, ``make top-long`` at commit 5dd5d9f (about 200 s a case), one of
 three failing (run record "Full-length runs after the area work"):
 
@@ -687,9 +748,8 @@ three failing (run record "Full-length runs after the area work"):
      - 87.5 M/s
      - met
 
-``top_long_rendezvous_mixed`` and ``top_long_rts_unexpected`` need gets and
-have not been run at a commit that has them, so the SRAM load of rendezvous
-traffic is not measured yet.
+The SRAM load of rendezvous traffic was first measured at commit 2421b33
+(table above).
 
 The latency cases at commit 3964043 (run record "Latency behind a 64-entry
 bin", which also gives the figures before the two cuts):

@@ -301,3 +301,228 @@ What is open
   cells to about 5,200.
 * No directed case is known to make a read meet a queued write to its own
   entry; the assertion has only been seen to hold in the existing cases.
+
+Long runs on the merged design
+==============================
+
+We ran the short and the full-length top-level cases on commit 2421b33, the
+merge that brings the get window (GET_REQ, FIN, epochs and re-requests), the
+counters, the error capture, the event trace, the queue credit hints and the
+landing unit's registered shifter together. ``make top-test`` ran once with
+three cases at a time and ``make top-long`` with two, on a clean checkout of
+2421b33. Four short cases failed without being listed, two on testbench
+expectations and two on RTL faults. Two long runs pass, three miss as listed
+and two fail on a new fault in the protocol engine's read holders.
+
+Short cases
+-----------
+
+``make top-test`` at 2421b33 ran 45 cases. 40 pass, ``top_latency_one_bin``
+misses as listed, and these four fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Seen
+     - Cause
+     - Action
+   * - ``top_cancel_rts_race``
+     - ten rendezvous LANDs ahead of the not-cancelled record of their cancel
+     - Testbench. Since d1a0404 the Interface note (Where requests meet)
+       leaves the record and the LANDs in no fixed order.
+     - order check removed (3832d4f)
+   * - ``top_r7_core_reset``
+     - ``ERROR_CAPTURE`` reads ``0x0900000D`` at the end, expected zero
+     - Testbench. A frame queued for the first cycle after the reset finds
+       endpoint 13 not yet enabled again, and the note reports that as error
+       0x09.
+     - the case compares the capture with the model (3832d4f)
+   * - ``top_threshold_error``
+     - ``EP_COUNTER[2][9]`` reads 6 (expected 1), ``ERROR_LATER`` 10
+       (expected 5)
+     - RTL, stale threshold flag
+     - listed (f8686f2)
+   * - ``top_registers_counters``
+     - ``LINK_COUNTER[1][1]`` reads 2 (expected 1)
+     - RTL, NAK counted at a retrain
+     - listed (f8686f2)
+
+The threshold flag ``c_threshold`` of ``protocol_engine`` is set in
+``E2_CALC2`` and used in ``E2_PLAN``. An operation that needs no calculation
+(a discarded fragment, a post, a cancel, an unexpected RTS or a drop) goes
+straight to ``E2_PLAN`` and finds the flag of the operation before it. The
+five later fragments of the 1,500-byte message on endpoint 2 are discarded
+behind its first fragment, so each is counted and reported as another
+threshold error. By the same path a post or cancel directly behind a message
+over the threshold would be counted, which no case has run.
+
+``link_rx`` sets ``nak`` when a word between frames is neither idle nor a
+framing word. The first training word of a retrain arrives that way, so the
+host receiver counted a second NAK 57 ns after the forced retrain, although no
+frame was dropped and the flag was cleared before training ended. A watch on
+``nak`` in a scratch build (not committed) shows both rises::
+
+  NAKWATCH tb_top.dut.u_host_link.u_rx.u_nak_watch 236012000 ps state 1 word 00000000 idle 1 framing 0
+  NAKWATCH tb_top.dut.u_host_link.u_rx.u_nak_watch 237092000 ps state 1 word cccccccc idle 0 framing 0
+
+``make top-test`` at f8686f2, with both testbench changes and the new list,
+passes with 42 cases passed and three listed misses, and the planted
+expectations, latency bar and bin salt are each caught. At 2421b33 the
+planted cases did not run, because the target stops after failed cases.
+
+Long runs
+---------
+
+``make top-long`` at 2421b33 (``TOP_JOBS=2``, 225 to 466 s a case). The queue
+credit round trip is given with what is left of 2,048 cycles, or of the
+Specification's budget where the case has fewer busy endpoints (512 cycles
+for four, 128 for one).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Header, completion rate (M/s)
+     - Latency mean, 99th percentile, worst (ns)
+     - Host link load, words a message
+     - Queue credit round trip mean, worst (cycles)
+     - SRAM words a fragment, M words/s
+     - Result
+   * - ``top_long_line_rate``
+     - 7.812, 7.812
+     - 635.2, 719, 1,055
+     - 96.0 %, 15.36
+     - 124.3, 214 (1,924 left)
+     - 7.00, 54.66
+     - fails, worst latency and error 0x07
+   * - ``top_long_four_endpoints``
+     - 7.812, 7.812
+     - 687.9, 743, 895
+     - 96.0 %, 15.36
+     - 139.8, 197 (372 left of 512)
+     - 7.00, 54.68
+     - fails, error 0x07
+   * - ``top_long_line_rate_one_bin``
+     - 7.812, 7.812
+     - 916.4, 1,271, 1,447
+     - 96.0 %, 15.37
+     - 130.0, 294 (1,918 left)
+     - 7.00, 54.66
+     - listed miss, latency
+   * - ``top_long_renumber``, one endpoint
+     - 7.813, 7.812
+     - 693.3, 775, 1,135
+     - 96.0 %, 15.36
+     - 114.1, 180 (14 left of 128)
+     - 7.00, 54.68
+     - listed miss, latency
+   * - ``top_long_unexpected``
+     - 7.041, 6.789
+     - not measured
+     - 97.8 %, 18.01
+     - 2,276.8, 4,289 (229 over)
+     - 7.00, 47.53
+     - listed miss, rate, and one wrong ring index
+   * - ``top_long_rendezvous_mixed``
+     - 2.427, 2.427
+     - 657.2, 751, 1,399 (eager only, no bar)
+     - 96.4 %, 49.63
+     - 160.9, 596 (1,887 left)
+     - 6.17, 22.45
+     - passes
+   * - ``top_long_rts_unexpected``
+     - 3.907, 3.906
+     - not measured
+     - 60.2 %, 19.25
+     - 111.8, 196 (1,936 left)
+     - 7.50, 58.59
+     - passes
+
+The bars are 7.8 M headers a second and 1,000 ns for the matched runs, 7.03 M
+completions a second for the unexpected run, and 87.5 M SRAM words a second
+for every run. The SRAM bar is met everywhere, with the highest load in the
+RTS-heavy run (58.59 M words a second, 15 words a transfer for the RTS and its
+one get response). Every run left ``ERROR_CAPTURE`` at zero except the three
+matched runs over four and sixteen endpoints.
+
+Against the last recorded figures the mean latency fell and the tail grew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - 2421b33
+   * - ``top_long_line_rate`` mean, 99th percentile, worst (07eee1d)
+     - 755.8, 831, 959 ns
+     - 635.2, 719, 1,055 ns
+   * - ``top_long_four_endpoints`` worst (07eee1d)
+     - 847 ns
+     - 895 ns
+   * - ``top_long_renumber`` worst, messages over 1 us (07eee1d)
+     - 1,279 ns, 524
+     - 1,135 ns, 162
+   * - ``top_long_line_rate_one_bin`` worst (3964043)
+     - 1,527 ns
+     - 1,447 ns
+   * - ``top_long_unexpected`` completion rate (07eee1d)
+     - 6.789 M/s
+     - 6.789 M/s
+
+The one message over the bar in ``top_long_line_rate`` (endpoint 6) took 272 ns
+in the match unit and 376 ns in the protocol engine, against means of 118 and
+207 ns. We did not trace it further.
+
+Error 0x07 at line rate
+-----------------------
+
+The matched runs over four and sixteen endpoints ended with ``ERROR_CAPTURE``
+holding code 0x07, a match on an in-flight entry that is not in state posted.
+A scratch case with the load of ``top_long_line_rate`` read the error
+registers at its end::
+
+  ERROR 13444.155 us: register 0x0300 reads 0x7000007, expected 0x0
+  ERROR 13444.195 us: register 0x0304 reads 0x1c41, expected 0x0
+  ERROR 13444.235 us: register 0x0308 reads 0x5, expected 0x0
+  ERROR 13444.275 us: register 0x030c reads 0x125f, expected 0x0
+
+So 4,704 of 100,000 headers were flagged, the first on handle 7233 with its
+entry seen as complete. With ``+sram_trace`` on 20,000 messages every read of
+that entry's word 0 at the SRAM pins returned it as posted. A watch on the
+read holders of ``protocol_engine`` in a scratch build found where the word
+came from::
+
+  PATCHWATCH 643615000 ps bank 0 word 0 patched by write 18410 data a00001000, holder now reads entry 1c410
+  PATCHWATCH patches into a holder of another address 885, of its own address 14128
+
+A holder takes a write's data when the write's address equals that of its
+read (``patch_match``), compared with ``bank_upper`` of the cycle before.
+When a read is issued into a bank in the cycle in which the entry that the
+bank held before is written, the compare still sees the old address. The new
+read is marked replaced, keeps the other entry's word and drops its own SRAM
+data. The Interface note (Protocol engine and SRAM controller) allows that
+only for a word the operation has looked up itself. The run had 885 such
+patches and 888 flagged headers. In this load word 0 of the entries we looked
+at reads ``0x200001000`` when posted and ``0xA00001000`` when complete, so the
+wrong word differed only in its state and every LAND was still right. Where word 0
+of two entries differs in other bits, the header would take the other entry's
+word. The fault is reported and not fixed here.
+
+``top_long_unexpected`` also failed on one completion record (endpoint 10,
+handle 21547) that named unexpected-buffer ring index 37 instead of 2, the
+second time such a record has been seen (the first was at 07eee1d). Its cause
+was not looked for.
+
+What was not run or not checked
+-------------------------------
+
+* The failing long runs were run once each. The slowest message at line
+  rate was not traced.
+* The threshold fault for a post or cancel behind an over-threshold message
+  is read from the RTL and was not run.
+* In ``top_long_rendezvous_mixed`` every eighth message goes to endpoint 0 or
+  8, so the rendezvous transfers load two endpoints and the get window of the
+  others is not exercised at rate.
+* The scratch builds with the NAK and holder watches and the SRAM trace run
+  are not committed.

@@ -60,8 +60,8 @@ Run records are in `runs/`.
 Figures below come from the commits named with them and the run records in
 `runs/`. The engine is built at full size (sixteen endpoints, eight match
 units of 1,024 posted and 1,024 unexpected entries, both links, the protocol
-engine, SRAM controller, landing unit, credits and registers). Rendezvous gets
-and FIN are not built yet.
+engine, SRAM controller, landing unit, credits and registers). Sender-side
+abort is not built yet.
 
 ### Met
 
@@ -70,11 +70,12 @@ and FIN are not built yet.
 | Lint | Verilator `-Wall` clean on the whole design | `make lint` |
 | CI | `.ci/run` on a clean clone with an empty HOME: 14 checks pass in 10 min 6 s, beside four place-and-route runs | commit 3bbe554 |
 | Match unit testbench | 19 of 19 cases pass, 22 of 22 planted faults caught (three more listed as not plantable); a header and a post take 15 port cycles on one endpoint (limit 16) | `make match-test`, `make match-test-bad`, commit 3bbe554 (CI) |
-| Top-level testbench | 25 of 32 short cases pass; the other 7 are listed misses that need rendezvous gets | `make top-test`, commit 3bbe554 (CI) |
+| Top-level testbench | 42 of 45 short cases pass; the other 3 are listed misses (two RTL faults and the one-bin latency, see Known issues) | `make top-test`, commit f8686f2 (RTL of 2421b33) |
 | Queue store testbench | 7 of 7 cases pass, 12 of 12 planted faults caught | `make queue-store-test`, `make queue-store-test-bad`, commit 3bbe554 (CI) |
-| Header rate at line rate | 7.812 M headers/s, every posted entry in use (bar 7.8) | `make top-long`, commit 5dd5d9f, `runs/2026-12-21-long-runs.rst` |
-| Latency, one message at a time | 623 to 655 ns, match at posted position 64 of the post order (bar 1 us) | `top_latency`, `doc/verification.rst` |
-| Latency at line rate | worst 871 ns, mean 739 ns, 99th percentile 815 ns, every posted entry in use (bar 1 us) | `make top-long`, commit 5dd5d9f, `runs/2026-12-21-long-runs.rst` |
+| Header rate at line rate | 7.812 M headers/s, every posted entry in use (bar 7.8) | `make top-long`, commit 2421b33, `runs/2026-12-21-long-runs.rst` |
+| SRAM load | 54.7 M words/s at line rate, 58.6 M words/s with unexpected RTS only, 22.5 M words/s with every eighth message a 1 KB rendezvous transfer (bar 87.5) | `make top-long`, commit 2421b33, `runs/2026-12-21-long-runs.rst` |
+| Line coverage | 97.9 % of 4,787 lines of `rtl/` (bar 90 %) | `make coverage`, commit f8686f2 (RTL of 2421b33), `runs/2026-12-21-release-checks.rst` |
+| Latency, one message at a time | 567 ns, match at posted position 64 of the post order (bar 1 us) | `top_latency` in `make top-test`, commit 2421b33 |
 | Murphi models | six runs, all `No error found.`, each under 5 minutes (longest 210 s); 14 planted rule breaks caught | `make model`, `make model-plants`, commit 28438c6, `doc/models.rst` |
 | Reference model | 24 of 24 unit tests | `make refmodel-test` |
 | Pins | every port has a pin and an I/O standard; receivers moved next to their transmitters (banks 6 and 3), see R15 | `make pinout-check`, `doc/pinout.rst` |
@@ -122,34 +123,49 @@ Known issues, each with its reason:
   one placement each, from the training state into the `allocation` reset). The link lanes, crossings and buffers were
   not timed out of context (`link` does not place out of context because
   DELAYF must sit at a pin).
-* **Latency margin.** The worst case at line rate is 871 ns, 129 ns under
-  the bar, with the host link 96.0 % loaded, so a burst from the engine still
-  becomes a long queue in front of the host transmitter (commit 5dd5d9f,
-  `runs/2026-12-21-long-runs.rst`). The testbench's position 64 is in post
+* **Latency at line rate.** The worst case is 1,055 ns against 1 us, one
+  message of 100,000 (mean 635 ns, 99th percentile 719 ns, commit 2421b33,
+  `runs/2026-12-21-long-runs.rst`). It was 871 ns at commit 5dd5d9f. The
+  host link runs 96.0 % loaded, so a burst from the engine still becomes a
+  long queue in front of the host transmitter. The testbench's position 64 is in post
   order, not in one hash bin, so the 63-entry walk is not measured; by the
   specification's reading of the RTL it would take about 1.12 us alone. No
   directed case is known to make a protocol engine read meet a queued write
   to its own entry; a simulation assertion checks every read, and has only
   been seen to hold in the existing cases.
-* **Unexpected short messages.** 6.762 M/s against the case's bar of
-  7.03 M/s (commit 5dd5d9f): 18.07 host-link words a message against 17.4.
+* **Unexpected short messages.** 6.789 M/s against the case's bar of
+  7.03 M/s (commit 2421b33): 18.01 host-link words a message against 17.4.
   The landing unit must send an endpoint's waiting records before its next
   LAND, which leaves about 5.5 records a COMPLETE frame instead of eight, and
   the specification's own figure (7.026 M/s) is already below the bar. It
   cannot be met without a change to the ordering rule or the COMPLETE format,
-  which the specification does not allow.
-* **One endpoint alone** takes 6.27 M headers/s (`top_long_renumber`, commit
-  5dd5d9f), below the 7.8 M/s that the plan's 16-cycle budget implies. Its 8
-  queue credits wait for the credit frame, which is forced after 128 cycles
-  while every waiting report fits into one frame. No case runs two to four
-  busy endpoints near line rate, where that rule could bring the host link
-  near 98 %. At line rate over sixteen endpoints the queue credits come back
-  with no headroom (2,037 cycles against 2,048 in an instrumented run).
-* **Not built.** Rendezvous GET_REQ and FIN, the get window with epochs and
-  re-requests, the reset generation bit in get tags, sender-side abort,
-  counters beyond the matched-message count, the event trace. The eager
-  threshold register is stored but not used. Seven top-level cases stay
-  listed misses for this (`tests/known_misses.txt`).
+  which the specification does not allow. In the same run one completion
+  record of 100,000 named ring index 37 instead of 2 (endpoint 10, handle
+  21547), as one record did at commit 07eee1d. The cause was not found.
+* **One endpoint alone** takes 7.813 M headers/s (`top_long_renumber`, commit
+  2421b33), but each renumbering pass then holds headers past 1 us (162 of
+  70,000 messages, worst 1,135 ns). Its queue credits come back in 114.1
+  cycles on average and 180 at worst, against a budget of 128.
+* **Read holders of the protocol engine.** A read issued into a holder bank
+  in the cycle in which the entry that the bank held before is written takes
+  that write's word and drops its own SRAM data, because `patch_match` is
+  compared with the bank's old address. At line rate 4.7 % of the headers
+  are flagged as error 0x07 (`top_long_line_rate` and
+  `top_long_four_endpoints`, commit 2421b33, listed). In that load the wrong
+  word differs only in its state, so every LAND was right. With other
+  buffers a header could take another entry's word 0.
+* **Threshold flag.** `c_threshold` of the protocol engine keeps the value of
+  the operation before for an operation that skips the CALC stages, so the
+  later fragments of a matched message above `EAGER_THRESHOLD` are counted
+  and reported again (`top_threshold_error`, listed). A post or cancel
+  directly behind such a message would be counted the same way.
+* **NAK count at a retrain.** The link receiver counts a NAK sent when the
+  first training word of a retrain arrives between frames, although no frame
+  was dropped (`top_registers_counters`, listed).
+* **Not built.** Sender-side abort.
+* **Rendezvous at rate.** In `top_long_rendezvous_mixed` every eighth
+  message goes to endpoint 0 or 8, so rendezvous transfers at line rate load
+  two endpoints only.
 * **Queue store checks.** Its testbench never pushes to one endpoint in two
   consecutive cycles, does not model a read and a write of one block RAM word
   in the same cycle, and skips the `room` and `held` checks in the three
