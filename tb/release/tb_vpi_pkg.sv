@@ -31,4 +31,8 @@ package tb_dpi_pkg;
   task automatic tb_engine_pair(input int link, input int bits, input longint sample_ps);
     $tb_engine_pair(link, bits, sample_ps);
   endtask
+
+  task automatic tb_sram_access(input int write);
+    $tb_sram_access(write);
+  endtask
 endpackage

@@ -14,6 +14,7 @@ int tb_peer_half_period(int link, long long now_ps);
 int tb_lane_delay(int link, int lane);
 int tb_lane_bits(int link, int lane);
 void tb_engine_pair(int link, int bits, long long sample_ps);
+void tb_sram_access(int write);
 }
 
 namespace {
@@ -111,6 +112,12 @@ PLI_INT32 engine_pair_call(PLI_BYTE8 *) {
   return 0;
 }
 
+PLI_INT32 sram_access_call(PLI_BYTE8 *) {
+  auto a = checked(1, "$tb_sram_access");
+  if (a[0]) tb_sram_access(int(integer(a[0])));
+  return 0;
+}
+
 PLI_INT32 int_size(PLI_BYTE8 *) { return 32; }
 
 void add_function(const char *name, PLI_INT32 (*call)(PLI_BYTE8 *)) {
@@ -140,6 +147,7 @@ void register_calls() {
   add_function("$tb_lane_delay", lane_delay_call);
   add_function("$tb_lane_bits", lane_bits_call);
   add_task("$tb_engine_pair", engine_pair_call);
+  add_task("$tb_sram_access", sram_access_call);
 }
 
 }  // namespace
