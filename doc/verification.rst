@@ -961,7 +961,8 @@ Release checks
 
 Three checks run outside CI and are part of ``make release``. Each one fails
 when it cannot run, and each has a ``-bad`` target that shows it failing once
-on a bad input. Their results are in the run record "Release checks".
+on a bad input. Their results are in the run record "Release checks", and
+for commit 2421b33 in its section "Release checks on the merged design".
 
 .. list-table::
    :header-rows: 1
@@ -1091,10 +1092,11 @@ initial blocks of ``write_verilog``, which took Icarus 19 minutes to compile.
 Not covered
 -----------
 
-* Gets, re-requests and FIN are checked by the model but have never run
-  against the RTL, which does not send GET_REQ yet. The 8 KB get region,
-  stale get tags and the reset generation bit are not reached for the same
-  reason.
+* Gets, re-requests and FIN run against the RTL from commit 2421b33 on. No
+  short case reaches a marked get that completes before its re-request has
+  left, or a get response beyond the first byte not accepted or for no open
+  get (``make coverage``, run record "Release checks on the merged design").
+  Whether the 8 KB get region ever fills was not checked.
 * Whether a get was open at a retrain is judged from the responses that the
   engine received under the get's latest tag. If the engine had dropped one of
   them for another reason, its re-request would be failed as one too many.

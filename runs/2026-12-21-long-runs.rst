@@ -511,14 +511,24 @@ word. The fault is reported and not fixed here.
 
 ``top_long_unexpected`` also failed on one completion record (endpoint 10,
 handle 21547) that named unexpected-buffer ring index 37 instead of 2, the
-second time such a record has been seen (the first was at 07eee1d). Its cause
-was not looked for.
+second time such a record has been seen (the first was at 07eee1d). A second
+run gave the same record at the same time (2,249.835 us). With the holder
+watch the run had three patches into a holder of another address, one of
+them 4.8 us before that record left::
+
+  PATCHWATCH 2245015000 ps bank 2 word 0 patched by write 1123c data 809404080, holder now reads entry 1565c
+
+Address ``0x1565C`` is word 12 of entry 5477, the record of unexpected entry
+357 of match unit 5, which serves endpoint 10, and the write went to another
+record. The wrong ring index therefore points to the same fault, although we
+did not follow the word into the completion.
 
 What was not run or not checked
 -------------------------------
 
-* The failing long runs were run once each. The slowest message at line
-  rate was not traced.
+* The failing long runs were run once each, except ``top_long_unexpected``
+  and the scratch copies named above. The slowest message at line rate was
+  not traced.
 * The threshold fault for a post or cancel behind an over-threshold message
   is read from the RTL and was not run.
 * In ``top_long_rendezvous_mixed`` every eighth message goes to endpoint 0 or

@@ -208,3 +208,156 @@ Not run or not checked
 * The four-state run on any case but ``top_truncation`` in the target, and
   ``top_split_change`` by hand.
 * Branch, toggle and expression coverage. Only line coverage was measured.
+
+Release checks on the merged design
+===================================
+
+We ran the three release checks again on the RTL of commit 2421b33, the merge
+with the get window, counters, error capture and trace. The testbench was
+that of commit f8686f2 (``make coverage``) and 1692dc0 (``make four-state``
+and ``make netlist-smoke``), which differ from 2421b33 only in the testbench
+and the list of known misses. Each target ran from its make target in the
+worktree's own build folder, three jobs at most. Coverage and the netlist
+smoke test meet their bars. The four-state run first failed to build, and
+after the fix it gives the same verdicts as at 40b9222.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 40b9222
+     - 2421b33
+     - Bar
+     - Result
+   * - ``make coverage``
+     - 97.3 % of 3,615 lines, 25 cases pass, 7 listed misses
+     - 97.9 % of 4,787 lines, 42 cases pass, 3 listed misses
+     - 90 %
+     - met
+   * - ``make netlist-smoke``
+     - 15 of 15 cases pass
+     - 15 of 15 cases pass
+     - every case passes
+     - met
+   * - ``make four-state``, strict start
+     - unknowns on both links' lanes from 2.07 us
+     - the same, from 2.07 us
+     - no unknown on a control output
+     - not met
+   * - ``make four-state``, configured start
+     - no unknown in 332,986 checks
+     - no unknown in 331,726 checks over 110 us of ``top_truncation``, which
+       passes
+     - no unknown on a control output
+     - met
+   * - ``make coverage-bad``, ``make netlist-smoke-bad``,
+       ``make four-state-bad``
+     - each failed for its planted reason
+     - each failed for its planted reason
+     - must fail
+     - met
+
+Four-state build
+----------------
+
+The first ``make four-state`` at f8686f2 stopped in the Icarus build::
+
+  tb/top/tb_top.sv:85: error: Enable of unknown task ``tb_sram_access''.
+
+The SRAM word count of the load runs (4237f21) added a DPI call to
+``tb_top.sv``, and the VPI stand-in for Icarus (a4ee4b1) was written without
+it, so the check could not run at the merge. Commit 1692dc0 routes the call
+through ``tb/release/vpi_bridge.cpp`` and ``tb/release/tb_vpi_pkg.sv``. The
+strict run then stops after 50 unknowns on the link lanes, for the reason
+traced at 40b9222 (lane delay lines without reset). In the configured run
+every entry of ``released_memory`` was known again at the end (0 of 16
+unknown, against 16 of 16 at 40b9222), and no network credit word of the 87
+carried an unknown bit.
+
+Line coverage
+-------------
+
+The 100 missed lines by reason (``build/release/coverage/report.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reason
+     - Lines
+   * - not reviewed, listed below
+     - 24
+   * - renumbering, which no short case reaches
+     - 22
+   * - training time-out or loss of lock in training
+     - 11
+   * - case defaults
+     - 11
+   * - constant functions, run at elaboration only
+     - 10
+   * - case arms that return, which Verilator 5.046 does not count
+     - 7
+   * - continuation with no open slot
+     - 6
+   * - other reviewed reasons (credit overrun by the peer, lane search
+       failures, free-list prefetch, GET_REQ and FIN frame arm)
+     - 9
+
+The lines that ``tb/release/coverage_reasons.txt`` does not name are new with
+the merge, and none of them runs in a short case:
+
+* ``get_window`` 570 to 571, a marked get that completes before its
+  re-request leaves and loses its mark (Interface note, Rendezvous)
+* ``protocol_engine`` 1884 to 1891, the error reports of a get response
+  beyond the first byte not accepted, of one for no open get, and of an
+  operation flagged as a protocol error
+* ``reg_block`` 366 and 367, reads of ``LINK_ERRORS`` and ``RETRAINS``
+* ``event_trace`` 196 and 197, a stop on error with no entries after it
+* ``link_lanes_rx`` 272 and 273, a deskew that misses a lane's marker for
+  15 rounds
+* ``match_endpoint`` 1393 to 1399 and 1404 to 1405, parts of the renumbering
+  start
+
+Eleven reviewed reasons now match no missed line, among them the get
+response paths, the refusal and error paths of ``engine_core`` and the
+threshold and salt writes. They were left in the reason list.
+
+Netlist smoke test
+------------------
+
+The netlist of ``make synth`` at the RTL of 2421b33 is larger than at
+40b9222, and the block RAM model still covers every configuration in it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - 40b9222
+     - 2421b33
+   * - ``LUT4``
+     - 51,590
+     - 56,928
+   * - ``TRELLIS_FF``
+     - 41,270
+     - 46,339
+   * - ``CCU2C``
+     - 2,821
+     - 3,148
+   * - ``DP16KD``
+     - 185
+     - 195
+
+Synthesis took 15 minutes and the Verilator build of the netlist 52.5
+minutes (7 to translate, 45 to compile), on a machine with a load of about
+30 on 15 cores. The 15 cases took 39 to 93 s each, three at a time. The
+other 30 short cases, the rendezvous, counter and reset cases among them,
+were not run on the netlist, and we did not check which of them would pass
+without the commit probe.
+
+Not run or not checked at 2421b33
+---------------------------------
+
+* The four-state run of the RTL itself, and of any case but ``top_truncation``.
+* The long runs under coverage. The figures above are from the short cases
+  only.
+* Branch, toggle and expression coverage, and any fault planted in the
+  netlist itself.

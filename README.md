@@ -141,7 +141,9 @@ Known issues, each with its reason:
   cannot be met without a change to the ordering rule or the COMPLETE format,
   which the specification does not allow. In the same run one completion
   record of 100,000 named ring index 37 instead of 2 (endpoint 10, handle
-  21547), as one record did at commit 07eee1d. The cause was not found.
+  21547), as one record did at commit 07eee1d. It follows a patch of that
+  post's record read with another record's word, the read holder fault
+  below.
 * **One endpoint alone** takes 7.813 M headers/s (`top_long_renumber`, commit
   2421b33), but each renumbering pass then holds headers past 1 us (162 of
   70,000 messages, worst 1,135 ns). Its queue credits come back in 114.1
@@ -153,7 +155,9 @@ Known issues, each with its reason:
   are flagged as error 0x07 (`top_long_line_rate` and
   `top_long_four_endpoints`, commit 2421b33, listed). In that load the wrong
   word differs only in its state, so every LAND was right. With other
-  buffers a header could take another entry's word 0.
+  buffers a header could take another entry's word 0, and in
+  `top_long_unexpected` a post took another record's word and completed
+  with the wrong ring index.
 * **Threshold flag.** `c_threshold` of the protocol engine keeps the value of
   the operation before for an operation that skips the CALC stages, so the
   later fragments of a matched message above `EAGER_THRESHOLD` are counted
@@ -175,9 +179,12 @@ Known issues, each with its reason:
   the line-rate latency was not measured yet.
 * **Hold** is not checked: nextpnr 0.11.1 gives global clock sinks no skew,
   so its hold check cannot fail on these clocks (`runs/2026-12-20-hold-check.rst`).
-* **Release checks not run.** Line coverage, the smoke test on the
-  synthesized netlist and the four-state Icarus run (the link receive lanes do
-  not compile under Icarus 13).
+* **Four-state run from an all-unknown start.** Both links send unknown
+  lanes from 2.07 us, because the lane delay lines have no reset and the
+  elaborated netlist turns every `if` into a multiplexer. The run from
+  configuration values passes (`make four-state`, RTL of commit 2421b33,
+  `runs/2026-12-21-release-checks.rst`). Line coverage (97.9 %) and the
+  netlist smoke test (15 of 15 cases) meet their bars at the same commit.
 * **Host header buffer.** The host receiver holds 512 entries, fewer than the
   host credits allow (about 1,184). A stalled classifier makes it drop and NAK
   credited frames rather than hold them back.
