@@ -309,8 +309,8 @@ We ran the short and the full-length top-level cases on commit 2421b33, the
 merge that brings the get window (GET_REQ, FIN, epochs and re-requests), the
 counters, the error capture, the event trace, the queue credit hints and the
 landing unit's registered shifter together. ``make top-test`` ran once with
-three cases at a time and ``make top-long`` with two, on a clean checkout of
-2421b33. Four short cases failed without being listed, two on testbench
+three cases at a time and ``make top-long`` with two, in a worktree at
+2421b33 with no local changes. Four short cases failed without being listed, two on testbench
 expectations and two on RTL faults. Two long runs pass, three miss as listed
 and two fail on a new fault in the protocol engine's read holders.
 
@@ -354,8 +354,10 @@ The threshold flag ``c_threshold`` of ``protocol_engine`` is set in
 straight to ``E2_PLAN`` and finds the flag of the operation before it. The
 five later fragments of the 1,500-byte message on endpoint 2 are discarded
 behind its first fragment, so each is counted and reported as another
-threshold error. By the same path a post or cancel directly behind a message
-over the threshold would be counted, which no case has run.
+threshold error. The flag also outlives the message. In a scratch case a post
+sent after the engine had gone quiet behind a single-fragment message over
+the threshold was reported as a second threshold error (``ERROR_LATER`` reads
+1, expected 0), although ``EP_COUNTER[2][9]`` stayed at 1.
 
 ``link_rx`` sets ``nak`` when a word between frames is neither idle nor a
 framing word. The first training word of a retrain arrives that way, so the
@@ -529,8 +531,8 @@ What was not run or not checked
 * The failing long runs were run once each, except ``top_long_unexpected``
   and the scratch copies named above. The slowest message at line rate was
   not traced.
-* The threshold fault for a post or cancel behind an over-threshold message
-  is read from the RTL and was not run.
+* The threshold fault was run for a post behind an over-threshold message,
+  not for a cancel, an unexpected RTS or a drop.
 * In ``top_long_rendezvous_mixed`` every eighth message goes to endpoint 0 or
   8, so the rendezvous transfers load two endpoints and the get window of the
   others is not exercised at rate.

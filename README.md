@@ -161,8 +161,9 @@ Known issues, each with its reason:
 * **Threshold flag.** `c_threshold` of the protocol engine keeps the value of
   the operation before for an operation that skips the CALC stages, so the
   later fragments of a matched message above `EAGER_THRESHOLD` are counted
-  and reported again (`top_threshold_error`, listed). A post or cancel
-  directly behind such a message would be counted the same way.
+  and reported again (`top_threshold_error`, listed). A post after such a
+  message is reported as another threshold error even when the engine was
+  idle in between.
 * **NAK count at a retrain.** The link receiver counts a NAK sent when the
   first training word of a retrain arrives between frames, although no frame
   was dropped (`top_registers_counters`, listed).
