@@ -649,7 +649,10 @@ misses as listed and four failed. ``top_cancel_rts_race`` and
 make and pass since commit 3832d4f. ``top_threshold_error`` and
 ``top_registers_counters`` fail on RTL faults and are listed misses. At commit
 f8686f2 the target passes with 42 cases and three listed misses (run record
-"Long runs on the merged design").
+"Long runs on the merged design"). ``make top-plant-rendezvous`` and
+``make top-plant-land`` at commit c253427 catch every plant, so the checks of
+gets, re-requests, reset generations, tags and the trace have now failed on
+a bad input against an engine that sends GET_REQ.
 
 Long runs, ``make top-long`` at commit 2421b33 (2 at a time, 225 to 466 s a
 case), two passing, three listed misses and two failing. SRAM words are

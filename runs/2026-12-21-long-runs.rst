@@ -371,7 +371,11 @@ frame was dropped and the flag was cleared before training ended. A watch on
 ``make top-test`` at f8686f2, with both testbench changes and the new list,
 passes with 42 cases passed and three listed misses, and the planted
 expectations, latency bar and bin salt are each caught. At 2421b33 the
-planted cases did not run, because the target stops after failed cases.
+planted cases did not run, because the target stops after failed cases. At
+c253427 (RTL of 2421b33) ``make top-plant-rendezvous`` caught each of its
+five plants (LAND offset, re-request, reset generation, tag reuse, trace)
+and ``make top-plant-land`` both planted landing units, so the get and trace
+checks have now been seen to fail against an engine that sends GET_REQ.
 
 Long runs
 ---------
