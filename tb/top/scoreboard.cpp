@@ -255,7 +255,7 @@ void Scoreboard::host_land(const Land &land) {
       count("lands.rendezvous.ep" + std::to_string(land.endpoint));
 
       // The record of a cancel that found nothing because this transfer took its
-      // receive may come before or after the transfer's LANDs. Those after it are counted.
+      // receive may come before or after the transfer's LANDs. The LANDs that come first are counted.
       for (const Expect &item : stream)
         if (item.kind == Expect::kRecordItem && item.record.status == kNotCancelled &&
             item.record.handle == land.handle)
