@@ -115,7 +115,9 @@ module match_endpoint
 
   // DECLARATIONS SHARED BY SEARCH, COMMIT AND RENUMBERING
   logic              search_valid;
-  logic              search_finished;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic              search_finished;  // read by the testbench only
+  /* verilator lint_on UNUSEDSIGNAL */
   queue_entry_t      search_op;
   bin_t [3:0]        search_pbin;
   bin_t              search_xbin;
@@ -129,9 +131,7 @@ module match_endpoint
   logic              walk_comm;        // unexpected walk follows the communicator bin
 
   logic              commit_start;
-  logic              commit_ready;     // every term but the walk pipeline
-  logic              pipeline_empty;
-  logic              alloc_wait;       // the commit waits for a free entry's successor
+  (* keep *) logic   pipeline_empty;
   logic              c_active;
   logic              c_first;          // list registers follow the commit in this cycle
   logic              c_settle;         // room and free-list tests are a cycle behind
@@ -181,18 +181,11 @@ module match_endpoint
   logic              rn_read_go;
   logic              rn_write_go;
   logic              rn_hold;
+  logic              rn_urgent;
+  logic              rn_yield;
   index_t            rn_prev;
 
   // SEARCH STAGE LOAD
-  // Without a search the walk pipeline is empty, so the load and the commit
-  // start share the pipeline test.
-  logic queue_head_ready;
-  logic load_allowed;
-
-  assign queue_head_ready = !init_busy && queue_head_valid;
-  assign load_allowed     = queue_head_ready && (!search_valid || commit_ready);
-  assign search_load      = load_allowed && pipeline_empty;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       search_valid   <= 1'b0;
@@ -452,24 +445,25 @@ module match_endpoint
   logic       walk_issue;
   logic       walk_direct;
   logic       walk_issued;      // a read of the walk returns, not counting a dropped one
-  logic       walk_read;        // a read of the walk returns
-  logic [2:0] walk_read_table;  // walk_read split by loop RAM: P0, U0, U1
-  logic       walk_drop;        // the returning read repeats the end of a list
-  (* keep *) logic [2:0] end_table;
+  logic [2:0] end_found;        // end bit of a counted read, by loop RAM: P0, U0, U1
+  logic       started_hold;     // walk_started unless the slot stops
+  logic       walk_started_next;
+  logic       walk_issued_next;
   logic [1:0] walk_address_slot;
   index_t     walk_address;
   index_t     walk_held;        // next entry of a stalled walk
   index_t     walk_base_address;
-  index_t     walk_issue_address;
+  index_t     walk_address_next;
+  index_t     address_posted_exact;  // next pointer from P0 or U0 when direct
+  index_t     address_comm_base;     // from U1 when direct, else walk_base_address
+  (* keep *) logic [2:0] loop_direct;  // walk_direct by loop RAM, unless a commit step holds it
   index_t     loop_next;
-  (* keep *) logic loop_end;
   (* keep *) logic walk_step;
   logic       walk_leave;
   logic [2:0] end_bits;         // end bits of the three loop RAMs
   (* keep *) logic leave_step;
   (* keep *) logic stop_step;
   logic       slot_change;
-  logic       slot_done;
   logic [2:0] next_slot;
   logic [RAMS-1:0] walk_use_now;
   logic       stop_pulse;
@@ -479,9 +473,6 @@ module match_endpoint
   // An issued entry always belongs to the current slot, because a finished
   // slot drops the read issued behind it.
   assign end_bits  = {ram_rdata[RAM_U1][7], ram_rdata[RAM_U0][7], ram_rdata[RAM_P0][7]};
-  assign walk_issued = walk_read && !walk_drop;
-  assign end_table   = walk_read_table & {3{!walk_drop}};
-  assign loop_end    = |(end_table & end_bits);
 
   // A walk reads only entries that the running commit has finished with.
   always_comb begin
@@ -494,16 +485,32 @@ module match_endpoint
     end
   end
 
-  // The end of a list and the terms of a slot change that come from registers
-  // are kept as nets, so the end bit from the RAM passes three LUTs on its way
-  // to walk_slot and walk_started. The search reset repeats the load terms.
-  assign walk_reset  = rst || (load_allowed && pipeline_empty);
-  assign walk_step   = search_valid && !walk_slot[2];
-  assign walk_leave  = walk_stop || (slot_ready[walk_slot[1:0]] && !slot_valid[walk_slot[1:0]]);
-  assign leave_step  = walk_step && walk_leave;
-  assign stop_step   = walk_step && walk_stop;
-  assign slot_change = (walk_step && loop_end) || leave_step;
-  assign slot_done   = (walk_step && loop_end) || stop_step;
+  // The terms of a slot change that come from registers are kept as nets.
+  assign walk_step    = search_valid && !walk_slot[2];
+  assign walk_leave   = walk_stop || (slot_ready[walk_slot[1:0]] && !slot_valid[walk_slot[1:0]]);
+  assign leave_step   = walk_step && walk_leave;
+  assign stop_step    = walk_step && walk_stop;
+  assign started_hold = !stop_step && (walk_issue || walk_started);
+
+  // END OF A LIST
+  // The end bit from the RAM passes exactly two LUTs to walk_slot,
+  // walk_started and walk_issued, which are placed by hand. abc9 takes block
+  // RAM outputs as arriving at the start of the cycle and otherwise shares
+  // logic between these paths. A read that returns always finds the walk
+  // stepping, so the end bit needs no walk_step of its own.
+  match_lut #(.INIT(16'h0008)) u_end_posted (  // end && walk_issued && !is_post
+    .a(end_bits[0]), .b(walk_issued), .c(is_post), .d(1'b0), .z(end_found[0]));
+  match_lut #(.INIT(16'h0080)) u_end_exact (   // end && walk_issued && is_post && !walk_comm
+    .a(end_bits[1]), .b(walk_issued), .c(is_post), .d(walk_comm), .z(end_found[1]));
+  match_lut #(.INIT(16'h8000)) u_end_comm (    // end && walk_issued && is_post && walk_comm
+    .a(end_bits[2]), .b(walk_issued), .c(is_post), .d(walk_comm), .z(end_found[2]));
+
+  match_lut #(.INIT(16'hFFFE)) u_slot_change (  // any end, or leave_step
+    .a(end_found[0]), .b(end_found[1]), .c(end_found[2]), .d(leave_step), .z(slot_change));
+  match_lut #(.INIT(16'h0100)) u_started_next (  // no end, and started_hold
+    .a(end_found[0]), .b(end_found[1]), .c(end_found[2]), .d(started_hold), .z(walk_started_next));
+  match_lut #(.INIT(16'h0100)) u_issued_next (   // no end, and walk_issue
+    .a(end_found[0]), .b(end_found[1]), .c(end_found[2]), .d(walk_issue), .z(walk_issued_next));
 
   assign walk_slot_live = !walk_slot[2] && slot_ready[walk_slot[1:0]] && slot_valid[walk_slot[1:0]];
   assign walk_stop      = stop_pulse && {1'b0, stop_slot} == walk_slot;
@@ -514,7 +521,23 @@ module match_endpoint
   assign walk_issue     = walk_want && walk_allow;
   assign walk_direct    = walk_want && walk_started && walk_issued;
   assign walk_base_address  = walk_started ? walk_held : slot_head[walk_slot[1:0]];
-  assign walk_issue_address = walk_direct ? loop_next : walk_base_address;
+  assign loop_direct        = {3{walk_direct}} & {walk_unexp && walk_comm, walk_unexp && !walk_comm, !walk_unexp}
+                            & ~{c_use_now[RAM_U1], c_use_now[RAM_U0], c_use_now[RAM_P0]};
+
+  // The next pointer passes two LUTs to walk_address. A read is issued only
+  // when no commit step holds the loop RAM, so loop_direct then equals
+  // walk_direct for the RAM of the walk.
+  for (genvar i = 0; i < 10; i++) begin : g_walk_address
+    match_lut #(.INIT(16'hF888)) u_posted_exact (  // (a && b) || (c && d)
+      .a(ram_rdata[RAM_P0][8+i]), .b(loop_direct[0]), .c(ram_rdata[RAM_U0][8+i]), .d(loop_direct[1]),
+      .z(address_posted_exact[i]));
+    match_lut #(.INIT(16'h88F8)) u_comm_base (     // (a && b) || (c && !d)
+      .a(ram_rdata[RAM_U1][8+i]), .b(loop_direct[2]), .c(walk_base_address[i]), .d(walk_direct),
+      .z(address_comm_base[i]));
+    match_lut #(.INIT(16'hEEEE)) u_next (          // a || b
+      .a(address_posted_exact[i]), .b(address_comm_base[i]), .c(1'b0), .d(1'b0),
+      .z(walk_address_next[i]));
+  end
 
   always_comb begin
     walk_use_now = '0;
@@ -535,7 +558,7 @@ module match_endpoint
   // starts inside the endpoint's own half.
   always_ff @(posedge clk) begin
     if (rst || split_changed) walk_address <= ODD ? 10'h3FF : 10'h000;
-    else if (walk_issue) walk_address <= walk_issue_address;
+    else if (walk_issue) walk_address <= walk_address_next;
   end
 
   always_ff @(posedge clk) begin
@@ -553,24 +576,29 @@ module match_endpoint
   end
 
   // The end of a list is seen one cycle after its last entry was issued. The
-  // read issued in that cycle repeats the last entry and is dropped when it
-  // returns, so the end bit reaches no register through walk_issue.
+  // read issued in that cycle repeats the last entry and does not count when
+  // it returns, so the end bit reaches no RAM address through walk_issue.
   always_ff @(posedge clk) begin
     if (walk_reset) begin
-      walk_slot       <= '0;
-      walk_started    <= 1'b0;
-      walk_read       <= 1'b0;
-      walk_read_table <= '0;
-      walk_drop       <= 1'b0;
+      walk_slot    <= '0;
+      walk_started <= 1'b0;
+      walk_issued  <= 1'b0;
     end else begin
-      walk_read       <= walk_issue;
-      walk_read_table <= {3{walk_issue}} & {walk_unexp && walk_comm, walk_unexp && !walk_comm, !walk_unexp};
-      walk_drop       <= loop_end;
-      if (walk_issue) walk_started <= 1'b1;
+      walk_issued  <= walk_issued_next;
+      walk_started <= walk_started_next;
       if (slot_change) walk_slot <= next_slot;
-      if (slot_done) walk_started <= 1'b0;
     end
   end
+
+`ifndef SYNTHESIS
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    if (rst) reset_seen <= 1'b1;
+    else if (reset_seen && walk_issued && !walk_step)
+      $error("match_endpoint: a walk read returns after the walk has stopped stepping");
+  end
+`endif
 
   // WALK PIPELINE
   logic         r0_valid;
@@ -598,6 +626,11 @@ module match_endpoint
   logic [6:0]   last_low;
   entry_words_t r1_load;
   entry_words_t r1_unexp_load;
+  posted_entry_t     r0_posted;   // entry as it enters the compare stage
+  unexpected_entry_t r0_unexp;
+  key_pairs_t   r1_posted_pairs;
+  key_pairs_t   r1_unexp_pairs;
+  logic [7:0]   r1_handle_pairs;
 
   // Each table has its own compare registers, so only the two unexpected
   // loop words depend on the list being walked.
@@ -609,6 +642,9 @@ module match_endpoint
     r1_unexp_load[1]   = walk_comm ? r0_u1_word : ram_rdata[RAM_U1];
     r1_unexp_load[6:2] = ram_rdata[13:9];
   end
+
+  assign r0_posted = posted_unpack(r1_load);
+  assign r0_unexp  = unexpected_unpack(r1_unexp_load);
 
   always_ff @(posedge clk) begin
     if (walk_reset) begin
@@ -637,8 +673,11 @@ module match_endpoint
     if (r0_valid) begin
       r1_index      <= r0_index;
       r1_slot       <= r0_slot;
-      r1_posted     <= posted_unpack(r1_load);
-      r1_unexp      <= unexpected_unpack(r1_unexp_load);
+      r1_posted     <= r0_posted;
+      r1_unexp      <= r0_unexp;
+      r1_posted_pairs <= key_pairs(r0_posted.key, search_op.key);
+      r1_unexp_pairs  <= key_pairs(r0_unexp.key, search_op.key);
+      r1_handle_pairs <= handle_pairs(r0_posted.handle, search_op.handle);
       r1_prev_valid <= r0_prev_valid;
       r1_prev_index <= r0_prev_index;
       r1_prev_low   <= r0_prev_low;
@@ -668,9 +707,9 @@ module match_endpoint
   // A header takes the wildcards of the class it walks, and a post compares
   // with its own.
   always_comb begin
-    if (walk_unexp)     r1_fit = key_fits(r1_unexp.key, search_op.key, search_op.any_source, search_op.any_tag);
-    else if (is_cancel) r1_fit = r1_posted.handle == search_op.handle;
-    else                r1_fit = key_fits(r1_posted.key, search_op.key, r1_slot[0], r1_slot[1]);
+    if (walk_unexp)     r1_fit = key_fits(r1_unexp_pairs, search_op.any_source, search_op.any_tag);
+    else if (is_cancel) r1_fit = &r1_handle_pairs;
+    else                r1_fit = key_fits(r1_posted_pairs, r1_slot[0], r1_slot[1]);
   end
 
   // Post numbers compare as signed differences modulo 2^16.
@@ -778,20 +817,49 @@ module match_endpoint
                   && !walk_use_now[RAM_U0];
 
   // COMMIT DECISION
+  // The commit start and the search load are built as a tree of kept nets of
+  // at most four inputs, three LUTs deep to the commit start. Left to itself,
+  // abc9 maps them as a chain of up to nine LUTs, because it sees slack on
+  // every path that starts at a register.
   logic         result_room;
-  logic         needs_unexp_alloc;
-  logic         needs_posted_alloc;
+  (* keep *) logic decide_header_wait;  // a header that inserts waits for a free link
+  (* keep *) logic decide_post_wait;
+  (* keep *) logic decide_header_reads; // or a cancel
+  (* keep *) logic decide_post_reads;
+  (* keep *) logic decide_other;        // an operation without a search
+  (* keep *) logic decide_walked;
+  (* keep *) logic decide_idle;
+  (* keep *) logic decide_renumber;
+  (* keep *) logic decide_quiet;
+  (* keep *) logic decide_header;
+  (* keep *) logic decide_post;
+  (* keep *) logic decide_queue;
 
-  assign needs_unexp_alloc  = is_header && !cand_valid;
-  assign needs_posted_alloc = is_post && !cand_valid;
-  assign alloc_wait         = (needs_unexp_alloc && u_alloc_wait) || (needs_posted_alloc && p_alloc_wait);
+  // register terms
+  assign decide_header_wait  = !cand_valid && u_alloc_wait;
+  assign decide_post_wait    = !cand_valid && p_alloc_wait;
+  assign decide_header_reads = (is_header && tail_ready == 2'b11) || is_cancel;
+  assign decide_post_reads   = is_post && ptail_ready && (!ptail_valid || pword_ready);
+  assign decide_other        = search_valid && !is_header && !is_cancel && !is_post;
+  assign decide_walked       = search_valid && walk_slot[2];
+  assign decide_renumber     = rn_phase == 2'd0 && !(rn_urgent && !rn_yield);
 
   // The list registers follow a commit one cycle after it starts, and the
   // room and free-list tests one more cycle later, so the next commit waits
   // for c_settle. Only a one-step commit ends early enough to meet it.
-  assign commit_ready = search_finished && !c_active && !init_busy && !c_settle && result_room
-                     && rn_phase == 2'd0 && !rn_hold && !alloc_wait;
-  assign commit_start = commit_ready && pipeline_empty;
+  assign decide_idle = !c_active && !c_settle && !init_busy && result_room;
+
+  // second level
+  assign decide_quiet  = decide_idle && decide_renumber && pipeline_empty;
+  assign decide_header = decide_walked && decide_header_reads && !(is_header && decide_header_wait);
+  assign decide_post   = decide_walked && decide_post_reads && !decide_post_wait;
+  assign decide_queue  = queue_head_valid && !init_busy && pipeline_empty;
+
+  // Without a search the walk pipeline is empty, so the load and the commit
+  // start share the pipeline test. The search reset repeats the load terms.
+  assign commit_start = decide_quiet && (decide_other || decide_header || decide_post);
+  assign search_load  = decide_queue && (!search_valid || commit_start);
+  assign walk_reset   = rst || (decide_queue && (!search_valid || commit_start));
 
   always_comb begin
     c_type_next  = COMMIT_NONE;
@@ -1345,8 +1413,6 @@ module match_endpoint
   // under the cursor moves the cursor to that entry's predecessor.
   logic [2:0]  span_now;           // live number span in units of 2^13
   logic [2:1]  span_high;          // its upper bits a cycle late, zero during a pass
-  logic        rn_urgent;
-  logic        rn_yield;
   logic [1:0]  rn_key_bits;
 
   assign span_now = 3'((number_last - number_floor) >> 13);
@@ -1493,21 +1559,22 @@ module match_endpoint
   // walk address of a loop RAM is chosen last as well, because walk_want
   // settles late, and it gives way to a commit step on that RAM.
   logic [2:0] loop_port;         // P0, U0, U1
-  logic [2:0] loop_direct;
+  (* keep *) index_t [2:0] loop_other;  // address of a loop RAM when not direct
 
   assign loop_port   = {3{walk_want}} & {walk_unexp && walk_comm, walk_unexp && !walk_comm, !walk_unexp}
                      & ~{c_use_now[RAM_U1], c_use_now[RAM_U0], c_use_now[RAM_P0]};
-  assign loop_direct = {3{walk_direct}} & {walk_unexp && walk_comm, walk_unexp && !walk_comm, !walk_unexp}
-                     & ~{c_use_now[RAM_U1], c_use_now[RAM_U0], c_use_now[RAM_P0]};
+
+  // The next pointer passes one LUT, and the kept nets keep abc9 from
+  // sharing that LUT with walk_address_next.
+  assign loop_other[0] = loop_port[0] ? walk_base_address : base_address[RAM_P0];
+  assign loop_other[1] = loop_port[1] ? walk_base_address : base_address[RAM_U0];
+  assign loop_other[2] = loop_port[2] ? walk_base_address : base_address[RAM_U1];
 
   always_comb begin
     ram_address = base_address;
-    if (loop_port[0])   ram_address[RAM_P0] = walk_base_address;
-    if (loop_port[1])   ram_address[RAM_U0] = walk_base_address;
-    if (loop_port[2])   ram_address[RAM_U1] = walk_base_address;
-    if (loop_direct[0]) ram_address[RAM_P0] = ram_rdata[RAM_P0][17:8];
-    if (loop_direct[1]) ram_address[RAM_U0] = ram_rdata[RAM_U0][17:8];
-    if (loop_direct[2]) ram_address[RAM_U1] = ram_rdata[RAM_U1][17:8];
+    ram_address[RAM_P0] = loop_direct[0] ? ram_rdata[RAM_P0][17:8] : loop_other[0];
+    ram_address[RAM_U0] = loop_direct[1] ? ram_rdata[RAM_U0][17:8] : loop_other[1];
+    ram_address[RAM_U1] = loop_direct[2] ? ram_rdata[RAM_U1][17:8] : loop_other[2];
   end
 
   // RESULTS
@@ -1558,7 +1625,7 @@ module match_endpoint
     endcase
   end
 
-  assign result_room  = result_count != 2'd2;
+  assign result_room  = !result_count[1];  // the count never passes 2
   assign result_push  = commit_start;
   assign result_valid = result_count != 2'd0;
   assign result_pop   = result_valid && result_ready;

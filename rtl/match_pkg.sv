@@ -156,11 +156,31 @@ package match_pkg;
   endfunction
 
   // FIT
-  function automatic logic key_fits(input match_key_t stored, input match_key_t probe,
-                                    input logic any_source, input logic any_tag);
-    return stored.communicator == probe.communicator
-        && (any_source || stored.source == probe.source)
-        && (any_tag || stored.tag == probe.tag);
+  // Keys are compared in two steps. Two-bit pieces are compared as an entry
+  // enters the compare stage, and the fields are put together from those
+  // flags in the stage itself.
+  typedef logic [31:0] key_pairs_t;   // [31:24] communicator, [23:16] source, [15:0] tag
+
+  function automatic key_pairs_t key_pairs(input match_key_t stored, input match_key_t probe);
+    key_pairs_t pairs;
+    for (int i = 0; i < 32; i++) pairs[i] = stored[2*i +: 2] == probe[2*i +: 2];
+    return pairs;
+  endfunction
+
+  function automatic logic [7:0] handle_pairs(input logic [14:0] stored, input logic [14:0] probe);
+    logic [15:0] stored_wide;
+    logic [15:0] probe_wide;
+    logic [7:0]  pairs;
+    stored_wide = {1'b0, stored};
+    probe_wide  = {1'b0, probe};
+    for (int i = 0; i < 8; i++) pairs[i] = stored_wide[2*i +: 2] == probe_wide[2*i +: 2];
+    return pairs;
+  endfunction
+
+  function automatic logic key_fits(input key_pairs_t pairs, input logic any_source, input logic any_tag);
+    return &pairs[31:24]
+        && (any_source || &pairs[23:16])
+        && (any_tag || &pairs[15:0]);
   endfunction
 
   // COMMIT TYPES
