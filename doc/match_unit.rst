@@ -217,17 +217,18 @@ A commit ends after its last step that uses a RAM. Note that the posted bin
 heads are written only in step 0, and the loop RAMs of the walks (P0, U0 and
 U1) only in steps 0 and 1.
 
-Commits never overlap. ``commit_start`` is the AND of ``commit_ready`` and
-``pipeline_empty``:
+Commits never overlap. ``commit_start`` needs all of the following (the
+``decide_`` nets, see Walk end and commit decision mapping):
 
-* ``commit_ready`` needs the search to have finished, no commit running
-  (``c_active`` falls after the last step) and none in its settle cycle
-  (``c_settle``, see Commit pipeline), no renumbering step under way
-  (``rn_phase`` zero, no ``rn_hold``), room in the result FIFO, a known
-  free-list link where the commit allocates, and the bins cleared after reset.
-* ``pipeline_empty`` needs no walk read returning (``walk_issued``) and no
-  entry in either compare stage (``r0_valid``, ``r1_valid``), so every read
-  of the search has been compared before its commit starts.
+* The search has finished, with a known free-list link where the commit
+  allocates.
+* No commit is running (``c_active`` falls after the last step) and none is
+  in its settle cycle (``c_settle``, see Commit pipeline), no renumbering step
+  is under way (``rn_phase`` zero, no hold), the result FIFO has room, and the
+  bins have been cleared after reset.
+* No walk read is returning (``walk_issued``) and no entry is in either
+  compare stage (``r0_valid``, ``r1_valid``), which is ``pipeline_empty``, so
+  every read of the search has been compared before its commit starts.
 
 When the queue is empty at a commit start, the next operation is loaded
 later, in whatever step the running commit has reached. The forwarded bin
@@ -511,7 +512,7 @@ in the cycle it happens:
        ``rn_cursor == cand_index``
    * - atomic step
      - commits wait for the step
-     - ``commit_ready`` needs ``rn_phase == 0``, ``rn_read_go`` needs
+     - ``commit_start`` needs ``rn_phase == 0``, ``rn_read_go`` needs
        ``!c_active``, and ``c_first`` drops a read that met a commit start
    * - cursor moves
      - removal of the entry under the cursor, header or cancel
@@ -861,8 +862,26 @@ nextpnr ``--out-of-context --freq 167 --placer static`` on grades 8 and 7).
      - 18
      - 124.3 MHz
      - 101.4 MHz
+   * - commit pipeline (2421b33)
+     - 4,816
+     - 156
+     - 0
+     - 3,650
+     - 18
+     - 117.0 MHz
+     - 103.7 MHz
+   * - walk end and commit decision mapping (14937e8)
+     - 4,789
+     - 156
+     - 0
+     - 3,658
+     - 18
+     - 125.4 MHz
+     - 111.1 MHz
 
 The after and logic cost rows are from ``make ooc OOC_TOP=match_unit``. The
+last two rows give the median of five placements of one netlist (see Walk
+end and commit decision mapping). The
 before row is the earlier RTL with the RAM fix below, run with the same yosys
 script and the same nextpnr options on the match unit's files alone. Neither grade reaches
 167 MHz, and grade 7 does not reach the 125 MHz core clock yet.
@@ -1242,3 +1261,207 @@ not run: ``make synth-units`` and the whole-design place and route.
 Moving one assignment in ``match_endpoint.sv``, with the logic unchanged,
 moved the unit from 5,854 to 5,909 LUT equivalents in synthesis, so a step
 smaller than a few tens of LUTs cannot be seen in these figures.
+
+Walk end and commit decision mapping
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Yosys has no timing model for DP16KD, so abc9 takes the block RAM outputs as
+arriving at the start of the cycle, like any register output. A path from a
+RAM output of three or four LUTs therefore looks short to abc9, which shares
+its LUTs with other logic to save area. The same holds for kept nets, which
+is why keeping a few nets of a large cone did not help before. Placements of
+commit 2421b33 ended in the same two kinds of path as those of 963a926:
+
+* The end bit of a loop RAM into ``walk_slot`` or ``walk_started``, four
+  LUTs after the RAM's clock to output (8.2 to 8.8 ns on grade 8, 10.4 ns on
+  grade 7).
+* ``walk_slot`` or ``cand_valid`` through the commit decision,
+  ``search_load`` and ``walk_reset`` to ``walk_started`` or ``head_ask``,
+  nine LUTs (8.5 ns on grade 8, 9.3 ns on grade 7).
+
+We changed the mapping of these paths and left the cycle behaviour alone:
+
+* The commit decision is a tree of kept nets (``decide_``), each with at most
+  four inputs taken from registers or other kept nets, so abc9 has to map
+  each one to a single LUT. ``commit_start`` is three LUTs deep and
+  ``search_load`` four. ``result_room`` is the upper bit of the result
+  count, which never passes 2.
+* The end bit of a loop RAM passes exactly two LUTs to the enable of
+  ``walk_slot`` and to ``walk_started`` and ``walk_issued``. These six LUTs
+  are instantiated (``match_lut``, a ``LUT4`` in synthesis and a table lookup
+  in simulation). ``walk_issued`` is now a register in place of ``walk_read``
+  and ``walk_drop``, and the end flag of each loop RAM is formed from it and
+  the kind flags, so no one-hot table register is needed.
+* The next pointer reaches the loop RAM address through one LUT (its select
+  ``loop_direct`` and the other address ``loop_other`` are kept nets), and
+  ``walk_address`` through two instantiated LUTs a bit.
+* The key compare is split. As an entry enters the compare stage, each
+  two-bit piece of the key and of the handle is compared with the search's
+  (``key_pairs``, ``handle_pairs``), and the fit is formed from these flags
+  in the stage itself.
+
+A simulation assertion checks the one new assumption, that a counted read
+always finds the walk stepping (``walk_step``), so the end bit needs no
+``walk_step`` term. With the walk allowed to read past its last class, it
+stopped the first case that ran.
+
+The endpoint takes a cycle for every step as before. The statistics that
+``make match-test`` prints (commit counts, settle cycles, outcomes, list
+lengths, longest latency and cycles in all) are the same to the cycle as on
+2421b33, so the Rate table and the pipeline Murphi model still apply, and the
+model was not changed.
+
+.. list-table:: Fmax over five placements, walk end and commit decision mapping, MHz
+   :header-rows: 1
+
+   * - RTL
+     - Grade
+     - No seed
+     - Seed 1
+     - Seed 2
+     - Seed 3
+     - Seed 4
+     - Median
+   * - 2421b33
+     - 8
+     - 113.5
+     - 117.0
+     - 121.6
+     - 120.7
+     - 114.4
+     - 117.0
+   * - 14937e8
+     - 8
+     - 131.8
+     - 120.7
+     - 132.6
+     - 125.4
+     - 121.6
+     - 125.4
+   * - 2421b33
+     - 7
+     - 107.7
+     - 96.6
+     - 107.5
+     - 96.7
+     - 103.7
+     - 103.7
+   * - 14937e8
+     - 7
+     - 114.1
+     - 109.7
+     - 109.1
+     - 111.1
+     - 114.2
+     - 111.1
+
+The placements use the ``make ooc`` options with ``--threads 1`` and
+``--seed``, side by side, as in the table before. Over the first three
+placements alone the medians are 117.0 and 131.8 MHz on grade 8 and 107.5
+and 109.7 MHz on grade 7. The unit takes 4,789 LUT4, 156 carry cells
+and 3,658 flip-flops (5,101 LUT equivalents), against 4,816, 156 and 3,650
+on 2421b33, and still 18 DP16KD.
+
+The critical paths of 14937e8 are spread over seven kinds. The end bit now
+passes its two LUTs, and the decision tree its five to ``walk_reset``:
+
+.. list-table:: Critical paths of 14937e8, each the worst of its placement
+   :header-rows: 1
+
+   * - Placement
+     - Path
+     - Delay
+   * - grade 8, seed 1
+     - ``is_post`` through ``outcome_next`` to the result FIFO registers,
+       6 LUTs
+     - 8.28 ns
+   * - grade 8, seed 2
+     - key pair flags through the fit and ``cand_update`` to the enable of
+       the candidate registers, 7 LUTs
+     - 7.54 ns
+   * - grade 8, no seed
+     - posted bin head RAM (block RAM 14) into ``slot_head``, 3 LUTs
+     - 7.59 ns
+   * - grade 7, seed 1
+     - ``search_valid`` through ``walk_step``, ``walk_issue`` and
+       ``loop_direct`` to ``walk_address``, 7 LUTs
+     - 9.12 ns
+   * - grade 8 and grade 7, seed 3
+     - loop RAM end bit (block RAM 8 or 0) through ``u_end_comm`` or
+       ``u_end_posted`` and ``u_slot_change`` to ``walk_slot``, 2 LUTs
+     - 7.97 and 9.00 ns
+   * - grade 8 and grade 7, seed 4
+     - ``init_busy`` through the ``decide_`` tree, ``commit_start``,
+       ``search_load`` and ``walk_reset`` to ``head_ask``, 7 LUTs
+     - 8.22 and 8.76 ns
+   * - grade 7, seed 2
+     - ``search_class`` through the bin tail forwarding to ``pword_ready``,
+       7 LUTs
+     - 9.16 ns
+   * - grade 7, no seed
+     - ``c_step`` through ``loop_other`` to the address of block RAM 0,
+       7 LUTs
+     - 8.76 ns
+
+Attempts on the way, each placed three times like the table above (figures
+without a seed, with seed 1 and with seed 2):
+
+* Registered commit terms, set a cycle ahead from the next values of the
+  registers they test, with the key fields compared one stage early (an
+  uncommitted change on top of 2421b33). Grade 8 117.3, 110.1 and 118.0 MHz,
+  grade 7 105.6, 104.3 and 99.6 MHz. abc9 built the next values into a chain
+  of ten LUTs into the new register, and the end bit still passed three LUTs.
+  Dropped.
+* The decision tree alone. Grade 8 115.5, 121.1 and 120.6 MHz, grade 7
+  101.6, 107.6 and 102.3 MHz. The commit decision left the critical paths,
+  and the key compare into ``cand_update`` (seven LUTs) and the end bit
+  (three LUTs) took its place.
+* The tree with the split key compare and kept end flags. Grade 8 123.1,
+  122.1 and 121.9 MHz, grade 7 108.9, 103.3 and 106.5 MHz. The end bit still
+  passed three LUTs, because abc9 shared the OR of the end flags with
+  ``walk_drop``, and the next pointer passed two LUTs to the RAM address,
+  shared with ``walk_issue_address``.
+* The committed RTL, with the LUTs of the end bit and of ``walk_address``
+  instantiated and the RAM address select kept.
+
+The target of 167 MHz is still missed on both grades, and grade 7 is still
+below the 125 MHz core clock. What limits the unit now:
+
+* Register paths of six or seven LUTs that abc9 builds where it sees slack
+  (the result data, the candidate update, the bin read flags, the commit
+  step into the loop RAM address, the walk issue into ``walk_address``).
+  Each could be cut in the same way, but together they hold the unit near
+  125 MHz on grade 8.
+* The search reset. ``walk_reset`` is five LUTs deep (abc9 builds it from
+  ``search_load``), and the bin read requests behind it add two more.
+* The walk loop itself. The RAM clock to output (4.26 ns on grade 8 and
+  5.05 ns on grade 7 in these reports) and about 1.4 to 2 ns of routing to
+  the first LUT leave little of 6 ns. Two LUTs after that already take
+  7.97 ns on grade 8 (seed 3). The next-but-one pointer described above
+  remains the way to 167 MHz.
+
+What was run on 14937e8:
+
+* The cases of ``make match-test``. 24 pass and the 2 listed misses miss,
+  with the statistics of every case the same as on 2421b33.
+* The fault list of ``make match-test-bad``, run in parallel copies with one
+  fault each. All 35 planted faults are caught.
+* The two long match cases, through the match runner with the time limit of
+  ``make match-test-long``. Both pass.
+* ``make lint``, which is clean.
+* ``make top-test``. 40 cases pass, and the planted expectations, latency bar
+  and bin salt are caught. Four cases (``top_cancel_rts_race``,
+  ``top_r7_core_reset``, ``top_registers_counters``,
+  ``top_threshold_error``) fail with exactly the errors they give on 2421b33,
+  so they are now listed as misses beside ``top_latency_one_bin``. Their cause
+  is not yet found.
+* ``make synth`` and ``make pack`` of the whole design. Both pass, and the
+  pack uses 67,969 of the 83,640 logic cells and 195 of the 208 block RAMs
+  (the pack of 2421b33 was not run for comparison).
+* ``make ooc OOC_TOP=match_unit``, which gives 131.8 MHz on grade 8 and
+  114.1 MHz on grade 7 (the no-seed column above) and fails as it must.
+* The other placements above, by hand.
+
+What was not run: ``make model`` (the model is unchanged), the whole-design
+place and route, ``make check`` as a whole, and the four-state and netlist
+runs, which would be the first to run the hand-placed LUTs as device cells.

@@ -69,7 +69,7 @@ and FIN are not built yet.
 |---|---|---|
 | Lint | Verilator `-Wall` clean on the whole design | `make lint` |
 | CI | `.ci/run` on a clean clone with an empty HOME: 14 checks pass in 10 min 6 s, beside four place-and-route runs | commit 3bbe554 |
-| Match unit testbench | 19 of 19 cases pass, 22 of 22 planted faults caught (three more listed as not plantable); a header and a post take 15 port cycles on one endpoint (limit 16) | `make match-test`, `make match-test-bad`, commit 3bbe554 (CI) |
+| Match unit testbench | 24 cases pass and 2 listed misses miss, 35 of 35 planted faults caught (three more listed as not plantable); a header and a post take 15 port cycles on one endpoint (limit 16) | `make match-test`, `make match-test-bad`, commit 14937e8 |
 | Top-level testbench | 25 of 32 short cases pass; the other 7 are listed misses that need rendezvous gets | `make top-test`, commit 3bbe554 (CI) |
 | Queue store testbench | 7 of 7 cases pass, 12 of 12 planted faults caught | `make queue-store-test`, `make queue-store-test-bad`, commit 3bbe554 (CI) |
 | Header rate at line rate | 7.812 M headers/s, every posted entry in use (bar 7.8) | `make top-long`, commit 5dd5d9f, `runs/2026-12-21-long-runs.rst` |
@@ -106,12 +106,13 @@ Known issues, each with its reason:
   queues moved into the queue store, which takes 796), the links 3,888 and
   4,192 against 3,300 (`make synth-units`, commit 2ae66f2). The device is
   73.6 % full (commit 3bbe554).
-* **Match unit timing.** Out of context it reaches 124.3 MHz on grade 8 and
-  101.4 MHz on grade 7 (median of five placements 118.0 and 102.1 MHz), below
-  its 125 MHz clock (`doc/match_unit.rst`); with the queue store (commit
-  2ae66f2, one placement) 117.3 and 98.6 MHz. The grade-7 path runs through the
-  post count compare of the renumbering start; the next-but-one pointer with
-  output registers is the planned fix for the walk.
+* **Match unit timing.** The 167 MHz out-of-context target is not met. The
+  unit reaches 125.4 MHz on grade 8 and 111.1 MHz on grade 7 (median of five
+  placements, commit 14937e8), so grade 7 is also below its 125 MHz clock
+  (`doc/match_unit.rst`, Walk end and commit decision mapping). What limits it
+  now are register paths of six or seven LUTs that abc9 builds and the walk
+  loop through the block RAM. The next-but-one pointer with output registers
+  is the planned fix for the walk.
 * **Other units below 167 MHz out of context.** The protocol engine reaches
   162.4 MHz on grade 8 and 139.9 MHz on grade 7 since its reads pass queued
   writes (commit 19e224b, one placement each, against 178.4 and 154.9 MHz
@@ -174,6 +175,15 @@ Known issues, each with its reason:
   model brought to the new rules and three new plants caught. The change has
   had one review from the documents alone; its findings and the directed
   cases that answer them are in `doc/design_review.rst`.
+* **Four top-level cases fail on 2421b33.** `top_cancel_rts_race`,
+  `top_r7_core_reset`, `top_registers_counters` and `top_threshold_error`
+  fail with the same errors with and without the match unit mapping of
+  14937e8 (a rendezvous LAND ahead of its cancel record, and three register
+  reads). They are listed misses until the cause is found.
+* **Hand-placed LUTs in the match unit.** The walk end bit and
+  `walk_address` use `LUT4` cells directly (`rtl/match_lut.sv`). Simulation
+  runs the same truth tables, but the netlist smoke test and the four-state
+  run have not yet run them as device cells.
 * **Renumbering urgency not reached by a test.** A planted fault that never
   sets `rn_urgent` is caught by no match case, because no case brings a pass
   near a span of 2^15. It is listed, not planted, in `tb/match_unit/faults.txt`.
