@@ -1442,10 +1442,9 @@ below the 125 MHz core clock. What limits the unit now:
 
 What was run on 14937e8:
 
-* The cases of ``make match-test``. 24 pass and the 2 listed misses miss,
-  with the statistics of every case the same as on 2421b33.
-* The fault list of ``make match-test-bad``, run in parallel copies with one
-  fault each. All 35 planted faults are caught.
+* ``make match-test``. 24 cases pass and the 2 listed misses miss, with the
+  statistics of every case the same as on 2421b33.
+* ``make match-test-bad``. All 35 planted faults are caught.
 * The two long match cases, through the match runner with the time limit of
   ``make match-test-long``. Both pass.
 * ``make lint``, which is clean.
