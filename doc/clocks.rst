@@ -226,8 +226,12 @@ works:
   cycle. Every bit must reach the first stage within
   one source period (8 ns), which keeps the skew across the bus below one
   period.
-* A FIFO entry (``cdc_fifo``, ``link_commit_fifo``) is written two source
-  cycles before its pointer starts to cross. In distributed RAM the path from
+* A ``cdc_fifo`` entry is written two source cycles before its pointer starts
+  to cross. A ``link_commit_fifo`` entry is written no later than the edge that
+  commits it, one cycle before its Gray count changes. The reader registers
+  the entry at the second read edge after the first synchronizer stage has
+  taken the pointer, so at least one source period and two read periods pass
+  between the write and the read register. In distributed RAM the path from
   the write clock to the read register must stay within 16 ns. The header
   FIFOs sit in block RAM, where only the array crosses.
 * In the dual-clock block RAMs (receive and transmit buffers) no routed net
@@ -438,8 +442,15 @@ Each ``link_commit_fifo`` contains two ``cdc_gray`` instances and each
 ``cdc_fifo`` two ``cdc_sync`` instances on its own Gray pointers, one for each
 pointer, and both pointers follow the bounds above. A ``cdc_fifo`` holds its
 write pointer for two write cycles after the entry is written before it
-crosses. The ``payload_done`` count steps by at most one a cycle, also at a
-flush, which moves it to the receive index, at most one frame ahead. The host
+crosses. A ``cdc_gray`` loads its Gray register from the next published count,
+in the same edge as the count itself, and decodes the destination count from
+its second synchronizer stage without a register of its own. The decode is
+therefore an ordinary path of the destination domain, and no routed net of a
+crossing changes. Until the latency cut a ``cdc_gray`` took one more cycle in
+its source (with a follower) and one in its destination, and the cut takes two
+cycles off the header stream of each link. The ``payload_done`` count steps by
+at most one a cycle, also at a flush, which moves it to the receive index, at
+most one frame ahead. The host
 link has no peer credit FIFO, because the host bridge grants no credits.
 Each ``cdc_count`` counts its events in the source domain and crosses the
 count like the other ``cdc_gray`` counts. On the core side it passes on the

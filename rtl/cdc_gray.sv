@@ -13,29 +13,41 @@ module cdc_gray #(
 
   // SOURCE
   // The target may jump by any amount. The published value follows it one
-  // step a cycle, so exactly one Gray bit changes per source cycle.
+  // step a cycle, so exactly one Gray bit changes per source cycle. The Gray
+  // register is loaded from the next published value, in the same edge as
+  // the published register itself.
   logic [WIDTH-1:0] published, gray;
 
   if (FOLLOW) begin : g_follow
+    logic [WIDTH-1:0] published_next;
+
+    assign published_next = published + WIDTH'(published != source_count);
+
     always_ff @(posedge source_clk) begin
-      if (source_rst)
+      if (source_rst) begin
         published <= '0;
-      else if (published != source_count)
-        published <= published + 1'b1;
+        gray      <= '0;
+      end else begin
+        published <= published_next;
+        gray      <= published_next ^ (published_next >> 1);
+      end
     end
   end else begin : g_direct
     assign published = source_count;
-  end
 
-  always_ff @(posedge source_clk) begin
-    if (source_rst)
-      gray <= '0;
-    else
-      gray <= published ^ (published >> 1);
+    always_ff @(posedge source_clk) begin
+      if (source_rst)
+        gray <= '0;
+      else
+        gray <= published ^ (published >> 1);
+    end
   end
 
   // DESTINATION
-  logic [WIDTH-1:0] gray_synced, binary;
+  // The count is decoded straight from the second synchronizer stage, which
+  // is a destination register, so the decode is an ordinary destination path
+  // and needs no register of its own.
+  logic [WIDTH-1:0] gray_synced;
 
   cdc_sync #(.WIDTH(WIDTH)) u_sync (
     .clk(destination_clk), .rst(destination_rst),
@@ -43,16 +55,9 @@ module cdc_gray #(
   );
 
   always_comb begin
-    binary[WIDTH-1] = gray_synced[WIDTH-1];
+    destination_count[WIDTH-1] = gray_synced[WIDTH-1];
     for (int bit_index = WIDTH - 2; bit_index >= 0; bit_index--)
-      binary[bit_index] = binary[bit_index+1] ^ gray_synced[bit_index];
-  end
-
-  always_ff @(posedge destination_clk) begin
-    if (destination_rst)
-      destination_count <= '0;
-    else
-      destination_count <= binary;
+      destination_count[bit_index] = destination_count[bit_index+1] ^ gray_synced[bit_index];
   end
 
 endmodule
