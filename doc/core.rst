@@ -148,10 +148,11 @@ Pipeline
    * - E
      - Eligibility of each requester registered: a result waits, its
        operation store entry is there, and the resources it needs are free.
+       The copy masked by the round-robin point is registered beside it.
    * - G
-     - Round-robin grant, registered one-hot. Grants are made every other
-       cycle, and the cycle between registers the masked requests, so the
-       grant itself is only a search for the lowest set bit.
+     - Round-robin grant, registered one-hot, in any cycle that does not
+       follow a grant. The grant itself is only a search for the lowest set
+       bit.
    * - F0
      - Result taken (``result_ready``), the granted result of each half of
        the endpoints selected.
@@ -171,11 +172,13 @@ Pipeline
      - Read addresses formed, operation queue written.
    * - read issue
      - Up to three SRAM words for each of the three oldest queued operations,
-       in order, only while no write is waiting or staged.
+       in order, only while no write is waiting or staged. An operation alone
+       in the front end may issue from F0 on (early reads, below).
    * - SRAM
      - Five cycles from request to data (SRAM controller below).
    * - gather
-     - The head operation's words are all back (registered check).
+     - The head operation's words are all back, a word returning in the same
+       cycle included (registered check).
    * - LOAD
      - Words, buffer base and buffer length loaded into the execute stage.
    * - CALC
@@ -199,7 +202,16 @@ An unexpected first fragment takes an unexpected buffer between LOAD and CALC
 cancel, an unexpected RTS, a drop) goes from LOAD straight to PLAN. The stages
 up to F6 are the front end. A grant is made
 only while the front end and the queue together hold at most five operations,
-so the queue never overflows.
+so the queue never overflows. Since no grant follows a grant, grants still
+come at most one in two cycles, and a result that waits alone is taken two
+cycles after it arrives.
+
+A matched single-fragment header takes 15 cycles from the cycle its result is
+taken to the cycle its landing command is taken: eight through the front end
+into the queue, one for the gather register, one each for LOAD, CALC, CALC2
+and PLAN, and two from EMIT until the command shows in the landing FIFO. Its
+three reads go out in the three cycles after the result is taken and return
+while it passes F5 to the queue.
 
 In-flight cache and pending writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -225,6 +237,22 @@ two rules instead of forwarding from the pending writes:
   cycle of the clear still sets the flag. The newest write always wins because writes
   pass the stage one at a time.
 
+Early reads. Each endpoint's result is decoded into its read plan (the handle
+or record and the word numbers) in the cycle after it arrives, so the grant
+only selects a registered plan. An operation that is alone in the front end and
+whose reads follow from its result alone (a match, or a post that took an
+unexpected message) issues its reads from F0 on, once every queued operation
+has issued its own and while a bank is free. It is the next operation to enter
+the queue, so it uses the bank and the read count of the issue pointer as it
+would from the queue, and the queue continues with any word left. A CONT finds
+its entry in the slot table and reads from the queue. Early reads wait while
+any write is queued, staged or in EMIT in the cycle before, which is stricter
+than the entry check above. A write that enters EMIT in the cycle of the read
+reaches the write stage after the read's bank address is registered, so it is
+patched like any later write. Two simulation assertions stop the run when the
+queued plan differs from the early one and when the count of operations still
+to issue disagrees with the queue.
+
 An operation that has reads is loaded only after the last staged write has
 been patched into the holders. This costs up to two cycles after an operation
 that ended with a write, and nothing otherwise. The holders are the in-flight
@@ -238,7 +266,11 @@ the queue uses bank n mod 3), so the three oldest operations, the only ones
 allowed to read, never share a bank, and LOAD picks the head's bank with a
 three-way select. A bank compares the upper 17 address bits once for its
 operation and each holder adds its own word number. Returning SRAM data finds
-its holder through a queue of bank and word numbers kept in issue order.
+its holder through a queue of bank and word numbers kept in issue order. The
+holder of the next return is decoded into a register from the entry that will
+be at the head in the next cycle, which keeps the distributed RAM read off the
+gather check. The SRAM returns a read five cycles after it is taken, so the
+entry is always written in time.
 
 Actions
 ~~~~~~~
@@ -399,7 +431,9 @@ The landing unit computes from the control fields as it takes a command and
 only registers the header fields, so the block RAM output feeds its command
 register directly. A command is written as EMIT pushes it and counted one
 cycle later, so the block RAM has always been written before the command
-shows in ``land_valid``.
+shows in ``land_valid``. ``land_valid`` and the head after a pop are
+registered from the next count and head, which keeps the pop off the adders
+on its way into the block RAM read address.
 
 PLAN only chooses the command fields that depend on the action. The fields an
 op does not use carry whatever the operation held (a drop or a completion

@@ -216,6 +216,7 @@ module protocol_engine
 
   // OPERATION STORE
   logic [15:0]     f0_select, f1_select;   // endpoint one-hot, zero for a get response
+  logic [3:0]      f0_endpoint;
   logic [15:0]     store_read_select;
   logic [3:0]      store_read_endpoint;
   op_store_entry_t store_entry;
@@ -268,7 +269,8 @@ module protocol_engine
   logic [15:0] counts_slot_g, needs_ubuf_g, needs_land_g, needs_transfer_g;
   logic        land_room, front_room, transfer_room;
   logic [4:0]  transfers_open, transfer_reserved;
-  logic [16:0] eligible_q, requests, masked, grant, grant_q;
+  logic [16:0] eligibility, eligible_q, masked_q, grant, grant_q;
+  logic        requests_any, masked_any;
   logic [16:0] round_mask;             // requesters at or after the round-robin point
   logic        grant_valid;
 
@@ -293,37 +295,39 @@ module protocol_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      eligible_q <= '0;
-    end else begin
-      for (int e = 0; e < 16; e++) begin
-        eligible_q[e] <= result_valid[e] && store_filled[e] && !grant_q[e] && front_room &&
-                         !(needs_land[e] && !land_room) &&
-                         !(needs_ubuf[e] && (!ubuf_available[e] || ubuf_busy[e])) &&
-                         !(needs_slot[e] && slot_busy[e] != 4'd0) &&
-                         !(needs_transfer[e] && !transfer_room);
-      end
-      eligible_q[16] <= get_valid && !grant_q[16] && land_room && front_room;
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      eligibility[e] = result_valid[e] && store_filled[e] && !grant_q[e] && front_room &&
+                       !(needs_land[e] && !land_room) &&
+                       !(needs_ubuf[e] && (!ubuf_available[e] || ubuf_busy[e])) &&
+                       !(needs_slot[e] && slot_busy[e] != 4'd0) &&
+                       !(needs_transfer[e] && !transfer_room);
     end
+    eligibility[16] = get_valid && !grant_q[16] && land_room && front_room;
+  end
+
+  always_ff @(posedge clk) begin
+    eligible_q    <= rst ? '0 : eligibility;
+    masked_q      <= rst ? '0 : eligibility & round_mask;
     counts_slot_q <= counts_slot;
     needs_ubuf_q  <= needs_ubuf;
     needs_land_q  <= needs_land;
     needs_transfer_q <= needs_transfer;
   end
 
-  // Round robin: the lowest request at or after the mask, else the lowest request. Grants
-  // are made every other cycle. In the cycle between, the requests are registered with the
-  // last grant and the mask applied. The lowest request is found with an OR of the bits below
-  // each position, which also gives the next mask (every requester above the grant). One
-  // grant in two cycles is more than the execute stage takes.
-  logic        grant_phase;
-  logic [16:0] requests_q, masked_q;
-  logic        requests_any, masked_any;
+  // Round robin: the lowest request at or after the mask, else the lowest request. A grant
+  // is made in any cycle that does not follow a grant, so a result that waits alone is taken
+  // two cycles after it arrives, and grants still come at most one in two cycles. The masked
+  // requests are registered with the eligibility, from the mask of the cycle before. The mask
+  // only moves with a grant and no grant follows one, so the masked copy is always current
+  // when it is used. The lowest request is found with an OR of the bits below each position,
+  // which also gives the next mask (every requester above the grant). One grant in two cycles
+  // is more than the execute stage takes.
+  logic        granted;                // a grant was made in the last cycle
   logic [16:0] below_masked, below_requests;
 
-  assign requests = eligible_q & ~grant_q;
-  assign masked   = requests & round_mask;
+  assign requests_any = eligible_q != '0;
+  assign masked_any   = masked_q != '0;
 
   always_comb begin
     for (int i = 0; i < 17; i++) begin
@@ -331,33 +335,23 @@ module protocol_engine
       below_requests[i] = 1'b0;
       for (int j = 0; j < i; j++) begin
         below_masked[i]   = below_masked[i] | masked_q[j];
-        below_requests[i] = below_requests[i] | requests_q[j];
+        below_requests[i] = below_requests[i] | eligible_q[j];
       end
     end
-    grant_valid = grant_phase && requests_any;
+    grant_valid = !granted && requests_any;
     grant       = '0;
-    if (grant_phase) grant = masked_any ? (masked_q & ~below_masked) : (requests_q & ~below_requests);
+    if (!granted) grant = masked_any ? (masked_q & ~below_masked) : (eligible_q & ~below_requests);
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      grant_phase  <= 1'b0;
-      round_mask   <= '1;
-      grant_q      <= '0;
-      requests_q   <= '0;
-      masked_q     <= '0;
-      requests_any <= 1'b0;
-      masked_any   <= 1'b0;
+      granted    <= 1'b0;
+      round_mask <= '1;
+      grant_q    <= '0;
     end else begin
-      grant_phase <= !grant_phase;
-      grant_q     <= grant;
+      granted <= grant_valid;
+      grant_q <= grant;
       if (grant_valid) round_mask <= masked_any ? below_masked : below_requests;
-      if (!grant_phase) begin
-        requests_q   <= requests;
-        masked_q     <= masked;
-        requests_any <= requests != '0;
-        masked_any   <= masked != '0;
-      end
     end
     counts_slot_g <= counts_slot_q;
     needs_ubuf_g  <= needs_ubuf_q;
@@ -409,13 +403,15 @@ module protocol_engine
       f0_valid  <= grant_q != '0;
       f0_select <= grant_q[15:0];
     end
+    f0_endpoint <= '0;
+    for (int e = 0; e < 16; e++) if (grant_q[e]) f0_endpoint <= 4'(e);
   end
 
   always_ff @(posedge clk) begin
     stage_t taken;
     taken        = f0_get;
-    taken.result = f0_half[0] | f0_half[1];
-    for (int e = 0; e < 16; e++) if (f0_select[e]) taken.endpoint = taken.endpoint | 4'(e);
+    taken.result   = f0_half[0] | f0_half[1];
+    taken.endpoint = f0_endpoint;
     if (rst) begin
       f1_valid  <= 1'b0;
       f1_select <= '0;
@@ -445,34 +441,45 @@ module protocol_engine
   action_t     decode_action;
   logic        decode_error;
 
+  // The action of an endpoint result, with the error flag of a result that fits no action.
+  typedef struct packed {
+    action_t action;
+    logic    error;
+  } result_action_t;
+
+  function automatic result_action_t action_of(input op_kind_t kind, input outcome_t outcome,
+                                               input logic unexpected_kind);
+    result_action_t decoded;
+    decoded = '{action: ACT_DROP, error: 1'b0};
+    unique case (kind)
+      OP_POST, OP_CANCEL: begin
+        decoded.action = ACT_NONE;
+        unique case ({kind == OP_POST, outcome})
+          {1'b1, OUT_POSTED}:    decoded.action = ACT_POSTED;
+          {1'b1, OUT_TOOK}:      decoded.action = unexpected_kind ? ACT_TOOK_RTS : ACT_TOOK_EAGER;
+          {1'b0, OUT_CANCELLED}: decoded.action = ACT_CANCELLED;
+          {1'b0, OUT_NOT_FOUND}: decoded.action = ACT_NOT_FOUND;
+          default:               decoded.error  = 1'b1;
+        endcase
+      end
+      OP_EAGER, OP_RTS: begin
+        unique case (outcome)
+          OUT_MATCHED:    decoded.action = (kind == OP_EAGER) ? ACT_EAGER_MATCHED : ACT_RTS_MATCHED;
+          OUT_UNEXPECTED: decoded.action = (kind == OP_EAGER) ? ACT_EAGER_UNEXPECTED : ACT_RTS_UNEXPECTED;
+          default:        decoded.error  = 1'b1;
+        endcase
+      end
+      OP_CONT: decoded.action = ACT_CONT_HANDLE;
+      default: decoded.error  = 1'b1;
+    endcase
+    return decoded;
+  endfunction
+
   always_comb begin
-    decode_action = ACT_DROP;
-    decode_error  = 1'b0;
-    if (!f2.get) begin
-      unique case (f2.result.kind)
-        OP_POST, OP_CANCEL: begin
-          decode_action = ACT_NONE;
-          unique case ({f2.result.kind == OP_POST, f2.result.outcome})
-            {1'b1, OUT_POSTED}:    decode_action = ACT_POSTED;
-            {1'b1, OUT_TOOK}:      decode_action = f2.result.unexpected_kind ? ACT_TOOK_RTS : ACT_TOOK_EAGER;
-            {1'b0, OUT_CANCELLED}: decode_action = ACT_CANCELLED;
-            {1'b0, OUT_NOT_FOUND}: decode_action = ACT_NOT_FOUND;
-            default:               decode_error  = 1'b1;
-          endcase
-        end
-        OP_EAGER, OP_RTS: begin
-          unique case (f2.result.outcome)
-            OUT_MATCHED:    decode_action = (f2.result.kind == OP_EAGER) ? ACT_EAGER_MATCHED : ACT_RTS_MATCHED;
-            OUT_UNEXPECTED: decode_action = (f2.result.kind == OP_EAGER) ? ACT_EAGER_UNEXPECTED : ACT_RTS_UNEXPECTED;
-            default:        decode_error  = 1'b1;
-          endcase
-        end
-        OP_CONT: decode_action = ACT_CONT_HANDLE;
-        default: decode_error  = 1'b1;
-      endcase
-    end else begin
-      decode_action = ACT_GET_RESPONSE;
-    end
+    result_action_t decoded;
+    decoded       = action_of(f2.result.kind, f2.result.outcome, f2.result.unexpected_kind);
+    decode_action = f2.get ? ACT_GET_RESPONSE : decoded.action;
+    decode_error  = !f2.get && decoded.error;
   end
 
   // A get response looks up the transfer of its slot here and the transfer's handle, source
@@ -638,6 +645,18 @@ module protocol_engine
     end
   end
 
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && (OP_QUEUE_BITS+1)'(issue_position) + issue_backlog != queue_count)
+      $error("protocol_engine: %0d operations before the issue pointer and %0d after it, %0d queued",
+             issue_position, issue_backlog, queue_count);
+    if (!rst && f6_valid && early_valid &&
+        (read_plan_of(f6_decoded.action, f6_decoded.handle, f6_record) != early_plan ||
+         read_count_of(f6_decoded.action) != early_reads))
+      $error("protocol_engine: early reads of %h differ from the queued plan", early_plan.pointer);
+  end
+`endif
+
   // WRITE STAGE
   // Every table write passes one register before it enters the write queue. Each holder of
   // read data compares itself with this register and takes the newer word.
@@ -678,6 +697,56 @@ module protocol_engine
     end
   end
 
+  // EARLY READS
+  // An operation that is alone in the front end and whose reads follow from its result alone
+  // (a match, or a post that took an unexpected message) issues them from F0 on, before it
+  // reaches the queue. It is the next operation to enter the queue, so it reads into the bank
+  // and the read count of the issue pointer exactly as it would from the queue, and the queue
+  // path continues with any word left. These reads wait while any write is queued, staged or
+  // being emitted, and later writes are patched into the holders as for any read.
+  logic            early_valid;        // the next operation for the queue has an early plan
+  logic [1:0]      early_reads;
+  read_plan_t      early_plan;
+  logic            early_candidate;
+  logic            write_busy_q;       // a write queued, staged or emitted in the last cycle
+  logic            queue_issued;       // every queued operation has issued its reads
+
+  // Each endpoint's result is decoded into its read plan one cycle after it arrives, so the
+  // grant only selects a registered plan. A CONT finds its entry in the slot table and reads
+  // from the queue.
+  read_plan_t endpoint_plan  [16];
+  logic [1:0] endpoint_reads [16];
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 16; e++) begin
+      result_action_t decoded;
+      decoded = action_of(result[e].kind, result[e].outcome, result[e].unexpected_kind);
+      endpoint_plan[e]  <= read_plan_of(decoded.action, result[e].handle,
+                                        {3'(e >> 1), result[e].unexpected_index});
+      endpoint_reads[e] <= (decoded.error || decoded.action == ACT_CONT_HANDLE) ? 2'd0
+                                                                                 : read_count_of(decoded.action);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_plan_t plan;
+    logic [1:0] reads;
+    plan  = '0;
+    reads = '0;
+    for (int e = 0; e < 16; e++) begin
+      plan  = plan  | (grant_q[e] ? endpoint_plan[e] : '0);
+      reads = reads | (grant_q[e] ? endpoint_reads[e] : 2'd0);
+    end
+    if (rst || f6_valid)
+      early_valid <= 1'b0;
+    else if (grant_q[15:0] != '0 && front_count == 4'd0)
+      early_valid <= reads != 2'd0;
+    if (!early_valid) begin
+      early_reads <= reads;
+      early_plan  <= plan;
+    end
+  end
+
   // READ ISSUE
   // Reads go out in operation order and ahead of the queued writes, so every later write
   // reaches the SRAM after the read and is caught by the read holders. Only the three oldest
@@ -686,6 +755,7 @@ module protocol_engine
   logic [1:0]            issue_word;
   logic [2:0]            issue_position;
   logic                  issue_has_op, issue_done, issue_candidate, issue_read;
+  logic [OP_QUEUE_BITS:0] issue_backlog, issue_backlog_next;
   logic [1:0]            issue_reads;
   logic [18:0]           issue_address;
 
@@ -697,8 +767,7 @@ module protocol_engine
 
   read_plan_t issue_plan;
 
-  assign issue_has_op       = (OP_QUEUE_BITS+1)'(issue_position) < queue_count;
-  assign issue_plan         = op_read_plan[issue_pointer];
+  assign issue_plan         = queue_issued ? early_plan : op_read_plan[issue_pointer];
   assign issue_address      = issue_plan.record ? record_word(issue_plan.pointer[12:0], issue_plan.word[issue_word])
                                                 : handle_word(issue_plan.pointer, {2'b00, issue_plan.word[issue_word]});
 
@@ -713,8 +782,15 @@ module protocol_engine
   assign issue_done      = issue_has_op && issue_word >= issue_reads;
   logic issue_conflict;                // a queued or coming write goes to the operation's entry
 
-  assign issue_candidate = issue_has_op && issue_position < 3'd3 && issue_word < issue_reads &&
-                           !issue_conflict;
+  // Every queued operation has issued its reads and a bank is free. Registered from the last
+  // cycle, which holds because no operation entered the queue and issue_position can only
+  // fall without one.
+  always_ff @(posedge clk)
+    queue_issued <= !rst && !issue_has_op && issue_position < 3'd3 && !f6_valid;
+
+  assign early_candidate = early_valid && queue_issued && issue_word < early_reads && !write_busy_q;
+  assign issue_candidate = (issue_has_op && issue_position < 3'd3 && issue_word < issue_reads &&
+                            !issue_conflict) || early_candidate;
   assign issue_read      = issue_candidate && sram_request_ready;
   assign write_issue     = write_pending && !issue_candidate && sram_request_ready;
 
@@ -744,7 +820,7 @@ module protocol_engine
   logic [35:0]                 patch_data;
   logic                        patch_valid;
   logic [3:0]                  return_tags [16];       // {bank, word} of each read in flight
-  logic [3:0]                  return_tag;
+  logic [2:0][2:0]             return_select;          // holder of the next read to return
   logic [3:0]                  return_head, return_tail;
 
   always_ff @(posedge clk) begin
@@ -765,7 +841,16 @@ module protocol_engine
     if (issue_read) return_tags[return_tail] <= {issue_bank[2] ? 2'd2 : {1'b0, issue_bank[1]}, issue_word};
   end
 
-  assign return_tag = return_tags[return_head];
+  // The holder of the oldest read in flight is decoded into a register from the entry that
+  // will be at the head in the next cycle. The SRAM returns a read five cycles after it is
+  // taken, so its entry has been written well before it is needed.
+  always_ff @(posedge clk) begin
+    logic [3:0] next_tag;
+    next_tag = return_tags[return_head + 4'(sram_read_valid)];
+    for (int b = 0; b < 3; b++)
+      for (int k = 0; k < 3; k++)
+        return_select[b][k] <= next_tag == {2'(b), 2'(k)};
+  end
 
   // GATHER
   decoded_t   head_op;
@@ -777,9 +862,17 @@ module protocol_engine
   assign head_reads = op_reads[queue_head];
   assign head_valid = queue_count != '0;
 
+  // The check looks at the returned flags as they will be in the next cycle, so a word that
+  // comes back in this cycle already counts.
   always_comb begin
     head_returned = '0;
-    for (int b = 0; b < 3; b++) if (head_bank[b]) head_returned = head_returned | read_returned[b];
+    for (int b = 0; b < 3; b++) begin
+      if (head_bank[b]) begin
+        head_returned = head_returned | read_returned[b];
+        for (int k = 0; k < 3; k++)
+          if (sram_read_valid && return_select[b][k]) head_returned[k] = 1'b1;
+      end
+    end
   end
 
   // The gather check is registered. This is harmless because the execute stage is busy for
@@ -825,7 +918,7 @@ module protocol_engine
           read_issued[b][k] <= issue_read && issue_bank[b] && issue_word == 2'(k);
           if (read_issued[b][k]) read_replaced[b][k] <= 1'b0;
           if (patch_match[b][k]) read_replaced[b][k] <= 1'b1;
-          if (sram_read_valid && return_tag == {2'(b), 2'(k)}) read_returned[b][k] <= 1'b1;
+          if (sram_read_valid && return_select[b][k]) read_returned[b][k] <= 1'b1;
         end
         if (queue_pop && head_bank[b]) read_returned[b] <= '0;
       end
@@ -836,13 +929,17 @@ module protocol_engine
       for (int k = 0; k < 3; k++) begin
         if (issue_read && issue_bank[b] && issue_word == 2'(k)) read_word_number[b][k] <= issue_address[1:0];
         if (patch_match[b][k]) read_word[b][k] <= patch_data;
-        else if (sram_read_valid && return_tag == {2'(b), 2'(k)} && !read_replaced[b][k])
+        else if (sram_read_valid && return_select[b][k] && !read_replaced[b][k])
           read_word[b][k] <= sram_read_data;
       end
     end
   end
 
   // QUEUE POINTERS
+  // The operations queued but not yet through their reads are counted, so issue_has_op is a
+  // register.
+  assign issue_backlog_next = issue_backlog + (OP_QUEUE_BITS+1)'(f6_valid) - (OP_QUEUE_BITS+1)'(issue_done);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_head     <= '0;
@@ -852,6 +949,8 @@ module protocol_engine
       issue_pointer_after <= OP_QUEUE_BITS'(1);
       issue_position <= '0;
       issue_word     <= '0;
+      issue_backlog  <= '0;
+      issue_has_op   <= 1'b0;
       front_count    <= '0;
     end else begin
       if (f6_valid) queue_tail <= queue_tail + 1'b1;
@@ -859,6 +958,8 @@ module protocol_engine
       queue_count <= queue_count + (OP_QUEUE_BITS+1)'(f6_valid) - (OP_QUEUE_BITS+1)'(queue_pop);
       front_count <= front_count + 4'(grant_q != '0) - 4'(f6_valid);
       issue_position <= issue_position + 3'(issue_done) - 3'(queue_pop);
+      issue_backlog  <= issue_backlog_next;
+      issue_has_op   <= issue_backlog_next != '0;
       if (issue_done) begin
         issue_pointer <= issue_pointer + 1'b1;
         issue_pointer_after <= issue_pointer_after + 1'b1;
@@ -1462,6 +1563,9 @@ module protocol_engine
 `endif
 
   assign emitting     = e2_state == E2_EMIT;
+
+  always_ff @(posedge clk) write_busy_q <= rst || write_waiting != '0 || write_valid || emitting;
+
   assign queued_here  = f6_valid && queue_tail == issue_pointer;
   assign queued_after = f6_valid && queue_tail == issue_pointer_after;
   assign pointer_next = issue_pointer_after + 1'b1;
@@ -1708,7 +1812,8 @@ module protocol_engine
   (* ram_style = "block", no_rw_check *) land_header_t land_headers [LAND_DEPTH];
   land_control_t land_control_in, land_control_out;
   land_header_t  land_header_in, land_header_out;
-  logic [LAND_BITS-1:0] land_head, land_head_next, land_tail;
+  logic [LAND_BITS-1:0] land_head, land_head_next, land_head_after, land_tail;
+  logic [4:0]    land_count_next;
   logic          land_pop;
 
   always_comb begin
@@ -1719,8 +1824,11 @@ module protocol_engine
       land_header_in.host_address[9:0] = {plan_status, plan_from_ubuf, plan_ring};
   end
 
-  assign land_pop       = land_valid && land_ready;
-  assign land_head_next = land_head + LAND_BITS'(land_pop);
+  // The count's non-zero flag and the head after a pop are registered, to keep the pop off
+  // adders on its way into the block RAM read address.
+  assign land_pop        = land_valid && land_ready;
+  assign land_head_next  = land_pop ? land_head_after : land_head;
+  assign land_count_next = land_count + 5'(land_pushed) - 5'(land_pop);
 
   always_ff @(posedge clk) begin
     if (land_push) begin
@@ -1732,18 +1840,21 @@ module protocol_engine
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      land_head  <= '0;
-      land_tail  <= '0;
-      land_count <= '0;
+      land_head       <= '0;
+      land_head_after <= LAND_BITS'(1);
+      land_tail       <= '0;
+      land_count      <= '0;
+      land_valid      <= 1'b0;
     end else begin
       if (land_push) land_tail <= land_tail + 1'b1;
-      land_head  <= land_head_next;
-      land_count <= land_count + 5'(land_pushed) - 5'(land_pop);
+      land_head       <= land_head_next;
+      land_head_after <= land_head_next + 1'b1;
+      land_count      <= land_count_next;
+      land_valid      <= land_count_next != 5'd0;
     end
   end
 
   assign land_control_out = land_controls[land_head];
-  assign land_valid       = land_count != 5'd0;
 
   always_comb begin
     land_command                   = '0;
