@@ -226,21 +226,23 @@ works:
   cycle. Every bit must reach the first stage within
   one source period (8 ns), which keeps the skew across the bus below one
   period.
-* A ``cdc_fifo`` entry is written two source cycles before its pointer starts
-  to cross. A ``link_commit_fifo`` entry is written no later than the edge that
-  commits it, one cycle before its Gray count changes. The reader registers
-  the entry at the second read edge after the first synchronizer stage has
-  taken the pointer, so at least one source period and two read periods pass
-  between the write and the read register. In distributed RAM the path from
-  the write clock to the read register must stay within 16 ns. The header
-  FIFOs sit in block RAM, where only the array crosses.
+* A FIFO entry (``cdc_fifo``, ``link_commit_fifo``) is written at least one
+  source cycle before its pointer starts to cross. A ``cdc_fifo`` holds its
+  write pointer for one cycle after the write, and a ``link_commit_fifo``
+  entry is written no later than the edge that commits it, one cycle before
+  its Gray count changes. The reader registers the entry at the second read
+  edge after the first synchronizer stage has taken the pointer, so at least
+  one source period and two read periods pass between the write and the read
+  register. In distributed RAM the path from the write clock to the read
+  register must stay within 16 ns. The header FIFOs sit in block RAM, where
+  only the array crosses.
 * In the dual-clock block RAMs (receive and transmit buffers) no routed net
-  crosses, only the array. A word is read at least three destination cycles
+  crosses, only the array. A word is read at least two destination cycles
   after it is written. In the receive buffer and the network transmit buffer
   the read is released by a pointer that crosses after the write. The landing
   unit pushes a host frame's descriptor as it starts the frame and then writes
   two words a cycle while the transmitter reads one, which keeps every word
-  three cycles ahead of its read (Core units note, Landing unit). The testbench
+  two cycles ahead of its read (Core units note, Landing unit). The testbench
   checks every read of both transmit buffers against the time of the word's
   last write.
 * The asynchronous assertion of a ``cdc_reset`` is not timed. Its release is a
@@ -441,14 +443,16 @@ been measured yet.
 Each ``link_commit_fifo`` contains two ``cdc_gray`` instances and each
 ``cdc_fifo`` two ``cdc_sync`` instances on its own Gray pointers, one for each
 pointer, and both pointers follow the bounds above. A ``cdc_fifo`` holds its
-write pointer for two write cycles after the entry is written before it
+write pointer for one write cycle after the entry is written before it
 crosses. A ``cdc_gray`` loads its Gray register from the next published count,
 in the same edge as the count itself, and decodes the destination count from
 its second synchronizer stage without a register of its own. The decode is
 therefore an ordinary path of the destination domain, and no routed net of a
-crossing changes. Until the latency cut a ``cdc_gray`` took one more cycle in
-its source (with a follower) and one in its destination, and the cut takes two
-cycles off the header stream of each link. The ``payload_done`` count steps by
+crossing changes. Before the latency cut (run record "Protocol engine latency
+cut") a ``cdc_fifo`` held its pointer for two cycles, and a ``cdc_gray`` took
+one more cycle in its source (with a follower) and one in its destination.
+The cut takes two cycles off the header stream of each link and one off the
+frame descriptors. The ``payload_done`` count steps by
 at most one a cycle, also at a flush, which moves it to the receive index, at
 most one frame ahead. The host
 link has no peer credit FIFO, because the host bridge grants no credits.

@@ -622,11 +622,11 @@ passed its frame CRC (``payload_done``).
   starts, before its words are written, and a frame starts only while the
   descriptor register is free. From the start the unit writes the frame at two
   words a cycle without a stall. The transmitter sees the descriptor at the
-  earliest five cycles later, after the frame FIFO's crossing, and then reads
-  one word a cycle, so every word is written at least three cycles before it
+  earliest four cycles later, after the frame FIFO's crossing, and then reads
+  one word a cycle, so every word is written at least two cycles before it
   is read, whatever the phase of the transmit clock. The testbench checks
   every read of the transmit buffer against the time of the word's last write
-  and found four cycles at the least (Top-level verification note).
+  and found three cycles at the least (Top-level verification note).
 * Receive-buffer blocks are freed after the last pair of a LAND has been read,
   or when a drop is taken. ``landing_blocks`` returns them to the credit unit
   in ring order per endpoint region, whatever order they are freed in. It

@@ -30,10 +30,10 @@ module cdc_fifo #(
   // WRITE SIDE
   // Every pointer steps by one, so its Gray code crosses directly. The FIFO is
   // full when the two Gray codes differ in exactly their two top bits. The
-  // write pointer crosses two cycles after the entry is written, which leaves
-  // the distributed RAM two more cycles to settle before it is read.
-  pointer_t write_pointer, write_next, write_gray, read_gray_synced;
-  pointer_t write_gray_held [2];
+  // write pointer crosses one cycle after the entry is written, and the reader
+  // registers the entry two read cycles after its first synchronizer stage
+  // takes the pointer, which leaves the distributed RAM 24 ns to settle.
+  pointer_t write_pointer, write_next, write_gray, write_gray_held, read_gray_synced;
   logic     take;
 
   assign write_next  = write_pointer + 1'b1;
@@ -52,9 +52,9 @@ module cdc_fifo #(
 
   always_ff @(posedge write_clk) begin
     if (write_rst)
-      write_gray_held <= '{default: '0};
+      write_gray_held <= '0;
     else
-      write_gray_held <= '{write_gray, write_gray_held[0]};
+      write_gray_held <= write_gray;
   end
 
   always_ff @(posedge write_clk) begin
@@ -92,7 +92,7 @@ module cdc_fifo #(
 
   // POINTER CROSSINGS
   cdc_sync #(.WIDTH(ADDRESS_BITS + 1)) u_write_gray (
-    .clk(read_clk), .rst(read_rst), .source(write_gray_held[1]), .synced(write_gray_synced)
+    .clk(read_clk), .rst(read_rst), .source(write_gray_held), .synced(write_gray_synced)
   );
 
   cdc_sync #(.WIDTH(ADDRESS_BITS + 1)) u_read_gray (
