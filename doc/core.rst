@@ -850,9 +850,9 @@ is read and 8 to 1 in the next cycle.
 
 Lane S adds a result at once, the drops of one endpoint when there is no
 result, and serves a register read when there is neither. Results come at
-most every other cycle because the protocol engine grants every other cycle,
-so a result never follows an addition to its own word (drops use words of
-their own). Drops gather in a 5-bit count for each endpoint. A scan visits one
+most every other cycle because the protocol engine never grants in two
+consecutive cycles, so a result never follows an addition to its own word
+(drops use words of their own). Drops gather in a 5-bit count for each endpoint. A scan visits one
 endpoint a cycle and picks it if its count is not zero, and the pick is added
 in the next cycle without a result, at most one cycle later. Every endpoint is
 therefore visited within 32 cycles. Each link side of the classifier drops at
@@ -1074,6 +1074,12 @@ units are checked only in the full design.
      - 11
      - 160.8 MHz
      - 140.3 MHz
+   * - protocol engine, early reads and a grant in any free cycle (commit
+       051551a)
+     - 6,425
+     - 11
+     - 154.2 MHz
+     - 138.7 MHz
    * - classifier, as built
      - 438
      - 0
@@ -1126,6 +1132,32 @@ changes the figures moved by up to 10% in both directions, so one run on the
 default seed is a rough figure. Before the get window the protocol engine
 took 4,831 logic cells (counted as below) against the 5,000 LUTs of the
 statement of work.
+
+The early reads and the faster grant cost 553 LUT4 and about 380 flip-flops,
+most of them in the read plan registered for each endpoint. At commit 2421b33,
+whose engine is that of 7dd21f2, the run repeated the figures of that row. The
+first version of the change reached 151.6 and 127.2 MHz, because the gather
+check saw a returning word through the distributed RAM read of the return
+queue. The decode of the next return is now registered. The landing FIFO's
+pop into its block RAM read address then limited the engine (144.4 MHz on
+grade 8), and its valid flag and next head are now registered as well. With
+the default seed the worst path on grade 8 runs from the masked requests
+through the search for the lowest set bit into the round-robin mask (6.49 ns,
+seven LUTs), and on grade 7 from the execute state into the get window's
+slot-state write (7.21 ns). The same netlists placed with seeds 2 and 3 give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Grade 8, seeds 1 (default), 2, 3
+     - Grade 7, seeds 1 (default), 2, 3
+   * - 2421b33
+     - 160.8, 160.3, 167.7 MHz
+     - 140.3, 134.3, 144.0 MHz
+   * - 051551a
+     - 154.2, 159.4, 155.8 MHz
+     - 138.7, 142.2, 138.6 MHz
 
 What got us from 50 MHz to here, in the order the critical path moved:
 
@@ -1739,7 +1771,7 @@ its own header. The ones that bear most on these units are:
    * - ``top_disabled_endpoint``
      - drops, EVENT 0x01 and credit returns for a disabled endpoint
    * - ``top_latency``
-     - latency at posted position 64 (575 ns at commit 3964043) and the
+     - latency at posted position 64 (471 ns at commit 5170218) and the
        classifier keeping up with a stream of posts
    * - ``top_latency_one_bin``, ``top_latency_frame_crc``
      - latency behind a 64-entry bin and behind a 256-byte frame CRC, the
@@ -1752,7 +1784,7 @@ link model's counterexamples, ``top_model_late_response``,
 ``top_model_request_once`` and ``top_model_epoch``. The testbench does not see
 get tags, so epochs and the reset generation bit are checked only through the
 bytes that land and the requests that reach the network chip.
-``top_latency_one_bin`` is a listed miss. No case drives the protocol
+``top_latency_one_bin`` passes since commit 051551a. No case drives the protocol
 engine at its full operation rate, so the throughput of the execute stage
 (four cycles an operation plus one for each table write or landing command,
 whichever are more, two fewer for an operation that skips CALC, and up to two

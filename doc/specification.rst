@@ -237,9 +237,10 @@ everything but the walk.
 
 The table gives each stage in core cycles. The plan column is the
 architecture's budget, the RTL column our reading of the pipeline depths, and
-the measured column the mean of ``top_latency_one_bin`` (36-byte payloads) at
-commit 3964043, taken by the stage probes of the top-level testbench
-(Top-level verification note, Rates and latency).
+the measured column the mean of ``top_latency_one_bin`` (36-byte payloads) in
+``make top-test`` at commit 5170218, whose RTL is that of commit f13902e,
+taken by the stage probes of the top-level testbench (Top-level verification
+note, Rates and latency). The 256-byte payloads give the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -251,8 +252,8 @@ commit 3964043, taken by the stage probes of the top-level testbench
    * - Network link: IDDRX2F, lanes, header CRC, header FIFO and its crossing,
        up to the classifier taking the descriptor
      - 6
-     - 11
-     - 12.9
+     - 9
+     - 10.9
    * - Classifier: four header words, dispatch, output register
      - 7 (with the crossing)
      - 6
@@ -264,15 +265,15 @@ commit 3964043, taken by the stage probes of the top-level testbench
    * - Match unit at the head of a list, with the protocol engine's grant
      - 10
      - 
-     - 13 (``top_latency_frame_crc``)
+     - 12 (``top_latency_frame_crc``)
    * - Walk of 63 more entries
      - 63
      - 63
      - 63
    * - Protocol engine with three SRAM reads, up to the landing command
      - 12
-     - 24
-     - 23
+     - 15
+     - 15
    * - Landing unit, command to frame start
      - 10 (landing, crossing, framing, ODDRX2F)
      - 1
@@ -284,19 +285,19 @@ commit 3964043, taken by the stage probes of the top-level testbench
    * - Host link: descriptor crossing, transmitter, ODDRX2F, first bit at the
        pins
      - 
-     - 12
-     - 12
+     - 11
+     - 11
    * - Total, match at position 64 of one bin
      - 108 (864 ns)
      - 
-     - 1,063 ns (36 bytes), 1,071 ns (256 bytes)
+     - 967 ns (36 and 256 bytes)
 
 The match unit row is the search of ``top_latency_frame_crc`` (a one-entry
-list), and the walk is the rest of the 76 cycles that the same stage takes in
+list), and the walk is the rest of the 75 cycles that the same stage takes in
 ``top_latency_one_bin``. Every search of the one-bin case is checked to be at
 least as long as the walk, which confirms that the 64 receives share a bin.
 
-Two cuts were made:
+The cuts so far, in the order they were made:
 
 * The landing unit sends a LAND's descriptor to the host link as it starts the
   frame, instead of after writing the last word. It writes two words a cycle
@@ -307,28 +308,40 @@ Two cuts were made:
   224 ns slower.
 * A push to an idle endpoint passes the queue store's block RAM and reaches the
   match unit two cycles after the push instead of five.
+* The protocol engine grants in any cycle that does not follow a grant, which
+  saves a cycle in the match stage, and a match or a post that took an
+  unexpected message issues its SRAM reads from F0 on when it is alone in the
+  front end. Its reads then return while it passes the last front stages, and
+  the engine stage fell from 23 to 15 cycles (Core units note, In-flight
+  cache and pending writes).
+* Each ``cdc_gray`` publishes its Gray code in the edge that updates the count
+  and decodes the crossed count without a register, which takes two cycles off
+  the header stream crossing, and each ``cdc_fifo`` holds its write pointer
+  for one cycle instead of two, which takes one off the descriptor crossing of
+  the host link (Clock and reset plan, Clock domain crossings).
 
 The 256-byte payload is no longer slower, because the walk covers its frame
 CRC, which arrives 65 words after the header CRC. A LAND still never starts
 before its frame CRC has checked. When the match is fast and the payload long
 (``top_latency_frame_crc``, 256 bytes at the head of a list), the LAND waits
-for the check and the latency is 711 ns.
+for the check and the latency is 695 ns.
 
-The path around the walk still takes 71 cycles against 59, so the bar is not
-met and ``top_latency_one_bin`` is a listed miss. The protocol engine holds
-most of the rest. It takes five cycles from a waiting result to taking it
-(eligibility and grant registers, grants every other cycle) and six more
-before its SRAM reads start. The two link crossings hold about three cycles
-beyond their synchronizers, and the classifier dispatches a frame a cycle
-after its last header word.
+The path around the walk now takes 58 cycles against the 59 above, and
+``top_latency_one_bin`` passes with 33 ns to spare. The rest of the
+descriptor crossing was kept. Without any hold and without the output
+register of ``cdc_fifo`` the host link stage takes two cycles less, but the
+transmitter then reads the first words of a LAND one core cycle after the
+landing unit writes them (8 ns at the testbench's clock phase, and close to
+nothing at the worst phase), where the transmit buffer now keeps two cycles
+(Clock and reset plan, Clock domain crossings).
 
 Under load the latency grows further, because the host link is 96 % loaded and
 LANDs queue in front of its transmitter, and a header can wait behind the walk
-of the header before it. In the full-length runs at commit 3964043 (run record
-"Latency behind a 64-entry bin") ``top_long_line_rate`` has a mean of 639 ns
-and a worst case of 879 ns. In ``top_long_line_rate_one_bin``, where every
-header to the eight odd endpoints walks 63 receives of one bin, the mean is
-921 ns, the 99th percentile 1,319 ns and the worst 1,527 ns.
+of the header before it. In the full-length runs of the RTL of commit f13902e
+(run record "Protocol engine latency cut") ``top_long_line_rate`` has a mean of
+590 ns and a worst case of 911 ns. In ``top_long_line_rate_one_bin``, where
+every header to the eight odd endpoints walks 63 receives of one bin, the mean
+is 864 ns, the 99th percentile 1,247 ns and the worst 1,463 ns.
 
 SRAM words per fragment
 ~~~~~~~~~~~~~~~~~~~~~~~

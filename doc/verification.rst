@@ -690,6 +690,47 @@ three failing (run record "Full-length runs after the area work"):
 have not been run at a commit that has them, so the SRAM load of rendezvous
 traffic is not measured yet.
 
+The latency cases in ``make top-test`` at commit 5170218, whose RTL is that of
+commit f13902e, and the full-length runs of the same RTL (run record "Protocol
+engine latency cut", which also gives the figures of each step from commit
+2421b33):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Figure
+     - Bar
+     - Result
+   * - ``top_latency_one_bin``, 24 messages of 36 bytes and 24 of 256 bytes
+     - worst 967 ns for both
+     - 1,000 ns
+     - met
+   * - ``top_latency``, 64 single messages
+     - 471 ns
+     - 1,000 ns
+     - met
+   * - ``top_latency_frame_crc``, 16 single messages
+     - 695 ns
+     - 1,000 ns
+     - met
+   * - ``top_long_line_rate``, 100,000 messages
+     - header rate 7.812 M/s; latency mean 589.5 ns, 99th percentile 663 ns,
+       worst 911 ns
+     - 7.8 M/s, 1,000 ns
+     - met, but the case fails on an error capture of code 0x07, listed
+   * - ``top_long_line_rate_one_bin``, 100,000 messages
+     - header rate 7.812 M/s; latency mean 864.4 ns, 99th percentile
+       1,247 ns, worst 1,463 ns
+     - 7.8 M/s, 1,000 ns
+     - rate met, latency not met, listed
+
+At that commit the short set has 45 cases: 41 pass and four are listed misses
+that fail the same way at commit 2421b33. Of the seven full-length cases one
+passes, three miss a bar as listed before, and three meet their bars but end
+with an error capture of code 0x07 that the model does not expect, which
+``top_long_line_rate`` also shows at 2421b33.
+
 The latency cases at commit 3964043 (run record "Latency behind a 64-entry
 bin", which also gives the figures before the two cuts):
 
