@@ -195,7 +195,10 @@ Pipeline
        Table words after the first are formed from the execute registers.
    * - write stage
      - One register between EMIT and the write queue (8 entries) in front of
-       the SRAM controller.
+       the SRAM controller. EMIT waits while the queue and the write stage
+       together hold six writes or more, because its room check is
+       registered, so the queue never holds more than the seven entries that
+       its pointers tell apart.
 
 An unexpected first fragment takes an unexpected buffer between LOAD and CALC
 (two cycles or more). An operation that neither reads nor lands (a post, a
@@ -233,9 +236,25 @@ two rules instead of forwarding from the pending writes:
   write's data in the next cycle (the patch). A patched holder ignores the
   SRAM data when it comes back. The flag that marks it is cleared one cycle
   after the holder's read is issued, which keeps the issue decision off the
-  flags. The data comes back five cycles after the issue, and a patch in the
-  cycle of the clear still sets the flag. The newest write always wins because writes
-  pass the stage one at a time.
+  flags. A patch in the cycle of the clear was matched against the holder's
+  previous address and is dropped. No write to the new read's entry can be in
+  the write stage in the issue cycle, because the read waits for it. The
+  newest write always wins because writes pass the stage one at a time.
+
+Up to commit f13902e two faults corrupted reads under load, both present at
+commit 2421b33 as well:
+
+* A patch in the cycle of the clear still won. A write by the operation that
+  last used the bank, staged in the cycle that the bank's next read was
+  issued, then overwrote the new holder with a word of the old entry.
+* The room check of the write queue kept one entry spare where it needs two.
+  A run of writes while reads held the SRAM could fill all eight entries,
+  which the pointers then read as an empty queue, and those writes were lost.
+
+The full-length runs showed both as an error capture of code 0x07, a matched
+header whose entry was not in the posted state. In ``top_long_line_rate`` of
+commit f13902e, 4,723 of the 100,000 headers read such an entry, 4,715 of them
+from a patched holder (run record "Protocol engine latency cut").
 
 Early reads. Each endpoint's result is decoded into its read plan (the handle
 or record and the word numbers) in the cycle after it arrives, so the grant

@@ -913,11 +913,12 @@ module protocol_engine
       for (int b = 0; b < 3; b++) begin
         for (int k = 0; k < 3; k++) begin
           // The replaced flag of a new read is cleared a cycle after its issue, which keeps
-          // the issue decision off the flags. Its data returns five cycles later, and a patch
-          // in the cycle of the clear still wins.
+          // the issue decision off the flags. A patch in the cycle of the clear was matched
+          // against the holder's previous read and is dropped. No write to the new read's
+          // entry can be staged in the issue cycle, because the read waits for such writes.
           read_issued[b][k] <= issue_read && issue_bank[b] && issue_word == 2'(k);
           if (read_issued[b][k]) read_replaced[b][k] <= 1'b0;
-          if (patch_match[b][k]) read_replaced[b][k] <= 1'b1;
+          else if (patch_match[b][k]) read_replaced[b][k] <= 1'b1;
           if (sram_read_valid && return_select[b][k]) read_returned[b][k] <= 1'b1;
         end
         if (queue_pop && head_bank[b]) read_returned[b] <= '0;
@@ -928,7 +929,7 @@ module protocol_engine
       if (issue_read && issue_bank[b]) bank_upper[b] <= issue_address[18:2];
       for (int k = 0; k < 3; k++) begin
         if (issue_read && issue_bank[b] && issue_word == 2'(k)) read_word_number[b][k] <= issue_address[1:0];
-        if (patch_match[b][k]) read_word[b][k] <= patch_data;
+        if (patch_match[b][k] && !read_issued[b][k]) read_word[b][k] <= patch_data;
         else if (sram_read_valid && return_select[b][k] && !read_replaced[b][k])
           read_word[b][k] <= sram_read_data;
       end
@@ -1500,14 +1501,21 @@ module protocol_engine
   logic [5:0]    plan_ring;
   logic          emit_go, emit_write, land_push;
 
-  // The write queue may not fill while the staged write is still on its way in. The room
-  // check is registered and counts a write emitted in the same cycle, so it keeps one entry
-  // spare.
+  // The room check is registered, so the write emitted in the cycle it is formed and the
+  // write staged then both reach the queue after it. It keeps two entries spare, and the
+  // queue never holds more than the seven that its pointers tell apart.
   logic write_room;
 
   always_ff @(posedge clk) begin
-    write_room <= !rst && (4'(write_count) + 4'(write_valid)) < 4'd7;
+    write_room <= !rst && (4'(write_count) + 4'(write_valid)) < 4'd6;
   end
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clk) begin
+    if (!rst && write_valid && !write_issue && write_count == 3'd7)
+      $error("protocol_engine: a staged write finds the write queue full");
+  end
+`endif
 
   assign emit_go           = e2_state == E2_EMIT && write_room;
   assign emit_step_next    = (e2_state == E2_PLAN) ? 5'd1 : emit_go ? emit_step << 1 : emit_step;
