@@ -172,8 +172,10 @@ Pipeline
      - Read addresses formed, operation queue written.
    * - read issue
      - Up to three SRAM words for each of the three oldest queued operations,
-       in order, only while no write is waiting or staged. An operation alone
-       in the front end may issue from F0 on (early reads, below).
+       in order, only while no write to the operation's entry is waiting or
+       staged. An operation alone in the front end may issue from F0 on
+       (early reads, below). Queued writes go first while the queue and the
+       write stage hold four or more.
    * - SRAM
      - Five cycles from request to data (SRAM controller below).
    * - gather
@@ -226,8 +228,11 @@ two rules instead of forwarding from the pending writes:
 * A read waits while a write to the operation's table entry (address bits
   18 to 4, the handle or record) is in the write queue, in the write stage or
   in EMIT. Every EMIT cycle counts, whether or not it writes, which keeps the
-  emit decision out of the check. Otherwise reads go to the SRAM controller ahead of the queued
-  writes. The entry is folded to eight bits for the compare, so an unrelated
+  emit decision out of the check. Otherwise reads go to the SRAM controller
+  ahead of the queued writes, unless the queue and the write stage hold four
+  writes or more. Then the writes go first, so that queued reads cannot fill
+  the queue and hold up EMIT, and the order of a read and a write to
+  different entries does not matter. The entry is folded to eight bits for the compare, so an unrelated
   write can hold a read back for a few cycles but a real conflict is never
   missed. The check is registered a cycle ahead for the operation at the
   issue pointer and the one after it, so it stays out of the issue decision.

@@ -791,15 +791,24 @@ module protocol_engine
   assign early_candidate = early_valid && queue_issued && issue_word < early_reads && !write_busy_q;
   assign issue_candidate = (issue_has_op && issue_position < 3'd3 && issue_word < issue_reads &&
                             !issue_conflict) || early_candidate;
-  assign issue_read      = issue_candidate && sram_request_ready;
-  assign write_issue     = write_pending && !issue_candidate && sram_request_ready;
+  // Writes go first while the queue and the write stage hold four or more, so that queued
+  // reads cannot fill the queue and hold up EMIT. A read that waits for them has no write to
+  // its own entry pending, so the order does not matter to it.
+  logic write_first, read_go;
+
+  always_ff @(posedge clk)
+    write_first <= !rst && (4'(write_count) + 4'(write_valid)) >= 4'd4;
+
+  assign read_go         = issue_candidate && !write_first;
+  assign issue_read      = read_go && sram_request_ready;
+  assign write_issue     = write_pending && !read_go && sram_request_ready;
 
   always_comb begin
-    sram_request_valid      = write_pending || issue_candidate;
-    sram_request_write      = !issue_candidate;
-    sram_request_address    = issue_candidate ? issue_address : write_queue[write_head][54:36];
+    sram_request_valid      = write_pending || read_go;
+    sram_request_write      = !read_go;
+    sram_request_address    = read_go ? issue_address : write_queue[write_head][54:36];
     sram_request_data       = write_queue[write_head][35:0];
-    sram_request_byte_write = issue_candidate ? 4'h0 : 4'hF;
+    sram_request_byte_write = read_go ? 4'h0 : 4'hF;
   end
 
   // READ HOLDERS
