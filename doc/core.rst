@@ -1104,6 +1104,11 @@ units are checked only in the full design.
      - 11
      - 154.2 MHz
      - 138.7 MHz
+   * - protocol engine, holder patch and write queue fixes (commit 6007628)
+     - 6,441
+     - 11
+     - 160.3 MHz
+     - 129.6 MHz
    * - classifier, as built
      - 438
      - 0
@@ -1164,11 +1169,14 @@ first version of the change reached 151.6 and 127.2 MHz, because the gather
 check saw a returning word through the distributed RAM read of the return
 queue. The decode of the next return is now registered. The landing FIFO's
 pop into its block RAM read address then limited the engine (144.4 MHz on
-grade 8), and its valid flag and next head are now registered as well. With
-the default seed the worst path on grade 8 runs from the masked requests
-through the search for the lowest set bit into the round-robin mask (6.49 ns,
-seven LUTs), and on grade 7 from the execute state into the get window's
-slot-state write (7.21 ns). The same netlists placed with seeds 2 and 3 give:
+grade 8), and its valid flag and next head are now registered as well. At
+commit 051551a the worst path with the default seed on grade 8 runs from the
+masked requests through the search for the lowest set bit into the
+round-robin mask (6.49 ns, seven LUTs), and on grade 7 from the execute state
+into the get window's slot-state write (7.21 ns). At commit 6007628 the worst
+grade-7 path is the write conflict check again, from the queued operation's
+key through the compares into ``conflict_here_q`` (7.72 ns). The same
+netlists placed with seeds 2 and 3 give:
 
 .. list-table::
    :header-rows: 1
@@ -1182,6 +1190,9 @@ slot-state write (7.21 ns). The same netlists placed with seeds 2 and 3 give:
    * - 051551a
      - 154.2, 159.4, 155.8 MHz
      - 138.7, 142.2, 138.6 MHz
+   * - 6007628
+     - 160.3, 165.0, 152.2 MHz
+     - 129.6, 143.2, 122.3 MHz
 
 What got us from 50 MHz to here, in the order the critical path moved:
 

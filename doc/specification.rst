@@ -238,9 +238,10 @@ everything but the walk.
 The table gives each stage in core cycles. The plan column is the
 architecture's budget, the RTL column our reading of the pipeline depths, and
 the measured column the mean of ``top_latency_one_bin`` (36-byte payloads) in
-``make top-test`` at commit 5170218, whose RTL is that of commit f13902e,
-taken by the stage probes of the top-level testbench (Top-level verification
-note, Rates and latency). The 256-byte payloads give the same figures.
+``make top-test`` at commit 6007628, taken by the stage probes of the
+top-level testbench (Top-level verification note, Rates and latency). The
+256-byte payloads give the same figures, and so did the RTL of commit f13902e,
+which made the last cut.
 
 .. list-table::
    :header-rows: 1
@@ -337,11 +338,12 @@ nothing at the worst phase), where the transmit buffer now keeps two cycles
 
 Under load the latency grows further, because the host link is 96 % loaded and
 LANDs queue in front of its transmitter, and a header can wait behind the walk
-of the header before it. In the full-length runs of the RTL of commit f13902e
+of the header before it. In the full-length runs of the RTL of commit 6007628
 (run record "Protocol engine latency cut") ``top_long_line_rate`` has a mean of
-590 ns and a worst case of 911 ns. In ``top_long_line_rate_one_bin``, where
-every header to the eight odd endpoints walks 63 receives of one bin, the mean
-is 864 ns, the 99th percentile 1,247 ns and the worst 1,463 ns.
+590 ns and one message of 100,000 over the bar (1,151 ns). In
+``top_long_line_rate_one_bin``, where every header to the eight odd endpoints
+walks 63 receives of one bin, the mean is 864 ns, the 99th percentile 1,247 ns
+and the worst 1,391 ns.
 
 SRAM words per fragment
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -690,10 +690,9 @@ three failing (run record "Full-length runs after the area work"):
 have not been run at a commit that has them, so the SRAM load of rendezvous
 traffic is not measured yet.
 
-The latency cases in ``make top-test`` at commit 5170218, whose RTL is that of
-commit f13902e, and the full-length runs of the same RTL (run record "Protocol
-engine latency cut", which also gives the figures of each step from commit
-2421b33):
+The latency cases in ``make top-test`` at commit 6007628 and the full-length
+runs of the same RTL (run record "Protocol engine latency cut", which also
+gives the figures of each step from commit 2421b33):
 
 .. list-table::
    :header-rows: 1
@@ -716,20 +715,22 @@ engine latency cut", which also gives the figures of each step from commit
      - met
    * - ``top_long_line_rate``, 100,000 messages
      - header rate 7.812 M/s; latency mean 589.5 ns, 99th percentile 663 ns,
-       worst 911 ns
+       worst 1,151 ns (one message over the bar)
      - 7.8 M/s, 1,000 ns
-     - met, but the case fails on an error capture of code 0x07, listed
+     - rate met, latency not met, listed
    * - ``top_long_line_rate_one_bin``, 100,000 messages
-     - header rate 7.812 M/s; latency mean 864.4 ns, 99th percentile
-       1,247 ns, worst 1,463 ns
+     - header rate 7.812 M/s; latency mean 863.7 ns, 99th percentile
+       1,247 ns, worst 1,391 ns
      - 7.8 M/s, 1,000 ns
      - rate met, latency not met, listed
 
 At that commit the short set has 45 cases: 41 pass and four are listed misses
-that fail the same way at commit 2421b33. Of the seven full-length cases one
-passes, three miss a bar as listed before, and three meet their bars but end
-with an error capture of code 0x07 that the model does not expect, which
-``top_long_line_rate`` also shows at 2421b33.
+that fail the same way at commit 2421b33. Of the seven
+full-length cases of the same RTL, three pass (``top_long_four_endpoints``,
+``top_long_rendezvous_mixed``, ``top_long_rts_unexpected``) and four miss a bar
+as listed: ``top_long_line_rate`` by one message, the one-bin run,
+``top_long_renumber`` (208 messages over, worst 1,119 ns) and the completion
+rate of ``top_long_unexpected`` (6.790 M/s).
 
 The latency cases at commit 3964043 (run record "Latency behind a 64-entry
 bin", which also gives the figures before the two cuts):

@@ -4,7 +4,9 @@ Protocol engine latency cut
 ``top_latency_one_bin`` missed the 1 us bar by 63 and 71 ns at commit 2421b33.
 The path around the 63-entry walk took 71 core cycles, 23 of them in the
 protocol engine, against the 59 that the Specification allows. Three commits
-cut it to 58 cycles, and the case now passes for both payloads.
+cut it to 58 cycles, and the case now passes for both payloads. The
+full-length runs then showed two older faults in the engine's reads, which
+two more commits fixed.
 
 Cause and fix
 -------------
@@ -40,15 +42,51 @@ which leaves close to nothing at the worst phase. We kept the output register
 and one cycle of hold, which leaves 24 ns in the testbench and two cycles at
 any phase.
 
+Two read faults
+---------------
+
+Four full-length cases ended with an error capture of code 0x07, a matched
+header whose in-flight entry was not in the posted state, after the cut, and
+the two that were run at commit 2421b33 did so there too. A copy of the engine
+of commit f13902e that printed every such header found 4,723 in the 100,000 of
+``top_long_line_rate``::
+
+  DBG 641887000 unknown handle ep 8 handle 2042 word0 a00001000; read of 20420 issued 641767000 early 0 replaced 1 popped 641863000; last word0 write staged 355295000 data 200001000, to SRAM 355303000
+
+In 4,715 of them the holder of word 0 had been patched after its read was
+issued, although no write to that entry had been staged since the post. A
+patch that arrives in the cycle that clears a holder's replaced flag was
+matched against the bank's previous address, so a write of the operation that
+had last used the bank overwrote the new read. Commit f33683f drops such a
+patch. No write to the new read's entry can be staged in the issue cycle,
+because the read waits for it.
+
+In the other 8 the post's write never reached the SRAM. The write queue's room
+check is registered, so two more writes can arrive after it, but it kept only
+one entry spare. Eight entries then read as an empty queue and were lost. The
+same commit keeps two entries spare and adds a simulation assertion for a
+staged write that finds the queue full. With the old room check the assertion
+stopped ``top_long_line_rate`` at the first lost write::
+
+  [664935000] %Error: protocol_engine.sv:1516: Assertion failed in tb_top.dut.u_core.u_protocol_engine: protocol_engine: a staged write finds the write queue full
+
+With the writes no longer lost, queued reads could fill the queue and stop
+EMIT, and ``top_long_line_rate`` had four messages over 1 us around 665 us.
+Commit 6007628 sends the queued writes first while the queue and the write
+stage hold four or more, which left one (1,151 ns). Commit 2421b33 has one
+such message too (1,055 ns at 669.8 us). The figures of commit f13902e in the
+tables below come from an engine that lost those writes.
+
 Results
 -------
 
 Each column ran ``tb/top/run_cases.sh`` on the ``make top-build`` of a tree
-with that commit's RTL, and ``make top-test`` at commit 5170218 repeated the
-short figures of the last column. The trees of the last two columns registered
+with that commit's RTL, and ``make top-test`` at commits 5170218 and 6007628
+repeated the short figures of the last two columns. The trees of 051551a and
+f13902e registered
 the two any-request flags of the grant instead of forming them from the
 registered requests, which gives the same grants in every cycle. The
-full-length cases ran one simulation each (up to seven at a time, 353 to 879 s
+full-length cases ran one simulation each (up to seven at a time, 262 to 879 s
 a case):
 
 .. list-table::
@@ -59,11 +97,13 @@ a case):
      - 53655c7 (``cdc_gray``)
      - 051551a (engine)
      - f13902e (``cdc_fifo``)
+     - 6007628 (faults)
      - Bar
    * - ``top_latency_one_bin``, 36 bytes, worst
      - 1,063 ns
      - 1,047 ns
      - 975 ns
+     - 967 ns
      - 967 ns
      - 1,000 ns, met
    * - ``top_latency_one_bin``, 256 bytes, worst
@@ -71,11 +111,13 @@ a case):
      - 1,055 ns
      - 975 ns
      - 967 ns
+     - 967 ns
      - 1,000 ns, met
    * - ``top_latency``, worst
      - 567 ns
      - 551 ns
      - 479 ns
+     - 471 ns
      - 471 ns
      - 1,000 ns, met
    * - ``top_latency_frame_crc``, worst
@@ -83,10 +125,12 @@ a case):
      - 703 ns
      - 703 ns
      - 695 ns
+     - 695 ns
      - 1,000 ns, met
    * - ``top_long_line_rate``, header rate
      - 7.812 M/s
      - not run
+     - 7.812 M/s
      - 7.812 M/s
      - 7.812 M/s
      - 7.8 M/s, met
@@ -95,12 +139,14 @@ a case):
      - not run
      - 596.0, 671, 799 ns
      - 589.5, 663, 911 ns
-     - 1,000 ns, met since 051551a
+     - 589.5, 663, 1,151 ns
+     - 1,000 ns, not met (one message)
    * - ``top_long_line_rate_one_bin``, mean, 99th percentile, worst
      - 916.4, 1,271, 1,447 ns
      - not run
      - 870.8, 1,255, 1,423 ns
      - 864.4, 1,247, 1,463 ns
+     - 863.7, 1,247, 1,391 ns
      - 1,000 ns, not met
 
 Stages of ``top_latency_one_bin``, mean core cycles, the same for both payloads:
@@ -110,7 +156,7 @@ Stages of ``top_latency_one_bin``, mean core cycles, the same for both payloads:
 
    * - Stage
      - 2421b33
-     - f13902e
+     - f13902e, 6007628
    * - network link, up to the classifier
      - 12.9
      - 10.9
@@ -136,7 +182,7 @@ Stages of ``top_latency_one_bin``, mean core cycles, the same for both payloads:
      - 12
      - 11
 
-From the log of ``top_latency_one_bin`` at f13902e::
+From the log of ``top_latency_one_bin`` at 6007628::
 
   MEASURE latency_worst 967.0 ns
   MEASURE stage_match 600.0 ns, 600.0 to 600.0 ns, 75.0 cycles
@@ -167,9 +213,13 @@ placed again by ``nextpnr-ecp5`` with the flow's options and ``--seed 2`` and
      - 6,425
      - 154.2, 159.4, 155.8 MHz
      - 138.7, 142.2, 138.6 MHz
+   * - 6007628
+     - 6,441
+     - 160.3, 165.0, 152.2 MHz
+     - 129.6, 143.2, 122.3 MHz
 
-The aim of 155 MHz on grade 8 is missed on the default seed by 0.8 MHz. The
-first version of the engine change reached 151.6 and 127.2 MHz: its gather
+At 051551a the aim of 155 MHz on grade 8 was missed on the default seed by
+0.8 MHz, and at 6007628 it is met on that seed. The first version of the engine change reached 151.6 and 127.2 MHz: its gather
 check took the returning word through the distributed RAM read of the return
 queue (6.60 ns on grade 8)::
 
@@ -191,19 +241,18 @@ Failed or not checked
   2421b33 (``top_cancel_rts_race``, ``top_r7_core_reset``,
   ``top_registers_counters``, ``top_threshold_error``). Their causes were not
   traced.
-* Three full-length cases (``top_long_line_rate``, ``top_long_four_endpoints``,
-  ``top_long_rendezvous_mixed``) meet their bars but end with an error capture
-  of code 0x07, a matched header whose in-flight entry is not in the posted
-  state, which the model does not expect. ``top_long_line_rate`` does the same
-  at commit 2421b33, and it also missed its latency bar there (1,055 ns). The
-  other two were not run at 2421b33. The cause was not traced, and since the
-  landed data checked, it may be a stale read of the entry state.
-* ``top_long_line_rate_one_bin`` still misses the bar at line rate, where a
+* ``top_long_line_rate`` has one message of 100,000 over 1 us, and
+  ``top_long_line_rate_one_bin`` still misses the bar at line rate, where a
   header waits behind the walk of the one before it and LANDs queue on the
-  96 % loaded host link.
+  96 % loaded host link. Both are listed. The cause of the burst at 665 us
+  was not traced.
 * The whole design was not placed and routed, so the routed delays of the
   changed crossings and the timing of the paths between units are not
   measured. A ``cdc_gray`` destination count is now decoded after the
   synchronizer without a register, which puts two or three LUT levels in front
-  of paths such as ``payload_done`` into the landing unit across the device. The release checks (coverage, netlist smoke test,
-  four-state run) were not run.
+  of paths such as ``payload_done`` into the landing unit across the device.
+  ``make pack`` of commit 5170218 passed its utilization check (69,570 of
+  83,640 logic cells, 195 of 208 block RAMs). The release checks (coverage,
+  netlist smoke test, four-state run) were not run.
+* No case checks the holders against the SRAM contents directly. The two read
+  faults were found only through the error capture of the full-length runs.

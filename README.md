@@ -70,12 +70,11 @@ and FIN are not built yet.
 | Lint | Verilator `-Wall` clean on the whole design | `make lint` |
 | CI | `.ci/run` on a clean clone with an empty HOME: 14 checks pass in 10 min 6 s, beside four place-and-route runs | commit 3bbe554 |
 | Match unit testbench | 19 of 19 cases pass, 22 of 22 planted faults caught (three more listed as not plantable); a header and a post take 15 port cycles on one endpoint (limit 16) | `make match-test`, `make match-test-bad`, commit 3bbe554 (CI) |
-| Top-level testbench | 41 of 45 short cases pass; the other 4 are listed misses that fail the same way at commit 2421b33 | `make top-test`, commit 5170218 |
+| Top-level testbench | 41 of 45 short cases pass; the other 4 are listed misses that fail the same way at commit 2421b33 | `make top-test`, commit 6007628 |
 | Queue store testbench | 7 of 7 cases pass, 12 of 12 planted faults caught | `make queue-store-test`, `make queue-store-test-bad`, commit 3bbe554 (CI) |
 | Header rate at line rate | 7.812 M headers/s, every posted entry in use (bar 7.8) | `make top-long`, commit 5dd5d9f, `runs/2026-12-21-long-runs.rst` |
-| Latency, one message at a time | 471 ns, match at posted position 64 of the post order (bar 1 us) | `top_latency`, `make top-test` at commit 5170218, `doc/verification.rst` |
-| Latency behind 63 receives of one bin | 967 ns for 36-byte and 256-byte payloads (bar 1 us) | `top_latency_one_bin`, `make top-test` at commit 5170218, `runs/2026-12-21-engine-latency.rst` |
-| Latency at line rate | worst 911 ns, mean 590 ns, 99th percentile 663 ns, every posted entry in use (bar 1 us); the case itself fails on an error capture (see Open) | `top_long_line_rate` on the RTL of commit f13902e, `runs/2026-12-21-engine-latency.rst` |
+| Latency, one message at a time | 471 ns, match at posted position 64 of the post order (bar 1 us) | `top_latency`, `make top-test` at commit 6007628, `doc/verification.rst` |
+| Latency behind 63 receives of one bin | 967 ns for 36-byte and 256-byte payloads (bar 1 us) | `top_latency_one_bin`, `make top-test` at commit 6007628, `runs/2026-12-21-engine-latency.rst` |
 | Murphi models | six runs, all `No error found.`, each under 5 minutes (longest 210 s); 14 planted rule breaks caught | `make model`, `make model-plants`, commit 28438c6, `doc/models.rst` |
 | Reference model | 24 of 24 unit tests | `make refmodel-test` |
 | Pins | every port has a pin and an I/O standard; receivers moved next to their transmitters (banks 6 and 3), see R15 | `make pinout-check`, `doc/pinout.rst` |
@@ -86,13 +85,12 @@ and FIN are not built yet.
 
 ### Open
 
-* **Error capture in full-length runs.** `top_long_line_rate`,
-  `top_long_four_endpoints`, `top_long_rendezvous_mixed` and
-  `top_long_line_rate_one_bin` end with `ERROR_CAPTURE` reading code 0x07 (a
-  matched header whose in-flight entry is not in the posted state) where the
-  model expects no error. The two line-rate cases do the same at commit
-  2421b33, and the other two were not run there. The landed data checks, and
-  the cause has not been traced (`tests/known_misses.txt`).
+* **Latency at line rate.** In `top_long_line_rate` (RTL of commit 6007628)
+  the mean is 590 ns and the 99th percentile 663 ns, but 1 of 100,000
+  messages takes 1,151 ns, at about 665 us into the run (commit 2421b33 had
+  one at 1,055 ns). With half of the headers behind 63 receives of one bin
+  (`top_long_line_rate_one_bin`) the worst is 1,391 ns. Both are listed
+  misses (`runs/2026-12-21-engine-latency.rst`).
 * **Core clock.** On four routed seeds of commit 08c8383 `core_clk` reaches
   75.8 to 81.0 MHz against 125 MHz, while every link clock meets 125 MHz
   (`runs/2026-12-21-pnr-grade8-routed.rst`). The critical paths are the
