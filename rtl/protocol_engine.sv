@@ -748,9 +748,8 @@ module protocol_engine
   end
 
   // READ ISSUE
-  // Reads go out in operation order and ahead of the queued writes, so every later write
-  // reaches the SRAM after the read and is caught by the read holders. Only the three oldest
-  // queued operations may read.
+  // Reads go out in operation order. A write decided after a read reaches the SRAM after it
+  // and is caught by the read holders. Only the three oldest queued operations may read.
   logic [OP_QUEUE_BITS-1:0] issue_pointer;
   logic [1:0]            issue_word;
   logic [2:0]            issue_position;
