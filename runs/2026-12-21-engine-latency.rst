@@ -251,8 +251,9 @@ Failed or not checked
   measured. A ``cdc_gray`` destination count is now decoded after the
   synchronizer without a register, which puts two or three LUT levels in front
   of paths such as ``payload_done`` into the landing unit across the device.
-  ``make pack`` of commit 5170218 passed its utilization check (69,570 of
-  83,640 logic cells, 195 of 208 block RAMs). The release checks (coverage,
+  ``make pack`` passed its utilization check at commit 5170218 (69,570 of
+  83,640 logic cells, 195 of 208 block RAMs) and at commit 99a8302 (69,594
+  logic cells). The release checks (coverage,
   netlist smoke test, four-state run) were not run.
 * No case checks the holders against the SRAM contents directly. The two read
   faults were found only through the error capture of the full-length runs.
