@@ -148,10 +148,11 @@ Pipeline
    * - E
      - Eligibility of each requester registered: a result waits, its
        operation store entry is there, and the resources it needs are free.
+       The copy masked by the round-robin point is registered beside it.
    * - G
-     - Round-robin grant, registered one-hot. Grants are made every other
-       cycle, and the cycle between registers the masked requests, so the
-       grant itself is only a search for the lowest set bit.
+     - Round-robin grant, registered one-hot, in any cycle that does not
+       follow a grant. The grant itself is only a search for the lowest set
+       bit.
    * - F0
      - Result taken (``result_ready``), the granted result of each half of
        the endpoints selected.
@@ -171,11 +172,15 @@ Pipeline
      - Read addresses formed, operation queue written.
    * - read issue
      - Up to three SRAM words for each of the three oldest queued operations,
-       in order, only while no write is waiting or staged.
+       in order, only while no write to the operation's entry is waiting or
+       staged. An operation alone in the front end may issue from F0 on
+       (early reads, below). Queued writes go first while the queue and the
+       write stage hold four or more.
    * - SRAM
      - Five cycles from request to data (SRAM controller below).
    * - gather
-     - The head operation's words are all back (registered check).
+     - The head operation's words are all back, a word returning in the same
+       cycle included (registered check).
    * - LOAD
      - Words, buffer base and buffer length loaded into the execute stage.
    * - CALC
@@ -192,14 +197,26 @@ Pipeline
        Table words after the first are formed from the execute registers.
    * - write stage
      - One register between EMIT and the write queue (8 entries) in front of
-       the SRAM controller.
+       the SRAM controller. EMIT waits while the queue and the write stage
+       together hold six writes or more, because its room check is
+       registered, so the queue never holds more than the seven entries that
+       its pointers tell apart.
 
 An unexpected first fragment takes an unexpected buffer between LOAD and CALC
 (two cycles or more). An operation that neither reads nor lands (a post, a
 cancel, an unexpected RTS, a drop) goes from LOAD straight to PLAN. The stages
 up to F6 are the front end. A grant is made
 only while the front end and the queue together hold at most five operations,
-so the queue never overflows.
+so the queue never overflows. Since no grant follows a grant, grants still
+come at most one in two cycles, and a result that waits alone is taken two
+cycles after it arrives.
+
+A matched single-fragment header takes 15 cycles from the cycle its result is
+taken to the cycle its landing command is taken: eight through the front end
+into the queue, one for the gather register, one each for LOAD, CALC, CALC2
+and PLAN, and two from EMIT until the command shows in the landing FIFO. Its
+three reads go out in the three cycles after the result is taken and return
+while it passes F5 to the queue.
 
 In-flight cache and pending writes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -211,8 +228,11 @@ two rules instead of forwarding from the pending writes:
 * A read waits while a write to the operation's table entry (address bits
   18 to 4, the handle or record) is in the write queue, in the write stage or
   in EMIT. Every EMIT cycle counts, whether or not it writes, which keeps the
-  emit decision out of the check. Otherwise reads go to the SRAM controller ahead of the queued
-  writes. The entry is folded to eight bits for the compare, so an unrelated
+  emit decision out of the check. Otherwise reads go to the SRAM controller
+  ahead of the queued writes, unless the queue and the write stage hold four
+  writes or more. Then the writes go first, so that queued reads cannot fill
+  the queue and hold up EMIT, and the order of a read and a write to
+  different entries does not matter. The entry is folded to eight bits for the compare, so an unrelated
   write can hold a read back for a few cycles but a real conflict is never
   missed. The check is registered a cycle ahead for the operation at the
   issue pointer and the one after it, so it stays out of the issue decision.
@@ -221,9 +241,41 @@ two rules instead of forwarding from the pending writes:
   write's data in the next cycle (the patch). A patched holder ignores the
   SRAM data when it comes back. The flag that marks it is cleared one cycle
   after the holder's read is issued, which keeps the issue decision off the
-  flags. The data comes back five cycles after the issue, and a patch in the
-  cycle of the clear still sets the flag. The newest write always wins because writes
-  pass the stage one at a time.
+  flags. A patch in the cycle of the clear was matched against the holder's
+  previous address and is dropped. No write to the new read's entry can be in
+  the write stage in the issue cycle, because the read waits for it. The
+  newest write always wins because writes pass the stage one at a time.
+
+Up to commit f13902e two faults corrupted reads under load, both present at
+commit 2421b33 as well:
+
+* A patch in the cycle of the clear still won. A write by the operation that
+  last used the bank, staged in the cycle that the bank's next read was
+  issued, then overwrote the new holder with a word of the old entry.
+* The room check of the write queue kept one entry spare where it needs two.
+  A run of writes while reads held the SRAM could fill all eight entries,
+  which the pointers then read as an empty queue, and those writes were lost.
+
+The full-length runs showed both as an error capture of code 0x07, a matched
+header whose entry was not in the posted state. In ``top_long_line_rate`` of
+commit f13902e, 4,723 of the 100,000 headers read such an entry, 4,715 of them
+from a patched holder (run record "Protocol engine latency cut").
+
+Early reads. Each endpoint's result is decoded into its read plan (the handle
+or record and the word numbers) in the cycle after it arrives, so the grant
+only selects a registered plan. An operation that is alone in the front end and
+whose reads follow from its result alone (a match, or a post that took an
+unexpected message) issues its reads from F0 on, once every queued operation
+has issued its own and while a bank is free. It is the next operation to enter
+the queue, so it uses the bank and the read count of the issue pointer as it
+would from the queue, and the queue continues with any word left. A CONT finds
+its entry in the slot table and reads from the queue. Early reads wait while
+any write is queued, staged or in EMIT in the cycle before, which is stricter
+than the entry check above. A write that enters EMIT in the cycle of the read
+reaches the write stage after the read's bank address is registered, so it is
+patched like any later write. Two simulation assertions stop the run when the
+queued plan differs from the early one and when the count of operations still
+to issue disagrees with the queue.
 
 An operation that has reads is loaded only after the last staged write has
 been patched into the holders. This costs up to two cycles after an operation
@@ -238,7 +290,11 @@ the queue uses bank n mod 3), so the three oldest operations, the only ones
 allowed to read, never share a bank, and LOAD picks the head's bank with a
 three-way select. A bank compares the upper 17 address bits once for its
 operation and each holder adds its own word number. Returning SRAM data finds
-its holder through a queue of bank and word numbers kept in issue order.
+its holder through a queue of bank and word numbers kept in issue order. The
+holder of the next return is decoded into a register from the entry that will
+be at the head in the next cycle, which keeps the distributed RAM read off the
+gather check. The SRAM returns a read five cycles after it is taken, so the
+entry is always written in time.
 
 Actions
 ~~~~~~~
@@ -399,7 +455,9 @@ The landing unit computes from the control fields as it takes a command and
 only registers the header fields, so the block RAM output feeds its command
 register directly. A command is written as EMIT pushes it and counted one
 cycle later, so the block RAM has always been written before the command
-shows in ``land_valid``.
+shows in ``land_valid``. ``land_valid`` and the head after a pop are
+registered from the next count and head, which keeps the pop off the adders
+on its way into the block RAM read address.
 
 PLAN only chooses the command fields that depend on the action. The fields an
 op does not use carry whatever the operation held (a drop or a completion
@@ -588,11 +646,11 @@ passed its frame CRC (``payload_done``).
   starts, before its words are written, and a frame starts only while the
   descriptor register is free. From the start the unit writes the frame at two
   words a cycle without a stall. The transmitter sees the descriptor at the
-  earliest five cycles later, after the frame FIFO's crossing, and then reads
-  one word a cycle, so every word is written at least three cycles before it
+  earliest four cycles later, after the frame FIFO's crossing, and then reads
+  one word a cycle, so every word is written at least two cycles before it
   is read, whatever the phase of the transmit clock. The testbench checks
   every read of the transmit buffer against the time of the word's last write
-  and found four cycles at the least (Top-level verification note).
+  and found three cycles at the least (Top-level verification note).
 * Receive-buffer blocks are freed after the last pair of a LAND has been read,
   or when a drop is taken. ``landing_blocks`` returns them to the credit unit
   in ring order per endpoint region, whatever order they are freed in. It
@@ -816,9 +874,9 @@ is read and 8 to 1 in the next cycle.
 
 Lane S adds a result at once, the drops of one endpoint when there is no
 result, and serves a register read when there is neither. Results come at
-most every other cycle because the protocol engine grants every other cycle,
-so a result never follows an addition to its own word (drops use words of
-their own). Drops gather in a 5-bit count for each endpoint. A scan visits one
+most every other cycle because the protocol engine never grants in two
+consecutive cycles, so a result never follows an addition to its own word
+(drops use words of their own). Drops gather in a 5-bit count for each endpoint. A scan visits one
 endpoint a cycle and picks it if its count is not zero, and the pick is added
 in the next cycle without a result, at most one cycle later. Every endpoint is
 therefore visited within 32 cycles. Each link side of the classifier drops at
@@ -1040,6 +1098,17 @@ units are checked only in the full design.
      - 11
      - 160.8 MHz
      - 140.3 MHz
+   * - protocol engine, early reads and a grant in any free cycle (commit
+       051551a)
+     - 6,425
+     - 11
+     - 154.2 MHz
+     - 138.7 MHz
+   * - protocol engine, holder patch and write queue fixes (commit 6007628)
+     - 6,441
+     - 11
+     - 160.3 MHz
+     - 129.6 MHz
    * - classifier, as built
      - 438
      - 0
@@ -1092,6 +1161,38 @@ changes the figures moved by up to 10% in both directions, so one run on the
 default seed is a rough figure. Before the get window the protocol engine
 took 4,831 logic cells (counted as below) against the 5,000 LUTs of the
 statement of work.
+
+The early reads and the faster grant cost 553 LUT4 and about 380 flip-flops,
+most of them in the read plan registered for each endpoint. At commit 2421b33,
+whose engine is that of 7dd21f2, the run repeated the figures of that row. The
+first version of the change reached 151.6 and 127.2 MHz, because the gather
+check saw a returning word through the distributed RAM read of the return
+queue. The decode of the next return is now registered. The landing FIFO's
+pop into its block RAM read address then limited the engine (144.4 MHz on
+grade 8), and its valid flag and next head are now registered as well. At
+commit 051551a the worst path with the default seed on grade 8 runs from the
+masked requests through the search for the lowest set bit into the
+round-robin mask (6.49 ns, seven LUTs), and on grade 7 from the execute state
+into the get window's slot-state write (7.21 ns). At commit 6007628 the worst
+grade-7 path is the write conflict check again, from the queued operation's
+key through the compares into ``conflict_here_q`` (7.72 ns). The same
+netlists placed with seeds 2 and 3 give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Grade 8, seeds 1 (default), 2, 3
+     - Grade 7, seeds 1 (default), 2, 3
+   * - 2421b33
+     - 160.8, 160.3, 167.7 MHz
+     - 140.3, 134.3, 144.0 MHz
+   * - 051551a
+     - 154.2, 159.4, 155.8 MHz
+     - 138.7, 142.2, 138.6 MHz
+   * - 6007628
+     - 160.3, 165.0, 152.2 MHz
+     - 129.6, 143.2, 122.3 MHz
 
 What got us from 50 MHz to here, in the order the critical path moved:
 
@@ -1705,7 +1806,7 @@ its own header. The ones that bear most on these units are:
    * - ``top_disabled_endpoint``
      - drops, EVENT 0x01 and credit returns for a disabled endpoint
    * - ``top_latency``
-     - latency at posted position 64 (575 ns at commit 3964043) and the
+     - latency at posted position 64 (471 ns at commit 5170218) and the
        classifier keeping up with a stream of posts
    * - ``top_latency_one_bin``, ``top_latency_frame_crc``
      - latency behind a 64-entry bin and behind a 256-byte frame CRC, the
@@ -1718,7 +1819,7 @@ link model's counterexamples, ``top_model_late_response``,
 ``top_model_request_once`` and ``top_model_epoch``. The testbench does not see
 get tags, so epochs and the reset generation bit are checked only through the
 bytes that land and the requests that reach the network chip.
-``top_latency_one_bin`` is a listed miss. No case drives the protocol
+``top_latency_one_bin`` passes since commit 051551a. No case drives the protocol
 engine at its full operation rate, so the throughput of the execute stage
 (four cycles an operation plus one for each table write or landing command,
 whichever are more, two fewer for an operation that skips CALC, and up to two
