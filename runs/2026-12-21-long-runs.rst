@@ -529,6 +529,28 @@ Address ``0x1565C`` is word 12 of entry 5477, the record of unexpected entry
 record. The wrong ring index therefore points to the same fault, although we
 did not follow the word into the completion.
 
+Faults fixed since
+------------------
+
+The four RTL faults of this section were fixed after the run, each with a case
+or assertion that failed on the old RTL:
+
+* the stale threshold flag (commit 5ad7f59), ``top_threshold_error`` passes,
+* the NAK counted at a retrain (commit 602125e), ``top_registers_counters``
+  passes,
+* the write queue that lost writes when eight waited, and the holder patch
+  matched against the previous read (commit f33683f, with an equivalent first
+  fix in 20e53e7). A write trace of a 20,000-message copy of
+  ``top_long_four_endpoints`` showed the cause of error 0x07: nine writes were
+  staged at 268.3 us while reads held the SRAM port, and eight of them never
+  reached the SRAM, so a later header found its entry still complete. The new
+  write queue assertion fired at that point with the old room check. With
+  both fixes the copy, ``top_long_four_endpoints`` and ``top_long_unexpected``
+  end with no error captured (``top_long_unexpected`` still misses its rate).
+
+The figures of the tables above are those of 2421b33 and were not rerun here.
+The later runs are in the run record "Protocol engine latency cut".
+
 What was not run or not checked
 -------------------------------
 
