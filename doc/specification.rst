@@ -507,8 +507,10 @@ Logic and timing
 
 The statement of work estimates 49,800 LUTs. ``make pack`` on the flat
 netlist of commit c2740c3 takes 68,816 logic cells (TRELLIS_COMB) of the
-device's 83,640 (82.3 %) and 46,245 flip-flops (55.3 %), so the design fits
-but is well above the estimate. The match units and the protocol engine are
+device's 83,640 (82.3 %) and 46,245 flip-flops (55.3 %), and the netlist of
+commit 1b99406, with the latency cut of the protocol engine and the match
+unit mapping, 68,741 logic cells (82.2 %) and 46,474 flip-flops in the pack of
+``make pnr``. The design fits but is well above the estimate. The match units and the protocol engine are
 the largest overruns (see the Core and Match unit notes). The core clock of
 125 MHz is not met in the routed design (see the place-and-route run
 records).
