@@ -564,3 +564,77 @@ What was not run or not checked
   others is not exercised at rate.
 * The scratch builds with the NAK and holder watches and the SRAM trace run
   are not committed.
+
+Long runs on commit 1b99406
+===========================
+
+``make top-long``'s seven cases on the RTL of commit 1b99406 (the latency cut
+of the protocol engine, the match unit mapping, and the threshold, NAK, read
+holder and write queue fixes), four at a time, 378 to 509 s a case. Three
+pass, four miss as listed, and no run captured an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Header, completion rate (M/s)
+     - Latency mean, 99th percentile, worst (ns)
+     - Host link load, words a message
+     - Queue credit round trip mean, worst (cycles)
+     - SRAM words a fragment, M words/s
+     - Result
+   * - ``top_long_line_rate``
+     - 7.812, 7.812
+     - 589.5, 663, 1,151 (one message over)
+     - 96.0 %, 15.37
+     - 117.3, 248
+     - 7.00, 54.67
+     - listed miss, latency
+   * - ``top_long_four_endpoints``
+     - 7.812, 7.812
+     - 625.6, 695, 823
+     - 96.0 %, 15.36
+     - 133.4, 186
+     - 7.00, 54.68
+     - passes
+   * - ``top_long_line_rate_one_bin``
+     - 7.812, 7.812
+     - 863.7, 1,247, 1,391 (49,924 over)
+     - 96.1 %, 15.37
+     - 125.4, 284
+     - 7.00, 54.67
+     - listed miss, latency
+   * - ``top_long_renumber``, one endpoint
+     - 7.813, 7.812
+     - 669.9, 767, 1,119 (208 over)
+     - 96.0 %, 15.36
+     - 108.4, 179
+     - 7.00, 54.68
+     - listed miss, latency
+   * - ``top_long_unexpected``
+     - completions 6.790
+     - not measured
+     - 97.8 %, 18.00
+     - 2,275.6, 4,316
+     - 7.00, 47.53
+     - listed miss, rate
+   * - ``top_long_rendezvous_mixed``
+     - 2.427, 2.427
+     - 636.6, 735, 735
+     - 96.4 %, 49.63
+     - 169.0, 521
+     - 6.17, 22.45
+     - passes
+   * - ``top_long_rts_unexpected``
+     - completions 3.906
+     - not measured
+     - 65.6 %, 21.00
+     - 90.0, 178
+     - 7.50, 58.59
+     - passes
+
+The queue credits of sixteen endpoints at line rate come back in 248 cycles at
+worst, which leaves 1,800 of the 2,048. A single endpoint (``top_long_renumber``)
+needs its credits back within 128 cycles of its budget and takes 108.4 on
+average and 179 at worst, so it runs on the slack of its queue. The slowest
+message at line rate was not traced.
