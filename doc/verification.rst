@@ -789,7 +789,12 @@ gives the figures of each step from commit 2421b33):
      - rate met, latency not met, listed
 
 At that commit the short set has 45 cases: 41 pass and four are listed misses
-that fail the same way at commit 2421b33. Of the seven
+that failed the same way at commit 2421b33. The four were fixed or their
+expectations corrected at commits 5ad7f59, 9c31613, 1c29228 and 602125e, and
+at commit 1b99406 ``make top-test`` passes all 45 short cases with no listed
+miss, with its planted expectations, latency bar and bin salt caught (CI run
+of that commit). The seven full-length cases of 1b99406 give the same verdicts
+as below (run record "Long runs on commit 1b99406"). Of the seven
 full-length cases of the same RTL, three pass (``top_long_four_endpoints``,
 ``top_long_rendezvous_mixed``, ``top_long_rts_unexpected``) and four miss a bar
 as listed: ``top_long_line_rate`` by one message, the one-bin run,
