@@ -83,7 +83,9 @@ netlist-smoke-bad: netlist-build
 FOUR_STATE_BUILD   := $(RELEASE_BUILD)/four_state
 FOUR_STATE_CASE    ?= tests/cases/top_truncation.txt
 FOUR_STATE_SECONDS ?= 1200
-FOUR_STATE_SV       = tb/release/tb_vpi_pkg.sv $(filter-out sim/ecp5/tb_ecp5_loop.sv,$(SIM_FILES))
+# The match unit places some LUT4 cells by hand, which stay black boxes in the
+# elaboration, so the device LUT model is read with the simulation models.
+FOUR_STATE_SV       = tb/release/tb_vpi_pkg.sv $(filter-out sim/ecp5/tb_ecp5_loop.sv,$(SIM_FILES)) $(YOSYS_DATDIR)/ecp5/common_sim.vh
 VPI_INCLUDE         = $(filter -I%iverilog,$(shell iverilog-vpi --cflags))
 VPI_LIBS            = $(shell iverilog-vpi --ldflags) $(shell iverilog-vpi --ldlibs)
 
@@ -104,7 +106,7 @@ $(FOUR_STATE_BUILD)/done: $(FOUR_STATE_BUILD)/inputs.sha
 	g++ -std=c++17 -O2 -shared -fPIC $(VPI_INCLUDE) -Irefmodel -Itb/top $(TOP_TB_CPP) tb/release/vpi_bridge.cpp \
 		-o $(FOUR_STATE_BUILD)/tb_top.vpi $(VPI_LIBS)
 	for start in strict configured; do \
-		iverilog -g2012 -DTB_NO_FORCE -s tb_top -s four_state_monitor -o $(FOUR_STATE_BUILD)/$$start.vvp $(FOUR_STATE_SV) \
+		iverilog -g2012 -DTB_NO_FORCE -I$(YOSYS_DATDIR)/ecp5 -s tb_top -s four_state_monitor -o $(FOUR_STATE_BUILD)/$$start.vvp $(FOUR_STATE_SV) \
 			$(FOUR_STATE_BUILD)/$$start.v tb/top/tb_top.sv tb/release/four_state_monitor.sv > $(FOUR_STATE_BUILD)/$$start.build.log 2>&1 \
 			|| { grep -v "sorry: constant selects" $(FOUR_STATE_BUILD)/$$start.build.log | tail -20; exit 1; }; \
 	done
