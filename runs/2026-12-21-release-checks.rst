@@ -361,3 +361,42 @@ Not run or not checked at 2421b33
   only.
 * Branch, toggle and expression coverage, and any fault planted in the
   netlist itself.
+
+Release checks on commit 1b99406
+================================
+
+The same targets on a checkout of commit 1b99406 (the latency cut of the
+protocol engine, the match unit mapping with hand-placed LUT4 cells, and the
+threshold, NAK, read holder and write queue fixes), beside place-and-route
+runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Bar
+     - Result
+   * - ``make coverage``
+     - 97.9 % of 4,834 lines; all 45 short cases pass under coverage
+     - 90 %
+     - met
+   * - ``make four-state``, strict start
+     - unknowns on both links' lanes from 2.08 us, as before
+     - no unknown on a control output
+     - not met
+   * - ``make four-state``, configured start
+     - no unknown in 330,856 checks over ``top_truncation``
+     - no unknown on a control output
+     - met
+   * - ``make netlist-smoke``
+     - NETLISTRESULT
+     - every case passes
+     - NETLISTVERDICT
+
+The four-state run first failed to build on this commit: the hand-placed
+LUT4 cells of ``rtl/match_lut.sv`` stay black boxes in the elaboration, and
+Icarus stopped on 576 unknown LUT4 instances. The run now reads yosys's
+common ECP5 cell models with the simulation models, and the figures above are
+from that run. In the coverage report ``match_lut.sv`` has no lines, because
+its simulation branch is a continuous assignment.

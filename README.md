@@ -15,13 +15,15 @@ make check
 at once: Verilator lint of the whole design, the reference model's unit tests
 (and a planted wrong expectation, which must fail), the match unit testbench
 (and the same testbench against copies of the unit with planted faults, each of
-which must fail), the queue store testbench (and its planted faults), the pin and bank check (and a bad pin file, which must fail),
-the timing report checker's self-test, the short top-level testbench with a
-planted wrong expectation, yosys synthesis of the whole design for the device,
-a nextpnr pack with a utilization check, and the planted faults of
-`tests/faults.tsv`. Its last line is `checks: N passed, N failed, N listed misses`.
-A check or case on `tests/known_misses.txt` may fail without failing the run;
-each line there gives its reason.
+which must fail), the queue store testbench (and its planted faults), the
+credit unit and register block testbenches, the pin and bank check (and a bad
+pin file, which must fail), the timing report checker's self-test, the short
+top-level testbench with its planted wrong expectations, yosys synthesis of
+the whole design for the device, a nextpnr pack with a utilization and block
+RAM anchor check, and the planted faults of `tests/faults.tsv`. Its last line
+is `checks: N passed, N failed, N listed misses`. A check or case on
+`tests/known_misses.txt` may fail without failing the run; each line there
+gives its reason.
 
 ## Other targets
 
@@ -29,12 +31,13 @@ each line there gives its reason.
 |---|---|
 | `make model` | both Murphi models, five runs with rumur (outside CI; `apt-get install rumur`) |
 | `make model-bad`, `make model-plants` | a planted broken replay, which must fail; the planted rule breaks, each of which must be caught |
-| `make pnr` | place and route on grade 8 with the block RAM anchors and router1, four seeds side by side (`make -j4 pnr`, about 70 minutes a seed) |
+| `make pnr` | place and route on grade 8 with the block RAM anchors and router1, four seeds side by side (`make -j4 pnr`, 70 to 120 minutes a seed) |
 | `make pnr7` | the same on grade 7 |
 | `make ooc OOC_TOP=unit` | out-of-context timing of one unit at 167 MHz, grades 8 and 7 |
 | `make synth-units` | LUTs, flip-flops and block RAMs of each unit |
 | `make top-long` | full-length line-rate runs in Verilator |
 | `make match-test-long` | the long match unit cases |
+| `make coverage`, `make netlist-smoke`, `make four-state` | line coverage of the RTL by the top-level cases, a short case set on the synthesized netlist, a four-state Icarus run from reset; each has a `-bad` target that must fail |
 | `make release` | every result above from committed files |
 
 `build/` is a link to a folder under `/var/cache`, made by hand and not
@@ -44,13 +47,13 @@ committed.
 
 | Document | Contents |
 |---|---|
-| `doc/specification.rst` | the engine as built, sizes and margins derived, resets |
-| `doc/interface.rst` | ports, frame formats, credits, registers, ordering |
+| `doc/specification.rst` | the engine as built, sizes and margins derived, latency by stage, resets |
+| `doc/interface.rst` | ports, frame formats, credits, registers, counters, error capture, trace, ordering |
 | `doc/match_unit.rst` | match unit memory map, pipeline and timing |
-| `doc/link.rst`, `doc/core.rst` | the links; classifier, queue store, protocol engine, SRAM controller, landing, credits and registers |
+| `doc/link.rst`, `doc/core.rst` | the links; classifier, queue store, protocol engine and get window, SRAM controller, landing, credits and registers |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
 | `doc/models.rst` | the Murphi models, what they found and leave out |
-| `doc/verification.rst` | the top-level testbench and its cases |
+| `doc/verification.rst` | the top-level testbench, its cases and the release checks |
 | `doc/clocks.rst`, `doc/pinout.rst`, `doc/floorplan.rst` | clock and reset plan, pin and bank plan, floorplan |
 
 Run records are in `runs/`.
@@ -58,188 +61,127 @@ Run records are in `runs/`.
 ## Status
 
 Figures below come from the commits named with them and the run records in
-`runs/`. The engine is built at full size (sixteen endpoints, eight match
+`runs/`. The engine is built at full size: sixteen endpoints, eight match
 units of 1,024 posted and 1,024 unexpected entries, both links, the protocol
-engine, SRAM controller, landing unit, credits and registers). Sender-side
-abort is not built yet.
+engine with the rendezvous get window (GET_REQ, responses landed in offset
+order, epochs, re-requests after a retrain, FIN), the SRAM controller, the
+landing unit, credits, registers, counters, error capture and the event
+trace. Sender-side abort is not built.
 
 ### Met
 
 | Check | Result | Where it comes from |
 |---|---|---|
-| Lint | Verilator `-Wall` clean on the whole design | `make lint` |
-| CI | `.ci/run` on a clean clone with an empty HOME: 14 checks pass in 10 min 6 s, beside four place-and-route runs | commit 3bbe554 |
-| Match unit testbench | 24 cases pass and 2 listed misses miss, 35 of 35 planted faults caught (three more listed as not plantable); a header and a post take 15 port cycles on one endpoint (limit 16) | `make match-test`, `make match-test-bad`, commit 14937e8 |
-| Top-level testbench | 42 of 45 short cases pass; the other 3 are listed misses (two RTL faults and the one-bin latency, see Known issues) | `make top-test`, commit f8686f2 (RTL of 2421b33) |
-| Queue store testbench | 7 of 7 cases pass, 12 of 12 planted faults caught | `make queue-store-test`, `make queue-store-test-bad`, commit 3bbe554 (CI) |
-| Header rate at line rate | 7.812 M headers/s, every posted entry in use (bar 7.8) | `make top-long`, commit 2421b33, `runs/2026-12-21-long-runs.rst` |
-| SRAM load | 54.7 M words/s at line rate, 58.6 M words/s with unexpected RTS only, 22.5 M words/s with every eighth message a 1 KB rendezvous transfer (bar 87.5) | `make top-long`, commit 2421b33, `runs/2026-12-21-long-runs.rst` |
-| Line coverage | 97.9 % of 4,787 lines of `rtl/` (bar 90 %) | `make coverage`, commit f8686f2 (RTL of 2421b33), `runs/2026-12-21-release-checks.rst` |
-| Latency, one message at a time | 567 ns, match at posted position 64 of the post order (bar 1 us) | `top_latency` in `make top-test`, commit 2421b33 |
-| Murphi models | six runs, all `No error found.`, each under 5 minutes (longest 210 s); 14 planted rule breaks caught | `make model`, `make model-plants`, commit 28438c6, `doc/models.rst` |
-| Reference model | 24 of 24 unit tests | `make refmodel-test` |
-| Pins | every port has a pin and an I/O standard; receivers moved next to their transmitters (banks 6 and 3), see R15 | `make pinout-check`, `doc/pinout.rst` |
-| Device fit | 61,539 of 83,640 logic cells (73.6 %), 185 of 208 block RAMs (plan 190); `make pack` passes its utilization check | `make pack` in CI, commit 3bbe554 (61,228 in the routed netlist of commit 283c058) |
-| Place and route, grade 8 | the whole design placed and routed with no overused wire on seeds 1 to 4; every crossing within its bound; every link clock at 128.1 MHz or more on every seed (core_clk misses, see Open) | `make -j4 pnr`, commit 08c8383, `runs/2026-12-21-pnr-grade8-routed.rst` |
-| Planted faults | 3 of 3 active faults caught, one in the pin file; one more listed as equivalent | `tests/faults.tsv`, `scripts/faults.py run` |
-| Out of context, 167 MHz | grade 8: classifier 183.9, landing unit 177.7, link receiver 173.9, link transmitter 210.8 MHz; grade 7: classifier 169.2, link transmitter 177.7 MHz | `make ooc`, `doc/core.rst`, `doc/link.rst`; link receiver at commit 08c8383, link transmitter (network instance) at 5dd5d9f |
+| CI | `.ci/run` on a clean clone with an empty HOME: 16 checks pass, no listed miss, in 21 min 54 s beside seven place-and-route runs and a netlist simulation build | commit e42db5f (RTL of 1b99406) |
+| Lint | Verilator `-Wall` clean on the whole design | `make lint`, commit 1b99406 (CI) |
+| Top-level testbench | 45 of 45 short cases pass at the pins against the reference model, among them the rendezvous, retrain, FIN replay, threshold, counter, error capture, trace and per-domain reset cases; its planted wrong expectations, latency bar and bin salt are caught | `make top-test`, commit 1b99406 (CI) |
+| Latency behind a 64-entry bin | 967 ns for a 36-byte and a 256-byte payload, the match at position 64 of one bin (bar 1 us); 58 core cycles around the walk | `top_latency_one_bin`, commit 1b99406; `runs/2026-12-21-engine-latency.rst` |
+| Latency, one message at a time | 471 ns, and 695 ns behind a 256-byte frame CRC (bar 1 us) | `top_latency`, `top_latency_frame_crc`, commit 1b99406 |
+| Header rate at line rate | 7.812 M headers/s, every posted entry in use (bar 7.8); one endpoint alone 7.813 M/s | `make top-long`, commit 1b99406, `runs/2026-12-21-long-runs.rst` |
+| SRAM load | 54.7 M words/s at line rate, 58.6 M words/s with every RTS unexpected, 22.5 M words/s with every eighth message a 1 KB rendezvous transfer (bar 87.5) | `make top-long`, commit 1b99406, `runs/2026-12-21-long-runs.rst` |
+| Queue credit round trip | mean 117 cycles, worst 248 against 2,048 at line rate over sixteen endpoints | `make top-long`, commit 1b99406, `runs/2026-12-21-long-runs.rst` |
+| Rendezvous and four-endpoint loads | `top_long_rendezvous_mixed`, `top_long_rts_unexpected` and `top_long_four_endpoints` pass (worst latency 735 and 823 ns) | `make top-long`, commit 1b99406 |
+| Match unit testbench | 24 cases pass and 2 listed misses miss, 35 of 35 planted faults caught | `make match-test`, `make match-test-bad`, commit 1b99406 (CI) |
+| Unit testbenches | queue store 7 of 7 cases and 12 of 12 planted faults; credit unit good run and four rule breaks stopped by its assertions; register block | `make queue-store-test(-bad)`, `make credit-unit-test`, `make reg-block-test`, commit 1b99406 (CI) |
+| Line coverage | 97.9 % of 4,834 lines of `rtl/`, all 45 short cases passing under coverage (bar 90 %) | `make coverage`, commit 1b99406, `runs/2026-12-21-release-checks.rst` |
+| Netlist smoke test | 15 of 15 cases pass on the `synth_ecp5` netlist | `make netlist-smoke`, RTL of 2421b33 |
+| Four-state run | no unknown on a control output in 330,856 checks, from configuration values | `make four-state`, RTL of 1b99406 with the model fix of e42db5f |
+| Murphi models | six runs, all `No error found.`; 14 planted rule breaks caught | `make model`, `make model-plants`, commit 0fd2982, `doc/models.rst` |
+| Reference model | 27 of 27 unit tests | `make refmodel-test`, commit 1b99406 (CI) |
+| Pins | every port has a pin and an I/O standard; receivers next to their transmitters (banks 6 and 3) | `make pinout-check`, `doc/pinout.rst` |
+| Device fit | 68,741 of 83,640 logic cells (82.2 %), 46,474 flip-flops, 195 of 208 block RAMs | nextpnr pack of commit 1b99406 (`make pnr`) |
+| Planted faults | 3 of 3 active faults caught, one in the pin file; one more listed as equivalent | `tests/faults.tsv`, `scripts/faults.py run`, commit 1b99406 (CI) |
+| Place and route, grade 8, before the get window | the whole design routed on seeds 1 to 4 with no overused wire; every link clock at 125 MHz on seeds 3 and 4 | `make -j4 pnr`, commit d001872, run A of `runs/2026-12-21-pnr-core-clock.rst` |
+| Place and route, grade 8, with the get window | seed 1 routed with no overused wire; every crossing within its bound (worst 1.64 ns against 8 ns); network receive 133.3, host receive 144.4, host transmit 136.1 MHz | `make -j4 pnr`, commit c2740c3, run C of `runs/2026-12-21-pnr-core-clock.rst` |
 
 ### Open
 
-* **Core clock.** On four routed seeds of commit 08c8383 `core_clk` reaches
-  75.8 to 81.0 MHz against 125 MHz, while every link clock meets 125 MHz
-  (`runs/2026-12-21-pnr-grade8-routed.rst`). The critical paths are the
-  endpoint-empty flags of the match units travelling across the device into
-  the register block's `split` and `salt` write enables (12.8 to 13.2 ns),
-  and the match endpoint's cone from the walk through the commit start into
-  the renumbering and allocation state (12.4 to 14.2 ns, 14 LUTs). The match
-  unit alone reaches 117 to 124 MHz, so its commit decision must be
-  pipelined whatever the placement. On grade 7 (commit 283c058, two seeds)
-  `core_clk` reaches 61.0 and 63.3 MHz on a credit path from the core reset
-  through the network link into the credit unit, and the link receive clocks
-  miss (113.1 to 122.9 MHz). router2 does not converge on this design, so the
-  flow uses router1, about 70 minutes a seed.
+* **Core clock and the network transmit clock.** On the one routed seed with
+  the get window (commit c2740c3) `core_clk` reaches 88.73 MHz and the network
+  transmit clock 110.71 MHz against 125 MHz; on the four seeds of commit
+  d001872, before the get window, `core_clk` reached 75.9 to 81.4 MHz. Most
+  failing endpoints lie inside the match endpoints (8.8 to 10.9 ns). The worst
+  path still runs from the network link's core reset through the peer credit
+  FIFO's take into the credit unit (11.27 ns, 9.79 ns of it routing), and the
+  transmit clock fails on the transmitter's reset register, placed 62
+  columns from the transmitter (`runs/2026-12-21-pnr-core-clock.rst`).
+* **Routing of the final netlist, and grade 7.** No seed of the final netlist
+  (commit 1b99406) finished routing on either grade: router1 ran for about
+  1.8 h on four grade-8 and two grade-7 seeds and still had 62,250 to 69,999
+  of about 306,700 arcs queued. The one routed seed of c2740c3 took 3 h 20
+  min, against about 50 minutes a seed before the get window, with the
+  device at 82 % of its logic cells. There is therefore no routed grade-7
+  figure of the rendezvous netlist, and the placer's estimates (57.2 and
+  58.9 MHz for `core_clk` on grade 7) are only a lower bound.
+* **Units below 167 MHz out of context.** The match unit reaches 125.4 MHz on
+  grade 8 and 111.1 MHz on grade 7 (median of five placements, commit
+  14937e8), so on grade 7 it is below the core clock even alone. The protocol
+  engine reaches 160.3 and 129.6 MHz (commit 6007628) and the queue store
+  161.8 and 143.5 MHz (commit 5f3a619). The table by unit and grade is in
+  `runs/2026-12-21-pnr-core-clock.rst`.
+* **Latency at line rate.** One message of 100,000 takes 1,151 ns
+  (`top_long_line_rate`, mean 590 ns, 99th percentile 663 ns, commit
+  1b99406), and with half of the headers behind 63 receives of one bin the
+  worst is 1,391 ns (`top_long_line_rate_one_bin`). A single endpoint at line
+  rate is held past 1 us during each renumbering pass (`top_long_renumber`,
+  worst 1,119 ns). All three are listed misses.
+* **Unexpected short messages.** 6.790 M completions/s against the case's
+  7.03 (`top_long_unexpected`, commit 1b99406, listed): 18.0 host-link words a
+  message against 17.4. The landing unit sends an endpoint's waiting records
+  before its next LAND, which leaves about 5.5 records a COMPLETE frame, and
+  the specification's own figure (7.026 M/s) is below the bar.
 
 Known issues, each with its reason:
 
-* **Logic above the statement of work's estimate.** The match units take
-  5,130 LUT equivalents each against 3,900 LUTs (5,891 before the endpoint
-  queues moved into the queue store, which takes 796), the links 3,888 and
-  4,192 against 3,300 (`make synth-units`, commit 2ae66f2). The device is
-  73.6 % full (commit 3bbe554).
-* **Match unit timing.** The 167 MHz out-of-context target is not met. The
-  unit reaches 125.4 MHz on grade 8 and 111.1 MHz on grade 7 (median of five
-  placements, commit 14937e8), so grade 7 is also below its 125 MHz clock
-  (`doc/match_unit.rst`, Walk end and commit decision mapping). What limits it
-  now are register paths of six or seven LUTs that abc9 builds and the walk
-  loop through the block RAM. The next-but-one pointer with output registers
-  is the planned fix for the walk.
-* **Other units below 167 MHz out of context.** The protocol engine reaches
-  162.4 MHz on grade 8 and 139.9 MHz on grade 7 since its reads pass queued
-  writes (commit 19e224b, one placement each, against 178.4 and 154.9 MHz
-  before), with the critical path from the registered conflict check into
-  the read issue. Also the landing unit on grade 7 (148.6 MHz), the credit
-  unit (162.2 MHz on grade 8, 143.2 MHz on grade 7) and the link receiver on
-  grade 7 (150.1 MHz at commit 08c8383, 174.2 MHz before its input register;
-  one placement each, from the training state into the `allocation` reset). The link lanes, crossings and buffers were
-  not timed out of context (`link` does not place out of context because
-  DELAYF must sit at a pin).
-* **Latency at line rate.** The worst case is 1,055 ns against 1 us, one
-  message of 100,000 (mean 635 ns, 99th percentile 719 ns, commit 2421b33,
-  `runs/2026-12-21-long-runs.rst`). It was 871 ns at commit 5dd5d9f. The
-  host link runs 96.0 % loaded, so a burst from the engine still becomes a
-  long queue in front of the host transmitter. The testbench's position 64 is in post
-  order, not in one hash bin, so the 63-entry walk is not measured; by the
-  specification's reading of the RTL it would take about 1.12 us alone. No
-  directed case is known to make a protocol engine read meet a queued write
-  to its own entry; a simulation assertion checks every read, and has only
-  been seen to hold in the existing cases.
-* **Unexpected short messages.** 6.789 M/s against the case's bar of
-  7.03 M/s (commit 2421b33): 18.01 host-link words a message against 17.4.
-  The landing unit must send an endpoint's waiting records before its next
-  LAND, which leaves about 5.5 records a COMPLETE frame instead of eight, and
-  the specification's own figure (7.026 M/s) is already below the bar. It
-  cannot be met without a change to the ordering rule or the COMPLETE format,
-  which the specification does not allow. In the same run one completion
-  record of 100,000 named ring index 37 instead of 2 (endpoint 10, handle
-  21547), as one record did at commit 07eee1d. It follows a patch of that
-  post's record read with another record's word, the read holder fault
-  below.
-* **One endpoint alone** takes 7.813 M headers/s (`top_long_renumber`, commit
-  2421b33), but each renumbering pass then holds headers past 1 us (162 of
-  70,000 messages, worst 1,135 ns). Its queue credits come back in 114.1
-  cycles on average and 180 at worst, against a budget of 128.
-* **Read holders of the protocol engine.** A read issued into a holder bank
-  in the cycle in which the entry that the bank held before is written takes
-  that write's word and drops its own SRAM data, because `patch_match` is
-  compared with the bank's old address. At line rate 4.7 % of the headers
-  are flagged as error 0x07 (`top_long_line_rate` and
-  `top_long_four_endpoints`, commit 2421b33, listed). In that load the wrong
-  word differs only in its state, so every LAND was right. With other
-  buffers a header could take another entry's word 0, and in
-  `top_long_unexpected` a post took another record's word and completed
-  with the wrong ring index.
-* **Threshold flag.** `c_threshold` of the protocol engine keeps the value of
-  the operation before for an operation that skips the CALC stages, so the
-  later fragments of a matched message above `EAGER_THRESHOLD` are counted
-  and reported again (`top_threshold_error`, listed). A post after such a
-  message is reported as another threshold error even when the engine was
-  idle in between.
-* **NAK count at a retrain.** The link receiver counts a NAK sent when the
-  first training word of a retrain arrives between frames, although no frame
-  was dropped (`top_registers_counters`, listed).
-* **Not built.** Sender-side abort.
-* **Rendezvous at rate.** In `top_long_rendezvous_mixed` every eighth
-  message goes to endpoint 0 or 8, so rendezvous transfers at line rate load
-  two endpoints only.
-* **Queue store checks.** Its testbench never pushes to one endpoint in two
-  consecutive cycles, does not model a read and a write of one block RAM word
-  in the same cycle, and skips the `room` and `held` checks in the three
-  cycles before each reset. The block RAM needs no bypass only because of the
-  classifier's push spacing, which the store's own assertions do not check.
-  The queue store adds about three cycles from push to search; its effect on
-  the line-rate latency was not measured yet.
-* **Hold** is not checked: nextpnr 0.11.1 gives global clock sinks no skew,
-  so its hold check cannot fail on these clocks (`runs/2026-12-20-hold-check.rst`).
-* **Four-state run from an all-unknown start.** Both links send unknown
-  lanes from 2.07 us, because the lane delay lines have no reset and the
-  elaborated netlist turns every `if` into a multiplexer. The run from
-  configuration values passes (`make four-state`, RTL of commit 2421b33,
-  `runs/2026-12-21-release-checks.rst`). Line coverage (97.9 %) and the
-  netlist smoke test (15 of 15 cases) meet their bars at the same commit.
-* **Host header buffer.** The host receiver holds 512 entries, fewer than the
-  host credits allow (about 1,184). A stalled classifier makes it drop and NAK
-  credited frames rather than hold them back.
-* **A frame for a disabled endpoint** that waits for room for its EVENT also
-  holds up the other link's frames in the classifier.
-* **Link domain resets alone** leave the links and the core disagreeing about
-  credits until the next core reset, as the specification states.
-* **Match unit without a commit recheck.** The recheck was removed, with the
-  argument in `doc/match_unit.rst` (Commit and search overlap), the pipeline
-  model brought to the new rules and three new plants caught. The change has
-  had one review from the documents alone; its findings and the directed
-  cases that answer them are in `doc/design_review.rst`.
-* **Four top-level cases fail on 2421b33.** `top_cancel_rts_race`,
-  `top_r7_core_reset`, `top_registers_counters` and `top_threshold_error`
-  fail with the same errors with and without the match unit mapping of
-  14937e8 (a rendezvous LAND ahead of its cancel record, and three register
-  reads). They are listed misses until the cause is found.
+* **Logic above the statement of work's estimate.** 68,741 logic cells
+  against 49,800 LUTs; the protocol engine takes 6,441 LUT4 against 5,000
+  (commit 6007628) and the register block 3,791 LUT equivalents. The device
+  is 82 % full.
+* **Read holders and write queue of the protocol engine.** Two faults lost
+  or crossed SRAM words under line-rate load (error 0x07 in 4.7 % of headers,
+  and one completion with a wrong ring index) until commit f33683f. They were
+  found only by the full-length runs. An assertion now stops a run whose
+  write finds the queue full, but no case aims at the holders directly.
 * **Hand-placed LUTs in the match unit.** The walk end bit and
   `walk_address` use `LUT4` cells directly (`rtl/match_lut.sv`). Simulation
   runs the same truth tables, but the netlist smoke test and the four-state
   run have not yet run them as device cells.
-* **Renumbering urgency not reached by a test.** A planted fault that never
-  sets `rn_urgent` is caught by no match case, because no case brings a pass
-  near a span of 2^15. It is listed, not planted, in `tb/match_unit/faults.txt`.
+* **Four-state run from an all-unknown start.** Both links send unknown
+  lanes from 2.07 us, because the lane delay lines have no reset and the
+  elaborated netlist turns every `if` into a multiplexer
+  (`runs/2026-12-21-release-checks.rst`).
+* **Cancel racing an RTS match.** The cancel that finds nothing completes as
+  not cancelled, but its record and the transfer's LANDs come in no fixed
+  order (`doc/interface.rst`); a host must not read the not-cancelled record
+  as the end of the transfer.
+* **Rendezvous at rate.** In `top_long_rendezvous_mixed` every eighth
+  message goes to endpoint 0 or 8, so the get window is loaded at line rate
+  by two endpoints only. The testbench sees no get tags, so epochs and the
+  reset generation bit are checked through the bytes that land and the
+  requests that reach the network chip.
+* **Match unit cases.** The match unit note gives 5 cycles from a receive
+  posted into an empty endpoint to the result of a header behind it, and the
+  unit takes 7 to 11; no case starts a renumbering pass beside an insertion
+  or a removal of either end; a planted fault that never sets `rn_urgent` is
+  caught by no case (listed, not planted).
+* **Queue store checks.** Its testbench never pushes to one endpoint in two
+  consecutive cycles, does not model a read and a write of one block RAM word
+  in the same cycle, and skips the `room` and `held` checks in the three
+  cycles before each reset. The store's assertions check the push spacing
+  that the block RAM relies on.
 * **Protocol engine operation store.** Its space flag changes three cycles
-  after a write. This holds only because the classifier leaves two cycles
-  between pushes, which uses up the two entries the store keeps back; a
-  faster classifier would rely on the credit limit of 24 entries alone.
-* **Landing command fields.** Fields that an operation does not use are no
-  longer zero (a completion keeps its record fields in `host_address[9:0]`).
-  The landing unit ignores them, but the interface note does not say which
-  fields each operation uses.
-* **Credit unit assumptions.** It relies on the protocol engine returning
-  credits for one endpoint a cycle and on `landing_blocks` returning one block
-  a cycle, and on no return arriving in the first pass after reset (about 50
-  cycles). No assertion checks these. `released_memory` has no reset, so a
-  four-state run would carry an unknown into data on visits that do not use
-  it. A credit word now follows its return by 5 cycles (6 when the scanner
-  moves group).
-* **Lane search after a failure.** After a failure inside `link_lanes_rx` the
-  search does not sweep again: every lane stays at tap 0 until `link_rx`
-  restarts training. In a traced run of `top_mixed_drift_skew` the first
-  deskew failed on both links at the centred taps and both links came up only
-  through the tap-0 pass. The cause was not found; it may be the DELAYF model
-  or a real margin problem.
+  after a write, which holds only because the classifier leaves two cycles
+  between pushes; an assertion checks the spacing.
+* **Landing command fields.** Fields that an operation does not use are not
+  zero. The landing unit ignores them, but the interface note does not say
+  which fields each operation uses.
+* **Hold** is not checked: nextpnr 0.11.1 gives global clock sinks no skew,
+  so its hold check cannot fail on these clocks (`runs/2026-12-20-hold-check.rst`).
 * **Match RAM collision model.** A read of the word the other port writes is
-  spoiled in simulation; no case has been seen to fail on it yet.
-* **Testbench gaps.** SRAM contents are not compared with a model, loss of
-  frame sync for 4,096 cycles is not provoked, the get-tag epoch is not
-  checked, the network peer drops its queued get responses at a flush, and the
-  DELAYF model loses edges for delays over one bit (cases avoid those skews).
-  `top_split_768` writes the split a few cycles after the release word; one
-  more cycle of credit latency would break it.
+  spoiled in simulation; no case has been seen to fail on it.
+* **Testbench gaps.** SRAM contents are not compared with a model, and loss
+  of frame sync for 4,096 cycles is not provoked. The DELAYF model loses
+  edges for delays over one bit, and the cases avoid those skews.
 * **Gearbox start-up.** The ODDRX2F and IDDRX2F resets are released from their
   own link domains while the edge clocks run; this has not been checked
   against the ECP5 high-speed I/O start-up sequence.
