@@ -390,9 +390,10 @@ runs.
      - no unknown on a control output
      - met
    * - ``make netlist-smoke``
-     - NETLISTRESULT
+     - 15 of 15 cases pass on the ``synth_ecp5`` netlist, with the
+       hand-placed LUT4 cells as device cells
      - every case passes
-     - NETLISTVERDICT
+     - met
 
 The four-state run first failed to build on this commit: the hand-placed
 LUT4 cells of ``rtl/match_lut.sv`` stay black boxes in the elaboration, and

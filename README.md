@@ -84,7 +84,7 @@ trace. Sender-side abort is not built.
 | Match unit testbench | 24 cases pass and 2 listed misses miss, 35 of 35 planted faults caught | `make match-test`, `make match-test-bad`, commit 1b99406 (CI) |
 | Unit testbenches | queue store 7 of 7 cases and 12 of 12 planted faults; credit unit good run and four rule breaks stopped by its assertions; register block | `make queue-store-test(-bad)`, `make credit-unit-test`, `make reg-block-test`, commit 1b99406 (CI) |
 | Line coverage | 97.9 % of 4,834 lines of `rtl/`, all 45 short cases passing under coverage (bar 90 %) | `make coverage`, commit 1b99406, `runs/2026-12-21-release-checks.rst` |
-| Netlist smoke test | 15 of 15 cases pass on the `synth_ecp5` netlist | `make netlist-smoke`, RTL of 2421b33 |
+| Netlist smoke test | 15 of 15 cases pass on the `synth_ecp5` netlist, with the match unit's hand-placed LUT4 cells as device cells | `make netlist-smoke`, commit 1b99406 |
 | Four-state run | no unknown on a control output in 330,856 checks, from configuration values | `make four-state`, RTL of 1b99406 with the model fix of e42db5f |
 | Murphi models | six runs, all `No error found.`; 14 planted rule breaks caught | `make model`, `make model-plants`, commit 0fd2982, `doc/models.rst` |
 | Reference model | 27 of 27 unit tests | `make refmodel-test`, commit 1b99406 (CI) |
@@ -143,9 +143,9 @@ Known issues, each with its reason:
   found only by the full-length runs. An assertion now stops a run whose
   write finds the queue full, but no case aims at the holders directly.
 * **Hand-placed LUTs in the match unit.** The walk end bit and
-  `walk_address` use `LUT4` cells directly (`rtl/match_lut.sv`). Simulation
-  runs the same truth tables, but the netlist smoke test and the four-state
-  run have not yet run them as device cells.
+  `walk_address` use `LUT4` cells directly (`rtl/match_lut.sv`). The RTL
+  simulation runs the same truth tables as an assignment; only the netlist
+  smoke test and the four-state run use the device model.
 * **Four-state run from an all-unknown start.** Both links send unknown
   lanes from 2.07 us, because the lane delay lines have no reset and the
   elaborated netlist turns every `if` into a multiplexer
