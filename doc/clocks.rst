@@ -251,8 +251,14 @@ works:
   ``link_rst`` into CLKDIVF) change only between steps of the start
   sequencer, so any routed delay below 160 ns works.
 
-The routed delays are read from the placed and routed design. They have not
-been measured yet.
+The routed delays are read from the placed and routed design, where
+``flow/timing_report.py`` lists the worst path of every crossing by clock pair
+and by sink instance and fails a run whose crossing exceeds its bound. In the
+one routed seed of the rendezvous netlist (run C, seed 1, of the run record
+"Whole design on grades 8 and 7 with the rendezvous logic") every crossing is
+within its bound: the worst between link and core clocks is 1.64 ns against
+8 ns, and the worst from ``ref_clk`` 6.30 ns against 160 ns. The last column
+below has not been filled in signal by signal.
 
 .. list-table::
    :header-rows: 1
