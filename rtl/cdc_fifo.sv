@@ -8,6 +8,7 @@ module cdc_fifo #(
   input  logic             write_valid,
   output logic             write_ready,
   input  logic [WIDTH-1:0] write_data,
+  output logic [$clog2(DEPTH):0] write_free,  // entries free as the writer sees them, never more than are
 
   input  logic             read_clk,
   input  logic             read_rst,
@@ -39,6 +40,16 @@ module cdc_fifo #(
   assign write_next  = write_pointer + 1'b1;
   assign write_ready = write_gray != (read_gray_synced ^ pointer_t'(3 << (ADDRESS_BITS - 1)));
   assign take        = write_valid && write_ready;
+
+  // The free count reads the synchronized read pointer, which lags the reader,
+  // so it can only be too low.
+  function automatic pointer_t binary_of(input pointer_t gray);
+    binary_of = gray;
+    for (int b = ADDRESS_BITS - 1; b >= 0; b--)
+      binary_of[b] = binary_of[b + 1] ^ gray[b];
+  endfunction
+
+  assign write_free = pointer_t'(DEPTH) - (write_pointer - binary_of(read_gray_synced));
 
   always_ff @(posedge write_clk) begin
     if (write_rst) begin

@@ -40,6 +40,18 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
   cdc_reset u_core_reset (.clk(core_clk), .rst_async(rst_async), .rst(core_link_rst));
   cdc_reset u_tx_reset (.clk(tx_sclk), .rst_async(rst_async), .rst(tx_link_reset));
 
+  // The transmitter and its lanes sit at the pins, far from the training and
+  // crossing logic that the same reset clears, so they take it from a register
+  // of their own among their loads. It is asserted with the reset and released
+  // a cycle after it, while the core reset handshake still holds the
+  // transmitter cleared (hold_tx), so no frame or credit word is taken earlier.
+  logic tx_line_reset;
+
+  always_ff @(posedge tx_sclk or posedge rst_async) begin
+    if (rst_async) tx_line_reset <= 1'b1;
+    else           tx_line_reset <= tx_link_reset;
+  end
+
   // A reset of the link alone trains with the flush flag, after which the peer
   // restarts every credit pool full and has dropped its open slots and gets.
   // The core is reset with it, so that its credit counts and open state start
@@ -231,9 +243,15 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
       status_sent <= status_rx;
   end
 
+  // The free counts of the status and frame FIFOs are not used.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [2:0] status_free;
+  logic [4:0] frame_write_free;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   cdc_fifo #(.WIDTH(STATUS_BITS), .DEPTH(4)) u_status (
     .write_clk(rx_sclk), .write_rst(rx_rst), .write_valid(status_push), .write_ready(status_room),
-    .write_data(status_rx),
+    .write_data(status_rx), .write_free(status_free),
     .read_clk(tx_sclk), .read_rst(tx_link_reset), .read_drain(1'b0),
     .read_valid(status_fifo_valid), .read_ready(1'b1), .read_data(status_fifo_data)
   );
@@ -300,22 +318,71 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
   cdc_fifo #(.WIDTH(ADDRESS_BITS + 7), .DEPTH(16)) u_frames (
     .write_clk(core_clk), .write_rst(core_link_rst),
     .write_valid(txframe_valid && !core_closed && !core_paused), .write_ready(frame_write_ready),
-    .write_data({txframe_start, txframe_length}),
+    .write_data({txframe_start, txframe_length}), .write_free(frame_write_free),
     .read_clk(tx_sclk), .read_rst(tx_link_reset), .read_drain(hold_tx),
     .read_valid(frame_fifo_valid), .read_ready(frame_fifo_ready), .read_data(frame_fifo_data)
   );
 
   assign txframe_ready = frame_write_ready && !core_closed && !core_paused;
 
+  // OUTGOING CREDIT REPORTS
+  // The credit unit sits at the other edge of the device, so no logic of the
+  // link lies between its report register and its ready. The link grants leave
+  // to send through a register (credit_grant), and a second register, which
+  // the placer puts among the credit unit's loads, is the unit's ready. A copy
+  // of that register here (grant_echo) marks the cycles in which the unit
+  // hands a report over. A grant is only given while the FIFO has three free
+  // entries as its writer sees them, and a report handed over on it is written
+  // two cycles after that count was read, so at most the writes of those
+  // three cycles meet the free entries it counted: a report handed over always
+  // finds room (asserted below).
+  // The grant closes two cycles after the link closes; a report handed over in
+  // those cycles is dropped, which is safe because the core is then held in
+  // reset or a core reset has been requested, and the credit unit reports
+  // every count again after it. In a pause the report is written, since a
+  // retrain keeps the FIFO.
+  logic       credit_grant, grant_echo, credit_take;
+  logic [4:0] credit_write_free;
+
+  always_ff @(posedge core_clk) begin
+    if (core_link_rst)
+      credit_grant <= 1'b0;
+    else
+      credit_grant <= !core_closed && !core_paused && credit_write_free >= 5'd3;
+  end
+
+  // The echo alone is cleared by the link's core reset, which keeps the two
+  // registers apart in synthesis and keeps the reset off the crossing; a
+  // report handed over in the first cycle of that reset is dropped.
+  logic grant_ready;
+
+  always_ff @(posedge core_clk)
+    grant_ready <= credit_grant;
+
+  always_ff @(posedge core_clk) begin
+    if (core_link_rst)
+      grant_echo <= 1'b0;
+    else
+      grant_echo <= credit_grant;
+  end
+
+  assign credit_ready = grant_ready;
+  assign credit_take  = credit_valid && grant_echo;
+
   cdc_fifo #(.WIDTH(32), .DEPTH(16)) u_credits (
     .write_clk(core_clk), .write_rst(core_link_rst),
-    .write_valid(credit_valid && !core_closed && !core_paused), .write_ready(credit_write_ready),
-    .write_data(credit_word),
+    .write_valid(credit_take && !core_closed), .write_ready(credit_write_ready),
+    .write_data(credit_word), .write_free(credit_write_free),
     .read_clk(tx_sclk), .read_rst(tx_link_reset), .read_drain(hold_tx),
     .read_valid(credit_fifo_valid), .read_ready(credit_fifo_ready), .read_data(credit_fifo_data)
   );
 
-  assign credit_ready = credit_write_ready && !core_closed && !core_paused;
+`ifndef SYNTHESIS
+  always_ff @(posedge core_clk) begin
+    if (!core_link_rst && credit_take && !core_closed && !credit_write_ready)
+      $error("link: a credit report was handed over with no room in the FIFO");
+  end
+`endif
 
   link_txbuf #(.WORDS(TX_BUFFER_WORDS)) u_txbuf (
     .write_clk(core_clk), .write(txbuf_write && !core_closed), .write_address(txbuf_write_address),
@@ -324,7 +391,7 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
   );
 
   link_tx #(.NETWORK(NETWORK), .TX_BUFFER_WORDS(TX_BUFFER_WORDS)) u_tx (
-    .clk(tx_sclk), .rst(tx_link_reset), .clear(hold_tx), .frozen(tx_reset),
+    .clk(tx_sclk), .rst(tx_line_reset), .clear(hold_tx), .frozen(tx_reset),
     .up(link_up_tx), .start, .start_flush, .line_word(frame_word),
     .peer_ack(tx_peer_ack), .peer_nak(tx_peer_nak), .own_expected(tx_own_expected), .own_nak(tx_own_nak),
     .frame_valid(frame_fifo_valid), .frame_ready(frame_fifo_ready),
@@ -342,7 +409,7 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
     line_word <= line_owned ? training_word : frame_word;
 
   link_lanes_tx u_lanes_tx (
-    .tx_eclk, .tx_sclk, .rst(tx_link_reset), .word(line_word), .tx_clk_pin, .tx_data_pin
+    .tx_eclk, .tx_sclk, .rst(tx_line_reset), .word(line_word), .tx_clk_pin, .tx_data_pin
   );
 
   // COUNTERS AND STATUS TO THE CORE
