@@ -148,6 +148,10 @@ gearboxes take a registered copy of their own domain's reset.
    * - link transmit reset (``tx_link_reset``)
      - ``system_rst`` (``link_rst``)
      - ``u_tx_reset`` in each link
+   * - transmitter and lane reset (``tx_line_reset``)
+     - ``tx_link_reset``, asserted with ``link_rst`` and released a cycle
+       after ``tx_link_reset``
+     - a register on ``tx_sclk`` in each link, among the transmitter's loads
    * - link transmit restart (``tx_reset``)
      - ``tx_link_reset`` or the transmit domain reset above, which alone acts
        as a retrain
@@ -195,6 +199,19 @@ rest of the link's core side. The credit unit registers
 the peer credit word of the network link on entry, so the path that crosses
 the device is that word from one register to another, and the close gate of
 the link acts only on the link's own register.
+In the other direction the link grants the credit unit leave to send through
+two registers (Link note, Credit report grant), so neither the link's core
+reset nor its close and pause flags reach the credit unit's work flags in one
+cycle.
+
+The transmitter and its lanes take the link's transmit reset from a register
+of their own (``tx_line_reset``). In runs A and C of the run record "Whole
+design on grades 8 and 7 with the rendezvous logic" the single synchronizer
+output sat beside the training logic, 62 columns from the transmitter at the
+pins, and its net failed the network transmit clock. The copy is released a
+cycle after the rest of the link's transmit side, while the core reset
+handshake still holds the transmitter cleared (``hold_tx``, 33 cycles), so
+the transmitter takes no frame and no credit word earlier than before.
 
 The stretch counter of the core reset request is cleared only by
 ``system_rst``, so the request survives the reset that it causes. While the

@@ -181,6 +181,47 @@ wirelength fell from about 545,000 to 498,000 and the lowest overuse of
 router2 from 27,000 to 12,300 wires. The script fails when a unit has no block
 RAM or more block RAMs than sites, or when a block RAM belongs to no unit.
 
+Paths that cross the device
+---------------------------
+
+The links sit at the two edges and most of the core between them, so a path
+from a link to a core unit inside one cycle can carry 60 to 120 columns of
+wire. Each such path that a routed run showed failing is either registered at
+both ends or left as it is, as below. No placement region is set for them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Treatment
+   * - network and host header streams into the classifier
+     - registered: the streams' block RAMs are anchored beside the
+       classifier, and the close and pause gate is a register beside the
+       stream's read side (``stream_closed``, ``stream_held``)
+   * - network link's peer credit words into the credit unit
+     - registered: the word is registered on the link side and again on
+       entry to the credit unit, and the close gate acts only on the link's
+       register
+   * - credit unit's reports into either link
+     - registered: the report and its valid are registers of the credit unit,
+       and its ready is a register fed only by the link's grant register
+       (Link note, Credit report grant), commit a0f79b2
+   * - link transmit reset into the transmitter at the pins
+     - registered: the transmitter and its lanes take a copy of the reset
+       from a register among their loads (``tx_line_reset``), commit a0f79b2
+   * - protocol engine's frame handshake into either link
+     - not registered: the link's ready is still gated by its close and
+       pause flags in the same cycle
+   * - queue store block RAM address, landing unit ``own_free_valid``,
+       protocol engine into the credit unit's work flags
+     - not registered; these paths lie between units in the middle of the
+       device (run record "Whole design on grades 8 and 7 with the rendezvous
+       logic")
+
+The two changes of commit a0f79b2 have not yet been through a routed run that
+finished when this note was written; the run record of that commit gives the
+result.
+
 Checks
 ------
 

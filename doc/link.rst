@@ -387,6 +387,30 @@ settle. A drain discards one entry a cycle. The frame and credit FIFOs have 16
 entries and are drained for the whole 33-cycle hold, while the core side
 writes nothing, so they are empty when it ends.
 
+Credit report grant
+~~~~~~~~~~~~~~~~~~~
+
+The credit unit sits at the other edge of the device from the network link,
+so its report handshake has no link logic between the unit's registers. The
+link sets a grant register (``credit_grant``) while its core side is open, not
+paused, and the credit report FIFO has at least three free entries as its
+writer counts them (``write_free`` of ``cdc_fifo``, from the synchronized read
+pointer, so never more than are free). A second register (``grant_ready``),
+fed only by the grant and placed among the credit unit's loads, is the unit's
+``credit_ready``, and a copy of it in the link (``grant_echo``, also cleared by
+the link's core reset) marks the cycles in which the unit hands a report over.
+A report handed over is written two cycles after the free count that granted
+it was read, and the writes of those three cycles are the most that can meet
+that count, so it always finds room; a simulation assertion in the link stops a
+run in which it does not. With the room test removed and a transmitter that
+takes no credit word, that assertion stopped ``top_latency`` at 2.295 us.
+
+The grant closes two cycles after the core side closes. A report handed over
+in those two cycles is dropped: the core is then in reset, or its reset has
+been requested by the link's own reset, and the credit unit reports every
+count again once it leaves reset. In a pause the report is written, because a
+retrain keeps the FIFO and the counts are cumulative.
+
 Resets
 ------
 
@@ -409,8 +433,10 @@ Resets
      - A retrain. Training restarts and the transmitter is frozen. Sequence
        numbers, the replay table, credit reports and the crossings are kept,
        and the replay resumes from the peer's next expected frame. The core
-       side pauses without draining (no header taken, no frame or credit
-       report accepted) during the reset and for 32 transmit cycles after.
+       side pauses without draining (no header taken, no frame accepted, no
+       credit report granted) during the reset and for 32 transmit cycles
+       after. A credit report handed over in the two cycles before the grant
+       closes is written and kept (Credit report grant).
    * - retrain (register request, four ``TRAIN_A``, loss of frame sync)
      - Lane search and framing restart. Everything else is kept.
 

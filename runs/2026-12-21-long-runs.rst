@@ -638,3 +638,70 @@ worst, which leaves 1,800 of the 2,048. A single endpoint (``top_long_renumber``
 needs its credits back within 128 cycles of its budget and takes 108.4 on
 average and 179 at worst, so it runs on the slack of its queue. The slowest
 message at line rate was not traced.
+
+Long runs on commit a0f79b2
+===========================
+
+``make top-long``'s seven cases on commit a0f79b2, which puts two registers
+in the credit report handshake of each link (Link note, Credit report grant)
+and gives the transmitter its own reset register, four at a time beside
+twelve place-and-route runs, 234 to 299 s a case for the ones timed. Three
+pass and four miss as listed, as on commit 1b99406, and no run captured an
+error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Header, completion rate (M/s)
+     - Latency mean, 99th percentile, worst (ns)
+     - Queue credit round trip mean, worst (cycles)
+     - SRAM M words/s
+     - Change from commit 1b99406
+   * - ``top_long_line_rate``
+     - 7.812, 7.812
+     - 589.5, 663, 1,151
+     - 117.3, 248
+     - 54.67
+     - none
+   * - ``top_long_four_endpoints``
+     - 7.812, 7.812
+     - 624.6, 695, 815
+     - 133.3, 183
+     - 54.68
+     - worst 8 ns lower
+   * - ``top_long_line_rate_one_bin``
+     - 7.812, 7.812
+     - 863.7, 1,247, 1,391
+     - 125.4, 284
+     - 54.67
+     - none
+   * - ``top_long_renumber``, one endpoint
+     - 7.813, 7.812
+     - 669.5, 759, 1,159 (253 over)
+     - 108.3, 181
+     - 54.68
+     - 45 more messages over 1 us, worst 40 ns higher
+   * - ``top_long_unexpected``
+     - completions 6.790
+     - not measured
+     - 2,275.5, 4,316
+     - 47.53
+     - none
+   * - ``top_long_rendezvous_mixed``
+     - 2.427, 2.427
+     - 636.6, 735, 735
+     - 169.0, 521
+     - 22.45
+     - none
+   * - ``top_long_rts_unexpected``
+     - completions 3.906
+     - not measured
+     - 90.0, 178
+     - 58.59
+     - none
+
+The header rate holds at line rate. The single endpoint of
+``top_long_renumber`` runs on the slack of its queue credits, and the grant
+adds two cycles to every report, which we take to be why more of its
+messages wait past 1 us in the renumbering windows; this was not traced.
