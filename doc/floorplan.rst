@@ -209,6 +209,8 @@ both ends or left as it is, as below. No placement region is set for them.
    * - link transmit reset into the transmitter at the pins
      - registered: the transmitter and its lanes take a copy of the reset
        from a register among their loads (``tx_line_reset``), commit a0f79b2
+   * - register block's ``split`` and ``salt`` into the eight match units
+     - not registered: the worst routed ``core_clk`` path of commit a0f79b2
    * - protocol engine's frame handshake into either link
      - not registered: the link's ready is still gated by its close and
        pause flags in the same cycle
@@ -218,9 +220,13 @@ both ends or left as it is, as below. No placement region is set for them.
        device (run record "Whole design on grades 8 and 7 with the rendezvous
        logic")
 
-The two changes of commit a0f79b2 have not yet been through a routed run that
-finished when this note was written; the run record of that commit gives the
-result.
+In the routed seeds of commit a0f79b2 (run record "Whole design with the
+credit grant, and where the router is congested") the credit unit has left
+the failing paths and the network transmit clock meets 125 MHz on grade 8.
+The worst ``core_clk`` path of those seeds runs from the register block's
+``split`` register across the device into match unit 0; ``split`` and
+``salt`` reach every match unit in one cycle and are not yet registered
+inside the units.
 
 Checks
 ------

@@ -72,14 +72,14 @@ trace. Sender-side abort is not built.
 
 | Check | Result | Where it comes from |
 |---|---|---|
-| CI | `.ci/run` on a clean clone with an empty HOME: 16 checks pass, no listed miss, in 21 min 54 s beside seven place-and-route runs and a netlist simulation build | commit e42db5f (RTL of 1b99406) |
+| CI | `.ci/run` on a clean clone with an empty HOME: 16 checks pass, no listed miss, in 12 min 17 s beside twelve place-and-route runs | commit ee34f73 (RTL of a0f79b2) |
 | Lint | Verilator `-Wall` clean on the whole design | `make lint`, commit 1b99406 (CI) |
-| Top-level testbench | 45 of 45 short cases pass at the pins against the reference model, among them the rendezvous, retrain, FIN replay, threshold, counter, error capture, trace and per-domain reset cases; its planted wrong expectations, latency bar and bin salt are caught | `make top-test`, commit 1b99406 (CI) |
+| Top-level testbench | 45 of 45 short cases pass at the pins against the reference model, among them the rendezvous, retrain, FIN replay, threshold, counter, error capture, trace and per-domain reset cases; its planted wrong expectations, latency bar and bin salt are caught | `make top-test`, commits 1b99406 and a0f79b2 (CI) |
 | Latency behind a 64-entry bin | 967 ns for a 36-byte and a 256-byte payload, the match at position 64 of one bin (bar 1 us); 58 core cycles around the walk | `top_latency_one_bin`, commit 1b99406; `runs/2026-12-21-engine-latency.rst` |
 | Latency, one message at a time | 471 ns, and 695 ns behind a 256-byte frame CRC (bar 1 us) | `top_latency`, `top_latency_frame_crc`, commit 1b99406 |
-| Header rate at line rate | 7.812 M headers/s, every posted entry in use (bar 7.8); one endpoint alone 7.813 M/s | `make top-long`, commit 1b99406, `runs/2026-12-21-long-runs.rst` |
+| Header rate at line rate | 7.812 M headers/s, every posted entry in use (bar 7.8); one endpoint alone 7.813 M/s | `make top-long`, commits 1b99406 and a0f79b2, `runs/2026-12-21-long-runs.rst` |
 | SRAM load | 54.7 M words/s at line rate, 58.6 M words/s with every RTS unexpected, 22.5 M words/s with every eighth message a 1 KB rendezvous transfer (bar 87.5) | `make top-long`, commit 1b99406, `runs/2026-12-21-long-runs.rst` |
-| Queue credit round trip | mean 117 cycles, worst 248 against 2,048 at line rate over sixteen endpoints | `make top-long`, commit 1b99406, `runs/2026-12-21-long-runs.rst` |
+| Queue credit round trip | mean 117 cycles, worst 248 against 2,048 at line rate over sixteen endpoints | `make top-long`, commits 1b99406 and a0f79b2, `runs/2026-12-21-long-runs.rst` |
 | Rendezvous and four-endpoint loads | `top_long_rendezvous_mixed`, `top_long_rts_unexpected` and `top_long_four_endpoints` pass (worst latency 735 and 823 ns) | `make top-long`, commit 1b99406 |
 | Match unit testbench | 24 cases pass and 2 listed misses miss, 35 of 35 planted faults caught | `make match-test`, `make match-test-bad`, commit 1b99406 (CI) |
 | Unit testbenches | queue store 7 of 7 cases and 12 of 12 planted faults; credit unit good run and four rule breaks stopped by its assertions; register block | `make queue-store-test(-bad)`, `make credit-unit-test`, `make reg-block-test`, commit 1b99406 (CI) |
@@ -89,30 +89,34 @@ trace. Sender-side abort is not built.
 | Murphi models | six runs, all `No error found.`; 14 planted rule breaks caught | `make model`, `make model-plants`, commit 0fd2982, `doc/models.rst` |
 | Reference model | 27 of 27 unit tests | `make refmodel-test`, commit 1b99406 (CI) |
 | Pins | every port has a pin and an I/O standard; receivers next to their transmitters (banks 6 and 3) | `make pinout-check`, `doc/pinout.rst` |
-| Device fit | 68,741 of 83,640 logic cells (82.2 %), 46,474 flip-flops, 195 of 208 block RAMs | nextpnr pack of commit 1b99406 (`make pnr`) |
+| Device fit | 68,819 of 83,640 logic cells (82.3 %), 46,482 flip-flops, 195 of 208 block RAMs | nextpnr placement of commit a0f79b2 (`make pnr`); 68,741 at 1b99406 |
 | Planted faults | 3 of 3 active faults caught, one in the pin file; one more listed as equivalent | `tests/faults.tsv`, `scripts/faults.py run`, commit 1b99406 (CI) |
 | Place and route, grade 8, before the get window | the whole design routed on seeds 1 to 4 with no overused wire; every link clock at 125 MHz on seeds 3 and 4 | `make -j4 pnr`, commit d001872, run A of `runs/2026-12-21-pnr-core-clock.rst` |
-| Place and route, grade 8, with the get window | seed 1 routed with no overused wire; every crossing within its bound (worst 1.64 ns against 8 ns); network receive 133.3, host receive 144.4, host transmit 136.1 MHz | `make -j4 pnr`, commit c2740c3, run C of `runs/2026-12-21-pnr-core-clock.rst` |
+| Place and route, grade 8, final netlist | seeds 1 and 4 routed with no overused wire; every crossing within its bound (worst 2.32 ns against 8 ns); network receive 125.9 and 126.6, network transmit 126.1 and 146.5, host transmit 128.9 and 138.7 MHz | `make -j4 pnr`, commit a0f79b2, run F of `runs/2026-12-21-pnr-credit-grant.rst` |
 
 ### Open
 
-* **Core clock and the network transmit clock.** On the one routed seed with
-  the get window (commit c2740c3) `core_clk` reaches 88.73 MHz and the network
-  transmit clock 110.71 MHz against 125 MHz; on the four seeds of commit
-  d001872, before the get window, `core_clk` reached 75.9 to 81.4 MHz. Most
-  failing endpoints lie inside the match endpoints (8.8 to 10.9 ns). The worst
-  path still runs from the network link's core reset through the peer credit
-  FIFO's take into the credit unit (11.27 ns, 9.79 ns of it routing), and the
-  transmit clock fails on the transmitter's reset register, placed 62
-  columns from the transmitter (`runs/2026-12-21-pnr-core-clock.rst`).
-* **Routing of the final netlist, and grade 7.** No seed of the final netlist
-  (commit 1b99406) finished routing on either grade: router1 ran for about
-  1.8 h on four grade-8 and two grade-7 seeds and still had 62,250 to 69,999
-  of about 306,700 arcs queued. The one routed seed of c2740c3 took 3 h 20
-  min, against about 50 minutes a seed before the get window, with the
-  device at 82 % of its logic cells. There is therefore no routed grade-7
-  figure of the rendezvous netlist, and the placer's estimates (57.2 and
-  58.9 MHz for `core_clk` on grade 7) are only a lower bound.
+* **Core clock and the host receive clock.** On the two grade-8 seeds of the
+  final netlist that routed (commit a0f79b2, run F of
+  `runs/2026-12-21-pnr-credit-grant.rst`) `core_clk` reaches 91.74 and
+  88.50 MHz against 125 MHz (88.73 MHz on the one routed seed of c2740c3), and
+  the host receive clock 122.2 and 124.1 MHz. The worst `core_clk` path runs
+  from the register block's `split` register across the device into match
+  unit 0 (10.90 and 11.30 ns); about 3,070 endpoints are over 8 ns, most
+  inside the match endpoints. The match unit's walk loop through the block
+  RAM's unregistered output keeps the unit near 125 MHz even alone; the
+  next-but-one pointer that removes it is not built. Seeds 2 and 3 had not
+  finished routing when they were stopped, so the committed seed and "one of
+  three others" are not both reported.
+* **Grade 7.** One grade-7 seed of the final netlist routed (seed 2 of run
+  F): `core_clk` 78.22 MHz and every link clock between 107.8 and 122.3 MHz,
+  all below 125 MHz. Seed 1 had not finished.
+* **Routing time and congestion.** router1 takes 3.2 to 3.5 h a seed with the
+  device 82 % full; no seed of the 1b99406 netlist (run E) finished in 4 h. A
+  router2 congestion map of one placement puts three quarters of the overuse
+  inside the match units, most of it on their block RAM buses, and the worst
+  area around match unit 3's block RAMs in the shared middle row
+  (`runs/2026-12-21-pnr-credit-grant.rst`, Congestion).
 * **Units below 167 MHz out of context.** The match unit reaches 125.4 MHz on
   grade 8 and 111.1 MHz on grade 7 (median of five placements, commit
   14937e8), so on grade 7 it is below the core clock even alone. The protocol
@@ -124,7 +128,10 @@ trace. Sender-side abort is not built.
   1b99406), and with half of the headers behind 63 receives of one bin the
   worst is 1,391 ns (`top_long_line_rate_one_bin`). A single endpoint at line
   rate is held past 1 us during each renumbering pass (`top_long_renumber`,
-  worst 1,119 ns). All three are listed misses.
+  worst 1,119 ns with 208 messages over at 1b99406, 1,159 ns with 253 over at
+  a0f79b2, whose credit grant adds two cycles to every queue credit report).
+  All three are listed misses; the line-rate figures are the same at both
+  commits.
 * **Unexpected short messages.** 6.790 M completions/s against the case's
   7.03 (`top_long_unexpected`, commit 1b99406, listed): 18.0 host-link words a
   message against 17.4. The landing unit sends an endpoint's waiting records
@@ -133,7 +140,7 @@ trace. Sender-side abort is not built.
 
 Known issues, each with its reason:
 
-* **Logic above the statement of work's estimate.** 68,741 logic cells
+* **Logic above the statement of work's estimate.** 68,819 logic cells
   against 49,800 LUTs; the protocol engine takes 6,441 LUT4 against 5,000
   (commit 6007628) and the register block 3,791 LUT equivalents. The device
   is 82 % full.
@@ -142,6 +149,12 @@ Known issues, each with its reason:
   and one completion with a wrong ring index) until commit f33683f. They were
   found only by the full-length runs. An assertion now stops a run whose
   write finds the queue full, but no case aims at the holders directly.
+* **Credit report grant.** A report that the credit unit hands over in the
+  two cycles after a link closes is dropped; this is safe only because every
+  close begins with a core reset or a link reset that requests one, which
+  the Link note argues and no case aims at. The room assertion was seen to
+  fire only with two faults planted together (no room test, and a
+  transmitter that takes no credit word), because no case fills the FIFO.
 * **Hand-placed LUTs in the match unit.** The walk end bit and
   `walk_address` use `LUT4` cells directly (`rtl/match_lut.sv`). The RTL
   simulation runs the same truth tables as an assignment; only the netlist
