@@ -209,7 +209,42 @@ stopped, out of about 307,800:
    * - Run, grade, seed
      - Router1 time
      - At the stop
-@@ROUTETIME@@
+   * - E, grade 8, seed 1
+     - 14,598 s
+     - 16,168 arcs queued
+   * - E, grade 8, seed 2
+     - 14,580 s
+     - 17,381 arcs queued
+   * - E, grade 8, seed 3
+     - 14,593 s
+     - 3,895 arcs queued
+   * - E, grade 8, seed 4
+     - 14,526 s
+     - 19,493 arcs queued
+   * - E, grade 7, seed 1
+     - 14,548 s
+     - 17,368 arcs queued
+   * - E, grade 7, seed 2
+     - 14,526 s
+     - 16,132 arcs queued
+   * - F, grade 8, seed 1
+     - 11,586 s
+     - routed
+   * - F, grade 8, seed 2
+     - 12,809 s
+     - 9,899 arcs queued
+   * - F, grade 8, seed 3
+     - 12,818 s
+     - 16,132 arcs queued
+   * - F, grade 8, seed 4
+     - 11,594 s
+     - routed
+   * - F, grade 7, seed 1
+     - 12,843 s
+     - 10,189 arcs queued
+   * - F, grade 7, seed 2
+     - 12,669 s
+     - routed
 
 Run F finished three seeds in 11,586 to 12,669 s of router1, about as long
 as the one seed of run C (11,971 s). Run E, the same netlist as run D,

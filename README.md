@@ -106,8 +106,8 @@ trace. Sender-side abort is not built.
   inside the match endpoints. The match unit's walk loop through the block
   RAM's unregistered output keeps the unit near 125 MHz even alone; the
   next-but-one pointer that removes it is not built. Seeds 2 and 3 had not
-  finished routing when they were stopped, so the committed seed and "one of
-  three others" are not both reported.
+  finished routing when they were stopped, so only two of the four seeds are
+  reported.
 * **Grade 7.** One grade-7 seed of the final netlist routed (seed 2 of run
   F): `core_clk` 78.22 MHz and every link clock between 107.8 and 122.3 MHz,
   all below 125 MHz. Seed 1 had not finished.
