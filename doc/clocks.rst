@@ -274,8 +274,11 @@ and by sink instance and fails a run whose crossing exceeds its bound. In the
 one routed seed of the rendezvous netlist (run C, seed 1, of the run record
 "Whole design on grades 8 and 7 with the rendezvous logic") every crossing is
 within its bound: the worst between link and core clocks is 1.64 ns against
-8 ns, and the worst from ``ref_clk`` 6.30 ns against 160 ns. The last column
-below has not been filled in signal by signal.
+8 ns, and the worst from ``ref_clk`` 6.30 ns against 160 ns. In the five
+routed seeds of commit a0f79b2 (run F of the run record "Whole design with
+the credit grant, and where the router is congested", both grades) the worst
+are 2.60 ns and 6.29 ns. The last column below has not been filled in signal
+by signal.
 
 .. list-table::
    :header-rows: 1

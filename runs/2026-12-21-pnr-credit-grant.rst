@@ -16,15 +16,18 @@ three threads a seed), twelve runs at once on a 15-core machine:
 One more placement of run F's seed 1 was routed with router2 for eleven
 iterations only, to see where the congestion sits (`Congestion`_).
 
-Three seeds of run F routed: grade 8 seeds 1 and 4 and grade 7 seed 2.
-On grade 8 ``core_clk`` reaches 91.74 and 88.50 MHz, the network transmit
-clock now meets 125 MHz on both (126.1 and 146.5 MHz, against 110.71 MHz on
-the one routed seed of run C), and the credit unit has left the list of
-failing paths. The host receive clock misses by a little (122.2 and
-124.1 MHz). Grade 7 seed 2 is the first routed grade-7 figure of the
-rendezvous netlist: every clock misses, ``core_clk`` at 78.22 MHz. No seed
-of run E and three of run F had finished routing when the runs were stopped
-(`Routing time`_). Every crossing of the routed seeds is within its bound.
+Of run F, grade 8 seeds 1, 2 and 4 and both grade-7 seeds routed; of run E,
+grade 8 seed 3. On grade 8 ``core_clk`` reaches 88.50 to 93.30 MHz on run F
+(90.5 MHz on run E) against 125 MHz, and the credit unit has left the list of
+failing paths. The network transmit clock meets 125 MHz on seeds 1 and 4
+(126.1 and 146.5 MHz, against 110.71 MHz on the one routed seed of run C) and
+misses on seed 2 (123.4 MHz) on a path that the reset copy did not cover. The
+host receive clock misses by a little on all three (121.0 to 124.1 MHz).
+The two grade-7 seeds are the first routed grade-7 figures of the rendezvous
+netlist: ``core_clk`` 80.7 and 78.2 MHz, and every link clock but the network
+transmit clock of seed 1 below 125 MHz. Every crossing of the routed seeds is
+within its bound. The other seeds had not finished routing when the runs
+were stopped (`Routing time`_).
 
 Placement
 ---------
@@ -129,7 +132,7 @@ Routed seeds
 .. list-table::
    :header-rows: 1
 
-   * - Run F
+   * - Run, grade, seed
      - ``core_clk``
      - network receive
      - network transmit
@@ -137,7 +140,7 @@ Routed seeds
      - host transmit
      - worst crossing, 8 ns bound
      - worst crossing from ``ref_clk``, 160 ns bound
-   * - grade 8, seed 1
+   * - F, grade 8, seed 1
      - 91.74 MHz
      - 125.9 MHz
      - 126.1 MHz
@@ -145,7 +148,15 @@ Routed seeds
      - 128.9 MHz
      - 1.89 ns
      - 6.12 ns
-   * - grade 8, seed 4
+   * - F, grade 8, seed 2
+     - 93.30 MHz
+     - 130.6 MHz
+     - 123.4 MHz
+     - 121.0 MHz
+     - 149.9 MHz
+     - 1.88 ns
+     - 5.35 ns
+   * - F, grade 8, seed 4
      - 88.50 MHz
      - 126.6 MHz
      - 146.5 MHz
@@ -153,7 +164,15 @@ Routed seeds
      - 138.7 MHz
      - 2.32 ns
      - 5.73 ns
-   * - grade 7, seed 2
+   * - F, grade 7, seed 1
+     - 80.70 MHz
+     - 101.5 MHz
+     - 131.7 MHz
+     - 114.4 MHz
+     - 112.1 MHz
+     - 1.96 ns
+     - 6.24 ns
+   * - F, grade 7, seed 2
      - 78.22 MHz
      - 107.8 MHz
      - 122.3 MHz
@@ -161,20 +180,30 @@ Routed seeds
      - 113.3 MHz
      - 2.60 ns
      - 6.29 ns
+   * - E, grade 8, seed 3
+     - 90.50 MHz
+     - 123.5 MHz
+     - 122.8 MHz
+     - 127.3 MHz
+     - 137.9 MHz
+     - 2.02 ns
+     - 6.32 ns
 
 No report has a hold violation line (nextpnr 0.11.1 gives global clock sinks
 no skew, so this is not a hold check; record "Hold check").
-``flow/endpoint_summary.py`` counts the ``core_clk`` endpoints over 8 ns:
-3,078 of 96,493 on seed 1 (worst arrival 10.90 ns) and 3,061 on seed 4
-(11.30 ns), against 7,248 on the routed seed of run C, and 10,400 on the
-grade-7 seed (12.59 ns). On grade 8 the credit unit keeps 9 endpoints over
-8 ns, at most 8.31 ns, inside its own pools.
+``flow/endpoint_summary.py`` counts the ``core_clk`` endpoints over 8 ns: on
+run F's grade-8 seeds 3,078, 3,117 and 3,061 of 96,493 (worst arrivals
+10.90, 10.72 and 11.30 ns), against 7,248 on the routed seed of run C and
+3,646 on run E's seed 3 (11.05 ns); on the grade-7 seeds 9,247 and 10,400
+(12.39 and 12.59 ns). On run F's seed 1 the credit unit keeps 9 endpoints
+over 8 ns, at most 8.31 ns, inside its own pools.
 
-The worst ``core_clk`` path of both grade-8 seeds now starts at the register
-block's ``split`` register and crosses the device to match unit 0 (5.44 and
-4.98 ns of routing), then passes the endpoint's ``split_changed`` compare
-and three to four more LUTs into its ``newest`` registers (10.90 and
-11.30 ns). The match endpoints hold most of the rest, as before: groups of
+The worst ``core_clk`` path of every routed seed, on both grades and both
+netlists, now starts at the register block's ``split`` register and crosses
+the device to match unit 0, then passes the endpoint's ``split_changed``
+compare and three to four more LUTs into its ``newest`` or ``from_high``
+registers (10.72 to 11.30 ns on grade 8, 9.03 to 9.24 ns of it routing on
+seeds 2 of run F and 3 of run E; 12.39 ns on grade 7). The match endpoints hold most of the rest, as before: groups of
 100 to 409 endpoints with worst arrivals of 9.0 to 10.8 ns into ``newest``,
 the free-list heads, ``u_from_high`` and ``cand_number``. Outside the match
 units: the protocol engine's round mask (10.16 ns), the queue store's block
@@ -183,13 +212,19 @@ RAM address (10.26 ns), the classifier's host word enables (9.27 and
 
 The host receive clock fails inside the host link receiver: from the header
 stream's synchronized read pointer through the room comparison (two carry
-chains) into the ``overflow`` register's clock enable, 8.18 and 8.06 ns. In
-run C the same clock reached 144.45 MHz, so this is placement, but the path
-has two carry chains in one cycle and can be cut a stage earlier, as the
-pointer it reads is already two cycles old.
+chains) into the ``overflow`` register's clock enable, 8.06 to 8.27 ns. In
+run C the same clock reached 144.45 MHz, so placement decides it, but the
+path has two carry chains in one cycle and can be cut a stage earlier, as the
+pointer it reads is already two cycles old. The network receive clock of
+grade 7 fails on the same kind of path into ``stream_write`` (9.86 ns).
 
-The network transmit clock's worst path is no longer the reset: the
-transmitter's reset copy sits among its loads on both seeds.
+The network transmit clock no longer fails on the transmitter's own reset
+inputs. On run F's seed 2 it fails from the reset copy through the
+transmitter's ``replay_started`` event, which is gated by its reset, into the
+transmit event counters (``u_tx_counts``), placed away from the transmitter
+(8.10 ns, 6.99 ns of it routing); run E's seed 3 fails on the same counters
+from the single reset register (8.14 ns). Registering the events before the
+counters would take the reset off that path; it is not done.
 
 The placement of run F, seed 1 on grade 8, one colour a unit
 (``scripts/placement_png.py``; the palette gives the SRAM controller the
@@ -210,45 +245,46 @@ stopped, out of about 307,800:
      - Router1 time
      - At the stop
    * - E, grade 8, seed 1
-     - 14,598 s
-     - 16,168 arcs queued
+     - 16,073 s
+     - 16,081 arcs queued
    * - E, grade 8, seed 2
-     - 14,580 s
-     - 17,381 arcs queued
+     - 16,051 s
+     - 15,796 arcs queued
    * - E, grade 8, seed 3
-     - 14,593 s
-     - 3,895 arcs queued
+     - 15,373 s
+     - routed
    * - E, grade 8, seed 4
-     - 14,526 s
-     - 19,493 arcs queued
+     - 15,923 s
+     - 16,798 arcs queued
    * - E, grade 7, seed 1
-     - 14,548 s
-     - 17,368 arcs queued
+     - 15,993 s
+     - 16,208 arcs queued
    * - E, grade 7, seed 2
-     - 14,526 s
-     - 16,132 arcs queued
+     - 16,001 s
+     - 15,754 arcs queued
    * - F, grade 8, seed 1
      - 11,586 s
      - routed
    * - F, grade 8, seed 2
-     - 12,809 s
-     - 9,899 arcs queued
+     - 13,828 s
+     - routed
    * - F, grade 8, seed 3
-     - 12,818 s
-     - 16,132 arcs queued
+     - 14,300 s
+     - 11,742 arcs queued
    * - F, grade 8, seed 4
      - 11,594 s
      - routed
    * - F, grade 7, seed 1
-     - 12,843 s
-     - 10,189 arcs queued
+     - 14,264 s
+     - routed
    * - F, grade 7, seed 2
      - 12,669 s
      - routed
 
-Run F finished three seeds in 11,586 to 12,669 s of router1, about as long
+Run F finished five seeds in 11,586 to 14,264 s of router1, about as long
 as the one seed of run C (11,971 s). Run E, the same netlist as run D,
-routed more slowly than run F on every seed.
+finished one seed in 15,373 s and routed more slowly than run F on every
+seed.
 
 Congestion
 ----------
@@ -351,8 +387,8 @@ each with its reason, and ``core_clk`` is still below 100 MHz on grade 8:
      - the link's core reset into the credit unit (11.27 ns), and 8.8 to
        10.9 ns paths inside the match endpoints
    * - the credit grant and the transmitter's reset copy (commit a0f79b2)
-     - 91.74 and 88.50 MHz on the two grade-8 seeds that routed
-     - the register block's ``split`` register into the match endpoints (10.90 and 11.30 ns), and 9.0 to 10.8 ns paths inside the match endpoints
+     - 88.50 to 93.30 MHz on the three grade-8 seeds that routed
+     - the register block's ``split`` register into the match endpoints (10.72 to 11.30 ns), and 9.0 to 10.8 ns paths inside the match endpoints
 
 The match unit alone reaches 125.4 MHz on grade 8 and 111.1 MHz on grade 7
 (record "Match unit out of context after the walk end and decision

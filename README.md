@@ -92,31 +92,33 @@ trace. Sender-side abort is not built.
 | Device fit | 68,819 of 83,640 logic cells (82.3 %), 46,482 flip-flops, 195 of 208 block RAMs | nextpnr placement of commit a0f79b2 (`make pnr`); 68,741 at 1b99406 |
 | Planted faults | 3 of 3 active faults caught, one in the pin file; one more listed as equivalent | `tests/faults.tsv`, `scripts/faults.py run`, commit 1b99406 (CI) |
 | Place and route, grade 8, before the get window | the whole design routed on seeds 1 to 4 with no overused wire; every link clock at 125 MHz on seeds 3 and 4 | `make -j4 pnr`, commit d001872, run A of `runs/2026-12-21-pnr-core-clock.rst` |
-| Place and route, grade 8, final netlist | seeds 1 and 4 routed with no overused wire; every crossing within its bound (worst 2.32 ns against 8 ns); network receive 125.9 and 126.6, network transmit 126.1 and 146.5, host transmit 128.9 and 138.7 MHz | `make -j4 pnr`, commit a0f79b2, run F of `runs/2026-12-21-pnr-credit-grant.rst` |
+| Place and route, final netlist | grade 8 seeds 1, 2 and 4 and grade 7 seeds 1 and 2 routed with no overused wire; every crossing within its bound (worst 2.60 ns against 8 ns); on grade 8 network receive 125.9 to 130.6 MHz and host transmit 128.9 to 149.9 MHz on all three seeds | `make -j4 pnr`, `make -j2 pnr7 SEEDS="1 2"`, commit a0f79b2, run F of `runs/2026-12-21-pnr-credit-grant.rst` |
 
 ### Open
 
-* **Core clock and the host receive clock.** On the two grade-8 seeds of the
-  final netlist that routed (commit a0f79b2, run F of
-  `runs/2026-12-21-pnr-credit-grant.rst`) `core_clk` reaches 91.74 and
-  88.50 MHz against 125 MHz (88.73 MHz on the one routed seed of c2740c3), and
-  the host receive clock 122.2 and 124.1 MHz. The worst `core_clk` path runs
-  from the register block's `split` register across the device into match
-  unit 0 (10.90 and 11.30 ns); about 3,070 endpoints are over 8 ns, most
-  inside the match endpoints. The match unit's walk loop through the block
-  RAM's unregistered output keeps the unit near 125 MHz even alone; the
-  next-but-one pointer that removes it is not built. Seeds 2 and 3 had not
-  finished routing when they were stopped, so only two of the four seeds are
-  reported.
-* **Grade 7.** One grade-7 seed of the final netlist routed (seed 2 of run
-  F): `core_clk` 78.22 MHz and every link clock between 107.8 and 122.3 MHz,
-  all below 125 MHz. Seed 1 had not finished.
-* **Routing time and congestion.** router1 takes 3.2 to 3.5 h a seed with the
-  device 82 % full; no seed of the 1b99406 netlist (run E) finished in 4 h. A
-  router2 congestion map of one placement puts three quarters of the overuse
-  inside the match units, most of it on their block RAM buses, and the worst
-  area around match unit 3's block RAMs in the shared middle row
-  (`runs/2026-12-21-pnr-credit-grant.rst`, Congestion).
+* **Core clock and the link clocks on grade 8.** On the three grade-8 seeds
+  of the final netlist that routed (commit a0f79b2, run F of
+  `runs/2026-12-21-pnr-credit-grant.rst`) `core_clk` reaches 91.74, 93.30 and
+  88.50 MHz against 125 MHz (88.73 MHz on the one routed seed of c2740c3).
+  The host receive clock reaches 121.0 to 124.1 MHz, and the network transmit
+  clock meets on seeds 1 and 4 (126.1 and 146.5 MHz) but not on seed 2
+  (123.4 MHz), so no seed has every clock at 125 MHz. The worst `core_clk`
+  path of every routed seed runs from the register block's `split` register
+  across the device into match unit 0 (10.72 to 11.30 ns); about 3,100
+  endpoints are over 8 ns, most inside the match endpoints. The match unit's
+  walk loop through the block RAM's unregistered output keeps the unit near
+  125 MHz even alone; the next-but-one pointer that removes it is not built.
+  Seed 3 had not finished routing when it was stopped, so three of the four
+  seeds are reported.
+* **Grade 7.** Both grade-7 seeds of the final netlist routed (run F):
+  `core_clk` 80.7 and 78.2 MHz; of the link clocks only the network transmit
+  clock of seed 1 reaches 125 MHz (131.7), the rest are 101.5 to 122.3 MHz.
+* **Routing time and congestion.** router1 takes 3.2 to 4.3 h a seed with the
+  device 82 % full; one seed of the 1b99406 netlist (run E) finished in
+  4.3 h, at 90.5 MHz. A router2 congestion map of one placement puts three
+  quarters of the overuse inside the match units, most of it on their block
+  RAM buses, and the worst area around match unit 3's block RAMs in the
+  shared middle row (`runs/2026-12-21-pnr-credit-grant.rst`, Congestion).
 * **Units below 167 MHz out of context.** The match unit reaches 125.4 MHz on
   grade 8 and 111.1 MHz on grade 7 (median of five placements, commit
   14937e8), so on grade 7 it is below the core clock even alone. The protocol
