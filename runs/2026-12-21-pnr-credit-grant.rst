@@ -198,12 +198,15 @@ run F's grade-8 seeds 3,078, 3,117 and 3,061 of 96,493 (worst arrivals
 (12.39 and 12.59 ns). On run F's seed 1 the credit unit keeps 9 endpoints
 over 8 ns, at most 8.31 ns, inside its own pools.
 
-The worst ``core_clk`` path of every routed seed, on both grades and both
-netlists, now starts at the register block's ``split`` register and crosses
-the device to match unit 0, then passes the endpoint's ``split_changed``
-compare and three to four more LUTs into its ``newest`` or ``from_high``
-registers (10.72 to 11.30 ns on grade 8, 9.03 to 9.24 ns of it routing on
-seeds 2 of run F and 3 of run E; 12.39 ns on grade 7). The match endpoints hold most of the rest, as before: groups of
+The worst ``core_clk`` path of every routed grade-8 seed, on both netlists,
+and of grade-7 seed 1 now starts at the register block's ``split`` register
+and crosses the device to match unit 0, then passes the endpoint's
+``split_changed`` compare and three to four more LUTs into its ``newest`` or
+``from_high`` registers (10.72 to 11.30 ns on grade 8, 9.03 to 9.24 ns of it
+routing on seed 2 of run F and seed 3 of run E; 12.39 ns on grade 7). On
+grade-7 seed 2 the worst runs from the classifier's queue push into the
+queue store's block RAM (12.79 ns). The match endpoints hold most of the
+rest, as before: groups of
 100 to 409 endpoints with worst arrivals of 9.0 to 10.8 ns into ``newest``,
 the free-list heads, ``u_from_high`` and ``cand_number``. Outside the match
 units: the protocol engine's round mask (10.16 ns), the queue store's block

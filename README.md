@@ -103,8 +103,8 @@ trace. Sender-side abort is not built.
   The host receive clock reaches 121.0 to 124.1 MHz, and the network transmit
   clock meets on seeds 1 and 4 (126.1 and 146.5 MHz) but not on seed 2
   (123.4 MHz), so no seed has every clock at 125 MHz. The worst `core_clk`
-  path of every routed seed runs from the register block's `split` register
-  across the device into match unit 0 (10.72 to 11.30 ns); about 3,100
+  path of every routed grade-8 seed runs from the register block's `split`
+  register across the device into match unit 0 (10.72 to 11.30 ns); about 3,100
   endpoints are over 8 ns, most inside the match endpoints. The match unit's
   walk loop through the block RAM's unregistered output keeps the unit near
   125 MHz even alone; the next-but-one pointer that removes it is not built.
