@@ -222,7 +222,10 @@ both ends or left as it is, as below. No placement region is set for them.
 
 In the routed seeds of commit a0f79b2 (run record "Whole design with the
 credit grant, and where the router is congested") the credit unit has left
-the failing paths and the network transmit clock meets 125 MHz on grade 8.
+the failing paths, and the network transmit clock meets 125 MHz on two of
+the three routed grade-8 seeds; on the third it fails from the reset copy
+through the transmitter's events into the transmit event counters, which
+are not registered.
 The worst ``core_clk`` path of those seeds runs from the register block's
 ``split`` register across the device into match unit 0; ``split`` and
 ``salt`` reach every match unit in one cycle and are not yet registered
