@@ -248,11 +248,11 @@ stopped, out of about 307,800:
      - Router1 time
      - At the stop
    * - E, grade 8, seed 1
-     - 16,073 s
-     - 16,081 arcs queued
+     - 16,105 s
+     - 15,921 arcs queued
    * - E, grade 8, seed 2
-     - 16,051 s
-     - 15,796 arcs queued
+     - 16,077 s
+     - 15,781 arcs queued
    * - E, grade 8, seed 3
      - 15,373 s
      - routed
@@ -272,8 +272,8 @@ stopped, out of about 307,800:
      - 13,828 s
      - routed
    * - F, grade 8, seed 3
-     - 14,300 s
-     - 11,742 arcs queued
+     - 15,246 s
+     - 9,655 arcs queued
    * - F, grade 8, seed 4
      - 11,594 s
      - routed

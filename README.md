@@ -72,7 +72,7 @@ trace. Sender-side abort is not built.
 
 | Check | Result | Where it comes from |
 |---|---|---|
-| CI | `.ci/run` on a clean clone with an empty HOME: 16 checks pass, no listed miss, in 12 min 17 s beside twelve place-and-route runs | commit ee34f73 (RTL of a0f79b2) |
+| CI | `.ci/run` on a clean clone with an empty HOME: 16 checks pass, no listed miss, in 12 min 31 s beside six place-and-route runs | commit 24690c8 (RTL of a0f79b2) |
 | Lint | Verilator `-Wall` clean on the whole design | `make lint`, commit 1b99406 (CI) |
 | Top-level testbench | 45 of 45 short cases pass at the pins against the reference model, among them the rendezvous, retrain, FIN replay, threshold, counter, error capture, trace and per-domain reset cases; its planted wrong expectations, latency bar and bin salt are caught | `make top-test`, commits 1b99406 and a0f79b2 (CI) |
 | Latency behind a 64-entry bin | 967 ns for a 36-byte and a 256-byte payload, the match at position 64 of one bin (bar 1 us); 58 core cycles around the walk | `top_latency_one_bin`, commit 1b99406; `runs/2026-12-21-engine-latency.rst` |
