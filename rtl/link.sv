@@ -379,7 +379,7 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
 
 `ifndef SYNTHESIS
   always_ff @(posedge core_clk) begin
-    if (!core_link_rst && credit_take && !core_closed && !credit_write_ready)
+    if (credit_take && !core_closed && !credit_write_ready)
       $error("link: a credit report was handed over with no room in the FIFO");
   end
 `endif
