@@ -8,7 +8,7 @@ SIM_FILES := $(sort $(wildcard sim/ecp5/*.sv)) sim/sram_model.sv
 TOP := tme_top
 export BUILD RTL_FILES SIM_FILES TOP
 
-.PHONY: all check lint model release clean
+.PHONY: all check lint lint-bad model release clean
 
 all: check
 
@@ -23,9 +23,22 @@ include tb/release/release.mk
 include model/model.mk
 
 # LINT
+LINT_RTL ?= $(RTL_FILES)
+
 lint:
 	mkdir -p $(BUILD)/lint
-	verilator --lint-only -Wall -Wno-MULTITOP --top-module $(TOP) flow/lint.vlt $(SIM_FILES) $(RTL_FILES) 2>&1 | tee $(BUILD)/lint/lint.log
+	set -o pipefail; verilator --lint-only -Wall -Wno-MULTITOP --top-module $(TOP) flow/lint.vlt $(SIM_FILES) $(LINT_RTL) 2>&1 | tee $(BUILD)/lint/lint.log
+
+# A copy of the credit unit with a 64-bit sum driving a 16-bit bus must fail the lint.
+LINT_BAD := $(BUILD)/lint_bad
+
+lint-bad:
+	mkdir -p $(LINT_BAD)
+	sed -e 's/assign drop_hit           = /assign drop_hit = 64'"'"'d1 + /' rtl/credit_unit.sv > $(LINT_BAD)/credit_unit.sv
+	! cmp -s rtl/credit_unit.sv $(LINT_BAD)/credit_unit.sv
+	! $(MAKE) --no-print-directory lint BUILD=$(LINT_BAD) LINT_RTL="$(filter-out rtl/credit_unit.sv,$(RTL_FILES)) $(LINT_BAD)/credit_unit.sv"
+	grep -q '%Warning-WIDTH.*credit_unit' $(LINT_BAD)/lint/lint.log
+	@echo "lint-bad: the planted width error failed the lint"
 
 # CI CHECKS
 check:

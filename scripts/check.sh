@@ -7,7 +7,7 @@ LOGS=$BUILD/check
 mkdir -p "$LOGS"
 
 # Checks and the order their verdicts are printed in. Synthesis runs beside the simulations.
-CHECKS=(lint refmodel-test refmodel-plant match-test match-test-bad queue-store-test queue-store-test-bad credit-unit-test reg-block-test pinout-check pinout-check-bad
+CHECKS=(lint lint-bad refmodel-test refmodel-plant match-test match-test-bad queue-store-test queue-store-test-bad credit-unit-test reg-block-test pinout-check pinout-check-bad
         timing-report-check top-test synth pack faults)
 
 # KNOWN MISSES
