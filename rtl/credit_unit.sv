@@ -290,8 +290,17 @@ module credit_unit
   // HOST POOLS
   // The host bridge sends no release. A posted pool counts from the endpoint's partition,
   // so a split change moves it by the difference. Both endpoints are empty whenever the
-  // split changes, and the pool is reported again whenever its endpoint is enabled or
-  // disabled.
+  // split changes, and both of the unit's posted pools are reported again after the
+  // write, as well as whenever their endpoint is enabled or disabled.
+  logic [MATCH_UNITS-1:0][9:0] split_seen;
+  logic [ENDPOINTS-1:0]        split_touch;
+
+  always_ff @(posedge clk) begin
+    split_seen <= split;
+    for (int e = 0; e < ENDPOINTS; e++)
+      split_touch[e] <= !rst && split_seen[e / 2] != split[e / 2];
+  end
+
   logic        host_visit_valid, host_visit_at_base, host_first_pass;
   logic [5:0]  host_visit_pool;
   logic [15:0] host_visit_base;
@@ -310,7 +319,8 @@ module credit_unit
     .return_valid    ({1'b0, control_seen, drop_posted_valid, posted_valid, drop_queue_valid, queue_valid}),
     .return_endpoint ({8'd0, drop_endpoint, engine_endpoint, drop_endpoint, engine_endpoint}),
     .return_slot     (4'd0),
-    .mark            ({control_seen, posted_seen | drop_posted | message_touch | message_load, queue_seen | drop_queue}),
+    .mark            ({control_seen, posted_seen | drop_posted | message_touch | message_load | split_touch,
+                       queue_seen | drop_queue}),
     .load            ('0),
     .visit_valid     (host_visit_valid),
     .visit_pool      (host_visit_pool),

@@ -220,7 +220,6 @@ module engine_core
   logic [3:0]           sram_request_byte_write;
   logic                 sram_read_valid;
   logic [35:0]          sram_read_data;
-  logic                 protocol_error;
   logic                 get_free_valid;
   logic [3:0]           get_free_blocks;
   count_event_t         engine_plan_count, engine_get_count;
@@ -282,7 +281,6 @@ module engine_core
     .sram_request_byte_write (sram_request_byte_write),
     .sram_read_valid         (sram_read_valid),
     .sram_read_data          (sram_read_data),
-    .protocol_error          (protocol_error),
     .plan_count              (engine_plan_count),
     .get_count               (engine_get_count),
     .error_report            (engine_error_report)
@@ -501,7 +499,6 @@ module engine_core
     .net_frame_length       (net_txframe_length),
     .engine_counts          (engine_counts),
     .match_refused          (match_refused),
-    .protocol_error         (protocol_error),
     .ring_overflow          (ring_overflow),
     .ring_overflow_endpoint (ring_overflow_endpoint),
     .event_lost             (event_lost),

@@ -8,7 +8,6 @@ module error_capture
 
   // registered taps
   input  logic [ENDPOINTS-1:0] refused,
-  input  logic                 protocol_error,
   input  logic                 ring_overflow,
   input  logic [3:0]           ring_overflow_endpoint,
   input  logic                 event_lost,
@@ -35,7 +34,7 @@ module error_capture
   // The sources are listed by code, so the first one present has the lowest.
   // The refusals are reduced to the lowest endpoint in a stage of their own,
   // and the other sources wait beside them.
-  localparam int SOURCES = 7;
+  localparam int SOURCES = 6;
 
   error_report_t [SOURCES-1:0] reports;
   error_report_t [SOURCES-1:1] held;
@@ -54,13 +53,12 @@ module error_capture
     if (rst) begin
       held <= '0;
     end else begin
-      held[1] <= {protocol_error, ERROR_PROTOCOL, 4'd0, 64'd0};
-      held[2] <= {ring_overflow, ERROR_RING_OVERFLOW, ring_overflow_endpoint, 64'd0};
-      held[3] <= {event_lost, ERROR_EVENT_LOST, 4'd0, 64'd0};
-      held[4] <= engine_report;
-      held[5] <= {drop_valid, ERROR_DISABLED, drop_endpoint, 29'd0, drop_kind,
+      held[1] <= {ring_overflow, ERROR_RING_OVERFLOW, ring_overflow_endpoint, 64'd0};
+      held[2] <= {event_lost, ERROR_EVENT_LOST, 4'd0, 64'd0};
+      held[3] <= engine_report;
+      held[4] <= {drop_valid, ERROR_DISABLED, drop_endpoint, 29'd0, drop_kind,
                   drop_blocks == '0 ? 32'd0 : {24'd0, drop_blocks, drop_block}};
-      held[6] <= {count_lost, ERROR_COUNT_LOST, 4'd0, 30'd0, count_lost_source, 32'd0};
+      held[5] <= {count_lost, ERROR_COUNT_LOST, 4'd0, 30'd0, count_lost_source, 32'd0};
     end
   end
 
@@ -88,7 +86,7 @@ module error_capture
       sources <= '0;
     end else begin
       first   <= chosen;
-      sources <= 4'($countones({reports[6].valid, reports[5].valid, reports[4].valid, reports[3].valid,
+      sources <= 4'($countones({reports[5].valid, reports[4].valid, reports[3].valid,
                                 reports[2].valid, reports[1].valid, reports[0].valid}));
     end
   end

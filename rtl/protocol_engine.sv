@@ -80,7 +80,6 @@ module protocol_engine
   input  logic                      sram_read_valid,
   input  logic [35:0]               sram_read_data,
 
-  output logic                      protocol_error,
   output count_event_t              plan_count,
   output count_event_t              get_count,
   output error_report_t             error_report
@@ -1147,7 +1146,7 @@ module protocol_engine
   status_t       p_status;
   logic          p_from_ubuf;
   logic [5:0]    p_ring;
-  logic          p_queue, p_posted, p_message, p_slot_return, p_error;
+  logic          p_queue, p_posted, p_message, p_slot_return;
   logic          p_slot_set, p_slot_clear, p_slot_write, p_lost_value;
   logic [7:0]    p_slot_address;
   slot_entry_t   p_slot_entry;
@@ -1172,7 +1171,6 @@ module protocol_engine
     p_posted       = 1'b0;
     p_message      = 1'b0;
     p_slot_return  = 1'b0;
-    p_error        = d.error;
     p_slot_set     = 1'b0;
     p_slot_clear   = 1'b0;
     p_slot_write   = 1'b0;
@@ -1385,7 +1383,6 @@ module protocol_engine
         p_command_count     = 2'd1;
         p_header.length     = e2_word[2][31:0];
         p_control.truncated = 1'b0;
-        p_error             = c_get_beyond;
         if (c_get_accept) begin
           p_control.op         = LAND_PAYLOAD;
           p_control.land_bytes = o.bytes;
@@ -1740,19 +1737,16 @@ module protocol_engine
       return_posted     <= '0;
       return_message    <= '0;
       slot_return_valid <= 1'b0;
-      protocol_error    <= 1'b0;
     end else begin
       return_queue      <= '0;
       return_posted     <= '0;
       return_message    <= '0;
       slot_return_valid <= 1'b0;
-      protocol_error    <= 1'b0;
       if (e2_state == E2_PLAN) begin
         return_queue[e2_op.endpoint]   <= p_queue;
         return_posted[e2_op.endpoint]  <= p_posted;
         return_message[e2_op.endpoint] <= p_message;
         slot_return_valid              <= p_slot_return;
-        protocol_error                 <= p_error;
       end
       if (slot_update) begin
         slot_written[slot_update_address[7:4]] <= 1'b1;

@@ -76,7 +76,6 @@ module reg_block
 
   // errors
   input  logic [ENDPOINTS-1:0]        match_refused,
-  input  logic                        protocol_error,
   input  logic                        ring_overflow,
   input  logic [3:0]                  ring_overflow_endpoint,
   input  logic                        event_lost,
@@ -164,7 +163,7 @@ module reg_block
   end
 
   logic                                  tap_op_valid, tap_drop_valid, tap_get_valid, tap_land_valid;
-  logic                                  tap_frame_valid, tap_retrain_done, tap_protocol_error;
+  logic                                  tap_frame_valid, tap_retrain_done;
   logic                                  tap_ring_overflow, tap_event_lost;
   logic [1:0]                            tap_link_up, link_up_before;
   logic [3:0]                            tap_op_endpoint, tap_drop_endpoint, tap_drop_blocks, tap_drop_block;
@@ -195,7 +194,6 @@ module reg_block
       tap_land_valid     <= 1'b0;
       tap_frame_valid    <= 1'b0;
       tap_retrain_done   <= 1'b0;
-      tap_protocol_error <= 1'b0;
       tap_ring_overflow  <= 1'b0;
       tap_event_lost     <= 1'b0;
       tap_engine_counts  <= '0;
@@ -209,7 +207,6 @@ module reg_block
       tap_land_valid     <= land_valid && land_ready;
       tap_frame_valid    <= net_frame_valid && net_frame_ready;
       tap_retrain_done   <= net_retrain_done;
-      tap_protocol_error <= protocol_error;
       tap_ring_overflow  <= ring_overflow;
       tap_event_lost     <= event_lost;
       tap_engine_counts  <= engine_counts;
@@ -266,7 +263,7 @@ module reg_block
 
   error_capture u_error_capture (
     .clk, .rst, .clear(clear_errors),
-    .refused(tap_refused), .protocol_error(tap_protocol_error),
+    .refused(tap_refused),
     .ring_overflow(tap_ring_overflow), .ring_overflow_endpoint(tap_ring_overflow_endpoint),
     .event_lost(tap_event_lost), .engine_report(tap_engine_error),
     .drop_valid(tap_drop_valid), .drop_endpoint(tap_drop_endpoint), .drop_kind(tap_drop_kind),

@@ -46,7 +46,7 @@ module tb_reg_block;
   logic [6:0]                  net_frame_length = '0;
   count_event_t [1:0]          engine_counts = '0;
   logic [ENDPOINTS-1:0]        match_refused = '0;
-  logic                        protocol_error = 1'b0, ring_overflow = 1'b0, event_lost = 1'b0;
+  logic                        ring_overflow = 1'b0, event_lost = 1'b0;
   logic [3:0]                  ring_overflow_endpoint = '0;
   error_report_t               engine_error = '0;
   logic                        error_seen;
@@ -68,7 +68,7 @@ module tb_reg_block;
     .land_valid, .land_ready, .land_op, .land_endpoint, .land_flags, .land_bytes, .land_handle,
     .net_frame_valid, .net_frame_ready, .net_frame_start, .net_frame_length,
     .engine_counts,
-    .match_refused, .protocol_error, .ring_overflow, .ring_overflow_endpoint, .event_lost, .engine_error,
+    .match_refused, .ring_overflow, .ring_overflow_endpoint, .event_lost, .engine_error,
     .error_seen
   );
 
@@ -178,14 +178,13 @@ module tb_reg_block;
     net_frame_valid  = 1'b0;
     net_retrain_done = 1'b0;
     match_refused    = '0;
-    protocol_error   = 1'b0;
     ring_overflow    = 1'b0;
     event_lost       = 1'b0;
     engine_error     = '0;
     while (recent.size() != 0 && recent[0].time_of < cycle - 80) void'(recent.pop_front());
     if (force_error) begin
-      protocol_error = 1'b1;
-      force_error    = 1'b0;
+      engine_error = '{valid: 1'b1, code: 8'h02, endpoint: 4'd0, field0: 0, field1: 0};
+      force_error  = 1'b0;
     end else if (!stimulus_on) begin
       return;
     end
@@ -298,27 +297,26 @@ module tb_reg_block;
     // errors
     if (stimulus_on && !drop_valid && int'($urandom_range(99)) < error_rate && spaced(2)) begin
       match_refused          = $urandom_range(3) == 0 ? 16'($urandom) : '0;
-      protocol_error         = $urandom_range(3) == 0;
       ring_overflow          = $urandom_range(3) == 0;
       ring_overflow_endpoint = 4'($urandom);
       event_lost             = $urandom_range(3) == 0;
       if ($urandom_range(3) == 0)
-        engine_error = '{valid: 1'b1, code: 8'($urandom_range(5, 8)), endpoint: 4'($urandom),
+        engine_error = '{valid: 1'b1, code: $urandom_range(4) == 0 ? 8'h02 : 8'($urandom_range(5, 8)),
+                         endpoint: 4'($urandom),
                          field0: $urandom, field1: $urandom};
     end
     reports[0] = '{valid: |match_refused, code: 8'h01, endpoint: 4'(lowest(match_refused)), field0: 0, field1: 0};
-    reports[1] = '{valid: protocol_error, code: 8'h02, endpoint: 0, field0: 0, field1: 0};
-    reports[2] = '{valid: ring_overflow, code: 8'h03, endpoint: ring_overflow_endpoint, field0: 0, field1: 0};
-    reports[3] = '{valid: event_lost, code: 8'h04, endpoint: 0, field0: 0, field1: 0};
-    reports[4] = engine_error;
-    reports[5] = '{valid: drop_valid, code: 8'h09, endpoint: drop_endpoint, field0: {29'd0, drop_kind},
+    reports[1] = '{valid: ring_overflow, code: 8'h03, endpoint: ring_overflow_endpoint, field0: 0, field1: 0};
+    reports[2] = '{valid: event_lost, code: 8'h04, endpoint: 0, field0: 0, field1: 0};
+    reports[3] = engine_error;
+    reports[4] = '{valid: drop_valid, code: 8'h09, endpoint: drop_endpoint, field0: {29'd0, drop_kind},
                    field1: drop_blocks == 0 ? 32'd0 : {24'd0, drop_blocks, drop_block}};
-    reports[6] = '0;
+    reports[5] = '0;
     sources = 0;
-    for (int s = 0; s < 7; s++)
+    for (int s = 0; s < 6; s++)
       if (reports[s].valid) sources++;
     any_error = 1'b0;
-    for (int s = 0; s < 7; s++) begin
+    for (int s = 0; s < 6; s++) begin
       if (reports[s].valid && !any_error) begin
         any_error = 1'b1;
         expect_trace(9, reports[s].endpoint, {20'd0, 4'(sources), reports[s].code});
