@@ -6,6 +6,7 @@ module classifier
   input  logic                  rst,
 
   input  logic [15:0]           endpoint_enable,
+  input  logic [15:0]           released,
 
   // header streams
   input  logic                  net_hdr_valid,
@@ -238,7 +239,7 @@ module classifier
   // less than one in three cycles. The operation store keeps two entries back as well.
   logic net_is_get, net_wants_queue, host_wants_queue, host_is_reg;
   logic net_enabled, host_enabled, net_room, host_room;
-  logic net_push, host_push, net_drop, host_drop;
+  logic net_push, host_push, net_drop, host_drop, cut_push;
   logic host_first;                  // host has priority on a tie
   logic [1:0] recent_push;           // pushes decided one and two cycles ago
 
@@ -247,9 +248,21 @@ module classifier
   assign host_wants_queue = host_full && host_queued;
   assign host_is_reg      = host_type == FT_REG_WR || host_type == FT_REG_RD;
 
+  // ACCEPTED SLOTS
+  // A slot is open here from the push of its message's first fragment to the push of its last.
+  // The later fragments of such a message go on to the engine even after the endpoint is
+  // disabled, because the engine has already taken the message.
+  logic [15:0] accepted_slots [16];
+  logic        net_cont, net_slot_accepted, net_passes;
+  logic [3:0]  net_slot;
+
+  assign net_slot = net_word[1][27:24];
+  assign net_cont = net_descriptor.frame_type == FT_EAGER_CONT;
+
   // The endpoint word is never the last word of a queued frame, so the checks of the frame's
   // own endpoint are ready by the time the frame is complete.
   always_ff @(posedge clk) begin
+    net_slot_accepted <= accepted_slots[net_endpoint][net_slot];
     net_enabled  <= endpoint_enable[net_endpoint];
     host_enabled <= endpoint_enable[host_endpoint];
     net_room     <= queue_ready[net_endpoint] && op_space[net_endpoint];
@@ -260,7 +273,8 @@ module classifier
   // behind it. A frame for a disabled endpoint never waits at all.
   logic net_moves, host_moves, host_turn;
 
-  assign net_moves  = net_wants_queue && (!net_enabled || (net_room && recent_push == '0));
+  assign net_passes = net_enabled || (net_cont && net_slot_accepted);
+  assign net_moves  = net_wants_queue && (!net_passes || (net_room && recent_push == '0));
   assign host_moves = host_wants_queue && (!host_enabled || (host_room && recent_push == '0));
   assign host_turn  = host_moves && (host_first || !net_moves);
 
@@ -273,8 +287,56 @@ module classifier
       host_push = host_enabled;
       host_drop = !host_enabled;
     end else if (net_moves) begin
-      net_push = net_enabled;
-      net_drop = !net_enabled;
+      net_push = net_passes;
+      net_drop = !net_passes;
+    end
+  end
+
+  // CUT SLOTS
+  // Once the network chip has released a disabled endpoint it sends nothing more for it, so a
+  // slot still open there never gets its last fragment. A cut entry (an EAGER_CONT marked cut,
+  // with no payload) closes it in the engine. The scan waits for an idle network header
+  // stream, so frames that came before the release are dispatched first.
+  logic [15:0]     released_q;
+  logic [7:0]      cut_scan, cut_address;
+  logic            cut_found, cut_room;
+  queue_entry_t    cut_entry;
+  op_store_entry_t cut_op;
+
+  always_ff @(posedge clk) begin
+    released_q <= released;
+    cut_room   <= queue_ready[cut_address[7:4]] && op_space[cut_address[7:4]];
+    if (rst) begin
+      cut_scan  <= '0;
+      cut_found <= 1'b0;
+    end else if (!cut_found) begin
+      cut_found   <= released_q[cut_scan[7:4]] && !endpoint_enable[cut_scan[7:4]] &&
+                     accepted_slots[cut_scan[7:4]][cut_scan[3:0]] && !net_hdr_valid && !net_full;
+      cut_address <= cut_scan;
+      cut_scan    <= cut_scan + 8'd1;
+    end else if (cut_push) begin
+      cut_found <= 1'b0;
+    end
+  end
+
+  assign cut_push = cut_found && cut_room && recent_push == '0 && !host_turn && !net_moves;
+
+  always_comb begin
+    cut_entry      = '0;
+    cut_entry.kind = OP_CONT;
+    cut_op         = '0;
+    cut_op.kind    = OP_CONT;
+    cut_op.slot    = {1'b1, cut_address[3:0]};
+    cut_op.cut     = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int e = 0; e < 16; e++) accepted_slots[e] <= '0;
+    end else begin
+      if (net_push && net_kind == OP_EAGER && !net_op.slot[4]) accepted_slots[net_endpoint][net_slot] <= 1'b1;
+      if (net_push && net_kind == OP_CONT && net_op.slot[4])   accepted_slots[net_endpoint][net_slot] <= 1'b0;
+      if (cut_push) accepted_slots[cut_address[7:4]][cut_address[3:0]] <= 1'b0;
     end
   end
 
@@ -294,12 +356,13 @@ module classifier
       queue_push <= '0;
       if (host_push) queue_push[host_endpoint] <= 1'b1;
       else if (net_push) queue_push[net_endpoint] <= 1'b1;
-      op_write_valid  <= net_push || host_push;
-      recent_push     <= {recent_push[0], net_push || host_push};
+      else if (cut_push) queue_push[cut_address[7:4]] <= 1'b1;
+      op_write_valid  <= net_push || host_push || cut_push;
+      recent_push     <= {recent_push[0], net_push || host_push || cut_push};
     end
-    queue_entry       <= host_turn ? host_entry : net_entry;
-    op_write_endpoint <= host_turn ? host_endpoint : net_endpoint;
-    op_write_entry    <= host_turn ? host_op : net_op;
+    queue_entry       <= host_turn ? host_entry : cut_push ? cut_entry : net_entry;
+    op_write_endpoint <= host_turn ? host_endpoint : cut_push ? cut_address[7:4] : net_endpoint;
+    op_write_entry    <= host_turn ? host_op : cut_push ? cut_op : net_op;
   end
 
   // DROPPED FRAMES

@@ -124,6 +124,7 @@ module engine_core
     .clk                 (clk),
     .rst                 (rst),
     .endpoint_enable     (endpoint_enable),
+    .released            (released),
     .net_hdr_valid       (net_hdr_valid),
     .net_hdr_ready       (net_hdr_ready),
     .net_hdr_word        (net_hdr_word),
@@ -211,7 +212,7 @@ module engine_core
   logic [47:0]          ubuf_address;
   logic [15:0]          ubuf_size;
   logic [5:0]           ubuf_ring_index;
-  logic [ENDPOINTS-1:0] return_queue, return_posted, return_message, open_slots;
+  logic [ENDPOINTS-1:0] return_queue, return_posted, return_message, open_slots, engine_held;
   logic                 slot_return_valid;
   logic [3:0]           slot_return_endpoint, slot_return_slot;
   logic                 sram_request_valid, sram_request_ready, sram_request_write;
@@ -261,6 +262,7 @@ module engine_core
     .slot_return_endpoint    (slot_return_endpoint),
     .slot_return_slot        (slot_return_slot),
     .open_slots              (open_slots),
+    .endpoint_held           (engine_held),
     .net_txbuf_write         (net_txbuf_write),
     .net_txbuf_write_address (net_txbuf_write_address),
     .net_txbuf_write_data    (net_txbuf_write_data),
@@ -297,7 +299,7 @@ module engine_core
   logic [ENDPOINTS-1:0] endpoint_empty_now, enable_before;
   logic [2:0]           enable_settle;
 
-  assign endpoint_empty_now = match_empty & ~queue_held & ~open_slots;
+  assign endpoint_empty_now = match_empty & ~queue_held & ~engine_held & ~open_slots;
 
   always_ff @(posedge clk) begin
     enable_before <= endpoint_enable;

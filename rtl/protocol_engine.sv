@@ -52,6 +52,7 @@ module protocol_engine
   output logic [3:0]                slot_return_endpoint,
   output logic [3:0]                slot_return_slot,
   output logic [15:0]               open_slots,
+  output logic [15:0]               endpoint_held,
 
   // network transmit (GET_REQ and FIN)
   output logic                      net_txbuf_write,
@@ -570,7 +571,7 @@ module protocol_engine
     if (f5.action == ACT_CONT_HANDLE) begin
       if (!f5_slot_valid) begin
         d.action = ACT_DROP;
-        d.error  = 1'b1;
+        d.error  = !f5.op.cut;
       end else if (f5_slot_entry.discard) begin
         d.action = ACT_DISCARD;
       end else if (f5_slot_entry.to_record) begin
@@ -1270,7 +1271,7 @@ module protocol_engine
       end
 
       e2_is[ACT_DISCARD]: begin
-        p_command_count = 2'd1;
+        p_command_count = o.cut ? 2'd0 : 2'd1;
         if (last) begin
           p_slot_clear  = 1'b1;
           p_slot_return = 1'b1;
@@ -1295,6 +1296,15 @@ module protocol_engine
             p_status        = truncated ? STATUS_TRUNCATED : STATUS_DONE;
             p_from_ubuf     = from_ubuf;
             p_ring          = ring;
+          end
+          if (o.cut) begin
+            p_command_count    = 2'd1;
+            p_control.op       = LAND_COMPLETE;
+            p_control.complete = 1'b0;
+            p_control.has_tag  = 1'b0;
+            p_status           = STATUS_ABORTED;
+            p_from_ubuf        = from_ubuf;
+            p_ring             = ring;
           end
         end
       end
@@ -1402,7 +1412,7 @@ module protocol_engine
       end
 
       e2_is[ACT_DROP]: begin
-        p_command_count = 2'd1;
+        p_command_count = o.cut ? 2'd0 : 2'd1;
         p_message       = !d.from_get && (r.kind == OP_EAGER || r.kind == OP_RTS);
       end
 
@@ -1768,7 +1778,7 @@ module protocol_engine
   // plan; both delays only make the room checks more careful.
   logic       e2_op_needs_land;        // granted with a landing reservation
   logic       grant_needs_land_any;
-  logic       release_slot, release_valid, release_transfer, grant_transfer;
+  logic       release_slot, release_valid, release_transfer, grant_transfer, release_endpoint_op;
   logic [3:0] release_endpoint;
   logic [1:0] release_land;
   logic       land_pushed;             // a landing command pushed one cycle ago
@@ -1783,6 +1793,7 @@ module protocol_engine
       release_valid <= e2_state == E2_PLAN;
     end
     release_slot     <= e2_op.slot_counted;
+    release_endpoint_op <= !e2_op.from_get;
     release_transfer <= e2_is[ACT_RTS_MATCHED] || e2_is[ACT_TOOK_RTS];
     release_endpoint <= e2_op.endpoint;
     release_land     <= e2_op_needs_land ? 2'd2 - p_command_count : 2'd0;
@@ -1812,6 +1823,26 @@ module protocol_engine
                        - 6'(land_pushed);
       grant_transfer    <= |(grant_q[15:0] & needs_transfer_g);
       transfer_reserved <= transfer_reserved + 5'(grant_transfer) - 5'(release_valid && release_transfer);
+    end
+  end
+
+  // OPERATIONS IN FLIGHT
+  // Counted from the result hand-off until the slot update, the edge at which the operation's
+  // effect shows in open_slots, so an endpoint never reads empty while it has one in between.
+  logic [3:0] in_flight [16];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int e = 0; e < 16; e++) in_flight[e] <= '0;
+      endpoint_held <= '0;
+    end else begin
+      for (int e = 0; e < 16; e++) begin
+        logic [3:0] next;
+        next = in_flight[e] + 4'(grant_q[e])
+               - 4'(release_valid && release_endpoint_op && release_endpoint == 4'(e));
+        in_flight[e]     <= next;
+        endpoint_held[e] <= next != '0;
+      end
     end
   end
 

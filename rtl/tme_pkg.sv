@@ -124,7 +124,8 @@ package tme_pkg;
     logic [31:0] length;
     logic [47:0] address;
     logic [14:0] handle;
-    logic [12:0] reserved;
+    logic        cut;           // closes its slot, no payload
+    logic [11:0] reserved;
   } op_store_entry_t;
 
   typedef enum logic [2:0] {

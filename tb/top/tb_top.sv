@@ -292,13 +292,13 @@ module tb_top;
   end
 
   // CLASSIFIER DROPS
-  // A frame for a disabled endpoint must leave the classifier within two
+  // A frame dropped for a disabled endpoint must leave the classifier within two
   // cycles whatever the room for its EVENT, so that no frame behind it waits.
   // The peak of the classifier's drop queue is printed when it was used.
   int net_disabled_cycles = 0, host_disabled_cycles = 0, drop_queue_peak = 0;
 
   always @(negedge dut.core_clk) begin
-    net_disabled_cycles = (dut.u_core.u_classifier.net_wants_queue && !dut.u_core.u_classifier.net_enabled)
+    net_disabled_cycles = (dut.u_core.u_classifier.net_wants_queue && !dut.u_core.u_classifier.net_passes)
                           ? net_disabled_cycles + 1 : 0;
     host_disabled_cycles = (dut.u_core.u_classifier.host_wants_queue && !dut.u_core.u_classifier.host_enabled)
                            ? host_disabled_cycles + 1 : 0;
