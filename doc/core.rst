@@ -29,7 +29,8 @@ frame (descriptor and up to six header words) until it is dispatched.
 * REG_WR and REG_RD go to the register block.
 * Any other type is discarded.
 
-A frame for a disabled endpoint is dropped in the cycle it is dispatched, so
+A frame for a disabled endpoint is dropped in the cycle it is dispatched
+(unless it is a later fragment of a message already taken, as below), so
 neither the other link nor another endpoint ever waits behind it. The drop
 goes into a queue of 512 in one block RAM, which feeds the landing unit's
 event queue of four, one entry every other cycle while it has room. As each
@@ -41,7 +42,20 @@ queue (Specification note, Queues against the credits). The control
 credit of a UBUF_ADD comes back when its last address has been taken, and that
 of a register frame when the register block has taken the request.
 
-The endpoint checks (enable, queue room, operation store room) are registered,
+The classifier keeps one bit for each eager slot of each endpoint. It is set
+when the first fragment of a multi-fragment message is pushed and cleared when
+its last fragment is pushed. An EAGER_CONT whose bit is set is pushed even
+when its endpoint is disabled, because the engine has already taken its
+message. A scan visits one slot a cycle and stops at a set bit of a disabled
+endpoint whose message pool is released, while the network header stream is
+empty and no frame waits in the parser. It then pushes a cut entry for the
+slot when neither link pushes (an EAGER_CONT with ``cut`` set, slot and last
+flag and nothing else) and clears the bit. The idle stream is needed because
+the release comes back as a credit word, which can reach the credit unit
+before the header stream has handed over the fragments that the chip sent
+ahead of it.
+
+The endpoint checks (enable, queue room, operation store room, slot bit) are registered,
 so they are a cycle old when a push uses them, and the push itself leaves
 through an output register. A check can therefore miss the two pushes decided
 just before it, so no push is made in the two cycles after a push, and the
@@ -100,8 +114,9 @@ register.
   cycle ``f+6``.
 * **Held.** ``held[e]`` is high while the queue of ``e`` holds an entry or its
   credit is spent. The engine's endpoint-empty bit is the match unit's
-  ``empty`` with ``held`` and the endpoint's open eager slots cleared, so an
-  entry on its way to the unit is never reported as empty.
+  ``empty`` with ``held``, the endpoint's open eager slots and its operations
+  in the protocol engine cleared, so an entry on its way to the unit is never
+  reported as empty.
 
 The block RAM has no read-during-write forwarding. A word is read two cycles
 after its push at the earliest, and a word freed by a pick is written again
@@ -389,6 +404,13 @@ discard flag, so its later fragments are dropped. When a receive
 takes an unexpected eager message, the slot is written only if it is still open
 and still points at that record, so later fragments land in the user buffer.
 Otherwise the receive completes from the record.
+
+A cut entry is a last fragment without payload. It closes and returns its
+slot and sends no landing command, except that a slot pointing at a receive
+gives a COMPLETE record of status 4 (aborted). A cut that finds its slot
+closed is dropped without an error. A cut never meets a slot pointing at a
+record, because an unexpected message keeps its message credit and its
+endpoint is not released until a post has taken it.
 
 Interlocks
 ~~~~~~~~~~
@@ -1026,12 +1048,20 @@ Empty flags
 ~~~~~~~~~~~
 
 The empty flag of an endpoint combines its match unit's flags with the queue
-store's held bit and the protocol engine's open slots. These come from all over
-the device, so ``engine_core`` registers the vector before the register block
-uses it for EP_EMPTY and for the write rules.
+store's held bit, the protocol engine's open slots and its operations in
+flight. These come from all over the device, so ``engine_core`` registers the
+vector before the register block uses it for EP_EMPTY and for the write rules.
+
+The engine counts the operations of each endpoint from the grant, when the
+match unit hands its result over, to the slot update one cycle after PLAN,
+when the effect of the operation shows in ``open_slots``. The count and
+``open_slots`` change at the same edge, and the busy flag is registered from
+the next count, so there is no cycle in which an operation shows in neither.
 
 A one-cycle-old empty bit is safe only if a disabled endpoint can never go from
-empty to busy. That holds once its operations in flight have arrived. The
+empty to busy. That holds once its operations in flight have arrived, because a
+fragment or cut entry that the classifier still pushes for a disabled endpoint
+belongs to a slot that is open or on its way. The
 classifier reads the enables a cycle late and its push reaches the queue store
 count two cycles later, so for three cycles after an enable write a frame may
 still be on its way to an endpoint that was just disabled. The whole vector

@@ -337,7 +337,8 @@ accept frames at link rate.
      - one of 16 slots
      - 16
      - a multi-fragment eager message from its first fragment
-     - its last fragment has passed the protocol engine
+     - its last fragment has passed the protocol engine, or the engine has
+       closed the slot after a release
    * - host
      - ``0x00+e``, queue of endpoint ``e``
      - one entry of the endpoint queue
@@ -405,6 +406,20 @@ Host software learns of a release only from ``EP_RELEASED``. It writes
 strength of time since it disabled the endpoints. The release word travels the
 network link and the release is found by the credit unit's next visit of the
 pool, so no bound on that delay is part of this interface.
+
+An eager message whose first fragment was queued before the disable is still
+delivered. Its later fragments are passed on while the endpoint is disabled, so
+a network chip that finishes its open messages before it releases the pool
+completes them as usual. After the release the chip sends nothing more for the
+endpoint. Once the release has been found and the network header stream is
+idle, the engine closes every slot of the endpoint that is still open and
+returns it. A receive that such a message was landing into completes with a
+COMPLETE record of status 4 (aborted) and the message length, after the LANDs
+of the fragments that came. A message above the threshold has already
+completed and is only closed. An unexpected message keeps its message credit
+until a post takes it, so the pool of an endpoint that still holds one is
+never released. ``EP_EMPTY`` of the endpoint reads 1 once the last open message
+has completed or been closed.
 
 The host bridge gives no release for the posted-entry pools. When a split
 write is accepted, the engine moves the cumulative count of each of the unit's
@@ -678,7 +693,8 @@ a receive takes it, a two-word completion record.
      - Field
    * - 1
      - ``[31:29]``
-     - status: 0 done, 1 truncated, 2 cancelled, 3 not cancelled, 4 aborted,
+     - status: 0 done, 1 truncated, 2 cancelled, 3 not cancelled, 4 aborted
+       (an eager message cut at the release of its disabled endpoint),
        5 error
    * - 1
      - ``[28]``
@@ -784,9 +800,16 @@ few cycles is free. Every outcome below follows from the commit order.
        enabled, not empty or (for the split) not released is refused,
        answered with ``refused`` and counted. Endpoint enables take effect
        between two operations of the endpoint.
+   * - Disable while an eager message of the endpoint is open
+     - Fragments that arrive before the release land as usual, and the
+       message completes normally if its last fragment comes. Otherwise the
+       engine closes the slot after the release, and the receive completes
+       once with status 4 (aborted). Fragments of the message that come
+       after that are dropped as for a disabled endpoint.
    * - A frame to a disabled endpoint
      - A header, post or cancel to a disabled endpoint is dropped without
-       holding up any other frame. Its EVENT (code 0x01) is sent, in drop
+       holding up any other frame, except a later fragment of an eager
+       message whose first fragment was queued before the disable. Its EVENT (code 0x01) is sent, in drop
        order, once the engine has room for it, its credits are returned with
        that EVENT, and error ``0x09`` is reported.
 
@@ -839,7 +862,8 @@ for the counters and trace entries held in block RAM.
      - ``EP_EMPTY``
      - RO
      -
-     - bit ``e``: no posted or unexpected entry, empty queue, no open slot.
+     - bit ``e``: no posted or unexpected entry, empty queue, no operation
+       in the protocol engine and no open slot.
        Every bit reads as zero for eight cycles after a change of EP_ENABLE.
    * - ``0x0018``
      - ``EP_RELEASED``
@@ -1310,8 +1334,11 @@ free, so it never waits on ``queue_ready``.
    * - ``handle``
      - 15
      - POST or CANCEL handle
+   * - ``cut``
+     - 1
+     - an entry made by the classifier that closes its slot (no payload)
    * - reserved
-     - 13
+     - 12
      -
 
 GET_RESP frames go straight to the protocol engine's get-response stream.

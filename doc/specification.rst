@@ -879,7 +879,8 @@ Abort
 A sender-side abort arrives as an ABORT frame. If the RTS is still unexpected
 it is removed through the match unit, which returns its message credit. If the
 transfer has matched, its gets stop and the receive completes with status 4
-(aborted). The status code is reserved in the completion record. The frame
+(aborted). The completion record has the status code, which the engine also
+gives to an eager message cut at the release of its disabled endpoint. The frame
 type, the match unit operation and the protocol engine action are not built,
 and the growth must stay under a tenth of the protocol engine and the match
 units.
