@@ -1003,8 +1003,7 @@ port).
 
 A refused operation (outcome 7) and an EAGER_CONT (outcome 6) count
 nowhere. Counters 5 to 10 count the events that the protocol engine reports
-(see Count events and error reports). The engine reports none yet, so they
-stay at zero.
+(see Count events and error reports).
 
 .. list-table:: Link counters, ``LINK_COUNTER[l][k]``
    :header-rows: 1
@@ -1078,14 +1077,14 @@ cycle are one report, naming the lowest endpoint.
      - tag
    * - ``0x06``
      - a get response for no open get
-     - 0
-     - ``{0[31:16], get tag[15:0]}``
+     - of the last get issued on its slot
+     - ``{0[31:25], bytes[24:16], get tag[15:0]}``
      - byte offset
    * - ``0x07``
      - an operation on an unknown handle
      - yes
-     - ``{0[31:15], handle[14:0]}``
-     - 0
+     - ``{kind[31:29], outcome[28:26], 0, handle[14:0]}``
+     - ``{0[31:3], state[2:0]}`` of the in-flight entry
    * - ``0x08``
      - a credit overrun: a frame arrived on a pool with no credit left
      - yes
@@ -1105,9 +1104,9 @@ cycle are one report, naming the lowest endpoint.
      - 2 or 3, the protocol engine's count port 0 or 1
      - 0
 
-Codes ``0x05`` to ``0x08`` come from the protocol engine's error report, which
-it does not raise yet. A refused register write is answered with ``refused``,
-counted in ``REFUSED_WRITES`` and is not an error.
+Codes ``0x02`` and ``0x05`` to ``0x07`` come from the protocol engine's error
+report, and no unit raises ``0x08``. A refused register write is answered
+with ``refused``, counted in ``REFUSED_WRITES`` and is not an error.
 
 Event trace
 ~~~~~~~~~~~
@@ -1545,5 +1544,4 @@ assertion fails.
 The protocol engine reports errors on one ``error_report_t`` port, at most
 one a cycle, with the code, the endpoint and the two fields of the error
 codes table. The register block registers every count and error input once
-before it uses it. Until the protocol engine drives these ports, the core
-ties them to zero.
+before it uses it.

@@ -498,13 +498,13 @@ The top-level testbench was built and run on every short top case with::
 
     make top-test
 
-28 cases pass, among them top_link_length_error, top_link_lost_nak,
-top_mixed_drift_skew, top_domain_resets, top_link_reset_alone,
-top_host_stream_stall, top_r1_early_header and top_r7_core_reset. Seven cases fail because the protocol engine does not issue
-GET_REQ yet: the listed misses top_retrain_get, top_truncation_rendezvous,
-top_r10_rendezvous_repost and top_rendezvous_drift, and top_model_epoch,
-top_model_late_response and top_model_request_once. The get re-request after a
-retrain is therefore not exercised. The long cases were not run. Lane skew
+At commit 1b99406 all 45 short cases pass (CI run of that commit), among them
+top_link_length_error, top_link_lost_nak, top_mixed_drift_skew,
+top_domain_resets, top_link_reset_alone, top_host_stream_stall,
+top_r1_early_header and top_r7_core_reset, the gets across network retrains
+of top_retrain_get, top_model_epoch and top_model_request_once, and the
+replayed GET_REQ of top_model_late_response. The long cases are in the
+Top-level verification note. Lane skew
 above one bit and a peer that leaves training first (``training spec``) passed
 as separate cases before the area changes and were not run after them. There
 is no unit testbench of the link, so the races of the credit flags (a report

@@ -78,10 +78,7 @@ which holds every core unit. All core logic runs on one 125 MHz clock. Both
 links are the same design, with the receive buffer and its ``payload_done``
 counter present only in the network link.
 
-Not built yet: rendezvous gets and FIN (see Later work) and sender-side
-abort. The protocol engine raises no count events or error reports for the
-register block yet. The eager threshold register is held but not used by the
-protocol engine.
+Sender-side abort is not built (see the last section).
 
 Clocks, banks and memories
 --------------------------
@@ -124,8 +121,8 @@ banks in the Pin and bank plan. In short:
    * - network transmit and replay buffer
      - ``u_net_link.u_txbuf``
      - 1,024 words, 2 x 512 x 32
-     - DP16KD, removed by synthesis while nothing writes it
-     - 2 (0 today)
+     - DP16KD
+     - 2
    * - header stream FIFOs
      - ``u_stream`` in each link
      - 64 x 36 network, 2,048 x 36 host
@@ -171,7 +168,7 @@ The block RAM column is our count from the RTL sizes and the mapping that
 ``make synth`` chose for each memory (see Block RAMs below).
 
 The in-flight table has 32K entries of 16 SRAM words (word ``16h + w`` for
-handle ``h``), which is the whole SRAM. The protocol engine uses words 0 to 4
+handle ``h``), which is the whole SRAM. The protocol engine uses words 0 to 5
 of an entry. Words 12 to 15 of entries 0 to 8,191 form the record area, one
 record for each unexpected entry of the engine (``1024 * unit + index``).
 
@@ -383,15 +380,20 @@ built uses:
    * - cancel found, not found
      - 0
      - 1, 0
+   * - get response accepted, dropped
+     - 3
+     - 1 (2 when it ends the transfer), 0
 
 A single-fragment eager message takes 7 words whether it is matched (3 + 4) or
 unexpected (4 + 3), 54.7 M words a second at line rate. A later fragment takes
 at most 5. An RTS takes 8 words matched and 10 unexpected, which at one RTS
 every 16 cycles is 78.1 M words a second, above the plan's 8 words a fragment
 but inside the 87.5 M limit. The controller adds one idle cycle when it turns
-between reads and writes, which an operation does at most twice. The gets of a
-rendezvous transfer are not built and will add their own words. These figures
-are read from the RTL and have not been measured.
+between reads and writes, which an operation does at most twice. A transfer
+of one get response adds 5 words. The full-length runs measured 7.00 words a
+fragment at line rate, 7.50 with every RTS unexpected (15 a transfer with its
+get response) and 6.17 with every eighth message a 1 KB rendezvous transfer
+(Top-level verification note, Results).
 
 Host link
 ~~~~~~~~~
@@ -753,11 +755,11 @@ and passes only if the named run then fails.
        its current epoch has been accepted since the last advance (Interfaces
        note, Where requests meet)
      - ``link_retrain``, plant 3
-     - not built
+     - built
    * - A get response is accepted only at the first byte not accepted
        (Interfaces note, Network link frames)
      - ``link_get``
-     - not built
+     - built
    * - The network chip keeps one job for each get-window slot, and a GET_REQ
        replaces the job of its slot
      - ``link_get``, ``link_retrain``
@@ -766,7 +768,7 @@ and passes only if the named run then fails.
        receiver took before the retrain, so a request that was acknowledged
        has reached the network chip and only such a get is requested again
      - ``link_get``, ``link_retrain``, plant 2
-     - the exchange is built, the re-request is not
+     - built
    * - A transmitter replays once for a NAK value, and a lost or repeated NAK
        is recovered by the acknowledgement time-out
      - ``link_eager``
@@ -809,10 +811,6 @@ and passes only if the named run then fails.
      - ``engine``
      - built
 
-Gets, their epochs and the re-requests after a retrain are not built. The
-protocol engine sends no GET_REQ and drops every GET_RESP, so the rules on
-gets have been checked in the model only.
-
 Where the RTL meets a rule in another form, the model checks the rule and not
 the RTL:
 
@@ -833,48 +831,8 @@ the RTL:
 The test cases made from the models' counterexamples are named in the
 Design review note, in the rows they belong to.
 
-Later work
-----------
-
-The rules below are specified and partly prepared in the formats, but their
-logic is not in the RTL yet.
-
-Rendezvous gets
-~~~~~~~~~~~~~~~
-
-Built: a matched RTS writes the in-flight entry (state rendezvous, message
-length, sender handle), an unexpected RTS writes its record, and a post that
-takes an unexpected RTS copies it into the entry. Not built: the protocol
-engine sends no GET_REQ, and every GET_RESP frame is dropped, so a rendezvous
-transfer never completes. The network receiver already places a get response
-by its window slot and offset. The rules are:
-
-* A matched RTS starts gets of up to 2 KB each. A get is issued only when room
-  for its whole response is reserved in the 8 KB get region, and holds one of
-  64 get-window slots, which counts the bytes accepted so far.
-* The get tag holds the slot, a 4-bit epoch and the reset generation bit.
-  Responses of one get arrive in offset order. A response whose tag is stale
-  is dropped before it takes any room, so every byte lands exactly once.
-* Link replay carries every frame across a retrain. After a network retrain
-  the engine requests the remainder of each get whose request was
-  acknowledged and whose response is incomplete, from the first byte not
-  accepted, exactly once. The epoch advances only as the retrain row of Where
-  requests meet in the Interfaces note allows, so it is not reused while a
-  frame carrying it can still be in a replay buffer.
-* The reset generation bit is not cleared by a core reset, so a response from
-  before a core reset is dropped.
-* A truncated rendezvous transfer requests nothing beyond the buffer length
-  and completes as truncated with the full message length.
-
-FIN
-~~~
-
-When a rendezvous transfer ends, truncated or not, the engine sends one FIN to
-the sender with the status, the sender handle and the bytes transferred
-(format in the Interfaces note). Not built.
-
-Abort
-~~~~~
+Sender-side abort
+-----------------
 
 A sender-side abort arrives as an ABORT frame. If the RTS is still unexpected
 it is removed through the match unit, which returns its message credit. If the

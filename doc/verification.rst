@@ -625,7 +625,7 @@ Results
 
 Short cases, ``make top-test`` at commit 3964043 (34 cases, 3 at a time):
 26 pass and 8 fail as listed misses. Seven of them wait for a GET_REQ that the
-protocol engine does not send yet (Specification, Later work), and
+protocol engine of that commit did not send, and
 ``top_latency_one_bin`` misses the latency bar (below). ``top_r7_core_reset`` passes,
 but its rendezvous is only cleared by the reset, not carried through a get.
 An earlier RTL failed ``top_latency`` on 42 host frames dropped and NAKed with
