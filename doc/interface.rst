@@ -233,8 +233,9 @@ Both CRCs are CRC-32 with polynomial ``0x04C11DB7``, initial value
 ``0xFFFFFFFF``, no reflection and a final XOR with ``0xFFFFFFFF``, over the
 covered words taken most significant byte first (the CRC-32/BZIP2 definition).
 
-Frames from the network chip are padded with zero words before the frame CRC
-to at least 16 words (64 bytes). No other frames are padded. A frame is at most
+Data frames from the network chip are padded with zero words before the frame
+CRC to at least 16 words (64 bytes). Control frames (2 + n words) are not
+padded, nor are any other frames. A frame is at most
 72 words.
 
 Acknowledgement, NAK and replay
@@ -751,7 +752,8 @@ few cycles is free. Every outcome below follows from the commit order.
      - Fragments that passed the engine before the post landed in the
        unexpected buffer; the rest land straight into the user buffer. The
        receive completes after the last fragment, with the unexpected buffer
-       named in its completion.
+       named in its completion (at once for a message above
+       ``EAGER_THRESHOLD``, below).
    * - A post after every fragment of an unexpected message has passed and its
        slot was reused
      - The post completes from the message's record; the reused slot is not
@@ -775,8 +777,9 @@ few cycles is free. Every outcome below follows from the commit order.
        receive, its payload is dropped and the receive completes with a
        COMPLETE record of status 5 (error) and the message length. If it is
        stored as unexpected, the first fragment lands in an unexpected buffer
-       as usual, and a post that takes the message completes with status 5,
-       naming that buffer. Later fragments of the message are dropped either
+       as usual, and a post that takes the message completes at once with
+       status 5, naming that buffer, even while later fragments are still to
+       come. Later fragments of the message are dropped either
        way, their blocks are freed and the slot is returned with the last
        one. Message and posted-entry credits come back as for any match.
    * - Register writes under traffic
@@ -980,7 +983,7 @@ port).
      - cancels that found nothing (outcome 5)
      - match results
    * - 5
-     - truncated transfers
+     - truncated messages, eager and rendezvous
      - protocol engine
    * - 6
      - GET_REQ frames sent, re-requests included
@@ -1054,9 +1057,10 @@ cycle are one report, naming the lowest endpoint.
      - protocol engine error (an outcome that its operation cannot have, a
        refusal included, an EAGER_CONT for a slot that is not open, or a get
        response beyond the first byte not accepted)
-     - 0
-     - 0
-     - 0
+     - yes, for a get response that of the last get issued on its slot
+     - ``{kind[31:29], outcome[28:26], 0, handle[14:0]}``, for a get
+       response ``{0[31:25], bytes[24:16], get tag[15:0]}``
+     - 0, for a get response the byte offset
    * - ``0x03``
      - unexpected-buffer ring overflow: a UBUF_ADD address arrived for a full
        ring of 64 and was dropped
@@ -1073,8 +1077,8 @@ cycle are one report, naming the lowest endpoint.
    * - ``0x05``
      - an eager message longer than ``EAGER_THRESHOLD``
      - yes
+     - h2 ``{communicator[31:16], source[15:0]}``
      - message length
-     - tag
    * - ``0x06``
      - a get response for no open get
      - of the last get issued on its slot
