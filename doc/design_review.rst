@@ -120,10 +120,9 @@ verification note and the known-issues list, not here.
      - A core reset holds both links in training, which ends with the flush
        flag. The peers drop open slots, gets and unacknowledged frames, and
        every credit pool restarts full. Get tags carry a reset generation bit
-       that the core reset does not clear (not in the RTL yet, with the
-       gets).
+       that the core reset does not clear.
      - ``top_r7_core_reset.txt``, ``top_domain_resets.txt``,
-       ``top_model_late_response.txt`` (fails until gets are built), ``make
+       ``top_model_late_response.txt``, ``make
        model`` run ``link_get`` (plant 4)
    * - R8
      - At 1K x 18 a port, a posted entry of about 125 bits and an unexpected
@@ -154,8 +153,7 @@ verification note and the known-issues list, not here.
        its last fragment has passed the engine, and its slot is returned
        then.
      - ``top_r10_truncated_repost.txt``, ``top_truncation.txt``, and for
-       rendezvous ``top_r10_rendezvous_repost.txt`` (fails until gets are
-       built)
+       rendezvous ``top_r10_rendezvous_repost.txt``
    * - R11
      - One any-source receive stays posted while its endpoint runs at line
        rate. Renumbering along the posting-order list stopped the endpoint for
@@ -259,10 +257,9 @@ verification note and the known-issues list, not here.
      - serious
      - A get's epoch advances at a retrain only if a response under its
        current epoch has been accepted since the last advance. Otherwise the
-       remainder is requested again under the same epoch. Gets are not in
-       the RTL yet.
+       remainder is requested again under the same epoch.
      - ``make model`` run ``link_retrain`` (plant 3),
-       ``top_model_epoch.txt`` (fails until gets are built)
+       ``top_model_epoch.txt``
    * - M2
      - A post adds the first receive of a posted class while a header that
        fits it searches. The header skips the class because its bin was
