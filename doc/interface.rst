@@ -579,7 +579,11 @@ to the link replay. After the visit the engine takes responses again and sends
 the marked re-requests before any new get or FIN. A re-request asks for the
 rest of the get, from the first byte not accepted to the get's end, under the
 slot's current epoch, and clears the mark. A get that completes before its
-re-request has gone out loses its mark and is not requested again. A retrain
+re-request has gone out loses its mark and is not requested again. A
+re-request has gone out once the engine has taken the slot's state for it,
+which happens while responses are held and before its frame is written, so it
+can reach the network chip after replayed responses have completed the get.
+Its answers are then dropped as late. A retrain
 of the host link does not affect gets.
 
 A core reset forgets every open get and transfer. No FIN is sent for them,
@@ -653,7 +657,8 @@ walks the same bin as the post did.
    * - 0xF with r1 ``[23:16] = 0xEE``
      - EVENT
      - r1 ``{0[31:24], 0xEE[23:16], event code[15:8], endpoint[7:4], 0}``,
-       r2 event data
+       r2 ``{0[31:3], kind[2:0]}``, the queue entry kind of the dropped
+       frame
    * - 1
      - CTRL
      - credit words for pools ``0x00`` to ``0x20``
@@ -666,6 +671,20 @@ unexpected LAND (``unexpected`` set) lands the first fragment into an
 unexpected buffer, gives the ring index of that buffer in ``[5:0]`` of l1, and
 carries the message's source and tag. Its length is reported in the
 completion record when a receive takes the message.
+
+``truncated`` is set on an eager LAND whose payload was cut at the end of its
+buffer, user or unexpected, and a fragment that lies wholly past the end lands
+nothing. A later fragment that passes the engine while its message is still
+unexpected lands in the same unexpected buffer, in a LAND with ``complete``,
+``unexpected`` and ``has_tag`` clear, the ring index in ``[14:0]`` of l1,
+source 0 and l4 0, so only its address, bytes, ``truncated`` and payload carry
+meaning.
+
+An unexpected EAGER first fragment whose endpoint's ring holds no buffer waits
+in its endpoint stream until a UBUF_ADD gives the ring a buffer, and holds back
+no other endpoint. Bytes of an unexpected message beyond the size of its
+unexpected buffer are dropped, and a post that takes the message completes with
+status 1 and the full message length, even when its own buffer is large enough.
 
 A matched single-fragment message in a minimum network frame (36 bytes) thus
 becomes a LAND of 15 words. An unexpected one becomes a 15-word LAND and, when
@@ -720,8 +739,18 @@ Where requests meet
 Each endpoint's operations (headers from the network, posts and cancels from
 the host) are committed in the order in which the classifier put them into the
 endpoint's queue. The network link and the host link are independent, so the
-relative order of a header and a post that arrive on different links within a
-few cycles is free. Every outcome below follows from the commit order.
+relative order of a header and a post or cancel is free when their CRC words
+(a header's header CRC, a host frame's last CRC) reach the pins less than
+5 core cycles (40 ns) apart. Beyond that they commit in the order of arrival,
+while neither link has an earlier frame still in the classifier. Both links
+take the same receive path up to the classifier (9 cycles, Specification
+note, Latency), and the classifier then pushes an EAGER or EAGER_CONT 6 cycles
+after its descriptor, an RTS 7, a POST 8 and a CANCEL 5 (Core units note,
+Classifier). The window is the 2 cycles that a later frame can gain on this
+path (an EAGER against a POST, a CANCEL against an RTS), 2 for a push that
+waits behind the push before it, and less than one for the two receive clocks
+crossing into the core at different phases.
+Every outcome below follows from the commit order.
 
 .. list-table::
    :header-rows: 1
@@ -888,7 +917,8 @@ for the counters and trace entries held in block RAM.
      - ``RETRAINS``
      - RO
      - 0
-     - ``[15:0]`` network, ``[31:16]`` host, as ``LINK_ERRORS``
+     - ``[15:0]`` network, ``[31:16]`` host, as ``LINK_ERRORS``. The
+       training forced by a core reset counts as a retrain.
    * - ``0x0280 + 0x20l + 4k``
      - ``LINK_COUNTER[l][k]``
      - RO
@@ -1024,7 +1054,8 @@ nowhere. Counters 5 to 10 count the events that the protocol engine reports
      - replays started by a NAK or by the acknowledgement time-out (the
        replay at the end of a training is not counted)
    * - 4
-     - retrains, as in ``RETRAINS``
+     - retrains, as in ``RETRAINS``, except the training forced by a core
+       reset, which falls inside the reset that clears this counter
    * - 5
      - acknowledgement time-outs: replays started because the
        acknowledgement had not moved for 2,048 cycles
