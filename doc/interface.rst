@@ -682,9 +682,10 @@ meaning.
 
 An unexpected EAGER first fragment whose endpoint's ring holds no buffer waits
 in its endpoint stream until a UBUF_ADD gives the ring a buffer, and holds back
-no other endpoint. Bytes of an unexpected message beyond the size of its
-unexpected buffer are dropped, and a post that takes the message completes with
-status 1 and the full message length, even when its own buffer is large enough.
+no other endpoint. An unexpected message lands in its unexpected buffer only
+the bytes that fit and drops the rest, and a post that takes a message that
+lost bytes this way completes with status 1 and the full message length, even
+when its own buffer is large enough.
 
 A matched single-fragment message in a minimum network frame (36 bytes) thus
 becomes a LAND of 15 words. An unexpected one becomes a 15-word LAND and, when
