@@ -380,7 +380,7 @@ Actions
      - queue and posted entry for a post, message for a header
 
 A refused post, a result that does not fit its operation and a CONT without an
-open slot raise ``protocol_error`` (error capture code 0x02). Took RTS and RTS
+open slot raise ``ERROR_PROTOCOL`` (code 0x02). Took RTS and RTS
 matched hand the transfer to the get window (below). An EAGER first fragment
 above the threshold is matched or stored as usual by its match unit, and the
 engine then drops its payload (matched) or marks its record (unexpected) as
@@ -836,8 +836,8 @@ result, the LAND header flags of a landing command).
      - ``count_steps`` of each link
      - counters
    * - errors
-     - match unit refusals, ``protocol_error``, ``ring_overflow``,
-       ``event_lost``, the protocol engine's ``error_report_t``
+     - match unit refusals, ``ring_overflow``, ``event_lost``, the protocol
+       engine's ``error_report_t``
      - error capture, trace
 
 The protocol engine drives its two count streams and its error report
