@@ -233,8 +233,9 @@ Both CRCs are CRC-32 with polynomial ``0x04C11DB7``, initial value
 ``0xFFFFFFFF``, no reflection and a final XOR with ``0xFFFFFFFF``, over the
 covered words taken most significant byte first (the CRC-32/BZIP2 definition).
 
-Frames from the network chip are padded with zero words before the frame CRC
-to at least 16 words (64 bytes). No other frames are padded. A frame is at most
+Data frames from the network chip are padded with zero words before the frame
+CRC to at least 16 words (64 bytes). Control frames (2 + n words) are not
+padded, nor are any other frames. A frame is at most
 72 words.
 
 Acknowledgement, NAK and replay
@@ -593,7 +594,11 @@ to the link replay. After the visit the engine takes responses again and sends
 the marked re-requests before any new get or FIN. A re-request asks for the
 rest of the get, from the first byte not accepted to the get's end, under the
 slot's current epoch, and clears the mark. A get that completes before its
-re-request has gone out loses its mark and is not requested again. A retrain
+re-request has gone out loses its mark and is not requested again. A
+re-request has gone out once the engine has taken the slot's state for it,
+which happens while responses are held and before its frame is written, so it
+can reach the network chip after replayed responses have completed the get.
+Its answers are then dropped as late. A retrain
 of the host link does not affect gets.
 
 A core reset forgets every open get and transfer. No FIN is sent for them,
@@ -667,7 +672,8 @@ walks the same bin as the post did.
    * - 0xF with r1 ``[23:16] = 0xEE``
      - EVENT
      - r1 ``{0[31:24], 0xEE[23:16], event code[15:8], endpoint[7:4], 0}``,
-       r2 event data
+       r2 ``{0[31:3], kind[2:0]}``, the queue entry kind of the dropped
+       frame
    * - 1
      - CTRL
      - credit words for pools ``0x00`` to ``0x20``
@@ -680,6 +686,21 @@ unexpected LAND (``unexpected`` set) lands the first fragment into an
 unexpected buffer, gives the ring index of that buffer in ``[5:0]`` of l1, and
 carries the message's source and tag. Its length is reported in the
 completion record when a receive takes the message.
+
+``truncated`` is set on an eager LAND whose payload was cut at the end of its
+buffer, user or unexpected, and a fragment that lies wholly past the end lands
+nothing. A later fragment that passes the engine while its message is still
+unexpected lands in the same unexpected buffer, in a LAND with ``complete``,
+``unexpected`` and ``has_tag`` clear, the ring index in ``[14:0]`` of l1,
+source 0 and l4 0, so only its address, bytes, ``truncated`` and payload carry
+meaning.
+
+An unexpected EAGER first fragment whose endpoint's ring holds no buffer waits
+in its endpoint stream until a UBUF_ADD gives the ring a buffer, and holds back
+no other endpoint. An unexpected message lands in its unexpected buffer only
+the bytes that fit and drops the rest, and a post that takes a message that
+lost bytes this way completes with status 1 and the full message length, even
+when its own buffer is large enough.
 
 A matched single-fragment message in a minimum network frame (36 bytes) thus
 becomes a LAND of 15 words. An unexpected one becomes a 15-word LAND and, when
@@ -735,8 +756,18 @@ Where requests meet
 Each endpoint's operations (headers from the network, posts and cancels from
 the host) are committed in the order in which the classifier put them into the
 endpoint's queue. The network link and the host link are independent, so the
-relative order of a header and a post that arrive on different links within a
-few cycles is free. Every outcome below follows from the commit order.
+relative order of a header and a post or cancel is free when their CRC words
+(a header's header CRC, a host frame's last CRC) reach the pins less than
+5 core cycles (40 ns) apart. Beyond that they commit in the order of arrival,
+while neither link has an earlier frame still in the classifier. Both links
+take the same receive path up to the classifier (9 cycles, Specification
+note, Latency), and the classifier then pushes an EAGER or EAGER_CONT 6 cycles
+after its descriptor, an RTS 7, a POST 8 and a CANCEL 5 (Core units note,
+Classifier). The window is the 2 cycles that a later frame can gain on this
+path (an EAGER against a POST, a CANCEL against an RTS), 2 for a push that
+waits behind the push before it, and less than one for the two receive clocks
+crossing into the core at different phases.
+Every outcome below follows from the commit order.
 
 .. list-table::
    :header-rows: 1
@@ -767,7 +798,8 @@ few cycles is free. Every outcome below follows from the commit order.
      - Fragments that passed the engine before the post landed in the
        unexpected buffer; the rest land straight into the user buffer. The
        receive completes after the last fragment, with the unexpected buffer
-       named in its completion.
+       named in its completion (at once for a message above
+       ``EAGER_THRESHOLD``, below).
    * - A post after every fragment of an unexpected message has passed and its
        slot was reused
      - The post completes from the message's record; the reused slot is not
@@ -791,8 +823,9 @@ few cycles is free. Every outcome below follows from the commit order.
        receive, its payload is dropped and the receive completes with a
        COMPLETE record of status 5 (error) and the message length. If it is
        stored as unexpected, the first fragment lands in an unexpected buffer
-       as usual, and a post that takes the message completes with status 5,
-       naming that buffer. Later fragments of the message are dropped either
+       as usual, and a post that takes the message completes at once with
+       status 5, naming that buffer, even while later fragments are still to
+       come. Later fragments of the message are dropped either
        way, their blocks are freed and the slot is returned with the last
        one. Message and posted-entry credits come back as for any match.
    * - Register writes under traffic
@@ -909,7 +942,8 @@ for the counters and trace entries held in block RAM.
      - ``RETRAINS``
      - RO
      - 0
-     - ``[15:0]`` network, ``[31:16]`` host, as ``LINK_ERRORS``
+     - ``[15:0]`` network, ``[31:16]`` host, as ``LINK_ERRORS``. The
+       training forced by a core reset counts as a retrain.
    * - ``0x0280 + 0x20l + 4k``
      - ``LINK_COUNTER[l][k]``
      - RO
@@ -1004,7 +1038,7 @@ port).
      - cancels that found nothing (outcome 5)
      - match results
    * - 5
-     - truncated transfers
+     - truncated messages, eager and rendezvous
      - protocol engine
    * - 6
      - GET_REQ frames sent, re-requests included
@@ -1027,8 +1061,7 @@ port).
 
 A refused operation (outcome 7) and an EAGER_CONT (outcome 6) count
 nowhere. Counters 5 to 10 count the events that the protocol engine reports
-(see Count events and error reports). The engine reports none yet, so they
-stay at zero.
+(see Count events and error reports).
 
 .. list-table:: Link counters, ``LINK_COUNTER[l][k]``
    :header-rows: 1
@@ -1046,7 +1079,8 @@ stay at zero.
      - replays started by a NAK or by the acknowledgement time-out (the
        replay at the end of a training is not counted)
    * - 4
-     - retrains, as in ``RETRAINS``
+     - retrains, as in ``RETRAINS``, except the training forced by a core
+       reset, which falls inside the reset that clears this counter
    * - 5
      - acknowledgement time-outs: replays started because the
        acknowledgement had not moved for 2,048 cycles
@@ -1079,9 +1113,10 @@ cycle are one report, naming the lowest endpoint.
      - protocol engine error (an outcome that its operation cannot have, a
        refusal included, an EAGER_CONT for a slot that is not open, or a get
        response beyond the first byte not accepted)
-     - 0
-     - 0
-     - 0
+     - yes, for a get response that of the last get issued on its slot
+     - ``{kind[31:29], outcome[28:26], 0, handle[14:0]}``, for a get
+       response ``{0[31:25], bytes[24:16], get tag[15:0]}``
+     - 0, for a get response the byte offset
    * - ``0x03``
      - unexpected-buffer ring overflow: a UBUF_ADD address arrived for a full
        ring of 64 and was dropped
@@ -1098,18 +1133,18 @@ cycle are one report, naming the lowest endpoint.
    * - ``0x05``
      - an eager message longer than ``EAGER_THRESHOLD``
      - yes
+     - h2 ``{communicator[31:16], source[15:0]}``
      - message length
-     - tag
    * - ``0x06``
      - a get response for no open get
-     - 0
-     - ``{0[31:16], get tag[15:0]}``
+     - of the last get issued on its slot
+     - ``{0[31:25], bytes[24:16], get tag[15:0]}``
      - byte offset
    * - ``0x07``
      - an operation on an unknown handle
      - yes
-     - ``{0[31:15], handle[14:0]}``
-     - 0
+     - ``{kind[31:29], outcome[28:26], 0, handle[14:0]}``
+     - ``{0[31:3], state[2:0]}`` of the in-flight entry
    * - ``0x08``
      - a credit overrun: a frame arrived on a pool with no credit left
      - yes
@@ -1129,9 +1164,9 @@ cycle are one report, naming the lowest endpoint.
      - 2 or 3, the protocol engine's count port 0 or 1
      - 0
 
-Codes ``0x05`` to ``0x08`` come from the protocol engine's error report, which
-it does not raise yet. A refused register write is answered with ``refused``,
-counted in ``REFUSED_WRITES`` and is not an error.
+Codes ``0x02`` and ``0x05`` to ``0x07`` come from the protocol engine's error
+report, and no unit raises ``0x08``. A refused register write is answered
+with ``refused``, counted in ``REFUSED_WRITES`` and is not an error.
 
 Event trace
 ~~~~~~~~~~~
@@ -1572,5 +1607,4 @@ assertion fails.
 The protocol engine reports errors on one ``error_report_t`` port, at most
 one a cycle, with the code, the endpoint and the two fields of the error
 codes table. The register block registers every count and error input once
-before it uses it. Until the protocol engine drives these ports, the core
-ties them to zero.
+before it uses it.
