@@ -31,7 +31,7 @@ module classifier
   output logic [31:0]           get_offset,
   output logic [8:0]            get_bytes,
   output logic [8:0]            get_block,
-  output logic [9:0]            get_receive_index,
+  output logic [9:0]            net_receive_index,
 
   // unexpected buffers
   output logic                  ubuf_add_valid,
@@ -369,7 +369,7 @@ module classifier
   assign get_offset        = net_word[3];
   assign get_bytes         = net_descriptor.bytes;
   assign get_block         = net_descriptor.block;
-  assign get_receive_index = net_descriptor.receive_index;
+  assign net_receive_index = net_descriptor.receive_index;
 
   assign reg_request_valid   = host_full && host_is_reg;
   assign reg_request_write   = host_type == FT_REG_WR;

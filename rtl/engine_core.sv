@@ -110,7 +110,7 @@ module engine_core
   logic [15:0]            get_tag;
   logic [31:0]            get_offset;
   logic [8:0]             get_bytes, get_block;
-  logic [9:0]             get_receive_index;
+  logic [9:0]             net_receive_index;
   logic                   ubuf_add_valid, ubuf_add_ready;
   logic [3:0]             ubuf_add_endpoint;
   logic [15:0]            ubuf_add_size;
@@ -143,7 +143,7 @@ module engine_core
     .get_offset          (get_offset),
     .get_bytes           (get_bytes),
     .get_block           (get_block),
-    .get_receive_index   (get_receive_index),
+    .net_receive_index   (net_receive_index),
     .ubuf_add_valid      (ubuf_add_valid),
     .ubuf_add_ready      (ubuf_add_ready),
     .ubuf_add_endpoint   (ubuf_add_endpoint),
@@ -243,7 +243,7 @@ module engine_core
     .get_offset              (get_offset),
     .get_bytes               (get_bytes),
     .get_block               (get_block),
-    .get_receive_index       (get_receive_index),
+    .get_receive_index       (net_receive_index),
     .land_valid              (land_valid),
     .land_ready              (land_ready),
     .land_command            (land_command),
@@ -355,6 +355,7 @@ module engine_core
     .land_ready               (land_ready),
     .land_command             (land_command),
     .net_payload_done         (net_payload_done),
+    .net_receive_index        (net_receive_index),
     .rxbuf_read_address       (rxbuf_read_address),
     .rxbuf_read_data          (rxbuf_read_data),
     .host_txbuf_write         (host_txbuf_write),

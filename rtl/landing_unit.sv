@@ -12,6 +12,7 @@ module landing_unit
 
   // network receive buffer
   input  logic [9:0]            net_payload_done,
+  input  logic [9:0]            net_receive_index,   // newest frame taken by the classifier
   output logic [11:0]           rxbuf_read_address,
   input  logic [63:0]           rxbuf_read_data,
 
@@ -112,15 +113,23 @@ module landing_unit
   end
 
   // PAYLOAD CHECK
-  // Frame i may be read once payload_done - i - 1 (mod 1024) is below 512. The check is
-  // made a cycle ahead on the index of the command that will be held next.
+  // Frame i may be read once the classifier has taken a later frame, because the link
+  // passes a frame on only once payload_done has counted the one before. While i is the
+  // newest index taken (or aliases it), payload_done - i - 1 (mod 1024) below 512 decides,
+  // so a command may wait any number of frames. The newest index is copied a cycle late,
+  // which is safe because a command reaches this unit at least four cycles after the
+  // classifier took its descriptor. The check is made a cycle ahead on the index of the
+  // command that will be held next.
   logic [9:0] next_receive_index;
+  logic [9:0] newest_receive_index;
   logic       payload_ready;
 
   assign next_receive_index = (land_valid && land_ready) ? land_command.receive_index : command.receive_index;
 
   always_ff @(posedge clk) begin
-    payload_ready <= 10'(net_payload_done - next_receive_index - 10'd1) < 10'd512;
+    newest_receive_index <= net_receive_index;
+    payload_ready        <= newest_receive_index != next_receive_index
+                            || 10'(net_payload_done - next_receive_index - 10'd1) < 10'd512;
   end
 
   // COMMAND GEOMETRY
