@@ -47,7 +47,8 @@ top-plant-latency:
 
 # Each fault is planted in its own copy of the landing unit and must be caught by its own
 # check: a descriptor longer than its frame by the transmit buffer check, and a LAND that
-# starts without its payload check by the frame CRC error of the early-header case.
+# starts without its payload check, or that takes its own frame for a later one, by the
+# frame CRC error of the early-header case.
 PLANT_LAND := $(BUILD)/plant_land
 
 define plant_land
@@ -63,7 +64,8 @@ endef
 top-plant-land:
 	$(call plant_land,length,s/host_txframe_length <= land_length;/host_txframe_length <= land_length + 6;/,top_latency_frame_crc,transmit buffer word .* never written)
 	$(call plant_land,early,s/command.op == LAND_PAYLOAD \&\& payload_ready/command.op == LAND_PAYLOAD/,top_r1_early_header,seen LAND .*payload differs from byte)
-	@echo "top-plant-land: both planted faults were caught"
+	$(call plant_land,newest,s/newest_receive_index != next_receive_index/newest_receive_index != next_receive_index - 1/,top_r1_early_header,seen LAND .*payload differs from byte)
+	@echo "top-plant-land: every planted fault was caught"
 
 # A case that plants a wrong expectation must fail, and for the planted reason.
 top-plant:
