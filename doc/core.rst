@@ -628,8 +628,14 @@ Landing unit
 The landing unit takes one landing command at a time and builds every frame to
 the host: LAND, COMPLETE, REG_DATA and EVENT. It copies payload from the
 receive buffer at two words a cycle and realigns it with a byte shifter when
-the landing skips bytes. A LAND starts only once the frame's payload has
-passed its frame CRC (``payload_done``).
+the landing skips bytes. A LAND, and a drop that frees receive-buffer blocks,
+starts only once the frame's payload may be read (Interfaces note, Link
+receiver to classifier). The classifier hands the receive index of the newest
+network frame it has taken (``net_receive_index``) to the landing unit, which
+keeps a copy a cycle late. A command reaches the landing unit at least four
+cycles after its descriptor was taken, so the copy is never older than the
+command. The check is registered a cycle ahead on the index of the command
+that will be held next.
 
 * Completion records wait in a buffer of 8 in distributed RAM. They go out as
   one COMPLETE when the buffer is full, after 32 idle cycles, or before a LAND

@@ -1233,10 +1233,22 @@ descriptor word followed by its header words as they were on the link, with
 
 On the network link the frame is passed on at its header CRC. The receiver
 also exports ``payload_done`` (10 bits, Gray-coded across the crossing), the
-count of frames whose frame CRC has checked. The payload of the frame with
-receive index ``i`` may be read once ``payload_done - i - 1`` modulo 1,024 is
-below 512. On the host link the header stream is followed, for UBUF_ADD, by the
-payload words, and the frame is passed on only after its frame CRC.
+count of frames whose frame CRC has checked. A frame is passed on only when
+``payload_done`` equals its receive index, so every earlier frame has then
+checked or been flushed. The payload of the frame with receive index ``i``
+may be read:
+
+* as soon as the header stream has delivered a later frame, or
+* while ``i`` is the receive index of the newest frame delivered (or equals it
+  modulo 1,024), once ``payload_done - i - 1`` modulo 1,024 is below 512.
+
+The header FIFO holds at most 12 network frames, so for the newest frame
+``payload_done - i - 1`` stays between -1 and 12, apart from the delay of the
+crossing, and the second test is exact for it. A frame that waits in
+the core for any number of frames can therefore be read, and a frame that only
+aliases the newest one waits until the newest one checks. On the host link the
+header stream is followed, for UBUF_ADD, by the payload words, and the frame is
+passed on only after its frame CRC.
 
 The network receive buffer is 24 KB: sixteen 1 KB endpoint regions of 16
 blocks (endpoint ``e`` owns blocks ``16e`` to ``16e+15``) and an 8 KB get

@@ -136,7 +136,9 @@ set until its frame CRC checks. The replay of that frame is recognised by
 one has been accepted. The receiver then commits nothing and writes the payload
 to the blocks in ``early_block``. ``payload_done`` counts frames whose frame
 CRC has checked, in receive order, so the descriptor that went out early
-completes only then. A retrain keeps the record and a flush clears it.
+completes only then. A retrain keeps the record and a flush clears it. A new
+frame commits only while ``early_valid`` is clear, which is when
+``payload_done`` equals the receive index.
 
 The host link has no early header. A host frame is committed after its last
 CRC, and a UBUF_ADD carries its payload words through the header FIFO.

@@ -473,10 +473,10 @@ Running
        ``make top-build``, part of ``make top-test``. It must fail on a latency
        bar lowered to 500 ns and on bin tags computed under another salt.
    * - ``make top-plant-land``
-     - two planted copies of the landing unit, outside CI: a descriptor six
+     - three planted copies of the landing unit, outside CI: a descriptor six
        words longer than its frame must trip the transmit buffer check, and a
-       LAND that starts without its payload check must fail
-       ``top_r1_early_header``
+       LAND that starts without its payload check, or whose check takes the
+       newest frame for a later one, must fail ``top_r1_early_header``
    * - ``make top-long``
      - ``tests/cases/top_long_*.txt``, outside CI
    * - ``make top-plant``
