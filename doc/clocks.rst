@@ -501,5 +501,5 @@ congested net of the router (run record "Whole design on grade 8 after the
 area work").
 
 The SRAM interface is not a crossing. Its forwarded clock is ``core_clk``
-shifted by half a period, and its budget belongs with the SRAM controller
-(see the Core units note).
+shifted by half a period, and its timing budget is in the Core units note
+(SRAM controller, Timing budget).

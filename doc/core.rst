@@ -622,6 +622,174 @@ A read directly after a write, or a write directly after a read, waits one
 cycle, because write data stays on the bus half a cycle past the SRAM edge.
 The protocol engine gives reads priority over writes.
 
+Timing budget
+~~~~~~~~~~~~~
+
+The SRAM clock and every SRAM pin pass through the I/O cells of banks 0 and 1
+on ``core_clk``, so the insertion delay of the clock is common to all of them
+and drops out. Only the I/O logic, the buffers, the board and the SRAM count.
+Address, control, byte writes and write data launched on a core edge are taken
+by the SRAM edge half a period later. Read data leaves the SRAM after the SRAM
+edge that follows its address edge and stays until just after the next SRAM
+edge. The FPGA captures it at core edge 4, which is 1.5 periods after the first
+of those SRAM edges and half a period after the second. The round trip R is
+the clock going out (ODDRX1F, output buffer, board) plus the data coming back
+(board, input buffer). A long round trip costs read setup, and a short one
+costs read hold.
+
+The FPGA figures come from the Project Trellis timing database installed with
+the flow (``ECP5/timing/speed_8`` and ``speed_7``, ``cells.json``), which
+carries the vendor's delays of the LVCMOS33 buffers and the I/O logic. It has
+no fast corner, so the fast column is assumed to be half of the grade-8
+minimum, with the grade-7 setup and hold of the input register. We assume
+that the buffer figures hold for ``SLEWRATE=FAST`` into the SRAM's load.
+Figures in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - FPGA figure
+     - Grade 8
+     - Grade 7
+     - Fast
+   * - ODDRX1F, clock to buffer (``sram_clk``)
+     - 0.74
+     - 0.87
+     - 0.37 (assumed)
+   * - Output register, clock to buffer
+     - 1.02
+     - 1.11
+     - 0.51 (assumed)
+   * - Input register setup
+     - 0.32
+     - 0.38
+     - 0.38
+   * - Input register hold
+     - 0.26
+     - 0.29
+     - 0.29
+   * - Output buffer
+     - 2.19
+     - 2.43
+     - 0.91 (assumed)
+   * - Buffer enable to pad
+     - 2.54
+     - 2.78
+     - 1.06 (assumed)
+   * - Input buffer
+     - 0.97
+     - 1.06
+     - 0.46 (assumed)
+   * - Clock uncertainty: duty-cycle error of ``core_clk`` at the ODDRX1F
+       (0.1) and skew between I/O cells and fabric flops (0.2)
+     - 0.3 (assumed)
+     - 0.3 (assumed)
+     - 0.3 (assumed)
+
+Every SRAM and board figure is assumed. The SRAM figures are typical of the
+133 MHz grade of a 512K x 36 pipelined no-bus-latency SRAM with 3.3 V I/O.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM and board figure (assumed)
+     - ns
+   * - SRAM clock to output valid, max
+     - 4.2
+   * - SRAM output hold after the clock, min
+     - 1.5
+   * - SRAM clock to output low-Z, min
+     - 1.5
+   * - SRAM clock to output high-Z, max
+     - 3.0
+   * - SRAM input setup (address, control, byte writes, data)
+     - 1.5
+   * - SRAM input hold
+     - 0.5
+   * - Board flight of ``sram_clk``
+     - 0.9 to 1.0
+   * - Board flight of every other SRAM net, either way
+     - 0.7 to 1.0
+
+With T = 8 ns and u the clock uncertainty, the checks are:
+
+* SRAM setup margin = T/2 + ODDRX1F - output register + (clock flight - net
+  flight) - u - SRAM setup, with the shortest clock flight and the longest net
+  flight. The output buffers of clock and net cancel.
+* SRAM hold margin = T/2 - ODDRX1F + output register + (net flight - clock
+  flight) - u - SRAM hold, at the other extremes.
+* Read capture works while T/2 - SRAM output hold + input hold + u <= R <=
+  3T/2 - SRAM clock to output - input setup - u.
+* A byte write leaves a fabric flop, so its routed arrival A at the buffer
+  (from the flop's clock, clock to output included) replaces the output
+  register: A <= T/2 + ODDRX1F + (clock flight - net flight) - u - SRAM setup.
+* A data enable also leaves a fabric flop, through the inverting LUT, and
+  the buffer enable delay replaces the output buffer: A <= T/2 + ODDRX1F +
+  output buffer - buffer enable + (clock flight - net flight) - u - SRAM setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check, ns
+     - Grade 8
+     - Grade 7
+     - Fast
+   * - SRAM setup margin
+     - 1.82
+     - 1.86
+     - 1.96
+   * - SRAM hold margin
+     - 3.18
+     - 3.14
+     - 3.04
+   * - Round trip R
+     - 5.50 to 5.90
+     - 5.96 to 6.36
+     - 3.34 to 3.74
+   * - Capture window for R (hold end to setup end)
+     - 3.06 to 7.18
+     - 3.09 to 7.12
+     - 3.09 to 7.12
+   * - Read setup margin
+     - 1.28
+     - 0.76
+     - 3.38
+   * - Read hold margin
+     - 2.44
+     - 2.87
+     - 0.25
+   * - Bound on the routed byte write path
+     - 2.84
+     - 2.97
+     -
+   * - Bound on the routed data enable path
+     - 2.49
+     - 2.62
+     -
+
+The tight end is read hold on a fast die. The FPGA share of R is then only
+1.74 ns against the 3.09 ns that capture needs, so the board must supply the
+rest. Clock flight plus data flight must lie between 1.35 ns (hold, fast) and
+2.76 ns (setup, grade 7), and the assumed board gives 1.6 to 2.0 ns. A board
+with shorter SRAM nets needs a longer ``sram_clk`` trace, which costs read
+setup and SRAM hold one for one.
+
+The bus turnarounds follow from the same figures. For a read two cycles after
+a write, the FPGA releases the bus 3.0 ns before the SRAM can drive it when
+the data enable meets its bound. For a write after a read, the SRAM is off the
+bus at least 7.9 ns before the FPGA drives it.
+
+nextpnr 0.11.1 times nothing between an I/O cell and its pad, so the database
+figures stand for the registered pins only while their registers sit in the
+I/O cells. The byte writes and the data enables leave fabric flops (run record
+"First whole-design build on grade 8"), and nextpnr reports their routed
+arrival at the buffer. ``flow/timing_report.py`` fails a run whose clock,
+address, control or data register is not in its I/O cell, or whose byte write
+or data enable path is missing or later than its bound. The pin options
+(``SRAM_PIN_OPTIONS`` in ``flow/flow.mk``) hold both grades to the grade-8
+bounds, which are the smaller. nextpnr gives every sink of a global clock zero
+delay, so only u covers the skew between the fabric flops and the I/O cells.
+
 Landing unit
 ------------
 
