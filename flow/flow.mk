@@ -30,7 +30,17 @@ endef
 # start sequencer's levels and the asynchronous reset assertion (160 ns).
 FLOW_TIMING_OPTIONS = --expect 'core_clk|u_core\.clk=125' \
                       --expect 'net_tx_sclk|net_link\.tx_sclk=125' --expect 'host_tx_sclk|host_link\.tx_sclk=125' \
-                      --expect 'net_link\..*rx_sclk=125' --expect 'host_link\..*rx_sclk=125' --bound 'ref_clk->=160'
+                      --expect 'net_link\..*rx_sclk=125' --expect 'host_link\..*rx_sclk=125' --bound 'ref_clk->=160' \
+                      $(SRAM_PIN_OPTIONS)
+
+# SRAM pins, from the SRAM timing budget (Core units note, SRAM controller,
+# Timing budget). The clock, address, control and data registers must stay in
+# the I/O cells, whose delays the budget takes from the timing database. The
+# byte writes and the data enables leave fabric flops, and their routed paths
+# are held to the grade-8 bounds on both grades.
+SRAM_PIN_OPTIONS = --pin 'sram_clk=ddr' --pin 'sram_addr[0..18]=out' \
+                   --pin 'sram_ce_n=out' --pin 'sram_we_n=out' --pin 'sram_oe_n=out' \
+                   --pin 'sram_bw_n[0..3]=I:2.84' --pin 'sram_dq[0..35]=out,in,T:2.49'
 
 export FLOW_BUILD SEEDS COMMITTED_SEED FLOW_TIMING_OPTIONS
 
@@ -102,8 +112,9 @@ pnr7: $(PNR7_DONE)
 		--committed pnr7_seed$(COMMITTED_SEED) $(FLOW_TIMING_OPTIONS)
 
 # The report checker must catch a clock miss, a missing section or log, a
-# hold line, a long crossing or crossing arc, a crashed run and a sign-off
-# with no second seed.
+# hold line, a long crossing or crossing arc, a crashed run, a sign-off with
+# no second seed, and an SRAM pin whose register left its I/O cell or whose
+# routed path is missing or too long.
 timing-report-check:
 	python3 flow/timing_report.py --self-test
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check the clocks, crossings and hold result of nextpnr runs against their targets."""
+"""Check the clocks, crossings, pin paths and hold result of nextpnr runs against their targets."""
 import argparse
 import json
 import os
@@ -7,6 +7,10 @@ import re
 import sys
 
 HOLD_LINE = re.compile(r"(\d+) Hold/min time violations")
+PIN_BEL_LINE = re.compile(r"pin '(.+)\$tr_io' constrained to Bel '([^']+)'")
+IOLOGIC_BEL_LINE = re.compile(r"IOLOGIC component \S+ connected to PIO Bel (\S+)")
+PIN_RANGE = re.compile(r"^(.*)\[(\d+)\.\.(\d+)\]$")
+PIN_CHECKS = ("ddr", "out", "in")
 FINISHED_LINE = "Program finished normally."
 
 
@@ -45,9 +49,81 @@ def parse_bounds(items):
     return bounds
 
 
-def analyse(path, expected, bounds=()):
-    """Results of one run: fmax, crossings, hold, misses (clock failures) and problems (anything else)."""
-    run = {"name": run_name(path), "fmax": {}, "crossings": {}, "arcs": {}, "io": {}, "hold": "-",
+def parse_pins(items):
+    """Pin checks from PORT=CHECK,... with PORT a name or NAME[FIRST..LAST]."""
+    pins = []
+    for item in items:
+        group, _, checks = item.partition("=")
+        found = PIN_RANGE.match(group)
+        if found:
+            first, last = int(found.group(2)), int(found.group(3))
+            ports = ["%s[%d]" % (found.group(1), index) for index in range(first, last + 1)]
+        else:
+            ports = [group]
+        parsed = []
+        for check in checks.split(","):
+            pad_port, _, ns = check.partition(":")
+            if check in PIN_CHECKS:
+                parsed.append((check, None))
+            elif pad_port in ("I", "T") and re.fullmatch(r"\d+(\.\d*)?", ns):
+                parsed.append((pad_port, float(ns)))
+            else:
+                raise SystemExit("timing_report: bad --pin '%s'" % item)
+        if not ports:
+            raise SystemExit("timing_report: bad --pin '%s'" % item)
+        pins.append((group, ports, parsed))
+    return pins
+
+
+def check_pins(run, report, log_text, pins):
+    """Registers that must sit in their pins' I/O cells, and routed paths into the pads against their bounds."""
+    problems = run["problems"]
+    if "detailed_net_timings" not in report:
+        problems.append("report has no detailed_net_timings (run nextpnr with --detailed-timing-report)")
+        return
+    registers, arrivals = set(), {}
+    for net in report["detailed_net_timings"]:
+        if net.get("driver", "").endswith("$tr_io$IOL") and net.get("port") == "INFF":
+            registers.add((net["driver"][:-len("$tr_io$IOL")], "in"))
+        for endpoint in net.get("endpoints", []):
+            cell, port = endpoint.get("cell", ""), endpoint.get("port")
+            if cell.endswith("$tr_io$IOL") and port == "TXDATA0":
+                registers.add((cell[:-len("$tr_io$IOL")], "out"))
+            elif cell.endswith("$tr_io") and port in ("I", "T"):
+                key = (cell[:-len("$tr_io")], port)
+                arrivals[key] = max(arrivals.get(key, 0.0), float(endpoint["delay"][-1]))
+
+    # nextpnr times nothing through an I/O cell, and the ODDRX1F of a forwarded
+    # clock has constant inputs, so only the log places it at its pin.
+    logic_bels = set(IOLOGIC_BEL_LINE.findall(log_text))
+    for pin, bel in PIN_BEL_LINE.findall(log_text):
+        if bel in logic_bels:
+            registers.add((pin, "ddr"))
+
+    for group, ports, checks in pins:
+        for check, bound in checks:
+            if bound is None:
+                for port in ports:
+                    if (port, check) not in registers:
+                        problems.append("pin %s: no %s register in its I/O cell" % (port, check))
+                continue
+            worst = None
+            for port in ports:
+                delay = arrivals.get((port, check))
+                if delay is None:
+                    problems.append("pin %s: no routed path into its pad %s" % (port, check))
+                    continue
+                worst = delay if worst is None else max(worst, delay)
+                if delay > bound:
+                    problems.append("pin %s: path into its pad %s arrives at %.2f ns, bound %.2f ns"
+                                    % (port, check, delay, bound))
+            if worst is not None:
+                run["pins"][(group, check)] = (worst, bound)
+
+
+def analyse(path, expected, bounds=(), pins=()):
+    """Results of one run: fmax, crossings, pin paths, hold, misses (clock failures) and problems (anything else)."""
+    run = {"name": run_name(path), "fmax": {}, "crossings": {}, "arcs": {}, "io": {}, "pins": {}, "hold": "-",
            "utilization": {}, "misses": [], "problems": []}
     problems = run["problems"]
     try:
@@ -85,8 +161,8 @@ def analyse(path, expected, bounds=()):
     # nextpnr gives the worst path of each pair of clocks. A crossing is
     # bounded when that path is shorter than the faster clock's period, which
     # also bounds the skew between the bits of a Gray pointer.
-    # Paths to and from the pins ("<async>") are kept for the interface
-    # budgets and have no bound here.
+    # Paths to and from the pins ("<async>") are listed here and bounded per
+    # pin in check_pins.
     for path_report in report["critical_paths"]:
         source, sink = path_report.get("from", ""), path_report.get("to", "")
         if source == sink:
@@ -152,6 +228,9 @@ def analyse(path, expected, bounds=()):
     run["hold"] = "%s violations" % found.group(1) if found else "no violation line"
     if found:
         problems.append("%s hold violations" % found.group(1))
+
+    if pins:
+        check_pins(run, report, text, pins)
     return run
 
 
@@ -191,16 +270,20 @@ def format_table(runs):
             values.append("-" if entry is None else "%.1f%s" % (entry[1], "" if entry[1] >= entry[0] else " MISS"))
         rows.append((clock, "%.1f" % max(targets), row_cells(values)))
 
-    rows.append(("", "", []))
-    rows.append(("Crossing, worst path ns", "bound", row_cells(names)))
-    pairs = sorted({pair for run in runs for pair in run["crossings"]})
-    for pair in pairs:
-        bounds = [run["crossings"][pair][1] for run in runs
-                  if pair in run["crossings"] and run["crossings"][pair][1] is not None]
-        values = ["%.2f" % run["crossings"][pair][0] if pair in run["crossings"] else "-" for run in runs]
-        rows.append(("%s -> %s" % pair, "%.2f" % min(bounds) if bounds else "-", row_cells(values)))
-    if not pairs:
-        rows.append(("none in the reports", "", []))
+    def bounded_section(title, field, label):
+        rows.append(("", "", []))
+        rows.append((title, "bound", row_cells(names)))
+        keys = sorted({key for run in runs for key in run[field]})
+        for key in keys:
+            bounds = [run[field][key][1] for run in runs if key in run[field] and run[field][key][1] is not None]
+            values = ["%.2f" % run[field][key][0] if key in run[field] else "-" for run in runs]
+            rows.append((label(key), "%.2f" % min(bounds) if bounds else "-", row_cells(values)))
+        if not keys:
+            rows.append(("none in the reports", "", []))
+
+    bounded_section("Crossing, worst path ns", "crossings", lambda pair: "%s -> %s" % pair)
+    if any(run["pins"] for run in runs):
+        bounded_section("Pin path into the pad, worst ns", "pins", lambda key: "%s %s" % key)
 
     def delay_section(title, field, label):
         keys = sorted({key for run in runs for key in run[field]})
@@ -222,23 +305,41 @@ def format_table(runs):
 
 
 # PLANTED FAULTS
-# Each case writes four runs of a small two-clock design, breaks one thing
-# and must fail with the message given.
+# Each case writes four runs of a small two-clock design with a few SRAM
+# pins, breaks one thing and must fail with the message given.
+TEST_PINS = ["sram_clk=ddr", "sram_addr[0..1]=out", "sram_bw_n[0..1]=I:2.84", "sram_dq[0..1]=out,in,T:2.49"]
+TEST_CLOCK_LOG = ("Info: pin 'sram_clk$tr_io' constrained to Bel 'X54/Y0/PIOB'.\n"
+                  "Info: IOLOGIC component u_sram.u_clock_out connected to PIO Bel X54/Y0/PIOB\n")
+
+
+def test_net(driver, port, cell, sink_port, delay, sink_event="posedge core_clk"):
+    return {"driver": driver, "port": port, "event": "posedge core_clk",
+            "endpoints": [{"cell": cell, "port": sink_port, "event": sink_event, "delay": [delay - 0.1, delay]}]}
+
+
 def good_run(folder, achieved=130.0, change=None):
     os.makedirs(folder, exist_ok=True)
     step = {"delay": 1.5, "from": {}, "to": {}, "type": "routing"}
+    nets = []
+    for index in range(2):
+        nets += [test_net("u_sram.address_FF_%d" % index, "Q", "sram_addr[%d]$tr_io$IOL" % index, "TXDATA0", 1.1),
+                 test_net("u_sram.data_late_FF_%d" % index, "Q", "sram_dq[%d]$tr_io$IOL" % index, "TXDATA0", 1.1),
+                 test_net("sram_dq[%d]$tr_io$IOL" % index, "INFF", "u_sram.read_data_FF_%d" % index, "M", 1.3),
+                 test_net("u_sram.byte_write_FF_%d" % index, "Q", "sram_bw_n[%d]$tr_io" % index, "I", 1.4, "<async>"),
+                 test_net("sram_dq[%d]$tr_io$invert_T" % index, "F", "sram_dq[%d]$tr_io" % index, "T", 2.1, "<async>")]
     report = {
         "fmax": {"core_clk": {"achieved": achieved, "constraint": 125.0},
                  "net_tx_sclk": {"achieved": 140.0, "constraint": 125.0}},
         "critical_paths": [{"from": "posedge core_clk", "to": "posedge core_clk", "path": [step]},
                            {"from": "posedge core_clk", "to": "posedge net_tx_sclk", "path": [step, step]}],
+        "detailed_net_timings": nets,
     }
     if change:
         change(report)
     with open(os.path.join(folder, "report.json"), "w") as handle:
         json.dump(report, handle)
     with open(os.path.join(folder, "pnr.log"), "w") as handle:
-        handle.write("Info: Program finished normally.\n")
+        handle.write(TEST_CLOCK_LOG + "Info: Program finished normally.\n")
 
 
 def self_test():
@@ -246,6 +347,20 @@ def self_test():
 
     long_arc = [{"event": "posedge core_clk", "endpoints": [
         {"cell": "u_link.u_sync.stage_TRELLIS_FF_Q", "event": "posedge net_tx_sclk", "delay": [9.0, 9.5]}]}]
+
+    def net_to(report, cell, port):
+        return next(net for net in report["detailed_net_timings"]
+                    if net["endpoints"][0]["cell"] == cell and net["endpoints"][0]["port"] == port)
+
+    def long_enable(report):
+        net_to(report, "sram_dq[1]$tr_io", "T")["endpoints"][0]["delay"] = [3.4, 3.55]
+
+    def lost_byte_write(report):
+        report["detailed_net_timings"].remove(net_to(report, "sram_bw_n[1]$tr_io", "I"))
+
+    def fabric_address(report):
+        net = net_to(report, "sram_addr[1]$tr_io$IOL", "TXDATA0")
+        net["endpoints"] = [{"cell": "sram_addr[1]$tr_io", "port": "I", "event": "<async>", "delay": [1.9, 2.0]}]
 
     def plant(root, case):
         folder = os.path.join(root, "seed1")
@@ -257,7 +372,7 @@ def self_test():
         elif case == "crossing":
             good_run(folder, change=lambda report: report["critical_paths"][1]["path"].extend([{"delay": 9.0}]))
         elif case == "arc":
-            good_run(folder, change=lambda report: report.update(detailed_net_timings=long_arc))
+            good_run(folder, change=lambda report: report["detailed_net_timings"].extend(long_arc))
         elif case == "hold":
             with open(log_path, "a") as handle:
                 handle.write("Info: 3 Hold/min time violations (showing 10 worst paths):\n")
@@ -269,26 +384,43 @@ def self_test():
         elif case == "others":
             for seed in range(2, 5):
                 good_run(os.path.join(root, "seed%d" % seed), achieved=120.0)
+        elif case == "enable":
+            good_run(folder, change=long_enable)
+        elif case == "byte":
+            good_run(folder, change=lost_byte_write)
+        elif case == "address":
+            good_run(folder, change=fabric_address)
+        elif case == "clock":
+            with open(log_path, "w") as handle:
+                handle.write("Info: Program finished normally.\n")
+        elif case == "detail":
+            good_run(folder, change=lambda report: report.pop("detailed_net_timings"))
 
     cases = [("miss", "(committed): core_clk reaches 120.00 MHz"), ("section", "no critical_paths section"),
              ("hold", "3 hold violations"), ("crossing", "takes 12.00 ns, bound 8.00 ns"),
              ("arc", "crossing into u_link.u_sync (core_clk -> net_tx_sclk) arrives at 9.50 ns"),
              ("crash", "did not finish normally"), ("no log", "cannot read"),
-             ("others", "no run besides seed1 meets every clock")]
+             ("others", "no run besides seed1 meets every clock"),
+             ("enable", "pin sram_dq[1]: path into its pad T arrives at 3.55 ns, bound 2.49 ns"),
+             ("byte", "pin sram_bw_n[1]: no routed path into its pad I"),
+             ("address", "pin sram_addr[1]: no out register in its I/O cell"),
+             ("clock", "pin sram_clk: no ddr register in its I/O cell"),
+             ("detail", "report has no detailed_net_timings")]
     expected = parse_expect(["core_clk=125", "net_tx_sclk=125"])
+    pins = parse_pins(TEST_PINS)
     failed = False
     with tempfile.TemporaryDirectory() as root:
         folders = [os.path.join(root, "seed%d" % seed) for seed in range(1, 5)]
         paths = [os.path.join(folder, "report.json") for folder in folders]
         for folder in folders:
             good_run(folder)
-        clean = verdict([analyse(path, expected) for path in paths], "seed1")
+        clean = verdict([analyse(path, expected, pins=pins) for path in paths], "seed1")
         if clean:
             print("timing_report: self-test: the clean runs fail: %s" % clean)
             failed = True
         for case, message in cases:
             plant(root, case)
-            failures = verdict([analyse(path, expected) for path in paths], "seed1")
+            failures = verdict([analyse(path, expected, pins=pins) for path in paths], "seed1")
             caught = any(message in failure for failure in failures)
             print("timing_report: self-test: %-8s %s" % (case, "caught" if caught else "MISSED (%s)" % failures))
             failed |= not caught
@@ -304,6 +436,10 @@ def option_parser():
                         help="a clock whose net name matches the pattern NAME must be reported with this target")
     parser.add_argument("--bound", action="append", default=[], metavar="FROM->TO=NS",
                         help="crossing bound for clock pairs whose names match the patterns FROM and TO")
+    parser.add_argument("--pin", action="append", default=[], metavar="PORT=CHECK,...",
+                        help="pin checks for PORT or NAME[FIRST..LAST]: ddr, out or in (the register sits in the "
+                             "I/O cell), I:NS or T:NS (the routed path into the pad's data or enable input "
+                             "arrives within NS)")
     parser.add_argument("--committed", metavar="RUN",
                         help="folder name of the committed seed's run; without it every run must meet every clock")
     parser.add_argument("--self-test", action="store_true", help="run the planted faults and nothing else")
@@ -318,7 +454,8 @@ def main():
         raise SystemExit("timing_report: no report given")
     expected = parse_expect(args.expect)
     bounds = parse_bounds(args.bound)
-    runs = [analyse(path, expected, bounds) for path in args.report]
+    pins = parse_pins(args.pin)
+    runs = [analyse(path, expected, bounds, pins) for path in args.report]
     for line in format_table(runs):
         print(line)
     for run in runs:

@@ -19,6 +19,7 @@ def short_clock(name):
 def timing_rows(flow_build, seeds, committed, options, missing):
     expected = timing_report.parse_expect(options.expect)
     bounds = timing_report.parse_bounds(options.bound)
+    pins = timing_report.parse_pins(options.pin)
     rows = []
     for grade in GRADES:
         runs = []
@@ -27,7 +28,7 @@ def timing_rows(flow_build, seeds, committed, options, missing):
             if not os.path.exists(path):
                 missing.append(path)
                 continue
-            runs.append(timing_report.analyse(path, expected, bounds))
+            runs.append(timing_report.analyse(path, expected, bounds, pins))
         for run in runs:
             seed = run["name"].rsplit("seed", 1)[-1]
             clocks = ", ".join("%s %.1f/%.0f" % (short_clock(clock), achieved, target)
