@@ -1092,8 +1092,10 @@ The register block keeps the first error reported after the last clear, with
 its code, its endpoint and two fields, until ``CLEAR`` bit 2 is written or the
 core is reset. ``status[3]`` and ``STATUS`` bit 3 are set while an error is
 captured. Every error reported after it adds one to ``ERROR_LATER``. When
-several sources report in one cycle the lowest code is captured and every
-other report counts as a later error. Refusals of several match units in one
+several sources report in one cycle, the capture takes the first of them in
+the order refusal (0x01), ring overflow (0x03), lost event (0x04), protocol
+engine report (0x02, 0x05 to 0x07), disabled endpoint (0x09) and lost count
+event, and every other report counts as a later error. Refusals of several match units in one
 cycle are one report, naming the lowest endpoint.
 
 .. list-table:: Error codes
