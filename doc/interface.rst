@@ -1095,8 +1095,8 @@ captured. Every error reported after it adds one to ``ERROR_LATER``. When
 several sources report in one cycle, the capture takes the first of them in
 the order refusal (0x01), ring overflow (0x03), lost event (0x04), protocol
 engine report (0x02, 0x05 to 0x07), disabled endpoint (0x09) and lost count
-event, and every other report counts as a later error. Refusals of several match units in one
-cycle are one report, naming the lowest endpoint.
+event (0x0A), and every other report counts as a later error. Refusals of
+several match units in one cycle are one report, naming the lowest endpoint.
 
 .. list-table:: Error codes
    :header-rows: 1
