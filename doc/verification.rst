@@ -419,6 +419,10 @@ Cases
      - each link's domains reset alone in mid-traffic; the core is reset with
        it, traffic flows after it and every credit pool ends where the model
        says
+   * - ``top_retrain_replay_count``
+     - host link retrains with LANDs in flight, by the host bridge and by
+       ``CONTROL`` bit 1, with nothing damaged; ``LINK_COUNTER[1][3]`` and
+       ``[1][5]`` stay at zero
    * - ``top_latency``
      - latency of single messages matching posted position 64, no other
        traffic
