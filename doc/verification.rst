@@ -267,6 +267,9 @@ written as in C (``0x`` hexadecimal, a leading ``0`` octal) and may use ``+``,
      - idle words, held transmission, forced retrain
    * - ``lose_responses on|off``
      - the network chip loses its queued get responses on a retrain
+   * - ``responses hold|send [gap_ns]``
+     - the network chip holds its get responses, or sends them again, each
+       a random time of up to ``gap_ns`` after the one before
    * - ``reset pin|core|net_tx|host_tx|links|net_link|host_link ns [checked]``
      - forced reset of one domain (``links`` both links, ``net_link`` and
        ``host_link`` one); ``checked`` keeps every check on through a
@@ -419,6 +422,14 @@ Cases
      - each link's domains reset alone in mid-traffic; the core is reset with
        it, traffic flows after it and every credit pool ends where the model
        says
+   * - ``top_rendezvous_wait_long``
+     - an RTS and an eager message wait in endpoint 15's stream for a
+       transfer place, behind 13 transfers whose responses the network chip
+       holds, while 600 messages to endpoint 14 land; every message and
+       transfer completes
+   * - ``top_rendezvous_slow_gets``
+     - 60 RTS of 1 to 6,000 bytes over all endpoints, each followed by 20
+       eager messages, with get responses up to 2.5 us apart
    * - ``top_retrain_replay_count``
      - host link retrains with LANDs in flight, by the host bridge and by
        ``CONTROL`` bit 1, with nothing damaged; ``LINK_COUNTER[1][3]`` and

@@ -703,6 +703,9 @@ bool CaseRunner::run_line(const Line &line) {
     }
   } else if (command == "lose_responses") {
     net_.set_lose_responses_on_retrain(w.size() > 1 && w[1] == "on");
+  } else if (command == "responses") {
+    if (w.size() < 2 || (w[1] != "hold" && w[1] != "send")) return bad("responses takes hold or send");
+    net_.hold_responses(w[1] == "hold", w.size() > 2 ? uint64_t(arg(2)) * kNs : 0);
   } else if (command == "stall") {
     int link = link_index(w.size() > 1 ? w[1] : "", ok);
     (link ? host_link_ : net_link_).stall(int(arg(2)));

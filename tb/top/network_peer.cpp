@@ -83,6 +83,7 @@ std::string NetworkPeer::busy() const {
   int jobs = 0;
   for (const Job &job : jobs_) jobs += job.active;
   if (jobs) text += " " + std::to_string(jobs) + " get jobs;";
+  if (responses_held_) text += " responses held;";
   if (link_.queued_frames() || link_.unacknowledged())
     text += " " + std::to_string(link_.queued_frames()) + " frames queued and " + std::to_string(link_.unacknowledged()) +
             " not acknowledged;";
@@ -303,6 +304,7 @@ bool NetworkPeer::try_send(int e) {
 // Jobs take turns, one response each, so the gets of different transfers
 // interleave.
 bool NetworkPeer::send_response() {
+  if (responses_held_ || now_ps < next_response_ps_) return false;
   for (int i = 0; i < int(jobs_.size()); ++i) {
     int slot = (next_job_ + i) % int(jobs_.size());
     Job &job = jobs_[size_t(slot)];
@@ -324,6 +326,7 @@ bool NetworkPeer::send_response() {
     job.next_offset += bytes;
     if (job.next_offset >= job.end) job.active = false;
     next_job_ = (slot + 1) % int(jobs_.size());
+    if (response_gap_ps_) next_response_ps_ = now_ps + gap_random_() % (response_gap_ps_ + 1);
     return true;
   }
   return false;

@@ -5,6 +5,7 @@
 #include <deque>
 #include <functional>
 #include <map>
+#include <random>
 #include <string>
 #include <vector>
 
@@ -48,6 +49,12 @@ class NetworkPeer {
   int held_slots(int endpoint) const;
   void set_partition(int endpoint, int size) { partition_[size_t(endpoint)] = size; }
   void set_lose_responses_on_retrain(bool lose) { lose_responses_on_retrain_ = lose; }
+
+  // Get responses held back, or sent at random spacing up to the given gap.
+  void hold_responses(bool hold, uint64_t max_gap_ps = 0) {
+    responses_held_ = hold;
+    response_gap_ps_ = max_gap_ps;
+  }
   void core_reset(bool pin);
 
   // Planted wrong expectations: a completed get owed a re-request at the next
@@ -126,6 +133,10 @@ class NetworkPeer {
   int next_endpoint_ = 0;
   bool response_turn_ = false;
   bool lose_responses_on_retrain_ = false;
+  bool responses_held_ = false;
+  uint64_t response_gap_ps_ = 0;
+  uint64_t next_response_ps_ = 0;
+  std::mt19937_64 gap_random_{16};
 };
 
 }  // namespace tme
