@@ -63,7 +63,9 @@ Pins and clocks
 The reference clock is 100 MHz. Each peer transmits on its own forwarded
 250 MHz clock, set in ppm and ramped to a new value over a given time
 (``drift``), so the engine's receivers and transmitters see both faster and
-slower peers. A word goes out as four bits on each of eight lanes, most
+slower peers. Through a pin reset both peers can hold their clocks low from a
+word boundary on, as a peer chip that sees its partner's clock stop may do.
+A word goes out as four bits on each of eight lanes, most
 significant bit first, with the clock edge aligned. Lane skew is given per
 lane. Whole bits of skew come from a per-lane bit history and the remainder is
 a delay shorter than one bit, with random jitter per edge on top. The remainder
@@ -210,6 +212,10 @@ reset, mismatches are printed as notes, while the port assertions stay in force.
 A case that ends with checks suspended fails. A transmitter reset alone acts as
 a retrain, so a case can keep every check on through it with ``checked``.
 
+After a pin reset, every ``TRAIN_INFO`` that the engine sends until the flush
+must give next expected 0, and must carry the flush flag until the peer has
+echoed it.
+
 Case language
 -------------
 
@@ -273,7 +279,9 @@ written as in C (``0x`` hexadecimal, a leading ``0`` octal) and may use ``+``,
    * - ``reset pin|core|net_tx|host_tx|links|net_link|host_link ns [checked]``
      - forced reset of one domain (``links`` both links, ``net_link`` and
        ``host_link`` one); ``checked`` keeps every check on through a
-       transmitter reset, which acts as a retrain
+       transmitter reset, which acts as a retrain; ``clocks=ns`` with
+       ``pin`` stops both peers' forwarded clocks while ``rst_n`` is low and
+       starts them that long after it rises, when both peers train
    * - ``stall_classifier ns``
      - the classifier takes no host header word for that long
    * - ``load_matched``, ``load_unexpected``
@@ -422,6 +430,11 @@ Cases
      - each link's domains reset alone in mid-traffic; the core is reset with
        it, traffic flows after it and every credit pool ends where the model
        says
+   * - ``top_pin_reset_clocks_stop``
+     - pin resets of 0.1 to 3 us after mixed traffic, with both peers'
+       forwarded clocks stopped until 1 to 3 us after ``rst_n`` rises;
+       nothing from before the reset is acted on, every counter reads zero
+       and every pool starts at its size
    * - ``top_rendezvous_wait_long``
      - an RTS and an eager message wait in endpoint 15's stream for a
        transfer place, behind 13 transfers whose responses the network chip

@@ -88,6 +88,7 @@ CaseRunner::CaseRunner()
     if (net_link_.trace) printf("%.3f us: %s\n", double(now_ps_) / 1e6, text.c_str());
   };
   host_link_.on_error = net_link_.on_error;
+  net_link_.on_violation = host_link_.on_violation = [this](const std::string &text) { scoreboard_.error(text); };
   scoreboard_.register_model = [this](int address, uint32_t &value) { return register_value(address, value); };
   scoreboard_.on_clear = [this](uint32_t bits) { clear_counts(bits); };
   scoreboard_.on_trace_control = [this](uint32_t data) {
@@ -332,6 +333,14 @@ int CaseRunner::tick(uint64_t now_ps, int status) {
   control_ = reset_bits_;
   if (now_ps < classifier_stall_end_ps_) control_ |= kControlClassifierStall;
 
+  // PEER CLOCKS AFTER A PIN RESET
+  if (clocks_restart_ps_ && now_ps >= clocks_restart_ps_) {
+    clocks_restart_ps_ = 0;
+    net_link_.restart_clock();
+    host_link_.restart_clock();
+  }
+  if (clocks_restart_ps_) control_ |= kControlPeerClocksStop;
+
   if (now_ps > timeout_ps_) {
     failures_.push_back("time-out at " + std::to_string(now_ps / kUs) + " us");
     if (wait_line_) failures_.push_back("waiting on line " + std::to_string(wait_line_->number));
@@ -453,7 +462,11 @@ void CaseRunner::apply_reset(const std::string &which, uint64_t duration_ps, boo
   reset_end_ps_ = now_ps_ + duration_ps;
   control_ = reset_bits_;
   if (bits & (kControlResetPin | kControlCoreReset)) forget_core_state();
-  if (bits & kControlResetPin) net_.core_reset(true);
+  if (bits & kControlResetPin) {
+    net_.core_reset(true);
+    net_link_.expect_cleared_receiver();
+    host_link_.expect_cleared_receiver();
+  }
   if ((bits & (kControlNetTxReset | kControlHostTxReset | kControlLinkReset | kControlNetLinkReset |
                kControlHostLinkReset)) && !checked)
     scoreboard_.suspend_checks();
@@ -720,6 +733,11 @@ bool CaseRunner::run_line(const Line &line) {
     bool checked = w.size() > 3 && w[3] == "checked";
     if (checked && w[1] != "net_tx" && w[1] != "host_tx") return bad("only a transmitter reset can stay checked");
     apply_reset(w[1], uint64_t(arg(2)) * kNs, checked);
+    if (o.named.count("clocks")) {
+      if (w[1] != "pin") return bad("only a pin reset stops the peer clocks");
+      clocks_restart_ps_ = reset_end_ps_ + uint64_t(named("clocks", 0)) * kNs;
+      control_ |= kControlPeerClocksStop;
+    }
   } else if (command == "stall_classifier") {
     classifier_stall_end_ps_ = now_ps_ + uint64_t(std::max(0L, arg(1))) * kNs;
   } else if (command == "expect") {

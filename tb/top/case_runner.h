@@ -28,6 +28,7 @@ enum Control : int {
   kControlNetLinkReset = 1 << 6,      // the network link's own domains only
   kControlHostLinkReset = 1 << 7,
   kControlFinish = 1 << 8,
+  kControlPeerClocksStop = 1 << 9,    // both peers hold their forwarded clocks low
 };
 
 // Runs one case file against the engine: owns both peers, the scoreboard
@@ -199,6 +200,7 @@ class CaseRunner {
   uint64_t network_frames() const { return net_.headers_sent + net_.responses_sent; }
   long resets_before_wait_ = 0;
   uint64_t classifier_stall_end_ps_ = 0;
+  uint64_t clocks_restart_ps_ = 0;   // peer clocks stopped by a pin reset until then
 };
 
 }  // namespace tme

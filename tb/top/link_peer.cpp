@@ -68,6 +68,12 @@ void LinkPeer::enter_training() {
   if (on_training) on_training();
 }
 
+void LinkPeer::restart_clock() {
+  current_.clear();
+  current_index_ = 0;
+  enter_training();
+}
+
 void LinkPeer::leave_training() {
   if (trace)
     printf("%s: cycle %llu up, flush %d, engine expects %d\n", name_.c_str(), (unsigned long long)cycle_,
@@ -98,6 +104,7 @@ void LinkPeer::resume() {
 void LinkPeer::apply_flush() {
   ++counters_.flushes;
   flush_pending_ = false;
+  check_cleared_ = false;
   resumed_ = true;
   replay_.clear();
   resend_index_ = 0;
@@ -136,6 +143,12 @@ void LinkPeer::rx_training_word(Word word) {
   if (rx_info_ != 0 && word == ~rx_info_ && unpack_train_info(rx_info_, info)) {
     rx_good_blocks_ = rx_words_since_info_ == 16 ? rx_good_blocks_ + 1 : 1;
     rx_words_since_info_ = 0;
+    if (check_cleared_ && (info.next_expected != 0 || (!info.flush && !flush_seen_))) {
+      check_cleared_ = false;
+      if (on_violation)
+        on_violation(name_ + ": TRAIN_INFO after a pin reset gives next expected " +
+                     std::to_string(info.next_expected) + (info.flush ? " with" : " without") + " the flush flag");
+    }
     engine_locked_ = info.locked;
     engine_flush_ = info.flush;
     engine_next_expected_ = info.next_expected;

@@ -75,6 +75,14 @@ class LinkPeer {
   void drop_received_ctrl(int count) { drop_rx_ctrl_ += count; }
   void hold_transmit(bool hold) { hold_transmit_ = hold; }
 
+  // PIN RESET
+  // Our forwarded clock starts again after the engine's pin reset: the frame
+  // it stopped in is lost and we train. Until the flush, every TRAIN_INFO of
+  // the engine must give next expected 0, and the flush flag until we echo it.
+  void restart_clock();
+  void expect_cleared_receiver() { check_cleared_ = true; }
+  std::function<void(const std::string &)> on_violation;
+
   // COUNTERS
   struct Counters {
     uint64_t data_frames_sent = 0;
@@ -196,6 +204,7 @@ class LinkPeer {
   int numbered_seq_ = -1;
   bool sent_nak_ = false;
   bool resumed_ = true;
+  bool check_cleared_ = false;
   void resume();
 };
 

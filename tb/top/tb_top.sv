@@ -13,6 +13,7 @@ module tb_top;
   logic ref_clk = 1'b0;
   logic rst_n   = 1'b0;
   logic started = 1'b0;
+  int   control = 0;
   string case_path;
 
   always #5000 ref_clk = ~ref_clk;
@@ -101,6 +102,8 @@ module tb_top;
     initial begin
       wait (started);
       forever begin
+        // A peer may hold its clock low at a word boundary through a pin reset.
+        while (control[9]) #(4000);
         word = tb_peer_word(link, $time);
         for (int bit_index = 3; bit_index >= 0; bit_index--) begin
           clock_raw = bit_index[0];
@@ -155,8 +158,6 @@ module tb_top;
   end
 
   // CASE CONTROL AND RESETS
-  int control = 0;
-
   always @(posedge ref_clk) begin
     if (started) begin
       control = tb_tick($time, {28'd0, status});
