@@ -92,7 +92,8 @@ responses. It takes buffer blocks, message credits and eager slots exactly as
 the credit table says, and answers a revoke with a release. For gets it keeps
 one job for each get-window slot, named by the slot in the get tag, and a
 GET_REQ replaces the job of its slot. Jobs take turns, one response each, and
-the responses of a job go out in offset order, 256 bytes each. With
+the responses of a job go out in offset order, 256 bytes each unless
+``response_bytes`` gives other sizes. With
 ``lose_responses on`` a retrain drops every job, so only the responses already
 handed to the link layer survive it, in the replay buffer. The host bridge
 sends the oldest frame whose pools have room. A cancel may pass posts that wait
@@ -150,6 +151,17 @@ sequence number exchanged in training):
 * Every GET_REQ between two core resets carries one reset generation, and the
   first after a core reset alone carries the other one.
 
+A disabled endpoint only goes from busy to empty. When a read of
+``EP_EMPTY`` shows an endpoint empty whose disable has been answered, the model
+must hold no entry, open slot or waiting operation for it, and no queue push
+for it may follow until an enable of it is sent.
+
+A message that the network chip gives up at a revoke (``stop_at_revoke``)
+leaves its receive to be completed by the engine. The model then expects one
+completion of that receive, a COMPLETE record of any status or a completing
+LAND of no bytes, in the endpoint's stream. The ``completions.ep`` counters
+count completing LANDs and every record that is not a cancel's.
+
 The model also knows ``EAGER_THRESHOLD`` from the accepted writes, and
 predicts the outcome of a message above it (Interfaces note, Where requests
 meet).
@@ -160,7 +172,11 @@ and the expected ``refused`` flag and value where the case gives them.
 A register read with ``model`` is compared with the testbench's own count: the
 endpoint counters and ``EP_COUNT`` from the model and the peers, the link
 counters 0, 1, 2 and 4 from the peers, and the error capture from the errors
-that the model expects (eager threshold, a frame for a disabled endpoint).
+that the model expects (eager threshold, a frame for a disabled endpoint, and
+the protocol engine errors of ``stray_response`` and ``stray_cont``). A stray
+response is captured with the endpoint of its transfer and the fields of the
+protocol engine's report, ``{bytes, get tag}`` and the offset, and a stray
+EAGER_CONT with its own endpoint and fields that the testbench leaves open.
 Counters are compared since the last ``CLEAR`` of their group or core reset.
 The late responses of counter 10 are the responses the engine received for
 the endpoint's transfers less those it landed, so a case that reads it keeps
@@ -245,7 +261,7 @@ written as in C (``0x`` hexadecimal, a leading ``0`` octal) and may use ``+``,
    * - ``regwr addr data``, ``regrd addr``
      - register access, with ``refused``, ``accepted``, ``value=``,
        ``count=ep`` (``EP_COUNT`` from the model) or ``model`` (see
-       Checking) as expectations
+       Checking) as expectations, and ``mask=`` for the bits compared
    * - ``trace_check``
      - read the stopped trace and compare it (see Checking)
    * - ``ubuf ep size n``, ``auto_ubuf mask size``
@@ -253,7 +269,11 @@ written as in C (``0x`` hexadecimal, a leading ``0`` octal) and may use ``+``,
    * - ``post ep handle comm src|* tag|* length``, ``cancel ep handle``
      - host operations (``*`` is a wildcard)
    * - ``eager ep comm src tag bytes [hold]``, ``rts ep comm src tag bytes``
-     - network messages; ``hold`` keeps the last fragment until ``release ep``
+     - network messages; ``hold`` keeps the last fragment until ``release ep``,
+       ``gap_ns=`` spaces the fragments
+   * - ``stop_at_revoke on|off``
+     - the network chip gives up its open messages to an endpoint when the
+       revoke arrives, instead of finishing them
    * - ``repost handle [n]``
      - post the receive again the moment it completes, ``n`` times
    * - ``partition ep entries``
@@ -267,6 +287,16 @@ written as in C (``0x`` hexadecimal, a leading ``0`` octal) and may use ``+``,
      - idle words, held transmission, forced retrain
    * - ``lose_responses on|off``
      - the network chip loses its queued get responses on a retrain
+   * - ``response_bytes n [n ...]``
+     - response size of each get job, one size for each GET_REQ in turn, the
+       last one for every later GET_REQ (multiples of 64, at most 256)
+   * - ``hold_responses on|off``
+     - the network chip sends no get response while on
+   * - ``stray_response offset bytes``
+     - one response of the newest get job at that offset, which leaves the
+       job as it is
+   * - ``stray_cont ep slot offset bytes``
+     - one EAGER_CONT for a slot the network chip never opened
    * - ``reset pin|core|net_tx|host_tx|links|net_link|host_link ns [checked]``
      - forced reset of one domain (``links`` both links, ``net_link`` and
        ``host_link`` one); ``checked`` keeps every check on through a
@@ -291,7 +321,8 @@ written as in C (``0x`` hexadecimal, a leading ``0`` octal) and may use ``+``,
 ``rerequests`` (GET_REQs that replaced a live job of the same transfer),
 ``jobs_replaced``, ``responses_lost`` and ``fins``. ``get_rerequests`` counts
 the GET_REQs that asked again for the rest of a get, and ``rerequests.owed``
-the gets that had to be asked again.
+the gets that had to be asked again. ``host.posted_credits.e`` is the number
+of posted-entry credits of endpoint ``e`` that the host bridge holds.
 ``post`` also takes ``addr=`` for the buffer address.
 
 Cases
@@ -403,6 +434,27 @@ Cases
    * - ``top_split_change``
      - C4: split refused while enabled, then accepted after revoke and
        release, under traffic on other units
+   * - ``top_split_posted_credits``
+     - a split write of unit 0 to 2 and 1,022 entries; the host bridge holds
+       the new posted-entry partitions before the endpoints are enabled again,
+       and a third post to endpoint 0 waits for a credit
+   * - ``top_protocol_error_once``
+     - a get response beyond the first byte not accepted, and an EAGER_CONT
+       for a slot that is not open, are each captured once as error 0x02 with
+       ``ERROR_LATER`` at zero and the fields of the engine's report
+   * - ``top_rerequest_boundaries``
+     - a re-request that keeps its epoch while the replayed 64-byte responses
+       of the old job land, answered in 256-byte responses; one FIN and every
+       byte landed once
+   * - ``top_disable_open_message``
+     - endpoint 5 disabled after the LAND of the first of four fragments, the
+       network chip finishing the message; the receive completes once,
+       ``EP_EMPTY`` then shows the endpoint empty and its unit's split is
+       accepted
+   * - ``top_disable_open_message_stop``
+     - the same with the network chip giving the message up at the revoke;
+       the receive completes once, and the endpoint reads empty once it is
+       released
    * - ``top_disabled_endpoint``
      - posts and cancels to a disabled endpoint each give an EVENT and return
        their credits; the first is captured as error 0x09 with its fields,

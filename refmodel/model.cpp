@@ -28,6 +28,7 @@ Bytes slice(const Bytes &bytes, size_t first, size_t count) {
 
 std::string expect_text(const Expect &e) {
   std::string text = e.kind == Expect::kLandItem ? land_text(e.land) : record_text(e.record);
+  if (e.loose & kLooseCompletion) text = "any completion of handle " + std::to_string(e.record.handle);
   if (!e.origin.empty()) text += " [from " + e.origin + "]";
   return text;
 }
@@ -35,6 +36,12 @@ std::string expect_text(const Expect &e) {
 std::string compare_land(const Expect &e, const Land &seen) {
   const Land &want = e.land;
   std::string diff;
+  if (e.loose & kLooseCompletion) {
+    if (!seen.complete || seen.unexpected || seen.bytes != 0 || seen.endpoint != e.record.endpoint ||
+        seen.handle != e.record.handle)
+      diff = "not a completing LAND of no bytes for handle " + std::to_string(e.record.handle);
+    return diff;
+  }
   auto field = [&](const char *name, unsigned long long expected, unsigned long long got) {
     if (expected == got) return;
     char text[120];
@@ -69,6 +76,12 @@ std::string compare_record(const Expect &e, const Record &seen) {
     snprintf(text, sizeof text, "%s%s expected %llu seen %llu", diff.empty() ? "" : ", ", name, expected, got);
     diff += text;
   };
+  if (e.loose & kLooseCompletion) {
+    field("endpoint", want.endpoint, seen.endpoint);
+    field("handle", want.handle, seen.handle);
+    if (seen.status == kCancelled || seen.status == kNotCancelled) diff += " (a cancel record)";
+    return diff;
+  }
   field("status", want.status, seen.status);
   field("from_ubuf", want.from_ubuf, seen.from_ubuf);
   field("endpoint", want.endpoint, seen.endpoint);
@@ -108,6 +121,7 @@ void Model::core_reset() {
   transfers_.clear();
   threshold_ = 4096;
   reported_.clear();
+  stray_conts_.fill(0);
   for (auto &list : outcomes) list.clear();
 }
 
@@ -321,7 +335,16 @@ void Model::eager_cont(int endpoint, const NetFrame &f) {
   std::string origin = "EAGER_CONT ep " + std::to_string(endpoint) + " slot " + std::to_string(f.slot) +
                        " offset " + std::to_string(f.offset);
   if (slot.state == Slot::kFree) {
-    error(origin + " on a free slot");
+    if (stray_conts_[size_t(endpoint)] == 0) {
+      error(origin + " on a free slot");
+      return;
+    }
+    --stray_conts_[size_t(endpoint)];
+    result(endpoint, 2, 6, 0);
+    ErrorReport report;
+    report.code = kErrorProtocol;
+    report.endpoint = endpoint;
+    report_error(report);
     return;
   }
   result(endpoint, 2, 6, 0);
@@ -343,6 +366,25 @@ void Model::eager_cont(int endpoint, const NetFrame &f) {
     slot = Slot();
     ++counts_[size_t(endpoint)].slots_returned;
   }
+}
+
+void Model::abandon_slot(int endpoint, int slot_index) {
+  Slot &slot = endpoints_[size_t(endpoint)].slots[size_t(slot_index)];
+  std::string origin = "slot " + std::to_string(slot_index) + " of ep " + std::to_string(endpoint) +
+                       " given up at the revoke";
+  if (slot.state == Slot::kToReceive) {
+    Expect e;
+    e.kind = Expect::kRecordItem;
+    e.loose = kLooseCompletion;
+    e.origin = origin;
+    e.record.endpoint = endpoint;
+    e.record.handle = slot.receive.handle;
+    e.record.length = slot.message_length;
+    streams_[size_t(endpoint)].push_back(e);
+  } else if (slot.state != Slot::kDiscard) {
+    error(origin + " while it was not landing in a receive, which the model does not cover");
+  }
+  slot = Slot();
 }
 
 void Model::land_to_receive(int endpoint, Slot &d, uint32_t offset, const Bytes &payload, bool last,

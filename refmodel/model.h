@@ -22,6 +22,7 @@ enum Loose : unsigned {
   kLooseSource = 1u << 2,
   kLooseWord4 = 1u << 3,
   kLooseUnexpected = 1u << 4,
+  kLooseCompletion = 1u << 5,   // any completion of the receive: a record, or a completing LAND of no bytes
 };
 
 struct Expect {
@@ -80,6 +81,7 @@ struct ErrorReport {
   uint32_t field1 = 0;
 };
 
+constexpr int kErrorProtocol = 0x02;
 constexpr int kErrorThreshold = 0x05;
 constexpr int kErrorDisabled = 0x09;
 
@@ -122,6 +124,14 @@ class Model {
 
   // Bypasses the endpoint queues, so it is applied when it is sent.
   void ubuf_add(const UbufAdd &add);
+
+  // An EAGER_CONT that the network chip sends for a slot it never opened, a
+  // protocol engine error. Any other EAGER_CONT on a free slot is a model error.
+  void expect_stray_cont(int endpoint) { ++stray_conts_[size_t(endpoint)]; }
+
+  // The network chip gave up an open message at the revoke of its endpoint.
+  // The receive still completes once, with a status the documents leave open.
+  void abandon_slot(int endpoint, int slot);
 
   // Clears everything the core reset clears.
   void core_reset();
@@ -263,6 +273,7 @@ class Model {
   int next_unexpected_id_ = 1;
   uint32_t threshold_ = 4096;
   std::vector<ErrorReport> reported_;
+  std::array<int, kEndpoints> stray_conts_{};
 };
 
 }  // namespace tme

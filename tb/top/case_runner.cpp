@@ -609,6 +609,7 @@ bool CaseRunner::run_line(const Line &line) {
       expect.data = uint32_t(named("value", 0));
     }
     if (o.named.count("count")) expect.matched_count_of = int(named("count", 0));
+    if (o.named.count("mask")) expect.mask = uint32_t(named("mask", 0));
     if (access.write && access.address == kRegHashSalt && expect.refused == 0) salt_ = access.data;
     host_.reg_access(access, expect);
   } else if (command == "auto_ubuf") {
@@ -663,6 +664,7 @@ bool CaseRunner::run_line(const Line &line) {
     scoreboard_.count("messages");
     for (const std::string &word : o.plain)
       if (word == "hold") m.hold_last = true;
+    m.gap_ps = uint64_t(named("gap_ns", 0)) * kNs;
     if (m.rendezvous) m.sender_handle = net_.new_sender_handle();
     net_.send_message(m);
   } else if (command == "release") {
@@ -703,6 +705,20 @@ bool CaseRunner::run_line(const Line &line) {
     }
   } else if (command == "lose_responses") {
     net_.set_lose_responses_on_retrain(w.size() > 1 && w[1] == "on");
+  } else if (command == "response_bytes") {
+    std::vector<uint32_t> sizes;
+    for (size_t i = 1; i < w.size(); ++i) sizes.push_back(uint32_t(arg(i)));
+    for (uint32_t bytes : sizes)
+      if (bytes == 0 || bytes > uint32_t(kMaxFragmentBytes) || bytes % kBlockBytes) return bad("response size");
+    net_.set_response_bytes(sizes);
+  } else if (command == "hold_responses") {
+    net_.hold_responses(w.size() > 1 && w[1] == "on");
+  } else if (command == "stray_response") {
+    if (!net_.stray_response(uint32_t(arg(1)), uint32_t(arg(2)))) return bad("no get job for a stray response");
+  } else if (command == "stray_cont") {
+    net_.stray_cont(int(arg(1)), int(arg(2)), uint32_t(arg(3)), uint32_t(arg(4)));
+  } else if (command == "stop_at_revoke") {
+    net_.set_stop_at_revoke(w.size() > 1 && w[1] == "on");
   } else if (command == "stall") {
     int link = link_index(w.size() > 1 ? w[1] : "", ok);
     (link ? host_link_ : net_link_).stall(int(arg(2)));
@@ -982,6 +998,7 @@ long CaseRunner::counter_value(const std::string &name) {
   if (name == "fins") return long(net_.fins);
   if (name == "jobs_replaced") return long(net_.jobs_replaced);
   if (name == "responses_lost") return long(net_.responses_lost);
+  if (name.rfind("host.posted_credits.", 0) == 0) return host_.posted_credits(atoi(name.c_str() + 20) & 15);
   return scoreboard_.counter(name);
 }
 

@@ -23,6 +23,7 @@ struct RegExpect {
   int matched_count_of = -1;    // EP_COUNT of this endpoint, from the model
   bool no_answer = false;       // CONTROL bit 2 resets the core before the answer leaves
   bool model = false;           // the value the testbench expects now (counters, error capture)
+  uint32_t mask = 0xFFFFFFFFu;  // bits of the value that are compared
   std::function<void(const RegData &)> on_answer;
 };
 

@@ -29,6 +29,17 @@ NetworkPeer::NetworkPeer(LinkPeer &link, Scoreboard &scoreboard) : link_(link), 
     }
     const SentResponse &r = unreceived_.front();
     const Transfer *transfer = scoreboard_.model.transfer_by_sender(r.sender_handle);
+    if (r.stray) {
+      ErrorReport report;
+      report.code = kErrorProtocol;
+      report.endpoint = transfer ? transfer->endpoint : 0;
+      report.fields_known = true;
+      report.field0 = r.bytes << 16 | r.tag;
+      report.field1 = r.offset;
+      scoreboard_.model.report_error(report);
+      unreceived_.pop_front();
+      return;
+    }
     if (transfer) ++responses_received[size_t(transfer->endpoint)];
     received_[r.sender_handle].push_back(r);
     unreceived_.pop_front();
@@ -187,6 +198,10 @@ void NetworkPeer::on_credit(const CreditWord &c) {
                         std::to_string(buffer_credits(e)) + " blocks, over 16");
   } else if (c.pool < 0x20) {
     if (c.revoke) {
+      if (stop_at_revoke_) {
+        for (const Message &m : open_[size_t(e)]) scoreboard_.abandoned(e, m.slot);
+        open_[size_t(e)].clear();
+      }
       revoked_[size_t(e)] = true;
       if (!released_[size_t(e)]) {
         released_[size_t(e)] = true;
@@ -245,6 +260,7 @@ bool NetworkPeer::try_send(int e) {
   // Fragments of open messages first.
   for (auto it = open.begin(); it != open.end(); ++it) {
     Message &m = *it;
+    if (now_ps < m.last_sent_ps + m.gap_ps) continue;
     uint32_t count = std::min<uint32_t>(uint32_t(m.data.size()) - m.next_offset, kMaxFragmentBytes);
     bool last = m.next_offset + count == m.data.size();
     if (last && m.hold_last) continue;
@@ -258,6 +274,7 @@ bool NetworkPeer::try_send(int e) {
     f.offset = m.next_offset;
     f.payload.assign(m.data.begin() + m.next_offset, m.data.begin() + m.next_offset + count);
     m.next_offset += count;
+    m.last_sent_ps = now_ps;
     send_frame(f, Bytes());
     if (last) open.erase(it);
     return true;
@@ -292,6 +309,7 @@ bool NetworkPeer::try_send(int e) {
     }
     f.payload.assign(m.data.begin(), m.data.begin() + count);
     m.next_offset = count;
+    m.last_sent_ps = now_ps;
   }
   queue.pop_front();
   message_sent_[size_t(e)] = uint16_t(message_sent_[size_t(e)] + 1);
@@ -300,27 +318,33 @@ bool NetworkPeer::try_send(int e) {
   return true;
 }
 
+void NetworkPeer::queue_response(const Job &job, uint32_t offset, uint32_t bytes, bool stray) {
+  NetFrame f;
+  f.type = kGetResp;
+  f.get_tag = job.tag;
+  f.offset = offset;
+  const Bytes &data = rendezvous_data_[job.sender_handle];
+  f.payload.assign(data.begin() + offset, data.begin() + offset + bytes);
+  SentResponse sent;
+  sent.tag = job.tag;
+  sent.sender_handle = job.sender_handle;
+  sent.offset = offset;
+  sent.bytes = bytes;
+  sent.stray = stray;
+  unreceived_.push_back(sent);
+  send_frame(f, Bytes());
+}
+
 // Jobs take turns, one response each, so the gets of different transfers
 // interleave.
 bool NetworkPeer::send_response() {
+  if (responses_held_) return false;
   for (int i = 0; i < int(jobs_.size()); ++i) {
     int slot = (next_job_ + i) % int(jobs_.size());
     Job &job = jobs_[size_t(slot)];
     if (!job.active) continue;
-    NetFrame f;
-    f.type = kGetResp;
-    f.get_tag = job.tag;
-    f.offset = job.next_offset;
-    uint32_t bytes = std::min<uint32_t>(kMaxFragmentBytes, job.end - job.next_offset);
-    const Bytes &data = rendezvous_data_[job.sender_handle];
-    f.payload.assign(data.begin() + job.next_offset, data.begin() + job.next_offset + bytes);
-    SentResponse sent;
-    sent.tag = job.tag;
-    sent.sender_handle = job.sender_handle;
-    sent.offset = job.next_offset;
-    sent.bytes = bytes;
-    unreceived_.push_back(sent);
-    send_frame(f, Bytes());
+    uint32_t bytes = std::min<uint32_t>(job.bytes, job.end - job.next_offset);
+    queue_response(job, job.next_offset, bytes, false);
     job.next_offset += bytes;
     if (job.next_offset >= job.end) job.active = false;
     next_job_ = (slot + 1) % int(jobs_.size());
@@ -444,6 +468,35 @@ void NetworkPeer::on_get_req(const GetReq &r) {
   job.sender_handle = r.sender_handle;
   job.next_offset = r.offset;
   job.end = r.offset + r.length;
+  job.bytes = kMaxFragmentBytes;
+  if (!response_sizes_.empty()) {
+    job.bytes = response_sizes_[next_response_size_];
+    next_response_size_ = std::min(next_response_size_ + 1, response_sizes_.size() - 1);
+  }
+  newest_job_ = get_tag_slot(r.tag);
+}
+
+// STRAY FRAMES
+
+// One response of the newest job at any offset, which leaves the job as it is.
+bool NetworkPeer::stray_response(uint32_t offset, uint32_t bytes) {
+  if (newest_job_ < 0 || !jobs_[size_t(newest_job_)].active) return false;
+  const Job &job = jobs_[size_t(newest_job_)];
+  if (offset + bytes > rendezvous_data_[job.sender_handle].size()) return false;
+  queue_response(job, offset, bytes, true);
+  return true;
+}
+
+void NetworkPeer::stray_cont(int endpoint, int slot, uint32_t offset, uint32_t bytes) {
+  NetFrame f;
+  f.type = kEagerCont;
+  f.endpoint = endpoint;
+  f.slot = slot;
+  f.last = false;
+  f.offset = offset;
+  f.payload.assign(bytes, 0x5A);
+  scoreboard_.model.expect_stray_cont(endpoint);
+  send_frame(f, Bytes());
 }
 
 // Whether the engine has received every byte of [begin, end) in responses

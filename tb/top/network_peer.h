@@ -28,6 +28,8 @@ class NetworkPeer {
     Bytes data;
     uint32_t sender_handle = 0;
     bool hold_last = false;     // keep the last fragment back until released
+    uint64_t gap_ps = 0;        // least time between fragments
+    uint64_t last_sent_ps = 0;
     int slot = -1;
     uint32_t next_offset = 0;
     bool started = false;
@@ -48,6 +50,17 @@ class NetworkPeer {
   int held_slots(int endpoint) const;
   void set_partition(int endpoint, int size) { partition_[size_t(endpoint)] = size; }
   void set_lose_responses_on_retrain(bool lose) { lose_responses_on_retrain_ = lose; }
+
+  // STRAY FRAMES AND RESPONSE SHAPES
+  // Each GET_REQ takes the next response size of the list, and the last one stays.
+  void set_response_bytes(const std::vector<uint32_t> &sizes) {
+    response_sizes_ = sizes;
+    next_response_size_ = 0;
+  }
+  void hold_responses(bool hold) { responses_held_ = hold; }
+  bool stray_response(uint32_t offset, uint32_t bytes);
+  void stray_cont(int endpoint, int slot, uint32_t offset, uint32_t bytes);
+  void set_stop_at_revoke(bool stop) { stop_at_revoke_ = stop; }
   void core_reset(bool pin);
 
   // Planted wrong expectations: a completed get owed a re-request at the next
@@ -82,6 +95,7 @@ class NetworkPeer {
     uint32_t sender_handle = 0;
     uint32_t next_offset = 0;
     uint32_t end = 0;
+    uint32_t bytes = kMaxFragmentBytes;   // of every response but the last
   };
 
   // A response handed to the link that the engine has not received yet.
@@ -91,6 +105,7 @@ class NetworkPeer {
     uint32_t offset = 0;
     uint32_t bytes = 0;
     int seq = -1;
+    bool stray = false;         // beyond the first byte not accepted, sent by the case
   };
 
   void on_frame(int type, const Words &header, const Words &payload);
@@ -99,6 +114,7 @@ class NetworkPeer {
   void on_get_req(const GetReq &request);
   void on_resume();
   bool send_response();
+  void queue_response(const Job &job, uint32_t offset, uint32_t bytes, bool stray);
   bool covered(uint32_t sender_handle, uint16_t tag, uint32_t begin, uint32_t end) const;
   bool try_send(int endpoint);
   void send_frame(const NetFrame &frame, const Bytes &data);
@@ -126,6 +142,11 @@ class NetworkPeer {
   int next_endpoint_ = 0;
   bool response_turn_ = false;
   bool lose_responses_on_retrain_ = false;
+  std::vector<uint32_t> response_sizes_;
+  size_t next_response_size_ = 0;
+  bool responses_held_ = false;
+  int newest_job_ = -1;
+  bool stop_at_revoke_ = false;
 };
 
 }  // namespace tme

@@ -12,6 +12,7 @@ constexpr int kOpPost = 3;
 constexpr int kOpCancel = 4;
 constexpr int kRegClear = 0x000C;
 constexpr int kRegEpEnable = 0x0010;
+constexpr int kRegEpEmpty = 0x0014;
 constexpr int kRegThreshold = 0x0020;
 constexpr int kRegTraceControl = 0x0380;
 
@@ -98,7 +99,11 @@ void Scoreboard::host_reg(const RegAccess &access, const RegExpect &expect) {
   pending.access = access;
   pending.expect = expect;
   if (!expect.no_answer) reg_pending_.push_back(pending);
-  if (access.write && access.address == kRegEpEnable) sure_enabled_ &= access.data;
+  if (access.write && access.address == kRegEpEnable) {
+    sure_enabled_ &= access.data;
+    sure_disabled_ &= ~access.data;
+    read_empty_ &= ~access.data;
+  }
 }
 
 // A flush drops every frame the peer sent before it, whether the engine had
@@ -182,6 +187,8 @@ void Scoreboard::probe(int endpoint, int kind, const Key &key, bool any_source, 
     return;
   }
   count("probe.pushes");
+  if ((read_empty_ >> endpoint) & 1)
+    error("queue push to endpoint " + std::to_string(endpoint) + " after EP_EMPTY showed it empty while disabled");
   std::string seen = "queue push ep " + std::to_string(endpoint) + " kind " + std::to_string(kind) + " " +
                      key_text(key) + " handle " + std::to_string(handle);
 
@@ -240,8 +247,12 @@ void Scoreboard::host_land(const Land &land) {
     plant_error = false;
   }
 
+  if (land.complete && !land.unexpected) count("completions.ep" + std::to_string(land.endpoint));
+
   // Counted from the expectation, because later fragments may leave the flag clear.
-  if (!stream.empty() && stream.front().kind == Expect::kLandItem && compare_land(stream.front(), land).empty()) {
+  bool loose_completion = !stream.empty() && (stream.front().loose & kLooseCompletion);
+  if (!stream.empty() && (stream.front().kind == Expect::kLandItem || loose_completion) &&
+      compare_land(stream.front(), land).empty()) {
     const Expect &want = stream.front();
     if (want.land.unexpected) count("lands.to_ubuf");
     if (want.land.unexpected && !(want.loose & kLooseUnexpected)) count("lands.unexpected");
@@ -283,6 +294,8 @@ void Scoreboard::host_record(const Record &record) {
     return;
   }
   count(std::string("records.") + status_name(record.status));
+  if (record.status != kCancelled && record.status != kNotCancelled)
+    count("completions.ep" + std::to_string(record.endpoint));
   auto &stream = model.stream(record.endpoint);
   if (stream.empty()) {
     error("seen " + record_text(record) + ", nothing expected on endpoint " + std::to_string(record.endpoint));
@@ -325,6 +338,7 @@ void Scoreboard::host_reg_data(const RegData &data) {
   }
   if (data.refused) count("regs.refused");
   if (!p.access.write) last_read_[p.access.address] = data.data;
+  if (!p.access.write && p.access.address == kRegEpEmpty) empty_read(data.data);
   if (p.expect.refused >= 0 && int(data.refused) != p.expect.refused) {
     snprintf(text, sizeof text, "register 0x%04x %s data 0x%x: expected %s, seen %s", p.access.address,
              p.access.write ? "write" : "read", p.access.data, p.expect.refused ? "refused" : "accepted",
@@ -353,11 +367,38 @@ void Scoreboard::host_reg_data(const RegData &data) {
     want = uint32_t(model.counts(p.expect.matched_count_of).matched);
     check = true;
   }
-  if (check && data.data != want) {
+  if (check && (data.data & p.expect.mask) != (want & p.expect.mask)) {
     snprintf(text, sizeof text, "register 0x%04x reads 0x%x, expected 0x%x", p.access.address, data.data, want);
     error(text);
   }
-  if (p.access.write && p.access.address == kRegEpEnable && !data.refused) sure_enabled_ = p.access.data;
+  if (p.access.write && p.access.address == kRegEpEnable && !data.refused) {
+    sure_enabled_ = p.access.data;
+    bool enable_pending = std::any_of(reg_pending_.begin(), reg_pending_.end(), [](const RegPending &r) {
+      return r.access.write && r.access.address == kRegEpEnable;
+    });
+    if (!enable_pending) sure_disabled_ = ~p.access.data & ((1u << kEndpoints) - 1);
+  }
+}
+
+// A disabled endpoint goes only from busy to empty. Once EP_EMPTY shows it
+// empty, every operation of it has left the engine, and none may come later.
+void Scoreboard::empty_read(uint32_t value) {
+  for (int e = 0; e < kEndpoints; ++e) {
+    uint32_t bit = 1u << e;
+    if (!(value & bit & sure_disabled_)) continue;
+    if (!model.empty(e))
+      error("EP_EMPTY shows disabled endpoint " + std::to_string(e) + " empty while the model holds an entry or open slot");
+    read_empty_ |= bit;
+  }
+}
+
+void Scoreboard::abandoned(int endpoint, int slot) {
+  if (!net_pending_[size_t(endpoint)].empty()) {
+    error("a message given up at the revoke of endpoint " + std::to_string(endpoint) +
+          " has frames not yet committed, which the testbench cannot order");
+    return;
+  }
+  model.abandon_slot(endpoint, slot);
 }
 
 void Scoreboard::get_req(const GetReq &request) {
@@ -392,6 +433,8 @@ void Scoreboard::core_reset() {
   drops_.fill(0);
   events_.fill(0);
   sure_enabled_ = 0;
+  sure_disabled_ = 0;
+  read_empty_ = 0;
   in_reset_ = true;
   network_in_reset_ = true;
   suspended_ = false;

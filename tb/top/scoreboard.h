@@ -67,6 +67,9 @@ class Scoreboard {
   }
   void forget_read(int address) { last_read_.erase(address); }
   void get_req(const GetReq &request);
+
+  // The network chip gave up the open message in this slot at a revoke.
+  void abandoned(int endpoint, int slot);
   void fin(const Fin &fin);
 
   // RESETS
@@ -107,6 +110,7 @@ class Scoreboard {
   void dropped(int endpoint, bool sure_enabled, const std::string &what, int host_kind = 0);
   void count_drop(int endpoint, int host_kind);
   void retire_for_event(int endpoint);
+  void empty_read(uint32_t value);
 
   std::array<std::deque<NetPending>, kEndpoints> net_pending_;
   std::array<std::deque<HostPending>, kEndpoints> host_pending_;
@@ -114,6 +118,8 @@ class Scoreboard {
   std::map<int, uint32_t> last_read_;
   std::array<long, kEndpoints> drops_{}, events_{};
   uint32_t sure_enabled_ = 0;
+  uint32_t sure_disabled_ = 0;      // the disable was answered and no enable sent since
+  uint32_t read_empty_ = 0;         // disabled endpoints that EP_EMPTY has shown empty
   bool in_reset_ = false;           // from a core reset to the host link's flush
   bool network_in_reset_ = false;   // from a core reset to the network link's flush
   bool suspended_ = false;
