@@ -455,6 +455,12 @@ Cases
      - the same with the network chip giving the message up at the revoke;
        the receive completes once, and the endpoint reads empty once it is
        released
+   * - ``top_disable_empty_window``
+     - a post to endpoint 9 just ahead of the write that disables it, and the
+       first of three fragments of a message for it just behind, at ten
+       offsets with a core reset between them; the engine's busy-to-empty
+       assertion holds and no ``EP_EMPTY`` read of twelve in a row shows the
+       endpoint empty too early
    * - ``top_disabled_endpoint``
      - posts and cancels to a disabled endpoint each give an EVENT and return
        their credits; the first is captured as error 0x09 with its fields,
