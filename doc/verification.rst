@@ -176,7 +176,8 @@ that the model expects (eager threshold, a frame for a disabled endpoint, and
 the protocol engine errors of ``stray_response`` and ``stray_cont``). A stray
 response is captured with the endpoint of its transfer and the fields of the
 protocol engine's report, ``{bytes, get tag}`` and the offset, and a stray
-EAGER_CONT with its own endpoint and fields that the testbench leaves open.
+EAGER_CONT with its own endpoint. The model leaves the fields of the latter
+open, and ``top_protocol_error_once`` reads its kind and outcome bits.
 Counters are compared since the last ``CLEAR`` of their group or core reset.
 The late responses of counter 10 are the responses the engine received for
 the endpoint's transfers less those it landed, so a case that reads it keeps
@@ -443,9 +444,10 @@ Cases
        for a slot that is not open, are each captured once as error 0x02 with
        ``ERROR_LATER`` at zero and the fields of the engine's report
    * - ``top_rerequest_boundaries``
-     - a re-request that keeps its epoch while the replayed 64-byte responses
-       of the old job land, answered in 256-byte responses; one FIN and every
-       byte landed once
+     - a retrain before any response of a get is accepted, after which the
+       replayed 64-byte responses of the old job still arrive and the
+       re-request is answered in 256-byte responses; one FIN and every byte
+       landed once
    * - ``top_disable_open_message``
      - endpoint 5 disabled after the LAND of the first of four fragments, the
        network chip finishing the message; the receive completes once,
