@@ -29,6 +29,8 @@ class NetworkPeer {
     Bytes data;
     uint32_t sender_handle = 0;
     bool hold_last = false;     // keep the last fragment back until released
+    uint64_t gap_ps = 0;        // least time between fragments
+    uint64_t last_sent_ps = 0;
     int slot = -1;
     uint32_t next_offset = 0;
     bool started = false;
@@ -55,6 +57,15 @@ class NetworkPeer {
     responses_held_ = hold;
     response_gap_ps_ = max_gap_ps;
   }
+  // STRAY FRAMES AND RESPONSE SHAPES
+  // Each GET_REQ takes the next response size of the list, and the last one stays.
+  void set_response_bytes(const std::vector<uint32_t> &sizes) {
+    response_sizes_ = sizes;
+    next_response_size_ = 0;
+  }
+  bool stray_response(uint32_t offset, uint32_t bytes);
+  void stray_cont(int endpoint, int slot, uint32_t offset, uint32_t bytes);
+  void set_stop_at_revoke(bool stop) { stop_at_revoke_ = stop; }
   void core_reset(bool pin);
 
   // Planted wrong expectations: a completed get owed a re-request at the next
@@ -89,6 +100,7 @@ class NetworkPeer {
     uint32_t sender_handle = 0;
     uint32_t next_offset = 0;
     uint32_t end = 0;
+    uint32_t bytes = kMaxFragmentBytes;   // of every response but the last
   };
 
   // A response handed to the link that the engine has not received yet.
@@ -98,6 +110,7 @@ class NetworkPeer {
     uint32_t offset = 0;
     uint32_t bytes = 0;
     int seq = -1;
+    bool stray = false;         // beyond the first byte not accepted, sent by the case
   };
 
   void on_frame(int type, const Words &header, const Words &payload);
@@ -106,6 +119,7 @@ class NetworkPeer {
   void on_get_req(const GetReq &request);
   void on_resume();
   bool send_response();
+  void queue_response(const Job &job, uint32_t offset, uint32_t bytes, bool stray);
   bool covered(uint32_t sender_handle, uint16_t tag, uint32_t begin, uint32_t end) const;
   bool try_send(int endpoint);
   void send_frame(const NetFrame &frame, const Bytes &data);
@@ -137,6 +151,10 @@ class NetworkPeer {
   uint64_t response_gap_ps_ = 0;
   uint64_t next_response_ps_ = 0;
   std::mt19937_64 gap_random_{16};
+  std::vector<uint32_t> response_sizes_;
+  size_t next_response_size_ = 0;
+  int newest_job_ = -1;
+  bool stop_at_revoke_ = false;
 };
 
 }  // namespace tme
