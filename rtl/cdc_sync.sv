@@ -1,6 +1,7 @@
 // Two-flop synchronizer for single bits and quasi-static buses.
 module cdc_sync #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] RESET = '0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -12,8 +13,8 @@ module cdc_sync #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stage  <= '0;
-      synced <= '0;
+      stage  <= RESET;
+      synced <= RESET;
     end else begin
       stage  <= source;
       synced <= stage;

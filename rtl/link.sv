@@ -86,6 +86,7 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
   // nothing written before the reset reaches the core after it.
   logic core_rst_tx, hold_tx, hold_echo, core_closed;
   logic [5:0] hold_count;
+  logic restart_pending;
 
   cdc_sync u_hold_to_tx (.clk(tx_sclk), .rst(tx_link_reset), .source(core_rst), .synced(core_rst_tx));
 
@@ -93,7 +94,7 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
     if (tx_link_reset) begin
       hold_tx    <= 1'b1;
       hold_count <= '0;
-    end else if (core_rst_tx) begin
+    end else if (core_rst_tx || (hold_tx && restart_pending)) begin
       hold_tx    <= 1'b1;
       hold_count <= '0;
     end else if (hold_count != 6'(HOLD_STRETCH)) begin
@@ -103,7 +104,9 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
     end
   end
 
-  cdc_sync u_hold_echo (.clk(core_clk), .rst(core_link_rst), .source(hold_tx), .synced(hold_echo));
+  // The echo reads as held while its synchronizer is in reset, so the gate is
+  // closed in the first cycles after core_link_rst falls.
+  cdc_sync #(.RESET(1'b1)) u_hold_echo (.clk(core_clk), .rst(core_link_rst), .source(hold_tx), .synced(hold_echo));
 
   assign core_closed = core_link_rst || core_rst || hold_echo;
 
@@ -116,6 +119,17 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
     .rx_sclk, .rx_rst,
     .restart(restart_lanes), .deskewed, .word(rx_word)
   );
+
+  // RECEIVE DOMAIN RESET TO ITS READERS
+  // The peer may stop its clock through a reset, and rx_rst, asserted at once
+  // with rst_async, only falls two receive edges after the first edge that
+  // clears the receive registers. Every reader of a crossing from the receive
+  // domain is held in reset until rx_rst has fallen, so it never samples a
+  // value from before the reset.
+  logic core_rx_rst, tx_rx_rst;
+
+  cdc_reset u_core_rx_reset (.clk(core_clk), .rst_async(rx_rst), .rst(core_rx_rst));
+  cdc_reset u_tx_rx_reset (.clk(tx_sclk), .rst_async(rx_rst), .rst(tx_rx_rst));
 
   // RECEIVER
   logic        rx_locked, peer_locked, peer_flush, peer_nak, own_nak, retrain_trigger_rx;
@@ -161,7 +175,7 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
     .write_clk(rx_sclk), .write_rst(rx_rst),
     .write(stream_write), .write_offset(stream_offset), .write_data(stream_data),
     .commit(stream_commit), .commit_count(stream_count), .room(stream_room),
-    .read_clk(core_clk), .read_rst(core_link_rst), .read_drain(stream_closed),
+    .read_clk(core_clk), .read_rst(core_rx_rst), .read_drain(stream_closed),
     .read_valid(hdr_fifo_valid), .read_ready(hdr_ready && !stream_held), .read_data(hdr_word)
   );
 
@@ -182,12 +196,12 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
       .write_clk(rx_sclk), .write_rst(rx_rst),
       .write(peer_credit_write), .write_offset(peer_credit_offset), .write_data(peer_credit_data),
       .commit(peer_credit_commit), .commit_count(peer_credit_count), .room(peer_credit_room),
-      .read_clk(core_clk), .read_rst(core_link_rst), .read_drain(core_closed),
+      .read_clk(core_clk), .read_rst(core_rx_rst), .read_drain(core_closed),
       .read_valid(fifo_valid), .read_ready(1'b1), .read_data(fifo_word)
     );
 
     always_ff @(posedge core_clk) begin
-      if (core_link_rst)
+      if (core_rx_rst)
         word_valid <= 1'b0;
       else
         word_valid <= fifo_valid && !core_closed;
@@ -216,7 +230,7 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
     // frame ahead, so this count also steps by at most one.
     cdc_gray #(.WIDTH(10), .FOLLOW(1'b0)) u_payload_done (
       .source_clk(rx_sclk), .source_rst(rx_rst), .source_count(payload_done_rx),
-      .destination_clk(core_clk), .destination_rst(core_link_rst), .destination_count(payload_done)
+      .destination_clk(core_clk), .destination_rst(core_rx_rst), .destination_count(payload_done)
     );
   end else begin : g_no_rxbuf
     logic unused_buffer;
@@ -252,12 +266,12 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
   cdc_fifo #(.WIDTH(STATUS_BITS), .DEPTH(4)) u_status (
     .write_clk(rx_sclk), .write_rst(rx_rst), .write_valid(status_push), .write_ready(status_room),
     .write_data(status_rx), .write_free(status_free),
-    .read_clk(tx_sclk), .read_rst(tx_link_reset), .read_drain(1'b0),
+    .read_clk(tx_sclk), .read_rst(tx_rx_rst), .read_drain(1'b0),
     .read_valid(status_fifo_valid), .read_ready(1'b1), .read_data(status_fifo_data)
   );
 
   always_ff @(posedge tx_sclk) begin
-    if (tx_link_reset)
+    if (tx_rx_rst)
       status_tx <= '0;
     else if (status_fifo_valid)
       status_tx <= status_fifo_data;
@@ -273,7 +287,7 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
 
   cdc_pulse u_trigger (
     .source_clk(rx_sclk), .source_rst(rx_rst), .source_pulse(retrain_trigger_rx),
-    .destination_clk(tx_sclk), .destination_rst(tx_link_reset), .destination_pulse(retrain_trigger_tx)
+    .destination_clk(tx_sclk), .destination_rst(tx_rx_rst), .destination_pulse(retrain_trigger_tx)
   );
 
   always_ff @(posedge core_clk)
@@ -288,6 +302,26 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
     .source_clk(tx_sclk), .source_rst(tx_link_reset), .source_pulse(training_started),
     .destination_clk(rx_sclk), .destination_rst(rx_rst), .destination_pulse(restart_rx)
   );
+
+  // RESTART ECHO
+  // A core reset holds the transmitter until the receiver has taken every
+  // restart sent to it. A receiver whose peer clock is stopped keeps the
+  // frames of its pipeline until then, and the core side drains them while
+  // the hold lasts. Pulses merged in either crossing go in pairs, so the
+  // pending flag counts restarts modulo two.
+  logic restart_taken;
+
+  cdc_pulse u_restart_echo (
+    .source_clk(rx_sclk), .source_rst(rx_rst), .source_pulse(restart_rx),
+    .destination_clk(tx_sclk), .destination_rst(tx_rx_rst), .destination_pulse(restart_taken)
+  );
+
+  always_ff @(posedge tx_sclk) begin
+    if (tx_link_reset)
+      restart_pending <= 1'b0;
+    else
+      restart_pending <= restart_pending ^ training_started ^ restart_taken;
+  end
 
   // LINK STATE
   logic        line_owned, start, start_flush, link_up_tx, retrain_done_tx;
@@ -435,7 +469,7 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
 
   cdc_gray #(.WIDTH(16), .FOLLOW(1'b0)) u_crc_errors (
     .source_clk(rx_sclk), .source_rst(rx_rst), .source_count(crc_errors_rx),
-    .destination_clk(core_clk), .destination_rst(core_link_rst), .destination_count(crc_errors)
+    .destination_clk(core_clk), .destination_rst(core_rx_rst), .destination_count(crc_errors)
   );
 
   cdc_sync u_link_up (.clk(core_clk), .rst(core_link_rst), .source(link_up_tx), .synced(link_up));
@@ -467,7 +501,7 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
   cdc_count #(.CHANNELS(3)) u_rx_counts (
     .source_clk(rx_sclk), .source_rst(rx_rst),
     .source_event({peer_nak && !peer_nak_seen, own_nak && !own_nak_seen, crc_errors_rx[0] != crc_error_bit}),
-    .destination_clk(core_clk), .destination_rst(core_link_rst),
+    .destination_clk(core_clk), .destination_rst(core_rx_rst),
     .destination_step(count_steps[LINK_COUNT_NAK_RECEIVED:LINK_COUNT_CRC_ERROR])
   );
 

@@ -468,7 +468,7 @@ module link_tx import tme_pkg::*; #(
         guard_timer <= guard_timer - 1'b1;
       else
         guard_valid <= 1'b0;
-      if (window_empty)
+      if (window_empty || !up)
         ack_timer <= '0;
       else if (ack_timer != 12'(ACK_TIMEOUT - 1))
         ack_timer <= ack_timer + 1'b1;
