@@ -127,8 +127,10 @@ From lock to the fall of ``system_rst`` takes about 51 ``ref_clk`` cycles
 
 ``system_rst`` is released into each domain through its own ``cdc_reset``
 (asynchronous assertion, release on the second edge of the destination clock).
-It also drives the receive CLKDIVF resets directly, because the receive edge
-clocks come from the peers and cannot be stopped. The ODDRX2F and IDDRX2F
+It also holds the receive CLKDIVF in reset directly. The receive edge clock is
+the peer's forwarded clock through an ECLKSYNCB whose STOP input is tied low,
+so the engine never stops it, but a peer may stop it at any time, through a
+reset and for some microseconds after it too. The ODDRX2F and IDDRX2F
 gearboxes take a registered copy of their own domain's reset.
 
 .. list-table::
@@ -162,6 +164,41 @@ gearboxes take a registered copy of their own domain's reset.
    * - link core-side reset (``core_link_rst``)
      - ``system_rst`` (``link_rst``)
      - ``u_core_reset`` in each link
+   * - readers of the receive domain (``core_rx_rst``, ``tx_rx_rst``)
+     - ``rx_rst``
+     - ``u_core_rx_reset`` and ``u_tx_rx_reset`` in each link
+
+Receive domain reset
+~~~~~~~~~~~~~~~~~~~~
+
+Every receive register of a link has a synchronous reset on ``rx_sclk``, and
+``rx_sclk`` stops while ``link_rst`` holds the divider and while the peer's
+clock is stopped. ``rx_rst`` is asserted at once with ``link_rst``, clears the
+receive registers on the first receive edge after ``link_rst`` has fallen and
+falls on the second. Until then, whatever the receive domain writes into a
+crossing may still hold its value from before the reset: commit pointers,
+Gray counts, the receiver status, the expected number.
+
+Every reader of a crossing from the receive domain therefore takes its reset
+from ``rx_rst``, through a ``cdc_reset`` of its own clock with ``rx_rst`` as
+the asynchronous input. ``core_rx_rst`` holds the read sides of the header
+stream and the peer credit FIFO, ``payload_done``, the CRC error count and
+the receive counter steps. ``tx_rx_rst`` holds the receiver status FIFO,
+``status_tx`` and the retrain trigger. A reader leaves reset two of its own
+cycles after ``rx_rst`` falls, so it never samples a value written before the
+reset. Meanwhile the core sees no header and no credit word, and the
+transmitter sees a receiver that is not locked and expects frame 0, which it
+sends in its training words with the flush flag. Only the ``cdc_reset``
+registers have an asynchronous reset, so the receive registers keep the
+synchronous LSR of their slices.
+
+A core reset does not reset the receive domain. The transmitter's hold
+(``hold_tx``) lasts until the receiver has taken every training restart sent
+to it (``restart_pending``, echoed back through ``u_restart_echo``) and then
+for 32 more transmit cycles. While the peer's clock is stopped the core side
+therefore stays closed, and the frames left in the receive pipeline are
+drained once the clock runs again. With running clocks the echo returns
+within the 16 cycles of the core reset and the hold is unchanged.
 
 Core reset tree
 ~~~~~~~~~~~~~~~
@@ -192,7 +229,9 @@ backed out.
 All units leave the core reset on the same edge. Each link closes its core
 side on ``core_rst`` itself and opens it only after the transmitter's hold
 echo has crossed back, about 38 cycles after ``core_rst`` falls, so no port
-passes anything into a unit that is still in reset. The header stream's gate
+passes anything into a unit that is still in reset. The echo synchronizer
+resets to the held state, so the core side also reads closed in the cycles
+after ``core_link_rst`` falls. The header stream's gate
 is a register beside the classifier, so it closes a cycle after ``core_rst``
 rises, when the classifier is already in reset, and opens a cycle after the
 rest of the link's core side. The credit unit registers
@@ -385,6 +424,18 @@ by signal.
      - ``cdc_pulse`` ``u_trigger``
      - 8 ns
      - not yet measured
+   * - ``rx_sclk``
+     - each link: ``core_clk``, ``tx_sclk``
+     - ``rx_rst`` (hold the readers of the receive domain)
+     - ``cdc_reset`` ``u_core_rx_reset``, ``u_tx_rx_reset``
+     - release timed
+     - not yet measured
+   * - ``rx_sclk``
+     - each link: ``tx_sclk``
+     - restart taken
+     - ``cdc_pulse`` ``u_restart_echo``
+     - 8 ns
+     - not yet measured
    * - ``core_clk``
      - each link: ``tx_sclk``
      - retrain request (CONTROL bits 0 and 1)
@@ -487,11 +538,15 @@ count like the other ``cdc_gray`` counts. On the core side it passes on the
 difference from the count it saw a cycle before, at most three a cycle (two
 source edges at 100 ppm and one held back by the synchronizer), and a
 simulation assertion checks that bound. Both sides are reset by the link's own
-resets, so a reset of a link domain alone restarts the count on both sides
-together and adds nothing to the counters in the register block.
+resets, and the core side of the receive counts also until the receive domain
+has left its reset, so a reset of a link domain alone restarts the count on both sides together and adds
+nothing to the counters in the register block.
 Two ``cdc_pulse`` pulses closer than three destination cycles merge into one.
 The retrain request and the retrain trigger are single events, and the
 receiver restart is sent once a training, so a merge only drops a duplicate.
+A merge in ``u_restart`` or ``u_restart_echo`` drops two restarts, so
+``restart_pending``, which counts restarts sent less restarts taken modulo
+two, stays right.
 
 Note that ``u_hold_to_tx`` samples ``core_rst``, which is the single register
 ``core_request_rst`` passed through a DCCA onto a global net. The buffer has

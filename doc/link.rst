@@ -164,7 +164,9 @@ transmit buffer.
 A replay starts when the peer reports NAK with an acknowledgement equal to the
 first unacknowledged frame, unless a replay from that frame began within the
 last 1,024 cycles, and when frames are unacknowledged and the acknowledgement
-has not moved for 2,048 cycles. Both conditions are registered
+has not moved for 2,048 cycles while the link was up. The time-out counter
+(``ack_timer``) is held at zero while the link trains, so the replay at the
+end of a training is the only one there. Both conditions are registered
 (``replay_due``), so a replay starts a cycle after its cause. Every replay is
 preceded by at least 80 idle words (``need_idle`` and the ``Q_IDLE_RUN`` state)
 and resends in order from the first unacknowledged frame.
@@ -421,13 +423,20 @@ Resets
      - Link behaviour
    * - link reset (``rst_async``, part of the system reset)
      - Clears everything in the link, the crossings included, and the link
-       trains with the flush flag. The link raises ``core_reset_request``
-       for as long as its reset lasts, so the core is reset with it.
+       trains with the flush flag and a next expected number of 0. The
+       receive domain is cleared on its first clock edge after the reset,
+       which comes late when the peer holds its clock stopped, and every
+       reader of a crossing from it stays in reset until then (Clock and
+       reset plan, Receive domain reset). The link raises
+       ``core_reset_request`` for as long as its reset lasts, so the core is
+       reset with it.
    * - core reset (``core_rst``)
      - The core side closes and drains the header and credit FIFOs. The
        transmitter holds its link in training while the core is in reset and
        for 32 transmit cycles after, clears its sequence, replay and credit
        state (``hold_tx``), and sets the flush flag until the peer echoes it.
+       The hold also lasts until the receiver has taken the training restart,
+       so a receiver whose peer clock is stopped keeps the core side closed.
        The core side opens when the end of the hold has crossed back.
    * - transmit domain alone (``tx_rst``)
      - A retrain. Training restarts and the transmitter is frozen. Sequence
