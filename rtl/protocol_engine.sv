@@ -1062,7 +1062,9 @@ module protocol_engine
   logic        generation;
   logic        k_get_generation, k_get_epoch, k_get_match, k_get_before, k_rts_empty;
   logic [11:0] k_get_end;              // end of the response inside its get
+  logic [1:0]  k_get_skip;             // blocks of the response before the first byte not accepted
   logic        c_get_accept, c_get_late, c_get_no_open, c_get_beyond, c_get_done, c_transfer_done;
+  logic [8:0]  c_get_block, c_get_land_bytes;
   logic        c_rts_empty;
   logic [31:0] c_rts_length;
   logic        k_threshold, c_threshold;   // EAGER first fragment above the threshold
@@ -1080,18 +1082,26 @@ module protocol_engine
       k_get_match      <= {1'b0, e2_offset[10:0]} == e2_get.accepted;
       k_get_before     <= {1'b0, e2_offset[10:0]} < e2_get.accepted;
       k_get_end        <= {1'b0, e2_offset[10:0]} + 12'(e2_op.op.bytes);
+      k_get_skip       <= e2_get.accepted[7:6] - e2_offset[7:6];
       k_threshold      <= e2_op.op.length > eager_threshold;
       k_rts_empty      <= e2_op.op.length == '0 ||
                           (e2_is[ACT_TOOK_RTS] ? e2_word[1][31:0] == '0 : e2_buffer_length == '0);
     end
     if (e2_state == E2_CALC2) begin
-      logic current, fits;
+      // A replayed response of a replaced job may start before the first byte not accepted
+      // and end after it. It is taken, and only its tail from that byte lands. Both offsets are
+      // multiples of 64, so the tail starts on a block of the get region.
+      logic current, fits, past, covers;
       current = k_get_generation && k_get_epoch;
       fits    = k_get_end <= e2_get.end_;
-      c_get_accept    <= current && e2_get.open && k_get_match && fits;
-      c_get_late      <= !current || (e2_get.open && k_get_before);
+      past    = k_get_end > e2_get.accepted;
+      covers  = k_get_match || (k_get_before && past);
+      c_get_accept    <= current && e2_get.open && covers && fits;
+      c_get_late      <= !current || (e2_get.open && k_get_before && !past);
       c_get_no_open   <= current && !e2_get.open;
-      c_get_beyond    <= current && e2_get.open && !k_get_before && !(k_get_match && fits);
+      c_get_beyond    <= current && e2_get.open && !(k_get_before && !past) && !(covers && fits);
+      c_get_block      <= {e2_op.op.block[8:7], e2_op.op.block[6:0] + 7'(k_get_skip)};
+      c_get_land_bytes <= e2_op.op.bytes - {1'b0, k_get_skip, 6'd0};
       c_get_done      <= k_get_end == e2_get.end_;
       c_transfer_done <= k_get_end == e2_get.end_ && e2_get.last;
       c_get_state          <= e2_get;
@@ -1117,7 +1127,7 @@ module protocol_engine
       k_fits         <= e2_end <= e2_buffer_length;
       k_message_over <= e2_op.op.length > e2_buffer_length;
       k_lost_before  <= e2_slot_lost_group[e2_op.op.slot[3:0]];
-      c_host_address <= e2_base + 48'(e2_offset);
+      c_host_address <= e2_base + 48'(e2_op.from_get ? {e2_offset[31:11], e2_get.accepted[10:0]} : e2_offset);
       c_took_over    <= e2_word[1][31:0] > e2_op.op.length;
       c_open         <= !e2_word[0][35] && !e2_word[0][32] && e2_slot_valid_group[e2_word[0][31:28]];
     end
@@ -1388,7 +1398,8 @@ module protocol_engine
         p_error             = c_get_beyond;
         if (c_get_accept) begin
           p_control.op         = LAND_PAYLOAD;
-          p_control.land_bytes = o.bytes;
+          p_control.block      = c_get_block;
+          p_control.land_bytes = c_get_land_bytes;
           p_control.complete   = c_transfer_done;
           p_control.truncated  = c_transfer_done && e2_word[0][31];
           p_control.has_tag    = c_transfer_done && e2_word[0][30];
