@@ -17,7 +17,8 @@ const
   FRAGMENTS  : 2;
   SLOTS      : 1;    -- get-window slots
   GETS       : 2;    -- get 1 reuses slot 0
-  RESPONSES  : 2;    -- response frames a get
+  GET_BLOCKS : 2;    -- 64-byte blocks a get, 32 in the design
+  RESP_BLOCKS: 2;    -- blocks a response at most, 4 in the design
   GID_MOD    : 8;
 
 type
@@ -28,8 +29,9 @@ type
   msg_t     : 0..MESSAGES-1;
   frag_t    : 0..FRAGMENTS-1;
   slot_t    : 0..SLOTS-1;
-  offset_t  : 0..RESPONSES-1;
-  accept_t  : 0..RESPONSES;
+  offset_t  : 0..GET_BLOCKS-1;
+  accept_t  : 0..GET_BLOCKS;
+  blocks_t  : 1..RESP_BLOCKS;
   get_t     : 0..GETS-1;
   inst_t    : 0..2*GETS-1;
   gid_t     : 0..GID_MOD-1;
@@ -47,6 +49,7 @@ type
     epoch  : epoch_t;
     gen    : boolean;
     offset : offset_t;
+    blocks : blocks_t; -- of a response
     inst   : inst_t;   -- ghost, get instance
     gid    : gid_t;    -- ghost, order in which the sender numbered it
   end;
@@ -317,7 +320,11 @@ begin
 end;
 
 -- ENGINE DELIVERY
+-- A response that covers the first byte not accepted lands from that byte to
+-- its end. Responses of a replaced job and of its re-request share the epoch
+-- and may cut the get at different blocks.
 procedure land_response(f : frame_t);
+var after : 0..GET_BLOCKS+RESP_BLOCKS;
 begin
   alias g : eng.get[f.slot] do
     if f.gen != eng.gen & PLANT != 4 then
@@ -326,7 +333,8 @@ begin
     if f.epoch != g.epoch then
       return;
     end;
-    if g.state = G_DONE | f.offset < g.accepted then
+    after := f.offset + f.blocks;
+    if g.state = G_DONE | after <= g.accepted | (PLANT = 6 & f.offset < g.accepted) then
       return;
     end;
     if g.state != G_ACTIVE then
@@ -335,12 +343,19 @@ begin
     if f.offset > g.accepted then
       error "response beyond the first byte not accepted";
     end;
+    if after > GET_BLOCKS then
+      error "response beyond the end of its get";
+    end;
     assert f.inst = instance(f.slot) "response landed in another get";
-    assert !landed[f.inst][f.offset] "get byte landed twice";
-    landed[f.inst][f.offset] := true;
-    g.accepted := g.accepted + 1;
+    for o : offset_t do
+      if o >= g.accepted & o < after then
+        assert !landed[f.inst][o] "get byte landed twice";
+        landed[f.inst][o] := true;
+      end;
+    end;
+    g.accepted := after;
     g.fresh := true;
-    if g.accepted = RESPONSES then
+    if g.accepted = GET_BLOCKS then
       g.rerequest := false;
       if g.number + SLOTS < GETS then
         g.number := g.number + SLOTS;
@@ -688,9 +703,10 @@ begin
   send_new(0, f);
 end;
 
-ruleset s : slot_t do
+-- The network chip cuts every job at blocks of its own choosing.
+ruleset s : slot_t; b : blocks_t do
   rule "network sends get response"
-    !isundefined(net.job[s].next) & can_send_new(0)
+    !isundefined(net.job[s].next) & can_send_new(0) & net.job[s].next + b <= GET_BLOCKS
   ==>
   var f : frame_t;
   begin
@@ -701,10 +717,11 @@ ruleset s : slot_t do
     f.gen := net.job[s].gen;
     f.inst := net.job[s].inst;
     f.offset := net.job[s].next;
-    if net.job[s].next = RESPONSES - 1 then
+    f.blocks := b;
+    if net.job[s].next + b = GET_BLOCKS then
       undefine net.job[s];
     else
-      net.job[s].next := net.job[s].next + 1;
+      net.job[s].next := net.job[s].next + b;
     end;
     send_new(0, f);
   end;

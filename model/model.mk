@@ -30,6 +30,7 @@ MODEL_PLANTS := \
   link_get:link.m:EAGER_ON=0,DAMAGES=1,TRAINS=1,PLANT=4 \
   link_retrain:link.m:EAGER_ON=0,DAMAGES=0,GETS=1,PLANT=2 \
   link_retrain:link.m:EAGER_ON=0,DAMAGES=0,GETS=1,PLANT=3 \
+  link_retrain:link.m:EAGER_ON=0,DAMAGES=0,GETS=1,PLANT=6 \
   match_comms:pipeline.m:ENGINE_ON=0,COMMS=2,OPS=4,RENUMBER_ON=0,PLANT=1 \
   match:pipeline.m:ENGINE_ON=0,PLANT=2 \
   match:pipeline.m:ENGINE_ON=0,PLANT=3 \
