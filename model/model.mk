@@ -9,7 +9,7 @@ MODEL_RUN := model/run_model.sh
 # constants in a copy under the build folder.
 model:
 	$(MODEL_RUN) link_eager model/link.m $(MODEL_BUILD) $(MODEL_SECONDS) GETS_ON=0
-	$(MODEL_RUN) link_get model/link.m $(MODEL_BUILD) $(MODEL_SECONDS) EAGER_ON=0 DAMAGES=1 TRAINS=1
+	$(MODEL_RUN) link_get model/link.m $(MODEL_BUILD) $(MODEL_SECONDS) EAGER_ON=0 DAMAGES=1 TRAINS=1 RESP_BLOCKS=1
 	$(MODEL_RUN) link_retrain model/link.m $(MODEL_BUILD) $(MODEL_SECONDS) EAGER_ON=0 DAMAGES=0 GETS=1
 	$(MODEL_RUN) match model/pipeline.m $(MODEL_BUILD) $(MODEL_SECONDS) ENGINE_ON=0
 	$(MODEL_RUN) match_comms model/pipeline.m $(MODEL_BUILD) $(MODEL_SECONDS) ENGINE_ON=0 COMMS=2 OPS=4 RENUMBER_ON=0
@@ -27,7 +27,7 @@ model-bad:
 MODEL_PLANTS := \
   link_eager:link.m:GETS_ON=0,PLANT=1 \
   link_eager:link.m:GETS_ON=0,PLANT=5 \
-  link_get:link.m:EAGER_ON=0,DAMAGES=1,TRAINS=1,PLANT=4 \
+  link_get:link.m:EAGER_ON=0,DAMAGES=1,TRAINS=1,RESP_BLOCKS=1,PLANT=4 \
   link_retrain:link.m:EAGER_ON=0,DAMAGES=0,GETS=1,PLANT=2 \
   link_retrain:link.m:EAGER_ON=0,DAMAGES=0,GETS=1,PLANT=3 \
   link_retrain:link.m:EAGER_ON=0,DAMAGES=0,GETS=1,PLANT=6 \
