@@ -558,6 +558,13 @@ response is between LOAD and its write, so the copy is still current at PLAN.
 A new get only takes free slots, and a response for a free slot is dropped
 either way.
 
+A response that starts before the first byte not accepted and ends after it
+lands only its tail. CALC forms the host address from the first byte not
+accepted instead of the response's offset, and CALC2 moves the response's
+get-region block on by the blocks before that byte and cuts ``land_bytes`` to
+the rest. The command keeps the frame's ``bytes``, so the landing unit frees
+every block of the response and the landing mark counts it like any other.
+
 The unit raises ``hold_gets`` while it needs the slot state port, until the
 cycle after its last write. The engine stops loading get responses one cycle
 after ``hold_gets`` rises (it is part of the registered ``head_ready``), and

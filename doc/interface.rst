@@ -483,10 +483,10 @@ words. An EAGER_CONT carries the slot of its EAGER. Fragments of one message
 arrive in offset order on the link.
 
 The network chip keeps one job for each get-window slot, and a GET_REQ
-replaces whatever job its slot had. Responses of one get arrive in offset
-order. The engine accepts a response only when its offset is the first byte of
-the get not yet accepted. A response for an earlier offset is dropped, and one
-for a later offset is a protocol engine error.
+replaces whatever job its slot had. Responses of one job arrive in offset
+order, and the chip may cut a job into responses of any size that the
+placement rule below allows. The engine checks every response against the
+first byte of its get not yet accepted (Rendezvous transfers).
 
 Rendezvous transfers
 ~~~~~~~~~~~~~~~~~~~~
@@ -534,21 +534,27 @@ get starts at a multiple of 2,048.
      - dropped, counted as a late response
    * - the slot holds no open get
      - dropped, error ``ERROR_NO_OPEN_GET``
-   * - offset before the first byte not accepted
+   * - offset before the first byte not accepted, and the response ends at
+       or before it
      - dropped, counted as a late response
-   * - offset after the first byte not accepted
+   * - offset after the first byte not accepted, or the response ends after
+       the end of the get
      - dropped, error ``ERROR_PROTOCOL`` (code 0x02)
    * - otherwise
-     - accepted and landed
+     - accepted, and its bytes from the first byte not accepted on are landed
 
 Every response frame gets one landing command, a LAND when it is accepted and a
 drop otherwise, so its blocks are freed either way. A late response is counted
 for the endpoint of the last get issued on its slot, which a core reset does
 not clear.
 
-An accepted response becomes a LAND of its bytes to the buffer address plus
-its offset, with the receive's handle, the message source in l2 and the
-message length in l4. The response that ends the transfer has ``complete`` set,
+The first byte not accepted is a multiple of 64 while the get is open,
+because the get starts at one and every accepted response but its last
+carries a multiple of 64 bytes. An accepted response that starts before it
+therefore lands a tail that begins on a block of the get region. An accepted
+response becomes a LAND of the bytes from the first byte not accepted to its
+end, to the buffer address plus that byte's offset, with the receive's
+handle, the message source in l2 and the message length in l4. The response that ends the transfer has ``complete`` set,
 ``truncated`` set when the message is longer than the buffer, and ``has_tag``
 with the tag in l5 when the receive was posted with ``any_tag``. Every other
 LAND of the transfer has the three flags clear. A transfer with ``L`` of zero
@@ -580,6 +586,12 @@ rest of the get, from the first byte not accepted to the get's end, under the
 slot's current epoch, and clears the mark. A get that completes before its
 re-request has gone out loses its mark and is not requested again. A retrain
 of the host link does not affect gets.
+
+When the epoch is kept, the replayed responses of the replaced job and the
+responses of the re-request both carry it, and the two jobs may cut the get
+at different offsets. Each response is accepted where it covers the first
+byte not accepted and lands only the bytes from there on, so every byte lands
+once and the get completes with its last byte, whichever job delivers it.
 
 A core reset forgets every open get and transfer. No FIN is sent for them,
 their in-flight entries stay in state rendezvous, and the peer drops its jobs
@@ -763,7 +775,9 @@ few cycles is free. Every outcome below follows from the commit order.
        under its current epoch has been accepted since the last advance.
        Otherwise the request keeps the epoch, because a response under it may
        still wait in the network chip's replay buffer, and advancing at every
-       retrain would bring the epoch back to that response's value.
+       retrain would bring the epoch back to that response's value. Replayed
+       responses of the old job and responses of the re-request then land
+       together without overlap (Gets across a retrain).
    * - Core reset with gets or eager messages open
      - The links train with the flush flag; the peers drop every open slot,
        get and unacknowledged frame. Nothing from before the reset lands after
@@ -1054,7 +1068,8 @@ cycle are one report, naming the lowest endpoint.
    * - ``0x02``
      - protocol engine error (an outcome that its operation cannot have, a
        refusal included, an EAGER_CONT for a slot that is not open, or a get
-       response beyond the first byte not accepted)
+       response that starts after the first byte not accepted or ends after
+       its get)
      - 0
      - 0
      - 0
@@ -1397,11 +1412,13 @@ the blocks in that order. A command either lands the payload or drops it.
      - 64
      - for op 2
 
-Get responses use the same command with ``block`` in the get region. The
-landing unit carries out commands in the order it takes them, and reports the
-blocks it frees in the get region as a count (``get_free_valid``,
-``get_free_blocks``). The protocol engine relies on that order to free get
-slots.
+Get responses use the same command with ``block`` in the get region. A
+response accepted after its first bytes has ``block`` moved on to the block of
+the first byte not accepted and ``land_bytes`` cut to the rest, while
+``bytes`` stays that of the whole frame. The landing unit carries out
+commands in the order it takes them, and reports the blocks it frees in the
+get region as a count (``get_free_valid``, ``get_free_blocks``). The protocol
+engine relies on that order to free get slots.
 
 The landing unit owns the unexpected-buffer rings (64 addresses per endpoint,
 each with the buffer size of its UBUF_ADD). It shows which rings are not empty,
@@ -1469,7 +1486,8 @@ frame FIFO took the GET_REQ or FIN. One event can raise several kinds.
        EAGER_CONT without an open slot
      - ``{kind[31:29], outcome[28:26], 0, handle[14:0]}``, zero
    * - ``ERROR_PROTOCOL``
-     - a get response beyond the first byte not accepted
+     - a get response that starts after the first byte not accepted or ends
+       after the end of its get
      - ``{0[31:25], bytes[24:16], get tag[15:0]}``, offset
    * - ``ERROR_NO_OPEN_GET``
      - a get response of the current reset generation and epoch for a slot

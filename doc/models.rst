@@ -56,9 +56,12 @@ Faults are drawn from a budget per run:
 * a core reset, which trains with the flush flag, so both sides drop open
   slots, gets and unacknowledged frames and restart their credit pools full.
 
-After a retrain the engine requests again, exactly once, each get whose
-request was acknowledged and whose response is incomplete, from the first
-byte not accepted.
+The network chip cuts every get job into responses of one or two blocks,
+chosen anew for each response, so a replaced job and its re-request can cut
+one get at different offsets. After a retrain the engine requests again,
+exactly once, each get whose request was acknowledged and whose response is
+incomplete, from the first block not accepted. It accepts a response that
+covers the first block not accepted and lands the blocks from there on.
 
 .. list-table:: Link model sizes
    :header-rows: 1
@@ -78,9 +81,12 @@ byte not accepted.
    * - eager messages, fragments each
      - 2, 2 (one slot)
      - 16 slots an endpoint
-   * - get-window slots, gets, responses a get
-     - 1, 2 (the second reuses the slot), 2
-     - 64 slots, up to 2 KB a get
+   * - get-window slots, gets
+     - 1, 2 (the second reuses the slot)
+     - 64 slots
+   * - 64-byte blocks a get, blocks a response
+     - 2, 1 or 2 (1 in ``link_get``)
+     - up to 32 (2 KB), up to 4 (256 bytes)
    * - epochs
      - 2
      - 16
@@ -364,6 +370,9 @@ The link model leaves out:
   a replay, and control frames except on an idle wire,
 * more than two faults in one run, and in the get runs a damaged item
   together with two retrains,
+* two-block responses together with a damaged item and a second get
+  (``link_get``). A run of that explored over 16 million states and was
+  stopped after three minutes with most of its liveness proof still to do,
 * eager messages and gets in the same run,
 * a network chip that serves two requests for one get-window slot at once.
 
@@ -404,8 +413,9 @@ note, and the models depend on them. They belong in the specification.
 
 * The network chip keeps one job for each get-window slot, and a GET_REQ
   replaces whatever job its slot had.
-* A get response is accepted only at the first byte not accepted. A response
-  for an earlier offset is dropped, and one for a later offset is an error.
+* A get response is accepted when it covers the first byte not accepted,
+  and only its bytes from there on land. A response that ends at or before
+  that byte is dropped, and one that starts after it is an error.
 * A retrain acknowledges, through the exchanged sequence numbers, every frame
   the receiver took before it. So "the request was acknowledged" and "the
   request reached the network chip" are the same test after training.
@@ -557,12 +567,14 @@ target. ``model/run_model.sh`` does one run.
      - eager messages, up to two faults of any kind
    * - ``link_get``
      - ``link.m``
-     - ``EAGER_ON=0 DAMAGES=1 TRAINS=1``
-     - two gets on one slot, one damaged item and one retrain or core reset
+     - ``EAGER_ON=0 DAMAGES=1 TRAINS=1 RESP_BLOCKS=1``
+     - two gets on one slot, one-block responses, one damaged item and one
+       retrain or core reset
    * - ``link_retrain``
      - ``link.m``
      - ``EAGER_ON=0 DAMAGES=0 GETS=1``
-     - one get, two retrains or a retrain and a core reset
+     - one get cut into responses of one or two blocks, two retrains or a
+       retrain and a core reset
    * - ``match``
      - ``pipeline.m``
      - ``ENGINE_ON=0``
@@ -587,32 +599,32 @@ target. ``model/run_model.sh`` does one run.
    * - ``link_eager``
      - 3,395,311
      - 17,456,444
-     - 59
+     - 78
    * - ``link_get``
      - 8,310,429
      - 31,668,832
-     - 153
+     - 220
    * - ``link_retrain``
-     - 3,201,634
-     - 10,225,894
-     - 50
+     - 4,525,429
+     - 14,449,691
+     - 93
    * - ``match``
      - 3,972,585
      - 11,054,531
-     - 161
+     - 197
    * - ``match_comms``
      - 2,744,049
      - 6,498,536
-     - 132
+     - 162
    * - ``engine``
      - 240,477
      - 823,714
-     - 11
+     - 17
 
 Every run reported ``No error found.`` The seconds are the verifier's own
 figure with three threads on a machine shared with other jobs. ``make model``
-on commit 0fd2982 (the models of d931f77) took 11 min 28 s, of which about
-25 s a run is generating and compiling the verifier. The two match runs
+on commit c476fc3 took 17 min 0 s, of which about 25 s a run is generating
+and compiling the verifier. The two match runs
 spend most of their time in the liveness proof, which follows the search of
 the state space (59 s of 176 s in ``match`` in a separate run, 42 s of 133 s
 in ``match_comms``).
@@ -622,8 +634,9 @@ The list update stage and the two-part renumbering step took ``match`` from
 (210 s) to 5,735,753 states (260 s, in a run before the cut below), too
 close to the five-minute limit.
 ``match_comms`` therefore runs without renumbering, which ``match`` checks.
-``match`` now uses about three fifths of its limit and ``link_get`` half of
-its, so any growth of these configurations needs a cut elsewhere.
+In the run above ``link_get`` used about three quarters of its limit and
+``match`` about two thirds, so any growth of these configurations needs a cut
+elsewhere.
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -660,6 +673,11 @@ every planted fault and passes only if each one is caught.
      - 3
      - every incomplete acknowledged get advances its epoch at a retrain
      - epoch reused while a frame carrying it is in flight
+   * - ``link_retrain``
+     - 6
+     - a get response is accepted only at the first block not accepted, and
+       one that starts before it is dropped as late
+     - liveness property violated
    * - ``match_comms``
      - 1
      - no forwarding of the bin words that the commit writes
@@ -709,8 +727,8 @@ every planted fault and passes only if each one is caught.
 
 ``make model-bad`` failed as it must, after 37 s, with the liveness property
 violated (``MODEL FAIL bad_link_replay``, commit 28438c6). ``make
-model-plants`` reported all 16 plants caught in 6 min 18 s (commit
-d931f77).
+model-plants`` reported all 20 plants caught in 12 min 45 s (commit
+c476fc3).
 
 Plant 1 is run in ``match_comms`` because ``match`` cannot catch it. A run of
 ``match`` with ``PLANT=1`` (one thread) reported ``No error found.`` with
@@ -753,6 +771,11 @@ planted fault, needs a case in the top-level testbench.
        accepted.
      - Every byte lands once. The request after the second retrain carries
        the same epoch as the one after the first.
+   * - Get cut at other offsets (link, plant 6)
+     - Responses of 64 bytes are held in the network chip's replay buffer
+       across a retrain before any is accepted, and the chip answers the
+       re-request, which keeps the epoch, with responses of 256 bytes.
+     - Every byte lands once, and the transfer completes with one FIN.
    * - Cancel misses its post (replay design without its commit check)
      - POST and CANCEL of the same receive back to back on one endpoint.
      - The cancel completes as cancelled.

@@ -754,10 +754,12 @@ and passes only if the named run then fails.
        note, Where requests meet)
      - ``link_retrain``, plant 3
      - not built
-   * - A get response is accepted only at the first byte not accepted
-       (Interfaces note, Network link frames)
-     - ``link_get``
-     - not built
+   * - A get response is accepted when it covers the first byte not
+       accepted, and lands from that byte on, so the jobs of a get and of its
+       re-request may cut it at different offsets (Interfaces note,
+       Rendezvous transfers)
+     - ``link_get``, ``link_retrain``, plant 6
+     - built in the execute stage of the protocol engine
    * - The network chip keeps one job for each get-window slot, and a GET_REQ
        replaces the job of its slot
      - ``link_get``, ``link_retrain``
