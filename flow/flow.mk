@@ -34,13 +34,11 @@ FLOW_TIMING_OPTIONS = --expect 'core_clk|u_core\.clk=125' \
                       $(SRAM_PIN_OPTIONS)
 
 # SRAM pins, from the SRAM timing budget (Core units note, SRAM controller,
-# Timing budget). The clock, address, control and data registers must stay in
-# the I/O cells, whose delays the budget takes from the timing database. The
-# byte writes and the data enables leave fabric flops, and their routed paths
-# are held to the grade-8 bounds on both grades.
+# Timing budget). Every SRAM register must stay in its I/O cell, whose delays
+# the budget takes from the timing database.
 SRAM_PIN_OPTIONS = --pin 'sram_clk=ddr' --pin 'sram_addr[0..18]=out' \
                    --pin 'sram_ce_n=out' --pin 'sram_we_n=out' --pin 'sram_oe_n=out' \
-                   --pin 'sram_bw_n[0..3]=I:2.84' --pin 'sram_dq[0..35]=out,in,T:2.49'
+                   --pin 'sram_bw_n[0..3]=out' --pin 'sram_dq[0..35]=out,in,tri'
 
 export FLOW_BUILD SEEDS COMMITTED_SEED FLOW_TIMING_OPTIONS
 

@@ -10,7 +10,8 @@ HOLD_LINE = re.compile(r"(\d+) Hold/min time violations")
 PIN_BEL_LINE = re.compile(r"pin '(.+)\$tr_io' constrained to Bel '([^']+)'")
 IOLOGIC_BEL_LINE = re.compile(r"IOLOGIC component \S+ connected to PIO Bel (\S+)")
 PIN_RANGE = re.compile(r"^(.*)\[(\d+)\.\.(\d+)\]$")
-PIN_CHECKS = ("ddr", "out", "in")
+FEEDS_LINE = re.compile(r"Info: (\S+) feeds TRELLIS_IO (\S+), removing")
+PIN_CHECKS = ("ddr", "out", "in", "tri")
 FINISHED_LINE = "Program finished normally."
 
 
@@ -60,38 +61,39 @@ def parse_pins(items):
             ports = ["%s[%d]" % (found.group(1), index) for index in range(first, last + 1)]
         else:
             ports = [group]
-        parsed = []
-        for check in checks.split(","):
-            pad_port, _, ns = check.partition(":")
-            if check in PIN_CHECKS:
-                parsed.append((check, None))
-            elif pad_port in ("I", "T") and re.fullmatch(r"\d+(\.\d*)?", ns):
-                parsed.append((pad_port, float(ns)))
-            else:
-                raise SystemExit("timing_report: bad --pin '%s'" % item)
-        if not ports:
+        checks = checks.split(",")
+        if not ports or any(check not in PIN_CHECKS for check in checks):
             raise SystemExit("timing_report: bad --pin '%s'" % item)
-        pins.append((group, ports, parsed))
+        pins.append((ports, checks))
     return pins
 
 
 def check_pins(run, report, log_text, pins):
-    """Registers that must sit in their pins' I/O cells, and routed paths into the pads against their bounds."""
+    """Registers that must sit in their pins' I/O cells."""
     problems = run["problems"]
     if "detailed_net_timings" not in report:
         problems.append("report has no detailed_net_timings (run nextpnr with --detailed-timing-report)")
         return
-    registers, arrivals = set(), {}
+
+    # nextpnr names a pad after its port, or after the buffer instance when
+    # the RTL instantiates one, which the log ties to its port.
+    instances = {instance: port for port, instance in FEEDS_LINE.findall(log_text)}
+
+    def pad_port(cell):
+        if not cell.endswith("$IOL"):
+            return None
+        pad = cell[:-len("$IOL")]
+        return pad[:-len("$tr_io")] if pad.endswith("$tr_io") else instances.get(pad)
+
+    logic_ports = {"TXDATA0": "out", "TSDATA0": "tri"}
+    registers = set()
     for net in report["detailed_net_timings"]:
-        if net.get("driver", "").endswith("$tr_io$IOL") and net.get("port") == "INFF":
-            registers.add((net["driver"][:-len("$tr_io$IOL")], "in"))
+        if net.get("port") == "INFF" and pad_port(net.get("driver", "")):
+            registers.add((pad_port(net["driver"]), "in"))
         for endpoint in net.get("endpoints", []):
             cell, port = endpoint.get("cell", ""), endpoint.get("port")
-            if cell.endswith("$tr_io$IOL") and port == "TXDATA0":
-                registers.add((cell[:-len("$tr_io$IOL")], "out"))
-            elif cell.endswith("$tr_io") and port in ("I", "T"):
-                key = (cell[:-len("$tr_io")], port)
-                arrivals[key] = max(arrivals.get(key, 0.0), float(endpoint["delay"][-1]))
+            if port in logic_ports and pad_port(cell):
+                registers.add((pad_port(cell), logic_ports[port]))
 
     # nextpnr times nothing through an I/O cell, and the ODDRX1F of a forwarded
     # clock has constant inputs, so only the log places it at its pin.
@@ -100,30 +102,16 @@ def check_pins(run, report, log_text, pins):
         if bel in logic_bels:
             registers.add((pin, "ddr"))
 
-    for group, ports, checks in pins:
-        for check, bound in checks:
-            if bound is None:
-                for port in ports:
-                    if (port, check) not in registers:
-                        problems.append("pin %s: no %s register in its I/O cell" % (port, check))
-                continue
-            worst = None
+    for ports, checks in pins:
+        for check in checks:
             for port in ports:
-                delay = arrivals.get((port, check))
-                if delay is None:
-                    problems.append("pin %s: no routed path into its pad %s" % (port, check))
-                    continue
-                worst = delay if worst is None else max(worst, delay)
-                if delay > bound:
-                    problems.append("pin %s: path into its pad %s arrives at %.2f ns, bound %.2f ns"
-                                    % (port, check, delay, bound))
-            if worst is not None:
-                run["pins"][(group, check)] = (worst, bound)
+                if (port, check) not in registers:
+                    problems.append("pin %s: no %s register in its I/O cell" % (port, check))
 
 
 def analyse(path, expected, bounds=(), pins=()):
     """Results of one run: fmax, crossings, pin paths, hold, misses (clock failures) and problems (anything else)."""
-    run = {"name": run_name(path), "fmax": {}, "crossings": {}, "arcs": {}, "io": {}, "pins": {}, "hold": "-",
+    run = {"name": run_name(path), "fmax": {}, "crossings": {}, "arcs": {}, "io": {}, "hold": "-",
            "utilization": {}, "misses": [], "problems": []}
     problems = run["problems"]
     try:
@@ -161,8 +149,8 @@ def analyse(path, expected, bounds=(), pins=()):
     # nextpnr gives the worst path of each pair of clocks. A crossing is
     # bounded when that path is shorter than the faster clock's period, which
     # also bounds the skew between the bits of a Gray pointer.
-    # Paths to and from the pins ("<async>") are listed here and bounded per
-    # pin in check_pins.
+    # Paths to and from the pins ("<async>") are listed here without a bound.
+    # check_pins finds the SRAM registers in their I/O cells instead.
     for path_report in report["critical_paths"]:
         source, sink = path_report.get("from", ""), path_report.get("to", "")
         if source == sink:
@@ -282,8 +270,6 @@ def format_table(runs):
             rows.append(("none in the reports", "", []))
 
     bounded_section("Crossing, worst path ns", "crossings", lambda pair: "%s -> %s" % pair)
-    if any(run["pins"] for run in runs):
-        bounded_section("Pin path into the pad, worst ns", "pins", lambda key: "%s %s" % key)
 
     def delay_section(title, field, label):
         keys = sorted({key for run in runs for key in run[field]})
@@ -307,9 +293,11 @@ def format_table(runs):
 # PLANTED FAULTS
 # Each case writes four runs of a small two-clock design with a few SRAM
 # pins, breaks one thing and must fail with the message given.
-TEST_PINS = ["sram_clk=ddr", "sram_addr[0..1]=out", "sram_bw_n[0..1]=I:2.84", "sram_dq[0..1]=out,in,T:2.49"]
+TEST_PINS = ["sram_clk=ddr", "sram_addr[0..1]=out", "sram_bw_n[0..1]=out", "sram_dq[0..1]=out,in,tri"]
 TEST_CLOCK_LOG = ("Info: pin 'sram_clk$tr_io' constrained to Bel 'X54/Y0/PIOB'.\n"
                   "Info: IOLOGIC component u_sram.u_clock_out connected to PIO Bel X54/Y0/PIOB\n")
+TEST_PAD_LOG = "".join("Info: sram_dq[%d] feeds TRELLIS_IO u_sram.g_dq[%d].u_pad, removing $nextpnr_iobuf sram_dq[%d].\n"
+                       % (index, index, index) for index in range(2))
 
 
 def test_net(driver, port, cell, sink_port, delay, sink_event="posedge core_clk"):
@@ -322,11 +310,12 @@ def good_run(folder, achieved=130.0, change=None):
     step = {"delay": 1.5, "from": {}, "to": {}, "type": "routing"}
     nets = []
     for index in range(2):
+        pad = "u_sram.g_dq[%d].u_pad" % index
         nets += [test_net("u_sram.address_FF_%d" % index, "Q", "sram_addr[%d]$tr_io$IOL" % index, "TXDATA0", 1.1),
-                 test_net("u_sram.data_late_FF_%d" % index, "Q", "sram_dq[%d]$tr_io$IOL" % index, "TXDATA0", 1.1),
-                 test_net("sram_dq[%d]$tr_io$IOL" % index, "INFF", "u_sram.read_data_FF_%d" % index, "M", 1.3),
-                 test_net("u_sram.byte_write_FF_%d" % index, "Q", "sram_bw_n[%d]$tr_io" % index, "I", 1.4, "<async>"),
-                 test_net("sram_dq[%d]$tr_io$invert_T" % index, "F", "sram_dq[%d]$tr_io" % index, "T", 2.1, "<async>")]
+                 test_net("u_sram.byte_write_LUT_%d" % index, "F", "sram_bw_n[%d]$tr_io$IOL" % index, "TXDATA0", 3.1),
+                 test_net("u_sram.data_late_FF_%d" % index, "Q", pad + "$IOL", "TXDATA0", 1.1),
+                 test_net("u_sram.write_late_LUT_%d" % index, "F", pad + "$IOL", "TSDATA0", 3.2),
+                 test_net(pad + "$IOL", "INFF", "u_sram.read_data_FF_%d" % index, "M", 1.3)]
     report = {
         "fmax": {"core_clk": {"achieved": achieved, "constraint": 125.0},
                  "net_tx_sclk": {"achieved": 140.0, "constraint": 125.0}},
@@ -339,7 +328,7 @@ def good_run(folder, achieved=130.0, change=None):
     with open(os.path.join(folder, "report.json"), "w") as handle:
         json.dump(report, handle)
     with open(os.path.join(folder, "pnr.log"), "w") as handle:
-        handle.write(TEST_CLOCK_LOG + "Info: Program finished normally.\n")
+        handle.write(TEST_CLOCK_LOG + TEST_PAD_LOG + "Info: Program finished normally.\n")
 
 
 def self_test():
@@ -352,15 +341,11 @@ def self_test():
         return next(net for net in report["detailed_net_timings"]
                     if net["endpoints"][0]["cell"] == cell and net["endpoints"][0]["port"] == port)
 
-    def long_enable(report):
-        net_to(report, "sram_dq[1]$tr_io", "T")["endpoints"][0]["delay"] = [3.4, 3.55]
-
-    def lost_byte_write(report):
-        report["detailed_net_timings"].remove(net_to(report, "sram_bw_n[1]$tr_io", "I"))
-
-    def fabric_address(report):
-        net = net_to(report, "sram_addr[1]$tr_io$IOL", "TXDATA0")
-        net["endpoints"] = [{"cell": "sram_addr[1]$tr_io", "port": "I", "event": "<async>", "delay": [1.9, 2.0]}]
+    def fabric_flop(cell, port, pad_port):
+        def change(report):
+            net = net_to(report, cell + "$IOL", port)
+            net["endpoints"] = [{"cell": cell, "port": pad_port, "event": "<async>", "delay": [1.9, 2.0]}]
+        return change
 
     def plant(root, case):
         folder = os.path.join(root, "seed1")
@@ -385,11 +370,14 @@ def self_test():
             for seed in range(2, 5):
                 good_run(os.path.join(root, "seed%d" % seed), achieved=120.0)
         elif case == "enable":
-            good_run(folder, change=long_enable)
+            good_run(folder, change=fabric_flop("u_sram.g_dq[1].u_pad", "TSDATA0", "T"))
         elif case == "byte":
-            good_run(folder, change=lost_byte_write)
+            good_run(folder, change=fabric_flop("sram_bw_n[1]$tr_io", "TXDATA0", "I"))
         elif case == "address":
-            good_run(folder, change=fabric_address)
+            good_run(folder, change=fabric_flop("sram_addr[1]$tr_io", "TXDATA0", "I"))
+        elif case == "buffer":
+            with open(log_path, "w") as handle:
+                handle.write(TEST_CLOCK_LOG + "Info: Program finished normally.\n")
         elif case == "clock":
             with open(log_path, "w") as handle:
                 handle.write("Info: Program finished normally.\n")
@@ -401,9 +389,10 @@ def self_test():
              ("arc", "crossing into u_link.u_sync (core_clk -> net_tx_sclk) arrives at 9.50 ns"),
              ("crash", "did not finish normally"), ("no log", "cannot read"),
              ("others", "no run besides seed1 meets every clock"),
-             ("enable", "pin sram_dq[1]: path into its pad T arrives at 3.55 ns, bound 2.49 ns"),
-             ("byte", "pin sram_bw_n[1]: no routed path into its pad I"),
+             ("enable", "pin sram_dq[1]: no tri register in its I/O cell"),
+             ("byte", "pin sram_bw_n[1]: no out register in its I/O cell"),
              ("address", "pin sram_addr[1]: no out register in its I/O cell"),
+             ("buffer", "pin sram_dq[0]: no in register in its I/O cell"),
              ("clock", "pin sram_clk: no ddr register in its I/O cell"),
              ("detail", "report has no detailed_net_timings")]
     expected = parse_expect(["core_clk=125", "net_tx_sclk=125"])
@@ -437,9 +426,8 @@ def option_parser():
     parser.add_argument("--bound", action="append", default=[], metavar="FROM->TO=NS",
                         help="crossing bound for clock pairs whose names match the patterns FROM and TO")
     parser.add_argument("--pin", action="append", default=[], metavar="PORT=CHECK,...",
-                        help="pin checks for PORT or NAME[FIRST..LAST]: ddr, out or in (the register sits in the "
-                             "I/O cell), I:NS or T:NS (the routed path into the pad's data or enable input "
-                             "arrives within NS)")
+                        help="pin checks for PORT or NAME[FIRST..LAST]: ddr, out, in or tri (that register "
+                             "sits in the pin's I/O cell)")
     parser.add_argument("--committed", metavar="RUN",
                         help="folder name of the committed seed's run; without it every run must meet every clock")
     parser.add_argument("--self-test", action="store_true", help="run the planted faults and nothing else")

@@ -73,9 +73,11 @@ module sram_ctrl (
     end
   end
 
-  // The byte writes stay in the fabric. yosys turns their write mux into a set input, which
-  // nextpnr cannot pack into an I/O cell. In reset nothing is taken, so they stay high.
-  always_ff @(posedge clk) byte_write_out <= (take && request_write) ? ~request_byte_write : 4'hF;
+  // The byte writes are gated with plain logic. Written as a mux with a constant, they become a
+  // flop with a set input, which nextpnr does not pack into an I/O cell. In reset nothing is
+  // taken, so they stay high.
+  (* syn_useioff *)
+  always_ff @(posedge clk) byte_write_out <= ~(request_byte_write & {4{take && request_write}});
 
   (* syn_useioff *)
   always_ff @(posedge clk) address_out <= request_address;
@@ -112,19 +114,25 @@ module sram_ctrl (
   (* syn_useioff *)
   always_ff @(posedge clk) data_out <= data_late;
 
-  // One enable flop per pin, kept in the fabric beside its pad. The pad's tristate input is
-  // the inverse of the buffer enable, so a LUT sits between flop and pad and the flop
-  // cannot move into the I/O cell.
-  for (genvar i = 0; i < 36; i++) begin : g_dq
-    logic drive_n;
+  // One tristate flop per pin, high while the pad floats. It drives the buffer's T input
+  // directly, so it goes into the I/O cell with no LUT between flop and pad.
+  logic [35:0] pad_in;
 
-    (* keep *)
+  for (genvar i = 0; i < 36; i++) begin : g_dq
+    logic tristate;
+
+    (* syn_useioff, keep *)
     always_ff @(posedge clk) begin
-      if (rst) drive_n <= 1'b1;
-      else     drive_n <= !write_late;
+      if (rst) tristate <= 1'b1;
+      else     tristate <= !write_late;
     end
 
-    assign sram_dq[i] = drive_n ? 1'bz : data_out[i];
+`ifdef SYNTHESIS
+    BB u_pad (.I(data_out[i]), .T(tristate), .O(pad_in[i]), .B(sram_dq[i]));
+`else
+    assign sram_dq[i] = tristate ? 1'bz : data_out[i];
+    assign pad_in[i]  = sram_dq[i];
+`endif
   end
 
   // READ DATA
@@ -132,8 +140,7 @@ module sram_ctrl (
   logic [3:0]  read_stage;
 
   (* syn_useioff *)
-  always_ff @(posedge clk) data_in <= sram_dq;
-
+  always_ff @(posedge clk) data_in <= pad_in;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -147,3 +154,16 @@ module sram_ctrl (
   end
 
 endmodule
+
+`ifdef SYNTHESIS
+// The device bidirectional buffer is not among the black boxes read with the RTL. synth_ecp5
+// replaces this declaration with its own model.
+(* blackbox *)
+module BB (
+  input  logic I,
+  input  logic T,
+  output logic O,
+  inout  wire  B
+);
+endmodule
+`endif
