@@ -619,10 +619,10 @@ SRAM controller
 ---------------
 
 The controller drives the pipelined no-bus-latency SRAM at the core clock. Every
-output and the data input are registered in the I/O cells. The SRAM clock is
-the core clock through an ODDRX1F and rises half a period after the core edge,
-so address, control and write data launched on a core edge have half a period
-of setup and hold at the SRAM.
+output, the data input and the data enables are registered in the I/O cells.
+The SRAM clock is the core clock through an ODDRX1F and rises half a period
+after the core edge, so address, control and write data launched on a core
+edge have half a period of setup and hold at the SRAM.
 
 .. list-table::
    :header-rows: 1
@@ -682,6 +682,10 @@ Figures in ns:
      - 1.02
      - 1.11
      - 0.51 (assumed)
+   * - Tristate register, clock to buffer
+     - 0.76
+     - 0.90
+     - 0.38 (assumed)
    * - Input register setup
      - 0.32
      - 0.38
@@ -703,7 +707,7 @@ Figures in ns:
      - 1.06
      - 0.46 (assumed)
    * - Clock uncertainty: duty-cycle error of ``core_clk`` at the ODDRX1F
-       (0.1) and skew between I/O cells and fabric flops (0.2)
+       (0.1) and skew between I/O cells (0.2)
      - 0.3 (assumed)
      - 0.3 (assumed)
      - 0.3 (assumed)
@@ -742,12 +746,11 @@ With T = 8 ns and u the clock uncertainty, the checks are:
   flight) - u - SRAM hold, at the other extremes.
 * Read capture works while T/2 - SRAM output hold + input hold + u <= R <=
   3T/2 - SRAM clock to output - input setup - u.
-* A byte write leaves a fabric flop, so its routed arrival A at the buffer
-  (from the flop's clock, clock to output included) replaces the output
-  register: A <= T/2 + ODDRX1F + (clock flight - net flight) - u - SRAM setup.
-* A data enable also leaves a fabric flop, through the inverting LUT, and
-  the buffer enable delay replaces the output buffer: A <= T/2 + ODDRX1F +
-  output buffer - buffer enable + (clock flight - net flight) - u - SRAM setup.
+* Write data reaches the SRAM only once the buffer is enabled, so the
+  tristate register and the buffer enable replace the output register and
+  the output buffer. Data enable setup margin = T/2 + ODDRX1F + output
+  buffer - tristate register - buffer enable + (clock flight - net flight) -
+  u - SRAM setup.
 
 .. list-table::
    :header-rows: 1
@@ -780,14 +783,10 @@ With T = 8 ns and u the clock uncertainty, the checks are:
      - 2.44
      - 2.87
      - 0.25
-   * - Bound on the routed byte write path
-     - 2.84
-     - 2.97
-     -
-   * - Bound on the routed data enable path
-     - 2.49
-     - 2.62
-     -
+   * - Data enable setup margin
+     - 1.73
+     - 1.72
+     - 1.94
 
 The tight end is read hold on a fast die. The FPGA share of R is then only
 1.74 ns against the 3.09 ns that capture needs, so the board must supply the
@@ -797,20 +796,21 @@ with shorter SRAM nets needs a longer ``sram_clk`` trace, which costs read
 setup and SRAM hold one for one.
 
 The bus turnarounds follow from the same figures. For a read two cycles after
-a write, the FPGA releases the bus 3.0 ns before the SRAM can drive it when
-the data enable meets its bound. For a write after a read, the SRAM is off the
-bus at least 7.9 ns before the FPGA drives it.
+a write, the FPGA releases the bus at least 4.7 ns before the SRAM can drive
+it. For a write after a read, the SRAM is off the bus at least 8.5 ns before
+the FPGA drives it.
 
 nextpnr 0.11.1 times nothing between an I/O cell and its pad, so the database
-figures stand for the registered pins only while their registers sit in the
-I/O cells. The byte writes and the data enables leave fabric flops (run record
-"First whole-design build on grade 8"), and nextpnr reports their routed
-arrival at the buffer. ``flow/timing_report.py`` fails a run whose clock,
-address, control or data register is not in its I/O cell, or whose byte write
-or data enable path is missing or later than its bound. The pin options
-(``SRAM_PIN_OPTIONS`` in ``flow/flow.mk``) hold both grades to the grade-8
-bounds, which are the smaller. nextpnr gives every sink of a global clock zero
-delay, so only u covers the skew between the fabric flops and the I/O cells.
+figures hold only while every SRAM register sits in its I/O cell: the ODDRX1F
+of the clock, the output registers of address, control, byte writes and write
+data, the input registers of read data and the tristate registers of the data
+pins. Each data pin is a ``BB`` instance whose T input comes straight from its
+tristate register, because a tristate written as an assignment leaves an
+inverter between flop and pad that keeps the flop out of the I/O cell.
+``flow/timing_report.py`` fails a run in which any of these registers is
+missing from its I/O cell (``SRAM_PIN_OPTIONS`` in ``flow/flow.mk``). nextpnr
+gives every sink of a global clock zero delay, so only u covers the skew
+between I/O cells.
 
 Landing unit
 ------------
