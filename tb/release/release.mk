@@ -40,11 +40,14 @@ coverage-bad:
 # The flow's own netlist runs in the top-level testbench with the cell models
 # of the yosys installation. cells_sim.v holds only a parameter shell for
 # DP16KD, so the files it includes are read instead, beside our DP16KD model.
+# Our TRELLIS_IO model is read ahead of the one in common_sim.vh, which
+# Verilator rejects because it tests T for a floating value, and -Wno-MODDUP
+# keeps the first.
 # A netlist has no match unit for the commit probe, so the cases are ones whose
 # frames commit in the order they were sent.
 NETLIST_BUILD  := $(RELEASE_BUILD)/netlist
 NETLIST        := $(FLOW_BUILD)/synth/tme_top_syn.v
-NETLIST_MODELS  = tb/release/DP16KD.sv $(YOSYS_DATDIR)/ecp5/common_sim.vh $(YOSYS_DATDIR)/ecp5/ccu2c_sim.vh $(YOSYS_DATDIR)/simcells.v $(SIM_FILES)
+NETLIST_MODELS  = tb/release/DP16KD.sv tb/release/TRELLIS_IO.sv $(YOSYS_DATDIR)/ecp5/common_sim.vh $(YOSYS_DATDIR)/ecp5/ccu2c_sim.vh $(YOSYS_DATDIR)/simcells.v $(SIM_FILES)
 NETLIST_CASES  ?= $(addsuffix .txt,$(addprefix tests/cases/,top_full_posted_list top_link_length_error top_link_lost_nak \
                     top_mixed_drift_skew top_model_header_timeout top_model_lost_last_frame top_model_stale_slot \
                     top_post_between_fragments top_r12_slots top_r1_early_header top_r2_duplicate_headers top_r4_slot_reuse \

@@ -1,0 +1,21 @@
+// Simulation model of the ECP5 TRELLIS_IO pad for Verilator.
+/* verilator lint_off UNUSEDPARAM */
+module TRELLIS_IO #(
+  parameter DIR = "INPUT"
+) (
+  inout  wire  B,
+  input  logic I,
+  input  logic T,
+  output logic O
+);
+  if (DIR == "INPUT") begin : g_input
+    assign O = B;
+  end else if (DIR == "OUTPUT") begin : g_output
+    assign B = T ? 1'bz : I;
+    assign O = 1'b0;
+  end else begin : g_bidir
+    assign B = T ? 1'bz : I;
+    assign O = B;
+  end
+endmodule
+/* verilator lint_on UNUSEDPARAM */
