@@ -91,7 +91,8 @@ unacknowledged frames, open eager slots and queued get responses.
 
 The network chip sends round-robin over the endpoints, alternating with get
 responses. It takes buffer blocks, message credits and eager slots exactly as
-the credit table says, and answers a revoke with a release. For gets it keeps
+the credit table says, and answers a revoke with a release once the last
+fragment of every open message of the endpoint has gone to the link. For gets it keeps
 one job for each get-window slot, named by the slot in the get tag, and a
 GET_REQ replaces the job of its slot. Jobs take turns, one response each, and
 the responses of a job go out in offset order, 256 bytes each unless

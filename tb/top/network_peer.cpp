@@ -204,10 +204,6 @@ void NetworkPeer::on_credit(const CreditWord &c) {
         open_[size_t(e)].clear();
       }
       revoked_[size_t(e)] = true;
-      if (!released_[size_t(e)]) {
-        released_[size_t(e)] = true;
-        report_credits();
-      }
     } else {
       if (revoked_[size_t(e)] || released_[size_t(e)]) {
         revoked_[size_t(e)] = false;
@@ -357,6 +353,17 @@ bool NetworkPeer::send_response() {
 
 void NetworkPeer::pump() {
   if (!link_.up() || link_.queued_frames() > 0) return;
+
+  // A revoked pool is released once the last fragment of every open message
+  // has gone to the link, since nothing may follow the release.
+  bool release = false;
+  for (int e = 0; e < kEndpoints; ++e) {
+    if (!revoked_[size_t(e)] || released_[size_t(e)] || !open_[size_t(e)].empty()) continue;
+    released_[size_t(e)] = true;
+    release = true;
+  }
+  if (release) report_credits();
+
   response_turn_ = !response_turn_;
   if (response_turn_ && send_response()) return;
   for (int i = 0; i < kEndpoints; ++i) {
