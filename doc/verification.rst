@@ -425,10 +425,15 @@ Cases
    * - ``top_latency_one_bin``
      - the latency bar's worst case: single messages whose only fitting
        receive is the 64th of one exact bin, behind 63 that do not fit, with
-       36-byte and 256-byte payloads (listed as a miss)
+       36-byte and 256-byte payloads
    * - ``top_latency_frame_crc``
      - single 256-byte messages matched at the head of a list, whose LAND
        waits for the frame CRC
+   * - ``top_latency_line_rate_one_bin``
+     - 1,600 back-to-back 36-byte messages over all endpoints under salt 0;
+       each odd endpoint first posts 63 receives of one exact bin that never
+       fit, so every odd header walks them, and the latency is reported for
+       the odd and the even endpoints apart (listed as a miss)
    * - ``top_long_line_rate``
      - R5: 100,000 back-to-back minimum frames over all endpoints with every
        posted entry in use, header rate and latency
@@ -547,6 +552,10 @@ only the eager messages are timed, and their latency has no bar.
    * - ``one_bin``
      - 0
      - endpoints whose receives all fall in one exact bin
+   * - ``block``
+     - 0
+     - receives that never fit, posted on each ``one_bin`` endpoint before
+       its ``depth`` fitting ones
    * - ``salt``
      - the last ``HASH_SALT`` write of the case marked ``accepted``
      - salt under which the one-bin tags are computed
@@ -577,10 +586,12 @@ only the eager messages are timed, and their latency has no bar.
    * - latency
      - from the end of the header CRC word at the network pins (frame start
        plus six words) to the first bit of the message's LAND at the host
-       pins, paired in order per endpoint
+       pins, paired in order per endpoint; mean, 99th percentile and worst,
+       and the mean of the even and of the odd endpoints
    * - host link load
      - words the engine sent to the host over the same time as the completion
-       rate, against 125 M words a second, with the share of each frame type
+       rate, against 125 M words a second, with the share of each frame type,
+       and the control frames among them
    * - queue credit round trip
      - mean and worst core cycles from a POST or CANCEL handed to the host
        link to the control frame or hint that gives its queue credit back,
@@ -602,6 +613,16 @@ A search that is shorter than a walk past ``position - 1`` receives at one a
 cycle fails the run, so a salt or hash that does not match the RTL cannot pass
 unnoticed.
 
+With ``block`` the runner first posts that many receives on each ``one_bin``
+endpoint, with the tags t0 ^ k x 0x0101 (k from 1) of the endpoint's first
+tag t0. Under salt 0 the exact bin is the XOR of the two bytes of each folded
+field, and the fold rotates the tag's low half by 11, which turns k x 0x0101
+into a word of two equal bytes, so each of these tags stays in the bin of t0.
+A fitting tag is never chosen from them, so they are never matched.
+``position`` counts the fitting receives only, and each header walks ``block``
+receives more. Under another salt most of them leave the bin, and the bin
+count and the walk check fail the run.
+
 The stage probes time every header of a matched load at the units it passes,
 paired in order per endpoint: the classifier taking its descriptor from the
 network link, its push into the queue store, its delivery to the match unit,
@@ -609,7 +630,8 @@ its result taken by the protocol engine, the landing command taken by the
 landing unit, the start of the LAND frame, and its descriptor taken by the
 host link. With the two times at the pins this gives eight stages, each
 printed as ``MEASURE stage_<name>`` with the mean, shortest and longest time,
-followed by the stages of the slowest message.
+followed by the stage means of the even and of the odd endpoints and the
+stages of the slowest message.
 
 Each figure is printed as ``MEASURE name value unit`` and compared with its
 bar as ``BAR name value unit, limit x: met|NOT MET``. A missed bar fails the

@@ -102,6 +102,7 @@ CaseRunner::CaseRunner()
     if (!load_.first_header_ps) {
       load_.first_header_ps = end_ps;
       load_.words_at_start = host_link_.counters().rx_words_by_type;
+      load_.control_frames_at_start = host_link_.counters().rx_frames_by_type[kCtrl];
       host_.clear_credit_times();
       load_.sram_at_start = sram_reads_ + sram_writes_;
       load_.frames_at_start = network_frames();
@@ -132,24 +133,15 @@ CaseRunner::CaseRunner()
           load_.worst_header_ps = times.front();
         }
         load_.latencies_ns.push_back(latency_ns);
+        load_.parity_total_ns[size_t(land.endpoint & 1)] += latency_ns;
+        ++load_.parity_count[size_t(land.endpoint & 1)];
         times.pop_front();
         ++load_.done;
         load_.last_done_ps = now_ps_;
         load_note_done();
       }
       auto tag = load_.handle_tag.find(land.handle);
-      if (tag != load_.handle_tag.end()) {
-        Post p;
-        p.endpoint = land.endpoint;
-        p.handle = land.handle;
-        p.key.communicator = kLoadCommunicator;
-        p.key.source = uint16_t(land.endpoint);
-        p.key.tag = load_tag(land.endpoint);
-        p.address = 0x100000000000ull | (uint64_t(p.handle) << 16);
-        p.length = load_.buffer;
-        tag->second = p.key.tag;
-        host_.post(p);
-      }
+      if (tag != load_.handle_tag.end()) tag->second = post_for_load(land.endpoint, land.handle, load_tag(land.endpoint));
     }
     if (load_.unexpected && land.unexpected) {
       if (!times.empty()) times.pop_front();
@@ -761,22 +753,26 @@ bool CaseRunner::run_line(const Line &line) {
     load_.start_ps = now_ps_;
     load_.one_bin = uint32_t(named("one_bin", 0));
     load_.salt = uint32_t(named("salt", long(salt_)));
+    load_.block = int(named("block", 0));
+    if (load_.block < 0 || load_.block > 255 || load_.depth + load_.block > 1024 || (load_.block && !load_.one_bin))
+      return bad("block needs one_bin, at most 255 receives and depth + block at most 1,024");
     load_.bins.fill(-1);
     stages_.clear();
     if (!load_.unexpected) {
       for (int e = 0; e < kEndpoints; ++e) {
         if (!((load_.endpoints >> e) & 1)) continue;
+        uint32_t first = load_tag(e);
+
+        // Receives that never fit, tags first ^ k * 0x0101 in the bin of the first tag under salt 0
+        for (int k = 1; ((load_.one_bin >> e) & 1) && k <= load_.block; ++k) {
+          uint32_t tag = first ^ uint32_t(k) * 0x0101u;
+          load_.blockers.insert(uint64_t(e) << 32 | tag);
+          post_for_load(e, e * 1024 + load_.depth + k - 1, tag);
+        }
+
         for (int k = 0; k < load_.depth; ++k) {
-          Post p;
-          p.endpoint = e;
-          p.handle = e * 1024 + k;
-          p.key.communicator = kLoadCommunicator;
-          p.key.source = uint16_t(e);
-          p.key.tag = load_tag(e);
-          p.address = 0x100000000000ull | (uint64_t(p.handle) << 16);
-          p.length = load_.buffer;
-          load_.handle_tag[p.handle] = p.key.tag;
-          host_.post(p);
+          int handle = e * 1024 + k;
+          load_.handle_tag[handle] = post_for_load(e, handle, k ? load_tag(e) : first);
         }
       }
     }
@@ -833,8 +829,22 @@ void CaseRunner::load_pump() {
   }
 }
 
+uint32_t CaseRunner::post_for_load(int endpoint, int handle, uint32_t tag) {
+  Post p;
+  p.endpoint = endpoint;
+  p.handle = handle;
+  p.key.communicator = kLoadCommunicator;
+  p.key.source = uint16_t(endpoint);
+  p.key.tag = tag;
+  p.address = 0x100000000000ull | (uint64_t(handle) << 16);
+  p.length = load_.buffer;
+  host_.post(p);
+  return tag;
+}
+
 // Tags for an endpoint of a one-bin load are searched for, so that every key falls in
-// the exact bin of the endpoint's first key under the salt the case wrote.
+// the exact bin of the endpoint's first key under the salt the case wrote. A blocking
+// receive's tag is skipped, so that it never fits.
 uint32_t CaseRunner::load_tag(int endpoint) {
   if (!((load_.one_bin >> endpoint) & 1)) return load_.next_tag++;
   Key key;
@@ -845,7 +855,7 @@ uint32_t CaseRunner::load_tag(int endpoint) {
     key.tag = load_.next_tag++;
     int found = exact_bin(key, load_.salt);
     if (bin < 0) bin = found;
-    if (found == bin) return key.tag;
+    if (found == bin && !load_.blockers.count(uint64_t(endpoint) << 32 | key.tag)) return key.tag;
   }
 }
 
@@ -863,10 +873,10 @@ void CaseRunner::bin_report() {
     fail(*load_line_, "no stage times, so the walk length is unknown");
     return;
   }
-  double walk_ns = double(load_.position - 1) * 8.0;
+  int ahead = load_.position - 1 + load_.block;
+  double walk_ns = double(ahead) * 8.0;
   double search_ns = stages_.shortest_ns(StageTimes::kMatch, load_.one_bin);
-  printf("  shortest search %.1f ns, a walk past %d receives takes at least %.1f ns\n", search_ns,
-         load_.position - 1, walk_ns);
+  printf("  shortest search %.1f ns, a walk past %d receives takes at least %.1f ns\n", search_ns, ahead, walk_ns);
   if (search_ns < walk_ns) fail(*load_line_, "a search shorter than the walk");
 }
 
@@ -937,6 +947,12 @@ void CaseRunner::load_report() {
   printf("MEASURE latency_mean %.1f ns\n", mean);
   printf("MEASURE latency_p99 %.1f ns\n", sorted[sorted.size() * 99 / 100]);
   printf("MEASURE latency_worst %.1f ns\n", sorted.back());
+  for (int parity = 0; parity < 2; ++parity)
+    if (load_.parity_count[size_t(parity)])
+      printf("MEASURE latency_mean_%s %.1f ns\n", parity ? "odd" : "even",
+             load_.parity_total_ns[size_t(parity)] / double(load_.parity_count[size_t(parity)]));
+  printf("MEASURE host_control_frames %llu count\n",
+         (unsigned long long)(host_link_.counters().rx_frames_by_type[kCtrl] - load_.control_frames_at_start));
   printf("  worst latency for the header that ended at %.3f us\n", double(load_.worst_header_ps) / 1e6);
   size_t over = size_t(sorted.end() - std::upper_bound(sorted.begin(), sorted.end(), load_.bar_latency_ns));
   if (over) printf("  messages over the latency bar: %zu\n", over);
@@ -1260,7 +1276,8 @@ void CaseRunner::probe(int endpoint, int kind, const Key &key, bool any_source, 
     p.length = load_.buffer;
     host_.post(p);
   }
-  if (load_post && ((load_.endpoints >> endpoint) & 1)) load_.posted_tags[size_t(endpoint)].push_back(key.tag);
+  if (load_post && ((load_.endpoints >> endpoint) & 1) && !load_.blockers.count(uint64_t(endpoint) << 32 | key.tag))
+    load_.posted_tags[size_t(endpoint)].push_back(key.tag);
   if (load_post && ((load_.one_bin >> endpoint) & 1)) {
     ++load_.bin_posts;
     if (exact_bin(key, load_.salt) != load_.bins[size_t(endpoint)]) ++load_.bin_strays;

@@ -78,6 +78,8 @@ class CaseRunner {
     uint32_t bytes = 36;
     int depth = 0;
     int position = 1;
+    int block = 0;                  // receives that never fit, posted first on each one-bin endpoint
+    std::set<uint64_t> blockers;    // endpoint << 32 | tag
     uint32_t next_tag = 0;
     uint64_t start_ps = 0;
     uint64_t last_done_ps = 0;
@@ -86,6 +88,8 @@ class CaseRunner {
     std::array<std::deque<uint32_t>, kEndpoints> posted_tags;
     std::array<std::deque<uint64_t>, kEndpoints> header_times;
     std::vector<double> latencies_ns;
+    std::array<double, 2> parity_total_ns{};    // even, odd endpoints
+    std::array<uint64_t, 2> parity_count{};
     double worst_ns = -1;
     uint64_t worst_header_ps = 0;   // header end of the message with the worst latency
     std::map<int, uint32_t> handle_tag;
@@ -95,6 +99,7 @@ class CaseRunner {
     uint64_t gap_ps = 0;            // spacing of messages, 0 for line rate
     uint64_t held_back = 0;
     std::array<uint64_t, 16> words_at_start{};
+    uint64_t control_frames_at_start = 0;
     uint64_t last_queued_ps = 0;
 
     // Rendezvous share: every rts_every-th message is an RTS of rts_len bytes.
@@ -120,6 +125,7 @@ class CaseRunner {
   Options options(const std::vector<std::string> &words, size_t first);
   int link_index(const std::string &name, bool &ok);
   void load_pump();
+  uint32_t post_for_load(int endpoint, int handle, uint32_t tag);
   uint32_t load_tag(int endpoint);
   void bin_report();
   void load_report();

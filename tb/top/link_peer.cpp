@@ -377,7 +377,10 @@ void LinkPeer::rx_frame(const Words &words) {
   SplitFrame split;
   std::string problem;
   bool good = split_frame(engine_style_, words, split, problem);
-  if (good) counters_.rx_words_by_type[size_t(split.framing.type & 15)] += words.size();
+  if (good) {
+    counters_.rx_words_by_type[size_t(split.framing.type & 15)] += words.size();
+    ++counters_.rx_frames_by_type[size_t(split.framing.type & 15)];
+  }
   if (good && !rx_corrupt_types_.empty() && rx_corrupt_types_.front() == split.framing.type) {
     rx_corrupt_types_.pop_front();
     split.frame_crc_ok = false;

@@ -85,6 +85,7 @@ class LinkPeer {
     uint64_t naks_seen = 0;
     uint64_t nak_episodes = 0;
     std::array<uint64_t, 16> rx_words_by_type{};
+    std::array<uint64_t, 16> rx_frames_by_type{};
     uint64_t trainings = 0;
     uint64_t flushes = 0;
     uint64_t tx_words = 0;

@@ -50,10 +50,12 @@ void StageTimes::landed(int endpoint, uint64_t ps) {
     uint64_t step = at[stage] - at[stage - 1];
     uint64_t &shortest = shortest_ps_[stage][size_t(endpoint)];
     total_ps_[stage] += step;
+    parity_total_ps_[size_t(endpoint & 1)][stage] += step;
     if (step > longest_ps_[stage]) longest_ps_[stage] = step;
     if (shortest == 0 || step < shortest) shortest = step;
   }
   ++messages_;
+  ++parity_messages_[size_t(endpoint & 1)];
 }
 
 // Zero when no message of those endpoints was measured.
@@ -74,6 +76,14 @@ void StageTimes::report() const {
     double mean = double(total_ps_[stage]) / double(messages_) / 1000.0;
     printf("MEASURE stage_%s %.1f ns, %.1f to %.1f ns, %.1f cycles\n", kStageNames[stage], mean,
            shortest_ns(Stage(stage), ~0u), double(longest_ps_[stage]) / 1000.0, mean / kCorePeriodNs);
+  }
+  for (size_t parity = 0; parity < 2; ++parity) {
+    if (!parity_messages_[parity]) continue;
+    printf("  stage means of the %s endpoints over %llu messages (ns):", parity ? "odd" : "even",
+           (unsigned long long)parity_messages_[parity]);
+    for (size_t stage = 1; stage < kStages; ++stage)
+      printf(" %s %.1f", kStageNames[stage], double(parity_total_ps_[parity][stage]) / double(parity_messages_[parity]) / 1000.0);
+    printf("\n");
   }
   printf("  slowest message, endpoint %d, %.1f ns:", slowest_endpoint_,
          double(slowest_[kHostPins] - slowest_[kPins]) / 1000.0);

@@ -38,6 +38,8 @@ class StageTimes {
   std::array<std::array<std::deque<uint64_t>, kEndpoints>, kStages> times_;
   std::deque<uint64_t> link_order_;
   std::array<uint64_t, kStages> total_ps_{};
+  std::array<std::array<uint64_t, kStages>, 2> parity_total_ps_{};   // even, odd endpoints
+  std::array<uint64_t, 2> parity_messages_{};
   std::array<uint64_t, kStages> longest_ps_{};
   std::array<std::array<uint64_t, kEndpoints>, kStages> shortest_ps_{};
   uint64_t messages_ = 0;
