@@ -333,14 +333,23 @@ landing unit writes them (8 ns at the testbench's clock phase, and close to
 nothing at the worst phase), where the transmit buffer now keeps two cycles
 (Clock and reset plan, Clock domain crossings).
 
-Under load the latency grows further, because the host link is 96 % loaded and
-LANDs queue in front of its transmitter, and a header can wait behind the walk
-of the header before it. In the full-length runs of the RTL of commit 6007628
-(run record "Protocol engine latency cut") ``top_long_line_rate`` has a mean of
-590 ns and one message of 100,000 over the bar (1,151 ns). In
-``top_long_line_rate_one_bin``, where every header to the eight odd endpoints
-walks 63 receives of one bin, the mean is 864 ns, the 99th percentile 1,247 ns
-and the worst 1,391 ns.
+Under load the latency grows further. At line rate a header seldom finds the
+protocol engine's front end empty, so its reads go out from the operation queue
+instead of from F0, and the engine stage takes 22 cycles on average instead of
+15. LANDs also queue in front of the host link's transmitter, which is 96 %
+loaded. In the full-length runs of the RTL of commit 6007628 (run record
+"Protocol engine latency cut") ``top_long_line_rate`` has a mean of 590 ns and
+one message of 100,000 over the bar (1,151 ns).
+
+With the 63-cycle walk the rest of the path would have to fit in 62 cycles,
+and at line rate it takes 68 (``top_latency_line_rate_one_bin``, 1,600
+messages) to 77 (``top_long_line_rate_one_bin``, 100,000 messages). So every
+header to an odd endpoint of these loads misses the bar: the odd endpoints
+average 1,048 and 1,119 ns, the even ones 535 and 609 ns, and the worst is
+1,087 and 1,391 ns (RTL of commit a29e516, run record "Latency at line rate
+behind one bin"). The two endpoints of a match unit walk through their own
+ports, and the even endpoints of the short load take as long as without the
+walks.
 
 SRAM words per fragment
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -127,13 +127,24 @@ trace. Sender-side abort is not built.
   `runs/2026-12-21-pnr-core-clock.rst`.
 * **Latency at line rate.** One message of 100,000 takes 1,151 ns
   (`top_long_line_rate`, mean 590 ns, 99th percentile 663 ns, commit
-  1b99406), and with half of the headers behind 63 receives of one bin the
-  worst is 1,391 ns (`top_long_line_rate_one_bin`). A single endpoint at line
+  1b99406). When every header to the eight odd endpoints walks 63 receives
+  of one bin, every one of those headers is over the bar. The walk takes 63
+  core cycles, and the rest of the path takes 68 at line rate against 58 for
+  one message alone, most of the difference in the protocol engine (22
+  cycles against 15). `top_latency_line_rate_one_bin` (1,600 messages, salt
+  0) gives a mean of 791 ns, 1,048 ns on the odd endpoints and 535 ns on the
+  even ones, and a worst of 1,087 ns, against a mean of 540 ns and a worst of
+  591 ns without the blocking receives. `top_long_line_rate_one_bin` (100,000
+  messages) gives a mean of 864 ns (odd 1,119 ns, even 609 ns), a 99th
+  percentile of 1,247 ns and a worst of 1,391 ns, with 49,924 messages over.
+  Both are from the RTL of commit a29e516 (testbench of 0646745,
+  `runs/2026-12-22-latency-one-bin.rst`), and the long figures are the same
+  at 1b99406. A single endpoint at line
   rate is held past 1 us during each renumbering pass (`top_long_renumber`,
   worst 1,119 ns with 208 messages over at 1b99406, 1,159 ns with 253 over at
   a0f79b2, whose credit grant adds two cycles to every queue credit report).
-  All three are listed misses; the line-rate figures are the same at both
-  commits.
+  All four are listed misses; the line-rate figures are the same at 1b99406
+  and a0f79b2.
 * **Unexpected short messages.** 6.790 M completions/s against the case's
   7.03 (`top_long_unexpected`, commit 1b99406, listed): 18.0 host-link words a
   message against 17.4. The landing unit sends an endpoint's waiting records
