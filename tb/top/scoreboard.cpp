@@ -207,6 +207,12 @@ void Scoreboard::probe(int endpoint, int kind, const Key &key, bool any_source, 
       apply_net(p);
       return;
     }
+    // The engine closes a slot given up at a revoke with a push of its own.
+    if (kind == 2 && cuts_due_[size_t(endpoint)] > 0) {
+      --cuts_due_[size_t(endpoint)];
+      count("cut_pushes");
+      return;
+    }
     error(seen + " matches no frame the network chip sent");
     return;
   }
@@ -399,6 +405,7 @@ void Scoreboard::abandoned(int endpoint, int slot) {
     return;
   }
   model.abandon_slot(endpoint, slot);
+  ++cuts_due_[size_t(endpoint)];
 }
 
 void Scoreboard::get_req(const GetReq &request) {
@@ -428,6 +435,7 @@ void Scoreboard::core_reset() {
       if (notes_.size() < kErrorsKept) notes_.push_back("model: " + text);
   model.core_reset();
   for (auto &pending : net_pending_) pending.clear();
+  cuts_due_.fill(0);
   for (auto &pending : host_pending_) pending.clear();
   reg_pending_.clear();
   drops_.fill(0);

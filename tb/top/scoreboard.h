@@ -113,6 +113,7 @@ class Scoreboard {
   void empty_read(uint32_t value);
 
   std::array<std::deque<NetPending>, kEndpoints> net_pending_;
+  std::array<int, kEndpoints> cuts_due_{};   // slots given up at a revoke, closed by a push of the engine
   std::array<std::deque<HostPending>, kEndpoints> host_pending_;
   std::deque<RegPending> reg_pending_;
   std::map<int, uint32_t> last_read_;
