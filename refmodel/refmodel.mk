@@ -8,7 +8,7 @@ REFMODEL_HEADERS := refmodel/frames.h refmodel/model.h
 
 $(REFMODEL_BUILD)/test_model: refmodel/tests/test_model.cpp $(REFMODEL_SOURCES) $(REFMODEL_HEADERS)
 	mkdir -p $(REFMODEL_BUILD)
-	$(REFMODEL_CXX) -Irefmodel -o $@ refmodel/tests/test_model.cpp $(REFMODEL_SOURCES)
+	$(REFMODEL_CXX) -Irefmodel -o $@.$$$$ refmodel/tests/test_model.cpp $(REFMODEL_SOURCES) && mv $@.$$$$ $@
 
 refmodel-test: $(REFMODEL_BUILD)/test_model
 	$(REFMODEL_BUILD)/test_model

@@ -73,11 +73,10 @@ module sram_ctrl (
     end
   end
 
-  // The byte writes are gated with plain logic. Written as a mux with a constant, they become a
-  // flop with a set input, which nextpnr does not pack into an I/O cell. In reset nothing is
-  // taken, so they stay high.
-  (* syn_useioff *)
-  always_ff @(posedge clk) byte_write_out <= ~(request_byte_write & {4{take && request_write}});
+  // The byte writes stay in the fabric. In the whole design yosys still gives their flops a set
+  // input, which nextpnr cannot pack into an I/O cell. In reset nothing is taken, so they stay
+  // high.
+  always_ff @(posedge clk) byte_write_out <= (take && request_write) ? ~request_byte_write : 4'hF;
 
   (* syn_useioff *)
   always_ff @(posedge clk) address_out <= request_address;
