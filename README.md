@@ -96,6 +96,26 @@ trace. Sender-side abort is not built.
 
 ### Open
 
+* **Place and route of commit 862a6c6 not reported.** The RTL changes of
+  this commit (receive-domain reset, payload check, get responses covering
+  the first byte not accepted, disabled endpoints with open messages, the
+  engine's busy count, single protocol error reports, posted pools after a
+  split write, the acknowledgement timer, the SRAM data enables in their I/O
+  cells) have not been placed and routed. The first attempt, at 5995a0d,
+  stopped in the pack on the SRAM byte-write flops; they are back in the
+  fabric form that packed before. Every place-and-route figure below comes
+  from commit a0f79b2. The SRAM pin check of `flow/timing_report.py` asks for
+  the byte writes in their I/O cells, so it will fail on them until they are
+  moved there.
+* **Cases of the pin-level defects.** 56 short top-level cases, among them
+  `top_pin_reset_clocks_stop`, `top_rendezvous_wait_long`,
+  `top_rendezvous_slow_gets`, `top_rerequest_boundaries`,
+  `top_disable_open_message` (and `_stop`), `top_split_posted_credits`,
+  `top_disable_empty_window`, `top_retrain_replay_count` and
+  `top_protocol_error_once`, each seen to fail on b962b32; 55 pass and
+  `top_latency_line_rate_one_bin` is a listed miss at 5995a0d (`make
+  top-test` cases only; the long runs were not repeated).
+
 * **Core clock and the link clocks on grade 8.** On the three grade-8 seeds
   of the final netlist that routed (commit a0f79b2, run F of
   `runs/2026-12-21-pnr-credit-grant.rst`) `core_clk` reaches 91.74, 93.30 and
@@ -152,6 +172,19 @@ trace. Sender-side abort is not built.
   the specification's own figure (7.026 M/s) is below the bar.
 
 Known issues, each with its reason:
+
+* **Cut of an open eager message at a release.** The engine closes a slot of
+  a disabled, released endpoint once the network header stream is idle. That
+  the release word cannot overtake a fragment sent before it rests on the
+  order of the link, not on a proof; a replayed fragment after a NAK could
+  arrive after the release.
+* **Core reset and the receive side.** A core reset does not reset the
+  receive domain, so during its flush training TRAIN_INFO carries the
+  receiver's old expected number; after a pin or link reset it is zero. The
+  two new reset crossings of each link are not yet bounded in routed delays.
+* **Payload check.** The copy of the newest receive index may lag two
+  cycles; that a command reaches the landing unit at least four cycles after
+  its descriptor was read from the RTL, with no assertion.
 
 * **Logic above the statement of work's estimate.** 68,819 logic cells
   against 49,800 LUTs; the protocol engine takes 6,441 LUT4 against 5,000
