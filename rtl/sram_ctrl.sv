@@ -73,9 +73,8 @@ module sram_ctrl (
     end
   end
 
-  // The byte writes stay in the fabric. In the whole design yosys still gives their flops a set
-  // input, which nextpnr cannot pack into an I/O cell. In reset nothing is taken, so they stay
-  // high.
+  // The byte writes stay in the fabric. Marked for their I/O cells, they stop nextpnr's pack of
+  // the whole design. In reset nothing is taken, so they stay high.
   always_ff @(posedge clk) byte_write_out <= (take && request_write) ? ~request_byte_write : 4'hF;
 
   (* syn_useioff *)
