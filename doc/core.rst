@@ -811,9 +811,10 @@ nextpnr 0.11.1 times nothing between an I/O cell and its pad, so the database
 figures hold only while every SRAM register sits in its I/O cell: the ODDRX1F
 of the clock, the output registers of address, control, byte writes and write
 data, the input registers of read data and the tristate registers of the data
-pins. The byte-write flops are still in the fabric, because the pack of the
-whole design stops when they are marked for their I/O cells, so the budget
-does not yet hold for them and the check below fails on them. Each data pin is a ``BB`` instance whose T input comes straight from its
+pins. The core writes whole words, so the four byte-write flops share one
+input; synthesis merged them into one flop driving four pads, which nextpnr
+cannot put in an I/O cell, so each byte write is its own flop marked ``keep``.
+Each data pin is a ``BB`` instance whose T input comes straight from its
 tristate register, because a tristate written as an assignment leaves an
 inverter between flop and pad that keeps the flop out of the I/O cell.
 ``flow/timing_report.py`` fails a run in which any of these registers is

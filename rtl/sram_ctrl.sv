@@ -73,9 +73,14 @@ module sram_ctrl (
     end
   end
 
-  // The byte writes stay in the fabric. Marked for their I/O cells, they stop nextpnr's pack of
-  // the whole design. In reset nothing is taken, so they stay high.
-  always_ff @(posedge clk) byte_write_out <= (take && request_write) ? ~request_byte_write : 4'hF;
+  // One byte-write flop per pin. The core writes whole words, so the four flops have the same
+  // input and synthesis merges them into one flop driving four pads, which nextpnr cannot put
+  // in an I/O cell; keep holds them apart. In reset nothing is taken, so they stay high.
+  for (genvar i = 0; i < 4; i++) begin : g_bw
+    (* syn_useioff, keep *)
+    always_ff @(posedge clk)
+      byte_write_out[i] <= (take && request_write) ? !request_byte_write[i] : 1'b1;
+  end
 
   (* syn_useioff *)
   always_ff @(posedge clk) address_out <= request_address;
