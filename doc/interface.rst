@@ -211,7 +211,8 @@ word. Frames are separated by zero or more idle words.
    * - ``[27:21]``
      - length of the whole frame in words, framing word and CRC words included
    * - ``[20:14]``
-     - sequence number of a data frame (zero in a control frame)
+     - sequence number of a data frame, or in a control frame the number
+       that the sender's next new data frame will take
    * - ``[13:7]``
      - acknowledgement: the next sequence number this side's receiver expects
    * - ``[6]``
@@ -265,6 +266,13 @@ nothing but time.
 * When a side has nothing to send it sends a control frame at least every 256
   cycles, and within 32 cycles after its acknowledgement, NAK or any credit
   count has changed.
+* The receiver takes the credit words of a good control frame only when the
+  frame's sequence field equals its next expected number, that is, when it has
+  accepted every data frame sent before the control frame. Otherwise it drops
+  the credit words as if the frame were lost, and takes only the
+  acknowledgement and NAK. Credit words carry cumulative counts and levels and
+  are sent again, so a report is delayed and never lost, and a report can never
+  overtake a data frame that a replay still owes.
 
 Early header
 ~~~~~~~~~~~~
@@ -412,9 +420,12 @@ An eager message whose first fragment was queued before the disable is still
 delivered. Its later fragments are passed on while the endpoint is disabled, so
 a network chip that finishes its open messages before it releases the pool
 completes them as usual. After the release the chip sends nothing more for the
-endpoint. Once the release has been found and the network header stream is
-idle, the engine closes every slot of the endpoint that is still open and
-returns it. A receive that such a message was landing into completes with a
+endpoint. The release word is taken only from a control frame that follows
+every data frame sent before it (Acknowledgement, NAK and replay), so the
+header of a fragment sent before the release, replayed or not, has been passed
+to the core before the release is taken. Once the release has been found and
+the network header stream is idle, the engine closes every slot of the
+endpoint that is still open and returns it. A receive that such a message was landing into completes with a
 COMPLETE record of status 4 (aborted) and the message length, after the LANDs
 of the fragments that came. A message above the threshold has already
 completed and is only closed. An unexpected message keeps its message credit

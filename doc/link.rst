@@ -444,8 +444,8 @@ Resets
      - A retrain. Training restarts and the transmitter is frozen. Sequence
        numbers, the replay table, credit reports and the crossings are kept,
        and the replay resumes from the peer's next expected frame. The core
-       side pauses without draining (no header taken, no frame accepted, no
-       credit report granted) during the reset and for 32 transmit cycles
+       side pauses without draining (no header or peer release word taken,
+       no frame accepted, no credit report granted) during the reset and for 32 transmit cycles
        after. A credit report handed over in the two cycles before the grant
        closes is written and kept (Credit report grant).
    * - retrain (register request, four ``TRAIN_A``, loss of frame sync)

@@ -409,7 +409,7 @@ Words build_frame(Sender sender, int type, const Words &header, const Words &pay
   Framing framing;
   framing.type = type;
   framing.length = int(words.size());
-  framing.seq = type == kCtrl ? 0 : seq;
+  framing.seq = seq;
   framing.ack = ack;
   framing.nak = nak;
   words[0] = pack_framing(framing);

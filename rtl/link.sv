@@ -183,11 +183,9 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
 
   // PEER CREDIT REPORTS
   // The block RAM output is registered once more on the core side, so that its
-  // clock-to-out does not reach the credit logic in the core. The close gate
-  // acts on that register only, because the credit unit at the other edge of
-  // the device registers the word again and is itself in reset whenever the
-  // gate closes. The host bridge is granted credits but grants none, so the
-  // host link passes no credit words on.
+  // clock-to-out does not reach the credit logic in the core. The host bridge
+  // is granted credits but grants none, so the host link passes no credit
+  // words on.
   if (NETWORK) begin : g_peer_credit
     logic         fifo_valid, word_valid;
     credit_word_t fifo_word;
@@ -197,14 +195,16 @@ module link import tme_pkg::*; #(parameter bit NETWORK = 1'b1, parameter int TX_
       .write(peer_credit_write), .write_offset(peer_credit_offset), .write_data(peer_credit_data),
       .commit(peer_credit_commit), .commit_count(peer_credit_count), .room(peer_credit_room),
       .read_clk(core_clk), .read_rst(core_rx_rst), .read_drain(core_closed),
-      .read_valid(fifo_valid), .read_ready(1'b1), .read_data(fifo_word)
+      .read_valid(fifo_valid), .read_ready(!stream_held), .read_data(fifo_word)
     );
 
+    // Held with the header stream, so that a release never reaches the core
+    // while a header from before it waits in the stream.
     always_ff @(posedge core_clk) begin
       if (core_rx_rst)
         word_valid <= 1'b0;
       else
-        word_valid <= fifo_valid && !core_closed;
+        word_valid <= fifo_valid && !stream_held;
       peer_credit_word <= fifo_word;
     end
 

@@ -588,7 +588,11 @@ module link_rx import tme_pkg::*; #(
 
       if (verdict_pass && verdict_control) begin
         sync_timer    <= '0;
-        credit_commit <= !overflow && frame_length > 7'd2;
+        // Credit words count only when every data frame sent before them has been
+        // accepted: the control frame's sequence field is the sender's next new
+        // number. Otherwise they are dropped as if the frame were lost; the counts
+        // are cumulative and come again.
+        credit_commit <= !overflow && frame_length > 7'd2 && seq_ok;
       end
 
       // early header, passed at most once per frame

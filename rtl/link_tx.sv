@@ -546,7 +546,7 @@ module link_tx import tme_pkg::*; #(
               announced_nak  <= own_nak;
               current_length <= control_length;
               final_word     <= !long_control;
-              control_0      <= first_word(W_CONTROL, '0, control_length);
+              control_0      <= first_word(W_CONTROL, next_seq, control_length);
               if (long_control)
                 control_timer <= '0;
             end
@@ -706,7 +706,7 @@ module link_tx import tme_pkg::*; #(
     case (control_2.kind)
       W_FRAMING: outgoing = {buffer_data[31:28], control_2.length, control_2.seq, own_expected, own_nak, hint};
       W_BUFFER:  outgoing = buffer_data;
-      W_CONTROL: outgoing = {FT_CTRL, control_2.length, 7'd0, own_expected, own_nak, 6'd0};
+      W_CONTROL: outgoing = {FT_CTRL, control_2.length, control_2.seq, own_expected, own_nak, 6'd0};
       W_CREDIT:  outgoing = credit_2;
       default:   outgoing = WORD_IDLE;
     endcase

@@ -1027,6 +1027,7 @@ long CaseRunner::counter_value(const std::string &name) {
   if (name == "host.rx_bad") return long(host.rx_bad_frames);
   if (name == "net.ctrl_corrupted") return long(net.ctrl_corrupted);
   if (name == "host.ctrl_corrupted") return long(host.ctrl_corrupted);
+  if (name == "net.ctrl_credits_ignored") return long(net.ctrl_credits_ignored);
   if (name == "net.ack_timeouts") return long(net.ack_timeouts);
   if (name == "host.ack_timeouts") return long(host.ack_timeouts);
   if (name == "rerequests") return long(net_.rerequests);

@@ -264,7 +264,7 @@ Word LinkPeer::next_tx_word() {
     ctrl_due_ = credit_due_ = false;
     last_ctrl_cycle_ = cycle_;
     if (!(lose_naks_ && rx_nak_)) {
-      current_ = build_frame(own_style_, kCtrl, credit_words_, {}, 0, rx_expected_, rx_nak_);
+      current_ = build_frame(own_style_, kCtrl, credit_words_, {}, tx_next_seq_, rx_expected_, rx_nak_);
       if (rx_nak_ && !sent_nak_) ++counters_.naks_started;
       sent_nak_ = rx_nak_;
       if (corrupt_ctrl_ > 0 && (rx_nak_ || !corrupt_ctrl_nak_only_)) {
@@ -415,6 +415,12 @@ void LinkPeer::rx_frame(const Words &words) {
       return;
     }
     handle_ack(split.framing.ack, split.framing.nak);
+    // The same rule as the engine's receiver: credit words count only when every
+    // data frame sent before them has been accepted.
+    if (split.framing.seq != rx_expected_) {
+      ++counters_.ctrl_credits_ignored;
+      return;
+    }
     for (Word w : split.header)
       if (on_credit) on_credit(unpack_credit(w));
     return;

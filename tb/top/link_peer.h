@@ -100,6 +100,7 @@ class LinkPeer {
     uint64_t tx_frame_words = 0;
     uint64_t rx_bad_frames = 0;
     uint64_t ctrl_corrupted = 0;
+    uint64_t ctrl_credits_ignored = 0;   // control frames whose sequence field was not the next expected
     uint64_t crc_damaged = 0;       // data frames sent with a bad header or frame CRC
     uint64_t naks_started = 0;      // frames we sent that set NAK after one that did not
     uint64_t frames_cut = 0;        // frames cut short by our own entry into training
