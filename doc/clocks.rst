@@ -343,7 +343,8 @@ by signal.
    * - ``ref_clk``
      - transmit clock trees
      - ``gearbox_rst``, ``clocks_stopped``
-     - CLKDIVF RST, ECLKSYNCB STOP
+     - CLKDIVF RST ``net_tx_div``, ``host_tx_div``, ECLKSYNCB STOP
+       ``net_tx_sync``, ``host_tx_sync``
      - 160 ns
      - not yet measured
    * - ``ref_clk``

@@ -101,20 +101,31 @@ $(FLOW_BUILD)/pnr%/done: $(FLOW_BUILD)/pnr%/inputs.sha
 	test -s $(@D)/report.json
 	touch $@
 
+# Both checks run even when the first fails.
 pnr: $(PNR8_DONE)
+	status=0; \
 	python3 flow/timing_report.py $(foreach seed,$(SEEDS),$(FLOW_BUILD)/pnr8_seed$(seed)/report.json) \
-		--committed pnr8_seed$(COMMITTED_SEED) $(FLOW_TIMING_OPTIONS)
+		--committed pnr8_seed$(COMMITTED_SEED) $(FLOW_TIMING_OPTIONS) || status=1; \
+	python3 flow/crossing_list.py --list doc/clocks.rst \
+		$(foreach seed,$(SEEDS),$(FLOW_BUILD)/pnr8_seed$(seed)/report.json) || status=1; \
+	exit $$status
 
 pnr7: $(PNR7_DONE)
+	status=0; \
 	python3 flow/timing_report.py $(foreach seed,$(SEEDS),$(FLOW_BUILD)/pnr7_seed$(seed)/report.json) \
-		--committed pnr7_seed$(COMMITTED_SEED) $(FLOW_TIMING_OPTIONS)
+		--committed pnr7_seed$(COMMITTED_SEED) $(FLOW_TIMING_OPTIONS) || status=1; \
+	python3 flow/crossing_list.py --list doc/clocks.rst \
+		$(foreach seed,$(SEEDS),$(FLOW_BUILD)/pnr7_seed$(seed)/report.json) || status=1; \
+	exit $$status
 
 # The report checker must catch a clock miss, a missing section or log, a
 # hold line, a long crossing or crossing arc, a crashed run, a sign-off with
 # no second seed, and an SRAM pin whose register left its I/O cell or whose
-# routed path is missing or too long.
+# routed path is missing or too long. The crossing list check must catch a
+# routed crossing that the list lacks and a listed crossing with no routed arc.
 timing-report-check:
 	python3 flow/timing_report.py --self-test
+	python3 flow/crossing_list.py --list doc/clocks.rst --self-test
 
 # OUT OF CONTEXT
 # Only the packages and the top's own file are read. Its submodules are found
