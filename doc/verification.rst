@@ -92,7 +92,8 @@ unacknowledged frames, open eager slots and queued get responses.
 The network chip sends round-robin over the endpoints, alternating with get
 responses. It takes buffer blocks, message credits and eager slots exactly as
 the credit table says, and answers a revoke with a release once the last
-fragment of every open message of the endpoint has gone to the link. For gets it keeps
+fragment of every open message of the endpoint has gone to the link, or
+``release_delay`` words later. For gets it keeps
 one job for each get-window slot, named by the slot in the get tag, and a
 GET_REQ replaces the job of its slot. Jobs take turns, one response each, and
 the responses of a job go out in offset order, 256 bytes each unless
@@ -282,13 +283,19 @@ written as in C (``0x`` hexadecimal, a leading ``0`` octal) and may use ``+``,
    * - ``stop_at_revoke on|off``
      - the network chip gives up its open messages to an endpoint when the
        revoke arrives, instead of finishing them
+   * - ``release_delay words``
+     - the network chip sends each release that many words after the last
+       fragment of the endpoint's open messages has gone to the link (0 by
+       default)
    * - ``repost handle [n]``
      - post the receive again the moment it completes, ``n`` times
    * - ``partition ep entries``
      - tell the peers about a split change
    * - ``inject net|host what``
      - ``crc_frame``, ``crc_header``, ``length``, ``cut`` (retrain after the
-       header) on the next data frame (``type=``, ``skip=``); ``rx_crc`` on
+       header) on the next data frame (``type=``, ``skip=``, and
+       ``lose_ctrl=words`` to lose every control frame from the engine for
+       that many words from the start of the damaged frame); ``rx_crc`` on
        the next frame received from the engine; ``ctrl_crc [nak]`` on the next
        control frame sent (``count=``); ``lose_nak``; ``drop_rx_ctrl n``
    * - ``stall net|host words``, ``hold net|host on|off``, ``retrain net|host``
@@ -328,7 +335,10 @@ written as in C (``0x`` hexadecimal, a leading ``0`` octal) and may use ``+``,
 ``expect`` takes any counter printed at the end of a log (for example
 ``lands.unexpected`` or ``records.truncated``), the link counters
 ``net.`` and ``host.`` ``retrains``, ``replays``, ``rx_bad``,
-``ack_timeouts`` and ``ctrl_corrupted``, and at the network chip
+``ack_timeouts``, ``ctrl_corrupted``, ``crc_damaged`` (data frames sent
+with a damaged CRC), ``naks_seen`` (frames from the engine carrying NAK) and
+``ctrl_lost`` (control frames from the engine lost by ``drop_rx_ctrl`` or
+``lose_ctrl``), and at the network chip
 ``rerequests`` (GET_REQs that replaced a live job of the same transfer),
 ``jobs_replaced``, ``responses_lost`` and ``fins``. ``get_rerequests`` counts
 the GET_REQs that asked again for the rest of a get, and ``rerequests.owed``
@@ -467,6 +477,15 @@ Cases
      - the same with the network chip giving the message up at the revoke;
        the receive completes once, and the endpoint reads empty once it is
        released
+   * - ``top_release_after_replay``
+     - endpoint 5 disabled after the LAND of the first of four fragments
+       (776 bytes), the last fragment damaged, the engine's control frames
+       lost for 2,400 words so that only the network chip's acknowledgement
+       time-out replays it, and the release sent 120 words after the end of
+       the damaged fragment; the engine takes the release only after the
+       replay, so four LANDs of 776 bytes complete the receive with no
+       COMPLETE of status 4 and no EVENT, and ``EP_EMPTY`` then shows the
+       endpoint empty
    * - ``top_disable_empty_window``
      - a post to endpoint 9 just ahead of the write that disables it, and the
        first of three fragments of a message for it just behind, at ten

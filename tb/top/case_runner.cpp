@@ -684,6 +684,7 @@ bool CaseRunner::run_line(const Line &line) {
     LinkPeer::Corruption c;
     c.type = o.named.count("type") ? frame_type_of(o.named["type"]) : 0;
     c.skip = int(named("skip", 0));
+    c.lose_ctrl_words = int(named("lose_ctrl", 0));
     if (c.type < 0) return bad("unknown frame type");
     if (what == "crc_frame") {
       c.where = LinkPeer::Corruption::kFrameCrc;
@@ -725,6 +726,10 @@ bool CaseRunner::run_line(const Line &line) {
     net_.stray_cont(int(arg(1)), int(arg(2)), uint32_t(arg(3)), uint32_t(arg(4)));
   } else if (command == "stop_at_revoke") {
     net_.set_stop_at_revoke(w.size() > 1 && w[1] == "on");
+  } else if (command == "release_delay") {
+    long words = arg(1);
+    if (words < 0) return bad("release delay below zero");
+    net_.set_release_delay(int(words));
   } else if (command == "stall") {
     int link = link_index(w.size() > 1 ? w[1] : "", ok);
     (link ? host_link_ : net_link_).stall(int(arg(2)));
@@ -1023,6 +1028,12 @@ long CaseRunner::counter_value(const std::string &name) {
   if (name == "host.retrains") return long(host.trainings);
   if (name == "net.replays") return long(net.replays);
   if (name == "host.replays") return long(host.replays);
+  if (name == "net.crc_damaged") return long(net.crc_damaged);
+  if (name == "host.crc_damaged") return long(host.crc_damaged);
+  if (name == "net.naks_seen") return long(net.naks_seen);
+  if (name == "host.naks_seen") return long(host.naks_seen);
+  if (name == "net.ctrl_lost") return long(net.ctrl_lost);
+  if (name == "host.ctrl_lost") return long(host.ctrl_lost);
   if (name == "net.rx_bad") return long(net.rx_bad_frames);
   if (name == "host.rx_bad") return long(host.rx_bad_frames);
   if (name == "net.ctrl_corrupted") return long(net.ctrl_corrupted);

@@ -318,6 +318,7 @@ Word LinkPeer::next_tx_word() {
             cut_after_header_ = true;
             break;
         }
+        if (c.lose_ctrl_words > 0) lose_ctrl_until_ = cycle_ + uint64_t(c.lose_ctrl_words);
         corruptions_.pop_front();
       }
     }
@@ -410,8 +411,9 @@ void LinkPeer::rx_frame(const Words &words) {
   }
 
   if (split.framing.type == kCtrl) {
-    if (drop_rx_ctrl_ > 0) {
-      --drop_rx_ctrl_;
+    if (drop_rx_ctrl_ > 0 || cycle_ < lose_ctrl_until_) {
+      if (drop_rx_ctrl_ > 0) --drop_rx_ctrl_;
+      ++counters_.ctrl_lost;
       return;
     }
     handle_ack(split.framing.ack, split.framing.nak);

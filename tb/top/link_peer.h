@@ -60,6 +60,7 @@ class LinkPeer {
     int type = 0;            // frame type to hit, 0 any data frame
     int skip = 0;            // matching frames to let pass first
     enum Where { kHeaderCrc, kFrameCrc, kLength, kRetrainAfterHeader } where = kFrameCrc;
+    int lose_ctrl_words = 0;   // engine control frames lost from the damaged frame on
   };
   void corrupt_next(const Corruption &c) {
     corruptions_.push_back(c);
@@ -104,6 +105,7 @@ class LinkPeer {
     uint64_t crc_damaged = 0;       // data frames sent with a bad header or frame CRC
     uint64_t naks_started = 0;      // frames we sent that set NAK after one that did not
     uint64_t frames_cut = 0;        // frames cut short by our own entry into training
+    uint64_t ctrl_lost = 0;         // engine control frames dropped on purpose
   };
   const Counters &counters() const { return counters_; }
   const std::string &name() const { return name_; }
@@ -188,6 +190,7 @@ class LinkPeer {
   int corrupt_ctrl_ = 0;
   bool corrupt_ctrl_nak_only_ = false;
   int drop_rx_ctrl_ = 0;
+  uint64_t lose_ctrl_until_ = 0;
 
   // TRAINING
   bool rx_locked_ = false;

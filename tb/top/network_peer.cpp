@@ -168,6 +168,7 @@ void NetworkPeer::on_flush() {
   for (auto &slots : slot_taken_bit_) slots.fill(-1);
   revoked_.fill(false);
   released_.fill(false);
+  release_due_.fill(0);
   for (auto &open : open_) open.clear();
   for (Job &job : jobs_) job.active = false;
   unreceived_.clear();
@@ -208,6 +209,7 @@ void NetworkPeer::on_credit(const CreditWord &c) {
       if (revoked_[size_t(e)] || released_[size_t(e)]) {
         revoked_[size_t(e)] = false;
         released_[size_t(e)] = false;
+        release_due_[size_t(e)] = 0;
         report_credits();
       }
       message_granted_[size_t(e)] = c.count;
@@ -359,6 +361,10 @@ void NetworkPeer::pump() {
   bool release = false;
   for (int e = 0; e < kEndpoints; ++e) {
     if (!revoked_[size_t(e)] || released_[size_t(e)] || !open_[size_t(e)].empty()) continue;
+    uint64_t &due = release_due_[size_t(e)];
+    if (!due) due = link_.cycle() + uint64_t(release_delay_);
+    if (link_.cycle() < due) continue;
+    due = 0;
     released_[size_t(e)] = true;
     release = true;
   }

@@ -66,6 +66,7 @@ class NetworkPeer {
   bool stray_response(uint32_t offset, uint32_t bytes);
   void stray_cont(int endpoint, int slot, uint32_t offset, uint32_t bytes);
   void set_stop_at_revoke(bool stop) { stop_at_revoke_ = stop; }
+  void set_release_delay(int words) { release_delay_ = words; }
   void core_reset(bool pin);
 
   // Planted wrong expectations: a completed get owed a re-request at the next
@@ -155,6 +156,8 @@ class NetworkPeer {
   size_t next_response_size_ = 0;
   int newest_job_ = -1;
   bool stop_at_revoke_ = false;
+  int release_delay_ = 0;                                 // words
+  std::array<uint64_t, kEndpoints> release_due_{};        // link cycle, 0 when not due
 };
 
 }  // namespace tme

@@ -246,6 +246,7 @@ void Scoreboard::host_land(const Land &land) {
     return;
   }
   count("lands");
+  count("lands.bytes", land.bytes);
   if (land.complete) count("lands.complete");
   auto &stream = model.stream(land.endpoint);
   if (plant_error && !stream.empty() && stream.front().kind == Expect::kLandItem) {
