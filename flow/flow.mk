@@ -18,11 +18,12 @@ TOOLS_ID     := $(shell yosys -V 2>&1; nextpnr-ecp5 --version 2>&1; ecppack --ve
 
 # Each stage depends on a hash of its inputs' contents, which is only
 # rewritten when the hash changes. The build folder outlives the checkout, so
-# file dates cannot be trusted.
+# file dates cannot be trusted. Each make writes its own temporary file, since
+# pack, pnr and pnr7 started side by side hash the same stage.
 define content_hash
 	@mkdir -p $(dir $(1))
-	@{ printf '%s\n' "$(2)"; cat $(3); } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm -f $(1).new; else mv $(1).new $(1); fi
+	@new=$(1).new.$$$$; { printf '%s\n' "$(2)"; cat $(3); } | sha256sum > $$new; \
+	if cmp -s $$new $(1); then rm -f $$new; else mv $$new $(1); fi
 endef
 
 # Every clock must be reported at its target. Crossings are bounded by the
