@@ -3,6 +3,7 @@ const
   PLANT      : 0;    -- planted fault, 0 for none
   EAGER_ON   : 1;    -- eager messages sent
   GETS_ON    : 1;    -- gets issued
+  RELEASE_ON : 0;    -- network chip releases the message pool, no core reset
   FAULTS     : 2;    -- faults of either kind in one run
   DAMAGES    : 2;    -- damaged or lost items
   TRAINS     : 2;    -- retrains and the core reset
@@ -65,6 +66,8 @@ type
     buf_grant : count_t;   -- engine control frames only
     msg_grant : count_t;
     toggle    : boolean;
+    release   : boolean;   -- network control frames only
+    total     : count_t;   -- messages sent, with the release
   end;
 
   damage_t : enum { CLEAN, HEADER_CRC, FRAME_CRC, LOST };
@@ -112,6 +115,7 @@ var
     msg_granted : count_t;
     slot_busy   : boolean;
     toggle      : boolean;
+    released    : boolean;
     job : array [slot_t] of record
       epoch : epoch_t;
       gen   : boolean;
@@ -130,6 +134,12 @@ var
     toggle      : boolean;
     gen         : boolean;
     reset_done  : boolean;
+    release_taken : boolean;
+    release_total : count_t;  -- undefined until taken
+    stream_valid  : boolean;  -- a header waits in the header stream
+    stream        : frame_t;
+    stream_whole  : boolean;  -- its frame was accepted too
+    cut           : boolean;  -- ghost, a cut has closed a slot
     get : array [slot_t] of record
       state    : get_state_t;
       epoch    : epoch_t;
@@ -372,37 +382,48 @@ begin
   end;
 end;
 
-procedure deliver_to_engine(f : frame_t);
+-- The slot opens and closes with the header, and the buffer, the slot return
+-- and the completion follow with the payload.
+procedure header_to_engine(f : frame_t);
 begin
   switch f.kind
   case EAGER:
+    assert !eng.cut "fragment from before the release reached the engine after the cut";
     if eng.slot_open then
       error "first fragment on an open eager slot";
-    end;
-    if eng.buf_held = BUF_POOL then
-      error "buffer credit overrun";
     end;
     if credits_held() = MSG_POOL then
       error "message credit overrun";
     end;
-    eng.buf_held := eng.buf_held + 1;
     eng.msg_credit[f.msg] := true;
     eng.slot_open := true;
     eng.slot_msg := f.msg;
   case EAGER_CONT:
+    assert !eng.cut "fragment from before the release reached the engine after the cut";
     if !eng.slot_open then
       error "continuation on a closed eager slot";
     end;
     if eng.slot_msg != f.msg then
       error "continuation of another message";
     end;
+    if f.frag = FRAGMENTS - 1 then
+      eng.slot_open := false;
+      undefine eng.slot_msg;
+    end;
+  else
+  end;
+end;
+
+procedure deliver_to_engine(f : frame_t);
+begin
+  switch f.kind
+  case EAGER, EAGER_CONT:
+    assert !eng.cut "fragment from before the release reached the engine after the cut";
     if eng.buf_held = BUF_POOL then
       error "buffer credit overrun";
     end;
     eng.buf_held := eng.buf_held + 1;
-    if f.frag = FRAGMENTS - 1 then
-      eng.slot_open := false;
-      undefine eng.slot_msg;
+    if f.kind = EAGER_CONT & f.frag = FRAGMENTS - 1 then
       eng.toggle := !eng.toggle;
       assert fate[f.msg] = PENDING "message delivered twice";
       fate[f.msg] := DONE;
@@ -412,6 +433,32 @@ begin
   else
     error "request frame on the network to engine direction";
   end;
+end;
+
+-- Release runs pass the header through a stream of one entry, which the cut
+-- waits on. Other runs hand it to the engine at once.
+procedure pass_header(f : frame_t);
+begin
+  if RELEASE_ON = 1 then
+    eng.stream_valid := true;
+    eng.stream := f;
+  else
+    header_to_engine(f);
+  end;
+end;
+
+procedure pass_frame(f : frame_t);
+begin
+  if eng.stream_valid then
+    eng.stream_whole := true;
+  else
+    deliver_to_engine(f);
+  end;
+end;
+
+function release_found() : boolean;
+begin
+  return eng.release_taken & credit_dist(MSG_POOL, eng.msg_granted) = eng.release_total;
 end;
 
 -- The network chip keeps one job a get-window slot, and a request replaces
@@ -455,6 +502,7 @@ begin
       assert it.frame.gid = issued "header passed to the core twice";
       issued := (issued + 1) % GID_MOD;
       early := it.seq;
+      pass_header(it.frame);
     else
       assert early = it.seq "early-header record names another frame";
       assert (it.frame.gid + 1) % GID_MOD = issued "payload bound to the wrong descriptor";
@@ -472,15 +520,20 @@ begin
   rx[d].nak := false;
   if d = 0 then
     undefine early;
-    deliver_to_engine(it.frame);
+    pass_frame(it.frame);
   else
     deliver_to_network(it.frame);
   end;
 end;
 
+-- Credit words count only from a control frame that follows every data frame
+-- sent before it.
 procedure receive_ctrl(d : dir_t; it : item_t);
 begin
   take_ack(1 - d, it.ack, it.nak);
+  if it.seq != rx[d].expected & !(PLANT = 7 & d = 0) then
+    return;
+  end;
   if d = 1 then
     if credit_dist(net.buf_sent, it.buf_grant) > BUF_POOL then
       error "buffer grant beyond the pool";
@@ -497,6 +550,9 @@ begin
       net.slot_busy := false;
       net.toggle := it.toggle;
     end;
+  elsif it.release then
+    eng.release_taken := true;
+    eng.release_total := it.total;
   end;
 end;
 
@@ -574,6 +630,9 @@ begin
   eng.slot_open := false;
   undefine eng.slot_msg;
   eng.toggle := false;
+  eng.stream_valid := false;
+  undefine eng.stream;
+  eng.stream_whole := false;
 
   -- open messages dropped on both sides
   for m : msg_t do
@@ -642,6 +701,7 @@ begin
   net.msg_granted := MSG_POOL;
   net.slot_busy := false;
   net.toggle := false;
+  net.released := false;
   for s : slot_t do
     undefine net.job[s];
   end;
@@ -658,6 +718,12 @@ begin
   eng.toggle := false;
   eng.gen := false;
   eng.reset_done := false;
+  eng.release_taken := false;
+  undefine eng.release_total;
+  eng.stream_valid := false;
+  undefine eng.stream;
+  eng.stream_whole := false;
+  eng.cut := false;
   for s : slot_t do
     eng.get[s].state := (GETS_ON = 1 ? G_IDLE : G_DONE);
     eng.get[s].epoch := 0;
@@ -811,12 +877,18 @@ ruleset d : dir_t do
   begin
     undefine it;
     it.kind := CTRL;
+    it.seq := tx[d].next;
     it.ack := rx[1 - d].expected;
     it.nak := rx[1 - d].nak;
     if d = 1 then
       it.buf_grant := eng.buf_granted;
       it.msg_grant := eng.msg_granted;
       it.toggle := eng.toggle;
+    else
+      it.release := net.released;
+      if net.released then
+        it.total := net.msg_sent;
+      end;
     end;
     push(d, it);
   end;
@@ -831,9 +903,12 @@ ruleset d : dir_t do
     start_replay(d);
   end;
 
+  -- A full header stream holds back data frames only. Control frames and idle
+  -- runs go on, so a release can be taken while a header still waits.
   ruleset damage : damage_t do
     rule "receive"
       wire[d].fill > 0
+      & (d = 1 | !eng.stream_valid | wire[d].items[0].kind != DATA)
       & (damage = CLEAN
          | (fault_left > 0 & damage_left > 0
             & (!rx[d].resync | wire[d].items[0].kind = IDLE_RUN)))
@@ -892,7 +967,7 @@ ruleset lost : lost_t do
   end;
 
   rule "core reset"
-    fault_left > 0 & train_left > 0 & !eng.reset_done
+    RELEASE_ON = 0 & fault_left > 0 & train_left > 0 & !eng.reset_done
   ==>
   begin
     fault_left := fault_left - 1;
@@ -906,6 +981,47 @@ ruleset lost : lost_t do
     eng.reset_done := true;
     train(true);
   end;
+end;
+
+-- RELEASE
+-- The chip gives up the pool at a revoke, after it has finished its open
+-- message or with that message still open, and sends nothing more for it.
+rule "network releases the pool"
+  RELEASE_ON = 1 & !net.released
+==>
+begin
+  net.released := true;
+  for m : msg_t do
+    if fate[m] = PENDING & m >= net.msg then
+      fate[m] := ABANDONED;
+    end;
+  end;
+  net.msg := MESSAGES;
+  net.frag := 0;
+end;
+
+rule "engine takes a header from the stream"
+  eng.stream_valid
+==>
+begin
+  header_to_engine(eng.stream);
+  if eng.stream_whole then
+    deliver_to_engine(eng.stream);
+  end;
+  eng.stream_valid := false;
+  undefine eng.stream;
+  eng.stream_whole := false;
+end;
+
+rule "engine cuts an open slot"
+  release_found() & eng.slot_open & (!eng.stream_valid | PLANT = 8)
+==>
+begin
+  assert fate[eng.slot_msg] = ABANDONED "slot cut although its message was finished before the release";
+  eng.slot_open := false;
+  undefine eng.slot_msg;
+  eng.toggle := !eng.toggle;
+  eng.cut := true;
 end;
 
 -- CHECKS
@@ -923,4 +1039,6 @@ invariant "buffer credits balance"
 liveness "every frame delivered and every get complete"
   forall m : msg_t do fate[m] != PENDING end
   & forall s : slot_t do eng.get[s].state = G_DONE end
-  & forall d : dir_t do tx[d].acked = tx[d].next end;
+  & forall d : dir_t do tx[d].acked = tx[d].next end
+  & !eng.slot_open & !eng.stream_valid
+  & (!net.released | release_found());

@@ -11,6 +11,8 @@ model:
 	$(MODEL_RUN) link_eager model/link.m $(MODEL_BUILD) $(MODEL_SECONDS) GETS_ON=0
 	$(MODEL_RUN) link_get model/link.m $(MODEL_BUILD) $(MODEL_SECONDS) EAGER_ON=0 DAMAGES=1 TRAINS=1 RESP_BLOCKS=1
 	$(MODEL_RUN) link_retrain model/link.m $(MODEL_BUILD) $(MODEL_SECONDS) EAGER_ON=0 DAMAGES=0 GETS=1
+	$(MODEL_RUN) link_release model/link.m $(MODEL_BUILD) $(MODEL_SECONDS) GETS_ON=0 RELEASE_ON=1 MESSAGES=1 FAULTS=3 TRAINS=1
+	$(MODEL_RUN) link_release_open model/link.m $(MODEL_BUILD) $(MODEL_SECONDS) GETS_ON=0 RELEASE_ON=1 MESSAGES=1 FRAGMENTS=3 TRAINS=1
 	$(MODEL_RUN) match model/pipeline.m $(MODEL_BUILD) $(MODEL_SECONDS) ENGINE_ON=0
 	$(MODEL_RUN) match_comms model/pipeline.m $(MODEL_BUILD) $(MODEL_SECONDS) ENGINE_ON=0 COMMS=2 OPS=4 RENUMBER_ON=0
 	$(MODEL_RUN) engine model/pipeline.m $(MODEL_BUILD) $(MODEL_SECONDS) MATCH_ON=0
@@ -31,6 +33,9 @@ MODEL_PLANTS := \
   link_retrain:link.m:EAGER_ON=0,DAMAGES=0,GETS=1,PLANT=2 \
   link_retrain:link.m:EAGER_ON=0,DAMAGES=0,GETS=1,PLANT=3 \
   link_retrain:link.m:EAGER_ON=0,DAMAGES=0,GETS=1,PLANT=6 \
+  link_release:link.m:GETS_ON=0,RELEASE_ON=1,MESSAGES=1,FAULTS=3,TRAINS=1,PLANT=7 \
+  link_release:link.m:GETS_ON=0,RELEASE_ON=1,MESSAGES=1,FAULTS=3,TRAINS=1,PLANT=8 \
+  link_release_open:link.m:GETS_ON=0,RELEASE_ON=1,MESSAGES=1,FRAGMENTS=3,TRAINS=1,PLANT=7 \
   match_comms:pipeline.m:ENGINE_ON=0,COMMS=2,OPS=4,RENUMBER_ON=0,PLANT=1 \
   match:pipeline.m:ENGINE_ON=0,PLANT=2 \
   match:pipeline.m:ENGINE_ON=0,PLANT=3 \
