@@ -7,7 +7,8 @@ write it later are model-checked in Murphi. We keep three models in
 
 * ``link.m``, the messages of the network link: sequence numbers,
   acknowledgements, go-back-N replay, retrain, the flush after a core reset,
-  the early header, credits and the get window.
+  the early header, credits, the get window and the release of a message
+  pool with the cut that follows it.
 * ``pipeline.m``, cycle by cycle: one endpoint's search and commit overlap in
   its match unit with renumbering, and the protocol engine taking two endpoint
   streams through its in-flight cache, pending-write queue and SRAM.
@@ -15,7 +16,7 @@ write it later are model-checked in Murphi. We keep three models in
   and by the hints in the framing words of data frames.
 
 Both are checked with Rumur (Debian package ``rumur``). ``make model`` runs
-them outside CI. The link model is run in three configurations, the
+them outside CI. The link model is run in five configurations, the
 pipeline model in three and the hint model in one, chosen by overriding constants at the top of each
 file, because one run of everything does not finish in five minutes. Sizes
 are the smallest at which requests collide, and a message that a state does
@@ -37,12 +38,18 @@ sees a NAK with a value it has not replayed from or when its acknowledgement
 time-out expires. The receiver accepts only the expected sequence number,
 sets NAK after any dropped frame, and after any error ignores everything until
 a clean idle run. Acknowledgements ride in every framing word, and credit
-counts in control frames, which are sent when the line is idle.
+counts in control frames, which are sent when the line is idle. The sequence
+field of a control frame carries the number that the sender's next new data
+frame will take. A receiver takes the credit words of a good control frame
+only when that number is its own next expected number. Otherwise it takes
+the acknowledgement and NAK alone. This holds in both directions.
 
 On the network-to-engine direction the header goes to the core at the header
 CRC. The receiver keeps the sequence number of the one frame whose header went
 out without its payload, and when that frame comes again only its payload is
-passed on, bound to the descriptor already issued.
+passed on, bound to the descriptor already issued. The engine opens and
+closes an eager slot when the header reaches it, and takes the buffer credit,
+returns the slot and completes the message with the payload.
 
 Faults are drawn from a budget per run:
 
@@ -63,6 +70,24 @@ exactly once, each get whose request was acknowledged and whose response is
 incomplete, from the first block not accepted. It accepts a response that
 covers the first block not accepted and lands the blocks from there on.
 
+Pool release
+~~~~~~~~~~~~
+
+The two release runs hold one endpoint and one eager message. The network chip
+may give up the endpoint's message pool at any time, as if a revoke had just
+reached it. It either finishes its open message first or leaves the message
+open, and after the release it sends nothing more for the endpoint. Every
+control frame that it sends from then on carries the release and its total of
+messages sent. The engine takes the release under the sequence rule above, and
+the release is found once every message credit in that total has been
+returned.
+
+Headers reach the engine through a header stream of one entry. A full stream
+holds back data frames, but control frames and idle runs go on, so a release
+can be taken while the last header still waits in the stream. Once the
+release is found and the stream is empty, the engine cuts the slot if it is
+still open: the slot is closed and returned to the network chip.
+
 .. list-table:: Link model sizes
    :header-rows: 1
 
@@ -79,8 +104,11 @@ covers the first block not accepted and lands the blocks from there on.
      - 2 and 1, counts modulo 4
      - 16 and 512, counts modulo 2^16
    * - eager messages, fragments each
-     - 2, 2 (one slot)
+     - 2, 2 (one slot), and in the release runs 1, 2 or 3
      - 16 slots an endpoint
+   * - endpoints in the release runs, header stream
+     - 1, one entry
+     - 16, a FIFO and the classifier
    * - get-window slots, gets
      - 1, 2 (the second reuses the slot)
      - 64 slots
@@ -116,10 +144,17 @@ covers the first block not accepted and lands the blocks from there on.
    * - an epoch is not reused while a frame carrying it is in flight
      - checked when an epoch advances, over the replay buffers from the
        receiver's next expected frame on and the network chip's job
+   * - a release never overtakes a fragment sent before it
+     - a ghost flag is set at every cut, and an eager header or payload that
+       reaches the engine after a cut is an error
+   * - a cut closes only a message that the network chip gave up
+     - the cut checks that the chip released the pool with that message
+       still open
    * - no deadlock or livelock
      - from every state a state is reachable in which every message is
-       delivered or dropped by a flush, every get is complete and nothing is
-       unacknowledged
+       delivered or dropped by a flush or a release, every get is complete,
+       nothing is unacknowledged, no slot is open, the header stream is empty
+       and a release that was sent has been found
 
 Pipeline model
 --------------
@@ -368,13 +403,27 @@ The link model leaves out:
   time-out is taken only when both wires are empty,
 * idle runs between frames except where a receiver waits for one and before
   a replay, and control frames except on an idle wire,
-* more than two faults in one run, and in the get runs a damaged item
-  together with two retrains,
+* more than two faults in one run (three in ``link_release``), and in the get
+  runs a damaged item together with two retrains,
 * two-block responses together with a damaged item and a second get
   (``link_get``). A run of that explored over 16 million states and was
   stopped after three minutes with most of its liveness proof still to do,
 * eager messages and gets in the same run,
-* a network chip that serves two requests for one get-window slot at once.
+* a network chip that serves two requests for one get-window slot at once,
+* in the release runs, more than one endpoint or message, gets, and a core
+  reset, whose effect on a revoked pool the Interfaces note does not state.
+  Three fragments are run with at most two faults (``link_release_open``),
+  to keep that run well inside five minutes,
+* the engine's disable and the revoke bit on its way to the network chip,
+  which may release at any time instead, and the enable that follows with
+  its grant on top of the released total,
+* the credit unit's visit of the pool, the clock crossings between the
+  receiver, the peer credit FIFO and the classifier, and the hold of the
+  release words with the header stream during a transmit pause. The release
+  is found in the step in which its last message credit comes back, and the
+  cut sees the one-entry header stream directly,
+* the COMPLETE record of status 4 that a cut gives a receive, and the
+  unexpected message that keeps its credit and so holds off the release.
 
 The pipeline model leaves out:
 
@@ -421,6 +470,19 @@ note, and the models depend on them. They belong in the specification.
   request reached the network chip" are the same test after training.
 * A transmitter replays once for a given NAK value. A lost or repeated NAK is
   recovered by the acknowledgement time-out.
+* A control frame whose sequence field is not the receiver's next expected
+  number counts as lost for its credit words in both directions. The engine's
+  grants and slot returns to the network chip therefore wait for the same
+  rule as the release.
+* The engine's slot state changes with the header, as the classifier's
+  accepted-slot bits do, and the buffer credit, the slot return and the
+  completion follow with the payload.
+* A full header stream holds back data frames only. The release is found
+  when it has been taken and every message credit that its total counts has
+  come back.
+* A network chip may release with its message still open, and the cut then
+  closes that message's slot. A message whose last fragment was sent before
+  the release must never be cut.
 * The commit steps use the RAMs given in the table of commit steps. The
   Match unit note says only that a commit takes one to three steps, and the
   model takes the steps from the RTL of the match endpoint.
@@ -533,6 +595,30 @@ three rules, and the last two have plants:
   still move. Decided at the commit start (plant 11), the move misses such a
   pass, and the pass goes on from a freed entry.
 
+The sequence rule for control frames was added to the Interfaces note after a
+release had overtaken a replayed last fragment. The release runs check it, and
+both of the following rules have plants:
+
+* **A release must follow every fragment sent before it.** With credit words
+  taken from every good control frame (plant 7), ``link_release`` fails at
+  once. In the shortest trace the frame CRC of the first fragment fails after
+  its header has reached the engine, the chip sends the last fragment, and a
+  retrain clears both wires, so the last fragment waits for its replay. The
+  chip then releases, its next control frame comes ahead of the replay, and
+  the message credit has already come back. The release is found and the cut
+  closes the slot of a message that the chip had finished. Without retrains
+  (``TRAINS=0``) the same happens when the receiver drops the last fragment
+  while it waits for an idle run after the error on the first. In
+  ``link_release_open`` the chip gives up its message after the middle
+  fragment, which is lost. The cut of the open slot is then right, but the
+  replayed middle fragment reaches the engine after it. The release total does
+  not prevent this, because it counts first fragments only.
+* **The cut waits for an empty header stream.** The release is taken from the
+  control frame behind the last fragment, while that fragment's header can
+  still wait in the stream. A cut that does not wait (plant 8) closes the slot
+  ahead of the header that would close it, and a message finished before the
+  release is cut.
+
 The models confirmed the rest of the design at their sizes. The early-header
 record keeps a header from being matched twice across a frame CRC error, a
 retrain and a replay. The reset generation drops a late response after a core
@@ -575,6 +661,16 @@ target. ``model/run_model.sh`` does one run.
      - ``EAGER_ON=0 DAMAGES=0 GETS=1``
      - one get cut into responses of one or two blocks, two retrains or a
        retrain and a core reset
+   * - ``link_release``
+     - ``link.m``
+     - ``GETS_ON=0 RELEASE_ON=1 MESSAGES=1 FAULTS=3 TRAINS=1``
+     - one eager message of two fragments and the pool release, up to two
+       damaged items and a retrain
+   * - ``link_release_open``
+     - ``link.m``
+     - ``GETS_ON=0 RELEASE_ON=1 MESSAGES=1 FRAGMENTS=3 TRAINS=1``
+     - one eager message of three fragments and the pool release, two damaged
+       items or one and a retrain
    * - ``match``
      - ``pipeline.m``
      - ``ENGINE_ON=0``
@@ -597,34 +693,43 @@ target. ``model/run_model.sh`` does one run.
      - Rules fired
      - Seconds
    * - ``link_eager``
-     - 3,395,311
-     - 17,456,444
-     - 78
+     - 3,544,053
+     - 18,061,053
+     - 64
    * - ``link_get``
-     - 8,310,429
-     - 31,668,832
-     - 220
+     - 8,670,458
+     - 32,851,765
+     - 161
    * - ``link_retrain``
-     - 4,525,429
-     - 14,449,691
-     - 93
+     - 4,682,575
+     - 14,874,740
+     - 73
+   * - ``link_release``
+     - 5,665,765
+     - 34,797,906
+     - 100
+   * - ``link_release_open``
+     - 8,972,863
+     - 47,414,193
+     - 148
    * - ``match``
      - 3,972,585
      - 11,054,531
-     - 197
+     - 176
    * - ``match_comms``
      - 2,744,049
      - 6,498,536
-     - 162
+     - 113
    * - ``engine``
      - 240,477
      - 823,714
-     - 17
+     - 11
 
 Every run reported ``No error found.`` The seconds are the verifier's own
-figure with three threads on a machine shared with other jobs. ``make model``
-on commit c476fc3 took 17 min 0 s, of which about 25 s a run is generating
-and compiling the verifier. The two match runs
+figure with three threads on a machine shared with place-and-route jobs.
+``make model`` on commit ecf1593 took 17 min 10 s, of which about 20 s a run
+is generating and compiling the verifier, and ``credit_hint`` is in it with
+59,488 states. The two match runs
 spend most of their time in the liveness proof, which follows the search of
 the state space (59 s of 176 s in ``match`` in a separate run, 42 s of 133 s
 in ``match_comms``).
@@ -634,9 +739,13 @@ The list update stage and the two-part renumbering step took ``match`` from
 (210 s) to 5,735,753 states (260 s, in a run before the cut below), too
 close to the five-minute limit.
 ``match_comms`` therefore runs without renumbering, which ``match`` checks.
-In the run above ``link_get`` used about three quarters of its limit and
-``match`` about two thirds, so any growth of these configurations needs a cut
-elsewhere.
+The sequence rule for control frames and the slot update at the header took
+``link_eager`` from 3,395,311 states (commit d8baba8) to 3,544,053,
+``link_get`` from 8,310,429 to 8,670,458 and ``link_retrain`` from 4,525,429
+to 4,682,575. In the run above ``link_get``, ``link_release_open`` and
+``match`` used about half of their limit. Earlier runs on a busier machine
+took up to 40 % longer (``link_get`` 220 s on commit c476fc3, with 4 % fewer
+states), so any growth of these configurations needs a cut elsewhere.
 
 Planted faults
 ~~~~~~~~~~~~~~
@@ -678,6 +787,18 @@ every planted fault and passes only if each one is caught.
      - a get response is accepted only at the first block not accepted, and
        one that starts before it is dropped as late
      - liveness property violated
+   * - ``link_release``
+     - 7
+     - the engine takes the credit words of every good control frame
+     - slot cut although its message was finished before the release
+   * - ``link_release``
+     - 8
+     - the cut does not wait for an empty header stream
+     - slot cut although its message was finished before the release
+   * - ``link_release_open``
+     - 7
+     - the engine takes the credit words of every good control frame
+     - fragment from before the release reached the engine after the cut
    * - ``match_comms``
      - 1
      - no forwarding of the bin words that the commit writes
@@ -727,8 +848,8 @@ every planted fault and passes only if each one is caught.
 
 ``make model-bad`` failed as it must, after 37 s, with the liveness property
 violated (``MODEL FAIL bad_link_replay``, commit 28438c6). ``make
-model-plants`` reported all 20 plants caught in 12 min 45 s (commit
-c476fc3).
+model-plants`` reported all 23 plants caught in 8 min 44 s (commit
+ecf1593).
 
 Plant 1 is run in ``match_comms`` because ``match`` cannot catch it. A run of
 ``match`` with ``PLANT=1`` (one thread) reported ``No error found.`` with
@@ -776,6 +897,24 @@ planted fault, needs a case in the top-level testbench.
        across a retrain before any is accepted, and the chip answers the
        re-request, which keeps the epoch, with responses of 256 bytes.
      - Every byte lands once, and the transfer completes with one FIN.
+   * - Release ahead of a replayed last fragment (link, plant 7)
+     - An eager message of two fragments on an endpoint that is being
+       disabled. The last fragment is dropped (header CRC error, or the
+       receiver still waiting for an idle run), its NAK is lost, and the
+       network chip sends the release before its time-out replays the
+       fragment.
+     - The release is taken after the replayed fragment. The message
+       completes with status 0 and no slot is cut.
+   * - Given-up message with a fragment owed (link, plant 7)
+     - A network chip that releases with a message of three fragments still
+       open, after its middle fragment, which is lost and replayed after the
+       release.
+     - The middle fragment lands, then the slot is cut and the receive
+       completes with status 4.
+   * - Cut beside a waiting header (link, plant 8)
+     - The release in the control frame directly behind the last fragment of
+       a message, while the engine's network header stream is stalled.
+     - The last fragment completes the message and no slot is cut.
    * - Cancel misses its post (replay design without its commit check)
      - POST and CANCEL of the same receive back to back on one endpoint.
      - The cancel completes as cancelled.

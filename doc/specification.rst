@@ -747,7 +747,7 @@ What the models found and decided
 
 The link protocol, the search and commit overlap of one match endpoint and
 the ordering inside the protocol engine are model-checked in Murphi. ``make
-model`` runs five configurations outside CI, at the small sizes given in the
+model`` runs nine configurations outside CI, at the small sizes given in the
 Protocol models note, and each reported no error. The models depend on every
 rule below. The four marked as findings were found by the model runs and were
 not in the plan. ``make model-plants`` breaks each rule listed with a plant
@@ -784,6 +784,18 @@ and passes only if the named run then fails.
        is recovered by the acknowledgement time-out
      - ``link_eager``
      - built, with the NAK guard and time-out of the Interfaces note
+   * - A receiver takes the credit words of a control frame only when its
+       sequence field, the number of the sender's next new data frame, is
+       the receiver's next expected number, so a release never overtakes a
+       fragment that a replay still owes (Interfaces note, Acknowledgement,
+       NAK and replay)
+     - ``link_release``, ``link_release_open``, plant 7
+     - built
+   * - The engine cuts the open slots of a released endpoint only once its
+       network header stream is idle, and a message finished before the
+       release is never cut (Interfaces note, Message pools and the split)
+     - ``link_release``, plant 8
+     - built in the classifier's slot cut
    * - Finding: a posted class that a header's search skips because its bin
        is empty must not miss the first entry that the commit ahead adds
      - ``match``, plant 9

@@ -29,7 +29,7 @@ gives its reason.
 
 | Target | What it does |
 |---|---|
-| `make model` | both Murphi models, five runs with rumur (outside CI; `apt-get install rumur`) |
+| `make model` | the three Murphi models, nine runs with rumur (outside CI; `apt-get install rumur`) |
 | `make model-bad`, `make model-plants` | a planted broken replay, which must fail; the planted rule breaks, each of which must be caught |
 | `make pnr` | place and route on grade 8 with the block RAM anchors and router1, four seeds side by side (`make -j4 pnr`, 70 to 120 minutes a seed) |
 | `make pnr7` | the same on grade 7 |
@@ -86,7 +86,7 @@ trace. Sender-side abort is not built.
 | Line coverage | 97.9 % of 4,834 lines of `rtl/`, all 45 short cases passing under coverage (bar 90 %) | `make coverage`, commit 1b99406, `runs/2026-12-21-release-checks.rst` |
 | Netlist smoke test | 15 of 15 cases pass on the `synth_ecp5` netlist, with the match unit's hand-placed LUT4 cells as device cells | `make netlist-smoke`, commit 1b99406 |
 | Four-state run | no unknown on a control output in 330,856 checks, from configuration values | `make four-state`, RTL of 1b99406 with the model fix of e42db5f |
-| Murphi models | six runs, all `No error found.`; 14 planted rule breaks caught | `make model`, `make model-plants`, commit 0fd2982, `doc/models.rst` |
+| Murphi models | nine runs, all `No error found.`; 23 planted rule breaks caught | `make model`, `make model-plants`, commit ecf1593, `doc/models.rst` |
 | Reference model | 27 of 27 unit tests | `make refmodel-test`, commit 1b99406 (CI) |
 | Pins | every port has a pin and an I/O standard; receivers next to their transmitters (banks 6 and 3) | `make pinout-check`, `doc/pinout.rst` |
 | Device fit | 68,819 of 83,640 logic cells (82.3 %), 46,482 flip-flops, 195 of 208 block RAMs | nextpnr placement of commit a0f79b2 (`make pnr`); 68,741 at 1b99406 |
