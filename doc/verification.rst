@@ -521,6 +521,13 @@ Cases
        each odd endpoint first posts 63 receives of one exact bin that never
        fit, so every odd header walks them, and the latency is reported for
        the odd and the even endpoints apart (listed as a miss)
+   * - ``top_latency_line_rate_one_bin_reposts``
+     - the same walks with 12 receives an endpoint, every odd receive and
+       message of one tag t0 behind the 63, 32 unexpected buffers an
+       endpoint, drifting peer clocks, and a receive posted with each header
+       as it leaves the network chip (listed as a miss)
+   * - ``top_latency_line_rate_one_bin_reposts_unblocked``
+     - the same load without the 63 receives that never fit
    * - ``top_long_line_rate``
      - R5: 100,000 back-to-back minimum frames over all endpoints with every
        posted entry in use, header rate and latency
@@ -658,6 +665,22 @@ only the eager messages are timed, and their latency has no bar.
    * - ``buffer``
      - 256
      - buffer length of the load's receives
+   * - ``communicator``, ``source``
+     - 1, the endpoint number
+     - key of the load's receives and messages
+   * - ``tag``
+     - none
+     - tag t0 of every fitting receive and message of a ``one_bin``
+       endpoint, in place of the searched tags
+   * - ``first_tag``
+     - none
+     - each endpoint outside ``one_bin`` counts its own tags up from this
+       value, in place of one count shared by all endpoints
+   * - ``repost``, ``repost_ns``
+     - ``complete``, 0
+     - when the host posts a receive again: at the completion of the one
+       taken, or (``header``) ``repost_ns`` after the end of each header at
+       the network pins, on the header's endpoint
 
 .. list-table::
    :header-rows: 1
@@ -710,6 +733,14 @@ A fitting tag is never chosen from them, so they are never matched.
 receives more. Under another salt most of them leave the bin, and the bin
 count and the walk check fail the run.
 
+With ``repost=header`` the host posts one receive for every header that
+leaves the network chip, so the posts reach the engine beside the headers
+rather than a latency later. Each such post takes a handle that has completed,
+or one above the load's initial posts, so no handle is ever posted twice. On a
+``one_bin`` endpoint with ``tag`` it carries t0, elsewhere the endpoint's next
+tag. The number of receives posted on an endpoint then stays near ``depth``,
+less the messages on their way.
+
 The stage probes time every header of a matched load at the units it passes,
 paired in order per endpoint: the classifier taking its descriptor from the
 network link, its push into the queue store, its delivery to the match unit,
@@ -718,7 +749,31 @@ landing unit, the start of the LAND frame, and its descriptor taken by the
 host link. With the two times at the pins this gives eight stages, each
 printed as ``MEASURE stage_<name>`` with the mean, shortest and longest time,
 followed by the stage means of the even and of the odd endpoints and the
-stages of the slowest message.
+stages of the slowest message. A probe bound to the protocol engine splits the
+match and engine stages of each matched EAGER header further, again by
+parity and in core cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - From, to
+   * - ``search``
+     - delivery into the match unit, result first valid
+   * - ``grant``
+     - result valid, result taken by the protocol engine
+   * - ``front``
+     - result taken, operation written into the operation queue
+   * - ``reads``
+     - operation queued, its SRAM words gathered at the head of the queue
+   * - ``execute_wait``
+     - words gathered, operation taken by the execute stage
+   * - ``execute``
+     - taken by the execute stage, landing command taken by the landing unit
+
+A header whose reads were issued early, while it was alone in the engine's
+front end, shows ``reads`` of two to four cycles, and one whose reads were
+issued from the queue about ten.
 
 Each figure is printed as ``MEASURE name value unit`` and compared with its
 bar as ``BAR name value unit, limit x: met|NOT MET``. A missed bar fails the

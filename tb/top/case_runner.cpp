@@ -110,6 +110,8 @@ CaseRunner::CaseRunner()
     }
     load_.last_header_ps = end_ps;
     stages_.header_sent(endpoint, end_ps);
+    if (type == kEager && load_.repost_at_header && !load_.unexpected)
+      load_.reposts_due.emplace_back(end_ps + load_.repost_delay_ps, endpoint);
   };
   host_.on_land = [this](const Land &land) {
     if (land.complete && !land.unexpected) repost(land.endpoint, land.handle);
@@ -142,7 +144,12 @@ CaseRunner::CaseRunner()
         load_note_done();
       }
       auto tag = load_.handle_tag.find(land.handle);
-      if (tag != load_.handle_tag.end()) tag->second = post_for_load(land.endpoint, land.handle, load_tag(land.endpoint));
+      if (tag != load_.handle_tag.end() && load_.repost_at_header) {
+        load_.handle_tag.erase(tag);
+        load_.free_handles[size_t(land.endpoint)].push_back(land.handle);
+      } else if (tag != load_.handle_tag.end()) {
+        tag->second = post_for_load(land.endpoint, land.handle, load_tag(land.endpoint));
+      }
     }
     if (load_.unexpected && land.unexpected) {
       if (!times.empty()) times.pop_front();
@@ -791,6 +798,19 @@ bool CaseRunner::run_line(const Line &line) {
     load_.block = int(named("block", 0));
     if (load_.block < 0 || load_.block > 255 || load_.depth + load_.block > 1024 || (load_.block && !load_.one_bin))
       return bad("block needs one_bin, at most 255 receives and depth + block at most 1,024");
+    load_.communicator = uint16_t(named("communicator", kLoadCommunicator));
+    load_.source = int(named("source", -1));
+    load_.one_tag = o.named.count("tag") != 0;
+    load_.tag0 = uint32_t(named("tag", 0));
+    load_.own_tags = o.named.count("first_tag") != 0;
+    load_.endpoint_tags.fill(uint32_t(named("first_tag", 0)));
+    std::string repost = o.named.count("repost") ? o.named["repost"] : "complete";
+    if (repost != "complete" && repost != "header") return bad("repost takes complete or header");
+    load_.repost_at_header = repost == "header";
+    load_.repost_delay_ps = uint64_t(named("repost_ns", 0)) * kNs;
+    if (load_.unexpected && (load_.repost_at_header || load_.one_tag || o.named.count("communicator")))
+      return bad("repost, tag and communicator are options of a matched load");
+    if (load_.one_tag && !load_.one_bin) return bad("tag needs one_bin");
     load_.bins.fill(-1);
     stages_.clear();
     if (!load_.unexpected) {
@@ -809,6 +829,7 @@ bool CaseRunner::run_line(const Line &line) {
           int handle = e * 1024 + k;
           load_.handle_tag[handle] = post_for_load(e, handle, k ? load_tag(e) : first);
         }
+        for (int k = load_.depth + load_.block; k < 1024; ++k) load_.free_handles[size_t(e)].push_back(e * 1024 + k);
       }
     }
     load_.sent = 0;
@@ -824,6 +845,11 @@ bool CaseRunner::run_line(const Line &line) {
 // LOAD RUNS
 
 void CaseRunner::load_pump() {
+  while (!load_.reposts_due.empty() && load_.reposts_due.front().first <= now_ps_) {
+    repost_with_header(load_.reposts_due.front().second);
+    load_.reposts_due.pop_front();
+  }
+
   // Matched runs start sending once every receive is posted.
   if (!load_.unexpected && (!host_.idle() || !scoreboard_.quiet()) && load_.sent == 0) return;
   if (load_.sent >= load_.count) {
@@ -853,8 +879,8 @@ void CaseRunner::load_pump() {
         ++load_.held_back;
         continue;
       }
-      m.key.communicator = kLoadCommunicator;
-      m.key.source = uint16_t(e);
+      m.key.communicator = load_.communicator;
+      m.key.source = load_source(e);
       m.key.tag = tags[position - 1];
       tags.erase(tags.begin() + long(position - 1));
       if (m.rendezvous) load_.rts_tags.insert(m.key.tag);
@@ -868,8 +894,8 @@ uint32_t CaseRunner::post_for_load(int endpoint, int handle, uint32_t tag) {
   Post p;
   p.endpoint = endpoint;
   p.handle = handle;
-  p.key.communicator = kLoadCommunicator;
-  p.key.source = uint16_t(endpoint);
+  p.key.communicator = load_.communicator;
+  p.key.source = load_source(endpoint);
   p.key.tag = tag;
   p.address = 0x100000000000ull | (uint64_t(handle) << 16);
   p.length = load_.buffer;
@@ -881,11 +907,17 @@ uint32_t CaseRunner::post_for_load(int endpoint, int handle, uint32_t tag) {
 // the exact bin of the endpoint's first key under the salt the case wrote. A blocking
 // receive's tag is skipped, so that it never fits.
 uint32_t CaseRunner::load_tag(int endpoint) {
-  if (!((load_.one_bin >> endpoint) & 1)) return load_.next_tag++;
+  if (!((load_.one_bin >> endpoint) & 1))
+    return load_.own_tags ? load_.endpoint_tags[size_t(endpoint)]++ : load_.next_tag++;
   Key key;
-  key.communicator = kLoadCommunicator;
-  key.source = uint16_t(endpoint);
+  key.communicator = load_.communicator;
+  key.source = load_source(endpoint);
   int &bin = load_.bins[size_t(endpoint)];
+  if (load_.one_tag) {
+    key.tag = load_.tag0;
+    if (bin < 0) bin = exact_bin(key, load_.salt);
+    return key.tag;
+  }
   for (;;) {
     key.tag = load_.next_tag++;
     int found = exact_bin(key, load_.salt);
@@ -1012,6 +1044,19 @@ void CaseRunner::repost(int endpoint, int handle) {
   if (it == posts_.end() || it->second.post.endpoint != endpoint) return;
   scoreboard_.count("reposts");
   host_.post(it->second.post);
+}
+
+// A load that reposts with each header takes a handle that has completed, or was never
+// used, so that no handle is posted twice.
+void CaseRunner::repost_with_header(int endpoint) {
+  auto &handles = load_.free_handles[size_t(endpoint)];
+  if (handles.empty()) {
+    if (load_line_) fail(*load_line_, "no free handle for a repost on endpoint " + std::to_string(endpoint));
+    return;
+  }
+  int handle = handles.front();
+  handles.pop_front();
+  load_.handle_tag[handle] = post_for_load(endpoint, handle, load_tag(endpoint));
 }
 
 // COUNTERS AND ERROR CAPTURE
@@ -1302,7 +1347,7 @@ void CaseRunner::probe(int endpoint, int kind, const Key &key, bool any_source, 
     if (kind == kOpPost || kind == kOpCancel) detail |= uint32_t(handle & 0x7FFF) << 14;
     trace_pushes_[size_t(endpoint)].push_back(detail);
   }
-  bool load_post = load_.active && !load_.unexpected && kind == kOpPost && key.communicator == kLoadCommunicator;
+  bool load_post = load_.active && !load_.unexpected && kind == kOpPost && key.communicator == load_.communicator;
   if (load_.active && load_.unexpected && kind == kOpRts && key.communicator == 2) {
     // Every RTS of this load is unexpected, and a post takes it once it is stored.
     Post p;

@@ -82,6 +82,16 @@ class CaseRunner {
     int block = 0;                  // receives that never fit, posted first on each one-bin endpoint
     std::set<uint64_t> blockers;    // endpoint << 32 | tag
     uint32_t next_tag = 0;
+    uint16_t communicator = 1;
+    int source = -1;                // -1 for the endpoint number
+    bool one_tag = false;           // every fitting receive of a one-bin endpoint carries tag0
+    uint32_t tag0 = 0;
+    bool own_tags = false;          // other endpoints count their own tags up from first_tag
+    std::array<uint32_t, kEndpoints> endpoint_tags{};
+    bool repost_at_header = false;  // a receive is posted with each header, not at its completion
+    uint64_t repost_delay_ps = 0;   // from the start of the header's frame to the post
+    std::deque<std::pair<uint64_t, int>> reposts_due;   // time, endpoint
+    std::array<std::deque<int>, kEndpoints> free_handles;
     uint64_t start_ps = 0;
     uint64_t last_done_ps = 0;
     uint64_t first_header_ps = 0;
@@ -128,6 +138,8 @@ class CaseRunner {
   void load_pump();
   uint32_t post_for_load(int endpoint, int handle, uint32_t tag);
   uint32_t load_tag(int endpoint);
+  uint16_t load_source(int endpoint) const { return uint16_t(load_.source < 0 ? endpoint : load_.source); }
+  void repost_with_header(int endpoint);
   void bin_report();
   void load_report();
   void load_note_done();

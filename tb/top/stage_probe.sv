@@ -29,10 +29,21 @@ module stage_probe
   localparam int STAGE_QUEUE      = 3;
   localparam int STAGE_MATCH      = 4;
   localparam int STAGE_ENGINE     = 5;
+  localparam int DETAIL_RESULT    = 10;
 
   function automatic logic header_kind(input op_kind_t kind);
     return kind == OP_EAGER || kind == OP_RTS;
   endfunction
+
+  // A result is reported once, in its first valid cycle, and the flag clears when it is taken.
+  logic [ENDPOINTS-1:0] result_reported;
+
+  always @(posedge clk) begin
+    for (int e = 0; e < ENDPOINTS; e++) begin
+      if (rst || (result_valid[e] && result_ready[e])) result_reported[e] <= 1'b0;
+      else if (result_valid[e])                        result_reported[e] <= 1'b1;
+    end
+  end
 
   always @(posedge clk) begin
     if (!rst) begin
@@ -43,6 +54,8 @@ module stage_probe
       for (int e = 0; e < ENDPOINTS; e++) begin
         if (queue_push[e] && header_kind(queue_entry.kind)) tb_stage(STAGE_CLASSIFIER, e, $time);
         if (deliver_valid[e] && header_kind(deliver_entry.kind)) tb_stage(STAGE_QUEUE, e, $time);
+        if (result_valid[e] && !result_reported[e] && result[e].kind == OP_EAGER && result[e].outcome == OUT_MATCHED)
+          tb_stage(DETAIL_RESULT, e, $time);
         if (result_valid[e] && result_ready[e] && header_kind(result[e].kind)) tb_stage(STAGE_MATCH, e, $time);
       end
 
@@ -100,6 +113,40 @@ module landing_probe
 
 endmodule
 
+// Matched EAGER operations inside the protocol engine: entering the operation queue,
+// their SRAM words gathered at the head of the queue, and taken by the execute stage.
+module engine_probe
+  import tb_dpi_pkg::*;
+(
+  input logic       clk,
+  input logic       rst,
+  input logic       queued,
+  input logic [3:0] queued_endpoint,
+  input logic       gathered,
+  input logic       popped,
+  input logic [3:0] head_endpoint
+);
+
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  localparam int DETAIL_QUEUED   = 11;
+  localparam int DETAIL_GATHERED = 12;
+  localparam int DETAIL_POPPED   = 13;
+
+  logic gathered_before;
+
+  always @(posedge clk) begin
+    gathered_before <= gathered;
+    if (!rst) begin
+      if (queued) tb_stage(DETAIL_QUEUED, int'(queued_endpoint), $time);
+      if (gathered && !gathered_before) tb_stage(DETAIL_GATHERED, int'(head_endpoint), $time);
+      if (popped) tb_stage(DETAIL_POPPED, int'(head_endpoint), $time);
+    end
+  end
+
+endmodule
+
 bind engine_core stage_probe u_stage_probe (
   .clk            (clk),
   .rst            (rst),
@@ -127,4 +174,14 @@ bind landing_unit landing_probe u_landing_probe (
   .command            (command),
   .host_txframe_valid (host_txframe_valid),
   .host_txframe_ready (host_txframe_ready)
+);
+
+bind protocol_engine engine_probe u_engine_probe (
+  .clk             (clk),
+  .rst             (rst),
+  .queued          (f6_valid && f6_decoded.action == ACT_EAGER_MATCHED),
+  .queued_endpoint (f6_decoded.endpoint),
+  .gathered        (head_ready && head_op.action == ACT_EAGER_MATCHED),
+  .popped          (queue_pop && head_op.action == ACT_EAGER_MATCHED),
+  .head_endpoint   (head_op.endpoint)
 );

@@ -13,6 +13,10 @@ constexpr double kCorePeriodNs = 8.0;
 }  // namespace
 
 void StageTimes::event(int stage, int endpoint, uint64_t ps) {
+  if (stage >= kFirstDetail && stage < kFirstDetail + kDetails) {
+    if (endpoint >= 0 && endpoint < kEndpoints) detail_times_[size_t(stage - kFirstDetail)][size_t(endpoint)].push_back(ps);
+    return;
+  }
   if (stage == kLink) {
     link_order_.push_back(ps);
     return;
@@ -25,23 +29,41 @@ void StageTimes::event(int stage, int endpoint, uint64_t ps) {
   times_[size_t(stage)][size_t(endpoint)].push_back(ps);
 }
 
+// Takes the oldest time of the endpoint from each of count queues, and tells whether
+// every queue had one.
+bool StageTimes::take_oldest(EndpointTimes *queues, size_t count, int endpoint, uint64_t *out) {
+  bool all = true;
+  for (size_t k = 0; k < count; ++k) {
+    auto &queue = queues[k][size_t(endpoint)];
+    if (queue.empty()) {
+      all = false;
+      continue;
+    }
+    out[k] = queue.front();
+    queue.pop_front();
+  }
+  return all;
+}
+
 // A message is counted only when every stage saw it, so a run without the probes
 // in the engine reports no stages.
 void StageTimes::landed(int endpoint, uint64_t ps) {
   if (times_[kPins][size_t(endpoint)].empty()) return;
   std::array<uint64_t, kStages> at{};
-  bool complete = true;
-  for (size_t stage = 0; stage < kHostPins; ++stage) {
-    auto &queue = times_[stage][size_t(endpoint)];
-    if (queue.empty()) {
-      complete = false;
-      continue;
-    }
-    at[stage] = queue.front();
-    queue.pop_front();
-  }
+  bool complete = take_oldest(times_.data(), kHostPins, endpoint, at.data());
   at[kHostPins] = ps;
+
+  // The points inside the match and engine stages are kept only where every one was seen.
+  std::array<uint64_t, kDetails> point{};
+  bool detailed = take_oldest(detail_times_.data(), kDetails, endpoint, point.data());
   if (!complete) return;
+  if (detailed) {
+    std::array<uint64_t, kDetails + 2> span = {point[kResult] - at[kQueue],   at[kMatch] - point[kResult],
+                                               point[kQueued] - at[kMatch],   point[kGathered] - point[kQueued],
+                                               point[kPopped] - point[kGathered], at[kEngine] - point[kPopped]};
+    for (size_t k = 0; k < span.size(); ++k) detail_total_ps_[size_t(endpoint & 1)][k] += span[k];
+    ++detail_messages_[size_t(endpoint & 1)];
+  }
   if (slowest_endpoint_ < 0 || at[kHostPins] - at[kPins] > slowest_[kHostPins] - slowest_[kPins]) {
     slowest_ = at;
     slowest_endpoint_ = endpoint;
@@ -83,6 +105,15 @@ void StageTimes::report() const {
            (unsigned long long)parity_messages_[parity]);
     for (size_t stage = 1; stage < kStages; ++stage)
       printf(" %s %.1f", kStageNames[stage], double(parity_total_ps_[parity][stage]) / double(parity_messages_[parity]) / 1000.0);
+    printf("\n");
+  }
+  constexpr const char *kSpanNames[] = {"search", "grant", "front", "reads", "execute_wait", "execute"};
+  for (size_t parity = 0; parity < 2; ++parity) {
+    if (!detail_messages_[parity]) continue;
+    printf("  match and engine stages of the %s endpoints over %llu messages (cycles):", parity ? "odd" : "even",
+           (unsigned long long)detail_messages_[parity]);
+    for (size_t k = 0; k < kDetails + 2; ++k)
+      printf(" %s %.2f", kSpanNames[k], double(detail_total_ps_[parity][k]) / double(detail_messages_[parity]) / 1000.0 / kCorePeriodNs);
     printf("\n");
   }
   printf("  slowest message, endpoint %d, %.1f ns:", slowest_endpoint_,

@@ -26,6 +26,16 @@ class StageTimes {
     kStages
   };
 
+  // Points inside the match and engine stages, from the probe numbers 10 on.
+  enum Detail {
+    kResult,        // result first valid at the protocol engine
+    kQueued,        // operation written into the engine's operation queue
+    kGathered,      // its SRAM words gathered at the head of the queue
+    kPopped,        // taken by the execute stage
+    kDetails
+  };
+  static constexpr int kFirstDetail = 10;
+
   void clear() { *this = StageTimes(); }
   void header_sent(int endpoint, uint64_t ps) { times_[kPins][size_t(endpoint)].push_back(ps); }
   void event(int stage, int endpoint, uint64_t ps);
@@ -35,7 +45,13 @@ class StageTimes {
   void report() const;
 
  private:
-  std::array<std::array<std::deque<uint64_t>, kEndpoints>, kStages> times_;
+  using EndpointTimes = std::array<std::deque<uint64_t>, kEndpoints>;
+  static bool take_oldest(EndpointTimes *queues, size_t count, int endpoint, uint64_t *out);
+
+  std::array<EndpointTimes, kStages> times_;
+  std::array<EndpointTimes, kDetails> detail_times_;
+  std::array<std::array<uint64_t, kDetails + 2>, 2> detail_total_ps_{};   // even, odd endpoints
+  std::array<uint64_t, 2> detail_messages_{};
   std::deque<uint64_t> link_order_;
   std::array<uint64_t, kStages> total_ps_{};
   std::array<std::array<uint64_t, kStages>, 2> parity_total_ps_{};   // even, odd endpoints
