@@ -349,7 +349,11 @@ average 1,048 and 1,119 ns, the even ones 535 and 609 ns, and the worst is
 1,087 and 1,391 ns (RTL of commit a29e516, run record "Latency at line rate
 behind one bin"). The two endpoints of a match unit walk through their own
 ports, and the even endpoints of the short load take as long as without the
-walks.
+walks. They do lose time when a walker's result reaches the protocol engine
+a few cycles before theirs, because the engine, the landing unit and the host
+link then serve the walker first. With the walk 14 cycles longer than a multiple
+of 32 the even endpoints average 644 ns against 539 ns (run record "Latency at
+line rate behind one bin, with reposts beside the headers").
 
 SRAM words per fragment
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -164,7 +164,13 @@ trace. Sender-side abort is not built.
   worst 1,119 ns with 208 messages over at 1b99406, 1,159 ns with 253 over at
   a0f79b2, whose credit grant adds two cycles to every queue credit report).
   All four are listed misses; the line-rate figures are the same at 1b99406
-  and a0f79b2.
+  and a0f79b2. With 12 receives an endpoint and a receive posted beside each
+  header (`top_latency_line_rate_one_bin_reposts`, listed, RTL of d8baba8)
+  the odd endpoints average 1,049 ns and the even ones 531 ns, against 537 ns
+  for the load without the walks. The even endpoints lose time only where a
+  walker's result reaches the protocol engine just ahead of theirs, up to
+  112 ns at 77 blocking receives, waiting behind its LAND in the engine, the
+  landing unit and the host link (`runs/2026-12-22-latency-reposts.rst`).
 * **Unexpected short messages.** 6.790 M completions/s against the case's
   7.03 (`top_long_unexpected`, commit 1b99406, listed): 18.0 host-link words a
   message against 17.4. The landing unit sends an endpoint's waiting records
