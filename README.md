@@ -17,7 +17,8 @@ at once: Verilator lint of the whole design, the reference model's unit tests
 (and the same testbench against copies of the unit with planted faults, each of
 which must fail), the queue store testbench (and its planted faults), the
 credit unit and register block testbenches, the pin and bank check (and a bad
-pin file, which must fail), the timing report checker's self-test, the short
+pin file, which must fail), the self-tests of the timing report and crossing
+list checkers, the short
 top-level testbench with its planted wrong expectations, yosys synthesis of
 the whole design for the device, a nextpnr pack with a utilization and block
 RAM anchor check, and the planted faults of `tests/faults.tsv`. Its last line
@@ -74,18 +75,18 @@ trace. Sender-side abort is not built.
 |---|---|---|
 | CI | `.ci/run` on a clean clone with an empty HOME: 16 checks pass, no listed miss, in 12 min 31 s beside six place-and-route runs | commit 24690c8 (RTL of a0f79b2) |
 | Lint | Verilator `-Wall` clean on the whole design | `make lint`, commit 1b99406 (CI) |
-| Top-level testbench | 45 of 45 short cases pass at the pins against the reference model, among them the rendezvous, retrain, FIN replay, threshold, counter, error capture, trace and per-domain reset cases; its planted wrong expectations, latency bar and bin salt are caught | `make top-test`, commits 1b99406 and a0f79b2 (CI) |
+| Top-level testbench | 57 short cases pass at the pins against the reference model and two are listed misses (line-rate latency behind one bin), among them the rendezvous, retrain, FIN replay, threshold, counter, error capture, trace, per-domain reset, pin-level and release cases; its planted wrong expectations, latency bar and bin salt are caught | `make top-test`, commit fe0a662 (RTL of d8baba8) |
 | Latency behind a 64-entry bin | 967 ns for a 36-byte and a 256-byte payload, the match at position 64 of one bin (bar 1 us); 58 core cycles around the walk | `top_latency_one_bin`, commit 1b99406; `runs/2026-12-21-engine-latency.rst` |
 | Latency, one message at a time | 471 ns, and 695 ns behind a 256-byte frame CRC (bar 1 us) | `top_latency`, `top_latency_frame_crc`, commit 1b99406 |
-| Header rate at line rate | 7.812 M headers/s, every posted entry in use (bar 7.8); one endpoint alone 7.813 M/s | `make top-long`, commits 1b99406 and a0f79b2, `runs/2026-12-21-long-runs.rst` |
-| SRAM load | 54.7 M words/s at line rate, 58.6 M words/s with every RTS unexpected, 22.5 M words/s with every eighth message a 1 KB rendezvous transfer (bar 87.5) | `make top-long`, commit 1b99406, `runs/2026-12-21-long-runs.rst` |
-| Queue credit round trip | mean 117 cycles, worst 248 against 2,048 at line rate over sixteen endpoints | `make top-long`, commits 1b99406 and a0f79b2, `runs/2026-12-21-long-runs.rst` |
-| Rendezvous and four-endpoint loads | `top_long_rendezvous_mixed`, `top_long_rts_unexpected` and `top_long_four_endpoints` pass (worst latency 735 and 823 ns) | `make top-long`, commit 1b99406 |
+| Header rate at line rate | 7.812 M headers/s, every posted entry in use (bar 7.8); one endpoint alone 7.813 M/s | `make top-long`, commits 1b99406, a0f79b2 and d8baba8, `runs/2026-12-21-long-runs.rst` |
+| SRAM load | 54.7 M words/s at line rate, 58.6 M words/s with every RTS unexpected, 22.5 M words/s with every eighth message a 1 KB rendezvous transfer (bar 87.5) | `make top-long`, commits 1b99406 and d8baba8, `runs/2026-12-21-long-runs.rst` |
+| Queue credit round trip | mean 117 cycles, worst 248 against 2,048 at line rate over sixteen endpoints | `make top-long`, commits 1b99406, a0f79b2 and d8baba8, `runs/2026-12-21-long-runs.rst` |
+| Rendezvous and four-endpoint loads | `top_long_rendezvous_mixed`, `top_long_rts_unexpected` and `top_long_four_endpoints` pass (worst latency 735 and 815 ns at d8baba8, 735 and 823 ns at 1b99406) | `make top-long`, commits 1b99406 and d8baba8 |
 | Match unit testbench | 24 cases pass and 2 listed misses miss, 35 of 35 planted faults caught | `make match-test`, `make match-test-bad`, commit 1b99406 (CI) |
 | Unit testbenches | queue store 7 of 7 cases and 12 of 12 planted faults; credit unit good run and four rule breaks stopped by its assertions; register block | `make queue-store-test(-bad)`, `make credit-unit-test`, `make reg-block-test`, commit 1b99406 (CI) |
-| Line coverage | 97.9 % of 4,834 lines of `rtl/`, all 45 short cases passing under coverage (bar 90 %) | `make coverage`, commit 1b99406, `runs/2026-12-21-release-checks.rst` |
+| Line coverage | 98.2 % of 4,912 lines of `rtl/`, 56 short cases passing under coverage and one listed miss (bar 90 %) | `make coverage`, commit f6ccbe6 (RTL of d8baba8) |
 | Netlist smoke test | 15 of 15 cases pass on the `synth_ecp5` netlist, with the match unit's hand-placed LUT4 cells as device cells | `make netlist-smoke`, commit 1b99406 |
-| Four-state run | no unknown on a control output in 330,856 checks, from configuration values | `make four-state`, RTL of 1b99406 with the model fix of e42db5f |
+| Four-state run | no unknown on a control output in 330,856 checks, from configuration values | `make four-state`, commit f6ccbe6 (RTL of d8baba8); the all-unknown start still fails (known issues) |
 | Murphi models | nine runs, all `No error found.`; 23 planted rule breaks caught | `make model`, `make model-plants`, commit ecf1593, `doc/models.rst` |
 | Reference model | 27 of 27 unit tests | `make refmodel-test`, commit 1b99406 (CI) |
 | Pins | every port has a pin and an I/O standard; receivers next to their transmitters (banks 6 and 3) | `make pinout-check`, `doc/pinout.rst` |
@@ -179,11 +180,12 @@ trace. Sender-side abort is not built.
 
 Known issues, each with its reason:
 
-* **Cut of an open eager message at a release.** The engine closes a slot of
-  a disabled, released endpoint once the network header stream is idle. That
-  the release word cannot overtake a fragment sent before it rests on the
-  order of the link, not on a proof; a replayed fragment after a NAK could
-  arrive after the release.
+* **Even endpoints behind a walker.** Where a long walk's result reaches the
+  protocol engine just ahead of an even endpoint's, the even header waits
+  behind the walker's LAND in the engine, the landing unit and the host link,
+  up to 112 ns at 77 blocking receives, although a walk may delay only its own
+  endpoint (`runs/2026-12-22-latency-reposts.rst`). A reported loss of 170 to
+  190 ns at 63 receives is not reproduced by the testbench, which gives none.
 * **Core reset and the receive side.** A core reset does not reset the
   receive domain, so during its flush training TRAIN_INFO carries the
   receiver's old expected number; after a pin or link reset it is zero. The
