@@ -245,8 +245,14 @@ or enters it in the same write. The banks are cleared together in 16 cycles of
      - 0
      - 2
 
-Credit words received from the network chip are passed to the core through a
-32-entry commit FIFO in block RAM, one control frame at a time, and are
+A control frame's framing word carries ``next_seq``, the number of the next new
+data frame, in its sequence field. ``link_rx`` commits a control frame's credit
+words only when that field equals ``expected`` (``seq_ok``), so a release
+never passes a data frame that a replay still owes; otherwise the words are
+dropped as a lost frame would be. Credit words received from the network chip
+are passed to the core through a 32-entry commit FIFO in block RAM, one
+control frame at a time, are held with the header stream while the core side
+pauses, and are
 registered once more on the core side so that the block RAM's clock-to-out
 stays out of the core's credit logic. The host bridge is granted credits but
 grants none, so the host link passes no credit words on and has no such FIFO.
@@ -489,6 +495,11 @@ Review cases
        are cumulative and are repeated by the keepalive walk. The
        acknowledgement time-out (``ack_timer``, 2,048 cycles) starts a replay
        when a NAK never arrives.
+   * - A release reaches the engine while the last fragment of an open
+       message waits for its replay.
+     - The release is in a control frame whose sequence field is ahead of
+       ``expected``, so ``link_rx`` drops its credit words until the replay
+       has been accepted (``top_release_after_replay``).
    * - R1, a payload CRC error or a retrain after an early header.
      - ``early_valid`` and ``early_block``: the replay writes the payload
        only, bound to the descriptor already passed on.
