@@ -85,7 +85,7 @@ trace. Sender-side abort is not built.
 | Match unit testbench | 24 cases pass and 2 listed misses miss, 35 of 35 planted faults caught | `make match-test`, `make match-test-bad`, commit 1b99406 (CI) |
 | Unit testbenches | queue store 7 of 7 cases and 12 of 12 planted faults; credit unit good run and four rule breaks stopped by its assertions; register block | `make queue-store-test(-bad)`, `make credit-unit-test`, `make reg-block-test`, commit 1b99406 (CI) |
 | Line coverage | 98.2 % of 4,912 lines of `rtl/`, 56 short cases passing under coverage and one listed miss (bar 90 %) | `make coverage`, commit f6ccbe6 (RTL of d8baba8) |
-| Netlist smoke test | 15 of 15 cases pass on the `synth_ecp5` netlist, with the match unit's hand-placed LUT4 cells as device cells | `make netlist-smoke`, commit 1b99406 |
+| Netlist smoke test | 15 of 15 cases pass on the `synth_ecp5` netlist, with the match unit's hand-placed LUT4 cells as device cells | `make netlist-smoke`, commit f6ccbe6 (RTL of d8baba8) |
 | Four-state run | no unknown on a control output in 330,856 checks, from configuration values | `make four-state`, commit f6ccbe6 (RTL of d8baba8); the all-unknown start still fails (known issues) |
 | Murphi models | nine runs, all `No error found.`; 23 planted rule breaks caught | `make model`, `make model-plants`, commit ecf1593, `doc/models.rst` |
 | Reference model | 27 of 27 unit tests | `make refmodel-test`, commit 1b99406 (CI) |
