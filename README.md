@@ -145,7 +145,9 @@ trace. Sender-side abort is not built.
   14937e8), so on grade 7 it is below the core clock even alone. The protocol
   engine reaches 160.3 and 129.6 MHz (commit 6007628) and the queue store
   161.8 and 143.5 MHz (commit 5f3a619). The table by unit and grade is in
-  `runs/2026-12-21-pnr-core-clock.rst`.
+  `runs/2026-12-21-pnr-core-clock.rst`. One placement each of the RTL of
+  d8baba8 (`make ooc`, commit f6ccbe6) gives the match unit 131.8 and 114.1
+  MHz and the protocol engine 160.4 and 136.4 MHz on grades 8 and 7.
 * **Latency at line rate.** One message of 100,000 takes 1,151 ns
   (`top_long_line_rate`, mean 590 ns, 99th percentile 663 ns, commit
   1b99406). When every header to the eight odd endpoints walks 63 receives
