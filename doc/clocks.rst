@@ -338,7 +338,7 @@ by signal.
      - ``ref_clk``
      - both LOCK outputs ANDed
      - two flops ``u_clock_reset.lock_stages``
-     - 8 ns
+     - level, not timed
      - not yet measured
    * - ``ref_clk``
      - transmit clock trees
@@ -362,7 +362,9 @@ by signal.
    * - ``ref_clk``
      - each link: ``core_clk``, ``tx_sclk``, ``rx_sclk``
      - ``link_rst``
-     - ``cdc_reset`` ``u_core_reset``, ``u_tx_reset``, ``u_lanes_rx.u_reset``
+     - ``cdc_reset`` ``u_core_reset``, ``u_tx_reset``, ``u_lanes_rx.u_reset``,
+       and the transmitter's own copy ``tx_line_reset``, set with the reset
+       and released from ``u_tx_reset``
      - release timed
      - not yet measured
    * - ``ref_clk``

@@ -1,19 +1,21 @@
 #!/usr/bin/env python3
 """Match the routed crossing arcs of nextpnr runs to the crossing list of the Clock and reset plan."""
 import argparse
+import json
 import os
 import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from timing_report import analyse  # noqa: E402
+from timing_report import clock_name  # noqa: E402
 
 TABLE_HEADER = "Synchronizer (instance)"
 NAME = re.compile(r"``([^`]+)``")
 
-# Bounds that no routed arc carries: asynchronous assertions, whose release is
-# timed in the destination domain, and crossings through a block RAM array.
-UNTIMED_BOUNDS = ("release timed", "array only")
+# Bounds that no routed arc need carry: asynchronous assertions, whose release
+# is timed in the destination domain, crossings through a block RAM array, and
+# levels from sources that nextpnr does not time.
+UNTIMED_BOUNDS = ("release timed", "array only", "level, not timed")
 
 
 def read_list(path, module_names):
@@ -65,18 +67,48 @@ def read_list(path, module_names):
     return crossings
 
 
-def covers(name, instance):
-    return ("." + name + ".") in ("." + instance + ".")
+def covers(name, cell):
+    """The instance path NAME names CELL or a cell inside it; yosys appends _TRELLIS_FF_Q and the like."""
+    wanted, parts = name.split("."), cell.split(".")
+    for start in range(len(parts) - len(wanted) + 1):
+        head, last = parts[start:start + len(wanted) - 1], parts[start + len(wanted) - 1]
+        if head == wanted[:-1] and (last == wanted[-1] or last.startswith(wanted[-1] + "_")):
+            return True
+    return False
+
+
+def crossing_arcs(path):
+    """Worst routed arc by (source clock, sink clock, sink cell), with asynchronous sinks kept."""
+    try:
+        with open(path) as handle:
+            nets = json.load(handle).get("detailed_net_timings")
+    except (OSError, ValueError) as error:
+        return None, "cannot read %s (%s)" % (path, error)
+    if not nets:
+        return None, "%s has no detailed_net_timings" % path
+    arcs = {}
+    for net in nets:
+        source = clock_name(net.get("event", ""))
+        if source == "<async>":
+            continue
+        for endpoint in net.get("endpoints", []):
+            sink = clock_name(endpoint.get("event", ""))
+            if sink == source:
+                continue
+            key = (source, sink, endpoint["cell"])
+            arcs[key] = max(arcs.get(key, 0.0), float(endpoint["delay"][-1]))
+    return arcs, None
 
 
 def check(runs, crossings):
+    """An arc into a clocked cell must be listed; an arc into an asynchronous input counts where listed."""
     problems = []
     for run in runs:
-        for (source, sink, instance), delay in sorted(run["arcs"].items()):
-            rows = [row for row in crossings if any(covers(name, instance) for name in row["names"])]
-            if not rows:
+        for (source, sink, cell), delay in sorted(run["arcs"].items()):
+            rows = [row for row in crossings if any(covers(name, cell) for name in row["names"])]
+            if not rows and sink != "<async>":
                 problems.append("%s: crossing into %s (%s -> %s, %.2f ns) is not in the crossing list"
-                                % (run["name"], instance, source, sink, delay))
+                                % (run["name"], cell, source, sink, delay))
             for row in rows:
                 row["worst"][run["name"]] = max(row["worst"].get(run["name"], 0.0), delay)
     for row in crossings:
@@ -121,9 +153,13 @@ def main():
     if not args.report:
         raise SystemExit("crossing_list: no report given")
     crossings = read_list(args.list, module_names)
-    runs = [analyse(path, {}) for path in args.report]
-    problems = ["%s: %s" % (run["name"], problem) for run in runs for problem in run["problems"]
-                if "crossing" in problem or "cannot read" in problem or "section" in problem]
+    runs, problems = [], []
+    for path in args.report:
+        arcs, problem = crossing_arcs(path)
+        if problem:
+            problems.append(problem)
+            continue
+        runs.append({"name": os.path.basename(os.path.dirname(os.path.abspath(path))), "arcs": arcs})
     problems += check(runs, crossings)
     names = [run["name"] for run in runs]
     print("%-100s %-14s %s" % ("Crossing", "bound", " ".join("%14s" % name for name in names)))
