@@ -316,8 +316,16 @@ within its bound: the worst between link and core clocks is 1.64 ns against
 8 ns, and the worst from ``ref_clk`` 6.30 ns against 160 ns. In the five
 routed seeds of commit a0f79b2 (run F of the run record "Whole design with
 the credit grant, and where the router is congested", both grades) the worst
-are 2.60 ns and 6.29 ns. The last column below has not been filled in signal
-by signal.
+are 2.60 ns and 6.29 ns.
+
+``flow/crossing_list.py`` matches every routed arc between clocks to a row of
+the table below and fails a run with an arc that no row names, or a timed row
+with no arc. The last column is the worst arc into the row's synchronizers over
+the three routed seeds of commit d8baba8 (grade-8 seed 4 and both grade-7
+seeds, run record "Whole design with the release rule and the byte writes in
+their I/O cells"). For a row whose release is timed it is the asynchronous
+assertion. nextpnr reports no arc from the ``rst_n`` pin or from the PLLs'
+LOCK outputs, because it times neither source.
 
 .. list-table::
    :header-rows: 1
@@ -333,32 +341,32 @@ by signal.
      - ``rst_n``
      - ``cdc_reset`` ``u_clock_reset.pin_sync``
      - release timed
-     - not yet measured
+     - no arc reported
    * - PLLs
      - ``ref_clk``
      - both LOCK outputs ANDed
      - two flops ``u_clock_reset.lock_stages``
      - level, not timed
-     - not yet measured
+     - no arc reported
    * - ``ref_clk``
      - transmit clock trees
      - ``gearbox_rst``, ``clocks_stopped``
      - CLKDIVF RST ``net_tx_div``, ``host_tx_div``, ECLKSYNCB STOP
        ``net_tx_sync``, ``host_tx_sync``
      - 160 ns
-     - not yet measured
+     - 10.01 ns
    * - ``ref_clk``
      - ``core_clk``
      - ``system_rst``
      - ``cdc_reset`` ``u_clock_reset.core_sync``
      - release timed
-     - not yet measured
+     - 4.49 ns
    * - ``ref_clk``
      - ``net_tx_sclk``, ``host_tx_sclk``
      - ``system_rst``
      - ``cdc_reset`` ``net_tx_sync_rst``, ``host_tx_sync_rst``
      - release timed
-     - not yet measured
+     - 6.97 ns
    * - ``ref_clk``
      - each link: ``core_clk``, ``tx_sclk``, ``rx_sclk``
      - ``link_rst``
@@ -366,159 +374,159 @@ by signal.
        and the transmitter's own copy ``tx_line_reset``, set with the reset
        and released from ``u_tx_reset``
      - release timed
-     - not yet measured
+     - 6.97 ns
    * - ``ref_clk``
      - each link: receive CLKDIVF
      - ``link_rst``
      - CLKDIVF RST ``u_lanes_rx.u_clkdiv``
      - 160 ns
-     - not yet measured
+     - 7.27 ns
    * - ``core_clk``
      - each link: ``tx_sclk``
      - ``core_rst`` (hold the transmitter)
      - ``cdc_sync`` ``u_hold_to_tx``
      - 8 ns
-     - not yet measured
+     - 1.69 ns
    * - ``tx_sclk``
      - each link: ``core_clk``
      - ``hold_tx`` (close the core side)
      - ``cdc_sync`` ``u_hold_echo``
      - 8 ns
-     - not yet measured
+     - 1.33 ns
    * - ``tx_sclk``
      - each link: ``core_clk``
      - ``pause_tx`` (pause the core side)
      - ``cdc_sync`` ``u_pause``
      - 8 ns
-     - not yet measured
+     - 1.66 ns
    * - ``rx_sclk``
      - each link: ``core_clk``
      - header stream, 64 x 36 (network) or 2,048 x 36 (host)
      - ``link_commit_fifo`` ``u_stream``, Gray pointers
      - 8 ns pointers, 16 ns data
-     - not yet measured
+     - 1.68 ns
    * - ``rx_sclk``
      - ``core_clk`` (network)
      - peer credit words, 32 x 32
      - ``link_commit_fifo`` ``g_peer_credit.u_peer_credit`` in block RAM
      - 8 ns pointers, array only
-     - not yet measured
+     - 1.76 ns
    * - ``rx_sclk``
      - ``core_clk`` (network)
      - receive buffer, 24 KB
      - dual-clock block RAM ``g_rxbuf.u_rxbuf``
      - array only
-     - not yet measured
+     - array only, no routed net
    * - ``rx_sclk``
      - ``core_clk`` (network)
      - ``payload_done``, 10 bits
      - ``cdc_gray`` ``g_rxbuf.u_payload_done``, no follower
      - 8 ns
-     - not yet measured
+     - 2.48 ns
    * - ``rx_sclk``
      - each link: ``tx_sclk``
      - receiver status (locked, flush, acknowledgements, NAK), 19 bits
      - ``cdc_fifo`` ``u_status``, depth 4
      - 8 ns pointers, 16 ns data
-     - not yet measured
+     - 1.44 ns
    * - ``rx_sclk``
      - each link: ``tx_sclk``
      - retrain trigger
      - ``cdc_pulse`` ``u_trigger``
      - 8 ns
-     - not yet measured
+     - 1.58 ns
    * - ``rx_sclk``
      - each link: ``core_clk``, ``tx_sclk``
      - ``rx_rst`` (hold the readers of the receive domain)
      - ``cdc_reset`` ``u_core_rx_reset``, ``u_tx_rx_reset``
      - release timed
-     - not yet measured
+     - 4.14 ns
    * - ``rx_sclk``
      - each link: ``tx_sclk``
      - restart taken
      - ``cdc_pulse`` ``u_restart_echo``
      - 8 ns
-     - not yet measured
+     - 1.37 ns
    * - ``core_clk``
      - each link: ``tx_sclk``
      - retrain request (CONTROL bits 0 and 1)
      - ``cdc_pulse`` ``u_request``
      - 8 ns
-     - not yet measured
+     - 2.00 ns
    * - ``tx_sclk``
      - each link: ``rx_sclk``
      - training started
      - ``cdc_pulse`` ``u_restart``
      - 8 ns
-     - not yet measured
+     - 1.37 ns
    * - ``core_clk``
      - each link: ``tx_sclk``
      - frame descriptors (start, length)
      - ``cdc_fifo`` ``u_frames``, depth 16
      - 8 ns pointers, 16 ns data
-     - not yet measured
+     - 1.57 ns
    * - ``core_clk``
      - each link: ``tx_sclk``
      - credit words
      - ``cdc_fifo`` ``u_credits``, depth 16
      - 8 ns pointers, 16 ns data
-     - not yet measured
+     - 1.51 ns
    * - ``core_clk``
      - each link: ``tx_sclk``
      - transmit and replay buffer (1,024 words network, 4,096 host)
      - dual-clock block RAM ``u_txbuf``
      - array only
-     - not yet measured
+     - array only, no routed net
    * - ``tx_sclk``
      - each link: ``core_clk``
      - transmit buffer free pointer
      - ``cdc_gray`` ``u_free_pointer``
      - 8 ns
-     - not yet measured
+     - 1.86 ns
    * - ``tx_sclk``
      - each link: ``core_clk``
      - frames acknowledged, 16 bits
      - ``cdc_gray`` ``u_frames_acknowledged``
      - 8 ns
-     - not yet measured
+     - 1.54 ns
    * - ``tx_sclk``
      - each link: ``core_clk``
      - retrain count, 16 bits
      - ``cdc_gray`` ``u_retrains``, no follower
      - 8 ns
-     - not yet measured
+     - 1.59 ns
    * - ``rx_sclk``
      - each link: ``core_clk``
      - CRC error count, 16 bits
      - ``cdc_gray`` ``u_crc_errors``, no follower
      - 8 ns
-     - not yet measured
+     - 1.74 ns
    * - ``rx_sclk``
      - each link: ``core_clk``
      - counter events (CRC errors, NAKs sent, NAKs received), three 4-bit
        counts
      - ``cdc_count`` ``u_rx_counts``, one ``cdc_gray`` a count, no follower
      - 8 ns
-     - not yet measured
+     - 1.61 ns
    * - ``tx_sclk``
      - each link: ``core_clk``
      - counter events (replays, retrains, acknowledgement time-outs), three
        4-bit counts
      - ``cdc_count`` ``u_tx_counts``, one ``cdc_gray`` a count, no follower
      - 8 ns
-     - not yet measured
+     - 1.46 ns
    * - ``tx_sclk``
      - each link: ``core_clk``
      - link up
      - ``cdc_sync`` ``u_link_up``
      - 8 ns
-     - not yet measured
+     - 1.66 ns
    * - ``tx_sclk``
      - each link: ``core_clk``
      - retrain done
      - ``cdc_pulse`` ``u_retrain_done``
      - 8 ns
-     - not yet measured
+     - 1.59 ns
 
 Each ``link_commit_fifo`` contains two ``cdc_gray`` instances and each
 ``cdc_fifo`` two ``cdc_sync`` instances on its own Gray pointers, one for each

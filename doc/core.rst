@@ -822,6 +822,11 @@ missing from its I/O cell (``SRAM_PIN_OPTIONS`` in ``flow/flow.mk``). nextpnr
 gives every sink of a global clock zero delay, so only u covers the skew
 between I/O cells.
 
+On the three routed seeds of commit d8baba8 every one of these registers,
+the four byte writes included, sits in its I/O cell and the check passes (run
+record "Whole design with the release rule and the byte writes in their I/O
+cells").
+
 Landing unit
 ------------
 

@@ -78,6 +78,7 @@ trace. Sender-side abort is not built.
 | Top-level testbench | 57 short cases pass at the pins against the reference model and two are listed misses (line-rate latency behind one bin), among them the rendezvous, retrain, FIN replay, threshold, counter, error capture, trace, per-domain reset, pin-level and release cases; its planted wrong expectations, latency bar and bin salt are caught | `make top-test`, commit fe0a662 (RTL of d8baba8) |
 | Latency behind a 64-entry bin | 967 ns for a 36-byte and a 256-byte payload, the match at position 64 of one bin (bar 1 us); 58 core cycles around the walk | `top_latency_one_bin`, commit 1b99406; `runs/2026-12-21-engine-latency.rst` |
 | Latency, one message at a time | 471 ns, and 695 ns behind a 256-byte frame CRC (bar 1 us) | `top_latency`, `top_latency_frame_crc`, commit 1b99406 |
+| Release after a replayed fragment | a release that reaches the engine between a dropped last fragment and its time-out replay is taken only after the replay, so the message completes with status 0 (`top_release_after_replay`); the rule that a control frame's credit words count only when its sequence field is the next expected number is model-checked (`link_release`, `link_release_open`, and the old rule caught as plant 7) | `make top-test`, commit fe0a662; `make model`, commit ecf1593 |
 | Header rate at line rate | 7.812 M headers/s, every posted entry in use (bar 7.8); one endpoint alone 7.813 M/s | `make top-long`, commits 1b99406, a0f79b2 and d8baba8, `runs/2026-12-21-long-runs.rst` |
 | SRAM load | 54.7 M words/s at line rate, 58.6 M words/s with every RTS unexpected, 22.5 M words/s with every eighth message a 1 KB rendezvous transfer (bar 87.5) | `make top-long`, commits 1b99406 and d8baba8, `runs/2026-12-21-long-runs.rst` |
 | Queue credit round trip | mean 117 cycles, worst 248 against 2,048 at line rate over sixteen endpoints | `make top-long`, commits 1b99406, a0f79b2 and d8baba8, `runs/2026-12-21-long-runs.rst` |
@@ -90,52 +91,49 @@ trace. Sender-side abort is not built.
 | Murphi models | nine runs, all `No error found.`; 23 planted rule breaks caught | `make model`, `make model-plants`, commit ecf1593, `doc/models.rst` |
 | Reference model | 27 of 27 unit tests | `make refmodel-test`, commit 1b99406 (CI) |
 | Pins | every port has a pin and an I/O standard; receivers next to their transmitters (banks 6 and 3) | `make pinout-check`, `doc/pinout.rst` |
-| Device fit | 68,819 of 83,640 logic cells (82.3 %), 46,482 flip-flops, 195 of 208 block RAMs | nextpnr placement of commit a0f79b2 (`make pnr`); 68,741 at 1b99406 |
+| Device fit | 69,984 of 83,640 logic cells (83.7 %), 47,106 flip-flops in synthesis, 195 of 208 block RAMs | nextpnr placement of commit d8baba8 (`make pnr`); 68,819 at a0f79b2 |
 | Planted faults | 3 of 3 active faults caught, one in the pin file; one more listed as equivalent | `tests/faults.tsv`, `scripts/faults.py run`, commit 1b99406 (CI) |
 | Place and route, grade 8, before the get window | the whole design routed on seeds 1 to 4 with no overused wire; every link clock at 125 MHz on seeds 3 and 4 | `make -j4 pnr`, commit d001872, run A of `runs/2026-12-21-pnr-core-clock.rst` |
-| Place and route, final netlist | grade 8 seeds 1, 2 and 4 and grade 7 seeds 1 and 2 routed with no overused wire; every crossing within its bound (worst 2.60 ns against 8 ns); on grade 8 network receive 125.9 to 130.6 MHz and host transmit 128.9 to 149.9 MHz on all three seeds | `make -j4 pnr`, `make -j2 pnr7 SEEDS="1 2"`, commit a0f79b2, run F of `runs/2026-12-21-pnr-credit-grant.rst` |
+| Place and route, commit d8baba8 | grade 8 seed 4 and grade 7 seeds 1 and 2 routed with no overused wire; every SRAM register in its I/O cell, the four byte writes included; every routed crossing matched to the crossing list and within its bound (worst between link and core clocks 4.14 ns, a receive-reset assertion; 2.48 ns for a synchronizer, against 8 ns); on grade 8 network transmit 153.9 MHz, host receive 131.3 MHz and host transmit 135.4 MHz | `make -j4 pnr`, `make -j2 pnr7 SEEDS="1 2"`, `flow/crossing_list.py`, `runs/2026-12-22-pnr-release-rule.rst` |
 
 ### Open
 
-* **Place and route of commit 862a6c6 not reported.** The RTL changes of
-  this commit (receive-domain reset, payload check, get responses covering
-  the first byte not accepted, disabled endpoints with open messages, the
-  engine's busy count, single protocol error reports, posted pools after a
-  split write, the acknowledgement timer, the SRAM data enables in their I/O
-  cells) have not been placed and routed. The first attempt, at 5995a0d,
-  stopped in the pack on the SRAM byte-write flops; they are back in the
-  fabric form that packed before. Every place-and-route figure below comes
-  from commit a0f79b2. The SRAM pin check of `flow/timing_report.py` asks for
-  the byte writes in their I/O cells, so it will fail on them until they are
-  moved there.
-* **Cases of the pin-level defects.** 56 short top-level cases, among them
-  `top_pin_reset_clocks_stop`, `top_rendezvous_wait_long`,
-  `top_rendezvous_slow_gets`, `top_rerequest_boundaries`,
-  `top_disable_open_message` (and `_stop`), `top_split_posted_credits`,
-  `top_disable_empty_window`, `top_retrain_replay_count` and
-  `top_protocol_error_once`, each seen to fail on b962b32; 55 pass and
-  `top_latency_line_rate_one_bin` is a listed miss at 5995a0d (`make
-  top-test` cases only; the long runs were not repeated).
+* **Place and route of commit d8baba8, three grade-8 seeds unfinished.** Of
+  the four grade-8 seeds only seed 4 routed; seeds 1 (the committed seed), 2
+  and 3 still had 15,830, 9,394 and 15,914 arcs queued after 12,800 to
+  12,900 s of router1 and were stopped. Both grade-7 seeds routed. No seed
+  meets every clock, so the sign-off is not met on either grade
+  (`runs/2026-12-22-pnr-release-rule.rst`).
+* **Cases of the pin-level defects.** `top_pin_reset_clocks_stop`,
+  `top_rendezvous_wait_long`, `top_rendezvous_slow_gets`,
+  `top_rerequest_boundaries`, `top_disable_open_message` (and `_stop`),
+  `top_split_posted_credits`, `top_disable_empty_window`,
+  `top_retrain_replay_count` and `top_protocol_error_once` were each seen to
+  fail on b962b32, and `top_release_after_replay` (a release that reaches the
+  engine between a dropped last fragment and its time-out replay) on 47d659e.
+  All pass at fe0a662.
 
-* **Core clock and the link clocks on grade 8.** On the three grade-8 seeds
-  of the final netlist that routed (commit a0f79b2, run F of
-  `runs/2026-12-21-pnr-credit-grant.rst`) `core_clk` reaches 91.74, 93.30 and
-  88.50 MHz against 125 MHz (88.73 MHz on the one routed seed of c2740c3).
-  The host receive clock reaches 121.0 to 124.1 MHz, and the network transmit
-  clock meets on seeds 1 and 4 (126.1 and 146.5 MHz) but not on seed 2
-  (123.4 MHz), so no seed has every clock at 125 MHz. The worst `core_clk`
-  path of every routed grade-8 seed runs from the register block's `split`
-  register across the device into match unit 0 (10.72 to 11.30 ns); about 3,100
-  endpoints are over 8 ns, most inside the match endpoints. The match unit's
-  walk loop through the block RAM's unregistered output keeps the unit near
-  125 MHz even alone; the next-but-one pointer that removes it is not built.
-  Seed 3 had not finished routing when it was stopped, so three of the four
-  seeds are reported.
-* **Grade 7.** Both grade-7 seeds of the final netlist routed (run F):
-  `core_clk` 80.7 and 78.2 MHz; of the link clocks only the network transmit
-  clock of seed 1 reaches 125 MHz (131.7), the rest are 101.5 to 122.3 MHz.
-* **Routing time and congestion.** router1 takes 3.2 to 4.3 h a seed with the
-  device 82 % full; one seed of the 1b99406 netlist (run E) finished in
+* **Core clock and the link clocks on grade 8.** On the routed grade-8 seed
+  of commit d8baba8 (seed 4) `core_clk` reaches 87.20 MHz against 125 MHz and
+  the network receive clock 120.9 MHz; the other link clocks meet. 4,355
+  endpoints are over 8 ns, 818 of them in the classifier's slot table for the
+  cut at a release (at most 11.27 ns), and the worst path is again the
+  register block's `split` into match unit 0 (11.47 ns). On the three
+  grade-8 seeds of a0f79b2 that routed (run F of
+  `runs/2026-12-21-pnr-credit-grant.rst`) `core_clk` reached 91.74, 93.30 and
+  88.50 MHz (88.73 MHz on the one routed seed of c2740c3), with about 3,100
+  endpoints over 8 ns, and no seed had every link clock at 125 MHz either.
+  The match unit's walk loop through the block RAM's unregistered output
+  keeps the unit near 125 MHz even alone; the next-but-one pointer that
+  removes it is not built. The slot table's failing paths end at its clock
+  enables; they were not traced further.
+* **Grade 7.** Both grade-7 seeds of d8baba8 routed: `core_clk` 74.05 and
+  77.00 MHz; the transmit clocks of seed 1 meet (129.7 and 130.8 MHz), and
+  the receive clocks (102.9 to 113.3 MHz) and the transmit clocks of seed 2
+  (120.7 and 122.6 MHz) do not. Run F gave 80.7 and 78.2 MHz.
+* **Routing time and congestion.** router1 takes 2.8 to 3.6 h a seed that
+  finishes with the device 84 % full (d8baba8), and three of six seeds had not
+  finished after 3.6 h; one seed of the 1b99406 netlist (run E) finished in
   4.3 h, at 90.5 MHz. A router2 congestion map of one placement puts three
   quarters of the overuse inside the match units, most of it on their block
   RAM buses, and the worst area around match unit 3's block RAMs in the
@@ -190,8 +188,12 @@ Known issues, each with its reason:
   190 ns at 63 receives is not reproduced by the testbench, which gives none.
 * **Core reset and the receive side.** A core reset does not reset the
   receive domain, so during its flush training TRAIN_INFO carries the
-  receiver's old expected number; after a pin or link reset it is zero. The
-  two new reset crossings of each link are not yet bounded in routed delays.
+  receiver's old expected number; after a pin or link reset it is zero.
+* **Crossings nextpnr does not time.** The PLLs' LOCK outputs and the
+  `rst_n` pin have no arc in nextpnr's report, so their routed delays are not
+  known. Both are levels into two-flop synchronizers. The crossing list gives
+  the other rows their worst routed arc over the three routed seeds of
+  d8baba8 only.
 * **Payload check.** The copy of the newest receive index may lag two
   cycles; that a command reaches the landing unit at least four cycles after
   its descriptor was read from the RTL, with no assertion.
