@@ -4,7 +4,11 @@ Whole design with the release rule and the byte writes in their I/O cells
 Commit d8baba8 was placed and routed, four seeds on grade 8 and two on grade 7,
 with the settings of ``make -j4 pnr`` and ``make -j2 pnr7 SEEDS="1 2"``
 (nextpnr 0.11.1, static placer, router1, the block RAM anchors, three threads a
-seed), six runs at once on a 15-core machine. Its RTL adds to that of run F
+seed), six runs at once on a 15-core machine. The grade-8 make first stopped
+before placing, because the three makes started side by side (pack, pnr and
+pnr7) raced on one temporary file of the synthesis stage's input hash; it was
+started again ten minutes later, and the flow now gives each make its own
+file. Its RTL adds to that of run F
 (commit a0f79b2, record "Whole design with the credit grant, and where the
 router is congested") the pin-level mends of the receive-domain reset, the
 payload check, get responses, disabled endpoints with open messages, the
@@ -120,9 +124,9 @@ on each routed report:
      - 122.6 MHz
      - 11,611 s
 
-Grade-8 seeds 1, 2 and 3 did not finish. Their router1 queues fell by only
-50 to 100 arcs in the last ten minutes, the pattern of run F's unfinished
-seeds, and the runs were stopped so that this record could land:
+Grade-8 seeds 1, 2 and 3 did not finish. Over their last nine minutes their
+router1 queues fell by 103, 538 and 245 arcs, the pattern of run F's
+unfinished seeds, and the runs were stopped so that this record could land:
 
 .. list-table::
    :header-rows: 1
