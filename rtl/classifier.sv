@@ -251,8 +251,14 @@ module classifier
   // ACCEPTED SLOTS
   // A slot is open here from the push of its message's first fragment to the push of its last.
   // The later fragments of such a message go on to the engine even after the endpoint is
-  // disabled, because the engine has already taken the message.
+  // disabled, because the engine has already taken the message. A push's change of the table
+  // is registered first and written a cycle later, which keeps the dispatch decision away
+  // from the table's 256 clock enables. The table has the change two cycles after the push,
+  // and the next frame's slot is read three cycles after it at the earliest. The cut scan
+  // passes over the slot of a close still on its way.
   logic [15:0] accepted_slots [16];
+  logic        slot_open_q, slot_close_q;
+  logic [7:0]  slot_address_q;
   logic        net_cont, net_slot_accepted, net_passes;
   logic [3:0]  net_slot;
 
@@ -311,7 +317,8 @@ module classifier
       cut_found <= 1'b0;
     end else if (!cut_found) begin
       cut_found   <= released_q[cut_scan[7:4]] && !endpoint_enable[cut_scan[7:4]] &&
-                     accepted_slots[cut_scan[7:4]][cut_scan[3:0]] && !net_hdr_valid && !net_full;
+                     accepted_slots[cut_scan[7:4]][cut_scan[3:0]] &&
+                     !(slot_close_q && slot_address_q == cut_scan) && !net_hdr_valid && !net_full;
       cut_address <= cut_scan;
       cut_scan    <= cut_scan + 8'd1;
     end else if (cut_push) begin
@@ -332,12 +339,16 @@ module classifier
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      slot_open_q  <= 1'b0;
+      slot_close_q <= 1'b0;
       for (int e = 0; e < 16; e++) accepted_slots[e] <= '0;
     end else begin
-      if (net_push && net_kind == OP_EAGER && !net_op.slot[4]) accepted_slots[net_endpoint][net_slot] <= 1'b1;
-      if (net_push && net_kind == OP_CONT && net_op.slot[4])   accepted_slots[net_endpoint][net_slot] <= 1'b0;
-      if (cut_push) accepted_slots[cut_address[7:4]][cut_address[3:0]] <= 1'b0;
+      slot_open_q  <= net_push && net_kind == OP_EAGER && !net_op.slot[4];
+      slot_close_q <= (net_push && net_kind == OP_CONT && net_op.slot[4]) || cut_push;
+      if (slot_open_q)  accepted_slots[slot_address_q[7:4]][slot_address_q[3:0]] <= 1'b1;
+      if (slot_close_q) accepted_slots[slot_address_q[7:4]][slot_address_q[3:0]] <= 1'b0;
     end
+    slot_address_q <= cut_push ? cut_address : {net_endpoint, net_slot};
   end
 
   always_ff @(posedge clk) begin

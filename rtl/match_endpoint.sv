@@ -26,14 +26,21 @@ module match_endpoint
 );
 
   // PARTITION
+  // The split comes from the register block across the device, so the endpoint keeps its
+  // own copy a cycle later and sees a change as a registered one-cycle pulse, which clears
+  // the free lists and the walk. The split only changes while both endpoints are empty.
   logic [10:0] entry_base;
   logic [10:0] entry_limit;
-  logic [9:0]  split_seen;
+  logic [9:0]  split_q;
   logic        split_changed;
 
-  assign entry_base    = ODD ? {1'b0, split} : 11'd0;
-  assign entry_limit   = ODD ? 11'd1024 : {1'b0, split};
-  assign split_changed = split != split_seen;
+  always_ff @(posedge clk) begin
+    split_q       <= split;
+    split_changed <= !rst && split != split_q;
+  end
+
+  assign entry_base  = ODD ? {1'b0, split_q} : 11'd0;
+  assign entry_limit = ODD ? 11'd1024 : {1'b0, split_q};
 
   // BIN CLEARING AFTER RESET
   logic init_busy;
@@ -1292,7 +1299,6 @@ module match_endpoint
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      split_seen    <= split;
       posted_count  <= '0;
       unexp_count   <= '0;
       newest        <= '0;
@@ -1318,7 +1324,6 @@ module match_endpoint
       u_free_read_issued  <= 1'b0;
     end else if (split_changed) begin
       // The split only changes while both endpoints are empty.
-      split_seen    <= split;
       p_high        <= entry_base;
       p_from_high   <= entry_base != entry_limit;
       p_free_count  <= '0;

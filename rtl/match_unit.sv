@@ -28,13 +28,20 @@ module match_unit
   word_t  [1:0][RAMS-1:0] wdata;
   word_t  [1:0][RAMS-1:0] rdata;
 
+  // SALT
+  // A copy a cycle late, so that the hash logic does not reach across the device to the
+  // register block. The salt only changes while every endpoint is disabled and empty.
+  logic [31:0] salt_q;
+
+  always_ff @(posedge clk) salt_q <= salt;
+
   // ENDPOINTS
   for (genvar e = 0; e < 2; e++) begin : g_endpoint
     match_endpoint #(.ODD(e == 1)) u_endpoint (
       .clk          (clk),
       .rst          (rst),
       .split        (split),
-      .salt         (salt),
+      .salt         (salt_q),
       .queue_valid  (queue_valid[e]),
       .queue_ready  (queue_ready[e]),
       .queue_entry  (queue_entry[e]),
