@@ -55,6 +55,13 @@ the release comes back as a credit word, which can reach the credit unit
 before the header stream has handed over the fragments that the chip sent
 ahead of it.
 
+A push's change of a slot bit is registered and written a cycle later, so the
+256 bits take their enables from registers and not from the dispatch decision.
+The bit has its new value two cycles after the push, and the next frame's slot
+bit is read three cycles after the push at the earliest. The scan passes over
+a slot whose clear is still on its way, so it cannot cut a message that has
+just ended.
+
 The endpoint checks (enable, queue room, operation store room, slot bit) are registered,
 so they are a cycle old when a push uses them, and the push itself leaves
 through an output register. A check can therefore miss the two pushes decided

@@ -103,7 +103,10 @@ Bin addresses ``0`` to ``511`` belong to the even endpoint and ``512`` to
 
 The bin index is a salted hash of the class and the fields that the class
 keeps. The salt is ``HASH_SALT``, which changes only while every endpoint is
-disabled and empty. The hash is linear in the key bits for a given salt, so
+disabled and empty. Each unit copies it into a register of its own, and each
+endpoint copies its unit's ``SPLIT``, so neither reaches across the device
+into the endpoints' logic. An endpoint sees a split change as a one-cycle
+pulse from a register. The hash is linear in the key bits for a given salt, so
 the communicator, the source and the tag are hashed once each as an operation
 leaves the queue, and the bin of each class is the XOR of the hashes of the
 fields it keeps. Every unexpected entry keeps the exact bin of its key, so a
