@@ -25,14 +25,14 @@ def run_name(path):
     return folder if stem == "report" else "%s/%s" % (folder, stem)
 
 
-def parse_expect(items):
+def parse_expect(items, option="--expect"):
     expected = {}
     for item in items:
         name, _, mhz = item.rpartition("=")
         try:
             expected[name] = float(mhz)
         except ValueError:
-            raise SystemExit("timing_report: bad --expect '%s'" % item)
+            raise SystemExit("timing_report: bad %s '%s'" % (option, item))
     return expected
 
 
@@ -109,16 +109,36 @@ def check_pins(run, report, log_text, pins):
                     problems.append("pin %s: no %s register in its I/O cell" % (port, check))
 
 
-def analyse(path, expected, bounds=(), pins=()):
+def read_report(path):
+    """The report as parsed, or None and the reason it cannot be used."""
+    # make deletes a seed's report before nextpnr starts, and nextpnr writes it
+    # only once routing ends, so a log without a report is an unfinished run.
+    # The done file is not read because a seed that is run again keeps its old one.
+    log = os.path.join(os.path.dirname(path), "pnr.log")
+    if os.path.exists(log) and not (os.path.isfile(path) and os.path.getsize(path)):
+        return None, "not routed (pnr.log but no %s)" % os.path.basename(path)
+    try:
+        with open(path) as handle:
+            return json.load(handle), None
+    except (OSError, ValueError) as error:
+        return None, "cannot read %s (%s)" % (path, error)
+
+
+def matching_clocks(name, fmax, problems):
+    matches = [clock for clock in fmax if re.search(name, clock)]
+    if not matches:
+        problems.append("no clock section for %s" % name)
+    return matches
+
+
+def analyse(path, expected, bounds=(), pins=(), floors=None):
     """Results of one run: fmax, crossings, pin paths, hold, misses (clock failures) and problems (anything else)."""
     run = {"name": run_name(path), "fmax": {}, "crossings": {}, "arcs": {}, "io": {}, "hold": "-",
            "utilization": {}, "misses": [], "problems": []}
     problems = run["problems"]
-    try:
-        with open(path) as handle:
-            report = json.load(handle)
-    except (OSError, ValueError) as error:
-        problems.append("cannot read %s (%s)" % (path, error))
+    report, problem = read_report(path)
+    if problem:
+        problems.append(problem)
         return run
     for section in ("fmax", "critical_paths"):
         if not report.get(section):
@@ -138,12 +158,18 @@ def analyse(path, expected, bounds=(), pins=()):
         if achieved < target:
             run["misses"].append("%s reaches %.2f MHz, target %.2f MHz" % (clock, achieved, target))
     for name, mhz in sorted(expected.items()):
-        matches = [clock for clock in fmax if re.search(name, clock)]
-        if not matches:
-            problems.append("no clock section for %s" % name)
-        for clock in matches:
+        for clock in matching_clocks(name, fmax, problems):
             if abs(fmax[clock][0] - mhz) > mhz * 1e-3:
                 problems.append("%s is constrained to %.2f MHz, expected %.2f MHz" % (clock, fmax[clock][0], mhz))
+
+    # FLOORS
+    # A floor is a figure already routed, so a clock below it fails the run
+    # even where the target is a listed miss. Figures are stated to 0.01 MHz
+    # and are compared at that resolution.
+    for name, mhz in sorted((floors or {}).items()):
+        for clock in matching_clocks(name, fmax, problems):
+            if round(fmax[clock][1], 2) < mhz:
+                problems.append("%s falls to %.2f MHz, below its floor of %.2f MHz" % (clock, fmax[clock][1], mhz))
 
     # CROSSINGS
     # nextpnr gives the worst path of each pair of clocks. A crossing is
@@ -352,6 +378,12 @@ def self_test():
         log_path = os.path.join(folder, "pnr.log")
         if case == "miss":
             good_run(folder, achieved=120.0)
+        elif case == "floor":
+            good_run(os.path.join(root, "seed2"), achieved=88.49)
+        elif case == "at floor":
+            good_run(os.path.join(root, "seed2"), achieved=88.5)
+        elif case == "unrouted":
+            os.remove(os.path.join(folder, "report.json"))
         elif case == "section":
             good_run(folder, change=lambda report: report.pop("critical_paths"))
         elif case == "crossing":
@@ -384,7 +416,10 @@ def self_test():
         elif case == "detail":
             good_run(folder, change=lambda report: report.pop("detailed_net_timings"))
 
+    # A case with no message must pass.
     cases = [("miss", "(committed): core_clk reaches 120.00 MHz"), ("section", "no critical_paths section"),
+             ("floor", "seed2: core_clk falls to 88.49 MHz, below its floor of 88.50 MHz"), ("at floor", None),
+             ("unrouted", "seed1: not routed (pnr.log but no report.json)"),
              ("hold", "3 hold violations"), ("crossing", "takes 12.00 ns, bound 8.00 ns"),
              ("arc", "crossing into u_link.u_sync (core_clk -> net_tx_sclk) arrives at 9.50 ns"),
              ("crash", "did not finish normally"), ("no log", "cannot read"),
@@ -396,6 +431,7 @@ def self_test():
              ("clock", "pin sram_clk: no ddr register in its I/O cell"),
              ("detail", "report has no detailed_net_timings")]
     expected = parse_expect(["core_clk=125", "net_tx_sclk=125"])
+    floors = parse_expect(["core_clk=88.5"], "--floor")
     pins = parse_pins(TEST_PINS)
     failed = False
     with tempfile.TemporaryDirectory() as root:
@@ -403,16 +439,20 @@ def self_test():
         paths = [os.path.join(folder, "report.json") for folder in folders]
         for folder in folders:
             good_run(folder)
-        clean = verdict([analyse(path, expected, pins=pins) for path in paths], "seed1")
+        clean = verdict([analyse(path, expected, pins=pins, floors=floors) for path in paths], "seed1")
         if clean:
             print("timing_report: self-test: the clean runs fail: %s" % clean)
             failed = True
         for case, message in cases:
             plant(root, case)
-            failures = verdict([analyse(path, expected, pins=pins) for path in paths], "seed1")
-            caught = any(message in failure for failure in failures)
-            print("timing_report: self-test: %-8s %s" % (case, "caught" if caught else "MISSED (%s)" % failures))
-            failed |= not caught
+            failures = verdict([analyse(path, expected, pins=pins, floors=floors) for path in paths], "seed1")
+            if message is None:
+                result = "passes" if not failures else "FAILS (%s)" % failures
+                failed |= bool(failures)
+            else:
+                result = "caught" if any(message in failure for failure in failures) else "MISSED (%s)" % failures
+                failed |= result != "caught"
+            print("timing_report: self-test: %-8s %s" % (case, result))
             for folder in folders:
                 good_run(folder)
     return 1 if failed else 0
@@ -428,6 +468,9 @@ def option_parser():
     parser.add_argument("--pin", action="append", default=[], metavar="PORT=CHECK,...",
                         help="pin checks for PORT or NAME[FIRST..LAST]: ddr, out, in or tri (that register "
                              "sits in the pin's I/O cell)")
+    parser.add_argument("--floor", action="append", default=[], metavar="NAME=MHZ",
+                        help="a clock whose net name matches the pattern NAME must reach at least this figure "
+                             "on every run, whatever its target")
     parser.add_argument("--committed", metavar="RUN",
                         help="folder name of the committed seed's run; without it every run must meet every clock")
     parser.add_argument("--self-test", action="store_true", help="run the planted faults and nothing else")
@@ -443,7 +486,8 @@ def main():
     expected = parse_expect(args.expect)
     bounds = parse_bounds(args.bound)
     pins = parse_pins(args.pin)
-    runs = [analyse(path, expected, bounds, pins) for path in args.report]
+    floors = parse_expect(args.floor, "--floor")
+    runs = [analyse(path, expected, bounds, pins, floors) for path in args.report]
     for line in format_table(runs):
         print(line)
     for run in runs:
