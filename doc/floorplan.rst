@@ -239,5 +239,11 @@ Checks
   109 %.
 * ``make pnr`` and ``make pnr7`` place and route four seeds side by side and
   ``flow/timing_report.py`` checks every clock on every seed.
+* Every seed must also hold the lowest routed ``core_clk`` of commit a0f79b2
+  (run F of the run record "Whole design with the credit grant, and where the
+  router is congested"): 88.5 MHz on grade 8 and 78.2 MHz on grade 7. The
+  125 MHz target is missed and listed among the known issues, and the floor
+  keeps a change from losing what was already routed. A seed whose log has
+  no report beside it is reported as not routed and fails the check.
 * ``scripts/placement_png.py`` draws the placement of a routed run, one colour
   a unit. The pictures are in ``runs/``.

@@ -102,28 +102,36 @@ $(FLOW_BUILD)/pnr%/done: $(FLOW_BUILD)/pnr%/inputs.sha
 	test -s $(@D)/report.json
 	touch $@
 
+# The lowest routed core_clk of commit a0f79b2 on each grade (run F of the run
+# record "Whole design with the credit grant, and where the router is
+# congested"). While the 125 MHz target is missed, every seed must at least
+# hold these figures.
+CORE_FLOOR_8 ?= 88.5
+CORE_FLOOR_7 ?= 78.2
+
 # Both checks run even when the first fails.
-pnr: $(PNR8_DONE)
+define pnr_check
 	status=0; \
-	python3 flow/timing_report.py $(foreach seed,$(SEEDS),$(FLOW_BUILD)/pnr8_seed$(seed)/report.json) \
-		--committed pnr8_seed$(COMMITTED_SEED) $(FLOW_TIMING_OPTIONS) || status=1; \
+	python3 flow/timing_report.py $(foreach seed,$(SEEDS),$(FLOW_BUILD)/pnr$(1)_seed$(seed)/report.json) \
+		--committed pnr$(1)_seed$(COMMITTED_SEED) $(FLOW_TIMING_OPTIONS) --floor 'core_clk|u_core\.clk=$(2)' || status=1; \
 	python3 flow/crossing_list.py --list doc/clocks.rst \
-		$(foreach seed,$(SEEDS),$(FLOW_BUILD)/pnr8_seed$(seed)/report.json) || status=1; \
+		$(foreach seed,$(SEEDS),$(FLOW_BUILD)/pnr$(1)_seed$(seed)/report.json) || status=1; \
 	exit $$status
+endef
+
+pnr: $(PNR8_DONE)
+	$(call pnr_check,8,$(CORE_FLOOR_8))
 
 pnr7: $(PNR7_DONE)
-	status=0; \
-	python3 flow/timing_report.py $(foreach seed,$(SEEDS),$(FLOW_BUILD)/pnr7_seed$(seed)/report.json) \
-		--committed pnr7_seed$(COMMITTED_SEED) $(FLOW_TIMING_OPTIONS) || status=1; \
-	python3 flow/crossing_list.py --list doc/clocks.rst \
-		$(foreach seed,$(SEEDS),$(FLOW_BUILD)/pnr7_seed$(seed)/report.json) || status=1; \
-	exit $$status
+	$(call pnr_check,7,$(CORE_FLOOR_7))
 
-# The report checker must catch a clock miss, a missing section or log, a
-# hold line, a long crossing or crossing arc, a crashed run, a sign-off with
-# no second seed, and an SRAM pin whose register left its I/O cell or whose
-# routed path is missing or too long. The crossing list check must catch a
-# routed crossing that the list lacks and a listed crossing with no routed arc.
+# The report checker must catch a clock miss, a clock below its floor, a
+# missing section or log, a seed with a log but no report, a hold line, a long
+# crossing or crossing arc, a crashed run, a sign-off with no second seed, and
+# an SRAM pin whose register left its I/O cell or whose routed path is missing
+# or too long. A clock exactly at its floor must pass. The crossing list check
+# must catch a routed crossing that the list lacks and a listed crossing with
+# no routed arc.
 timing-report-check:
 	python3 flow/timing_report.py --self-test
 	python3 flow/crossing_list.py --list doc/clocks.rst --self-test
