@@ -1,13 +1,12 @@
 #!/usr/bin/env python3
 """Match the routed crossing arcs of nextpnr runs to the crossing list of the Clock and reset plan."""
 import argparse
-import json
 import os
 import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from timing_report import clock_name  # noqa: E402
+from timing_report import clock_arcs, read_report  # noqa: E402
 
 TABLE_HEADER = "Synchronizer (instance)"
 NAME = re.compile(r"``([^`]+)``")
@@ -79,24 +78,16 @@ def covers(name, cell):
 
 def crossing_arcs(path):
     """Worst routed arc by (source clock, sink clock, sink cell), with asynchronous sinks kept."""
-    try:
-        with open(path) as handle:
-            nets = json.load(handle).get("detailed_net_timings")
-    except (OSError, ValueError) as error:
-        return None, "cannot read %s (%s)" % (path, error)
-    if not nets:
+    report, problem = read_report(path)
+    if problem:
+        return None, problem
+    if not report.get("detailed_net_timings"):
         return None, "%s has no detailed_net_timings" % path
     arcs = {}
-    for net in nets:
-        source = clock_name(net.get("event", ""))
-        if source == "<async>":
-            continue
-        for endpoint in net.get("endpoints", []):
-            sink = clock_name(endpoint.get("event", ""))
-            if sink == source:
-                continue
-            key = (source, sink, endpoint["cell"])
-            arcs[key] = max(arcs.get(key, 0.0), float(endpoint["delay"][-1]))
+    for arc in clock_arcs(report):
+        if arc.source != "<async>":
+            key = (arc.source, arc.sink, arc.cell)
+            arcs[key] = max(arcs.get(key, 0.0), arc.delay)
     return arcs, None
 
 
@@ -155,11 +146,12 @@ def main():
     crossings = read_list(args.list, module_names)
     runs, problems = [], []
     for path in args.report:
+        name = os.path.basename(os.path.dirname(os.path.abspath(path)))
         arcs, problem = crossing_arcs(path)
         if problem:
-            problems.append(problem)
+            problems.append("%s: %s" % (name, problem))
             continue
-        runs.append({"name": os.path.basename(os.path.dirname(os.path.abspath(path))), "arcs": arcs})
+        runs.append({"name": name, "arcs": arcs})
     problems += check(runs, crossings)
     names = [run["name"] for run in runs]
     print("%-100s %-14s %s" % ("Crossing", "bound", " ".join("%14s" % name for name in names)))

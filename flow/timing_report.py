@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Check the clocks, crossings, pin paths and hold result of nextpnr runs against their targets."""
 import argparse
+import collections
 import json
 import os
 import re
@@ -14,9 +15,22 @@ FEEDS_LINE = re.compile(r"Info: (\S+) feeds TRELLIS_IO (\S+), removing")
 PIN_CHECKS = ("ddr", "out", "in", "tri")
 FINISHED_LINE = "Program finished normally."
 
+Arc = collections.namedtuple("Arc", "source sink driver cell port delay")
+
 
 def clock_name(event):
     return event.split(" ", 1)[-1]
+
+
+def clock_arcs(report):
+    """Every net arc of --detailed-timing-report whose driver and sink are on different clocks, pins included."""
+    for net in report.get("detailed_net_timings", []):
+        source = clock_name(net.get("event", ""))
+        for endpoint in net.get("endpoints", []):
+            sink = clock_name(endpoint.get("event", ""))
+            if sink != source:
+                yield Arc(source, sink, net.get("driver", ""), endpoint["cell"], endpoint.get("port"),
+                          float(endpoint["delay"][-1]))
 
 
 def run_name(path):
@@ -205,15 +219,11 @@ def analyse(path, expected, bounds=(), pins=(), floors=None):
     # With --detailed-timing-report every net arc whose driver and sink are on
     # different clocks is one hop into a synchronizer. Its arrival time is
     # kept per sink instance, which names the synchronizer.
-    for net in report.get("detailed_net_timings", []):
-        source = clock_name(net.get("event", ""))
-        for endpoint in net.get("endpoints", []):
-            sink = clock_name(endpoint.get("event", ""))
-            if source == sink or "<async>" in (source, sink):
-                continue
-            instance = endpoint["cell"].rsplit(".", 1)[0] if "." in endpoint["cell"] else endpoint["cell"]
-            key = (source, sink, instance)
-            run["arcs"][key] = max(run["arcs"].get(key, 0.0), float(endpoint["delay"][-1]))
+    for arc in clock_arcs(report):
+        if "<async>" in (arc.source, arc.sink):
+            continue
+        key = (arc.source, arc.sink, arc.cell.rsplit(".", 1)[0])
+        run["arcs"][key] = max(run["arcs"].get(key, 0.0), arc.delay)
     for (source, sink, instance), delay in sorted(run["arcs"].items()):
         bound = run["crossings"].get((source, sink), (None, None))[1]
         if bound is None:
