@@ -117,7 +117,7 @@ on each routed report:
      - 130.8 MHz
      - 10,230 s
    * - 7, seed 2
-     - 77.00 MHz
+     - 77.02 MHz
      - 109.6 MHz
      - 120.7 MHz
      - 113.3 MHz

@@ -32,8 +32,8 @@ gives its reason.
 |---|---|
 | `make model` | the three Murphi models, nine runs with rumur (outside CI; `apt-get install rumur`) |
 | `make model-bad`, `make model-plants` | a planted broken replay, which must fail; the planted rule breaks, each of which must be caught |
-| `make pnr` | place and route on grade 8 with the block RAM anchors and router1, four seeds side by side (`make -j4 pnr`, 70 to 120 minutes a seed) |
-| `make pnr7` | the same on grade 7 |
+| `make pnr` | place and route on grade 8 with the block RAM anchors and router1, four seeds side by side (`make -j4 pnr`, 70 to 120 minutes a seed); a seed whose `core_clk` is below 88.5 MHz, the lowest routed figure of a0f79b2, fails |
+| `make pnr7` | the same on grade 7, with a floor of 78.2 MHz |
 | `make ooc OOC_TOP=unit` | out-of-context timing of one unit at 167 MHz, grades 8 and 7 |
 | `make synth-units` | LUTs, flip-flops and block RAMs of each unit |
 | `make top-long` | full-length line-rate runs in Verilator |
@@ -127,8 +127,14 @@ trace. Sender-side abort is not built.
   keeps the unit near 125 MHz even alone; the next-but-one pointer that
   removes it is not built. The slot table's failing paths end at its clock
   enables; they were not traced further.
+* **Core clock below the floor.** Seed 4 of d8baba8 is below the 88.5 MHz
+  floor that `make pnr` holds `core_clk` to, and both grade-7 seeds below the
+  78.2 MHz of `make pnr7`. `flow/timing_report.py` with the flow's options
+  and the floor, run on those three reports, fails each of them
+  (`pnr8_seed4: $glbnet$core_clk falls to 87.20 MHz, below its floor of
+  88.50 MHz`). No seed was routed again.
 * **Grade 7.** Both grade-7 seeds of d8baba8 routed: `core_clk` 74.05 and
-  77.00 MHz; the transmit clocks of seed 1 meet (129.7 and 130.8 MHz), and
+  77.02 MHz; the transmit clocks of seed 1 meet (129.7 and 130.8 MHz), and
   the receive clocks (102.9 to 113.3 MHz) and the transmit clocks of seed 2
   (120.7 and 122.6 MHz) do not. Run F gave 80.7 and 78.2 MHz.
 * **Routing time and congestion.** router1 takes 2.8 to 3.6 h a seed that
