@@ -547,6 +547,13 @@ Cases
        as it leaves the network chip (listed as a miss)
    * - ``top_latency_line_rate_one_bin_reposts_unblocked``
      - the same load without the 63 receives that never fit
+   * - ``top_latency_line_rate_one_bin_random``
+     - the load of ``top_latency_line_rate_one_bin_reposts`` with a network
+       chip that holds 8 messages and sends them in random order (seed 1),
+       and a receive posted as each message is handed to the chip (listed as
+       a miss)
+   * - ``top_latency_line_rate_one_bin_random_unblocked``
+     - the same load without the 63 receives that never fit
    * - ``top_long_line_rate``
      - R5: 100,000 back-to-back minimum frames over all endpoints with every
        posted entry in use, header rate and latency
@@ -590,6 +597,9 @@ Running
      - ``tests/cases/plant_top_latency.txt`` on the simulator of
        ``make top-build``, part of ``make top-test``. It must fail on a latency
        bar lowered to 500 ns and on bin tags computed under another salt.
+   * - ``make top-plant-order``
+     - ``tests/cases/plant_top_order.txt``, part of ``make top-test``. Its load
+       line asks for an order the network chip does not have and must fail.
    * - ``make top-plant-land``
      - three planted copies of the landing unit, outside CI: a descriptor six
        words longer than its frame must trip the transmit buffer check, and a
@@ -619,7 +629,9 @@ parse, or names a case that does not exist, stops the run.
 
 Logs are in ``build/top/logs``. ``TB_TRACE=1`` prints link events and each case
 line, ``TB_WORDS=1`` every non-idle word at both peers, and ``+sram_trace``
-every SRAM access.
+every SRAM access. ``TB_STAGE_LOG=file`` writes the stage times of every
+message of a matched load to that file, one line each, for a single
+simulation.
 Every log also has a ``LANES`` line with the DELAYF taps of each lane whenever
 a lane search centres, starts again or deskews, and the peak of the
 classifier's drop queue when a frame was dropped.
@@ -636,6 +648,14 @@ A receive counts as posted once the probe has seen its POST committed. When an
 endpoint has fewer than ``position`` receives posted, its next message waits,
 so an endpoint that cannot keep up with its reposts shows as a lower header
 rate rather than as unexpected messages.
+With ``window`` the load instead hands messages to the network chip for the
+endpoints in turn while the chip holds fewer than ``window`` of them. With
+``order=random`` the chip then draws, for each header it sends, one of the
+endpoints it holds a message for, from a generator seeded with ``seed``, and
+sends that endpoint's oldest message. Each endpoint's messages keep their
+order and the run can be repeated exactly. An endpoint short of posted
+receives holds up the messages handed after it. An option that the load does
+not know, or a value outside its range, fails the case.
 ``load_unexpected`` sends messages that match nothing posted, and the host
 posts a fitting receive as soon as the unexpected LAND arrives, or for an RTS
 as soon as the probe has seen it pushed. In a run with rendezvous transfers
@@ -698,8 +718,20 @@ only the eager messages are timed, and their latency has no bar.
    * - ``repost``, ``repost_ns``
      - ``complete``, 0
      - when the host posts a receive again: at the completion of the one
-       taken, or (``header``) ``repost_ns`` after the end of each header at
-       the network pins, on the header's endpoint
+       taken, or ``repost_ns`` after the end of each header at the network
+       pins (``header``) or after each message is handed to the network chip
+       (``handed``), on the message's endpoint
+   * - ``order``
+     - ``turn``
+     - ``turn`` or ``random``, the order in which the network chip sends the
+       messages it holds
+   * - ``window``
+     - none, or 8 with ``order=random``
+     - messages the network chip holds, handed over in turn; without it the
+       chip holds two for each endpoint
+   * - ``seed``
+     - 1
+     - seed of the random order
 
 .. list-table::
    :header-rows: 1
@@ -716,7 +748,7 @@ only the eager messages are timed, and their latency has no bar.
      - from the end of the header CRC word at the network pins (frame start
        plus six words) to the first bit of the message's LAND at the host
        pins, paired in order per endpoint; mean, 99th percentile and worst,
-       and the mean of the even and of the odd endpoints
+       over all messages and for the even and the odd endpoints apart
    * - host link load
      - words the engine sent to the host over the same time as the completion
        rate, against 125 M words a second, with the share of each frame type,
@@ -754,7 +786,8 @@ count and the walk check fail the run.
 
 With ``repost=header`` the host posts one receive for every header that
 leaves the network chip, so the posts reach the engine beside the headers
-rather than a latency later. Each such post takes a handle that has completed,
+rather than a latency later, and with ``repost=handed`` one for every message
+handed to the chip, a window's worth of headers before it leaves. Each such post takes a handle that has completed,
 or one above the load's initial posts, so no handle is ever posted twice. On a
 ``one_bin`` endpoint with ``tag`` it carries t0, elsewhere the endpoint's next
 tag. The number of receives posted on an endpoint then stays near ``depth``,
@@ -767,10 +800,10 @@ its result taken by the protocol engine, the landing command taken by the
 landing unit, the start of the LAND frame, and its descriptor taken by the
 host link. With the two times at the pins this gives eight stages, each
 printed as ``MEASURE stage_<name>`` with the mean, shortest and longest time,
-followed by the stage means of the even and of the odd endpoints and the
-stages of the slowest message. A probe bound to the protocol engine splits the
+followed by the stage means and longest stages of the even and of the odd
+endpoints and the stages of the slowest message. A probe bound to the protocol engine splits the
 match and engine stages of each matched EAGER header further, again by
-parity and in core cycles:
+parity and in core cycles, with the mean and the longest of each part:
 
 .. list-table::
    :header-rows: 1

@@ -70,6 +70,11 @@ CaseRunner::CaseRunner()
   net_link_.trace_words = host_link_.trace_words = getenv("TB_WORDS") != nullptr;
   // A netlist has no match unit for the commit probe, so frames are applied in send order.
   scoreboard_.probe_mode = getenv("TB_NO_PROBE") == nullptr;
+  if (const char *path = getenv("TB_STAGE_LOG")) {
+    FILE *log = fopen(path, "w");
+    if (!log) scoreboard_.error(std::string("cannot write the stage log ") + path);
+    stages_.set_log(log);
+  }
   aligners_[0].on_word = [this](Word word, uint64_t time) { net_link_.rx_word(word, time); };
   aligners_[1].on_word = [this](Word word, uint64_t time) { host_link_.rx_word(word, time); };
   auto host_flush = host_link_.on_flush;
@@ -110,7 +115,7 @@ CaseRunner::CaseRunner()
     }
     load_.last_header_ps = end_ps;
     stages_.header_sent(endpoint, end_ps);
-    if (type == kEager && load_.repost_at_header && !load_.unexpected)
+    if (type == kEager && load_.repost == kRepostAtHeader && !load_.unexpected)
       load_.reposts_due.emplace_back(end_ps + load_.repost_delay_ps, endpoint);
   };
   host_.on_land = [this](const Land &land) {
@@ -136,15 +141,14 @@ CaseRunner::CaseRunner()
           load_.worst_header_ps = times.front();
         }
         load_.latencies_ns.push_back(latency_ns);
-        load_.parity_total_ns[size_t(land.endpoint & 1)] += latency_ns;
-        ++load_.parity_count[size_t(land.endpoint & 1)];
+        load_.parity_latencies_ns[size_t(land.endpoint & 1)].push_back(latency_ns);
         times.pop_front();
         ++load_.done;
         load_.last_done_ps = now_ps_;
         load_note_done();
       }
       auto tag = load_.handle_tag.find(land.handle);
-      if (tag != load_.handle_tag.end() && load_.repost_at_header) {
+      if (tag != load_.handle_tag.end() && load_.repost != kRepostAtComplete) {
         load_.handle_tag.erase(tag);
         load_.free_handles[size_t(land.endpoint)].push_back(land.handle);
       } else if (tag != load_.handle_tag.end()) {
@@ -781,6 +785,13 @@ bool CaseRunner::run_line(const Line &line) {
     for (size_t i = 1; i < w.size(); ++i) text += (i > 1 ? " " : "") + w[i];
     printf("%s\n", text.c_str());
   } else if (command == "load_matched" || command == "load_unexpected") {
+    static const std::set<std::string> kLoadOptions = {
+        "eps", "count", "len", "depth", "position", "buffer", "one_bin", "salt", "block", "communicator",
+        "source", "tag", "first_tag", "repost", "repost_ns", "order", "window", "seed", "gap_ns", "rts_every",
+        "rts_len", "bar_rate_milli", "bar_completion_milli", "bar_latency_ns", "us"};
+    for (const auto &option : o.named)
+      if (!kLoadOptions.count(option.first)) return bad("unknown option " + option.first);
+    if (!o.plain.empty()) return bad("unknown option " + o.plain.front());
     load_ = Load();
     load_.active = true;
     load_.unexpected = command == "load_unexpected";
@@ -810,11 +821,28 @@ bool CaseRunner::run_line(const Line &line) {
     load_.own_tags = o.named.count("first_tag") != 0;
     load_.endpoint_tags.fill(uint32_t(named("first_tag", 0)));
     std::string repost = o.named.count("repost") ? o.named["repost"] : "complete";
-    if (repost != "complete" && repost != "header") return bad("repost takes complete or header");
-    load_.repost_at_header = repost == "header";
+    if (repost != "complete" && repost != "header" && repost != "handed")
+      return bad("repost takes complete, header or handed");
+    load_.repost = repost == "header" ? kRepostAtHeader : repost == "handed" ? kRepostAtHand : kRepostAtComplete;
     load_.repost_delay_ps = uint64_t(named("repost_ns", 0)) * kNs;
-    if (load_.unexpected && (load_.repost_at_header || load_.one_tag || o.named.count("communicator")))
+    if (load_.unexpected && (load_.repost != kRepostAtComplete || load_.one_tag || o.named.count("communicator")))
       return bad("repost, tag and communicator are options of a matched load");
+
+    // ORDER OF THE NETWORK CHIP
+    std::string order = o.named.count("order") ? o.named["order"] : "turn";
+    if (order != "turn" && order != "random") return bad("order takes turn or random");
+    load_.random_order = order == "random";
+    if (!load_.random_order && o.named.count("seed")) return bad("seed needs order=random");
+    bool windowed = load_.random_order || o.named.count("window");
+    long window = named("window", 8);
+    long seed = named("seed", 1);
+    if (!ok) return bad("bad arguments");
+    if (window < 1 || window > 64 || seed < 0) return bad("window takes 1 to 64 messages and seed a number from 0");
+    if (windowed && (load_.unexpected || load_.gap_ps || load_.rts_every || !(load_.endpoints & 0xFFFF)))
+      return bad("window and order=random are options of an eager matched load at line rate");
+    load_.window = windowed ? size_t(window) : 0;
+    load_.next_endpoint = next_load_endpoint(kEndpoints - 1);
+    net_.set_random_order(load_.random_order, uint64_t(seed));
     if (load_.one_tag && !load_.one_bin) return bad("tag needs one_bin");
     load_.bins.fill(-1);
     stages_.clear();
@@ -851,7 +879,7 @@ bool CaseRunner::run_line(const Line &line) {
 
 void CaseRunner::load_pump() {
   while (!load_.reposts_due.empty() && load_.reposts_due.front().first <= now_ps_) {
-    repost_with_header(load_.reposts_due.front().second);
+    load_repost(load_.reposts_due.front().second);
     load_.reposts_due.pop_front();
   }
 
@@ -861,38 +889,69 @@ void CaseRunner::load_pump() {
     if (load_.done >= load_.count) load_report();
     return;
   }
+
+  // With a window the messages are handed over in turn while the chip holds fewer than
+  // that, and an endpoint short of posted receives holds up the rest.
+  if (load_.window) {
+    while (load_.sent < load_.count && net_.queued_messages() < load_.window) {
+      NetworkPeer::Message m;
+      if (!load_message(load_.next_endpoint, m)) return;
+      hand_to_chip(m);
+      load_.next_endpoint = next_load_endpoint(load_.next_endpoint);
+    }
+    return;
+  }
+
   for (int e = 0; e < kEndpoints && load_.sent < load_.count; ++e) {
     if (!((load_.endpoints >> e) & 1) || net_.queued_messages(e) >= 2) continue;
     if (load_.gap_ps && load_.sent && now_ps_ - load_.last_queued_ps < load_.gap_ps) return;
     load_.last_queued_ps = now_ps_;
     NetworkPeer::Message m;
-    m.endpoint = e;
-    m.rendezvous = load_.rts_every > 0 && load_.sent % uint64_t(load_.rts_every) == 0;
-    m.data = message_bytes(m.rendezvous ? load_.rts_len : load_.bytes, load_.sent);
-    if (m.rendezvous) {
-      m.sender_handle = net_.new_sender_handle();
-      ++load_.rts_sent;
-    }
-    if (load_.unexpected) {
-      m.key.communicator = 2;
-      m.key.source = uint16_t(e);
-      m.key.tag = uint32_t(load_.sent);
-    } else {
-      auto &tags = load_.posted_tags[size_t(e)];
-      size_t position = size_t(load_.position);
-      if (tags.size() < position) {
-        ++load_.held_back;
-        continue;
-      }
-      m.key.communicator = load_.communicator;
-      m.key.source = load_source(e);
-      m.key.tag = tags[position - 1];
-      tags.erase(tags.begin() + long(position - 1));
-      if (m.rendezvous) load_.rts_tags.insert(m.key.tag);
-    }
-    net_.send_message(m);
-    ++load_.sent;
+    if (load_message(e, m)) hand_to_chip(m);
   }
+}
+
+// False while the endpoint has too few receives posted for its next message.
+bool CaseRunner::load_message(int endpoint, NetworkPeer::Message &m) {
+  m.endpoint = endpoint;
+  m.rendezvous = load_.rts_every > 0 && load_.sent % uint64_t(load_.rts_every) == 0;
+  m.data = message_bytes(m.rendezvous ? load_.rts_len : load_.bytes, load_.sent);
+  if (m.rendezvous) {
+    m.sender_handle = net_.new_sender_handle();
+    ++load_.rts_sent;
+  }
+  if (load_.unexpected) {
+    m.key.communicator = 2;
+    m.key.source = uint16_t(endpoint);
+    m.key.tag = uint32_t(load_.sent);
+    return true;
+  }
+  auto &tags = load_.posted_tags[size_t(endpoint)];
+  size_t position = size_t(load_.position);
+  if (tags.size() < position) {
+    ++load_.held_back;
+    return false;
+  }
+  m.key.communicator = load_.communicator;
+  m.key.source = load_source(endpoint);
+  m.key.tag = tags[position - 1];
+  tags.erase(tags.begin() + long(position - 1));
+  if (m.rendezvous) load_.rts_tags.insert(m.key.tag);
+  return true;
+}
+
+void CaseRunner::hand_to_chip(const NetworkPeer::Message &m) {
+  net_.send_message(m);
+  ++load_.sent;
+  if (load_.repost == kRepostAtHand) load_.reposts_due.emplace_back(now_ps_ + load_.repost_delay_ps, m.endpoint);
+}
+
+int CaseRunner::next_load_endpoint(int endpoint) const {
+  for (int step = 1; step <= kEndpoints; ++step) {
+    int next = (endpoint + step) % kEndpoints;
+    if ((load_.endpoints >> next) & 1) return next;
+  }
+  return endpoint;
 }
 
 uint32_t CaseRunner::post_for_load(int endpoint, int handle, uint32_t tag) {
@@ -955,6 +1014,7 @@ void CaseRunner::bin_report() {
 void CaseRunner::load_report() {
   if (!load_.active) return;
   load_.active = false;
+  net_.set_random_order(false, 0);
   double header_us = double(load_.last_header_ps - load_.first_header_ps) / 1e6;
   double header_rate = header_us > 0 ? double(load_.sent - 1) / header_us : 0;
   double done_us = double(load_.last_done_ps - load_.first_header_ps) / 1e6;
@@ -1013,21 +1073,35 @@ void CaseRunner::load_report() {
     if (load_line_) fail(*load_line_, "no latency measured");
     return;
   }
-  double mean = 0;
-  for (double value : sorted) mean += value;
-  mean /= double(sorted.size());
-  printf("MEASURE latency_mean %.1f ns\n", mean);
+  auto mean_of = [](const std::vector<double> &values) {
+    double total = 0;
+    for (double value : values) total += value;
+    return total / double(values.size());
+  };
+  auto over_bar = [&](const std::vector<double> &values) {
+    return size_t(values.end() - std::upper_bound(values.begin(), values.end(), load_.bar_latency_ns));
+  };
+  printf("MEASURE latency_mean %.1f ns\n", mean_of(sorted));
   printf("MEASURE latency_p99 %.1f ns\n", sorted[sorted.size() * 99 / 100]);
   printf("MEASURE latency_worst %.1f ns\n", sorted.back());
-  for (int parity = 0; parity < 2; ++parity)
-    if (load_.parity_count[size_t(parity)])
-      printf("MEASURE latency_mean_%s %.1f ns\n", parity ? "odd" : "even",
-             load_.parity_total_ns[size_t(parity)] / double(load_.parity_count[size_t(parity)]));
+
+  // even and odd endpoints apart
+  std::array<size_t, 2> parity_over{};
+  for (int parity = 0; parity < 2; ++parity) {
+    std::vector<double> values = load_.parity_latencies_ns[size_t(parity)];
+    if (values.empty()) continue;
+    std::sort(values.begin(), values.end());
+    const char *name = parity ? "odd" : "even";
+    printf("MEASURE latency_mean_%s %.1f ns\n", name, mean_of(values));
+    printf("MEASURE latency_p99_%s %.1f ns\n", name, values[values.size() * 99 / 100]);
+    printf("MEASURE latency_worst_%s %.1f ns\n", name, values.back());
+    parity_over[size_t(parity)] = over_bar(values);
+  }
   printf("MEASURE host_control_frames %llu count\n",
          (unsigned long long)(host_link_.counters().rx_frames_by_type[kCtrl] - load_.control_frames_at_start));
   printf("  worst latency for the header that ended at %.3f us\n", double(load_.worst_header_ps) / 1e6);
-  size_t over = size_t(sorted.end() - std::upper_bound(sorted.begin(), sorted.end(), load_.bar_latency_ns));
-  if (over) printf("  messages over the latency bar: %zu\n", over);
+  size_t over = over_bar(sorted);
+  if (over) printf("  messages over the latency bar: %zu (even %zu, odd %zu)\n", over, parity_over[0], parity_over[1]);
   if (!load_.rts_every) bar("latency_worst", sorted.back(), load_.bar_latency_ns, false, "ns");
 
   stages_.report();
@@ -1051,9 +1125,9 @@ void CaseRunner::repost(int endpoint, int handle) {
   host_.post(it->second.post);
 }
 
-// A load that reposts with each header takes a handle that has completed, or was never
-// used, so that no handle is posted twice.
-void CaseRunner::repost_with_header(int endpoint) {
+// A load that reposts with each header, or with each message handed to the chip, takes a
+// handle that has completed, or was never used, so that no handle is posted twice.
+void CaseRunner::load_repost(int endpoint) {
   auto &handles = load_.free_handles[size_t(endpoint)];
   if (handles.empty()) {
     if (load_line_) fail(*load_line_, "no free handle for a repost on endpoint " + std::to_string(endpoint));

@@ -64,6 +64,7 @@ class CaseRunner {
   struct PostRecord {
     Post post;
   };
+  enum Repost { kRepostAtComplete, kRepostAtHeader, kRepostAtHand };
   struct Load {
     bool active = false;
     bool unexpected = false;
@@ -88,8 +89,11 @@ class CaseRunner {
     uint32_t tag0 = 0;
     bool own_tags = false;          // other endpoints count their own tags up from first_tag
     std::array<uint32_t, kEndpoints> endpoint_tags{};
-    bool repost_at_header = false;  // a receive is posted with each header, not at its completion
-    uint64_t repost_delay_ps = 0;   // from the start of the header's frame to the post
+    Repost repost = kRepostAtComplete;
+    uint64_t repost_delay_ps = 0;   // from the repost point to the post
+    bool random_order = false;      // the network chip draws among the messages it holds
+    size_t window = 0;              // messages the chip holds, 0 for two an endpoint
+    int next_endpoint = 0;          // of the next message handed with a window
     std::deque<std::pair<uint64_t, int>> reposts_due;   // time, endpoint
     std::array<std::deque<int>, kEndpoints> free_handles;
     uint64_t start_ps = 0;
@@ -99,8 +103,7 @@ class CaseRunner {
     std::array<std::deque<uint32_t>, kEndpoints> posted_tags;
     std::array<std::deque<uint64_t>, kEndpoints> header_times;
     std::vector<double> latencies_ns;
-    std::array<double, 2> parity_total_ns{};    // even, odd endpoints
-    std::array<uint64_t, 2> parity_count{};
+    std::array<std::vector<double>, 2> parity_latencies_ns;   // even, odd endpoints
     double worst_ns = -1;
     uint64_t worst_header_ps = 0;   // header end of the message with the worst latency
     std::map<int, uint32_t> handle_tag;
@@ -136,10 +139,13 @@ class CaseRunner {
   Options options(const std::vector<std::string> &words, size_t first);
   int link_index(const std::string &name, bool &ok);
   void load_pump();
+  bool load_message(int endpoint, NetworkPeer::Message &message);
+  void hand_to_chip(const NetworkPeer::Message &message);
+  int next_load_endpoint(int endpoint) const;
   uint32_t post_for_load(int endpoint, int handle, uint32_t tag);
   uint32_t load_tag(int endpoint);
   uint16_t load_source(int endpoint) const { return uint16_t(load_.source < 0 ? endpoint : load_.source); }
-  void repost_with_header(int endpoint);
+  void load_repost(int endpoint);
   void bin_report();
   void load_report();
   void load_note_done();

@@ -107,6 +107,12 @@ std::string NetworkPeer::busy() const {
   return text;
 }
 
+size_t NetworkPeer::queued_messages() const {
+  size_t held = 0;
+  for (const auto &queue : queues_) held += queue.size();
+  return held;
+}
+
 bool NetworkPeer::all_started() const {
   for (const auto &queue : queues_)
     if (!queue.empty()) return false;
@@ -317,6 +323,19 @@ bool NetworkPeer::try_send(int e) {
   return true;
 }
 
+// An endpoint that cannot send now is dropped from the draw, and the draw repeated.
+bool NetworkPeer::send_random() {
+  std::vector<int> holding;
+  for (int e = 0; e < kEndpoints; ++e)
+    if (!queues_[size_t(e)].empty() || !open_[size_t(e)].empty()) holding.push_back(e);
+  while (!holding.empty()) {
+    size_t pick = size_t(order_random_() % holding.size());
+    if (try_send(holding[pick])) return true;
+    holding.erase(holding.begin() + long(pick));
+  }
+  return false;
+}
+
 void NetworkPeer::queue_response(const Job &job, uint32_t offset, uint32_t bytes, bool stray) {
   NetFrame f;
   f.type = kGetResp;
@@ -372,6 +391,10 @@ void NetworkPeer::pump() {
 
   response_turn_ = !response_turn_;
   if (response_turn_ && send_response()) return;
+  if (random_order_) {
+    if (!send_random() && !response_turn_) send_response();
+    return;
+  }
   for (int i = 0; i < kEndpoints; ++i) {
     int e = (next_endpoint_ + i) % kEndpoints;
     if (try_send(e)) {

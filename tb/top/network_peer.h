@@ -47,6 +47,14 @@ class NetworkPeer {
   std::string busy() const;     // why the chip is not idle
   bool all_started() const;
   size_t queued_messages(int endpoint) const { return queues_[size_t(endpoint)].size(); }
+  size_t queued_messages() const;
+
+  // New messages go to the endpoints in turn, or to one endpoint drawn at random from
+  // those holding a message, each endpoint's own messages staying in order.
+  void set_random_order(bool random, uint64_t seed) {
+    random_order_ = random;
+    order_random_.seed(seed);
+  }
   int open_slots(int endpoint) const;
   int held_slots(int endpoint) const;
   void set_partition(int endpoint, int size) { partition_[size_t(endpoint)] = size; }
@@ -123,6 +131,7 @@ class NetworkPeer {
   void queue_response(const Job &job, uint32_t offset, uint32_t bytes, bool stray);
   bool covered(uint32_t sender_handle, uint16_t tag, uint32_t begin, uint32_t end) const;
   bool try_send(int endpoint);
+  bool send_random();
   void send_frame(const NetFrame &frame, const Bytes &data);
   void report_credits();
   bool slot_free(int endpoint, int slot) const;
@@ -146,6 +155,8 @@ class NetworkPeer {
   int expected_generation_ = -1;        // of the first GET_REQ after it
   uint32_t next_sender_handle_ = 0x1000000;
   int next_endpoint_ = 0;
+  bool random_order_ = false;
+  std::mt19937_64 order_random_;
   bool response_turn_ = false;
   bool lose_responses_on_retrain_ = false;
   bool responses_held_ = false;

@@ -57,11 +57,21 @@ void StageTimes::landed(int endpoint, uint64_t ps) {
   std::array<uint64_t, kDetails> point{};
   bool detailed = take_oldest(detail_times_.data(), kDetails, endpoint, point.data());
   if (!complete) return;
+  if (log_) {
+    fprintf(log_, "%d", endpoint);
+    for (uint64_t time : at) fprintf(log_, " %llu", (unsigned long long)time);
+    for (uint64_t time : point) fprintf(log_, " %llu", detailed ? (unsigned long long)time : 0ull);
+    fprintf(log_, "\n");
+  }
   if (detailed) {
     std::array<uint64_t, kDetails + 2> span = {point[kResult] - at[kQueue],   at[kMatch] - point[kResult],
                                                point[kQueued] - at[kMatch],   point[kGathered] - point[kQueued],
                                                point[kPopped] - point[kGathered], at[kEngine] - point[kPopped]};
-    for (size_t k = 0; k < span.size(); ++k) detail_total_ps_[size_t(endpoint & 1)][k] += span[k];
+    for (size_t k = 0; k < span.size(); ++k) {
+      detail_total_ps_[size_t(endpoint & 1)][k] += span[k];
+      uint64_t &longest = detail_longest_ps_[size_t(endpoint & 1)][k];
+      if (span[k] > longest) longest = span[k];
+    }
     ++detail_messages_[size_t(endpoint & 1)];
   }
   if (slowest_endpoint_ < 0 || at[kHostPins] - at[kPins] > slowest_[kHostPins] - slowest_[kPins]) {
@@ -73,6 +83,8 @@ void StageTimes::landed(int endpoint, uint64_t ps) {
     uint64_t &shortest = shortest_ps_[stage][size_t(endpoint)];
     total_ps_[stage] += step;
     parity_total_ps_[size_t(endpoint & 1)][stage] += step;
+    uint64_t &parity_longest = parity_longest_ps_[size_t(endpoint & 1)][stage];
+    if (step > parity_longest) parity_longest = step;
     if (step > longest_ps_[stage]) longest_ps_[stage] = step;
     if (shortest == 0 || step < shortest) shortest = step;
   }
@@ -106,6 +118,10 @@ void StageTimes::report() const {
     for (size_t stage = 1; stage < kStages; ++stage)
       printf(" %s %.1f", kStageNames[stage], double(parity_total_ps_[parity][stage]) / double(parity_messages_[parity]) / 1000.0);
     printf("\n");
+    printf("  longest stages of the %s endpoints (ns):", parity ? "odd" : "even");
+    for (size_t stage = 1; stage < kStages; ++stage)
+      printf(" %s %.1f", kStageNames[stage], double(parity_longest_ps_[parity][stage]) / 1000.0);
+    printf("\n");
   }
   constexpr const char *kSpanNames[] = {"search", "grant", "front", "reads", "execute_wait", "execute"};
   for (size_t parity = 0; parity < 2; ++parity) {
@@ -114,6 +130,10 @@ void StageTimes::report() const {
            (unsigned long long)detail_messages_[parity]);
     for (size_t k = 0; k < kDetails + 2; ++k)
       printf(" %s %.2f", kSpanNames[k], double(detail_total_ps_[parity][k]) / double(detail_messages_[parity]) / 1000.0 / kCorePeriodNs);
+    printf("\n");
+    printf("  longest match and engine stages of the %s endpoints (cycles):", parity ? "odd" : "even");
+    for (size_t k = 0; k < kDetails + 2; ++k)
+      printf(" %s %.0f", kSpanNames[k], double(detail_longest_ps_[parity][k]) / 1000.0 / kCorePeriodNs);
     printf("\n");
   }
   printf("  slowest message, endpoint %d, %.1f ns:", slowest_endpoint_,

@@ -2,6 +2,7 @@
 
 #include <array>
 #include <cstdint>
+#include <cstdio>
 #include <deque>
 
 #include "frames.h"
@@ -36,7 +37,12 @@ class StageTimes {
   };
   static constexpr int kFirstDetail = 10;
 
-  void clear() { *this = StageTimes(); }
+  void clear() {
+    FILE *log = log_;
+    *this = StageTimes();
+    log_ = log;
+  }
+  void set_log(FILE *log) { log_ = log; }
   void header_sent(int endpoint, uint64_t ps) { times_[kPins][size_t(endpoint)].push_back(ps); }
   void event(int stage, int endpoint, uint64_t ps);
   void landed(int endpoint, uint64_t ps);
@@ -51,16 +57,19 @@ class StageTimes {
   std::array<EndpointTimes, kStages> times_;
   std::array<EndpointTimes, kDetails> detail_times_;
   std::array<std::array<uint64_t, kDetails + 2>, 2> detail_total_ps_{};   // even, odd endpoints
+  std::array<std::array<uint64_t, kDetails + 2>, 2> detail_longest_ps_{};
   std::array<uint64_t, 2> detail_messages_{};
   std::deque<uint64_t> link_order_;
   std::array<uint64_t, kStages> total_ps_{};
   std::array<std::array<uint64_t, kStages>, 2> parity_total_ps_{};   // even, odd endpoints
+  std::array<std::array<uint64_t, kStages>, 2> parity_longest_ps_{};
   std::array<uint64_t, 2> parity_messages_{};
   std::array<uint64_t, kStages> longest_ps_{};
   std::array<std::array<uint64_t, kEndpoints>, kStages> shortest_ps_{};
   uint64_t messages_ = 0;
   std::array<uint64_t, kStages> slowest_{};   // stage times of the slowest message
   int slowest_endpoint_ = -1;
+  FILE *log_ = nullptr;           // one line a message, times in ps
 };
 
 }  // namespace tme

@@ -30,6 +30,7 @@ top-test:
 	tb/top/run_cases.sh $(TOP_BUILD) $(TOP_CASE_SECONDS) $(TOP_CASES)
 	$(MAKE) --no-print-directory top-plant-run
 	$(MAKE) --no-print-directory top-plant-latency
+	$(MAKE) --no-print-directory top-plant-order
 
 top-long:
 	-$(MAKE) --no-print-directory top-build
@@ -44,6 +45,14 @@ top-plant-latency:
 	grep -q "FAIL line 11: latency_worst misses its bar" $(TOP_BUILD)/logs/plant_top_latency.log
 	grep -q "FAIL line 13: a search shorter than the walk" $(TOP_BUILD)/logs/plant_top_latency.log
 	@echo "top-plant-latency: the planted latency bar and bin salt were caught"
+
+# A load line with an unknown order must fail the case, and for that reason.
+.PHONY: top-plant-order
+
+top-plant-order:
+	! KNOWN_MISSES=/dev/null tb/top/run_cases.sh $(TOP_BUILD) $(TOP_CASE_SECONDS) tests/cases/plant_top_order.txt
+	grep -q "FAIL line 7: order takes turn or random: load_matched" $(TOP_BUILD)/logs/plant_top_order.log
+	@echo "top-plant-order: the unknown order failed the case"
 
 # Each fault is planted in its own copy of the landing unit and must be caught by its own
 # check: a descriptor longer than its frame by the transmit buffer check, and a LAND that
