@@ -347,13 +347,39 @@ messages) to 77 (``top_long_line_rate_one_bin``, 100,000 messages). So every
 header to an odd endpoint of these loads misses the bar: the odd endpoints
 average 1,048 and 1,119 ns, the even ones 535 and 609 ns, and the worst is
 1,087 and 1,391 ns (RTL of commit a29e516, run record "Latency at line rate
-behind one bin"). The two endpoints of a match unit walk through their own
-ports, and the even endpoints of the short load take as long as without the
-walks. They do lose time when a walker's result reaches the protocol engine
-a few cycles before theirs, because the engine, the landing unit and the host
-link then serve the walker first. With the walk 14 cycles longer than a multiple
-of 32 the even endpoints average 644 ns against 539 ns (run record "Latency at
-line rate behind one bin, with reposts beside the headers").
+behind one bin").
+
+The two endpoints of a match unit walk through their own ports, so a walk
+never holds up the other endpoint's search. Behind the match units, though,
+every result takes the protocol engine's grant and execute stage, the landing
+unit and the host link, each in order. A LAND holds the landing unit for 13
+core cycles and the host link for 15 of the 16 cycles between headers, so the
+host link is 96 % loaded and works off a backlog mostly in slots that bring no
+result. The walk of 64 cycles moves each odd result four header slots later.
+When the network chip sends in turn, two of any four headers are odd, the
+walkers' results fill exactly the slots that the even results leave free, and
+the even endpoints take as long as without the walks (531 ns against 539 ns,
+RTL of commit d8baba8, run record "Latency at line rate behind one bin, with
+reposts beside the headers"). A walk a little longer than a multiple of 32
+cycles brings each walker's result just ahead of an even one instead, and at
+77 blocking receives the even endpoints average 644 ns.
+
+When the chip draws at random among the 8 messages it holds, the odd headers
+among any four in a row vary from none to four. About a quarter of the slots
+then bring two results to the engine and a quarter none, and an even header
+waits behind the LANDs of the clump ahead of it, whatever its own search took.
+In ``top_latency_line_rate_one_bin_random`` (seeds 1 to 4, RTL of commit
+a65e6d8, run record "Latency at line rate behind one bin, in random order")
+the even endpoints average 689 to 703 ns against 530 ns in turn and reach
+998 to 1,079 ns, although each of them matches at the head of a list. The
+loss of 159 to 173 ns is taken on the host link (81 to 91 ns), in front of the
+landing unit (41 to 45 ns), in the engine (29 to 31 ns, about 12 ns of it
+waiting for the landing unit) and at the grant (5 ns). Without the walks the
+random order costs nothing (531 to 532 ns). A grant that prefers short
+searches cannot help, because the queue forms behind it. A mend would change
+the order where the queue forms, in the engine's landing FIFO, and have the
+landing unit keep the backlog out of the host link's in-order transmit
+buffer. It is not built.
 
 SRAM words per fragment
 ~~~~~~~~~~~~~~~~~~~~~~~

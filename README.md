@@ -75,7 +75,7 @@ trace. Sender-side abort is not built.
 |---|---|---|
 | CI | `.ci/run` on a clean clone with an empty HOME: 17 checks pass, no listed miss, in 9 min 57 s | commit 2ff604d (RTL of d8baba8) |
 | Lint | Verilator `-Wall` clean on the whole design | `make lint`, commit 1b99406 (CI) |
-| Top-level testbench | 57 short cases pass at the pins against the reference model and two are listed misses (line-rate latency behind one bin), among them the rendezvous, retrain, FIN replay, threshold, counter, error capture, trace, per-domain reset, pin-level and release cases; its planted wrong expectations, latency bar and bin salt are caught | `make top-test`, commit fe0a662 (RTL of d8baba8) |
+| Top-level testbench | 58 short cases pass at the pins against the reference model and three are listed misses (line-rate latency behind one bin, in turn and in random order), among them the rendezvous, retrain, FIN replay, threshold, counter, error capture, trace, per-domain reset, pin-level and release cases; its planted wrong expectations, latency bar, bin salt and unknown load order are caught | `make top-test`, commit a21fca5 (RTL of a65e6d8) |
 | Latency behind a 64-entry bin | 967 ns for a 36-byte and a 256-byte payload, the match at position 64 of one bin (bar 1 us); 58 core cycles around the walk | `top_latency_one_bin`, commit 1b99406; `runs/2026-12-21-engine-latency.rst` |
 | Latency, one message at a time | 471 ns, and 695 ns behind a 256-byte frame CRC (bar 1 us) | `top_latency`, `top_latency_frame_crc`, commit 1b99406 |
 | Release after a replayed fragment | a release that reaches the engine between a dropped last fragment and its time-out replay is taken only after the replay, so the message completes with status 0 (`top_release_after_replay`); the rule that a control frame's credit words count only when its sequence field is the next expected number is model-checked (`link_release`, `link_release_open`, and the old rule caught as plant 7) | `make top-test`, commit fe0a662; `make model`, commit ecf1593 |
@@ -168,10 +168,14 @@ trace. Sender-side abort is not built.
   and a0f79b2. With 12 receives an endpoint and a receive posted beside each
   header (`top_latency_line_rate_one_bin_reposts`, listed, RTL of d8baba8)
   the odd endpoints average 1,049 ns and the even ones 531 ns, against 537 ns
-  for the load without the walks. The even endpoints lose time only where a
-  walker's result reaches the protocol engine just ahead of theirs, up to
-  112 ns at 77 blocking receives, waiting behind its LAND in the engine, the
-  landing unit and the host link (`runs/2026-12-22-latency-reposts.rst`).
+  for the load without the walks (`runs/2026-12-22-latency-reposts.rst`).
+  With the network chip sending the 8 messages it holds in random order
+  (`top_latency_line_rate_one_bin_random`, listed, seeds 1 to 4, RTL of
+  a65e6d8) the even endpoints average 689 to 703 ns and reach 998 to
+  1,079 ns, the odd ones average 1,168 to 1,182 ns and reach 1,823 to
+  2,078 ns, and the mean is 928 to 943 ns. Without the walks random order
+  costs nothing (mean 531 to 532 ns, worst 592 to 631 ns) (run record
+  "Latency at line rate behind one bin, in random order").
 * **Unexpected short messages.** 6.790 M completions/s against the case's
   7.03 (`top_long_unexpected`, commit 1b99406, listed): 18.0 host-link words a
   message against 17.4. The landing unit sends an endpoint's waiting records
@@ -180,12 +184,24 @@ trace. Sender-side abort is not built.
 
 Known issues, each with its reason:
 
-* **Even endpoints behind a walker.** Where a long walk's result reaches the
-  protocol engine just ahead of an even endpoint's, the even header waits
-  behind the walker's LAND in the engine, the landing unit and the host link,
-  up to 112 ns at 77 blocking receives, although a walk may delay only its own
-  endpoint (`runs/2026-12-22-latency-reposts.rst`). A reported loss of 170 to
-  190 ns at 63 receives is not reproduced by the testbench, which gives none.
+* **Even endpoints behind the walkers.** A walk may delay only its own
+  endpoint, but the walkers' results share the landing unit (13 cycles a
+  LAND) and the host link (15 of the 16 cycles between headers) with every
+  other endpoint, and both serve in order. When the network chip sends in
+  random order, the 64-cycle walks bring the results to the protocol engine
+  in clumps, a quarter of the 128 ns slots with two and a quarter with none,
+  and an even header waits behind the queue of LANDs they leave. The even
+  endpoints then lose 159 to 173 ns against in turn (689 to 703 ns), mostly
+  on the host link (81 to 91 ns) and in front of the landing unit (41 to
+  45 ns), and 4 to 6 of 800 even messages are over 1 us in three of four
+  seeds, with their matches at the head of a list. This reproduces the
+  reported loss. In turn the walkers' results fill the slots the even ones
+  leave free, and the even endpoints lose nothing at 63 blocking receives and
+  up to 112 ns at 77. A grant that prefers short searches would not help, and
+  the mend (a priority in the landing FIFO and a gate that keeps the backlog
+  out of the host link, about 250 to 300 LUTs) is not built (run records
+  "Latency at line rate behind one bin, in random order" and "Latency at line
+  rate behind one bin, with reposts beside the headers").
 * **Core reset and the receive side.** A core reset does not reset the
   receive domain, so during its flush training TRAIN_INFO carries the
   receiver's old expected number; after a pin or link reset it is zero.
