@@ -78,6 +78,7 @@ trace. Sender-side abort is not built.
 | Top-level testbench | 58 short cases pass at the pins against the reference model and three are listed misses (line-rate latency behind one bin, in turn and in random order), among them the rendezvous, retrain, FIN replay, threshold, counter, error capture, trace, per-domain reset, pin-level and release cases; its planted wrong expectations, latency bar, bin salt and unknown load order are caught | `make top-test`, commit a21fca5 (RTL of a65e6d8) |
 | Latency behind a 64-entry bin | 967 ns for a 36-byte and a 256-byte payload, the match at position 64 of one bin (bar 1 us); 58 core cycles around the walk | `top_latency_one_bin`, commit 1b99406; `runs/2026-12-21-engine-latency.rst` |
 | Latency, one message at a time | 471 ns, and 695 ns behind a 256-byte frame CRC (bar 1 us) | `top_latency`, `top_latency_frame_crc`, commit 1b99406 |
+| Cases of the pin-level defects | `top_pin_reset_clocks_stop`, `top_rendezvous_wait_long`, `top_rendezvous_slow_gets`, `top_rerequest_boundaries`, `top_disable_open_message` (and `_stop`), `top_split_posted_credits`, `top_disable_empty_window`, `top_retrain_replay_count`, `top_protocol_error_once` and `top_release_after_replay` pass; each failed before its mend | `make top-test`, commit a65e6d8; `runs/2026-12-23-pin-level-cases.rst` |
 | Release after a replayed fragment | a release that reaches the engine between a dropped last fragment and its time-out replay is taken only after the replay, so the message completes with status 0 (`top_release_after_replay`); the rule that a control frame's credit words count only when its sequence field is the next expected number is model-checked (`link_release`, `link_release_open`, and the old rule caught as plant 7) | `make top-test`, commit fe0a662; `make model`, commit ecf1593 |
 | Header rate at line rate | 7.812 M headers/s, every posted entry in use (bar 7.8); one endpoint alone 7.813 M/s | `make top-long`, commits 1b99406, a0f79b2 and d8baba8, `runs/2026-12-21-long-runs.rst` |
 | SRAM load | 54.7 M words/s at line rate, 58.6 M words/s with every RTS unexpected, 22.5 M words/s with every eighth message a 1 KB rendezvous transfer (bar 87.5) | `make top-long`, commits 1b99406 and d8baba8, `runs/2026-12-21-long-runs.rst` |
@@ -104,15 +105,6 @@ trace. Sender-side abort is not built.
   12,900 s of router1 and were stopped. Both grade-7 seeds routed. No seed
   meets every clock, so the sign-off is not met on either grade
   (`runs/2026-12-22-pnr-release-rule.rst`).
-* **Cases of the pin-level defects.** `top_pin_reset_clocks_stop`,
-  `top_rendezvous_wait_long`, `top_rendezvous_slow_gets`,
-  `top_rerequest_boundaries`, `top_disable_open_message` (and `_stop`),
-  `top_split_posted_credits`, `top_disable_empty_window`,
-  `top_retrain_replay_count` and `top_protocol_error_once` were each seen to
-  fail on b962b32, and `top_release_after_replay` (a release that reaches the
-  engine between a dropped last fragment and its time-out replay) on 47d659e.
-  All pass at fe0a662.
-
 * **Core clock and the link clocks on grade 8.** On the routed grade-8 seed
   of commit d8baba8 (seed 4) `core_clk` reaches 87.20 MHz against 125 MHz and
   the network receive clock 120.9 MHz; the other link clocks meet. 4,355
