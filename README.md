@@ -80,16 +80,16 @@ trace. Sender-side abort is not built.
 | Latency, one message at a time | 471 ns, and 695 ns behind a 256-byte frame CRC (bar 1 us) | `top_latency`, `top_latency_frame_crc`, commit 1b99406 |
 | Cases of the pin-level defects | `top_pin_reset_clocks_stop`, `top_rendezvous_wait_long`, `top_rendezvous_slow_gets`, `top_rerequest_boundaries`, `top_disable_open_message` (and `_stop`), `top_split_posted_credits`, `top_disable_empty_window`, `top_retrain_replay_count`, `top_protocol_error_once` and `top_release_after_replay` pass; each failed before its mend | `make top-test`, commit a65e6d8; `runs/2026-12-23-pin-level-cases.rst` |
 | Release after a replayed fragment | a release that reaches the engine between a dropped last fragment and its time-out replay is taken only after the replay, so the message completes with status 0 (`top_release_after_replay`); the rule that a control frame's credit words count only when its sequence field is the next expected number is model-checked (`link_release`, `link_release_open`, and the old rule caught as plant 7) | `make top-test`, commit fe0a662; `make model`, commit ecf1593 |
-| Header rate at line rate | 7.812 M headers/s, every posted entry in use (bar 7.8); one endpoint alone 7.813 M/s | `make top-long`, commits 1b99406, a0f79b2 and d8baba8, `runs/2026-12-21-long-runs.rst` |
-| SRAM load | 54.7 M words/s at line rate, 58.6 M words/s with every RTS unexpected, 22.5 M words/s with every eighth message a 1 KB rendezvous transfer (bar 87.5) | `make top-long`, commits 1b99406 and d8baba8, `runs/2026-12-21-long-runs.rst` |
-| Queue credit round trip | mean 117 cycles, worst 248 against 2,048 at line rate over sixteen endpoints | `make top-long`, commits 1b99406, a0f79b2 and d8baba8, `runs/2026-12-21-long-runs.rst` |
-| Rendezvous and four-endpoint loads | `top_long_rendezvous_mixed`, `top_long_rts_unexpected` and `top_long_four_endpoints` pass (worst latency 735 and 815 ns at d8baba8, 735 and 823 ns at 1b99406) | `make top-long`, commits 1b99406 and d8baba8 |
-| Match unit testbench | 24 cases pass and 2 listed misses miss, 35 of 35 planted faults caught | `make match-test`, `make match-test-bad`, commit 1b99406 (CI) |
+| Header rate at line rate | 7.812 M headers/s, every posted entry in use (bar 7.8); one endpoint alone 7.813 M/s | `make top-long`, commits 1b99406, a0f79b2, d8baba8 and 3b0a519 (RTL of a65e6d8), `runs/2026-12-21-long-runs.rst` |
+| SRAM load | 54.7 M words/s at line rate, 58.6 M words/s with every RTS unexpected, 22.5 M words/s with every eighth message a 1 KB rendezvous transfer (bar 87.5) | `make top-long`, commits 1b99406, d8baba8 and 3b0a519 (RTL of a65e6d8), `runs/2026-12-21-long-runs.rst` |
+| Queue credit round trip | mean 117 cycles, worst 248 against 2,048 at line rate over sixteen endpoints | `make top-long`, commits 1b99406, a0f79b2, d8baba8 and 3b0a519 (RTL of a65e6d8), `runs/2026-12-21-long-runs.rst` |
+| Rendezvous and four-endpoint loads | `top_long_rendezvous_mixed`, `top_long_rts_unexpected` and `top_long_four_endpoints` pass (worst latency 735 and 815 ns at d8baba8 and at 3b0a519, 735 and 823 ns at 1b99406) | `make top-long`, commits 1b99406, d8baba8 and 3b0a519 (RTL of a65e6d8) |
+| Match unit testbench | 24 cases pass and 2 listed misses miss, 35 of 35 planted faults caught | `make match-test`, commit a65e6d8; `make match-test-bad`, commit 1b99406 (CI) |
 | Unit testbenches | queue store 7 of 7 cases and 12 of 12 planted faults; credit unit good run and four rule breaks stopped by its assertions; register block | `make queue-store-test(-bad)`, `make credit-unit-test`, `make reg-block-test`, commit 1b99406 (CI) |
-| Line coverage | 98.2 % of 4,912 lines of `rtl/`, 56 short cases passing under coverage and one listed miss (bar 90 %) | `make coverage`, commit f6ccbe6 (RTL of d8baba8) |
-| Netlist smoke test | 15 of 15 cases pass on the `synth_ecp5` netlist, with the match unit's hand-placed LUT4 cells as device cells | `make netlist-smoke`, commit f6ccbe6 (RTL of d8baba8) |
-| Four-state run | no unknown on a control output in 330,856 checks, from configuration values | `make four-state`, commit f6ccbe6 (RTL of d8baba8); the all-unknown start still fails (known issues) |
-| Murphi models | nine runs, all `No error found.`; 23 planted rule breaks caught | `make model`, `make model-plants`, commit ecf1593, `doc/models.rst` |
+| Line coverage | 98.3 % of 4,918 lines of `rtl/`, 57 short cases passing under coverage and two listed misses (bar 90 %) | `make coverage`, commit 6411021 (RTL of a65e6d8) |
+| Netlist smoke test | 15 of 15 cases pass on the `synth_ecp5` netlist, with the match unit's hand-placed LUT4 cells as device cells | `make netlist-smoke`, commit 6411021 (RTL of a65e6d8) |
+| Four-state run | no unknown on a control output in 330,856 checks, from configuration values | `make four-state`, commit 6411021 (RTL of a65e6d8); the all-unknown start still fails (known issues) |
+| Murphi models | nine runs, all `No error found.`; 23 planted rule breaks caught | `make model`, commits ecf1593 and ee39243; `make model-plants`, commit ecf1593; `doc/models.rst` |
 | Reference model | 27 of 27 unit tests | `make refmodel-test`, commit 1b99406 (CI) |
 | Pins | every port has a pin and an I/O standard; receivers next to their transmitters (banks 6 and 3) | `make pinout-check`, `doc/pinout.rst` |
 | Device fit | 69,984 of 83,640 logic cells (83.7 %), 47,106 flip-flops in synthesis, 195 of 208 block RAMs | nextpnr placement of commit d8baba8 (`make pnr`); 68,819 at a0f79b2 |
