@@ -144,36 +144,32 @@ trace. Sender-side abort is not built.
   `runs/2026-12-21-pnr-core-clock.rst`. One placement each of the RTL of
   d8baba8 (`make ooc`, commit f6ccbe6) gives the match unit 131.8 and 114.1
   MHz and the protocol engine 160.4 and 136.4 MHz on grades 8 and 7.
-* **Latency at line rate.** One message of 100,000 takes 1,151 ns
-  (`top_long_line_rate`, mean 590 ns, 99th percentile 663 ns, commit
-  1b99406). When every header to the eight odd endpoints walks 63 receives
-  of one bin, every one of those headers is over the bar. The walk takes 63
-  core cycles, and the rest of the path takes 68 at line rate against 58 for
-  one message alone, most of the difference in the protocol engine (22
-  cycles against 15). `top_latency_line_rate_one_bin` (1,600 messages, salt
-  0) gives a mean of 791 ns, 1,048 ns on the odd endpoints and 535 ns on the
-  even ones, and a worst of 1,087 ns, against a mean of 540 ns and a worst of
-  591 ns without the blocking receives. `top_long_line_rate_one_bin` (100,000
-  messages) gives a mean of 864 ns (odd 1,119 ns, even 609 ns), a 99th
-  percentile of 1,247 ns and a worst of 1,391 ns, with 49,924 messages over.
-  Both are from the RTL of commit a29e516 (testbench of 0646745,
-  `runs/2026-12-22-latency-one-bin.rst`), and the long figures are the same
-  at 1b99406. A single endpoint at line
-  rate is held past 1 us during each renumbering pass (`top_long_renumber`,
-  worst 1,119 ns with 208 messages over at 1b99406, 1,159 ns with 253 over at
-  a0f79b2, whose credit grant adds two cycles to every queue credit report).
-  All four are listed misses; the line-rate figures are the same at 1b99406
-  and a0f79b2. With 12 receives an endpoint and a receive posted beside each
-  header (`top_latency_line_rate_one_bin_reposts`, listed, RTL of d8baba8)
-  the odd endpoints average 1,049 ns and the even ones 531 ns, against 537 ns
-  for the load without the walks (`runs/2026-12-22-latency-reposts.rst`).
-  With the network chip sending the 8 messages it holds in random order
-  (`top_latency_line_rate_one_bin_random`, listed, seeds 1 to 4, RTL of
-  a65e6d8) the even endpoints average 689 to 703 ns and reach 998 to
-  1,079 ns, the odd ones average 1,168 to 1,182 ns and reach 1,823 to
-  2,078 ns, and the mean is 928 to 943 ns. Without the walks random order
-  costs nothing (mean 531 to 532 ns, worst 592 to 631 ns) (run record
-  "Latency at line rate behind one bin, in random order").
+* **Latency at line rate.** Four cases miss the 1 us bar and are listed, all
+  with the same figures at the RTL of a65e6d8 (`make top-test` and `make
+  top-long`, commits a65e6d8 and 3b0a519):
+  * `top_long_line_rate`: one message of 100,000 takes 1,151 ns (mean
+    590 ns, 99th percentile 663 ns), in a burst whose cause is not traced.
+  * When every header to the eight odd endpoints walks 63 receives of one
+    bin, each of those headers is over the bar, because the walk adds 63 core
+    cycles to a path of 68 at line rate. `top_latency_line_rate_one_bin`
+    (1,600 messages) gives a mean of 791 ns, 1,048 ns on the odd endpoints
+    and 535 ns on the even ones, and a worst of 1,087 ns;
+    `top_long_line_rate_one_bin` (100,000 messages) a mean of 864 ns (odd
+    1,119 ns, even 609 ns), a 99th percentile of 1,247 ns and a worst of
+    1,391 ns. With a receive posted beside each header
+    (`top_latency_line_rate_one_bin_reposts`) the odd endpoints average
+    1,049 ns and the even ones 531 ns (run records "Latency at line rate
+    behind one bin" and "Latency at line rate behind one bin, with reposts
+    beside the headers").
+  * With the network chip sending the 8 messages it holds in random order
+    (`top_latency_line_rate_one_bin_random`, seeds 1 to 4) the even endpoints
+    average 689 to 703 ns and reach 998 to 1,079 ns, the odd ones average
+    1,168 to 1,182 ns and reach 1,823 to 2,078 ns, and the mean is 928 to
+    943 ns. Without the walks random order costs nothing (mean 531 to 532 ns,
+    worst 592 to 631 ns) (run record "Latency at line rate behind one bin, in
+    random order"). The cause is under Known issues.
+  * `top_long_renumber`: a single endpoint at line rate is held past 1 us
+    during each renumbering pass of its match unit (worst 1,159 ns).
 * **Unexpected short messages.** 6.790 M completions/s against the case's
   7.03 (`top_long_unexpected`, commit 1b99406, listed): 18.0 host-link words a
   message against 17.4. The landing unit sends an endpoint's waiting records
