@@ -309,21 +309,14 @@ works:
 
 The routed delays are read from the placed and routed design, where
 ``flow/timing_report.py`` lists the worst path of every crossing by clock pair
-and by sink instance and fails a run whose crossing exceeds its bound. In the
-one routed seed of the rendezvous netlist (run C, seed 1, of the run record
-"Whole design on grades 8 and 7 with the rendezvous logic") every crossing is
-within its bound: the worst between link and core clocks is 1.64 ns against
-8 ns, and the worst from ``ref_clk`` 6.30 ns against 160 ns. In the five
-routed seeds of commit a0f79b2 (run F of the run record "Whole design with
-the credit grant, and where the router is congested", both grades) the worst
-are 2.60 ns and 6.29 ns.
+and by sink instance and fails a run whose crossing exceeds its bound.
 
 ``flow/crossing_list.py`` matches every routed arc between clocks to a row of
 the table below and fails a run with an arc that no row names, or a timed row
 with no arc. The last column is the worst arc into the row's synchronizers over
-the three routed seeds of commit d8baba8 (grade-8 seed 4 and both grade-7
-seeds, run record "Whole design with the release rule and the byte writes in
-their I/O cells"). For a row whose release is timed it is the asynchronous
+the routed seeds of commit a65e6d8 (grade-8 seeds 1, 2 and 3 and grade-7
+seed 1, run record "Whole design with
+the split, salt and slot table registered where they are used"). For a row whose release is timed it is the asynchronous
 assertion. nextpnr reports no arc from the ``rst_n`` pin or from the PLLs'
 LOCK outputs, because it times neither source.
 
@@ -354,19 +347,19 @@ LOCK outputs, because it times neither source.
      - CLKDIVF RST ``net_tx_div``, ``host_tx_div``, ECLKSYNCB STOP
        ``net_tx_sync``, ``host_tx_sync``
      - 160 ns
-     - 10.01 ns
+     - 9.29 ns
    * - ``ref_clk``
      - ``core_clk``
      - ``system_rst``
      - ``cdc_reset`` ``u_clock_reset.core_sync``
      - release timed
-     - 4.49 ns
+     - 3.35 ns
    * - ``ref_clk``
      - ``net_tx_sclk``, ``host_tx_sclk``
      - ``system_rst``
      - ``cdc_reset`` ``net_tx_sync_rst``, ``host_tx_sync_rst``
      - release timed
-     - 6.97 ns
+     - 5.34 ns
    * - ``ref_clk``
      - each link: ``core_clk``, ``tx_sclk``, ``rx_sclk``
      - ``link_rst``
@@ -374,43 +367,43 @@ LOCK outputs, because it times neither source.
        and the transmitter's own copy ``tx_line_reset``, set with the reset
        and released from ``u_tx_reset``
      - release timed
-     - 6.97 ns
+     - 5.34 ns
    * - ``ref_clk``
      - each link: receive CLKDIVF
      - ``link_rst``
      - CLKDIVF RST ``u_lanes_rx.u_clkdiv``
      - 160 ns
-     - 7.27 ns
+     - 6.26 ns
    * - ``core_clk``
      - each link: ``tx_sclk``
      - ``core_rst`` (hold the transmitter)
      - ``cdc_sync`` ``u_hold_to_tx``
      - 8 ns
-     - 1.69 ns
+     - 1.59 ns
    * - ``tx_sclk``
      - each link: ``core_clk``
      - ``hold_tx`` (close the core side)
      - ``cdc_sync`` ``u_hold_echo``
      - 8 ns
-     - 1.33 ns
+     - 1.62 ns
    * - ``tx_sclk``
      - each link: ``core_clk``
      - ``pause_tx`` (pause the core side)
      - ``cdc_sync`` ``u_pause``
      - 8 ns
-     - 1.66 ns
+     - 1.25 ns
    * - ``rx_sclk``
      - each link: ``core_clk``
      - header stream, 64 x 36 (network) or 2,048 x 36 (host)
      - ``link_commit_fifo`` ``u_stream``, Gray pointers
      - 8 ns pointers, 16 ns data
-     - 1.68 ns
+     - 1.75 ns
    * - ``rx_sclk``
      - ``core_clk`` (network)
      - peer credit words, 32 x 32
      - ``link_commit_fifo`` ``g_peer_credit.u_peer_credit`` in block RAM
      - 8 ns pointers, array only
-     - 1.76 ns
+     - 1.60 ns
    * - ``rx_sclk``
      - ``core_clk`` (network)
      - receive buffer, 24 KB
@@ -422,55 +415,55 @@ LOCK outputs, because it times neither source.
      - ``payload_done``, 10 bits
      - ``cdc_gray`` ``g_rxbuf.u_payload_done``, no follower
      - 8 ns
-     - 2.48 ns
+     - 2.12 ns
    * - ``rx_sclk``
      - each link: ``tx_sclk``
      - receiver status (locked, flush, acknowledgements, NAK), 19 bits
      - ``cdc_fifo`` ``u_status``, depth 4
      - 8 ns pointers, 16 ns data
-     - 1.44 ns
+     - 1.58 ns
    * - ``rx_sclk``
      - each link: ``tx_sclk``
      - retrain trigger
      - ``cdc_pulse`` ``u_trigger``
      - 8 ns
-     - 1.58 ns
+     - 1.69 ns
    * - ``rx_sclk``
      - each link: ``core_clk``, ``tx_sclk``
      - ``rx_rst`` (hold the readers of the receive domain)
      - ``cdc_reset`` ``u_core_rx_reset``, ``u_tx_rx_reset``
      - release timed
-     - 4.14 ns
+     - 4.16 ns
    * - ``rx_sclk``
      - each link: ``tx_sclk``
      - restart taken
      - ``cdc_pulse`` ``u_restart_echo``
      - 8 ns
-     - 1.37 ns
+     - 1.61 ns
    * - ``core_clk``
      - each link: ``tx_sclk``
      - retrain request (CONTROL bits 0 and 1)
      - ``cdc_pulse`` ``u_request``
      - 8 ns
-     - 2.00 ns
+     - 2.29 ns
    * - ``tx_sclk``
      - each link: ``rx_sclk``
      - training started
      - ``cdc_pulse`` ``u_restart``
      - 8 ns
-     - 1.37 ns
+     - 1.61 ns
    * - ``core_clk``
      - each link: ``tx_sclk``
      - frame descriptors (start, length)
      - ``cdc_fifo`` ``u_frames``, depth 16
      - 8 ns pointers, 16 ns data
-     - 1.57 ns
+     - 1.62 ns
    * - ``core_clk``
      - each link: ``tx_sclk``
      - credit words
      - ``cdc_fifo`` ``u_credits``, depth 16
      - 8 ns pointers, 16 ns data
-     - 1.51 ns
+     - 1.56 ns
    * - ``core_clk``
      - each link: ``tx_sclk``
      - transmit and replay buffer (1,024 words network, 4,096 host)
@@ -482,51 +475,51 @@ LOCK outputs, because it times neither source.
      - transmit buffer free pointer
      - ``cdc_gray`` ``u_free_pointer``
      - 8 ns
-     - 1.86 ns
+     - 1.55 ns
    * - ``tx_sclk``
      - each link: ``core_clk``
      - frames acknowledged, 16 bits
      - ``cdc_gray`` ``u_frames_acknowledged``
      - 8 ns
-     - 1.54 ns
+     - 1.46 ns
    * - ``tx_sclk``
      - each link: ``core_clk``
      - retrain count, 16 bits
      - ``cdc_gray`` ``u_retrains``, no follower
      - 8 ns
-     - 1.59 ns
+     - 1.62 ns
    * - ``rx_sclk``
      - each link: ``core_clk``
      - CRC error count, 16 bits
      - ``cdc_gray`` ``u_crc_errors``, no follower
      - 8 ns
-     - 1.74 ns
+     - 2.14 ns
    * - ``rx_sclk``
      - each link: ``core_clk``
      - counter events (CRC errors, NAKs sent, NAKs received), three 4-bit
        counts
      - ``cdc_count`` ``u_rx_counts``, one ``cdc_gray`` a count, no follower
      - 8 ns
-     - 1.61 ns
+     - 1.77 ns
    * - ``tx_sclk``
      - each link: ``core_clk``
      - counter events (replays, retrains, acknowledgement time-outs), three
        4-bit counts
      - ``cdc_count`` ``u_tx_counts``, one ``cdc_gray`` a count, no follower
      - 8 ns
-     - 1.46 ns
+     - 1.54 ns
    * - ``tx_sclk``
      - each link: ``core_clk``
      - link up
      - ``cdc_sync`` ``u_link_up``
      - 8 ns
-     - 1.66 ns
+     - 1.70 ns
    * - ``tx_sclk``
      - each link: ``core_clk``
      - retrain done
      - ``cdc_pulse`` ``u_retrain_done``
      - 8 ns
-     - 1.59 ns
+     - 1.25 ns
 
 Each ``link_commit_fifo`` contains two ``cdc_gray`` instances and each
 ``cdc_fifo`` two ``cdc_sync`` instances on its own Gray pointers, one for each

@@ -829,10 +829,10 @@ missing from its I/O cell (``SRAM_PIN_OPTIONS`` in ``flow/flow.mk``). nextpnr
 gives every sink of a global clock zero delay, so only u covers the skew
 between I/O cells.
 
-On the three routed seeds of commit d8baba8 every one of these registers,
-the four byte writes included, sits in its I/O cell and the check passes (run
-record "Whole design with the release rule and the byte writes in their I/O
-cells").
+On the four routed seeds of commit a65e6d8 (grade-8 seeds 1 to 3 and
+grade-7 seed 1) every one of these registers, the four byte writes included,
+sits in its I/O cell and the check passes (run record "Whole design with the
+split, salt and slot table registered where they are used").
 
 Landing unit
 ------------

@@ -32,7 +32,7 @@ gives its reason.
 |---|---|
 | `make model` | the three Murphi models, nine runs with rumur (outside CI; `apt-get install rumur`) |
 | `make model-bad`, `make model-plants` | a planted broken replay, which must fail; the planted rule breaks, each of which must be caught |
-| `make pnr` | place and route on grade 8 with the block RAM anchors and router1, four seeds side by side (`make -j4 pnr`, 70 to 120 minutes a seed); a seed whose `core_clk` is below 88.5 MHz, the lowest routed figure of a0f79b2, fails |
+| `make pnr` | place and route on grade 8 with the block RAM anchors and router1, four seeds side by side (`make -j4 pnr`, 3.5 to 5 h a seed that finishes); a seed whose `core_clk` is below 88.5 MHz, the lowest routed figure of a0f79b2, fails |
 | `make pnr7` | the same on grade 7, with a floor of 78.2 MHz |
 | `make ooc OOC_TOP=unit` | out-of-context timing of one unit at 167 MHz, grades 8 and 7 |
 | `make synth-units` | LUTs, flip-flops and block RAMs of each unit |
@@ -92,58 +92,50 @@ trace. Sender-side abort is not built.
 | Murphi models | nine runs, all `No error found.`; 23 planted rule breaks caught | `make model`, commits ecf1593 and ee39243; `make model-plants`, commit ecf1593; `doc/models.rst` |
 | Reference model | 27 of 27 unit tests | `make refmodel-test`, commit 1b99406 (CI) |
 | Pins | every port has a pin and an I/O standard; receivers next to their transmitters (banks 6 and 3) | `make pinout-check`, `doc/pinout.rst` |
-| Device fit | 69,984 of 83,640 logic cells (83.7 %), 47,106 flip-flops in synthesis, 195 of 208 block RAMs | nextpnr placement of commit d8baba8 (`make pnr`); 68,819 at a0f79b2 |
+| Device fit | 69,805 of 83,640 logic cells (83.5 %), 46,988 flip-flops in synthesis, 195 of 208 block RAMs | nextpnr placement of commit a65e6d8 (`make pnr`); 69,984 at d8baba8 and 68,819 at a0f79b2 |
 | Planted faults | 3 of 3 active faults caught, one in the pin file; one more listed as equivalent | `tests/faults.tsv`, `scripts/faults.py run`, commit 1b99406 (CI) |
-| Place and route, grade 8, before the get window | the whole design routed on seeds 1 to 4 with no overused wire; every link clock at 125 MHz on seeds 3 and 4 | `make -j4 pnr`, commit d001872, run A of `runs/2026-12-21-pnr-core-clock.rst` |
-| Place and route, commit d8baba8 | grade 8 seed 4 and grade 7 seeds 1 and 2 routed with no overused wire; every SRAM register in its I/O cell, the four byte writes included; every routed crossing matched to the crossing list and within its bound (worst between link and core clocks 4.14 ns, a receive-reset assertion; 2.48 ns for a synchronizer, against 8 ns); on grade 8 network transmit 153.9 MHz, host receive 131.3 MHz and host transmit 135.4 MHz | `make -j4 pnr`, `make -j2 pnr7 SEEDS="1 2"`, `flow/crossing_list.py`, `runs/2026-12-22-pnr-release-rule.rst` |
+| Place and route, commit a65e6d8 | grade-8 seeds 1 (committed), 2 and 3 and grade-7 seed 1 routed with no overused wire; every SRAM register in its I/O cell, the four byte writes included; every routed crossing matched to the crossing list and within its bound (worst between link and core clocks 4.16 ns, a receive-reset assertion; 2.29 ns for a synchronizer, against 8 ns; 9.29 ns from `ref_clk` against 160 ns); network transmit 138.0 to 141.6 MHz on grade 8, host receive 133.5 and 135.2 MHz and host transmit 128.2 and 131.7 MHz on two of the three; `core_clk` above the floor of each grade (96.21, 97.27 and 90.50 MHz against 88.5 MHz on grade 8, 81.80 MHz against 78.2 MHz on grade 7) | `make -j4 pnr`, `make -j2 pnr7 SEEDS="1 2"`, `flow/timing_report.py` with the flow's options and floors, `flow/crossing_list.py`, run record "Whole design with the split, salt and slot table registered where they are used" |
 
 ### Open
 
-* **Place and route of commit d8baba8, three grade-8 seeds unfinished.** Of
-  the four grade-8 seeds only seed 4 routed; seeds 1 (the committed seed), 2
-  and 3 still had 15,830, 9,394 and 15,914 arcs queued after 12,800 to
-  12,900 s of router1 and were stopped. Both grade-7 seeds routed. No seed
-  meets every clock, so the sign-off is not met on either grade
-  (`runs/2026-12-22-pnr-release-rule.rst`).
-* **Core clock and the link clocks on grade 8.** On the routed grade-8 seed
-  of commit d8baba8 (seed 4) `core_clk` reaches 87.20 MHz against 125 MHz and
-  the network receive clock 120.9 MHz; the other link clocks meet. 4,355
-  endpoints are over 8 ns, 818 of them in the classifier's slot table for the
-  cut at a release (at most 11.27 ns), and the worst path is again the
-  register block's `split` into match unit 0 (11.47 ns). On the three
-  grade-8 seeds of a0f79b2 that routed (run F of
-  `runs/2026-12-21-pnr-credit-grant.rst`) `core_clk` reached 91.74, 93.30 and
-  88.50 MHz (88.73 MHz on the one routed seed of c2740c3), with about 3,100
-  endpoints over 8 ns, and no seed had every link clock at 125 MHz either.
-  The match unit's walk loop through the block RAM's unregistered output
-  keeps the unit near 125 MHz even alone; the next-but-one pointer that
-  removes it is not built. The slot table's failing paths end at its clock
-  enables; they were not traced further.
-* **Core clock below the floor.** Seed 4 of d8baba8 is below the 88.5 MHz
-  floor that `make pnr` holds `core_clk` to, and both grade-7 seeds below the
-  78.2 MHz of `make pnr7`. `flow/timing_report.py` with the flow's options
-  and the floor, run on those three reports, fails each of them
-  (`pnr8_seed4: $glbnet$core_clk falls to 87.20 MHz, below its floor of
-  88.50 MHz`). No seed was routed again.
-* **Grade 7.** Both grade-7 seeds of d8baba8 routed: `core_clk` 74.05 and
-  77.02 MHz; the transmit clocks of seed 1 meet (129.7 and 130.8 MHz), and
-  the receive clocks (102.9 to 113.3 MHz) and the transmit clocks of seed 2
-  (120.7 and 122.6 MHz) do not. Run F gave 80.7 and 78.2 MHz.
-* **Routing time and congestion.** router1 takes 2.8 to 3.6 h a seed that
-  finishes with the device 84 % full (d8baba8), and three of six seeds had not
-  finished after 3.6 h; one seed of the 1b99406 netlist (run E) finished in
-  4.3 h, at 90.5 MHz. A router2 congestion map of one placement puts three
-  quarters of the overuse inside the match units, most of it on their block
-  RAM buses, and the worst area around match unit 3's block RAMs in the
-  shared middle row (`runs/2026-12-21-pnr-credit-grant.rst`, Congestion).
-* **Units below 167 MHz out of context.** The match unit reaches 125.4 MHz on
-  grade 8 and 111.1 MHz on grade 7 (median of five placements, commit
-  14937e8), so on grade 7 it is below the core clock even alone. The protocol
-  engine reaches 160.3 and 129.6 MHz (commit 6007628) and the queue store
-  161.8 and 143.5 MHz (commit 5f3a619). The table by unit and grade is in
-  `runs/2026-12-21-pnr-core-clock.rst`. One placement each of the RTL of
-  d8baba8 (`make ooc`, commit f6ccbe6) gives the match unit 131.8 and 114.1
-  MHz and the protocol engine 160.4 and 136.4 MHz on grades 8 and 7.
+* **Place and route of commit a65e6d8.** Grade-8 seeds 1 (the committed
+  seed), 2 and 3 routed, and seed 4 still had 16,459 arcs queued after
+  18,264 s of router1 and was stopped. Grade-7 seed 1 routed, and seed 2
+  still had 16,007 arcs queued when it was stopped. No seed meets every
+  clock, so the sign-off is not met on either grade (run record "Whole design
+  with the split, salt and slot table registered where they are used").
+* **Core clock.** `core_clk` reaches 96.21, 97.27 and 90.50 MHz on grade-8
+  seeds 1, 2 and 3 and 81.80 MHz on grade-7 seed 1, against 125 MHz. On
+  grade 8 1,400, 1,111 and 1,656 endpoints are over 8 ns (4,355 on the
+  routed seed of d8baba8). The worst paths run from the classifier's queue
+  push through the queue store's endpoint encoding into its block RAM address
+  (10.28 and 11.05 ns on seeds 2 and 3) and, on seed 1, from an endpoint's
+  copy of the split into its high-water flag `u_from_high` (10.39 ns). The match unit's
+  walk loop through the block RAM's unregistered output keeps the unit near
+  125 MHz even alone; the next-but-one pointer that removes it is not built.
+* **Link clocks.** The network receive clock reaches 114.98, 123.43 and
+  115.89 MHz on grade-8 seeds 1 to 3, on the path from a synchronized read
+  pointer into the receiver's `overflow` flag (8.10 to 8.70 ns); the host
+  receive clock misses on seed 3 (123.14 MHz) and the host transmit clock on
+  seed 2 (122.99 MHz). On grade-7 seed 1 no link clock meets (101.47 to
+  123.40 MHz).
+* **Routing time and congestion.** router1 took 17,963, 18,122 and 12,908 s
+  on grade-8 seeds 1, 2 and 3 and 15,458 s on grade-7 seed 1, with the device
+  83.5 % full, and the two other seeds were stopped at about 18,250 s. Since
+  a0f79b2 the logic grew by 1,093 LUT equivalents, 905 of them in the
+  classifier's slot table for the cut at a release (256 flip-flops, their
+  write decode and two 256-to-1 reads), which sits beside the middle block RAM
+  row where a router2 map of a0f79b2 found the worst congestion
+  (`runs/2026-12-21-pnr-credit-grant.rst`, Congestion). Holding the table in
+  distributed RAM would take most of it back; it is not built.
+* **Units below 167 MHz out of context.** One placement each of the RTL of
+  a65e6d8 (`make ooc`, commit 6411021) gives the protocol engine 160.4 and
+  136.4 MHz and the classifier 147.2 and 129.2 MHz on grades 8 and 7. Three
+  placements of the match unit give 122.9 to 126.3 MHz on grade 8 and 95.6
+  to 116.7 MHz on grade 7, against 125.4 to 132.6 and 109.1 to 114.1 MHz for
+  the RTL of d8baba8, on the candidate register's clock enable, logic that
+  a65e6d8 did not change; so on grade 7 the unit is below the core clock
+  even alone. The queue store reaches 161.8 and 143.5 MHz (commit 5f3a619).
 * **Latency at line rate.** Four cases miss the 1 us bar and are listed, all
   with the same figures at the RTL of a65e6d8 (`make top-test` and `make
   top-long`, commits a65e6d8 and 3b0a519):
@@ -202,16 +194,16 @@ Known issues, each with its reason:
 * **Crossings nextpnr does not time.** The PLLs' LOCK outputs and the
   `rst_n` pin have no arc in nextpnr's report, so their routed delays are not
   known. Both are levels into two-flop synchronizers. The crossing list gives
-  the other rows their worst routed arc over the three routed seeds of
-  d8baba8 only.
+  the other rows their worst routed arc over the routed seeds of a65e6d8
+  only.
 * **Payload check.** The copy of the newest receive index may lag two
   cycles; that a command reaches the landing unit at least four cycles after
   its descriptor was read from the RTL, with no assertion.
 
-* **Logic above the statement of work's estimate.** 68,819 logic cells
-  against 49,800 LUTs; the protocol engine takes 6,441 LUT4 against 5,000
-  (commit 6007628) and the register block 3,791 LUT equivalents. The device
-  is 82 % full.
+* **Logic above the statement of work's estimate.** 69,805 logic cells
+  against 49,800 LUTs (commit a65e6d8); the protocol engine takes 8,824 LUT
+  equivalents against 5,000 LUT4 and the register block 3,973
+  (`make synth-units`). The device is 83.5 % full.
 * **Read holders and write queue of the protocol engine.** Two faults lost
   or crossed SRAM words under line-rate load (error 0x07 in 4.7 % of headers,
   and one completion with a wrong ring index) until commit f33683f. They were
