@@ -73,7 +73,7 @@ trace. Sender-side abort is not built.
 
 | Check | Result | Where it comes from |
 |---|---|---|
-| CI | `.ci/run` on a clean clone with an empty HOME: 17 checks pass, no listed miss, in 9 min 57 s | commit 2ff604d (RTL of d8baba8) |
+| CI | `.ci/run` on a clean clone with an empty HOME: 17 checks pass, no listed miss, in 7 min 46 s | commit 64ac5d3 (RTL of a65e6d8) |
 | Lint | Verilator `-Wall` clean on the whole design | `make lint`, commit 1b99406 (CI) |
 | Top-level testbench | 58 short cases pass at the pins against the reference model and three are listed misses (line-rate latency behind one bin, in turn and in random order), among them the rendezvous, retrain, FIN replay, threshold, counter, error capture, trace, per-domain reset, pin-level and release cases; its planted wrong expectations, latency bar, bin salt and unknown load order are caught | `make top-test`, commit a21fca5 (RTL of a65e6d8) |
 | Latency behind a 64-entry bin | 967 ns for a 36-byte and a 256-byte payload, the match at position 64 of one bin (bar 1 us); 58 core cycles around the walk | `top_latency_one_bin`, commit 1b99406; `runs/2026-12-21-engine-latency.rst` |
