@@ -178,9 +178,9 @@ the floors of ``make pnr`` and ``make pnr7`` on each routed report:
      - 101.47 MHz
      - 15,458 s
 
-Grade-8 seed 4 still had 16,459 arcs queued after 18,264 s of router1, and
-grade-7 seed 2 16,007 after 18,224 s. Both had been near 16,000 for the last
-twenty minutes, and they were stopped so that this record could land. So
+Grade-8 seed 4 still had 15,967 arcs queued after 19,152 s of router1, and
+grade-7 seed 2 10,635 after 18,958 s. Seed 4 had stayed near 16,000 for the
+last forty minutes, and both were stopped so that this record could land. So
 three of the four grade-8 seeds are reported routed, the committed seed among
 them, and none meets every clock: the sign-off rule is not met on either
 grade. Against d8baba8 (one grade-8 seed routed at 87.20 MHz) and run F

@@ -99,9 +99,9 @@ trace. Sender-side abort is not built.
 ### Open
 
 * **Place and route of commit a65e6d8.** Grade-8 seeds 1 (the committed
-  seed), 2 and 3 routed, and seed 4 still had 16,459 arcs queued after
-  18,264 s of router1 and was stopped. Grade-7 seed 1 routed, and seed 2
-  still had 16,007 arcs queued when it was stopped. No seed meets every
+  seed), 2 and 3 routed, and seed 4 still had 15,967 arcs queued after
+  19,152 s of router1 and was stopped. Grade-7 seed 1 routed, and seed 2
+  still had 10,635 arcs queued after 18,958 s when it was stopped. No seed meets every
   clock, so the sign-off is not met on either grade (run record "Whole design
   with the split, salt and slot table registered where they are used").
 * **Core clock.** `core_clk` reaches 96.21, 97.27 and 90.50 MHz on grade-8
@@ -121,7 +121,7 @@ trace. Sender-side abort is not built.
   123.40 MHz).
 * **Routing time and congestion.** router1 took 17,963, 18,122 and 12,908 s
   on grade-8 seeds 1, 2 and 3 and 15,458 s on grade-7 seed 1, with the device
-  83.5 % full, and the two other seeds were stopped at about 18,250 s. Since
+  83.5 % full, and the two other seeds were stopped at about 19,000 s. Since
   a0f79b2 the logic grew by 1,093 LUT equivalents, 905 of them in the
   classifier's slot table for the cut at a release (256 flip-flops, their
   write decode and two 256-to-1 reads), which sits beside the middle block RAM
