@@ -315,9 +315,9 @@ and by sink instance and fails a run whose crossing exceeds its bound.
 the table below and fails a run with an arc that no row names, or a timed row
 with no arc. The last column is the worst arc into the row's synchronizers over
 the routed seeds of commit a65e6d8 (grade-8 seeds 1, 2 and 3 and grade-7
-seed 1, run record "Whole design with
-the split, salt and slot table registered where they are used"). For a row whose release is timed it is the asynchronous
-assertion. nextpnr reports no arc from the ``rst_n`` pin or from the PLLs'
+seed 1, run record "Whole design with the split, salt and slot table
+registered where they are used"). For a row whose release is timed it is the
+asynchronous assertion. nextpnr reports no arc from the ``rst_n`` pin or from the PLLs'
 LOCK outputs, because it times neither source.
 
 .. list-table::

@@ -202,7 +202,7 @@ registered queue push through the queue store's encoding of the pushed
 endpoint, eight LUTs deep, into its block RAM's address (10.28 and 11.05 ns).
 On seed 1 it runs from an endpoint's new copy of the split into its
 high-water flag ``u_from_high`` (10.39 ns), inside match unit 0, where the
-register block's split had crossed the device before. The
+register block's split had crossed the device before. On seed 3 the
 classifier's frame release (``net_full``, set and cleared by the dispatch)
 has 189 endpoints over 8 ns (up to 10.45 ns), and the protocol engine's
 ``round_mask`` is the worst path of grade-7 seed 1 (12.22 ns). The receive
@@ -216,9 +216,9 @@ Crossings
 ``flow/crossing_list.py`` passes on every routed seed, and the crossing
 list's routed delay column gives the worst arc over them. The worst arc
 between link and core clocks is 4.16 ns, a receive-reset assertion whose
-release is timed in its own domain, the worst into a synchronizer
-(the retrain request, 2.29 ns) against 8 ns, and the worst from ``ref_clk`` 9.29 ns
-against 160 ns. The PLL LOCK outputs and the ``rst_n`` pin still have no arc.
+release is timed in its own domain. The worst into a synchronizer is the
+retrain request, 2.29 ns against 8 ns, and the worst from ``ref_clk`` is
+9.29 ns against 160 ns. The PLL LOCK outputs and the ``rst_n`` pin still have no arc.
 
 The placement of grade-8 seed 1, one colour a unit
 (``scripts/placement_png.py``):
@@ -236,5 +236,6 @@ Not run
   four-state`` (configured start passes with 330,856 checks, the all-unknown
   start still fails as listed).
 * The bitstream target stops at its timing check, because the committed seed
-  misses its clocks. ``ecppack --compress`` of the committed seed's configuration, run by
-  hand, packs without an error; the bitstream is not kept.
+  misses its clocks. ``ecppack --compress`` of the committed seed's
+  configuration, run by hand, packs without an error; the bitstream is not
+  kept.

@@ -101,18 +101,20 @@ trace. Sender-side abort is not built.
 * **Place and route of commit a65e6d8.** Grade-8 seeds 1 (the committed
   seed), 2 and 3 routed, and seed 4 still had 15,967 arcs queued after
   19,152 s of router1 and was stopped. Grade-7 seed 1 routed, and seed 2
-  still had 10,635 arcs queued after 18,958 s when it was stopped. No seed meets every
-  clock, so the sign-off is not met on either grade (run record "Whole design
-  with the split, salt and slot table registered where they are used").
+  still had 10,635 arcs queued after 18,958 s when it was stopped. No seed
+  meets every clock, so the sign-off is not met on either grade (run record
+  "Whole design with the split, salt and slot table registered where they are
+  used").
 * **Core clock.** `core_clk` reaches 96.21, 97.27 and 90.50 MHz on grade-8
   seeds 1, 2 and 3 and 81.80 MHz on grade-7 seed 1, against 125 MHz. On
   grade 8 1,400, 1,111 and 1,656 endpoints are over 8 ns (4,355 on the
   routed seed of d8baba8). The worst paths run from the classifier's queue
   push through the queue store's endpoint encoding into its block RAM address
   (10.28 and 11.05 ns on seeds 2 and 3) and, on seed 1, from an endpoint's
-  copy of the split into its high-water flag `u_from_high` (10.39 ns). The match unit's
-  walk loop through the block RAM's unregistered output keeps the unit near
-  125 MHz even alone; the next-but-one pointer that removes it is not built.
+  copy of the split into its high-water flag `u_from_high` (10.39 ns). The
+  match unit's walk loop through the block RAM's unregistered output keeps
+  the unit near 125 MHz even alone; the next-but-one pointer that removes it
+  is not built.
 * **Link clocks.** The network receive clock reaches 114.98, 123.43 and
   115.89 MHz on grade-8 seeds 1 to 3, on the path from a synchronized read
   pointer into the receiver's `overflow` flag (8.10 to 8.70 ns); the host
@@ -129,7 +131,7 @@ trace. Sender-side abort is not built.
   (`runs/2026-12-21-pnr-credit-grant.rst`, Congestion). Holding the table in
   distributed RAM would take most of it back; it is not built.
 * **Units below 167 MHz out of context.** One placement each of the RTL of
-  a65e6d8 (`make ooc`, commit 6411021) gives the protocol engine 160.4 and
+  a65e6d8 (`make ooc`, commits a65e6d8 and ee39243) gives the protocol engine 160.4 and
   136.4 MHz and the classifier 147.2 and 129.2 MHz on grades 8 and 7. Three
   placements of the match unit give 122.9 to 126.3 MHz on grade 8 and 95.6
   to 116.7 MHz on grade 7, against 125.4 to 132.6 and 109.1 to 114.1 MHz for
