@@ -369,6 +369,12 @@ Cases
      - 5,000-byte rendezvous into 4,096 bytes, a buffer ending on a get
        boundary, an unexpected RTS taken by a short post, an any-tag receive
        and a buffer of zero bytes
+   * - ``top_rendezvous_taken_empty``
+     - unexpected RTS taken by a later post with nothing to transfer: a
+       message of zero bytes into 4,096 and 2,048 bytes (done, length 0), a
+       message of 700 and 5,000 bytes into a buffer of zero bytes (truncated,
+       the message length) and zero into zero, through exact, any-source and
+       any-tag receives; no LAND, one FIN each
    * - ``top_r10_truncated_repost``
      - R10: truncated eager messages with the handle reposted the moment its
        completion arrives; no tail reaches the new buffer

@@ -28,6 +28,8 @@ RTL_OPERATORS = [
     ("false-to-true", r"1'b0", "1'b1"),
     ("less-to-less-equal", r"(?<=[\w\)\]] )<(?= [\w\(])", "<="),
     ("drop-not", r"!(?=[a-z_\(])", ""),
+    # A whole one-line assignment becomes an empty statement; its indentation stays.
+    ("drop-statement", r"^(\s*)[A-Za-z_][\w.]*(?:\[[^\]]*\])*\s*<?=(?!=).*;\s*$", r"\1;"),
 ]
 LPF_OPERATORS = [
     ("lvds-to-lvcmos", r"IO_TYPE=LVDS\b", "IO_TYPE=LVCMOS25"),
@@ -80,7 +82,7 @@ def mutate(line, operator, operators):
             letters, number = match.group(1), int(match.group(2))
             new = f'SITE "{letters}{number + 1}"'
         else:
-            new = replacement
+            new = match.expand(replacement)
         return line[:match.start()] + new + line[match.end():]
     raise SystemExit(f"unknown operator {operator}")
 
