@@ -73,9 +73,9 @@ trace. Sender-side abort is not built.
 
 | Check | Result | Where it comes from |
 |---|---|---|
-| CI | `.ci/run` on a clean clone with an empty HOME: 17 checks pass, no listed miss, in 7 min 46 s | commit 64ac5d3 (RTL of a65e6d8) |
+| CI | `.ci/run` on a clean clone with an empty HOME: 17 checks pass, no listed miss, in 12 min 9 s | commit ad78876 (RTL of a65e6d8) |
 | Lint | Verilator `-Wall` clean on the whole design | `make lint`, commit 1b99406 (CI) |
-| Top-level testbench | 58 short cases pass at the pins against the reference model and three are listed misses (line-rate latency behind one bin, in turn and in random order), among them the rendezvous, retrain, FIN replay, threshold, counter, error capture, trace, per-domain reset, pin-level and release cases; its planted wrong expectations, latency bar, bin salt and unknown load order are caught | `make top-test`, commit a21fca5 (RTL of a65e6d8) |
+| Top-level testbench | 59 short cases pass at the pins against the reference model and three are listed misses (line-rate latency behind one bin, in turn and in random order), among them the rendezvous (with unexpected RTS taken with nothing to transfer), retrain, FIN replay, threshold, counter, error capture, trace, per-domain reset, pin-level and release cases; its planted wrong expectations, latency bar, bin salt and unknown load order are caught | `make top-test`, commit ad78876 (RTL of a65e6d8, CI) |
 | Latency behind a 64-entry bin | 967 ns for a 36-byte and a 256-byte payload, the match at position 64 of one bin (bar 1 us); 58 core cycles around the walk | `top_latency_one_bin`, commit 1b99406; `runs/2026-12-21-engine-latency.rst` |
 | Latency, one message at a time | 471 ns, and 695 ns behind a 256-byte frame CRC (bar 1 us) | `top_latency`, `top_latency_frame_crc`, commit 1b99406 |
 | Cases of the pin-level defects | `top_pin_reset_clocks_stop`, `top_rendezvous_wait_long`, `top_rendezvous_slow_gets`, `top_rerequest_boundaries`, `top_disable_open_message` (and `_stop`), `top_split_posted_credits`, `top_disable_empty_window`, `top_retrain_replay_count`, `top_protocol_error_once` and `top_release_after_replay` pass; each failed before its mend | `make top-test`, commit a65e6d8; `runs/2026-12-23-pin-level-cases.rst` |
@@ -93,7 +93,7 @@ trace. Sender-side abort is not built.
 | Reference model | 27 of 27 unit tests | `make refmodel-test`, commit 1b99406 (CI) |
 | Pins | every port has a pin and an I/O standard; receivers next to their transmitters (banks 6 and 3) | `make pinout-check`, `doc/pinout.rst` |
 | Device fit | 69,805 of 83,640 logic cells (83.5 %), 46,988 flip-flops in synthesis, 195 of 208 block RAMs | nextpnr placement of commit a65e6d8 (`make pnr`); 69,984 at d8baba8 and 68,819 at a0f79b2 |
-| Planted faults | 3 of 3 active faults caught, one in the pin file; one more listed as equivalent | `tests/faults.tsv`, `scripts/faults.py run`, commit 1b99406 (CI) |
+| Planted faults | 4 of 4 active faults caught, one in the pin file and two in the protocol engine (the second, the COMPLETE record's length dropped for an unexpected RTS taken with nothing to transfer, by `top_rendezvous_taken_empty`); one more listed as equivalent | `tests/faults.tsv`, `scripts/faults.py run`, commit ad78876 (CI) |
 | Place and route, commit a65e6d8 | grade-8 seeds 1 (committed), 2 and 3 and grade-7 seed 1 routed with no overused wire; every SRAM register in its I/O cell, the four byte writes included; every routed crossing matched to the crossing list and within its bound (worst between link and core clocks 4.16 ns, a receive-reset assertion; 2.29 ns for a synchronizer, against 8 ns; 9.29 ns from `ref_clk` against 160 ns); network transmit 138.0 to 141.6 MHz on grade 8, host receive 133.5 and 135.2 MHz and host transmit 128.2 and 131.7 MHz on two of the three; `core_clk` above the floor of each grade (96.21, 97.27 and 90.50 MHz against 88.5 MHz on grade 8, 81.80 MHz against 78.2 MHz on grade 7) | `make -j4 pnr`, `make -j2 pnr7 SEEDS="1 2"`, `flow/timing_report.py` with the flow's options and floors, `flow/crossing_list.py`, run record "Whole design with the split, salt and slot table registered where they are used" |
 
 ### Open
