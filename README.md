@@ -93,7 +93,7 @@ trace. Sender-side abort is not built.
 | Reference model | 27 of 27 unit tests | `make refmodel-test`, commit 1b99406 (CI) |
 | Pins | every port has a pin and an I/O standard; receivers next to their transmitters (banks 6 and 3) | `make pinout-check`, `doc/pinout.rst` |
 | Device fit | 69,805 of 83,640 logic cells (83.5 %), 46,988 flip-flops in synthesis, 195 of 208 block RAMs | nextpnr placement of commit a65e6d8 (`make pnr`); 69,984 at d8baba8 and 68,819 at a0f79b2 |
-| Planted faults | 4 of 4 active faults caught, one in the pin file and two in the protocol engine (the second, the COMPLETE record's length dropped for an unexpected RTS taken with nothing to transfer, by `top_rendezvous_taken_empty`); one more listed as equivalent | `tests/faults.tsv`, `scripts/faults.py run`, commit ad78876 (CI) |
+| Planted faults | 4 of 4 active faults caught, one in the pin file, one in the match unit and two in the protocol engine (the second, the COMPLETE record's length dropped for an unexpected RTS taken with nothing to transfer, by `top_rendezvous_taken_empty`); one more listed as equivalent | `tests/faults.tsv`, `scripts/faults.py run`, commit ad78876 (CI) |
 | Place and route, commit a65e6d8 | grade-8 seeds 1 (committed), 2 and 3 and grade-7 seed 1 routed with no overused wire; every SRAM register in its I/O cell, the four byte writes included; every routed crossing matched to the crossing list and within its bound (worst between link and core clocks 4.16 ns, a receive-reset assertion; 2.29 ns for a synchronizer, against 8 ns; 9.29 ns from `ref_clk` against 160 ns); network transmit 138.0 to 141.6 MHz on grade 8, host receive 133.5 and 135.2 MHz and host transmit 128.2 and 131.7 MHz on two of the three; `core_clk` above the floor of each grade (96.21, 97.27 and 90.50 MHz against 88.5 MHz on grade 8, 81.80 MHz against 78.2 MHz on grade 7) | `make -j4 pnr`, `make -j2 pnr7 SEEDS="1 2"`, `flow/timing_report.py` with the flow's options and floors, `flow/crossing_list.py`, run record "Whole design with the split, salt and slot table registered where they are used" |
 
 ### Open
